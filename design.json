@@ -1,0 +1,45 @@
+{
+  "top": "wcd",
+  "files": [
+    "rtl/wcd_sram_256x32.v",
+    "rtl/wcd_sram_512x32.v",
+    "rtl/wcd_clock_gate.v",
+    "rtl/wcd_sync.v",
+    "rtl/wcd_reset_sync.v",
+    "rtl/wcd_apb_regs.v",
+    "rtl/wcd_cdc.v",
+    "rtl/wcd_range_gate.v",
+    "rtl/wcd_sidelobe.v",
+    "rtl/wcd_cfar_lane.v",
+    "rtl/wcd_cfar.v",
+    "rtl/wcd_run_builder.v",
+    "rtl/wcd_run_queue.v",
+    "rtl/wcd_labeler.v",
+    "rtl/wcd_region_slice.v",
+    "rtl/wcd_region.v",
+    "rtl/wcd_ping_close.v",
+    "rtl/wcd.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.82, "target_ns": 12.82},
+    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "wcd_tb",
+    "files": ["tb/wcd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wcd_model.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wcd_func.sdc"]},
+  "goal": {"figure": "bench_line_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
