@@ -1,0 +1,654 @@
+WCD interface specification
+===========================
+
+The water-column detector (``wcd``) takes range lines from the beamformer,
+masks them, flags targets with a cell-averaging CFAR across beams, groups the
+flagged cells of a ping into 8-connected regions and sends one record per
+region when the ping ends. This page gives everything that can be seen at the
+ports and registers. The testbench and the reference model are written from
+it, so every rule that a test needs is stated here once.
+
+All datapath logic runs on ``clk`` (12.82 ns). Only the APB register file runs
+on ``pclk`` (40 ns), which is asynchronous to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 78 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 25 MHz
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``beam_valid``
+     - in
+     - 1
+     - clk
+     - a beat is present
+   * - ``beam_first``
+     - in
+     - 1
+     - clk
+     - the beat is beat 0 of a range line
+   * - ``beam_header``
+     - in
+     - 1
+     - clk
+     - the beat is a ping header
+   * - ``beam_data``
+     - in
+     - 64
+     - clk
+     - eight beams of 8-bit log magnitude, or the header fields
+   * - ``mask_valid``
+     - out
+     - 1
+     - clk
+     - a masked beat is present
+   * - ``mask_first``
+     - out
+     - 1
+     - clk
+     - the beat is beat 0 of a line
+   * - ``mask_data``
+     - out
+     - 64
+     - clk
+     - eight masked samples
+   * - ``mask_detect``
+     - out
+     - 8
+     - clk
+     - detection flag of each of the eight beams
+   * - ``region_valid``
+     - out
+     - 1
+     - clk
+     - a record beat is present
+   * - ``region_ready``
+     - in
+     - 1
+     - clk
+     - the recorder takes the beat
+   * - ``region_data``
+     - out
+     - 64
+     - clk
+     - record beat
+   * - ``region_last``
+     - out
+     - 1
+     - clk
+     - last beat of a ping's records
+   * - ``apb_psel`` ... ``apb_pslverr``
+     - 
+     - 
+     - pclk
+     - AMBA APB slave, 12-bit address, 32-bit data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains, seven on ``clk`` and one on ``pclk``
+
+Every output is driven from a flip-flop. While ``rst_n`` is low,
+``mask_valid`` and ``region_valid`` are low and beats are ignored. In
+functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+
+Beam stream
+-----------
+
+The beam stream has no backpressure. A beat is taken on every rising edge of
+``clk`` at which ``beam_valid`` is high. ``beam_first`` and ``beam_header``
+are only looked at when ``beam_valid`` is high, and must not both be high.
+
+Beam ``b`` of a line (0 to 255) travels in beat ``b / 8``, in bits
+``8*(b%8)+7`` down to ``8*(b%8)``. So beat 0 carries beams 0 to 7 with beam 0
+in ``beam_data[7:0]``.
+
+A range line is 32 beats on 32 consecutive cycles, the first marked with
+``beam_first``. Lines come at most once every 128 cycles in normal operation.
+A header beat (``beam_header`` high) comes between lines and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - minimum slant range, in lines (0 to 511)
+   * - 15:9
+     - ignored
+   * - 31:16
+     - ping number
+   * - 63:32
+     - ignored
+
+A header ends the current ping and starts the next one. The lines of a ping
+are numbered from 0, starting with the first line after its header.
+
+Range gate
+~~~~~~~~~~
+
+Every sample of a line whose number is at or above the ping's minimum slant
+range is replaced with 0. Lines are counted up to 511 and the count then
+stays at 511, so line 511 and every later line of a ping are always zeroed
+(the minimum slant range is at most 511). A ping therefore has at most 511
+live lines (0 to 510). This is the maximum ping length that the record
+layout is sized for.
+
+Sidelobe mask
+~~~~~~~~~~~~~
+
+The line's peak ``P`` is the largest range-gated sample of the line. A
+sample ``x`` is kept if ``x + L >= P``, where ``L`` is the sidelobe level of
+the ping (``CONFIG.SIDELOBE_LEVEL``), and is replaced with 0 otherwise. The
+sum is taken without overflow. The result is the masked sample, which is what
+``mask_data`` carries and what the CFAR and the regions use.
+
+CFAR
+~~~~
+
+For each beam ``i`` of a line with masked sample ``x[i]`` the reference cells
+are the beams ``j`` with ``2 <= |i - j| <= 7`` that lie in the line (beam
+``i +- 1`` is the guard cell). A beam lies in the line if its beat was
+received, so a short line has fewer beams. ``N`` is the number of reference
+cells (6 to 12) and ``S`` their sum of masked samples. The beam is detected
+when
+
+``16 * N * x[i] > A * S``
+
+where ``A`` is the CFAR factor of the ping (``CONFIG.CFAR_ALPHA``, an
+unsigned number in units of 1/16). A sample of 0 is never detected.
+``mask_detect[k]`` of a beat is the flag of beam ``8*beat + k``.
+
+Mask stream
+~~~~~~~~~~~
+
+Every beat of an accepted line leaves on the mask stream exactly 44 cycles
+after it entered: a beat taken at the rising edge of cycle ``t`` is presented
+with ``mask_valid`` high during cycle ``t + 44`` and taken by the recorder at
+the edge that ends that cycle. ``mask_first`` marks beat 0. A line of 32
+beats therefore leaves in 32 consecutive cycles, and the latency from a
+line's first beat in to its first mask beat out is 44 cycles. The mask stream
+has no backpressure and never stalls or shifts, whatever happens on the region
+stream or in the labeler.
+
+Headers do not appear on the mask stream. ``mask_data`` and ``mask_detect``
+are 0 whenever ``mask_valid`` is low.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Every error sets its sticky bit in ``STATUS`` and counts in its counter. None
+of them stalls or shifts the mask stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Bit
+   * - ``beam_valid`` low while a line has fewer than 32 beats
+     - the line ends short. The beats received so far are the whole line.
+     - ``SHORT_LINE``
+   * - a header or a ``beam_first`` beat while a line has fewer than 32 beats
+     - the open line ends short, then the new beat is taken as usual
+     - ``SHORT_LINE``
+   * - a beat without ``beam_first`` or ``beam_header`` outside a line
+       (a 33rd beat, or a beat after a gap)
+     - the beat is ignored
+     - ``STRAY_BEAT``
+   * - a line that starts fewer than 35 cycles after the start of the line
+       two before it
+     - the whole line is ignored (no mask beats, no runs) and does not count
+       as a line of the ping
+     - ``LINE_RATE``
+   * - a line before the first header after ``rst_n``
+     - the line leaves with every sample 0 and no flags, and belongs to no ping
+     - ``NO_HEADER``
+
+A short line is masked and detected over the beams it has. Note that legal
+input (one line every 128 cycles) never reaches the ``LINE_RATE`` case. The
+rule exists because a line is held in one half of the line buffer until it has
+been read back 34 cycles after its start, and the line two later writes the
+same half.
+
+Settings and the header token
+-----------------------------
+
+A ping is processed with one set of settings. When a header is taken, the
+block captures the ping's complete setting: the minimum slant range and ping
+number from the header, and ``SIDELOBE_LEVEL`` and ``CFAR_ALPHA`` from the
+core's copy of ``CONFIG``. The captured set travels down the pipeline as a
+token in order with the beats and, later, the runs. Each unit takes its
+values from the token as it passes. So every line after a header, up to the
+next header, is masked, detected and labeled with that header's settings and
+belongs to that ping, and a ``CONFIG`` write never splits a ping. A ``CONFIG``
+value that reaches the core after a header has been taken applies from the
+next header on.
+
+After ``rst_n`` ends, the core uses the default ``CONFIG`` values until the
+first configuration transfer after the reset has completed (see Resets).
+
+Regions
+-------
+
+Runs
+~~~~
+
+A run is a maximal sequence of detected beams in one line. For run ``r`` of
+line ``l`` with first beam ``s`` and last beam ``e``:
+
+- its length is ``e - s + 1``;
+- its intensity is the sum of the masked samples of its beams;
+- its beam sum is the sum of its beam numbers ``s + ... + e``.
+
+Runs of a line are ordered by ``s``. Runs are processed in raster order:
+line by line, and within a line by ``s``. A line of 256 beams holds at most
+128 runs.
+
+Labels and regions
+~~~~~~~~~~~~~~~~~~
+
+Two runs touch when they lie in consecutive lines of the same ping and their
+beam intervals overlap or meet at a corner, that is
+``s1 <= e2 + 1`` and ``s2 <= e1 + 1`` (8-connectivity).
+
+Each ping owns 256 labels, numbered from 0 in the order they are given out.
+In raster order, a run that touches one or more labeled runs of the line
+before joins their region, and a run that touches none gets the next free
+label. A region is a set of labeled runs joined by touching. Its label is
+the smallest label among its runs, which is the label of its first run in
+raster order.
+
+A run that needs a new label when all 256 labels of the ping are in use gets
+no label and no record. It is left out as if its beams had not been
+detected, so runs of the next line cannot join a region through it. The
+label counter never wraps and never spills into the other ping's labels. The
+run counts in ``LABEL_FULL`` and in the ping's dropped runs.
+
+Runs are queued between the CFAR and the labeler. The queue holds 128 runs.
+A run that finds the queue full is dropped in the same way and counts in
+``RUN_DROP`` and in the ping's dropped runs. Legal input never fills the
+queue: the labeler takes at most 128 cycles for any line with its predecessor
+(Rates).
+
+Records
+~~~~~~~
+
+Each region has a 128-bit record of four 32-bit words. Sums that can exceed
+their field saturate at the field's largest value and set their flag. The
+flag is set exactly when the true sum is larger than the field's largest
+value. Moments are count-weighted, so the centroid is
+``beam_moment / area`` in beams and ``line_first + range_moment / area`` in
+lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Value
+   * - W0
+     - 16:0
+     - ``area``
+     - number of cells (exact: at most 256 x 511)
+   * - W0
+     - 25:17
+     - ``line_last``
+     - largest line number
+   * - W0
+     - 31:26
+     - 
+     - 0
+   * - W1
+     - 22:0
+     - ``intensity``
+     - sum of the run intensities, saturating
+   * - W1
+     - 23
+     - ``intensity_sat``
+     - ``intensity`` saturated
+   * - W1
+     - 31:24
+     - ``beam_min``
+     - smallest beam
+   * - W2
+     - 22:0
+     - ``beam_moment``
+     - sum of the run beam sums, saturating
+   * - W2
+     - 23
+     - ``beam_moment_sat``
+     - ``beam_moment`` saturated
+   * - W2
+     - 31:24
+     - ``beam_max``
+     - largest beam
+   * - W3
+     - 21:0
+     - ``range_moment``
+     - sum over the cells of ``line - line_first``, saturating
+   * - W3
+     - 22
+     - ``range_moment_sat``
+     - ``range_moment`` saturated
+   * - W3
+     - 31:23
+     - ``line_first``
+     - smallest line number
+
+For example, a plume over beams 100 to 139 and lines 200 to 499 has an area
+of 12,000, a beam moment of 1,434,000 and a range moment of 1,794,000, and
+none of its fields saturates. A region that fills all 511 live lines of a
+ping saturates the intensity (if its mean sample is above 64), the beam
+moment and the range moment.
+
+Association
+~~~~~~~~~~~
+
+Each region is compared with the regions of the ping closed just before it.
+Two regions overlap when their beam ranges overlap
+(``beam_min1 <= beam_max2`` and ``beam_min2 <= beam_max1``) and their line
+ranges overlap at a resolution of two lines (the same test on
+``line_first / 2`` and ``line_last / 2``, rounded down). The association of a
+region is the smallest region number of the previous ping that it overlaps,
+or none. A ping whose predecessor was lost to an overrun, or the first ping
+after ``rst_n``, associates with nothing.
+
+Region stream
+-------------
+
+A ping ends when the next header's token has passed the labeler and the
+record slices. Its records are then merged, associated and sent. So the
+records of the last ping before a pause leave only once the next header
+arrives.
+
+The region stream is a valid/ready stream. A beat moves at a rising edge of
+``clk`` where both ``region_valid`` and ``region_ready`` are high. Once
+``region_valid`` is high, it stays high and ``region_data`` and
+``region_last`` hold their values until the beat moves.
+
+Each ping sends one summary beat and then three beats for each region, in
+ascending region number. Regions are numbered from 0 in the order of their
+labels. ``region_last`` marks the last beat of the ping, which is the summary
+beat for a ping without regions.
+
+.. list-table:: Summary beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ping number, from the ping's header
+   * - 24:16
+     - number of regions (0 to 256)
+   * - 25
+     - a run of the ping was dropped because its labels were used up
+   * - 26
+     - a run of the ping was dropped because the run queue was full
+   * - 27
+     - 0
+   * - 31:28
+     - pings lost to an overrun since the previous summary (saturating at 15)
+   * - 47:32
+     - labeled runs of the ping (saturating)
+   * - 63:48
+     - dropped runs of the ping (saturating)
+
+.. list-table:: Region beats
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 1
+     - 7:0
+     - region number
+   * - 1
+     - 15:8
+     - associated region number of the previous ping (0 without association)
+   * - 1
+     - 16
+     - association found
+   * - 1
+     - 31:17
+     - 0
+   * - 1
+     - 47:32
+     - ping number
+   * - 1
+     - 63:48
+     - 0
+   * - 2
+     - 31:0
+     - W0
+   * - 2
+     - 63:32
+     - W1
+   * - 3
+     - 31:0
+     - W2
+   * - 3
+     - 63:32
+     - W3
+
+Ping halves and overrun
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The labels and records of a ping live in one of two halves of the label and
+record memories, taken in turn from ping to ping (the first ping after
+``rst_n`` takes half 0). When ping N ends, its half is closed while ping N+1
+fills the other half, and the live ping has priority on every shared memory
+port. The closing half is busy until the last beat of ping N's records has
+been sent.
+
+When ping N+2 starts while ping N's half is still busy, ping N+2 is lost: all
+of its runs are dropped and counted in its dropped runs, it sends no summary
+and no records, and it counts in ``OVERRUN`` and in the lost-ping field of the
+next summary that is sent. The ping after a lost ping associates with
+nothing. Holding ``region_ready`` low therefore loses every second ping once
+the close in progress waits on the stream, and never stalls the mask stream.
+
+Close time
+~~~~~~~~~~
+
+With ``region_ready`` high and no live runs competing for the memories, the
+close of a ping with ``n`` labels, ``R`` regions and ``Rp`` regions in the
+previous ping takes at most
+
+``2n + 2(n - R) + R + ceil(R/8) * (8 + ceil(Rp/2) + 24) + 16``
+
+cycles. For ``n = R = Rp = 256`` this is 5,680 cycles, or about 45 lines at
+the fastest line rate. Cycles in which the live ping uses a shared port add
+one cycle each.
+
+Rates
+-----
+
+The labeler walks the runs of each line against the runs of the line before,
+taking one run of the line before and retiring one run of the current line in
+a cycle. A line with ``m`` runs in the line before and ``n`` runs takes at
+most ``max(m, n) + 1`` cycles, and successive walks overlap by one cycle, so
+a stream of lines costs at most 128 cycles a line. The mask stream needs 32
+cycles a line (``LANES = 8``).
+
+APB registers
+-------------
+
+The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. In
+normal operation every transfer completes without wait states: the response
+is loaded in the setup phase and ``apb_pready`` is high in the first access
+cycle. The response flops load in any cycle in which ``apb_psel`` is high and
+``apb_pready`` is low, whatever ``apb_penable`` is, so a transfer that meets
+the register file in reset waits and then completes. A write takes effect at
+the edge that completes the transfer. Addresses are byte addresses of 32-bit
+registers, and bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x57434401
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x00003030
+     - 7:0 ``SIDELOBE_LEVEL``, 15:8 ``CFAR_ALPHA`` (1/16 units), 31:16 reserved (read 0)
+   * - 0x008
+     - ``CONTROL``
+     - WO
+     - 0
+     - 0 ``CLEAR``: write 1 to clear the core's sticky bits and counters
+   * - 0x00C
+     - ``XFER``
+     - RO
+     - 0
+     - 0 configuration transfer pending, 1 clear pending
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - 7:0 sticky error bits, 8 close busy, 9 core in reset, 10 snapshot valid
+   * - 0x014
+     - ``PING``
+     - RO
+     - 0
+     - 15:0 ping number of the last header, 31:16 pings sent
+   * - 0x020 + 4 k
+     - ``COUNT[k]``
+     - RO
+     - 0
+     - 15:0 counter of error ``k`` (saturating), 31:16 read 0
+
+Sticky error bits and their counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Name
+     - Counted event
+   * - 0
+     - ``SHORT_LINE``
+     - a line ended with fewer than 32 beats
+   * - 1
+     - ``STRAY_BEAT``
+     - a beat outside a line was ignored
+   * - 2
+     - ``LINE_RATE``
+     - a line was ignored for its rate
+   * - 3
+     - ``NO_HEADER``
+     - a line came before the first header
+   * - 4
+     - ``RUN_DROP``
+     - a run found the run queue full
+   * - 5
+     - ``LABEL_FULL``
+     - a run found no free label
+   * - 6
+     - ``OVERRUN``
+     - a ping was lost because its half was busy
+   * - 7
+     - ``REGION_STALL``
+     - a region beat waited 1,024 cycles or more for ``region_ready``
+       (counted once per beat)
+
+``apb_pslverr`` is high for an address outside the map and for a write to a
+read-only register. Such a write changes nothing, and such a read returns 0.
+
+The core's status (``STATUS`` bits 7:0 and 8, ``PING``, ``COUNT``) is read
+from a snapshot that the core refreshes continuously. A read returns the last
+complete snapshot, which is at most about 20 ``pclk`` cycles old. While
+``rst_n`` is low, and after it until the first snapshot after the reset has
+arrived, these registers read as their reset values with ``STATUS`` bit 10
+low. ``STATUS`` bit 9 shows the core reset as seen in the ``pclk`` domain.
+
+A ``CONFIG`` write is sent to the core by a transfer, which ``XFER`` bit 0
+shows as pending. A write during a transfer is sent by the next transfer, so
+the core always ends with the last value written. ``CLEAR`` is sent the same
+way and clears the sticky bits and counters once, in the cycle the transfer
+arrives. Events in that same cycle are lost.
+
+Resets
+------
+
+Each reset acts on its own domain only, with asynchronous assertion and a
+release synchronized by two flip-flops.
+
+``rst_n`` clears the whole core: the pipeline, the run queue, the labeler,
+every ping and close in progress, the settings copy and the status. Beats are
+ignored while it is low and ``mask_valid`` and ``region_valid`` stay low. Any
+record beat in progress is abandoned. The memories keep their contents, which
+no later result depends on. After the release, the next header starts ping 0
+of half 0 and lines before it count as ``NO_HEADER``. The register file keeps
+``CONFIG``, and a transfer of ``CONFIG`` to the core starts by itself once
+the core is out of reset. Until it completes the core uses the default
+``CONFIG`` values.
+
+``presetn`` clears the register file to its reset values. No transfer is
+taken while it is low or in the two ``pclk`` cycles of its release: an access
+waits with ``apb_pready`` low. When it ends, a transfer of the default
+``CONFIG`` to the core starts by itself, so the core takes the defaults from
+its next header on. The core's sticky bits and counters are kept.
+
+A configuration or status transfer that loses its partner to a reset is
+abandoned and starts again when both sides are out of reset. The receiver of
+a transfer keeps its last complete value: a reset on the sending side never
+loads a mix of old and new bits.
+
+Each reset must be held low for at least 4 ``pclk`` cycles (160 ns), which is
+also at least 12 ``clk`` cycles. This lets the other domain see it through
+its two-flop synchronizer before it ends.
+
+An access in the first ``pclk`` cycle after ``presetn`` ends waits until the
+register file is out of reset and then completes. A read of core status in
+the first cycle after ``rst_n`` ends returns the reset values. A beat in the
+first ``clk`` cycle after ``rst_n`` ends is ignored, because the core's
+synchronized reset is still asserted for two cycles.
+
+Test mode
+---------
+
+With ``test_mode`` high, both reset synchronizers are bypassed so that the
+pins ``rst_n`` and ``presetn`` act directly, and with ``scan_en`` high every
+clock gate is open. The chains are stitched by the layout flow. Scan shift
+runs both clocks at 20 MHz.

@@ -1,0 +1,296 @@
+WCD design plan
+===============
+
+The block is one flat level, ``wcd``, on sky130A with the sky130_fd_sc_hd
+cells and nine SRAM macros, clocked at 78 MHz. Its behaviour at the ports and
+registers is in the interface specification. This page describes how it is
+built: the units and their interfaces, memories, clocks and resets, the
+floorplan and the budgets they are sized from.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Memory
+   * - range gate
+     - ``wcd_range_gate``
+     - registers the beat, frames lines, counts lines, zeroes gated lines,
+       captures the ping's settings into the header token
+     -
+   * - sidelobe mask
+     - ``wcd_sidelobe``
+     - writes the line and finds its peak, reads it back 34 cycles after each
+       beat entered and zeroes beams below peak minus level
+     - SL0, SL1
+   * - CFAR
+     - ``wcd_cfar``, ``LANES`` copies of ``wcd_cfar_lane``
+     - 6 reference and 1 guard cell each side, one beat of look-ahead
+     -
+   * - run builder
+     - ``wcd_run_builder``
+     - turns each beat's flags into runs, up to four ending in one beat
+     -
+   * - run queue
+     - ``wcd_run_queue``
+     - 128 entries in four banks of 32, four writes and one read a cycle
+     - flip-flops
+   * - labeler
+     - ``wcd_labeler``
+     - 8-connected run labeling with a union-find table
+     - LBL_RUN, LBL_EQ (writes)
+   * - record slices
+     - ``wcd_region``, four ``wcd_region_slice``
+     - read-modify-write of one record word each
+     - RGN0 to RGN3
+   * - end of ping
+     - ``wcd_ping_close``
+     - flattens the table, merges records, associates, sends records
+     - LBL_EQ, RGN0 to RGN3 (free cycles), ASSOC
+   * - registers
+     - ``wcd_apb_regs``, ``wcd_cdc``
+     - APB register file on ``pclk``, configuration and status crossings,
+       sticky bits and counters on ``clk``
+     -
+
+Wrappers hold every macro (``wcd_sram_256x32``, ``wcd_sram_512x32``), clock
+gate (``wcd_clock_gate``, sdlclkp with test enable) and synchronizer
+(``wcd_sync``, ``wcd_reset_sync``). The nine SRAM wrappers are instantiated
+in the top module as ``u_sl0``, ``u_sl1``, ``u_lbl_run``, ``u_lbl_eq``,
+``u_rgn0`` to ``u_rgn3`` and ``u_assoc``, so the floorplan finds them by
+name. A wrapper registers every read next to the macro, so read data is
+available from a flip-flop in the cycle after the request.
+
+Latency
+-------
+
+A beat taken at cycle 0 leaves on the mask stream at cycle 44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cumulative
+   * - input register, range gate
+     - 2
+     - 2
+   * - line write, beats 0 to 31
+     - 32
+     - 34
+   * - read-back of the beat (macro read, data register)
+     - 2
+     - 36
+   * - sidelobe compare
+     - 1
+     - 37
+   * - CFAR look-ahead of one beat, two sum stages, compare
+     - 4
+     - 41
+   * - align samples with flags, two repeater stages to the east edge
+     - 3
+     - 44
+
+This leaves 4 cycles of the 48 that the specification allows. The read-back
+of every input cycle happens exactly 34 cycles after the write of that
+cycle. Because each input cycle holds at most one beat or one header, the
+read port of the line buffer never sees two requests in one cycle, and a
+header token can be kept in the line buffer like a beat (in a spare
+address) so that it comes out in order with the beats.
+
+Internal interfaces
+-------------------
+
+Settings token
+~~~~~~~~~~~~~~
+
+The range gate turns a header into a token beat whose 64-bit data is:
+bits 15:0 ping number, 24:16 minimum slant range, 39:32 sidelobe level,
+47:40 CFAR factor. The level and factor come from the core's settings copy
+(``cfg_level``, ``cfg_alpha`` from ``wcd_cdc``). The token then follows the
+beats through the sidelobe mask and the CFAR.
+
+Run entries
+~~~~~~~~~~~
+
+The run builder hands the run queue up to four 57-bit entries a cycle
+(``run_valid[3:0]``, ``run_entry0`` to ``run_entry3``, in raster order). A
+token is always alone in its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Run entry
+     - Token entry
+   * - 15:0
+     - intensity
+     - ping number of the new ping
+   * - 30:16
+     - beam sum
+     - runs dropped by the queue since the previous token (queue fills in)
+   * - 38:31
+     - last beam ``e``
+     - 0
+   * - 46:39
+     - first beam ``s``
+     - 0
+   * - 55:47
+     - line number
+     - 0
+   * - 56
+     - 0
+     - 1
+
+The queue drops a run when it holds more than 124 entries, so four entries
+stay free for tokens, which are never dropped. The labeler pops one entry a
+cycle from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may
+look at the entry behind the head (``queue_next_valid``,
+``queue_next_entry``).
+
+Labeler
+~~~~~~~
+
+The labeler keeps the runs of the previous line in LBL_RUN (start, end and
+label, 25 bits, two halves of 128 entries by line parity) and a flat alias
+table in flip-flops: for each of the 256 labels of the live ping, the live
+root it belongs to. A label read from LBL_RUN is translated through the alias
+table before it is compared, so a label that an earlier union of the same or
+the previous walk has merged away always yields its live root (design review
+finding R1). A union points the larger root at the smaller one. It updates
+every alias entry that pointed at the larger root in the same cycle, and
+writes ``eq[larger] = smaller`` to LBL_EQ for the close. A new label writes
+``eq[label] = label``.
+
+The walk of line ``l`` against line ``l - 1`` has a current run ``C`` and the
+next unread previous run ``P``. In each cycle:
+
+1. ``P`` is consumed if it starts no later than ``C.end + 1`` (or no current
+   run is left). If it touches ``C``, its root is folded into ``C``'s group,
+   keeping the smaller root and recording the union.
+2. ``C`` retires in the same cycle if the previous run after the one just
+   consumed starts after ``C.end + 1`` (or none is left). A retired run takes
+   its group's root as label, or a new label if it touched nothing, and is
+   written to LBL_RUN. The next current run starts with the root of the last
+   consumed previous run if that run touches it.
+
+A walk of ``m`` previous and ``n`` current runs therefore takes at most
+``max(m, n) + 1`` cycles. The cycle after the last retirement of a walk may
+already consume the first previous run of the next walk.
+
+The labeler broadcasts each retired run to the slices: ``label_valid``,
+``label_new`` (the run created its label), ``label_id[8:0]`` (bit 8 is the
+ping half), ``label_line``, ``label_start``, ``label_end``,
+``label_intensity``, ``label_beam_sum``, and passes each token on with the
+ending ping's figures (ping number, labels used, labeled runs, dropped runs,
+the two drop flags, whether the ending ping was lost).
+
+Record slices
+~~~~~~~~~~~~~
+
+Slice ``k`` keeps word ``Wk`` of every record in RGNk: it reads the word on
+port 1, adds the run's contribution and writes it on port 0 two cycles later.
+Writes in flight are forwarded to a read of the same label, including a write
+in the same cycle as the read. A run with ``label_new`` writes a fresh word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Fields
+     - Run contribution
+   * - 0
+     - ``area``, ``line_last``
+     - length, line
+   * - 1
+     - ``intensity``, ``beam_min``
+     - intensity, start
+   * - 2
+     - ``beam_moment``, ``beam_max``
+     - beam sum, end
+   * - 3
+     - ``range_moment``, ``line_first``
+     - length x (line - ``line_first``), line when new
+
+The slices give the close engine one read and one write port of each RGN
+macro in every cycle that the live ping leaves free, the same cycle for all
+four.
+
+End of ping
+~~~~~~~~~~~
+
+When a token has left the slices, the ping before it is queued for closing.
+At most one ping closes while one more waits. The close engine works in
+passes over the closing half:
+
+1. flatten: for each label in ascending order, read its parent from LBL_EQ,
+   and for a non-root read the parent's already flattened root and write it
+   back. Each root's label is written to the upper bits of entry ``k`` for
+   region ``k``.
+2. merge: for each non-root label in ascending order, add its record into its
+   root's record. The range moment is re-based:
+   ``R_root + R_label + area_label * (line_first_label - line_first_root)``.
+3. summary: for each region, read its record and write a 32-bit summary
+   (``beam_min``, ``beam_max``, ``line_first / 2``, ``line_last / 2``) to
+   ASSOC in the ping's half.
+4. associate and send, eight regions at a time: load eight summaries, read
+   the previous ping's summaries two a cycle on both ASSOC ports, and then
+   send the eight regions' beats.
+
+The summary beat is sent first, before pass 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Unit
+     - Ports used
+   * - ``u_sl0``, ``u_sl1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - sidelobe mask, beams 0 to 3 and 4 to 7 of each beat
+     - write 0, read 1
+   * - ``u_lbl_run``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - labeler, previous and current line
+     - write 0, read 1
+   * - ``u_lbl_eq``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - union-find table (labeler writes, close reads and writes)
+     - write 0, read 1
+   * - ``u_rgn0`` to ``u_rgn3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - one record word each
+     - write 0, read 1
+   * - ``u_assoc``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - summaries of the previous and current ping
+     - both ports
+
+The macros return read data after the falling edge, so about 5 ns of the
+cycle is left after a read at the slow corner. Every read is registered next
+to the macro before any logic. Their timing views are typical only, so every
+figure that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs every unit and the macros. ``pclk`` runs only the APB register
+file. Configuration moves from ``pclk`` to ``clk`` by a request and
+acknowledge handshake (two-flop synchronizers on both toggles) with the data
+held stable in the ``pclk`` domain. The core copy has no reset and is loaded
+only when a request arrives, from a load enable that changes only at clock
+edges. Status moves back the same way as a snapshot. Both sides restart a
+transfer after either reset.
+
+Scan and clock gating are built in. There are eight chains, seven on ``clk``
+and one on ``pclk``. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
+every clock gate is open through its test enable, and the reset
+synchronizers are bypassed. In ``func`` both are 0 by case analysis.
