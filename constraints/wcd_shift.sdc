@@ -1,0 +1,68 @@
+# wcd scan shift mode
+
+# Shift clocks
+# The tester drives both clock ports at 20 MHz from one source, so clk and
+# pclk are timed together here, the handshake paths included.
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.38 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# Scan on
+# Both test inputs are held high while shifting. The scan muxes select the
+# chains, every clock gate is open through its test enable, and the reset
+# synchronizers are bypassed so the tester drives both resets.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they get twice the cells' derate at
+# every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+# Slew limit
+# As in functional mode, this stands in for the SRAMs' 0.04 ns pin limit.
+set_max_transition 0.75 [current_design]
+
+# Scan ports
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# Functional ports
+# The tester holds them while shifting. They keep loose budgets so that the
+# paths into the functional data pins stay timed.
+set core_inputs [get_ports {beam_valid beam_first beam_header beam_data* region_ready}]
+set core_outputs [get_ports {mask_valid mask_first mask_data* mask_detect* region_valid region_data* region_last}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$apb -max 10.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 10.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# Resets
+# Through the bypass, rst_n and presetn reach every register's asynchronous
+# reset pin directly and change only while the clocks stand still, so they get
+# a bound of one shift period and no hold check.
+set_max_delay -ignore_clock_latency 50.0 -from [get_ports {rst_n presetn}]
+# The tester changes the resets with both clocks stopped, so there is no hold relation.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
