@@ -1,0 +1,95 @@
+# Inputs and paths shared by the layout stages
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set kit_dir [env_or KIT_DIR build/kit]
+if {![file exists $kit_dir/kit.tcl]} {
+    puts "ERROR: no kit set-up in $kit_dir, build it first"
+    exit 1
+}
+source $kit_dir/kit.tcl
+
+set design [env_or DESIGN_NAME wcd]
+set results_dir [env_or RESULTS_DIR build/$design]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+file mkdir $results_dir $reports_dir
+
+# Runs repeat exactly only at a fixed thread count
+set_thread_count [env_or NUM_CORES 4]
+
+# Signal layers, read by every stage that routes or estimates wires
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Supply nets of the block
+set power_net VDD
+set ground_net VSS
+
+proc read_views {} {
+    read_lef $::kit_tech_lef
+    foreach lef $::kit_cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $::kit_macro_lefs {
+        read_lef $lef
+    }
+    read_liberty $::kit_lib_slow
+    foreach lib $::kit_macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_timing_setup {} {
+    read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+    source $::kit_layer_rc
+    set_dont_use $::kit_dont_use
+}
+
+proc load_stage {name} {
+    read_views
+    read_db $::results_dir/$name.odb
+    read_timing_setup
+}
+
+proc save_stage {name} {
+    write_db $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+}
+
+# Macros are found by master class, and one wrapper by its instance name
+proc block_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc wrapper_macro {wrapper} {
+    set found {}
+    foreach inst [block_instances] {
+        if {[regexp "(^|\\W)${wrapper}\\W+u_macro\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        puts "ERROR: expected one macro in $wrapper, found [llength $found]"
+        exit 1
+    }
+    return [lindex $found 0]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

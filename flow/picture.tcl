@@ -1,0 +1,57 @@
+# Pictures of a saved stage: layout, placement density and routing congestion
+# (openroad with QT_QPA_PLATFORM=offscreen)
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage [env_or PICTURE_STAGE 3_place]
+set picture_dir [env_or PICTURE_DIR $results_dir/pictures]
+file mkdir $picture_dir
+
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+read_def $results_dir/$stage.def
+
+# About 2000 pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[microns [$die dx]] / 2000.0}]
+
+# Layout
+save_image -resolution $resolution $picture_dir/$stage.png
+save_image -resolution $resolution \
+    -display_option [list "Nets/Power" false] \
+    -display_option [list "Nets/Ground" false] \
+    $picture_dir/${stage}_cells.png
+
+# Placement density
+# Heat maps fill only on request without a window, hence the rebuilds.
+gui::set_heatmap Placement GridX 20
+gui::set_heatmap Placement GridY 20
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement rebuild
+gui::dump_heatmap Placement $picture_dir/${stage}_density.csv
+save_image -resolution $resolution \
+    -display_option [list "Nets/Power" false] \
+    -display_option [list "Nets/Ground" false] \
+    -display_option [list "Heat Maps/Placement Density" true] \
+    $picture_dir/${stage}_density.png
+
+# Routing congestion
+# The heat map needs routes in this session, so global routing runs again
+# here with the trial's layers and adjustments.
+if {$stage ne "2_floorplan"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3-met4 0.1
+    global_route -allow_congestion
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_heatmap Routing rebuild
+    gui::dump_heatmap Routing $picture_dir/${stage}_congestion.csv
+    save_image -resolution $resolution \
+        -display_option [list "Nets/Power" false] \
+        -display_option [list "Nets/Ground" false] \
+        -display_option [list "Heat Maps/Routing Congestion" true] \
+        $picture_dir/${stage}_congestion.png
+}

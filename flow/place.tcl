@@ -1,0 +1,123 @@
+# Placement: global placement, repair, detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_floorplan
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Tie cells next to some cells break npc.2, so they keep a site free each side
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# Global placement
+# The free area is 45% full, so a target of 0.55 keeps every region under
+# the 60% that taps, the clock tree and repair can grow into.
+set place_density [env_or PLACE_DENSITY 0.55]
+global_placement -timing_driven -density $place_density
+
+# Repair
+estimate_parasitics -placement
+repair_tie_fanout -separation 2
+repair_design -case_ports
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+
+save_stage 3_place
+
+# Reports
+estimate_parasitics -placement
+set report [open $reports_dir/place.txt w]
+puts $report "wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $report "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+close $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/place_ends.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports_dir/place_path.txt
+
+# Density by region
+# Cell area over the row area in each part of the floorplan, named after the
+# macros around it. Parts are built from the macro outlines, so they follow
+# any change to the floorplan.
+proc box_of {wrapper} {
+    set box [[wrapper_macro $wrapper] getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx1 cy1 cx2 cy2
+set north_bottom [lindex [box_of u_rgn0] 1]
+set north_top [lindex [box_of u_rgn0] 3]
+set middle_bottom [lindex [box_of u_sl0] 1]
+set middle_top [lindex [box_of u_sl0] 3]
+set south_top [lindex [box_of u_rgn2] 3]
+set regions [list \
+    "north edge channel" [list $cx1 $north_top $cx2 $cy2] \
+    "channel 1" [list $cx1 $middle_top $cx2 $north_bottom] \
+    "pocket" [list [lindex [box_of u_sl1] 2] $middle_bottom [lindex [box_of u_lbl_run] 0] $middle_top] \
+    "channel 2" [list $cx1 $south_top $cx2 $middle_bottom] \
+    "south edge channel" [list $cx1 $cy1 $cx2 [lindex [box_of u_rgn2] 1]] \
+    "gap RGN0-LBL_EQ" [list [lindex [box_of u_rgn0] 2] $north_bottom [lindex [box_of u_lbl_eq] 0] $north_top] \
+    "gap LBL_EQ-RGN1" [list [lindex [box_of u_lbl_eq] 2] $north_bottom [lindex [box_of u_rgn1] 0] $north_top] \
+    "gap SL0-SL1" [list [lindex [box_of u_sl0] 2] $middle_bottom [lindex [box_of u_sl1] 0] $middle_top] \
+    "gap RGN2-RGN3" [list [lindex [box_of u_rgn2] 2] [lindex [box_of u_rgn2] 1] [lindex [box_of u_rgn3] 0] $south_top] \
+    "gap RGN3-ASSOC" [list [lindex [box_of u_rgn3] 2] [lindex [box_of u_rgn3] 1] [lindex [box_of u_assoc] 0] $south_top] \
+    "west strips" [list $cx1 $cy1 [lindex [box_of u_sl0] 0] $cy2] \
+    "east strips" [list [lindex [box_of u_lbl_run] 2] $cy1 $cx2 $cy2] \
+]
+
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set w [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set h [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    return [expr {($w > 0 && $h > 0) ? double($w) * $h : 0.0}]
+}
+
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cell_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set report [open $reports_dir/place_density.txt w]
+puts $report [format "%-20s %12s %12s %8s" region row_um2 cell_um2 density]
+foreach {name region} $regions {
+    set row_area 0.0
+    foreach box $row_boxes {
+        set row_area [expr {$row_area + [overlap $box $region]}]
+    }
+    set cell_area 0.0
+    foreach box $cell_boxes {
+        set cell_area [expr {$cell_area + [overlap $box $region]}]
+    }
+    set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+    set density [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+    puts $report [format "%-20s %12.0f %12.0f %7.1f%%" $name \
+        [expr {$row_area / $scale}] [expr {$cell_area / $scale}] $density]
+}
+close $report
+puts [exec cat $reports_dir/place_density.txt]
+
+# Global route trial
+# Only for the congestion figures; the saved database stays unrouted.
+if {[env_or ROUTE_TRIAL 1]} {
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3-met4 0.1
+    global_route -verbose -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+}
