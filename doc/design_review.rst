@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan added five more
+cases. Each finding below has the failing case, its severity, what the design
+does about it and the test or run that covers it. A bench run is named by
+its plusarg (``+test=NAME``), and its result is in the README's table of
+results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The previous line holds runs labeled 3, 4, 1, 4, 2, with label 4 a
+       plume with two legs. A walk that reads a label already merged away
+       writes a second union over the first, and one plume leaves as two
+       records.
+     - Every label read from the line store is translated through a flat
+       alias table of live roots, which a union updates in the same cycle
+       (plan, Labeler). The algorithm was built in the model and compared
+       with a flood fill first.
+     - model check of labeling against flood fill; bench run ``shapes``
+   * - R2
+     - serious
+     - Alternating lines of 128 one-beam runs at one line per 128 cycles.
+       A walk that takes one run from either line per cycle needs 256
+       cycles a line and the queue overflows.
+     - The walk consumes a previous run and retires a current run in the
+       same cycle, and successive walks overlap by one cycle, so a line
+       costs at most 128 cycles. The run queue has four banks of 32.
+     - bench run ``comb`` (no run dropped); model figures for cycles per
+       line and queue peak
+   * - R3
+     - serious
+     - A plume over 40 beams and 300 lines needs 129 bits with absolute
+       moments, more than one 128-bit record.
+     - The record is laid out word by word for 511 live lines, moments are
+       count-weighted and the range moment is relative to the region's
+       first line, re-based at the merge. Fields that can overflow saturate
+       with a flag (interface, Records).
+     - bench run ``largest``
+   * - R4
+     - serious
+     - A dense ping opens while the previous ping closes, and the close and
+       the labeler collide on the ports of LBL_EQ and RGN0 to RGN3.
+     - The live ping has priority on every shared port and the close uses
+       the free cycles. A ping that would reuse a half still closing is
+       lost and counted (interface, Ping halves and overrun).
+     - bench run ``dense``
+   * - R5
+     - serious
+     - A header right after the last beat of a line switches settings and
+       the ping half early, so the last line is processed with the next
+       ping's settings.
+     - The header becomes a token that travels in order with the beats and
+       runs and carries the ping's captured settings.
+     - bench run ``header``
+   * - R6
+     - serious
+     - The run queue alone is about 0.25 mm2 of scan flops, and the first
+       area estimate did not fit the pocket between the macros.
+     - Cell area is estimated with scan flops and the outline is sized from
+       it. No region is over 60% dense at placement.
+     - density map of the first placement (runs/)
+   * - R7
+     - moderate
+     - Channel 1 west of the SL0 to SL1 gap carried 164 nets against about
+       146 tracks.
+     - Inner channels grow with the corrected outline, beam pins sit at the
+       west end of an inner channel, and each slice gets only its own
+       fields.
+     - global-route congestion map of the first placement (runs/)
+   * - R8
+     - moderate
+     - The read address of each macro is split over three sides, and a
+       macro placed flush with the core edge put live pins on it.
+     - The floorplan takes pin sides from the LEF by query, keeps every
+       side with live pins off the core edge and leaves strips of at least
+       14 um.
+     - floorplan check in CI, seen to fail on a moved macro
+   * - R9
+     - moderate
+     - ``presetn`` falls just before the core loads a new setting, so the
+       core loads a mix of new and reset bits.
+     - The core copy has no reset and loads only on a transfer, from a load
+       enable that changes only at clock edges. The receiver keeps its last
+       complete value.
+     - bench runs ``cdc`` and ``resets``
+   * - R10
+     - moderate
+     - A 20-beat line followed at once by a good line: with both line
+       buffers on one port, read-back and write collide.
+     - Lines are written on port 0 and read back on port 1, in two address
+       halves.
+     - bench run ``framing``
+   * - R11
+     - moderate
+     - The limits set the cell ceiling at twice the planned 37,000.
+     - Not changed. The ceiling allows for synthesis settings, and the size
+       is held by the count by unit at the first synthesis.
+     - cell count by unit at the first synthesis (runs/)
+   * - R12
+     - minor
+     - A combinational APB read path has -0.38 ns of slack at every corner.
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops
+       loaded in the setup phase.
+     - bench run ``apb``; sign-off setup on the APB outputs
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Lines with 128 one-beam runs alternate with empty lines until all 256
+       labels of a ping are used. The next new run needs a 257th label,
+       which the plan did not define.
+     - The run gets no label and no record, is left out of the line store
+       and counts in ``LABEL_FULL``. The label counter never wraps into the
+       other half.
+     - bench run ``dense``
+   * - S2
+     - serious
+     - The sidelobe unit takes the old level at the header, then a
+       configuration transfer lands and the CFAR takes the new factor, so
+       one ping mixes two settings.
+     - The complete setting is captured once when the header is taken and
+       travels with the token.
+     - bench run ``header``
+   * - S3
+     - serious
+     - ``rst_n`` falls just before the edge at which the core copy loads,
+       and an asynchronously reset load enable tears the copy. After power
+       up, a header before any transfer applies random settings.
+     - The load enable changes only at clock edges, a full transfer starts
+       by itself after either reset, and the core uses the defaults until
+       the first transfer after its reset completes.
+     - bench run ``cdc``
+   * - S4
+     - serious
+     - An APB setup phase in the first ``pclk`` cycle after ``presetn`` ends
+       meets the register file still in reset, and the bus hangs or the
+       write is lost.
+     - ``apb_pready`` resets to 0 and the response flops load whenever
+       ``apb_psel`` is high and ``apb_pready`` is low, so the access waits
+       and then completes.
+     - bench run ``resets``
+   * - S5
+     - serious
+     - Previous runs at beams 0, 2 to 254 and current runs at 1, 3 to 255
+       take 129 cycles, and at one line per 128 cycles the queue overflows
+       after about 64 lines.
+     - Successive walks overlap by one cycle, and a line's end is seen from
+       the next entry without a marker cycle.
+     - bench run ``comb`` (at least 64 lines); model figures
