@@ -1,0 +1,38 @@
+# Command lines of the team's synthesis, layout and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Versions, part of every stage's signature
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
+
+# Synthesis
+SYNTH_ENV = WCD_KIT=$(KIT) WCD_TOP=$(TOP) WCD_RTL="$(RTL_FILES)" WCD_SDC=$(SDC_FUNC) \
+    WCD_OUT=$(BUILD) WCD_THREADS=$(NUM_CORES)
+SYNTH_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
+SYNTH_MODULES_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl modules
+
+# Layout stages
+# A checked run ends non-zero if the stage's own checks fail, and stops where
+# the tool would drop or guess something, such as a constraint that matches
+# nothing. Allowed: STA-9790, an attribute of the SRAMs' Liberty that the
+# timer does not know and that carries no timing.
+LAYOUT_ALLOW = STA-9790
+LAYOUT_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) RESULTS_DIR=$(BUILD) \
+    REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC)
+layout_run = $(LAYOUT_ENV) $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
+layout_checked_run = $(LAYOUT_ENV) $(LAYPNR) --run-record $(2) --no-guess --allow $(LAYOUT_ALLOW) -threads $(NUM_CORES) \
+    -no_init -no_splash -exit $(1)
+
+# Netlist of a saved stage
+# Physical-only cells (taps, decaps, fill) carry no logic and are left out.
+netlist_run = printf '%s\n' 'source $(KIT)/kit.tcl' 'read_lef $$::kit_tech_lef' \
+    'foreach lef [concat $$::kit_cell_lefs $$::kit_macro_lefs] { read_lef $$lef }' \
+    'read_liberty $$::kit_lib_slow' 'foreach lib $$::kit_macro_libs { read_liberty $$lib }' \
+    'read_db $(1)' 'write_verilog -remove_cells {*tapvpwrvgnd* *decap* *fill*} $(2)' \
+    | $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit /dev/stdin
+
+# Equivalence
+EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) \
+    WCD_RTL="$(RTL_FILES)" WCD_THREADS=$(NUM_CORES) WCD_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
