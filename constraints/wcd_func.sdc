@@ -27,9 +27,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Drivers and loads
-set data_inputs [get_ports {beam_* region_ready apb_* rst_n presetn scan_en test_mode scan_in*}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {clk pclk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # Slew limit

@@ -1,0 +1,156 @@
+# wcd block: kit, synthesis, layout, equivalence and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *=.*/\1/p' flow/config.mk)
+
+export PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+
+BUILD := build/$(DESIGN_NAME)
+KIT := build/kit
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SDC_FUNC := constraints/wcd_func.sdc
+SDC_SHIFT := constraints/wcd_shift.sdc
+SIGNOFF_CONFIG := signoff/wcd.toml
+
+# Sources from the design description
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+TOP ?= $(call design_field,["top"])
+RTL_FILES ?= $(call design_field,["files"])
+
+# Stage signatures
+# A stage runs again when the content of its inputs or its settings change,
+# never for a date alone. Each signature holds the inputs' hashes, and is
+# rewritten only when they differ from the last run's.
+define signature
+mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(3); } > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all kit synth floorplan place cts route final equiv early ci signoff clean FORCE
+all: place
+
+# Kit set-up
+KIT_INPUTS = flow/kit/setup.tcl
+$(STAMPS)/kit.sig: FORCE
+	@$(call signature,$@,PDK_ROOT=$(PDK_ROOT),$(KIT_INPUTS))
+$(STAMPS)/kit.done: $(STAMPS)/kit.sig
+	tclsh flow/kit/setup.tcl $(KIT) | tee $(LOGS)/0_kit.log
+	touch $@
+kit: $(STAMPS)/kit.done
+
+# Synthesis
+KIT_VIEWS = $(KIT)/kit.tcl $(KIT)/layer_rc.tcl $(wildcard $(KIT)/lib/*.lib $(KIT)/lef/*.lef)
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(KIT_VIEWS)
+$(STAMPS)/synth.sig: $(STAMPS)/kit.done FORCE
+	@$(call signature,$@,TOP=$(TOP) THREADS=$(NUM_CORES),$(SYNTH_INPUTS))
+$(STAMPS)/synth.done: $(STAMPS)/synth.sig
+	rm -rf $(BUILD)/synth_stages
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	$(SYNTH_MODULES_RUN) 2>&1 | tee $(LOGS)/1_synth_modules.log
+	touch $@
+synth: $(STAMPS)/synth.done
+
+# Floorplan, power grid and scan swap
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
+    $(wildcard flow/common.tcl flow/floorplan*.tcl flow/pdn*.tcl flow/scan*.tcl)
+$(STAMPS)/floorplan.sig: $(STAMPS)/synth.done FORCE
+	@$(call signature,$@,THREADS=$(NUM_CORES),$(FLOORPLAN_INPUTS))
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sig
+	$(call layout_checked_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.record.json) 2>&1 | tee $(LOGS)/2_floorplan.log
+	touch $@
+floorplan: $(STAMPS)/floorplan.done
+
+# Global placement, repair and detailed placement
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
+    $(wildcard flow/common.tcl flow/place*.tcl flow/scan*.tcl)
+$(STAMPS)/place.sig: $(STAMPS)/floorplan.done FORCE
+	@$(call signature,$@,THREADS=$(NUM_CORES),$(PLACE_INPUTS))
+$(STAMPS)/place.done: $(STAMPS)/place.sig
+	$(call layout_checked_run,flow/place.tcl,$(LOGS)/3_place.record.json) 2>&1 | tee $(LOGS)/3_place.log
+	touch $@
+place: $(STAMPS)/place.done
+
+# Later stages, run once their scripts exist
+define later_stage
+$(STAMPS)/$(2).sig: $(STAMPS)/$(3).done FORCE
+	@$$(call signature,$$@,THREADS=$(NUM_CORES),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
+$(STAMPS)/$(2).done: $(STAMPS)/$(2).sig
+	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
+	$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) 2>&1 | tee $$(LOGS)/$(1)_$(2).log
+	touch $$@
+$(2): $(STAMPS)/$(2).done
+endef
+$(eval $(call later_stage,4,cts,place,3_place.odb))
+$(eval $(call later_stage,5,route,cts,4_cts.odb))
+$(eval $(call later_stage,6,final,route,5_route.odb))
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_RECIPE = mkdir -p $(BUILD)/equiv; \
+    $(call netlist_run,$(BUILD)/3_place.odb,$(BUILD)/3_place.v) 2>&1 | tee $(LOGS)/3_place_netlist.log; \
+    $(EQUIV_RUN) $(BUILD)/3_place.v $(BUILD)/equiv 2>&1 | tee $(LOGS)/equiv.log
+equiv: $(STAMPS)/place.done
+	$(EQUIV_RECIPE)
+
+# Constraints and taps on the placed design
+EARLY_RECIPE = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/wcd-early -j $(NUM_CORES)
+early: $(STAMPS)/place.done
+	$(EARLY_RECIPE)
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
+CHECK_RECIPE = test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check script in flow/"; exit 1; }; \
+    case "$(FLOORPLAN_CHECK)" in \
+        *.py) $(PYTHON) $(FLOORPLAN_CHECK) ;; \
+        *.tcl) $(call layout_run,$(FLOORPLAN_CHECK)) ;; \
+        *) ./$(FLOORPLAN_CHECK) ;; \
+    esac
+check-floorplan: $(STAMPS)/place.done
+	$(CHECK_RECIPE)
+
+# Continuous integration
+# Each step runs even when an earlier one failed, and a step that cannot run
+# counts as failed. Steps after the flow use its results and never rebuild.
+CI_STEPS = ci-front ci-flow ci-equiv ci-early ci-floorplan-check
+PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
+    || { echo "no placed design from this run"; exit 1; }
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check-floorplan $(CI_STEPS)
+ci-front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/wcd-ci -j $(NUM_CORES)
+ci-flow: place
+ci-equiv:
+	@$(PLACED)
+	$(EQUIV_RECIPE)
+ci-early:
+	@$(PLACED)
+	$(EARLY_RECIPE)
+ci-floorplan-check:
+	@$(PLACED)
+	$(CHECK_RECIPE)
+
+# Full sign-off
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+clean:
+	rm -rf $(BUILD) $(KIT)
