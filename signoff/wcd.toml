@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/wcd/1_synth.v"
+def = "build/wcd/6_final.def"
+gds = "build/wcd/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -12,6 +14,7 @@ sdc = ["constraints/wcd_func.sdc"]
 name = "shift"
 sdc = ["constraints/wcd_shift.sdc"]
 
+# run-time views with antenna gate area on every input
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
@@ -20,6 +23,11 @@ lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty asks for 0.04 ns of slew at its address and mask pins, which no cell of the library meets; the design-wide 0.75 ns limit of the SDC holds there"
+
+# neighbouring blocks on the same die
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
@@ -31,3 +39,36 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of each clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "test_mode bypasses both reset synchronizers while shifting, so the tester drives every asynchronous reset pin directly, and only with the clocks stopped"
+
+# configuration and status handshakes between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cdc.cfg_req", "u_cdc.cfg_ack", "u_cdc.status_req", "u_cdc.status_ack"]
+reason = "request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_cdc.cfg_held", "u_cdc.status_held"]
+reason = "held words, loaded by the receiving side only after its synchronized request and kept stable until the acknowledge returns"
+
+# scan, swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains; the RTL ties scan_out low"
