@@ -8,9 +8,13 @@ EQCHECK ?= eqcheck
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
 
 # Synthesis
+# It stops at whatever it would drop or guess, such as an undriven output or
+# a constraint that names nothing. SYNTH_ALLOW lists messages that may pass.
+SYNTH_ALLOW ?=
 SYNTH_ENV = WCD_KIT=$(KIT) WCD_TOP=$(TOP) WCD_RTL="$(RTL_FILES)" WCD_SDC=$(SDC_FUNC) \
     WCD_OUT=$(BUILD) WCD_THREADS=$(NUM_CORES)
-SYNTH_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
+SYNTH_RUN = $(SYNTH_ENV) $(GATESYN) --run-record $(LOGS)/1_synth.record.json --no-guess \
+    $(if $(SYNTH_ALLOW),--allow $(SYNTH_ALLOW)) tools/synth.tcl
 SYNTH_MODULES_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl modules
 
 # Layout stages
