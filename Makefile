@@ -28,9 +28,11 @@ RTL_FILES ?= $(call design_field,["files"])
 # A stage runs again when the content of its inputs or its settings change,
 # never for a date alone. Each signature holds the inputs' hashes, and is
 # rewritten only when they differ from the last run's.
+# The command lines themselves count as settings.
+quote = '$(subst ','"'"',$(1))'
 define signature
 mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
-{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(3); } > $(1).new
+{ echo $(call quote,$(TOOL_VERSIONS)); echo $(call quote,$(2)); sha256sum $(3); } > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -50,7 +52,7 @@ kit: $(STAMPS)/kit.done
 KIT_VIEWS = $(KIT)/kit.tcl $(KIT)/layer_rc.tcl $(wildcard $(KIT)/lib/*.lib $(KIT)/lef/*.lef)
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(KIT_VIEWS)
 $(STAMPS)/synth.sig: $(STAMPS)/kit.done FORCE
-	@$(call signature,$@,TOP=$(TOP) THREADS=$(NUM_CORES),$(SYNTH_INPUTS))
+	@$(call signature,$@,$(SYNTH_RUN) $(SYNTH_MODULES_RUN),$(SYNTH_INPUTS))
 $(STAMPS)/synth.done: $(STAMPS)/synth.sig
 	rm -rf $(BUILD)/synth_stages
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
@@ -61,27 +63,29 @@ synth: $(STAMPS)/synth.done
 # Floorplan, power grid and scan swap
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
     $(wildcard flow/common.tcl flow/floorplan*.tcl flow/pdn*.tcl flow/scan*.tcl)
+FLOORPLAN_RUN = $(call layout_checked_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.record.json)
 $(STAMPS)/floorplan.sig: $(STAMPS)/synth.done FORCE
-	@$(call signature,$@,THREADS=$(NUM_CORES),$(FLOORPLAN_INPUTS))
+	@$(call signature,$@,$(FLOORPLAN_RUN),$(FLOORPLAN_INPUTS))
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sig
-	$(call layout_checked_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.record.json) 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(FLOORPLAN_RUN) 2>&1 | tee $(LOGS)/2_floorplan.log
 	touch $@
 floorplan: $(STAMPS)/floorplan.done
 
 # Global placement, repair and detailed placement
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
     $(wildcard flow/common.tcl flow/place*.tcl flow/scan*.tcl)
+PLACE_RUN = $(call layout_checked_run,flow/place.tcl,$(LOGS)/3_place.record.json)
 $(STAMPS)/place.sig: $(STAMPS)/floorplan.done FORCE
-	@$(call signature,$@,THREADS=$(NUM_CORES),$(PLACE_INPUTS))
+	@$(call signature,$@,$(PLACE_RUN),$(PLACE_INPUTS))
 $(STAMPS)/place.done: $(STAMPS)/place.sig
-	$(call layout_checked_run,flow/place.tcl,$(LOGS)/3_place.record.json) 2>&1 | tee $(LOGS)/3_place.log
+	$(PLACE_RUN) 2>&1 | tee $(LOGS)/3_place.log
 	touch $@
 place: $(STAMPS)/place.done
 
 # Later stages, run once their scripts exist
 define later_stage
 $(STAMPS)/$(2).sig: $(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,THREADS=$(NUM_CORES),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
+	@$$(call signature,$$@,$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
 $(STAMPS)/$(2).done: $(STAMPS)/$(2).sig
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
 	$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) 2>&1 | tee $$(LOGS)/$(1)_$(2).log
