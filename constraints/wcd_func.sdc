@@ -68,13 +68,18 @@ set_max_delay -ignore_clock_latency 12.82 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports
-# The chains shift only in shift mode, so these budgets are loose. The chain
-# on pclk also takes its scan ports against clk, and the crossing bounds below
-# cover those paths.
-set_input_delay {*}$core -max 2.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Chains 0 to 6 run on clk and chain 7 on pclk. They shift only in shift
+# mode, so these budgets are loose.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 2.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 2.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$apb -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and pclk
 # Every path between the two clocks is a request or acknowledge into a

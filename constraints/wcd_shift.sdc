@@ -34,13 +34,20 @@ set_load 0.02 [all_outputs]
 set_max_transition 0.75 [current_design]
 
 # Scan ports
+# Chains 0 to 6 run on clk and chain 7 on pclk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
-set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$apb -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # Functional ports
 # The tester holds them while shifting. They keep loose budgets so that the
