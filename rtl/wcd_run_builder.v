@@ -1,0 +1,368 @@
+// Run builder: turns the detection flags of each line into run entries.
+// A beat waits one cycle for the first flag of the next beat, then three
+// stages of a segmented prefix sum give, for every beam, the intensity and
+// beam sum of its run within the beat. Each pair of beams holds at most one
+// run end, so the four pairs give up to four runs, which take over the part
+// carried from earlier beats and are packed to the low entries in order.
+module wcd_run_builder (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        cfar_valid,
+  input  wire        cfar_first,
+  input  wire        cfar_last,
+  input  wire        cfar_token,
+  input  wire [63:0] cfar_data,
+  input  wire [7:0]  cfar_detect,
+
+  output reg  [3:0]  run_valid,
+  output reg  [56:0] run_entry0,
+  output reg  [56:0] run_entry1,
+  output reg  [56:0] run_entry2,
+  output reg  [56:0] run_entry3
+);
+
+  // Beat held for the look-ahead
+  reg        hold_valid;
+  reg        hold_first;
+  reg        hold_last;
+  reg        hold_token;
+  reg [4:0]  hold_beat;
+  reg [7:0]  hold_flags;
+  reg [63:0] hold_data;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_first <= 1'b0;
+      hold_last  <= 1'b0;
+      hold_token <= 1'b0;
+      hold_beat  <= 5'd0;
+      hold_flags <= 8'd0;
+    end else begin
+      hold_valid <= cfar_valid;
+      hold_first <= cfar_valid & cfar_first;
+      hold_last  <= cfar_last;
+      hold_token <= cfar_token;
+      hold_flags <= cfar_valid ? cfar_detect : 8'd0;
+      if (cfar_valid)
+        hold_beat <= cfar_first ? 5'd0 : hold_beat + 5'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    hold_data <= cfar_data;
+  end
+
+  // Run ends, with the next beat's first flag
+  wire       continues = hold_valid & ~hold_last & cfar_valid & ~cfar_first & cfar_detect[0];
+  wire [7:0] run_end   = hold_flags & ~{continues, hold_flags[7:1]};
+
+  // Segmented prefix sums. At level L, position k holds the sum over its run
+  // within the 2^L beams ending at k, and linked[k] tells that the run goes on
+  // left of them. Beams left of the beat count as detected, so a run that
+  // reaches beam 0 links to whatever the previous beat carries.
+  wire [7:0]  linked0;
+  wire [63:0] sample0;
+  wire [63:0] beam0;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_level0
+      wire [2:0] position = k;
+      assign sample0[8*k+7:8*k] = hold_flags[k] ? hold_data[8*k+7:8*k] : 8'd0;
+      assign beam0[8*k+7:8*k]   = hold_flags[k] ? {hold_beat, position} : 8'd0;
+      if (k == 0) begin : g_edge
+        assign linked0[k] = hold_flags[k];
+      end else begin : g_inner
+        assign linked0[k] = hold_flags[k] & hold_flags[k-1];
+      end
+    end
+  endgenerate
+
+  // Level 1
+  reg        scan1_valid;
+  reg        scan1_first;
+  reg        scan1_token;
+  reg [4:0]  scan1_beat;
+  reg [15:0] scan1_ping;
+  reg [7:0]  scan1_end;
+  reg        scan1_open;
+  reg [7:0]  scan1_linked;
+  reg [71:0] scan1_sample;
+  reg [71:0] scan1_beam;
+  reg [23:0] scan1_start;
+
+  integer i;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan1_valid <= 1'b0;
+      scan1_first <= 1'b0;
+      scan1_token <= 1'b0;
+      scan1_end   <= 8'd0;
+      scan1_open  <= 1'b0;
+    end else begin
+      scan1_valid <= hold_valid;
+      scan1_first <= hold_first;
+      scan1_token <= hold_token;
+      scan1_end   <= run_end;
+      scan1_open  <= hold_flags[7] & ~run_end[7];
+    end
+  end
+
+  always @(posedge clk) begin
+    scan1_beat <= hold_beat;
+    scan1_ping <= hold_data[15:0];
+    for (i = 0; i < 8; i = i + 1) begin
+      if (i == 0) begin
+        scan1_linked[i]        <= linked0[i];
+        scan1_sample[9*i+:9]   <= {1'b0, sample0[8*i+:8]};
+        scan1_beam[9*i+:9]     <= {1'b0, beam0[8*i+:8]};
+        scan1_start[3*i+:3]    <= 3'd0;
+      end else begin
+        scan1_linked[i]        <= linked0[i] & linked0[i-1];
+        scan1_sample[9*i+:9]   <= {1'b0, sample0[8*i+:8]} + (linked0[i] ? {1'b0, sample0[8*(i-1)+:8]} : 9'd0);
+        scan1_beam[9*i+:9]     <= {1'b0, beam0[8*i+:8]} + (linked0[i] ? {1'b0, beam0[8*(i-1)+:8]} : 9'd0);
+        scan1_start[3*i+:3]    <= linked0[i] ? i[2:0] - 3'd1 : i[2:0];
+      end
+    end
+  end
+
+  // Level 2
+  reg        scan2_valid;
+  reg        scan2_first;
+  reg        scan2_token;
+  reg [4:0]  scan2_beat;
+  reg [15:0] scan2_ping;
+  reg [7:0]  scan2_end;
+  reg        scan2_open;
+  reg [7:0]  scan2_linked;
+  reg [79:0] scan2_sample;
+  reg [79:0] scan2_beam;
+  reg [23:0] scan2_start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan2_valid <= 1'b0;
+      scan2_first <= 1'b0;
+      scan2_token <= 1'b0;
+      scan2_end   <= 8'd0;
+      scan2_open  <= 1'b0;
+    end else begin
+      scan2_valid <= scan1_valid;
+      scan2_first <= scan1_first;
+      scan2_token <= scan1_token;
+      scan2_end   <= scan1_end;
+      scan2_open  <= scan1_open;
+    end
+  end
+
+  always @(posedge clk) begin
+    scan2_beat <= scan1_beat;
+    scan2_ping <= scan1_ping;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (i < 2) begin
+        scan2_linked[i]       <= scan1_linked[i];
+        scan2_sample[10*i+:10] <= {1'b0, scan1_sample[9*i+:9]};
+        scan2_beam[10*i+:10]   <= {1'b0, scan1_beam[9*i+:9]};
+        scan2_start[3*i+:3]    <= scan1_linked[i] ? 3'd0 : scan1_start[3*i+:3];
+      end else begin
+        scan2_linked[i]       <= scan1_linked[i] & scan1_linked[i-2];
+        scan2_sample[10*i+:10] <= {1'b0, scan1_sample[9*i+:9]} + (scan1_linked[i] ? {1'b0, scan1_sample[9*(i-2)+:9]} : 10'd0);
+        scan2_beam[10*i+:10]   <= {1'b0, scan1_beam[9*i+:9]} + (scan1_linked[i] ? {1'b0, scan1_beam[9*(i-2)+:9]} : 10'd0);
+        scan2_start[3*i+:3]    <= scan1_linked[i] ? scan1_start[3*(i-2)+:3] : scan1_start[3*i+:3];
+      end
+    end
+  end
+
+  // Level 3
+  reg        scan3_valid;
+  reg        scan3_first;
+  reg        scan3_token;
+  reg [4:0]  scan3_beat;
+  reg [15:0] scan3_ping;
+  reg [7:0]  scan3_end;
+  reg        scan3_open;
+  reg [7:0]  scan3_linked;
+  reg [87:0] scan3_sample;
+  reg [87:0] scan3_beam;
+  reg [23:0] scan3_start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan3_valid <= 1'b0;
+      scan3_first <= 1'b0;
+      scan3_token <= 1'b0;
+      scan3_end   <= 8'd0;
+      scan3_open  <= 1'b0;
+    end else begin
+      scan3_valid <= scan2_valid;
+      scan3_first <= scan2_first;
+      scan3_token <= scan2_token;
+      scan3_end   <= scan2_end;
+      scan3_open  <= scan2_open;
+    end
+  end
+
+  always @(posedge clk) begin
+    scan3_beat <= scan2_beat;
+    scan3_ping <= scan2_ping;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (i < 4) begin
+        scan3_linked[i]        <= scan2_linked[i];
+        scan3_sample[11*i+:11] <= {1'b0, scan2_sample[10*i+:10]};
+        scan3_beam[11*i+:11]   <= {1'b0, scan2_beam[10*i+:10]};
+        scan3_start[3*i+:3]    <= scan2_linked[i] ? 3'd0 : scan2_start[3*i+:3];
+      end else begin
+        scan3_linked[i]        <= scan2_linked[i] & scan2_linked[i-4];
+        scan3_sample[11*i+:11] <= {1'b0, scan2_sample[10*i+:10]} + (scan2_linked[i] ? {1'b0, scan2_sample[10*(i-4)+:10]} : 11'd0);
+        scan3_beam[11*i+:11]   <= {1'b0, scan2_beam[10*i+:10]} + (scan2_linked[i] ? {1'b0, scan2_beam[10*(i-4)+:10]} : 11'd0);
+        scan3_start[3*i+:3]    <= scan2_linked[i] ? scan2_start[3*(i-4)+:3] : scan2_start[3*i+:3];
+      end
+    end
+  end
+
+  // Part of the open run carried from earlier beats
+  reg        carry_open;
+  reg [15:0] carry_intensity;
+  reg [14:0] carry_beam_sum;
+  reg [7:0]  carry_start;
+
+  // Line count of the ping
+  reg [8:0]  line_count;
+  reg [8:0]  line_current;
+
+  wire [8:0] line_number = scan3_first ? line_count : line_current;
+
+  // One run end at most in each pair of beams
+  wire [3:0]   pair_found;
+  wire [223:0] pair_fields;
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_pair
+      wire        upper     = scan3_end[2*p+1];
+      wire [2:0]  position  = upper ? 2*p+1 : 2*p;
+      wire        reach     = carry_open & (upper ? scan3_linked[2*p+1] : scan3_linked[2*p]);
+      wire [10:0] sample    = upper ? scan3_sample[11*(2*p+1)+:11] : scan3_sample[11*(2*p)+:11];
+      wire [10:0] beam      = upper ? scan3_beam[11*(2*p+1)+:11]   : scan3_beam[11*(2*p)+:11];
+      wire [2:0]  start     = upper ? scan3_start[3*(2*p+1)+:3]    : scan3_start[3*(2*p)+:3];
+      wire [15:0] intensity = {5'd0, sample} + (reach ? carry_intensity : 16'd0);
+      wire [14:0] beam_sum  = {4'd0, beam} + (reach ? carry_beam_sum : 15'd0);
+      wire [7:0]  first     = reach ? carry_start : {scan3_beat, start};
+      assign pair_found[p] = scan3_valid & (scan3_end[2*p] | scan3_end[2*p+1]);
+      assign pair_fields[56*p+:56] = {line_number, first, scan3_beat, position, beam_sum, intensity};
+    end
+  endgenerate
+
+  wire reach_last = carry_open & scan3_linked[7];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_open      <= 1'b0;
+      carry_intensity <= 16'd0;
+      carry_beam_sum  <= 15'd0;
+      carry_start     <= 8'd0;
+      line_count      <= 9'd0;
+      line_current    <= 9'd0;
+    end else begin
+      carry_open <= scan3_valid & scan3_open;
+      if (scan3_valid & scan3_open) begin
+        carry_intensity <= {5'd0, scan3_sample[87:77]} + (reach_last ? carry_intensity : 16'd0);
+        carry_beam_sum  <= {4'd0, scan3_beam[87:77]} + (reach_last ? carry_beam_sum : 15'd0);
+        carry_start     <= reach_last ? carry_start : {scan3_beat, scan3_start[23:21]};
+      end
+
+      if (scan3_token) begin
+        line_count <= 9'd0;
+      end else if (scan3_first) begin
+        line_current <= line_count;
+        if (line_count != 9'd511)
+          line_count <= line_count + 9'd1;
+      end
+    end
+  end
+
+  // Runs by pair, or the token
+  reg         pair_token;
+  reg [15:0]  pair_ping;
+  reg [3:0]   pair_valid;
+  reg [223:0] pair_entry;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_token <= 1'b0;
+      pair_valid <= 4'd0;
+    end else begin
+      pair_token <= scan3_token;
+      pair_valid <= pair_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    pair_ping  <= scan3_ping;
+    pair_entry <= pair_fields;
+  end
+
+  // Packing to the low entries
+  wire [55:0] pair0 = pair_entry[55:0];
+  wire [55:0] pair1 = pair_entry[111:56];
+  wire [55:0] pair2 = pair_entry[167:112];
+  wire [55:0] pair3 = pair_entry[223:168];
+
+  wire [1:0] skip1 = {1'b0, pair_valid[0]};
+  wire [1:0] skip2 = {1'b0, pair_valid[0]} + {1'b0, pair_valid[1]};
+
+  reg [55:0] packed0;
+  reg [55:0] packed1;
+  reg [55:0] packed2;
+  reg [55:0] packed3;
+  reg [3:0]  packed_valid;
+
+  always @(*) begin
+    packed0 = pair3;
+    if (pair_valid[0])
+      packed0 = pair0;
+    else if (pair_valid[1])
+      packed0 = pair1;
+    else if (pair_valid[2])
+      packed0 = pair2;
+
+    packed1 = pair3;
+    if (pair_valid[1] & (skip1 == 2'd1))
+      packed1 = pair1;
+    else if (pair_valid[2] & (skip2 == 2'd1))
+      packed1 = pair2;
+
+    packed2 = pair3;
+    if (pair_valid[2] & (skip2 == 2'd2))
+      packed2 = pair2;
+
+    packed3 = pair3;
+
+    case (pair_valid)
+      4'b0000: packed_valid = 4'b0000;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000: packed_valid = 4'b0001;
+      4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: packed_valid = 4'b0011;
+      4'b1111: packed_valid = 4'b1111;
+      default: packed_valid = 4'b0111;
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= 4'd0;
+    end else begin
+      run_valid <= pair_token ? 4'b0001 : packed_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    run_entry0 <= pair_token ? {1'b1, 40'd0, pair_ping} : {1'b0, packed0};
+    run_entry1 <= {1'b0, packed1};
+    run_entry2 <= {1'b0, packed2};
+    run_entry3 <= {1'b0, packed3};
+  end
+
+endmodule
