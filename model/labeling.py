@@ -97,7 +97,7 @@ class Labeler:
         self.carry_pending = False
         self.walk_cycles[line] = 0
 
-    def step(self, current, line_done):
+    def step(self, current, line_done, allow_retire=True):
         """One cycle of the walk.
 
         current is the run at the head of the queue if it belongs to the
@@ -109,7 +109,6 @@ class Labeler:
         index = self.walk_index
         if current is None and not line_done:
             return False, None, False, False
-        self.walk_cycles[self.walk_line] += 1
 
         # the next current run starts with the last consumed root if it touches
         if self.carry_pending and current is not None:
@@ -129,7 +128,7 @@ class Labeler:
         self.walk_index = index
 
         retired = None
-        if current is not None and (index >= len(prev) or prev[index][0] > current.end + 1):
+        if allow_retire and current is not None and (index >= len(prev) or prev[index][0] > current.end + 1):
             retired = current
             label = self.group
             if label is None:
@@ -147,6 +146,8 @@ class Labeler:
             self.group = None
             self.carry_pending = True
 
+        if consumed or retired is not None:
+            self.walk_cycles[self.walk_line] += 1
         finished = line_done and current is None and index >= len(prev)
         if finished:
             self.prev = self.walk_out

@@ -23,6 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from labeling import LABELS, Labeler, Run, Token, close_ping  # noqa: E402
 
 LATENCY = 44
+LINE_PERIOD = 128
 RUN_DELAY = 43
 BEATS = 32
 LINE_RATE_CYCLES = 35
@@ -152,7 +153,9 @@ class Ping:
 
 
 class Model:
-    def __init__(self, events):
+    def __init__(self, events, overlap_retire=True, walk_drops=False):
+        self.overlap_retire = overlap_retire
+        self.walk_drops = walk_drops
         self.events = sorted(events, key=lambda event: event[0])
         self.mask = []
         self.pings = []
@@ -160,6 +163,8 @@ class Model:
         self.clears = []
         self.notes = []
         self.ready_changes = [(0, 1)]
+        self.line_starts = []
+        self.would_drop = 0
         self.config_writes = [(-10 ** 9, CONFIG_DEFAULT)]
 
     # Settings at a header
@@ -211,6 +216,7 @@ class Model:
                     self.count(cycle, LINE_RATE)
                 else:
                     starts.append(cycle)
+                    self.line_starts.append(cycle)
                 open_line = {"start": cycle, "last": cycle, "beats": [(cycle, data)], "ignored": ignored}
             elif kind in (KIND_BEAT, KIND_STRAY):
                 stray = open_line is None
@@ -304,6 +310,9 @@ class Model:
         self.half_owner = [None, None]
         self.ping = None
 
+        # The specification holds that legal input never fills the queue, so
+        # for legal input the walk's own timing only reports where it would.
+        legal = all(later - earlier >= LINE_PERIOD for earlier, later in zip(self.line_starts, self.line_starts[1:]))
         queue = deque()
         waiting = 0
         cycle = entries[0].ready if entries else 0
@@ -316,10 +325,12 @@ class Model:
                 waiting += 1
                 if isinstance(entry, Token):
                     queue.append(entry)
-                elif sum(1 for item in queue if isinstance(item, Run)) >= QUEUE_RUN_LIMIT:
+                elif len(queue) >= QUEUE_RUN_LIMIT and (self.walk_drops or not legal):
                     self.count(cycle, RUN_DROP)
                     self.pings[entry.ping].queue_drops += 1
                 else:
+                    if len(queue) >= QUEUE_RUN_LIMIT:
+                        self.would_drop += 1
                     queue.append(entry)
             self.queue_peak = max(self.queue_peak, len(queue))
 
@@ -334,19 +345,28 @@ class Model:
         return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.walk_line is not None
 
     def labeler_cycle(self, queue, cycle):
-        steps = 0
-        while steps < 2:
+        """One labeler cycle: at most one previous run read and one run retired.
+
+        A walk's last cycle, which only learns that the line has ended, is
+        shared with the next walk's first. With overlap_retire the next
+        walk may also read its first previous run in the cycle of the last
+        retirement, seeing its first run behind the head of the queue.
+        """
+        consumed_now = False
+        retired_now = False
+        while True:
             head = queue[0] if queue else None
             labeler = self.ping.labeler if self.ping is not None else None
             if labeler is not None and labeler.walk_line is not None:
                 current = head if isinstance(head, Run) and head.line == labeler.walk_line else None
                 line_done = head is not None and current is None
                 full_before = labeler.full_drops
-                progress, retired, finished, consumed = labeler.step(current, line_done)
-                if not progress:
+                progress, retired, finished, consumed = labeler.step(current, line_done, not retired_now)
+                if not progress or not (consumed or retired is not None or finished):
                     return
-                steps += 1
+                consumed_now |= consumed
                 if retired is not None:
+                    retired_now = True
                     queue.popleft()
                     if labeler.full_drops != full_before:
                         self.count(cycle, LABEL_FULL)
@@ -354,16 +374,22 @@ class Model:
                         self.retire_times.append(cycle)
                 if finished and not consumed:
                     continue
+                if consumed:
+                    return
+                following = queue[0] if queue else None
+                if (self.overlap_retire and following is not None
+                        and not (isinstance(following, Run) and following.line == labeler.walk_line)):
+                    continue
                 return
-            if head is None:
+            if head is None or retired_now and consumed_now:
                 return
             if isinstance(head, Token):
-                if not steps:
+                if not (consumed_now or retired_now):
                     queue.popleft()
                     self.start_ping(self.pings[head.ping], cycle)
                 return
             if self.ping.lost:
-                if not steps:
+                if not (consumed_now or retired_now):
                     queue.popleft()
                 return
             labeler.start_walk(head.line)
@@ -418,14 +444,26 @@ class Model:
                 + -(-regions // 8) * (8 + -(-previous_regions // 2) + 24) + 16)
         end_high = start_high + base
         while True:
-            # every live run may take the shared ports for up to three cycles
-            live = bisect_right(self.retire_times, end_high) - bisect_left(self.retire_times, start_high)
-            grown = start_high + base + self.low_cycles(start_high, end_high) + 3 * live
+            grown = start_high + base + self.low_cycles(start_high, end_high) + self.busy_cycles(start_high, end_high)
             if grown <= end_high:
                 break
             end_high = grown
         close["end"] = (end_low, end_high)
         return end_low, end_high
+
+    def busy_cycles(self, first, last):
+        """Cycles in which live runs may hold a shared port: a labeled run
+        holds them in the cycle it retires and the two after it."""
+        busy = 0
+        covered = first
+        for index in range(bisect_left(self.retire_times, first - 2), bisect_right(self.retire_times, last)):
+            retire = self.retire_times[index]
+            low = max(retire, covered)
+            high = min(retire + 3, last)
+            if high > low:
+                busy += high - low
+                covered = high
+        return busy
 
     # Results
     def finish(self):
@@ -517,8 +555,8 @@ def record_words(record):
     return word0, word1, word2, word3
 
 
-def run_model(events):
-    model = Model(events)
+def run_model(events, overlap_retire=True, walk_drops=False):
+    model = Model(events, overlap_retire, walk_drops)
     model.front_end()
     model.back_end()
     model.finish()
