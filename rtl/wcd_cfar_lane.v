@@ -31,17 +31,19 @@ module wcd_cfar_lane (
                          + {2'd0, right_present[2]} + {2'd0, right_present[3]}
                          + {2'd0, right_present[4]} + {2'd0, right_present[5]};
 
-  // Stage 1: sums of each side
-  reg [10:0] left_sum;
-  reg [10:0] right_sum;
-  reg [3:0]  cell_count;
-  reg [7:0]  sample_1;
+  // Stage 1: sums of three cells
+  reg [9:0] left_near;
+  reg [9:0] left_far;
+  reg [9:0] right_near;
+  reg [9:0] right_far;
+  reg [3:0] cell_count;
+  reg [7:0] sample_1;
 
   always @(posedge clk) begin
-    left_sum   <= {3'd0, left0} + {3'd0, left1} + {3'd0, left2}
-                + {3'd0, left3} + {3'd0, left4} + {3'd0, left5};
-    right_sum  <= {3'd0, right0} + {3'd0, right1} + {3'd0, right2}
-                + {3'd0, right3} + {3'd0, right4} + {3'd0, right5};
+    left_near  <= {2'd0, left3} + {2'd0, left4} + {2'd0, left5};
+    left_far   <= {2'd0, left0} + {2'd0, left1} + {2'd0, left2};
+    right_near <= {2'd0, right0} + {2'd0, right1} + {2'd0, right2};
+    right_far  <= {2'd0, right3} + {2'd0, right4} + {2'd0, right5};
     cell_count <= {1'b0, left_count} + {1'b0, right_count};
     sample_1   <= sample;
   end
@@ -51,7 +53,7 @@ module wcd_cfar_lane (
   reg [11:0] weighted_sample;
 
   always @(posedge clk) begin
-    reference_sum   <= {1'b0, left_sum} + {1'b0, right_sum};
+    reference_sum   <= {2'd0, left_near} + {2'd0, left_far} + {2'd0, right_near} + {2'd0, right_far};
     weighted_sample <= cell_count * sample_1;
   end
 

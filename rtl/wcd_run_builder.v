@@ -176,51 +176,94 @@ module wcd_run_builder (
     end
   end
 
-  // Level 3
-  reg        scan3_valid;
+  // Level 3, only at the run end of each pair and at beam 7
   reg        scan3_first;
   reg        scan3_token;
   reg [4:0]  scan3_beat;
   reg [15:0] scan3_ping;
-  reg [7:0]  scan3_end;
   reg        scan3_open;
-  reg [7:0]  scan3_linked;
-  reg [87:0] scan3_sample;
-  reg [87:0] scan3_beam;
-  reg [23:0] scan3_start;
+  reg [3:0]  scan3_found;
+  reg [3:0]  scan3_upper;
+  reg [3:0]  scan3_linked;
+  reg [43:0] scan3_sample;
+  reg [43:0] scan3_beam;
+  reg [11:0] scan3_start;
+  reg        scan3_last_linked;
+  reg [10:0] scan3_last_sample;
+  reg [10:0] scan3_last_beam;
+  reg [2:0]  scan3_last_start;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan3_valid <= 1'b0;
       scan3_first <= 1'b0;
       scan3_token <= 1'b0;
-      scan3_end   <= 8'd0;
       scan3_open  <= 1'b0;
+      scan3_found <= 4'd0;
     end else begin
-      scan3_valid <= scan2_valid;
       scan3_first <= scan2_first;
       scan3_token <= scan2_token;
-      scan3_end   <= scan2_end;
-      scan3_open  <= scan2_open;
+      scan3_open  <= scan2_valid & scan2_open;
+      for (i = 0; i < 4; i = i + 1)
+        scan3_found[i] <= scan2_valid & (scan2_end[2*i] | scan2_end[2*i+1]);
+    end
+  end
+
+  reg [3:0]  select_linked;
+  reg [39:0] select_sample;
+  reg [39:0] select_beam;
+  reg [11:0] select_start;
+  reg [3:0]  below_linked;
+  reg [39:0] below_sample;
+  reg [39:0] below_beam;
+  reg [11:0] below_start;
+
+  // Pair p takes its upper beam if the run ends there
+  always @(*) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (scan2_end[2*i+1]) begin
+        select_linked[i]        = scan2_linked[2*i+1];
+        select_sample[10*i+:10] = scan2_sample[10*(2*i+1)+:10];
+        select_beam[10*i+:10]   = scan2_beam[10*(2*i+1)+:10];
+        select_start[3*i+:3]    = scan2_start[3*(2*i+1)+:3];
+      end else begin
+        select_linked[i]        = scan2_linked[2*i];
+        select_sample[10*i+:10] = scan2_sample[10*(2*i)+:10];
+        select_beam[10*i+:10]   = scan2_beam[10*(2*i)+:10];
+        select_start[3*i+:3]    = scan2_start[3*(2*i)+:3];
+      end
+      if (i < 2) begin
+        below_linked[i]        = 1'b1;
+        below_sample[10*i+:10] = 10'd0;
+        below_beam[10*i+:10]   = 10'd0;
+        below_start[3*i+:3]    = 3'd0;
+      end else if (scan2_end[2*i+1]) begin
+        below_linked[i]        = scan2_linked[2*i-3];
+        below_sample[10*i+:10] = scan2_sample[10*(2*i-3)+:10];
+        below_beam[10*i+:10]   = scan2_beam[10*(2*i-3)+:10];
+        below_start[3*i+:3]    = scan2_start[3*(2*i-3)+:3];
+      end else begin
+        below_linked[i]        = scan2_linked[2*i-4];
+        below_sample[10*i+:10] = scan2_sample[10*(2*i-4)+:10];
+        below_beam[10*i+:10]   = scan2_beam[10*(2*i-4)+:10];
+        below_start[3*i+:3]    = scan2_start[3*(2*i-4)+:3];
+      end
     end
   end
 
   always @(posedge clk) begin
     scan3_beat <= scan2_beat;
     scan3_ping <= scan2_ping;
-    for (i = 0; i < 8; i = i + 1) begin
-      if (i < 4) begin
-        scan3_linked[i]        <= scan2_linked[i];
-        scan3_sample[11*i+:11] <= {1'b0, scan2_sample[10*i+:10]};
-        scan3_beam[11*i+:11]   <= {1'b0, scan2_beam[10*i+:10]};
-        scan3_start[3*i+:3]    <= scan2_linked[i] ? 3'd0 : scan2_start[3*i+:3];
-      end else begin
-        scan3_linked[i]        <= scan2_linked[i] & scan2_linked[i-4];
-        scan3_sample[11*i+:11] <= {1'b0, scan2_sample[10*i+:10]} + (scan2_linked[i] ? {1'b0, scan2_sample[10*(i-4)+:10]} : 11'd0);
-        scan3_beam[11*i+:11]   <= {1'b0, scan2_beam[10*i+:10]} + (scan2_linked[i] ? {1'b0, scan2_beam[10*(i-4)+:10]} : 11'd0);
-        scan3_start[3*i+:3]    <= scan2_linked[i] ? scan2_start[3*(i-4)+:3] : scan2_start[3*i+:3];
-      end
+    scan3_upper <= {scan2_end[7], scan2_end[5], scan2_end[3], scan2_end[1]};
+    for (i = 0; i < 4; i = i + 1) begin
+      scan3_linked[i]        <= select_linked[i] & below_linked[i];
+      scan3_sample[11*i+:11] <= {1'b0, select_sample[10*i+:10]} + (select_linked[i] ? {1'b0, below_sample[10*i+:10]} : 11'd0);
+      scan3_beam[11*i+:11]   <= {1'b0, select_beam[10*i+:10]} + (select_linked[i] ? {1'b0, below_beam[10*i+:10]} : 11'd0);
+      scan3_start[3*i+:3]    <= select_linked[i] ? below_start[3*i+:3] : select_start[3*i+:3];
     end
+    scan3_last_linked <= scan2_linked[7] & scan2_linked[3];
+    scan3_last_sample <= {1'b0, scan2_sample[79:70]} + (scan2_linked[7] ? {1'b0, scan2_sample[39:30]} : 11'd0);
+    scan3_last_beam   <= {1'b0, scan2_beam[79:70]} + (scan2_linked[7] ? {1'b0, scan2_beam[39:30]} : 11'd0);
+    scan3_last_start  <= scan2_linked[7] ? scan2_start[11:9] : scan2_start[23:21];
   end
 
   // Part of the open run carried from earlier beats
@@ -235,28 +278,22 @@ module wcd_run_builder (
 
   wire [8:0] line_number = scan3_first ? line_count : line_current;
 
-  // One run end at most in each pair of beams
-  wire [3:0]   pair_found;
+  // Runs that began in an earlier beat take over the carried part
   wire [223:0] pair_fields;
 
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_pair
-      wire        upper     = scan3_end[2*p+1];
-      wire [2:0]  position  = upper ? 2*p+1 : 2*p;
-      wire        reach     = carry_open & (upper ? scan3_linked[2*p+1] : scan3_linked[2*p]);
-      wire [10:0] sample    = upper ? scan3_sample[11*(2*p+1)+:11] : scan3_sample[11*(2*p)+:11];
-      wire [10:0] beam      = upper ? scan3_beam[11*(2*p+1)+:11]   : scan3_beam[11*(2*p)+:11];
-      wire [2:0]  start     = upper ? scan3_start[3*(2*p+1)+:3]    : scan3_start[3*(2*p)+:3];
-      wire [15:0] intensity = {5'd0, sample} + (reach ? carry_intensity : 16'd0);
-      wire [14:0] beam_sum  = {4'd0, beam} + (reach ? carry_beam_sum : 15'd0);
-      wire [7:0]  first     = reach ? carry_start : {scan3_beat, start};
-      assign pair_found[p] = scan3_valid & (scan3_end[2*p] | scan3_end[2*p+1]);
+      wire        reach     = carry_open & scan3_linked[p];
+      wire [2:0]  position  = 2*p + {2'd0, scan3_upper[p]};
+      wire [15:0] intensity = {5'd0, scan3_sample[11*p+:11]} + (reach ? carry_intensity : 16'd0);
+      wire [14:0] beam_sum  = {4'd0, scan3_beam[11*p+:11]} + (reach ? carry_beam_sum : 15'd0);
+      wire [7:0]  first     = reach ? carry_start : {scan3_beat, scan3_start[3*p+:3]};
       assign pair_fields[56*p+:56] = {line_number, first, scan3_beat, position, beam_sum, intensity};
     end
   endgenerate
 
-  wire reach_last = carry_open & scan3_linked[7];
+  wire reach_last = carry_open & scan3_last_linked;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,11 +304,11 @@ module wcd_run_builder (
       line_count      <= 9'd0;
       line_current    <= 9'd0;
     end else begin
-      carry_open <= scan3_valid & scan3_open;
-      if (scan3_valid & scan3_open) begin
-        carry_intensity <= {5'd0, scan3_sample[87:77]} + (reach_last ? carry_intensity : 16'd0);
-        carry_beam_sum  <= {4'd0, scan3_beam[87:77]} + (reach_last ? carry_beam_sum : 15'd0);
-        carry_start     <= reach_last ? carry_start : {scan3_beat, scan3_start[23:21]};
+      carry_open <= scan3_open;
+      if (scan3_open) begin
+        carry_intensity <= {5'd0, scan3_last_sample} + (reach_last ? carry_intensity : 16'd0);
+        carry_beam_sum  <= {4'd0, scan3_last_beam} + (reach_last ? carry_beam_sum : 15'd0);
+        carry_start     <= reach_last ? carry_start : {scan3_beat, scan3_last_start};
       end
 
       if (scan3_token) begin
@@ -296,7 +333,7 @@ module wcd_run_builder (
       pair_valid <= 4'd0;
     end else begin
       pair_token <= scan3_token;
-      pair_valid <= pair_found;
+      pair_valid <= scan3_found;
     end
   end
 
