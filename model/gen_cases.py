@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import shapes  # noqa: E402
 from wcd_model import (KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
                        KIND_HEADER, KIND_READY, KIND_STRAY, expected_files, pack, run_model,
                        stim_word, write_hex)
@@ -224,9 +225,146 @@ def framing():
     return case
 
 
+def drawing(cells, rng, low=60, high=250):
+    """An image function for a cell set: cells get random levels, the rest 0.
+    With CFAR_ALPHA 0 and SIDELOBE_LEVEL 255 every drawn cell is detected."""
+    levels = {cell: rng.randint(low, high) for cell in cells}
+
+    def image(line):
+        return [levels.get((line, beam), 0) for beam in range(256)]
+    return image
+
+
+def comb_image(rng, first_odd):
+    def image(line):
+        odd = (line % 2 == 1) != first_odd
+        return [rng.randint(80, 200) if beam % 2 == odd else 0 for beam in range(256)]
+    return image
+
+
+def comb():
+    case = Case("comb", 303, level=255, alpha=8)
+    rng = case.random
+    cycle = case.ping(320, 0x0C00, 511, comb_image(rng, False), 96)
+    # the close of the first ping gets no port cycles while a comb streams,
+    # so the second comb waits until it is done
+    cycle = case.ping(cycle + 64, 0x0C01, 511, comb_image(rng, True), 40, gap=1500)
+    case.header(cycle + 64, 0x0C02, 511)
+    return case
+
+
+def shapes_case():
+    case = Case("shapes", 404, level=255, alpha=0)
+    rng = case.random
+    first = (shapes.u_shape(top=2, left=2) | shapes.shift(shapes.w_shape(), lines=4, beams=50)
+             | shapes.shift(shapes.spiral(), lines=1, beams=110) | shapes.shift(shapes.comb_teeth(), lines=30, beams=0)
+             | shapes.shift(shapes.comb(6), lines=50) | shapes.box(40, 46, 150, 250))
+    cycle = case.ping(320, 0x5300, 511, drawing(first, rng), 58)
+    second = (shapes.plume_pair(top=3) | shapes.shift(shapes.stale_root(), lines=20, beams=100)
+              | shapes.shift(shapes.spiral(size=15, scale=4), lines=0, beams=180)
+              | shapes.shift(shapes.u_shape(height=20, width=60), lines=36, beams=8))
+    cycle = case.ping(cycle + 64, 0x5301, 511, drawing(second, rng), 62)
+    case.header(cycle + 64, 0x5302, 511)
+    return case
+
+
+def largest():
+    case = Case("largest", 505, level=255, alpha=0)
+    rng = case.random
+    cells = shapes.box(0, 510, 150, 255) | shapes.box(200, 499, 100, 139)
+    cycle = case.ping(320, 0x1A00, 511, drawing(cells, rng, 150, 250), 512)
+    case.header(cycle + 64, 0x1A01, 511)
+    return case
+
+
+def scattered(rng, lines, count, width=(1, 12), height=(1, 6)):
+    cells = set()
+    for _ in range(count):
+        top = rng.randint(0, lines - 1)
+        left = rng.randint(0, 250)
+        cells |= shapes.box(top, min(lines - 1, top + rng.randint(*height) - 1),
+                            left, min(255, left + rng.randint(*width) - 1))
+    return cells
+
+
+def dense():
+    case = Case("dense", 606, level=255, alpha=0)
+    rng = case.random
+
+    # 258 lone runs: the last two find no label, nor do the runs under them
+    dots = {(line, beam) for line in (0, 2, 4) for beam in range(0, 256, 3)}
+    dots |= {(5, 249), (5, 252), (5, 255)} | shapes.box(5, 5, 234, 244)
+    dots |= shapes.shift(scattered(rng, 40, 120), lines=8)
+    cycle = case.ping(320, 100, 511, drawing(dots, rng), 50)
+
+    # a light ping, long enough for the close of 256 labels
+    cycle = case.ping(cycle + 64, 101, 511, drawing(scattered(rng, 80, 40, (2, 8), (2, 12)), rng), 80)
+
+    # hold the records of ping 102, so that ping 104 finds its half busy
+    cycle = case.ping(cycle + 64, 102, 511, drawing(scattered(rng, 20, 30), rng), 20)
+    case.ready(cycle - 100, 0)
+    cycle = case.ping(cycle + 64, 103, 511, drawing(scattered(rng, 10, 12), rng), 10)
+    cycle = case.ping(cycle + 64, 104, 511, drawing(scattered(rng, 10, 12), rng), 10)
+    case.ready(cycle + 1500, 1)
+    cycle += 4000
+
+    # the ping after a lost ping associates with nothing
+    cycle = case.ping(cycle, 105, 511, drawing(scattered(rng, 20, 30), rng), 20)
+    case.header(cycle + 64, 106, 511)
+    return case
+
+
+def header():
+    case = Case("header", 707, level=255, alpha=16)
+    rng = case.random
+
+    def targets(line):
+        samples = background(rng, 20, 40)
+        for centre in (30, 90 + 2 * line, 160, 220):
+            blob(samples, rng, centre, 1 + line % 3, 110, 25)
+        return samples
+
+    cycle = case.ping(400, 1, 40, targets, 10)
+
+    # the last line of a ping, a CONFIG write two cycles before the header
+    # that follows the line at once: the write applies only from the next header
+    cycle = case.line(cycle, targets(10))
+    case.config(cycle - 2, 200, 40)
+    case.header(cycle, 2, 6)
+    cycle += 96
+    for line in range(8):
+        case.line(cycle, targets(line))
+        cycle += LINE_PERIOD
+
+    # the write before the header above applies at the next one
+    cycle = case.ping(cycle + 400, 3, 511, targets, 10)
+
+    # a CONFIG write well before a header applies
+    case.config(cycle + 100, 100, 24)
+    cycle = case.ping(cycle + 500, 4, 8, targets, 10)
+    case.header(cycle + 64, 5, 511)
+    return case
+
+
+def queue():
+    case = Case("queue", 808, level=255, alpha=8)
+    case.checks = 4
+    rng = case.random
+    cycle = case.ping(320, 0x0E00, 511, comb_image(rng, False), 48, period=40)
+    cycle = case.ping(cycle + 64, 0x0E01, 511, comb_image(rng, True), 8, gap=6000)
+    case.header(cycle + 64, 0x0E02, 511)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "framing": framing,
+    "comb": comb,
+    "shapes": shapes_case,
+    "largest": largest,
+    "dense": dense,
+    "header": header,
+    "queue": queue,
 }
 
 
