@@ -113,8 +113,9 @@ def main(arguments):
           % (sum(samples) / len(samples), max(samples), len(samples)))
 
     iterations = 1500 if quick else 6000
-    single, _, _ = climb(rng, lambda a, b: walk_cost(a, b)[0], iterations)
-    print("largest single walk found by search: %d cycles" % single)
+    single, single_a, single_b = climb(rng, lambda a, b: walk_cost(a, b)[0], iterations)
+    _, m, n = walk_cost(single_a, single_b)
+    print("largest single walk found by search: %d cycles (m %d, n %d, max+1 %d)" % (single, m, n, max(m, n) + 1))
 
     def stream_cost(a, b):
         return walk_cost(a, b)[0] + walk_cost(b, a)[0]
@@ -124,22 +125,20 @@ def main(arguments):
           "%d a line after the one-cycle overlap" % (pair, (pair - 2 + 1) // 2))
 
     print()
-    print("Run queue at one line every %d cycles (entries, tokens included)" % LINE_PERIOD)
+    print("Run queue at one line every %d cycles (entries, tokens included). The next walk"
+          " starts in the cycle of the last retirement (retire) or the cycle after it (after)." % LINE_PERIOD)
     streams = [("comb, 511 lines", [comb_bits(line % 2) for line in range(511)], 1),
                ("random density 0.5, 200 lines", [random_bits(rng, 0.5) for _ in range(200)], 1),
                ("searched worst pair, 511 lines", [worst_a if line % 2 else worst_b for line in range(511)], 1)]
     for name, lines, pings in streams:
-        model = queue_run(lines, pings=pings)
-        _, counts = model.counters()
-        print("%-34s peak %3d, RUN_DROP %d, LABEL_FULL %d"
-              % (name, model.queue_peak, counts[RUN_DROP], counts[LABEL_FULL]))
-
-    # the plan's overlap alone: the next walk starts only in the cycle after the last retirement
-    model = queue_run([comb_bits(line % 2) for line in range(511)], overlap_retire=False)
-    drops = [cycle for cycle, kind in model.counted if kind == RUN_DROP]
-    first_line = (drops[0] - 320 - 64) // LINE_PERIOD if drops else None
-    print("%-34s peak %3d, RUN_DROP %d, first drop in line %s"
-          % ("comb, overlap after retirement only", model.queue_peak, len(drops), first_line))
+        for overlap_retire in (True, False):
+            model = queue_run(lines, pings=pings, overlap_retire=overlap_retire)
+            _, counts = model.counters()
+            drops = [cycle for cycle, kind in model.counted if kind == RUN_DROP]
+            first_line = (drops[0] - 320 - 64) // LINE_PERIOD if drops else "-"
+            print("%-34s %-9s peak %3d, RUN_DROP %4d from line %3s, LABEL_FULL %d"
+                  % (name, "retire" if overlap_retire else "after", model.queue_peak, counts[RUN_DROP],
+                     first_line, counts[LABEL_FULL]))
 
     print()
     print("Close time of the specification's formula")
