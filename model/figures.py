@@ -7,7 +7,6 @@
 import random
 import sys
 
-import shapes
 from labeling import Run, label_lines
 from wcd_model import (KIND_CONFIG, KIND_FIRST, KIND_BEAT, KIND_HEADER, KIND_END, LABEL_FULL,
                        RUN_DROP, pack, run_model)

@@ -20,7 +20,7 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from labeling import LABELS, Labeler, Run, Token, close_ping  # noqa: E402
+from labeling import Labeler, Run, Token, close_ping  # noqa: E402
 
 LATENCY = 44
 LINE_PERIOD = 128
@@ -161,7 +161,6 @@ class Model:
         self.pings = []
         self.counted = []
         self.clears = []
-        self.notes = []
         self.ready_changes = [(0, 1)]
         self.line_starts = []
         self.would_drop = 0
