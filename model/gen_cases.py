@@ -84,8 +84,8 @@ class Case:
         write_hex(os.path.join(folder, "final.hex"), final, 8, HEADER)
         closes = model.closes
         if model.would_drop:
-            print("%s: the walk's timing drops %d runs of legal input, which the specification "
-                  "says never happens; expected values keep them" % (self.name, model.would_drop))
+            print("%s: played cycle by cycle, the walk needs %d run queue entries for this legal "
+                  "input; expected values keep every run, as the specification says" % (self.name, model.queue_peak))
         print("%-9s %6d cycles %6d stim %6d mask %5d region  pings %d (closed %d, lost %d)  "
               "labels %s  status %02x  counts %s  queue peak %d"
               % (self.name, end, len(self.events), len(mask), len(region), len(model.pings),
