@@ -295,11 +295,11 @@ detected, so runs of the next line cannot join a region through it. The
 label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
-Runs are queued between the CFAR and the labeler. The queue holds 128 runs.
-A run that finds the queue full is dropped in the same way and counts in
-``RUN_DROP`` and in the ping's dropped runs. Legal input never fills the
-queue: the labeler takes at most 128 cycles for any line with its predecessor
-(Rates).
+Runs are queued between the CFAR and the labeler. The queue holds 128
+entries and takes a run only while it holds fewer than 124, so that a header
+token always finds room. A run that finds the queue full is dropped in the
+same way and counts in ``RUN_DROP`` and in the ping's dropped runs. Lines at
+the legal rate with the line patterns of Rates never fill the queue.
 
 Records
 ~~~~~~~
@@ -488,7 +488,7 @@ previous ping takes at most
 
 ``2n + 2(n - R) + R + ceil(R/8) * (8 + ceil(Rp/2) + 24) + 16``
 
-cycles. For ``n = R = Rp = 256`` this is 5,680 cycles, or about 45 lines at
+cycles. For ``n = R = Rp = 256`` this is 5,904 cycles, or about 46 lines at
 the fastest line rate. Cycles in which the live ping uses a shared port add
 one cycle each.
 
@@ -497,10 +497,16 @@ Rates
 
 The labeler walks the runs of each line against the runs of the line before,
 taking one run of the line before and retiring one run of the current line in
-a cycle. A line with ``m`` runs in the line before and ``n`` runs takes at
-most ``max(m, n) + 1`` cycles, and successive walks overlap by one cycle, so
-a stream of lines costs at most 128 cycles a line. The mask stream needs 32
-cycles a line (``LANES = 8``).
+a cycle. A run of the line before and a run of the current line that end
+together are taken in the same cycle, so a walk of ``m`` runs against ``n``
+costs between ``max(m, n)`` and ``m + n`` cycles. The worst legal pattern of
+the plan, alternating lines of 128 one-beam runs offset by one beam, costs
+129 and 128 cycles, and successive walks overlap by one cycle, so that
+stream keeps up with one line every 128 cycles. Random dense lines cost about
+75 cycles. Note that adversarial line pairs exist that cost more than 128
+cycles each (136 is the largest found by the reference model); a long stream
+of them fills the queue, and the runs that find it full are dropped and
+counted. The mask stream needs 32 cycles a line (``LANES = 8``).
 
 APB registers
 -------------

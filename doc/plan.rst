@@ -146,7 +146,7 @@ token is always alone in its cycle.
      - 0
      - 1
 
-The queue drops a run when it holds more than 124 entries, so four entries
+The queue drops a run when it holds 124 entries or more, so four entries
 stay free for tokens, which are never dropped. The labeler pops one entry a
 cycle from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may
 look at the entry behind the head (``queue_next_valid``,
@@ -178,9 +178,11 @@ next unread previous run ``P``. In each cycle:
    written to LBL_RUN. The next current run starts with the root of the last
    consumed previous run if that run touches it.
 
-A walk of ``m`` previous and ``n`` current runs therefore takes at most
-``max(m, n) + 1`` cycles. The cycle after the last retirement of a walk may
-already consume the first previous run of the next walk.
+A walk of ``m`` previous and ``n`` current runs therefore takes between
+``max(m, n)`` and ``m + n`` cycles, 129 for the worst comb. The end of a
+line's runs is seen from the entry behind the head of the queue, so it costs
+no cycle, and the cycle of the last retirement of a walk may already consume
+the first previous run of the next walk.
 
 The labeler broadcasts each retired run to the slices: ``label_valid``,
 ``label_new`` (the run created its label), ``label_id[8:0]`` (bit 8 is the
