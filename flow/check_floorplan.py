@@ -659,8 +659,8 @@ def check_scan(results, design, masters):
 
 # Cells that a chain or an enable tree may pass through, input to output
 PASS_THROUGH = [
-    (re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds)_"), "A", "X", False),
-    (re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_"), "A", "Y", True),
+    (re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf4s\d\d|dlygate4sd\d|dlymetal6s\ds)_"), "A", "X", False),
+    (re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_"), "A", "Y", True),
     (re.compile(r"^sky130_fd_sc_hd__dlx[tb][np]_"), "D", "Q", False),
 ]
 

@@ -39,13 +39,15 @@ save_image -resolution $resolution \
 
 # Routing congestion
 # The heat map needs routes in this session, so global routing runs again
-# here with the trial's layers and adjustments.
+# here with the trial's layers and adjustments. Its congestion rounds stop
+# after five, since spreading the last overflow took this router 13 minutes at
+# 24,000 cells, and the map is only to show where the trial's overflow lies.
 if {$stage ne "2_floorplan"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment met1 0.45
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3-met4 0.1
-    global_route -allow_congestion
+    global_route -allow_congestion -congestion_iterations 5
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
     gui::dump_heatmap Routing $picture_dir/${stage}_congestion.csv
