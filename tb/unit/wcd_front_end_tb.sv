@@ -2,6 +2,7 @@
 module wcd_front_end_tb;
 
   localparam LATENCY = 44;
+  localparam IN_FLIGHT = 44;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -24,6 +25,8 @@ module wcd_front_end_tb;
   bit [3:0]  expect_error[$];
   bit [56:0] expect_runs[$];
 
+  int       reset_at;
+  int       restart_at;
   bit [7:0] cfg_level_now = 8'h30;
   bit [7:0] cfg_alpha_now = 8'h30;
   int       next_ping = 0;
@@ -134,8 +137,9 @@ module wcd_front_end_tb;
       end
   endfunction
 
-  function automatic void golden();
-    int  total = stim_valid.size();
+  // One reset-free stretch of input. Lines and headers that are still in the
+  // pipeline at its end are lost to the reset that follows.
+  function automatic void golden(int begin_cycle, int end_cycle);
     bit  open = 0;
     bit  accepted = 0;
     bit  gated = 0;
@@ -150,21 +154,14 @@ module wcd_front_end_tb;
     int  accepted_starts[$];
     int  cycles[$];
     bit [63:0] beats[$];
-    for (int n = 0; n < total; n++) begin
-      expect_valid.push_back(0);
-      expect_first.push_back(0);
-      expect_data.push_back(0);
-      expect_detect.push_back(0);
-      expect_error.push_back(0);
-    end
-    for (int n = 0; n < total; n++) begin
+    for (int n = begin_cycle; n < end_cycle; n++) begin
       bit valid  = stim_valid[n];
       bit head   = valid & stim_header[n];
       bit first  = valid & stim_first[n] & ~head;
       bit beat   = valid & ~head;
       if (open && (!valid || first || head)) begin
         expect_error[n][0] = 1'b1;
-        if (accepted)
+        if (accepted && cycles[0] + IN_FLIGHT <= end_cycle)
           golden_line(cycles, beats, gated, this_line, line_level, line_alpha);
         open = 0;
       end
@@ -174,7 +171,8 @@ module wcd_front_end_tb;
         min_range = stim_data[n][8:0];
         ping_level = (n + 1 < total) ? stim_level[n+1] : stim_level[n];
         ping_alpha = (n + 1 < total) ? stim_alpha[n+1] : stim_alpha[n];
-        expect_runs.push_back({1'b1, 40'd0, stim_data[n][31:16]});
+        if (n + IN_FLIGHT <= end_cycle)
+          expect_runs.push_back({1'b1, 40'd0, stim_data[n][31:16]});
       end else if (first) begin
         int count = accepted_starts.size();
         open = 1;
@@ -198,7 +196,7 @@ module wcd_front_end_tb;
         cycles.push_back(n);
         beats.push_back(stim_data[n]);
         if (beats.size() == 32) begin
-          if (accepted)
+          if (accepted && cycles[0] + IN_FLIGHT <= end_cycle)
             golden_line(cycles, beats, gated, this_line, line_level, line_alpha);
           open = 0;
         end
@@ -206,6 +204,8 @@ module wcd_front_end_tb;
         expect_error[n][1] = 1'b1;
       end
     end
+    if (end_cycle == reset_at)
+      expect_error[end_cycle-1] = 4'd0;
   endfunction
 
   // Scenarios
@@ -305,6 +305,21 @@ module wcd_front_end_tb;
     header(0);
     line(32, 0);
     idle(40);
+
+    // reset with a line and a header in flight
+    idle(110);
+    line(32, 4);
+    header(7);
+    line(8, 0);
+    reset_at = stim_valid.size();
+    for (int c = 0; c < 12; c++)
+      push_cycle(c % 2, c == 0, c == 5, {$urandom, $urandom});
+    restart_at = stim_valid.size();
+    line(32, 0);
+    idle(30);
+    settings(8'd20, 8'd40);
+    header(100);
+    idle(5);
 
     // random traffic
     for (int p = 0; p < 12; p++) begin
@@ -477,9 +492,17 @@ module wcd_front_end_tb;
 
   initial begin
     build();
-    golden();
     total = stim_valid.size();
-    $display("%0d input cycles, %0d run entries expected", total, expect_runs.size());
+    for (int n = 0; n < total; n++) begin
+      expect_valid.push_back(0);
+      expect_first.push_back(0);
+      expect_data.push_back(0);
+      expect_detect.push_back(0);
+      expect_error.push_back(0);
+    end
+    golden(0, reset_at);
+    golden(restart_at, total);
+    $display("%0d input cycles, %0d run entries expected, reset from %0d to %0d", total, expect_runs.size(), reset_at, restart_at);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -539,6 +562,17 @@ module wcd_front_end_tb;
         tokens_seen++;
       else
         runs_seen += $countones(run_valid);
+
+      // reset in mid-traffic
+      if (m == reset_at)
+        rst_n = 1'b0;
+      if (m == restart_at)
+        rst_n = 1'b1;
+      if (m >= reset_at && m <= restart_at + 1 && (run_valid !== 4'd0 || err_short_line || err_stray_beat ||
+          err_line_rate || err_no_header)) begin
+        $display("cycle %0d: output during reset", m);
+        errors++;
+      end
 
       // inputs for the next rising edge
       if (m < total) begin
