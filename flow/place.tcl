@@ -16,9 +16,13 @@ set place_density [env_or PLACE_DENSITY 0.55]
 global_placement -timing_driven -density $place_density
 
 # Repair
+# Routed wires come out longer than the placement estimate, which left a few
+# nets up to 40% slower at the global route trial. The margins keep most of
+# them inside, and repair after global routing takes the rest. The case ports include scan_en, which reaches every flop.
 estimate_parasitics -placement
-repair_tie_fanout -separation 2
-repair_design -case_ports
+repair_tie_fanout -separation 2 $kit_tie_cell/HI
+repair_tie_fanout -separation 2 $kit_tie_cell/LO
+repair_design -case_ports -slew_margin 30 -cap_margin 20
 
 # Detailed placement
 detailed_placement
@@ -120,4 +124,13 @@ if {[env_or ROUTE_TRIAL 1]} {
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_tns -max -digits 3
+    set report [open $reports_dir/place_route_trial.txt w]
+    puts $report "wns_ns [format %.3f [sta::worst_slack -max]]"
+    puts $report "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+    close $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_route_trial_limits.txt
+
+    # The stage's own checks judge the saved placement, so its estimates
+    # come back once the trial's figures are written.
+    estimate_parasitics -placement
 }
