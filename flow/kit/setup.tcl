@@ -91,10 +91,11 @@ set dont_use [lsort -unique [concat [matching $names $excluded] $odd]]
 # The clock tree, hold repair and the scan swap place these cells later, and
 # latches and three-state drivers have no place in this design. Enable flops
 # are held back too, because their scan twins (sedfxtp) cost about 0.4 ns a
-# path at the slow corner against 0.18 ns for a plain flop and its mux.
+# path at the slow corner against 0.18 ns for a plain flop and its mux. Clock
+# gates stay free, since the RTL instantiates them and synthesis infers none.
 set reserved [matching $names [list ${prefix}clkbuf_* ${prefix}clkinv* ${prefix}clkdlybuf* \
-    ${prefix}dlygate* ${prefix}dlymetal* ${prefix}sdf* ${prefix}sedf* ${prefix}edf* ${prefix}dlclkp_* \
-    ${prefix}sdlclkp_* ${prefix}dlx* ${prefix}dlr* ${prefix}ebufn_* ${prefix}einv*]]
+    ${prefix}dlygate* ${prefix}dlymetal* ${prefix}sdf* ${prefix}sedf* ${prefix}edf* \
+    ${prefix}dlx* ${prefix}dlr* ${prefix}ebufn_* ${prefix}einv*]]
 set synth_dont_use {}
 foreach name $reserved {
     if {$name ni $dont_use} { lappend synth_dont_use $name }
