@@ -1,9 +1,9 @@
-// Run builder: turns the detection flags of each line into run entries.
-// A beat waits one cycle for the first flag of the next beat, then three
-// stages of a segmented prefix sum give, for every beam, the intensity and
-// beam sum of its run within the beat. Each pair of beams holds at most one
-// run end, so the four pairs give up to four runs, which take over the part
-// carried from earlier beats and are packed to the low entries in order.
+// Run builder, which turns the detection flags of each line into run entries.
+// A beat waits one cycle for the first flag of the next beat, and three
+// stages of a segmented prefix sum then give the intensity and beam sum of
+// every run within the beat. A pair of beams holds at most one run end, so
+// the four pairs give up to four runs, which add the part carried from
+// earlier beats and are packed into the low entries in order.
 module wcd_run_builder (
   input  wire        clk,
   input  wire        rst_n,
