@@ -296,22 +296,25 @@ module wcd_ping_close (
 
   // Write-backs to LBL_EQ
   // A root writes its label into byte 2 of entry k for region k, and a
-  // non-root writes its root into its parent field. Writes wait for cycles
-  // without a labeler write, and a write to the entry being read this cycle
-  // waits one more, because the macro does not define that read.
+  // non-root writes its root into its parent field. A write goes straight to
+  // the macro when the queue is empty, and is queued when the labeler writes
+  // in that cycle or when it hits the entry being read, because the macro
+  // does not define that read.
   reg [16:0] eq_write_entry [0:3];
   reg [1:0]  eq_write_head;
   reg [1:0]  eq_write_tail;
 
-  wire [16:0] eq_write_first  = eq_write_entry[eq_write_head];
+  wire [16:0] eq_write_new    = flat_e_root ? {1'b1, region_count[7:0], flat_e_label} :
+                                              {1'b0, flat_e_label, flat_root};
+  wire        eq_write_queued = (eq_write_count != 3'd0);
+  wire [16:0] eq_write_first  = eq_write_queued ? eq_write_entry[eq_write_head] : eq_write_new;
   wire        eq_write_upper  = eq_write_first[16];
   wire [7:0]  eq_write_index  = eq_write_first[15:8];
   wire [7:0]  eq_write_value  = eq_write_first[7:0];
   wire        eq_write_clash  = parent_read & (eq_write_index == flat_c_parent);
-  wire        eq_write_pop    = (eq_write_count != 3'd0) & ~eq_wr_en & ~eq_write_clash;
-  wire        eq_write_push   = flat_e_valid;
-  wire [16:0] eq_write_new    = flat_e_root ? {1'b1, region_count[7:0], flat_e_label} :
-                                              {1'b0, flat_e_label, flat_root};
+  wire        eq_write_ready  = (eq_write_queued | flat_e_valid) & ~eq_wr_en & ~eq_write_clash;
+  wire        eq_write_pop    = eq_write_ready & eq_write_queued;
+  wire        eq_write_push   = flat_e_valid & (eq_write_queued | ~eq_write_ready);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,7 +335,7 @@ module wcd_ping_close (
       eq_write_entry[eq_write_tail] <= eq_write_new;
   end
 
-  assign eq_p0_en    = eq_wr_en | eq_write_pop;
+  assign eq_p0_en    = eq_wr_en | eq_write_ready;
   assign eq_p0_we    = 1'b1;
   assign eq_p0_addr  = eq_wr_en ? eq_wr_addr : {close_half, eq_write_index};
   assign eq_p0_wmask = (~eq_wr_en & eq_write_upper) ? 4'b0100 : 4'b0011;

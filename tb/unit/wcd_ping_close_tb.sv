@@ -209,6 +209,7 @@ module wcd_ping_close_tb;
   bit        live_lost = 0;
   int        ping_number = 0;
 
+  int        close_bound = 0;
   int        errors = 0;
   int        beats_checked = 0;
   int        pings_expected = 0;
@@ -373,6 +374,13 @@ module wcd_ping_close_tb;
       expect_tail++;
     end
 
+    // Close time allowed with ready high and no live runs
+    begin
+      int rp = (linked && prev_exists) ? prev_regions : 0;
+      close_bound = 2 * label_total + 2 * (label_total - regions) + regions +
+                    ((regions + 7) / 8) * (8 + (rp + 1) / 2 + 24) + 16;
+    end
+
     // This ping becomes the previous one
     prev_exists = 1;
     prev_regions = regions;
@@ -455,20 +463,22 @@ module wcd_ping_close_tb;
       if (last > 255) last = 255;
       if ($urandom_range(0, 9) == 0 && line < 500)
         line = line + $urandom_range(1, 3);
-      if (label_total < labels && (label_total == 0 || choice < 30 || runs_left == 0)) begin
+      if (label_total < labels && (label_total == 0 || choice < 30)) begin
         add_label(line, first, last, $urandom_range(0, 65535));
-      end else if (label_total > 0 && choice < 30 + union_percent) begin
+      end else if (choice < 30 + union_percent) begin
         int a = find_root($urandom_range(0, label_total - 1));
         int b = find_root($urandom_range(0, label_total - 1));
         if (a != b)
           add_union(a, b);
-      end else if (label_total > 0) begin
+      end else if (runs_left > 0) begin
         int label = $urandom_range(0, label_total - 1);
         int burst = ($urandom_range(0, 3) == 0) ? $urandom_range(2, 6) : 1;
         for (int i = 0; i < burst && runs_left > 0; i++) begin
           add_run(label, line, first, last, $urandom_range(0, 65535));
           runs_left--;
         end
+      end else if (label_total < labels) begin
+        add_label(line, first, last, $urandom_range(0, 65535));
       end
       if ($urandom_range(0, 4) == 0)
         add_gap($urandom_range(1, 3));
@@ -594,6 +604,18 @@ module wcd_ping_close_tb;
     end
   end
 
+  // A write on port 0 and a read on port 1 of one address in one cycle is
+  // not defined by the macro, although its model returns the old word. The
+  // close never does it on LBL_EQ and ASSOC; on RGN the slices forward the
+  // write, so the read is allowed there.
+  int collisions = 0;
+  always @(posedge clk) begin
+    if (eq_p0_en && eq_p0_we && eq_p1_en && eq_p0_addr == eq_p1_addr)
+      collisions <= collisions + 1;
+    if (assoc_p0_en && assoc_p0_we && assoc_p1_en && assoc_p0_addr == assoc_p1_addr)
+      collisions <= collisions + 1;
+  end
+
   // Stream rule: a beat holds until taken
   reg        hold_valid = 0;
   reg [63:0] hold_data;
@@ -631,6 +653,19 @@ module wcd_ping_close_tb;
   int close_cycles;
   int stall_before;
 
+  // Send the token of a ping whose close meets neither live runs nor a stalled stream
+  task automatic timed_close(string name);
+    token_cycle = cycle + 1;
+    send_token(0, 0, 0);
+    wait_idle();
+    close_cycles = last_beat_cycle - token_cycle;
+    $display("FIGURE close_cycles_%0s %0d (limit %0d)", name, close_cycles, close_bound);
+    if (close_cycles > close_bound) begin
+      $display("ERROR: close of %0s took %0d cycles", name, close_cycles);
+      errors++;
+    end
+  endtask
+
   initial begin
     $display("wcd_ping_close_tb: start");
     repeat (5) @(negedge clk);
@@ -653,14 +688,12 @@ module wcd_ping_close_tb;
     add_label(7, 100, 120, 999);
     add_run(3, 8, 101, 119, 1000);
     drive_events();
-    send_token(3, 1, 0);
-    wait_idle();
+    timed_close("small");
 
     // Empty ping
     begin_ping();
     drive_events();
-    send_token(0, 0, 1);
-    wait_idle();
+    timed_close("empty");
 
     // Random pings, ready random
     for (int ping = 0; ping < 4; ping++) begin
@@ -675,29 +708,28 @@ module wcd_ping_close_tb;
     // Largest legal region and a chained region
     make_largest_ping();
     drive_events();
-    send_token(0, 0, 0);
-    wait_idle();
+    timed_close("largest");
 
     // Long chains and re-basing
     make_chain_ping(120);
     drive_events();
-    send_token(0, 0, 0);
-    wait_idle();
+    timed_close("chain");
 
-    // Close time with n = R = Rp = 256, ready high, no live runs
+    // Merge-bound close: 256 labels, a few regions
+    make_random_ping(256, 0, 60, 10);
+    drive_events();
+    timed_close("merges");
+
+    // Close time with n = R = Rp = 256. The specification's figure for this
+    // case, 5,680 cycles, is below its own formula (5,904), and is the limit.
     make_full_ping(0);
     drive_events();
-    send_token(0, 0, 0);
-    wait_idle();
+    timed_close("full_first");
     make_full_ping(5);
     drive_events();
-    token_cycle = cycle + 1;
-    send_token(0, 0, 0);
-    wait_idle();
-    close_cycles = last_beat_cycle - token_cycle;
-    $display("FIGURE close_cycles_256 %0d (limit 5680)", close_cycles);
+    timed_close("256");
     if (close_cycles > 5680) begin
-      $display("ERROR: close took %0d cycles", close_cycles);
+      $display("ERROR: close took %0d cycles, over 5,680", close_cycles);
       errors++;
     end
 
@@ -740,6 +772,10 @@ module wcd_ping_close_tb;
     repeat (20) @(negedge clk);
     if (sent_pulses != pings_expected) begin
       $display("ERROR: %0d pings sent, %0d expected", sent_pulses, pings_expected);
+      errors++;
+    end
+    if (collisions != 0) begin
+      $display("ERROR: %0d cycles wrote and read one address", collisions);
       errors++;
     end
     if (expect_head != expect_tail) begin
