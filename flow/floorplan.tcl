@@ -40,8 +40,11 @@ set middle_row {u_sl0 MX u_sl1 MX u_lbl_run MY}
 set south_row {u_rgn2 R0 u_rgn3 R0 u_assoc MY}
 
 # Every strip between a macro and the core edge is wider than the 14 um that
-# a row needs for taps, and the edge channels carry the write ports.
+# a row needs for taps. The north and south edge channels also carry the
+# write ports along the macros to the gaps. At 35 um they were the tightest
+# places of the first global route, so they get 55 um.
 set edge_strip 35.0
+set edge_channel 55.0
 set macro_halo 6.0
 
 proc macro_size {wrapper} {
@@ -83,8 +86,8 @@ set middle_x [list $x0 \
 set south_height [row_height_of $south_row]
 set middle_height [row_height_of $middle_row]
 set north_height [row_height_of $north_row]
-set channel [expr {($core_height - 2 * $edge_strip - $south_height - $middle_height - $north_height) / 2.0}]
-set south_y [expr {$core_margin_y + $edge_strip}]
+set channel [expr {($core_height - 2 * $edge_channel - $south_height - $middle_height - $north_height) / 2.0}]
+set south_y [expr {$core_margin_y + $edge_channel}]
 set middle_y [expr {$south_y + $south_height + $channel}]
 set north_y [expr {$middle_y + $middle_height + $channel}]
 
@@ -127,9 +130,11 @@ if {[llength [block_instances]] != 9} {
 
 # Soft blockages in the gaps
 # The placer fills the gaps between SRAMs with logic and global routing then
-# overflows at their mouths. A soft blockage keeps global placement out of the
-# middle of each gap, while the strips next to the macro pins stay open.
-set gap_open 25.0
+# overflows at their mouths. A soft blockage keeps global placement out of a
+# 40 um lane down the middle of each gap, while the strips next to the macro
+# pins stay open. A wider lane leaves too little room for a target density of
+# 0.55 once placement has buffered the design.
+set gap_lane 40.0
 proc gap_blockage {left right} {
     set left_box [[wrapper_macro $left] getBBox]
     set right_box [[wrapper_macro $right] getBBox]
@@ -137,12 +142,11 @@ proc gap_blockage {left right} {
     set east [$right_box xMin]
     set south [expr {min([$left_box yMin], [$right_box yMin])}]
     set north [expr {max([$left_box yMax], [$right_box yMax])}]
-    set open [dbu $::gap_open]
-    if {$east - $west > 2 * $open} {
-        set blockage [odb::dbBlockage_create [ord::get_db_block] \
-            [expr {$west + $open}] $south [expr {$east - $open}] $north]
-        $blockage setSoft
-    }
+    set middle [expr {($west + $east) / 2}]
+    set half [dbu [expr {$::gap_lane / 2}]]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {$middle - $half}] $south [expr {$middle + $half}] $north]
+    $blockage setSoft
 }
 
 foreach {left right} {u_rgn0 u_lbl_eq u_lbl_eq u_rgn1 u_sl0 u_sl1 u_rgn2 u_rgn3 u_rgn3 u_assoc} {
@@ -219,12 +223,20 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+# Outline that would give the starting utilization at 1.6 to 1, for the
+# outline that is frozen from the measured area
+set target_utilization 45.0
+set target_area [expr {$macro_area + 100.0 * $cell_area / $target_utilization}]
+set target_height [expr {sqrt($target_area / 1.6)}]
+set target_width [expr {1.6 * $target_height}]
 set report [open $reports_dir/floorplan.txt w]
 foreach {key value} [list \
     core_width_um $core_width core_height_um $core_height \
-    edge_strip_um $edge_strip row_gap_um $row_gap channel_um $channel \
+    edge_strip_um $edge_strip edge_channel_um $edge_channel row_gap_um $row_gap channel_um $channel \
     macro_halo_um $macro_halo cell_area_um2 $cell_area macro_area_um2 $macro_area \
-    core_area_um2 $core_area utilization_pct $utilization] {
+    core_area_um2 $core_area utilization_pct $utilization \
+    target_width_um $target_width target_height_um $target_height] {
     puts $report [format "%-16s %.2f" $key $value]
     puts [format "%-16s %.2f" $key $value]
 }
