@@ -1,0 +1,106 @@
+# Clock tree: build, time against the tree, repair setup and hold
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Views at both corners
+# Setup is judged at the slow corner and hold at the fast one. The SRAMs have
+# a typical view only, which serves both. The timer reads a library name only
+# once, so the fast corner gets a renamed run-time copy.
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $kit_lib_slow
+read_liberty -corner fast $kit_lib_fast
+file mkdir $results_dir/lib
+foreach lib $kit_macro_libs {
+    read_liberty -corner slow $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
+    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty -corner fast $copy
+}
+read_db $results_dir/3_place.odb
+
+# Constraints
+# scan_en is left free, so that the Q-to-SCD paths of the chains get hold
+# repair at the fast corner. It is a constant in both sign-off modes, and
+# half a period each way keeps its own tree out of setup and hold repair.
+set sdc_file [env_or SDC_FILE constraints/wcd_func.sdc]
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
+    set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+    set_input_delay $half_period -clock clk [get_ports scan_en]
+}
+read_constraints
+source $kit_layer_rc
+set_dont_use $kit_dont_use
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# Margins
+# Setup margins step down by stage to zero at sign-off, and the hold margin
+# covers the fast corner's spread between estimated and extracted wires.
+set setup_margin [env_or CTS_SETUP_MARGIN 0.30]
+set hold_margin [env_or CTS_HOLD_MARGIN 0.10]
+
+# Tree
+# The SRAM clock pins are sinks like the flops and the clock gates are
+# balanced against the free branches. Skew is bounded, or the builder spends
+# it on data paths and port registers leave the window of the sign-off limits.
+# No non-default rule is applied, because such rules on the tree's nets stop
+# later repair on a clock net (GRT-0183).
+set cts_max_slew [env_or CTS_MAX_SLEW 0.25]
+set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $kit_cts_buffers -root_buf $kit_cts_root \
+    -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
+report_cts -out_file $reports_dir/cts_tree.txt
+
+# Constraints against the tree
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC takes from the tree once it is built, so it is read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Repair
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+set report [open $reports_dir/cts.txt w]
+foreach scene {slow fast} {
+    foreach {key side} {setup -max hold -min} {
+        puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
+    }
+    puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+}
+close $report
+puts [exec cat $reports_dir/cts.txt]
+foreach scene {slow fast} {
+    report_clock_skew -scenes $scene -digits 3
+    report_clock_latency -scenes $scene -digits 3
+}
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/cts_setup_ends.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/cts_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_limits.txt
