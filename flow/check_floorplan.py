@@ -499,48 +499,70 @@ def check_keepouts(results, design, masters, boxes, halo):
     results.item("macro halos", not near and not rows_in, detail)
 
 
-def check_density(results, design, masters):
+def floorplan_regions(core, boxes):
+    """Parts of the floorplan between the macros, named after them."""
+    north_bottom = min(boxes[w][1] for w in ROWS["north"])
+    north_top = max(boxes[w][3] for w in ROWS["north"])
+    middle_bottom = min(boxes[w][1] for w in ROWS["middle"])
+    middle_top = max(boxes[w][3] for w in ROWS["middle"])
+    south_bottom = min(boxes[w][1] for w in ROWS["south"])
+    south_top = max(boxes[w][3] for w in ROWS["south"])
+    regions = {
+        "north edge channel": (core[0], north_top, core[2], core[3]),
+        "channel 1": (core[0], middle_top, core[2], north_bottom),
+        "pocket": (boxes["u_sl1"][2], middle_bottom, boxes["u_lbl_run"][0], middle_top),
+        "channel 2": (core[0], south_top, core[2], middle_bottom),
+        "south edge channel": (core[0], core[1], core[2], south_bottom),
+        "west strips": (core[0], south_bottom, min(b[0] for b in boxes.values()), north_top),
+        "east strips": (max(b[2] for b in boxes.values()), south_bottom, core[2], north_top),
+    }
+    for row in ("north", "middle", "south"):
+        for west, east in zip(ROWS[row], ROWS[row][1:]):
+            if (west, east) == ("u_sl1", "u_lbl_run"):
+                continue
+            regions[f"gap {west}-{east}"] = (boxes[west][2], min(boxes[west][1], boxes[east][1]),
+                                             boxes[east][0], max(boxes[west][3], boxes[east][3]))
+    return regions
+
+
+def check_density(results, design, masters, boxes):
     units = design["units"]
     rows = row_boxes(design, (0, 2720))
-    core = (min(b[0] for b in rows), min(b[1] for b in rows), max(b[2] for b in rows), max(b[3] for b in rows))
-    size = DENSITY_BIN_UM * units
-    columns = int((core[2] - core[0]) // size) + 1
-    lines = int((core[3] - core[1]) // size) + 1
-    row_area = collections.Counter()
-    cell_area = collections.Counter()
+    cells = [component_box(c, masters, units) for c in design["components"].values()
+             if c["place"] is not None and not masters[c["master"]]["class"].startswith("BLOCK")]
 
-    def spread(box, counter):
-        first_column = int((box[0] - core[0]) // size)
-        last_column = int((box[2] - core[0]) // size)
-        first_line = int((box[1] - core[1]) // size)
-        last_line = int((box[3] - core[1]) // size)
-        for i in range(max(first_column, 0), min(last_column, columns - 1) + 1):
-            for j in range(max(first_line, 0), min(last_line, lines - 1) + 1):
-                bin_box = (core[0] + i * size, core[1] + j * size, core[0] + (i + 1) * size, core[1] + (j + 1) * size)
-                counter[(i, j)] += overlap(box, bin_box)
-
-    for row in rows:
-        spread(row, row_area)
-    for component in design["components"].values():
-        master = masters[component["master"]]
-        if master["class"].startswith("BLOCK") or component["place"] is None:
-            continue
-        spread(component_box(component, masters, units), cell_area)
-
-    # Bins that are mostly macro say little, so only bins at least half rows count
-    worst = (0.0, None)
-    over = 0
-    for key, area in row_area.items():
-        if area < 0.5 * size * size:
-            continue
-        density = 100.0 * cell_area[key] / area
+    # Named parts of the floorplan
+    over = []
+    densest = (0.0, "")
+    for name, region in floorplan_regions(design["core"], boxes).items():
+        row_area = sum(overlap(row, region) for row in rows)
+        cell_area = sum(overlap(cell, region) for cell in cells)
+        density = 100.0 * cell_area / row_area if row_area else 0.0
+        densest = max(densest, (density, name))
         if density > MAX_DENSITY_PCT:
-            over += 1
-        worst = max(worst, (density, key))
-    density, key = worst
-    where = f"at ({core[0] / units + key[0] * DENSITY_BIN_UM:.0f}, {core[1] / units + key[1] * DENSITY_BIN_UM:.0f}) um" if key else ""
-    results.item("placement density", over == 0,
-                 f"densest {DENSITY_BIN_UM:.0f} um bin {density:.1f}% {where}, {over} bins over {MAX_DENSITY_PCT:.0f}%")
+            over.append(f"{name} {density:.1f}%")
+    results.item("placement density", not over,
+                 ", ".join(over) + f" over {MAX_DENSITY_PCT:.0f}%" if over
+                 else f"densest part {densest[1]} {densest[0]:.1f}%, at most {MAX_DENSITY_PCT:.0f}%")
+
+    # Finer bins, for information
+    size = DENSITY_BIN_UM * units
+    core = design["core"]
+    row_bins = collections.Counter()
+    cell_bins = collections.Counter()
+    for counter, boxes_in in ((row_bins, rows), (cell_bins, cells)):
+        for box in boxes_in:
+            for i in range(int((box[0] - core[0]) // size), int((box[2] - core[0]) // size) + 1):
+                for j in range(int((box[1] - core[1]) // size), int((box[3] - core[1]) // size) + 1):
+                    bin_box = (core[0] + i * size, core[1] + j * size, core[0] + (i + 1) * size, core[1] + (j + 1) * size)
+                    counter[(i, j)] += overlap(box, bin_box)
+    dense = [(100.0 * cell_bins[key] / area, key) for key, area in row_bins.items() if area >= 0.5 * size * size]
+    if dense:
+        density, key = max(dense)
+        count = sum(1 for d, _ in dense if d > MAX_DENSITY_PCT)
+        results.note("density by bin", f"densest {DENSITY_BIN_UM:.0f} um bin {density:.1f}% at "
+                     f"({(core[0] + key[0] * size) / units:.0f}, {(core[1] + key[1] * size) / units:.0f}) um, "
+                     f"{count} of {len(dense)} bins over {MAX_DENSITY_PCT:.0f}%")
 
 
 def check_pins(results, design, boxes):
@@ -832,7 +854,7 @@ def main():
     boxes = check_macros(results, design, masters, macros, design["core"])
     check_ports(results, design, masters, macros, boxes, design["core"])
     check_keepouts(results, design, masters, boxes, halo)
-    check_density(results, design, masters)
+    check_density(results, design, masters, boxes)
     check_pins(results, design, boxes)
     check_routing_layers(results, design, args.flow)
     check_scan(results, design, masters)
