@@ -1,0 +1,174 @@
+# Routing: global route and repair, antennas, decap, detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Views at both corners
+# The SRAMs have a typical view only, which serves both corners. The timer
+# reads a library name only once, so the fast corner gets a renamed copy.
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $kit_lib_slow
+read_liberty -corner fast $kit_lib_fast
+file mkdir $results_dir/lib
+foreach lib $kit_macro_libs {
+    read_liberty -corner slow $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
+    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty -corner fast $copy
+}
+read_db $results_dir/4_cts.odb
+set block [ord::get_db_block]
+
+# Constraints against the tree
+# scan_en is left free for hold repair of the chains, with half a period each
+# way, as in the clock tree stage.
+set ::clock_tree_built 1
+read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_input_delay [expr {[get_property [get_clocks clk] period] / 2.0}] -clock clk [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $kit_layer_rc
+set_dont_use $kit_dont_use
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# Margins
+set setup_margin [env_or GRT_SETUP_MARGIN 0.15]
+set hold_margin [env_or GRT_HOLD_MARGIN 0.05]
+
+proc report_slack {name} {
+    set report [open $::reports_dir/$name.txt w]
+    foreach scene {slow fast} {
+        foreach {key side} {setup -max hold -min} {
+            puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
+        }
+        puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+    }
+    close $report
+    puts [exec cat $::reports_dir/$name.txt]
+}
+
+# Global route
+# The adjustments hold back room on met1 and met2 for pin access, where the
+# detailed router needs it most. The route must end with no overflow.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+proc overflow_edges {} {
+    set path $::reports_dir/grt_congestion.rpt
+    if {![file exists $path]} {
+        return 0
+    }
+    set file [open $path]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+file delete $reports_dir/grt_congestion.rpt
+global_route -verbose -congestion_report_file $reports_dir/grt_congestion.rpt
+if {[overflow_edges] > 0} {
+    puts "ERROR: global route overflows on [overflow_edges] gcell edges, see $reports_dir/grt_congestion.rpt"
+    exit 1
+}
+estimate_parasitics -global_routing
+report_slack grt_before_repair
+
+# Repair on global routes
+# Clock nets lose any non-default rule first, because repair on a clock net
+# with one stops the router's incremental update (GRT-0183).
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete $reports_dir/grt_congestion.rpt
+global_route -end_incremental
+if {[overflow_edges] > 0} {
+    puts "ERROR: global route after repair overflows on [overflow_edges] gcell edges"
+    exit 1
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack grt
+
+# Antennas
+# The margin keeps nets clear of the limit after detailed routing moves
+# their wires. The SRAM inputs carry the gate area of the kit's LEF copies.
+repair_antennas $kit_diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+save_stage 5_1_grt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/grt_setup_ends.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_limits.txt
+
+# Decap
+# Decap goes in before detailed routing, where the drop is largest, so that
+# the router sees it. Capacitance of each cell is its gate area from the
+# kit's SPICE netlist at 8.4 fF/um2, in pF. The target fills about a tenth
+# of the free row area with decap_12.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12 0.0564
+    sky130_fd_sc_hd__decap_8 0.0345
+    sky130_fd_sc_hd__decap_6 0.0235
+    sky130_fd_sc_hd__decap_4 0.0125
+    sky130_fd_sc_hd__decap_3 0.0070
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set decap_share [env_or DECAP_SHARE 0.10]
+set decap_target [expr {$decap_share * ($row_area - $cell_area) * 0.0564 / (5.52 * 2.72)}]
+puts [format "decap: %.0f um2 free, target %.1f pF" [expr {$row_area - $cell_area}] $decap_target]
+set_pdnsim_net_voltage -net $power_net -voltage 1.60 -corner slow
+analyze_power_grid -net $power_net -corner slow
+insert_decap -target_cap $decap_target -cells $decap_cells -net $power_net
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $reports_dir/5_route_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_antennas -report_file $reports_dir/5_route_antennas.rpt
+
+save_stage 5_route
+
+# Reports
+set file [open $reports_dir/5_route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antenna_count [check_antennas]
+set report [open $reports_dir/route.txt w]
+puts $report "drc_violations $drc_count"
+puts $report "antenna_violations $antenna_count"
+close $report
+puts [exec cat $reports_dir/route.txt]
+if {$drc_count > 0 || $antenna_count > 0} {
+    puts "ERROR: detailed route left $drc_count rule and $antenna_count antenna violations"
+    exit 1
+}
