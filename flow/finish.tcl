@@ -1,0 +1,96 @@
+# Finish: fill, final checks, layout out, extracted timing
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Views at both corners
+# The SRAMs have a typical view only, which serves both corners. The timer
+# reads a library name only once, so the fast corner gets a renamed copy.
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $kit_lib_slow
+read_liberty -corner fast $kit_lib_fast
+file mkdir $results_dir/lib
+foreach lib $kit_macro_libs {
+    read_liberty -corner slow $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
+    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty -corner fast $copy
+}
+read_db $results_dir/5_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use
+
+# Fill
+# Fill cells carry only the rails, so they go in after routing. Decap went in
+# before detailed routing.
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+
+# Checks
+# Each one must find nothing, or the stage fails after writing its reports.
+set failures {}
+set antennas [check_antennas -report_file $reports_dir/6_final_antennas.rpt]
+if {$antennas != 0} {
+    lappend failures "$antennas antenna violations"
+}
+drt::check_drc -output_file $reports_dir/6_final_drc.rpt
+set file [open $reports_dir/6_final_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$drc_count != 0} {
+    lappend failures "$drc_count routing rule violations"
+}
+
+# Layout out
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_verilog -remove_cells [concat $kit_fill_cells $kit_decap_cells [list $kit_tap_cell]] \
+    $results_dir/6_final.v
+
+# Extracted timing
+# Setup is timed with the kit's maximum rules at the slow corner and hold
+# with its minimum rules at the fast one.
+set rules_dir [file join $env(PDK_ROOT) sky130A libs.tech openlane]
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/6_final_$corner.spef
+}
+
+set report [open $reports_dir/final.txt w]
+foreach scene {slow fast} {
+    foreach {key side} {setup -max hold -min} {
+        puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
+    }
+    puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+}
+puts $report "drc_violations $drc_count"
+puts $report "antenna_violations $antennas"
+close $report
+puts [exec cat $reports_dir/final.txt]
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/final_setup_ends.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
+
+if {[llength $failures] > 0} {
+    puts "ERROR: final checks failed: [join $failures {, }]"
+    exit 1
+}
