@@ -6,7 +6,9 @@ SHELL := bash
 
 include flow/config.mk
 include tools/tools.mk
-export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *=.*/\1/p' flow/config.mk)
+CONFIG_VARS := $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *=.*/\1/p' flow/config.mk)
+export $(CONFIG_VARS)
+CONFIG_VALUES = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
 
 export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
@@ -26,8 +28,9 @@ RTL_FILES ?= $(call design_field,["files"])
 
 # Stage signatures
 # A stage runs again when the content of its inputs or its settings change,
-# never for a date alone. Each signature holds the inputs' hashes, and is
-# rewritten only when they differ from the last run's.
+# never for a date alone. Each signature holds the inputs' hashes, the command
+# line and the flow settings, and is rewritten only when they differ from the
+# last run's.
 # The command lines themselves count as settings.
 quote = '$(subst ','"'"',$(1))'
 define signature
@@ -65,7 +68,7 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
     $(wildcard flow/common.tcl flow/floorplan*.tcl flow/pdn*.tcl flow/scan*.tcl)
 FLOORPLAN_RUN = $(call layout_checked_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.record.json)
 $(STAMPS)/floorplan.sig: $(STAMPS)/synth.done FORCE
-	@$(call signature,$@,$(FLOORPLAN_RUN),$(FLOORPLAN_INPUTS))
+	@$(call signature,$@,$(FLOORPLAN_RUN) $(CONFIG_VALUES),$(FLOORPLAN_INPUTS))
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sig
 	$(FLOORPLAN_RUN) 2>&1 | tee $(LOGS)/2_floorplan.log
 	touch $@
@@ -76,7 +79,7 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) 
     $(wildcard flow/common.tcl flow/place*.tcl flow/scan*.tcl)
 PLACE_RUN = $(call layout_checked_run,flow/place.tcl,$(LOGS)/3_place.record.json)
 $(STAMPS)/place.sig: $(STAMPS)/floorplan.done FORCE
-	@$(call signature,$@,$(PLACE_RUN),$(PLACE_INPUTS))
+	@$(call signature,$@,$(PLACE_RUN) $(CONFIG_VALUES),$(PLACE_INPUTS))
 $(STAMPS)/place.done: $(STAMPS)/place.sig
 	$(PLACE_RUN) 2>&1 | tee $(LOGS)/3_place.log
 	touch $@
@@ -85,7 +88,7 @@ place: $(STAMPS)/place.done
 # Later stages, run once their scripts exist
 define later_stage
 $(STAMPS)/$(2).sig: $(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
+	@$$(call signature,$$@,$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) $$(CONFIG_VALUES),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
 $(STAMPS)/$(2).done: $(STAMPS)/$(2).sig
 	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
 	$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) 2>&1 | tee $$(LOGS)/$(1)_$(2).log

@@ -5,10 +5,11 @@ DESIGN_NAME = wcd
 NUM_CORES = 4
 
 # Floorplan
-# Core of 2,360 by 1,475 um (1.6 to 1) at a starting utilization of 45%,
-# until the outline is frozen from the measured area.
-CORE_WIDTH = 2360
-CORE_HEIGHT = 1475
+# Core at 1.6 to 1 and a starting utilization of 45% for the 703,000 um2 of
+# cells that the first synthesis of the whole RTL gives after the scan swap.
+# The outline is frozen from the measured area at RTL freeze.
+CORE_WIDTH = 2480
+CORE_HEIGHT = 1550
 
 # Placement
 # No region may pass 60% before taps, the clock tree and repair are added.
