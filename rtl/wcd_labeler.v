@@ -57,9 +57,9 @@ module wcd_labeler (
   output reg         err_overrun
 );
 
-  // Previous runs held per window, enough to cover the three-cycle fetch
+  // Previous runs held per window, enough to cover the four-cycle fetch
   // latency with two runs of look-ahead and one cycle of write blocking.
-  localparam WINDOW = 6;
+  localparam WINDOW = 7;
   localparam WIDTH  = 8 * WINDOW;
 
   // Queue head fields
@@ -70,6 +70,10 @@ module wcd_labeler (
   wire [7:0]  head_end       = queue_entry[38:31];
   wire [7:0]  head_start     = queue_entry[46:39];
   wire [8:0]  head_line      = queue_entry[55:47];
+
+  // Touch tests compare a start less one with an end, which keeps the
+  // incrementer off the union path (a start of 0 touches every end).
+  wire [7:0]  head_back      = (head_start == 8'd0) ? 8'd0 : head_start - 8'd1;
 
   // Ping state
   reg        ping_active;
@@ -86,11 +90,19 @@ module wcd_labeler (
   reg [8:0]  walk_line;
   reg [7:0]  line_written;
 
+  // Counter steps are formed from the registers alone, so that the late
+  // retire decision only enables the load.
+  wire [8:0]  label_count_more  = label_count + 9'd1;
+  wire [15:0] run_count_more    = (run_count == 16'hffff) ? run_count : run_count + 16'd1;
+  wire [15:0] drop_count_more   = (drop_count == 16'hffff) ? drop_count : drop_count + 16'd1;
+  wire [7:0]  line_written_more = line_written + 8'd1;
+
   // Current run
   reg        cur_valid;
   reg [7:0]  cur_start;
   reg [7:0]  cur_end;
   reg [8:0]  cur_reach;
+  reg [7:0]  cur_back;
   reg [15:0] cur_intensity;
   reg [14:0] cur_beam_sum;
   reg        cur_has_root;
@@ -101,46 +113,51 @@ module wcd_labeler (
   reg [7:0]  last_end;
   reg [7:0]  last_root;
 
-  // Previous-run windows, indexed by the parity of the line they hold
-  reg [2*WIDTH-1:0] win_start;
-  reg [2*WIDTH-1:0] win_end;
-  reg [2*WIDTH-1:0] win_root;
-  reg [5:0]         win_count;
-  reg [15:0]        win_remaining;
-  reg [15:0]        win_fetch;
+  // Window of the previous line, consumed by the walk and refilled from
+  // LBL_RUN, and window of the current line, which collects its first runs
+  // as they retire and becomes the next walk's window
+  reg [WIDTH-1:0] act_start;
+  reg [WIDTH-1:0] act_end;
+  reg [WIDTH-1:0] act_root;
+  reg [2:0]       act_count;
+  reg [7:0]       act_remaining;
+  reg [7:0]       act_fetch;
+  reg [WIDTH-1:0] cap_start;
+  reg [WIDTH-1:0] cap_end;
+  reg [WIDTH-1:0] cap_root;
+  reg [2:0]       cap_count;
 
   // Fetch pipeline and registered write
   reg        fetch1_valid;
-  reg        fetch1_window;
   reg        fetch2_valid;
-  reg        fetch2_window;
+  reg        fetch3_valid;
+  reg [7:0]  fetch3_start;
+  reg [7:0]  fetch3_end;
+  reg [7:0]  fetch3_root;
+  reg        merge_q;
+  reg [7:0]  union_small_q;
+  reg [7:0]  union_large_q;
   reg        write_pending;
 
   // Alias table, live root of each label of the ping
   reg [2047:0] alias_root;
 
-  // Walk windows
-  // The previous line is the one of opposite parity, and the window of the
-  // current line's own parity collects its first runs for the next walk.
-  wire active_window  = ~walk_line[0];
-  wire capture_window = walk_line[0];
-
-  wire [2:0] active_count     = active_window ? win_count[5:3] : win_count[2:0];
-  wire [7:0] active_remaining = active_window ? win_remaining[15:8] : win_remaining[7:0];
-  wire [7:0] prev_start       = active_window ? win_start[WIDTH +: 8] : win_start[0 +: 8];
-  wire [7:0] prev_end         = active_window ? win_end[WIDTH +: 8] : win_end[0 +: 8];
-  wire [7:0] prev_root        = active_window ? win_root[WIDTH +: 8] : win_root[0 +: 8];
-  wire [7:0] after_start      = active_window ? win_start[WIDTH + 8 +: 8] : win_start[8 +: 8];
+  // Previous run and the one after it
+  wire [7:0] prev_start  = act_start[7:0];
+  wire [7:0] prev_end    = act_end[7:0];
+  wire [7:0] prev_root   = act_root[7:0];
+  wire [7:0] after_start = act_start[15:8];
 
   // Consume and touch
-  wire consume = cur_valid & (active_count != 3'd0) & ({1'b0, prev_start} <= cur_reach);
-  wire touch   = consume & ({1'b0, cur_start} <= {1'b0, prev_end} + 9'd1);
+  wire prev_beyond  = {1'b0, prev_start} > cur_reach;
+  wire after_beyond = {1'b0, after_start} > cur_reach;
+  wire consume = cur_valid & (act_count != 3'd0) & ~prev_beyond;
+  wire touch   = consume & (cur_back <= prev_end);
 
   // Retire when the next previous run starts beyond reach or none is left
-  wire       following_exists = consume ? (active_remaining > 8'd1) : (active_remaining != 8'd0);
-  wire       following_here   = consume ? (active_count > 3'd1) : (active_count != 3'd0);
-  wire [7:0] following_start  = consume ? after_start : prev_start;
-  wire       retire = cur_valid & (~following_exists | (following_here & ({1'b0, following_start} > cur_reach)));
+  wire retire_after_consume = (act_remaining <= 8'd1) | ((act_count >= 3'd2) & after_beyond);
+  wire retire_without       = (act_remaining == 8'd0) | ((act_count != 3'd0) & prev_beyond);
+  wire retire = cur_valid & (consume ? retire_after_consume : retire_without);
 
   // Union
   wire       prev_smaller = prev_root < cur_root;
@@ -164,6 +181,14 @@ module wcd_labeler (
   wire       retire_keep  = retire & ~label_drop;
   wire [7:0] retire_root  = root_after_valid ? root_after : label_count[7:0];
 
+  // A token waits three cycles at the head with no current run, so that
+  // the ping's drop total is summed from registers, one byte a cycle, before
+  // it is passed on.
+  reg [2:0]  token_wait;
+  reg [14:0] queue_drops_held;
+  reg [8:0]  drops_low;
+  reg [16:0] drops_total;
+
   // Queue head handling
   // Runs of a lost ping, and any run before the first header, are popped
   // and dropped one a cycle.
@@ -174,7 +199,7 @@ module wcd_labeler (
   wire load        = ~dropping & head_run & cur_free;
   wire load_same   = load & same_line;
   wire load_new    = load & ~same_line;
-  wire take_token  = head_token & ~cur_valid;
+  wire take_token  = head_token & ~cur_valid & token_wait[2];
   wire drop_pop    = dropping & head_run;
 
   assign queue_pop = load | take_token | drop_pop;
@@ -183,12 +208,15 @@ module wcd_labeler (
   // The next walk runs against the window that the ending walk captured,
   // and may take its first previous run in the cycle of the last retirement.
   // It only adopts that run's root, so the cycle still holds one union.
-  wire [7:0] first_start = capture_window ? win_start[WIDTH +: 8] : win_start[0 +: 8];
-  wire [7:0] first_end   = capture_window ? win_end[WIDTH +: 8] : win_end[0 +: 8];
-  wire [7:0] first_root  = live(capture_window ? win_root[WIDTH +: 8] : win_root[0 +: 8]);
-  wire       first_here  = (capture_window ? win_count[5:3] : win_count[2:0]) != 3'd0;
-  wire       first_consume = load_new & next_line & first_here & ({1'b0, first_start} <= {1'b0, head_end} + 9'd1);
-  wire       first_touch   = first_consume & ({1'b0, head_start} <= {1'b0, first_end} + 9'd1);
+  wire [7:0] first_start   = cap_start[7:0];
+  wire [7:0] first_end     = cap_end[7:0];
+  wire [7:0] first_root    = live(cap_root[7:0]);
+  wire       first_reach   = ({1'b0, first_start} <= {1'b0, head_end} + 9'd1);
+  wire       switch_ready  = ~dropping & head_run & next_line;
+  wire       first_take    = switch_ready & (cap_count != 3'd0) & first_reach;
+  wire       first_consume = first_take & cur_free;
+  wire       first_touch   = first_consume & (head_back <= first_end);
+  wire       switch        = load_new & next_line;
 
   // Last consumed previous run, after this cycle
   reg       last_valid_next;
@@ -215,146 +243,223 @@ module wcd_labeler (
     end
   end
 
-  wire last_touch = last_valid_next & ({1'b0, head_start} <= {1'b0, last_end_next} + 9'd1);
+  // The next run's touch with the last consumed run is compared against
+  // both candidates ahead of the consume decision.
+  wire head_meets_last = last_valid & (head_back <= last_end);
+  wire head_meets_prev = (head_back <= prev_end);
+  wire last_touch = consume ? head_meets_prev : head_meets_last;
 
   // Fetch from LBL_RUN
   // A read of the half that the registered write targets is held back one
   // cycle, because a read and a write of one address in the same cycle are
   // undefined in the macro.
-  wire [1:0] active_in_flight = {1'b0, fetch1_valid & (fetch1_window == active_window)} + {1'b0, fetch2_valid & (fetch2_window == active_window)};
-  wire [3:0] active_held      = {1'b0, active_count} + {2'b00, active_in_flight};
-  wire       fetch = walk_active & (active_remaining > {4'd0, active_held}) & (active_held < WINDOW) & ~(write_pending & (run_p0_addr[7] == active_window));
+  wire [1:0] in_flight = {1'b0, fetch1_valid} + {1'b0, fetch2_valid} + {1'b0, fetch3_valid};
+  wire [3:0] held      = {1'b0, act_count} + {2'b00, in_flight};
+  wire       prev_half = ~walk_line[0];
+  wire       fetch = walk_active & (act_remaining > {4'd0, held}) & (held < WINDOW) & ~(write_pending & (run_p0_addr[7] == prev_half));
+  wire       flush = load_new | take_token;
 
   assign run_p1_en   = fetch;
-  assign run_p1_addr = {active_window, active_window ? win_fetch[14:8] : win_fetch[6:0]};
+  assign run_p1_addr = {prev_half, act_fetch[6:0]};
 
   // Translation of a fetched label
+  // The alias table is read into a register, and the union of that cycle
+  // is applied on the way into the window together with the current one.
   wire [7:0] fetched_label = run_p1_rdata[23:16];
-  wire [7:0] fetched_root  = live(alias_root[{fetched_label, 3'b000} +: 8]);
-
-  // Window flushes
-  reg [1:0] flush;
-
-  always @* begin
-    flush[0] = take_token | (load_new & (~next_line | ~head_line[0]));
-    flush[1] = take_token | (load_new & (~next_line | head_line[0]));
-  end
+  wire [7:0] fetched_entry = alias_root[{fetched_label, 3'b000} +: 8];
+  wire [7:0] fetched_alias = (merge_q && fetched_entry == union_large_q) ? union_small_q : fetched_entry;
+  wire [7:0] fetched_late  = (merge_q && fetch3_root == union_large_q) ? union_small_q : fetch3_root;
+  wire [7:0] fetched_root  = live(fetched_late);
 
   // Window next state
-  reg [2*WIDTH-1:0] win_start_next;
-  reg [2*WIDTH-1:0] win_end_next;
-  reg [2*WIDTH-1:0] win_root_next;
-  reg [5:0]         win_count_next;
-  reg [15:0]        win_remaining_next;
-  reg [15:0]        win_fetch_next;
-  reg [2:0]         count;
-  reg [7:0]         remaining;
-  reg [7:0]         fetched;
-  reg             shift;
-  reg             capture;
-  reg             append;
-  reg [2:0]       kept;
-  reg [7:0]       append_start;
-  reg [7:0]       append_end;
-  reg [7:0]       append_root;
-  integer         w;
+  // At a switch the capture window moves into the walk window, less the
+  // run that the new walk takes at once, plus the run retiring now.
+  wire       capture   = retire_keep & (cap_count < WINDOW);
+
+  // The moved window is built from conditions that hold if the switch
+  // happens, so that only the final select waits for the retire decision.
+  wire       keep_if_retire = root_after_valid | ~label_count[8];
+  wire       capture_moved  = cur_valid & keep_if_retire & (cap_count < WINDOW);
+  wire [7:0] written_less   = line_written - 8'd1;
+  wire       written_grow   = cur_valid & keep_if_retire;
+  wire [2:0] act_kept  = act_count - {2'b00, consume};
+  wire [2:0] cap_kept  = cap_count - {2'b00, first_take};
+  wire       act_fill  = fetch3_valid;
+
+  reg [WIDTH-1:0] act_start_next;
+  reg [WIDTH-1:0] act_end_next;
+  reg [WIDTH-1:0] act_root_next;
+  reg [2:0]       act_count_next;
+  reg [7:0]       act_remaining_next;
+  reg [7:0]       act_fetch_next;
+  reg [WIDTH-1:0] cap_start_next;
+  reg [WIDTH-1:0] cap_end_next;
+  reg [WIDTH-1:0] cap_root_next;
+  reg [2:0]       cap_count_next;
+  reg [WIDTH-1:0] filled_start;
+  reg [WIDTH-1:0] filled_end;
+  reg [WIDTH-1:0] filled_root;
+  reg [WIDTH-1:0] moved_start;
+  reg [WIDTH-1:0] moved_end;
+  reg [WIDTH-1:0] moved_root;
   integer         i;
 
   always @* begin
-    for (w = 0; w < 2; w = w + 1) begin
-      count     = win_count[w * 3 +: 3];
-      remaining = win_remaining[w * 8 +: 8];
-      fetched   = win_fetch[w * 8 +: 8];
-      shift     = (w[0] == active_window && consume) || (w[0] == capture_window && first_consume);
-      capture   = (w[0] == capture_window) && retire_keep && (fetched == line_written);
-      kept      = count - {2'b00, shift};
-      append    = (capture && kept < WINDOW) || (fetch2_valid && fetch2_window == w[0]);
-      if (capture) begin
-        append_start = cur_start;
-        append_end   = cur_end;
-        append_root  = retire_root;
+    for (i = 0; i < WINDOW; i = i + 1) begin
+      // Walk window: shift on consume, fill from the fetch
+      if (consume && i < WINDOW - 1) begin
+        act_start_next[i * 8 +: 8] = act_start[(i + 1) * 8 +: 8];
+        act_end_next[i * 8 +: 8]   = act_end[(i + 1) * 8 +: 8];
+        act_root_next[i * 8 +: 8]  = live(act_root[(i + 1) * 8 +: 8]);
       end else begin
-        append_start = run_p1_rdata[7:0];
-        append_end   = run_p1_rdata[15:8];
-        append_root  = fetched_root;
+        act_start_next[i * 8 +: 8] = act_start[i * 8 +: 8];
+        act_end_next[i * 8 +: 8]   = act_end[i * 8 +: 8];
+        act_root_next[i * 8 +: 8]  = live(act_root[i * 8 +: 8]);
+      end
+      if (act_fill && act_kept == i[2:0]) begin
+        act_start_next[i * 8 +: 8] = fetch3_start;
+        act_end_next[i * 8 +: 8]   = fetch3_end;
+        act_root_next[i * 8 +: 8]  = fetched_root;
       end
 
-      for (i = 0; i < WINDOW; i = i + 1) begin
-        if (shift && i < WINDOW - 1) begin
-          win_start_next[w * WIDTH + i * 8 +: 8] = win_start[w * WIDTH + (i + 1) * 8 +: 8];
-          win_end_next[w * WIDTH + i * 8 +: 8]   = win_end[w * WIDTH + (i + 1) * 8 +: 8];
-          win_root_next[w * WIDTH + i * 8 +: 8]  = live(win_root[w * WIDTH + (i + 1) * 8 +: 8]);
-        end else begin
-          win_start_next[w * WIDTH + i * 8 +: 8] = win_start[w * WIDTH + i * 8 +: 8];
-          win_end_next[w * WIDTH + i * 8 +: 8]   = win_end[w * WIDTH + i * 8 +: 8];
-          win_root_next[w * WIDTH + i * 8 +: 8]  = live(win_root[w * WIDTH + i * 8 +: 8]);
-        end
-        if (append && kept == i[2:0]) begin
-          win_start_next[w * WIDTH + i * 8 +: 8] = append_start;
-          win_end_next[w * WIDTH + i * 8 +: 8]   = append_end;
-          win_root_next[w * WIDTH + i * 8 +: 8]  = append_root;
-        end
+      // Capture window: append the retiring run
+      cap_start_next[i * 8 +: 8] = cap_start[i * 8 +: 8];
+      cap_end_next[i * 8 +: 8]   = cap_end[i * 8 +: 8];
+      cap_root_next[i * 8 +: 8]  = live(cap_root[i * 8 +: 8]);
+      if (capture && cap_count == i[2:0]) begin
+        cap_start_next[i * 8 +: 8] = cur_start;
+        cap_end_next[i * 8 +: 8]   = cur_end;
+        cap_root_next[i * 8 +: 8]  = retire_root;
       end
 
-      win_count_next[w * 3 +: 3]     = kept + {2'b00, append};
-      win_remaining_next[w * 8 +: 8] = remaining - {7'd0, shift} + {7'd0, (w[0] == capture_window) && retire_keep};
-      win_fetch_next[w * 8 +: 8]     = fetched + {7'd0, (capture && kept < WINDOW) || (fetch && w[0] == active_window)};
-
-      if (flush[w]) begin
-        win_count_next[w * 3 +: 3]     = 3'd0;
-        win_remaining_next[w * 8 +: 8] = 8'd0;
-        win_fetch_next[w * 8 +: 8]     = 8'd0;
+      // Capture window with the retiring run, as it would move
+      filled_start[i * 8 +: 8] = cap_start[i * 8 +: 8];
+      filled_end[i * 8 +: 8]   = cap_end[i * 8 +: 8];
+      filled_root[i * 8 +: 8]  = live(cap_root[i * 8 +: 8]);
+      if (capture_moved && cap_count == i[2:0]) begin
+        filled_start[i * 8 +: 8] = cur_start;
+        filled_end[i * 8 +: 8]   = cur_end;
+        filled_root[i * 8 +: 8]  = retire_root;
       end
+    end
+
+    // Less the run that the new walk takes at once
+    for (i = 0; i < WINDOW; i = i + 1) begin
+      if (first_take && i < WINDOW - 1) begin
+        moved_start[i * 8 +: 8] = filled_start[(i + 1) * 8 +: 8];
+        moved_end[i * 8 +: 8]   = filled_end[(i + 1) * 8 +: 8];
+        moved_root[i * 8 +: 8]  = filled_root[(i + 1) * 8 +: 8];
+      end else begin
+        moved_start[i * 8 +: 8] = filled_start[i * 8 +: 8];
+        moved_end[i * 8 +: 8]   = filled_end[i * 8 +: 8];
+        moved_root[i * 8 +: 8]  = filled_root[i * 8 +: 8];
+      end
+    end
+  end
+
+  always @* begin
+    act_count_next     = act_kept + {2'b00, act_fill};
+    act_remaining_next = consume ? act_remaining - 8'd1 : act_remaining;
+    act_fetch_next     = fetch ? act_fetch + 8'd1 : act_fetch;
+    cap_count_next     = capture ? cap_count + 3'd1 : cap_count;
+    if (take_token || (load_new && !next_line)) begin
+      act_count_next     = 3'd0;
+      act_remaining_next = 8'd0;
+      act_fetch_next     = 8'd0;
+      cap_count_next     = 3'd0;
+    end else if (switch) begin
+      act_count_next     = cap_kept + {2'b00, capture_moved};
+      act_fetch_next     = {5'd0, cap_count} + {7'd0, capture_moved};
+      if (written_grow && !first_take)
+        act_remaining_next = line_written_more;
+      else if (first_take && !written_grow)
+        act_remaining_next = written_less;
+      else
+        act_remaining_next = line_written;
+      cap_count_next     = 3'd0;
     end
   end
 
   // Windows
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_count     <= 6'd0;
-      win_remaining <= 16'd0;
-      win_fetch     <= 16'd0;
+      act_count     <= 3'd0;
+      act_remaining <= 8'd0;
+      act_fetch     <= 8'd0;
+      cap_count     <= 3'd0;
     end else begin
-      win_count     <= win_count_next;
-      win_remaining <= win_remaining_next;
-      win_fetch     <= win_fetch_next;
+      act_count     <= act_count_next;
+      act_remaining <= act_remaining_next;
+      act_fetch     <= act_fetch_next;
+      cap_count     <= cap_count_next;
     end
   end
 
   // Window contents are qualified by their counts
   always @(posedge clk) begin
-    win_start <= win_start_next;
-    win_end   <= win_end_next;
-    win_root  <= win_root_next;
+    if (switch) begin
+      act_start <= moved_start;
+      act_end   <= moved_end;
+      act_root  <= moved_root;
+    end else begin
+      act_start <= act_start_next;
+      act_end   <= act_end_next;
+      act_root  <= act_root_next;
+    end
+    cap_start <= cap_start_next;
+    cap_end   <= cap_end_next;
+    cap_root  <= cap_root_next;
   end
 
   // Fetch pipeline
+  // Reads in flight belong to the walk window, so a new walk or a token
+  // cancels them.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch1_valid  <= 1'b0;
-      fetch1_window <= 1'b0;
-      fetch2_valid  <= 1'b0;
-      fetch2_window <= 1'b0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      fetch3_valid <= 1'b0;
+      merge_q      <= 1'b0;
     end else begin
-      fetch1_valid  <= fetch & ~flush[active_window];
-      fetch1_window <= active_window;
-      fetch2_valid  <= fetch1_valid & ~flush[fetch1_window];
-      fetch2_window <= fetch1_window;
+      fetch1_valid <= fetch & ~flush;
+      fetch2_valid <= fetch1_valid & ~flush;
+      fetch3_valid <= fetch2_valid & ~flush;
+      merge_q      <= merge;
     end
+  end
+
+  always @(posedge clk) begin
+    fetch3_start  <= run_p1_rdata[7:0];
+    fetch3_end    <= run_p1_rdata[15:8];
+    fetch3_root   <= fetched_alias;
+    union_small_q <= union_small;
+    union_large_q <= union_large;
   end
 
   // Alias table
   // A union moves every label of the larger root to the smaller one, so the
-  // table always names live roots. Entries are only read for labels that the
+  // table always names live roots. The table is updated a cycle after the
+  // union to keep its 2,048 flops off the union path, and a lookup applies
+  // that registered union itself. Entries are only read for labels that the
   // ping has given out, so they need no reset.
-  integer label;
+  reg       make_label_q;
+  reg [7:0] new_label_q;
+  integer   label;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      make_label_q <= 1'b0;
+    else
+      make_label_q <= make_label;
+  end
 
   always @(posedge clk) begin
+    new_label_q <= label_count[7:0];
     for (label = 0; label < 256; label = label + 1) begin
-      if (make_label && label_count[7:0] == label[7:0])
-        alias_root[label * 8 +: 8] <= label_count[7:0];
-      else if (merge && alias_root[label * 8 +: 8] == union_large)
-        alias_root[label * 8 +: 8] <= union_small;
+      if (make_label_q && new_label_q == label[7:0])
+        alias_root[label * 8 +: 8] <= new_label_q;
+      else if (merge_q && alias_root[label * 8 +: 8] == union_large_q)
+        alias_root[label * 8 +: 8] <= union_small_q;
     end
   end
 
@@ -365,6 +470,7 @@ module wcd_labeler (
       cur_start     <= 8'd0;
       cur_end       <= 8'd0;
       cur_reach     <= 9'd0;
+      cur_back      <= 8'd0;
       cur_intensity <= 16'd0;
       cur_beam_sum  <= 15'd0;
       cur_has_root  <= 1'b0;
@@ -374,6 +480,7 @@ module wcd_labeler (
       cur_start     <= head_start;
       cur_end       <= head_end;
       cur_reach     <= {1'b0, head_end} + 9'd1;
+      cur_back      <= head_back;
       cur_intensity <= head_intensity;
       cur_beam_sum  <= head_beam_sum;
       if (load_same) begin
@@ -412,7 +519,7 @@ module wcd_labeler (
         walk_line    <= head_line;
         line_written <= 8'd0;
       end else if (retire_keep) begin
-        line_written <= line_written + 8'd1;
+        line_written <= line_written_more;
       end
     end
   end
@@ -487,7 +594,6 @@ module wcd_labeler (
   wire        new_half = ~ping_active ? 1'b0 : (ping_lost ? ping_half : ~ping_half);
   wire        new_lost = half_busy[new_half];
   wire [14:0] queue_drops = queue_entry[30:16];
-  wire [16:0] drops_total = {1'b0, drop_count} + {2'b00, queue_drops};
   wire        count_drop  = label_drop | (drop_pop & ping_active);
 
   always @(posedge clk or negedge rst_n) begin
@@ -511,17 +617,35 @@ module wcd_labeler (
       label_full_seen <= 1'b0;
     end else begin
       if (make_label)
-        label_count <= label_count + 9'd1;
-      if (retire_keep && run_count != 16'hffff)
-        run_count <= run_count + 16'd1;
-      if (count_drop && drop_count != 16'hffff)
-        drop_count <= drop_count + 16'd1;
+        label_count <= label_count_more;
+      if (retire_keep)
+        run_count <= run_count_more;
+      if (count_drop)
+        drop_count <= drop_count_more;
       if (label_drop)
         label_full_seen <= 1'b1;
     end
   end
 
   // Token pass-on
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_wait       <= 3'd0;
+      queue_drops_held <= 15'd0;
+      drops_low        <= 9'd0;
+      drops_total      <= 17'd0;
+    end else begin
+      if (head_token & ~cur_valid & ~take_token)
+        token_wait <= {token_wait[1:0], 1'b1};
+      else
+        token_wait <= 3'd0;
+      queue_drops_held  <= queue_drops;
+      drops_low         <= {1'b0, drop_count[7:0]} + {1'b0, queue_drops_held[7:0]};
+      drops_total[7:0]  <= drops_low[7:0];
+      drops_total[16:8] <= {1'b0, drop_count[15:8]} + {2'b00, queue_drops_held[14:8]} + {8'd0, drops_low[8]};
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid          <= 1'b0;
