@@ -203,10 +203,12 @@ module wcd_ping_close (
 
   // Flatten
 
-  // A label is launched with a read of its parent. Two cycles later a
-  // non-root reads its parent's entry, which is already flattened, and three
-  // cycles after that the root is known. Roots of the last three labels come
-  // from registers, because their write-backs may still be queued.
+  // A label is launched with a read of its parent. Three cycles later a
+  // non-root reads its parent's entry, which is already flattened, and two
+  // cycles after that the root is known. The roots of the last two labels
+  // come from registers, because their write-backs may not be done yet. A
+  // label is launched only while no write-back waits, so older ones are in
+  // the macro by then.
   wire flatten_on = close_active & (close_phase == PHASE_FLATTEN);
 
   reg [8:0]  flatten_next;
@@ -230,7 +232,6 @@ module wcd_ping_close (
 
   reg [7:0]  recent_root1;
   reg [7:0]  recent_root2;
-  reg [7:0]  recent_root3;
 
   reg [2:0]  eq_write_count;
   reg [2:0]  merge_count;
@@ -243,7 +244,6 @@ module wcd_ping_close (
   wire [7:0] flat_root     = flat_e_root              ? flat_e_label :
                              (flat_distance == 8'd1)  ? recent_root1 :
                              (flat_distance == 8'd2)  ? recent_root2 :
-                             (flat_distance == 8'd3)  ? recent_root3 :
                              eq_p1_rdata[7:0];
 
   always @(posedge clk or negedge rst_n) begin
@@ -290,7 +290,6 @@ module wcd_ping_close (
     if (flat_e_valid) begin
       recent_root1 <= flat_root;
       recent_root2 <= recent_root1;
-      recent_root3 <= recent_root2;
     end
   end
 

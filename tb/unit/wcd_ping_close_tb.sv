@@ -1,11 +1,10 @@
 // Unit testbench of the record slices and the end-of-ping close against a small record model
-`timescale 1ns/1ps
 module wcd_ping_close_tb;
 
   // Clock and reset
   reg clk = 1'b0;
   reg rst_n = 1'b0;
-  always #6.41 clk = ~clk;
+  always #5 clk = ~clk;
 
   // Labeler side
   reg        label_valid = 1'b0;
@@ -501,6 +500,11 @@ module wcd_ping_close_tb;
           add_union(find_root(label_total - 2), label_total - 1);
       end
     end
+
+    // Runs and labels that add nothing to saturated sums must keep their flags
+    add_run(0, 510, 0, 0, 0);
+    add_label(510, 0, 0, 0);
+    add_union(0, label_total - 1);
   endtask
 
   // Plume with labels joined in reverse, so flatten follows long chains
@@ -515,7 +519,18 @@ module wcd_ping_close_tb;
       add_run($urandom_range(0, labels - 1), labels * 2, 100, 139, 4000);
     end
     for (int line = labels * 2; line < labels * 2 + 200 && line <= 510; line++)
-      add_run($urandom_range(0, labels - 1), line, 100, 139, 65535);
+      add_run((line % 3 == 0) ? $urandom_range(0, labels - 1) : 0, line, 100, 139, 65535);
+  endtask
+
+  // Two interleaved chains, each label joined to the one two before it
+  task automatic make_double_chain_ping(int labels);
+    begin_ping();
+    if (live_lost)
+      return;
+    for (int label = 0; label < labels; label++)
+      add_label(label, 20 + (label % 2) * 100, 60 + (label % 2) * 100, 3000);
+    for (int label = labels - 1; label >= 2; label--)
+      add_union(label - 2, label);
   endtask
 
   // Full ping: 256 labels, 256 regions, boxes in a grid
@@ -555,12 +570,24 @@ module wcd_ping_close_tb;
       frames_blocked <= frames_blocked + 1;
   end
 
+  // A stall error comes once, for the beat in its 1,024th cycle of waiting
+  int waited = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (ping_sent)
       sent_pulses <= sent_pulses + 1;
-    if (err_region_stall)
+    if (err_region_stall) begin
       stall_pulses <= stall_pulses + 1;
+      if (waited != 1024) begin
+        $display("ERROR cycle %0d: stall error after %0d cycles of waiting", cycle, waited);
+        errors++;
+      end
+    end
+    if (!rst_n || !region_valid || region_ready)
+      waited = 0;
+    else
+      waited++;
   end
 
   // Beats are checked as they are taken. The lost count of a summary beat is
@@ -601,6 +628,14 @@ module wcd_ping_close_tb;
           last_beat_cycle = cycle;
       end
       beat_was_taken = !region_valid || region_ready;
+    end else begin
+      beat_was_taken = 1;
+      lost_pending = 0;
+      token_last_edge = 0;
+      if (region_valid) begin
+        $display("ERROR cycle %0d: region_valid high in reset", cycle);
+        errors++;
+      end
     end
   end
 
@@ -733,6 +768,19 @@ module wcd_ping_close_tb;
       errors++;
     end
 
+    // Flatten of a double chain while the next ping's labeler writes compete
+    begin_ping();
+    drive_events();
+    send_token(0, 0, 0);
+    wait_idle();
+    make_double_chain_ping(200);
+    drive_events();
+    send_token(0, 0, 0);
+    make_random_ping(200, 300, 25, 20);
+    drive_events();
+    send_token(0, 0, 0);
+    wait_idle();
+
     // Back-to-back pings, live runs competing with the close
     for (int ping = 0; ping < 6; ping++) begin
       make_random_ping(120 + ping * 25, 1200, 20, 40);
@@ -769,6 +817,35 @@ module wcd_ping_close_tb;
       errors++;
     end
 
+    // Reset in the middle of a close, then a ping from a fresh start
+    begin_ping();
+    drive_events();
+    send_token(0, 0, 0);
+    wait_idle();
+    make_random_ping(200, 200, 10, 30);
+    drive_events();
+    send_token(0, 0, 0);
+    repeat (300) @(negedge clk);
+    if (!close_busy) begin
+      $display("ERROR: no close running at the reset");
+      errors++;
+    end
+    rst_n = 1'b0;
+    pings_expected--;
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    expect_head = expect_tail;
+    prev_exists = 0;
+    linked = 1;
+    live_active = 0;
+    live_lost = 0;
+    live_half = 0;
+    @(negedge clk);
+    send_token(0, 0, 0);
+    make_random_ping(40, 40, 10, 30);
+    drive_events();
+    timed_close("after_reset");
+
     repeat (20) @(negedge clk);
     if (sent_pulses != pings_expected) begin
       $display("ERROR: %0d pings sent, %0d expected", sent_pulses, pings_expected);
@@ -798,7 +875,7 @@ module wcd_ping_close_tb;
   end
 
   initial begin
-    #50ms;
+    #20000000;
     $display("ERROR: time-out");
     $display("BENCH FAIL");
     $finish;
