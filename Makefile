@@ -11,7 +11,7 @@ export $(CONFIG_VARS)
 CONFIG_VALUES = $(foreach name,$(CONFIG_VARS),$(name)=$($(name)))
 
 export PDK_ROOT ?= /opt/pdk
-PYTHON ?= python3
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 BUILD := build/$(DESIGN_NAME)
 KIT := build/kit
@@ -39,7 +39,7 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route final equiv early ci signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route finish final pictures equiv early ci signoff clean FORCE
 all: place
 
 # Kit set-up
@@ -63,41 +63,49 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sig
 	touch $@
 synth: $(STAMPS)/synth.done
 
-# Floorplan, power grid and scan swap
-FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
-    $(wildcard flow/common.tcl flow/floorplan*.tcl flow/pdn*.tcl flow/scan*.tcl)
-FLOORPLAN_RUN = $(call layout_checked_run,flow/floorplan.tcl,$(LOGS)/2_floorplan.record.json)
-$(STAMPS)/floorplan.sig: $(STAMPS)/synth.done FORCE
-	@$(call signature,$@,$(FLOORPLAN_RUN) $(CONFIG_VALUES),$(FLOORPLAN_INPUTS))
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sig
-	$(FLOORPLAN_RUN) 2>&1 | tee $(LOGS)/2_floorplan.log
-	touch $@
-floorplan: $(STAMPS)/floorplan.done
-
-# Global placement, repair and detailed placement
-PLACE_INPUTS = $(BUILD)/2_floorplan.odb flow/config.mk $(SDC_FUNC) $(KIT_VIEWS) \
-    $(wildcard flow/common.tcl flow/place*.tcl flow/scan*.tcl)
-PLACE_RUN = $(call layout_checked_run,flow/place.tcl,$(LOGS)/3_place.record.json)
-$(STAMPS)/place.sig: $(STAMPS)/floorplan.done FORCE
-	@$(call signature,$@,$(PLACE_RUN) $(CONFIG_VALUES),$(PLACE_INPUTS))
-$(STAMPS)/place.done: $(STAMPS)/place.sig
-	$(PLACE_RUN) 2>&1 | tee $(LOGS)/3_place.log
-	touch $@
-place: $(STAMPS)/place.done
-
-# Later stages, run once their scripts exist
-define later_stage
-$(STAMPS)/$(2).sig: $(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) $$(CONFIG_VALUES),$$(BUILD)/$(4) flow/config.mk $$(SDC_FUNC) $$(KIT_VIEWS) $$(wildcard flow/common.tcl flow/$(2)*.tcl))
-$(STAMPS)/$(2).done: $(STAMPS)/$(2).sig
-	@test -f flow/$(2).tcl || { echo "flow/$(2).tcl is not written yet"; exit 1; }
-	$$(call layout_checked_run,flow/$(2).tcl,$$(LOGS)/$(1)_$(2).record.json) 2>&1 | tee $$(LOGS)/$(1)_$(2).log
+# Layout stages
+# $(call layout_stage,NAME,LOG,PREVIOUS,INPUTS): the stage runs flow/NAME.tcl.
+define layout_stage
+$(1)_RUN = $$(call layout_checked_run,flow/$(1).tcl,$$(LOGS)/$(2).record.json)
+$$(STAMPS)/$(1).sig: $$(STAMPS)/$(3).done FORCE
+	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(SDC_FUNC) $$(KIT_VIEWS))
+$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sig
+	$$($(1)_RUN) 2>&1 | tee $$(LOGS)/$(2).log
 	touch $$@
-$(2): $(STAMPS)/$(2).done
+$(1): $$(STAMPS)/$(1).done
 endef
-$(eval $(call later_stage,4,cts,place,3_place.odb))
-$(eval $(call later_stage,5,route,cts,4_cts.odb))
-$(eval $(call later_stage,6,final,route,5_route.odb))
+
+# Floorplan, power grid and scan swap
+$(eval $(call layout_stage,floorplan,2_floorplan,synth,$(BUILD)/1_synth.v \
+    $(wildcard flow/floorplan*.tcl flow/pdn*.tcl flow/scan_swap*.tcl)))
+
+# Global placement, scan stitching, repair and detailed placement
+$(eval $(call layout_stage,place,3_place,floorplan,$(BUILD)/2_floorplan.odb \
+    $(wildcard flow/place*.tcl flow/scan_stitch*.tcl)))
+
+# Clock tree and repair against it
+$(eval $(call layout_stage,cts,4_cts,place,$(BUILD)/3_place.odb $(wildcard flow/cts*.tcl)))
+
+# Global and detailed routing
+$(eval $(call layout_stage,route,5_route,cts,$(BUILD)/4_cts.odb $(wildcard flow/route*.tcl)))
+
+# Fill, final checks and views
+$(eval $(call layout_stage,finish,6_final,route,$(BUILD)/5_route.odb $(wildcard flow/finish*.tcl)))
+
+# GDS merge
+GDS_INPUTS = $(BUILD)/6_final.def flow/gds.py $(KIT_VIEWS)
+$(STAMPS)/gds.sig: $(STAMPS)/finish.done FORCE
+	@$(call signature,$@,$(PYTHON) flow/gds.py,$(GDS_INPUTS))
+$(STAMPS)/gds.done: $(STAMPS)/gds.sig
+	$(PYTHON) flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+	touch $@
+final: $(STAMPS)/gds.done
+
+# Pictures of a saved stage
+PICTURE_STAGE ?= 3_place
+pictures: $(STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) RESULTS_DIR=$(BUILD) PICTURE_STAGE=$(PICTURE_STAGE) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/pictures.log
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_RECIPE = mkdir -p $(BUILD)/equiv; \

@@ -16,5 +16,17 @@ CORE_HEIGHT = 1550
 PLACE_DENSITY = 0.55
 ROUTE_TRIAL = 1
 
+# Clock tree
+# Setup and hold margins shrink stage by stage and reach zero at sign-off.
+CTS_SETUP_MARGIN = 0.30
+CTS_HOLD_MARGIN = 0.10
+CTS_MAX_SLEW = 0.25
+CTS_MAX_SKEW = 0.20
+
+# Routing
+GRT_SETUP_MARGIN = 0.15
+GRT_HOLD_MARGIN = 0.05
+DECAP_SHARE = 0.10
+
 # Equivalence
 EQUIV_WALL_S = 3600
