@@ -1,0 +1,184 @@
+# Clock report: insertion delay, skew and clock pin slew at each corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage [env_or CLOCK_REPORT_STAGE 6_final]
+set sdc_file [env_or SDC_FILE constraints/wcd_func.sdc]
+set mode [env_or CLOCK_REPORT_MODE [regsub {^wcd_} [file rootname [file tail $sdc_file]] {}]]
+
+# Clock-path slew limit
+# The limit is the SDC's own (set_max_transition -clock_path), read from its
+# text. A line that names it without a plain number is refused.
+set limit ""
+set file [open $sdc_file]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+        continue
+    }
+    if {![regexp {\s(\d*\.?\d+)(\s|$)} $line -> limit]} {
+        puts "ERROR: cannot read the clock-path limit in: $line"
+        exit 1
+    }
+}
+close $file
+
+# Views at every corner
+# The SRAMs have a typical view only, which serves every corner. The timer
+# reads a library name only once, so the other corners get renamed copies.
+set corners {slow typical fast}
+set rules {slow max typical nom fast min}
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+define_corners {*}$corners
+read_liberty -corner slow $kit_lib_slow
+read_liberty -corner typical $kit_lib_typical
+read_liberty -corner fast $kit_lib_fast
+file mkdir $results_dir/lib
+foreach lib $kit_macro_libs {
+    read_liberty -corner slow $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    foreach corner {typical fast} {
+        regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text "library (\\1_$corner)" renamed
+        set copy $results_dir/lib/[file rootname [file tail $lib]]_$corner.lib
+        set file [open $copy w]
+        puts -nonewline $file $renamed
+        close $file
+        read_liberty -corner $corner $copy
+    }
+}
+read_db $results_dir/$stage.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $kit_layer_rc
+
+# Parasitics
+# A routed stage is extracted with the kit's rules for each corner, and an
+# unrouted one is estimated from the placement.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set rules_dir [file join $env(PDK_ROOT) sky130A libs.tech openlane]
+    foreach {corner rule} $rules {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rule.calibre
+        write_spef $results_dir/clock_$corner.spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $results_dir/clock_$corner.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
+
+# Clock network
+# Every pin from each clock port down to the register and SRAM clock pins,
+# through buffers, inverters and clock gates.
+set through {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|dlclkp|sdlclkp|dlygate4sd\d|dlymetal6s\ds)_\d+$}
+set tree_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            puts "ERROR: clock [get_name $clock] has no port source"
+            exit 1
+        }
+        lappend tree_pins [get_full_name $source]
+        set nets [list [$port getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isInputSignal] && [regexp $through [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+set tree_pins [lsort -unique $tree_pins]
+
+# Slew at every pin of the tree
+set report [open $reports_dir/clock_$mode.txt w]
+puts $report "stage $stage"
+puts $report "mode $mode"
+puts $report "clock_path_slew_limit_ns [expr {$limit eq {} ? {none} : $limit}]"
+puts $report "clock_tree_pins [llength $tree_pins]"
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+}
+set over {}
+foreach corner $corners {
+    set worst [dict create sink 0.0 tree 0.0]
+    set worst_pin [dict create sink "" tree ""]
+    foreach name $tree_pins {
+        set kind [expr {[dict exists $sinks $name] ? "sink" : "tree"}]
+        set pin [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+        with_output_to_variable text {report_slews -scenes $corner -digits 4 $pin}
+        if {![regexp {\^\s*[-\d.]+:([-\d.]+)\s+v\s*[-\d.]+:([-\d.]+)} $text -> rise fall]} {
+            puts "ERROR: no slew read at $name: $text"
+            exit 1
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {$slew > [dict get $worst $kind]} {
+            dict set worst $kind $slew
+            dict set worst_pin $kind $name
+        }
+        if {$limit ne "" && $slew > $limit} {
+            lappend over [format "%-8s %-60s %.4f" $corner $name $slew]
+        }
+    }
+    foreach kind {sink tree} {
+        puts $report [format "slew_max_%s_%s_ns %.4f %s" $kind $corner [dict get $worst $kind] [dict get $worst_pin $kind]]
+    }
+}
+
+# Insertion delay and skew of each clock
+foreach corner $corners {
+    with_output_to_variable text {report_clock_latency -scenes $corner -digits 4}
+    foreach {all clock body} [regexp -all -inline {Clock (\S+)\s*\nrise -> rise(.*?)skew} $text] {
+        if {![regexp {([-\d.]+)\s+([-\d.]+)\s+latency\s+([-\d.]+)} $body -> early late skew]} {
+            puts "ERROR: no latency read for $clock at $corner"
+            exit 1
+        }
+        puts $report [format "latency_%s_%s_ns %.4f %.4f" $clock $corner $early $late]
+        puts $report [format "skew_%s_%s_ns %.4f" $clock $corner $skew]
+    }
+}
+foreach line $over {
+    puts $report "over $line"
+}
+close $report
+puts [exec cat $reports_dir/clock_$mode.txt]
+
+set file [open $reports_dir/clock_${mode}_skew.txt w]
+foreach corner $corners {
+    with_output_to_variable text {report_clock_skew -scenes $corner -digits 4}
+    puts $file "corner $corner\n$text"
+}
+close $file
+
+if {$limit eq ""} {
+    puts "ERROR: $sdc_file sets no clock-path slew limit (set_max_transition -clock_path)"
+    exit 1
+}
+if {[llength $over] > 0} {
+    puts "ERROR: [llength $over] clock tree pins over the clock-path slew limit of $limit ns"
+    exit 1
+}
