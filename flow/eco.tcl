@@ -1,0 +1,203 @@
+# ECO round on the routed design: repair, then route only what changed
+
+source [file join [file dirname [info script]] common.tcl]
+
+set input [env_or ECO_INPUT 6_final]
+set output [env_or ECO_OUTPUT 6_eco]
+
+# Views at both corners
+# The SRAMs have a typical view only, which serves both corners. The timer
+# reads a library name only once, so the fast corner gets a renamed copy.
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $kit_lib_slow
+read_liberty -corner fast $kit_lib_fast
+file mkdir $results_dir/lib
+foreach lib $kit_macro_libs {
+    read_liberty -corner slow $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
+    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty -corner fast $copy
+}
+read_db $results_dir/$input.odb
+set block [ord::get_db_block]
+
+# Constraints as in the routing stage, with scan_en free for the chains
+set ::clock_tree_built 1
+read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_input_delay [expr {[get_property [get_clocks clk] period] / 2.0}] -clock clk [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $kit_layer_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+
+# Margins
+# Sign-off takes no margin, so the last round aims at zero setup slack and
+# keeps only the hold margin for the spread between corners' extraction.
+set setup_margin [env_or ECO_SETUP_MARGIN 0.0]
+set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
+
+proc report_slack {name} {
+    set report [open $::reports_dir/$name.txt w]
+    foreach scene {slow fast} {
+        foreach {key side} {setup -max hold -min} {
+            puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
+        }
+        puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+    }
+    close $report
+    puts [exec cat $::reports_dir/$name.txt]
+}
+
+# Parasitics
+# Sign-off's own SPEF files are read where given, else the routed wires are
+# extracted with the kit's rules, maximum at the slow corner and minimum at
+# the fast one.
+remove_fillers
+set rules_dir [file join $env(PDK_ROOT) sky130A libs.tech openlane]
+foreach {corner rules} {slow max fast min} {
+    set spef [env_or ECO_SPEF_[string toupper $corner] ""]
+    if {$spef eq ""} {
+        set spef $results_dir/${output}_before_$corner.spef
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $spef
+    }
+    read_spef -corner $corner $spef
+}
+report_slack ${output}_before
+
+# State before the edits
+# Each net's pins and each instance's master and place, so that the nets
+# that the repair touches can be found afterwards.
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+    dict set instances_before [$inst getName] [instance_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Edits
+# Standing cells are locked while the new and resized ones are legalized,
+# so that only these move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# Touched nets
+# A net is touched if its pins changed, or if one of its cells was added,
+# resized or moved. Its old wires go, and the router routes it anew.
+set changed_instances [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
+        dict set changed_instances $name 1
+    }
+}
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {$redo} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco: [dict size $changed_instances] cells added, resized or moved, $touched nets to route again"
+global_route -end_incremental
+
+# Route
+# Rerouted long nets can break antenna rules again, so antenna repair and
+# detailed routing repeat until none is left.
+detailed_route -output_drc $reports_dir/${output}_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $kit_diode_cell -ratio_margin 30
+    detailed_route -output_drc $reports_dir/${output}_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+
+save_stage $output
+
+# Reports
+set file [open $reports_dir/${output}_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antenna_count [check_antennas]
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results_dir/${output}_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/${output}_$corner.spef
+}
+report_slack $output
+set report [open $reports_dir/$output.txt a]
+puts $report "cells_changed [dict size $changed_instances]"
+puts $report "nets_rerouted $touched"
+puts $report "drc_violations $drc_count"
+puts $report "antenna_violations $antenna_count"
+close $report
+if {$drc_count > 0 || $antenna_count > 0} {
+    puts "ERROR: the ECO route left $drc_count rule and $antenna_count antenna violations"
+    exit 1
+}
