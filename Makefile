@@ -31,7 +31,6 @@ RTL_FILES ?= $(call design_field,["files"])
 # never for a date alone. Each signature holds the inputs' hashes, the command
 # line and the flow settings, and is rewritten only when they differ from the
 # last run's.
-# The command lines themselves count as settings.
 quote = '$(subst ','"'"',$(1))'
 define signature
 mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
