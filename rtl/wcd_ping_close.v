@@ -500,7 +500,7 @@ module wcd_ping_close (
   reg [7:0]  root_entry [0:3];
   reg [1:0]  root_head;
   reg [1:0]  root_tail;
-  reg [2:0]  root_count;
+  reg [2:0]  root_queued;
 
   reg [8:0]  fetch_record_next;
   reg        record1_valid;
@@ -521,12 +521,12 @@ module wcd_ping_close (
 
   reg [1:0]  buffer_count;
 
-  wire [2:0] label_load   = root_count + {2'd0, fetch_label1} + {2'd0, fetch_label2};
+  wire [2:0] label_load   = root_queued + {2'd0, fetch_label1} + {2'd0, fetch_label2};
   wire       label_issue  = fetch_on & (fetch_label_next != region_count) & (label_load < 3'd4);
   wire [2:0] record_load  = {1'b0, buffer_count} + {2'd0, record1_valid} + {2'd0, record2_valid};
   wire       group_ready  = send_valid & (fetch_record_next[8:3] == send_group) &
                             (record_load < 3'd2);
-  wire       record_issue = fetch_on & (root_count != 3'd0) & ~close_rgn_busy[0] &
+  wire       record_issue = fetch_on & (root_queued != 3'd0) & ~close_rgn_busy[0] &
                             ((close_phase == PHASE_SUMMARY) | group_ready);
   wire [8:0] record_after = fetch_record_next + 9'd1;
   wire       record_last  = (record_after == region_count);
@@ -546,7 +546,7 @@ module wcd_ping_close (
       fetch_label2      <= 1'b0;
       root_head         <= 2'd0;
       root_tail         <= 2'd0;
-      root_count        <= 3'd0;
+      root_queued        <= 3'd0;
       fetch_record_next <= 9'd0;
       record1_valid     <= 1'b0;
       record2_valid     <= 1'b0;
@@ -563,7 +563,7 @@ module wcd_ping_close (
         root_tail <= root_tail + 2'd1;
       if (record_issue)
         root_head <= root_head + 2'd1;
-      root_count <= root_count + {2'd0, fetch_label2} - {2'd0, record_issue};
+      root_queued <= root_queued + {2'd0, fetch_label2} - {2'd0, record_issue};
 
       if (close_start | summary_finished)
         fetch_record_next <= 9'd0;

@@ -255,14 +255,19 @@ module wcd_region (
           close_token_label_full, close_token_queue_drop} = token3_fields;
 
   // Halves of closes still on their way
+  // The token at the input counts too, since the labeler may ask for that
+  // half with its next token in the very next cycle.
+  wire token0_closes = token_valid & token_end_active & ~token_end_lost;
   wire token1_closes = token1_valid & token1_fields[TOKEN_ACTIVE] & ~token1_fields[TOKEN_LOST];
   wire token2_closes = token2_valid & token2_fields[TOKEN_ACTIVE] & ~token2_fields[TOKEN_LOST];
   wire token3_closes = token3_valid & token3_fields[TOKEN_ACTIVE] & ~token3_fields[TOKEN_LOST];
 
-  assign close_token_busy[0] = (token1_closes & ~token1_fields[TOKEN_HALF]) |
+  assign close_token_busy[0] = (token0_closes & ~token_end_half) |
+                               (token1_closes & ~token1_fields[TOKEN_HALF]) |
                                (token2_closes & ~token2_fields[TOKEN_HALF]) |
                                (token3_closes & ~token3_fields[TOKEN_HALF]);
-  assign close_token_busy[1] = (token1_closes & token1_fields[TOKEN_HALF]) |
+  assign close_token_busy[1] = (token0_closes & token_end_half) |
+                               (token1_closes & token1_fields[TOKEN_HALF]) |
                                (token2_closes & token2_fields[TOKEN_HALF]) |
                                (token3_closes & token3_fields[TOKEN_HALF]);
 

@@ -416,10 +416,18 @@ module wcd_ping_close_tb;
     eq_wr_en    = 1'b0;
   endtask
 
-  // Header token: ends the live ping and decides whether the next is lost
-  task automatic send_token(int drops, bit label_full, bit queue_drop);
+  // Header token: ends the live ping and decides whether the next is lost.
+  // The labeler decides in the cycle before its token leaves, so for two
+  // tokens in a row the second decision is made while the first is on the bus.
+  bit [1:0] busy_early;
+  bit       busy_early_valid = 0;
+
+  task automatic send_token(int drops, bit label_full, bit queue_drop, bit keep = 0);
     bit next_half;
+    bit [1:0] busy_seen;
     @(negedge clk);
+    busy_seen = busy_early_valid ? busy_early : half_busy;
+    busy_early_valid = 0;
     token_valid          = 1'b1;
     token_end_active     = live_active;
     token_end_ping       = 16'(ping_number);
@@ -434,16 +442,21 @@ module wcd_ping_close_tb;
       expect_ping(ping_number, drops, label_full, queue_drop);
     if (live_active && live_lost) begin
       linked = 0;
-      prev_exists = prev_exists;
       pings_lost++;
     end
     next_half = !live_active ? 1'b0 : (live_lost ? live_half : ~live_half);
-    live_lost = half_busy[next_half];
+    live_lost = busy_seen[next_half];
     live_half = next_half;
     live_active = 1;
     ping_number = ping_number + 1;
-    @(negedge clk);
-    token_valid = 1'b0;
+    if (keep) begin
+      #1;
+      busy_early = half_busy;
+      busy_early_valid = 1;
+    end else begin
+      @(negedge clk);
+      token_valid = 1'b0;
+    end
   endtask
 
   // Ping shapes
@@ -777,6 +790,26 @@ module wcd_ping_close_tb;
     drive_events();
     send_token(0, 0, 0);
     make_random_ping(200, 300, 25, 20);
+    drive_events();
+    send_token(0, 0, 0);
+    wait_idle();
+
+    // Two tokens in consecutive cycles: the ping after them asks for the half
+    // whose token is still on the bus, and must be lost
+    begin_ping();
+    drive_events();
+    send_token(0, 0, 0);
+    wait_idle();
+    make_random_ping(100, 100, 10, 20);
+    drive_events();
+    send_token(0, 0, 0, 1);
+    begin_ping();
+    send_token(0, 0, 0);
+    if (!live_lost) begin
+      $display("ERROR: ping after two back-to-back tokens was not lost");
+      errors++;
+    end
+    make_random_ping(50, 50, 10, 20);
     drive_events();
     send_token(0, 0, 0);
     wait_idle();
