@@ -101,13 +101,13 @@ module wcd_region (
   wire [31:0] write2_data;
   wire [31:0] write3_data;
 
-  wcd_region_slice #(.WORD(0)) u_slice0 (
+  wcd_region_slice #(.WORD(0), .SUM_WIDTH(9), .KEY_WIDTH(9)) u_slice0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .run_valid (label_valid),
     .run_new   (label_new),
     .run_label (label_id),
-    .run_sum   ({7'd0, run_length}),
+    .run_sum   (run_length),
     .run_key   (label_line),
     .rd_data   (rgn0_p1_rdata),
     .wr_en     (write0_en),
@@ -115,41 +115,41 @@ module wcd_region (
     .wr_data   (write0_data)
   );
 
-  wcd_region_slice #(.WORD(1)) u_slice1 (
+  wcd_region_slice #(.WORD(1), .SUM_WIDTH(16), .KEY_WIDTH(8)) u_slice1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .run_valid (label_valid),
     .run_new   (label_new),
     .run_label (label_id),
     .run_sum   (label_intensity),
-    .run_key   ({1'b0, label_start}),
+    .run_key   (label_start),
     .rd_data   (rgn1_p1_rdata),
     .wr_en     (write1_en),
     .wr_addr   (write1_addr),
     .wr_data   (write1_data)
   );
 
-  wcd_region_slice #(.WORD(2)) u_slice2 (
+  wcd_region_slice #(.WORD(2), .SUM_WIDTH(15), .KEY_WIDTH(8)) u_slice2 (
     .clk       (clk),
     .rst_n     (rst_n),
     .run_valid (label_valid),
     .run_new   (label_new),
     .run_label (label_id),
-    .run_sum   ({1'b0, label_beam_sum}),
-    .run_key   ({1'b0, label_end}),
+    .run_sum   (label_beam_sum),
+    .run_key   (label_end),
     .rd_data   (rgn2_p1_rdata),
     .wr_en     (write2_en),
     .wr_addr   (write2_addr),
     .wr_data   (write2_data)
   );
 
-  wcd_region_slice #(.WORD(3)) u_slice3 (
+  wcd_region_slice #(.WORD(3), .SUM_WIDTH(9), .KEY_WIDTH(9)) u_slice3 (
     .clk       (clk),
     .rst_n     (rst_n),
     .run_valid (label_valid),
     .run_new   (label_new),
     .run_label (label_id),
-    .run_sum   ({7'd0, run_length}),
+    .run_sum   (run_length),
     .run_key   (label_line),
     .rd_data   (rgn3_p1_rdata),
     .wr_en     (write3_en),

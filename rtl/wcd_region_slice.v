@@ -5,7 +5,9 @@
 // ones in the first stage and the newest in the second, so runs of one label
 // on consecutive cycles accumulate exactly.
 module wcd_region_slice #(
-  parameter WORD = 0
+  parameter WORD      = 0,
+  parameter SUM_WIDTH = 9,
+  parameter KEY_WIDTH = 9
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -13,8 +15,8 @@ module wcd_region_slice #(
   input  wire        run_valid,
   input  wire        run_new,
   input  wire [8:0]  run_label,
-  input  wire [15:0] run_sum,
-  input  wire [8:0]  run_key,
+  input  wire [SUM_WIDTH-1:0] run_sum,
+  input  wire [KEY_WIDTH-1:0] run_key,
 
   input  wire [31:0] rd_data,
 
@@ -25,23 +27,23 @@ module wcd_region_slice #(
 
   // Word fields
   // WORD 0: area, line_last; 1: intensity, beam_min; 2: beam_moment,
-  // beam_max; 3: range_moment, line_first. run_sum is the run length for
-  // words 0 and 3, and run_key the line, first beam, last beam or line.
+  // beam_max; 3: range_moment, line_first. run_sum is the length, intensity,
+  // beam sum or length, and run_key the line, first beam, last beam or line.
   localparam [31:0] EMPTY_WORD = (WORD == 1) ? 32'hff000000 : 32'h00000000;
 
   // Run at the read
   reg        read_valid;
   reg        read_new;
   reg [8:0]  read_label;
-  reg [15:0] read_sum;
-  reg [8:0]  read_key;
+  reg [SUM_WIDTH-1:0] read_sum;
+  reg [KEY_WIDTH-1:0] read_key;
 
   // Run while its word comes out of the wrapper
   reg        data_valid;
   reg        data_new;
   reg [8:0]  data_label;
-  reg [15:0] data_sum;
-  reg [8:0]  data_key;
+  reg [SUM_WIDTH-1:0] data_sum;
+  reg [KEY_WIDTH-1:0] data_key;
   reg        data_hit1;
   reg        data_hit2;
   reg        data_hit3;
@@ -49,8 +51,6 @@ module wcd_region_slice #(
   // Run in the update stage
   reg        update_valid;
   reg [8:0]  update_label;
-  reg [15:0] update_sum;
-  reg [8:0]  update_key;
   reg        update_hit1;
   reg [31:0] update_base;
 
@@ -100,8 +100,6 @@ module wcd_region_slice #(
 
   always @(posedge clk) begin
     update_label <= data_label;
-    update_sum   <= data_sum;
-    update_key   <= data_key;
     update_hit1  <= data_hit1 & ~data_new;
     update_base  <= data_base;
   end
@@ -111,7 +109,15 @@ module wcd_region_slice #(
 
   generate
     if (WORD == 0) begin : g_area
-      wire [16:0] area      = base[16:0] + {8'd0, update_sum[8:0]};
+      reg  [SUM_WIDTH-1:0] update_sum;
+      reg  [KEY_WIDTH-1:0] update_key;
+
+      always @(posedge clk) begin
+        update_sum <= data_sum;
+        update_key <= data_key;
+      end
+
+      wire [16:0] area      = base[16:0] + {8'd0, update_sum};
       wire [8:0]  line_last = (update_key > base[25:17]) ? update_key : base[25:17];
 
       assign new_word = {6'd0, line_last, area};
@@ -125,7 +131,7 @@ module wcd_region_slice #(
                                 data_hit1 ? update_first :
                                 data_base[31:23];
       wire [8:0]  line_offset = data_key - data_first;
-      wire [17:0] run_moment  = data_sum[8:0] * line_offset;
+      wire [17:0] run_moment  = data_sum * line_offset;
 
       always @(posedge clk) begin
         update_first  <= data_first;
@@ -137,9 +143,17 @@ module wcd_region_slice #(
 
       assign new_word = {update_first, full, full ? 22'h3fffff : moment[21:0]};
     end else begin : g_sum
-      wire [23:0] total = {1'b0, base[22:0]} + {8'd0, update_sum};
+      reg  [SUM_WIDTH-1:0] update_sum;
+      reg  [KEY_WIDTH-1:0] update_key;
+
+      always @(posedge clk) begin
+        update_sum <= data_sum;
+        update_key <= data_key;
+      end
+
+      wire [23:0] total = {1'b0, base[22:0]} + {{(24 - SUM_WIDTH){1'b0}}, update_sum};
       wire        full  = base[23] | total[23];
-      wire [7:0]  beam  = update_key[7:0];
+      wire [7:0]  beam  = update_key;
       wire [7:0]  bound;
 
       if (WORD == 1) begin : g_min
