@@ -201,7 +201,7 @@ set_io_pin_constraint -pin_names $region_pins -region right:$channel2_east
 set_io_pin_constraint -pin_names $apb_pins -region bottom:$south_gap_east
 set_io_pin_constraint -pin_names $core_pins -region bottom:$south_gap_west
 
-# Channels are about 87 um high, so pins go on every met3 track
+# A channel end is only 90 to 130 um high, so pins go on every met3 track
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
 
 # Scan flops
