@@ -588,9 +588,9 @@ module wcd_ping_close_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (ping_sent)
+    if (rst_n && ping_sent)
       sent_pulses <= sent_pulses + 1;
-    if (err_region_stall) begin
+    if (rst_n && err_region_stall) begin
       stall_pulses <= stall_pulses + 1;
       if (waited != 1024) begin
         $display("ERROR cycle %0d: stall error after %0d cycles of waiting", cycle, waited);
