@@ -27,17 +27,51 @@ initialize_floorplan -site $kit_site \
 make_tracks
 
 # SRAM rows
-# Each row lists its wrappers west to east with their orientation. Port 1
-# (read) sits mostly on the macro's top and right edges and port 0 (write) on
-# its bottom and left edges. The outer rows turn the read port toward their
-# inner channel, because read data arrives after the falling edge, and the
-# write port toward the edge channel. The eastern macros are mirrored so that
-# the read address on the right edge faces the neighbouring gap, not the core
-# edge. SL0 and SL1 take beats from the front end in channel 1 and give the
-# read-back to the CFAR in channel 2.
-set north_row {u_rgn0 MX u_lbl_eq MX u_rgn1 R180}
-set middle_row {u_sl0 MX u_sl1 MX u_lbl_run MY}
-set south_row {u_rgn2 R0 u_rgn3 R0 u_assoc MY}
+# Each row lists its wrappers west to east, with the side that the read data
+# pins (port 1) must face and the side for the read address pins that sit on
+# the macro's west or east edge. The outer rows turn the read port toward
+# their inner channel, because read data arrives after the falling edge, and
+# the write port toward the edge channel. Read addresses face a gap or the
+# pocket, never the core edge. SL0 and SL1 take beats from the front end in
+# channel 1 and give the read-back to the CFAR in channel 2.
+set north_row {u_rgn0 {south east} u_lbl_eq {south east} u_rgn1 {south west}}
+set middle_row {u_sl0 {south east} u_sl1 {south east} u_lbl_run {north west}}
+set south_row {u_rgn2 {north east} u_rgn3 {north east} u_assoc {north west}}
+
+# Side of the unturned macro on which most pins of a group lie, from the LEF
+proc pin_side {master pattern {sides {north south west east}}} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    array set count {north 0 south 0 west 0 east 0}
+    foreach mterm [$master getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set distance [dict create \
+            south [$box yMin] north [expr {$height - [$box yMax]}] \
+            west [$box xMin] east [expr {$width - [$box xMax]}]]
+        set side [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
+        if {$side in $sides} {
+            incr count($side)
+        }
+    }
+    set best [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get count]] 0]
+    if {$count($best) == 0} {
+        puts "ERROR: [$master getName] has no pins like $pattern"
+        exit 1
+    }
+    return $best
+}
+
+# Orientation that turns the read data and read address pins the planned way
+proc orientation {wrapper facing} {
+    set master [[wrapper_macro $wrapper] getMaster]
+    lassign $facing data_toward address_toward
+    set flip_y [expr {[pin_side $master {dout1*}] ne $data_toward}]
+    set flip_x [expr {[pin_side $master {addr1*} {west east}] ne $address_toward}]
+    return [lindex {R0 MY MX R180} [expr {2 * $flip_y + $flip_x}]]
+}
 
 # Every strip between a macro and the core edge is wider than the 14 um that
 # a row needs for taps. The north and south edge channels also carry the
@@ -54,7 +88,7 @@ proc macro_size {wrapper} {
 
 proc row_widths {row} {
     set widths {}
-    foreach {wrapper orient} $row {
+    foreach {wrapper facing} $row {
         lappend widths [lindex [macro_size $wrapper] 0]
     }
     return $widths
@@ -62,7 +96,7 @@ proc row_widths {row} {
 
 proc row_height_of {row} {
     set height 0.0
-    foreach {wrapper orient} $row {
+    foreach {wrapper facing} $row {
         set height [expr {max($height, [lindex [macro_size $wrapper] 1])}]
     }
     return $height
@@ -107,8 +141,9 @@ proc snap_site {x} {
 }
 
 proc place_row {row xs y} {
-    foreach {wrapper orient} $row x $xs {
+    foreach {wrapper facing} $row x $xs {
         set inst [wrapper_macro $wrapper]
+        set orient [orientation $wrapper $facing]
         set height [lindex [macro_size $wrapper] 1]
         $inst setOrient $orient
         $inst setLocation [dbu [snap_site $x]] [dbu [snap_top $y $height]]
