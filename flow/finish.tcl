@@ -62,6 +62,13 @@ save_stage 6_final
 write_verilog -remove_cells [concat $kit_fill_cells $kit_decap_cells [list $kit_tap_cell]] \
     $results_dir/6_final.v
 
+# A layout that fails its checks is not extracted, since extraction refuses
+# shorts and opens
+if {[llength $failures] > 0} {
+    puts "ERROR: final checks failed: [join $failures {, }]"
+    exit 1
+}
+
 # Extracted timing
 # Setup is timed with the kit's maximum rules at the slow corner and hold
 # with its minimum rules at the fast one.
@@ -89,8 +96,3 @@ report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/final_setup_ends.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
-
-if {[llength $failures] > 0} {
-    puts "ERROR: final checks failed: [join $failures {, }]"
-    exit 1
-}
