@@ -60,10 +60,11 @@ proc report_slack {name} {
 
 # Global route
 # The adjustments hold back room on met1 and met2 for pin access, where the
-# detailed router needs it most. The route must end with no overflow.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.1
+# detailed router needs it most, and match the placement's route trial. The
+# route must end with no overflow against the adjusted capacity.
+foreach {layers share} [env_or GRT_ADJUST {met1 0.45 met2 0.35 met3-met4 0.1}] {
+    set_global_routing_layer_adjustment $layers $share
+}
 proc overflow_edges {} {
     set path $::reports_dir/grt_congestion.rpt
     if {![file exists $path]} {
