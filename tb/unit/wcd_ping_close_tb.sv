@@ -306,10 +306,10 @@ module wcd_ping_close_tb;
       if (ev_run[index]) begin
         int region = region_of[find_root(ev_label[index])];
         int length = ev_end[index] - ev_start[index] + 1;
-        area[region] += length;
-        intensity[region] += ev_intensity[index];
+        area[region] += longint'(length);
+        intensity[region] += longint'(ev_intensity[index]);
         for (int b = ev_start[index]; b <= ev_end[index]; b++)
-          beam[region] += b;
+          beam[region] += longint'(b);
         if (ev_line[index] < line_first[region]) line_first[region] = ev_line[index];
         if (ev_line[index] > line_last[region]) line_last[region] = ev_line[index];
         if (ev_start[index] < beam_min[region]) beam_min[region] = ev_start[index];
@@ -319,18 +319,20 @@ module wcd_ping_close_tb;
     for (int index = 0; index < event_count; index++) begin
       if (ev_run[index]) begin
         int region = region_of[find_root(ev_label[index])];
-        range[region] += longint'(ev_end[index] - ev_start[index] + 1) * (ev_line[index] - line_first[region]);
+        int length = ev_end[index] - ev_start[index] + 1;
+        int offset = ev_line[index] - line_first[region];
+        range[region] += longint'(length) * longint'(offset);
       end
     end
 
     // Summary beat, lost count filled in when it is loaded
     beat = 64'd0;
-    beat[15:0]  = ping;
-    beat[24:16] = regions;
+    beat[15:0]  = 16'(ping);
+    beat[24:16] = 9'(regions);
     beat[25]    = label_full;
     beat[26]    = queue_drop;
-    beat[47:32] = (run_total > 65535) ? 65535 : run_total;
-    beat[63:48] = drops;
+    beat[47:32] = (run_total > 65535) ? 16'hffff : 16'(run_total);
+    beat[63:48] = 16'(drops);
     expect_data[expect_tail] = beat;
     expect_last[expect_tail] = (regions == 0);
     expect_summary[expect_tail] = 1;
@@ -350,10 +352,10 @@ module wcd_ping_close_tb;
         end
       end
       beat = 64'd0;
-      beat[7:0]   = region;
-      beat[15:8]  = (assoc < 0) ? 0 : assoc;
+      beat[7:0]   = 8'(region);
+      beat[15:8]  = (assoc < 0) ? 8'd0 : 8'(assoc);
       beat[16]    = (assoc >= 0);
-      beat[47:32] = ping;
+      beat[47:32] = 16'(ping);
       expect_data[expect_tail] = beat;
       expect_last[expect_tail] = 0;
       expect_summary[expect_tail] = 0;
