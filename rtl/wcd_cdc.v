@@ -1,10 +1,10 @@
 // Crossings between the register file on pclk and the core on clk.
-// CONFIG and CLEAR go to the core, and a snapshot of the core status comes
-// back, each over a four-phase request and acknowledge handshake whose data is
-// a held word that the receiver copies after its synchronized request. The
-// core falls back to the CONFIG defaults until the first transfer after its
-// reset, and the error pulses set sticky bits and count in saturating counters
-// here. The snapshot is sent again as soon as the previous one is acknowledged.
+// CONFIG and CLEAR go to the core and a status snapshot comes back, each over
+// a four-phase request and acknowledge handshake whose data is a held word that
+// the receiver copies after its synchronized request. The core uses the CONFIG
+// defaults until the first transfer after its reset. Error pulses set sticky
+// bits and count in saturating counters, and their snapshot is sent again as
+// soon as the previous one is acknowledged.
 module wcd_cdc (
   input  wire         clk,
   input  wire         rst_n,
