@@ -38,7 +38,7 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final pictures equiv early ci signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route finish final pictures equiv early eco clock-report ci signoff clean FORCE
 all: place
 
 # Kit set-up
@@ -162,9 +162,24 @@ ci-floorplan-check:
 	@$(PLACED)
 	$(CHECK_RECIPE)
 
+# Timing fixes on the final layout, run by hand
+eco: $(STAMPS)/finish.done
+	$(call layout_run,flow/eco.tcl) 2>&1 | tee $(LOGS)/6_eco.log
+
+# Clock insertion, skew and pin slew of the final layout in each mode
+clock-report: $(STAMPS)/finish.done
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$(basename $$sdc .sdc).log; \
+	done
+
 # Full sign-off
+# The command and the project's own clock reports both run, and either one
+# failing fails the target.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(KIT)
