@@ -26,7 +26,8 @@ LAYOUT_ALLOW = STA-9790
 LAYOUT_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) RESULTS_DIR=$(BUILD) \
     REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC)
 layout_run = $(LAYOUT_ENV) $(2) $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
-layout_checked_run = $(LAYOUT_ENV) $(LAYPNR) --run-record $(2) --no-guess --allow $(LAYOUT_ALLOW) \
+layout_checked_run = $(LAYOUT_ENV) STAGE_HOOK=tools/hooks/$(basename $(notdir $(1))).tcl \
+    $(LAYPNR) --run-record $(2) --no-guess --allow $(LAYOUT_ALLOW) \
     -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 
 # Netlist of a saved stage
