@@ -22,6 +22,14 @@ file mkdir $results_dir $reports_dir
 # Runs repeat exactly only at a fixed thread count
 set_thread_count [env_or NUM_CORES 4]
 
+# Stage hook of the tool set-up
+# It names the checks that end a checked run of this stage, which differ
+# from stage to stage (no pulse-width check before the clock tree, say).
+set stage_hook [env_or STAGE_HOOK ""]
+if {$stage_hook ne "" && [file exists $stage_hook]} {
+    source $stage_hook
+}
+
 # Signal layers, read by every stage that routes or estimates wires
 set signal_layers met1-met4
 set clock_layers met3-met4
