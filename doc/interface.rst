@@ -180,7 +180,7 @@ For each beam ``i`` of a line with masked sample ``x[i]`` the reference cells
 are the beams ``j`` with ``2 <= |i - j| <= 7`` that lie in the line (beam
 ``i +- 1`` is the guard cell). A beam lies in the line if its beat was
 received, so a short line has fewer beams. ``N`` is the number of reference
-cells (6 to 12) and ``S`` their sum of masked samples. The beam is detected
+cells (at most 12, fewer near the ends of a line) and ``S`` their sum of masked samples. The beam is detected
 when
 
 ``16 * N * x[i] > A * S``
