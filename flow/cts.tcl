@@ -52,13 +52,31 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set setup_margin [env_or CTS_SETUP_MARGIN 0.30]
 set hold_margin [env_or CTS_HOLD_MARGIN 0.10]
 
+# Clock gates
+# Synthesis leaves every gate at the smallest size, whose output edge to the
+# leaf buffers was 0.64 ns at the slow corner. The gates are sized up before
+# the tree is built, so that the tree is balanced with their final delay.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__sdlclkp_[12]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "clock gates sized up: $gates"
+detailed_placement
+
 # Tree
 # The SRAM clock pins are sinks like the flops and the clock gates are
 # balanced against the free branches. Skew is bounded, or the builder spends
 # it on data paths and port registers leave the window of the sign-off limits.
-# No non-default rule is applied, because such rules on the tree's nets stop
-# later repair on a clock net (GRT-0183).
-set cts_max_slew [env_or CTS_MAX_SLEW 0.25]
+# The slew aim at the slow corner leaves the register clock pins under the
+# 150 ps that sign-off allows at the typical one. No non-default rule is
+# applied, because such rules on the tree's nets stop later repair on a
+# clock net (GRT-0183).
+set cts_max_slew [env_or CTS_MAX_SLEW 0.20]
 set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $kit_cts_buffers -root_buf $kit_cts_root \
