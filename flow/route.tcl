@@ -58,6 +58,20 @@ proc report_slack {name} {
     puts [exec cat $::reports_dir/$name.txt]
 }
 
+# Overflow is counted from the router's congestion markers, which are
+# cleared before each route because a route without overflow leaves the old
+# ones in place.
+proc overflow_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+proc clear_overflow_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # Global route
 # The adjustments hold back room on met1 and met2 for pin access, where the
 # detailed router needs it most, and match the placement's route trial. The
@@ -65,21 +79,10 @@ proc report_slack {name} {
 foreach {layers share} [env_or GRT_ADJUST {met1 0.45 met2 0.35 met3-met4 0.1}] {
     set_global_routing_layer_adjustment $layers $share
 }
-proc overflow_edges {} {
-    set path $::reports_dir/grt_congestion.rpt
-    if {![file exists $path]} {
-        return 0
-    }
-    set file [open $path]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    return $count
-}
-
-file delete $reports_dir/grt_congestion.rpt
+clear_overflow_markers
 global_route -verbose -congestion_report_file $reports_dir/grt_congestion.rpt
-if {[overflow_edges] > 0} {
-    puts "ERROR: global route overflows on [overflow_edges] gcell edges, see $reports_dir/grt_congestion.rpt"
+if {[overflow_markers] > 0} {
+    puts "ERROR: global route overflows at [overflow_markers] places, see $reports_dir/grt_congestion.rpt"
     exit 1
 }
 estimate_parasitics -global_routing
@@ -98,10 +101,18 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-file delete $reports_dir/grt_congestion.rpt
+clear_overflow_markers
 global_route -end_incremental
-if {[overflow_edges] > 0} {
-    puts "ERROR: global route after repair overflows on [overflow_edges] gcell edges"
+
+# The incremental update routes only the changed nets, and can leave a few
+# places over where a full route of every net still finds room.
+if {[overflow_markers] > 0} {
+    puts "global route: [overflow_markers] places over after repair, routing every net again"
+    clear_overflow_markers
+    global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+}
+if {[overflow_markers] > 0} {
+    puts "ERROR: global route after repair overflows at [overflow_markers] places"
     exit 1
 }
 check_placement -verbose
