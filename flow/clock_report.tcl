@@ -152,13 +152,20 @@ foreach corner $corners {
 # Insertion delay and skew of each clock
 foreach corner $corners {
     with_output_to_variable text {report_clock_latency -scenes $corner -digits 4}
-    foreach {all clock body} [regexp -all -inline {Clock (\S+)\s*\nrise -> rise(.*?)skew} $text] {
-        if {![regexp {([-\d.]+)\s+([-\d.]+)\s+latency\s+([-\d.]+)} $body -> early late skew]} {
+    set read 0
+    foreach {line clock} [regexp -all -inline -line {^Clock (\S+)$} $text] {
+        set start [string first "Clock $clock\n" $text]
+        if {![regexp -start $start {([-\d.]+)\s+([-\d.]+)\s+latency\s+([-\d.]+)\s+skew} $text -> early late skew]} {
             puts "ERROR: no latency read for $clock at $corner"
             exit 1
         }
+        incr read
         puts $report [format "latency_%s_%s_ns %.4f %.4f" $clock $corner $early $late]
         puts $report [format "skew_%s_%s_ns %.4f" $clock $corner $skew]
+    }
+    if {$read != [llength [all_clocks]]} {
+        puts "ERROR: latency read for $read of [llength [all_clocks]] clocks at $corner"
+        exit 1
     }
 }
 foreach line $over {
