@@ -53,11 +53,24 @@ module wcd_run_queue (
   assign accept[2] = run_valid[2] & (occupancy < RUN_LIMIT - 2);
   assign accept[3] = run_valid[3] & (occupancy < RUN_LIMIT - 3);
 
-  wire [3:0] dropped = run_valid & ~accept & {3'b111, ~is_token};
-  wire [2:0] drop_total = {2'b00, dropped[0]} + {2'b00, dropped[1]} + {2'b00, dropped[2]} + {2'b00, dropped[3]};
-  wire [2:0] accept_total = {2'b00, accept[0]} + {2'b00, accept[1]} + {2'b00, accept[2]} + {2'b00, accept[3]};
+  // Valid entries are contiguous from entry 0 and the limits fall with the
+  // entry number, so the accepted entries are a prefix and the dropped ones
+  // the rest.
+  wire [2:0] valid_total  = run_valid[3] ? 3'd4 : run_valid[2] ? 3'd3 : run_valid[1] ? 3'd2 : {2'b00, run_valid[0]};
+  wire [2:0] accept_total = accept[3] ? 3'd4 : accept[2] ? 3'd3 : accept[1] ? 3'd2 : {2'b00, accept[0]};
+  wire [2:0] drop_total   = is_token ? 3'd0 : valid_total - accept_total;
 
-  wire [56:0] token_entry = {run_entry0[56:31], drops_since_token, run_entry0[15:0]};
+  // Drops since the last token
+  // The count of drops since the last token is kept one cycle behind, from
+  // the registered count of each cycle, and a token adds the last cycle's
+  // drops as it is written. This keeps the sum off the admission path.
+  wire [3:0]  drops_low     = {1'b0, drops_since_token[2:0]} + {1'b0, err_run_drop_count};
+  wire [11:0] drops_high    = drops_since_token[14:3];
+  wire [11:0] drops_higher  = drops_high + 12'd1;
+  wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
+  wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
+
+  wire [56:0] token_entry = {run_entry0[56:31], drops_counted, run_entry0[15:0]};
   wire [56:0] write_entry0 = is_token ? token_entry : run_entry0;
 
   // Output registers after the pop
@@ -65,37 +78,23 @@ module wcd_run_queue (
   wire ring_empty = (ring_count == 8'd0);
   wire kept_head_valid = pop ? next_valid : head_valid;
   wire kept_next_valid = ~pop & next_valid;
-  wire [1:0] kept_count = {1'b0, kept_head_valid} + {1'b0, kept_next_valid};
+  wire [56:0] kept_head_entry = pop ? next_entry : head_entry;
 
   // Ring head, read through a 32-to-1 mux per bank and a 4-to-1 across banks
   reg [56:0] ring_head;
 
   // Refill
-  // The ring is only used while both output registers are full, so at most
-  // one slot is free after a pop while the ring holds entries.
+  // Every entry passes through the ring, and the output registers take one
+  // entry a cycle from it. This keeps the pop, which arrives late, off the
+  // write path into the 128 entries.
   wire ring_read = ~ring_empty & ~kept_next_valid;
-  wire [1:0] free_slots = 2'd2 - kept_count;
-  wire [1:0] absorbed = ~ring_empty ? 2'd0 : (accept_total < {1'b0, free_slots}) ? accept_total[1:0] : free_slots;
 
-  wire [56:0] kept_head_entry = pop ? next_entry : head_entry;
-  wire        head_valid_next = kept_head_valid | (absorbed != 2'd0);
-  wire [56:0] head_entry_next = kept_head_valid ? kept_head_entry : write_entry0;
-  wire        next_valid_next = kept_next_valid | ring_read | (absorbed == 2'd2) | (kept_head_valid & (absorbed == 2'd1));
+  wire        head_valid_next = kept_head_valid | ring_read;
+  wire [56:0] head_entry_next = kept_head_valid ? kept_head_entry : ring_head;
+  wire        next_valid_next = kept_next_valid | (kept_head_valid & ring_read);
+  wire [56:0] next_entry_next = kept_next_valid ? next_entry : ring_head;
 
-  reg [56:0] next_entry_next;
-
-  always @* begin
-    if (kept_next_valid)
-      next_entry_next = next_entry;
-    else if (ring_read)
-      next_entry_next = ring_head;
-    else if (kept_head_valid)
-      next_entry_next = write_entry0;
-    else
-      next_entry_next = run_entry1;
-  end
-
-  wire [2:0] ring_writes = accept_total - {1'b0, absorbed};
+  wire [2:0] ring_writes = accept_total;
 
   // Bank writes
   // Bank b takes the write whose ring position is b modulo four, and its row
@@ -110,9 +109,9 @@ module wcd_run_queue (
   always @* begin
     for (b = 0; b < 4; b = b + 1) begin
       bank_offset   = b[1:0] - write_pointer[1:0];
-      bank_source   = bank_offset + absorbed;
+      bank_source   = bank_offset;
       bank_row[b]   = write_pointer[6:2] + {4'd0, (b[1:0] < write_pointer[1:0])};
-      bank_write[b] = ({1'b0, bank_offset} < ring_writes);
+      bank_write[b] = accept[bank_offset];
       case (bank_source)
         2'd0:    bank_data[b] = write_entry0;
         2'd1:    bank_data[b] = run_entry1;
@@ -153,6 +152,46 @@ module wcd_run_queue (
     ring_head = storage[read_pointer];
 
   // Pointers and counts
+  // Each count moves by at most four up and one down, so every outcome is
+  // formed ahead from the register and the late terms only select one.
+  reg [7:0] occupancy_next;
+  reg [7:0] ring_count_next;
+  reg [6:0] write_pointer_next;
+
+  always @* begin
+    case ({accept_total, pop})
+      4'b000_1: occupancy_next = occupancy - 8'd1;
+      4'b001_0: occupancy_next = occupancy + 8'd1;
+      4'b010_1: occupancy_next = occupancy + 8'd1;
+      4'b010_0: occupancy_next = occupancy + 8'd2;
+      4'b011_1: occupancy_next = occupancy + 8'd2;
+      4'b011_0: occupancy_next = occupancy + 8'd3;
+      4'b100_1: occupancy_next = occupancy + 8'd3;
+      4'b100_0: occupancy_next = occupancy + 8'd4;
+      default:  occupancy_next = occupancy;
+    endcase
+    case ({ring_writes, ring_read})
+      4'b000_1: ring_count_next = ring_count - 8'd1;
+      4'b001_0: ring_count_next = ring_count + 8'd1;
+      4'b010_1: ring_count_next = ring_count + 8'd1;
+      4'b010_0: ring_count_next = ring_count + 8'd2;
+      4'b011_1: ring_count_next = ring_count + 8'd2;
+      4'b011_0: ring_count_next = ring_count + 8'd3;
+      4'b100_1: ring_count_next = ring_count + 8'd3;
+      4'b100_0: ring_count_next = ring_count + 8'd4;
+      default:  ring_count_next = ring_count;
+    endcase
+    case (ring_writes)
+      3'd1:    write_pointer_next = write_pointer + 7'd1;
+      3'd2:    write_pointer_next = write_pointer + 7'd2;
+      3'd3:    write_pointer_next = write_pointer + 7'd3;
+      3'd4:    write_pointer_next = write_pointer + 7'd4;
+      default: write_pointer_next = write_pointer;
+    endcase
+  end
+
+  wire [6:0] read_pointer_more = read_pointer + 7'd1;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer  <= 7'd0;
@@ -160,10 +199,10 @@ module wcd_run_queue (
       ring_count    <= 8'd0;
       occupancy     <= 8'd0;
     end else begin
-      read_pointer  <= read_pointer + {6'd0, ring_read};
-      write_pointer <= write_pointer + {4'd0, ring_writes};
-      ring_count    <= ring_count + {5'd0, ring_writes} - {7'd0, ring_read};
-      occupancy     <= occupancy + {5'd0, accept_total} - {7'd0, pop};
+      read_pointer  <= ring_read ? read_pointer_more : read_pointer;
+      write_pointer <= write_pointer_next;
+      ring_count    <= ring_count_next;
+      occupancy     <= occupancy_next;
     end
   end
 
@@ -193,10 +232,8 @@ module wcd_run_queue (
       err_run_drop_count <= drop_total;
       if (accept[0] & is_token)
         drops_since_token <= 15'd0;
-      else if (drops_since_token > 15'h7fff - {12'd0, drop_total})
-        drops_since_token <= 15'h7fff;
       else
-        drops_since_token <= drops_since_token + {12'd0, drop_total};
+        drops_since_token <= drops_counted;
     end
   end
 

@@ -44,6 +44,8 @@ module wcd_run_queue_tb;
   int          total_tokens;
   int          peak;
   int          refused_tokens;
+  int          head_late;
+  int          next_late;
 
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
@@ -65,7 +67,18 @@ module wcd_run_queue_tb;
       cycle++;
 
       // Outputs against the reference
-      if (queue_valid != (model.size() > 0) || queue_next_valid != (model.size() > 1)) begin
+      // A new entry reaches the head registers one cycle after it is written,
+      // so the head may lag the reference by one cycle, never more. The entry
+      // behind the head is refilled once the pops pause.
+      if (model.size() > 0 && !queue_valid)
+        head_late++;
+      else
+        head_late = 0;
+      if (model.size() > 1 && !queue_next_valid && !queue_pop)
+        next_late++;
+      else
+        next_late = 0;
+      if ((queue_valid && model.size() == 0) || (queue_next_valid && model.size() < 2) || head_late > 1 || next_late > 2) begin
         $display("FAIL cycle %0d: valid %0d next %0d with %0d entries", cycle, queue_valid, queue_next_valid, model.size());
         failures++;
       end else begin
@@ -98,7 +111,7 @@ module wcd_run_queue_tb;
       // Pop and new entries for the next edge
       occupancy = model.size();
       queue_pop = (random_below(100) < pop_percent);
-      if (queue_pop && model.size() > 0)
+      if (queue_pop && queue_valid)
         void'(model.pop_front());
       run_valid = 4'd0;
       drops = 0;
