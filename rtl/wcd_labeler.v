@@ -122,6 +122,8 @@ module wcd_labeler (
   reg [2:0]       act_count;
   reg [7:0]       act_remaining;
   reg [7:0]       act_fetch;
+  reg             act_any;
+  reg             act_several;
   reg [WIDTH-1:0] cap_start;
   reg [WIDTH-1:0] cap_end;
   reg [WIDTH-1:0] cap_root;
@@ -137,15 +139,27 @@ module wcd_labeler (
   reg        merge_q;
   reg [7:0]  union_small_q;
   reg [7:0]  union_large_q;
+  reg        merge_alias;
+  reg [7:0]  union_small_alias;
+  reg [7:0]  union_large_alias;
   reg        write_pending;
 
   // Alias table, live root of each label of the ping
   reg [2047:0] alias_root;
 
+  // Window roots lag one union behind, which each read applies, so that
+  // the union of a cycle does not reach every window entry in that cycle.
+  function [7:0] pending;
+    input [7:0] root;
+    begin
+      pending = (merge_q && root == union_large_q) ? union_small_q : root;
+    end
+  endfunction
+
   // Previous run and the one after it
   wire [7:0] prev_start  = act_start[7:0];
   wire [7:0] prev_end    = act_end[7:0];
-  wire [7:0] prev_root   = act_root[7:0];
+  wire [7:0] prev_root   = pending(act_root[7:0]);
   wire [7:0] after_start = act_start[15:8];
 
   // Consume and touch
@@ -155,13 +169,18 @@ module wcd_labeler (
   wire touch   = consume & (cur_back <= prev_end);
 
   // Retire when the next previous run starts beyond reach or none is left
-  wire retire_after_consume = (act_remaining <= 8'd1) | ((act_count >= 3'd2) & after_beyond);
-  wire retire_without       = (act_remaining == 8'd0) | ((act_count != 3'd0) & prev_beyond);
+  wire retire_after_consume = ~act_several | ((act_count >= 3'd2) & after_beyond);
+  wire retire_without       = ~act_any | ((act_count != 3'd0) & prev_beyond);
   wire retire = cur_valid & (consume ? retire_after_consume : retire_without);
 
   // Union
-  wire       prev_smaller = prev_root < cur_root;
-  wire       merge        = touch & cur_has_root & (prev_root != cur_root);
+  // The comparisons are made for the stored root and for the root that the
+  // pending union gives it, and selected after, to keep the pending
+  // correction off the union path.
+  wire       prev_moved   = merge_q && act_root[7:0] == union_large_q;
+  wire       prev_smaller = prev_moved ? (union_small_q < cur_root) : (act_root[7:0] < cur_root);
+  wire       prev_other   = prev_moved ? (union_small_q != cur_root) : (act_root[7:0] != cur_root);
+  wire       merge        = touch & cur_has_root & prev_other;
   wire [7:0] union_small  = prev_smaller ? prev_root : cur_root;
   wire [7:0] union_large  = prev_smaller ? cur_root : prev_root;
   wire       root_after_valid = touch | cur_has_root;
@@ -210,7 +229,7 @@ module wcd_labeler (
   // It only adopts that run's root, so the cycle still holds one union.
   wire [7:0] first_start   = cap_start[7:0];
   wire [7:0] first_end     = cap_end[7:0];
-  wire [7:0] first_root    = live(cap_root[7:0]);
+  wire [7:0] first_root    = live(pending(cap_root[7:0]));
   wire       first_reach   = ({1'b0, first_start} <= {1'b0, head_end} + 9'd1);
   wire       switch_ready  = ~dropping & head_run & next_line;
   wire       first_take    = switch_ready & (cap_count != 3'd0) & first_reach;
@@ -269,7 +288,7 @@ module wcd_labeler (
   wire [7:0] fetched_entry = alias_root[{fetched_label, 3'b000} +: 8];
   wire [7:0] fetched_alias = (merge_q && fetched_entry == union_large_q) ? union_small_q : fetched_entry;
   wire [7:0] fetched_late  = (merge_q && fetch3_root == union_large_q) ? union_small_q : fetch3_root;
-  wire [7:0] fetched_root  = live(fetched_late);
+  wire [7:0] fetched_root  = fetched_late;
 
   // Window next state
   // At a switch the capture window moves into the walk window, less the
@@ -310,11 +329,11 @@ module wcd_labeler (
       if (consume && i < WINDOW - 1) begin
         act_start_next[i * 8 +: 8] = act_start[(i + 1) * 8 +: 8];
         act_end_next[i * 8 +: 8]   = act_end[(i + 1) * 8 +: 8];
-        act_root_next[i * 8 +: 8]  = live(act_root[(i + 1) * 8 +: 8]);
+        act_root_next[i * 8 +: 8]  = pending(act_root[(i + 1) * 8 +: 8]);
       end else begin
         act_start_next[i * 8 +: 8] = act_start[i * 8 +: 8];
         act_end_next[i * 8 +: 8]   = act_end[i * 8 +: 8];
-        act_root_next[i * 8 +: 8]  = live(act_root[i * 8 +: 8]);
+        act_root_next[i * 8 +: 8]  = pending(act_root[i * 8 +: 8]);
       end
       if (act_fill && act_kept == i[2:0]) begin
         act_start_next[i * 8 +: 8] = fetch3_start;
@@ -325,7 +344,7 @@ module wcd_labeler (
       // Capture window: append the retiring run
       cap_start_next[i * 8 +: 8] = cap_start[i * 8 +: 8];
       cap_end_next[i * 8 +: 8]   = cap_end[i * 8 +: 8];
-      cap_root_next[i * 8 +: 8]  = live(cap_root[i * 8 +: 8]);
+      cap_root_next[i * 8 +: 8]  = pending(cap_root[i * 8 +: 8]);
       if (capture && cap_count == i[2:0]) begin
         cap_start_next[i * 8 +: 8] = cur_start;
         cap_end_next[i * 8 +: 8]   = cur_end;
@@ -335,7 +354,7 @@ module wcd_labeler (
       // Capture window with the retiring run, as it would move
       filled_start[i * 8 +: 8] = cap_start[i * 8 +: 8];
       filled_end[i * 8 +: 8]   = cap_end[i * 8 +: 8];
-      filled_root[i * 8 +: 8]  = live(cap_root[i * 8 +: 8]);
+      filled_root[i * 8 +: 8]  = pending(cap_root[i * 8 +: 8]);
       if (capture_moved && cap_count == i[2:0]) begin
         filled_start[i * 8 +: 8] = cur_start;
         filled_end[i * 8 +: 8]   = cur_end;
@@ -380,16 +399,49 @@ module wcd_labeler (
     end
   end
 
+  // Whether one or several previous runs remain, from flags of the
+  // registers, because the remaining count itself settles late
+  wire remaining_three = act_remaining > 8'd2;
+  wire written_none    = line_written == 8'd0;
+  wire written_one     = line_written == 8'd1;
+  wire written_two     = line_written == 8'd2;
+  reg  act_any_next;
+  reg  act_several_next;
+
+  always @* begin
+    act_any_next     = consume ? act_several : act_any;
+    act_several_next = consume ? remaining_three : act_several;
+    if (take_token || (load_new && !next_line)) begin
+      act_any_next     = 1'b0;
+      act_several_next = 1'b0;
+    end else if (switch) begin
+      if (written_grow && !first_take) begin
+        act_any_next     = 1'b1;
+        act_several_next = ~written_none;
+      end else if (first_take && !written_grow) begin
+        act_any_next     = ~written_none & ~written_one;
+        act_several_next = ~written_none & ~written_one & ~written_two;
+      end else begin
+        act_any_next     = ~written_none;
+        act_several_next = ~written_none & ~written_one;
+      end
+    end
+  end
+
   // Windows
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       act_count     <= 3'd0;
       act_remaining <= 8'd0;
+      act_any       <= 1'b0;
+      act_several   <= 1'b0;
       act_fetch     <= 8'd0;
       cap_count     <= 3'd0;
     end else begin
       act_count     <= act_count_next;
       act_remaining <= act_remaining_next;
+      act_any       <= act_any_next;
+      act_several   <= act_several_next;
       act_fetch     <= act_fetch_next;
       cap_count     <= cap_count_next;
     end
@@ -420,11 +472,13 @@ module wcd_labeler (
       fetch2_valid <= 1'b0;
       fetch3_valid <= 1'b0;
       merge_q      <= 1'b0;
+      merge_alias  <= 1'b0;
     end else begin
       fetch1_valid <= fetch & ~flush;
       fetch2_valid <= fetch1_valid & ~flush;
       fetch3_valid <= fetch2_valid & ~flush;
       merge_q      <= merge;
+      merge_alias  <= merge;
     end
   end
 
@@ -434,13 +488,16 @@ module wcd_labeler (
     fetch3_root   <= fetched_alias;
     union_small_q <= union_small;
     union_large_q <= union_large;
+    union_small_alias <= union_small;
+    union_large_alias <= union_large;
   end
 
   // Alias table
   // A union moves every label of the larger root to the smaller one, so the
   // table always names live roots. The table is updated a cycle after the
   // union to keep its 2,048 flops off the union path, and a lookup applies
-  // that registered union itself. Entries are only read for labels that the
+  // that registered union itself. The table has its own copy of the union
+  // registers, because its compares load them heavily. Entries are only read for labels that the
   // ping has given out, so they need no reset.
   reg       make_label_q;
   reg [7:0] new_label_q;
@@ -458,8 +515,8 @@ module wcd_labeler (
     for (label = 0; label < 256; label = label + 1) begin
       if (make_label_q && new_label_q == label[7:0])
         alias_root[label * 8 +: 8] <= new_label_q;
-      else if (merge_q && alias_root[label * 8 +: 8] == union_large_q)
-        alias_root[label * 8 +: 8] <= union_small_q;
+      else if (merge_alias && alias_root[label * 8 +: 8] == union_large_alias)
+        alias_root[label * 8 +: 8] <= union_small_alias;
     end
   end
 

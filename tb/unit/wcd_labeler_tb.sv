@@ -768,6 +768,28 @@ module wcd_labeler_tb;
     draw_random(30, 30);
     add_ping("after overload", 30, 128, 1'b0);
 
+    // A union at the last run of a line moves the root of the line's first
+    // run, which the next walk takes in that same cycle
+    clear_image();
+    for (int l = 0; l < 480; l += 4) begin
+      draw_box(l, l + 1, 12, 12);
+      draw_box(l + 1, l + 1, 0, 10);
+      draw_box(l + 2, l + 2, 0, 1);
+      draw_box(l + 2, l + 2, 10, 11);
+      draw_box(l + 3, l + 3, 0, 1);
+    end
+    add_ping("union at the walk switch", 480, 2, 1'b0);
+
+    // Random images too fast for the labeler, so that every walk starts in
+    // the cycle of the last retirement of the walk before
+    for (int k = 0; k < 4; k++) begin
+      clear_image();
+      for (int l = 0; l < 120; l++)
+        for (int b = 0; b < 96; b++)
+          image[l][b] = (random_below(100) < 40 + 5 * k);
+      add_ping($sformatf("random overload %0d", k), 120, 24, 1'b0);
+    end
+
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
     item_ping[item_total] = ping_count;
