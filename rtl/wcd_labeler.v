@@ -2,11 +2,11 @@
 // of the previous line from a small window that is prefetched from LBL_RUN,
 // and retires at most one run of the current line, with at most one union of
 // two roots. A flat alias table names the live root of every label of the
-// ping, and every root held in a register is moved to the smaller root in the
-// cycle of a union, so a label read back from LBL_RUN never names a root that
-// has already been merged away. The first runs of each line are captured into
-// the window of the next walk as they retire, which lets the next walk start
-// in the cycle of the last retirement.
+// ping, and every root held in a register follows each union to the smaller
+// root, so a label read back from LBL_RUN never names a root that has already
+// been merged away. The first runs of each line are captured into the window
+// of the next walk as they retire, which lets the next walk start in the
+// cycle of the last retirement.
 module wcd_labeler (
   input  wire        clk,
   input  wire        rst_n,
@@ -256,9 +256,11 @@ module wcd_labeler (
       last_end_next   = prev_end;
       last_root_next  = touch ? root_after : prev_root;
     end else begin
+      // A union always consumes the run that becomes the last consumed
+      // one, so a root kept here is never the one merged away.
       last_valid_next = last_valid;
       last_end_next   = last_end;
-      last_root_next  = live(last_root);
+      last_root_next  = last_root;
     end
   end
 
@@ -282,13 +284,13 @@ module wcd_labeler (
   assign run_p1_addr = {prev_half, act_fetch[6:0]};
 
   // Translation of a fetched label
-  // The alias table is read into a register, and the union of that cycle
-  // is applied on the way into the window together with the current one.
+  // The table lags one union, which the lookup applies. The result is
+  // registered, and the union of the lookup cycle is applied on the way into
+  // the window, which keeps its own lag of one union.
   wire [7:0] fetched_label = run_p1_rdata[23:16];
   wire [7:0] fetched_entry = alias_root[{fetched_label, 3'b000} +: 8];
   wire [7:0] fetched_alias = (merge_q && fetched_entry == union_large_q) ? union_small_q : fetched_entry;
-  wire [7:0] fetched_late  = (merge_q && fetch3_root == union_large_q) ? union_small_q : fetch3_root;
-  wire [7:0] fetched_root  = fetched_late;
+  wire [7:0] fetched_root  = (merge_q && fetch3_root == union_large_q) ? union_small_q : fetch3_root;
 
   // Window next state
   // At a switch the capture window moves into the walk window, less the
@@ -486,8 +488,8 @@ module wcd_labeler (
     fetch3_start  <= run_p1_rdata[7:0];
     fetch3_end    <= run_p1_rdata[15:8];
     fetch3_root   <= fetched_alias;
-    union_small_q <= union_small;
-    union_large_q <= union_large;
+    union_small_q     <= union_small;
+    union_large_q     <= union_large;
     union_small_alias <= union_small;
     union_large_alias <= union_large;
   end
@@ -496,9 +498,9 @@ module wcd_labeler (
   // A union moves every label of the larger root to the smaller one, so the
   // table always names live roots. The table is updated a cycle after the
   // union to keep its 2,048 flops off the union path, and a lookup applies
-  // that registered union itself. The table has its own copy of the union
-  // registers, because its compares load them heavily. Entries are only read for labels that the
-  // ping has given out, so they need no reset.
+  // that registered union itself. It has its own copy of the union registers
+  // because its compares load them heavily. Entries are only read for labels
+  // that the ping has given out, so they need no reset.
   reg       make_label_q;
   reg [7:0] new_label_q;
   integer   label;
@@ -646,8 +648,8 @@ module wcd_labeler (
   end
 
   // Ping figures
-  // A ping that is lost keeps its place in the alternation of halves, so
-  // the ping after it asks for the same half again.
+  // A lost ping takes no turn in the alternation of halves, so the ping
+  // after it asks for the same half again.
   wire        new_half = ~ping_active ? 1'b0 : (ping_lost ? ping_half : ~ping_half);
   wire        new_lost = half_busy[new_half];
   wire [14:0] queue_drops = queue_entry[30:16];

@@ -503,6 +503,8 @@ module wcd_labeler_tb;
       first++;
     while (last > first && line_first_cycle[last] < 0)
       last--;
+    if (last == first)
+      return;
     $display("ping %0d (%s): %0d lines every %0d cycles, labeler %0.2f cycles per line, peak queue %0d, queue drops %0d",
              p, ping_name[p], ping_lines[p], ping_line_cycles[p],
              real'(line_first_cycle[last] - line_first_cycle[first]) / real'(last - first), max_occupancy, queue_drops_ping);
