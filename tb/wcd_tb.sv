@@ -1,0 +1,1656 @@
+// Self-checking top-level testbench of the water-column detector
+`timescale 1ns/1ps
+
+module wcd_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG  = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL = 12'h008;
+  localparam logic [11:0] ADDR_XFER    = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS  = 12'h010;
+  localparam logic [11:0] ADDR_PING    = 12'h014;
+  localparam logic [11:0] ADDR_COUNT   = 12'h020;
+
+  localparam logic [31:0] ID_VALUE       = 32'h5743_4401;
+  localparam logic [31:0] CONFIG_DEFAULT = 32'h0000_3030;
+
+  // Settings used by the generated traffic (level in 7:0, factor in 15:8)
+  localparam logic [31:0] CONFIG_A = 32'h0000_2060;
+  localparam logic [31:0] CONFIG_B = 32'h0000_4018;
+
+  localparam int LATENCY     = 44;
+  localparam int STALL_LIMIT = 1024;
+  localparam int LINE_GAP    = 128;
+  localparam int MAX_FAILS   = 10;
+  localparam int PING_LINES  = 64;
+
+  // Shortest legal reset: 4 pclk cycles
+  localparam real RESET_NS = 160.0;
+
+  // Case file limits
+  localparam int STIM_WORDS   = 131072;
+  localparam int MASK_WORDS   = 131072;
+  localparam int REGION_WORDS = 16384;
+
+  // Stimulus event kinds
+  localparam logic [7:0] EV_BEAT   = 8'h01;
+  localparam logic [7:0] EV_FIRST  = 8'h02;
+  localparam logic [7:0] EV_HEADER = 8'h03;
+  localparam logic [7:0] EV_STRAY  = 8'h04;
+  localparam logic [7:0] EV_CONFIG = 8'h10;
+  localparam logic [7:0] EV_CLEAR  = 8'h11;
+  localparam logic [7:0] EV_READY  = 8'h20;
+  localparam logic [7:0] EV_END    = 8'hFF;
+
+  // Clocks
+  real  clk_period = 12.82;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd offset so that its edges drift against clk
+  initial begin
+    #7.3;
+    forever #20.0 pclk = ~pclk;
+  end
+
+  // Both resets are low from time zero, before any other reset
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // Design under test
+  logic        beam_valid = 1'b0;
+  logic        beam_first = 1'b0;
+  logic        beam_header = 1'b0;
+  logic [63:0] beam_data = 64'd0;
+  wire         mask_valid;
+  wire         mask_first;
+  wire  [63:0] mask_data;
+  wire  [7:0]  mask_detect;
+  wire         region_valid;
+  logic        region_ready = 1'b1;
+  wire  [63:0] region_data;
+  wire         region_last;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire  [7:0]  scan_out;
+
+  wcd dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .beam_valid   (beam_valid),
+    .beam_first   (beam_first),
+    .beam_header  (beam_header),
+    .beam_data    (beam_data),
+    .mask_valid   (mask_valid),
+    .mask_first   (mask_first),
+    .mask_data    (mask_data),
+    .mask_detect  (mask_detect),
+    .region_valid (region_valid),
+    .region_ready (region_ready),
+    .region_data  (region_data),
+    .region_last  (region_last),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (8'd0),
+    .scan_out     (scan_out)
+  );
+
+  // Queued stimulus and expected outputs
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [7:0]  kind;
+    logic [63:0] data;
+  } stim_t;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [6:0]  zero;
+    logic        first;
+    logic [7:0]  detect;
+    logic [63:0] data;
+  } mask_t;
+
+  typedef struct packed {
+    logic [2:0]  zero;
+    logic        last;
+    logic [63:0] data;
+  } region_t;
+
+  stim_t   stim_q[$];
+  mask_t   mask_q[$];
+  region_t region_q[$];
+  mask_t   capture_q[$];
+
+  // Run state
+  string       test_name = "workload";
+  int          fails = 0;
+  int unsigned cyc = 0;
+  int unsigned sched = 0;
+  int unsigned watchdog = 3000000;
+  bit          mask_exact = 1'b1;
+  bit          region_exact = 1'b1;
+  bit          mask_capture = 1'b0;
+  bit          ready_level = 1'b1;
+  bit          stim_end_seen = 1'b0;
+  bit          core_live = 1'b0;
+  bit          apb_live = 1'b0;
+  int          stray_period = 0;
+  int          strays_driven = 0;
+  int          core_age = 0;
+  bit          clear_seen = 1'b0;
+  int          mask_index = 0;
+  int          region_index = 0;
+  int          stalls_seen = 0;
+  int          pings_sent_seen = 0;
+
+  function automatic void fail(string msg);
+    if (fails >= MAX_FAILS)
+      return;
+    fails++;
+    $display("BENCH FAIL %s: %s", test_name, msg);
+    if (fails >= MAX_FAILS) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, fails);
+      $finish;
+    end
+  endfunction
+
+  // Deterministic pseudo-random numbers, the same in every simulator
+  logic [63:0] prng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] prng();
+    prng_state = prng_state ^ (prng_state << 13);
+    prng_state = prng_state ^ (prng_state >> 7);
+    prng_state = prng_state ^ (prng_state << 17);
+    return prng_state;
+  endfunction
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  // ---------------------------------------------------------------------
+  // Beam stream driver
+
+  logic        hist_valid  [0:63];
+  logic        hist_first  [0:63];
+  logic        hist_header [0:63];
+  logic [63:0] hist_data   [0:63];
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      hist_valid[i] = 1'b0;
+      hist_first[i] = 1'b0;
+      hist_header[i] = 1'b0;
+      hist_data[i] = 64'd0;
+    end
+  end
+
+  function automatic void stim_insert(logic [31:0] cycle, logic [7:0] kind, logic [63:0] data);
+    stim_t ev;
+    int position;
+    ev.cycle = cycle;
+    ev.kind = kind;
+    ev.data = data;
+    if (cycle < cyc || (cycle == cyc && !clk))
+      fail($sformatf("bench scheduled an event for cycle %0d at cycle %0d", cycle, cyc));
+    position = stim_q.size();
+    while (position > 0 && stim_q[position - 1].cycle > cycle)
+      position--;
+    stim_q.insert(position, ev);
+  endfunction
+
+  function automatic void drive_cycle();
+    stim_t ev;
+    bit    beat_taken;
+    int    slot;
+    beat_taken = 1'b0;
+    beam_valid = 1'b0;
+    beam_first = 1'b0;
+    beam_header = 1'b0;
+    beam_data = prng();
+    while (stim_q.size() != 0 && stim_q[0].cycle <= cyc) begin
+      ev = stim_q.pop_front();
+      if (ev.cycle < cyc)
+        fail($sformatf("stimulus event of cycle %0d driven late at cycle %0d", ev.cycle, cyc));
+      case (ev.kind)
+        EV_BEAT, EV_FIRST, EV_HEADER, EV_STRAY: begin
+          if (beat_taken)
+            fail($sformatf("two beats scheduled in cycle %0d", cyc));
+          beat_taken = 1'b1;
+          beam_valid = 1'b1;
+          beam_first = (ev.kind == EV_FIRST);
+          beam_header = (ev.kind == EV_HEADER);
+          beam_data = ev.data;
+        end
+        EV_CONFIG: void'(apb_post(1'b1, ADDR_CONFIG, ev.data[31:0]));
+        EV_CLEAR: begin
+          void'(apb_post(1'b1, ADDR_CONTROL, 32'd1));
+          clear_seen = 1'b1;
+        end
+        EV_READY:  ready_level = ev.data[0];
+        EV_END:    stim_end_seen = 1'b1;
+        default:   fail($sformatf("unknown stimulus kind %h at cycle %0d", ev.kind, cyc));
+      endcase
+    end
+
+    // Background stray beats, counted by STRAY_BEAT; none near a core reset,
+    // whose synchronizer ignores beats for two cycles after the release
+    core_age = rst_n ? core_age + 1 : 0;
+    if (!beat_taken && stray_period != 0 && cyc % stray_period == 0 && core_age > 4) begin
+      beam_valid = 1'b1;
+      strays_driven++;
+    end
+
+    region_ready = ready_level;
+
+    slot = cyc % 64;
+    hist_valid[slot] = beam_valid;
+    hist_first[slot] = beam_first;
+    hist_header[slot] = beam_header;
+    hist_data[slot] = beam_data;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Mask stream checks
+
+  int          latency_max = 0;
+  int          line_cycles_max = 0;
+  bit          out_line_open = 1'b0;
+  int unsigned out_line_start = 0;
+  int unsigned out_line_end = 0;
+
+  function automatic void close_output_line();
+    if (out_line_open && out_line_end - out_line_start + 1 > line_cycles_max)
+      line_cycles_max = out_line_end - out_line_start + 1;
+    out_line_open = 1'b0;
+  endfunction
+
+  function automatic void check_mask();
+    mask_t seen;
+    mask_t want;
+    int    slot;
+    int    distance;
+    logic [7:0] sample;
+    logic [7:0] shown;
+
+    if (!rst_n && mask_valid !== 1'b0)
+      fail($sformatf("cycle %0d: mask_valid %b during rst_n", cyc, mask_valid));
+    if (mask_valid === 1'b0 && (mask_data !== 64'd0 || mask_detect !== 8'd0))
+      fail($sformatf("cycle %0d: mask_data %h mask_detect %h while mask_valid is low",
+                     cyc, mask_data, mask_detect));
+
+    while (mask_q.size() != 0 && mask_q[0].cycle < cyc) begin
+      want = mask_q.pop_front();
+      fail($sformatf("mask beat %0d missing: expected at cycle %0d first %b detect %h data %h",
+                     mask_index, want.cycle, want.first, want.detect, want.data));
+      mask_index++;
+    end
+
+    if (mask_valid !== 1'b1)
+      return;
+
+    seen = '0;
+    seen.cycle = cyc;
+    seen.first = mask_first;
+    seen.detect = mask_detect;
+    seen.data = mask_data;
+
+    // Every beat out must be a beat taken exactly LATENCY cycles before
+    slot = (cyc - LATENCY) % 64;
+    if (!hist_valid[slot] || hist_header[slot])
+      fail($sformatf("cycle %0d: mask beat with no beam beat %0d cycles before", cyc, LATENCY));
+    else begin
+      if (mask_first !== hist_first[slot])
+        fail($sformatf("cycle %0d: mask_first %b, beat in had beam_first %b", cyc, mask_first, hist_first[slot]));
+      for (int k = 0; k < 8; k++) begin
+        sample = hist_data[slot][8*k +: 8];
+        shown = mask_data[8*k +: 8];
+        if (shown != 8'd0 && shown != sample)
+          fail($sformatf("cycle %0d: mask sample %0d is %h, input was %h", cyc, k, shown, sample));
+        if (mask_detect[k] && shown == 8'd0)
+          fail($sformatf("cycle %0d: beam %0d detected with a zero sample", cyc, k));
+      end
+    end
+
+    // Figures
+    if (mask_first) begin
+      close_output_line();
+      out_line_open = 1'b1;
+      out_line_start = cyc;
+      distance = 0;
+      for (int d = 1; d < 64; d++)
+        if (distance == 0 && hist_valid[(cyc - d) % 64] && hist_first[(cyc - d) % 64])
+          distance = d;
+      if (distance > latency_max)
+        latency_max = distance;
+    end
+    out_line_end = cyc;
+
+    if (mask_q.size() != 0 && mask_q[0].cycle == cyc) begin
+      want = mask_q.pop_front();
+      if (seen != want)
+        fail($sformatf("mask beat %0d at cycle %0d: expected first %b detect %h data %h, seen first %b detect %h data %h",
+                       mask_index, cyc, want.first, want.detect, want.data,
+                       seen.first, seen.detect, seen.data));
+      mask_index++;
+    end else if (mask_capture)
+      capture_q.push_back(seen);
+    else if (mask_exact)
+      fail($sformatf("unexpected mask beat at cycle %0d: first %b detect %h data %h",
+                     cyc, mask_first, mask_detect, mask_data));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Region stream checks
+
+  bit          region_waiting = 1'b0;
+  int          region_wait = 0;
+  logic [63:0] region_held_data;
+  logic        region_held_last;
+  int          ping_beat = 0;
+  int          ping_beats = 1;
+  logic [15:0] ping_seen_number;
+  logic [7:0]  seen_beam_min;
+  logic [8:0]  seen_line_last;
+  int          region_idle = 0;
+
+  function automatic void parse_region_beat(logic last, logic [63:0] data);
+    int regions;
+    int kind;
+    if (ping_beat == 0) begin
+      regions = data[24:16];
+      ping_beats = 1 + 3 * regions;
+      ping_seen_number = data[15:0];
+      pings_sent_seen++;
+      if (regions > 256 || data[27] !== 1'b0)
+        fail($sformatf("region beat %0d: bad summary %h", region_index, data));
+    end else begin
+      kind = (ping_beat - 1) % 3;
+      if (kind == 0) begin
+        if (data[7:0] != 8'((ping_beat - 1) / 3) || data[31:17] != 15'd0 || data[63:48] != 16'd0
+            || data[47:32] != ping_seen_number || (!data[16] && data[15:8] != 8'd0))
+          fail($sformatf("region beat %0d: bad region header %h for region %0d of ping %h",
+                         region_index, data, (ping_beat - 1) / 3, ping_seen_number));
+      end else if (kind == 1) begin
+        seen_line_last = data[25:17];
+        seen_beam_min = data[63:56];
+        if (data[31:26] != 6'd0 || data[16:0] == 17'd0)
+          fail($sformatf("region beat %0d: bad W0 %h", region_index, data[31:0]));
+      end else begin
+        if (data[31:24] < seen_beam_min || data[63:55] > seen_line_last)
+          fail($sformatf("region beat %0d: box out of order: beam %0d to %0d, line %0d to %0d",
+                         region_index, seen_beam_min, data[31:24], data[63:55], seen_line_last));
+      end
+    end
+    if (last !== (ping_beat == ping_beats - 1))
+      fail($sformatf("region beat %0d: region_last %b at beat %0d of %0d", region_index, last, ping_beat, ping_beats));
+    ping_beat = (ping_beat + 1 == ping_beats) ? 0 : ping_beat + 1;
+  endfunction
+
+  function automatic void take_region_beat();
+    region_t want;
+    parse_region_beat(region_last, region_data);
+    if (region_exact) begin
+      if (region_q.size() == 0)
+        fail($sformatf("unexpected region beat %0d at cycle %0d: last %b data %h",
+                       region_index, cyc, region_last, region_data));
+      else begin
+        want = region_q.pop_front();
+        if (want.last !== region_last || want.data !== region_data)
+          fail($sformatf("region beat %0d at cycle %0d: expected last %b data %h, seen last %b data %h",
+                         region_index, cyc, want.last, want.data, region_last, region_data));
+      end
+    end
+    region_index++;
+  endfunction
+
+  function automatic void check_region();
+    if (!rst_n) begin
+      if (region_valid !== 1'b0)
+        fail($sformatf("cycle %0d: region_valid %b during rst_n", cyc, region_valid));
+      region_waiting = 1'b0;
+      region_wait = 0;
+      ping_beat = 0;
+      return;
+    end
+    if (region_valid === 1'b1) begin
+      region_idle = 0;
+      if (region_waiting && (region_data !== region_held_data || region_last !== region_held_last))
+        fail($sformatf("cycle %0d: region beat %0d changed while waiting for ready: %h to %h",
+                       cyc, region_index, region_held_data, region_data));
+      if (region_ready) begin
+        take_region_beat();
+        region_waiting = 1'b0;
+        region_wait = 0;
+      end else begin
+        region_waiting = 1'b1;
+        region_held_data = region_data;
+        region_held_last = region_last;
+        region_wait++;
+        if (region_wait == STALL_LIMIT)
+          stalls_seen++;
+      end
+    end else begin
+      region_idle++;
+      if (region_waiting)
+        fail($sformatf("cycle %0d: region_valid fell before beat %0d was taken", cyc, region_index));
+      region_waiting = 1'b0;
+      region_wait = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Output checks: known values after reset, changes only at clock edges
+
+  realtime clk_rise_time = 0.0;
+  realtime pclk_rise_time = 0.0;
+  realtime rst_fall_time = -1.0;
+  realtime prst_fall_time = -1.0;
+  realtime core_change_time = 0.0;
+  realtime apb_change_time = 0.0;
+  realtime core_check_time = 0.0;
+  realtime apb_check_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(posedge pclk) pclk_rise_time = $realtime;
+  always @(mask_valid or mask_first or mask_data or mask_detect or region_valid or region_data or region_last)
+    core_change_time = $realtime;
+  always @(apb_prdata or apb_pready or apb_pslverr)
+    apb_change_time = $realtime;
+
+  function automatic void check_core_outputs();
+    if (core_live) begin
+      if ($isunknown({mask_valid, mask_first, mask_data, mask_detect, region_valid, region_data, region_last, scan_out}))
+        fail($sformatf("cycle %0d: unknown core output: mask %b %b %h %h region %b %b %h scan %h",
+                       cyc, mask_valid, mask_first, mask_detect, mask_data,
+                       region_valid, region_last, region_data, scan_out));
+      if (core_change_time > core_check_time && core_change_time != clk_rise_time
+          && core_change_time != rst_fall_time)
+        fail($sformatf("cycle %0d: core output changed at %0.3f ns, away from a clk edge", cyc, core_change_time));
+    end
+    core_check_time = $realtime;
+  endfunction
+
+  always @(negedge pclk) begin
+    if (apb_live) begin
+      if ($isunknown({apb_prdata, apb_pready, apb_pslverr}))
+        fail($sformatf("unknown APB output at %0.3f ns: prdata %h pready %b pslverr %b",
+                       $realtime, apb_prdata, apb_pready, apb_pslverr));
+      if (apb_change_time > apb_check_time && apb_change_time != pclk_rise_time
+          && apb_change_time != prst_fall_time)
+        fail($sformatf("APB output changed at %0.3f ns, away from a pclk edge", apb_change_time));
+    end
+    apb_check_time = $realtime;
+  end
+
+  // Every clk cycle: drive, then check what the cycle shows
+  always @(negedge clk) begin
+    drive_cycle();
+    check_mask();
+    check_region();
+    check_core_outputs();
+    if (cyc >= watchdog) begin
+      fail($sformatf("watchdog at cycle %0d", cyc));
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // APB master
+
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_q[$];
+  int           apb_posted = 0;
+  int           apb_completed = 0;
+  logic [31:0]  apb_result_data [int];
+  bit           apb_result_err [int];
+  event         apb_done;
+  int           presetn_age = 0;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      presetn_age <= 0;
+    else if (presetn_age < 1000)
+      presetn_age <= presetn_age + 1;
+
+  function automatic int apb_post(bit write, logic [11:0] addr, logic [31:0] data);
+    apb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    apb_q.push_back(request);
+    apb_posted++;
+    return apb_posted - 1;
+  endfunction
+
+  // Setup at a falling pclk edge, access from the next rising edge on
+  task automatic apb_transfer(apb_request_t request, int id);
+    int      waits;
+    bit      normal;
+    realtime setup_time;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = request.write;
+    apb_paddr = request.addr;
+    apb_pwdata = request.write ? request.data : prng();
+    setup_time = $realtime;
+    normal = presetn && presetn_age >= 4;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 100) begin
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b in an access to %h", apb_pready, request.addr));
+      waits++;
+      @(negedge pclk);
+    end
+    if (prst_fall_time > setup_time)
+      normal = 1'b0;
+    if (waits >= 100)
+      fail($sformatf("APB access to %h never completed", request.addr));
+    else if (normal && waits != 0)
+      fail($sformatf("APB access to %h took %0d wait states", request.addr, waits));
+    if (presetn_age < 2)
+      fail($sformatf("APB access to %h completed during presetn or its release", request.addr));
+    apb_result_data[id] = apb_prdata;
+    apb_result_err[id] = apb_pslverr;
+    @(posedge pclk);
+    apb_completed++;
+    -> apb_done;
+  endtask
+
+  initial begin : apb_master
+    apb_request_t request;
+    int           id;
+    id = 0;
+    forever begin
+      @(negedge pclk);
+      while (apb_q.size() != 0) begin
+        request = apb_q.pop_front();
+        apb_transfer(request, id);
+        id++;
+        @(negedge pclk);
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  end
+
+  // Bench state used by the steps below
+  byte unsigned line_x [0:255];
+  byte unsigned line_m [0:255];
+  bit           line_d [0:255];
+  bit          m_in_ping = 1'b0;
+  bit          m_ping_lost = 1'b0;
+  bit          m_lose_next = 1'b0;
+  logic [15:0] m_ping_number = 16'd0;
+  logic [15:0] m_last_header = 16'd0;
+  int          m_range = 511;
+  logic [31:0] m_ping_setting = CONFIG_DEFAULT;
+  logic [31:0] m_core_setting = CONFIG_DEFAULT;
+  int          m_lines = 0;
+  int          m_lost = 0;
+  int          m_count [0:7];
+  byte unsigned m_samples [0:PING_LINES-1][0:255];
+  int          m_beats [0:PING_LINES-1];
+  bit          m_det [0:PING_LINES-1][0:255];
+  byte unsigned m_masked [0:PING_LINES-1][0:255];
+  int          m_label [0:PING_LINES-1][0:255];
+  bit          m_prev_valid = 1'b0;
+  int          m_prev_count = 0;
+  int          m_prev_bmin [0:255];
+  int          m_prev_bmax [0:255];
+  int          m_prev_lfirst [0:255];
+  int          m_prev_llast [0:255];
+  int          r_area [0:255];
+  longint      r_intensity [0:255];
+  longint      r_beam_sum [0:255];
+  longint      r_line_sum [0:255];
+  int          r_bmin [0:255];
+  int          r_bmax [0:255];
+  int          r_lfirst [0:255];
+  int          r_llast [0:255];
+  logic [103:0] case_stim   [0:STIM_WORDS-1];
+  logic [111:0] case_mask   [0:MASK_WORDS-1];
+  logic [67:0]  case_region [0:REGION_WORDS-1];
+  logic [31:0]  case_final  [0:13];
+  logic [31:0] probe_setting [0:2];
+  mask_t       probe_expect [0:2][0:63];
+  int snapshot_low;
+
+  // The steps of every run are static methods of a class, so that each is
+  // compiled once; a simulator may expand a module task at every call.
+  class steps;
+
+    static task apb_collect(int id, output logic [31:0] data, output bit err);
+      while (apb_completed <= id)
+        @(apb_done);
+      data = apb_result_data[id];
+      err = apb_result_err[id];
+    endtask
+
+    static task apb_read(logic [11:0] addr, output logic [31:0] data, output bit err);
+      apb_collect(apb_post(1'b0, addr, 32'd0), data, err);
+    endtask
+
+    static task apb_write(logic [11:0] addr, logic [31:0] data, output bit err);
+      logic [31:0] ignored;
+      apb_collect(apb_post(1'b1, addr, data), ignored, err);
+    endtask
+
+    static task expect_read(logic [11:0] addr, logic [31:0] want, bit want_err, string what);
+      logic [31:0] data;
+      bit          err;
+      apb_read(addr, data, err);
+      if (data !== want || err !== want_err)
+        fail($sformatf("%s: read of %h gave %h pslverr %b, expected %h pslverr %b",
+                       what, addr, data, err, want, want_err));
+    endtask
+
+    static task expect_write(logic [11:0] addr, logic [31:0] data, bit want_err, string what);
+      bit err;
+      apb_write(addr, data, err);
+      if (err !== want_err)
+        fail($sformatf("%s: write of %h to %h gave pslverr %b, expected %b", what, data, addr, err, want_err));
+    endtask
+
+    static task wait_transfers(string what);
+      logic [31:0] data;
+      bit          err;
+      int          tries;
+      tries = 0;
+      apb_read(ADDR_XFER, data, err);
+      while (data[1:0] != 2'b00 && tries < 40) begin
+        apb_read(ADDR_XFER, data, err);
+        tries++;
+      end
+      if (data[1:0] != 2'b00)
+        fail($sformatf("%s: XFER still %h after %0d reads", what, data, tries));
+    endtask
+
+    static task wait_clk(int cycles);
+      repeat (cycles) @(negedge clk);
+    endtask
+
+    static task wait_until(int unsigned cycle);
+      while (cyc < cycle)
+        @(negedge clk);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Reference behaviour of the core for generated traffic, taken from the
+    // interface specification: range gate, sidelobe mask, CFAR, 8-connected
+    // regions, records, association, summaries and the error counters.
+
+
+    static function void mask_and_detect(int beats, int line_number, int range, logic [31:0] setting, bit no_header);
+      int width;
+      int peak;
+      int level;
+      int alpha;
+      int refs;
+      int sum;
+      int gated [0:255];
+      width = beats * 8;
+      level = setting[7:0];
+      alpha = setting[15:8];
+      peak = 0;
+      for (int b = 0; b < 256; b++) begin
+        gated[b] = (b < width && !no_header && line_number < range) ? int'(line_x[b]) : 0;
+        if (gated[b] > peak)
+          peak = gated[b];
+      end
+      for (int b = 0; b < 256; b++)
+        line_m[b] = (gated[b] + level >= peak) ? byte'(gated[b]) : 8'd0;
+      for (int b = 0; b < 256; b++) begin
+        refs = 0;
+        sum = 0;
+        for (int j = b - 7; j <= b + 7; j++)
+          if (j >= 0 && j < width && (j >= b + 2 || j <= b - 2)) begin
+            refs++;
+            sum += line_m[j];
+          end
+        line_d[b] = (b < width) && line_m[b] != 0 && 16 * refs * int'(line_m[b]) > alpha * sum;
+      end
+    endfunction
+
+    static function logic [63:0] beat_of(int beat, bit use_mask);
+      logic [63:0] data;
+      for (int k = 0; k < 8; k++)
+        data[8*k +: 8] = use_mask ? line_m[8*beat + k] : line_x[8*beat + k];
+      return data;
+    endfunction
+
+    static function logic [7:0] detect_of(int beat);
+      logic [7:0] flags;
+      for (int k = 0; k < 8; k++)
+        flags[k] = line_d[8*beat + k];
+      return flags;
+    endfunction
+
+    // State of the modelled core
+
+    static function void model_core_reset();
+      m_in_ping = 1'b0;
+      m_ping_lost = 1'b0;
+      m_lose_next = 1'b0;
+      m_prev_valid = 1'b0;
+      m_lost = 0;
+      m_last_header = 16'd0;
+      m_core_setting = CONFIG_DEFAULT;
+      for (int k = 0; k < 8; k++)
+        m_count[k] = 0;
+      strays_driven = 0;
+      pings_sent_seen = 0;
+    endfunction
+
+    static function logic [63:0] saturate(longint value, int bits, output bit flag);
+      longint top;
+      top = (longint'(1) << bits) - 1;
+      flag = value > top;
+      return flag ? 64'(top) : 64'(value);
+    endfunction
+
+    static function void model_close_ping();
+      int          lines;
+      int          regions;
+      int          runs;
+      int          spot;
+      int          l;
+      int          b;
+      int          assoc;
+      int          todo [$];
+      bit          intensity_flag;
+      bit          beam_flag;
+      bit          range_flag;
+      logic [63:0] intensity;
+      logic [63:0] beam_moment;
+      logic [63:0] range_moment;
+      logic [63:0] summary;
+      logic [31:0] w0;
+      logic [31:0] w1;
+      logic [31:0] w2;
+      logic [31:0] w3;
+      region_t     beat;
+
+      if (m_ping_lost) begin
+        m_prev_valid = 1'b0;
+        return;
+      end
+
+      lines = (m_lines < PING_LINES) ? m_lines : PING_LINES;
+      for (l = 0; l < lines; l++) begin
+        for (b = 0; b < 256; b++)
+          line_x[b] = m_samples[l][b];
+        mask_and_detect(m_beats[l], l, m_range, m_ping_setting, 1'b0);
+        for (b = 0; b < 256; b++) begin
+          m_det[l][b] = line_d[b];
+          m_masked[l][b] = line_m[b];
+          m_label[l][b] = -1;
+        end
+      end
+
+      // Regions are numbered in raster order of their first spot
+      regions = 0;
+      runs = 0;
+      for (l = 0; l < lines; l++)
+        for (b = 0; b < 256; b++) begin
+          if (m_det[l][b] && (b == 0 || !m_det[l][b-1]))
+            runs++;
+          if (m_det[l][b] && m_label[l][b] < 0) begin
+            r_area[regions] = 0;
+            r_intensity[regions] = 0;
+            r_beam_sum[regions] = 0;
+            r_line_sum[regions] = 0;
+            r_bmin[regions] = 255;
+            r_bmax[regions] = 0;
+            r_lfirst[regions] = l;
+            r_llast[regions] = 0;
+            m_label[l][b] = regions;
+            todo.push_back(l * 256 + b);
+            while (todo.size() != 0) begin
+              spot = todo.pop_front();
+              r_area[regions]++;
+              r_intensity[regions] += m_masked[spot / 256][spot % 256];
+              r_beam_sum[regions] += spot % 256;
+              r_line_sum[regions] += spot / 256;
+              if (spot % 256 < r_bmin[regions]) r_bmin[regions] = spot % 256;
+              if (spot % 256 > r_bmax[regions]) r_bmax[regions] = spot % 256;
+              if (spot / 256 > r_llast[regions]) r_llast[regions] = spot / 256;
+              for (int dl = -1; dl <= 1; dl++)
+                for (int db = -1; db <= 1; db++)
+                  if (spot / 256 + dl >= 0 && spot / 256 + dl < lines
+                      && spot % 256 + db >= 0 && spot % 256 + db < 256
+                      && m_det[spot / 256 + dl][spot % 256 + db]
+                      && m_label[spot / 256 + dl][spot % 256 + db] < 0) begin
+                    m_label[spot / 256 + dl][spot % 256 + db] = regions;
+                    todo.push_back((spot / 256 + dl) * 256 + spot % 256 + db);
+                  end
+            end
+            regions++;
+          end
+        end
+
+      if (region_exact) begin
+        summary = 64'd0;
+        summary[15:0] = m_ping_number;
+        summary[24:16] = 9'(regions);
+        summary[31:28] = (m_lost > 15) ? 4'd15 : 4'(m_lost);
+        summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
+        beat.zero = 3'd0;
+        beat.last = (regions == 0);
+        beat.data = summary;
+        region_q.push_back(beat);
+
+        for (int r = 0; r < regions; r++) begin
+          assoc = -1;
+          if (m_prev_valid)
+            for (int p = m_prev_count - 1; p >= 0; p--)
+              if (r_bmin[r] <= m_prev_bmax[p] && m_prev_bmin[p] <= r_bmax[r]
+                  && r_lfirst[r] / 2 <= m_prev_llast[p] / 2 && m_prev_lfirst[p] / 2 <= r_llast[r] / 2)
+                assoc = p;
+          beat.last = 1'b0;
+          beat.data = 64'd0;
+          beat.data[7:0] = 8'(r);
+          beat.data[15:8] = (assoc < 0) ? 8'd0 : 8'(assoc);
+          beat.data[16] = (assoc >= 0);
+          beat.data[47:32] = m_ping_number;
+          region_q.push_back(beat);
+
+          intensity = saturate(r_intensity[r], 23, intensity_flag);
+          beam_moment = saturate(r_beam_sum[r], 23, beam_flag);
+          range_moment = saturate(r_line_sum[r] - longint'(r_area[r]) * r_lfirst[r], 22, range_flag);
+          w0 = {6'd0, 9'(r_llast[r]), 17'(r_area[r])};
+          w1 = {8'(r_bmin[r]), intensity_flag, intensity[22:0]};
+          w2 = {8'(r_bmax[r]), beam_flag, beam_moment[22:0]};
+          w3 = {9'(r_lfirst[r]), range_flag, range_moment[21:0]};
+          beat.data = {w1, w0};
+          region_q.push_back(beat);
+          beat.last = (r == regions - 1);
+          beat.data = {w3, w2};
+          region_q.push_back(beat);
+        end
+      end
+      m_lost = 0;
+
+      m_prev_valid = 1'b1;
+      m_prev_count = regions;
+      for (int r = 0; r < regions; r++) begin
+        m_prev_bmin[r] = r_bmin[r];
+        m_prev_bmax[r] = r_bmax[r];
+        m_prev_lfirst[r] = r_lfirst[r];
+        m_prev_llast[r] = r_llast[r];
+      end
+    endfunction
+
+    // A header at the schedule cursor; ends the open ping
+    static function void model_header(logic [15:0] number, int range);
+      logic [63:0] data;
+      data = prng();
+      data[8:0] = 9'(range);
+      data[31:16] = number;
+      stim_insert(sched, EV_HEADER, data);
+      sched++;
+      if (m_lose_next) begin
+        m_lost++;
+        m_count[6]++;
+      end
+      if (m_in_ping)
+        model_close_ping();
+      m_in_ping = 1'b1;
+      m_ping_lost = m_lose_next;
+      m_lose_next = 1'b0;
+      m_ping_number = number;
+      m_last_header = number;
+      m_range = range;
+      m_ping_setting = m_core_setting;
+      m_lines = 0;
+    endfunction
+
+    // The line in line_x at the schedule cursor, the cursor then moves on by one line period
+    static function void model_line(int beats, bit exact);
+      int line_number;
+      line_number = (m_lines > 511) ? 511 : m_lines;
+      for (int k = 0; k < beats; k++)
+        stim_insert(sched + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+      if (beats < 32)
+        m_count[0]++;
+      if (!m_in_ping)
+        m_count[3]++;
+      if (m_in_ping && m_lines < PING_LINES) begin
+        for (int b = 0; b < 256; b++)
+          m_samples[m_lines][b] = line_x[b];
+        m_beats[m_lines] = beats;
+      end
+      if (exact) begin
+        mask_and_detect(beats, line_number, m_range, m_ping_setting, !m_in_ping);
+        for (int k = 0; k < beats; k++)
+          mask_q.push_back({32'(sched + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)});
+      end
+      if (m_in_ping)
+        m_lines++;
+      sched += LINE_GAP;
+    endfunction
+
+    // Background of weak samples with a few strong targets that move with the line
+    static function void make_target_line(int line_number, int seed);
+      int centre;
+      for (int b = 0; b < 256; b++)
+        line_x[b] = byte'(prng() % 16);
+      centre = 40 + (seed * 37) % 150 + 2 * line_number;
+      for (int b = centre; b < centre + 6 && b < 256; b++)
+        line_x[b] = byte'(160 + prng() % 64);
+      if (line_number % 4 < 2)
+        for (int b = 200; b < 205; b++)
+          line_x[b] = byte'(170 + prng() % 50);
+      if (seed % 3 == 0)
+        for (int b = 10; b < 13; b++)
+          line_x[b] = byte'(190 + prng() % 40);
+    endfunction
+
+    static function void make_probe_line(int line_number);
+      for (int b = 0; b < 256; b++)
+        line_x[b] = (line_number == 0) ? byte'(b) : byte'(prng());
+    endfunction
+
+    static function void start_schedule(int lead);
+      if (sched < cyc + lead)
+        sched = cyc + lead;
+    endfunction
+
+    // A short ping whose every output is known: header, target lines, closing header
+    static task exact_ping(logic [15:0] number, int lines, int seed);
+      start_schedule(4);
+      model_header(number, 511);
+      sched += 3;
+      for (int l = 0; l < lines; l++) begin
+        make_target_line(l, seed);
+        model_line(32, 1'b1);
+      end
+    endtask
+
+    static task drain_outputs(int idle_cycles);
+      int guard;
+      wait_until(sched + LATENCY + 2);
+      guard = 0;
+      while ((mask_q.size() != 0 || region_q.size() != 0 || region_idle < idle_cycles) && guard < 40000) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (region_q.size() != 0)
+        fail($sformatf("%0d region beats never came, next expected %h last %b",
+                       region_q.size(), region_q[0].data, region_q[0].last));
+      region_q.delete();
+    endtask
+
+    // Core status against the model, once the snapshot has caught up
+    static task check_status(string what, bit check_ping);
+      logic [31:0] data;
+      bit          err;
+      logic [7:0]  sticky;
+      repeat (30) @(negedge pclk);
+      sticky = 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        sticky[k] = (m_count[k] != 0);
+        expect_read(ADDR_COUNT + 12'(4 * k), 32'(m_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
+      end
+      apb_read(ADDR_STATUS, data, err);
+      if (err || data[7:0] !== sticky || data[10:8] !== 3'b100)
+        fail($sformatf("%s: STATUS %h, expected sticky bits %h, idle, snapshot valid", what, data, sticky));
+      if (check_ping)
+        expect_read(ADDR_PING, {16'(pings_sent_seen), m_last_header}, 1'b0, {what, " PING"});
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Start of every run: both resets at once, then wait for the synchronizers
+
+    static task initial_reset();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+      apb_live = 1'b1;
+      repeat (8) @(posedge pclk);
+      @(negedge clk);
+      core_live = 1'b1;
+      model_core_reset();
+    endtask
+
+    static function void finish_run();
+      close_output_line();
+      $display("%s: %0d mask beats, %0d region beats and %0d APB transfers checked",
+               test_name, mask_index, region_index, apb_completed);
+      if (fails == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s: %0d failures", test_name, fails);
+      $finish;
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Runs driven by a case of tests/cases
+
+
+    static function bit file_present(string path);
+      int fd;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return 1'b0;
+      end
+      $fclose(fd);
+      return 1'b1;
+    endfunction
+
+    static task run_case(string name);
+      string       dir;
+      int          stim_words;
+      int          mask_words;
+      int          region_words;
+      int unsigned base;
+      logic [31:0] checks;
+      logic [31:0] data;
+      bit          err;
+      bit          counters_exact;
+      logic [7:0]  sticky;
+      int          guard;
+
+      dir = {"tests/cases/", name, "/"};
+      if (!file_present({dir, "final.hex"}) || !file_present({dir, "stim.hex"})
+          || !file_present({dir, "mask.hex"}) || !file_present({dir, "region.hex"}))
+        return;
+      $readmemh({dir, "final.hex"}, case_final);
+      checks = case_final[0];
+      stim_words = case_final[11];
+      mask_words = case_final[12];
+      region_words = case_final[13];
+      if (stim_words < 1 || stim_words > STIM_WORDS || mask_words > MASK_WORDS || region_words > REGION_WORDS) begin
+        fail($sformatf("case %s: word counts %0d %0d %0d out of range", name, stim_words, mask_words, region_words));
+        return;
+      end
+      $readmemh({dir, "stim.hex"}, case_stim, 0, stim_words - 1);
+      if (mask_words > 0)
+        $readmemh({dir, "mask.hex"}, case_mask, 0, mask_words - 1);
+      if (region_words > 0)
+        $readmemh({dir, "region.hex"}, case_region, 0, region_words - 1);
+      if (case_stim[stim_words - 1][71:64] != EV_END) begin
+        fail($sformatf("case %s: stimulus does not end with an end event", name));
+        return;
+      end
+
+      mask_exact = checks[2];
+      region_exact = checks[0];
+      counters_exact = checks[1];
+
+      // Cycle 0 of the case
+      base = cyc + 2;
+      for (int i = 0; i < stim_words; i++) begin
+        if (i > 0 && case_stim[i][103:72] < case_stim[i-1][103:72]) begin
+          fail($sformatf("case %s: stimulus word %0d out of time order", name, i));
+          return;
+        end
+        stim_q.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
+      end
+      if (mask_exact)
+        for (int i = 0; i < mask_words; i++)
+          mask_q.push_back({32'(base + case_mask[i][111:80]), case_mask[i][79:0]});
+      if (region_exact)
+        for (int i = 0; i < region_words; i++)
+          region_q.push_back(case_region[i]);
+      watchdog = base + case_stim[stim_words - 1][103:72] + 400000;
+
+      while (!stim_end_seen)
+        @(negedge clk);
+      wait_clk(LATENCY + 40);
+      if (mask_q.size() != 0)
+        fail($sformatf("case %s: %0d mask beats never came", name, mask_q.size()));
+
+      // Records of the last ping leave after its close; an idle stream for
+      // twice the longest close means nothing more is coming
+      guard = 0;
+      while (((region_exact && region_q.size() != 0) || region_idle < 12000) && guard < 300000) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (region_q.size() != 0)
+        fail($sformatf("case %s: %0d region beats never came, next expected last %b data %h",
+                       name, region_q.size(), region_q[0].last, region_q[0].data));
+      if (ping_beat != 0)
+        fail($sformatf("case %s: region stream stopped inside a ping, at beat %0d of %0d", name, ping_beat, ping_beats));
+
+      // Final registers
+      repeat (30) @(negedge pclk);
+      apb_read(ADDR_STATUS, data, err);
+      if (err || data[10:8] !== 3'b100)
+        fail($sformatf("case %s: STATUS %h at the end, expected idle with a valid snapshot", name, data));
+      sticky = data[7:0];
+      if (counters_exact && sticky !== case_final[1][7:0])
+        fail($sformatf("case %s: STATUS sticky bits %h, expected %h", name, sticky, case_final[1][7:0]));
+      for (int k = 0; k < 8; k++) begin
+        apb_read(ADDR_COUNT + 12'(4 * k), data, err);
+        if (err || data[31:16] != 16'd0)
+          fail($sformatf("case %s: COUNT[%0d] read %h pslverr %b", name, k, data, err));
+        if (counters_exact && data !== case_final[2 + k])
+          fail($sformatf("case %s: COUNT[%0d] is %0d, expected %0d", name, k, data, case_final[2 + k]));
+        if (sticky[k] !== (data != 32'd0))
+          fail($sformatf("case %s: sticky bit %0d is %b with COUNT[%0d] %0d", name, k, sticky[k], k, data));
+      end
+      apb_read(ADDR_PING, data, err);
+      if (counters_exact && data !== case_final[10])
+        fail($sformatf("case %s: PING %h, expected %h", name, data, case_final[10]));
+      if (!clear_seen && data[31:16] != 16'(pings_sent_seen))
+        fail($sformatf("case %s: PING shows %0d pings sent, the region stream carried %0d summaries",
+                       name, data[31:16], pings_sent_seen));
+
+      if (name == "workload") begin
+        close_output_line();
+        $display("FIGURE line_cycles %0d", line_cycles_max);
+        $display("FIGURE mask_latency_cycles %0d", latency_max);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Register map
+
+    static task run_apb();
+      logic [31:0] data;
+      bit          err;
+      int          ids [0:15];
+      logic [11:0] unmapped [0:6];
+
+      repeat (30) @(negedge pclk);
+      expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID");
+      expect_read(12'h003, ID_VALUE, 1'b0, "ID with address bits 1:0 set");
+      expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 1'b0, "CONFIG after reset");
+      expect_read(ADDR_XFER, 32'd0, 1'b0, "XFER after reset");
+      expect_read(ADDR_STATUS, 32'h0000_0400, 1'b0, "STATUS after reset");
+      expect_read(ADDR_PING, 32'd0, 1'b0, "PING after reset");
+      for (int k = 0; k < 8; k++)
+        expect_read(ADDR_COUNT + 12'(4 * k), 32'd0, 1'b0, $sformatf("COUNT[%0d] after reset", k));
+
+      // CONFIG holds 16 bits, and a write is sent to the core
+      expect_write(ADDR_CONFIG, 32'hA5A5_C3E7, 1'b0, "CONFIG");
+      expect_read(ADDR_XFER, 32'h0000_0001, 1'b0, "XFER just after a CONFIG write");
+      expect_read(ADDR_CONFIG, 32'h0000_C3E7, 1'b0, "CONFIG reserved bits");
+      wait_transfers("CONFIG write");
+      expect_write(ADDR_CONFIG + 12'h002, CONFIG_A, 1'b0, "CONFIG with address bits 1:0 set");
+      expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG readback");
+      wait_transfers("CONFIG write");
+      m_core_setting = CONFIG_A;
+
+      // Read-only registers and unmapped addresses refuse writes and change nothing
+      expect_write(ADDR_ID, 32'h0, 1'b1, "write to ID");
+      expect_write(ADDR_XFER, 32'hFFFF_FFFF, 1'b1, "write to XFER");
+      expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, "write to STATUS");
+      expect_write(ADDR_PING, 32'hFFFF_FFFF, 1'b1, "write to PING");
+      for (int k = 0; k < 8; k++)
+        expect_write(ADDR_COUNT + 12'(4 * k), 32'hFFFF, 1'b1, $sformatf("write to COUNT[%0d]", k));
+      unmapped = '{12'h018, 12'h01C, 12'h040, 12'h104, 12'h404, 12'h804, 12'hFFC};
+      for (int i = 0; i < 7; i++) begin
+        expect_read(unmapped[i], 32'd0, 1'b1, "unmapped read");
+        expect_write(unmapped[i], 32'h0000_1111, 1'b1, "unmapped write");
+      end
+      expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID after writes");
+      expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG after refused writes");
+      expect_read(ADDR_XFER, 32'd0, 1'b0, "XFER after refused writes");
+
+      // Back-to-back transfers, no idle cycle between them
+      for (int i = 0; i < 16; i++)
+        ids[i] = apb_post(i % 4 == 3, (i % 4 == 3) ? ADDR_CONFIG : ((i % 2 == 0) ? ADDR_ID : ADDR_CONFIG), CONFIG_A);
+      for (int i = 0; i < 16; i++) begin
+        apb_collect(ids[i], data, err);
+        if (err || (i % 4 != 3 && data !== ((i % 2 == 0) ? ID_VALUE : CONFIG_A)))
+          fail($sformatf("back-to-back transfer %0d gave %h pslverr %b", i, data, err));
+      end
+      wait_transfers("back-to-back CONFIG writes");
+
+      // Errors from the beam stream: a stray beat, a short line before the first header
+      start_schedule(4);
+      stim_insert(sched, EV_STRAY, prng());
+      m_count[1]++;
+      sched += 8;
+      make_target_line(0, 1);
+      model_line(12, 1'b1);
+      model_header(16'h1234, 511);
+      sched += 3;
+      for (int l = 0; l < 3; l++) begin
+        make_target_line(l, 2);
+        model_line(32, 1'b1);
+      end
+      wait_until(sched);
+      check_status("after a stray beat and a short line", 1'b1);
+
+      // The next header ends the ping, which is then sent
+      start_schedule(4);
+      model_header(16'h1235, 2);
+      sched += 3;
+      for (int l = 0; l < 4; l++) begin
+        make_target_line(l, 3);
+        model_line(32, 1'b1);
+      end
+      drain_outputs(200);
+      check_status("after one ping", 1'b1);
+
+      // CLEAR empties the sticky bits and counters of the core
+      expect_write(ADDR_CONTROL, 32'd1, 1'b0, "CONTROL CLEAR");
+      expect_read(ADDR_XFER, 32'h0000_0002, 1'b0, "XFER just after CLEAR");
+      wait_transfers("CLEAR");
+      for (int k = 0; k < 8; k++)
+        m_count[k] = 0;
+      check_status("after CLEAR", 1'b0);
+      expect_write(ADDR_CONTROL, 32'd0, 1'b0, "CONTROL without CLEAR");
+      expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG after CLEAR");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Resets alone and together, mid-traffic, at their shortest length
+
+    static task core_reset_now();
+      rst_n = 1'b0;
+      rst_fall_time = $realtime;
+
+      // Outputs of this cycle on are lost; beats scheduled from here are dropped
+      while (mask_q.size() != 0 && mask_q[mask_q.size() - 1].cycle >= cyc)
+        void'(mask_q.pop_back());
+      for (int i = stim_q.size() - 1; i >= 0; i--)
+        if (stim_q[i].kind <= EV_STRAY)
+          stim_q.delete(i);
+      region_q.delete();
+      model_core_reset();
+
+      // Beats while rst_n is low must be ignored
+      sched = cyc + 1;
+      stim_insert(sched, EV_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
+      make_target_line(0, 5);
+      for (int k = 0; k < 8; k++)
+        stim_insert(sched + 1 + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+    endtask
+
+    // The first beat after rst_n ends is ignored; here it is a header
+    static function void header_after_core_reset();
+      int unsigned first;
+      first = clk ? cyc : cyc + 1;
+      stim_insert(first, EV_HEADER, {32'd0, 16'hDEAD, 16'd0});
+      sched = first + 8;
+    endfunction
+
+    static task apb_reset_now();
+      presetn = 1'b0;
+      prst_fall_time = $realtime;
+    endtask
+
+    static task run_resets();
+      logic [31:0] data;
+      bit          err;
+      int          id_during;
+      int          id_after;
+      int          id_first;
+
+      // Both resets at their shortest from the first instant (initial_reset);
+      // a ping must then come out exactly
+      exact_ping(16'h0100, 3, 1);
+      exact_ping(16'h0101, 3, 2);
+      drain_outputs(200);
+      check_status("after the first reset", 1'b1);
+
+      expect_write(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG");
+      wait_transfers("CONFIG before presetn");
+      m_core_setting = CONFIG_A;
+      start_schedule(4);
+      stim_insert(sched, EV_STRAY, prng());
+      m_count[1]++;
+      sched += 2;
+
+      // presetn alone while lines and records flow and a read is in its access phase
+      exact_ping(16'h0102, 5, 3);
+      wait_until(sched - 4 * LINE_GAP + 20);
+      @(posedge pclk);
+      id_during = apb_post(1'b0, ADDR_ID, 32'd0);
+      @(posedge pclk);
+      #13.7;
+      apb_reset_now();
+      #(RESET_NS);
+      presetn = 1'b1;
+      id_first = apb_post(1'b0, ADDR_CONFIG, 32'd0);
+      apb_collect(id_during, data, err);
+      if (data !== ID_VALUE || err)
+        fail($sformatf("read of ID across presetn gave %h pslverr %b", data, err));
+      apb_collect(id_first, data, err);
+      if (data !== CONFIG_DEFAULT || err)
+        fail($sformatf("first read after presetn gave CONFIG %h pslverr %b", data, err));
+      wait_transfers("default CONFIG after presetn");
+      wait_until(sched);
+      m_core_setting = CONFIG_DEFAULT;
+      exact_ping(16'h0103, 3, 4);
+      drain_outputs(200);
+      check_status("after presetn alone", 1'b1);
+
+      // rst_n alone while lines flow and a record beat waits for ready
+      expect_write(ADDR_CONFIG, CONFIG_B, 1'b0, "CONFIG");
+      wait_transfers("CONFIG before rst_n");
+      m_core_setting = CONFIG_B;
+      exact_ping(16'h0104, 4, 6);
+      stim_insert(sched - 4 * LINE_GAP + 2, EV_READY, 64'd0);
+      wait_until(sched - 2 * LINE_GAP + 10);
+      if (region_valid !== 1'b1)
+        fail("no record beat was waiting when rst_n was asserted");
+      @(posedge clk);
+      #(clk_period * 0.3);
+      core_reset_now();
+      #(RESET_NS / 2.0);
+      id_during = apb_post(1'b0, ADDR_STATUS, 32'd0);
+      #(RESET_NS / 2.0);
+      rst_n = 1'b1;
+      id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
+      header_after_core_reset();
+      stim_insert(sched, EV_READY, 64'd1);
+      apb_collect(id_during, data, err);
+      if (data[10:0] !== 11'h200 || err)
+        fail($sformatf("STATUS during rst_n is %h, expected core in reset with reset values", data));
+      apb_collect(id_first, data, err);
+      if (data[8:0] !== 9'd0 || data[10] !== 1'b0 || err)
+        fail($sformatf("STATUS in the first cycle after rst_n is %h, expected reset values", data));
+      expect_read(ADDR_CONFIG, CONFIG_B, 1'b0, "CONFIG kept through rst_n");
+      wait_clk(20);
+
+      // A line before the first header, then the configuration transfer
+      start_schedule(4);
+      make_target_line(0, 7);
+      model_line(32, 1'b1);
+      wait_clk(300);
+      m_core_setting = CONFIG_B;
+      exact_ping(16'h0200, 3, 8);
+      exact_ping(16'h0201, 2, 9);
+      drain_outputs(200);
+      check_status("after rst_n alone", 1'b1);
+
+      // Both resets together, mid-traffic
+      exact_ping(16'h0202, 5, 10);
+      wait_until(sched - 3 * LINE_GAP + 5);
+      @(posedge pclk);
+      #13.7;
+      apb_reset_now();
+      core_reset_now();
+      #(RESET_NS);
+      presetn = 1'b1;
+      rst_n = 1'b1;
+      id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
+      header_after_core_reset();
+      apb_collect(id_first, data, err);
+      if (data[8:0] !== 9'd0 || data[10] !== 1'b0 || err)
+        fail($sformatf("STATUS in the first cycle after both resets is %h, expected reset values", data));
+      expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 1'b0, "CONFIG after both resets");
+      wait_clk(300);
+      m_core_setting = CONFIG_DEFAULT;
+      exact_ping(16'h0300, 4, 11);
+      exact_ping(16'h0301, 2, 12);
+      drain_outputs(200);
+      check_status("after both resets", 1'b1);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Resets in every cycle of a configuration transfer and of a snapshot
+
+
+    static function bit probe_differs(int first, int second);
+      for (int i = 0; i < 64; i++)
+        if (probe_expect[first][i] != probe_expect[second][i])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function bit probe_matches(int setting);
+      if (capture_q.size() != 64)
+        return 1'b0;
+      for (int i = 0; i < 64; i++)
+        if (capture_q[i] != probe_expect[setting][i])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // A ping of two probe lines whose masks tell the three settings apart
+    static task probe_ping(logic [15:0] number, output int which);
+      int unsigned header_cycle;
+      int unsigned start;
+      logic [63:0] seed;
+      bit          same;
+
+      start_schedule(4);
+      header_cycle = sched;
+      model_header(number, 511);
+      sched += 3;
+      start = sched;
+      seed = prng_state;
+      for (int l = 0; l < 2; l++) begin
+        make_probe_line(l);
+        for (int s = 0; s < 3; s++) begin
+          mask_and_detect(32, l, 511, probe_setting[s], 1'b0);
+          for (int k = 0; k < 32; k++)
+            probe_expect[s][32 * l + k] = {32'(start + l * LINE_GAP + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)};
+        end
+        model_line(32, 1'b0);
+      end
+      if (!probe_differs(0, 1) || !probe_differs(0, 2) || !probe_differs(1, 2))
+        fail("bench: the probe lines do not tell the settings apart");
+
+      capture_q.delete();
+      mask_capture = 1'b1;
+      wait_until(start + LINE_GAP + 32 + LATENCY + 2);
+      mask_capture = 1'b0;
+      which = -1;
+      for (int s = 0; s < 3; s++)
+        if (probe_matches(s))
+          which = s;
+      if (which >= 0)
+        m_ping_setting = probe_setting[which];
+      else begin
+        fail($sformatf("ping %h (header at cycle %0d) used none of the settings %h %h %h: %0d beats, first %h %h",
+                       number, header_cycle, probe_setting[0], probe_setting[1], probe_setting[2],
+                       capture_q.size(), capture_q.size() ? capture_q[0].detect : 8'h0,
+                       capture_q.size() ? capture_q[0].data : 64'h0));
+        m_ping_setting = probe_setting[0];
+      end
+    endtask
+
+
+    // COUNT[1] counts the background strays; a torn snapshot shows a value out of bounds
+    static task check_stray_count(string what);
+      logic [31:0] data;
+      bit          err;
+      apb_read(ADDR_COUNT + 12'd4, data, err);
+      if (err || (data != 0 && (data < snapshot_low || data > strays_driven)))
+        fail($sformatf("%s: COUNT[1] %0d outside %0d to %0d", what, data, snapshot_low, strays_driven));
+      if (data != 0)
+        snapshot_low = data;
+    endtask
+
+    static task run_cdc();
+      logic [31:0] data;
+      bit          err;
+      int          which;
+      int          seen [0:2];
+      int          id_first;
+      int          ping;
+
+      // settings: 0 old, 1 new, 2 default
+      probe_setting[0] = CONFIG_A;
+      probe_setting[1] = CONFIG_B;
+      probe_setting[2] = CONFIG_DEFAULT;
+      seen = '{0, 0, 0};
+      ping = 16'h0400;
+      stray_period = 7;
+      snapshot_low = 0;
+      mask_exact = 1'b1;
+
+      for (int offset = 0; offset < 40; offset++)
+        for (int side = 0; side < 2; side++) begin
+          expect_write(ADDR_CONFIG, CONFIG_A, 1'b0, "old CONFIG");
+          wait_transfers("old CONFIG");
+          wait_clk(10);
+          m_core_setting = CONFIG_A;
+          check_stray_count("before the reset");
+
+          // New setting, then a reset offset clk cycles after the write completes
+          expect_write(ADDR_CONFIG, CONFIG_B, 1'b0, "new CONFIG");
+          repeat (offset) @(posedge clk);
+          #(clk_period * 0.3);
+          if (side == 0) begin
+            core_reset_now();
+            snapshot_low = 0;
+            #(RESET_NS);
+            rst_n = 1'b1;
+            id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
+            apb_collect(id_first, data, err);
+            if (data[8:0] !== 9'd0 || data[10] !== 1'b0)
+              fail($sformatf("offset %0d: STATUS just after rst_n is %h", offset, data));
+            wait_clk(4);
+
+            // Defaults until the restarted transfer completes, never the old value
+            sched = cyc + 4;
+            probe_ping(16'(ping), which);
+            ping++;
+            if (which == 0)
+              fail($sformatf("offset %0d: the core kept the old setting through rst_n", offset));
+          end else begin
+            apb_reset_now();
+            snapshot_low = 0;
+
+            // While presetn is low the core holds the old or the new value
+            sched = cyc + 2;
+            fork
+              probe_ping(16'(ping), which);
+              begin
+                #(RESET_NS);
+                presetn = 1'b1;
+                id_first = apb_post(1'b0, ADDR_CONFIG, 32'd0);
+                apb_collect(id_first, data, err);
+                if (data !== CONFIG_DEFAULT)
+                  fail($sformatf("offset %0d: CONFIG just after presetn is %h", offset, data));
+              end
+            join
+            ping++;
+            if (which == 2)
+              fail($sformatf("offset %0d: the core took the defaults during presetn", offset));
+          end
+          if (which >= 0)
+            seen[which]++;
+          check_stray_count("after the reset");
+
+          // The transfer starts again and completes
+          wait_transfers("transfer after the reset");
+          wait_clk(100);
+          m_core_setting = (side == 0) ? CONFIG_B : CONFIG_DEFAULT;
+          probe_ping(16'(ping), which);
+          ping++;
+          if (which != ((side == 0) ? 1 : 2))
+            fail($sformatf("offset %0d: after the %s transfer the core uses setting %0d",
+                           offset, (side == 0) ? "restarted" : "default", which));
+          check_stray_count("after the transfer");
+        end
+
+      // Close the last ping and check the records and the counters
+      stray_period = 0;
+      start_schedule(4);
+      model_header(16'(ping), 511);
+      drain_outputs(200);
+      m_count[1] = strays_driven;
+      check_status("after the crossings", 1'b0);
+      $display("cdc: pings used the old setting %0d times, the new %0d, the defaults %0d",
+               seen[0], seen[1], seen[2]);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Long stretches of region_ready low
+
+    static task run_backpressure();
+      int unsigned stall_start;
+
+      // A summary held for well over the stall limit; the ping after it is
+      // long enough that its successor finds the closed half free again
+      exact_ping(16'h0500, 4, 1);
+      stim_insert(sched, EV_READY, 64'd0);
+      stall_start = sched;
+      exact_ping(16'h0501, 26, 2);
+      stim_insert(stall_start + 2000, EV_READY, 64'd1);
+      exact_ping(16'h0502, 4, 3);
+      drain_outputs(300);
+      m_count[7] = stalls_seen;
+      check_status("after one long stall", 1'b1);
+      if (stalls_seen != 1)
+        fail($sformatf("%0d beats waited over the limit, the run meant one", stalls_seen));
+
+      // Ready low while two more pings start: the second of them is lost
+      exact_ping(16'h0503, 3, 4);
+      stim_insert(sched, EV_READY, 64'd0);
+      stall_start = sched;
+      exact_ping(16'h0504, 3, 5);
+      m_lose_next = 1'b1;
+      exact_ping(16'h0505, 3, 6);
+      stim_insert(sched + 1500, EV_READY, 64'd1);
+      wait_until(sched + 1500);
+      drain_outputs(7000);
+      exact_ping(16'h0506, 3, 7);
+      exact_ping(16'h0507, 2, 8);
+      drain_outputs(300);
+      m_count[7] = stalls_seen;
+      check_status("after a lost ping", 1'b1);
+
+      // Ready toggling at random while records of several regions leave
+      for (int p = 0; p < 6; p++) begin
+        exact_ping(16'(16'h0510 + p), 5, 20 + p);
+        for (int unsigned c = sched - 5 * LINE_GAP; c < sched; c += 1 + prng() % 9)
+          stim_insert(c, EV_READY, prng() % 3 != 0);
+      end
+      stim_insert(sched, EV_READY, 64'd1);
+      exact_ping(16'h0520, 1, 30);
+      drain_outputs(300);
+      m_count[7] = stalls_seen;
+      check_status("after random ready", 1'b1);
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    steps::initial_reset();
+    case (test_name)
+      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue":
+        steps::run_case(test_name);
+      "apb":          steps::run_apb();
+      "resets":       steps::run_resets();
+      "cdc":          steps::run_cdc();
+      "backpressure": steps::run_backpressure();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps::finish_run();
+  end
+
+endmodule
