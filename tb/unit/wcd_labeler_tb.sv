@@ -436,6 +436,8 @@ module wcd_labeler_tb;
   int label_full_pulses;
   int overrun_pulses;
   int line_first_cycle [0:510];
+  int line_first_idle [0:510];
+  int idle_cycles;
   int max_occupancy;
   int expected_half;
   int last_driven_first;
@@ -505,9 +507,11 @@ module wcd_labeler_tb;
       last--;
     if (last == first)
       return;
-    $display("ping %0d (%s): %0d lines every %0d cycles, labeler %0.2f cycles per line, peak queue %0d, queue drops %0d",
+    $display("ping %0d (%s): %0d lines every %0d cycles, labeler %0.2f cycles per line of which %0.2f busy, peak queue %0d, queue drops %0d",
              p, ping_name[p], ping_lines[p], ping_line_cycles[p],
-             real'(line_first_cycle[last] - line_first_cycle[first]) / real'(last - first), max_occupancy, queue_drops_ping);
+             real'(line_first_cycle[last] - line_first_cycle[first]) / real'(last - first),
+             real'(line_first_cycle[last] - line_first_cycle[first] - line_first_idle[last] + line_first_idle[first]) / real'(last - first),
+             max_occupancy, queue_drops_ping);
   endtask
 
   int item_next;
@@ -526,6 +530,8 @@ module wcd_labeler_tb;
       end
       if (u_queue.occupancy > max_occupancy)
         max_occupancy = u_queue.occupancy;
+      if (!queue_valid && !u_labeler.cur_valid)
+        idle_cycles++;
 
       // Eq writes come first: a label is a root after the write of its cycle
       if (eq_wr_en) begin
@@ -552,8 +558,10 @@ module wcd_labeler_tb;
           failures++;
         end else begin
           run_label[r] = label_id;
-          if (line_first_cycle[run_line[r]] < 0)
+          if (line_first_cycle[run_line[r]] < 0) begin
             line_first_cycle[run_line[r]] = cycle;
+            line_first_idle[run_line[r]] = idle_cycles;
+          end
           if (label_line != run_line[r] || label_start != run_start[r] || label_end != run_end[r] ||
               label_intensity != run_value[r][15:0] || label_beam_sum != 15'((run_start[r] + run_end[r]) * (run_end[r] - run_start[r] + 1) / 2)) begin
             $display("FAIL cycle %0d: label fields of line %0d beam %0d, expected line %0d beam %0d", cycle, label_line, label_start, run_line[r], run_start[r]);
@@ -756,6 +764,31 @@ module wcd_labeler_tb;
       end
     end
     add_ping("long walks", 511, 128, 1'b0);
+
+    // The same comb offered faster than the labeler can go, so that the
+    // queue stays full and its drops must agree with the token
+    clear_image();
+    draw_comb(511, 0);
+    add_ping("comb faster than legal", 511, 120, 1'b0);
+
+    // Lines whose gaps are all one beam wide, so that every run joins the
+    // line before and every run is written, in random order at the fastest rate
+    clear_image();
+    for (int l = 0; l < 511; l++) begin
+      int shape;
+      shape = random_below(6);
+      for (int b = 0; b < 256; b++) begin
+        case (shape)
+          0: image[l][b] = (b % 2 == 0);
+          1: image[l][b] = (b % 2 == 1);
+          2: image[l][b] = (b % 3 != 2);
+          3: image[l][b] = (b % 3 != 0);
+          4: image[l][b] = (b < 128) ? (b % 2 == 1) : (b % 5 != 4);
+          default: image[l][b] = (b % 4 != 3);
+        endcase
+      end
+    end
+    add_ping("dense mixed lines", 511, 128, 1'b0);
 
     // Full-size random ping at the fastest line rate
     clear_image();
