@@ -138,16 +138,17 @@ module wcd_tb;
     logic [63:0] data;
   } region_t;
 
-  stim_t   stim_q[$];
-  mask_t   mask_q[$];
-  region_t region_q[$];
-  mask_t   capture_q[$];
+  stim_t   stimulus[$];
+  mask_t   expected_mask[$];
+  region_t expected_region[$];
+  mask_t   captured_mask[$];
 
   // Run state
   string       test_name = "workload";
   int          fails = 0;
-  int unsigned cyc = 0;
-  int unsigned sched = 0;
+  int unsigned now = 0;
+  int unsigned cycle_base = 0;
+  int unsigned cursor = 0;
   int unsigned watchdog = 3000000;
   bit          mask_exact = 1'b1;
   bit          region_exact = 1'b1;
@@ -165,11 +166,11 @@ module wcd_tb;
   int          stalls_seen = 0;
   int          pings_sent_seen = 0;
 
-  function automatic void fail(string msg);
+  function automatic void fail(string message);
     if (fails >= MAX_FAILS)
       return;
     fails++;
-    $display("BENCH FAIL %s: %s", test_name, msg);
+    $display("BENCH FAIL %s: %s", test_name, message);
     if (fails >= MAX_FAILS) begin
       $display("BENCH FAIL %s: stopped after %0d failures", test_name, fails);
       $finish;
@@ -186,41 +187,41 @@ module wcd_tb;
     return prng_state;
   endfunction
 
-  always @(posedge clk) cyc <= cyc + 1;
+  always @(posedge clk) now <= now + 1;
 
   // ---------------------------------------------------------------------
   // Beam stream driver
 
-  logic        hist_valid  [0:63];
-  logic        hist_first  [0:63];
-  logic        hist_header [0:63];
-  logic [63:0] hist_data   [0:63];
+  logic        history_valid  [0:63];
+  logic        history_first  [0:63];
+  logic        history_header [0:63];
+  logic [63:0] history_data   [0:63];
 
   initial begin
     for (int i = 0; i < 64; i++) begin
-      hist_valid[i] = 1'b0;
-      hist_first[i] = 1'b0;
-      hist_header[i] = 1'b0;
-      hist_data[i] = 64'd0;
+      history_valid[i] = 1'b0;
+      history_first[i] = 1'b0;
+      history_header[i] = 1'b0;
+      history_data[i] = 64'd0;
     end
   end
 
   function automatic void stim_insert(logic [31:0] cycle, logic [7:0] kind, logic [63:0] data);
-    stim_t ev;
+    stim_t item;
     int position;
-    ev.cycle = cycle;
-    ev.kind = kind;
-    ev.data = data;
-    if (cycle < cyc || (cycle == cyc && !clk))
-      fail($sformatf("bench scheduled an event for cycle %0d at cycle %0d", cycle, cyc));
-    position = stim_q.size();
-    while (position > 0 && stim_q[position - 1].cycle > cycle)
+    item.cycle = cycle;
+    item.kind = kind;
+    item.data = data;
+    if (cycle < now || (cycle == now && !clk))
+      fail($sformatf("bench scheduled an event for cycle %0d at cycle %0d", cycle, now));
+    position = stimulus.size();
+    while (position > 0 && stimulus[position - 1].cycle > cycle)
       position--;
-    stim_q.insert(position, ev);
+    stimulus.insert(position, item);
   endfunction
 
   function automatic void drive_cycle();
-    stim_t ev;
+    stim_t item;
     bit    beat_taken;
     int    slot;
     beat_taken = 1'b0;
@@ -228,46 +229,46 @@ module wcd_tb;
     beam_first = 1'b0;
     beam_header = 1'b0;
     beam_data = prng();
-    while (stim_q.size() != 0 && stim_q[0].cycle <= cyc) begin
-      ev = stim_q.pop_front();
-      if (ev.cycle < cyc)
-        fail($sformatf("stimulus event of cycle %0d driven late at cycle %0d", ev.cycle, cyc));
-      case (ev.kind)
+    while (stimulus.size() != 0 && stimulus[0].cycle <= now) begin
+      item = stimulus.pop_front();
+      if (item.cycle < now)
+        fail($sformatf("stimulus event of cycle %0d driven late at cycle %0d", item.cycle, now));
+      case (item.kind)
         EV_BEAT, EV_FIRST, EV_HEADER, EV_STRAY: begin
           if (beat_taken)
-            fail($sformatf("two beats scheduled in cycle %0d", cyc));
+            fail($sformatf("two beats scheduled in cycle %0d", now));
           beat_taken = 1'b1;
           beam_valid = 1'b1;
-          beam_first = (ev.kind == EV_FIRST);
-          beam_header = (ev.kind == EV_HEADER);
-          beam_data = ev.data;
+          beam_first = (item.kind == EV_FIRST);
+          beam_header = (item.kind == EV_HEADER);
+          beam_data = item.data;
         end
-        EV_CONFIG: void'(apb_post(1'b1, ADDR_CONFIG, ev.data[31:0]));
+        EV_CONFIG: void'(apb_post(1'b1, ADDR_CONFIG, item.data[31:0]));
         EV_CLEAR: begin
           void'(apb_post(1'b1, ADDR_CONTROL, 32'd1));
           clear_seen = 1'b1;
         end
-        EV_READY:  ready_level = ev.data[0];
+        EV_READY:  ready_level = item.data[0];
         EV_END:    stim_end_seen = 1'b1;
-        default:   fail($sformatf("unknown stimulus kind %h at cycle %0d", ev.kind, cyc));
+        default:   fail($sformatf("unknown stimulus kind %h at cycle %0d", item.kind, now));
       endcase
     end
 
     // Background stray beats, counted by STRAY_BEAT; none near a core reset,
     // whose synchronizer ignores beats for two cycles after the release
     core_age = rst_n ? core_age + 1 : 0;
-    if (!beat_taken && stray_period != 0 && cyc % stray_period == 0 && core_age > 4) begin
+    if (!beat_taken && stray_period != 0 && now % stray_period == 0 && core_age > 4) begin
       beam_valid = 1'b1;
       strays_driven++;
     end
 
     region_ready = ready_level;
 
-    slot = cyc % 64;
-    hist_valid[slot] = beam_valid;
-    hist_first[slot] = beam_first;
-    hist_header[slot] = beam_header;
-    hist_data[slot] = beam_data;
+    slot = now % 64;
+    history_valid[slot] = beam_valid;
+    history_first[slot] = beam_first;
+    history_header[slot] = beam_header;
+    history_data[slot] = beam_data;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -294,15 +295,14 @@ module wcd_tb;
     logic [7:0] shown;
 
     if (!rst_n && mask_valid !== 1'b0)
-      fail($sformatf("cycle %0d: mask_valid %b during rst_n", cyc, mask_valid));
+      fail($sformatf("cycle %0d: mask_valid %b during rst_n", now - cycle_base, mask_valid));
     if (mask_valid === 1'b0 && (mask_data !== 64'd0 || mask_detect !== 8'd0))
-      fail($sformatf("cycle %0d: mask_data %h mask_detect %h while mask_valid is low",
-                     cyc, mask_data, mask_detect));
+      fail($sformatf("cycle %0d: mask_data %h mask_detect %h while mask_valid is low", now - cycle_base, mask_data, mask_detect));
 
-    while (mask_q.size() != 0 && mask_q[0].cycle < cyc) begin
-      want = mask_q.pop_front();
+    while (expected_mask.size() != 0 && expected_mask[0].cycle < now) begin
+      want = expected_mask.pop_front();
       fail($sformatf("mask beat %0d missing: expected at cycle %0d first %b detect %h data %h",
-                     mask_index, want.cycle, want.first, want.detect, want.data));
+                     mask_index, want.cycle - cycle_base, want.first, want.detect, want.data));
       mask_index++;
     end
 
@@ -310,25 +310,25 @@ module wcd_tb;
       return;
 
     seen = '0;
-    seen.cycle = cyc;
+    seen.cycle = now;
     seen.first = mask_first;
     seen.detect = mask_detect;
     seen.data = mask_data;
 
     // Every beat out must be a beat taken exactly LATENCY cycles before
-    slot = (cyc - LATENCY) % 64;
-    if (!hist_valid[slot] || hist_header[slot])
-      fail($sformatf("cycle %0d: mask beat with no beam beat %0d cycles before", cyc, LATENCY));
+    slot = (now - LATENCY) % 64;
+    if (!history_valid[slot] || history_header[slot])
+      fail($sformatf("cycle %0d: mask beat with no beam beat %0d cycles before", now - cycle_base, LATENCY));
     else begin
-      if (mask_first !== hist_first[slot])
-        fail($sformatf("cycle %0d: mask_first %b, beat in had beam_first %b", cyc, mask_first, hist_first[slot]));
+      if (mask_first !== history_first[slot])
+        fail($sformatf("cycle %0d: mask_first %b, beat in had beam_first %b", now - cycle_base, mask_first, history_first[slot]));
       for (int k = 0; k < 8; k++) begin
-        sample = hist_data[slot][8*k +: 8];
+        sample = history_data[slot][8*k +: 8];
         shown = mask_data[8*k +: 8];
         if (shown != 8'd0 && shown != sample)
-          fail($sformatf("cycle %0d: mask sample %0d is %h, input was %h", cyc, k, shown, sample));
+          fail($sformatf("cycle %0d: mask sample %0d is %h, input was %h", now - cycle_base, k, shown, sample));
         if (mask_detect[k] && shown == 8'd0)
-          fail($sformatf("cycle %0d: beam %0d detected with a zero sample", cyc, k));
+          fail($sformatf("cycle %0d: beam %0d detected with a zero sample", now - cycle_base, k));
       end
     end
 
@@ -336,28 +336,27 @@ module wcd_tb;
     if (mask_first) begin
       close_output_line();
       out_line_open = 1'b1;
-      out_line_start = cyc;
+      out_line_start = now;
       distance = 0;
       for (int d = 1; d < 64; d++)
-        if (distance == 0 && hist_valid[(cyc - d) % 64] && hist_first[(cyc - d) % 64])
+        if (distance == 0 && history_valid[(now - d) % 64] && history_first[(now - d) % 64])
           distance = d;
       if (distance > latency_max)
         latency_max = distance;
     end
-    out_line_end = cyc;
+    out_line_end = now;
 
-    if (mask_q.size() != 0 && mask_q[0].cycle == cyc) begin
-      want = mask_q.pop_front();
+    if (expected_mask.size() != 0 && expected_mask[0].cycle == now) begin
+      want = expected_mask.pop_front();
       if (seen != want)
         fail($sformatf("mask beat %0d at cycle %0d: expected first %b detect %h data %h, seen first %b detect %h data %h",
-                       mask_index, cyc, want.first, want.detect, want.data,
+                       mask_index, now - cycle_base, want.first, want.detect, want.data,
                        seen.first, seen.detect, seen.data));
       mask_index++;
     end else if (mask_capture)
-      capture_q.push_back(seen);
+      captured_mask.push_back(seen);
     else if (mask_exact)
-      fail($sformatf("unexpected mask beat at cycle %0d: first %b detect %h data %h",
-                     cyc, mask_first, mask_detect, mask_data));
+      fail($sformatf("unexpected mask beat at cycle %0d: first %b detect %h data %h", now - cycle_base, mask_first, mask_detect, mask_data));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -411,14 +410,14 @@ module wcd_tb;
     region_t want;
     parse_region_beat(region_last, region_data);
     if (region_exact) begin
-      if (region_q.size() == 0)
+      if (expected_region.size() == 0)
         fail($sformatf("unexpected region beat %0d at cycle %0d: last %b data %h",
-                       region_index, cyc, region_last, region_data));
+                       region_index, now - cycle_base, region_last, region_data));
       else begin
-        want = region_q.pop_front();
+        want = expected_region.pop_front();
         if (want.last !== region_last || want.data !== region_data)
           fail($sformatf("region beat %0d at cycle %0d: expected last %b data %h, seen last %b data %h",
-                         region_index, cyc, want.last, want.data, region_last, region_data));
+                         region_index, now - cycle_base, want.last, want.data, region_last, region_data));
       end
     end
     region_index++;
@@ -427,7 +426,7 @@ module wcd_tb;
   function automatic void check_region();
     if (!rst_n) begin
       if (region_valid !== 1'b0)
-        fail($sformatf("cycle %0d: region_valid %b during rst_n", cyc, region_valid));
+        fail($sformatf("cycle %0d: region_valid %b during rst_n", now - cycle_base, region_valid));
       region_waiting = 1'b0;
       region_wait = 0;
       ping_beat = 0;
@@ -436,8 +435,7 @@ module wcd_tb;
     if (region_valid === 1'b1) begin
       region_idle = 0;
       if (region_waiting && (region_data !== region_held_data || region_last !== region_held_last))
-        fail($sformatf("cycle %0d: region beat %0d changed while waiting for ready: %h to %h",
-                       cyc, region_index, region_held_data, region_data));
+        fail($sformatf("cycle %0d: region beat %0d changed while waiting for ready: %h to %h", now - cycle_base, region_index, region_held_data, region_data));
       if (region_ready) begin
         take_region_beat();
         region_waiting = 1'b0;
@@ -453,7 +451,7 @@ module wcd_tb;
     end else begin
       region_idle++;
       if (region_waiting)
-        fail($sformatf("cycle %0d: region_valid fell before beat %0d was taken", cyc, region_index));
+        fail($sformatf("cycle %0d: region_valid fell before beat %0d was taken", now - cycle_base, region_index));
       region_waiting = 1'b0;
       region_wait = 0;
     end
@@ -464,8 +462,8 @@ module wcd_tb;
 
   realtime clk_rise_time = 0.0;
   realtime pclk_rise_time = 0.0;
-  realtime rst_fall_time = -1.0;
-  realtime prst_fall_time = -1.0;
+  realtime rst_n_fall_time = -1.0;
+  realtime presetn_fall_time = -1.0;
   realtime core_change_time = 0.0;
   realtime apb_change_time = 0.0;
   realtime core_check_time = 0.0;
@@ -482,11 +480,11 @@ module wcd_tb;
     if (core_live) begin
       if ($isunknown({mask_valid, mask_first, mask_data, mask_detect, region_valid, region_data, region_last, scan_out}))
         fail($sformatf("cycle %0d: unknown core output: mask %b %b %h %h region %b %b %h scan %h",
-                       cyc, mask_valid, mask_first, mask_detect, mask_data,
+                       now, mask_valid, mask_first, mask_detect, mask_data,
                        region_valid, region_last, region_data, scan_out));
       if (core_change_time > core_check_time && core_change_time != clk_rise_time
-          && core_change_time != rst_fall_time)
-        fail($sformatf("cycle %0d: core output changed at %0.3f ns, away from a clk edge", cyc, core_change_time));
+          && core_change_time != rst_n_fall_time)
+        fail($sformatf("cycle %0d: core output changed at %0.3f ns, away from a clk edge", now, core_change_time));
     end
     core_check_time = $realtime;
   endfunction
@@ -497,7 +495,7 @@ module wcd_tb;
         fail($sformatf("unknown APB output at %0.3f ns: prdata %h pready %b pslverr %b",
                        $realtime, apb_prdata, apb_pready, apb_pslverr));
       if (apb_change_time > apb_check_time && apb_change_time != pclk_rise_time
-          && apb_change_time != prst_fall_time)
+          && apb_change_time != presetn_fall_time)
         fail($sformatf("APB output changed at %0.3f ns, away from a pclk edge", apb_change_time));
     end
     apb_check_time = $realtime;
@@ -509,8 +507,8 @@ module wcd_tb;
     check_mask();
     check_region();
     check_core_outputs();
-    if (cyc >= watchdog) begin
-      fail($sformatf("watchdog at cycle %0d", cyc));
+    if (now >= watchdog) begin
+      fail($sformatf("watchdog at cycle %0d", now));
       $finish;
     end
   end
@@ -524,7 +522,7 @@ module wcd_tb;
     logic [31:0] data;
   } apb_request_t;
 
-  apb_request_t apb_q[$];
+  apb_request_t apb_requests[$];
   int           apb_posted = 0;
   int           apb_completed = 0;
   logic [31:0]  apb_result_data [int];
@@ -543,7 +541,7 @@ module wcd_tb;
     request.write = write;
     request.addr = addr;
     request.data = data;
-    apb_q.push_back(request);
+    apb_requests.push_back(request);
     apb_posted++;
     return apb_posted - 1;
   endfunction
@@ -569,7 +567,7 @@ module wcd_tb;
       waits++;
       @(negedge pclk);
     end
-    if (prst_fall_time > setup_time)
+    if (presetn_fall_time > setup_time)
       normal = 1'b0;
     if (waits >= 100)
       fail($sformatf("APB access to %h never completed", request.addr));
@@ -590,8 +588,8 @@ module wcd_tb;
     id = 0;
     forever begin
       @(negedge pclk);
-      while (apb_q.size() != 0) begin
-        request = apb_q.pop_front();
+      while (apb_requests.size() != 0) begin
+        request = apb_requests.pop_front();
         apb_transfer(request, id);
         id++;
         @(negedge pclk);
@@ -601,47 +599,59 @@ module wcd_tb;
     end
   end
 
-  // Bench state used by the steps below
+  // One line of 256 beams: samples, masked samples, detections
   byte unsigned line_x [0:255];
   byte unsigned line_m [0:255];
   bit           line_d [0:255];
-  bit          m_in_ping = 1'b0;
-  bit          m_ping_lost = 1'b0;
-  bit          m_lose_next = 1'b0;
-  logic [15:0] m_ping_number = 16'd0;
-  logic [15:0] m_last_header = 16'd0;
-  int          m_range = 511;
-  logic [31:0] m_ping_setting = CONFIG_DEFAULT;
-  logic [31:0] m_core_setting = CONFIG_DEFAULT;
-  int          m_lines = 0;
-  int          m_lost = 0;
-  int          m_count [0:7];
-  byte unsigned m_samples [0:PING_LINES-1][0:255];
-  int          m_beats [0:PING_LINES-1];
-  bit          m_det [0:PING_LINES-1][0:255];
-  byte unsigned m_masked [0:PING_LINES-1][0:255];
-  int          m_label [0:PING_LINES-1][0:255];
-  bit          m_prev_valid = 1'b0;
-  int          m_prev_count = 0;
-  int          m_prev_bmin [0:255];
-  int          m_prev_bmax [0:255];
-  int          m_prev_lfirst [0:255];
-  int          m_prev_llast [0:255];
-  int          r_area [0:255];
-  longint      r_intensity [0:255];
-  longint      r_beam_sum [0:255];
-  longint      r_line_sum [0:255];
-  int          r_bmin [0:255];
-  int          r_bmax [0:255];
-  int          r_lfirst [0:255];
-  int          r_llast [0:255];
+
+  // Modelled core
+  bit           model_in_ping = 1'b0;
+  bit           model_ping_lost = 1'b0;
+  bit           model_lose_next = 1'b0;
+  logic [15:0]  model_ping_number = 16'd0;
+  logic [15:0]  model_last_header = 16'd0;
+  int           model_range = 511;
+  logic [31:0]  model_ping_setting = CONFIG_DEFAULT;
+  logic [31:0]  model_core_setting = CONFIG_DEFAULT;
+  int           model_lines = 0;
+  int           model_lost = 0;
+  int           model_count [0:7];
+
+  // Lines of the open ping
+  byte unsigned model_samples [0:PING_LINES-1][0:255];
+  int           model_beats [0:PING_LINES-1];
+  bit           model_detected [0:PING_LINES-1][0:255];
+  byte unsigned model_masked [0:PING_LINES-1][0:255];
+  int           model_label [0:PING_LINES-1][0:255];
+
+  // Regions of the ping before
+  bit           model_previous_valid = 1'b0;
+  int           model_previous_count = 0;
+  int           model_previous_beam_min [0:255];
+  int           model_previous_beam_max [0:255];
+  int           model_previous_line_first [0:255];
+  int           model_previous_line_last [0:255];
+
+  // Regions of the closing ping
+  int           record_area [0:255];
+  longint       record_intensity [0:255];
+  longint       record_beam_sum [0:255];
+  longint       record_line_sum [0:255];
+  int           record_beam_min [0:255];
+  int           record_beam_max [0:255];
+  int           record_line_first [0:255];
+  int           record_line_last [0:255];
+
+  // Case files
   logic [103:0] case_stim   [0:STIM_WORDS-1];
   logic [111:0] case_mask   [0:MASK_WORDS-1];
   logic [67:0]  case_region [0:REGION_WORDS-1];
   logic [31:0]  case_final  [0:13];
-  logic [31:0] probe_setting [0:2];
-  mask_t       probe_expect [0:2][0:63];
-  int snapshot_low;
+
+  // Crossing probes
+  logic [31:0]  probe_setting [0:2];
+  mask_t        probe_expect [0:2][0:63];
+  int           snapshot_low;
 
   // The steps of every run are static methods of a class, so that each is
   // compiled once; a simulator may expand a module task at every call.
@@ -698,7 +708,7 @@ module wcd_tb;
     endtask
 
     static task wait_until(int unsigned cycle);
-      while (cyc < cycle)
+      while (now < cycle)
         @(negedge clk);
     endtask
 
@@ -756,15 +766,15 @@ module wcd_tb;
     // State of the modelled core
 
     static function void model_core_reset();
-      m_in_ping = 1'b0;
-      m_ping_lost = 1'b0;
-      m_lose_next = 1'b0;
-      m_prev_valid = 1'b0;
-      m_lost = 0;
-      m_last_header = 16'd0;
-      m_core_setting = CONFIG_DEFAULT;
+      model_in_ping = 1'b0;
+      model_ping_lost = 1'b0;
+      model_lose_next = 1'b0;
+      model_previous_valid = 1'b0;
+      model_lost = 0;
+      model_last_header = 16'd0;
+      model_core_setting = CONFIG_DEFAULT;
       for (int k = 0; k < 8; k++)
-        m_count[k] = 0;
+        model_count[k] = 0;
       strays_driven = 0;
       pings_sent_seen = 0;
     endfunction
@@ -798,20 +808,20 @@ module wcd_tb;
       logic [31:0] w3;
       region_t     beat;
 
-      if (m_ping_lost) begin
-        m_prev_valid = 1'b0;
+      if (model_ping_lost) begin
+        model_previous_valid = 1'b0;
         return;
       end
 
-      lines = (m_lines < PING_LINES) ? m_lines : PING_LINES;
+      lines = (model_lines < PING_LINES) ? model_lines : PING_LINES;
       for (l = 0; l < lines; l++) begin
         for (b = 0; b < 256; b++)
-          line_x[b] = m_samples[l][b];
-        mask_and_detect(m_beats[l], l, m_range, m_ping_setting, 1'b0);
+          line_x[b] = model_samples[l][b];
+        mask_and_detect(model_beats[l], l, model_range, model_ping_setting, 1'b0);
         for (b = 0; b < 256; b++) begin
-          m_det[l][b] = line_d[b];
-          m_masked[l][b] = line_m[b];
-          m_label[l][b] = -1;
+          model_detected[l][b] = line_d[b];
+          model_masked[l][b] = line_m[b];
+          model_label[l][b] = -1;
         end
       end
 
@@ -820,35 +830,35 @@ module wcd_tb;
       runs = 0;
       for (l = 0; l < lines; l++)
         for (b = 0; b < 256; b++) begin
-          if (m_det[l][b] && (b == 0 || !m_det[l][b-1]))
+          if (model_detected[l][b] && (b == 0 || !model_detected[l][b-1]))
             runs++;
-          if (m_det[l][b] && m_label[l][b] < 0) begin
-            r_area[regions] = 0;
-            r_intensity[regions] = 0;
-            r_beam_sum[regions] = 0;
-            r_line_sum[regions] = 0;
-            r_bmin[regions] = 255;
-            r_bmax[regions] = 0;
-            r_lfirst[regions] = l;
-            r_llast[regions] = 0;
-            m_label[l][b] = regions;
+          if (model_detected[l][b] && model_label[l][b] < 0) begin
+            record_area[regions] = 0;
+            record_intensity[regions] = 0;
+            record_beam_sum[regions] = 0;
+            record_line_sum[regions] = 0;
+            record_beam_min[regions] = 255;
+            record_beam_max[regions] = 0;
+            record_line_first[regions] = l;
+            record_line_last[regions] = 0;
+            model_label[l][b] = regions;
             todo.push_back(l * 256 + b);
             while (todo.size() != 0) begin
               spot = todo.pop_front();
-              r_area[regions]++;
-              r_intensity[regions] += m_masked[spot / 256][spot % 256];
-              r_beam_sum[regions] += spot % 256;
-              r_line_sum[regions] += spot / 256;
-              if (spot % 256 < r_bmin[regions]) r_bmin[regions] = spot % 256;
-              if (spot % 256 > r_bmax[regions]) r_bmax[regions] = spot % 256;
-              if (spot / 256 > r_llast[regions]) r_llast[regions] = spot / 256;
+              record_area[regions]++;
+              record_intensity[regions] += model_masked[spot / 256][spot % 256];
+              record_beam_sum[regions] += spot % 256;
+              record_line_sum[regions] += spot / 256;
+              if (spot % 256 < record_beam_min[regions]) record_beam_min[regions] = spot % 256;
+              if (spot % 256 > record_beam_max[regions]) record_beam_max[regions] = spot % 256;
+              if (spot / 256 > record_line_last[regions]) record_line_last[regions] = spot / 256;
               for (int dl = -1; dl <= 1; dl++)
                 for (int db = -1; db <= 1; db++)
                   if (spot / 256 + dl >= 0 && spot / 256 + dl < lines
                       && spot % 256 + db >= 0 && spot % 256 + db < 256
-                      && m_det[spot / 256 + dl][spot % 256 + db]
-                      && m_label[spot / 256 + dl][spot % 256 + db] < 0) begin
-                    m_label[spot / 256 + dl][spot % 256 + db] = regions;
+                      && model_detected[spot / 256 + dl][spot % 256 + db]
+                      && model_label[spot / 256 + dl][spot % 256 + db] < 0) begin
+                    model_label[spot / 256 + dl][spot % 256 + db] = regions;
                     todo.push_back((spot / 256 + dl) * 256 + spot % 256 + db);
                   end
             end
@@ -858,53 +868,53 @@ module wcd_tb;
 
       if (region_exact) begin
         summary = 64'd0;
-        summary[15:0] = m_ping_number;
+        summary[15:0] = model_ping_number;
         summary[24:16] = 9'(regions);
-        summary[31:28] = (m_lost > 15) ? 4'd15 : 4'(m_lost);
+        summary[31:28] = (model_lost > 15) ? 4'd15 : 4'(model_lost);
         summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
         beat.zero = 3'd0;
         beat.last = (regions == 0);
         beat.data = summary;
-        region_q.push_back(beat);
+        expected_region.push_back(beat);
 
         for (int r = 0; r < regions; r++) begin
           assoc = -1;
-          if (m_prev_valid)
-            for (int p = m_prev_count - 1; p >= 0; p--)
-              if (r_bmin[r] <= m_prev_bmax[p] && m_prev_bmin[p] <= r_bmax[r]
-                  && r_lfirst[r] / 2 <= m_prev_llast[p] / 2 && m_prev_lfirst[p] / 2 <= r_llast[r] / 2)
+          if (model_previous_valid)
+            for (int p = model_previous_count - 1; p >= 0; p--)
+              if (record_beam_min[r] <= model_previous_beam_max[p] && model_previous_beam_min[p] <= record_beam_max[r]
+                  && record_line_first[r] / 2 <= model_previous_line_last[p] / 2 && model_previous_line_first[p] / 2 <= record_line_last[r] / 2)
                 assoc = p;
           beat.last = 1'b0;
           beat.data = 64'd0;
           beat.data[7:0] = 8'(r);
           beat.data[15:8] = (assoc < 0) ? 8'd0 : 8'(assoc);
           beat.data[16] = (assoc >= 0);
-          beat.data[47:32] = m_ping_number;
-          region_q.push_back(beat);
+          beat.data[47:32] = model_ping_number;
+          expected_region.push_back(beat);
 
-          intensity = saturate(r_intensity[r], 23, intensity_flag);
-          beam_moment = saturate(r_beam_sum[r], 23, beam_flag);
-          range_moment = saturate(r_line_sum[r] - longint'(r_area[r]) * r_lfirst[r], 22, range_flag);
-          w0 = {6'd0, 9'(r_llast[r]), 17'(r_area[r])};
-          w1 = {8'(r_bmin[r]), intensity_flag, intensity[22:0]};
-          w2 = {8'(r_bmax[r]), beam_flag, beam_moment[22:0]};
-          w3 = {9'(r_lfirst[r]), range_flag, range_moment[21:0]};
+          intensity = saturate(record_intensity[r], 23, intensity_flag);
+          beam_moment = saturate(record_beam_sum[r], 23, beam_flag);
+          range_moment = saturate(record_line_sum[r] - longint'(record_area[r]) * record_line_first[r], 22, range_flag);
+          w0 = {6'd0, 9'(record_line_last[r]), 17'(record_area[r])};
+          w1 = {8'(record_beam_min[r]), intensity_flag, intensity[22:0]};
+          w2 = {8'(record_beam_max[r]), beam_flag, beam_moment[22:0]};
+          w3 = {9'(record_line_first[r]), range_flag, range_moment[21:0]};
           beat.data = {w1, w0};
-          region_q.push_back(beat);
+          expected_region.push_back(beat);
           beat.last = (r == regions - 1);
           beat.data = {w3, w2};
-          region_q.push_back(beat);
+          expected_region.push_back(beat);
         end
       end
-      m_lost = 0;
+      model_lost = 0;
 
-      m_prev_valid = 1'b1;
-      m_prev_count = regions;
+      model_previous_valid = 1'b1;
+      model_previous_count = regions;
       for (int r = 0; r < regions; r++) begin
-        m_prev_bmin[r] = r_bmin[r];
-        m_prev_bmax[r] = r_bmax[r];
-        m_prev_lfirst[r] = r_lfirst[r];
-        m_prev_llast[r] = r_llast[r];
+        model_previous_beam_min[r] = record_beam_min[r];
+        model_previous_beam_max[r] = record_beam_max[r];
+        model_previous_line_first[r] = record_line_first[r];
+        model_previous_line_last[r] = record_line_last[r];
       end
     endfunction
 
@@ -914,47 +924,47 @@ module wcd_tb;
       data = prng();
       data[8:0] = 9'(range);
       data[31:16] = number;
-      stim_insert(sched, EV_HEADER, data);
-      sched++;
-      if (m_lose_next) begin
-        m_lost++;
-        m_count[6]++;
+      stim_insert(cursor, EV_HEADER, data);
+      cursor++;
+      if (model_lose_next) begin
+        model_lost++;
+        model_count[6]++;
       end
-      if (m_in_ping)
+      if (model_in_ping)
         model_close_ping();
-      m_in_ping = 1'b1;
-      m_ping_lost = m_lose_next;
-      m_lose_next = 1'b0;
-      m_ping_number = number;
-      m_last_header = number;
-      m_range = range;
-      m_ping_setting = m_core_setting;
-      m_lines = 0;
+      model_in_ping = 1'b1;
+      model_ping_lost = model_lose_next;
+      model_lose_next = 1'b0;
+      model_ping_number = number;
+      model_last_header = number;
+      model_range = range;
+      model_ping_setting = model_core_setting;
+      model_lines = 0;
     endfunction
 
     // The line in line_x at the schedule cursor, the cursor then moves on by one line period
     static function void model_line(int beats, bit exact);
       int line_number;
-      line_number = (m_lines > 511) ? 511 : m_lines;
+      line_number = (model_lines > 511) ? 511 : model_lines;
       for (int k = 0; k < beats; k++)
-        stim_insert(sched + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+        stim_insert(cursor + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
       if (beats < 32)
-        m_count[0]++;
-      if (!m_in_ping)
-        m_count[3]++;
-      if (m_in_ping && m_lines < PING_LINES) begin
+        model_count[0]++;
+      if (!model_in_ping)
+        model_count[3]++;
+      if (model_in_ping && model_lines < PING_LINES) begin
         for (int b = 0; b < 256; b++)
-          m_samples[m_lines][b] = line_x[b];
-        m_beats[m_lines] = beats;
+          model_samples[model_lines][b] = line_x[b];
+        model_beats[model_lines] = beats;
       end
       if (exact) begin
-        mask_and_detect(beats, line_number, m_range, m_ping_setting, !m_in_ping);
+        mask_and_detect(beats, line_number, model_range, model_ping_setting, !model_in_ping);
         for (int k = 0; k < beats; k++)
-          mask_q.push_back({32'(sched + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)});
+          expected_mask.push_back({32'(cursor + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)});
       end
-      if (m_in_ping)
-        m_lines++;
-      sched += LINE_GAP;
+      if (model_in_ping)
+        model_lines++;
+      cursor += LINE_GAP;
     endfunction
 
     // Background of weak samples with a few strong targets that move with the line
@@ -978,16 +988,16 @@ module wcd_tb;
         line_x[b] = (line_number == 0) ? byte'(b) : byte'(prng());
     endfunction
 
-    static function void start_schedule(int lead);
-      if (sched < cyc + lead)
-        sched = cyc + lead;
+    static function void advance_cursor(int lead);
+      if (cursor < now + lead)
+        cursor = now + lead;
     endfunction
 
     // A short ping whose every output is known: header, target lines, closing header
     static task exact_ping(logic [15:0] number, int lines, int seed);
-      start_schedule(4);
+      advance_cursor(4);
       model_header(number, 511);
-      sched += 3;
+      cursor += 3;
       for (int l = 0; l < lines; l++) begin
         make_target_line(l, seed);
         model_line(32, 1'b1);
@@ -996,16 +1006,16 @@ module wcd_tb;
 
     static task drain_outputs(int idle_cycles);
       int guard;
-      wait_until(sched + LATENCY + 2);
+      wait_until(cursor + LATENCY + 2);
       guard = 0;
-      while ((mask_q.size() != 0 || region_q.size() != 0 || region_idle < idle_cycles) && guard < 40000) begin
+      while ((expected_mask.size() != 0 || expected_region.size() != 0 || region_idle < idle_cycles) && guard < 40000) begin
         @(negedge clk);
         guard++;
       end
-      if (region_q.size() != 0)
+      if (expected_region.size() != 0)
         fail($sformatf("%0d region beats never came, next expected %h last %b",
-                       region_q.size(), region_q[0].data, region_q[0].last));
-      region_q.delete();
+                       expected_region.size(), expected_region[0].data, expected_region[0].last));
+      expected_region.delete();
     endtask
 
     // Core status against the model, once the snapshot has caught up
@@ -1016,14 +1026,14 @@ module wcd_tb;
       repeat (30) @(negedge pclk);
       sticky = 8'd0;
       for (int k = 0; k < 8; k++) begin
-        sticky[k] = (m_count[k] != 0);
-        expect_read(ADDR_COUNT + 12'(4 * k), 32'(m_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
+        sticky[k] = (model_count[k] != 0);
+        expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
       end
       apb_read(ADDR_STATUS, data, err);
       if (err || data[7:0] !== sticky || data[10:8] !== 3'b100)
         fail($sformatf("%s: STATUS %h, expected sticky bits %h, idle, snapshot valid", what, data, sticky));
       if (check_ping)
-        expect_read(ADDR_PING, {16'(pings_sent_seen), m_last_header}, 1'b0, {what, " PING"});
+        expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
     endtask
 
     // ---------------------------------------------------------------------
@@ -1108,38 +1118,39 @@ module wcd_tb;
       counters_exact = checks[1];
 
       // Cycle 0 of the case
-      base = cyc + 2;
+      base = now + 2;
+      cycle_base = base;
       for (int i = 0; i < stim_words; i++) begin
         if (i > 0 && case_stim[i][103:72] < case_stim[i-1][103:72]) begin
           fail($sformatf("case %s: stimulus word %0d out of time order", name, i));
           return;
         end
-        stim_q.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
+        stimulus.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
       end
       if (mask_exact)
         for (int i = 0; i < mask_words; i++)
-          mask_q.push_back({32'(base + case_mask[i][111:80]), case_mask[i][79:0]});
+          expected_mask.push_back({32'(base + case_mask[i][111:80]), case_mask[i][79:0]});
       if (region_exact)
         for (int i = 0; i < region_words; i++)
-          region_q.push_back(case_region[i]);
+          expected_region.push_back(case_region[i]);
       watchdog = base + case_stim[stim_words - 1][103:72] + 400000;
 
       while (!stim_end_seen)
         @(negedge clk);
       wait_clk(LATENCY + 40);
-      if (mask_q.size() != 0)
-        fail($sformatf("case %s: %0d mask beats never came", name, mask_q.size()));
+      if (expected_mask.size() != 0)
+        fail($sformatf("case %s: %0d mask beats never came", name, expected_mask.size()));
 
       // Records of the last ping leave after its close; an idle stream for
       // twice the longest close means nothing more is coming
       guard = 0;
-      while (((region_exact && region_q.size() != 0) || region_idle < 12000) && guard < 300000) begin
+      while (((region_exact && expected_region.size() != 0) || region_idle < 12000) && guard < 300000) begin
         @(negedge clk);
         guard++;
       end
-      if (region_q.size() != 0)
+      if (expected_region.size() != 0)
         fail($sformatf("case %s: %0d region beats never came, next expected last %b data %h",
-                       name, region_q.size(), region_q[0].last, region_q[0].data));
+                       name, expected_region.size(), expected_region[0].last, expected_region[0].data));
       if (ping_beat != 0)
         fail($sformatf("case %s: region stream stopped inside a ping, at beat %0d of %0d", name, ping_beat, ping_beats));
 
@@ -1201,7 +1212,7 @@ module wcd_tb;
       expect_write(ADDR_CONFIG + 12'h002, CONFIG_A, 1'b0, "CONFIG with address bits 1:0 set");
       expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG readback");
       wait_transfers("CONFIG write");
-      m_core_setting = CONFIG_A;
+      model_core_setting = CONFIG_A;
 
       // Read-only registers and unmapped addresses refuse writes and change nothing
       expect_write(ADDR_ID, 32'h0, 1'b1, "write to ID");
@@ -1230,25 +1241,25 @@ module wcd_tb;
       wait_transfers("back-to-back CONFIG writes");
 
       // Errors from the beam stream: a stray beat, a short line before the first header
-      start_schedule(4);
-      stim_insert(sched, EV_STRAY, prng());
-      m_count[1]++;
-      sched += 8;
+      advance_cursor(4);
+      stim_insert(cursor, EV_STRAY, prng());
+      model_count[1]++;
+      cursor += 8;
       make_target_line(0, 1);
       model_line(12, 1'b1);
       model_header(16'h1234, 511);
-      sched += 3;
+      cursor += 3;
       for (int l = 0; l < 3; l++) begin
         make_target_line(l, 2);
         model_line(32, 1'b1);
       end
-      wait_until(sched);
+      wait_until(cursor);
       check_status("after a stray beat and a short line", 1'b1);
 
       // The next header ends the ping, which is then sent
-      start_schedule(4);
+      advance_cursor(4);
       model_header(16'h1235, 2);
-      sched += 3;
+      cursor += 3;
       for (int l = 0; l < 4; l++) begin
         make_target_line(l, 3);
         model_line(32, 1'b1);
@@ -1261,7 +1272,7 @@ module wcd_tb;
       expect_read(ADDR_XFER, 32'h0000_0002, 1'b0, "XFER just after CLEAR");
       wait_transfers("CLEAR");
       for (int k = 0; k < 8; k++)
-        m_count[k] = 0;
+        model_count[k] = 0;
       check_status("after CLEAR", 1'b0);
       expect_write(ADDR_CONTROL, 32'd0, 1'b0, "CONTROL without CLEAR");
       expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG after CLEAR");
@@ -1272,36 +1283,36 @@ module wcd_tb;
 
     static task core_reset_now();
       rst_n = 1'b0;
-      rst_fall_time = $realtime;
+      rst_n_fall_time = $realtime;
 
       // Outputs of this cycle on are lost; beats scheduled from here are dropped
-      while (mask_q.size() != 0 && mask_q[mask_q.size() - 1].cycle >= cyc)
-        void'(mask_q.pop_back());
-      for (int i = stim_q.size() - 1; i >= 0; i--)
-        if (stim_q[i].kind <= EV_STRAY)
-          stim_q.delete(i);
-      region_q.delete();
+      while (expected_mask.size() != 0 && expected_mask[expected_mask.size() - 1].cycle >= now)
+        void'(expected_mask.pop_back());
+      for (int i = stimulus.size() - 1; i >= 0; i--)
+        if (stimulus[i].kind <= EV_STRAY)
+          stimulus.delete(i);
+      expected_region.delete();
       model_core_reset();
 
       // Beats while rst_n is low must be ignored
-      sched = cyc + 1;
-      stim_insert(sched, EV_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
+      cursor = now + 1;
+      stim_insert(cursor, EV_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
       make_target_line(0, 5);
       for (int k = 0; k < 8; k++)
-        stim_insert(sched + 1 + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+        stim_insert(cursor + 1 + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
     endtask
 
     // The first beat after rst_n ends is ignored; here it is a header
     static function void header_after_core_reset();
       int unsigned first;
-      first = clk ? cyc : cyc + 1;
+      first = clk ? now : now + 1;
       stim_insert(first, EV_HEADER, {32'd0, 16'hDEAD, 16'd0});
-      sched = first + 8;
+      cursor = first + 8;
     endfunction
 
     static task apb_reset_now();
       presetn = 1'b0;
-      prst_fall_time = $realtime;
+      presetn_fall_time = $realtime;
     endtask
 
     static task run_resets();
@@ -1320,15 +1331,15 @@ module wcd_tb;
 
       expect_write(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG");
       wait_transfers("CONFIG before presetn");
-      m_core_setting = CONFIG_A;
-      start_schedule(4);
-      stim_insert(sched, EV_STRAY, prng());
-      m_count[1]++;
-      sched += 2;
+      model_core_setting = CONFIG_A;
+      advance_cursor(4);
+      stim_insert(cursor, EV_STRAY, prng());
+      model_count[1]++;
+      cursor += 2;
 
       // presetn alone while lines and records flow and a read is in its access phase
       exact_ping(16'h0102, 5, 3);
-      wait_until(sched - 4 * LINE_GAP + 20);
+      wait_until(cursor - 4 * LINE_GAP + 20);
       @(posedge pclk);
       id_during = apb_post(1'b0, ADDR_ID, 32'd0);
       @(posedge pclk);
@@ -1344,8 +1355,8 @@ module wcd_tb;
       if (data !== CONFIG_DEFAULT || err)
         fail($sformatf("first read after presetn gave CONFIG %h pslverr %b", data, err));
       wait_transfers("default CONFIG after presetn");
-      wait_until(sched);
-      m_core_setting = CONFIG_DEFAULT;
+      wait_until(cursor);
+      model_core_setting = CONFIG_DEFAULT;
       exact_ping(16'h0103, 3, 4);
       drain_outputs(200);
       check_status("after presetn alone", 1'b1);
@@ -1353,10 +1364,10 @@ module wcd_tb;
       // rst_n alone while lines flow and a record beat waits for ready
       expect_write(ADDR_CONFIG, CONFIG_B, 1'b0, "CONFIG");
       wait_transfers("CONFIG before rst_n");
-      m_core_setting = CONFIG_B;
+      model_core_setting = CONFIG_B;
       exact_ping(16'h0104, 4, 6);
-      stim_insert(sched - 4 * LINE_GAP + 2, EV_READY, 64'd0);
-      wait_until(sched - 2 * LINE_GAP + 10);
+      stim_insert(cursor - 4 * LINE_GAP + 2, EV_READY, 64'd0);
+      wait_until(cursor - 2 * LINE_GAP + 10);
       if (region_valid !== 1'b1)
         fail("no record beat was waiting when rst_n was asserted");
       @(posedge clk);
@@ -1368,7 +1379,7 @@ module wcd_tb;
       rst_n = 1'b1;
       id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
       header_after_core_reset();
-      stim_insert(sched, EV_READY, 64'd1);
+      stim_insert(cursor, EV_READY, 64'd1);
       apb_collect(id_during, data, err);
       if (data[10:0] !== 11'h200 || err)
         fail($sformatf("STATUS during rst_n is %h, expected core in reset with reset values", data));
@@ -1379,11 +1390,11 @@ module wcd_tb;
       wait_clk(20);
 
       // A line before the first header, then the configuration transfer
-      start_schedule(4);
+      advance_cursor(4);
       make_target_line(0, 7);
       model_line(32, 1'b1);
       wait_clk(300);
-      m_core_setting = CONFIG_B;
+      model_core_setting = CONFIG_B;
       exact_ping(16'h0200, 3, 8);
       exact_ping(16'h0201, 2, 9);
       drain_outputs(200);
@@ -1391,7 +1402,7 @@ module wcd_tb;
 
       // Both resets together, mid-traffic
       exact_ping(16'h0202, 5, 10);
-      wait_until(sched - 3 * LINE_GAP + 5);
+      wait_until(cursor - 3 * LINE_GAP + 5);
       @(posedge pclk);
       #13.7;
       apb_reset_now();
@@ -1406,7 +1417,7 @@ module wcd_tb;
         fail($sformatf("STATUS in the first cycle after both resets is %h, expected reset values", data));
       expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 1'b0, "CONFIG after both resets");
       wait_clk(300);
-      m_core_setting = CONFIG_DEFAULT;
+      model_core_setting = CONFIG_DEFAULT;
       exact_ping(16'h0300, 4, 11);
       exact_ping(16'h0301, 2, 12);
       drain_outputs(200);
@@ -1425,10 +1436,10 @@ module wcd_tb;
     endfunction
 
     static function bit probe_matches(int setting);
-      if (capture_q.size() != 64)
+      if (captured_mask.size() != 64)
         return 1'b0;
       for (int i = 0; i < 64; i++)
-        if (capture_q[i] != probe_expect[setting][i])
+        if (captured_mask[i] != probe_expect[setting][i])
           return 1'b0;
       return 1'b1;
     endfunction
@@ -1440,11 +1451,11 @@ module wcd_tb;
       logic [63:0] seed;
       bit          same;
 
-      start_schedule(4);
-      header_cycle = sched;
+      advance_cursor(4);
+      header_cycle = cursor;
       model_header(number, 511);
-      sched += 3;
-      start = sched;
+      cursor += 3;
+      start = cursor;
       seed = prng_state;
       for (int l = 0; l < 2; l++) begin
         make_probe_line(l);
@@ -1458,7 +1469,7 @@ module wcd_tb;
       if (!probe_differs(0, 1) || !probe_differs(0, 2) || !probe_differs(1, 2))
         fail("bench: the probe lines do not tell the settings apart");
 
-      capture_q.delete();
+      captured_mask.delete();
       mask_capture = 1'b1;
       wait_until(start + LINE_GAP + 32 + LATENCY + 2);
       mask_capture = 1'b0;
@@ -1467,13 +1478,13 @@ module wcd_tb;
         if (probe_matches(s))
           which = s;
       if (which >= 0)
-        m_ping_setting = probe_setting[which];
+        model_ping_setting = probe_setting[which];
       else begin
         fail($sformatf("ping %h (header at cycle %0d) used none of the settings %h %h %h: %0d beats, first %h %h",
                        number, header_cycle, probe_setting[0], probe_setting[1], probe_setting[2],
-                       capture_q.size(), capture_q.size() ? capture_q[0].detect : 8'h0,
-                       capture_q.size() ? capture_q[0].data : 64'h0));
-        m_ping_setting = probe_setting[0];
+                       captured_mask.size(), captured_mask.size() ? captured_mask[0].detect : 8'h0,
+                       captured_mask.size() ? captured_mask[0].data : 64'h0));
+        model_ping_setting = probe_setting[0];
       end
     endtask
 
@@ -1512,7 +1523,7 @@ module wcd_tb;
           expect_write(ADDR_CONFIG, CONFIG_A, 1'b0, "old CONFIG");
           wait_transfers("old CONFIG");
           wait_clk(10);
-          m_core_setting = CONFIG_A;
+          model_core_setting = CONFIG_A;
           check_stray_count("before the reset");
 
           // New setting, then a reset offset clk cycles after the write completes
@@ -1531,7 +1542,7 @@ module wcd_tb;
             wait_clk(4);
 
             // Defaults until the restarted transfer completes, never the old value
-            sched = cyc + 4;
+            cursor = now + 4;
             probe_ping(16'(ping), which);
             ping++;
             if (which == 0)
@@ -1541,7 +1552,7 @@ module wcd_tb;
             snapshot_low = 0;
 
             // While presetn is low the core holds the old or the new value
-            sched = cyc + 2;
+            cursor = now + 2;
             fork
               probe_ping(16'(ping), which);
               begin
@@ -1564,7 +1575,7 @@ module wcd_tb;
           // The transfer starts again and completes
           wait_transfers("transfer after the reset");
           wait_clk(100);
-          m_core_setting = (side == 0) ? CONFIG_B : CONFIG_DEFAULT;
+          model_core_setting = (side == 0) ? CONFIG_B : CONFIG_DEFAULT;
           probe_ping(16'(ping), which);
           ping++;
           if (which != ((side == 0) ? 1 : 2))
@@ -1575,10 +1586,10 @@ module wcd_tb;
 
       // Close the last ping and check the records and the counters
       stray_period = 0;
-      start_schedule(4);
+      advance_cursor(4);
       model_header(16'(ping), 511);
       drain_outputs(200);
-      m_count[1] = strays_driven;
+      model_count[1] = strays_driven;
       check_status("after the crossings", 1'b0);
       $display("cdc: pings used the old setting %0d times, the new %0d, the defaults %0d",
                seen[0], seen[1], seen[2]);
@@ -1593,43 +1604,43 @@ module wcd_tb;
       // A summary held for well over the stall limit; the ping after it is
       // long enough that its successor finds the closed half free again
       exact_ping(16'h0500, 4, 1);
-      stim_insert(sched, EV_READY, 64'd0);
-      stall_start = sched;
+      stim_insert(cursor, EV_READY, 64'd0);
+      stall_start = cursor;
       exact_ping(16'h0501, 26, 2);
       stim_insert(stall_start + 2000, EV_READY, 64'd1);
       exact_ping(16'h0502, 4, 3);
       drain_outputs(300);
-      m_count[7] = stalls_seen;
+      model_count[7] = stalls_seen;
       check_status("after one long stall", 1'b1);
       if (stalls_seen != 1)
         fail($sformatf("%0d beats waited over the limit, the run meant one", stalls_seen));
 
       // Ready low while two more pings start: the second of them is lost
       exact_ping(16'h0503, 3, 4);
-      stim_insert(sched, EV_READY, 64'd0);
-      stall_start = sched;
+      stim_insert(cursor, EV_READY, 64'd0);
+      stall_start = cursor;
       exact_ping(16'h0504, 3, 5);
-      m_lose_next = 1'b1;
+      model_lose_next = 1'b1;
       exact_ping(16'h0505, 3, 6);
-      stim_insert(sched + 1500, EV_READY, 64'd1);
-      wait_until(sched + 1500);
+      stim_insert(cursor + 1500, EV_READY, 64'd1);
+      wait_until(cursor + 1500);
       drain_outputs(7000);
       exact_ping(16'h0506, 3, 7);
       exact_ping(16'h0507, 2, 8);
       drain_outputs(300);
-      m_count[7] = stalls_seen;
+      model_count[7] = stalls_seen;
       check_status("after a lost ping", 1'b1);
 
       // Ready toggling at random while records of several regions leave
       for (int p = 0; p < 6; p++) begin
         exact_ping(16'(16'h0510 + p), 5, 20 + p);
-        for (int unsigned c = sched - 5 * LINE_GAP; c < sched; c += 1 + prng() % 9)
+        for (int unsigned c = cursor - 5 * LINE_GAP; c < cursor; c += 1 + prng() % 9)
           stim_insert(c, EV_READY, prng() % 3 != 0);
       end
-      stim_insert(sched, EV_READY, 64'd1);
+      stim_insert(cursor, EV_READY, 64'd1);
       exact_ping(16'h0520, 1, 30);
       drain_outputs(300);
-      m_count[7] = stalls_seen;
+      model_count[7] = stalls_seen;
       check_status("after random ready", 1'b1);
     endtask
 
