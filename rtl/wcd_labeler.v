@@ -648,9 +648,8 @@ module wcd_labeler (
   end
 
   // Ping figures
-  // A lost ping takes no turn in the alternation of halves, so the ping
-  // after it asks for the same half again.
-  wire        new_half = ~ping_active ? 1'b0 : (ping_lost ? ping_half : ~ping_half);
+  // Halves alternate from ping to ping, a lost ping included.
+  wire        new_half = ping_active & ~ping_half;
   wire        new_lost = half_busy[new_half];
   wire [14:0] queue_drops = queue_entry[30:16];
   wire        count_drop  = label_drop | (drop_pop & ping_active);

@@ -596,8 +596,7 @@ module wcd_labeler_tb;
         end else begin
           end_check(tokens_seen - 1);
           report_rate(tokens_seen - 1);
-          if (!ping_lost[tokens_seen - 1])
-            expected_half = 1 - expected_half;
+          expected_half = 1 - expected_half;
         end
         if (tokens_seen < ping_count) begin
           start_check(tokens_seen);
@@ -718,7 +717,7 @@ module wcd_labeler_tb;
     draw_box(1, 1, 0, 255);
     add_ping("label full", 42, 128, 1'b0);
 
-    // A lost ping, then one that takes the half again
+    // A lost ping, then one in the other half
     clear_image();
     draw_random(20, 40);
     add_ping("lost", 20, 128, 1'b1);
