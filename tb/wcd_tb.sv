@@ -297,7 +297,8 @@ module wcd_tb;
     if (!rst_n && mask_valid !== 1'b0)
       fail($sformatf("cycle %0d: mask_valid %b during rst_n", now - cycle_base, mask_valid));
     if (mask_valid === 1'b0 && (mask_data !== 64'd0 || mask_detect !== 8'd0))
-      fail($sformatf("cycle %0d: mask_data %h mask_detect %h while mask_valid is low", now - cycle_base, mask_data, mask_detect));
+      fail($sformatf("cycle %0d: mask_data %h mask_detect %h while mask_valid is low",
+                     now - cycle_base, mask_data, mask_detect));
 
     while (expected_mask.size() != 0 && expected_mask[0].cycle < now) begin
       want = expected_mask.pop_front();
@@ -318,10 +319,12 @@ module wcd_tb;
     // Every beat out must be a beat taken exactly LATENCY cycles before
     slot = (now - LATENCY) % 64;
     if (!history_valid[slot] || history_header[slot])
-      fail($sformatf("cycle %0d: mask beat with no beam beat %0d cycles before", now - cycle_base, LATENCY));
+      fail($sformatf("cycle %0d: mask beat with no beam beat %0d cycles before",
+                     now - cycle_base, LATENCY));
     else begin
       if (mask_first !== history_first[slot])
-        fail($sformatf("cycle %0d: mask_first %b, beat in had beam_first %b", now - cycle_base, mask_first, history_first[slot]));
+        fail($sformatf("cycle %0d: mask_first %b, beat in had beam_first %b",
+                       now - cycle_base, mask_first, history_first[slot]));
       for (int k = 0; k < 8; k++) begin
         sample = history_data[slot][8*k +: 8];
         shown = mask_data[8*k +: 8];
@@ -349,14 +352,16 @@ module wcd_tb;
     if (expected_mask.size() != 0 && expected_mask[0].cycle == now) begin
       want = expected_mask.pop_front();
       if (seen != want)
-        fail($sformatf("mask beat %0d at cycle %0d: expected first %b detect %h data %h, seen first %b detect %h data %h",
+        fail($sformatf({"mask beat %0d at cycle %0d: expected first %b detect %h data %h, ",
+                        "seen first %b detect %h data %h"},
                        mask_index, now - cycle_base, want.first, want.detect, want.data,
                        seen.first, seen.detect, seen.data));
       mask_index++;
     end else if (mask_capture)
       captured_mask.push_back(seen);
     else if (mask_exact)
-      fail($sformatf("unexpected mask beat at cycle %0d: first %b detect %h data %h", now - cycle_base, mask_first, mask_detect, mask_data));
+      fail($sformatf("unexpected mask beat at cycle %0d: first %b detect %h data %h",
+                     now - cycle_base, mask_first, mask_detect, mask_data));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -435,7 +440,8 @@ module wcd_tb;
     if (region_valid === 1'b1) begin
       region_idle = 0;
       if (region_waiting && (region_data !== region_held_data || region_last !== region_held_last))
-        fail($sformatf("cycle %0d: region beat %0d changed while waiting for ready: %h to %h", now - cycle_base, region_index, region_held_data, region_data));
+        fail($sformatf("cycle %0d: region beat %0d changed while waiting for ready: %h to %h",
+                       now - cycle_base, region_index, region_held_data, region_data));
       if (region_ready) begin
         take_region_beat();
         region_waiting = 1'b0;
@@ -478,7 +484,8 @@ module wcd_tb;
 
   function automatic void check_core_outputs();
     if (core_live) begin
-      if ($isunknown({mask_valid, mask_first, mask_data, mask_detect, region_valid, region_data, region_last, scan_out}))
+      if ($isunknown({mask_valid, mask_first, mask_data, mask_detect,
+                      region_valid, region_data, region_last, scan_out}))
         fail($sformatf("cycle %0d: unknown core output: mask %b %b %h %h region %b %b %h scan %h",
                        now, mask_valid, mask_first, mask_detect, mask_data,
                        region_valid, region_last, region_data, scan_out));
@@ -647,6 +654,9 @@ module wcd_tb;
   logic [111:0] case_mask   [0:MASK_WORDS-1];
   logic [67:0]  case_region [0:REGION_WORDS-1];
   logic [31:0]  case_final  [0:13];
+  int           case_stim_words;
+  int           case_mask_words;
+  int           case_region_words;
 
   // Crossing probes
   logic [31:0]  probe_setting [0:2];
@@ -716,7 +726,6 @@ module wcd_tb;
     // Reference behaviour of the core for generated traffic, taken from the
     // interface specification: range gate, sidelobe mask, CFAR, 8-connected
     // regions, records, association, summaries and the error counters.
-
 
     static function void mask_and_detect(int beats, int line_number, int range, logic [31:0] setting, bit no_header);
       int width;
@@ -882,7 +891,8 @@ module wcd_tb;
           if (model_previous_valid)
             for (int p = model_previous_count - 1; p >= 0; p--)
               if (record_beam_min[r] <= model_previous_beam_max[p] && model_previous_beam_min[p] <= record_beam_max[r]
-                  && record_line_first[r] / 2 <= model_previous_line_last[p] / 2 && model_previous_line_first[p] / 2 <= record_line_last[r] / 2)
+                  && record_line_first[r] / 2 <= model_previous_line_last[p] / 2
+                  && model_previous_line_first[p] / 2 <= record_line_last[r] / 2)
                 assoc = p;
           beat.last = 1'b0;
           beat.data = 64'd0;
@@ -993,7 +1003,7 @@ module wcd_tb;
         cursor = now + lead;
     endfunction
 
-    // A short ping whose every output is known: header, target lines, closing header
+    // A short ping of target lines, closed by the next header
     static task exact_ping(logic [15:0] number, int lines, int seed);
       advance_cursor(4);
       model_header(number, 511);
@@ -1008,7 +1018,8 @@ module wcd_tb;
       int guard;
       wait_until(cursor + LATENCY + 2);
       guard = 0;
-      while ((expected_mask.size() != 0 || expected_region.size() != 0 || region_idle < idle_cycles) && guard < 40000) begin
+      while ((expected_mask.size() != 0 || expected_region.size() != 0 || region_idle < idle_cycles)
+             && guard < 40000) begin
         @(negedge clk);
         guard++;
       end
@@ -1065,7 +1076,6 @@ module wcd_tb;
     // ---------------------------------------------------------------------
     // Runs driven by a case of tests/cases
 
-
     static function bit file_present(string path);
       int fd;
       fd = $fopen(path, "r");
@@ -1077,8 +1087,40 @@ module wcd_tb;
       return 1'b1;
     endfunction
 
+    static function bit load_case(string name);
+      string dir;
+      dir = {"tests/cases/", name, "/"};
+      if (!file_present({dir, "final.hex"}) || !file_present({dir, "stim.hex"})
+          || !file_present({dir, "mask.hex"}) || !file_present({dir, "region.hex"}))
+        return 1'b0;
+      $readmemh({dir, "final.hex"}, case_final);
+      case_stim_words = case_final[11];
+      case_mask_words = case_final[12];
+      case_region_words = case_final[13];
+      if (case_stim_words < 1 || case_stim_words > STIM_WORDS || case_mask_words > MASK_WORDS
+          || case_region_words > REGION_WORDS) begin
+        fail($sformatf("case %s: word counts %0d %0d %0d out of range",
+                       name, case_stim_words, case_mask_words, case_region_words));
+        return 1'b0;
+      end
+      $readmemh({dir, "stim.hex"}, case_stim, 0, case_stim_words - 1);
+      if (case_mask_words > 0)
+        $readmemh({dir, "mask.hex"}, case_mask, 0, case_mask_words - 1);
+      if (case_region_words > 0)
+        $readmemh({dir, "region.hex"}, case_region, 0, case_region_words - 1);
+      if (case_stim[case_stim_words - 1][71:64] != EV_END) begin
+        fail($sformatf("case %s: stimulus does not end with an end event", name));
+        return 1'b0;
+      end
+      for (int i = 1; i < case_stim_words; i++)
+        if (case_stim[i][103:72] < case_stim[i-1][103:72]) begin
+          fail($sformatf("case %s: stimulus word %0d out of time order", name, i));
+          return 1'b0;
+        end
+      return 1'b1;
+    endfunction
+
     static task run_case(string name);
-      string       dir;
       int          stim_words;
       int          mask_words;
       int          region_words;
@@ -1090,28 +1132,12 @@ module wcd_tb;
       logic [7:0]  sticky;
       int          guard;
 
-      dir = {"tests/cases/", name, "/"};
-      if (!file_present({dir, "final.hex"}) || !file_present({dir, "stim.hex"})
-          || !file_present({dir, "mask.hex"}) || !file_present({dir, "region.hex"}))
+      if (!load_case(name))
         return;
-      $readmemh({dir, "final.hex"}, case_final);
       checks = case_final[0];
-      stim_words = case_final[11];
-      mask_words = case_final[12];
-      region_words = case_final[13];
-      if (stim_words < 1 || stim_words > STIM_WORDS || mask_words > MASK_WORDS || region_words > REGION_WORDS) begin
-        fail($sformatf("case %s: word counts %0d %0d %0d out of range", name, stim_words, mask_words, region_words));
-        return;
-      end
-      $readmemh({dir, "stim.hex"}, case_stim, 0, stim_words - 1);
-      if (mask_words > 0)
-        $readmemh({dir, "mask.hex"}, case_mask, 0, mask_words - 1);
-      if (region_words > 0)
-        $readmemh({dir, "region.hex"}, case_region, 0, region_words - 1);
-      if (case_stim[stim_words - 1][71:64] != EV_END) begin
-        fail($sformatf("case %s: stimulus does not end with an end event", name));
-        return;
-      end
+      stim_words = case_stim_words;
+      mask_words = case_mask_words;
+      region_words = case_region_words;
 
       mask_exact = checks[2];
       region_exact = checks[0];
@@ -1120,13 +1146,8 @@ module wcd_tb;
       // Cycle 0 of the case
       base = now + 2;
       cycle_base = base;
-      for (int i = 0; i < stim_words; i++) begin
-        if (i > 0 && case_stim[i][103:72] < case_stim[i-1][103:72]) begin
-          fail($sformatf("case %s: stimulus word %0d out of time order", name, i));
-          return;
-        end
+      for (int i = 0; i < stim_words; i++)
         stimulus.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
-      end
       if (mask_exact)
         for (int i = 0; i < mask_words; i++)
           expected_mask.push_back({32'(base + case_mask[i][111:80]), case_mask[i][79:0]});
@@ -1152,7 +1173,8 @@ module wcd_tb;
         fail($sformatf("case %s: %0d region beats never came, next expected last %b data %h",
                        name, expected_region.size(), expected_region[0].last, expected_region[0].data));
       if (ping_beat != 0)
-        fail($sformatf("case %s: region stream stopped inside a ping, at beat %0d of %0d", name, ping_beat, ping_beats));
+        fail($sformatf("case %s: region stream stopped inside a ping, at beat %0d of %0d",
+                       name, ping_beat, ping_beats));
 
       // Final registers
       repeat (30) @(negedge pclk);
@@ -1183,6 +1205,56 @@ module wcd_tb;
         $display("FIGURE line_cycles %0d", line_cycles_max);
         $display("FIGURE mask_latency_cycles %0d", latency_max);
       end
+    endtask
+
+    // The start of a case up to its second header, which closes the first
+    // ping; only exact on a core fresh from rst_n
+    static task replay_case_start(string name);
+      int unsigned base;
+      int unsigned cutoff;
+      int          headers;
+      int          i;
+
+      if (!load_case(name))
+        return;
+      headers = 0;
+      cutoff = 0;
+      for (i = 0; i < case_stim_words && headers < 2; i++)
+        if (case_stim[i][71:64] == EV_HEADER) begin
+          headers++;
+          cutoff = case_stim[i][103:72];
+          model_ping_number = case_stim[i][31:16];
+        end
+      if (headers < 2) begin
+        fail($sformatf("case %s has fewer than two headers", name));
+        return;
+      end
+
+      advance_cursor(4);
+      base = cursor;
+      cycle_base = base;
+      for (i = 0; i < case_stim_words && case_stim[i][103:72] <= cutoff; i++) begin
+        if (case_stim[i][71:64] == EV_CONFIG)
+          model_core_setting = case_stim[i][31:0];
+        if (case_stim[i][71:64] != EV_END)
+          stimulus.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
+      end
+      for (i = 0; i < case_mask_words && case_mask[i][111:80] < cutoff + LATENCY; i++)
+        expected_mask.push_back({32'(base + case_mask[i][111:80]), case_mask[i][79:0]});
+      for (i = 0; i < case_region_words; i++) begin
+        expected_region.push_back(case_region[i]);
+        if (case_region[i][64])
+          break;
+      end
+
+      // The second header leaves an empty ping open
+      model_in_ping = 1'b1;
+      model_ping_lost = 1'b0;
+      model_lines = 0;
+      model_last_header = model_ping_number;
+      cursor = base + cutoff + 1;
+      drain_outputs(300);
+      cycle_base = 0;
     endtask
 
     // ---------------------------------------------------------------------
@@ -1416,8 +1488,8 @@ module wcd_tb;
       if (data[8:0] !== 9'd0 || data[10] !== 1'b0 || err)
         fail($sformatf("STATUS in the first cycle after both resets is %h, expected reset values", data));
       expect_read(ADDR_CONFIG, CONFIG_DEFAULT, 1'b0, "CONFIG after both resets");
-      wait_clk(300);
-      model_core_setting = CONFIG_DEFAULT;
+      replay_case_start("header");
+      check_status("after a case's first ping", 1'b1);
       exact_ping(16'h0300, 4, 11);
       exact_ping(16'h0301, 2, 12);
       drain_outputs(200);
@@ -1426,7 +1498,6 @@ module wcd_tb;
 
     // ---------------------------------------------------------------------
     // Resets in every cycle of a configuration transfer and of a snapshot
-
 
     static function bit probe_differs(int first, int second);
       for (int i = 0; i < 64; i++)
@@ -1462,7 +1533,8 @@ module wcd_tb;
         for (int s = 0; s < 3; s++) begin
           mask_and_detect(32, l, 511, probe_setting[s], 1'b0);
           for (int k = 0; k < 32; k++)
-            probe_expect[s][32 * l + k] = {32'(start + l * LINE_GAP + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)};
+            probe_expect[s][32 * l + k] = {32'(start + l * LINE_GAP + k + LATENCY), 7'd0, k == 0,
+                                           detect_of(k), beat_of(k, 1'b1)};
         end
         model_line(32, 1'b0);
       end
@@ -1487,7 +1559,6 @@ module wcd_tb;
         model_ping_setting = probe_setting[0];
       end
     endtask
-
 
     // COUNT[1] counts the background strays; a torn snapshot shows a value out of bounds
     static task check_stray_count(string what);
