@@ -1302,9 +1302,12 @@ module wcd_tb;
       expect_read(ADDR_CONFIG, CONFIG_A, 1'b0, "CONFIG after refused writes");
       expect_read(ADDR_XFER, 32'd0, 1'b0, "XFER after refused writes");
 
-      // Back-to-back transfers, no idle cycle between them
+      // Back-to-back transfers with no idle cycle between them
       for (int i = 0; i < 16; i++)
-        ids[i] = apb_post(i % 4 == 3, (i % 4 == 3) ? ADDR_CONFIG : ((i % 2 == 0) ? ADDR_ID : ADDR_CONFIG), CONFIG_A);
+        if (i % 4 == 3)
+          ids[i] = apb_post(1'b1, ADDR_CONFIG, CONFIG_A);
+        else
+          ids[i] = apb_post(1'b0, (i % 2 == 0) ? ADDR_ID : ADDR_CONFIG, 32'd0);
       for (int i = 0; i < 16; i++) begin
         apb_collect(ids[i], data, err);
         if (err || (i % 4 != 3 && data !== ((i % 2 == 0) ? ID_VALUE : CONFIG_A)))
@@ -1391,7 +1394,6 @@ module wcd_tb;
       logic [31:0] data;
       bit          err;
       int          id_during;
-      int          id_after;
       int          id_first;
 
       // Both resets at their shortest from the first instant (initial_reset);
@@ -1519,15 +1521,12 @@ module wcd_tb;
     static task probe_ping(logic [15:0] number, output int which);
       int unsigned header_cycle;
       int unsigned start;
-      logic [63:0] seed;
-      bit          same;
 
       advance_cursor(4);
       header_cycle = cursor;
       model_header(number, 511);
       cursor += 3;
       start = cursor;
-      seed = prng_state;
       for (int l = 0; l < 2; l++) begin
         make_probe_line(l);
         for (int s = 0; s < 3; s++) begin
@@ -1579,7 +1578,7 @@ module wcd_tb;
       int          id_first;
       int          ping;
 
-      // settings: 0 old, 1 new, 2 default
+      // Old, new and default settings
       probe_setting[0] = CONFIG_A;
       probe_setting[1] = CONFIG_B;
       probe_setting[2] = CONFIG_DEFAULT;
@@ -1689,7 +1688,6 @@ module wcd_tb;
       // Ready low while two more pings start: the second of them is lost
       exact_ping(16'h0503, 3, 4);
       stim_insert(cursor, EV_READY, 64'd0);
-      stall_start = cursor;
       exact_ping(16'h0504, 3, 5);
       model_lose_next = 1'b1;
       exact_ping(16'h0505, 3, 6);
