@@ -419,7 +419,8 @@ beat for a ping without regions.
    * - 27
      - 0
    * - 31:28
-     - pings lost to an overrun since the previous summary (saturating at 15)
+     - pings lost to an overrun right before this ping, that is between the
+       previous ping that sent a summary and this one (saturating at 15)
    * - 47:32
      - labeled runs of the ping (saturating)
    * - 63:48
@@ -473,9 +474,9 @@ port. The closing half is busy until the last beat of ping N's records has
 been sent.
 
 When ping N+2 starts while ping N's half is still busy, ping N+2 is lost: all
-of its runs are dropped and counted in its dropped runs, it sends no summary
-and no records, and it counts in ``OVERRUN`` and in the lost-ping field of the
-next summary that is sent. The ping after a lost ping associates with
+of its runs are dropped, it sends no summary and no records, and it counts
+in ``OVERRUN`` and in the lost-ping field of the next ping that sends a
+summary. The ping after a lost ping associates with
 nothing. Holding ``region_ready`` low therefore loses every second ping once
 the close in progress waits on the stream, and never stalls the mask stream.
 

@@ -421,9 +421,14 @@ class Model:
         ping.regions = regions
         before = self.pings[ping.index - 1] if ping.index > 0 else None
         ping.predecessor = before if before is not None and not before.lost else None
+        lost = 0
+        while before is not None and before.lost:
+            lost += 1
+            before = self.pings[before.index - 1] if before.index > 0 else None
         close = {"ping": ping, "ended": cycle, "previous": self.closes[-1] if self.closes else None,
                  "labels": ping.labeler.next_label, "regions": len(regions),
-                 "previous_regions": len(ping.predecessor.regions) if ping.predecessor else 0}
+                 "previous_regions": len(ping.predecessor.regions) if ping.predecessor else 0,
+                 "lost": lost}
         ping.close = close
         self.closes.append(close)
 
@@ -468,15 +473,6 @@ class Model:
     def finish(self):
         for close in self.closes:
             self.close_bounds(close)
-
-        # lost pings counted in the next summary sent
-        lost_times = list(self.lost_times)
-        for close in self.closes:
-            start_low, start_high = close["start"]
-            if any(start_low <= lost <= start_high for lost in lost_times):
-                raise Undecidable("a ping is lost while the close of ping %d starts" % close["ping"].index)
-            close["lost"] = sum(1 for lost in lost_times if lost < start_low)
-            lost_times = [lost for lost in lost_times if lost > start_high]
 
         # a region beat that waits on region_ready
         for low_start, low_end in self.windows:
