@@ -95,7 +95,8 @@ module wcd_ping_close (
   reg         wait_queue_drop;
   reg         wait_linked;
 
-  reg         after_lost;
+  reg [3:0]   lost_run;
+  reg [3:0]   wait_lost;
   reg [3:0]   lost_count;
 
   reg         prev_valid;
@@ -123,7 +124,8 @@ module wcd_ping_close (
       wait_label_full <= 1'b0;
       wait_queue_drop <= 1'b0;
       wait_linked     <= 1'b0;
-      after_lost      <= 1'b0;
+      wait_lost       <= 4'd0;
+      lost_run        <= 4'd0;
     end else begin
       // The overrun rule leaves room for one waiting ping at most.
       if (token_close & (~wait_valid | close_start)) begin
@@ -135,15 +137,17 @@ module wcd_ping_close (
         wait_drops      <= close_token_drops;
         wait_label_full <= close_token_label_full;
         wait_queue_drop <= close_token_queue_drop;
-        wait_linked     <= ~after_lost;
+        wait_linked     <= (lost_run == 4'd0);
+        wait_lost       <= lost_run;
       end else if (close_start) begin
         wait_valid <= 1'b0;
       end
 
-      if (token_lost)
-        after_lost <= 1'b1;
+      // Lost pings right before the next ping that closes
+      if (token_lost & (lost_run != 4'hf))
+        lost_run <= lost_run + 4'd1;
       else if (token_close)
-        after_lost <= 1'b0;
+        lost_run <= 4'd0;
     end
   end
 
@@ -817,14 +821,12 @@ module wcd_ping_close (
     end
   end
 
-  // Lost pings since the last summary beat
+  // Lost pings of the closing ping
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       lost_count <= 4'd0;
-    else if (summary_beat)
-      lost_count <= {3'd0, token_lost};
-    else if (token_lost & (lost_count != 4'hf))
-      lost_count <= lost_count + 4'd1;
+    else if (close_start)
+      lost_count <= wait_lost;
   end
 
   // Stream status

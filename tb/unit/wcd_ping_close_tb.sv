@@ -213,6 +213,7 @@ module wcd_ping_close_tb;
   int        beats_checked = 0;
   int        pings_expected = 0;
   int        pings_lost = 0;
+  int        lost_run = 0;
   int        sent_pulses = 0;
   int        stall_pulses = 0;
 
@@ -325,9 +326,11 @@ module wcd_ping_close_tb;
       end
     end
 
-    // Summary beat, lost count filled in when it is loaded
+    // Summary beat, with the lost pings right before this one
     beat = 64'd0;
     beat[15:0]  = 16'(ping);
+    beat[31:28] = (lost_run > 15) ? 4'hf : 4'(lost_run);
+    lost_run = 0;
     beat[24:16] = 9'(regions);
     beat[25]    = label_full;
     beat[26]    = queue_drop;
@@ -445,6 +448,7 @@ module wcd_ping_close_tb;
     if (live_active && live_lost) begin
       linked = 0;
       pings_lost++;
+      lost_run++;
     end
     next_half = !live_active ? 1'b0 : (live_lost ? live_half : ~live_half);
     live_lost = busy_seen[next_half];
@@ -605,8 +609,7 @@ module wcd_ping_close_tb;
       waited++;
   end
 
-  // Beats are checked as they are taken. The lost count of a summary beat is
-  // the lost tokens that reached the close before the edge that loaded it.
+  // Beats are checked as they are taken
   bit token_last_edge = 0;
 
   always @(posedge clk) begin
@@ -615,12 +618,6 @@ module wcd_ping_close_tb;
       bit new_beat;
       token_now = close_token_valid && close_token_active && close_token_lost;
       new_beat = region_valid && beat_was_taken;
-      if (new_beat && expect_head < expect_tail && expect_summary[expect_head]) begin
-        int counted;
-        counted = lost_pending - (token_last_edge ? 1 : 0);
-        expect_data[expect_head][31:28] = (counted > 15) ? 4'hf : 4'(counted);
-        lost_pending = token_last_edge ? 1 : 0;
-      end
       if (token_now)
         lost_pending++;
       token_last_edge = token_now;
@@ -873,6 +870,7 @@ module wcd_ping_close_tb;
     prev_exists = 0;
     linked = 1;
     live_active = 0;
+    lost_run = 0;
     live_lost = 0;
     live_half = 0;
     @(negedge clk);
