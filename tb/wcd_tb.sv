@@ -622,6 +622,7 @@ module wcd_tb;
   logic [31:0]  model_core_setting = CONFIG_DEFAULT;
   int           model_lines = 0;
   int           model_lost = 0;
+  int           model_lost_before = 0;
   int           model_count [0:7];
 
   // Lines of the open ping
@@ -772,14 +773,13 @@ module wcd_tb;
       return flags;
     endfunction
 
-    // State of the modelled core
-
     static function void model_core_reset();
       model_in_ping = 1'b0;
       model_ping_lost = 1'b0;
       model_lose_next = 1'b0;
       model_previous_valid = 1'b0;
       model_lost = 0;
+      model_lost_before = 0;
       model_last_header = 16'd0;
       model_core_setting = CONFIG_DEFAULT;
       for (int k = 0; k < 8; k++)
@@ -879,7 +879,7 @@ module wcd_tb;
         summary = 64'd0;
         summary[15:0] = model_ping_number;
         summary[24:16] = 9'(regions);
-        summary[31:28] = (model_lost > 15) ? 4'd15 : 4'(model_lost);
+        summary[31:28] = (model_lost_before > 15) ? 4'd15 : 4'(model_lost_before);
         summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
         beat.zero = 3'd0;
         beat.last = (regions == 0);
@@ -916,8 +916,6 @@ module wcd_tb;
           expected_region.push_back(beat);
         end
       end
-      model_lost = 0;
-
       model_previous_valid = 1'b1;
       model_previous_count = regions;
       for (int r = 0; r < regions; r++) begin
@@ -945,6 +943,12 @@ module wcd_tb;
       model_in_ping = 1'b1;
       model_ping_lost = model_lose_next;
       model_lose_next = 1'b0;
+
+      // Lost pings are reported by the next ping that sends a summary
+      if (!model_ping_lost) begin
+        model_lost_before = model_lost;
+        model_lost = 0;
+      end
       model_ping_number = number;
       model_last_header = number;
       model_range = range;
