@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Views at both corners
-# Setup is judged at the slow corner and hold at the fast one. The SRAMs have
-# a typical view only, which serves both. The timer reads a library name only
-# once, so the fast corner gets a renamed run-time copy.
+# Setup is judged at the slow corner and hold at both. The SRAMs have a
+# typical view only, which serves both corners. The timer reads a library
+# name only once, so the fast corner gets a renamed copy.
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
     read_lef $lef
@@ -13,6 +13,8 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 define_corners slow fast
 read_liberty -corner slow $kit_lib_slow
 read_liberty -corner fast $kit_lib_fast
+set slow_libs [list $kit_lib_slow]
+set fast_libs [list $kit_lib_fast]
 file mkdir $results_dir/lib
 foreach lib $kit_macro_libs {
     read_liberty -corner slow $lib
@@ -25,21 +27,23 @@ foreach lib $kit_macro_libs {
     puts -nonewline $file $text
     close $file
     read_liberty -corner fast $copy
+    lappend slow_libs $lib
+    lappend fast_libs $copy
 }
 read_db $results_dir/3_place.odb
 
-# Constraints
-# scan_en is left free, so that the Q-to-SCD paths of the chains get hold
-# repair at the fast corner. It is a constant in both sign-off modes, and
-# half a period each way keeps its own tree out of setup and hold repair.
+# Modes
+# Functional mode is timed at both corners. Shift mode is loaded at both for
+# hold, since it times the chains' Q-to-SCD paths and the crossings between
+# clk and pclk, whose clocks then come from one source.
 set sdc_file [env_or SDC_FILE constraints/wcd_func.sdc]
-proc read_constraints {} {
-    read_sdc $::sdc_file
-    unset_case_analysis [get_ports scan_en]
-    set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-    set_input_delay $half_period -clock clk [get_ports scan_en]
-}
-read_constraints
+set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 
@@ -85,10 +89,14 @@ report_cts -out_file $reports_dir/cts_tree.txt
 
 # Constraints against the tree
 # Port budgets count from the mean clock arrival at the registers, which the
-# SDC takes from the tree once it is built, so it is read again.
+# SDC takes from the tree once it is built, so both modes are read again.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 
 # Repair
 estimate_parasitics -placement
@@ -106,7 +114,7 @@ save_stage 4_cts
 # Reports
 estimate_parasitics -placement
 set report [open $reports_dir/cts.txt w]
-foreach scene {slow fast} {
+foreach scene {slow fast shift_slow shift_fast} {
     foreach {key side} {setup -max hold -min} {
         puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
     }
@@ -120,5 +128,5 @@ foreach scene {slow fast} {
 }
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/cts_setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/cts_hold_ends.txt
+report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/cts_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_limits.txt
