@@ -12,6 +12,8 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 define_corners slow fast
 read_liberty -corner slow $kit_lib_slow
 read_liberty -corner fast $kit_lib_fast
+set slow_libs [list $kit_lib_slow]
+set fast_libs [list $kit_lib_fast]
 file mkdir $results_dir/lib
 foreach lib $kit_macro_libs {
     read_liberty -corner slow $lib
@@ -24,18 +26,27 @@ foreach lib $kit_macro_libs {
     puts -nonewline $file $text
     close $file
     read_liberty -corner fast $copy
+    lappend slow_libs $lib
+    lappend fast_libs $copy
 }
 read_db $results_dir/4_cts.odb
 set block [ord::get_db_block]
 
-# Constraints against the tree
-# scan_en is left free for hold repair of the chains, with half a period each
-# way, as in the clock tree stage.
+# Modes
+# Functional mode is timed at both corners. Shift mode is loaded at both for
+# hold, since it times the chains' Q-to-SCD paths and the crossings between
+# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
-unset_case_analysis [get_ports scan_en]
-set_input_delay [expr {[get_property [get_clocks clk] period] / 2.0}] -clock clk [get_ports scan_en]
-set_propagated_clock [all_clocks]
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
+read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 
@@ -48,7 +59,7 @@ set hold_margin [env_or GRT_HOLD_MARGIN 0.05]
 
 proc report_slack {name} {
     set report [open $::reports_dir/$name.txt w]
-    foreach scene {slow fast} {
+    foreach scene {slow fast shift_slow shift_fast} {
         foreach {key side} {setup -max hold -min} {
             puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
         }
@@ -99,7 +110,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 clear_overflow_markers
 global_route -end_incremental
@@ -127,7 +138,7 @@ check_placement -verbose
 
 save_stage 5_1_grt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/grt_setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
+report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_limits.txt
 
 # Decap
@@ -164,6 +175,15 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+detailed_route -output_drc $reports_dir/5_route_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# Antennas on the routed wires
+# The router cures violations only down to the limit, and sign-off's own
+# checker then read five met4 side-area ratios up to 4% over it. A second
+# repair keeps the same margin as on global routes, and the router routes
+# what it changed.
+repair_antennas $kit_diode_cell -ratio_margin 30
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
