@@ -12,6 +12,8 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 define_corners slow fast
 read_liberty -corner slow $kit_lib_slow
 read_liberty -corner fast $kit_lib_fast
+set slow_libs [list $kit_lib_slow]
+set fast_libs [list $kit_lib_fast]
 file mkdir $results_dir/lib
 foreach lib $kit_macro_libs {
     read_liberty -corner slow $lib
@@ -24,13 +26,27 @@ foreach lib $kit_macro_libs {
     puts -nonewline $file $text
     close $file
     read_liberty -corner fast $copy
+    lappend slow_libs $lib
+    lappend fast_libs $copy
 }
 read_db $results_dir/5_route.odb
 set block [ord::get_db_block]
 
+# Modes
+# Functional mode is timed at both corners. Shift mode is loaded at both for
+# hold, since it times the chains' Q-to-SCD paths and the crossings between
+# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
-set_propagated_clock [all_clocks]
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
+read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 set_dont_use $kit_dont_use
 
 # Fill
@@ -79,10 +95,11 @@ foreach {corner rules} {slow max fast min} {
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/6_final_$corner.spef
+    read_spef -corner shift_$corner $results_dir/6_final_$corner.spef
 }
 
 set report [open $reports_dir/final.txt w]
-foreach scene {slow fast} {
+foreach scene {slow fast shift_slow shift_fast} {
     foreach {key side} {setup -max hold -min} {
         puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
     }
@@ -94,5 +111,5 @@ close $report
 puts [exec cat $reports_dir/final.txt]
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/final_setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
+report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
