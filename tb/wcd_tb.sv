@@ -981,6 +981,13 @@ module wcd_tb;
       cursor += LINE_GAP;
     endfunction
 
+    // A full line in line_x at the cursor that the rate rule must drop
+    static function void model_ignored_line();
+      for (int k = 0; k < 32; k++)
+        stim_insert(cursor + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+      model_count[2]++;
+    endfunction
+
     // Background of weak samples with a few strong targets that move with the line
     static function void make_target_line(int line_number, int seed);
       int centre;
@@ -1265,6 +1272,7 @@ module wcd_tb;
     // Register map
 
     static task run_apb();
+      int unsigned rate_start;
       logic [31:0] data;
       bit          err;
       int          ids [0:15];
@@ -1332,8 +1340,25 @@ module wcd_tb;
         make_target_line(l, 2);
         model_line(32, 1'b1);
       end
+
+      // Rate limit: a line 34 cycles after the line two before is dropped, one 35 cycles after is taken
+      for (int gap = 34; gap <= 35; gap++) begin
+        rate_start = cursor;
+        make_target_line(gap - 31, 2);
+        model_line(10, 1'b1);
+        cursor = rate_start + 17;
+        make_target_line(gap - 30, 2);
+        model_line(10, 1'b1);
+        cursor = rate_start + gap;
+        make_target_line(gap - 29, 2);
+        if (gap == 34)
+          model_ignored_line();
+        else
+          model_line(32, 1'b1);
+        cursor = rate_start + gap + LINE_GAP;
+      end
       wait_until(cursor);
-      check_status("after a stray beat and a short line", 1'b1);
+      check_status("after a stray beat, short lines and the rate limit", 1'b1);
 
       // The next header ends the ping, which is then sent
       advance_cursor(4);
