@@ -41,3 +41,14 @@ netlist_run = printf '%s\n' 'source $(KIT)/kit.tcl' 'read_lef $$::kit_tech_lef' 
 # Equivalence
 EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) \
     WCD_RTL="$(RTL_FILES)" WCD_THREADS=$(NUM_CORES) WCD_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
+
+# Simulation
+# A run ends non-zero on $error, $fatal or a failed assertion, and sources
+# without a timescale take 1ns/1ps. Netlists run on the kit's functional cell
+# models without timing. Flops there take a unit
+# delay, so that a flop behind a clock buffer never samples its neighbour's
+# new value at the same edge.
+SIM ?= poppy
+SIM_THREADS ?= 2
+sim_run = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
+sim_netlist_run = $(call sim_run,$(1),$(2)) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=#1'
