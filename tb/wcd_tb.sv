@@ -254,8 +254,8 @@ module wcd_tb;
       endcase
     end
 
-    // Background stray beats, counted by STRAY_BEAT; none near a core reset,
-    // whose synchronizer ignores beats for two cycles after the release
+    // Background stray beats for STRAY_BEAT. None are sent near a core reset,
+    // because the core ignores beats for two cycles after the release.
     core_age = rst_n ? core_age + 1 : 0;
     if (!beat_taken && stray_period != 0 && now % stray_period == 0 && core_age > 4) begin
       beam_valid = 1'b1;
@@ -664,8 +664,9 @@ module wcd_tb;
   mask_t        probe_expect [0:2][0:63];
   int           snapshot_low;
 
-  // The steps of every run are static methods of a class, so that each is
-  // compiled once; a simulator may expand a module task at every call.
+  // Run steps are static methods of a class so that each is compiled once.
+  // A simulator may expand a module task at every call, which made this
+  // bench take minutes to build.
   class steps;
 
     static task apb_collect(int id, output logic [31:0] data, output bit err);
@@ -926,7 +927,7 @@ module wcd_tb;
       end
     endfunction
 
-    // A header at the schedule cursor; ends the open ping
+    // A header at the cursor, which ends the open ping
     static function void model_header(logic [15:0] number, int range);
       logic [63:0] data;
       data = prng();
@@ -956,7 +957,7 @@ module wcd_tb;
       model_lines = 0;
     endfunction
 
-    // The line in line_x at the schedule cursor, the cursor then moves on by one line period
+    // The line in line_x at the cursor, which then moves on by one line period
     static function void model_line(int beats, bit exact);
       int line_number;
       line_number = (model_lines > 511) ? 511 : model_lines;
@@ -1173,8 +1174,8 @@ module wcd_tb;
       if (expected_mask.size() != 0)
         fail($sformatf("case %s: %0d mask beats never came", name, expected_mask.size()));
 
-      // Records of the last ping leave after its close; an idle stream for
-      // twice the longest close means nothing more is coming
+      // Records of the last ping leave after its close. We wait for an idle
+      // stream of twice the longest close before taking the stream as done.
       guard = 0;
       while (((region_exact && expected_region.size() != 0) || region_idle < 12000) && guard < 300000) begin
         @(negedge clk);
@@ -1218,8 +1219,8 @@ module wcd_tb;
       end
     endtask
 
-    // The start of a case up to its second header, which closes the first
-    // ping; only exact on a core fresh from rst_n
+    // Replays a case up to its second header, which closes the first ping.
+    // The outcome is exact only on a core fresh from rst_n.
     static task replay_case_start(string name);
       int unsigned base;
       int unsigned cutoff;
@@ -1389,7 +1390,7 @@ module wcd_tb;
       rst_n = 1'b0;
       rst_n_fall_time = $realtime;
 
-      // Outputs of this cycle on are lost; beats scheduled from here are dropped
+      // Outputs from this cycle on are lost, and scheduled beats are dropped
       while (expected_mask.size() != 0 && expected_mask[expected_mask.size() - 1].cycle >= now)
         void'(expected_mask.pop_back());
       for (int i = stimulus.size() - 1; i >= 0; i--)
@@ -1406,7 +1407,7 @@ module wcd_tb;
         stim_insert(cursor + 1 + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
     endtask
 
-    // The first beat after rst_n ends is ignored; here it is a header
+    // A header in the first cycle after rst_n ends, which must be ignored
     static function void header_after_core_reset();
       int unsigned first;
       first = clk ? now : now + 1;
@@ -1425,8 +1426,8 @@ module wcd_tb;
       int          id_during;
       int          id_first;
 
-      // Both resets at their shortest from the first instant (initial_reset);
-      // a ping must then come out exactly
+      // Both resets were at their shortest from the first instant, and a ping
+      // must then come out exactly
       exact_ping(16'h0100, 3, 1);
       exact_ping(16'h0101, 3, 2);
       drain_outputs(200);
@@ -1573,6 +1574,7 @@ module wcd_tb;
       mask_capture = 1'b1;
       wait_until(start + LINE_GAP + 32 + LATENCY + 2);
       mask_capture = 1'b0;
+      mask_index += captured_mask.size();
       which = -1;
       for (int s = 0; s < 3; s++)
         if (probe_matches(s))
@@ -1588,7 +1590,7 @@ module wcd_tb;
       end
     endtask
 
-    // COUNT[1] counts the background strays; a torn snapshot shows a value out of bounds
+    // COUNT[1] counts the background strays, so a torn snapshot shows a value out of bounds
     static task check_stray_count(string what);
       logic [31:0] data;
       bit          err;
@@ -1700,8 +1702,8 @@ module wcd_tb;
     static task run_backpressure();
       int unsigned stall_start;
 
-      // A summary held for well over the stall limit; the ping after it is
-      // long enough that its successor finds the closed half free again
+      // A summary held for well over the stall limit. The ping after it is
+      // long enough that its successor finds the closed half free again.
       exact_ping(16'h0500, 4, 1);
       stim_insert(cursor, EV_READY, 64'd0);
       stall_start = cursor;
