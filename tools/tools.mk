@@ -51,4 +51,4 @@ EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) 
 SIM ?= poppy
 SIM_THREADS ?= 2
 sim_run = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
-sim_netlist_run = $(call sim_run,$(1),$(2)) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=#1'
+sim_netlist_run = $(call sim_run,$(1),$(2)) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1'
