@@ -183,3 +183,42 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# Four-state reset check of the RTL
+XRESET_DIR := build/checks/xreset
+.PHONY: check-xreset check-xreset-bad check-scan check-scan-bad
+check-xreset:
+	$(PYTHON) tests/xreset/files.py $(XRESET_DIR)
+	$(call sim_run,$(XRESET_DIR)/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_DIR)/sim.log
+	grep -q '^BENCH PASS' $(XRESET_DIR)/sim.log
+
+# The same bench on a copy of the RTL with one reset removed, which it must fail
+check-xreset-bad:
+	$(PYTHON) tests/xreset/files.py $(XRESET_DIR)/bad --drop-reset
+	$(call sim_run,$(XRESET_DIR)/bad/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_DIR)/bad/sim.log || true
+	grep -q '^BENCH FAIL' $(XRESET_DIR)/bad/sim.log || { echo "a missing reset was not seen"; exit 1; }
+
+# Scan shift simulation of the stitched netlist
+# The chains are traced in the netlist and held to the stitch's own table.
+SCAN_STAGE ?= 3_place
+SCAN_DIR := build/checks/scan
+SCAN_NETLIST := $(SCAN_DIR)/$(SCAN_STAGE).v
+SCAN_TRACE = $(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(1) --report $(BUILD)/reports/scan_chains.txt
+SCAN_NETLIST_RECIPE = test -f $(BUILD)/$(SCAN_STAGE).odb || { echo "no $(BUILD)/$(SCAN_STAGE).odb"; exit 1; }; \
+    mkdir -p $(SCAN_DIR); \
+    $(call netlist_run,$(BUILD)/$(SCAN_STAGE).odb,$(SCAN_NETLIST)) 2>&1 | tee $(SCAN_DIR)/netlist.log
+check-scan:
+	$(SCAN_NETLIST_RECIPE)
+	$(call SCAN_TRACE,$(SCAN_DIR))
+	$(call sim_netlist_run,$(SCAN_DIR)/files.f,wcd_scan_tb) 2>&1 | tee $(SCAN_DIR)/sim.log
+	grep -q '^BENCH PASS' $(SCAN_DIR)/sim.log
+
+# Two faulty copies of the netlist that the check must fail: two scan inputs
+# swapped, found by the trace, and one flop's scan enable tied low, found by
+# the simulation
+check-scan-bad:
+	$(SCAN_NETLIST_RECIPE)
+	! $(call SCAN_TRACE,$(SCAN_DIR)/swap) --fault swap
+	$(call SCAN_TRACE,$(SCAN_DIR)/enable) --fault enable
+	$(call sim_netlist_run,$(SCAN_DIR)/enable/files.f,wcd_scan_tb) 2>&1 | tee $(SCAN_DIR)/enable/sim.log || true
+	grep -q '^BENCH FAIL' $(SCAN_DIR)/enable/sim.log || { echo "a flop out of shift mode was not seen"; exit 1; }
