@@ -1372,6 +1372,18 @@ module wcd_tb;
       drain_outputs(200);
       check_status("after one ping", 1'b1);
 
+      // Counters saturate: a stray beat in every cycle for longer than COUNT holds
+      strays_driven = 0;
+      advance_cursor(4);
+      wait_until(cursor);
+      stray_period = 1;
+      wait_clk(65600);
+      stray_period = 0;
+      model_count[1] += strays_driven;
+      if (model_count[1] > 16'hFFFF)
+        model_count[1] = 16'hFFFF;
+      check_status("after COUNT[1] saturated", 1'b1);
+
       // CLEAR empties the sticky bits and counters of the core
       expect_write(ADDR_CONTROL, 32'd1, 1'b0, "CONTROL CLEAR");
       expect_read(ADDR_XFER, 32'h0000_0002, 1'b0, "XFER just after CLEAR");
