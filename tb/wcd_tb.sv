@@ -34,14 +34,14 @@ module wcd_tb;
   localparam int REGION_WORDS = 16384;
 
   // Stimulus event kinds
-  localparam logic [7:0] EV_BEAT   = 8'h01;
-  localparam logic [7:0] EV_FIRST  = 8'h02;
-  localparam logic [7:0] EV_HEADER = 8'h03;
-  localparam logic [7:0] EV_STRAY  = 8'h04;
-  localparam logic [7:0] EV_CONFIG = 8'h10;
-  localparam logic [7:0] EV_CLEAR  = 8'h11;
-  localparam logic [7:0] EV_READY  = 8'h20;
-  localparam logic [7:0] EV_END    = 8'hFF;
+  localparam logic [7:0] KIND_BEAT   = 8'h01;
+  localparam logic [7:0] KIND_FIRST  = 8'h02;
+  localparam logic [7:0] KIND_HEADER = 8'h03;
+  localparam logic [7:0] KIND_STRAY  = 8'h04;
+  localparam logic [7:0] KIND_CONFIG = 8'h10;
+  localparam logic [7:0] KIND_CLEAR  = 8'h11;
+  localparam logic [7:0] KIND_READY  = 8'h20;
+  localparam logic [7:0] KIND_END    = 8'hFF;
 
   // Clocks
   real  clk_period = 12.82;
@@ -234,23 +234,23 @@ module wcd_tb;
       if (item.cycle < now)
         fail($sformatf("stimulus event of cycle %0d driven late at cycle %0d", item.cycle, now));
       case (item.kind)
-        EV_BEAT, EV_FIRST, EV_HEADER, EV_STRAY: begin
+        KIND_BEAT, KIND_FIRST, KIND_HEADER, KIND_STRAY: begin
           if (beat_taken)
             fail($sformatf("two beats scheduled in cycle %0d", now));
           beat_taken = 1'b1;
           beam_valid = 1'b1;
-          beam_first = (item.kind == EV_FIRST);
-          beam_header = (item.kind == EV_HEADER);
+          beam_first = (item.kind == KIND_FIRST);
+          beam_header = (item.kind == KIND_HEADER);
           beam_data = item.data;
         end
-        EV_CONFIG: void'(apb_post(1'b1, ADDR_CONFIG, item.data[31:0]));
-        EV_CLEAR: begin
+        KIND_CONFIG: void'(apb_post(1'b1, ADDR_CONFIG, item.data[31:0]));
+        KIND_CLEAR: begin
           void'(apb_post(1'b1, ADDR_CONTROL, 32'd1));
           clear_seen = 1'b1;
         end
-        EV_READY:  ready_level = item.data[0];
-        EV_END:    stim_end_seen = 1'b1;
-        default:   fail($sformatf("unknown stimulus kind %h at cycle %0d", item.kind, now));
+        KIND_READY: ready_level = item.data[0];
+        KIND_END: stim_end_seen = 1'b1;
+        default: fail($sformatf("unknown stimulus kind %h at cycle %0d", item.kind, now));
       endcase
     end
 
@@ -607,9 +607,9 @@ module wcd_tb;
   end
 
   // One line of 256 beams: samples, masked samples, detections
-  byte unsigned line_x [0:255];
-  byte unsigned line_m [0:255];
-  bit           line_d [0:255];
+  byte unsigned line_samples [0:255];
+  byte unsigned line_masked [0:255];
+  bit           line_flags [0:255];
 
   // Modelled core
   bit           model_in_ping = 1'b0;
@@ -734,7 +734,7 @@ module wcd_tb;
       int peak;
       int level;
       int alpha;
-      int refs;
+      int cells;
       int sum;
       int gated [0:255];
       width = beats * 8;
@@ -742,35 +742,35 @@ module wcd_tb;
       alpha = setting[15:8];
       peak = 0;
       for (int b = 0; b < 256; b++) begin
-        gated[b] = (b < width && !no_header && line_number < range) ? int'(line_x[b]) : 0;
+        gated[b] = (b < width && !no_header && line_number < range) ? int'(line_samples[b]) : 0;
         if (gated[b] > peak)
           peak = gated[b];
       end
       for (int b = 0; b < 256; b++)
-        line_m[b] = (gated[b] + level >= peak) ? byte'(gated[b]) : 8'd0;
+        line_masked[b] = (gated[b] + level >= peak) ? byte'(gated[b]) : 8'd0;
       for (int b = 0; b < 256; b++) begin
-        refs = 0;
+        cells = 0;
         sum = 0;
         for (int j = b - 7; j <= b + 7; j++)
           if (j >= 0 && j < width && (j >= b + 2 || j <= b - 2)) begin
-            refs++;
-            sum += line_m[j];
+            cells++;
+            sum += line_masked[j];
           end
-        line_d[b] = (b < width) && line_m[b] != 0 && 16 * refs * int'(line_m[b]) > alpha * sum;
+        line_flags[b] = (b < width) && line_masked[b] != 0 && 16 * cells * int'(line_masked[b]) > alpha * sum;
       end
     endfunction
 
     static function logic [63:0] beat_of(int beat, bit use_mask);
       logic [63:0] data;
       for (int k = 0; k < 8; k++)
-        data[8*k +: 8] = use_mask ? line_m[8*beat + k] : line_x[8*beat + k];
+        data[8*k +: 8] = use_mask ? line_masked[8*beat + k] : line_samples[8*beat + k];
       return data;
     endfunction
 
     static function logic [7:0] detect_of(int beat);
       logic [7:0] flags;
       for (int k = 0; k < 8; k++)
-        flags[k] = line_d[8*beat + k];
+        flags[k] = line_flags[8*beat + k];
       return flags;
     endfunction
 
@@ -826,11 +826,11 @@ module wcd_tb;
       lines = (model_lines < PING_LINES) ? model_lines : PING_LINES;
       for (l = 0; l < lines; l++) begin
         for (b = 0; b < 256; b++)
-          line_x[b] = model_samples[l][b];
+          line_samples[b] = model_samples[l][b];
         mask_and_detect(model_beats[l], l, model_range, model_ping_setting, 1'b0);
         for (b = 0; b < 256; b++) begin
-          model_detected[l][b] = line_d[b];
-          model_masked[l][b] = line_m[b];
+          model_detected[l][b] = line_flags[b];
+          model_masked[l][b] = line_masked[b];
           model_label[l][b] = -1;
         end
       end
@@ -933,7 +933,7 @@ module wcd_tb;
       data = prng();
       data[8:0] = 9'(range);
       data[31:16] = number;
-      stim_insert(cursor, EV_HEADER, data);
+      stim_insert(cursor, KIND_HEADER, data);
       cursor++;
       if (model_lose_next) begin
         model_lost++;
@@ -957,19 +957,19 @@ module wcd_tb;
       model_lines = 0;
     endfunction
 
-    // The line in line_x at the cursor, which then moves on by one line period
+    // The line in line_samples at the cursor, which then moves on by one line period
     static function void model_line(int beats, bit exact);
       int line_number;
       line_number = (model_lines > 511) ? 511 : model_lines;
       for (int k = 0; k < beats; k++)
-        stim_insert(cursor + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+        stim_insert(cursor + k, (k == 0) ? KIND_FIRST : KIND_BEAT, beat_of(k, 1'b0));
       if (beats < 32)
         model_count[0]++;
       if (!model_in_ping)
         model_count[3]++;
       if (model_in_ping && model_lines < PING_LINES) begin
         for (int b = 0; b < 256; b++)
-          model_samples[model_lines][b] = line_x[b];
+          model_samples[model_lines][b] = line_samples[b];
         model_beats[model_lines] = beats;
       end
       if (exact) begin
@@ -982,10 +982,10 @@ module wcd_tb;
       cursor += LINE_GAP;
     endfunction
 
-    // A full line in line_x at the cursor that the rate rule must drop
+    // A full line in line_samples at the cursor that the rate rule must drop
     static function void model_ignored_line();
       for (int k = 0; k < 32; k++)
-        stim_insert(cursor + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+        stim_insert(cursor + k, (k == 0) ? KIND_FIRST : KIND_BEAT, beat_of(k, 1'b0));
       model_count[2]++;
     endfunction
 
@@ -993,21 +993,21 @@ module wcd_tb;
     static function void make_target_line(int line_number, int seed);
       int centre;
       for (int b = 0; b < 256; b++)
-        line_x[b] = byte'(prng() % 16);
+        line_samples[b] = byte'(prng() % 16);
       centre = 40 + (seed * 37) % 150 + 2 * line_number;
       for (int b = centre; b < centre + 6 && b < 256; b++)
-        line_x[b] = byte'(160 + prng() % 64);
+        line_samples[b] = byte'(160 + prng() % 64);
       if (line_number % 4 < 2)
         for (int b = 200; b < 205; b++)
-          line_x[b] = byte'(170 + prng() % 50);
+          line_samples[b] = byte'(170 + prng() % 50);
       if (seed % 3 == 0)
         for (int b = 10; b < 13; b++)
-          line_x[b] = byte'(190 + prng() % 40);
+          line_samples[b] = byte'(190 + prng() % 40);
     endfunction
 
     static function void make_probe_line(int line_number);
       for (int b = 0; b < 256; b++)
-        line_x[b] = (line_number == 0) ? byte'(b) : byte'(prng());
+        line_samples[b] = (line_number == 0) ? byte'(b) : byte'(prng());
     endfunction
 
     static function void advance_cursor(int lead);
@@ -1120,7 +1120,7 @@ module wcd_tb;
         $readmemh({dir, "mask.hex"}, case_mask, 0, case_mask_words - 1);
       if (case_region_words > 0)
         $readmemh({dir, "region.hex"}, case_region, 0, case_region_words - 1);
-      if (case_stim[case_stim_words - 1][71:64] != EV_END) begin
+      if (case_stim[case_stim_words - 1][71:64] != KIND_END) begin
         fail($sformatf("case %s: stimulus does not end with an end event", name));
         return 1'b0;
       end
@@ -1232,7 +1232,7 @@ module wcd_tb;
       headers = 0;
       cutoff = 0;
       for (i = 0; i < case_stim_words && headers < 2; i++)
-        if (case_stim[i][71:64] == EV_HEADER) begin
+        if (case_stim[i][71:64] == KIND_HEADER) begin
           headers++;
           cutoff = case_stim[i][103:72];
           model_ping_number = case_stim[i][31:16];
@@ -1246,9 +1246,9 @@ module wcd_tb;
       base = cursor;
       cycle_base = base;
       for (i = 0; i < case_stim_words && case_stim[i][103:72] <= cutoff; i++) begin
-        if (case_stim[i][71:64] == EV_CONFIG)
+        if (case_stim[i][71:64] == KIND_CONFIG)
           model_core_setting = case_stim[i][31:0];
-        if (case_stim[i][71:64] != EV_END)
+        if (case_stim[i][71:64] != KIND_END)
           stimulus.push_back({32'(base + case_stim[i][103:72]), case_stim[i][71:64], case_stim[i][63:0]});
       end
       for (i = 0; i < case_mask_words && case_mask[i][111:80] < cutoff + LATENCY; i++)
@@ -1330,7 +1330,7 @@ module wcd_tb;
 
       // Errors from the beam stream: a stray beat, a short line before the first header
       advance_cursor(4);
-      stim_insert(cursor, EV_STRAY, prng());
+      stim_insert(cursor, KIND_STRAY, prng());
       model_count[1]++;
       cursor += 8;
       make_target_line(0, 1);
@@ -1406,24 +1406,24 @@ module wcd_tb;
       while (expected_mask.size() != 0 && expected_mask[expected_mask.size() - 1].cycle >= now)
         void'(expected_mask.pop_back());
       for (int i = stimulus.size() - 1; i >= 0; i--)
-        if (stimulus[i].kind <= EV_STRAY)
+        if (stimulus[i].kind <= KIND_STRAY)
           stimulus.delete(i);
       expected_region.delete();
       model_core_reset();
 
       // Beats while rst_n is low must be ignored
       cursor = now + 1;
-      stim_insert(cursor, EV_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
+      stim_insert(cursor, KIND_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
       make_target_line(0, 5);
       for (int k = 0; k < 8; k++)
-        stim_insert(cursor + 1 + k, (k == 0) ? EV_FIRST : EV_BEAT, beat_of(k, 1'b0));
+        stim_insert(cursor + 1 + k, (k == 0) ? KIND_FIRST : KIND_BEAT, beat_of(k, 1'b0));
     endtask
 
     // A header in the first cycle after rst_n ends, which must be ignored
     static function void header_after_core_reset();
       int unsigned first;
       first = clk ? now : now + 1;
-      stim_insert(first, EV_HEADER, {32'd0, 16'hDEAD, 16'd0});
+      stim_insert(first, KIND_HEADER, {32'd0, 16'hDEAD, 16'd0});
       cursor = first + 8;
     endfunction
 
@@ -1449,7 +1449,7 @@ module wcd_tb;
       wait_transfers("CONFIG before presetn");
       model_core_setting = CONFIG_A;
       advance_cursor(4);
-      stim_insert(cursor, EV_STRAY, prng());
+      stim_insert(cursor, KIND_STRAY, prng());
       model_count[1]++;
       cursor += 2;
 
@@ -1482,7 +1482,7 @@ module wcd_tb;
       wait_transfers("CONFIG before rst_n");
       model_core_setting = CONFIG_B;
       exact_ping(16'h0104, 4, 6);
-      stim_insert(cursor - 4 * LINE_GAP + 2, EV_READY, 64'd0);
+      stim_insert(cursor - 4 * LINE_GAP + 2, KIND_READY, 64'd0);
       wait_until(cursor - 2 * LINE_GAP + 10);
       if (region_valid !== 1'b1)
         fail("no record beat was waiting when rst_n was asserted");
@@ -1495,7 +1495,7 @@ module wcd_tb;
       rst_n = 1'b1;
       id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
       header_after_core_reset();
-      stim_insert(cursor, EV_READY, 64'd1);
+      stim_insert(cursor, KIND_READY, 64'd1);
       apb_collect(id_during, data, err);
       if (data[10:0] !== 11'h200 || err)
         fail($sformatf("STATUS during rst_n is %h, expected core in reset with reset values", data));
@@ -1717,10 +1717,10 @@ module wcd_tb;
       // A summary held for well over the stall limit. The ping after it is
       // long enough that its successor finds the closed half free again.
       exact_ping(16'h0500, 4, 1);
-      stim_insert(cursor, EV_READY, 64'd0);
+      stim_insert(cursor, KIND_READY, 64'd0);
       stall_start = cursor;
       exact_ping(16'h0501, 26, 2);
-      stim_insert(stall_start + 2000, EV_READY, 64'd1);
+      stim_insert(stall_start + 2000, KIND_READY, 64'd1);
       exact_ping(16'h0502, 4, 3);
       drain_outputs(300);
       model_count[7] = stalls_seen;
@@ -1730,11 +1730,11 @@ module wcd_tb;
 
       // Ready low while two more pings start: the second of them is lost
       exact_ping(16'h0503, 3, 4);
-      stim_insert(cursor, EV_READY, 64'd0);
+      stim_insert(cursor, KIND_READY, 64'd0);
       exact_ping(16'h0504, 3, 5);
       model_lose_next = 1'b1;
       exact_ping(16'h0505, 3, 6);
-      stim_insert(cursor + 1500, EV_READY, 64'd1);
+      stim_insert(cursor + 1500, KIND_READY, 64'd1);
       wait_until(cursor + 1500);
       drain_outputs(7000);
       exact_ping(16'h0506, 3, 7);
@@ -1747,9 +1747,9 @@ module wcd_tb;
       for (int p = 0; p < 6; p++) begin
         exact_ping(16'(16'h0510 + p), 5, 20 + p);
         for (int unsigned c = cursor - 5 * LINE_GAP; c < cursor; c += 1 + prng() % 9)
-          stim_insert(c, EV_READY, prng() % 3 != 0);
+          stim_insert(c, KIND_READY, prng() % 3 != 0);
       end
-      stim_insert(cursor, EV_READY, 64'd1);
+      stim_insert(cursor, KIND_READY, 64'd1);
       exact_ping(16'h0520, 1, 30);
       drain_outputs(300);
       model_count[7] = stalls_seen;
