@@ -131,9 +131,13 @@ estimate_parasitics -global_routing
 report_slack grt
 
 # Antennas
-# The margin keeps nets clear of the limit after detailed routing moves
-# their wires. The SRAM inputs carry the gate area of the kit's LEF copies.
-repair_antennas $kit_diode_cell -iterations 5 -ratio_margin 30
+# Repair uses metal jumpers only. On nets with a diode the router's own check
+# read up to 8 times less than sign-off's (an SRAM address pin at 8,700
+# against a limit of 3,300), so diodes passed here and failed there, while
+# jumpers pass both. The margin keeps nets clear of the limit after detailed
+# routing moves their wires. The SRAM inputs carry the gate area of the
+# kit's LEF copies.
+repair_antennas $kit_diode_cell -iterations 5 -ratio_margin 30 -jumper_only
 check_placement -verbose
 
 save_stage 5_1_grt
@@ -142,10 +146,10 @@ report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_limits.txt
 
 # Decap
-# Decap goes in before detailed routing, where the drop is largest, so that
-# the router sees it. Capacitance of each cell is its gate area from the
-# kit's SPICE netlist at 8.4 fF/um2, in pF. The target fills about a tenth
-# of the free row area with decap_12.
+# Decap goes in before detailed routing, so that the router works around it,
+# and where the drop analysis finds the largest drop. Each cell's value is
+# its gate area in the kit's SPICE netlist at 8.4 fF/um2, in pF. The target
+# fills about a tenth of the free row area with decap_12.
 set decap_cells {
     sky130_fd_sc_hd__decap_12 0.0564
     sky130_fd_sc_hd__decap_8 0.0345
@@ -179,11 +183,9 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # Antennas on the routed wires
-# The router cures violations only down to the limit, and sign-off's own
-# checker then read five met4 side-area ratios up to 4% over it. A second
-# repair keeps the same margin as on global routes, and the router routes
-# what it changed.
-repair_antennas $kit_diode_cell -ratio_margin 30
+# The router cures violations only down to the limit. A second repair keeps
+# the margin of the global routes, and the router routes what it changed.
+repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
