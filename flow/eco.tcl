@@ -15,6 +15,8 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 define_corners slow fast
 read_liberty -corner slow $kit_lib_slow
 read_liberty -corner fast $kit_lib_fast
+set slow_libs [list $kit_lib_slow]
+set fast_libs [list $kit_lib_fast]
 file mkdir $results_dir/lib
 foreach lib $kit_macro_libs {
     read_liberty -corner slow $lib
@@ -27,16 +29,27 @@ foreach lib $kit_macro_libs {
     puts -nonewline $file $text
     close $file
     read_liberty -corner fast $copy
+    lappend slow_libs $lib
+    lappend fast_libs $copy
 }
 read_db $results_dir/$input.odb
 set block [ord::get_db_block]
 
-# Constraints as in the routing stage, with scan_en free for the chains
+# Modes
+# Functional mode is timed at both corners. Shift mode is loaded at both for
+# hold, since it times the chains' Q-to-SCD paths and the crossings between
+# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
-unset_case_analysis [get_ports scan_en]
-set_input_delay [expr {[get_property [get_clocks clk] period] / 2.0}] -clock clk [get_ports scan_en]
-set_propagated_clock [all_clocks]
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
+read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -50,7 +63,7 @@ set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
 
 proc report_slack {name} {
     set report [open $::reports_dir/$name.txt w]
-    foreach scene {slow fast} {
+    foreach scene {slow fast shift_slow shift_fast} {
         foreach {key side} {setup -max hold -min} {
             puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
         }
@@ -74,6 +87,7 @@ foreach {corner rules} {slow max fast min} {
         write_spef $spef
     }
     read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
 }
 report_slack ${output}_before
 
@@ -117,7 +131,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -163,12 +177,13 @@ puts "eco: [dict size $changed_instances] cells added, resized or moved, $touche
 global_route -end_incremental
 
 # Route
-# Rerouted long nets can break antenna rules again, so antenna repair and
-# detailed routing repeat until none is left.
+# Rerouted long nets can break antenna rules again, so antenna repair with
+# the routing stage's margin and jumpers only, and detailed routing, run at
+# least once more and repeat while a violation is left.
 detailed_route -output_drc $reports_dir/${output}_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas $kit_diode_cell -ratio_margin 30
+for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
+    repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
     detailed_route -output_drc $reports_dir/${output}_drc.rpt \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
@@ -189,6 +204,7 @@ foreach {corner rules} {slow max fast min} {
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/${output}_$corner.spef
+    read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
 }
 report_slack $output
 set report [open $reports_dir/$output.txt a]
