@@ -130,6 +130,20 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_slack grt
 
+# Detailed routing starts only with timing nearly met, since a large miss
+# is mended far more cheaply on global routes than after them.
+set setup_floor [env_or ROUTE_SETUP_FLOOR -0.25]
+set hold_floor [env_or ROUTE_HOLD_FLOOR -0.05]
+set setup_worst [sta::worst_slack -max -scene slow]
+set hold_worst [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
+    sta::worst_slack -min -scene $scene
+}]]
+if {$setup_worst < $setup_floor || $hold_worst < $hold_floor} {
+    puts [format "ERROR: setup %.3f ns and hold %.3f ns on global routes, under the floors of %.2f and %.2f ns" \
+        $setup_worst $hold_worst $setup_floor $hold_floor]
+    exit 1
+}
+
 # Antennas
 # Repair uses metal jumpers only. On nets with a diode the router's own check
 # read up to 8 times less than sign-off's (an SRAM address pin at 8,700
