@@ -149,17 +149,20 @@ module wcd_labeler (
 
   // Window roots lag one union behind, which each read applies, so that
   // the union of a cycle does not reach every window entry in that cycle.
-  function [7:0] pending;
+  function [7:0] redirect;
+    input       merge_now;
+    input [7:0] to_large;
+    input [7:0] to_small;
     input [7:0] root;
     begin
-      pending = (merge_q && root == union_large_q) ? union_small_q : root;
+      redirect = (merge_now && root == to_large) ? to_small : root;
     end
   endfunction
 
   // Previous run and the one after it
   wire [7:0] prev_start  = act_start[7:0];
   wire [7:0] prev_end    = act_end[7:0];
-  wire [7:0] prev_root   = pending(act_root[7:0]);
+  wire [7:0] prev_root   = redirect(merge_q, union_large_q, union_small_q, act_root[7:0]);
   wire [7:0] after_start = act_start[15:8];
 
   // Consume and touch
@@ -185,13 +188,6 @@ module wcd_labeler (
   wire [7:0] union_large  = prev_smaller ? cur_root : prev_root;
   wire       root_after_valid = touch | cur_has_root;
   wire [7:0] root_after = (touch & cur_has_root) ? union_small : (touch ? prev_root : cur_root);
-
-  function [7:0] live;
-    input [7:0] root;
-    begin
-      live = (merge && root == union_large) ? union_small : root;
-    end
-  endfunction
 
   // Retirement and labels
   wire       wants_label  = retire & ~root_after_valid;
@@ -229,7 +225,7 @@ module wcd_labeler (
   // It only adopts that run's root, so the cycle still holds one union.
   wire [7:0] first_start   = cap_start[7:0];
   wire [7:0] first_end     = cap_end[7:0];
-  wire [7:0] first_root    = live(pending(cap_root[7:0]));
+  wire [7:0] first_root    = redirect(merge, union_large, union_small, redirect(merge_q, union_large_q, union_small_q, cap_root[7:0]));
   wire       first_reach   = ({1'b0, first_start} <= {1'b0, head_end} + 9'd1);
   wire       switch_ready  = ~dropping & head_run & next_line;
   wire       first_take    = switch_ready & (cap_count != 3'd0) & first_reach;
@@ -331,11 +327,11 @@ module wcd_labeler (
       if (consume && i < WINDOW - 1) begin
         act_start_next[i * 8 +: 8] = act_start[(i + 1) * 8 +: 8];
         act_end_next[i * 8 +: 8]   = act_end[(i + 1) * 8 +: 8];
-        act_root_next[i * 8 +: 8]  = pending(act_root[(i + 1) * 8 +: 8]);
+        act_root_next[i * 8 +: 8]  = redirect(merge_q, union_large_q, union_small_q, act_root[(i + 1) * 8 +: 8]);
       end else begin
         act_start_next[i * 8 +: 8] = act_start[i * 8 +: 8];
         act_end_next[i * 8 +: 8]   = act_end[i * 8 +: 8];
-        act_root_next[i * 8 +: 8]  = pending(act_root[i * 8 +: 8]);
+        act_root_next[i * 8 +: 8]  = redirect(merge_q, union_large_q, union_small_q, act_root[i * 8 +: 8]);
       end
       if (act_fill && act_kept == i[2:0]) begin
         act_start_next[i * 8 +: 8] = fetch3_start;
@@ -346,7 +342,7 @@ module wcd_labeler (
       // Capture window: append the retiring run
       cap_start_next[i * 8 +: 8] = cap_start[i * 8 +: 8];
       cap_end_next[i * 8 +: 8]   = cap_end[i * 8 +: 8];
-      cap_root_next[i * 8 +: 8]  = pending(cap_root[i * 8 +: 8]);
+      cap_root_next[i * 8 +: 8]  = redirect(merge_q, union_large_q, union_small_q, cap_root[i * 8 +: 8]);
       if (capture && cap_count == i[2:0]) begin
         cap_start_next[i * 8 +: 8] = cur_start;
         cap_end_next[i * 8 +: 8]   = cur_end;
@@ -356,7 +352,7 @@ module wcd_labeler (
       // Capture window with the retiring run, as it would move
       filled_start[i * 8 +: 8] = cap_start[i * 8 +: 8];
       filled_end[i * 8 +: 8]   = cap_end[i * 8 +: 8];
-      filled_root[i * 8 +: 8]  = pending(cap_root[i * 8 +: 8]);
+      filled_root[i * 8 +: 8]  = redirect(merge_q, union_large_q, union_small_q, cap_root[i * 8 +: 8]);
       if (capture_moved && cap_count == i[2:0]) begin
         filled_start[i * 8 +: 8] = cur_start;
         filled_end[i * 8 +: 8]   = cur_end;
