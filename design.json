@@ -22,24 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.82, "target_ns": 12.82},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.82,
+      "target_ns": 12.82
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wcd_tb",
-    "files": ["tb/wcd_tb.sv"],
+    "files": [
+      "tb/wcd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=comb",
+      "+test=shapes",
+      "+test=largest",
+      "+test=dense",
+      "+test=header",
+      "+test=framing",
+      "+test=queue",
+      "+test=apb",
+      "+test=resets",
+      "+test=cdc",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wcd_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wcd_func.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wcd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
