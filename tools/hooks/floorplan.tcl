@@ -1,2 +1,2 @@
 # Checks that end a checked floorplan run
-check_run placement power_grid
+check_run {placement power_grid}
