@@ -1,2 +1,3 @@
 # Checks that end a checked floorplan run
-check_run {placement power_grid}
+# Cells are not placed yet, so only the power grid is judged here.
+check_run power_grid
