@@ -15,6 +15,11 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set place_density [env_or PLACE_DENSITY 0.55]
 global_placement -timing_driven -density $place_density
 
+# Scan chains
+# Stitched by location now that every flop has a place, so each chain runs
+# between neighbours. The repair below then buffers scan_en and the chains.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Repair
 # Routed wires come out longer than the placement estimate, which left a few
 # nets up to 40% slower at the global route trial. The margins keep most of
