@@ -553,10 +553,14 @@ module wcd_tb;
     return apb_posted - 1;
   endfunction
 
-  // Setup at a falling pclk edge, access from the next rising edge on
+  // Setup at a falling pclk edge, access from the next rising edge on.
+  // The register file leaves reset at the second pclk edge after presetn
+  // rises, so a transfer held over the release loads its response at the
+  // third and must show apb_pready exactly then, neither earlier nor later.
   task automatic apb_transfer(apb_request_t request, int id);
     int      waits;
     bit      normal;
+    bit      held;
     realtime setup_time;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -565,6 +569,7 @@ module wcd_tb;
     apb_pwdata = request.write ? request.data : prng();
     setup_time = $realtime;
     normal = presetn && presetn_age >= 4;
+    held = !presetn || presetn_age < 3;
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
@@ -574,14 +579,20 @@ module wcd_tb;
       waits++;
       @(negedge pclk);
     end
-    if (presetn_fall_time > setup_time)
+    if (presetn_fall_time > setup_time) begin
       normal = 1'b0;
+      held = 1'b1;
+    end
     if (waits >= 100)
       fail($sformatf("APB access to %h never completed", request.addr));
     else if (normal && waits != 0)
       fail($sformatf("APB access to %h took %0d wait states", request.addr, waits));
-    if (presetn_age < 2)
-      fail($sformatf("APB access to %h completed during presetn or its release", request.addr));
+    if (presetn_age < 3)
+      fail($sformatf("APB access to %h answered %0d pclk edges after presetn rose, before the register file left reset",
+                     request.addr, presetn_age));
+    else if (held && waits < 100 && presetn_age != 3)
+      fail($sformatf("APB access to %h held over presetn answered %0d pclk edges after the release, not 3",
+                     request.addr, presetn_age));
     apb_result_data[id] = apb_prdata;
     apb_result_err[id] = apb_pslverr;
     @(posedge pclk);
