@@ -189,6 +189,18 @@ module wcd_tb;
 
   always @(posedge clk) now <= now + 1;
 
+  // Headers taken, and the runs of each ping counted on the mask stream
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [15:0] number;
+  } header_t;
+
+  header_t     headers_taken[$];
+  logic [15:0] ping_numbers[$];
+  int          ping_runs[$];
+  bit          run_open = 1'b0;
+  int          summary_drops = 0;
+
   // ---------------------------------------------------------------------
   // Beam stream driver
 
@@ -264,6 +276,9 @@ module wcd_tb;
 
     region_ready = ready_level;
 
+    if (beam_valid && beam_header && core_age > 4)
+      headers_taken.push_back({32'(now), beam_data[31:16]});
+
     slot = now % 64;
     history_valid[slot] = beam_valid;
     history_first[slot] = beam_first;
@@ -284,6 +299,66 @@ module wcd_tb;
     if (out_line_open && out_line_end - out_line_start + 1 > line_cycles_max)
       line_cycles_max = out_line_end - out_line_start + 1;
     out_line_open = 1'b0;
+  endfunction
+
+  // Pings whose header came before the input cycle given
+  function automatic void open_pings(int unsigned limit);
+    while (headers_taken.size() != 0 && headers_taken[0].cycle < limit) begin
+      ping_numbers.push_back(headers_taken[0].number);
+      ping_runs.push_back(0);
+      void'(headers_taken.pop_front());
+    end
+  endfunction
+
+  function automatic void forget_pings();
+    headers_taken.delete();
+    ping_numbers.delete();
+    ping_runs.delete();
+    run_open = 1'b0;
+    summary_drops = 0;
+  endfunction
+
+  function automatic void count_mask_runs();
+    open_pings(now - LATENCY);
+    if (mask_first)
+      run_open = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (mask_detect[k] && !run_open && ping_runs.size() != 0)
+        ping_runs[ping_runs.size() - 1]++;
+      run_open = mask_detect[k];
+    end
+  endfunction
+
+  // Every run of a ping is either labeled or dropped, and a drop names its cause
+  function automatic void check_run_total(logic [63:0] summary);
+    int index;
+    int labeled;
+    int dropped;
+    open_pings(now - LATENCY);
+    index = -1;
+    for (int i = 0; i < ping_numbers.size() && index < 0; i++)
+      if (ping_numbers[i] == summary[15:0])
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("summary of ping %h, whose header the bench never saw taken", summary[15:0]));
+      return;
+    end
+
+    // Pings before it were lost and send nothing
+    repeat (index) begin
+      void'(ping_numbers.pop_front());
+      void'(ping_runs.pop_front());
+    end
+    labeled = summary[47:32];
+    dropped = summary[63:48];
+    if (labeled != 16'hFFFF && dropped != 16'hFFFF && labeled + dropped != ping_runs[0])
+      fail($sformatf("ping %h: %0d labeled and %0d dropped runs in its summary, %0d runs on the mask stream",
+                     summary[15:0], labeled, dropped, ping_runs[0]));
+    if ((dropped != 0) !== (summary[25] || summary[26]))
+      fail($sformatf("ping %h: %0d dropped runs with drop flags %b%b", summary[15:0], dropped, summary[26], summary[25]));
+    summary_drops += dropped;
+    void'(ping_numbers.pop_front());
+    void'(ping_runs.pop_front());
   endfunction
 
   function automatic void check_mask();
@@ -309,6 +384,7 @@ module wcd_tb;
 
     if (mask_valid !== 1'b1)
       return;
+    count_mask_runs();
 
     seen = '0;
     seen.cycle = now;
@@ -386,6 +462,7 @@ module wcd_tb;
       ping_beats = 1 + 3 * regions;
       ping_seen_number = data[15:0];
       pings_sent_seen++;
+      check_run_total(data);
       if (regions > 256 || data[27] !== 1'b0)
         fail($sformatf("region beat %0d: bad summary %h", region_index, data));
     end else begin
@@ -1154,6 +1231,8 @@ module wcd_tb;
       bit          counters_exact;
       logic [7:0]  sticky;
       int          guard;
+      int          counts [0:7];
+      int          open_runs;
 
       if (!load_case(name))
         return;
@@ -1209,6 +1288,7 @@ module wcd_tb;
         fail($sformatf("case %s: STATUS sticky bits %h, expected %h", name, sticky, case_final[1][7:0]));
       for (int k = 0; k < 8; k++) begin
         apb_read(ADDR_COUNT + 12'(4 * k), data, err);
+        counts[k] = data[15:0];
         if (err || data[31:16] != 16'd0)
           fail($sformatf("case %s: COUNT[%0d] read %h pslverr %b", name, k, data, err));
         if (counters_exact && data !== case_final[2 + k])
@@ -1216,6 +1296,18 @@ module wcd_tb;
         if (sticky[k] !== (data != 32'd0))
           fail($sformatf("case %s: sticky bit %0d is %b with COUNT[%0d] %0d", name, k, sticky[k], k, data));
       end
+
+      // Every dropped run of a sent ping counts in RUN_DROP or LABEL_FULL.
+      // Lost pings and a cleared count leave no total to compare with.
+      open_runs = 0;
+      for (int i = 0; i < ping_runs.size(); i++)
+        open_runs += ping_runs[i];
+      if (!clear_seen && counts[6] == 0 && open_runs == 0 && counts[4] + counts[5] != summary_drops)
+        fail($sformatf("case %s: RUN_DROP %0d and LABEL_FULL %0d, the summaries dropped %0d runs",
+                       name, counts[4], counts[5], summary_drops));
+      $display("%s: %0d runs dropped in the summaries, RUN_DROP %0d, LABEL_FULL %0d",
+               name, summary_drops, counts[4], counts[5]);
+
       apb_read(ADDR_PING, data, err);
       if (counters_exact && data !== case_final[10])
         fail($sformatf("case %s: PING %h, expected %h", name, data, case_final[10]));
@@ -1421,6 +1513,7 @@ module wcd_tb;
           stimulus.delete(i);
       expected_region.delete();
       model_core_reset();
+      forget_pings();
 
       // Beats while rst_n is low must be ignored
       cursor = now + 1;
