@@ -264,7 +264,10 @@ def shapes_case():
               | shapes.shift(shapes.spiral(size=15, scale=4), lines=0, beams=180)
               | shapes.shift(shapes.u_shape(height=20, width=60), lines=36, beams=8))
     cycle = case.ping(cycle + 64, 0x5301, 511, drawing(second, rng), 62)
-    case.header(cycle + 64, 0x5302, 511)
+    third = (shapes.alias_sweep() | shapes.shift(shapes.columns(), lines=24)
+             | shapes.shift(shapes.fetched_stale_root(left=60), lines=33))
+    cycle = case.ping(cycle + 64, 0x5302, 511, drawing(third, rng), 43)
+    case.header(cycle + 64, 0x5303, 511)
     return case
 
 

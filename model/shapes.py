@@ -148,6 +148,55 @@ def stale_root(top=0, left=0):
     return cells
 
 
+def columns(top=0, left=0, count=12, spacing=20, width=4, height=8, bridges=((2, 0), (4, 5))):
+    """Separate columns with a bridge between two of them in some lines.
+
+    With more than seven runs in a line, the labeler fetches the later runs
+    of the line before from memory, and their labels go through the alias
+    table after the bridge's union. Every column but the bridged ones must
+    stay a region of its own.
+    """
+    cells = set()
+    for column in range(count):
+        beam = left + column * spacing
+        cells |= box(top, top + height - 1, beam, beam + width - 1)
+    for line, column in bridges:
+        beam = left + column * spacing
+        cells |= box(top + line, top + line, beam, beam + spacing + width - 1)
+    return cells
+
+
+def fetched_stale_root(top=0, left=0, count=8, spacing=12):
+    """The stale-root shape behind a row of columns, so that every label it
+    reads from the line before comes from memory through the alias table."""
+    cells = set()
+    for column in range(count):
+        cells |= box(top, top + 8, left + column * spacing, left + column * spacing + 2)
+    return cells | stale_root(top, left + count * spacing + 4)
+
+
+def column_row(top, count, height, spacing=3):
+    """One-beam columns, the first two joined in the second line."""
+    cells = {(top + line, spacing * column) for column in range(count) for line in range(height)}
+    return cells | box(top + 1, top + 1, 0, spacing)
+
+
+def alias_sweep():
+    """Labels up to 230, most of them read back from memory after a union.
+
+    Each row of columns gets its labels in its first line and a union in its
+    second, so in the third line every column past the seventh reads its
+    label through the alias table after that union. Between the rows, the
+    stale-root shape behind eight columns gets label 190 for its left leg,
+    which is read after two unions.
+    """
+    cells = column_row(0, 85, 3) | column_row(4, 85, 3)
+    cells |= {(8, 3 * column) for column in range(9)}
+    cells |= shift(fetched_stale_root(), lines=10)
+    cells |= column_row(20, 40, 3)
+    return cells
+
+
 def review_pair():
     """The review's state injected into the walk: labels 0 to 4 live, the
     previous line's runs labeled 3, 4, 1, 4, 2, and a line with one run over
