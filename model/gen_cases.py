@@ -275,7 +275,13 @@ def largest():
     case = Case("largest", 505, level=255, alpha=0)
     rng = case.random
     cells = shapes.box(0, 510, 150, 255) | shapes.box(200, 499, 100, 139)
-    cycle = case.ping(320, 0x1A00, 511, drawing(cells, rng, 150, 250), 512)
+
+    # a U whose two legs only saturate the range moment once merged
+    cells |= shapes.u_shape(top=0, left=0, width=99, height=400, stroke=45)
+
+    # lines 511 and on are zeroed whatever they carry
+    cells |= shapes.box(511, 513, 0, 255)
+    cycle = case.ping(320, 0x1A00, 511, drawing(cells, rng, 150, 250), 514)
     case.header(cycle + 64, 0x1A01, 511)
     return case
 
