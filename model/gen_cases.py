@@ -242,6 +242,12 @@ def comb_image(rng, first_odd):
     return image
 
 
+def diagonal_image(rng, spacing):
+    def image(line):
+        return [rng.randint(80, 200) if (beam + line) % spacing == 0 else 0 for beam in range(256)]
+    return image
+
+
 def comb():
     case = Case("comb", 303, level=255, alpha=8)
     rng = case.random
@@ -361,7 +367,11 @@ def queue():
     rng = case.random
     cycle = case.ping(320, 0x0E00, 511, comb_image(rng, False), 48, period=40)
     cycle = case.ping(cycle + 64, 0x0E01, 511, comb_image(rng, True), 8, gap=6000)
-    case.header(cycle + 64, 0x0E02, 511)
+    # one-beam runs on every third beam, 36 cycles apart, also fill the
+    # queue and then use up the labels
+    cycle = case.ping(cycle + 64, 0x0E02, 511, diagonal_image(rng, 3), 40, period=36, gap=6000)
+    cycle = case.ping(cycle + 64, 0x0E03, 511, comb_image(rng, True), 8, gap=6000)
+    case.header(cycle + 64, 0x0E04, 511)
     return case
 
 
