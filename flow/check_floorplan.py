@@ -528,8 +528,11 @@ def floorplan_regions(core, boxes):
 def check_density(results, design, masters, boxes):
     units = design["units"]
     rows = row_boxes(design, (0, 2720))
+    # Logic cells only: the density rule is for global placement, before
+    # taps, end caps, the clock tree and repair add their share.
+    physical = ("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")
     cells = [component_box(c, masters, units) for c in design["components"].values()
-             if c["place"] is not None and not masters[c["master"]]["class"].startswith("BLOCK")]
+             if c["place"] is not None and not masters[c["master"]]["class"].startswith(physical)]
 
     # Named parts of the floorplan
     over = []
@@ -726,12 +729,16 @@ def driven_by(net, driver, graph):
 
 
 def next_scan_flop(net, graph):
-    """Scan flop whose SCD the net reaches through buffers or a lockup latch."""
+    """Scan flop whose SCD the net reaches through buffers or a lockup latch,
+    on any branch, since repair may split a flop's output over several buffers."""
     design = graph["design"]
-    for _ in range(64):
-        if net is None:
-            return None
-        forward = None
+    frontier = [net]
+    visited = set()
+    while frontier:
+        net = frontier.pop(0)
+        if net is None or net in visited or len(visited) > 4096:
+            continue
+        visited.add(net)
         for component, pin in graph["loads"].get(net, []):
             if component == "PIN":
                 continue
@@ -740,25 +747,29 @@ def next_scan_flop(net, graph):
                 return component
             through = pass_through(master)
             if through and through[0] == pin:
-                forward = graph["pin_nets"].get((component, through[1]))
-        net = forward
+                frontier.append(graph["pin_nets"].get((component, through[1])))
     return None
 
 
-def reaches_port(net, graph):
+def reaches_ports(net, graph):
+    """Ports that the net reaches through buffers and inverters, on every branch."""
     design = graph["design"]
-    for _ in range(64):
-        if net is None:
-            return None
-        forward = None
+    ports = set()
+    frontier = [net]
+    visited = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in visited or len(visited) > 4096:
+            continue
+        visited.add(net)
         for component, pin in graph["loads"].get(net, []):
             if component == "PIN":
-                return pin
+                ports.add(pin)
+                continue
             through = pass_through(design["components"][component]["master"])
             if through and through[0] == pin:
-                forward = graph["pin_nets"].get((component, through[1]))
-        net = forward
-    return None
+                frontier.append(graph["pin_nets"].get((component, through[1])))
+    return ports
 
 
 def check_chains(results, scan, graph):
@@ -776,10 +787,11 @@ def check_chains(results, scan, graph):
             seen.add(flop)
             length += 1
             net = graph["pin_nets"].get((flop, "Q"))
-        end = reaches_port(net, graph)
+        ends = reaches_ports(net, graph)
         lengths.append(length)
-        if length == 0 or end != f"scan_out[{i}]":
-            problems.append(f"scan_in[{i}] passes {length} flops and reaches {end or 'no port'}")
+        if length == 0 or f"scan_out[{i}]" not in ends:
+            reached = ", ".join(sorted(ends)) or "no port"
+            problems.append(f"scan_in[{i}] passes {length} flops and reaches {reached}, not scan_out[{i}]")
     left_out = len(scan) - len(seen)
     if left_out:
         problems.append(f"{left_out} scan flops in no chain")
@@ -791,6 +803,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", default="build/wcd/2_floorplan.def")
     parser.add_argument("--placed", default="build/wcd/3_place.def")
+    parser.add_argument("--global-placed", default="build/wcd/3_place_global.def",
+                        help="the layout after global placement, before repair, for the density rule")
     parser.add_argument("--kit", default="build/kit/kit.tcl")
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--halo", type=float, default=None, help="macro keep-out in um; default from floorplan.tcl")
@@ -805,6 +819,7 @@ def main():
             read_lef(path, masters)
         floorplan = read_def(args.floorplan)
         design = read_def(args.placed)
+        global_placed = read_def(args.global_placed)
     except (OSError, RuntimeError, ValueError, IndexError) as error:
         results.item("inputs", False, str(error))
         return 1
@@ -854,7 +869,8 @@ def main():
     boxes = check_macros(results, design, masters, macros, design["core"])
     check_ports(results, design, masters, macros, boxes, design["core"])
     check_keepouts(results, design, masters, boxes, halo)
-    check_density(results, design, masters, boxes)
+    global_placed["core"] = design["core"]
+    check_density(results, global_placed, masters, boxes)
     check_pins(results, design, boxes)
     check_routing_layers(results, design, args.flow)
     check_scan(results, design, masters)

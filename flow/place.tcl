@@ -20,6 +20,9 @@ global_placement -timing_driven -density $place_density
 # between neighbours. The repair below then buffers scan_en and the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Layout before repair, for the density rule of the floorplan check
+write_def $results_dir/3_place_global.def
+
 # Repair
 # Routed wires come out longer than the placement estimate, which left a few
 # nets up to 40% slower at the global route trial. The margins keep most of
