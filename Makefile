@@ -132,7 +132,8 @@ check-floorplan: $(STAMPS)/place.done
 # Continuous integration
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
-CI_STEPS = ci-front ci-flow ci-equiv ci-early ci-floorplan-check
+CI_STEPS = ci-front ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
+    check-xreset check-xreset-bad check-scan check-scan-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
 ci:
@@ -150,7 +151,7 @@ ci:
 
 .PHONY: check-floorplan $(CI_STEPS)
 ci-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/wcd-ci -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/wcd-ci -j $(NUM_CORES)
 ci-flow: place
 ci-equiv:
 	@$(PLACED)
@@ -161,6 +162,11 @@ ci-early:
 ci-floorplan-check:
 	@$(PLACED)
 	$(CHECK_RECIPE)
+
+# The floorplan check on a placed design with a macro moved, which it must fail
+ci-floorplan-bad:
+	@$(PLACED)
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits
 
 # Timing fixes on the final layout, run by hand
 eco: $(STAMPS)/finish.done
