@@ -40,6 +40,14 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# scan ports in functional mode: scan_en holds every chain off, and the
+# last flop of each chain drives its scan_out, timed against a tester budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # resets
 [[crossing]]
 scheme = "reset"
