@@ -296,3 +296,43 @@ Scan and clock gating are built in. There are eight chains, seven on ``clk``
 and one on ``pclk``. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
 every clock gate is open through its test enable, and the reset
 synchronizers are bypassed. In ``func`` both are 0 by case analysis.
+
+Size and floorplan
+------------------
+
+The first synthesis of the whole RTL gives 49,255 cells and 713,387 um2 of
+cells after the scan swap, against the plan's 36,000 cells and 540,000 um2.
+The labeler's alias table (256 labels by 8 bits, each with its own
+comparator) and the run queue (128 entries of 57 bits) make up most of the
+difference. ``LANES`` is 8: four lanes would save about 2,400 cells of the
+CFAR and still leave the block 27% over the planned size, at half the mask
+stream's rate.
+
+The outline follows from that area. Utilization is the cell area after the
+scan swap, before taps and repair, over the core less the 2,279,368 um2 of
+macros. At 45% the core would be 2,480 by 1,550 um, but the timing-driven
+repair of global placement adds about 14% of cell area and took the pocket
+and the edge channels over 60%. So the core is 2,500 by 1,563 um (1.6 to 1),
+which gives 43.9% and keeps every region under 60% after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 2,500 x 1,563 um
+   * - west and east strips
+     - 35 um
+   * - north and south edge channels
+     - 55 um
+   * - gaps between macros in a row
+     - 180 um
+   * - inner channels
+     - about 104 um
+   * - macro halo
+     - 6 um
+
+Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
+routed cleanly in earlier sky130 blocks. The block is flat, so no timing
+across a hierarchy is needed.

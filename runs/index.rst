@@ -1,0 +1,76 @@
+Runs
+====
+
+Every run below used the full RTL at 12.82 ns, the slow corner (ss, 1.60 V,
+100 C) with 5% derates and 0.38 ns of setup uncertainty, scan flops and the
+instantiated clock gates. Slack at placement is the placer's estimate with
+ideal clocks. The global route trial routes the placed design once, only for
+its congestion and wire figures, and the saved database stays unrouted.
+Hold and DRC counts need the clock tree and detailed routing, which these
+runs did not reach (n/a). Figures that rest on the SRAM macros rest on their
+typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core (um)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+   * - synthesis of the whole RTL
+     -
+     - synthesis
+     -
+     -
+     - n/a
+     - n/a
+     - n/a
+     - 713,387 after the scan swap
+   * - outline of the plan
+     - 2,360 x 1,475
+     - floorplan (58.7% utilization, refused by the placer)
+     -
+     -
+     - n/a
+     - n/a
+     - n/a
+     - 713,387
+   * - 45.8%
+     - 2,480 x 1,550
+     - placement, route trial
+     - -0.181 (trial -1.241)
+     - -0.888 (trial -27.7)
+     - n/a
+     - about 23,900
+     - n/a
+     - about 839,000
+   * - 41.9%
+     - 2,525 x 1,578
+     - placement, route trial
+     - -1.351 (trial -1.886)
+     - -35.8 (trial -108.8)
+     - n/a
+     - not read
+     - n/a
+     - about 839,000
+   * - 43.9% (current)
+     - 2,500 x 1,563
+     - placement, route trial
+     - +0.010 (trial -0.780)
+     - 0.000 (trial -17.06)
+     - n/a
+     - 12,889
+     - n/a
+     - 839,269
+
+Records
+-------
+
+The runs that decided something have a record of their own in this folder:
+First synthesis (the count by unit and the choice of ``LANES``) and First
+placement (outline, density by region and congestion).
