@@ -76,11 +76,13 @@ detailed_placement
 # The SRAM clock pins are sinks like the flops and the clock gates are
 # balanced against the free branches. Skew is bounded, or the builder spends
 # it on data paths and port registers leave the window of the sign-off limits.
-# The slew aim at the slow corner leaves the register clock pins under the
-# 150 ps that sign-off allows at the typical one. No non-default rule is
-# applied, because such rules on the tree's nets stop later repair on a
-# clock net (GRT-0183).
-set cts_max_slew [env_or CTS_MAX_SLEW 0.20]
+# The slew aim at the slow corner keeps the clock pins under the 150 ps
+# that sign-off allows at the typical one. At 0.20 ns an SRAM clock pin came
+# to 158 ps in one placement, and 0.16 ns leaves about 35 ps for routing at
+# the cost of a third more tree buffers. No non-default rule is applied,
+# because such rules on the tree's nets stop later repair on a clock net
+# (GRT-0183).
+set cts_max_slew [env_or CTS_MAX_SLEW 0.16]
 set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $kit_cts_buffers -root_buf $kit_cts_root \
