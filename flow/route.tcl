@@ -202,6 +202,15 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
 repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# A clock net on met4 can have no jumper above it. What jumpers leave is
+# repaired with repeaters or diodes, at a wider margin because of the
+# optimistic reading of diodes above.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $kit_diode_cell -ratio_margin 60
+    detailed_route -output_drc $reports_dir/5_route_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
 
 save_stage 5_route
