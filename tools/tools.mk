@@ -21,13 +21,16 @@ SYNTH_MODULES_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl modules
 # A checked run ends non-zero if the stage's own checks fail, and stops where
 # the tool would drop or guess something, such as a constraint that matches
 # nothing. Allowed: STA-9790, an attribute of the SRAMs' Liberty that the
-# timer does not know and that carries no timing.
-LAYOUT_ALLOW = STA-9790
+# timer does not know and that carries no timing; STA-1556, a command that
+# names no scene while both modes are loaded, where every figure the stages
+# report names its scene; DRT-9890, the router's note that no step of its
+# own checks current or metal density, which sign-off's decks do.
+LAYOUT_ALLOW = STA-9790 STA-1556 DRT-9890
 LAYOUT_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) RESULTS_DIR=$(BUILD) \
     REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC)
 layout_run = $(LAYOUT_ENV) $(2) $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 layout_checked_run = $(LAYOUT_ENV) STAGE_HOOK=tools/hooks/$(basename $(notdir $(1))).tcl \
-    $(LAYPNR) --run-record $(2) --no-guess --allow $(LAYOUT_ALLOW) \
+    $(LAYPNR) --run-record $(2) --no-guess $(addprefix --allow ,$(LAYOUT_ALLOW)) \
     -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 
 # Netlist of a saved stage
