@@ -67,7 +67,7 @@ synth: $(STAMPS)/synth.done
 define layout_stage
 $(1)_RUN = $$(call layout_checked_run,flow/$(1).tcl,$$(LOGS)/$(2).record.json)
 $$(STAMPS)/$(1).sig: $$(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(SDC_FUNC) $$(KIT_VIEWS))
+	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(SDC_FUNC) $$(SDC_SHIFT) $$(KIT_VIEWS))
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sig
 	$$($(1)_RUN) 2>&1 | tee $$(LOGS)/$(2).log
 	touch $$@

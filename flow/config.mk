@@ -22,12 +22,14 @@ ROUTE_TRIAL = 1
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.
 CTS_SETUP_MARGIN = 0.30
 CTS_HOLD_MARGIN = 0.10
-CTS_MAX_SLEW = 0.20
+CTS_MAX_SLEW = 0.16
 CTS_MAX_SKEW = 0.20
 
 # Routing
 GRT_SETUP_MARGIN = 0.15
 GRT_HOLD_MARGIN = 0.05
+ROUTE_SETUP_FLOOR = -0.25
+ROUTE_HOLD_FLOOR = -0.05
 GRT_ADJUST = met1 0.45 met2 0.35 met3-met4 0.1
 DECAP_SHARE = 0.10
 
