@@ -26,11 +26,15 @@ SYNTH_MODULES_RUN = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl modules
 # report names its scene; DRT-9890, the router's note that no step of its
 # own checks current or metal density, which sign-off's decks do.
 LAYOUT_ALLOW = STA-9790 STA-1556 DRT-9890
+# Its check_setup also counts input ports that drive nothing as unconstrained
+# endpoints, where sign-off's timer does not: the 18 APB inputs that the
+# specification leaves unread. Only that exact count passes.
+LAYOUT_ALLOW_TEXT = 'STA-9764:18 unconstrained endpoint(s)'
 LAYOUT_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) RESULTS_DIR=$(BUILD) \
     REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC)
 layout_run = $(LAYOUT_ENV) $(2) $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 layout_checked_run = $(LAYOUT_ENV) STAGE_HOOK=tools/hooks/$(basename $(notdir $(1))).tcl \
-    $(LAYPNR) --run-record $(2) --no-guess $(addprefix --allow ,$(LAYOUT_ALLOW)) \
+    $(LAYPNR) --run-record $(2) --no-guess $(addprefix --allow ,$(LAYOUT_ALLOW)) --allow $(LAYOUT_ALLOW_TEXT) \
     -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 
 # Netlist of a saved stage
