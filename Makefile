@@ -91,12 +91,17 @@ $(eval $(call layout_stage,route,5_route,cts,$(BUILD)/4_cts.odb $(wildcard flow/
 # Fill, final checks and views
 $(eval $(call layout_stage,finish,6_final,route,$(BUILD)/5_route.odb $(wildcard flow/finish*.tcl)))
 
+# Last timing and electrical fixes on the routed layout
+# A scripted ECO round: it repairs what sign-off would judge, routes the
+# touched nets again and writes 6_eco, which the GDS and sign-off take.
+$(eval $(call layout_stage,eco,6_eco,finish,$(BUILD)/6_final.odb flow/eco.tcl))
+
 # GDS merge
-GDS_INPUTS = $(BUILD)/6_final.def flow/gds.py $(KIT_VIEWS)
-$(STAMPS)/gds.sig: $(STAMPS)/finish.done FORCE
-	@$(call signature,$@,$(PYTHON) flow/gds.py,$(GDS_INPUTS))
+GDS_INPUTS = $(BUILD)/6_eco.def flow/gds.py $(KIT_VIEWS)
+$(STAMPS)/gds.sig: $(STAMPS)/eco.done FORCE
+	@$(call signature,$@,$(PYTHON) flow/gds.py $(BUILD)/6_eco.def $(BUILD)/6_eco.gds,$(GDS_INPUTS))
 $(STAMPS)/gds.done: $(STAMPS)/gds.sig
-	$(PYTHON) flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+	$(PYTHON) flow/gds.py $(BUILD)/6_eco.def $(BUILD)/6_eco.gds 2>&1 | tee $(LOGS)/6_gds.log
 	touch $@
 final: $(STAMPS)/gds.done
 
@@ -169,11 +174,8 @@ ci-floorplan-bad:
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits
 
 # Timing fixes on the final layout, run by hand
-eco: $(STAMPS)/finish.done
-	$(call layout_run,flow/eco.tcl) 2>&1 | tee $(LOGS)/6_eco.log
-
 # Clock insertion, skew and pin slew of the final layout in each mode
-clock-report: $(STAMPS)/finish.done
+clock-report: $(STAMPS)/eco.done
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$(basename $$sdc .sdc).log; \
 	done

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set stage [env_or CLOCK_REPORT_STAGE 6_final]
+set stage [env_or CLOCK_REPORT_STAGE 6_eco]
 set sdc_file [env_or SDC_FILE constraints/wcd_func.sdc]
 set mode [env_or CLOCK_REPORT_MODE [regsub {^wcd_} [file rootname [file tail $sdc_file]] {}]]
 

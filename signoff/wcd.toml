@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/wcd/1_synth.v"
-def = "build/wcd/6_final.def"
-gds = "build/wcd/6_final.gds"
+def = "build/wcd/6_eco.def"
+gds = "build/wcd/6_eco.gds"
 
 [[mode]]
 name = "func"
