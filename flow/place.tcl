@@ -28,6 +28,11 @@ write_def $results_dir/3_place_global.def
 # nets up to 40% slower at the global route trial. The margins keep most of
 # them inside, and repair after global routing takes the rest. The case ports include scan_en, which reaches every flop.
 estimate_parasitics -placement
+
+# A buffer at every port that switches, so no port meets logic directly.
+# Ports under case analysis (scan_en, test_mode) are left to repair, which
+# gives scan_en its tree.
+buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2 $kit_tie_cell/HI
 repair_tie_fanout -separation 2 $kit_tie_cell/LO
 repair_design -case_ports -slew_margin 30 -cap_margin 20
