@@ -9,7 +9,9 @@ NUM_CORES = 4
 # after the scan swap. At 45% the timing-driven repair inside global
 # placement (+14% of area) took the pocket and edge channels to 61 to 62%,
 # so the core gives 44% and every region stays under 60%. The outline is
-# frozen from the measured area at RTL freeze.
+# frozen from the measured area at RTL freeze. Global routing does not close
+# on this core yet (runs/): the first routed layout was made on 3,000 x
+# 1,875 um with GRT_ADJUST at 0.05, given on make's command line.
 CORE_WIDTH = 2500
 CORE_HEIGHT = 1563
 
