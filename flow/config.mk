@@ -11,7 +11,7 @@ NUM_CORES = 4
 # so the core gives 44% and every region stays under 60%. The outline is
 # frozen from the measured area at RTL freeze. Global routing does not close
 # on this core yet (runs/): the first routed layout was made on 3,000 x
-# 1,875 um with GRT_ADJUST at 0.05, given on make's command line.
+# 1,875 um with GRT_ADJUST at "met1 0.05 met2 0 met3-met4 0", given on make's command line.
 CORE_WIDTH = 2500
 CORE_HEIGHT = 1563
 

@@ -87,11 +87,28 @@ proc clear_overflow_markers {} {
 # The adjustments hold back room on met1 and met2 for pin access, where the
 # detailed router needs it most, and match the placement's route trial. The
 # route must end with no overflow against the adjusted capacity.
+# Clock nets lose the tree's non-default rule before routing. Repair on a
+# clock net with one stops the router's incremental update (GRT-0183), and
+# the doubled spacing of seven clock nets filled the one gcell that kept
+# overflowing, over the SRAM clock pins on the top edge of the south row.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 foreach {layers share} [env_or GRT_ADJUST {met1 0.45 met2 0.35 met3-met4 0.1}] {
     set_global_routing_layer_adjustment $layers $share
 }
 clear_overflow_markers
 global_route -verbose -congestion_report_file $reports_dir/grt_congestion.rpt
+if {[overflow_markers] > 0} {
+    # The default rip-up rounds left one gcell at capacity over the SRAM pins
+    # on the top edge of the south row, which more rounds spread.
+    puts "global route: [overflow_markers] places over, routing again with more rounds"
+    clear_overflow_markers
+    global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+}
 if {[overflow_markers] > 0} {
     puts "ERROR: global route overflows at [overflow_markers] places, see $reports_dir/grt_congestion.rpt"
     exit 1
@@ -100,13 +117,6 @@ estimate_parasitics -global_routing
 report_slack grt_before_repair
 
 # Repair on global routes
-# Clock nets lose any non-default rule first, because repair on a clock net
-# with one stops the router's incremental update (GRT-0183).
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
