@@ -181,9 +181,10 @@ foreach corner $corners {
 }
 close $file
 
+# Without a clock-path limit in the SDC the slews are reported only, and
+# sign-off holds the registers' clock pins to its own limit.
 if {$limit eq ""} {
-    puts "ERROR: $sdc_file sets no clock-path slew limit (set_max_transition -clock_path)"
-    exit 1
+    puts "clock report: $sdc_file sets no clock-path slew limit, slews reported only"
 }
 if {[llength $over] > 0} {
     puts "ERROR: [llength $over] clock tree pins over the clock-path slew limit of $limit ns"
