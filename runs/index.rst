@@ -6,8 +6,7 @@ Every run below used the full RTL at 12.82 ns, the slow corner (ss, 1.60 V,
 instantiated clock gates. Slack at placement is the placer's estimate with
 ideal clocks. The global route trial routes the placed design once, only for
 its congestion and wire figures, and the saved database stays unrouted.
-Hold and DRC counts need the clock tree and detailed routing, which these
-runs did not reach (n/a). Figures that rest on the SRAM macros rest on their
+Hold and DRC counts need the clock tree and detailed routing (n/a before). Figures that rest on the SRAM macros rest on their
 typical-only timing view and are estimates.
 
 .. list-table::
@@ -67,10 +66,29 @@ typical-only timing view and are estimates.
      - 12,889
      - n/a
      - 839,269
+   * - 43.9%, clock tree and global route
+     - 2,500 x 1,563
+     - global route fails (7.2% of the die over)
+     - +1.001 after the tree
+     - 0.000
+     - +0.099 after the tree
+     - over
+     - n/a
+     -
+   * - 21.3%, first full pass
+     - 3,000 x 1,875
+     - GDS and full sign-off
+     - +0.934 (sign-off)
+     - 0.000
+     - +0.034 (fast corner)
+     - 0
+     - 0
+     - 865,090
 
 Records
 -------
 
 The runs that decided something have a record of their own in this folder:
-First synthesis (the count by unit and the choice of ``LANES``) and First
-placement (outline, density by region and congestion).
+First synthesis (the count by unit and the choice of ``LANES``), First
+placement (outline, density by region and congestion) and First full pass
+(routing, GDS and the whole sign-off).
