@@ -333,6 +333,11 @@ which gives 43.9% and keeps every region under 60% after global placement.
    * - macro halo
      - 6 um
 
+Global routing does not yet close on this core: the wiring of the run
+queue and the labeler's alias table crosses the east half faster than the
+tracks allow. The first routed layout was therefore made on 3,000 by
+1,875 um, and the outline is frozen only once that wiring is reduced.
+
 Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
 routed cleanly in earlier sky130 blocks. The block is flat, so no timing
 across a hierarchy is needed.
