@@ -97,8 +97,17 @@ Every other check passed: lock, design, size, bench, coverage, mutants,
 gatesim, structure, equiv, rtl, crossings, placement, macros, grid, routing,
 antenna, power, ir, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and goals. The record check failed only because no
-figures had been recorded. The run was repeated with ``--record``, and
-``runs/signoff.csv`` holds its figures.
+figures had been recorded. The run was repeated with ``--record`` on the same
+layout, gave the same figures, and ended:
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+This is not a sign-off of the block. The layout is on the enlarged core, the
+project's floorplan check fails it on utilization (21.3% against 45%), and
+the correlation tables are not written.
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,10 @@ and the whole sign-off, where every check of the command passed on the
 routed layout. The own checks (floorplan, four-state reset, scan shift,
 clock report) run, each seen to fail on a bad input.
 
-The block is not signed off. Open, each in `signoff/pending`:
+On that layout the sign-off command ended with SIGNOFF PASS (29 checks).
+The block is still not signed off, because the layout is not on the
+specification's outline and not every own check passes. Open, each in
+`signoff/pending`:
 
 - The planned core (2,500 x 1,563 um, 44%) places within the clock but does
   not route: 7.2% of the die is over capacity at global routing. The routed
