@@ -302,10 +302,10 @@ module wcd #(
 
   // Runs
   wire [3:0]  run_valid;
-  wire [56:0] run_entry0;
-  wire [56:0] run_entry1;
-  wire [56:0] run_entry2;
-  wire [56:0] run_entry3;
+  wire [41:0] run_entry0;
+  wire [41:0] run_entry1;
+  wire [41:0] run_entry2;
+  wire [41:0] run_entry3;
 
   wcd_run_builder u_run_builder (
     .clk         (clk),
@@ -324,9 +324,9 @@ module wcd #(
   );
 
   wire        queue_valid;
-  wire [56:0] queue_entry;
+  wire [41:0] queue_entry;
   wire        queue_next_valid;
-  wire [56:0] queue_next_entry;
+  wire [41:0] queue_next_entry;
   wire        queue_pop;
 
   wcd_run_queue u_run_queue (

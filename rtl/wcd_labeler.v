@@ -12,9 +12,9 @@ module wcd_labeler (
   input  wire        rst_n,
 
   input  wire        queue_valid,
-  input  wire [56:0] queue_entry,
+  input  wire [41:0] queue_entry,
   input  wire        queue_next_valid,
-  input  wire [56:0] queue_next_entry,
+  input  wire [41:0] queue_next_entry,
   output wire        queue_pop,
 
   output reg         run_p0_en,
@@ -63,13 +63,12 @@ module wcd_labeler (
   localparam WIDTH  = 8 * WINDOW;
 
   // Queue head fields
-  wire        head_run       = queue_valid & ~queue_entry[56];
-  wire        head_token     = queue_valid & queue_entry[56];
+  wire        head_run       = queue_valid & ~queue_entry[41];
+  wire        head_token     = queue_valid & queue_entry[41];
   wire [15:0] head_intensity = queue_entry[15:0];
-  wire [14:0] head_beam_sum  = queue_entry[30:16];
-  wire [7:0]  head_end       = queue_entry[38:31];
-  wire [7:0]  head_start     = queue_entry[46:39];
-  wire [8:0]  head_line      = queue_entry[55:47];
+  wire [7:0]  head_end       = queue_entry[23:16];
+  wire [7:0]  head_start     = queue_entry[31:24];
+  wire [8:0]  head_line      = queue_entry[40:32];
 
   // Touch tests compare a start less one with an end, which keeps the
   // incrementer off the union path (a start of 0 touches every end).
@@ -104,7 +103,6 @@ module wcd_labeler (
   reg [8:0]  cur_reach;
   reg [7:0]  cur_back;
   reg [15:0] cur_intensity;
-  reg [14:0] cur_beam_sum;
   reg        cur_has_root;
   reg [7:0]  cur_root;
 
@@ -527,7 +525,6 @@ module wcd_labeler (
       cur_reach     <= 9'd0;
       cur_back      <= 8'd0;
       cur_intensity <= 16'd0;
-      cur_beam_sum  <= 15'd0;
       cur_has_root  <= 1'b0;
       cur_root      <= 8'd0;
     end else if (load) begin
@@ -537,7 +534,6 @@ module wcd_labeler (
       cur_reach     <= {1'b0, head_end} + 9'd1;
       cur_back      <= head_back;
       cur_intensity <= head_intensity;
-      cur_beam_sum  <= head_beam_sum;
       if (load_same) begin
         cur_has_root <= last_touch;
         cur_root     <= last_root_next;
@@ -618,6 +614,15 @@ module wcd_labeler (
     end
   end
 
+  // Beam sum of the current run
+  // The sum s + ... + e is formed as (s + e) (e - s + 1) / 2 from the run's
+  // registers instead of being carried through the run queue, which saves
+  // 15 bits in each of its 128 entries. The product is even and at most
+  // 65,280, so bits 15:1 hold the sum exactly.
+  wire [8:0]  run_bound_sum = {1'b0, cur_start} + {1'b0, cur_end};
+  wire [8:0]  run_length    = {1'b0, cur_end} - {1'b0, cur_start} + 9'd1;
+  wire [17:0] run_twice     = run_bound_sum * run_length;
+
   // Broadcast of retired runs
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,7 +643,7 @@ module wcd_labeler (
         label_start     <= cur_start;
         label_end       <= cur_end;
         label_intensity <= cur_intensity;
-        label_beam_sum  <= cur_beam_sum;
+        label_beam_sum  <= run_twice[15:1];
       end
     end
   end

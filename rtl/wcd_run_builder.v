@@ -1,9 +1,9 @@
 // Run builder, which turns the detection flags of each line into run entries.
 // A beat waits one cycle for the first flag of the next beat, and three
-// stages of a segmented prefix sum then give the intensity and beam sum of
-// every run within the beat. A pair of beams holds at most one run end, so
-// the four pairs give up to four runs, which add the part carried from
-// earlier beats and are packed into the low entries in order.
+// stages of a segmented prefix sum then give the intensity of every run
+// within the beat. A pair of beams holds at most one run end, so the four
+// pairs give up to four runs, which add the part carried from earlier beats
+// and are packed into the low entries in order.
 module wcd_run_builder (
   input  wire        clk,
   input  wire        rst_n,
@@ -16,10 +16,10 @@ module wcd_run_builder (
   input  wire [7:0]  cfar_detect,
 
   output reg  [3:0]  run_valid,
-  output reg  [56:0] run_entry0,
-  output reg  [56:0] run_entry1,
-  output reg  [56:0] run_entry2,
-  output reg  [56:0] run_entry3
+  output reg  [41:0] run_entry0,
+  output reg  [41:0] run_entry1,
+  output reg  [41:0] run_entry2,
+  output reg  [41:0] run_entry3
 );
 
   // Beat held for the look-ahead
@@ -64,14 +64,11 @@ module wcd_run_builder (
   // reaches beam 0 links to whatever the previous beat carries.
   wire [7:0]  linked0;
   wire [63:0] sample0;
-  wire [63:0] beam0;
 
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_level0
-      wire [2:0] position = k;
       assign sample0[8*k+7:8*k] = hold_flags[k] ? hold_data[8*k+7:8*k] : 8'd0;
-      assign beam0[8*k+7:8*k]   = hold_flags[k] ? {hold_beat, position} : 8'd0;
       if (k == 0) begin : g_edge
         assign linked0[k] = hold_flags[k];
       end else begin : g_inner
@@ -90,7 +87,6 @@ module wcd_run_builder (
   reg        scan1_open;
   reg [7:0]  scan1_linked;
   reg [71:0] scan1_sample;
-  reg [71:0] scan1_beam;
   reg [23:0] scan1_start;
 
   integer i;
@@ -118,12 +114,10 @@ module wcd_run_builder (
       if (i == 0) begin
         scan1_linked[i]        <= linked0[i];
         scan1_sample[9*i+:9]   <= {1'b0, sample0[8*i+:8]};
-        scan1_beam[9*i+:9]     <= {1'b0, beam0[8*i+:8]};
         scan1_start[3*i+:3]    <= 3'd0;
       end else begin
         scan1_linked[i]        <= linked0[i] & linked0[i-1];
         scan1_sample[9*i+:9]   <= {1'b0, sample0[8*i+:8]} + (linked0[i] ? {1'b0, sample0[8*(i-1)+:8]} : 9'd0);
-        scan1_beam[9*i+:9]     <= {1'b0, beam0[8*i+:8]} + (linked0[i] ? {1'b0, beam0[8*(i-1)+:8]} : 9'd0);
         scan1_start[3*i+:3]    <= linked0[i] ? i[2:0] - 3'd1 : i[2:0];
       end
     end
@@ -139,7 +133,6 @@ module wcd_run_builder (
   reg        scan2_open;
   reg [7:0]  scan2_linked;
   reg [79:0] scan2_sample;
-  reg [79:0] scan2_beam;
   reg [23:0] scan2_start;
 
   always @(posedge clk or negedge rst_n) begin
@@ -165,12 +158,10 @@ module wcd_run_builder (
       if (i < 2) begin
         scan2_linked[i]       <= scan1_linked[i];
         scan2_sample[10*i+:10] <= {1'b0, scan1_sample[9*i+:9]};
-        scan2_beam[10*i+:10]   <= {1'b0, scan1_beam[9*i+:9]};
         scan2_start[3*i+:3]    <= scan1_linked[i] ? 3'd0 : scan1_start[3*i+:3];
       end else begin
         scan2_linked[i]       <= scan1_linked[i] & scan1_linked[i-2];
         scan2_sample[10*i+:10] <= {1'b0, scan1_sample[9*i+:9]} + (scan1_linked[i] ? {1'b0, scan1_sample[9*(i-2)+:9]} : 10'd0);
-        scan2_beam[10*i+:10]   <= {1'b0, scan1_beam[9*i+:9]} + (scan1_linked[i] ? {1'b0, scan1_beam[9*(i-2)+:9]} : 10'd0);
         scan2_start[3*i+:3]    <= scan1_linked[i] ? scan1_start[3*(i-2)+:3] : scan1_start[3*i+:3];
       end
     end
@@ -186,11 +177,9 @@ module wcd_run_builder (
   reg [3:0]  scan3_upper;
   reg [3:0]  scan3_linked;
   reg [43:0] scan3_sample;
-  reg [43:0] scan3_beam;
   reg [11:0] scan3_start;
   reg        scan3_last_linked;
   reg [10:0] scan3_last_sample;
-  reg [10:0] scan3_last_beam;
   reg [2:0]  scan3_last_start;
 
   always @(posedge clk or negedge rst_n) begin
@@ -210,11 +199,9 @@ module wcd_run_builder (
 
   reg [3:0]  select_linked;
   reg [39:0] select_sample;
-  reg [39:0] select_beam;
   reg [11:0] select_start;
   reg [3:0]  below_linked;
   reg [39:0] below_sample;
-  reg [39:0] below_beam;
   reg [11:0] below_start;
 
   // Pair p takes its upper beam if the run ends there
@@ -223,28 +210,23 @@ module wcd_run_builder (
       if (scan2_end[2*i+1]) begin
         select_linked[i]        = scan2_linked[2*i+1];
         select_sample[10*i+:10] = scan2_sample[10*(2*i+1)+:10];
-        select_beam[10*i+:10]   = scan2_beam[10*(2*i+1)+:10];
         select_start[3*i+:3]    = scan2_start[3*(2*i+1)+:3];
       end else begin
         select_linked[i]        = scan2_linked[2*i];
         select_sample[10*i+:10] = scan2_sample[10*(2*i)+:10];
-        select_beam[10*i+:10]   = scan2_beam[10*(2*i)+:10];
         select_start[3*i+:3]    = scan2_start[3*(2*i)+:3];
       end
       if (i < 2) begin
         below_linked[i]        = 1'b1;
         below_sample[10*i+:10] = 10'd0;
-        below_beam[10*i+:10]   = 10'd0;
         below_start[3*i+:3]    = 3'd0;
       end else if (scan2_end[2*i+1]) begin
         below_linked[i]        = scan2_linked[2*i-3];
         below_sample[10*i+:10] = scan2_sample[10*(2*i-3)+:10];
-        below_beam[10*i+:10]   = scan2_beam[10*(2*i-3)+:10];
         below_start[3*i+:3]    = scan2_start[3*(2*i-3)+:3];
       end else begin
         below_linked[i]        = scan2_linked[2*i-4];
         below_sample[10*i+:10] = scan2_sample[10*(2*i-4)+:10];
-        below_beam[10*i+:10]   = scan2_beam[10*(2*i-4)+:10];
         below_start[3*i+:3]    = scan2_start[3*(2*i-4)+:3];
       end
     end
@@ -257,19 +239,16 @@ module wcd_run_builder (
     for (i = 0; i < 4; i = i + 1) begin
       scan3_linked[i]        <= select_linked[i] & below_linked[i];
       scan3_sample[11*i+:11] <= {1'b0, select_sample[10*i+:10]} + (select_linked[i] ? {1'b0, below_sample[10*i+:10]} : 11'd0);
-      scan3_beam[11*i+:11]   <= {1'b0, select_beam[10*i+:10]} + (select_linked[i] ? {1'b0, below_beam[10*i+:10]} : 11'd0);
       scan3_start[3*i+:3]    <= select_linked[i] ? below_start[3*i+:3] : select_start[3*i+:3];
     end
     scan3_last_linked <= scan2_linked[7] & scan2_linked[3];
     scan3_last_sample <= {1'b0, scan2_sample[79:70]} + (scan2_linked[7] ? {1'b0, scan2_sample[39:30]} : 11'd0);
-    scan3_last_beam   <= {1'b0, scan2_beam[79:70]} + (scan2_linked[7] ? {1'b0, scan2_beam[39:30]} : 11'd0);
     scan3_last_start  <= scan2_linked[7] ? scan2_start[11:9] : scan2_start[23:21];
   end
 
   // Part of the open run carried from earlier beats
   reg        carry_open;
   reg [15:0] carry_intensity;
-  reg [14:0] carry_beam_sum;
   reg [7:0]  carry_start;
 
   // Line count of the ping
@@ -279,7 +258,7 @@ module wcd_run_builder (
   wire [8:0] line_number = scan3_first ? line_count : line_current;
 
   // Runs that began in an earlier beat take over the carried part
-  wire [223:0] pair_fields;
+  wire [163:0] pair_fields;
 
   genvar p;
   generate
@@ -287,9 +266,8 @@ module wcd_run_builder (
       wire        reach     = carry_open & scan3_linked[p];
       wire [2:0]  position  = 2*p + {2'd0, scan3_upper[p]};
       wire [15:0] intensity = {5'd0, scan3_sample[11*p+:11]} + (reach ? carry_intensity : 16'd0);
-      wire [14:0] beam_sum  = {4'd0, scan3_beam[11*p+:11]} + (reach ? carry_beam_sum : 15'd0);
       wire [7:0]  first     = reach ? carry_start : {scan3_beat, scan3_start[3*p+:3]};
-      assign pair_fields[56*p+:56] = {line_number, first, scan3_beat, position, beam_sum, intensity};
+      assign pair_fields[41*p+:41] = {line_number, first, scan3_beat, position, intensity};
     end
   endgenerate
 
@@ -299,7 +277,6 @@ module wcd_run_builder (
     if (!rst_n) begin
       carry_open      <= 1'b0;
       carry_intensity <= 16'd0;
-      carry_beam_sum  <= 15'd0;
       carry_start     <= 8'd0;
       line_count      <= 9'd0;
       line_current    <= 9'd0;
@@ -307,7 +284,6 @@ module wcd_run_builder (
       carry_open <= scan3_open;
       if (scan3_open) begin
         carry_intensity <= {5'd0, scan3_last_sample} + (reach_last ? carry_intensity : 16'd0);
-        carry_beam_sum  <= {4'd0, scan3_last_beam} + (reach_last ? carry_beam_sum : 15'd0);
         carry_start     <= reach_last ? carry_start : {scan3_beat, scan3_last_start};
       end
 
@@ -325,7 +301,7 @@ module wcd_run_builder (
   reg         pair_token;
   reg [15:0]  pair_ping;
   reg [3:0]   pair_valid;
-  reg [223:0] pair_entry;
+  reg [163:0] pair_entry;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,18 +319,18 @@ module wcd_run_builder (
   end
 
   // Packing to the low entries
-  wire [55:0] pair0 = pair_entry[55:0];
-  wire [55:0] pair1 = pair_entry[111:56];
-  wire [55:0] pair2 = pair_entry[167:112];
-  wire [55:0] pair3 = pair_entry[223:168];
+  wire [40:0] pair0 = pair_entry[40:0];
+  wire [40:0] pair1 = pair_entry[81:41];
+  wire [40:0] pair2 = pair_entry[122:82];
+  wire [40:0] pair3 = pair_entry[163:123];
 
   wire [1:0] skip1 = {1'b0, pair_valid[0]};
   wire [1:0] skip2 = {1'b0, pair_valid[0]} + {1'b0, pair_valid[1]};
 
-  reg [55:0] packed0;
-  reg [55:0] packed1;
-  reg [55:0] packed2;
-  reg [55:0] packed3;
+  reg [40:0] packed0;
+  reg [40:0] packed1;
+  reg [40:0] packed2;
+  reg [40:0] packed3;
   reg [3:0]  packed_valid;
 
   always @(*) begin
@@ -396,7 +372,7 @@ module wcd_run_builder (
   end
 
   always @(posedge clk) begin
-    run_entry0 <= pair_token ? {1'b1, 40'd0, pair_ping} : {1'b0, packed0};
+    run_entry0 <= pair_token ? {1'b1, 25'd0, pair_ping} : {1'b0, packed0};
     run_entry1 <= {1'b0, packed1};
     run_entry2 <= {1'b0, packed2};
     run_entry3 <= {1'b0, packed3};

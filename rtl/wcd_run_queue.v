@@ -10,14 +10,14 @@ module wcd_run_queue (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire [3:0]  run_valid,
-  input  wire [56:0] run_entry0,
-  input  wire [56:0] run_entry1,
-  input  wire [56:0] run_entry2,
-  input  wire [56:0] run_entry3,
+  input  wire [41:0] run_entry0,
+  input  wire [41:0] run_entry1,
+  input  wire [41:0] run_entry2,
+  input  wire [41:0] run_entry3,
   output wire        queue_valid,
-  output wire [56:0] queue_entry,
+  output wire [41:0] queue_entry,
   output wire        queue_next_valid,
-  output wire [56:0] queue_next_entry,
+  output wire [41:0] queue_next_entry,
   input  wire        queue_pop,
   output reg         err_run_drop,
   output reg  [2:0]  err_run_drop_count
@@ -27,9 +27,9 @@ module wcd_run_queue (
 
   // Output registers
   reg        head_valid;
-  reg [56:0] head_entry;
+  reg [41:0] head_entry;
   reg        next_valid;
-  reg [56:0] next_entry;
+  reg [41:0] next_entry;
 
   // Ring pointers and fill
   reg [6:0]  read_pointer;
@@ -46,7 +46,7 @@ module wcd_run_queue (
   // Admission
   // The limit is checked against the occupancy at the start of the cycle,
   // before this cycle's pop, so that it rests on registers alone.
-  wire is_token = run_valid[0] & run_entry0[56];
+  wire is_token = run_valid[0] & run_entry0[41];
   wire [3:0] accept;
   assign accept[0] = run_valid[0] & (is_token ? (occupancy < 8'd128) : (occupancy < RUN_LIMIT));
   assign accept[1] = run_valid[1] & (occupancy < RUN_LIMIT - 1);
@@ -70,18 +70,18 @@ module wcd_run_queue (
   wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
   wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
 
-  wire [56:0] token_entry = {run_entry0[56:31], drops_counted, run_entry0[15:0]};
-  wire [56:0] write_entry0 = is_token ? token_entry : run_entry0;
+  wire [41:0] token_entry = {run_entry0[41:31], drops_counted, run_entry0[15:0]};
+  wire [41:0] write_entry0 = is_token ? token_entry : run_entry0;
 
   // Output registers after the pop
   wire pop = queue_pop & head_valid;
   wire ring_empty = (ring_count == 8'd0);
   wire kept_head_valid = pop ? next_valid : head_valid;
   wire kept_next_valid = ~pop & next_valid;
-  wire [56:0] kept_head_entry = pop ? next_entry : head_entry;
+  wire [41:0] kept_head_entry = pop ? next_entry : head_entry;
 
   // Ring head, read through a 32-to-1 mux per bank and a 4-to-1 across banks
-  reg [56:0] ring_head;
+  reg [41:0] ring_head;
 
   // Refill
   // Every entry passes through the ring, and the output registers take one
@@ -90,9 +90,9 @@ module wcd_run_queue (
   wire ring_read = ~ring_empty & ~kept_next_valid;
 
   wire        head_valid_next = kept_head_valid | ring_read;
-  wire [56:0] head_entry_next = kept_head_valid ? kept_head_entry : ring_head;
+  wire [41:0] head_entry_next = kept_head_valid ? kept_head_entry : ring_head;
   wire        next_valid_next = kept_next_valid | (kept_head_valid & ring_read);
-  wire [56:0] next_entry_next = kept_next_valid ? next_entry : ring_head;
+  wire [41:0] next_entry_next = kept_next_valid ? next_entry : ring_head;
 
   wire [2:0] ring_writes = accept_total;
 
@@ -101,7 +101,7 @@ module wcd_run_queue (
   // follows from the write pointer alone.
   reg [3:0]   bank_write;
   reg [4:0]   bank_row [0:3];
-  reg [56:0]  bank_data [0:3];
+  reg [41:0]  bank_data [0:3];
   reg [1:0]   bank_offset;
   reg [1:0]   bank_source;
   integer     b;
@@ -123,14 +123,14 @@ module wcd_run_queue (
 
   // Storage
   // Each entry is written rarely and held for long, so each has its own
-  // clock gate instead of a load enable on 57 flops.
-  wire [56:0] storage [0:127];
+  // clock gate instead of a load enable on 42 flops.
+  wire [41:0] storage [0:127];
 
   genvar entry;
   generate
     for (entry = 0; entry < 128; entry = entry + 1) begin : g_entry
       wire       entry_clk;
-      reg [56:0] entry_data;
+      reg [41:0] entry_data;
       localparam integer ROW = entry / 4;
       wire       entry_write = bank_write[entry % 4] & (bank_row[entry % 4] == ROW[4:0]);
 
@@ -210,9 +210,9 @@ module wcd_run_queue (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_entry <= 57'd0;
+      head_entry <= 42'd0;
       next_valid <= 1'b0;
-      next_entry <= 57'd0;
+      next_entry <= 42'd0;
     end else begin
       head_valid <= head_valid_next;
       head_entry <= head_entry_next;

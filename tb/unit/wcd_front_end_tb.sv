@@ -23,7 +23,8 @@ module wcd_front_end_tb;
   bit [63:0] expect_data[$];
   bit [7:0]  expect_detect[$];
   bit [3:0]  expect_error[$];
-  bit [56:0] expect_runs[$];
+  bit [41:0] expect_runs[$];
+  int        expect_beam_sums[$];
 
   int       reset_at;
   int       restart_at;
@@ -133,7 +134,8 @@ module wcd_front_end_tb;
           intensity += masked[j];
           beam_sum += j;
         end
-        expect_runs.push_back({1'b0, 9'(line_number), 8'(i), 8'(e), 15'(beam_sum), 16'(intensity)});
+        expect_runs.push_back({1'b0, 9'(line_number), 8'(i), 8'(e), 16'(intensity)});
+        expect_beam_sums.push_back(beam_sum);
       end
   endfunction
 
@@ -171,8 +173,10 @@ module wcd_front_end_tb;
         min_range = stim_data[n][8:0];
         ping_level = (n + 1 < total) ? stim_level[n+1] : stim_level[n];
         ping_alpha = (n + 1 < total) ? stim_alpha[n+1] : stim_alpha[n];
-        if (n + IN_FLIGHT <= end_cycle)
-          expect_runs.push_back({1'b1, 40'd0, stim_data[n][31:16]});
+        if (n + IN_FLIGHT <= end_cycle) begin
+          expect_runs.push_back({1'b1, 25'd0, stim_data[n][31:16]});
+          expect_beam_sums.push_back(0);
+        end
       end else if (first) begin
         int count = accepted_starts.size();
         open = 1;
@@ -383,10 +387,10 @@ module wcd_front_end_tb;
   wire [63:0] cfar_data;
   wire [7:0]  cfar_detect;
   wire [3:0]  run_valid;
-  wire [56:0] run_entry0;
-  wire [56:0] run_entry1;
-  wire [56:0] run_entry2;
-  wire [56:0] run_entry3;
+  wire [41:0] run_entry0;
+  wire [41:0] run_entry1;
+  wire [41:0] run_entry2;
+  wire [41:0] run_entry3;
 
   wire        sl0_p0_en;
   wire        sl0_p0_we;
@@ -477,7 +481,14 @@ module wcd_front_end_tb;
   int run_index = 0;
   int total;
 
-  task automatic check_run(bit [56:0] entry);
+  // The labeler forms the beam sum from the entry's first and last beam
+  function automatic int beam_sum_of(bit [41:0] entry);
+    int first = entry[31:24];
+    int last = entry[23:16];
+    return (first + last) * (last - first + 1) / 2;
+  endfunction
+
+  task automatic check_run(bit [41:0] entry);
     if (run_index >= expect_runs.size()) begin
       if (errors < 10)
         $display("unexpected run entry %h", entry);
@@ -485,6 +496,10 @@ module wcd_front_end_tb;
     end else if (entry !== expect_runs[run_index]) begin
       if (errors < 10)
         $display("run %0d: got %h expected %h", run_index, entry, expect_runs[run_index]);
+      errors++;
+    end else if (!entry[41] && beam_sum_of(entry) != expect_beam_sums[run_index]) begin
+      if (errors < 10)
+        $display("run %0d: beam sum %0d from first and last beam, expected %0d", run_index, beam_sum_of(entry), expect_beam_sums[run_index]);
       errors++;
     end
     run_index++;
@@ -548,7 +563,7 @@ module wcd_front_end_tb;
         $display("run_valid %b not packed", run_valid);
         errors++;
       end
-      if (run_valid[0] && run_entry0[56] && run_valid != 4'b0001) begin
+      if (run_valid[0] && run_entry0[41] && run_valid != 4'b0001) begin
         $display("token shares its cycle");
         errors++;
       end
@@ -558,7 +573,7 @@ module wcd_front_end_tb;
       if (run_valid[3]) check_run(run_entry3);
       if (run_valid[3])
         four_run_cycles++;
-      if (run_valid[0] && run_entry0[56])
+      if (run_valid[0] && run_entry0[41])
         tokens_seen++;
       else
         runs_seen += $countones(run_valid);

@@ -12,13 +12,13 @@ module wcd_labeler_tb;
 
   // Stimulus
   reg  [3:0]  run_valid;
-  reg  [56:0] run_entry [0:3];
+  reg  [41:0] run_entry [0:3];
 
   // Queue to labeler
   wire        queue_valid;
-  wire [56:0] queue_entry;
+  wire [41:0] queue_entry;
   wire        queue_next_valid;
-  wire [56:0] queue_next_entry;
+  wire [41:0] queue_next_entry;
   wire        queue_pop;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
@@ -616,7 +616,7 @@ module wcd_labeler_tb;
       if (item_next < item_total && item_cycle[item_next] == cycle) begin
         if (item_first[item_next] < 0) begin
           run_valid = 4'b0001;
-          run_entry[0] = {1'b1, 40'd0, 16'(item_ping[item_next])};
+          run_entry[0] = {1'b1, 25'd0, 16'(item_ping[item_next])};
         end else begin
           last_driven_first = item_first[item_next];
           last_driven_count = item_count[item_next];
@@ -624,8 +624,7 @@ module wcd_labeler_tb;
             int r;
             r = item_first[item_next] + k;
             run_valid[k] = 1'b1;
-            run_entry[k] = {1'b0, 9'(run_line[r]), 8'(run_start[r]), 8'(run_end[r]),
-                            15'((run_start[r] + run_end[r]) * (run_end[r] - run_start[r] + 1) / 2), 16'(run_value[r])};
+            run_entry[k] = {1'b0, 9'(run_line[r]), 8'(run_start[r]), 8'(run_end[r]), 16'(run_value[r])};
           end
         end
         item_next++;
@@ -636,7 +635,7 @@ module wcd_labeler_tb;
   // A planned lost ping finds both halves busy when its token starts it
   always @* begin
     half_busy = 2'b00;
-    if (queue_valid && queue_entry[56] && queue_entry[15:0] < ping_count && ping_lost[queue_entry[15:0]])
+    if (queue_valid && queue_entry[41] && queue_entry[15:0] < ping_count && ping_lost[queue_entry[15:0]])
       half_busy = 2'b11;
   end
 
@@ -649,7 +648,7 @@ module wcd_labeler_tb;
     next_cycle = 10;
     run_valid = 4'd0;
     for (int k = 0; k < 4; k++)
-      run_entry[k] = 57'd0;
+      run_entry[k] = 42'd0;
 
     // The review's line pair: region A, plume leg, region inside the plume,
     // plume leg, region B, and below them one run across all five

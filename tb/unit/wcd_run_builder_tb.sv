@@ -14,7 +14,8 @@ module wcd_run_builder_tb;
   bit [63:0] stim_data[$];
   bit [7:0]  stim_detect[$];
 
-  bit [56:0] expect_runs[$];
+  bit [41:0] expect_runs[$];
+  int        expect_beam_sums[$];
   int        line_count = 0;
   int        next_ping = 100;
 
@@ -36,7 +37,8 @@ module wcd_run_builder_tb;
     bit [63:0] data = {$urandom, $urandom};
     data[15:0] = next_ping[15:0];
     push_cycle(1'b0, 1'b0, 1'b0, 1'b1, data, $urandom);
-    expect_runs.push_back({1'b1, 40'd0, data[15:0]});
+    expect_runs.push_back({1'b1, 25'd0, data[15:0]});
+    expect_beam_sums.push_back(0);
     next_ping++;
     line_count = 0;
   endfunction
@@ -78,7 +80,8 @@ module wcd_run_builder_tb;
           intensity += sample[j];
           beam_sum += j;
         end
-        expect_runs.push_back({1'b0, 9'(line_count), 8'(i), 8'(e), 15'(beam_sum), 16'(intensity)});
+        expect_runs.push_back({1'b0, 9'(line_count), 8'(i), 8'(e), 16'(intensity)});
+        expect_beam_sums.push_back(beam_sum);
       end
     if (line_count < 511)
       line_count++;
@@ -123,10 +126,10 @@ module wcd_run_builder_tb;
   reg [7:0]  cfar_detect = 0;
 
   wire [3:0]  run_valid;
-  wire [56:0] run_entry0;
-  wire [56:0] run_entry1;
-  wire [56:0] run_entry2;
-  wire [56:0] run_entry3;
+  wire [41:0] run_entry0;
+  wire [41:0] run_entry1;
+  wire [41:0] run_entry2;
+  wire [41:0] run_entry3;
 
   wcd_run_builder u_dut (
     .clk(clk), .rst_n(rst_n),
@@ -140,7 +143,14 @@ module wcd_run_builder_tb;
   int run_index = 0;
   int counts[5];
 
-  task automatic check_run(bit [56:0] entry);
+  // The labeler forms the beam sum from the entry's first and last beam
+  function automatic int beam_sum_of(bit [41:0] entry);
+    int first = entry[31:24];
+    int last = entry[23:16];
+    return (first + last) * (last - first + 1) / 2;
+  endfunction
+
+  task automatic check_run(bit [41:0] entry);
     if (run_index >= expect_runs.size()) begin
       if (errors < 10)
         $display("unexpected run entry %h", entry);
@@ -148,6 +158,10 @@ module wcd_run_builder_tb;
     end else if (entry !== expect_runs[run_index]) begin
       if (errors < 10)
         $display("run %0d: got %h expected %h", run_index, entry, expect_runs[run_index]);
+      errors++;
+    end else if (!entry[41] && beam_sum_of(entry) != expect_beam_sums[run_index]) begin
+      if (errors < 10)
+        $display("run %0d: beam sum %0d from first and last beam, expected %0d", run_index, beam_sum_of(entry), expect_beam_sums[run_index]);
       errors++;
     end
     run_index++;
@@ -168,7 +182,7 @@ module wcd_run_builder_tb;
         $display("run_valid %b not packed", run_valid);
         errors++;
       end
-      if (run_valid[0] && run_entry0[56] && run_valid !== 4'b0001) begin
+      if (run_valid[0] && run_entry0[41] && run_valid !== 4'b0001) begin
         $display("token shares its cycle");
         errors++;
       end

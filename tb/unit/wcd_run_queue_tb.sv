@@ -6,12 +6,12 @@ module wcd_run_queue_tb;
   always #5 clk = ~clk;
 
   reg  [3:0]  run_valid;
-  reg  [56:0] run_entry [0:3];
+  reg  [41:0] run_entry [0:3];
   reg         queue_pop;
   wire        queue_valid;
-  wire [56:0] queue_entry;
+  wire [41:0] queue_entry;
   wire        queue_next_valid;
-  wire [56:0] queue_next_entry;
+  wire [41:0] queue_next_entry;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -34,7 +34,7 @@ module wcd_run_queue_tb;
   );
 
   // Reference
-  logic [56:0] model [$];
+  logic [41:0] model [$];
   int          model_drops;
   int          last_drops;
   int          failures;
@@ -52,8 +52,8 @@ module wcd_run_queue_tb;
     return ((seed >>> 8) & 32'h7fffff) % limit;
   endfunction
 
-  function automatic logic [56:0] random_run();
-    return {1'b0, 9'(random_below(511)), 8'(random_below(256)), 8'(random_below(256)), 15'(random_below(32768)), 16'(random_below(65536))};
+  function automatic logic [41:0] random_run();
+    return {1'b0, 9'(random_below(511)), 8'(random_below(256)), 8'(random_below(256)), 16'(random_below(65536))};
   endfunction
 
   // Phases: fill hard, drain, and mixed
@@ -118,11 +118,11 @@ module wcd_run_queue_tb;
       if (random_below(100) < fill_percent) begin
         if (random_below(40) == 0) begin
           run_valid = 4'b0001;
-          run_entry[0] = {1'b1, 25'd0, 15'(random_below(32768)), 16'(random_below(65536))};
+          run_entry[0] = {1'b1, 10'd0, 15'(random_below(32768)), 16'(random_below(65536))};
           // A token finds room unless more than four of them arrive while
           // the runs hold the queue at its limit, which legal input never does
           if (occupancy < 128) begin
-            model.push_back({run_entry[0][56:31], 15'(model_drops), run_entry[0][15:0]});
+            model.push_back({run_entry[0][41:31], 15'(model_drops), run_entry[0][15:0]});
             model_drops = 0;
             total_tokens++;
           end else begin
@@ -152,7 +152,7 @@ module wcd_run_queue_tb;
     run_valid = 4'd0;
     queue_pop = 1'b0;
     for (int k = 0; k < 4; k++)
-      run_entry[k] = 57'd0;
+      run_entry[k] = 42'd0;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (60000) @(posedge clk);
