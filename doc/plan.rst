@@ -117,34 +117,53 @@ beats through the sidelobe mask and the CFAR.
 Run entries
 ~~~~~~~~~~~
 
-The run builder hands the run queue up to four 57-bit entries a cycle
+The run builder hands the run queue up to four 42-bit entries a cycle
 (``run_valid[3:0]``, ``run_entry0`` to ``run_entry3``, in raster order). A
 token is always alone in its cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
-     - Run entry
-     - Token entry
-   * - 15:0
+   * - Entry
+     - Bits
+     - Field
+   * - run
+     - 15:0
      - intensity
-     - ping number of the new ping
-   * - 30:16
-     - beam sum
-     - runs dropped by the queue since the previous token (queue fills in)
-   * - 38:31
+   * - run
+     - 23:16
      - last beam ``e``
-     - 0
-   * - 46:39
+   * - run
+     - 31:24
      - first beam ``s``
-     - 0
-   * - 55:47
+   * - run
+     - 40:32
      - line number
+   * - run
+     - 41
      - 0
-   * - 56
+   * - token
+     - 15:0
+     - ping number of the new ping
+   * - token
+     - 30:16
+     - runs dropped by the queue since the previous token (the queue fills
+       this in)
+   * - token
+     - 40:31
      - 0
+   * - token
+     - 41
      - 1
+
+An entry carries no beam sum. The labeler forms it as
+``(s + e) (e - s + 1) / 2`` from the current run's registers, in the cycle
+that loads ``label_beam_sum``. A run over beams 10 to 13 gives
+23 x 4 / 2 = 46, and a run over the whole line gives the largest value,
+32,640. The sum used to travel in the entry, but the first global route of
+the placed block showed the run queue's wiring as the largest load on the
+congested channels, so its 15 bits were taken out of the 128 entries and
+the head and next registers.
 
 The queue drops a run when it holds 124 entries or more, so four entries
 stay free for tokens, which are never dropped. The labeler pops one entry a
@@ -300,13 +319,15 @@ synchronizers are bypassed. In ``func`` both are 0 by case analysis.
 Size and floorplan
 ------------------
 
-The first synthesis of the whole RTL gives 49,255 cells and 713,387 um2 of
+The first synthesis of the whole RTL gave 49,255 cells and 713,387 um2 of
 cells after the scan swap, against the plan's 36,000 cells and 540,000 um2.
 The labeler's alias table (256 labels by 8 bits, each with its own
-comparator) and the run queue (128 entries of 57 bits) make up most of the
-difference. ``LANES`` is 8: four lanes would save about 2,400 cells of the
-CFAR and still leave the block 27% over the planned size, at half the mask
-stream's rate.
+comparator) and the run queue made up most of the difference. With the
+queue's 128 entries at 42 bits instead of 57 (Run entries), synthesis gives
+45,356 cells, of which the run queue takes 9,997 instead of 13,345.
+``LANES`` is 8: four lanes would save about 2,400 cells of the CFAR and
+still leave the block 16% over the planned size, at half the mask stream's
+rate.
 
 The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
