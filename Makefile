@@ -38,11 +38,12 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final pictures equiv early eco clock-report ci signoff clean FORCE
+.PHONY: all kit synth floorplan place cts route finish final pictures equiv early eco clock-report ci signoff clean \
+    fit-rc FORCE
 all: place
 
 # Kit set-up
-KIT_INPUTS = flow/kit/setup.tcl
+KIT_INPUTS = flow/kit/setup.tcl flow/kit/layer_rc_fitted.tcl
 $(STAMPS)/kit.sig: FORCE
 	@$(call signature,$@,PDK_ROOT=$(PDK_ROOT),$(KIT_INPUTS))
 $(STAMPS)/kit.done: $(STAMPS)/kit.sig
@@ -179,6 +180,19 @@ clock-report: $(STAMPS)/eco.done
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$(basename $$sdc .sdc).log; \
 	done
+
+# Layer RC fit, run by hand on a routed build
+# It rewrites flow/kit/layer_rc_fitted.tcl, which is committed and which the
+# kit set-up reads. FIT_LAYOUT names the layout in the file's header.
+FIT_RESULTS ?= $(BUILD)
+FIT_STAGE ?= 6_eco
+FIT_LAYOUT ?= $(FIT_STAGE) of $(FIT_RESULTS)
+fit-rc:
+	mkdir -p $(FIT_RESULTS)/fit_rc $(FIT_RESULTS)/reports
+	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_RESULTS)/reports \
+	    FIT_DIR=$(FIT_RESULTS)/fit_rc FIT_STAGE=$(FIT_STAGE)) 2>&1 | tee $(FIT_RESULTS)/fit_rc/fit_rc.log
+	$(PYTHON) flow/kit/fit_rc.py $(FIT_RESULTS)/fit_rc flow/kit/layer_rc_fitted.tcl \
+	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT))
 
 # Full sign-off
 # The command and the project's own clock reports both run, and either one

@@ -170,63 +170,33 @@ foreach macro $macros {
 }
 
 # Unit RC of each routing layer
-# First guess only: resistance from the technology LEF (sheet resistance over
-# minimum width) and capacitance from the kit's nominal extraction rules for a
-# minimum-width wire over substrate with neighbours one pitch away on both
-# sides. These values are to be fitted to extraction of the routed block.
-set tech [slurp $tech_lef]
-proc lef_layer {tech layer key} {
-    if {![regexp "LAYER $layer\\s*\\n(.*?)\\nEND $layer" $tech -> body]} {
-        error "kit: layer $layer not in the technology LEF"
+# The values are fitted to extraction of a routed block by flow/kit/fit_rc.tcl
+# and flow/kit/fit_rc.py (make fit-rc), which write layer_rc_fitted.tcl.
+# Every layer and cut must have exactly one line there. Clock wires keep
+# the clock layers, met3 and met4.
+set fitted [need [file join $here layer_rc_fitted.tcl]]
+set rc "# Unit RC by layer, written by flow/kit/setup.tcl from flow/kit/layer_rc_fitted.tcl\n"
+set seen {}
+foreach line [split [slurp $fitted] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
     }
-    if {![regexp -line "^\\s*$key\\s+(?:RPERSQ\\s+)?(\[0-9.eE+-\]+)" $body -> value]} {
-        error "kit: $layer has no $key"
+    if {[regexp {^set_layer_rc -(?:layer|via) (\S+) } $line -> name]} {
+        lappend seen $name
+    } elseif {[regexp {^set_wire_rc -signal } $line]} {
+        lappend seen signal
+    } else {
+        puts stderr "kit: cannot read $fitted: $line"
+        exit 1
     }
-    return $value
+    append rc $line \n
 }
-
-set rules [need [file join $openlane rules.openrcx.sky130A.nom.calibre]]
-set rule_text [slurp $rules]
-proc coupling {rule_text index spacing} {
-    if {![regexp "Metal $index OVER 0\\s*\\nDIST count \\d+ width \\S+\\s*\\n(.*?)END DIST" $rule_text -> table]} {
-        error "kit: no table for metal $index over substrate"
+foreach name {li1 met1 met2 met3 met4 met5 mcon via via2 via3 via4 signal} {
+    if {[llength [lsearch -all -exact $seen $name]] != 1} {
+        puts stderr "kit: $fitted must set $name exactly once"
+        exit 1
     }
-    set rows {}
-    foreach line [split [string trim $table] \n] {
-        lassign $line distance couple ground
-        if {$couple > 0} { lappend rows [list $distance $couple $ground] }
-    }
-    set below [lindex $rows 0]
-    foreach row $rows {
-        if {[lindex $row 0] <= $spacing} { set below $row }
-        if {[lindex $row 0] >= $spacing} { set above $row; break }
-    }
-    if {![info exists above]} { set above [lindex $rows end] }
-    lassign $below d0 c0 g0
-    lassign $above d1 c1 g1
-    set share [expr {$d1 == $d0 ? 0.0 : ($spacing - $d0) / ($d1 - $d0)}]
-    set couple [expr {$c0 + $share * ($c1 - $c0)}]
-    set ground [expr {$g0 + $share * ($g1 - $g0)}]
-    return [expr {2.0 * $couple + $ground}]
 }
-
-set rc "# Unit RC by layer, first guess from the kit; to be fitted to extraction\n"
-append rc "# Written by flow/kit/setup.tcl. Units: kohm/um and pF/um, vias kohm.\n"
-set index 1
-foreach layer {li1 met1 met2 met3 met4 met5} {
-    set width [lef_layer $tech $layer WIDTH]
-    set pitch [lindex [regexp -inline -line "PITCH (\[0-9.\]+)" [lindex [regexp -inline "LAYER $layer\\s*\\n.*?\\nEND $layer" $tech] 0]] 1]
-    set sheet [lef_layer $tech $layer RESISTANCE]
-    set resistance [expr {$sheet / $width / 1000.0}]
-    set capacitance [coupling $rule_text $index [expr {$pitch - $width}]]
-    append rc [format "set_layer_rc -layer %-4s -resistance %.4e -capacitance %.4e\n" $layer $resistance $capacitance]
-    incr index
-}
-foreach cut {mcon via via2 via3 via4} {
-    set ohms [lef_layer $tech $cut RESISTANCE]
-    append rc [format "set_layer_rc -via %-5s -resistance %.4e\n" $cut [expr {$ohms / 1000.0}]]
-}
-append rc "set_wire_rc -signal -layers {met2 met3}\n"
 append rc "set_wire_rc -clock -layers {met3 met4}\n"
 spill [file join $out layer_rc.tcl] $rc
 
