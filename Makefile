@@ -39,7 +39,7 @@ if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: all kit synth floorplan place cts route finish final pictures equiv early eco clock-report ci signoff clean \
-    fit-rc FORCE
+    fit-rc correlation correlation-bad FORCE
 all: place
 
 # Kit set-up
@@ -194,13 +194,44 @@ fit-rc:
 	$(PYTHON) flow/kit/fit_rc.py $(FIT_RESULTS)/fit_rc flow/kit/layer_rc_fitted.tcl \
 	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT))
 
+# Delay and slack correlation of a routed build against its sign-off
+# The routed stage is extracted and estimated, the clock-tree and global-route
+# stages are estimated, and the tables go to the build's reports. A limit
+# missed, or a table missing or unread, fails the target.
+CORRELATION_RESULTS ?= $(BUILD)
+CORRELATION_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+CORRELATION_DIR = $(CORRELATION_RESULTS)/correlation
+CORRELATION_STEPS = routed cts grt
+# $(call correlation_data,FOLDER,LAYER_RC): the stage tables
+correlation_data = mkdir -p $(1); \
+    for step in $(CORRELATION_STEPS); do \
+        $(call layout_run,flow/correlation.tcl,RESULTS_DIR=$(CORRELATION_RESULTS) REPORTS_DIR=$(CORRELATION_RESULTS)/reports \
+            CORRELATION_DIR=$(1) CORRELATION_LAYER_RC=$(2) CORRELATION_STEP=$$step) 2>&1 | tee $(1)/$$step.log; \
+    done
+correlation:
+	$(call correlation_data,$(CORRELATION_DIR),$(KIT)/layer_rc.tcl)
+	$(PYTHON) flow/correlation.py $(CORRELATION_DIR) $(CORRELATION_SIGNOFF) $(CORRELATION_RESULTS)/reports
+
+# The same correlation with every unit capacitance of the kit scaled by 1.5,
+# whose delay check must fail
+CORRELATION_BAD = $(CORRELATION_DIR)/bad
+correlation-bad:
+	mkdir -p $(CORRELATION_BAD)
+	awk '{ for (i = 1; i < NF; i++) if ($$i ~ /capacitance$$/) { $$(i + 1) = sprintf("%.4e", 1.5 * $$(i + 1)); scaled++ } print } \
+	    END { if (scaled < 5) exit 1 }' $(KIT)/layer_rc.tcl > $(CORRELATION_BAD)/layer_rc.tcl
+	$(call correlation_data,$(CORRELATION_BAD),$(CORRELATION_BAD)/layer_rc.tcl)
+	! $(PYTHON) flow/correlation.py $(CORRELATION_BAD) $(CORRELATION_SIGNOFF) $(CORRELATION_BAD)/reports
+	grep -Eq '^delay, estimate .* FAIL$$' $(CORRELATION_BAD)/reports/correlation.txt \
+	    || { echo "a scaled layer capacitance was not seen"; exit 1; }
+
 # Full sign-off
-# The command and the project's own clock reports both run, and either one
-# failing fails the target.
+# The command, the project's own clock reports and the correlation all run,
+# and any one failing fails the target.
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
 clean:
