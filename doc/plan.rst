@@ -362,3 +362,78 @@ tracks allow. The first routed layout was therefore made on 3,000 by
 Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
 routed cleanly in earlier sky130 blocks. The block is flat, so no timing
 across a hierarchy is needed.
+
+Wire estimates and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage before detailed routing times its wires from estimates: the
+placement and clock-tree stages from the placement, with ``set_wire_rc``
+values for horizontal and vertical signal wires, and the routing stage from
+the global routes, with ``set_layer_rc`` values for each layer and cut.
+These unit values are fitted to extraction of the routed block. The fit is
+written to ``flow/kit/layer_rc_fitted.tcl`` by ``make fit-rc``, and the kit
+set-up copies it into the kit and fails where it is missing.
+
+We extract the routed layout with the kit's nominal rules, which predicted
+sign-off's slack at the slow corner better than the maximum rules did (run
+record RC fit and correlation). The global-route
+estimate is linear in each layer's values, so the fit runs it once per layer
+with a unit value on that layer alone, which gives every net's length on
+each layer as the estimate sees it. A least-squares fit of each net's
+extracted capacitance and summed resistance against these lengths then
+gives the unit values. Two more runs of the placement estimate, with unit
+values on horizontal and then vertical wires, give the signal wires of the
+placement estimate the same way. Cuts keep the technology LEF's resistance,
+because ``set_layer_rc -via`` also sets the resistance that extraction
+reads, and li1 and met5, which carry no signal routing, keep values from the
+LEF and the rules' table. Because the lengths are the estimate's own, the
+values take in the detours, extra cuts and layer changes of detailed
+routing (the router puts 15% of the wire on met4 where the global routes
+put 10%). They are a model of this block's routing rather than the layers'
+physical values, so met3 comes out at 0.59 ohm/um against 0.16 from its
+sheet resistance, and they are fitted again when the routing changes much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - met1
+     - 1.013
+     - 0.154
+   * - met2
+     - 0.859
+     - 0.136
+   * - met3
+     - 0.592
+     - 0.167
+   * - met4
+     - 0.157
+     - 0.144
+   * - placement estimate, horizontal
+     - 1.107
+     - 0.184
+   * - placement estimate, vertical
+     - 1.174
+     - 0.166
+
+The correlation (``make correlation``, also run by ``make signoff``) holds
+the estimates to extraction and to sign-off on the 500 worst setup
+endpoints of functional mode at the slow corner. The endpoints are taken
+from the routed layout (``6_eco``) extracted with the nominal rules, setup
+and output checks only. For each of their paths, the data path delay (from
+the launching clock edge at the start register's clock pin to the data
+arrival) is timed once on that extraction and once on the global-route
+estimate of the same database with the fitted values, which is what the
+routing stage's repair sees, from the same startpoint. The two must agree
+within 5% of the extracted delay. For the same endpoints, the slack after
+the clock tree (``4_cts``, placement estimate, propagated clocks) and after
+global routing (``5_1_grt``, global-route estimate) must each be within
+0.3 ns of the sign-off slack in functional mode at ss_100C_1v60, as the
+sign-off run reports it. The tables go to the build's reports
+(``correlation_delay.csv``, ``correlation_slack.csv`` and the summary
+``correlation.txt``). A limit missed, or a table or endpoint that is missing
+or cannot be read, fails the target. ``make correlation-bad`` runs the same
+check with every unit capacitance scaled by 1.5 and passes only when the
+delay check fails.

@@ -1,0 +1,139 @@
+RC fit and correlation
+======================
+
+The unit R and C of each layer were fitted to extraction of a routed block
+for the first time, and the delay and slack correlation ran against a full
+sign-off. Every figure here comes from the first routed layout on the
+enlarged core of 3,000 by 1,875 um (First full pass), made with
+
+::
+
+    make final NUM_CORES=8 CORE_WIDTH=3000 CORE_HEIGHT=1875 \
+        "GRT_ADJUST=met1 0.05 met2 0 met3-met4 0"
+
+and from the sign-off run on its ``6_eco`` layout. The fit, the correlation
+and its bad-input run were run on a copy of that build with 4 threads
+(``make fit-rc``, ``make correlation``, ``make correlation-bad``, with
+``FIT_RESULTS``, ``CORRELATION_RESULTS``, ``CORRELATION_SIGNOFF`` and ``KIT``
+pointing at the copy). The layout was not built again with the fitted values.
+
+Fit
+---
+
+The kit's first guess took each layer's capacitance from the rules' table for
+a minimum-width wire between two neighbours. On the routed block that put
+22% more wire capacitance into the global-route estimate than extraction at
+the nominal rules found, and the estimated delay of the 500 worst setup
+paths came out up to 14% long. From the fit report:
+
+::
+
+    layer  length_share kit_ohm_um fit_ohm_um  kit_fF_um  fit_fF_um
+    met1          0.306     0.8929     1.0125     0.2010     0.1544
+    met2          0.331     0.8929     0.8589     0.1572     0.1364
+    met3          0.267     0.1567     0.5922     0.2141     0.1669
+    met4          0.097     0.1567     0.1570     0.1651     0.1441
+    extracted: total 808.6 pF, 7.598 Mohm
+    kit: total 986.2 pF, 6.854 Mohm; C error of 11261 nets over 20 fF mean +0.230 sd 0.151; ...
+    fit: total 797.3 pF, 7.505 Mohm; C error of 11261 nets over 20 fF mean -0.005 sd 0.114; ...
+    placement estimate of 67996 signal nets: horizontal 1.1072 ohm/um 0.1845 fF/um,
+        vertical 1.1742 ohm/um 0.1659 fF/um; C error of nets over 20 fF mean -0.020 sd 0.163
+
+The signal wires of the placement estimate no longer take the met2 and met3
+values. Those left the clock-tree slack 0.22 ns optimistic on average when
+the placement estimate timed the final netlist, because a placed net's
+routed wire is longer than its Steiner tree. The fitted horizontal and
+vertical values take that in, and the same timing is then 0.09 ns
+optimistic on average. Clock wires keep met3 and met4.
+
+Two other fits were tried on the same layout: one to extraction at the
+maximum rules, and one to sign-off's own extraction at the slow corner. Both
+left global-route slack pessimistic against sign-off (by 0.13 and 0.11 ns on
+average, 36 and 44 endpoints over 0.3 ns), so the nominal fit stands.
+
+Correlation
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (limit)
+     - First guess: over, worst, mean
+     - Fitted: over, worst, mean
+   * - delay, global-route estimate against extraction (5%)
+     - 55 of 500, +14.2%, +2.35%
+     - 0 of 500, -2.46%, -0.20%
+   * - slack after the clock tree against sign-off (0.3 ns)
+     - 138 of 500, -1.157 ns, -0.079 ns
+     - 135 of 500, -1.098 ns, -0.034 ns
+   * - slack after global routing against sign-off (0.3 ns)
+     - 142 of 500, -0.698 ns, -0.239 ns
+     - 5 of 500, +0.434 ns, +0.006 ns
+
+The 500 endpoints have 0.96 to 2.44 ns of slack at the nominal rules. With
+every unit capacitance scaled by 1.5, ``make correlation-bad`` saw the delay
+check fail as it must:
+
+::
+
+    delay, estimate        500  +21.995   +5.329    5.329   187  5 %     FAIL
+
+The delay limit is met. Both slack limits are missed, so the correlation
+stays open.
+
+Slack after the clock tree
+--------------------------
+
+Most of the clock-tree misses are not an estimate error. The repair on global
+routes sized 1,714 cells (1,393 of them up), most on paths that already met,
+and so moved these endpoints' slack after the clock tree was timed. Lane 4's
+``detect`` flop, for example, has 0.657 ns at the clock tree and 1.597 ns at
+sign-off. Between the two, six full adders of its carry chain went from fa_1
+to fa_2, and its first gate from and2_1 to and2_4. Timed on
+the final netlist with the same placement estimate, only 17 endpoints are
+over (worst +0.400 ns, mean +0.086 ns), so the estimate alone accounts for a
+small part. Of the 135 misses, 88 are on the pessimistic side.
+
+The fix is in the flow rather than in the wire values. Either the repair on
+global routes must leave paths that meet as they are, or the clock-tree
+stage must size them as that repair would.
+
+Slack after global routing
+--------------------------
+
+The five misses are the run queue's ``head_entry[33]``, ``head_entry[37]``,
+``head_entry[38]``, ``next_entry[37]`` and ``next_entry[38]``. Their paths
+start at ``read_pointer[3]`` and go through the read pointer's decode, an
+inv_12 and nine buffers and inverters in a row with 0.04 to 0.14 pF on each
+net. These are the most heavily wired paths of the set. The estimate is
+already about 2% short of their extracted delay at the nominal rules (the
+five worst delay errors of the table are all on this decode), and sign-off
+extracts them at the maximum rules with about 10% more capacitance on those
+nets. Timed with sign-off's own parasitics, ``next_entry[37]`` reads
+
+::
+
+     8    0.142    0.174    0.260    6.672 v _052740_/Y (sky130_fd_sc_hd__inv_12)
+     ...
+                                    13.948   data arrival time
+                                     2.148   slack (MET)
+
+where global routing gives 13.445 ns and 2.582 ns. Over all 500 endpoints
+the global-route error averages +0.006 ns, so the fit has no bias. The
+misses are the nets with the most wire, where the difference between the
+nominal and the maximum rules shows.
+
+What failed or went unchecked
+-----------------------------
+
+- Slack after the clock tree misses on 135 of 500 endpoints and slack after
+  global routing on 5. The correlation is not met.
+- The flow has not been run with the fitted values. Its setup and hold
+  margins were set while the estimates carried about 22% more wire
+  capacitance, so the next full run will show the stages with less margin
+  than before.
+- Only setup at the slow corner is correlated. Hold at the fast corner is
+  not.
+- The flow's extraction and sign-off's differ for the same rules: 809
+  against 781 pF of wire at the nominal rules, and 905 against 854 pF at
+  the maximum ones.
