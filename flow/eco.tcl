@@ -130,7 +130,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 foreach name $locked {
     set inst [$block findInst $name]
