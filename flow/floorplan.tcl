@@ -103,8 +103,13 @@ proc row_height_of {row} {
 }
 
 # Outer rows spread their three macros with equal gaps. The middle row puts
-# SL1 one gap east of SL0 and LBL_RUN against the east strip, and the space
-# between them is the pocket for the run queue and labeler.
+# SL1 close east of SL0 and LBL_RUN against the east strip, and the space
+# between them is the pocket for the run queue and labeler. With SL1 a full
+# row gap east of SL0, the queue and labeler did not fit the pocket and
+# spilled into the inner channels, which then overflowed at global route.
+# The 100 um gap still leaves room for the read address pins of SL0 and the
+# vertical wires between the channels, where 60 um overflowed.
+set sidelobe_gap 100.0
 set outer_widths [row_widths $north_row]
 set row_gap [expr {($core_width - 2 * $edge_strip - [tcl::mathop::+ {*}$outer_widths]) / 2.0}]
 set middle_widths [row_widths $middle_row]
@@ -113,7 +118,7 @@ set outer_x [list $x0 \
     [expr {$x0 + [lindex $outer_widths 0] + $row_gap}] \
     [expr {$core_margin_x + $core_width - $edge_strip - [lindex $outer_widths 2]}]]
 set middle_x [list $x0 \
-    [expr {$x0 + [lindex $middle_widths 0] + $row_gap}] \
+    [expr {$x0 + [lindex $middle_widths 0] + $sidelobe_gap}] \
     [expr {$core_margin_x + $core_width - $edge_strip - [lindex $middle_widths 2]}]]
 
 # The two inner channels share what the rows and edge channels leave
