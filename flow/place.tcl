@@ -130,9 +130,9 @@ puts [exec cat $reports_dir/place_density.txt]
 # Global route trial
 # Only for the congestion figures; the saved database stays unrouted.
 if {[env_or ROUTE_TRIAL 1]} {
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3-met4 0.1
+    foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
+        set_global_routing_layer_adjustment $layers $share
+    }
     global_route -verbose -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3

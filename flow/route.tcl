@@ -84,9 +84,11 @@ proc clear_overflow_markers {} {
 }
 
 # Global route
-# The adjustments hold back room on met1 and met2 for pin access, where the
-# detailed router needs it most, and match the placement's route trial. The
-# route must end with no overflow against the adjusted capacity.
+# The global route sees every track (no layer adjustment, the same as the
+# placement's route trial) and must end with no overflow. Holding back 45% of
+# met1 and 35% of met2 for pin access cost the block its outline, while the
+# detailed router cleaned layouts that the global route had left a few
+# tracks over in one pass (runs/, Outline and routing).
 # Clock nets lose the tree's non-default rule before routing. Repair on a
 # clock net with one stops the router's incremental update (GRT-0183), and
 # the doubled spacing of seven clock nets filled the one gcell that kept
@@ -97,11 +99,13 @@ foreach net [$block getNets] {
     }
 }
 
-foreach {layers share} [env_or GRT_ADJUST {met1 0.45 met2 0.35 met3-met4 0.1}] {
+foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
     set_global_routing_layer_adjustment $layers $share
 }
+# The first route may end with overflow, which the router would otherwise
+# stop on before the second route with more rip-up rounds could spread it.
 clear_overflow_markers
-global_route -verbose -congestion_report_file $reports_dir/grt_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt
 if {[overflow_markers] > 0} {
     # The default rip-up rounds left one gcell at capacity over the SRAM pins
     # on the top edge of the south row, which more rounds spread.
