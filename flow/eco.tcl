@@ -107,86 +107,115 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set instances_before [dict create]
-foreach inst [$block getInsts] {
-    dict set instances_before [$inst getName] [instance_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
-    }
-}
 
-# Edits
-# Standing cells are locked while the new and resized ones are legalized,
-# so that only these move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
+# Rounds
+# A round repairs what the last extraction shows, routes the touched nets
+# again and extracts the result. A rerouted net can come out far longer than
+# its global route (one buffer's net in a crowded channel end took 0.52 pF),
+# so another round runs while a limit or a slack is still missed.
+set changed_total 0
+set touched_total 0
+for {set eco_round 1} {$eco_round <= 3} {incr eco_round} {
+    set instances_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances_before [$inst getName] [instance_state $inst]
     }
-}
-global_route -start_incremental
-repair_design
-set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
+        }
     }
-}
-detailed_placement
-check_placement -verbose
 
-# Touched nets
-# A net is touched if its pins changed, or if one of its cells was added,
-# resized or moved. Its old wires go, and the router routes it anew.
-set changed_instances [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
-        dict set changed_instances $name 1
+    # Edits
+    # Standing cells are locked while the new and resized ones are legalized,
+    # so that only these move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
     }
-}
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    global_route -start_incremental
+    repair_design
+    set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-    set name [$net getName]
-    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$redo} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
-                set redo 1
-                break
+    detailed_placement
+    check_placement -verbose
+
+    # Touched nets
+    # A net is touched if its pins changed, or if one of its cells was added,
+    # resized or moved. Its old wires go, and the router routes it anew.
+    set changed_instances [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
+            dict set changed_instances $name 1
+        }
+    }
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        if {!$redo} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+                    set redo 1
+                    break
+                }
             }
         }
-    }
-    if {$redo} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$redo} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
         }
-        incr touched
     }
-}
-puts "eco: [dict size $changed_instances] cells added, resized or moved, $touched nets to route again"
-global_route -end_incremental
+    puts "eco: [dict size $changed_instances] cells added, resized or moved, $touched nets to route again"
+    global_route -end_incremental
 
-# Route
-# Rerouted long nets can break antenna rules again, so antenna repair with
-# the routing stage's margin and jumpers only, and detailed routing, run at
-# least once more and repeat while a violation is left.
-detailed_route -output_drc $reports_dir/${output}_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
-    repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
+    # Route
+    # Rerouted long nets can break antenna rules again, so antenna repair with
+    # the routing stage's margin and jumpers only, and detailed routing, run at
+    # least once more and repeat while a violation is left.
     detailed_route -output_drc $reports_dir/${output}_drc.rpt \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
+        repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
+        detailed_route -output_drc $reports_dir/${output}_drc.rpt \
+            -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    }
+
+    # Extraction for the next round and the reports
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $results_dir/${output}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results_dir/${output}_$corner.spef
+        read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
+    }
+    set changed_total [expr {$changed_total + [dict size $changed_instances]}]
+    set touched_total [expr {$touched_total + $touched}]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco round %d: %d limit violations, setup %.3f ns, hold %.3f ns" $eco_round $limits $setup $hold]
+    if {($limits == 0 && $setup >= 0 && $hold >= 0) || [dict size $changed_instances] == 0} {
+        break
+    }
 }
 filler_placement $kit_fill_cells
 global_connect
@@ -199,18 +228,11 @@ set file [open $reports_dir/${output}_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 set antenna_count [check_antennas]
-foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $results_dir/${output}_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/${output}_$corner.spef
-    read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
-}
 report_slack $output
 set report [open $reports_dir/$output.txt a]
-puts $report "cells_changed [dict size $changed_instances]"
-puts $report "nets_rerouted $touched"
+puts $report "eco_rounds [expr {min($eco_round, 3)}]"
+puts $report "cells_changed $changed_total"
+puts $report "nets_rerouted $touched_total"
 puts $report "drc_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
 close $report
