@@ -225,13 +225,19 @@ correlation-bad:
 	    || { echo "a scaled layer capacitance was not seen"; exit 1; }
 
 # Full sign-off
-# The command, the project's own clock reports and the correlation all run,
-# and any one failing fails the target.
+# The command and the project's own checks all run: clock reports,
+# correlation, the floorplan check, the four-state reset check and the scan
+# shift check of the final netlist. Any one failing fails the target.
+# SIGNOFF_ARGS passes options such as --record to the command.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-xreset || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
 	exit $$status
 
 clean:
