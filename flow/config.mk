@@ -5,13 +5,15 @@ DESIGN_NAME = wcd
 NUM_CORES = 4
 
 # Floorplan
-# The outline of the frozen RTL: 636,078 um2 of cells after the scan swap at
-# 45% of the core less the macros, at 1.6 to 1 (the plan, Size and
-# floorplan). Global routing on it still ends one gcell edge over, so the
-# routed layout is made on 2,544 x 1,590 um (36%) with the make command of
-# the run record Outline and routing.
-CORE_WIDTH = 2431
-CORE_HEIGHT = 1519
+# The frozen RTL has 635,886 um2 of cells after the scan swap. At 45% of the
+# core less the macros that is 2,431 x 1,519 um, but there the pocket and the
+# north edge channel reach 65% and 62% at global placement, over the 60% that
+# the plan allows. 2,464 x 1,540 um (42.0%) keeps every region under 60%.
+# Global routing closes only at 36% so far, so the routed layout is made on
+# 2,544 x 1,590 um with the make command of the run record Outline and
+# routing (the plan, Size and floorplan).
+CORE_WIDTH = 2464
+CORE_HEIGHT = 1540
 
 # Placement
 # No region may pass 60% before taps, the clock tree and repair are added.
