@@ -324,40 +324,63 @@ cells after the scan swap, against the plan's 36,000 cells and 540,000 um2.
 The labeler's alias table (256 labels by 8 bits, each with its own
 comparator) and the run queue made up most of the difference. With the
 queue's 128 entries at 42 bits instead of 57 (Run entries), synthesis gives
-45,356 cells, of which the run queue takes 9,997 instead of 13,345.
+45,390 cells, of which the run queue takes 10,005 instead of 13,345.
 ``LANES`` is 8: four lanes would save about 2,400 cells of the CFAR and
 still leave the block 16% over the planned size, at half the mask stream's
 rate.
 
 The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
-macros. At 45% the core would be 2,480 by 1,550 um, but the timing-driven
-repair of global placement adds about 14% of cell area and took the pocket
-and the edge channels over 60%. So the core is 2,500 by 1,563 um (1.6 to 1),
-which gives 43.9% and keeps every region under 60% after global placement.
+macros.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at 45,390 cells, with 635,886 um2 of standard cells at the
+floorplan. At 45% and 1.6 to 1 that gives a core of 2,431 by 1,519 um, and
+with the 10 um margin a die of 2,451 by 1,539 um. From here an RTL change
+needs a reason from a report, a review or a failing test.
+
+That outline does not hold the plan's other floorplan rules yet. At global
+placement the pocket reaches 65% and the north edge channel 62%, over the
+60% that leaves room for taps, the tree and repair, and global routing ends
+one gcell edge over. The flow's settings therefore hold 2,464 by 1,540 um
+(42.0%), where every region stays under 60% with room to spare (at 43.1% the
+pocket came to 59.9%), and CI places and checks it. Global routing closes at
+36.1%, so the routed and signed-off layout is made on 2,544 by 1,590 um
+until a smaller core routes (run record Outline and routing).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - core
-     - 2,500 x 1,563 um
+   * - core at 45%
+     - 2,431 x 1,519 um
+   * - core of the flow's settings (42.0%)
+     - 2,464 x 1,540 um
+   * - core of the routed layout (36.1%)
+     - 2,544 x 1,590 um
    * - west and east strips
      - 35 um
    * - north and south edge channels
      - 55 um
-   * - gaps between macros in a row
-     - 180 um
+   * - gap between SL0 and SL1
+     - 100 um
+   * - gaps between macros in the outer rows
+     - 156 um at 45%, 212 um routed
    * - inner channels
-     - about 104 um
+     - 89 um at 45%, 124 um routed
    * - macro halo
      - 6 um
 
-Global routing does not yet close on this core: the wiring of the run
-queue and the labeler's alias table crosses the east half faster than the
-tracks allow. The first routed layout was therefore made on 3,000 by
-1,875 um, and the outline is frozen only once that wiring is reduced.
+SL1 sits 100 um east of SL0 instead of a full row gap. With the full gap the
+run queue and the labeler did not fit the pocket between SL1 and LBL_RUN and
+spread into the inner channels, which then overflowed where all three rows
+are macros. Global routing uses every track (no layer adjustment), because
+the detailed router cleared layouts that the global route had left a few
+tracks over, and holding back half of met1 and a third of met2 cost the
+block its outline.
 
 Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
 routed cleanly in earlier sky130 blocks. The block is flat, so no timing
