@@ -123,15 +123,44 @@ the global-route error averages +0.006 ns, so the fit has no bias. The
 misses are the nets with the most wire, where the difference between the
 nominal and the maximum rules shows.
 
+On the routed layout of 36.1%
+-----------------------------
+
+The flow then ran with the fitted values, with setup repair on global
+routes limited to failing paths, and the correlation ran again after the
+whole sign-off of the routed layout on 2,544 by 1,590 um (run record
+Outline and routing).
+
+::
+
+    check                count    worst     mean mean_abs  over  limit   verdict
+    delay, estimate        500  +12.014   +0.258    0.670     3  5 %     FAIL
+    slack, clock tree      500   +0.858   +0.219    0.244   183  0.3 ns  FAIL
+    slack, global route    500   -1.238   +0.023    0.094    26  0.3 ns  FAIL
+
+The three delay misses are two write data bits into RGN1 (+9.1% and
++12.0%) and ``region_ready`` into the close engine (+9.1%). On this layout
+the global routes of the crowded channel ends carry detours that the
+detailed router did not take, and those nets come out shorter once routed.
+The same detours make global-route slack up to 1.24 ns pessimistic, mostly
+on run queue and labeler endpoints. After the tree the estimate is 0.22 ns
+optimistic on average, most of all in the close engine and the CFAR, whose
+wires run along the channels.
+
+Refitted to this layout's extraction, the unit values moved by up to 20%
+(met3 resistance 0.59 to 0.69 ohm/um, placement estimate 0.184 to
+0.211 fF/um horizontally). Timed again with those values on the same stage
+databases, post-tree misses fell to 83 and global-route misses rose to 40,
+and the delay check still missed 4 paths. The refit is therefore not taken
+into the kit, and the correlation stays open with the figures above.
+
 What failed or went unchecked
 -----------------------------
 
-- Slack after the clock tree misses on 135 of 500 endpoints and slack after
-  global routing on 5. The correlation is not met.
-- The flow has not been run with the fitted values. Its setup and hold
-  margins were set while the estimates carried about 22% more wire
-  capacitance, so the next full run will show the stages with less margin
-  than before.
+- On the first layout, slack after the clock tree missed on 135 of 500
+  endpoints and slack after global routing on 5. On the routed layout of
+  36.1% the misses are 183 and 26, with 3 delay misses. The correlation is
+  not met.
 - Only setup at the slow corner is correlated. Hold at the fast corner is
   not.
 - The flow's extraction and sign-off's differ for the same rules: 809

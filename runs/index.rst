@@ -57,7 +57,7 @@ typical-only timing view and are estimates.
      - not read
      - n/a
      - about 839,000
-   * - 43.9% (current)
+   * - 43.9%
      - 2,500 x 1,563
      - placement, route trial
      - +0.010 (trial -0.780)
@@ -84,6 +84,42 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 865,090
+   * - 45.1%, 42-bit run entries, no layer adjustment
+     - 2,431 x 1,519
+     - global route one gcell edge over
+     - +0.571 after the tree
+     - 0.000
+     - +0.100 after the tree
+     - 3 tracks
+     - n/a
+     - 781,051 after the tree
+   * - 42.0%, the flow's outline
+     - 2,464 x 1,540
+     - global route, setup under the floor after repair
+     - -1.033 on global routes
+     - -3.756
+     - +0.052
+     - 0 after a full route
+     - n/a
+     - 771,570 after the tree
+   * - 40.1%
+     - 2,488 x 1,555
+     - ECO (one slew miss left)
+     - +0.254 (ECO, extracted)
+     - 0.000
+     - +0.034
+     - 0
+     - 0
+     - 785,561
+   * - 36.1%, routed layout
+     - 2,544 x 1,590
+     - GDS and full sign-off
+     - +0.413 (sign-off)
+     - 0.000
+     - +0.033 (fast corner)
+     - 0
+     - 0
+     - 754,367
 
 Records
 -------
@@ -91,4 +127,7 @@ Records
 The runs that decided something have a record of their own in this folder:
 First synthesis (the count by unit and the choice of ``LANES``), First
 placement (outline, density by region and congestion) and First full pass
-(routing, GDS and the whole sign-off).
+(routing, GDS and the whole sign-off), RC fit and correlation, and Outline
+and routing (the narrowed run queue, the floorplan and routing changes, the
+search for the smallest core that routes and the sign-off of the routed
+layout).
