@@ -9,63 +9,74 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/6_eco.png)
+![routed layout](runs/routed_layout.png)
 
-The picture is the first routed layout, made on an enlarged core to run
-every check (runs/, First full pass).
+The picture is the routed layout on 2,544 x 1,590 um, where the block
+routes and passes the sign-off command (runs/, Outline and routing).
 
 ## Targets and results
 
-Placement figures are from commit 3f148e7 (CI and `make place`); the routed
-layout and the sign-off figures are from commit 6da9ad7 with the make command
-given in runs/, First full pass. Later commits change only documents and
-records.
+The routed layout and its sign-off figures are from commit aa81629, built
+with `make final NUM_CORES=4 CORE_WIDTH=2544 CORE_HEIGHT=1590` and checked
+with `make signoff` on the same settings and `SIGNOFF_ARGS=--record`. The
+placement and CI figures of the flow's own outline are from commit d481587.
+Later commits change only documents and records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.934 ns, extracted, routed layout; +0.010 ns at placement on the planned core | sign-off; placement |
-| hold | at ff, 50 ps uncertainty | +0.034 ns | sign-off |
-| shift mode | 50 ns | +22.2 ns setup, +0.034 ns hold | sign-off |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.413 ns, extracted | sign-off |
+| hold | at ff, 50 ps uncertainty | +0.033 ns | sign-off |
+| shift mode | 50 ns | +21.6 ns setup, +0.033 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | bench run `workload` |
-| cells | ceiling 74,000 (planned about 37,000) | 49,246 synthesized | sign-off `size` |
-| utilization | 45% | 43.9% on the planned 2,500 x 1,563 um core, which does not route yet; 21.3% on the routed 3,000 x 1,875 um layout | floorplan check |
-| static IR drop | 2% per rail, 6 mW per macro | 0.38% (6.9 mV) | sign-off `ir` |
+| cells | ceiling 74,000 (planned about 37,000) | 45,390 synthesized | sign-off `size` |
+| utilization | 45% | 36.1% on the routed layout; the 45% outline (2,431 x 1,519 um) does not route yet | floorplan check |
+| static IR drop | 2% per rail, 6 mW per macro | 0.34% (6.1 mV) | sign-off `ir` |
 | routing layers | signals met1 to met4, supply met5 | as required, 0 DRC, LVS clean | sign-off |
 | testbench | every run passes | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesis and RTL | proved, 33 RTL points by random cycles | sign-off `equiv`, `rtl` |
-| clock slew at registers | 150 ps at typical | 103 ps | sign-off `clocks` |
-| delay correlation | within 5% of extracted | not done | |
-| slack prediction | within 0.3 ns of sign-off | not done | |
+| equivalence | final netlist equal to synthesis and RTL | proved, 42 RTL points of the beam-sum multiply by random cycles | sign-off `equiv`, `rtl` |
+| clock slew at registers | 150 ps at typical | 129 ps | sign-off `clocks` |
+| delay correlation | within 5% of extracted | 497 of 500 paths, worst +12.0% | correlation |
+| slack prediction | within 0.3 ns of sign-off | after the tree 317 of 500 endpoints, after global route 474 of 500 | correlation |
 
 ## What is closed and what is open
 
 Closed: the specification and plan in `doc/`, a reference model with its
-labeling checked against a flood fill, the full RTL, a testbench whose
-twelve runs pass with coverage and mutants over their bars, the constraints
-of both modes, synthesis, the floorplan with macros and pins placed from the
-data flow, the power grid, scan swap and stitching, placement within the
-clock, and a first pass through the clock tree, routing, an ECO round, GDS
-and the whole sign-off, where every check of the command passed on the
-routed layout. The own checks (floorplan, four-state reset, scan shift,
-clock report) run, each seen to fail on a bad input.
+labeling checked against a flood fill, the full RTL, now frozen, a testbench
+whose twelve runs pass with coverage and mutants over their bars, the
+constraints of both modes, synthesis, the floorplan with macros and pins
+placed from the data flow, the power grid, scan swap and stitching,
+placement, the clock tree, routing, a scripted ECO stage, GDS, the layer RC
+fit and the correlation tables, and the whole sign-off, in which every check
+of the command passed on the routed layout. The own checks (floorplan,
+four-state reset, scan shift, clock report, correlation) run in
+`make signoff`, each seen to fail on a bad input.
 
-On that layout the sign-off command ended with SIGNOFF PASS (29 checks).
-The block is still not signed off, because the layout is not on the
-specification's outline and not every own check passes. Open, each in
-`signoff/pending`:
+RTL freeze: 45,390 cells and 635,886 um2 of standard cells at the floorplan.
+At the specification's 45% and 1.6 to 1 that is a core of 2,431 x 1,519 um
+(die 2,451 x 1,539 um). The flow's settings hold 2,464 x 1,540 um (42%),
+where every region stays under the plan's 60% at placement.
 
-- The planned core (2,500 x 1,563 um, 44%) places within the clock but does
-  not route: 7.2% of the die is over capacity at global routing. The routed
-  layout is on 3,000 x 1,875 um (21%), which the floorplan check fails
-  against the specification's 45%. The wiring of the run queue and of the
-  labeler's alias table is the cause to work on, and the RTL is not frozen
-  until it is reduced.
-- Size: 49,246 cells against the planned 37,000, mostly the labeler's alias
-  table and the run queue (runs/). `LANES` stays at 8.
-- The per-layer RC fit and the correlation tables are not written.
+The block is not signed off. Open, each in `signoff/pending`:
+
+- Outline. Global routing does not close at the 45% outline (one gcell edge
+  over, in the inner channel under SL1) nor at 38 to 44%, so the routed
+  layout is on 2,544 x 1,590 um (36.1%), which the floorplan check fails on
+  utilization. runs/, Outline and routing, gives the cause, the changes that
+  were kept and those that failed.
+- Correlation. The layer RC fit of the first routed layout holds delay within
+  5% on 497 of the 500 worst setup paths, but post-tree slack is 0.22 ns
+  optimistic on average (183 endpoints over 0.3 ns) and global routes detour
+  round the crowded channel ends (26 endpoints over, worst -1.24 ns on the
+  write data of RGN1). A refit on the routed layout brought post-tree misses
+  to 83 and left global-route misses at 40, so it is not taken (runs/, RC
+  fit and correlation).
+- Size: 45,390 cells against the planned 37,000, mostly the labeler's alias
+  table. `LANES` stays at 8.
+- The narrowed run queue entry and the new place of SL1 have not had a
+  review of their own.
 - Adversarial line pairs can cost the labeler more than 128 cycles each
   (136 is the largest the reference model found), so a long stream of them
   can fill the run queue, whose drops are counted. The legal patterns of the
@@ -88,7 +99,10 @@ each one runs. Open tools draw the pictures and merge the GDS.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
   `make finish` and `make final` build the stages into `build/wcd`. A stage
   is redone when the content of its inputs changes.
-- `make signoff` runs the whole sign-off and the clock reports.
+- `make signoff` runs the whole sign-off and then every own check: the clock
+  reports, the correlation, the floorplan check, the four-state reset check
+  and the scan shift check of the final netlist. `SIGNOFF_ARGS` passes
+  options such as `--record` to the command.
 
 ## Layout of the repository
 
