@@ -39,7 +39,7 @@ Later commits change only documents and records.
 | equivalence | final netlist equal to synthesis and RTL | proved, 42 RTL points of the beam-sum multiply by random cycles | sign-off `equiv`, `rtl` |
 | clock slew at registers | 150 ps at typical | 129 ps | sign-off `clocks` |
 | delay correlation | within 5% of extracted | 497 of 500 paths, worst +12.0% | correlation |
-| slack prediction | within 0.3 ns of sign-off | after the tree 317 of 500 endpoints, after global route 474 of 500 | correlation |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 317 of 500 endpoints after the tree, 474 after global route | correlation |
 
 ## What is closed and what is open
 
@@ -52,7 +52,10 @@ placement, the clock tree, routing, a scripted ECO stage, GDS, the layer RC
 fit and the correlation tables, and the whole sign-off, in which every check
 of the command passed on the routed layout. The own checks (floorplan,
 four-state reset, scan shift, clock report, correlation) run in
-`make signoff`, each seen to fail on a bad input.
+`make signoff`, each seen to fail on a bad input. On the routed layout the
+clock reports, the four-state reset check and the scan shift check of the
+final netlist passed, and the floorplan check (utilization) and the
+correlation failed.
 
 RTL freeze: 45,390 cells and 635,886 um2 of standard cells at the floorplan.
 At the specification's 45% and 1.6 to 1 that is a core of 2,431 x 1,519 um
@@ -62,7 +65,8 @@ where every region stays under the plan's 60% at placement.
 The block is not signed off. Open, each in `signoff/pending`:
 
 - Outline. Global routing does not close at the 45% outline (one gcell edge
-  over, in the inner channel under SL1) nor at 38 to 44%, so the routed
+  over, in the inner channel under SL1). From 38 to 44% it ends over, or the
+  layout misses a floor on global routes or a limit in the ECO, so the routed
   layout is on 2,544 x 1,590 um (36.1%), which the floorplan check fails on
   utilization. runs/, Outline and routing, gives the cause, the changes that
   were kept and those that failed.
@@ -71,7 +75,7 @@ The block is not signed off. Open, each in `signoff/pending`:
   optimistic on average (183 endpoints over 0.3 ns) and global routes detour
   round the crowded channel ends (26 endpoints over, worst -1.24 ns on the
   write data of RGN1). A refit on the routed layout brought post-tree misses
-  to 83 and left global-route misses at 40, so it is not taken (runs/, RC
+  to 83 but raised global-route misses to 40, so it is not taken (runs/, RC
   fit and correlation).
 - Size: 45,390 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
