@@ -106,7 +106,11 @@ Utilization
    * - 2,464 x 1,540
      - 42.0%
      - global route closes, then the full route after repair detours
-       round the crowded channels and leaves -1.03 ns setup on global routes
+       round the crowded channels and leaves -1.03 ns setup on global routes.
+       With a second repair on those routes (a trial) it routed clean at
+       -0.36 ns, but the ECO rounds diverged (-0.75, -2.29, -3.10 ns, 15
+       slew misses left), because their new buffers were routed far round
+       the crowded channel ends
    * - 2,501 x 1,563
      - 39.1%
      - global route one gcell edge over, after repair
