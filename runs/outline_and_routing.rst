@@ -197,6 +197,37 @@ The whole sign-off ran on the 36.1% layout with ``--record``:
      - 4.51 m
      - 4.07 m
 
+Worst paths by mode and corner (sign-off's timing reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns), path
+     - Hold (ns), path
+   * - func, ss
+     - +0.413, ``u_labeler.cur_start[0]`` to ``label_beam_sum[13]``
+     - +0.307, ``u_cfar.stage1_data[38]`` to ``stage1_data[36]``
+   * - func, tt
+     - +3.903, ``region_ready`` to ``u_ping_close.region_data[36]``
+     - +0.106, ``u_lbl_run.p1_rdata[0]`` to ``u_labeler.line_written[3]``
+   * - func, ff
+     - +4.688, ASSOC read to ``u_assoc.p1_rdata[19]``
+     - +0.033, ``u_lbl_run.p1_rdata[0]`` to ``u_labeler.line_written[3]``
+   * - shift, ss
+     - +21.631, ASSOC read to ``u_assoc.p1_rdata[19]``
+     - +0.307, ``u_cfar.stage1_data[38]`` to ``stage1_data[36]``
+   * - shift, tt
+     - +22.811, ASSOC read to ``u_assoc.p1_rdata[19]``
+     - +0.106, ``u_lbl_run.p1_rdata[0]`` to ``u_labeler.line_written[3]``
+   * - shift, ff
+     - +23.278, ASSOC read to ``u_assoc.p1_rdata[19]``
+     - +0.033, ``u_lbl_run.p1_rdata[0]`` to ``u_labeler.line_written[3]``
+
+The worst setup path at the slow corner is now the multiply that forms the
+beam sum from a run's start and end in the labeler, which the narrowed queue
+entry brought in.
+
 The sign-off noted that 42 of 45,378 compare points of the RTL check rest
 on random cycles, all of them bits of ``label_beam_sum``, which the labeler
 now forms by a multiply. Slack through the SRAMs, their power and the IR
