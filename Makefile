@@ -172,7 +172,10 @@ ci-floorplan-check:
 # The floorplan check on a placed design with a macro moved, which it must fail
 ci-floorplan-bad:
 	@$(PLACED)
-	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits | tee build/checks/floorplan_bad.txt
+	grep -q '^FAIL  gaps between macros' build/checks/floorplan_bad.txt \
+	    || { echo "the narrowed gap between SL0 and SL1 was not seen"; exit 1; }
 
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode

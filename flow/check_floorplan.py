@@ -23,6 +23,9 @@ MAX_DENSITY_PCT = 60.0
 DENSITY_BIN_UM = 100.0
 MIN_STRIP_UM = 14.0
 MIN_ROW_GAP_UM = 60.0
+# SL0 to SL1 carries the vertical wires between the inner channels; 60 um
+# overflowed there at global route, and the floorplan places SL1 100 um east.
+MIN_SIDELOBE_GAP_UM = 99.0
 TOP_GRID_UM = 6.9
 TOP_OFFSET_UM = (0.8, 1.5)
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
@@ -299,6 +302,10 @@ def apply_edits(path, design, macros, masters):
             elif words[2] == "east":
                 x = core[2] - (box[2] - box[0])
             component["place"] = (x, y, orient)
+        elif words[0] == "shift":
+            component = design["components"][macros[words[1]]]
+            x, y, orient = component["place"]
+            component["place"] = (x + round(float(words[2]) * units), y, orient)
         elif words[0] == "orient":
             component = design["components"][macros[words[1]]]
             component["place"] = component["place"][:2] + (words[2],)
@@ -371,9 +378,12 @@ def check_macros(results, design, masters, macros, core):
     for wrappers in ROWS.values():
         for west, east in zip(wrappers, wrappers[1:]):
             gaps.append((west, east, (boxes[east][0] - boxes[west][2]) / units))
-    narrow = [f"{w}-{e} {g:.1f} um" for w, e, g in gaps if g < MIN_ROW_GAP_UM]
+    def least_gap(west, east):
+        return MIN_SIDELOBE_GAP_UM if (west, east) == ("u_sl0", "u_sl1") else MIN_ROW_GAP_UM
+    narrow = [f"{w}-{e} {g:.1f} um (at least {least_gap(w, e):.0f})" for w, e, g in gaps if g < least_gap(w, e)]
     results.item("gaps between macros", not narrow,
-                 ", ".join(narrow) or f"narrowest {min(g for _, _, g in gaps):.1f} um, at least {MIN_ROW_GAP_UM:.0f}")
+                 ", ".join(narrow) or f"narrowest {min(g for _, _, g in gaps):.1f} um, at least {MIN_ROW_GAP_UM:.0f}, "
+                 f"SL0 to SL1 at least {MIN_SIDELOBE_GAP_UM:.0f}")
 
     # Strips to the core edge and between rows
     strips = []
