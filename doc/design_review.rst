@@ -172,3 +172,67 @@ Second reading
      - Successive walks overlap by one cycle, and a line's end is seen from
        the next entry without a marker cycle.
      - bench run ``comb`` (at least 64 lines); model figures
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The 42-bit run entry, with the beam sum formed in the labeler, and the place
+of SL1 100 um east of SL0 changed the plan after the first full pass. Both
+were reviewed the same way, with only the requirements and the plan, and
+the cases below were found. The cases worked that close include single-beam
+runs at beams 0 and 255, the full-width run (32,640), a run across a beat,
+the token's ping and drop fields inside 42 bits, the 14 um tap rule and the
+live pins facing the gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - minor
+     - The beam-sum multiply is now the worst setup path at the slow corner
+       (+0.413 ns from ``cur_start`` to ``label_beam_sum[13]``), though the
+       region slice adds the sum three registers later.
+     - None after the freeze while it meets. Registering ``s+e`` and
+       ``e-s+1`` at load, or forming the product in the slice's read and
+       data stages, takes it off the cycle without a change of latency.
+     - sign-off ``slack``
+   * - C2
+     - moderate
+     - The multiply rests on random cycles in sign-off's RTL check
+       (``label_beam_sum[14:6]``, 9 of its 42 such points), so it is not
+       proved.
+     - Open. A check of the netlist against the formula for all 32,896
+       legal (start, end) pairs is not written yet.
+     - labeler unit bench (every retired run compared), bench runs
+       ``largest`` and ``shapes``
+   * - C3
+     - moderate
+     - The run queue and labeler (292,937 um2 before the scan swap) do not
+       fit the pocket at any gap: at 45% it holds about 193,000 um2 at the
+       60% limit, and about half of their cells still sit in the channels
+       and gaps of the routed layout.
+     - Open. The pocket's budget and named regions with density targets
+       for the rest are not planned yet.
+     - floorplan check (density by region); run record Outline and routing
+   * - C4
+     - minor
+     - The plan sends the read-back of SL0 and SL1 to the CFAR in channel 2,
+       but the CFAR and the sidelobe output registers are placed in channel
+       1, so the 64-bit read-back climbs through the SL0 to SL1 gap, or at
+       45% runs under SL1 where the last overflow is.
+     - Open. Placing the CFAR and the sidelobe output in channel 2 is not
+       constrained.
+     - run record Outline and routing
+   * - C5
+     - minor
+     - The floorplan check held every gap to 60 um, which overflowed
+       between SL0 and SL1.
+     - The check holds the SL0 to SL1 gap to 99 um, and its bad-input run
+       moves SL1 40 um west.
+     - CI ``ci-floorplan-check``, ``ci-floorplan-bad``

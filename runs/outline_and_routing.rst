@@ -229,8 +229,8 @@ beam sum from a run's start and end in the labeler, which the narrowed queue
 entry brought in.
 
 The sign-off noted that 42 of 45,378 compare points of the RTL check rest
-on random cycles, all of them bits of ``label_beam_sum``, which the labeler
-now forms by a multiply. Slack through the SRAMs, their power and the IR
+on random cycles: 9 bits of ``label_beam_sum``, which the labeler now forms
+by a multiply, and 33 bits of the merge and region-slice moments. Slack through the SRAMs, their power and the IR
 drop rest on their typical-only views and are estimates.
 
 What failed or went unchecked

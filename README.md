@@ -36,7 +36,7 @@ Later commits change only documents and records.
 | testbench | every run passes | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesis and RTL | proved, 42 RTL points of the beam-sum multiply by random cycles | sign-off `equiv`, `rtl` |
+| equivalence | final netlist equal to synthesis and RTL | proved, 42 RTL points (beam-sum and moment multiplies) by random cycles only | sign-off `equiv`, `rtl` |
 | clock slew at registers | 150 ps at typical | 129 ps | sign-off `clocks` |
 | delay correlation | within 5% of extracted | 497 of 500 paths, worst +12.0% | correlation |
 | slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 317 of 500 endpoints after the tree, 474 after global route | correlation |
@@ -79,8 +79,10 @@ The block is not signed off. Open, each in `signoff/pending`:
   fit and correlation).
 - Size: 45,390 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
-- The narrowed run queue entry and the new place of SL1 have not had a
-  review of their own.
+- The review of the narrowed run entry and of the new place of SL1 left
+  three cases open (design review, C2 to C4): the beam-sum multiply
+  is not proved, the pocket cannot hold the run queue and labeler at any
+  gap, and the SL read-back runs through the SL0 to SL1 gap.
 - Adversarial line pairs can cost the labeler more than 128 cycles each
   (136 is the largest the reference model found), so a long stream of them
   can fill the run queue, whose drops are counted. The legal patterns of the
