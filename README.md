@@ -20,7 +20,8 @@ The routed layout and its sign-off figures are from commit aa81629, built
 with `make final NUM_CORES=4 CORE_WIDTH=2544 CORE_HEIGHT=1590` and checked
 with `make signoff` on the same settings and `SIGNOFF_ARGS=--record`. The
 placement and CI figures of the flow's own outline are from commit d481587.
-Later commits change only documents and records.
+Later commits change only documents, records and the floorplan check's
+rule for the gap between SL0 and SL1, which the routed layout meets (99.8 um).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
