@@ -38,7 +38,7 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final pictures equiv early eco clock-report ci signoff clean \
+.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv early eco clock-report ci signoff clean \
     fit-rc correlation correlation-bad FORCE
 all: place
 
@@ -105,6 +105,27 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sig
 	$(PYTHON) flow/gds.py $(BUILD)/6_eco.def $(BUILD)/6_eco.gds 2>&1 | tee $(LOGS)/6_gds.log
 	touch $@
 final: $(STAMPS)/gds.done
+
+# Hand-off views of the final layout
+# GDS, abstract, netlist, and for each corner the SPEF and a Liberty model,
+# each corner in a session of its own, then both modes' constraints.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_PARTS = views slow typical fast sdc_func sdc_shift
+HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
+    $(foreach corner,slow typical fast,$(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_$(corner).lib) \
+    $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
+handoff: $(STAMPS)/gds.done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for part in $(HANDOFF_PARTS); do \
+	    $(call layout_run,flow/handoff.tcl,HANDOFF_PART=$$part HANDOFF_DIR=$(HANDOFF_DIR)) 2>&1 | tee $(LOGS)/handoff_$$part.log; \
+	done
+	cp $(BUILD)/6_eco.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	missing=0; \
+	for file in $(HANDOFF_FILES); do \
+	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; missing=1; }; \
+	done; \
+	exit $$missing
 
 # Pictures of a saved stage
 PICTURE_STAGE ?= 3_place
