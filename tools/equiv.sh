@@ -70,4 +70,9 @@ cd "$work"
 status=0
 "${EQCHECK:-eqcheck}" --config job.yaml || status=$?
 echo "equiv: eqcheck exit $status"
+
+# A difference found is named apart from a run that ends with no answer
+if grep -q 'Found difference' eqcheck.log; then
+    echo "equiv: the netlist differs from the RTL"
+fi
 exit $status
