@@ -38,7 +38,7 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv early eco clock-report ci signoff clean \
+.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report ci signoff clean \
     fit-rc correlation correlation-bad FORCE
 all: place
 
@@ -133,12 +133,28 @@ pictures: $(STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) RESULTS_DIR=$(BUILD) PICTURE_STAGE=$(PICTURE_STAGE) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/pictures.log
 
-# Equivalence of the placed netlist with the RTL
-EQUIV_RECIPE = mkdir -p $(BUILD)/equiv; \
-    $(call netlist_run,$(BUILD)/3_place.odb,$(BUILD)/3_place.v) 2>&1 | tee $(LOGS)/3_place_netlist.log; \
-    $(EQUIV_RUN) $(BUILD)/3_place.v $(BUILD)/equiv 2>&1 | tee $(LOGS)/equiv.log
+# Equivalence of a saved stage's netlist with the RTL
+# CI proves the placed netlist, and sign-off the final one (EQUIV_STAGE=6_eco).
+EQUIV_STAGE ?= 3_place
+EQUIV_DIR = $(BUILD)/equiv_$(EQUIV_STAGE)
+EQUIV_RECIPE = test -f $(BUILD)/$(EQUIV_STAGE).odb || { echo "no $(BUILD)/$(EQUIV_STAGE).odb"; exit 1; }; \
+    mkdir -p $(EQUIV_DIR); \
+    $(call netlist_run,$(BUILD)/$(EQUIV_STAGE).odb,$(BUILD)/$(EQUIV_STAGE).v) 2>&1 | tee $(LOGS)/$(EQUIV_STAGE)_netlist.log; \
+    $(EQUIV_RUN) $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_DIR) 2>&1 | tee $(LOGS)/equiv_$(EQUIV_STAGE).log
 equiv: $(STAMPS)/place.done
 	$(EQUIV_RECIPE)
+
+# A copy of that netlist with the D inputs of two beam-sum flops exchanged,
+# which the equivalence must fail
+EQUIV_BAD_DIR = $(BUILD)/equiv_bad_$(EQUIV_STAGE)
+equiv-bad:
+	test -f $(BUILD)/$(EQUIV_STAGE).v || { echo "no $(BUILD)/$(EQUIV_STAGE).v, run make equiv first"; exit 1; }
+	mkdir -p $(EQUIV_BAD_DIR)
+	$(PYTHON) tests/equiv/swap_inputs.py $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_BAD_DIR)/swapped.v \
+	    'u_labeler.label_beam_sum[10]' 'u_labeler.label_beam_sum[11]'
+	! $(EQUIV_RUN) $(EQUIV_BAD_DIR)/swapped.v $(EQUIV_BAD_DIR)/work 2>&1 | tee $(LOGS)/equiv_bad_$(EQUIV_STAGE).log
+	grep -q '^equiv: the netlist differs from the RTL' $(LOGS)/equiv_bad_$(EQUIV_STAGE).log \
+	    || { echo "the exchanged inputs were not seen"; exit 1; }
 
 # Constraints and taps on the placed design
 EARLY_RECIPE = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/wcd-early -j $(NUM_CORES)
@@ -250,8 +266,8 @@ correlation-bad:
 
 # Full sign-off
 # The command and the project's own checks all run: clock reports,
-# correlation, the floorplan check, the four-state reset check and the scan
-# shift check of the final netlist. Any one failing fails the target.
+# correlation, the floorplan check, the four-state reset check, and the scan
+# shift check and the equivalence of the final netlist. Any one failing fails the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 signoff: final
@@ -262,6 +278,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-xreset || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_eco || status=1; \
 	exit $$status
 
 clean:

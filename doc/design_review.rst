@@ -207,10 +207,13 @@ live pins facing the gap.
      - The multiply rests on random cycles in sign-off's RTL check
        (``label_beam_sum[14:6]``, 9 of its 42 such points), so it is not
        proved.
-     - Open. A check of the netlist against the formula for all 32,896
-       legal (start, end) pairs is not written yet.
-     - labeler unit bench (every retired run compared), bench runs
-       ``largest`` and ``shapes``
+     - The equivalence checker now proves the final netlist equal to the
+       RTL, registers unpaired and the SRAMs compared at their pins, so the
+       multiply needs no proof of its own. A copy of that netlist with the
+       D inputs of ``label_beam_sum[10]`` and ``[11]`` exchanged fails it.
+     - ``make equiv EQUIV_STAGE=6_eco`` in ``make signoff``, ``make
+       equiv-bad``; labeler unit bench (every retired run compared), bench
+       runs ``largest`` and ``shapes``
    * - C3
      - moderate
      - The run queue and labeler (292,937 um2 before the scan swap) do not
