@@ -223,8 +223,11 @@ clock-report: $(STAMPS)/eco.done
 
 # Layer RC fit, run by hand on a routed build
 # It rewrites flow/kit/layer_rc_fitted.tcl, which is committed and which the
-# kit set-up reads. FIT_LAYOUT names the layout in the file's header.
+# kit set-up reads. FIT_LAYOUT names the layout in the file's header. With
+# FIT_PLACEMENT_ONLY=1 only the placement estimate is fitted, and the layer
+# values stay.
 FIT_RESULTS ?= $(BUILD)
+FIT_PLACEMENT_ONLY ?=
 FIT_STAGE ?= 6_eco
 FIT_LAYOUT ?= $(FIT_STAGE) of $(FIT_RESULTS)
 fit-rc:
@@ -232,7 +235,8 @@ fit-rc:
 	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_RESULTS)/reports \
 	    FIT_DIR=$(FIT_RESULTS)/fit_rc FIT_STAGE=$(FIT_STAGE)) 2>&1 | tee $(FIT_RESULTS)/fit_rc/fit_rc.log
 	$(PYTHON) flow/kit/fit_rc.py $(FIT_RESULTS)/fit_rc flow/kit/layer_rc_fitted.tcl \
-	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT))
+	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT)) \
+	    $(if $(FIT_PLACEMENT_ONLY),--placement-only)
 
 # Delay and slack correlation of a routed build against its sign-off
 # The routed stage is extracted and estimated, the clock-tree and global-route
