@@ -4,3 +4,20 @@ check_run {placement clocked setup hold limits power_grid routed route_violation
 
 # Setup repair sizes only the cells of failing paths
 set ::setup_repair_options {-few_cells}
+
+# Repair on the routed layout
+# The router's own repair extracts, repairs, routes again and undoes a round
+# that loses slack or breaks limits. In crowded channels the stage's plain
+# rounds diverged, because new buffers were routed far round the channel
+# ends; this one moves new repeaters to where their wires went. It extracts
+# with the slow corner's rules, and the stage extracts both corners after.
+# Its repair_design keeps 10% of each limit in hand, since without that a
+# buffered net came out over the slew limit once routed and the round was
+# undone.
+proc eco_repair {setup_margin hold_margin rules_file} {
+    repair_routed_timing -rounds 3 -more_rounds \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -design_args {-slew_margin 10 -cap_margin 10} \
+        -extract_args [list -ext_model_file $rules_file] \
+        -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+}
