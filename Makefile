@@ -64,11 +64,13 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sig
 synth: $(STAMPS)/synth.done
 
 # Layout stages
-# $(call layout_stage,NAME,LOG,PREVIOUS,INPUTS): the stage runs flow/NAME.tcl.
+# $(call layout_stage,NAME,LOG,PREVIOUS,INPUTS): the stage runs flow/NAME.tcl,
+# and its stage hook counts among its inputs.
 define layout_stage
 $(1)_RUN = $$(call layout_checked_run,flow/$(1).tcl,$$(LOGS)/$(2).record.json)
 $$(STAMPS)/$(1).sig: $$(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(SDC_FUNC) $$(SDC_SHIFT) $$(KIT_VIEWS))
+	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(wildcard tools/hooks/$(1).tcl) \
+	    $$(SDC_FUNC) $$(SDC_SHIFT) $$(KIT_VIEWS))
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sig
 	$$($(1)_RUN) 2>&1 | tee $$(LOGS)/$(2).log
 	touch $$@

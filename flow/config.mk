@@ -9,9 +9,8 @@ NUM_CORES = 4
 # core less the macros that is 2,431 x 1,519 um, but there the pocket and the
 # north edge channel reach 65% and 62% at global placement, over the 60% that
 # the plan allows. 2,464 x 1,540 um (42.0%) keeps every region under 60%.
-# Global routing closes only at 36% so far, so the routed layout is made on
-# 2,544 x 1,590 um with the make command of the run record Outline and
-# routing (the plan, Size and floorplan).
+# The routed layout is made on this outline. At 45% global routing does not
+# close (run record Outline and routing; the plan, Size and floorplan).
 CORE_WIDTH = 2464
 CORE_HEIGHT = 1540
 

@@ -115,7 +115,25 @@ proc net_pins {net} {
 # so another round runs while a limit or a slack is still missed.
 set changed_total 0
 set touched_total 0
-for {set eco_round 1} {$eco_round <= 3} {incr eco_round} {
+
+# A repair of the router's own, where the stage hook gives one, takes the
+# place of these rounds. It routes and extracts as it goes, and the layout
+# is extracted again at both corners after it.
+set own_rounds 3
+if {[info commands ::eco_repair] ne ""} {
+    set own_rounds 0
+    ::eco_repair $setup_margin $hold_margin $rules_dir/rules.openrcx.sky130A.max.calibre
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $results_dir/${output}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results_dir/${output}_$corner.spef
+        read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
+    }
+    drt::check_drc -output_file $reports_dir/${output}_drc.rpt
+}
+for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
     set instances_before [dict create]
     foreach inst [$block getInsts] {
         dict set instances_before [$inst getName] [instance_state $inst]
@@ -230,7 +248,7 @@ close $file
 set antenna_count [check_antennas]
 report_slack $output
 set report [open $reports_dir/$output.txt a]
-puts $report "eco_rounds [expr {min($eco_round, 3)}]"
+puts $report "eco_rounds [expr {$own_rounds > 0 ? min($eco_round, $own_rounds) : {router}}]"
 puts $report "cells_changed $changed_total"
 puts $report "nets_rerouted $touched_total"
 puts $report "drc_violations $drc_count"
