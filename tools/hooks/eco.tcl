@@ -13,11 +13,11 @@ set ::setup_repair_options {-few_cells}
 # with the slow corner's rules, and the stage extracts both corners after.
 # Its repair_design keeps 10% of each limit in hand, since without that a
 # buffered net came out over the slew limit once routed and the round was
-# undone.
+# undone, and it takes the nets of ports under case analysis too.
 proc eco_repair {setup_margin hold_margin rules_file} {
     repair_routed_timing -rounds 3 -more_rounds \
         -setup_margin $setup_margin -hold_margin $hold_margin \
-        -design_args {-slew_margin 10 -cap_margin 10} \
+        -design_args {-case_ports -slew_margin 10 -cap_margin 10} \
         -extract_args [list -ext_model_file $rules_file] \
         -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 }
