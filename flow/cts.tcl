@@ -105,9 +105,15 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair gives the area of untimed cells back, and the nets of ports
+# under case analysis are untimed in both modes. It took scan_en's tree from
+# inv_8 and inv_12 down to inv_1 and inv_2, which sign-off then read at 4 ns
+# of slew, so those nets are repaired again.
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 

@@ -156,7 +156,7 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
         }
     }
     global_route -start_incremental
-    repair_design
+    repair_design -case_ports
     set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only

@@ -122,7 +122,7 @@ report_slack grt_before_repair
 
 # Repair on global routes
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 
 # Setup repair here changes only what fails. Resizing every cell for area and
 # slack took paths that met after the tree up to 1 ns past their slack there,
