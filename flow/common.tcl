@@ -101,3 +101,33 @@ proc microns {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Design rule repair of the nets behind ports under case analysis
+# The timer gives a constant net no transition, so repair never sees the
+# slew on scan_en's tree while sign-off reads up to 1 ns there. The cases
+# come off for this repair and go back as each mode's SDC sets them.
+proc repair_case_nets {sdc_by_mode args} {
+    set cases {}
+    dict for {mode sdc} $sdc_by_mode {
+        set file [open $sdc]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+                lappend cases $mode $port $value
+            }
+        }
+        close $file
+    }
+    if {[llength $cases] == 0} {
+        puts "ERROR: no port under case analysis in [dict values $sdc_by_mode]"
+        exit 1
+    }
+    foreach {mode port value} $cases {
+        set_mode $mode
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design {*}$args
+    foreach {mode port value} $cases {
+        set_mode $mode
+        set_case_analysis $value [get_ports $port]
+    }
+}

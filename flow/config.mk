@@ -37,6 +37,7 @@ DECAP_SHARE = 0.10
 # Timing fixes on the final layout
 ECO_SETUP_MARGIN = 0.0
 ECO_HOLD_MARGIN = 0.03
+ECO_SLEW_SHARE = 0.85
 
 # Equivalence
 EQUIV_WALL_S = 3600

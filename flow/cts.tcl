@@ -106,6 +106,25 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 20 -cap_margin 20
+
+# Port buffers
+# Sign-off wants a buffer between every port and the logic, and setup repair
+# took the one of apb_penable out on the 42% outline. A buffer that is the
+# only cell on a port's net is kept from here on.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "cts: $port_buffers port buffers kept"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -113,7 +132,7 @@ repair_timing -hold -hold_margin $hold_margin
 # under case analysis are untimed in both modes. It took scan_en's tree from
 # inv_8 and inv_12 down to inv_1 and inv_2, which sign-off then read at 4 ns
 # of slew, so those nets are repaired again.
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 

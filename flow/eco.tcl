@@ -61,6 +61,26 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set setup_margin [env_or ECO_SETUP_MARGIN 0.0]
 set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
 
+# Slew limit of the repair
+# Sign-off's extraction read one routed net at 0.79 ns that this one put at
+# 0.68 ns, over the SDC's limit of 0.75 ns, so the repair holds every net to
+# a share of that limit.
+set slew_share [env_or ECO_SLEW_SHARE 0.85]
+set slew_limit ""
+foreach line [split [read [set file [open [env_or SDC_FILE constraints/wcd_func.sdc]]]] "\n"] {
+    regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} $line -> slew_limit
+}
+close $file
+if {$slew_limit eq ""} {
+    puts "ERROR: the functional SDC sets no design-wide slew limit"
+    exit 1
+}
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition [expr {$slew_share * $slew_limit}] [current_design]
+}
+puts [format "eco: slew limit %.3f ns, %.0f%% of the SDC's" [expr {$slew_share * $slew_limit}] [expr {100 * $slew_share}]]
+
 proc report_slack {name} {
     set report [open $::reports_dir/$name.txt w]
     foreach scene {slow fast shift_slow shift_fast} {
@@ -156,7 +176,8 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
         }
     }
     global_route -start_incremental
-    repair_design -case_ports
+    repair_case_nets [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
+        shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports
     set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only

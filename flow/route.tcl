@@ -122,7 +122,9 @@ report_slack grt_before_repair
 
 # Repair on global routes
 global_route -start_incremental
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_case_nets [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports -slew_margin 10 -cap_margin 10
 
 # Setup repair here changes only what fails. Resizing every cell for area and
 # slack took paths that met after the tree up to 1 ns past their slack there,
@@ -148,6 +150,34 @@ if {[overflow_markers] > 0} {
 }
 check_placement -verbose
 estimate_parasitics -global_routing
+
+# The route after the repair moves wires that the repair timed. On the 42%
+# outline one detour left RGN2's din0[1] 0.14 ns short, so where setup or
+# hold misses on the final routes the repair runs once more.
+proc worst_of {side scenes} {
+    return [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack $side -scene $scene}]]
+}
+if {[worst_of -max {slow}] < 0 || [worst_of -min {slow fast shift_slow shift_fast}] < 0} {
+    puts [format "global route: setup %.3f ns and hold %.3f ns on the final routes, repairing again" \
+        [worst_of -max {slow}] [worst_of -min {slow fast shift_slow shift_fast}]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 {*}$setup_repair_options
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    detailed_placement
+    clear_overflow_markers
+    global_route -end_incremental
+    if {[overflow_markers] > 0} {
+        puts "global route: [overflow_markers] places over after the second repair, routing every net again"
+        clear_overflow_markers
+        global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+    }
+    if {[overflow_markers] > 0} {
+        puts "ERROR: global route after the second repair overflows at [overflow_markers] places"
+        exit 1
+    }
+    check_placement -verbose
+    estimate_parasitics -global_routing
+}
 report_slack grt
 
 # Detailed routing starts only with timing nearly met, since a large miss
