@@ -346,9 +346,10 @@ placement the pocket reaches 65% and the north edge channel 62%, over the
 60% that leaves room for taps, the tree and repair, and global routing ends
 one gcell edge over. The flow's settings therefore hold 2,464 by 1,540 um
 (42.0%), where every region stays under 60% with room to spare (at 43.1% the
-pocket came to 59.9%), and CI places and checks it. Global routing closes at
-36.1%, so the routed and signed-off layout is made on 2,544 by 1,590 um
-until a smaller core routes (run record Outline and routing).
+pocket came to 59.9%). CI places and checks it, and the routed layout is
+made on it too (run record Routed layout on the flow's outline). That is
+within the floorplan check's band of 45% +- 3, but the 45% outline itself
+does not close global routing yet.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +360,6 @@ until a smaller core routes (run record Outline and routing).
      - 2,431 x 1,519 um
    * - core of the flow's settings (42.0%)
      - 2,464 x 1,540 um
-   * - core of the routed layout (36.1%)
-     - 2,544 x 1,590 um
    * - west and east strips
      - 35 um
    * - north and south edge channels
@@ -368,9 +367,9 @@ until a smaller core routes (run record Outline and routing).
    * - gap between SL0 and SL1
      - 100 um
    * - gaps between macros in the outer rows
-     - 156 um at 45%, 212 um routed
+     - 156 um at 45%, 172 um routed
    * - inner channels
-     - 89 um at 45%, 124 um routed
+     - 89 um at 45%, 99 and 101 um routed
    * - macro halo
      - 6 um
 
@@ -415,6 +414,9 @@ routing (the router puts 15% of the wire on met4 where the global routes
 put 10%). They are a model of this block's routing rather than the layers'
 physical values, so met3 comes out at 0.59 ohm/um against 0.16 from its
 sheet resistance, and they are fitted again when the routing changes much.
+The layer values come from the 21% layout of the first full pass. The
+placement estimate was fitted again alone (``FIT_PLACEMENT_ONLY=1``) on the
+36.1% layout, where routed nets run longer than on the 21% one.
 
 .. list-table::
    :header-rows: 1
@@ -435,11 +437,11 @@ sheet resistance, and they are fitted again when the routing changes much.
      - 0.157
      - 0.144
    * - placement estimate, horizontal
-     - 1.107
-     - 0.184
+     - 1.288
+     - 0.211
    * - placement estimate, vertical
-     - 1.174
-     - 0.166
+     - 1.157
+     - 0.176
 
 The correlation (``make correlation``, also run by ``make signoff``) holds
 the estimates to extraction and to sign-off on the 500 worst setup

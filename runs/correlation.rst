@@ -154,13 +154,36 @@ databases, post-tree misses fell to 83 and global-route misses rose to 40,
 and the delay check still missed 4 paths. The refit is therefore not taken
 into the kit, and the correlation stays open with the figures above.
 
+Placement estimate refitted alone
+---------------------------------
+
+The post-tree misses of the 36.1% layout came from the placement estimate,
+since the repair after the tree changed few cells. ``make fit-rc
+FIT_PLACEMENT_ONLY=1`` fitted only the estimate's horizontal and vertical
+values on that layout and kept the layer values. Built again with them on
+the same outline, the misses fell to 1 for delay (+5.9%), 18 after the tree
+and 5 after global routing, and setup at sign-off rose to +0.733 ns. The
+routed layout then moved to the flow's outline of 42%, where the detours
+come back:
+
+::
+
+    check                count    worst     mean mean_abs  over  limit   verdict
+    delay, estimate        500   +8.334   +0.410    0.715     1  5 %     FAIL
+    slack, clock tree      500   +1.859   +0.162    0.200    96  0.3 ns  FAIL
+    slack, global route    500   -1.055   +0.046    0.099    29  0.3 ns  FAIL
+
+A fit to the 42% layout itself left its global route 212 gcells over, so it
+was not taken (run record Routed layout on the flow's outline).
+
 What failed or went unchecked
 -----------------------------
 
 - On the first layout, slack after the clock tree missed on 135 of 500
   endpoints and slack after global routing on 5. On the routed layout of
-  36.1% the misses are 183 and 26, with 3 delay misses. The correlation is
-  not met.
+  36.1% the misses were 183 and 26, with 3 delay misses, and 18, 5 and 1
+  with the refitted estimate. On the 42% layout they are 96, 29 and 1. The
+  correlation is not met.
 - Only setup at the slow corner is correlated. Hold at the fast corner is
   not.
 - The flow's extraction and sign-off's differ for the same rules: 809

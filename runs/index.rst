@@ -120,6 +120,51 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 754,367
+   * - 36.1%, refitted placement estimate
+     - 2,544 x 1,590
+     - sign-off stopped after LVS (1,260 pins over the slew limit)
+     - +0.733 (sign-off)
+     - 0.000
+     - +0.038 (fast corner)
+     - 0
+     - not run
+     -
+   * - 45.1%, refitted placement estimate
+     - 2,431 x 1,519
+     - global route 17 gcell edges over
+     - +0.756 after the tree
+     - 0.000
+     - +0.100 after the tree
+     - over
+     - n/a
+     -
+   * - 42.0%, refitted placement estimate, own ECO rounds
+     - 2,464 x 1,540
+     - ECO diverged (one slew miss left)
+     - -0.394 (ECO, extracted)
+     -
+     - +0.067
+     - 0
+     - 0
+     -
+   * - 42.0%, placement estimate fitted on it
+     - 2,464 x 1,540
+     - global route 212 gcells over
+     -
+     -
+     -
+     - over
+     - n/a
+     -
+   * - 42.0%, routed layout
+     - 2,464 x 1,540
+     - GDS and full sign-off
+     - +0.110 (sign-off)
+     - 0.000
+     - +0.045 (fast corner)
+     - 0
+     - 0
+     - 765,634
 
 Records
 -------
@@ -127,7 +172,9 @@ Records
 The runs that decided something have a record of their own in this folder:
 First synthesis (the count by unit and the choice of ``LANES``), First
 placement (outline, density by region and congestion) and First full pass
-(routing, GDS and the whole sign-off), RC fit and correlation, and Outline
+(routing, GDS and the whole sign-off), RC fit and correlation, Outline
 and routing (the narrowed run queue, the floorplan and routing changes, the
-search for the smallest core that routes and the sign-off of the routed
-layout).
+search for the smallest core that routes and the sign-off of the 36.1%
+layout), and Routed layout on the flow's outline (the refitted placement
+estimate, the repair on the routed layout, the sign-off findings and the
+sign-off of the 42% layout).

@@ -9,38 +9,37 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/routed_layout.png)
+![routed layout](runs/layout_42.png)
 
-The picture is the routed layout on 2,544 x 1,590 um, where the block
-routes and passes the sign-off command (runs/, Outline and routing).
+The picture is the routed layout on the flow's own core of 2,464 x 1,540 um
+(42.0%), which passes the sign-off command (runs/, Routed layout on the
+flow's outline).
 
 ## Targets and results
 
-The routed layout and its sign-off figures are from commit aa81629, built
-with `make final NUM_CORES=4 CORE_WIDTH=2544 CORE_HEIGHT=1590` and checked
-with `make signoff` on the same settings and `SIGNOFF_ARGS=--record`. The
-placement and CI figures of the flow's own outline are from commit d481587.
-Later commits change only documents, records and the floorplan check's
-rule for the gap between SL0 and SL1, which the routed layout meets (99.8 um).
+The routed layout, its sign-off and the own checks are from commit
+37bce57, built from an empty build folder and checked with
+`make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`. Later commits change only
+documents and records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.413 ns, extracted | sign-off |
-| hold | at ff, 50 ps uncertainty | +0.033 ns | sign-off |
-| shift mode | 50 ns | +21.6 ns setup, +0.033 ns hold | sign-off |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.110 ns, extracted | sign-off |
+| hold | at ff, 50 ps uncertainty | +0.045 ns | sign-off |
+| shift mode | 50 ns | +21.9 ns setup, +0.045 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | bench run `workload` |
-| cells | ceiling 74,000 (planned about 37,000) | 45,390 synthesized | sign-off `size` |
-| utilization | 45% | 36.1% on the routed layout; the 45% outline (2,431 x 1,519 um) does not route yet | floorplan check |
-| static IR drop | 2% per rail, 6 mW per macro | 0.34% (6.1 mV) | sign-off `ir` |
+| cells | ceiling 74,000 (planned about 37,000) | 45,293 synthesized | sign-off `size` |
+| utilization | 45% at the start | 42.2% of the core less macros, inside the check's 45 +- 3; the 45% outline does not route | floorplan check |
+| static IR drop | 2% per rail, 6 mW per macro | 0.35% (6.3 mV) | sign-off `ir` |
 | routing layers | signals met1 to met4, supply met5 | as required, 0 DRC, LVS clean | sign-off |
 | testbench | every run passes | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesis and RTL | proved, 42 RTL points (beam-sum and moment multiplies) by random cycles only | sign-off `equiv`, `rtl` |
-| clock slew at registers | 150 ps at typical | 129 ps | sign-off `clocks` |
-| delay correlation | within 5% of extracted | 497 of 500 paths, worst +12.0% | correlation |
-| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 317 of 500 endpoints after the tree, 474 after global route | correlation |
+| equivalence | final netlist equal to synthesis and RTL | proved by sign-off, where 42 RTL points rest on random cycles only, and the final netlist proved equal to the RTL in full | sign-off `equiv`, `rtl`; `make equiv EQUIV_STAGE=6_eco` |
+| clock slew at registers | 150 ps at typical | 118 ps | sign-off `clocks` |
+| delay correlation | within 5% of extracted | 499 of 500 paths, worst +8.3% | correlation |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 404 of 500 endpoints after the tree, 471 after global route | correlation |
 
 ## What is closed and what is open
 
@@ -49,47 +48,50 @@ labeling checked against a flood fill, the full RTL, now frozen, a testbench
 whose twelve runs pass with coverage and mutants over their bars, the
 constraints of both modes, synthesis, the floorplan with macros and pins
 placed from the data flow, the power grid, scan swap and stitching,
-placement, the clock tree, routing, a scripted ECO stage, GDS, the layer RC
-fit and the correlation tables, and the whole sign-off, in which every check
-of the command passed on the routed layout. The own checks (floorplan,
-four-state reset, scan shift, clock report, correlation) run in
-`make signoff`, each seen to fail on a bad input. On the routed layout the
-clock reports, the four-state reset check and the scan shift check of the
-final netlist passed, and the floorplan check (utilization) and the
-correlation failed.
+placement, the clock tree, routing, a scripted ECO stage, GDS, the hand-off
+views, the layer RC fit and the correlation tables, and the whole sign-off,
+which passed on the routed layout of the flow's own outline. The own checks
+(floorplan, four-state reset, scan shift, clock report, equivalence of the
+final netlist, correlation) run in `make signoff`, each seen to fail on a
+bad input. On the routed layout all of them passed except the correlation.
 
-RTL freeze: 45,390 cells and 635,886 um2 of standard cells at the floorplan.
-At the specification's 45% and 1.6 to 1 that is a core of 2,431 x 1,519 um
-(die 2,451 x 1,539 um). The flow's settings hold 2,464 x 1,540 um (42%),
-where every region stays under the plan's 60% at placement.
+RTL freeze: 45,390 cells and 635,886 um2 of standard cells at the floorplan
+when it was declared. At the specification's 45% and 1.6 to 1 that is a core
+of 2,431 x 1,519 um (die 2,451 x 1,539 um). The kit set-up now gives
+synthesis a different wire model, which makes 45,293 cells and 638,104 um2
+from the same RTL. The flow's settings hold 2,464 x 1,540 um (42.0%), where
+every region stays under the plan's 60% at placement, and the routed layout
+is made on it.
 
-The block is not signed off. Open, each in `signoff/pending`:
+Open:
 
-- Outline. Global routing does not close at the 45% outline (one gcell edge
-  over, in the inner channel under SL1). From 38 to 44% it ends over, or the
-  layout misses a floor on global routes or a limit in the ECO, so the routed
-  layout is on 2,544 x 1,590 um (36.1%), which the floorplan check fails on
-  utilization. runs/, Outline and routing, gives the cause, the changes that
-  were kept and those that failed.
-- Correlation. The layer RC fit of the first routed layout holds delay within
-  5% on 497 of the 500 worst setup paths, but post-tree slack is 0.22 ns
-  optimistic on average (183 endpoints over 0.3 ns) and global routes detour
-  round the crowded channel ends (26 endpoints over, worst -1.24 ns on the
-  write data of RGN1). A refit on the routed layout brought post-tree misses
-  to 83 but raised global-route misses to 40, so it is not taken (runs/, RC
-  fit and correlation).
-- Size: 45,390 cells against the planned 37,000, mostly the labeler's alias
+- Correlation (`signoff/pending`). The placement estimate was fitted again
+  on a routed layout, which cut the post-tree misses from 183 to 18 on the
+  36.1% outline. On the 42% layout the detours of the crowded channels
+  bring them back: 96 endpoints over 0.3 ns after the tree, 29 after global
+  routing and 1 path over 5% of delay (runs/, RC fit and correlation, and
+  Routed layout on the flow's outline). So the block is not signed off in
+  full: the sign-off command passes, and this own check does not.
+- Outline. The 45% outline still does not close global routing (17 gcell
+  edges over with the refitted estimate). The routed layout is at 42.2%,
+  which the floorplan check accepts in its band of 45 +- 3.
+- The 42% layout ends close to its gates: +0.114 ns on global routes and
+  +0.110 ns at sign-off. Small changes of the flow moved it by tenths of a
+  nanosecond, and one refit of the estimate made its global route overflow.
+- Size: 45,293 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
-- The review of the narrowed run entry and of the new place of SL1 left
-  three cases open (design review, C2 to C4): the beam-sum multiply
-  is not proved, the pocket cannot hold the run queue and labeler at any
-  gap, and the SL read-back runs through the SL0 to SL1 gap.
+- The review of the narrowed run entry and of the new place of SL1 left two
+  cases open (design review, C3 and C4): the pocket cannot hold the run
+  queue and labeler at any gap, and the SL read-back runs through the SL0
+  to SL1 gap.
 - Adversarial line pairs can cost the labeler more than 128 cycles each
   (136 is the largest the reference model found), so a long stream of them
   can fill the run queue, whose drops are counted. The legal patterns of the
   plan never do.
-- Slack through the SRAMs, their power and the IR drop rest on the macros'
-  typical-only timing views and are estimates.
+- Slack through the SRAMs, their power, the IR drop and the hand-off Liberty
+  models rest on the macros' typical-only timing views and are estimates.
+  The Liberty models were written but not checked against flat timing in a
+  top.
 
 ## Using it
 
@@ -107,9 +109,14 @@ each one runs. Open tools draw the pictures and merge the GDS.
   `make finish` and `make final` build the stages into `build/wcd`. A stage
   is redone when the content of its inputs changes.
 - `make signoff` runs the whole sign-off and then every own check: the clock
-  reports, the correlation, the floorplan check, the four-state reset check
-  and the scan shift check of the final netlist. `SIGNOFF_ARGS` passes
-  options such as `--record` to the command.
+  reports, the correlation, the floorplan check, the four-state reset check,
+  and the scan shift check and the equivalence of the final netlist.
+  `SIGNOFF_ARGS` passes options such as `--record` to the command.
+  `make equiv-bad`, `make correlation-bad` and the bad-input runs in CI show
+  each own check failing.
+- `make handoff` writes the hand-off views of the final layout into
+  `build/wcd/handoff`: GDS, abstract LEF, netlist, SPEF and a Liberty model
+  for the slow, typical and fast corners, and both modes' constraints.
 
 ## Layout of the repository
 
