@@ -195,9 +195,11 @@ live pins facing the gap.
      - Covered by
    * - C1
      - minor
-     - The beam-sum multiply is now the worst setup path at the slow corner
-       (+0.413 ns from ``cur_start`` to ``label_beam_sum[13]``), though the
-       region slice adds the sum three registers later.
+     - The beam-sum multiply was the worst setup path at the slow corner of
+       the 36.1% layout (+0.413 ns from ``cur_start`` to
+       ``label_beam_sum[13]``), though the region slice adds the sum three
+       registers later. On the 42% layout the write data into RGN2 is worse
+       (+0.110 ns).
      - None after the freeze while it meets. Registering ``s+e`` and
        ``e-s+1`` at load, or forming the product in the slice's read and
        data stages, takes it off the cycle without a change of latency.
