@@ -45,9 +45,9 @@ all: place
 # Kit set-up
 KIT_INPUTS = flow/kit/setup.tcl flow/kit/layer_rc_fitted.tcl
 $(STAMPS)/kit.sig: FORCE
-	@$(call signature,$@,PDK_ROOT=$(PDK_ROOT),$(KIT_INPUTS))
+	@$(call signature,$@,PDK_ROOT=$(PDK_ROOT) KIT_MACROS=$(KIT_MACROS),$(KIT_INPUTS))
 $(STAMPS)/kit.done: $(STAMPS)/kit.sig
-	tclsh flow/kit/setup.tcl $(KIT) | tee $(LOGS)/0_kit.log
+	tclsh flow/kit/setup.tcl $(KIT) $(KIT_MACROS) | tee $(LOGS)/0_kit.log
 	touch $@
 kit: $(STAMPS)/kit.done
 
@@ -225,13 +225,14 @@ clock-report: $(STAMPS)/eco.done
 
 # Layer RC fit, run by hand on a routed build
 # It rewrites flow/kit/layer_rc_fitted.tcl, which is committed and which the
-# kit set-up reads. FIT_LAYOUT names the layout in the file's header. With
+# kit set-up reads. FIT_LAYOUT names the layout in the file's header by its
+# commit, never by the block's name or sizes. With
 # FIT_PLACEMENT_ONLY=1 only the placement estimate is fitted, and the layer
 # values stay.
 FIT_RESULTS ?= $(BUILD)
 FIT_PLACEMENT_ONLY ?=
 FIT_STAGE ?= 6_eco
-FIT_LAYOUT ?= $(FIT_STAGE) of $(FIT_RESULTS)
+FIT_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
 fit-rc:
 	mkdir -p $(FIT_RESULTS)/fit_rc $(FIT_RESULTS)/reports
 	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_RESULTS)/reports \

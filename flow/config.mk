@@ -4,6 +4,10 @@
 DESIGN_NAME = wcd
 NUM_CORES = 4
 
+# Kit set-up
+# SRAMs whose views the kit set-up prepares for this block
+KIT_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
 # Floorplan
 # The frozen RTL has 635,886 um2 of cells after the scan swap. At 45% of the
 # core less the macros that is 2,431 x 1,519 um, but there the pocket and the

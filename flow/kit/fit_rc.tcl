@@ -10,7 +10,12 @@ file mkdir $fit_dir
 read_views
 read_db $results_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+set sdc_file [env_or SDC_FILE ""]
+if {$sdc_file eq ""} {
+    puts "ERROR: SDC_FILE names no constraints for the fit"
+    exit 1
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Kit values

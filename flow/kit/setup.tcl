@@ -1,10 +1,11 @@
-# Kit set-up for sky130_fd_sc_hd blocks (tclsh flow/kit/setup.tcl OUT_DIR)
+# Kit set-up for sky130_fd_sc_hd blocks (tclsh flow/kit/setup.tcl OUT_DIR SRAM...)
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/kit/setup.tcl OUT_DIR"
+if {[llength $argv] < 1} {
+    puts stderr "usage: tclsh flow/kit/setup.tcl OUT_DIR SRAM..."
     exit 2
 }
 set out [lindex $argv 0]
+set macros [lrange $argv 1 end]
 set here [file dirname [file normalize [info script]]]
 if {![info exists env(PDK_ROOT)]} {
     puts stderr "kit: PDK_ROOT is not set"
@@ -48,7 +49,6 @@ set tech_lef [need [file join $cells techlef ${prefix}nom.tlef]]
 set cell_lefs [list [need [file join $cells lef sky130_fd_sc_hd.lef]] \
                     [need [file join $cells lef sky130_ef_sc_hd.lef]]]
 set cell_gds [need [file join $cells gds sky130_fd_sc_hd.gds]]
-set macros {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 # Every cell of the slow library
 set names {}
@@ -83,16 +83,17 @@ foreach line [split [slurp [need [file join $openlane sky130_fd_sc_hd drc_exclud
     if {$line ne "" && ![string match #* $line]} { lappend excluded $line }
 }
 # Drive-0 cells are the slowest of each family at the slow corner, and the
-# lpflow cells need a second supply that this block does not have.
+# lpflow cells need a second supply that a single-supply block does not have.
 set odd [matching $names [list ${prefix}*_0 ${prefix}lpflow_* ${prefix}probe*_p_* ${prefix}macro_sparecell]]
 set dont_use [lsort -unique [concat [matching $names $excluded] $odd]]
 
 # Held back from synthesis only
 # The clock tree, hold repair and the scan swap place these cells later, and
-# latches and three-state drivers have no place in this design. Enable flops
-# are held back too, because their scan twins (sedfxtp) cost about 0.4 ns a
-# path at the slow corner against 0.18 ns for a plain flop and its mux. Clock
-# gates stay free, since the RTL instantiates them and synthesis infers none.
+# the flow builds no latches or three-state drivers. Enable flops are held
+# back too, because their scan twins (sedfxtp) cost about 0.4 ns a path at
+# the slow corner against 0.18 ns for a plain flop and its mux. Clock gates
+# stay free, since the RTL instantiates them behind a wrapper and synthesis
+# infers none.
 set reserved [matching $names [list ${prefix}clkbuf_* ${prefix}clkinv* ${prefix}clkdlybuf* \
     ${prefix}dlygate* ${prefix}dlymetal* ${prefix}sdf* ${prefix}sedf* ${prefix}edf* \
     ${prefix}dlx* ${prefix}dlr* ${prefix}ebufn_* ${prefix}einv*]]
