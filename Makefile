@@ -178,7 +178,7 @@ check-floorplan: $(STAMPS)/place.done
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
-    check-xreset check-xreset-bad check-scan check-scan-bad
+    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
 ci:
@@ -329,3 +329,20 @@ check-scan-bad:
 	$(call SCAN_TRACE,$(SCAN_DIR)/enable) --fault enable
 	$(call sim_netlist_run,$(SCAN_DIR)/enable/files.f,wcd_scan_tb) 2>&1 | tee $(SCAN_DIR)/enable/sim.log || true
 	grep -q '^BENCH FAIL' $(SCAN_DIR)/enable/sim.log || { echo "a flop out of shift mode was not seen"; exit 1; }
+
+# Kit set-up and document tables
+# The kit set-up must serve later blocks as it stands, so it may name neither
+# this block nor its settings. The bad-input run puts the SRAM list back into
+# a copy of the set-up script.
+.PHONY: check-kit check-kit-bad
+KIT_NAMES_BAD = build/checks/kit_names
+check-kit:
+	$(PYTHON) flow/kit/check_names.py flow/kit
+check-kit-bad:
+	rm -rf $(KIT_NAMES_BAD)
+	mkdir -p $(KIT_NAMES_BAD)/kit
+	cp flow/kit/*.tcl flow/kit/*.py $(KIT_NAMES_BAD)/kit
+	sed -i 's/^set macros .*/set macros {$(KIT_MACROS)}/' $(KIT_NAMES_BAD)/kit/setup.tcl
+	! $(PYTHON) flow/kit/check_names.py $(KIT_NAMES_BAD)/kit | tee $(KIT_NAMES_BAD)/check.txt
+	grep -q '^FAIL .*setup.tcl.*which KIT_MACROS lists' $(KIT_NAMES_BAD)/check.txt \
+	    || { echo "the SRAM list in the kit set-up was not seen"; exit 1; }
