@@ -346,3 +346,36 @@ check-kit-bad:
 	! $(PYTHON) flow/kit/check_names.py $(KIT_NAMES_BAD)/kit | tee $(KIT_NAMES_BAD)/check.txt
 	grep -q '^FAIL .*setup.tcl.*which KIT_MACROS lists' $(KIT_NAMES_BAD)/check.txt \
 	    || { echo "the SRAM list in the kit set-up was not seen"; exit 1; }
+
+# Tables of the integration notes from the final layout and its correlation
+# run. DOC_COMMIT names the commit that the layout was built from.
+DOC_COMMIT ?= $(shell git rev-parse --short HEAD)
+TABLES_BAD = build/checks/tables_bad
+.PHONY: doc-tables doc-tables-bad
+doc-tables:
+	$(PYTHON) flow/pin_map.py $(BUILD)/6_eco.def doc/pin_map.rst --kit $(KIT) --commit $(DOC_COMMIT)
+	$(PYTHON) flow/tables.py --kit $(KIT) --reports $(BUILD)/reports --correlation $(BUILD)/correlation \
+	    --commit $(DOC_COMMIT) --output doc/rc_tables.rst
+
+# Both scripts on damaged copies of their inputs, which they must refuse: a
+# pin without its place, a correlation row cut short and a missing summary
+doc-tables-bad:
+	rm -rf $(TABLES_BAD)
+	mkdir -p $(TABLES_BAD)/reports $(TABLES_BAD)/correlation
+	awk '{ print } /^END PINS/ { exit }' $(BUILD)/6_eco.def \
+	    | sed '/^ *- beam_data\[0\] /,/PLACED/s/+ PLACED (.*/+ PLACED ;/' > $(TABLES_BAD)/6_eco.def
+	! $(PYTHON) flow/pin_map.py $(TABLES_BAD)/6_eco.def $(TABLES_BAD)/pin_map.rst --kit $(KIT) --commit bad \
+	    | tee $(TABLES_BAD)/pin_map.txt
+	grep -q 'ports and 0 placed shapes' $(TABLES_BAD)/pin_map.txt || { echo "the unplaced pin was not seen"; exit 1; }
+	cp $(BUILD)/reports/correlation*.* $(TABLES_BAD)/reports
+	cp $(BUILD)/correlation/routed.tsv $(TABLES_BAD)/correlation
+	sed -i '5s/,[^,]*$$//' $(TABLES_BAD)/reports/correlation_slack.csv
+	! $(PYTHON) flow/tables.py --kit $(KIT) --reports $(TABLES_BAD)/reports --correlation $(TABLES_BAD)/correlation \
+	    --commit bad --output $(TABLES_BAD)/rc_tables.rst | tee $(TABLES_BAD)/short_row.txt
+	grep -q 'correlation_slack.csv:5: cannot read' $(TABLES_BAD)/short_row.txt || { echo "the short row was not seen"; exit 1; }
+	cp $(BUILD)/reports/correlation_slack.csv $(TABLES_BAD)/reports
+	rm $(TABLES_BAD)/reports/correlation.txt
+	! $(PYTHON) flow/tables.py --kit $(KIT) --reports $(TABLES_BAD)/reports --correlation $(TABLES_BAD)/correlation \
+	    --commit bad --output $(TABLES_BAD)/rc_tables.rst | tee $(TABLES_BAD)/missing.txt
+	grep -q 'missing .*correlation.txt' $(TABLES_BAD)/missing.txt || { echo "the missing summary was not seen"; exit 1; }
+	test ! -e $(TABLES_BAD)/rc_tables.rst
