@@ -1,0 +1,341 @@
+WCD integration notes
+=====================
+
+The water-column detector is delivered as one hard block, ``wcd``, with its
+nine SRAMs inside. It sits between the beamformer on its west edge and the
+recorder DMA on its east edge, and takes APB, clocks, resets and test from
+the south. Signals stay on met1 to met4 inside the block, and the chip feeds
+it at the ends of its met5 supply straps on the west and east edges. This
+page gives what the chip team needs to place, feed, clock and test it.
+
+The figures come from the routed layout of commit 37bce57 and its sign-off
+(``make signoff``, run record Routed layout on the flow's outline). The
+outline, pin map and RC tables are generated from the routed database by
+``make doc-tables`` and will be written again from the final layout. The
+other figures are taken by hand from the same run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into
+``build/wcd/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``wcd.gds``
+     - merged GDS with the cells and SRAMs
+   * - abstract
+     - ``wcd.lef``
+     - outline, pins and obstructions (see Abstract)
+   * - netlist
+     - ``wcd.v``
+     - final netlist without taps, decaps and fill
+   * - parasitics
+     - ``wcd_slow.spef``, ``wcd_typical.spef``, ``wcd_fast.spef``
+     - extracted with the maximum, nominal and minimum rules
+   * - timing models
+     - ``wcd_slow.lib``, ``wcd_typical.lib``, ``wcd_fast.lib``
+     - one corner each, written without the SDC's driving cell
+   * - constraints
+     - ``wcd_func.sdc``, ``wcd_shift.sdc``
+     - both modes written flat, with the reference pin of each port budget
+
+Outline and pins
+----------------
+
+The macros stand in three rows running west to east, with two inner channels
+between them that carry the 64-bit streams across the full width. The beam
+pins are at the west end of the upper inner channel, the mask pins at its
+east end and the region pins at the east end of the lower inner channel. APB
+with ``pclk`` and ``presetn`` leaves through the eastern gap of the south
+row, and ``clk``, ``rst_n`` and scan through its western gap. The north edge
+has no pins. Pin placement puts each pin where its wires are shortest, so
+most buses are not in bit order, and the chip must take each pin's place
+from the abstract.
+
+.. include:: pin_map.rst
+
+Abstract
+--------
+
+The abstract LEF blocks nwell, pwell, li1 and met1 to met5 over the whole
+die. The chip therefore routes nothing over the block, not even on met5, and
+reaches every pin from outside the die edge. The signal pins are met3 stubs
+of 0.8 x 0.3 um on the west and east edges and met2 stubs of 0.14 x 0.485 um
+on the south edge. The supply pins are the last 5 um of each met5 strap.
+
+Note that a chip grid whose met5 straps run across the blocks cannot cross
+this one. Its straps must end at the west and east edges and land on the
+supply pins there.
+
+Power
+-----
+
+Cell rails are on met1, vertical straps on met4 in the logic areas
+(1.6 um wide, 27.14 um pitch), and horizontal straps on met5 across the whole
+core and the macros (1.6 um wide, 27.2 um pitch) out to the die edge. Each
+SRAM has its own met4 ring on ``vccd1`` and ``vssd1``, which the met5 straps
+cross and join. ``VDD`` and ``VSS`` are the only supplies, at 1.8 V, and the
+block has no power domains.
+
+The supply pins are the ends of the met5 straps on the west and east edges
+(table Supply pins above), and there are no others. Sign-off feeds each net
+at all of them with an ideal supply.
+
+Power at the workload run of the testbench (typical corner, ``clk`` at
+12.82 ns and ``pclk`` at 40 ns, parasitics extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - SRAMs, with the specification's 6 mW added for each
+     - 89.0
+   * - sequential cells
+     - 30.3
+   * - clock tree and gates
+     - 21.0
+   * - combinational cells
+     - 1.5
+   * - total, leakage included
+     - 141.8
+
+That is 79 mA at 1.8 V. Static IR drop at that power, with every strap end
+held at the supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of the 2% budget
+     - Place
+   * - ``VDD``
+     - 6.28 mV (0.35%)
+     - 17%
+     - SL1, (864.6, 782.2) um
+   * - ``VSS``
+     - 5.95 mV (0.33%)
+     - 17%
+     - SL1, (864.6, 782.2) um
+
+The 2% per rail is the specification's limit for the whole path from the
+chip's supply to any cell, and the drops of the chip's grid and of the block
+add. The block uses 0.35% of it, so the chip has 1.65% (29.7 mV) for its
+package, pads and grid up to the block's supply pins, measured at the worst
+pin. The block's own share assumes that both edges are fed. With one edge
+fed the drop to SL1 would grow, and that case was not analysed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Uncertainty given to the block
+   * - ``clk``
+     - 12.82 ns (78 MHz)
+     - 50 ns
+     - 0.38 ns setup, 0.05 ns hold
+   * - ``pclk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 50 ns, from the same source as ``clk``
+     - 0.38 ns setup, 0.05 ns hold
+
+Each clock port drives its own tree. The insertion delay from the port to
+the registers is the mean that sign-off reports, followed by the earliest
+and latest register from the flow's clock report of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``pclk`` (ns)
+   * - ss, 1.60 V, 100 C
+     - 4.86 (4.30 to 5.30)
+     - 3.16 (2.82 to 3.27)
+   * - tt, 1.80 V, 25 C
+     - 2.70 (2.36 to 2.93)
+     - 1.77 (1.57 to 1.81)
+   * - ff, 1.95 V, -40 C
+     - 1.75 (1.53 to 1.88)
+     - 1.15 (1.03 to 1.17)
+
+Both resets are active low. Each clears its own domain only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Functional mode
+     - Shift mode
+   * - ``rst_n``
+     - ``clk``, the whole core
+     - asserts asynchronously, released through a two-flop synchronizer
+     - reaches every register directly, while both clocks are stopped
+   * - ``presetn``
+     - ``pclk``, the APB register file
+     - asserts asynchronously, released through a two-flop synchronizer
+     - reaches every register directly, while both clocks are stopped
+
+Either reset may assert and release at any time relative to either clock,
+but it must stay low for at least 160 ns, which is 4 ``pclk`` cycles and at
+least 12 ``clk`` cycles. That lets the other domain see it through its own
+synchronizer. The block times each reset port to every register within one
+``clk`` period (12.82 ns) in functional mode and within 50 ns in shift mode,
+with no hold check. What each reset does, and what an access right after
+it sees, is in the interface specification (Resets).
+
+Port budgets
+------------
+
+The external delays below are what the SDC and the sign-off configuration
+give the block. They count from the mean clock arrival at the block's
+registers, which the hand-off SDC names as a reference pin, so the insertion
+delay above is not part of them. The chip must balance its clock tree to
+that arrival, or take the difference out of the neighbours' share. Every
+input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode, max / min (ns)
+     - Shift mode, max / min (ns)
+   * - ``beam_valid``, ``beam_first``, ``beam_header``, ``beam_data``
+     - ``clk``
+     - input 5.8 / 0.0
+     - input 10.0 / 0.0
+   * - ``mask_valid``, ``mask_first``, ``mask_data``, ``mask_detect``
+     - ``clk``
+     - output 5.1 / 0.0
+     - output 10.0 / 0.0
+   * - ``region_ready``
+     - ``clk``
+     - input 5.1 / 0.0
+     - input 10.0 / 0.0
+   * - ``region_valid``, ``region_data``, ``region_last``
+     - ``clk``
+     - output 5.1 / 0.0
+     - output 10.0 / 0.0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - input 20.0 / 0.0
+     - input 10.0 / 0.0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - output 20.0 / 0.0
+     - output 10.0 / 0.0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 2.0 / 0.0 each way
+     - 10.0 / 0.0 each way
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2.0 / 0.0 each way
+     - 10.0 / 0.0 each way
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``presetn``
+     -
+     - 12.82 ns to every register, no hold
+     - 50 ns to every register, no hold
+
+Every output comes from a flop, through at most a buffer. At sign-off the
+block met setup by 0.110 ns and hold by 0.045 ns, and the skew between the
+registers behind its ports was 0.45 ns.
+
+Scan and test
+-------------
+
+Every flop is a scan flop, and every clock gate has a test enable. The flow
+stitches eight chains by place after global placement, seven on ``clk`` and
+one on ``pclk``, so no chain crosses clocks and none needs a lockup latch.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is
+read straight from the last flop's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - 2,091 or 2,092
+   * - 7
+     - ``pclk``
+     - 253
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
+``clk`` and ``pclk`` together at 20 MHz. A full load then takes 2,092
+cycles, or 105 us. With ``test_mode`` high the reset synchronizers are
+bypassed, so ``rst_n`` and ``presetn`` act on the registers directly, and the
+tester changes them only with both clocks stopped. With ``scan_en`` high every
+clock gate is open. In functional operation the chip must hold ``scan_en``
+and ``test_mode`` at 0, because the functional constraints assume both as
+constants. ``make check-scan`` shifts a pattern through every chain of the
+final netlist.
+
+Note that only shift is timed in test. A capture cycle with ``test_mode``
+high and ``scan_en`` low falls in neither mode of the constraints, so its
+timing at any speed is unchecked.
+
+What rests on estimates
+-----------------------
+
+The SRAMs come with a typical-corner Liberty only. The block times them at
+every corner from that view, with twice the cells' derate (0.90 early, 1.10
+late), so every slack through a macro is an estimate. So are the SRAMs'
+power, which adds the specification's assumed 6 mW to each macro, the IR
+drop, which follows from that power, and the three hand-off timing models,
+which contain the macros' arcs. The models were written but not checked
+against flat timing in a top.
+
+The flow reads copies of the SRAM views with two changes. Their Liberty asks
+for 0.04 ns of slew at the address and mask pins, which no cell of the
+library meets, so the copy drops that limit and the SDC's design-wide
+0.75 ns holds there instead. Their LEF gives no antenna figures, so the copy
+gives every input 0.06 um2 of gate area for the router's antenna repair. A
+chip-level check that reads the kit's own SRAM views will report the slew
+limit at those pins.
+
+Layer RC and correlation
+------------------------
+
+The flow times wires before detailed routing from unit values fitted to
+extraction of the routed block, which is described in the design plan (Wire
+estimates and correlation). The tables below are the values in use and the
+correlation of the routed layout. The correlation is the one target not met,
+so the block is not signed off in full.
+
+.. include:: rc_tables.rst
+
+Regenerating the tables
+-----------------------
+
+The generated tables are written from the build folder. On a new layout,
+run the sign-off and the correlation first, and then
+
+::
+
+    make doc-tables DOC_COMMIT=<commit of the layout>
+
+``make doc-tables-bad`` shows both scripts refusing a pin without a place, a
+correlation row cut short and a missing correlation summary.
