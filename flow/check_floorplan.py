@@ -18,7 +18,9 @@ MACRO_MASTERS = ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_
 
 # Targets
 UTILIZATION_PCT = 45.0
-UTILIZATION_BAND = 3.0
+# The specification starts the block at 45%; half a point covers the row
+# and site grid of an outline sized for it.
+UTILIZATION_BAND = 0.5
 MAX_DENSITY_PCT = 60.0
 DENSITY_BIN_UM = 100.0
 MIN_STRIP_UM = 14.0
@@ -343,7 +345,7 @@ def check_utilization(results, floorplan, masters, kit_cells):
             cell_area += area
     utilization = 100.0 * cell_area / (core_area - macro_area)
     results.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND,
-                 f"{utilization:.1f}% of the core less macros, target {UTILIZATION_PCT:.0f} +- {UTILIZATION_BAND:.0f}"
+                 f"{utilization:.1f}% of the core less macros, target {UTILIZATION_PCT:.1f} +- {UTILIZATION_BAND:.1f}"
                  f" ({cell_area / units ** 2:.0f} um2 of cells after the scan swap, before taps and repair)")
 
 

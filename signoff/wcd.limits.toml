@@ -69,3 +69,11 @@ max = 64
 [[goal]]
 figure = "bench_mask_latency_cycles"
 max = 48
+
+# outline at RTL freeze: 45% starting utilization of the core less the
+# 2,279,368 um2 of macros, for 638,104 um2 of cells at the floorplan, at 1.6:1
+# with a 10 um margin, rounded up to the site and row grid (die about
+# 2,452 x 1,542 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3782000
