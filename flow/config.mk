@@ -9,14 +9,15 @@ NUM_CORES = 4
 KIT_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Floorplan
-# The frozen RTL has 635,886 um2 of cells after the scan swap. At 45% of the
-# core less the macros that is 2,431 x 1,519 um, but there the pocket and the
-# north edge channel reach 65% and 62% at global placement, over the 60% that
-# the plan allows. 2,464 x 1,540 um (42.0%) keeps every region under 60%.
-# The routed layout is made on this outline. At 45% global routing does not
-# close (run record Outline and routing; the plan, Size and floorplan).
-CORE_WIDTH = 2464
-CORE_HEIGHT = 1540
+# The specification starts the block at 45% of the core less the macros:
+# 638,104 um2 of cells after the scan swap give 2,432 x 1,520 um at 1.6 to 1,
+# and with the 10 um margin a die of 3,781,954 um2. Inner channels of 89 um
+# overflowed at global route where all three macro rows are closed, while the
+# 55 um edge channels had room. Edge channels of 40 um give the inner ones
+# 105 um, and global routing then closes (run record The 45% outline).
+CORE_WIDTH = 2432.02
+CORE_HEIGHT = 1520.48
+EDGE_CHANNEL = 40
 
 # Placement
 # No region may pass 60% before taps, the clock tree and repair are added.

@@ -75,10 +75,11 @@ proc orientation {wrapper facing} {
 
 # Every strip between a macro and the core edge is wider than the 14 um that
 # a row needs for taps. The north and south edge channels also carry the
-# write ports along the macros to the gaps. At 35 um they were the tightest
-# places of the first global route, so they get 55 um.
+# write ports along the macros to the gaps. Their width trades against the
+# inner channels, which carry the streams from west to east and were the
+# ones to overflow at 45% with 55 um edge channels.
 set edge_strip 35.0
-set edge_channel 55.0
+set edge_channel [env_or EDGE_CHANNEL 40.0]
 set macro_halo 6.0
 
 proc macro_size {wrapper} {
