@@ -107,14 +107,10 @@ if {$step eq "routed"} {
     puts "correlation: [llength $paths] paths of $stage written to $work_dir/routed.tsv"
 } else {
     # Estimate
-    # The clock-tree stage times placed wires, and the routing stage its
-    # global routes, each with propagated clocks.
+    # Both stages time their saved global routes, the clock-tree stage a
+    # trial route, each with propagated clocks.
     source $layer_rc
-    if {$step eq "cts"} {
-        estimate_parasitics -placement
-    } else {
-        estimate_parasitics -global_routing
-    }
+    estimate_parasitics -global_routing
     set table [open $work_dir/$step.tsv w]
     puts $table "endpoint\tslack_ns"
     set count 0

@@ -104,8 +104,6 @@ foreach mode {shift func} {
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-estimate_parasitics -placement
-repair_design -case_ports -slew_margin 20 -cap_margin 20
 
 # Port buffers
 # Sign-off wants a buffer between every port and the logic, and setup repair
@@ -125,6 +123,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "cts: $port_buffers port buffers kept"
+
+# Global route trial
+# Setup and hold are repaired and reported on a trial global route, the
+# estimate that the routing stage starts from. Timed on placed wires, this
+# stage read 0.16 ns more slack than sign-off on average, because the routes
+# of the crowded channel ends detour round the macros.
+foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
+    set_global_routing_layer_adjustment $layers $share
+}
+global_route -allow_congestion -congestion_report_file $reports_dir/cts_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -134,12 +145,13 @@ repair_timing -hold -hold_margin $hold_margin
 # of slew, so those nets are repaired again.
 repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 save_stage 4_cts
 
 # Reports
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set report [open $reports_dir/cts.txt w]
 foreach scene {slow fast shift_slow shift_fast} {
     foreach {key side} {setup -max hold -min} {
