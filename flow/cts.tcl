@@ -146,6 +146,15 @@ repair_timing -hold -hold_margin $hold_margin
 repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
+
+# The update routes some repaired nets round a crowded channel end, which
+# left seven pins up to 1.18 ns of slew, so their drivers are repaired on
+# the updated routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 save_stage 4_cts
