@@ -341,15 +341,19 @@ floorplan. At 45% and 1.6 to 1 that gives a core of 2,431 by 1,519 um, and
 with the 10 um margin a die of 2,451 by 1,539 um. From here an RTL change
 needs a reason from a report, a review or a failing test.
 
-That outline does not hold the plan's other floorplan rules yet. At global
-placement the pocket reaches 65% and the north edge channel 62%, over the
-60% that leaves room for taps, the tree and repair, and global routing ends
-one gcell edge over. The flow's settings therefore hold 2,464 by 1,540 um
-(42.0%), where every region stays under 60% with room to spare (at 43.1% the
-pocket came to 59.9%). CI places and checks it, and the routed layout is
-made on it too (run record Routed layout on the flow's outline). That is
-within the floorplan check's band of 45% +- 3, but the 45% outline itself
-does not close global routing yet.
+The flow builds that outline, 2,432.02 by 1,520.48 um on the site and row
+grid (44.99%), with a die of 3,781,954 um2, inside the locked 3,782,000.
+
+The channels are sized from the cuts where all three macro rows are closed:
+west of the pocket (LBL_EQ, SL1, RGN3) and at the east end (RGN1, LBL_RUN,
+ASSOC). There every wire from west to east has to pass in the two inner and
+the two edge channels, on met1 and met3, about 4.4 tracks per um of channel
+height. With 55 um edge channels the inner ones are 89.9 um at 45%, and
+global routing overflowed by 616 gcell edges, nearly all in the inner
+channels at those two cuts, while the edge channels had room. With 40 um
+edge channels the inner ones are 105 um, each cut gets about 130 more
+tracks where the streams run, and global routing ends with no overflow (run
+record The 45% outline).
 
 .. list-table::
    :header-rows: 1
@@ -357,29 +361,33 @@ does not close global routing yet.
    * - Item
      - Size
    * - core at 45%
-     - 2,431 x 1,519 um
-   * - core of the flow's settings (42.0%)
-     - 2,464 x 1,540 um
+     - 2,432 x 1,520 um
    * - west and east strips
      - 35 um
    * - north and south edge channels
-     - 55 um
+     - 40 um
+   * - inner channels
+     - 105 um
    * - gap between SL0 and SL1
      - 100 um
    * - gaps between macros in the outer rows
-     - 156 um at 45%, 172 um routed
-   * - inner channels
-     - 89 um at 45%, 99 and 101 um routed
+     - 156 um
    * - macro halo
      - 6 um
 
+The pocket does not hold the run queue and labeler at the plan's 60%: at
+global placement it reaches 68.7%, the north edge channel 68.6%, channel 1
+64.9% and the east strips 69.4%. A region that held the two units in the
+pocket and the gaps beside it overflowed at its edges, because the buffers
+that repair adds to their nets join no group, so the floorplan check's
+density item stays a listed miss (design review C3).
+
 SL1 sits 100 um east of SL0 instead of a full row gap. With the full gap the
-run queue and the labeler did not fit the pocket between SL1 and LBL_RUN and
-spread into the inner channels, which then overflowed where all three rows
-are macros. Global routing uses every track (no layer adjustment), because
-the detailed router cleared layouts that the global route had left a few
-tracks over, and holding back half of met1 and a third of met2 cost the
-block its outline.
+run queue and the labeler spread even further into the inner channels.
+Global routing uses every track (no layer adjustment), because the detailed
+router cleared layouts that the global route had left a few tracks over,
+and holding back half of met1 and a third of met2 cost the block its
+outline.
 
 Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
 routed cleanly in earlier sky130 blocks. The block is flat, so no timing
@@ -388,10 +396,14 @@ across a hierarchy is needed.
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage before detailed routing times its wires from estimates: the
-placement and clock-tree stages from the placement, with ``set_wire_rc``
-values for horizontal and vertical signal wires, and the routing stage from
-the global routes, with ``set_layer_rc`` values for each layer and cut.
+Every stage before detailed routing times its wires from estimates. The
+placement stage uses the placement, with ``set_wire_rc`` values for
+horizontal and vertical signal wires. The clock-tree stage routes the design
+globally once the tree is built and repairs and reports on those routes, as
+the routing stage does on its own, with ``set_layer_rc`` values for each
+layer and cut. So the estimate that each of these stages reports is the one
+its repair works from, and the detours of the crowded channel ends are seen
+before routing.
 These unit values are fitted to extraction of the routed block. The fit is
 written to ``flow/kit/layer_rc_fitted.tcl`` by ``make fit-rc``, and the kit
 set-up copies it into the kit and fails where it is missing.
