@@ -13,15 +13,17 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 }
 
 # Abstract and netlist
-# The abstract blocks every layer that the block uses over its whole area,
-# so that the top routes nothing across it on met1 to met4.
+# The block's shapes are grown until the gaps between them close (the
+# default factor of 10 left holes in met1 to met3), so the top routes
+# nothing across the block on met1 to met4 yet reaches every pin from the
+# die edge. Blocking each used layer over the whole die also covered the pins.
 if {$part eq "views"} {
     read_liberty $kit_lib_slow
     foreach lib $kit_macro_libs {
         read_liberty $lib
     }
     read_db $results_dir/$stage.odb
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+    write_abstract_lef -bloat_factor 40 $handoff_dir/$design.lef
     write_verilog -remove_cells [concat $kit_fill_cells $kit_decap_cells [list $kit_tap_cell]] \
         $handoff_dir/$design.v
     puts "handoff: $design.lef and $design.v written"
