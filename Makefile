@@ -129,6 +129,79 @@ handoff: $(STAMPS)/gds.done
 	done; \
 	exit $$missing
 
+# Checks of the hand-off views
+# The abstract is held to the routed layout's pins and metal, each corner's
+# Liberty model to flat timing of the netlist with that corner's SPEF, and
+# the netlist, SPEF and both modes' SDC to a read-back with no warning.
+# Every check runs even when an earlier one failed.
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CORNERS = slow typical fast
+STA ?= sta
+sta_run = $(STA) -no_init -no_splash -exit $(1)
+HANDOFF_CHECK_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) HANDOFF_DIR=$(HANDOFF_DIR)
+# $(call check_lef,LEF,LOG)
+check_lef = $(PYTHON) flow/check_lef.py $(1) $(HANDOFF_CHECK_DIR)/pins.txt $(HANDOFF_DIR)/$(DESIGN_NAME).gds | tee $(2)
+# $(call check_views,CORNER,LOG,SETTINGS)
+check_views = $(HANDOFF_CHECK_ENV) CHECK_CORNER=$(1) $(3) $(call sta_run,flow/check_views.tcl) 2>&1 | tee $(2)
+# $(call liberty_tables,CORNER,VIEW,FOLDER,SETTINGS)
+liberty_tables = $(HANDOFF_CHECK_ENV) CHECK_CORNER=$(1) CHECK_VIEW=$(2) CHECK_TABLE=$(3)/ports_$(2)_$(1).txt $(4) \
+    $(call sta_run,flow/check_liberty.tcl) > $(3)/$(2)_$(1).log 2>&1 || { tail -n 5 $(3)/$(2)_$(1).log; exit 1; }
+HANDOFF_PINS = $(call layout_run,flow/handoff_pins.tcl,PINS_FILE=$(HANDOFF_CHECK_DIR)/pins.txt) \
+    2>&1 | tee $(HANDOFF_CHECK_DIR)/pins.log
+.PHONY: check-handoff check-handoff-bad
+check-handoff:
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)/liberty $(BUILD)/reports
+	status=0; \
+	$(HANDOFF_PINS) || status=1; \
+	$(call check_lef,$(HANDOFF_DIR)/$(DESIGN_NAME).lef,$(HANDOFF_CHECK_DIR)/lef.txt) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_views,$$corner,$(HANDOFF_CHECK_DIR)/views_$$corner.txt) || status=1; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    ( $(call liberty_tables,$$corner,flat,$(HANDOFF_CHECK_DIR)/liberty) ) & flat=$$!; \
+	    ( $(call liberty_tables,$$corner,model,$(HANDOFF_CHECK_DIR)/liberty) ) || status=1; \
+	    wait $$flat || status=1; \
+	done; \
+	$(PYTHON) flow/check_liberty.py $(HANDOFF_CHECK_DIR)/liberty --report $(BUILD)/reports/handoff_liberty.txt \
+	    | tee $(HANDOFF_CHECK_DIR)/liberty.txt || status=1; \
+	exit $$status
+
+# Each check on copies of the views with one fault, which it must fail:
+# a pin moved 2 um along its edge, met3's largest obstruction removed, one
+# output's clock-to-output arc scaled by 1.2 at the slow corner, the fast
+# model replaced by the slow one, one net taken out of the slow SPEF and
+# one port misspelt in the functional SDC. The Liberty cases reuse the flat
+# tables of check-handoff.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+check-handoff-bad:
+	test -s $(HANDOFF_CHECK_DIR)/pins.txt || { echo "no port shapes, run make check-handoff first"; exit 1; }
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_DIR)/liberty
+	$(PYTHON) tests/handoff/break_view.py lef-move-pin $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_DIR)/moved_pin.lef \
+	    'apb_paddr[5]' 2.0
+	! $(call check_lef,$(HANDOFF_BAD_DIR)/moved_pin.lef,$(HANDOFF_BAD_DIR)/moved_pin.txt)
+	grep -q '^FAIL  signal pins' $(HANDOFF_BAD_DIR)/moved_pin.txt || { echo "a moved pin was not seen"; exit 1; }
+	$(PYTHON) tests/handoff/break_view.py lef-drop-obs $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_DIR)/open_met3.lef met3
+	! $(call check_lef,$(HANDOFF_BAD_DIR)/open_met3.lef,$(HANDOFF_BAD_DIR)/open_met3.txt)
+	grep -q '^FAIL  obstruction met3' $(HANDOFF_BAD_DIR)/open_met3.txt || { echo "a missing obstruction was not seen"; exit 1; }
+	for corner in slow fast; do cp $(HANDOFF_CHECK_DIR)/liberty/ports_flat_$$corner.txt $(HANDOFF_BAD_DIR)/liberty/; done
+	$(PYTHON) tests/handoff/break_view.py lib-scale-arc $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_BAD_DIR)/scaled.lib \
+	    'mask_data[5]' 1.2
+	$(call liberty_tables,slow,model,$(HANDOFF_BAD_DIR)/liberty,CHECK_MODEL=$(HANDOFF_BAD_DIR)/scaled.lib)
+	$(call liberty_tables,fast,model,$(HANDOFF_BAD_DIR)/liberty,CHECK_MODEL=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib)
+	! $(PYTHON) flow/check_liberty.py $(HANDOFF_BAD_DIR)/liberty --corners slow fast | tee $(HANDOFF_BAD_DIR)/liberty.txt
+	grep -q '^FAIL  liberty slow .*mask_data\[5\] max' $(HANDOFF_BAD_DIR)/liberty.txt \
+	    || { echo "a scaled arc was not seen"; exit 1; }
+	grep -q '^FAIL  liberty fast' $(HANDOFF_BAD_DIR)/liberty.txt || { echo "a slow model at the fast corner was not seen"; exit 1; }
+	$(PYTHON) tests/handoff/break_view.py spef-drop-net $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef $(HANDOFF_BAD_DIR)/dropped_net.spef
+	$(PYTHON) tests/handoff/break_view.py sdc-rename-port $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_BAD_DIR)/misspelt.sdc \
+	    region_ready region_raedy
+	! $(call check_views,slow,$(HANDOFF_BAD_DIR)/views.txt,CHECK_SPEF=$(HANDOFF_BAD_DIR)/dropped_net.spef \
+	    CHECK_SDC=$(HANDOFF_BAD_DIR)/misspelt.sdc)
+	grep -q '^FAIL  annotation slow' $(HANDOFF_BAD_DIR)/views.txt || { echo "a missing net was not seen"; exit 1; }
+	grep -q '^FAIL  sdc misspelt .*region_raedy' $(HANDOFF_BAD_DIR)/views.txt || { echo "a misspelt port was not seen"; exit 1; }
+
 # Pictures of a saved stage
 PICTURE_STAGE ?= 3_place
 pictures: $(STAMPS)/place.done
@@ -273,7 +346,8 @@ correlation-bad:
 # Full sign-off
 # The command and the project's own checks all run: clock reports,
 # correlation, the floorplan check, the four-state reset check, and the scan
-# shift check and the equivalence of the final netlist. Any one failing fails the target.
+# shift check, the equivalence of the final netlist, and the hand-off views
+# with their checks. Any one failing fails the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 signoff: final
@@ -285,6 +359,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-xreset || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_eco || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff || status=1; \
 	exit $$status
 
 clean:
