@@ -474,3 +474,23 @@ sign-off run reports it. The tables go to the build's reports
 or cannot be read, fails the target. ``make correlation-bad`` runs the same
 check with every unit capacitance scaled by 1.5 and passes only when the
 delay check fails.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout, and ``make
+check-handoff`` checks each against the layout it came from. The abstract is
+written with a bloat factor of 40, which leaves one open window around each
+pin on met1 to met4 and covers all other metal of those layers. The Liberty
+model of each corner must give every port the slack that flat timing of the
+routed netlist with that corner's SPEF gives, within 10 ps plus 1% of the
+path from its input delay or launching clock edge to the port. Both views
+read the same constraints with no driving cell and the same 20 fF output
+load, so the input arcs are read at the first slew index with no
+interpolation. Clock-to-output is interpolated along the load axis, where
+the table's slope changes by well under 1% between points. The fixed 10 ps
+covers the port nets, whose resistance and capacitance the model folds into
+its arcs at the table's loads, and the rounding of the tables. The model
+keeps the 5% derate in its setup and hold arcs but not in clock-to-output,
+so a top must apply its own late derate to those arcs. Paths between clk and
+pclk ports are untimed in both views and not compared.
