@@ -67,7 +67,8 @@
       "+test=apb",
       "+test=resets",
       "+test=cdc",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=triples"
     ]
   },
   "spec": "doc/interface.rst",

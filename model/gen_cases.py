@@ -375,6 +375,26 @@ def queue():
     return case
 
 
+def tile_image(rng, tiles):
+    def image(line):
+        tile = tiles[line % len(tiles)]
+        return [rng.randint(80, 200) if tile[beam % len(tile)] == "1" else 0 for beam in range(256)]
+    return image
+
+
+def triples():
+    # The costliest cycle of lines that worst_lines.py finds, at the fastest
+    # legal rate. The gap lets the first ping's walks and close finish in the
+    # model, whose walk falls behind by about 25 cycles a line.
+    case = Case("triples", 909, level=255, alpha=0)
+    rng = case.random
+    image = tile_image(rng, ("01001", "10100", "11010"))
+    cycle = case.ping(320, 0x3300, 511, image, 256)
+    cycle = case.ping(cycle + 64, 0x3301, 511, image, 256, gap=8000)
+    case.header(cycle + 64, 0x3302, 511)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "framing": framing,
@@ -384,6 +404,7 @@ BUILDERS = {
     "dense": dense,
     "header": header,
     "queue": queue,
+    "triples": triples,
 }
 
 

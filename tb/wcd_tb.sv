@@ -1869,7 +1869,7 @@ module wcd_tb;
       test_name = "workload";
     steps::initial_reset();
     case (test_name)
-      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue":
+      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue", "triples":
         steps::run_case(test_name);
       "apb":          steps::run_apb();
       "resets":       steps::run_resets();
