@@ -504,10 +504,14 @@ costs between ``max(m, n)`` and ``m + n`` cycles. The worst legal pattern of
 the plan, alternating lines of 128 one-beam runs offset by one beam, costs
 129 and 128 cycles, and successive walks overlap by one cycle, so that
 stream keeps up with one line every 128 cycles. Random dense lines cost about
-75 cycles. Note that adversarial line pairs exist that cost more than 128
-cycles each (136 is the largest found by the reference model); a long stream
-of them fills the queue, and the runs that find it full are dropped and
-counted. The mask stream needs 32 cycles a line (``LANES = 8``).
+75 cycles. Note that adversarial lines exist that cost more than 128 cycles
+each. The costliest pattern found by the reference model is a cycle of three
+lines made of the five-beam tiles 01001, 10100 and 11010 (beam 0 first), about
+103 runs a line in which every run joins the line before. In each walk one
+current run of every tile takes two previous runs and the other takes none,
+so the walk spends three cycles on every five beams, 153 cycles a line. A
+long stream of such lines fills the queue, and the runs that find it full are
+dropped and counted. The mask stream needs 32 cycles a line (``LANES = 8``).
 
 APB registers
 -------------
