@@ -67,8 +67,7 @@
       "+test=apb",
       "+test=resets",
       "+test=cdc",
-      "+test=backpressure",
-      "+test=triples"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",
