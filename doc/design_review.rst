@@ -37,10 +37,17 @@ First review
        A walk that takes one run from either line per cycle needs 256
        cycles a line and the queue overflows.
      - The walk consumes a previous run and retires a current run in the
-       same cycle, and successive walks overlap by one cycle, so a line
-       costs at most 128 cycles. The run queue has four banks of 32.
-     - bench run ``comb`` (no run dropped); model figures for cycles per
-       line and queue peak
+       same cycle, and successive walks overlap by one cycle, so the comb
+       costs 128 cycles a line. The run queue has four banks of 32. Open for
+       other legal lines: a search of the reference model found a repeated
+       three-line pattern (01001, 10100, 11010 over every five beams) that
+       costs 153.3 cycles a line, and on the RTL the queue fills and 9,392
+       of 52,564 runs are dropped. A cycle that retires a run without
+       taking one leaves the read side idle. Taking the next head run's
+       first previous run in that cycle brought the pattern to 103.3 in a
+       copy of the model, but the RTL change is not made.
+     - bench run ``comb`` (no run dropped); bench run ``triples`` (fails,
+       listed miss); model search for the worst lines
    * - R3
      - serious
      - A plume over 40 beams and 300 lines needs 129 bits with absolute
