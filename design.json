@@ -65,7 +65,7 @@
       "+test=framing",
       "+test=queue",
       "+test=apb",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=cdc",
       "+test=backpressure"
     ]

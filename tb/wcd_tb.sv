@@ -25,8 +25,9 @@ module wcd_tb;
   localparam int MAX_FAILS   = 10;
   localparam int PING_LINES  = 64;
 
-  // Shortest legal reset: 4 pclk cycles
-  localparam real RESET_NS = 160.0;
+  // Shortest legal resets: rst_n 3 pclk cycles, presetn 1 pclk cycle
+  localparam real RST_MIN_NS    = 120.0;
+  localparam real PRESET_MIN_NS = 40.0;
 
   // Case file limits
   localparam int STIM_WORDS   = 131072;
@@ -160,11 +161,13 @@ module wcd_tb;
   int          stray_period = 0;
   int          strays_driven = 0;
   int          core_age = 0;
+  int          core_edges = 0;
   bit          clear_seen = 1'b0;
   int          mask_index = 0;
   int          region_index = 0;
   int          stalls_seen = 0;
   int          pings_sent_seen = 0;
+  bit          traffic_on = 1'b0;
 
   function automatic void fail(string message);
     if (fails >= MAX_FAILS)
@@ -188,6 +191,12 @@ module wcd_tb;
   endfunction
 
   always @(posedge clk) now <= now + 1;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_edges <= 0;
+    else if (core_edges < 1000)
+      core_edges <= core_edges + 1;
 
   // Headers taken, and the runs of each ping counted on the mask stream
   typedef struct packed {
@@ -276,7 +285,8 @@ module wcd_tb;
 
     region_ready = ready_level;
 
-    if (beam_valid && beam_header && core_age > 4)
+    // The core takes beats from the third clk edge after rst_n rises
+    if (beam_valid && beam_header && rst_n && core_edges >= 2)
       headers_taken.push_back({32'(now), beam_data[31:16]});
 
     slot = now % 64;
@@ -428,8 +438,7 @@ module wcd_tb;
     if (expected_mask.size() != 0 && expected_mask[0].cycle == now) begin
       want = expected_mask.pop_front();
       if (seen != want)
-        fail($sformatf({"mask beat %0d at cycle %0d: expected first %b detect %h data %h, ",
-                        "seen first %b detect %h data %h"},
+        fail($sformatf("mask beat %0d at cycle %0d: expected first %b detect %h data %h, seen first %b detect %h data %h",
                        mask_index, now - cycle_base, want.first, want.detect, want.data,
                        seen.first, seen.detect, seen.data));
       mask_index++;
@@ -611,8 +620,18 @@ module wcd_tb;
   int           apb_completed = 0;
   logic [31:0]  apb_result_data [int];
   bit           apb_result_err [int];
+  int           apb_result_waits [int];
+  int           apb_result_core_edges [int];
+  int           pclk_since_core_fall = 1000;
   event         apb_done;
   int           presetn_age = 0;
+
+  // pclk edges since rst_n last fell
+  always @(negedge rst_n)
+    pclk_since_core_fall = 0;
+  always @(posedge pclk)
+    if (pclk_since_core_fall < 1000)
+      pclk_since_core_fall++;
 
   always @(posedge pclk or negedge presetn)
     if (!presetn)
@@ -672,6 +691,8 @@ module wcd_tb;
                      request.addr, presetn_age));
     apb_result_data[id] = apb_prdata;
     apb_result_err[id] = apb_pslverr;
+    apb_result_waits[id] = waits;
+    apb_result_core_edges[id] = pclk_since_core_fall;
     @(posedge pclk);
     apb_completed++;
     -> apb_done;
@@ -1151,9 +1172,10 @@ module wcd_tb;
     // Start of every run: both resets at once, then wait for the synchronizers
 
     static task initial_reset();
-      #(RESET_NS);
-      rst_n = 1'b1;
+      #(PRESET_MIN_NS);
       presetn = 1'b1;
+      #(RST_MIN_NS - PRESET_MIN_NS);
+      rst_n = 1'b1;
       repeat (4) @(posedge pclk);
       apb_live = 1'b1;
       repeat (8) @(posedge pclk);
@@ -1515,11 +1537,12 @@ module wcd_tb;
       model_core_reset();
       forget_pings();
 
-      // Beats while rst_n is low must be ignored
+      // Beats while rst_n is low must be ignored. They end well before the
+      // shortest rst_n does.
       cursor = now + 1;
       stim_insert(cursor, KIND_HEADER, {prng()} & 64'hFFFF_FFFF_FFFF_FE00);
       make_target_line(0, 5);
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 4; k++)
         stim_insert(cursor + 1 + k, (k == 0) ? KIND_FIRST : KIND_BEAT, beat_of(k, 1'b0));
     endtask
 
@@ -1536,11 +1559,62 @@ module wcd_tb;
       presetn_fall_time = $realtime;
     endtask
 
+    // Reads back to back while traffic_on is set. ID and CONFIG hold through
+    // rst_n. STATUS shows reset values whenever its snapshot is not valid.
+    // Only a read whose response was loaded at the first pclk edge after
+    // rst_n fell may still show the last snapshot beside the core reset bit.
+    static task apb_traffic(logic [31:0] config_value, output int reset_seen, output int stale_seen);
+      logic [31:0] data;
+      bit          err;
+      int          turn;
+      int          id;
+      reset_seen = 0;
+      stale_seen = 0;
+      turn = 0;
+      while (traffic_on) begin
+        if (turn % 2 == 0) begin
+          id = apb_post(1'b0, ADDR_STATUS, 32'd0);
+          apb_collect(id, data, err);
+          if (err || data[31:11] != 21'd0 || (!data[10] && data[8:0] != 9'd0))
+            fail($sformatf("STATUS under APB traffic is %h pslverr %b", data, err));
+          if (data[9])
+            reset_seen++;
+          if (data[9] && data[10]) begin
+            stale_seen++;
+            if (apb_result_core_edges[id] != 1)
+              fail($sformatf("STATUS %h under APB traffic, loaded %0d pclk edges after rst_n fell",
+                             data, apb_result_core_edges[id]));
+          end
+        end else if (turn % 6 == 1)
+          expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID under APB traffic");
+        else if (turn % 6 == 3)
+          expect_read(ADDR_CONFIG, config_value, 1'b0, "CONFIG under APB traffic");
+        else begin
+          apb_read(ADDR_XFER, data, err);
+          if (err || data[31:2] != 30'd0)
+            fail($sformatf("XFER under APB traffic is %h pslverr %b", data, err));
+        end
+        turn++;
+      end
+    endtask
+
     static task run_resets();
       logic [31:0] data;
       bit          err;
       int          id_during;
       int          id_first;
+      int          seed;
+      int          start;
+      int          reset_seen;
+      int          stale_seen;
+      int unsigned first_edge;
+
+      // The run starts from random register and memory contents
+      seed = 0;
+      void'($value$plusargs("verilator+seed+%d", seed));
+      if (!$value$plusargs("verilator+rand+reset+%d", start) || start != 2)
+        fail("the run needs a random start state (+verilator+rand+reset+2)");
+      $display("resets: random start state, seed %0d", seed);
 
       // Both resets were at their shortest from the first instant, and a ping
       // must then come out exactly
@@ -1565,7 +1639,7 @@ module wcd_tb;
       @(posedge pclk);
       #13.7;
       apb_reset_now();
-      #(RESET_NS);
+      #(PRESET_MIN_NS);
       presetn = 1'b1;
       id_first = apb_post(1'b0, ADDR_CONFIG, 32'd0);
       apb_collect(id_during, data, err);
@@ -1581,6 +1655,59 @@ module wcd_tb;
       drain_outputs(200);
       check_status("after presetn alone", 1'b1);
 
+      // presetn alone with a CONFIG write held over it. The write completes
+      // after the release, and the core ends with the written value.
+      exact_ping(16'h0110, 4, 13);
+      wait_until(cursor - 3 * LINE_GAP + 20);
+      @(posedge pclk);
+      id_during = apb_post(1'b1, ADDR_CONFIG, CONFIG_B);
+      @(posedge pclk);
+      #13.7;
+      apb_reset_now();
+      #(PRESET_MIN_NS);
+      presetn = 1'b1;
+      apb_collect(id_during, data, err);
+      if (err || apb_result_waits[id_during] == 0)
+        fail($sformatf("CONFIG write held over presetn gave pslverr %b after %0d wait states",
+                       err, apb_result_waits[id_during]));
+      expect_read(ADDR_CONFIG, CONFIG_B, 1'b0, "CONFIG written across presetn");
+      wait_transfers("CONFIG written across presetn");
+      wait_until(cursor);
+      model_core_setting = CONFIG_B;
+
+      // presetn alone on an idle bus, twice: a read set up in the first pclk
+      // cycle after the release waits, and one set up after the second pclk
+      // edge is answered without wait states
+      exact_ping(16'h0111, 4, 14);
+      wait_until(cursor - 3 * LINE_GAP + 20);
+      @(negedge pclk);
+      #5.0;
+      apb_reset_now();
+      #(PRESET_MIN_NS);
+      presetn = 1'b1;
+      id_first = apb_post(1'b0, ADDR_ID, 32'd0);
+      apb_collect(id_first, data, err);
+      if (data !== ID_VALUE || err || apb_result_waits[id_first] == 0)
+        fail($sformatf("read in the first pclk cycle after presetn gave %h pslverr %b after %0d wait states",
+                       data, err, apb_result_waits[id_first]));
+      @(negedge pclk);
+      #5.0;
+      apb_reset_now();
+      #(PRESET_MIN_NS);
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      id_first = apb_post(1'b0, ADDR_CONFIG, 32'd0);
+      apb_collect(id_first, data, err);
+      if (data !== CONFIG_DEFAULT || err || apb_result_waits[id_first] != 0)
+        fail($sformatf("earliest read after presetn gave %h pslverr %b after %0d wait states",
+                       data, err, apb_result_waits[id_first]));
+      wait_transfers("default CONFIG after presetn on an idle bus");
+      wait_until(cursor);
+      model_core_setting = CONFIG_DEFAULT;
+      exact_ping(16'h0112, 3, 15);
+      drain_outputs(200);
+      check_status("after presetn with a write held over it and on an idle bus", 1'b1);
+
       // rst_n alone while lines flow and a record beat waits for ready
       expect_write(ADDR_CONFIG, CONFIG_B, 1'b0, "CONFIG");
       wait_transfers("CONFIG before rst_n");
@@ -1593,9 +1720,9 @@ module wcd_tb;
       @(posedge clk);
       #(clk_period * 0.3);
       core_reset_now();
-      #(RESET_NS / 2.0);
+      #(RST_MIN_NS / 2.0);
       id_during = apb_post(1'b0, ADDR_STATUS, 32'd0);
-      #(RESET_NS / 2.0);
+      #(RST_MIN_NS / 2.0);
       rst_n = 1'b1;
       id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
       header_after_core_reset();
@@ -1620,15 +1747,57 @@ module wcd_tb;
       drain_outputs(200);
       check_status("after rst_n alone", 1'b1);
 
-      // Both resets together, mid-traffic
+      // rst_n alone in mid-ping while reads run back to back. A beat in each
+      // of the first two clk cycles after the release is ignored, and a
+      // header in the third is taken, with the default settings because the
+      // restarted transfer has not arrived yet.
+      exact_ping(16'h0120, 4, 16);
+      wait_until(cursor - 2 * LINE_GAP + 10);
+      traffic_on = 1'b1;
+      fork
+        apb_traffic(CONFIG_B, reset_seen, stale_seen);
+        begin
+          @(posedge clk);
+          #(clk_period * 0.1);
+          core_reset_now();
+          #(RST_MIN_NS);
+          rst_n = 1'b1;
+          first_edge = now;
+          make_target_line(0, 17);
+          if (clk)
+            stim_insert(first_edge, KIND_FIRST, beat_of(0, 1'b0));
+          stim_insert(first_edge + 1, KIND_HEADER, {32'd0, 16'hDEAD, 16'd0});
+          cursor = first_edge + 2;
+          model_header(16'h0121, 511);
+          cursor += 3;
+          for (int l = 0; l < 3; l++) begin
+            make_target_line(l, 17);
+            model_line(32, 1'b1);
+          end
+          wait_until(cursor);
+          traffic_on = 1'b0;
+        end
+      join
+      if (reset_seen == 0)
+        fail("no STATUS read under APB traffic showed the core in reset");
+      $display("resets: %0d STATUS reads under APB traffic saw the core in reset, %0d of them the last snapshot",
+               reset_seen, stale_seen);
+      wait_transfers("CONFIG after rst_n under APB traffic");
+      model_core_setting = CONFIG_B;
+      exact_ping(16'h0122, 2, 18);
+      drain_outputs(200);
+      check_status("after rst_n under APB traffic", 1'b1);
+
+      // Both resets together, mid-traffic, each at its shortest
       exact_ping(16'h0202, 5, 10);
       wait_until(cursor - 3 * LINE_GAP + 5);
       @(posedge pclk);
       #13.7;
       apb_reset_now();
       core_reset_now();
-      #(RESET_NS);
+      #(PRESET_MIN_NS);
       presetn = 1'b1;
+      #(RST_MIN_NS - PRESET_MIN_NS);
       rst_n = 1'b1;
       id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
       header_after_core_reset();
@@ -1717,6 +1886,24 @@ module wcd_tb;
         snapshot_low = data;
     endtask
 
+    // A complete snapshot arrives after a reset and holds no more than the
+    // background strays since the last core reset
+    static task wait_snapshot(string what);
+      logic [31:0] data;
+      bit          err;
+      int          tries;
+      tries = 0;
+      apb_read(ADDR_STATUS, data, err);
+      while (data[10] !== 1'b1 && tries < 40) begin
+        apb_read(ADDR_STATUS, data, err);
+        tries++;
+      end
+      if (err || data[10] !== 1'b1 || data[9:8] !== 2'b00 || (data[7:0] & 8'hFD) !== 8'd0)
+        fail($sformatf("%s: STATUS %h after %0d reads, expected a snapshot with at most STRAY_BEAT", what, data, tries));
+      expect_read(ADDR_PING, 32'd0, 1'b0, {what, ": PING"});
+      check_stray_count(what);
+    endtask
+
     static task run_cdc();
       logic [31:0] data;
       bit          err;
@@ -1750,7 +1937,7 @@ module wcd_tb;
           if (side == 0) begin
             core_reset_now();
             snapshot_low = 0;
-            #(RESET_NS);
+            #(RST_MIN_NS);
             rst_n = 1'b1;
             id_first = apb_post(1'b0, ADDR_STATUS, 32'd0);
             apb_collect(id_first, data, err);
@@ -1773,7 +1960,7 @@ module wcd_tb;
             fork
               probe_ping(16'(ping), which);
               begin
-                #(RESET_NS);
+                #(PRESET_MIN_NS);
                 presetn = 1'b1;
                 id_first = apb_post(1'b0, ADDR_CONFIG, 32'd0);
                 apb_collect(id_first, data, err);
@@ -1800,6 +1987,46 @@ module wcd_tb;
                            offset, (side == 0) ? "restarted" : "default", which));
           check_stray_count("after the transfer");
         end
+
+      // Resets in every cycle of the first snapshot and configuration
+      // transfer after rst_n. Both start at a fixed clk edge after the
+      // release, so a second reset offset clk cycles later meets the same
+      // cycle of them on every pass.
+      stray_period = 0;
+      advance_cursor(4);
+      model_header(16'(ping), 511);
+      ping++;
+      drain_outputs(200);
+      stray_period = 7;
+      for (int offset = 0; offset < 40; offset++)
+        for (int side = 0; side < 2; side++) begin
+          @(posedge clk);
+          #(clk_period * 0.1);
+          core_reset_now();
+          snapshot_low = 0;
+          #(RST_MIN_NS);
+          rst_n = 1'b1;
+          repeat (offset) @(posedge clk);
+          #(clk_period * 0.3);
+          if (side == 0) begin
+            core_reset_now();
+            snapshot_low = 0;
+            #(RST_MIN_NS);
+            rst_n = 1'b1;
+          end else begin
+            apb_reset_now();
+            #(PRESET_MIN_NS);
+            presetn = 1'b1;
+          end
+          wait_snapshot($sformatf("offset %0d after rst_n, %s", offset, (side == 0) ? "rst_n" : "presetn"));
+          wait_transfers("transfer after a reset in the first snapshot");
+        end
+      model_core_setting = CONFIG_DEFAULT;
+      cursor = now + 4;
+      probe_ping(16'(ping), which);
+      ping++;
+      if (which != 2)
+        fail($sformatf("after the snapshot resets the core uses setting %0d, not the defaults", which));
 
       // Close the last ping and check the records and the counters
       stray_period = 0;
