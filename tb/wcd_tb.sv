@@ -2018,7 +2018,10 @@ module wcd_tb;
             #(PRESET_MIN_NS);
             presetn = 1'b1;
           end
-          wait_snapshot($sformatf("offset %0d after rst_n, %s", offset, (side == 0) ? "rst_n" : "presetn"));
+          if (side == 0)
+            wait_snapshot($sformatf("rst_n at offset %0d of the first snapshot", offset));
+          else
+            wait_snapshot($sformatf("presetn at offset %0d of the first snapshot", offset));
           wait_transfers("transfer after a reset in the first snapshot");
         end
       model_core_setting = CONFIG_DEFAULT;
