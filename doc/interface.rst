@@ -255,8 +255,9 @@ belongs to that ping, and a ``CONFIG`` write never splits a ping. A ``CONFIG``
 value that reaches the core after a header has been taken applies from the
 next header on.
 
-After ``rst_n`` ends, the core uses the default ``CONFIG`` values until the
-first configuration transfer after the reset has completed (see Resets).
+The setting is taken from the core's copy one clk cycle after the header
+beat. After ``rst_n`` ends, the core uses the default ``CONFIG`` values until
+the first configuration transfer after the reset has arrived (see Resets).
 
 Regions
 -------
@@ -473,7 +474,11 @@ fills the other half, and the live ping has priority on every shared memory
 port. The closing half is busy until the last beat of ping N's records has
 been sent.
 
-When ping N+2 starts while ping N's half is still busy, ping N+2 is lost: all
+Whether a half is free is decided when the header's token reaches the
+labeler, which is after the mask pipeline and the run queue, and not when the
+header beat is taken. A half is busy from the moment its ping's token leaves
+the labeler until its last record beat has moved. When ping N+2 starts while
+ping N's half is still busy, ping N+2 is lost: all
 of its runs are dropped, it sends no summary and no records, and it counts
 in ``OVERRUN`` and in the lost-ping field of the next ping that sends a
 summary. The ping after a lost ping associates with
@@ -543,11 +548,12 @@ registers, and bits 1:0 are ignored.
      - ``CONTROL``
      - WO
      - 0
-     - 0 ``CLEAR``: write 1 to clear the core's sticky bits and counters
+     - 0 ``CLEAR``: write 1 to clear the core's sticky bits and counters.
+       A read returns 0.
    * - 0x00C
      - ``XFER``
      - RO
-     - 0
+     - 0x00000001
      - 0 configuration transfer pending, 1 clear pending
    * - 0x010
      - ``STATUS``
@@ -604,53 +610,202 @@ read-only register. Such a write changes nothing, and such a read returns 0.
 
 The core's status (``STATUS`` bits 7:0 and 8, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
-complete snapshot, which is at most about 20 ``pclk`` cycles old. While
-``rst_n`` is low, and after it until the first snapshot after the reset has
-arrived, these registers read as their reset values with ``STATUS`` bit 10
-low. ``STATUS`` bit 9 shows the core reset as seen in the ``pclk`` domain.
+complete snapshot, which is at most about 20 ``pclk`` cycles old. While no
+snapshot is valid (``STATUS`` bit 10 low) these registers read as their reset
+values. ``STATUS`` bit 9 shows the core reset as seen in the ``pclk`` domain:
+it is set as soon as ``rst_n`` falls and stays set until the second rising
+``pclk`` edge after ``rst_n`` rises.
 
 A ``CONFIG`` write is sent to the core by a transfer, which ``XFER`` bit 0
 shows as pending. A write during a transfer is sent by the next transfer, so
 the core always ends with the last value written. ``CLEAR`` is sent the same
 way and clears the sticky bits and counters once, in the cycle the transfer
-arrives. Events in that same cycle are lost.
+arrives. Events in that same cycle are lost. A pending ``CONFIG`` and
+``CLEAR`` travel in one transfer.
+
+``XFER`` reads 0 once the core has the word, but the status snapshot shown at
+that moment may have left the core before the transfer arrived. So after
+``CLEAR``, wait until ``XFER`` bit 1 is low and then one more snapshot (about
+20 ``pclk`` cycles) before reading the counters as cleared.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+memory port or handshake. Where a case is missing, the order is free and
+each request acts as if it were alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - APB write followed by a read of the same register
+     - The read returns the new value. Transfers never overlap, and the
+       write takes effect at the edge that completes it, before the next
+       setup phase loads its response.
+   * - ``STATUS``, ``PING`` or ``COUNT`` read in the ``pclk`` cycle in which
+       a snapshot arrives
+     - The read returns the previous snapshot, complete. A read never sees
+       parts of two snapshots.
+   * - Status read whose response is loaded at the first rising ``pclk``
+       edge after ``rst_n`` falls
+     - The read can still return the last snapshot, with bits 9 and 10 of
+       ``STATUS`` both set. Every later read during the reset returns reset
+       values with bit 10 low.
+   * - ``CONFIG`` write while a configuration transfer is in flight, or in
+       the cycle in which one starts
+     - The transfer in flight carries the older value, and the new value
+       follows in the next transfer. ``XFER`` bit 0 stays set until then.
+   * - ``CONFIG`` value arriving at the core while a ping is open
+     - The open ping keeps its setting. The new value applies from the next
+       header taken at or after the ``clk`` edge at which it arrives.
+   * - ``CLEAR`` arriving in the same clk cycle as a counted event
+     - The event is lost, in both its sticky bit and its counter.
+   * - Header token of ping N+1 reaching the close while ping N still closes
+     - Ping N+1 waits and its close starts in the cycle after the last record
+       beat of ping N has moved. The records of two pings never interleave.
+   * - Header token of ping N+2 while ping N's half is busy
+     - Ping N+2 is lost (see Ping halves and overrun).
+   * - Live ping and closing ping on ``LBL_EQ`` or ``RGN0`` to ``RGN3``
+     - The live ping always wins. The close waits one cycle for each cycle it
+       loses, and the live ping never waits, drops a run or shifts the mask
+       stream because of the close.
+   * - Run arriving while the run queue holds 124 entries, in a cycle in which
+       the labeler takes an entry
+     - The run is dropped. The limit is checked against the fill at the start
+       of the cycle, before that cycle's pop.
+   * - Several runs ending in one beat near the limit
+     - Runs are admitted in beam order while the fill stays below 124, and
+       the rest of the beat's runs are dropped and counted.
+   * - Header token arriving while the run queue is full
+     - The queue keeps four entries above the run limit for tokens. A token
+       that finds all 128 entries in use is lost without a count, and its
+       ping merges with the one before. This needs five headers while the
+       queue holds 124 entries or more and the labeler takes none of them.
+   * - Record beat waiting on ``region_ready`` while the next ping closes
+     - The close of the next ping waits, and the live pings go on. At most
+       two records are buffered ahead of the stream. A ping whose half is
+       still busy when its header reaches the labeler is lost.
+   * - Beat taken in the same cycle as ``rst_n`` falls or in the first two
+       clk cycles after it rises
+     - The beat is ignored and counts nowhere.
 
 Resets
 ------
 
-Each reset acts on its own domain only, with asynchronous assertion and a
-release synchronized by two flip-flops.
+Each reset asserts asynchronously and acts on its own domain only. Its
+release is synchronized by two flip-flops on that domain's clock, so the
+domain leaves reset at the second rising edge after the pin rises. In the
+table, "fall" is the instant the pin falls and edges are counted from the
+instant it rises.
 
-``rst_n`` clears the whole core: the pipeline, the run queue, the labeler,
-every ping and close in progress, the settings copy and the status. Beats are
-ignored while it is low and ``mask_valid`` and ``region_valid`` stay low. Any
-record beat in progress is abandoned. The memories keep their contents, which
-no later result depends on. After the release, the next header starts ping 0
-of half 0 and lines before it count as ``NO_HEADER``. The register file keeps
-``CONFIG``, and a transfer of ``CONFIG`` to the core starts by itself once
-the core is out of reset. Until it completes the core uses the default
-``CONFIG`` values.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
 
-``presetn`` clears the register file to its reset values. No transfer is
-taken while it is low or in the two ``pclk`` cycles of its release: an access
-waits with ``apb_pready`` low. When it ends, a transfer of the default
-``CONFIG`` to the core starts by itself, so the core takes the defaults from
-its next header on. The core's sticky bits and counters are kept.
+   * - What
+     - ``rst_n`` alone, ``pclk`` running
+     - ``presetn`` alone, ``clk`` running
+   * - Pipeline, run queue, labeler, pings and closes in progress
+     - cleared at the fall. The next header starts ping 0 in half 0, and
+       lines before it count as ``NO_HEADER``.
+     - kept and running
+   * - Beam stream
+     - beats ignored from the fall up to and including the second ``clk``
+       edge. A beat at the third edge is taken.
+     - taken as usual
+   * - ``mask_valid``, ``region_valid``
+     - low from the fall. A record beat in progress is abandoned.
+     - unchanged
+   * - Core copy of ``CONFIG``
+     - dropped. The core uses the defaults until the first transfer after
+       the reset arrives.
+     - kept. The default value is sent once the register file is out of
+       reset and applies from the next header after it arrives.
+   * - Sticky bits, counters, ``PING``
+     - cleared
+     - kept in the core, and shown again with the next snapshot
+   * - ``CONFIG`` register
+     - kept
+     - 0x00003030
+   * - APB port
+     - answers without wait states
+     - no transfer completes. An access waits with ``apb_pready`` low.
+   * - ``STATUS``, ``PING``, ``COUNT`` reads
+     - bit 9 set, bit 10 low and reset values, except for the one read
+       described in Requests that meet
+     - reset values with bit 10 low until the next snapshot
+   * - ``XFER``
+     - bit 0 set from the first ``pclk`` edge after the fall until the
+       transfer after the reset has arrived. A pending ``CLEAR`` is still
+       sent.
+     - bit 0 set until the default has been sent. A ``CLEAR`` not yet sent
+       is dropped, and one already in flight may or may not reach the core.
+   * - Memories
+     - keep their contents, which no later result depends on
+     - unchanged
 
 A configuration or status transfer that loses its partner to a reset is
-abandoned and starts again when both sides are out of reset. The receiver of
-a transfer keeps its last complete value: a reset on the sending side never
-loads a mix of old and new bits.
+abandoned and starts again when both sides are out of reset. The data word of
+each transfer has no reset and is loaded only at clock edges, so the receiver
+keeps its last complete value and never loads a mix of old and new bits.
 
-Each reset must be held low for at least 4 ``pclk`` cycles (160 ns), which is
-also at least 12 ``clk`` cycles. This lets the other domain see it through
-its two-flop synchronizer before it ends.
+After ``rst_n``, the first transfer starts when the register file sees the
+core out of reset, at the second ``pclk`` edge. With no transfer in flight at
+the fall, the new value reaches the core between 158 ns and 212 ns after
+``rst_n`` rises (three to four ``pclk`` cycles and four ``clk`` cycles). So a
+header taken at one of the first 11 ``clk`` edges uses the defaults, and one
+taken from the 17th edge on uses ``CONFIG``. A transfer that ``rst_n`` cut
+short is delivered first, at the sixth ``clk`` edge, and then the current
+value follows. So in that case the core can briefly use the value
+of the cut transfer.
 
-An access in the first ``pclk`` cycle after ``presetn`` ends waits until the
-register file is out of reset and then completes. A read of core status in
-the first cycle after ``rst_n`` ends returns the reset values. A beat in the
-first ``clk`` cycle after ``rst_n`` ends is ignored, because the core's
-synchronized reset is still asserted for two cycles.
+A write held over ``presetn`` (its setup phase before the fall, its
+completion after the release) takes effect when it completes. The default is
+sent first and the written value next, so the core ends with the written
+value.
+
+Earliest access
+~~~~~~~~~~~~~~~
+
+The core takes a beat at the third rising ``clk`` edge after ``rst_n`` rises,
+and a header taken there is a normal header. Status reads return reset values
+with ``STATUS`` bit 10 low until the first snapshot after the reset arrives,
+at most seven ``pclk`` cycles after the release, and bit 9 is low from the
+second ``pclk`` edge on.
+
+The APB response flops first load at the third rising ``pclk`` edge after
+``presetn`` rises. An access whose setup phase includes that edge or a later
+one completes without wait states. An access whose setup phase comes earlier,
+or is in progress when ``presetn`` falls, waits with ``apb_pready`` low and
+shows ``apb_pready`` high from that third edge, so it completes at the
+fourth.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset abandons the handshakes of its domain, and the partner must see the
+request or acknowledge fall before the reset domain samples them again. The
+partner needs up to three of its own clock edges for that: two through its
+synchronizer and one to answer. The reset domain samples again from the third
+edge of its own clock after the release, because its synchronizers are held
+in reset until the second.
+
+- ``rst_n`` must be low for at least 3 ``pclk`` cycles (120 ns, about 9.4
+  ``clk`` cycles). The register file drops the status acknowledge at most 3
+  ``pclk`` cycles (120 ns) after the fall, and the core samples it again at
+  the earliest 2 ``clk`` cycles (25.6 ns) after the release, so the pin must
+  stay low for at least 94.4 ns.
+- ``presetn`` must be low for at least 1 ``pclk`` cycle (40 ns). The core
+  drops the configuration acknowledge at most 3 ``clk`` cycles (38.5 ns)
+  after the fall, and the register file samples it again only 2 ``pclk``
+  cycles (80 ns) after the release, so no handshake asks for more. We still
+  ask for one cycle so that the pin is low across a ``pclk`` edge.
+
+When both resets are asserted together each needs its own length, and they
+may be released in either order.
 
 Test mode
 ---------
