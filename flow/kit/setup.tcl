@@ -48,6 +48,42 @@ foreach {role corner} $corners {
 set tech_lef [need [file join $cells techlef ${prefix}nom.tlef]]
 set cell_lefs [list [need [file join $cells lef sky130_fd_sc_hd.lef]] \
                     [need [file join $cells lef sky130_ef_sc_hd.lef]]]
+
+# Cell LEF without gate area on the antenna diodes
+# The cell LEF gives each antenna diode's pin a gate area as large as its
+# diffusion. The router's antenna check then counts the diode as a gate too,
+# and read a protected met4 net at 875 where sign-off, whose cell views have
+# only the diffusion, read 3,268 against a limit of 3,130. The run-time copy
+# drops the gate area of every antenna cell's pins.
+set diode_gate_areas 0
+set copied {}
+set macro {}
+foreach line [split [slurp [lindex $cell_lefs 0]] \n] {
+    if {[regexp {^MACRO (\S+)} $line -> name]} {
+        set macro [list $line]
+    } elseif {$macro ne ""} {
+        lappend macro $line
+        if {$line eq "END $name"} {
+            if {[lsearch -glob $macro "*CLASS CORE ANTENNACELL*"] >= 0} {
+                set kept [lsearch -all -inline -not -regexp $macro {^\s*ANTENNAGATEAREA }]
+                incr diode_gate_areas [expr {[llength $macro] - [llength $kept]}]
+                set macro $kept
+            }
+            lappend copied {*}$macro
+            set macro {}
+        }
+    } else {
+        lappend copied $line
+    }
+}
+if {$diode_gate_areas == 0 || $macro ne ""} {
+    puts stderr "kit: no antenna cell with a gate area, or an unended macro, in [lindex $cell_lefs 0]"
+    exit 1
+}
+set copy [file join $out lef [file tail [lindex $cell_lefs 0]]]
+spill $copy [join $copied \n]
+lset cell_lefs 0 $copy
+puts "kit: cell LEF, gate area taken off $diode_gate_areas antenna cell pins"
 set cell_gds [need [file join $cells gds sky130_fd_sc_hd.gds]]
 
 # Every cell of the slow library
