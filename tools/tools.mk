@@ -49,6 +49,11 @@ netlist_run = printf '%s\n' 'source $(KIT)/kit.tcl' 'read_lef $$::kit_tech_lef' 
 EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) \
     WCD_RTL="$(RTL_FILES)" WCD_THREADS=$(NUM_CORES) WCD_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
 
+# Equivalence of an RTL mutant with the RTL, from reset, in functional mode
+MUTANT_PROOF_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) \
+    WCD_RTL="$(RTL_FILES)" WCD_SDC=$(SDC_FUNC) WCD_THREADS=$(NUM_CORES) WCD_WALL_S=$(EQUIV_WALL_S) \
+    tools/mutant_proof.sh
+
 # Simulation
 # A run ends non-zero on $error, $fatal or a failed assertion, and sources
 # without a timescale take 1ns/1ps. Netlists run on the kit's functional cell
