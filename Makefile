@@ -39,7 +39,7 @@ if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report ci signoff clean \
-    fit-rc correlation correlation-bad FORCE
+    fit-rc correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
 all: place
 
 # Kit set-up
@@ -157,6 +157,21 @@ equiv-bad:
 	! $(EQUIV_RUN) $(EQUIV_BAD_DIR)/swapped.v $(EQUIV_BAD_DIR)/work 2>&1 | tee $(LOGS)/equiv_bad_$(EQUIV_STAGE).log
 	grep -q '^equiv: the netlist differs from the RTL' $(LOGS)/equiv_bad_$(EQUIV_STAGE).log \
 	    || { echo "the exchanged inputs were not seen"; exit 1; }
+
+# Surviving mutants proved equal to the RTL, and a mutant with bit 0 of the
+# block identifier inverted, which the proof must fail. The other two
+# survivors have patches too but no proof, and are argued in the run record
+# Mutants.
+MUTANT_PROVED = sidelobe_pair_compare
+mutant-proofs: $(STAMPS)/kit.done
+	for name in $(MUTANT_PROVED); do \
+	    $(MUTANT_PROOF_RUN) tests/mutants/$$name.patch $(BUILD)/mutants/$$name 2>&1 | tee $(LOGS)/mutant_$$name.log; \
+	done
+mutant-proofs-bad: $(STAMPS)/kit.done
+	! $(MUTANT_PROOF_RUN) tests/mutants/apb_block_id_bad.patch $(BUILD)/mutants/bad 2>&1 \
+	    | tee $(LOGS)/mutant_bad.log
+	grep -q '^mutant: the mutant differs from the RTL' $(LOGS)/mutant_bad.log \
+	    || { echo "the changed identifier was not seen"; exit 1; }
 
 # Constraints and taps on the placed design
 EARLY_RECIPE = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/wcd-early -j $(NUM_CORES)
