@@ -177,4 +177,5 @@ and routing (the narrowed run queue, the floorplan and routing changes, the
 search for the smallest core that routes and the sign-off of the 36.1%
 layout), and Routed layout on the flow's outline (the refitted placement
 estimate, the repair on the routed layout, the sign-off findings and the
-sign-off of the 42% layout).
+sign-off of the 42% layout), and Mutants (the three mutants that survive the
+bench, one proved equal to the RTL and two argued).
