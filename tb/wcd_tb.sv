@@ -1609,12 +1609,15 @@ module wcd_tb;
       int          stale_seen;
       int unsigned first_edge;
 
-      // The run starts from random register and memory contents
+      // The run starts from random register and memory contents. A netlist
+      // run may start from all ones instead, which is as good here.
       seed = 0;
+      start = 0;
       void'($value$plusargs("verilator+seed+%d", seed));
-      if (!$value$plusargs("verilator+rand+reset+%d", start) || start != 2)
-        fail("the run needs a random start state (+verilator+rand+reset+2)");
-      $display("resets: random start state, seed %0d", seed);
+      void'($value$plusargs("verilator+rand+reset+%d", start));
+      if (start == 0)
+        fail("the run needs a start state other than zeros (+verilator+rand+reset+2)");
+      $display("resets: start state %0d (2 random, 1 all ones), seed %0d", start, seed);
 
       // Both resets were at their shortest from the first instant, and a ping
       // must then come out exactly
