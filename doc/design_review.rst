@@ -229,7 +229,7 @@ live pins facing the gap.
        fit the pocket at any gap: at 45% it holds about 193,000 um2 at the
        60% limit, and about half of their cells still sit in the channels
        and gaps of the routed layout.
-     - Open. At the 45% outline the pocket reaches 68.7% at global
+     - Open. At the 45% outline the pocket reaches 66.4% at global
        placement. A region that held the two units to the pocket and the
        gaps beside it overflowed at its edges, because the repair buffers of
        its nets belong to no group. The layout routes with 40 um edge
@@ -242,7 +242,8 @@ live pins facing the gap.
        1, so the 64-bit read-back climbs through the SL0 to SL1 gap, or at
        45% runs under SL1 where the last overflow is.
      - Open. The CFAR sits at the east end of channel 2 (its registers at
-       x = 1,488 to 2,418 um), so the read-back still crosses under SL1.
+       x = 1,445 to 2,417 um on the final layout), so the read-back still
+       crosses under SL1.
        With inner channels of 105 um that crossing routes, but the CFAR is
        not placed as planned.
      - run record The 45% outline

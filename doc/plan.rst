@@ -342,7 +342,7 @@ with the 10 um margin a die of 2,451 by 1,539 um. From here an RTL change
 needs a reason from a report, a review or a failing test.
 
 The flow builds that outline, 2,432.02 by 1,520.48 um on the site and row
-grid (44.99%), with a die of 3,781,954 um2, inside the locked 3,782,000.
+grid (44.99%), with a die of 3,781,973 um2, inside the locked 3,782,000.
 
 The channels are sized from the cuts where all three macro rows are closed:
 west of the pocket (LBL_EQ, SL1, RGN3) and at the east end (RGN1, LBL_RUN,
@@ -376,8 +376,8 @@ record The 45% outline).
      - 6 um
 
 The pocket does not hold the run queue and labeler at the plan's 60%: at
-global placement it reaches 68.7%, the north edge channel 68.6%, channel 1
-64.9% and the east strips 69.4%. A region that held the two units in the
+global placement it reaches 66.4%, the north edge channel 64.2% and channel
+1 61.1%, and after repair 68.7%, 68.6% and 64.9%. A region that held the two units in the
 pocket and the gaps beside it overflowed at its edges, because the buffers
 that repair adds to their nets join no group, so the floorplan check's
 density item stays a listed miss (design review C3).

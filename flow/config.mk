@@ -11,7 +11,7 @@ KIT_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 # Floorplan
 # The specification starts the block at 45% of the core less the macros:
 # 638,104 um2 of cells after the scan swap give 2,432 x 1,520 um at 1.6 to 1,
-# and with the 10 um margin a die of 3,781,954 um2. Inner channels of 89 um
+# and with the 10 um margin a die of 3,781,973 um2. Inner channels of 89 um
 # overflowed at global route where all three macro rows are closed, while the
 # 55 um edge channels had room. Edge channels of 40 um give the inner ones
 # 105 um, and global routing then closes (run record The 45% outline).

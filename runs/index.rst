@@ -165,6 +165,42 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 765,634
+   * - 45.0%, 55 um edge channels
+     - 2,432 x 1,520
+     - global route 616 gcell edges over
+     - +0.891 after the tree (placed wires)
+     - 0.000
+     - +0.100 after the tree
+     - 626 tracks
+     - n/a
+     - 804,652 after the tree
+   * - 45.0%, queue and labeler fenced
+     - 2,432 x 1,520
+     - route trial 27,503 gcell edges over
+     - -10.289 (trial)
+     -
+     - n/a
+     - over
+     - n/a
+     -
+   * - 45.0%, 40 um edge channels
+     - 2,432 x 1,520
+     - detailed route
+     - +0.445 on global routes
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     -
+   * - 45.0%, 40 um edge channels, tree stage on a trial route
+     - 2,432 x 1,520
+     - GDS and full sign-off
+     - +0.250 (sign-off)
+     - 0.000
+     - +0.064 (fast corner)
+     - 0
+     - 0
+     - 791,294
 
 Records
 -------
@@ -177,5 +213,7 @@ and routing (the narrowed run queue, the floorplan and routing changes, the
 search for the smallest core that routes and the sign-off of the 36.1%
 layout), and Routed layout on the flow's outline (the refitted placement
 estimate, the repair on the routed layout, the sign-off findings and the
-sign-off of the 42% layout), and Mutants (the three mutants that survive the
-bench, one proved equal to the RTL and two argued).
+sign-off of the 42% layout), The 45% outline (the overflow of the 45%
+outline, the fence that was dropped, the edge channels that route it and the
+clock-tree stage on a trial route), and Mutants (the three mutants that
+survive the bench, one proved equal to the RTL and two argued).

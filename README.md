@@ -9,89 +9,113 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/layout_42.png)
+![routed layout](runs/layout_45.png)
 
-The picture is the routed layout on the flow's own core of 2,464 x 1,540 um
-(42.0%), which passes the sign-off command (runs/, Routed layout on the
-flow's outline).
+The picture is the routed layout on the specification's 45% outline, a core
+of 2,432 x 1,520 um and a die of 3,781,973 um2 (runs/, The 45% outline).
 
 ## Targets and results
 
-The routed layout, its sign-off and the own checks are from commit
-37bce57, built from an empty build folder and checked with
-`make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`. Later commits change only
-documents and records.
+Every figure below comes from commit 8555d6d, built from an empty
+build folder and checked with `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`
+(the release run, below). Later commits change documents, records, the
+testbench's listed miss and the hand-off checks, and leave the layout as it
+is.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.110 ns, extracted | sign-off |
-| hold | at ff, 50 ps uncertainty | +0.045 ns | sign-off |
-| shift mode | 50 ns | +21.9 ns setup, +0.045 ns hold | sign-off |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.250 ns, extracted | sign-off |
+| hold | at ff, 50 ps uncertainty | +0.064 ns | sign-off |
+| shift mode | 50 ns | +20.0 ns setup, +0.064 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | bench run `workload` |
+| labeler rate | every legal line at one line per 128 cycles | the comb at 128 cycles a line; the repeated three-line pattern of the model's search costs 153.3 and drops runs | bench runs `comb`, `triples` (fails) |
 | cells | ceiling 74,000 (planned about 37,000) | 45,293 synthesized | sign-off `size` |
-| utilization | 45% at the start | 42.2% of the core less macros, inside the check's 45 +- 3; the 45% outline does not route | floorplan check |
-| static IR drop | 2% per rail, 6 mW per macro | 0.35% (6.3 mV) | sign-off `ir` |
+| die area | at most 3,782,000 um2 | 3,781,973 um2 | sign-off `goals` |
+| utilization | 45% at the start | 44.99% of the core less macros | floorplan check |
+| density at placement | 60% in every region (plan) | pocket 66.4%, north edge channel 64.2%, channel 1 61.1% at global placement | floorplan check (fails) |
+| static IR drop | 2% per rail, 6 mW per macro | 0.34% (6.1 mV) | sign-off `ir` |
 | routing layers | signals met1 to met4, supply met5 | as required, 0 DRC, LVS clean | sign-off |
-| testbench | every run passes | 12 of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
+| antenna rules | none broken | none | sign-off `antenna` |
+| testbench | every run passes | 12 runs of the sign-off's list pass on the RTL and both netlists; `triples` fails | sign-off `bench`, `gatesim`; `make bench-misses` |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to synthesis and RTL | proved by sign-off, where 42 RTL points rest on random cycles only, and the final netlist proved equal to the RTL in full | sign-off `equiv`, `rtl`; `make equiv EQUIV_STAGE=6_eco` |
-| clock slew at registers | 150 ps at typical | 118 ps | sign-off `clocks` |
-| delay correlation | within 5% of extracted | 499 of 500 paths, worst +8.3% | correlation |
-| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 404 of 500 endpoints after the tree, 471 after global route | correlation |
+| equivalence | final netlist equal to synthesis and RTL | proved by sign-off, and the final netlist proved equal to the RTL in full | sign-off `equiv`, `rtl`; `make equiv EQUIV_STAGE=6_eco` |
+| clock slew at registers | 150 ps at typical | 113 ps | sign-off `clocks` |
+| delay correlation | within 5% of extracted | 493 of 499 paths, worst +9.9%, one path without a delay | correlation |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 382 of 500 endpoints after the tree, 370 after global route | correlation |
+| hand-off views | each matches the layout | abstract, Liberty at three corners, netlist, SPEF and SDC read-back pass | `make check-handoff` |
 
 ## What is closed and what is open
 
-Closed: the specification and plan in `doc/`, a reference model with its
-labeling checked against a flood fill, the full RTL, now frozen, a testbench
-whose twelve runs pass with coverage and mutants over their bars, the
-constraints of both modes, synthesis, the floorplan with macros and pins
-placed from the data flow, the power grid, scan swap and stitching,
-placement, the clock tree, routing, a scripted ECO stage, GDS, the hand-off
-views, the layer RC fit and the correlation tables, and the whole sign-off,
-which passed on the routed layout of the flow's own outline. The own checks
-(floorplan, four-state reset, scan shift, clock report, equivalence of the
-final netlist, correlation) run in `make signoff`, each seen to fail on a
-bad input. On the routed layout all of them passed except the correlation.
+The sign-off command passes on the 45% layout (SIGNOFF PASS, 29 checks,
+both modes at every corner, with the die-area goal), but the block is not
+signed off in full: two own checks (correlation and the floorplan check's
+density item) and one bench run fail, and they stand in `signoff/pending`
+with their figures.
 
-RTL freeze: 45,390 cells and 635,886 um2 of standard cells at the floorplan
-when it was declared. At the specification's 45% and 1.6 to 1 that is a core
-of 2,431 x 1,519 um (die 2,451 x 1,539 um). The kit set-up now gives
-synthesis a different wire model, which makes 45,293 cells and 638,104 um2
-from the same RTL. The flow's settings hold 2,464 x 1,540 um (42.0%), where
-every region stays under the plan's 60% at placement, and the routed layout
-is made on it.
+Closed: the specification and plan in `doc/`, with what each reset alone
+does, the minimum reset lengths and the outcome wherever two requests meet;
+a reference model with its labeling checked against a flood fill; the full
+RTL, frozen; a testbench whose runs of the sign-off's list pass with
+coverage and mutants over their bars, including each reset alone in
+traffic, at its minimum length and from a random start state; the
+constraints of both modes; synthesis; the floorplan on the specification's
+45% outline inside the die-area goal, with global routing closing on 40 um
+edge channels; the power grid, scan, placement, the clock tree, which now
+repairs and reports on a trial global route, routing, a scripted ECO stage
+and GDS; the hand-off views with their own checks (abstract against the
+layout, Liberty models against flat timing at each corner, netlist, SPEF
+and SDC read back); the integration notes (`doc/integration.rst`) with the
+generated pin map and RC and correlation tables.
 
 Open:
 
-- Correlation (`signoff/pending`). The placement estimate was fitted again
-  on a routed layout, which cut the post-tree misses from 183 to 18 on the
-  36.1% outline. On the 42% layout the detours of the crowded channels
-  bring them back: 96 endpoints over 0.3 ns after the tree, 29 after global
-  routing and 1 path over 5% of delay (runs/, RC fit and correlation, and
-  Routed layout on the flow's outline). So the block is not signed off in
-  full: the sign-off command passes, and this own check does not.
-- Outline. The 45% outline still does not close global routing (17 gcell
-  edges over with the refitted estimate). The routed layout is at 42.2%,
-  which the floorplan check accepts in its band of 45 +- 3.
-- The 42% layout ends close to its gates: +0.114 ns on global routes and
-  +0.110 ns at sign-off. Small changes of the flow moved it by tenths of a
-  nanosecond, and one refit of the estimate made its global route overflow.
+- Correlation (`signoff/pending`). On the 45% layout 6 of 499 paths are
+  over 5% between estimated and extracted delay (worst +9.9%), and slack
+  after the tree and after global routing is over 0.3 ns from sign-off at
+  118 and 130 of 500 endpoints, both stages reading about 0.2 ns more slack
+  than sign-off on average. The ECO's repair to 85% of the slew limit takes
+  0.47 ns of the routed slack, and a fit of the unit R and C on this layout
+  moves met4's resistance by +174% and the placement estimate by 5 to 12%.
+  The layout was not rebuilt with that fit. One of the 500 paths, from a
+  pclk register into the clk domain, has no delay, which the check counts
+  as a failure (runs/, The 45% outline).
+- Density (`signoff/pending`, design review C3 and C4). The pocket, the
+  north edge channel and channel 1 reach 66.4%, 64.2% and 61.1% at global
+  placement, over the plan's 60%, and the CFAR sits at the east end, away
+  from the SL read-back. The layout routes regardless. A region for the run
+  queue and labeler was tried and dropped.
+- Labeler rate (`signoff/pending`, design review R2). The bench run
+  `triples`, a three-line pattern at one line per 128 cycles that costs the
+  labeler 153.3 cycles a line in the reference model, drops 9,392 of 52,564
+  runs on the RTL. It runs in `make bench-misses`, outside the sign-off's
+  bench list, whose coverage and mutant checks need every run to pass. A
+  change of the walk that takes the next head run's first previous run in a
+  cycle that retires without taking one is modelled (103.3 cycles a line)
+  but not made.
+- A header token that finds all 128 run-queue entries full is lost without
+  a count, and its ping merges with the one before (interface
+  specification, Requests that meet).
+- A capture cycle with `test_mode` at 1 and `scan_en` at 0 is timed in
+  neither mode.
 - Size: 45,293 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
-- The review of the narrowed run entry and of the new place of SL1 left two
-  cases open (design review, C3 and C4): the pocket cannot hold the run
-  queue and labeler at any gap, and the SL read-back runs through the SL0
-  to SL1 gap.
-- Adversarial line pairs can cost the labeler more than 128 cycles each
-  (136 is the largest the reference model found), so a long stream of them
-  can fill the run queue, whose drops are counted. The legal patterns of the
-  plan never do.
 - Slack through the SRAMs, their power, the IR drop and the hand-off Liberty
   models rest on the macros' typical-only timing views and are estimates.
-  The Liberty models were written but not checked against flat timing in a
-  top.
+  The Liberty models keep the 5% derate in their setup and hold arcs but
+  not in clock-to-output, so a top must derate those arcs itself.
+- Two of the three surviving mutants are argued rather than proved, since
+  the equivalence checker found no answer for them (runs/, Mutants).
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. It rests on the run
+`make signoff NUM_CORES=4 SIGNOFF_ARGS=--record` of commit 8555d6d from
+an empty build folder, whose figures are in the table above and in
+`runs/signoff.csv`, and on `make handoff check-handoff` of the same build.
+The block is released with the misses of `signoff/pending`, from its best
+routed layout, and is not signed off, so `signoff run --release` is not run.
 
 ## Using it
 
@@ -101,22 +125,30 @@ simulation and equivalence tools, named in `tools/README.rst` with the step
 each one runs. Open tools draw the pictures and merge the GDS.
 
 - `make ci` is the test command: the front of sign-off (lock, design, bench,
-  coverage, mutants), the flow through placement, equivalence of the placed
-  netlist, the early sign-off on the placed layout, the floorplan check and
-  the own checks with their bad-input runs. It ends with a line `N passed, M
-  failed`. `.ci/run` installs what it needs and runs it.
+  coverage, mutants), the bench runs that are listed misses
+  (`make bench-misses`), the flow through placement, equivalence of the
+  placed netlist, the early sign-off on the placed layout, the floorplan
+  check (which accepts only the failed items that `signoff/pending` lists),
+  the kit set-up's name check and the own checks with their bad-input runs.
+  It ends with a line `N passed, M failed`. `.ci/run` installs what it needs
+  and runs it.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
   `make finish` and `make final` build the stages into `build/wcd`. A stage
   is redone when the content of its inputs changes.
 - `make signoff` runs the whole sign-off and then every own check: the clock
   reports, the correlation, the floorplan check, the four-state reset check,
-  and the scan shift check and the equivalence of the final netlist.
+  the scan shift check, the equivalence of the final netlist, and the
+  hand-off views with their checks (`make handoff check-handoff`).
   `SIGNOFF_ARGS` passes options such as `--record` to the command.
-  `make equiv-bad`, `make correlation-bad` and the bad-input runs in CI show
-  each own check failing.
+  `make equiv-bad`, `make correlation-bad`, `make check-handoff-bad`,
+  `make doc-tables-bad`, `make mutant-proofs-bad` and the bad-input runs in
+  CI show each own check failing.
 - `make handoff` writes the hand-off views of the final layout into
   `build/wcd/handoff`: GDS, abstract LEF, netlist, SPEF and a Liberty model
   for the slow, typical and fast corners, and both modes' constraints.
+- `make doc-tables` writes the generated pin map and the RC and correlation
+  tables that `doc/integration.rst` includes, and `make mutant-proofs`
+  runs the equivalence proof of the surviving mutant that has one.
 
 ## Layout of the repository
 
