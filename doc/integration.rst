@@ -8,11 +8,13 @@ the south. Signals stay on met1 to met4 inside the block, and the chip feeds
 it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
-The figures come from the routed layout of commit 37bce57 and its sign-off
-(``make signoff``, run record Routed layout on the flow's outline). The
-outline, pin map and RC tables are generated from the routed database by
-``make doc-tables`` and will be written again from the final layout. The
-other figures are taken by hand from the same run.
+The figures come from the routed layout of the 45% outline at commit
+8555d6d and its sign-off (``make signoff``, run record The 45% outline). The
+outline and pin map are generated from that routed database by ``make
+doc-tables``. The RC and correlation tables are still those of the 42%
+layout of commit 37bce57, because their generator refuses the 45% layout's
+correlation report, which holds one path without a delay. The other figures
+are taken by hand from the sign-off run.
 
 Hand-off views
 --------------
@@ -98,13 +100,13 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - SRAMs, with the specification's 6 mW added for each
      - 89.0
    * - sequential cells
-     - 30.3
+     - 30.4
    * - clock tree and gates
-     - 21.0
+     - 21.1
    * - combinational cells
-     - 1.5
+     - 2.4
    * - total, leakage included
-     - 141.8
+     - 142.8
 
 That is 79 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
@@ -117,17 +119,17 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 6.28 mV (0.35%)
+     - 5.98 mV (0.33%)
      - 17%
-     - SL1, (864.6, 782.2) um
+     - not read for this layout (SL1 on the 42% layout)
    * - ``VSS``
-     - 5.95 mV (0.33%)
+     - 6.14 mV (0.34%)
      - 17%
-     - SL1, (864.6, 782.2) um
+     - not read for this layout (SL1 on the 42% layout)
 
 The 2% per rail is the specification's limit for the whole path from the
 chip's supply to any cell, and the drops of the chip's grid and of the block
-add. The block uses 0.35% of it, so the chip has 1.65% (29.7 mV) for its
+add. The block uses 0.34% of it, so the chip has 1.66% (29.9 mV) for its
 package, pads and grid up to the block's supply pins, measured at the worst
 pin. The block's own share assumes that both edges are fed. With one edge
 fed the drop to SL1 would grow, and that case was not analysed.
@@ -162,14 +164,14 @@ and latest register from the flow's clock report of the same layout:
      - ``clk`` (ns)
      - ``pclk`` (ns)
    * - ss, 1.60 V, 100 C
-     - 4.86 (4.30 to 5.30)
-     - 3.16 (2.82 to 3.27)
+     - 5.80 (5.11 to 6.19)
+     - 2.31 (2.02 to 2.43)
    * - tt, 1.80 V, 25 C
-     - 2.70 (2.36 to 2.93)
-     - 1.77 (1.57 to 1.81)
+     - 3.23 (2.80 to 3.39)
+     - 1.30 (1.12 to 1.34)
    * - ff, 1.95 V, -40 C
-     - 1.75 (1.53 to 1.88)
-     - 1.15 (1.03 to 1.17)
+     - 2.11 (1.83 to 2.20)
+     - 0.84 (0.73 to 0.86)
 
 Both resets are active low. Each clears its own domain only.
 
@@ -258,8 +260,9 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 50 ns to every register, no hold
 
 Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 0.110 ns and hold by 0.045 ns, and the skew between the
-registers behind its ports was 0.45 ns.
+block met setup by 0.250 ns and hold by 0.064 ns. The skew between the
+registers behind its ports was not read again for this layout (0.45 ns on
+the 42% layout).
 
 Scan and test
 -------------

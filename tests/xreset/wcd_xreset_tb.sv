@@ -6,7 +6,7 @@ module wcd_xreset_tb;
   localparam real CLK_NS = 12.82;
   localparam real PCLK_NS = 40.0;
 
-  // Shortest legal reset: 4 pclk cycles
+  // A reset of 4 pclk cycles, longer than the minimum of either reset
   localparam real RESET_NS = 160.0;
 
   localparam int IDLE_CYCLES = 300;

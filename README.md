@@ -18,9 +18,9 @@ of 2,432 x 1,520 um and a die of 3,781,973 um2 (runs/, The 45% outline).
 
 Every figure below comes from commit 8555d6d, built from an empty
 build folder and checked with `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`
-(the release run, below). Later commits change documents, records, the
-testbench's listed miss and the hand-off checks, and leave the layout as it
-is.
+(the release run, below). Later commits change only documents, records,
+a comment of the flow settings and one of the four-state reset bench, and
+leave the layout as it is.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -107,6 +107,9 @@ Open:
   not in clock-to-output, so a top must derate those arcs itself.
 - Two of the three surviving mutants are argued rather than proved, since
   the equivalence checker found no answer for them (runs/, Mutants).
+- The RC and correlation tables of the integration notes are still those of
+  the 42% layout, because their generator refuses the 45% layout's
+  correlation report, which holds one path without a delay.
 
 ## Release 1.0
 
