@@ -113,7 +113,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. It rests on the run
+Release 1.0 is commit 510a016, which this line follows. It rests on the run
 `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record` of commit 8555d6d from
 an empty build folder, whose figures are in the table above and in
 `runs/signoff.csv`, and on `make handoff check-handoff` of the same build.
