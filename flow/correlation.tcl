@@ -60,6 +60,23 @@ proc path_delay {end} {
                 }
             }
         }
+        # Under set_max_delay -ignore_clock_latency (the crossings between
+        # clk and pclk) the path starts at the ideal edge at the clock's
+        # source, before any register clock pin switches.
+        if {$launch eq ""} {
+            foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock==1"] {
+                foreach clock [get_property $pin clocks] {
+                    foreach source [get_property $clock sources] {
+                        foreach edge {arrival_max_rise arrival_max_fall} {
+                            set time [expr {[get_property $source $edge] * 1e-9}]
+                            if {$time <= $start_arrival && ($launch eq "" || $time > $launch)} {
+                                set launch $time
+                            }
+                        }
+                    }
+                }
+            }
+        }
         if {$launch eq ""} {
             return missing
         }
