@@ -131,3 +131,17 @@ proc repair_case_nets {sdc_by_mode args} {
         set_case_analysis $value [get_ports $port]
     }
 }
+
+# Overflow is counted from the router's congestion markers, which are
+# cleared before each route because a route without overflow leaves the old
+# ones in place.
+proc overflow_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+proc clear_overflow_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}

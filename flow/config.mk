@@ -30,6 +30,13 @@ CTS_SETUP_MARGIN = 0.30
 CTS_HOLD_MARGIN = 0.10
 CTS_MAX_SLEW = 0.16
 CTS_MAX_SKEW = 0.20
+# The routed layout's repair holds every net to 85% of the slew limit with
+# 10% of that in hand, 76.5% in all. Repair on the trial and final global
+# routes aims at 75%, so that the repeaters that the slews need are placed
+# and timed before routing. Aimed at 80% and 90%, the routed layout left
+# the ECO 422 pins and 0.26 ns of setup slack to take (run record
+# Correlation at 45%).
+REPAIR_SLEW_MARGIN = 25
 
 # Routing
 GRT_SETUP_MARGIN = 0.15

@@ -129,13 +129,22 @@ puts "cts: $port_buffers port buffers kept"
 # estimate that the routing stage starts from. Timed on placed wires, this
 # stage read 0.16 ns more slack than sign-off on average, because the routes
 # of the crowded channel ends detour round the macros.
+# The routing stage takes the tree's non-default rule off the clock nets
+# before it routes, so the trial route does the same, or the doubled spacing
+# crowds the trial more than the real route.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
     set_global_routing_layer_adjustment $layers $share
 }
-global_route -allow_congestion -congestion_report_file $reports_dir/cts_congestion.rpt
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
+repair_design -case_ports -slew_margin $slew_margin -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -143,18 +152,35 @@ repair_timing -hold -hold_margin $hold_margin
 # under case analysis are untimed in both modes. It took scan_en's tree from
 # inv_8 and inv_12 down to inv_1 and inv_2, which sign-off then read at 4 ns
 # of slew, so those nets are repaired again.
-repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin 20 -cap_margin 20
+repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin $slew_margin -cap_margin 20
 detailed_placement
+clear_overflow_markers
 global_route -end_incremental
+if {[overflow_markers] > 0} {
+    clear_overflow_markers
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
+}
 
 # The update routes some repaired nets round a crowded channel end, which
-# left seven pins up to 1.18 ns of slew, so their drivers are repaired on
-# the updated routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-global_route -end_incremental
+# left seven pins up to 1.18 ns of slew, so drivers are repaired on the
+# updated routes until no limit is missed, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "cts: round $round on the updated routes, $missed pins over a limit"
+    if {$missed == 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin 20
+    detailed_placement
+    clear_overflow_markers
+    global_route -end_incremental
+    if {[overflow_markers] > 0} {
+        clear_overflow_markers
+        global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
+    }
+}
 check_placement -verbose
 
 save_stage 4_cts

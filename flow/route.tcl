@@ -69,20 +69,6 @@ proc report_slack {name} {
     puts [exec cat $::reports_dir/$name.txt]
 }
 
-# Overflow is counted from the router's congestion markers, which are
-# cleared before each route because a route without overflow leaves the old
-# ones in place.
-proc overflow_markers {} {
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-}
-proc clear_overflow_markers {} {
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category ne "NULL"} {
-        odb::dbMarkerCategory_destroy $category
-    }
-}
-
 # Global route
 # The global route sees every track (no layer adjustment, the same as the
 # placement's route trial) and must end with no overflow. Holding back 45% of
@@ -122,9 +108,10 @@ report_slack grt_before_repair
 
 # Repair on global routes
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_case_nets [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports -slew_margin 10 -cap_margin 10
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports -slew_margin $slew_margin -cap_margin 10
 
 # Setup repair here changes only what fails. Resizing every cell for area and
 # slack took paths that met after the tree up to 1 ns past their slack there,
