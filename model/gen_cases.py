@@ -383,9 +383,9 @@ def tile_image(rng, tiles):
 
 
 def triples():
-    # The costliest cycle of lines that worst_lines.py finds, at the fastest
-    # legal rate. The gap lets the first ping's walks and close finish in the
-    # model, whose walk falls behind by about 25 cycles a line.
+    # Three lines in which one run of every tile retires without a read, at
+    # the fastest legal rate. The walk without the early read needed 153
+    # cycles a line here. The gap lets the first ping's close finish first.
     case = Case("triples", 909, level=255, alpha=0)
     rng = case.random
     image = tile_image(rng, ("01001", "10100", "11010"))

@@ -97,11 +97,12 @@ class Labeler:
         self.carry_pending = False
         self.walk_cycles[line] = 0
 
-    def step(self, current, line_done, allow_retire=True):
+    def step(self, current, following, line_done, allow_retire=True):
         """One cycle of the walk.
 
         current is the run at the head of the queue if it belongs to the
-        walk's line, line_done tells that the head holds a later line or a
+        walk's line, following the run behind it if that belongs to the line
+        too, and line_done tells that the head holds a later line or a
         token. Returns (progress, retired run or None, walk finished,
         consumed a previous run).
         """
@@ -146,6 +147,19 @@ class Labeler:
             self.group = None
             self.carry_pending = True
 
+        # A retirement that read nothing leaves the read side free, so the
+        # following run takes its first previous run now. Its root reaches
+        # that run through the carry, which is why the last consumed run must
+        # not touch it: the two roots would need a second union.
+        if (retired is not None and not consumed and following is not None and index < len(prev)
+                and prev[index][0] <= following.end + 1):
+            last = self.last_consumed
+            if last is None or not touches(last[0], last[1], following.start, following.end):
+                self.last_consumed = prev[index]
+                index += 1
+                consumed = True
+                self.walk_index = index
+
         if consumed or retired is not None:
             self.walk_cycles[self.walk_line] += 1
         finished = line_done and current is None and index >= len(prev)
@@ -164,8 +178,9 @@ def label_lines(runs, translate=True):
         if labeler.walk_line is None:
             labeler.start_walk(queue[0].line)
         head = queue[0] if queue and queue[0].line == labeler.walk_line else None
+        following = queue[1] if head is not None and len(queue) > 1 and queue[1].line == head.line else None
         line_done = not queue or queue[0].line != labeler.walk_line
-        progress, retired, finished, consumed = labeler.step(head, line_done)
+        progress, retired, finished, consumed = labeler.step(head, following, line_done)
         if retired is not None:
             queue.popleft()
     return labeler

@@ -218,7 +218,8 @@ def run_review_pair(translate=True):
     queue = list(current)
     while labeler.walk_line is not None:
         head = queue[0] if queue else None
-        progress, retired, finished, consumed = labeler.step(head, head is None)
+        following = queue[1] if len(queue) > 1 else None
+        progress, retired, finished, consumed = labeler.step(head, following, head is None)
         if retired is not None:
             queue.pop(0)
     roots = {}

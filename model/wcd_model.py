@@ -349,7 +349,8 @@ class Model:
         A walk's last cycle, which only learns that the line has ended, is
         shared with the next walk's first. With overlap_retire the next
         walk may also read its first previous run in the cycle of the last
-        retirement, seeing its first run behind the head of the queue.
+        retirement, seeing its first run behind the head of the queue. A
+        retirement that reads nothing lets the run behind it read instead.
         """
         consumed_now = False
         retired_now = False
@@ -358,9 +359,13 @@ class Model:
             labeler = self.ping.labeler if self.ping is not None else None
             if labeler is not None and labeler.walk_line is not None:
                 current = head if isinstance(head, Run) and head.line == labeler.walk_line else None
+                following = queue[1] if current is not None and len(queue) > 1 else None
+                if not (isinstance(following, Run) and following.line == labeler.walk_line):
+                    following = None
                 line_done = head is not None and current is None
                 full_before = labeler.full_drops
-                progress, retired, finished, consumed = labeler.step(current, line_done, not retired_now)
+                progress, retired, finished, consumed = labeler.step(current, following, line_done,
+                                                                     not retired_now)
                 if not progress or not (consumed or retired is not None or finished):
                     return
                 consumed_now |= consumed

@@ -43,6 +43,10 @@ def runs_of(bits):
     return runs
 
 
+def touches(first, second):
+    return first[0] <= second[1] + 1 and second[0] <= first[1] + 1
+
+
 def sustainable(lines):
     for index, bits in enumerate(lines):
         before = runs_of(lines[index - 1])
@@ -50,7 +54,7 @@ def sustainable(lines):
         if not current:
             return False
         for start, end in current:
-            if not any(start <= other_end + 1 and other_start <= end + 1 for other_start, other_end in before):
+            if not any(touches((start, end), other) for other in before):
                 return False
     return True
 
@@ -85,6 +89,13 @@ def line_ends_fast(lines):
                     consumed = True
                 retired = (not retired_now and current is not None
                            and (index >= len(previous) or previous[index][0] > current[2] + 1))
+                if retired and not consumed and index < len(previous) and head + 1 < total:
+                    following = queue[head + 1]
+                    last = previous[index - 1] if index > 0 else None
+                    if (following[0] == walk and previous[index][0] <= following[2] + 1
+                            and (last is None or not touches(last, following[1:]))):
+                        index += 1
+                        consumed = True
                 finished = line_done and current is None and index >= len(previous)
                 if not (consumed or retired or finished):
                     break
