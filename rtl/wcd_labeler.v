@@ -6,7 +6,8 @@
 // root, so a label read back from LBL_RUN never names a root that has already
 // been merged away. The first runs of each line are captured into the window
 // of the next walk as they retire, which lets the next walk start in the
-// cycle of the last retirement.
+// cycle of the last retirement. A retirement that reads no previous run lets
+// the run at the queue head take its first previous run in the same cycle.
 module wcd_labeler (
   input  wire        clk,
   input  wire        rst_n,
@@ -217,6 +218,17 @@ module wcd_labeler (
 
   assign queue_pop = load | take_token | drop_pop;
 
+  // Early consume for the queue head
+  // A retirement without a consume leaves the read side free, so the head run
+  // takes the next previous run now and adopts its root. It is held back when
+  // the last consumed run also touches the head, because joining the two
+  // roots would be a second union in the cycle.
+  wire head_meets_last = last_valid & (head_back <= last_end);
+  wire head_meets_prev = (head_back <= prev_end);
+  wire prev_for_head   = ({1'b0, prev_start} <= {1'b0, head_end} + 9'd1);
+  wire early_consume   = load_same & (act_count != 3'd0) & prev_beyond & prev_for_head & ~head_meets_last;
+  wire take            = consume | early_consume;
+
   // First consume of a new walk
   // The next walk runs against the window that the ending walk captured,
   // and may take its first previous run in the cycle of the last retirement.
@@ -249,6 +261,10 @@ module wcd_labeler (
       last_valid_next = 1'b1;
       last_end_next   = prev_end;
       last_root_next  = touch ? root_after : prev_root;
+    end else if (early_consume) begin
+      last_valid_next = 1'b1;
+      last_end_next   = prev_end;
+      last_root_next  = prev_root;
     end else begin
       // A union always consumes the run that becomes the last consumed
       // one, so a root kept here is never the one merged away.
@@ -260,9 +276,7 @@ module wcd_labeler (
 
   // The next run's touch with the last consumed run is compared against
   // both candidates ahead of the consume decision.
-  wire head_meets_last = last_valid & (head_back <= last_end);
-  wire head_meets_prev = (head_back <= prev_end);
-  wire last_touch = consume ? head_meets_prev : head_meets_last;
+  wire last_touch = take ? head_meets_prev : head_meets_last;
 
   // Fetch from LBL_RUN
   // A read of the half that the registered write targets is held back one
@@ -297,7 +311,7 @@ module wcd_labeler (
   wire       capture_moved  = cur_valid & keep_if_retire & (cap_count < WINDOW);
   wire [7:0] written_less   = line_written - 8'd1;
   wire       written_grow   = cur_valid & keep_if_retire;
-  wire [2:0] act_kept  = act_count - {2'b00, consume};
+  wire [2:0] act_kept  = act_count - {2'b00, take};
   wire [2:0] cap_kept  = cap_count - {2'b00, first_take};
   wire       act_fill  = fetch3_valid;
 
@@ -322,7 +336,7 @@ module wcd_labeler (
   always @* begin
     for (i = 0; i < WINDOW; i = i + 1) begin
       // Walk window: shift on consume, fill from the fetch
-      if (consume && i < WINDOW - 1) begin
+      if (take && i < WINDOW - 1) begin
         act_start_next[i * 8 +: 8] = act_start[(i + 1) * 8 +: 8];
         act_end_next[i * 8 +: 8]   = act_end[(i + 1) * 8 +: 8];
         act_root_next[i * 8 +: 8]  = redirect(merge_q, union_large_q, union_small_q, act_root[(i + 1) * 8 +: 8]);
@@ -374,7 +388,7 @@ module wcd_labeler (
 
   always @* begin
     act_count_next     = act_kept + {2'b00, act_fill};
-    act_remaining_next = consume ? act_remaining - 8'd1 : act_remaining;
+    act_remaining_next = take ? act_remaining - 8'd1 : act_remaining;
     act_fetch_next     = fetch ? act_fetch + 8'd1 : act_fetch;
     cap_count_next     = capture ? cap_count + 3'd1 : cap_count;
     if (take_token || (load_new && !next_line)) begin
@@ -405,8 +419,8 @@ module wcd_labeler (
   reg  act_several_next;
 
   always @* begin
-    act_any_next     = consume ? act_several : act_any;
-    act_several_next = consume ? remaining_three : act_several;
+    act_any_next     = take ? act_several : act_any;
+    act_several_next = take ? remaining_three : act_several;
     if (take_token || (load_new && !next_line)) begin
       act_any_next     = 1'b0;
       act_several_next = 1'b0;

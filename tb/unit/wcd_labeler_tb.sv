@@ -1,9 +1,9 @@
 // Unit testbench of the run queue and labeler against an 8-connected flood fill
 module wcd_labeler_tb;
 
-  localparam MAX_PINGS = 40;
-  localparam MAX_RUNS  = 400000;
-  localparam MAX_ITEMS = 420000;
+  localparam MAX_PINGS = 48;
+  localparam MAX_RUNS  = 480000;
+  localparam MAX_ITEMS = 500000;
 
   // Clock and reset
   reg clk = 1'b0;
@@ -787,6 +787,32 @@ module wcd_labeler_tb;
       end
     end
     add_ping("dense mixed lines", 511, 128, 1'b0);
+
+    // Three lines of five-beam tiles in turn, in which one run of every tile
+    // retires without reading, so that the run after it reads early
+    clear_image();
+    for (int l = 0; l < 511; l++)
+      for (int b = 0; b < 256; b++)
+        case (l % 3)
+          0: image[l][b] = (b % 5 == 1) || (b % 5 == 4);
+          1: image[l][b] = (b % 5 == 0) || (b % 5 == 2);
+          default: image[l][b] = (b % 5 == 0) || (b % 5 == 1) || (b % 5 == 3);
+        endcase
+    add_ping("three-line tiles", 511, 128, 1'b0);
+
+    // A wide run over three runs of the next line: the third run touches it
+    // and the next previous run, so it must not read early. The blocks start
+    // fresh every three lines, which keeps the two previous runs apart.
+    clear_image();
+    for (int l = 0; l < 12; l += 3)
+      for (int b = 0; b < 250; b += 10) begin
+        draw_box(l, l, b, b + 4);
+        draw_box(l, l, b + 7, b + 7);
+        draw_box(l + 1, l + 1, b, b);
+        draw_box(l + 1, l + 1, b + 2, b + 2);
+        draw_box(l + 1, l + 1, b + 4, b + 7);
+      end
+    add_ping("early read held back", 12, 128, 1'b0);
 
     // Full-size random ping at the fastest line rate
     clear_image();
