@@ -505,18 +505,25 @@ The labeler walks the runs of each line against the runs of the line before,
 taking one run of the line before and retiring one run of the current line in
 a cycle. A run of the line before and a run of the current line that end
 together are taken in the same cycle, so a walk of ``m`` runs against ``n``
-costs between ``max(m, n)`` and ``m + n`` cycles. The worst legal pattern of
-the plan, alternating lines of 128 one-beam runs offset by one beam, costs
-129 and 128 cycles, and successive walks overlap by one cycle, so that
-stream keeps up with one line every 128 cycles. Random dense lines cost about
-75 cycles. Note that adversarial lines exist that cost more than 128 cycles
-each. The costliest pattern found by the reference model is a cycle of three
-lines made of the five-beam tiles 01001, 10100 and 11010 (beam 0 first), about
-103 runs a line in which every run joins the line before. In each walk one
-current run of every tile takes two previous runs and the other takes none,
-so the walk spends three cycles on every five beams, 153 cycles a line. A
-long stream of such lines fills the queue, and the runs that find it full are
-dropped and counted. The mask stream needs 32 cycles a line (``LANES = 8``).
+costs between ``max(m, n)`` and ``m + n`` cycles. When a cycle retires a run
+without taking one, the next run of the line takes its first run of the line
+before in that cycle, unless the run taken last touches it too (the two roots
+would need a second union). The worst legal pattern of the plan, alternating
+lines of 128 one-beam runs offset by one beam, costs 129 and 128 cycles, and
+successive walks overlap by one cycle, so that stream keeps up with one line
+every 128 cycles. Random dense lines cost about 70 cycles.
+
+No legal pattern is known that costs more than the alternating lines. A
+search of the reference model over short cycles of tiled lines finds them as
+the worst, at 128.5 cycles a line in the model and 128 in the RTL. For
+example, the cycle of three lines made of the five-beam tiles 01001, 10100
+and 11010 (beam 0 first) has about 103 runs a line, every one of which joins
+the line before. In each walk one run of every tile takes two runs of the
+line before and the other takes none, and that one passes its free read to
+the next run, so the walk spends two cycles on every five beams, about 103
+cycles a line. The bound rests on that search and is not proven. A run that
+finds the queue full is dropped and counted. The mask stream needs 32 cycles
+a line (``LANES = 8``).
 
 APB registers
 -------------
