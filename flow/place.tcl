@@ -11,9 +11,23 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Global placement
 # The free area is 45% full, so a target of 0.55 keeps every region under
-# the 60% that taps, the clock tree and repair can grow into.
+# the 60% that taps, the clock tree and repair can grow into. The placer
+# raises the target to what its own buffers need, and making room for routes
+# raised it further, to 0.695, which is where the pocket settled. The cap
+# keeps that raise under the density rule.
 set place_density [env_or PLACE_DENSITY 0.55]
-global_placement -timing_driven -density $place_density
+set place_max_density [env_or PLACE_MAX_DENSITY 0.99]
+global_placement -timing_driven -density $place_density -routability_max_density $place_max_density
+
+# The density limit of the gap lanes is for global placement only. Detailed
+# placement takes a limited blockage as a hard one and fails on the taps
+# under it, so the lanes turn soft from here on.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        $blockage setMaxDensity 0
+        $blockage setSoft
+    }
+}
 
 # Scan chains
 # Stitched by location now that every flop has a place, so each chain runs
