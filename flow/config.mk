@@ -22,10 +22,6 @@ EDGE_CHANNEL = 40
 # Placement
 # No region may pass 60% before taps, the clock tree and repair are added.
 PLACE_DENSITY = 0.55
-# Highest density, of the rows less the taps, that making room for routes
-# may raise the target to. The taps take 1.7% of the rows, so the 60% rule is
-# 0.610 of that area, and at 0.612 the pocket settled at 59.8%.
-PLACE_MAX_DENSITY = 0.612
 ROUTE_TRIAL = 1
 
 # Clock tree

@@ -169,19 +169,14 @@ if {[llength [block_instances]] != 9} {
     exit 1
 }
 
-# Lanes in the gaps
+# Soft blockages in the gaps
 # The placer fills the gaps between SRAMs with logic and global routing then
-# overflows at their mouths. A blockage down the middle 40 um of each gap
-# holds global placement back there, while the strips next to the macro pins
-# stay open. The lanes of the north row carry fewer routes than the strips
-# beside them, so they take cells up to 40%, which gives back capacity that
-# the 60% density rule needs. The south lanes lead the APB and core pins up
-# from the south edge, and their mouths overflowed when they took cells. They
-# stay empty, as does the lane between SL0 and SL1, the busiest vertical
-# passage of the block.
+# overflows at their mouths. A soft blockage keeps global placement out of a
+# 40 um lane down the middle of each gap, while the strips next to the macro
+# pins stay open. A wider lane leaves too little room for a target density of
+# 0.55 once placement has buffered the design.
 set gap_lane 40.0
-set outer_lane_density 40.0
-proc gap_blockage {left right max_density} {
+proc gap_blockage {left right} {
     set left_box [[wrapper_macro $left] getBBox]
     set right_box [[wrapper_macro $right] getBBox]
     set west [$left_box xMax]
@@ -192,18 +187,11 @@ proc gap_blockage {left right max_density} {
     set half [dbu [expr {$::gap_lane / 2}]]
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [expr {$middle - $half}] $south [expr {$middle + $half}] $north]
-    if {$max_density > 0} {
-        $blockage setMaxDensity $max_density
-    } else {
-        $blockage setSoft
-    }
+    $blockage setSoft
 }
 
-foreach {left right} {u_rgn0 u_lbl_eq u_lbl_eq u_rgn1} {
-    gap_blockage $left $right $outer_lane_density
-}
-foreach {left right} {u_sl0 u_sl1 u_rgn2 u_rgn3 u_rgn3 u_assoc} {
-    gap_blockage $left $right 0
+foreach {left right} {u_rgn0 u_lbl_eq u_lbl_eq u_rgn1 u_sl0 u_sl1 u_rgn2 u_rgn3 u_rgn3 u_assoc} {
+    gap_blockage $left $right
 }
 
 # Pins

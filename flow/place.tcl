@@ -11,92 +11,9 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Global placement
 # The free area is 45% full, so a target of 0.55 keeps every region under
-# the 60% that taps, the clock tree and repair can grow into. The placer
-# raises the target to what its own buffers need, and making room for routes
-# raised it further, to 0.695, which is where the pocket settled. The cap
-# keeps that raise under the density rule.
+# the 60% that taps, the clock tree and repair can grow into.
 set place_density [env_or PLACE_DENSITY 0.55]
-set place_max_density [env_or PLACE_MAX_DENSITY 0.99]
-
-# Seed placement of the CFAR
-# SL0 and SL1 turn their read data south into channel 2, and the CFAR needs
-# the beams of both. A first placement holds the CFAR, less its output
-# repeaters, and the sidelobe unit to channel 2 under the two macros. The
-# placer keeps every other cell out of a region, so the logic between their
-# registers joins them by a vote of its neighbours, and this pass keeps no
-# buffers. The region then goes, and the second pass starts from these
-# places with timing, buffers and room for routes.
-set core [$block getCoreArea]
-set seed_region [odb::dbRegion_create $block near_sidelobe]
-odb::dbBox_create $seed_region [$core xMin] [[[wrapper_macro u_rgn2] getBBox] yMax] \
-    [[[wrapper_macro u_sl1] getBBox] xMax] [[[wrapper_macro u_sl0] getBBox] yMin]
-set seed_members [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match {u_sidelobe.*} $name] || ([string match {u_cfar.*} $name]
-            && ![string match {u_cfar.mask_*} $name] && ![string match {u_cfar.repeat_*} $name])} {
-        dict set seed_members $inst 1
-    }
-}
-foreach round {1 2} {
-    set joined {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $seed_members $inst] || [[$inst getMaster] getType] ne "CORE"
-                || [string match {u_*} [$inst getName]]} {
-            continue
-        }
-        set inside 0
-        set outside 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} {
-                    continue
-                }
-                if {[dict exists $seed_members $neighbour]} {
-                    incr inside
-                } else {
-                    incr outside
-                }
-            }
-        }
-        if {$inside > $outside} {
-            lappend joined $inst
-        }
-    }
-    foreach inst $joined {
-        dict set seed_members $inst 1
-    }
-}
-set seed_group [odb::dbGroup_create $seed_region near_sidelobe]
-set seed_area 0.0
-foreach inst [dict keys $seed_members] {
-    $seed_group addInst $inst
-    set master [$inst getMaster]
-    set seed_area [expr {$seed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-puts [format "near_sidelobe: %d cells, %.0f um2" [dict size $seed_members] $seed_area]
-global_placement -timing_driven -density $place_max_density -routability_max_density $place_max_density \
-    -keep_resize_below_overflow 0
-odb::dbGroup_destroy $seed_group
-odb::dbRegion_destroy $seed_region
-
-global_placement -incremental -timing_driven -density $place_density \
-    -routability_max_density $place_max_density
-
-# The density limit of the gap lanes is for global placement only. Detailed
-# placement takes a limited blockage as a hard one and fails on the taps
-# under it, so the lanes turn soft from here on.
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        $blockage setMaxDensity 0
-        $blockage setSoft
-    }
-}
+global_placement -timing_driven -density $place_density
 
 # Scan chains
 # Stitched by location now that every flop has a place, so each chain runs
