@@ -25,7 +25,7 @@ most of their neighbours:
    * - Unit
      - After the scan swap (um2)
      - At global placement (um2)
-     - Where it sits at global placement (um)
+     - Where it sits at global placement (x, 10th to 90th percentile, um)
    * - run queue
      - 183,820
      - 202,932
@@ -115,7 +115,8 @@ It met setup at every mode and corner. Moving one step of the top
 edge grid (6.9 um) from channel 1 to channel 2 left 17 edges over, now in
 the west strip beside the beam pins, and the clock-tree stage failed on 66
 pins (slew up to 3.41 ns, port buffers among them) and -0.889 ns of setup.
-Neither variant reached routing, so ``make final`` was not run on them.
+``make final`` stopped at the clock-tree stage in both variants, so they
+were not routed.
 
 Attempt 2: the CFAR beside the read-back
 ----------------------------------------
