@@ -46,9 +46,12 @@ class Token:
 class Labeler:
     """One ping's labeler state, stepped a cycle at a time.
 
-    With translate=False a label read from the previous line is looked up
-    one level in the equivalence table instead of the alias table, which is
-    the labeler that the design review found to split a two-legged plume.
+    The current run is held apart from the queue, as in the RTL: it is
+    loaded from the queue head in the cycle that frees it and retires in a
+    later cycle. With translate=False a label read from the previous line is
+    looked up one level in the equivalence table instead of the alias table,
+    which is the labeler that the design review found to split a two-legged
+    plume.
     """
 
     def __init__(self, translate=True):
@@ -56,12 +59,16 @@ class Labeler:
         self.alias = [None] * LABELS
         self.eq = {}
         self.next_label = 0
-        self.prev = []
-        self.prev_line = None
         self.labeled = []
         self.new_label_runs = []
         self.full_drops = 0
         self.walk_line = None
+        self.prev = []
+        self.index = 0
+        self.written = []
+        self.current = None
+        self.group = None
+        self.last = None
         self.walk_cycles = {}
 
     # Roots and unions
@@ -86,102 +93,104 @@ class Labeler:
         elif root != self.group:
             self.group = self.union(root, self.group)
 
-    # Walk of one line
-    def start_walk(self, line):
-        self.walk_line = line
-        self.walk_prev = self.prev if self.prev_line == line - 1 else []
-        self.walk_index = 0
-        self.walk_out = []
+    def adopt(self, run, current):
+        """Root that a newly loaded run starts with: that of run if they touch."""
+        if run is not None and touches(run[0], run[1], current.start, current.end):
+            return self.root(run[2])
+        return None
+
+    def retire(self, current):
+        label = self.group
+        if label is None:
+            if self.next_label < LABELS:
+                label = self.next_label
+                self.next_label += 1
+                self.alias[label] = label
+                self.eq[label] = label
+                self.new_label_runs.append(current)
+            else:
+                self.full_drops += 1
+        if label is not None:
+            self.written.append((current.start, current.end, label))
+            self.labeled.append((current, label))
         self.group = None
-        self.last_consumed = None
-        self.carry_pending = False
-        self.walk_cycles[line] = 0
 
-    def step(self, current, following, line_done, allow_retire=True):
-        """One cycle of the walk.
+    # One cycle
+    def cycle(self, head, overlap=True):
+        """The current run reads at most one previous run and may retire, and
+        a free current run is loaded from head, a run or None. Returns the
+        retired run or None, and whether head was loaded.
 
-        current is the run at the head of the queue if it belongs to the
-        walk's line, following the run behind it if that belongs to the line
-        too, and line_done tells that the head holds a later line or a
-        token. Returns (progress, retired run or None, walk finished,
-        consumed a previous run).
+        A walk ends when the first run of a later line is loaded, and any
+        previous runs that it has not read are left unread. With overlap
+        False that load waits for a cycle that starts with no current run.
         """
-        prev = self.walk_prev
-        index = self.walk_index
-        if current is None and not line_done:
-            return False, None, False, False
-
-        # the next current run starts with the last consumed root if it touches
-        if self.carry_pending and current is not None:
-            last = self.last_consumed
-            if last is not None and touches(last[0], last[1], current.start, current.end):
-                self.group = self.root(last[2])
-        self.carry_pending = False
-
+        current = self.current
+        prev = self.prev
+        written_before = len(self.written)
         consumed = False
-        if index < len(prev) and (current is None or prev[index][0] <= current.end + 1):
-            run = prev[index]
-            index += 1
-            consumed = True
-            self.last_consumed = run
-            if current is not None and touches(run[0], run[1], current.start, current.end):
-                self.fold(run)
-        self.walk_index = index
-
         retired = None
-        if allow_retire and current is not None and (index >= len(prev) or prev[index][0] > current.end + 1):
-            retired = current
-            label = self.group
-            if label is None:
-                if self.next_label < LABELS:
-                    label = self.next_label
-                    self.next_label += 1
-                    self.alias[label] = label
-                    self.eq[label] = label
-                    self.new_label_runs.append(current)
-                else:
-                    self.full_drops += 1
-            if label is not None:
-                self.walk_out.append((current.start, current.end, label))
-                self.labeled.append((current, label))
-            self.group = None
-            self.carry_pending = True
-
-        # A retirement that read nothing leaves the read side free, so the
-        # following run takes its first previous run now. Its root reaches
-        # that run through the carry, which is why the last consumed run must
-        # not touch it: the two roots would need a second union.
-        if (retired is not None and not consumed and following is not None and index < len(prev)
-                and prev[index][0] <= following.end + 1):
-            last = self.last_consumed
-            if last is None or not touches(last[0], last[1], following.start, following.end):
-                self.last_consumed = prev[index]
-                index += 1
-                consumed = True
-                self.walk_index = index
-
-        if consumed or retired is not None:
+        if current is not None:
             self.walk_cycles[self.walk_line] += 1
-        finished = line_done and current is None and index >= len(prev)
-        if finished:
-            self.prev = self.walk_out
-            self.prev_line = self.walk_line
-            self.walk_line = None
-        return True, retired, finished, consumed
+            reach = current.end + 1
+            if self.index < len(prev) and prev[self.index][0] <= reach:
+                run = prev[self.index]
+                self.index += 1
+                self.last = run
+                consumed = True
+                if touches(run[0], run[1], current.start, current.end):
+                    self.fold(run)
+            if self.index >= len(prev) or prev[self.index][0] > reach:
+                self.retire(current)
+                retired = current
+                self.current = None
+        if head is None or self.current is not None:
+            return retired, False
+
+        # next run of the walk
+        # It starts with the root of the last consumed run if they touch. A
+        # cycle that reads nothing lets it read the next previous run now,
+        # unless the last consumed run touches it too, because joining the
+        # two roots would be a second union.
+        if head.line == self.walk_line:
+            meets_last = self.last is not None and touches(self.last[0], self.last[1], head.start, head.end)
+            self.group = self.root(self.last[2]) if meets_last else None
+            if not consumed and not meets_last and self.index < len(prev) and prev[self.index][0] <= head.end + 1:
+                self.last = prev[self.index]
+                self.index += 1
+                self.group = self.adopt(self.last, head)
+            self.current = head
+            return retired, True
+
+        # first run of a new walk
+        # It may read the first run of the line before in its load cycle,
+        # from the runs that had retired before this cycle, whatever the
+        # ending walk does in the same cycle.
+        if not overlap and current is not None:
+            return retired, False
+        follows = self.walk_line is not None and head.line == self.walk_line + 1
+        self.prev = self.written if follows else []
+        self.walk_line = head.line
+        self.walk_cycles[head.line] = 0
+        self.written = []
+        self.index = 0
+        self.last = None
+        self.group = None
+        if follows and written_before and self.prev[0][0] <= head.end + 1:
+            self.last = self.prev[0]
+            self.index = 1
+            self.group = self.adopt(self.last, head)
+        self.current = head
+        return retired, True
 
 
 def label_lines(runs, translate=True):
     """Label a ping's runs, all present at once. Returns the Labeler."""
     labeler = Labeler(translate)
     queue = deque(sorted(runs, key=lambda run: (run.line, run.start)))
-    while queue or labeler.walk_line is not None:
-        if labeler.walk_line is None:
-            labeler.start_walk(queue[0].line)
-        head = queue[0] if queue and queue[0].line == labeler.walk_line else None
-        following = queue[1] if head is not None and len(queue) > 1 and queue[1].line == head.line else None
-        line_done = not queue or queue[0].line != labeler.walk_line
-        progress, retired, finished, consumed = labeler.step(head, following, line_done)
-        if retired is not None:
+    while queue or labeler.current is not None:
+        retired, loaded = labeler.cycle(queue[0] if queue else None)
+        if loaded:
             queue.popleft()
     return labeler
 

@@ -212,15 +212,12 @@ def run_review_pair(translate=True):
     for label in range(5):
         labeler.alias[label] = label
         labeler.eq[label] = label
-    labeler.prev = prev
-    labeler.prev_line = 9
-    labeler.start_walk(10)
+    labeler.walk_line = 9
+    labeler.written = prev
     queue = list(current)
-    while labeler.walk_line is not None:
-        head = queue[0] if queue else None
-        following = queue[1] if len(queue) > 1 else None
-        progress, retired, finished, consumed = labeler.step(head, following, head is None)
-        if retired is not None:
+    while queue or labeler.current is not None:
+        retired, loaded = labeler.cycle(queue[0] if queue else None)
+        if loaded:
             queue.pop(0)
     roots = {}
     for label in range(5):

@@ -29,6 +29,7 @@ BEATS = 32
 LINE_RATE_CYCLES = 35
 MAX_LINE = 511
 QUEUE_RUN_LIMIT = 124
+QUEUE_CYCLES = 2
 STALL_CYCLES = 1024
 CONFIG_DEFAULT = 0x00003030
 CONFIG_APPLIED = 200
@@ -314,89 +315,70 @@ class Model:
         legal = all(later - earlier >= LINE_PERIOD for earlier, later in zip(self.line_starts, self.line_starts[1:]))
         queue = deque()
         waiting = 0
-        cycle = entries[0].ready if entries else 0
-        while waiting < len(entries) or queue:
+        cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
+        while waiting < len(entries) or queue or self.walk_open():
+            occupancy = len(queue)
             self.labeler_cycle(queue, cycle)
 
-            # arrivals: up to four runs a cycle, and a token is never dropped
-            while waiting < len(entries) and entries[waiting].ready <= cycle:
+            # Arrivals: up to four runs a cycle, and a token is never dropped.
+            # The limit is held against the occupancy at the start of the
+            # cycle, before this cycle's load, as in the queue.
+            arrived = 0
+            while waiting < len(entries) and entries[waiting].ready - QUEUE_CYCLES <= cycle:
                 entry = entries[waiting]
                 waiting += 1
+                full = occupancy + arrived >= QUEUE_RUN_LIMIT
                 if isinstance(entry, Token):
                     queue.append(entry)
-                elif len(queue) >= QUEUE_RUN_LIMIT and (self.walk_drops or not legal):
+                elif full and (self.walk_drops or not legal):
                     self.count(cycle, RUN_DROP)
                     self.pings[entry.ping].queue_drops += 1
                 else:
-                    if len(queue) >= QUEUE_RUN_LIMIT:
+                    if full:
                         self.would_drop += 1
                     queue.append(entry)
+                arrived += 1
             self.queue_peak = max(self.queue_peak, len(queue))
 
             cycle += 1
             if not queue and waiting < len(entries) and not self.walk_open():
-                cycle = max(cycle, entries[waiting].ready)
+                cycle = max(cycle, entries[waiting].ready - QUEUE_CYCLES)
 
         # the final ping stays open: its records leave only at a later header
         self.last_cycle = cycle
 
     def walk_open(self):
-        return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.walk_line is not None
+        return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.current is not None
 
     def labeler_cycle(self, queue, cycle):
-        """One labeler cycle: at most one previous run read and one run retired.
+        """One labeler cycle: at most one previous run read, one run retired
+        and one entry taken from the queue. An entry can be taken from the
+        cycle given by its ready time. Returns the retired run or None.
 
-        A walk's last cycle, which only learns that the line has ended, is
-        shared with the next walk's first. With overlap_retire the next
-        walk may also read its first previous run in the cycle of the last
-        retirement, seeing its first run behind the head of the queue. A
-        retirement that reads nothing lets the run behind it read instead.
+        A token is taken in a cycle that starts with no current run. Runs
+        of a lost ping are dropped one a cycle.
         """
-        consumed_now = False
-        retired_now = False
-        while True:
-            head = queue[0] if queue else None
-            labeler = self.ping.labeler if self.ping is not None else None
-            if labeler is not None and labeler.walk_line is not None:
-                current = head if isinstance(head, Run) and head.line == labeler.walk_line else None
-                following = queue[1] if current is not None and len(queue) > 1 else None
-                if not (isinstance(following, Run) and following.line == labeler.walk_line):
-                    following = None
-                line_done = head is not None and current is None
-                full_before = labeler.full_drops
-                progress, retired, finished, consumed = labeler.step(current, following, line_done,
-                                                                     not retired_now)
-                if not progress or not (consumed or retired is not None or finished):
-                    return
-                consumed_now |= consumed
-                if retired is not None:
-                    retired_now = True
-                    queue.popleft()
-                    if labeler.full_drops != full_before:
-                        self.count(cycle, LABEL_FULL)
-                    else:
-                        self.retire_times.append(cycle)
-                if finished and not consumed:
-                    continue
-                if consumed:
-                    return
-                following = queue[0] if queue else None
-                if (self.overlap_retire and following is not None
-                        and not (isinstance(following, Run) and following.line == labeler.walk_line)):
-                    continue
-                return
-            if head is None or retired_now and consumed_now:
-                return
-            if isinstance(head, Token):
-                if not (consumed_now or retired_now):
-                    queue.popleft()
-                    self.start_ping(self.pings[head.ping], cycle)
-                return
-            if self.ping.lost:
-                if not (consumed_now or retired_now):
-                    queue.popleft()
-                return
-            labeler.start_walk(head.line)
+        head = queue[0] if queue and queue[0].ready <= cycle else None
+        labeler = self.ping.labeler if self.ping is not None else None
+        if isinstance(head, Token):
+            if labeler is None or labeler.current is None:
+                queue.popleft()
+                self.start_ping(self.pings[head.ping], cycle)
+            head = None
+        if labeler is None:
+            if head is not None:
+                queue.popleft()
+            return None
+        full_before = labeler.full_drops
+        retired, loaded = labeler.cycle(head, self.overlap_retire)
+        if retired is not None:
+            if labeler.full_drops != full_before:
+                self.count(cycle, LABEL_FULL)
+            else:
+                self.retire_times.append(cycle)
+        if loaded:
+            queue.popleft()
+        return retired
 
     # Pings, halves and closes
     def start_ping(self, ping, cycle):

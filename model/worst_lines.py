@@ -69,60 +69,44 @@ def line_ends_fast(lines):
     head = 0
     walk = None
     previous = []
-    previous_line = None
     index = 0
     written = []
+    current = None
+    last = None
     ends = {}
     cycle = 0
-    while head < total:
-        consumed_now = False
-        retired_now = False
-        while True:
-            if walk is not None:
-                current = queue[head] if head < total and queue[head][0] == walk else None
-                line_done = head < total and current is None
-                if current is None and not line_done:
-                    break
-                consumed = False
-                if index < len(previous) and (current is None or previous[index][0] <= current[2] + 1):
+    while head < total or current is not None:
+        written_before = len(written)
+        consumed = False
+        if current is not None:
+            reach = current[2] + 1
+            if index < len(previous) and previous[index][0] <= reach:
+                last = previous[index]
+                index += 1
+                consumed = True
+            if index >= len(previous) or previous[index][0] > reach:
+                written.append(current[1:])
+                ends[current[0]] = cycle
+                current = None
+        if current is None and head < total:
+            run = queue[head]
+            head += 1
+            if run[0] == walk:
+                meets_last = last is not None and touches(last, run[1:])
+                if not consumed and not meets_last and index < len(previous) and previous[index][0] <= run[2] + 1:
+                    last = previous[index]
                     index += 1
-                    consumed = True
-                retired = (not retired_now and current is not None
-                           and (index >= len(previous) or previous[index][0] > current[2] + 1))
-                if retired and not consumed and index < len(previous) and head + 1 < total:
-                    following = queue[head + 1]
-                    last = previous[index - 1] if index > 0 else None
-                    if (following[0] == walk and previous[index][0] <= following[2] + 1
-                            and (last is None or not touches(last, following[1:]))):
-                        index += 1
-                        consumed = True
-                finished = line_done and current is None and index >= len(previous)
-                if not (consumed or retired or finished):
-                    break
-                consumed_now |= consumed
-                if retired:
-                    retired_now = True
-                    written.append(current[1:])
-                    head += 1
-                    if head >= total or queue[head][0] != walk:
-                        ends[walk] = cycle
-                if finished:
-                    previous, previous_line, walk = written, walk, None
-                    if not consumed:
-                        continue
-                if consumed:
-                    break
-                if head < total and queue[head][0] != walk:
-                    continue
-                break
-            if head >= total or (retired_now and consumed_now):
-                break
-            line = queue[head][0]
-            if previous_line != line - 1:
-                previous = []
-            walk = line
-            index = 0
-            written = []
+            else:
+                follows = walk is not None and run[0] == walk + 1
+                previous = written if follows else []
+                walk = run[0]
+                written = []
+                index = 0
+                last = None
+                if follows and written_before and previous[0][0] <= run[2] + 1:
+                    last = previous[0]
+                    index = 1
+            current = run
         cycle += 1
     return ends
 
@@ -149,11 +133,10 @@ def line_ends_model(lines):
                   for line, bits in enumerate(lines) for start, end in runs_of(bits))
     ends = {}
     cycle = 0
-    while queue:
-        line = queue[0].line
-        stream.labeler_cycle(queue, cycle)
-        if not queue or queue[0].line != line:
-            ends[line] = cycle
+    while queue or stream.ping.labeler.current is not None:
+        retired = stream.labeler_cycle(queue, cycle)
+        if retired is not None:
+            ends[retired.line] = cycle
         cycle += 1
     return ends, stream.ping.labeler
 
