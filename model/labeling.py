@@ -70,6 +70,7 @@ class Labeler:
         self.group = None
         self.last = None
         self.walk_cycles = {}
+        self.reads = []
 
     # Roots and unions
     def root(self, label):
@@ -137,6 +138,7 @@ class Labeler:
                 run = prev[self.index]
                 self.index += 1
                 self.last = run
+                self.reads.append((self.walk_line - 1, run[0]))
                 consumed = True
                 if touches(run[0], run[1], current.start, current.end):
                     self.fold(run)
@@ -158,6 +160,7 @@ class Labeler:
             if not consumed and not meets_last and self.index < len(prev) and prev[self.index][0] <= head.end + 1:
                 self.last = prev[self.index]
                 self.index += 1
+                self.reads.append((self.walk_line - 1, self.last[0]))
                 self.group = self.adopt(self.last, head)
             self.current = head
             return retired, True
@@ -179,6 +182,7 @@ class Labeler:
         if follows and written_before and self.prev[0][0] <= head.end + 1:
             self.last = self.prev[0]
             self.index = 1
+            self.reads.append((head.line - 1, self.last[0]))
             self.group = self.adopt(self.last, head)
         self.current = head
         return retired, True

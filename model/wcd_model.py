@@ -30,6 +30,7 @@ LINE_RATE_CYCLES = 35
 MAX_LINE = 511
 QUEUE_RUN_LIMIT = 124
 QUEUE_CYCLES = 2
+TOKEN_WAIT = 3
 STALL_CYCLES = 1024
 CONFIG_DEFAULT = 0x00003030
 CONFIG_APPLIED = 200
@@ -315,6 +316,7 @@ class Model:
         legal = all(later - earlier >= LINE_PERIOD for earlier, later in zip(self.line_starts, self.line_starts[1:]))
         queue = deque()
         waiting = 0
+        self.token_wait = 0
         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
         while waiting < len(entries) or queue or self.walk_open():
             occupancy = len(queue)
@@ -355,15 +357,22 @@ class Model:
         and one entry taken from the queue. An entry can be taken from the
         cycle given by its ready time. Returns the retired run or None.
 
-        A token is taken in a cycle that starts with no current run. Runs
-        of a lost ping are dropped one a cycle.
+        A token is taken after it has waited three cycles at the head with
+        no current run, the time that the labeler needs to sum the ping's
+        drops. Runs of a lost ping are dropped one a cycle.
         """
         head = queue[0] if queue and queue[0].ready <= cycle else None
         labeler = self.ping.labeler if self.ping is not None else None
-        if isinstance(head, Token):
-            if labeler is None or labeler.current is None:
+        if isinstance(head, Token) and (labeler is None or labeler.current is None):
+            if self.token_wait == TOKEN_WAIT:
                 queue.popleft()
                 self.start_ping(self.pings[head.ping], cycle)
+                self.token_wait = 0
+            else:
+                self.token_wait += 1
+        else:
+            self.token_wait = 0
+        if isinstance(head, Token):
             head = None
         if labeler is None:
             if head is not None:
