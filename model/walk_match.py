@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Compare the model's walk with the RTL's, cycle by cycle, run by run.
+
+    python3 model/walk_match.py stimulus FOLDER
+    python3 model/walk_match.py compare FOLDER [--model DIR]
+
+The first writes a stimulus file for each stream and the list of streams.
+The simulator runs the walk bench (tb/unit/wcd_walk_tb.sv) on each and
+leaves a trace of every read of a previous run, every retirement and every
+queue drop. The second runs the model on the same arrival cycles and fails
+on any difference, or on a stream whose trace is missing or unfinished.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+BEAMS = 256
+FIRST_CYCLE = 40
+TOKEN_LEAD = 16
+CONFIG = 0x00003030
+
+
+# Streams
+def runs_of(bits):
+    runs = []
+    beam = 0
+    while beam < BEAMS:
+        if bits[beam]:
+            start = beam
+            while beam + 1 < BEAMS and bits[beam + 1]:
+                beam += 1
+            runs.append((start, beam))
+        beam += 1
+    return runs
+
+
+def tile_lines(tiles, count):
+    return [[int(tiles[line % len(tiles)][beam % len(tiles[line % len(tiles)])]) for beam in range(BEAMS)]
+            for line in range(count)]
+
+
+def random_lines(rng, count, density):
+    return [[1 if rng.random() < density else 0 for _ in range(BEAMS)] for _ in range(count)]
+
+
+def unread_lines(count, runs):
+    """Lines of many one-beam runs, each followed by a line of one run at
+    beam 0, which leaves all but one of them unread."""
+    many = [1 if beam % 2 == 0 and beam < 2 * runs else 0 for beam in range(BEAMS)]
+    one = [1] + [0] * (BEAMS - 1)
+    return [many if line % 2 == 0 else one for line in range(count)]
+
+
+def stream(pings, period, gap=None):
+    """Arrival words of a stream of pings, each a list of lines: a token,
+    then every run in the cycle of the beat that holds its end. The next
+    ping's token comes gap cycles after the last line."""
+    words = []
+    cycle = FIRST_CYCLE
+    for number, lines in enumerate(pings):
+        words.append((cycle - TOKEN_LEAD, "token", number, 0, 0))
+        for line, bits in enumerate(lines):
+            for start, end in runs_of(bits):
+                words.append((cycle + end // 8, "run", line, start, end))
+            cycle += period
+        cycle += TOKEN_LEAD + 1 if gap is None else gap
+    return words
+
+
+def streams():
+    rng = random.Random(7)
+    found = [
+        ("comb_128", stream([tile_lines(["01", "10"], 60)], 128)),
+        ("triples_128", stream([tile_lines(["01001", "10100", "11010"], 60)], 128)),
+        ("comb_100", stream([tile_lines(["01", "10"], 40)], 100)),
+        ("unread_128", stream([unread_lines(40, 100)], 128)),
+        ("unread_32", stream([unread_lines(40, 100)], 32)),
+    ]
+    for period in (128, 64, 40, 32):
+        for density in (0.3, 0.5, 0.7):
+            name = "random_%d_%d" % (period, round(density * 10))
+            found.append((name, stream([random_lines(rng, 48, density)], period)))
+    found.append(("pings_64", stream([random_lines(rng, 30, 0.5) for _ in range(3)], 64, gap=8000)))
+    found.append(("pings_32", stream([random_lines(rng, 30, 0.5) for _ in range(2)], 32)))
+    return found
+
+
+def write_stimulus(folder):
+    names = []
+    for name, words in streams():
+        with open(os.path.join(folder, name + ".hex"), "w") as out:
+            for cycle, kind, line, start, end in words:
+                if kind == "token":
+                    low = 1 << 30 | line
+                else:
+                    low = line << 21 | start << 8 | end
+                out.write("%016x\n" % (cycle << 32 | low))
+            last = max(word[0] for word in words)
+            out.write("%016x\n" % ((last + 4 * len(words) + 2000) << 32 | 3 << 30))
+        names.append(name)
+    with open(os.path.join(folder, "streams"), "w") as out:
+        out.write("\n".join(names) + "\n")
+
+
+# Model side
+def model_trace(words):
+    from labeling import Run
+    from wcd_model import QUEUE_CYCLES, RUN_DELAY, RUN_DROP, Model, Ping
+
+    class Traced(Model):
+        def labeler_cycle(self, queue, cycle):
+            labeler = self.ping.labeler if self.ping is not None else None
+            seen = len(labeler.reads) if labeler is not None else 0
+            retired = Model.labeler_cycle(self, queue, cycle)
+            if labeler is not None:
+                for line, start in labeler.reads[seen:]:
+                    self.trace.append(("R", cycle, line, start))
+            if retired is not None:
+                self.trace.append(("T", cycle, retired.line, retired.start))
+            return retired
+
+    model = Traced([], walk_drops=True)
+    model.trace = []
+    for cycle, kind, line, start, end in words:
+        ready = cycle + QUEUE_CYCLES
+        if kind == "token":
+            model.pings.append(Ping(line, ready - RUN_DELAY, line << 16 | 511, CONFIG))
+        else:
+            ping = model.pings[-1]
+            ping.runs.append(Run(line, start, end, 100, ready=ready, ping=ping.index))
+    model.back_end()
+    drops = {}
+    for cycle, kind in model.counted:
+        if kind == RUN_DROP:
+            drops[cycle] = drops.get(cycle, 0) + 1
+    return model.trace + [("D", cycle, count) for cycle, count in sorted(drops.items())]
+
+
+def rtl_trace(path):
+    if not os.path.exists(path):
+        return None
+    trace = []
+    finished = False
+    with open(path) as lines:
+        for text in lines:
+            fields = text.split()
+            if fields and fields[0] in ("R", "T") and len(fields) == 4:
+                trace.append((fields[0],) + tuple(int(field) for field in fields[1:]))
+            elif fields and fields[0] == "D" and len(fields) == 3:
+                trace.append(("D", int(fields[1]), int(fields[2])))
+            elif fields and fields[0] == "E" and len(fields) == 2:
+                finished = True
+            else:
+                raise ValueError("%s: cannot read %r" % (path, text))
+    return trace if finished else None
+
+
+def first_difference(model, rtl):
+    for index in range(max(len(model), len(rtl))):
+        left = model[index] if index < len(model) else None
+        right = rtl[index] if index < len(rtl) else None
+        if left != right:
+            return "model %s, RTL %s" % (left, right)
+    return "-"
+
+
+def compare(folder):
+    path = os.path.join(folder, "streams")
+    if not os.path.exists(path):
+        print("FAIL no stream list in %s" % folder)
+        return 1
+    names = open(path).read().split()
+    words_of = dict(streams())
+    failures = 0
+    print("%-14s %6s %7s %7s %6s %6s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "first difference"))
+    for name in names:
+        rtl = rtl_trace(os.path.join(folder, name + ".trace"))
+        if rtl is None:
+            print("FAIL %s: no finished trace from the simulator" % name)
+            failures += 1
+            continue
+        model = model_trace(words_of[name])
+        differ = 0
+        notes = []
+        for kind in ("T", "R", "D"):
+            mine = sorted(entry for entry in model if entry[0] == kind)
+            theirs = sorted(entry for entry in rtl if entry[0] == kind)
+            if mine != theirs:
+                differ += len(set(mine) ^ set(theirs)) or 1
+                notes.append(first_difference(mine, theirs))
+        runs = sum(1 for word in words_of[name] if word[1] == "run")
+        retired = sum(1 for entry in rtl if entry[0] == "T")
+        reads = sum(1 for entry in rtl if entry[0] == "R")
+        dropped = sum(entry[2] for entry in rtl if entry[0] == "D")
+        print("%-14s %6d %7d %7d %6d %6d  %s" % (name, runs, retired, reads, dropped, differ,
+                                                 notes[0] if notes else "-"))
+        if differ or not retired:
+            failures += 1
+    if failures:
+        print("FAIL %d of %d streams differ from the model or did not run" % (failures, len(names)))
+        return 1
+    print("PASS the model's walk matches the RTL's in all %d streams" % len(names))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=("stimulus", "compare"))
+    parser.add_argument("folder")
+    parser.add_argument("--model", default=os.path.dirname(os.path.abspath(__file__)))
+    options = parser.parse_args()
+    sys.path.insert(0, os.path.abspath(options.model))
+    if options.action == "stimulus":
+        os.makedirs(options.folder, exist_ok=True)
+        write_stimulus(options.folder)
+        return 0
+    return compare(options.folder)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
