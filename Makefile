@@ -265,7 +265,7 @@ check-floorplan: $(STAMPS)/place.done
 # Continuous integration
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
-CI_STEPS = ci-front bench-misses ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
+CI_STEPS = ci-front bench-misses walk-match walk-match-bad unit-bench ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
@@ -311,6 +311,49 @@ bench-misses:
 	    fi; \
 	done; \
 	exit $$status
+# Walk of the model against the RTL
+# The walk bench runs the run queue and the labeler on streams that the
+# model writes, and the model must read and retire every run, and drop the
+# same runs, in the RTL's cycle. The bad input is a model copy whose new
+# walk makes its first read only in a cycle where the ending walk reads
+# nothing, which the comparison must see on the comb.
+WALK_DIR := build/checks/walk
+WALK_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/wcd_clock_gate.v \
+    tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/wcd_sram_256x32.v \
+    rtl/wcd_run_queue.v rtl/wcd_labeler.v tb/unit/wcd_walk_tb.sv
+$(WALK_DIR)/traces.done: $(WALK_FILES) model/walk_match.py
+	rm -rf $(WALK_DIR)
+	mkdir -p $(WALK_DIR)
+	printf '%s\n' $(WALK_FILES) > $(WALK_DIR)/files.f
+	$(PYTHON) model/walk_match.py stimulus $(WALK_DIR)
+	for stream in $$(cat $(WALK_DIR)/streams); do \
+	    $(call sim_run,$(WALK_DIR)/files.f,wcd_walk_tb) +stim=$(WALK_DIR)/$$stream.hex \
+	        +trace=$(WALK_DIR)/$$stream.trace > $(WALK_DIR)/$$stream.log 2>&1 \
+	        || { tail -5 $(WALK_DIR)/$$stream.log; echo "walk bench did not run on $$stream"; exit 1; }; \
+	done
+	touch $@
+walk-match: $(WALK_DIR)/traces.done
+	$(PYTHON) model/walk_match.py compare $(WALK_DIR)
+walk-match-bad: $(WALK_DIR)/traces.done
+	rm -rf $(WALK_DIR)/bad
+	mkdir -p $(WALK_DIR)/bad
+	cp model/*.py $(WALK_DIR)/bad/
+	patch -s $(WALK_DIR)/bad/labeling.py tests/cases/walk/late_first_read.patch
+	! $(PYTHON) model/walk_match.py compare $(WALK_DIR) --model $(WALK_DIR)/bad | tee $(WALK_DIR)/bad.txt
+	awk '$$1 == "comb_128" && $$6 > 0 { found = 1 } END { exit !found }' $(WALK_DIR)/bad.txt \
+	    || { echo "the late first read was not seen on the comb"; exit 1; }
+
+# Unit bench of the run queue and the labeler
+UNIT_DIR := build/checks/unit
+unit-bench:
+	mkdir -p $(UNIT_DIR)
+	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
+	    print("\n".join(d["files"] + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
+	    > $(UNIT_DIR)/labeler.f
+	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
+	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH)|cycles per line' || true
+	grep -q '^BENCH PASS' $(UNIT_DIR)/labeler.log && ! grep -q '^FAIL' $(UNIT_DIR)/labeler.log
+
 ci-flow: place
 ci-equiv:
 	@$(PLACED)
