@@ -501,29 +501,67 @@ one cycle each.
 Rates
 -----
 
-The labeler walks the runs of each line against the runs of the line before,
-taking one run of the line before and retiring one run of the current line in
-a cycle. A run of the line before and a run of the current line that end
-together are taken in the same cycle, so a walk of ``m`` runs against ``n``
-costs between ``max(m, n)`` and ``m + n`` cycles. When a cycle retires a run
-without taking one, the next run of the line takes its first run of the line
-before in that cycle, unless the run taken last touches it too (the two roots
-would need a second union). The worst legal pattern of the plan, alternating
-lines of 128 one-beam runs offset by one beam, costs 129 and 128 cycles, and
-successive walks overlap by one cycle, so that stream keeps up with one line
-every 128 cycles. Random dense lines cost about 70 cycles.
+The labeler walks the runs of each line against the runs of the line before.
+It holds one current run, loaded from the queue head in the cycle that frees
+it. In each cycle the current run reads at most one run of the line before,
+joins it if the two touch, and retires once the next run of the line before
+starts beyond its reach (its end plus one). A run that has nothing left to
+read retires in its first cycle. Three rules let reads overlap:
 
-No legal pattern is known that costs more than the alternating lines. A
-search of the reference model over short cycles of tiled lines finds them as
-the worst, at 128.5 cycles a line in the model and 128 in the RTL. For
-example, the cycle of three lines made of the five-beam tiles 01001, 10100
-and 11010 (beam 0 first) has about 103 runs a line, every one of which joins
-the line before. In each walk one run of every tile takes two runs of the
-line before and the other takes none, and that one passes its free read to
-the next run, so the walk spends two cycles on every five beams, about 103
-cycles a line. The bound rests on that search and is not proven. A run that
-finds the queue full is dropped and counted. The mask stream needs 32 cycles
-a line (``LANES = 8``).
+* When a cycle retires a run without reading, the run loaded in that cycle
+  reads the next run of the line before in the same cycle. This holds as well
+  when the run is loaded into an idle labeler. The read is held back when the
+  run read last also touches the new run, because joining the two roots would
+  need a second union in one cycle.
+* The first run of a line reads the first run of the line before in its load
+  cycle, whatever the ending walk does in that cycle. Only runs that retired
+  before that cycle can be read this way.
+* A walk ends when the first run of the next line is loaded. Runs of the line
+  before that lie beyond the last run of the line are never read and cost
+  nothing.
+
+A walk of ``n`` runs therefore takes at least ``n`` cycles, and every run
+takes one cycle for each run of the line before that it reads, less one for a
+read made in its load cycle. For example, a line of 100 one-beam runs followed
+by a line of one run at beam 0 takes one cycle for the second walk. The
+reference model makes the same decisions in the same cycles, which a
+comparison of the two on the same arrivals checks run by run.
+
+.. list-table:: Labeler cycles a line in a stream of lines
+   :header-rows: 1
+
+   * - Lines
+     - Runs a line
+     - Cycles a line
+   * - Alternating combs of one-beam runs, offset by one beam
+     - 128
+     - 128.0
+   * - One-beam runs in columns (the same comb in every line)
+     - 128
+     - 128.0
+   * - Cycle of three lines of the five-beam tiles 01001, 10100, 11010
+     - about 103
+     - 102.7
+   * - Random dense lines
+     - about 64
+     - about 70
+
+No legal pattern is known that costs more than 128 cycles a line. A search of
+the reference model finds 128.0 as the worst over two families of patterns in
+which every run touches the line before, so that no run needs a new label:
+every cycle of two lines tiled with periods of 2 to 7 beams and of three
+lines with periods of 2 to 5 beams, and a local search over cycles of two to
+six lines with tiles of 4 to 12 beams. The cost is taken over the third
+repetition of the cycle with the whole stream queued from the start. The
+search covers no line that is not a tile, no cycle longer than six lines and
+no pattern in which runs take new labels. Random and mixed lines at one line
+every 128 cycles have dropped no run in the unit bench and the walk
+comparison, but the bound is not proven for them.
+
+At 128.0 cycles a line the worst patterns found keep up with one line every
+128 cycles with no margin, and the queue settles (98 entries for the combs)
+without a drop. A run that finds the queue full is dropped and counted. The
+mask stream needs 32 cycles a line (``LANES = 8``).
 
 APB registers
 -------------
