@@ -265,7 +265,7 @@ check-floorplan: $(STAMPS)/place.done
 # Continuous integration
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
-CI_STEPS = ci-front bench-misses walk-match walk-match-bad unit-bench ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
+CI_STEPS = ci-front bench-misses walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
@@ -353,6 +353,22 @@ unit-bench:
 	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
 	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH)|cycles per line' || true
 	grep -q '^BENCH PASS' $(UNIT_DIR)/labeler.log && ! grep -q '^FAIL' $(UNIT_DIR)/labeler.log
+# The bad input is a labeler copy without the early read, which drops runs of
+# the three-line tiles at one line every 128 cycles.
+unit-bench-bad:
+	rm -rf $(UNIT_DIR)/bad
+	mkdir -p $(UNIT_DIR)/bad
+	cp rtl/wcd_labeler.v $(UNIT_DIR)/bad/
+	patch -s $(UNIT_DIR)/bad/wcd_labeler.v tests/cases/walk/no_early_read.patch
+	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
+	    files = [f if f != "rtl/wcd_labeler.v" else "$(UNIT_DIR)/bad/wcd_labeler.v" for f in d["files"]]; \
+	    print("\n".join(files + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
+	    > $(UNIT_DIR)/bad/labeler.f
+	$(call sim_run,$(UNIT_DIR)/bad/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/labeler.log 2>&1 || true
+	grep -E '^(FAIL|BENCH)' $(UNIT_DIR)/bad/labeler.log || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/labeler.log
+	grep -q '^FAIL ping .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
+	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
 
 ci-flow: place
 ci-equiv:
