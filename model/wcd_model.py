@@ -4,10 +4,10 @@
 The model reads a case's stimulus events and works out what the block must
 show at its ports: the mask beats with their exact cycles, the region beats
 in order, and the final sticky bits, counters and PING register. The front
-end and the regions are exact. The run queue, the close engine and the
-overrun rule depend on cycle timing, so they are modelled with lower and
-upper bounds, and a case whose outcome falls between the bounds is refused
-as undecidable rather than guessed.
+end, the run queue, the labeler and the regions are exact. The close engine
+and the overrun rule depend on cycle timing, so they are modelled with lower
+and upper bounds, and a case whose outcome falls between the bounds is
+refused as undecidable rather than guessed.
 
     python3 model/wcd_model.py tests/cases/<case>      compare with the files
     python3 model/wcd_model.py --summary tests/cases/<case>
