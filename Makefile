@@ -265,7 +265,7 @@ check-floorplan: $(STAMPS)/place.done
 # Continuous integration
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
-CI_STEPS = ci-front bench-misses walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
+CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
@@ -282,29 +282,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-floorplan bench-misses $(CI_STEPS)
+.PHONY: check-floorplan bench-extra $(CI_STEPS)
 ci-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/wcd-ci -j $(NUM_CORES)
 
-# Bench runs that fail on the RTL
-# The sign-off's coverage and mutant checks need every run of its bench to
-# pass on the RTL and end in an error otherwise, so a run that finds a fault
-# of the RTL stays out of its list. It runs here, and fails CI unless
-# signoff/pending lists it as bench_NAME.
-BENCH_MISSES = triples
-BENCH_MISS_DIR := build/checks/bench
-bench-misses:
-	mkdir -p $(BENCH_MISS_DIR)
+# Bench runs outside the sign-off's list
+# The sign-off's bench takes at most twelve runs, so the rest run here. A
+# run must pass, or fail as a miss that signoff/pending lists as bench_NAME,
+# which keeps a run that finds a fault of the RTL out of the sign-off's list,
+# whose coverage and mutant checks need every run to pass.
+BENCH_EXTRA = triples
+BENCH_EXTRA_DIR := build/checks/bench
+bench-extra:
+	mkdir -p $(BENCH_EXTRA_DIR)
 	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
 	    print("\n".join(d["files"] + sorted("tb/models/" + f for f in os.listdir("tb/models")) + d["bench"]["files"]))' \
-	    > $(BENCH_MISS_DIR)/files.f
+	    > $(BENCH_EXTRA_DIR)/files.f
 	status=0; \
-	for run in $(BENCH_MISSES); do \
-	    $(call sim_run,$(BENCH_MISS_DIR)/files.f,wcd_tb) +test=$$run > $(BENCH_MISS_DIR)/$$run.log 2>&1 || true; \
-	    grep -v WARNING $(BENCH_MISS_DIR)/$$run.log | tail -4; \
-	    if grep -q '^BENCH PASS' $(BENCH_MISS_DIR)/$$run.log; then \
+	for run in $(BENCH_EXTRA); do \
+	    $(call sim_run,$(BENCH_EXTRA_DIR)/files.f,wcd_tb) +test=$$run > $(BENCH_EXTRA_DIR)/$$run.log 2>&1 || true; \
+	    grep -v WARNING $(BENCH_EXTRA_DIR)/$$run.log | tail -4; \
+	    if grep -q '^BENCH PASS' $(BENCH_EXTRA_DIR)/$$run.log; then \
 	        echo "bench run $$run passes"; \
-	    elif grep -q '^BENCH FAIL' $(BENCH_MISS_DIR)/$$run.log && grep -q "^bench_$$run " signoff/pending; then \
+	    elif grep -q '^BENCH FAIL' $(BENCH_EXTRA_DIR)/$$run.log && grep -q "^bench_$$run " signoff/pending; then \
 	        echo "bench run $$run fails, a listed miss (bench_$$run in signoff/pending)"; \
 	    else \
 	        echo "bench run $$run: no verdict, or a failure that signoff/pending does not list"; status=1; \
