@@ -38,16 +38,24 @@ First review
        cycles a line and the queue overflows.
      - The walk consumes a previous run and retires a current run in the
        same cycle, and successive walks overlap by one cycle, so the comb
-       costs 128 cycles a line. The run queue has four banks of 32. Open for
-       other legal lines: a search of the reference model found a repeated
-       three-line pattern (01001, 10100, 11010 over every five beams) that
-       costs 153.3 cycles a line, and on the RTL the queue fills and 9,392
-       of 52,564 runs are dropped. A cycle that retires a run without
-       taking one leaves the read side idle. Taking the next head run's
-       first previous run in that cycle brought the pattern to 103.3 in a
-       copy of the model, but the RTL change is not made.
-     - bench run ``comb`` (no run dropped); bench run ``triples`` (fails,
-       listed miss); model search for the worst lines
+       costs 128 cycles a line. The run queue has four banks of 32. A search
+       of the reference model then found a repeated three-line pattern
+       (01001, 10100, 11010 over every five beams) that cost 153.3 cycles a
+       line, and on the RTL the queue filled and 9,392 of 52,564 runs were
+       dropped. The cause was a cycle that retires a run without reading
+       one, which left the read side idle. Now the head run reads the next
+       previous run's root in that cycle, unless the last consumed run also
+       touches it, so no cycle holds a second union. The pattern costs 103.7
+       cycles a line on the RTL, and the search's worst over its families of
+       periodic lines is 128.0 (interface, Rates). Non-periodic lines are
+       shown by runs only. The change was reviewed against the requirements
+       and the plan with the model first; the review found the model slower
+       than the RTL by a cycle at walk changes, and the model now makes the
+       RTL's decisions, checked run by run.
+     - bench runs ``comb`` and ``triples`` (no run dropped, ``make
+       bench-extra``); ``make walk-match`` (model against RTL, every read
+       and retirement of 19 streams); ``make unit-bench``; model search for
+       the worst lines
    * - R3
      - serious
      - A plume over 40 beams and 300 lines needs 129 bits with absolute
