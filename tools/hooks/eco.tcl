@@ -11,6 +11,8 @@ set ::setup_repair_options {-few_cells}
 # rounds diverged, because new buffers were routed far round the channel
 # ends; this one moves new repeaters to where their wires went. It extracts
 # with the slow corner's rules, and the stage extracts both corners after.
+# It prices every net exactly: its quick reading of most nets left two
+# pins that sign-off read at 0.97 ns of slew under the 0.75 ns limit.
 # Its repair_design keeps 10% of each limit in hand, since without that a
 # buffered net came out over the slew limit once routed and the round was
 # undone, and it takes the nets of ports under case analysis too.
@@ -18,6 +20,6 @@ proc eco_repair {setup_margin hold_margin rules_file} {
     repair_routed_timing -rounds 3 -more_rounds \
         -setup_margin $setup_margin -hold_margin $hold_margin \
         -design_args {-case_ports -slew_margin 10 -cap_margin 10} \
-        -extract_args [list -ext_model_file $rules_file] \
+        -extract_args [list -ext_model_file $rules_file -exact] \
         -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 }
