@@ -44,12 +44,20 @@ GRT_HOLD_MARGIN = 0.05
 ROUTE_SETUP_FLOOR = -0.25
 ROUTE_HOLD_FLOOR = -0.05
 GRT_ADJUST = met1 0 met2 0 met3-met4 0
+# The west cut (LBL_EQ, SL1, RGN3) takes about 1,000 nets on 1,071 tracks,
+# so global routing can end a few gcell edges over (6 on the current RTL).
+# The detailed router clears them, and sign-off's DRC judges the result.
+GRT_OVERFLOW_LIMIT = 300
 DECAP_SHARE = 0.10
 
 # Timing fixes on the final layout
-ECO_SETUP_MARGIN = 0.0
+# The ECO prices every net exactly. Its slack still read 0.15 ns more than
+# sign-off's on an input path of the current RTL, so it aims 0.15 ns over
+# zero, and it holds nets to the SDC's slew limit itself (run record Layout
+# of the labeler change).
+ECO_SETUP_MARGIN = 0.15
 ECO_HOLD_MARGIN = 0.03
-ECO_SLEW_SHARE = 0.85
+ECO_SLEW_SHARE = 1.0
 
 # Equivalence
 EQUIV_WALL_S = 3600

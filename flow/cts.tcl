@@ -163,8 +163,8 @@ if {[overflow_markers] > 0} {
 
 # The update routes some repaired nets round a crowded channel end, which
 # left seven pins up to 1.18 ns of slew, so drivers are repaired on the
-# updated routes until no limit is missed, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# updated routes until no limit is missed, for at most six rounds.
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -global_routing
     set missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "cts: round $round on the updated routes, $missed pins over a limit"

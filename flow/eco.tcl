@@ -62,10 +62,9 @@ set setup_margin [env_or ECO_SETUP_MARGIN 0.0]
 set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
 
 # Slew limit of the repair
-# Sign-off's extraction read one routed net at 0.79 ns that this one put at
-# 0.68 ns, over the SDC's limit of 0.75 ns, so the repair holds every net to
-# a share of that limit.
-set slew_share [env_or ECO_SLEW_SHARE 0.85]
+# A share under 1 holds every net below the SDC's limit, for an extraction
+# that reads lower than sign-off's.
+set slew_share [env_or ECO_SLEW_SHARE 1.0]
 set slew_limit ""
 foreach line [split [read [set file [open [env_or SDC_FILE constraints/wcd_func.sdc]]]] "\n"] {
     regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} $line -> slew_limit

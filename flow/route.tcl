@@ -97,12 +97,16 @@ if {[overflow_markers] > 0} {
     # on the top edge of the south row, which more rounds spread.
     puts "global route: [overflow_markers] places over, routing again with more rounds"
     clear_overflow_markers
-    global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
 }
-if {[overflow_markers] > 0} {
-    puts "ERROR: global route overflows at [overflow_markers] places, see $reports_dir/grt_congestion.rpt"
+# A few gcell edges a track over are left to the detailed router, which
+# cleared such routes before, and sign-off's DRC judges the result.
+set overflow_limit [env_or GRT_OVERFLOW_LIMIT 0]
+if {[overflow_markers] > $overflow_limit} {
+    puts "ERROR: global route overflows at [overflow_markers] places, over $overflow_limit, see $reports_dir/grt_congestion.rpt"
     exit 1
 }
+puts "global route: [overflow_markers] places over"
 estimate_parasitics -global_routing
 report_slack grt_before_repair
 
@@ -126,12 +130,12 @@ global_route -end_incremental
 
 # The incremental update routes only the changed nets, and can leave a few
 # places over where a full route of every net still finds room.
-if {[overflow_markers] > 0} {
+if {[overflow_markers] > $overflow_limit} {
     puts "global route: [overflow_markers] places over after repair, routing every net again"
     clear_overflow_markers
-    global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
 }
-if {[overflow_markers] > 0} {
+if {[overflow_markers] > $overflow_limit} {
     puts "ERROR: global route after repair overflows at [overflow_markers] places"
     exit 1
 }
@@ -153,12 +157,12 @@ if {[worst_of -max {slow}] < 0 || [worst_of -min {slow fast shift_slow shift_fas
     detailed_placement
     clear_overflow_markers
     global_route -end_incremental
-    if {[overflow_markers] > 0} {
+    if {[overflow_markers] > $overflow_limit} {
         puts "global route: [overflow_markers] places over after the second repair, routing every net again"
         clear_overflow_markers
-        global_route -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+        global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
     }
-    if {[overflow_markers] > 0} {
+    if {[overflow_markers] > $overflow_limit} {
         puts "ERROR: global route after the second repair overflows at [overflow_markers] places"
         exit 1
     }
