@@ -237,12 +237,17 @@ live pins facing the gap.
        fit the pocket at any gap: at 45% it holds about 193,000 um2 at the
        60% limit, and about half of their cells still sit in the channels
        and gaps of the routed layout.
-     - Open. At the 45% outline the pocket reaches 66.4% at global
-       placement. A region that held the two units to the pocket and the
-       gaps beside it overflowed at its edges, because the repair buffers of
-       its nets belong to no group. The layout routes with 40 um edge
-       channels, which give the inner channels 105 um.
-     - floorplan check (density by region); run record The 45% outline
+     - Open after three attempts. At the 45% outline the cells need 0.617
+       of the free area at global placement, where the 60% rule allows
+       0.610. A region that held the two units to the pocket overflowed at
+       its edges, because the repair buffers of its nets belong to no
+       group. A cap on the placer's density with lanes that take cells
+       passed the rule at 59.8% but left the route trial 21 edges over. A
+       seed placement of the CFAR beside the read-back left it 391 over. On
+       the layout of the labeler change the pocket reaches 63.1% and the
+       north edge channel 60.6%.
+     - floorplan check (density by region); run records The 45% outline
+       and Density at the 45% outline
    * - C4
      - minor
      - The plan sends the read-back of SL0 and SL1 to the CFAR in channel 2,
@@ -253,8 +258,10 @@ live pins facing the gap.
        x = 1,445 to 2,417 um on the final layout), so the read-back still
        crosses under SL1.
        With inner channels of 105 um that crossing routes, but the CFAR is
-       not placed as planned.
-     - run record The 45% outline
+       not placed as planned. A seed placement of the CFAR beside the
+       read-back gained 1.4 ns at placement, but its streams then crossed
+       the closed cuts and the route trial ended 391 edges over.
+     - run records The 45% outline and Density at the 45% outline
    * - C5
      - minor
      - The floorplan check held every gap to 60 um, which overflowed

@@ -428,7 +428,18 @@ physical values, so met3 comes out at 0.59 ohm/um against 0.16 from its
 sheet resistance, and they are fitted again when the routing changes much.
 The layer values come from the 21% layout of the first full pass. The
 placement estimate was fitted again alone (``FIT_PLACEMENT_ONLY=1``) on the
-36.1% layout, where routed nets run longer than on the 21% one.
+36.1% layout, where routed nets run longer than on the 21% one. A fit on
+the 45% layout raised met4 to 0.430 ohm/um, and the block rebuilt with it
+stopped at the clock-tree stage on slews of up to 2 ns along the trial
+route's detours, so those values were not taken (run record Correlation and
+the labeler change at 45%).
+
+Slew is repaired to 75% of the limit on the trial and final global routes,
+so that the repeaters are in place and timed before routing, and the ECO
+repairs what is left at the limit itself, on every net priced exactly,
+with 0.15 ns of setup in hand for the gap between its extraction and
+sign-off's. The clock-tree stage is judged on hold only, because its trial
+route ends with congestion at 45%.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +476,7 @@ arrival) is timed once on that extraction and once on the global-route
 estimate of the same database with the fitted values, which is what the
 routing stage's repair sees, from the same startpoint. The two must agree
 within 5% of the extracted delay. For the same endpoints, the slack after
-the clock tree (``4_cts``, placement estimate, propagated clocks) and after
+the clock tree (``4_cts``, its trial global route, propagated clocks) and after
 global routing (``5_1_grt``, global-route estimate) must each be within
 0.3 ns of the sign-off slack in functional mode at ss_100C_1v60, as the
 sign-off run reports it. The tables go to the build's reports

@@ -201,6 +201,51 @@ typical-only timing view and are estimates.
      - 0
      - 0
      - 791,294
+   * - 45.0%, the 45% flow with the trial route as routed and slew aims of 75%
+     - 2,432 x 1,520
+     - slack and electrical sign-off
+     - +0.392 (sign-off)
+     - 0.000
+     - +0.065 (fast corner)
+     - 0
+     - 0
+     -
+   * - the same, units fitted on the 45% layout
+     - 2,432 x 1,520
+     - clock tree (stopped, 139 pins over a limit)
+     - -0.567 (tree stage)
+     - -4.103
+     - n/a
+     - congested trial
+     - n/a
+     -
+   * - labeler change, the flow above
+     - 2,432 x 1,520
+     - clock tree (stopped, 60 pins over a limit)
+     - -0.092 (tree stage)
+     -
+     - n/a
+     - 8 edges at a full route
+     - n/a
+     -
+   * - labeler change, chains inside 77 um squares
+     - 2,432 x 1,520
+     - detailed routing (diverged, stopped)
+     - +0.641 (tree stage)
+     -
+     - n/a
+     - 247
+     - 82,941
+     -
+   * - labeler change, tree stage on hold, edges left to the detailed router, ECO at the limit
+     - 2,432 x 1,520
+     - slack and electrical sign-off
+     - -0.139 (sign-off)
+     - -0.290
+     - +0.106 (fast corner)
+     - 6 places
+     - 0
+     -
 
 Records
 -------
@@ -215,5 +260,8 @@ layout), and Routed layout on the flow's outline (the refitted placement
 estimate, the repair on the routed layout, the sign-off findings and the
 sign-off of the 42% layout), The 45% outline (the overflow of the 45%
 outline, the fence that was dropped, the edge channels that route it and the
-clock-tree stage on a trial route), and Mutants (the three mutants that
-survive the bench, one proved equal to the RTL and two argued).
+clock-tree stage on a trial route), Mutants (the three mutants that
+survive the bench, one proved equal to the RTL and two argued), Density at
+the 45% outline (two more attempts on the density rule), and Correlation
+and the labeler change at 45% (the ECO's share of the slack offset, the fit
+that was not applied, the early read and the layout of that RTL).
