@@ -19,7 +19,8 @@ Correlation and the labeler change at 45%).
 
 Every figure below comes from commit da61af6, built from an empty build
 folder and checked with `make signoff NUM_CORES=4`. Later commits change
-only documents, records, pictures and `signoff/pending`. The sign-off
+only documents, records, pictures, `signoff/pending` and a comment of the
+ECO hook. The sign-off
 command ends in SIGNOFF FAIL on that run (27 checks passed; slack,
 electrical and record failed), and `signoff/pending` now lists the three.
 Release 1.0, below, passed the command on the RTL before the labeler change.
