@@ -102,11 +102,28 @@ proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Design rule repair of the nets behind ports under case analysis
-# The timer gives a constant net no transition, so repair never sees the
-# slew on scan_en's tree while sign-off reads up to 1 ns there. The cases
-# come off for this repair and go back as each mode's SDC sets them.
-proc repair_case_nets {sdc_by_mode args} {
+# Constraints of each mode
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC measures on the parasitics at hand when it is read (sign-off reads its
+# SDC after its SPEF). Read before the wires were estimated or extracted, the
+# reference register differed from sign-off's, and the labeler change's
+# layout read +0.048 ns in the flow where sign-off read -0.140 ns on the
+# input region_ready. So each stage reads the SDCs again once its wires are
+# estimated or extracted. Reading an SDC again replaces its port delays.
+# The first mode given is left as the mode of commands that name none.
+proc read_modes {sdc_by_mode} {
+    dict for {mode sdc} $sdc_by_mode {
+        read_sdc -mode $mode $sdc
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode [lindex [dict keys $sdc_by_mode] 0]
+}
+
+# Ports under case analysis, as each mode's SDC sets them
+proc sdc_cases {sdc_by_mode} {
     set cases {}
     dict for {mode sdc} $sdc_by_mode {
         set file [open $sdc]
@@ -121,15 +138,43 @@ proc repair_case_nets {sdc_by_mode args} {
         puts "ERROR: no port under case analysis in [dict values $sdc_by_mode]"
         exit 1
     }
+    return $cases
+}
+
+# Runs a script with the cases off, and sets them again as each mode's SDC
+# sets them. The mode of commands is kept.
+proc with_cases_lifted {sdc_by_mode script} {
+    set mode_before [sta::cmd_mode_name]
+    set cases [sdc_cases $sdc_by_mode]
     foreach {mode port value} $cases {
         set_mode $mode
         unset_case_analysis [get_ports $port]
     }
-    repair_design {*}$args
+    set code [catch {uplevel 1 $script} result]
     foreach {mode port value} $cases {
         set_mode $mode
         set_case_analysis $value [get_ports $port]
     }
+    set_mode $mode_before
+    return -code $code $result
+}
+
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+# Design rule repair of the nets behind ports under case analysis
+# The timer gives a constant net no transition, so repair never sees the
+# slew on scan_en's tree while sign-off reads up to 1 ns there. The cases
+# come off for this repair and go back as each mode's SDC sets them.
+proc repair_case_nets {sdc_by_mode args} {
+    with_cases_lifted $sdc_by_mode [list repair_design {*}$args]
+}
+
+# Limit violations counted with the cases off, which include those on the
+# nets behind ports under case analysis that sign-off reads
+proc limit_violations_lifted {sdc_by_mode} {
+    return [with_cases_lifted $sdc_by_mode {limit_violations}]
 }
 
 # Overflow is counted from the router's congestion markers, which are

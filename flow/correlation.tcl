@@ -22,8 +22,14 @@ foreach path [list $results_dir/$stage.odb $layer_rc] {
 read_views
 read_db $results_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
-set_propagated_clock [all_clocks]
+# The SDC is read again on each set of parasitics, as the stages and
+# sign-off read it, since its port budgets count from the mean clock arrival
+# that it measures on them.
+proc read_constraints {} {
+    read_sdc [env_or SDC_FILE constraints/wcd_func.sdc]
+    set_propagated_clock [all_clocks]
+}
+read_constraints
 
 proc ns {seconds} {
     return [format %.6f [expr {$seconds * 1e9}]]
@@ -93,6 +99,7 @@ if {$step eq "routed"} {
     extract_parasitics -ext_model_file $rules
     write_spef $work_dir/${stage}_$rules_corner.spef
     read_spef $work_dir/${stage}_$rules_corner.spef
+    read_constraints
 
     set ends [lrange [setup_ends] 0 499]
     set paths {}
@@ -106,6 +113,7 @@ if {$step eq "routed"} {
     # startpoint.
     source $layer_rc
     estimate_parasitics -global_routing
+    read_constraints
 
     set table [open $work_dir/routed.tsv w]
     puts $table "endpoint\tstartpoint\textracted_slack_ns\textracted_delay_ns\testimated_slack_ns\testimated_delay_ns"
@@ -128,6 +136,7 @@ if {$step eq "routed"} {
     # trial route, each with propagated clocks.
     source $layer_rc
     estimate_parasitics -global_routing
+    read_constraints
     set table [open $work_dir/$step.tsv w]
     puts $table "endpoint\tslack_ns"
     set count 0

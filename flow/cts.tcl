@@ -91,17 +91,14 @@ report_cts -out_file $reports_dir/cts_tree.txt
 
 # Constraints against the tree
 # Port budgets count from the mean clock arrival at the registers, which the
-# SDC takes from the tree once it is built, so both modes are read again.
+# SDC takes from the tree once it is built and its wires are estimated, so
+# both modes are read again.
 set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+set modes [dict create func $sdc_file shift $shift_sdc_file]
+estimate_parasitics -placement
+read_modes $modes
 
 # Repair
-estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
@@ -142,6 +139,7 @@ foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
 }
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
 estimate_parasitics -global_routing
+read_modes $modes
 global_route -start_incremental
 set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin 20
@@ -152,7 +150,7 @@ repair_timing -hold -hold_margin $hold_margin
 # under case analysis are untimed in both modes. It took scan_en's tree from
 # inv_8 and inv_12 down to inv_1 and inv_2, which sign-off then read at 4 ns
 # of slew, so those nets are repaired again.
-repair_case_nets [dict create func $sdc_file shift $shift_sdc_file] -case_ports -slew_margin $slew_margin -cap_margin 20
+repair_case_nets $modes -case_ports -slew_margin $slew_margin -cap_margin 20
 detailed_placement
 clear_overflow_markers
 global_route -end_incremental

@@ -44,12 +44,9 @@ set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
-read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
+read_modes $modes
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -74,10 +71,16 @@ if {$slew_limit eq ""} {
     puts "ERROR: the functional SDC sets no design-wide slew limit"
     exit 1
 }
-foreach mode {func shift} {
-    set_mode $mode
-    set_max_transition [expr {$slew_share * $slew_limit}] [current_design]
+# The SDCs are read again once the wires are extracted, and the limit with them.
+proc read_eco_modes {} {
+    read_modes $::modes
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition [expr {$::slew_share * $::slew_limit}] [current_design]
+    }
+    set_mode func
 }
+read_eco_modes
 puts [format "eco: slew limit %.3f ns, %.0f%% of the SDC's" [expr {$slew_share * $slew_limit}] [expr {100 * $slew_share}]]
 
 proc report_slack {name} {
@@ -108,6 +111,7 @@ foreach {corner rules} {slow max fast min} {
     read_spef -corner $corner $spef
     read_spef -corner shift_$corner $spef
 }
+read_eco_modes
 report_slack ${output}_before
 
 # State before the edits
@@ -137,8 +141,13 @@ set touched_total 0
 
 # A repair of the router's own, where the stage hook gives one, takes the
 # place of these rounds. It routes and extracts as it goes, and the layout
-# is extracted again at both corners after it.
+# is extracted again at both corners after it. It repairs limits with the
+# cases set, so it never sees the nets behind ports under case analysis
+# (scan_en's tree), which an antenna repeater of the routing stage left at
+# 0.97 ns of slew on the labeler change's layout. Where such nets still
+# break a limit, these rounds follow it.
 set own_rounds 3
+set eco_round 0
 if {[info commands ::eco_repair] ne ""} {
     set own_rounds 0
     ::eco_repair $setup_margin $hold_margin $rules_dir/rules.openrcx.sky130A.max.calibre
@@ -150,7 +159,13 @@ if {[info commands ::eco_repair] ne ""} {
         read_spef -corner $corner $results_dir/${output}_$corner.spef
         read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
     }
+    read_eco_modes
     drt::check_drc -output_file $reports_dir/${output}_drc.rpt
+    set case_limits [expr {[limit_violations_lifted $modes] - [limit_violations]}]
+    puts "eco: $case_limits pins over a limit on nets behind ports under case analysis"
+    if {$case_limits > 0} {
+        set own_rounds 2
+    }
 }
 for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
     set instances_before [dict create]
@@ -175,8 +190,7 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
         }
     }
     global_route -start_incremental
-    repair_case_nets [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-        shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports
+    repair_case_nets $modes -case_ports
     set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
@@ -245,11 +259,12 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
         read_spef -corner $corner $results_dir/${output}_$corner.spef
         read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
     }
+    read_eco_modes
     set changed_total [expr {$changed_total + [dict size $changed_instances]}]
     set touched_total [expr {$touched_total + $touched}]
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
+    set limits [limit_violations_lifted $modes]
+    set setup [sta::worst_slack -max -scene slow]
+    set hold [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {sta::worst_slack -min -scene $scene}]]
     puts [format "eco round %d: %d limit violations, setup %.3f ns, hold %.3f ns" $eco_round $limits $setup $hold]
     if {($limits == 0 && $setup >= 0 && $hold >= 0) || [dict size $changed_instances] == 0} {
         break
@@ -268,7 +283,14 @@ close $file
 set antenna_count [check_antennas]
 report_slack $output
 set report [open $reports_dir/$output.txt a]
-puts $report "eco_rounds [expr {$own_rounds > 0 ? min($eco_round, $own_rounds) : {router}}]"
+set rounds_run {}
+if {[info commands ::eco_repair] ne ""} {
+    lappend rounds_run router
+}
+if {$own_rounds > 0} {
+    lappend rounds_run [expr {min($eco_round, $own_rounds)}]
+}
+puts $report "eco_rounds [join $rounds_run +]"
 puts $report "cells_changed $changed_total"
 puts $report "nets_rerouted $touched_total"
 puts $report "drc_violations $drc_count"

@@ -41,12 +41,9 @@ set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
-read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
+read_modes $modes
 set_dont_use $kit_dont_use
 
 # Fill
@@ -97,6 +94,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/6_final_$corner.spef
     read_spef -corner shift_$corner $results_dir/6_final_$corner.spef
 }
+read_modes $modes
 
 set report [open $reports_dir/final.txt w]
 foreach scene {slow fast shift_slow shift_fast} {
@@ -107,9 +105,14 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 puts $report "drc_violations $drc_count"
 puts $report "antenna_violations $antennas"
+# Limits are counted with the cases off too, as sign-off reads them
+puts $report "limit_violations [limit_violations]"
+puts $report "limit_violations_cases_lifted [limit_violations_lifted $modes]"
 close $report
 puts [exec cat $reports_dir/final.txt]
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/final_setup_ends.txt
 report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
+with_cases_lifted $modes {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
+}

@@ -42,9 +42,11 @@ if {[string match "sdc_*" $part]} {
     }
     read_db $results_dir/$stage.odb
     set ::clock_tree_built 1
+    # The parasitics come first, since the SDC measures the mean clock
+    # arrival on them when it is read.
+    read_spef $handoff_dir/${design}_slow.spef
     read_sdc constraints/wcd_$mode.sdc
     set_propagated_clock [all_clocks]
-    read_spef $handoff_dir/${design}_slow.spef
     write_sdc -map_hpins $handoff_dir/${design}_$mode.sdc
     puts "handoff: ${design}_$mode.sdc written"
     exit
@@ -92,16 +94,17 @@ set model_sdc $handoff_dir/model_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join $kept "\n"]
 close $file
-set ::clock_tree_built 1
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-file delete $model_sdc
-
 # Parasitics with the kit's rules for this corner
+# They are read before the SDC, which measures the mean clock arrival on
+# them for its port budgets.
 set rules_dir [file join $env(PDK_ROOT) sky130A libs.tech openlane]
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
 write_spef $handoff_dir/${design}_$corner.spef
 read_spef $handoff_dir/${design}_$corner.spef
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+file delete $model_sdc
 
 write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
 report_worst_slack -max

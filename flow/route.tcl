@@ -41,12 +41,9 @@ set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode func [env_or SDC_FILE constraints/wcd_func.sdc]
-read_sdc -mode shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
+read_modes $modes
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 
@@ -108,14 +105,14 @@ if {[overflow_markers] > $overflow_limit} {
 }
 puts "global route: [overflow_markers] places over"
 estimate_parasitics -global_routing
+read_modes $modes
 report_slack grt_before_repair
 
 # Repair on global routes
 global_route -start_incremental
 set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_case_nets [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]] -case_ports -slew_margin $slew_margin -cap_margin 10
+repair_case_nets $modes -case_ports -slew_margin $slew_margin -cap_margin 10
 
 # Setup repair here changes only what fails. Resizing every cell for area and
 # slack took paths that met after the tree up to 1 ns past their slack there,
