@@ -102,9 +102,15 @@ if {$step eq "routed"} {
     read_constraints
 
     set ends [lrange [setup_ends] 0 499]
+    # Each path keeps its pins, so that the estimate times the same path.
+    # Timed only from its startpoint to its endpoint, the estimate took the
+    # worst path between them, which on the input region_ready ran through
+    # other cells than the extracted one and read 12% short.
     set paths {}
     foreach end $ends {
-        lappend paths [list [$end pin] [get_property $end startpoint] [ns [$end slack]] [path_delay $end]]
+        set pins [lmap point [get_property $end points] {get_property $point pin}]
+        lappend paths [list [$end pin] [get_property $end startpoint] [ns [$end slack]] [path_delay $end] \
+            [lrange $pins 1 end-1]]
     }
 
     # Estimate
@@ -118,9 +124,13 @@ if {$step eq "routed"} {
     set table [open $work_dir/routed.tsv w]
     puts $table "endpoint\tstartpoint\textracted_slack_ns\textracted_delay_ns\testimated_slack_ns\testimated_delay_ns"
     foreach path $paths {
-        lassign $path endpoint startpoint slack delay
+        lassign $path endpoint startpoint slack delay inner
         set names "[sta::get_full_name $endpoint]\t[sta::get_full_name $startpoint]\t$slack\t$delay"
-        set again [setup_ends -from $startpoint -to $endpoint]
+        set through {}
+        foreach pin $inner {
+            lappend through -through $pin
+        }
+        set again [setup_ends -from $startpoint {*}$through -to $endpoint]
         if {$again eq ""} {
             puts $table "$names\tmissing\tmissing"
         } else {
