@@ -51,13 +51,15 @@ GRT_OVERFLOW_LIMIT = 300
 DECAP_SHARE = 0.10
 
 # Timing fixes on the final layout
-# The ECO prices every net exactly. Its slack still read 0.15 ns more than
-# sign-off's on an input path of the current RTL, so it aims 0.15 ns over
-# zero, and it holds nets to the SDC's slew limit itself (run record Layout
-# of the labeler change).
-ECO_SETUP_MARGIN = 0.15
+# The ECO prices every net exactly. The 0.15 ns by which its slack once read
+# over sign-off's on an input path came from reading the SDC before the
+# parasitics (run record Port budgets and the scan enable tree), so it now
+# aims at zero, the sign-off's margin. Its extraction reads some nets' wire
+# capacitance about 4% under sign-off's (0.72 ns of slew where sign-off read
+# 0.751 on the fitted layout), so it holds nets to 95% of the slew limit.
+ECO_SETUP_MARGIN = 0.0
 ECO_HOLD_MARGIN = 0.03
-ECO_SLEW_SHARE = 1.0
+ECO_SLEW_SHARE = 0.95
 
 # Equivalence
 EQUIV_WALL_S = 3600
