@@ -11,8 +11,9 @@ set ::setup_repair_options {-few_cells}
 # rounds diverged, because new buffers were routed far round the channel
 # ends; this one moves new repeaters to where their wires went. It extracts
 # with the slow corner's rules, and the stage extracts both corners after.
-# It prices every net exactly. Two pins that sign-off reads at 0.97 ns of
-# slew stay under the 0.75 ns limit in its reading either way.
+# It prices every net exactly. The timer gives a net that is constant under
+# case analysis no transition, so the nets of scan_en's tree are left to
+# the stage's own rounds, which lift the cases.
 # Its repair_design keeps 10% of each limit in hand, since without that a
 # buffered net came out over the slew limit once routed and the round was
 # undone, and it takes the nets of ports under case analysis too.
