@@ -19,7 +19,15 @@ module wcd_reset_sync (
     end
   end
 
-  // In test mode the tester drives the reset pin directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // In test mode the tester drives the reset pin directly. The bypass is a
+  // cell of its own, so that synthesis cannot fold it into other logic: a
+  // mapping with a consensus term gave the reset input a path to the reset
+  // pins around the synchronizer.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
