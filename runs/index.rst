@@ -246,6 +246,42 @@ typical-only timing view and are estimates.
      - 6 places
      - 0
      -
+   * - labeler change, SDCs read after the parasitics, scan enable tree repaired in the ECO
+     - 2,432 x 1,520
+     - slack and electrical sign-off
+     - +0.332 (sign-off)
+     - 0.000
+     - +0.052 (fast corner)
+     - 6 places
+     - 0
+     -
+   * - the same, units fitted on it
+     - 2,432 x 1,520
+     - slack and electrical sign-off (one pin at 0.751 ns of slew)
+     - +0.786 (sign-off)
+     - 0.000
+     - +0.069 (fast corner)
+     - 180 places
+     - 0
+     -
+   * - the same, ECO at 95% of the slew limit and zero setup margin
+     - 2,432 x 1,520
+     - GDS and full sign-off (FAIL on the reset crossing)
+     - +0.787 (sign-off)
+     - 0.000
+     - +0.069 (fast corner)
+     - 180 places
+     - 0
+     - 797,506
+   * - the same, reset bypass as a mux2 cell, setup left to the ECO
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.077 (sign-off)
+     - 0.000
+     - +0.098 (fast corner)
+     - 246 places
+     - 0
+     - 798,670
 
 Records
 -------
@@ -262,6 +298,8 @@ sign-off of the 42% layout), The 45% outline (the overflow of the 45%
 outline, the fence that was dropped, the edge channels that route it and the
 clock-tree stage on a trial route), Mutants (the three mutants that
 survive the bench, one proved equal to the RTL and two argued), Density at
-the 45% outline (two more attempts on the density rule), and Correlation
+the 45% outline (two more attempts on the density rule), Correlation
 and the labeler change at 45% (the ECO's share of the slack offset, the fit
-that was not applied, the early read and the layout of that RTL).
+that was not applied, the early read and the layout of that RTL), and Port
+budgets, the scan enable tree and the fit at 45% (the two sign-off misses
+of that layout, the fit on it and the rebuild, and its sign-off).
