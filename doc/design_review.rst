@@ -244,8 +244,10 @@ live pins facing the gap.
        group. A cap on the placer's density with lanes that take cells
        passed the rule at 59.8% but left the route trial 21 edges over. A
        seed placement of the CFAR beside the read-back left it 391 over. On
-       the layout of the labeler change the pocket reaches 63.1% and the
-       north edge channel 60.6%.
+       the signed-off layout (commit ba1a5c7, unit R and C fitted on the
+       45% layout) the pocket reaches 70.0% and the north edge channel
+       67.2%, against 63.1% and 60.6% with the earlier values; why the
+       fitted values crowd the placement more was not traced.
      - floorplan check (density by region); run records The 45% outline
        and Density at the 45% outline
    * - C4

@@ -9,12 +9,11 @@ it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
 The figures come from the routed layout of the 45% outline at commit
-8555d6d and its sign-off (``make signoff``, run record The 45% outline). The
-outline and pin map are generated from that routed database by ``make
-doc-tables``. The RC and correlation tables are still those of the 42%
-layout of commit 37bce57, because their generator refuses the 45% layout's
-correlation report, which holds one path without a delay. The other figures
-are taken by hand from the sign-off run.
+ba1a5c7 and its sign-off (``make signoff``, SIGNOFF PASS, run record Port
+budgets, the scan enable tree and the fit at 45%). The outline, the pin map
+and the RC and correlation tables are generated from that routed build by
+``make doc-tables``. The other figures are taken by hand from the sign-off
+run and the flow's clock report of the same build.
 
 Hand-off views
 --------------
@@ -100,13 +99,13 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - SRAMs, with the specification's 6 mW added for each
      - 89.0
    * - sequential cells
-     - 30.4
+     - 30.3
    * - clock tree and gates
-     - 21.1
+     - 20.3
    * - combinational cells
-     - 2.4
+     - 3.0
    * - total, leakage included
-     - 142.8
+     - 142.6
 
 That is 79 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
@@ -119,17 +118,17 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 5.98 mV (0.33%)
+     - 6.03 mV (0.34%)
      - 17%
-     - not read for this layout (SL1 on the 42% layout)
+     - SL1, at (864.6, 768.4) um
    * - ``VSS``
-     - 6.14 mV (0.34%)
+     - 6.19 mV (0.34%)
      - 17%
-     - not read for this layout (SL1 on the 42% layout)
+     - SL1, at (864.6, 768.4) um
 
 The 2% per rail is the specification's limit for the whole path from the
 chip's supply to any cell, and the drops of the chip's grid and of the block
-add. The block uses 0.34% of it, so the chip has 1.66% (29.9 mV) for its
+add. The block uses 0.34% of it, so the chip has 1.66% (29.8 mV) for its
 package, pads and grid up to the block's supply pins, measured at the worst
 pin. The block's own share assumes that both edges are fed. With one edge
 fed the drop to SL1 would grow, and that case was not analysed.
@@ -164,14 +163,14 @@ and latest register from the flow's clock report of the same layout:
      - ``clk`` (ns)
      - ``pclk`` (ns)
    * - ss, 1.60 V, 100 C
-     - 5.80 (5.11 to 6.19)
-     - 2.31 (2.02 to 2.43)
+     - 3.86 (3.36 to 4.21)
+     - 2.14 (1.88 to 2.26)
    * - tt, 1.80 V, 25 C
-     - 3.23 (2.80 to 3.39)
-     - 1.30 (1.12 to 1.34)
+     - 2.15 (1.85 to 2.32)
+     - 1.20 (1.03 to 1.25)
    * - ff, 1.95 V, -40 C
-     - 2.11 (1.83 to 2.20)
-     - 0.84 (0.73 to 0.86)
+     - 1.40 (1.22 to 1.51)
+     - 0.78 (0.68 to 0.81)
 
 Both resets are active low. Each clears its own domain only.
 
@@ -260,9 +259,9 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 50 ns to every register, no hold
 
 Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 0.250 ns and hold by 0.064 ns. The skew between the
-registers behind its ports was not read again for this layout (0.45 ns on
-the 42% layout).
+block met setup by 0.077 ns and hold by 0.098 ns. The registers behind its
+ports arrive within 0.18 ns of the mean clock arrival on ``clk`` and
+0.12 ns on ``pclk`` at the slow corner.
 
 Scan and test
 -------------
@@ -325,8 +324,9 @@ Layer RC and correlation
 The flow times wires before detailed routing from unit values fitted to
 extraction of the routed block, which is described in the design plan (Wire
 estimates and correlation). The tables below are the values in use and the
-correlation of the routed layout. The correlation is the one target not met,
-so the block is not signed off in full.
+correlation of the routed layout. The sign-off command passes, but the
+slack correlation is one of the two targets not met (the density at
+placement is the other), so not every target of the specification is.
 
 .. include:: rc_tables.rst
 

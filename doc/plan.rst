@@ -59,7 +59,10 @@ Data flow
 
 Wrappers hold every macro (``wcd_sram_256x32``, ``wcd_sram_512x32``), clock
 gate (``wcd_clock_gate``, sdlclkp with test enable) and synchronizer
-(``wcd_sync``, ``wcd_reset_sync``). The nine SRAM wrappers are instantiated
+(``wcd_sync``, ``wcd_reset_sync``). The reset synchronizer's test-mode
+bypass is an instantiated mux2 cell too: left to synthesis, it was once
+mapped to an a222oi whose consensus term gave ``presetn`` a path to the
+reset pins around the synchronizer. The nine SRAM wrappers are instantiated
 in the top module as ``u_sl0``, ``u_sl1``, ``u_lbl_run``, ``u_lbl_eq``,
 ``u_rgn0`` to ``u_rgn3`` and ``u_assoc``, so the floorplan finds them by
 name. A wrapper registers every read next to the macro, so read data is
@@ -424,22 +427,32 @@ LEF and the rules' table. Because the lengths are the estimate's own, the
 values take in the detours, extra cuts and layer changes of detailed
 routing (the router puts 15% of the wire on met4 where the global routes
 put 10%). They are a model of this block's routing rather than the layers'
-physical values, so met3 comes out at 0.59 ohm/um against 0.16 from its
+physical values, so met4 comes out at 0.54 ohm/um against 0.16 from its
 sheet resistance, and they are fitted again when the routing changes much.
-The layer values come from the 21% layout of the first full pass. The
-placement estimate was fitted again alone (``FIT_PLACEMENT_ONLY=1``) on the
-36.1% layout, where routed nets run longer than on the 21% one. A fit on
-the 45% layout raised met4 to 0.430 ohm/um, and the block rebuilt with it
-stopped at the clock-tree stage on slews of up to 2 ns along the trial
-route's detours, so those values were not taken (run record Correlation and
-the labeler change at 45%).
+The values in the table below were fitted on the routed layout of the
+current RTL at the 45% outline (commit b7b4f00), and the block was rebuilt
+with them. A second fit on the rebuilt layout would move met2's resistance
+by 15%, the capacitance of met1 and met2 by 6% and 8%, and every other
+value by 6% or less; it was not applied (run record Port budgets, the scan
+enable tree and the fit at 45%).
+
+The SDCs count the port budgets from the mean clock arrival at the
+registers, which is measured on the parasitics at hand when an SDC is
+read. Sign-off reads its SDC after its SPEF, so each stage reads its SDCs
+again once its wires are estimated or extracted; read before them, the
+reference register was another, and one layout read +0.223 ns of worst
+setup slack on sign-off's own SPEF, where sign-off read -0.140 ns.
 
 Slew is repaired to 75% of the limit on the trial and final global routes,
 so that the repeaters are in place and timed before routing, and the ECO
-repairs what is left at the limit itself, on every net priced exactly,
-with 0.15 ns of setup in hand for the gap between its extraction and
-sign-off's. The clock-tree stage is judged on hold only, because its trial
-route ends with congestion at 45%.
+repairs what is left, on every net priced exactly, to 95% of the limit,
+since its extraction reads some nets about 4% under sign-off's. It aims at
+zero setup slack, the sign-off's margin. The timer gives a net that is
+constant under case analysis no transition, so the nets behind
+``scan_en`` and ``test_mode`` are repaired, and counted by the ECO, with
+the cases lifted. The clock-tree stage is judged on hold only, because its
+trial route ends with congestion at 45%, and the finishing stage leaves
+setup and limits to the ECO, which repairs and is judged on them.
 
 .. list-table::
    :header-rows: 1
@@ -448,23 +461,23 @@ route ends with congestion at 45%.
      - Resistance (ohm/um)
      - Capacitance (fF/um)
    * - met1
-     - 1.013
-     - 0.154
+     - 1.130
+     - 0.149
    * - met2
-     - 0.859
-     - 0.136
+     - 0.844
+     - 0.128
    * - met3
-     - 0.592
-     - 0.167
+     - 0.718
+     - 0.160
    * - met4
-     - 0.157
-     - 0.144
+     - 0.537
+     - 0.133
    * - placement estimate, horizontal
-     - 1.288
-     - 0.211
+     - 1.431
+     - 0.239
    * - placement estimate, vertical
-     - 1.157
-     - 0.176
+     - 1.276
+     - 0.197
 
 The correlation (``make correlation``, also run by ``make signoff``) holds
 the estimates to extraction and to sign-off on the 500 worst setup
@@ -474,7 +487,8 @@ and output checks only. For each of their paths, the data path delay (from
 the launching clock edge at the start register's clock pin to the data
 arrival) is timed once on that extraction and once on the global-route
 estimate of the same database with the fitted values, which is what the
-routing stage's repair sees, from the same startpoint. The two must agree
+routing stage's repair sees, through the same pins. Each timing reads the
+SDC after its parasitics, as the stages and sign-off do. The two must agree
 within 5% of the extracted delay. For the same endpoints, the slack after
 the clock tree (``4_cts``, its trial global route, propagated clocks) and after
 global routing (``5_1_grt``, global-route estimate) must each be within

@@ -9,56 +9,59 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/layout_45_walk.png)
+![routed layout](runs/layout_45_signoff.png)
 
 The picture is the routed layout of the current RTL on the specification's
 45% outline, a core of 2,432 x 1,520 um and a die of 3,781,973 um2 (runs/,
-Correlation and the labeler change at 45%).
+Port budgets, the scan enable tree and the fit at 45%).
 
 ## Targets and results
 
-Every figure below comes from commit da61af6, built from an empty build
-folder and checked with `make signoff NUM_CORES=4`. Later commits change
-only documents, records, pictures, `signoff/pending` and a comment of the
-ECO hook. The sign-off
-command ends in SIGNOFF FAIL on that run (27 checks passed; slack,
-electrical and record failed), and `signoff/pending` now lists the three.
-Release 1.0, below, passed the command on the RTL before the labeler change.
+Every figure below comes from commit ba1a5c7, built from an empty build
+folder and checked with `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`.
+Later commits change only documents, records, pictures, the generated
+tables of the integration notes and `signoff/pending`. The sign-off command
+ends in SIGNOFF PASS on that run (29 checks passed, the other five not
+applicable), and `runs/signoff.csv` holds its figures. Two own checks fail,
+the correlation and the floorplan check's density item, and stand in
+`signoff/pending`, so the block is signed off by the command but not every
+target of the specification is met.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | -0.140 ns at 3 of 30,332 endpoints (release 1.0: +0.250 ns) | sign-off `slack` (fails) |
-| hold | at ff, 50 ps uncertainty | +0.106 ns | sign-off |
-| shift mode | 50 ns | +20.5 ns setup, +0.106 ns hold | sign-off |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.077 ns | sign-off `slack` |
+| hold | at ff, 50 ps uncertainty | +0.098 ns | sign-off |
+| shift mode | 50 ns | +20.2 ns setup, +0.098 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | bench run `workload` |
 | labeler rate | every legal line at one line per 128 cycles | 128.0 cycles a line at worst over the model's search of periodic lines; the three-line pattern 103.7 on the RTL, no run dropped | bench runs `comb`, `triples`; `make walk-match` |
-| cells | ceiling 74,000 (planned about 37,000) | 45,675 synthesized | sign-off `size` |
+| cells | ceiling 74,000 (planned about 37,000) | 45,166 synthesized | sign-off `size` |
 | die area | at most 3,782,000 um2 | 3,781,973 um2 | sign-off `goals` |
 | utilization | 45% at the start | 45% of the core less macros, within half a point | floorplan check |
-| density at placement | 60% in every region (plan) | pocket 63.1%, north edge channel 60.6% at global placement | floorplan check (fails) |
-| static IR drop | 2% per rail, 6 mW per macro | 0.33% (6.0 mV) | sign-off `ir` |
+| density at placement | 60% in every region (plan) | pocket 70.0%, north edge channel 67.2%, east strips 61.0%, channel 1 60.1% at global placement | floorplan check (fails) |
+| static IR drop | 2% per rail, 6 mW per macro | 0.34% (6.2 mV) | sign-off `ir` |
 | routing layers | signals met1 to met4, supply met5 | as required, 0 DRC, LVS clean | sign-off |
-| slew | 0.75 ns | two pins at 0.97 ns | sign-off `electrical` (fails) |
+| slew | 0.75 ns | no pin over | sign-off `electrical` |
 | antenna rules | none broken | none | sign-off `antenna` |
+| reset crossings | every asynchronous reset through its synchronizer | as required | sign-off `crossings` |
 | testbench | every run passes | 12 runs of the sign-off's list pass on the RTL and both netlists, and `triples` on the RTL | sign-off `bench`, `gatesim`; `make bench-extra` |
-| coverage | 90% of lines and branches | 100% and 99.3% | sign-off `coverage` |
+| coverage | 90% of lines and branches | 100% and 99.4% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
 | equivalence | final netlist equal to synthesis and RTL | proved by sign-off, and the final netlist proved equal to the RTL in full | sign-off `equiv`, `rtl`; `make equiv EQUIV_STAGE=6_eco` |
-| clock slew at registers | 150 ps at typical | 117 ps | sign-off `clocks` |
-| power | | 141.6 mW | sign-off `power` |
-| delay correlation | within 5% of extracted | 498 of 500 paths, worst +9.0% | correlation (fails) |
-| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 236 of 500 endpoints after the tree, 468 after global route | correlation (fails) |
+| clock slew at registers | 150 ps at typical | 106 ps | sign-off `clocks` |
+| power | | 142.6 mW | sign-off `power` |
+| delay correlation | within 5% of extracted | 499 of 500 paths, worst +11.8% (0 over on the layout before the reset change) | correlation (fails) |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 459 of 500 endpoints after the tree, 455 after global route | correlation (fails) |
 | hand-off views | each matches the layout | abstract, Liberty at three corners, netlist, SPEF and SDC read-back pass | `make check-handoff` |
 
 ## What is closed and what is open
 
-The current RTL is laid out at the 45% outline and routes with no DRC, LVS
-or antenna fault, but it is not signed off: the sign-off command fails its
-slack and electrical checks by small margins, and two own checks
-(correlation and the floorplan check's density item) fail. Each stands in
-`signoff/pending` with its figures. Release 1.0 passed the sign-off command
-on the RTL before the labeler change.
+The current RTL is laid out at the 45% outline and passes the sign-off
+command (SIGNOFF PASS). Two own checks fail and stand in `signoff/pending`
+with their figures: the correlation (slack after the clock tree and after
+global routing, and one path's delay), and the floorplan check's density
+item (design review C3 and C4). Each was given three or more attempts,
+recorded in runs/.
 
 Closed: the specification and plan in `doc/`, with what each reset alone
 does, the minimum reset lengths and the outcome wherever two requests meet;
@@ -67,34 +70,38 @@ run queue and labeler are checked against the RTL read by read (`make
 walk-match`); the full RTL, with the labeler's early read that keeps up with
 every periodic legal line the model's search finds (design review R2); a
 testbench whose runs pass with coverage and mutants over their bars; the
-constraints of both modes; synthesis; the floorplan on the specification's
-45% outline inside the die-area goal; the power grid, scan, placement, the
+constraints of both modes, read by every stage after its parasitics as
+sign-off reads them; synthesis; the floorplan on the specification's 45%
+outline inside the die-area goal; the power grid, scan, placement, the
 clock tree on a trial global route, routing, a scripted ECO stage and GDS;
-the hand-off views with their own checks; the integration notes
-(`doc/integration.rst`).
+the unit R and C fitted on this block's routed 45% layout, with the block
+rebuilt on them; setup, hold, slew, the reset crossings and every other
+check of the sign-off command at the 45% outline; the hand-off views with
+their own checks; the integration notes (`doc/integration.rst`), with
+tables generated from this layout.
 
 Open:
 
-- Setup and slew (`signoff/pending`). Three endpoints miss setup by up to
-  0.140 ns, on the input `region_ready` into `u_ping_close.region_data`,
-  and two pins reach 0.97 ns of slew against 0.75. The ECO's own
-  extraction read both within their limits, the slack by 0.3 ns. The west
-  cut (LBL_EQ, SL1, RGN3) takes 1,002 nets on 1,071 tracks, so global
-  routing ends 6 gcell edges over and leaves them to the detailed router,
-  and the clock-tree stage is judged on hold only, because its trial route
-  ends with congestion (runs/, Correlation and the labeler change at 45%).
-- Correlation (`signoff/pending`). 2 of 500 paths are over 5% in delay
-  (worst +9.0%, short nets whose global-route capacitance is high), and
-  slack is over 0.3 ns from sign-off at 32 endpoints after global routing
-  and 264 after the tree, whose trial route is congested. The ECO's share of
-  the offset, the main cause on release 1.0, fell to 0.02 ns on average in
-  a run of the new slew aims on the earlier RTL. A fit of the unit R
-  and C on the 45% layout was not applied, because the clock-tree stage then
-  stopped on slews of up to 2 ns, so no second fit was taken.
-- Density (`signoff/pending`, design review C3 and C4). The pocket and the
-  north edge channel reach 63.1% and 60.6% at global placement. The cells
-  need 0.617 of the free area, where the rule allows 0.610, and three
-  attempts left the route trial over (runs/, Density at the 45% outline).
+- Correlation (`signoff/pending`). After the clock tree 41 of the 500
+  worst endpoints are over 0.3 ns from sign-off, and after global routing
+  45; the mean offsets are +0.046 and +0.104 ns. One path of 500 is over 5%
+  in delay (+11.8%), where the global route of one repeater's net reads
+  0.402 pF against 0.070 pF extracted. The ends over the limits are global
+  routes that detour, or detailed routes that come out longer, in the
+  crowded cuts: long repeater chains whose routed nets carry 10 to 70% more
+  capacitance, and clock trunks up to 33% more. The layout before the
+  reset change (commit 92c4c3a, which failed sign-off only on the reset
+  crossing) met the delay limit and had 14 and 17 endpoints over. A second
+  fit of the unit R and C would move met2's resistance by 15% and the
+  capacitance of met1 and met2 by 6% and 8% (runs/, Port budgets, the scan
+  enable tree and the fit at 45%).
+- Density (`signoff/pending`, design review C3 and C4). The pocket reaches
+  70.0% and the north edge channel 67.2% at global placement (the east
+  strips 61.0%, channel 1 60.1%), over the plan's 60%. The cells need 0.617 of the free
+  area, where the rule allows 0.610, and three attempts left the route
+  trial over (runs/, Density at the 45% outline). Global routing of this
+  layout ends 246 gcell edges over at the closed west cut and leaves them
+  to the detailed router, which finishes with 0 DRC.
 - The labeler's bound of 128 cycles a line rests on a search of periodic
   lines and on bench runs, not on a proof, and the `queue` case checks mask
   beats only.
@@ -103,7 +110,7 @@ Open:
   specification, Requests that meet).
 - A capture cycle with `test_mode` at 1 and `scan_en` at 0 is timed in
   neither mode.
-- Size: 45,675 cells against the planned 37,000, mostly the labeler's alias
+- Size: 45,166 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
 - Slack through the SRAMs, their power, the IR drop and the hand-off Liberty
   models rest on the macros' typical-only timing views and are estimates.
@@ -111,8 +118,10 @@ Open:
   not in clock-to-output, so a top must derate those arcs itself.
 - Two of the three surviving mutants are argued rather than proved, since
   the equivalence checker found no answer for them (runs/, Mutants).
-- The RC, correlation and pin tables of the integration notes are still
-  those of the 42% and 45% layouts of release 1.0.
+- The layout tool's timer gives nets under case analysis no transition, so
+  the slews of `scan_en`'s and `test_mode`'s trees are repaired and
+  counted with the cases lifted, by the flow's own procedures; a net of
+  such a tree that a later stage lengthens is seen only by the ECO.
 
 ## Release 1.0
 
