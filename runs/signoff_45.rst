@@ -395,12 +395,14 @@ correlation and the floorplan check's density item failed.
 
 The one mux2 cell per reset synchronizer changed the placement as a whole,
 and this layout is the more crowded of the two: its global route ends 246
-places over against 180, and every correlation and density figure is
-worse. The one path over 5% in delay ends at ``u_rgn0.u_macro/din0[10]``:
-the net from the ECO's repeater ``load_slew26418`` reads 0.402 pF on its
-global route and 0.070 pF extracted, a global route that detours round the
-crowded cut where the detailed route goes straight. The slack misses are
-of the same kind: on the worst one after global routing of the fitted
+places over against 180, nearly all of them in the strip between the west
+die edge and the west macros (x of 41 to 62 um, y of 600 to 1,000 um),
+where the gcells have no horizontal capacity, and every correlation and
+density figure is worse. The one path over 5% in delay ends at
+``u_rgn0.u_macro/din0[10]``: the net from the repeater ``load_slew26418``
+reads 0.402 pF on its global route and 0.070 pF extracted, so its global
+route is far longer than its detailed route. The slack misses are of the
+same kind, with the difference the other way: on the worst one after global routing of the fitted
 layout (``u_rgn1.u_macro/addr0[2]``) the nets of a chain of seven
 repeaters read 10 to 70% more capacitance extracted than on their global
 routes, and one trunk of the clock tree (``clknet_2_2_0_clk``) 0.312 pF
@@ -495,10 +497,11 @@ What to try next on them:
 - The SRAM read paths at tt and ff and in shift are estimates on typical
   views, with margins of 3.5 ns and more.
 - For the correlation, the remaining misses are global routes that differ
-  from detailed routes in the crowded west cut. Fewer nets across that cut
-  (the labeler's cells held east of it) is the fix at the cause; a global
-  route whose layer adjustments match the detailed router's use would
-  bring the two closer, at the cost of more reported overflow.
+  from detailed routes in crowded channels. Fewer nets across the closed
+  cuts (the labeler's cells held east of the west cut) is the fix at the
+  cause; a global route whose layer adjustments match the detailed
+  router's use would bring the two closer, at the cost of more reported
+  overflow.
 
 Runs
 ----

@@ -87,9 +87,10 @@ Open:
   45; the mean offsets are +0.046 and +0.104 ns. One path of 500 is over 5%
   in delay (+11.8%), where the global route of one repeater's net reads
   0.402 pF against 0.070 pF extracted. The ends over the limits are global
-  routes that detour, or detailed routes that come out longer, in the
-  crowded cuts: long repeater chains whose routed nets carry 10 to 70% more
-  capacitance, and clock trunks up to 33% more. The layout before the
+  routes that differ from the detailed routes in crowded channels; on the
+  fitted layout before the reset change, the worst was a chain of
+  repeaters whose routed nets carried 10 to 70% more capacitance, and
+  clock trunks carried up to 33% more. The layout before the
   reset change (commit 92c4c3a, which failed sign-off only on the reset
   crossing) met the delay limit and had 14 and 17 endpoints over. A second
   fit of the unit R and C would move met2's resistance by 15% and the
@@ -100,8 +101,9 @@ Open:
   strips 61.0%, channel 1 60.1%), over the plan's 60%. The cells need 0.617 of the free
   area, where the rule allows 0.610, and three attempts left the route
   trial over (runs/, Density at the 45% outline). Global routing of this
-  layout ends 246 gcell edges over at the closed west cut and leaves them
-  to the detailed router, which finishes with 0 DRC.
+  layout ends 246 gcell edges over, nearly all in the strip between the
+  west die edge and the west macros, and leaves them to the detailed
+  router, which finishes with 0 DRC.
 - The labeler's bound of 128 cycles a line rests on a search of periodic
   lines and on bench runs, not on a proof, and the `queue` case checks mask
   beats only.
