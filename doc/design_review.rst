@@ -246,8 +246,11 @@ live pins facing the gap.
        seed placement of the CFAR beside the read-back left it 391 over. On
        the signed-off layout (commit ba1a5c7, unit R and C fitted on the
        45% layout) the pocket reaches 70.0% and the north edge channel
-       67.2%, against 63.1% and 60.6% with the earlier values; why the
-       fitted values crowd the placement more was not traced.
+       67.2%, against 63.1% and 60.6% with the earlier values. The fitted
+       placement estimate prices wires about 12% heavier, so the
+       timing-driven placement reads -1.09 ns where it read +0.71 ns and
+       grows its cells by 17.2% instead of 15.2%; placed again with the
+       earlier estimate, the same netlist reaches 63.2% and 62.1%.
      - floorplan check (density by region); run records The 45% outline
        and Density at the 45% outline
    * - C4

@@ -410,6 +410,44 @@ against 0.208 pF, which moved the capture clock by 0.17 ns. Over all 1,538
 clock nets above 20 fF the estimate reads 3% under extraction on average,
 with the trunks up to 33% under.
 
+Why the fitted values crowd the placement
+-----------------------------------------
+
+The density of the pocket at global placement rose from 63.1% (b7b4f00) to
+65.1% (92c4c3a) and 70.0% (ba1a5c7). The placement stage of ba1a5c7 was run
+once more by hand on the same floorplan and netlist, with only the
+placement estimate (``set_wire_rc -signal``) set back to the values before
+the fit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement estimate
+     - Setup at placement (ns)
+     - Route trial (ns)
+     - Timing-driven growth of cell area
+     - Pocket
+     - North edge channel
+   * - fitted (ba1a5c7)
+     - -1.090
+     - -2.342
+     - +17.2%
+     - 70.0%
+     - 67.2%
+   * - before the fit
+     - +0.706
+     - -0.726
+     - +15.2%
+     - 63.2%
+     - 62.1%
+
+The fitted estimate prices signal wires about 12% heavier (0.239 against
+0.211 fF/um horizontally), as the routed nets are. The timing-driven
+placement then sees paths that miss and grows their cells by two points
+more, and the pocket fills. The density rule and the placement's timing
+pull against each other here; less logic on the pocket's critical paths
+(the run queue and labeler) is where to relieve it.
+
 Worst paths of the signed-off layout, by mode and corner (sign-off's
 reports; the group is ``clk`` unless given):
 

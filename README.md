@@ -98,7 +98,10 @@ Open:
   enable tree and the fit at 45%).
 - Density (`signoff/pending`, design review C3 and C4). The pocket reaches
   70.0% and the north edge channel 67.2% at global placement (the east
-  strips 61.0%, channel 1 60.1%), over the plan's 60%. The cells need 0.617 of the free
+  strips 61.0%, channel 1 60.1%), over the plan's 60%. The fitted
+  placement estimate prices wires about 12% heavier, so timing-driven
+  placement reads -1.09 ns and draws the cells together; with the earlier
+  estimate the same netlist places at 63.2% and 62.1%. The cells need 0.617 of the free
   area, where the rule allows 0.610, and three attempts left the route
   trial over (runs/, Density at the 45% outline). Global routing of this
   layout ends 246 gcell edges over, nearly all in the strip between the
