@@ -534,6 +534,15 @@ What to try next on them:
   (run record Correlation and the labeler change at 45%).
 - The SRAM read paths at tt and ff and in shift are estimates on typical
   views, with margins of 3.5 ns and more.
+- The unit values are fitted to extraction with the nominal rules, while
+  sign-off times setup at ss on the maximum rules, which give this layout
+  9% more wire capacitance (931.7 pF at ss against 853.3 pF at tt). That
+  bias has the sign of the mean slack offsets (+0.046 and +0.104 ns). A fit
+  to the maximum rules on this layout (``FIT_RULES=max``, not applied)
+  gives capacitance 5 to 16% and resistance 20 to 37% over the applied
+  values, and a placement estimate 9 to 13% heavier, which by the trace
+  above would crowd the pocket further; the delay check would then have to
+  read the same rules.
 - For the correlation, the remaining misses are global routes that differ
   from detailed routes in crowded channels. Fewer nets across the closed
   cuts (the labeler's cells held east of the west cut) is the fix at the
