@@ -90,7 +90,10 @@ Open:
   routes that differ from the detailed routes in crowded channels; on the
   fitted layout before the reset change, the worst was a chain of
   repeaters whose routed nets carried 10 to 70% more capacitance, and
-  clock trunks carried up to 33% more. The layout before the
+  clock trunks carried up to 33% more. The unit values are fitted to the
+  nominal extraction rules, while sign-off times setup on the maximum
+  rules, which give 9% more wire capacitance; that bias has the sign of the
+  mean offsets. The layout before the
   reset change (commit 92c4c3a, which failed sign-off only on the reset
   crossing) met the delay limit and had 14 and 17 endpoints over. A second
   fit of the unit R and C would move met2's resistance by 15% and the
