@@ -7,3 +7,6 @@
 # repairs on its route, and the ECO stage judges limits and setup on
 # extracted wires. Hold still judges every timed path.
 check_run {placement clocked hold power_grid}
+
+# Setup repair sizes only the cells of failing paths
+set ::setup_repair_options {-few_cells}

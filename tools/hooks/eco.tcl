@@ -22,5 +22,22 @@ proc eco_repair {setup_margin hold_margin rules_file} {
         -setup_margin $setup_margin -hold_margin $hold_margin \
         -design_args {-case_ports -slew_margin 10 -cap_margin 10} \
         -extract_args [list -ext_model_file $rules_file -exact] \
-        -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+        -route_args [concat {-bottom_routing_layer met1 -top_routing_layer met4} [detailed_route_options]]
+}
+
+# Detailed routing options
+# Clock nets are routed first and give way last (-first_nets), so that they
+# keep the layers of their global routes, which the clock-tree and routing
+# stages timed. The global router places upper-layer wires between the
+# tracks where the die is full (GRT-9013); -spread_off_track gives the
+# detailed router the same room, so that it builds the routes that were
+# timed instead of detours.
+proc detailed_route_options {} {
+    set clocks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clocks [$net getName]
+        }
+    }
+    return [list -spread_off_track -first_nets $clocks]
 }
