@@ -22,6 +22,12 @@ file mkdir $results_dir $reports_dir
 # Runs repeat exactly only at a fixed thread count
 set_thread_count [env_or NUM_CORES 4]
 
+# Options of the router's own for detailed routing; a stage hook may
+# define them.
+proc detailed_route_options {} {
+    return {}
+}
+
 # Stage hook of the tool set-up
 # It names the checks that end a checked run of this stage, which differ
 # from stage to stage (no pulse-width check before the clock tree, say).

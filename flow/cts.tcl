@@ -143,7 +143,20 @@ read_modes $modes
 global_route -start_incremental
 set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair here changes only what fails, as on the later routes, so
+# that an end that meets after the tree keeps the cells that sign-off times.
+# The tool's own option for that comes from the stage hook.
+set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+# A miss that changes of a few cells cannot mend gets the full repair: on one
+# placement a CFAR lane's product missed by 1.35 ns, and a few cells at a
+# time took it only to -0.45 ns, which the routing stage could not take
+# back over its floor.
+set cts_setup_worst [sta::worst_slack -max -scene slow]
+if {$cts_setup_worst < 0} {
+    puts [format "cts: setup %.3f ns after the repair of failing paths, repairing in full" $cts_setup_worst]
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Setup repair gives the area of untimed cells back, and the nets of ports

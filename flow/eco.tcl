@@ -243,11 +243,11 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
     # the routing stage's margin and jumpers only, and detailed routing, run at
     # least once more and repeat while a violation is left.
     detailed_route -output_drc $reports_dir/${output}_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
     for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
         repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
         detailed_route -output_drc $reports_dir/${output}_drc.rpt \
-            -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+            -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
     }
 
     # Extraction for the next round and the reports

@@ -231,15 +231,19 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+# The router's own options come from the stage hook: clock nets first, so
+# that they keep to their global routes, and upper-layer wires where the
+# global route placed them. The same options serve every later route.
+set route_options [detailed_route_options]
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_options
 
 # Antennas on the routed wires
 # The router cures violations only down to the limit. A second repair keeps
 # the margin of the global routes, and the router routes what it changed.
 repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_options
 
 # A clock net on met4 can have no jumper above it. What jumpers leave is
 # repaired with repeaters or diodes, at a wider margin because of the
@@ -247,7 +251,7 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas $kit_diode_cell -ratio_margin 60
     detailed_route -output_drc $reports_dir/5_route_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_options
 }
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
 
