@@ -44,10 +44,12 @@ GRT_HOLD_MARGIN = 0.05
 ROUTE_SETUP_FLOOR = -0.25
 ROUTE_HOLD_FLOOR = -0.05
 GRT_ADJUST = met1 0 met2 0 met3-met4 0
-# The west cut (LBL_EQ, SL1, RGN3) takes about 1,000 nets on 1,071 tracks,
-# so global routing can end a few gcell edges over (6 on the current RTL).
-# The detailed router clears them, and sign-off's DRC judges the result.
-GRT_OVERFLOW_LIMIT = 300
+# Global routing must end with no overflow: a gcell edge left over to the
+# detailed router is a detour that the repairs never timed. The 246 places
+# that the signed-off layout of ba1a5c7 left lay beside SL0, where placement
+# had spread the labeler's cells and repeaters into the strip at the core
+# edge (run record Correlation at its causes).
+GRT_OVERFLOW_LIMIT = 0
 DECAP_SHARE = 0.10
 
 # Timing fixes on the final layout

@@ -194,6 +194,27 @@ foreach {left right} {u_rgn0 u_lbl_eq u_lbl_eq u_rgn1 u_sl0 u_sl1 u_rgn2 u_rgn3 
     gap_blockage $left $right
 }
 
+# Edge strips of the middle row
+# Beside SL0 and LBL_RUN the strip between the macro and the core edge is
+# the only way west and east of the middle row from channel 1 to channel 2.
+# Placement spread cells of the labeler and their repeaters into it, and
+# global routing of the signed-off layout then ran out of vertical tracks
+# beside SL0 (every gcell column of the strip over from y 700 to 1,000 um).
+# A soft blockage keeps global placement out of the two strips, so that they
+# carry wires; their taps stay.
+foreach {wrapper side} {u_sl0 west u_lbl_run east} {
+    set box [[wrapper_macro $wrapper] getBBox]
+    set core [$block getCoreArea]
+    if {$side eq "west"} {
+        set x1 [$core xMin]
+        set x2 [$box xMin]
+    } else {
+        set x1 [$box xMax]
+        set x2 [$core xMax]
+    }
+    [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]] setSoft
+}
+
 # Pins
 # Beams enter at the west end of channel 1, where the front end sits, and
 # never behind a macro. Masked samples leave at the east end of channel 1 and
