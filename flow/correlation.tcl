@@ -94,7 +94,9 @@ if {$step eq "routed"} {
     # Extraction
     # It runs before the layer RC is read, because set_layer_rc -via also
     # sets the cut resistance that extraction reads.
-    set rules_corner [env_or CORRELATION_RULES nom]
+    # Setup is timed at sign-off on the maximum rules at the slow corner, and
+    # the unit values are fitted to the same rules.
+    set rules_corner [env_or CORRELATION_RULES max]
     set rules [file join $env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rules_corner.calibre]
     extract_parasitics -ext_model_file $rules
     write_spef $work_dir/${stage}_$rules_corner.spef

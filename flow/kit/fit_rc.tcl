@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] .. common.tcl]
 
 set stage [env_or FIT_STAGE 6_eco]
-set rules_corner [env_or FIT_RULES nom]
+# Sign-off times setup at the slow corner on the maximum extraction rules,
+# so the unit values are fitted to those by default.
+set rules_corner [env_or FIT_RULES max]
 set fit_dir [env_or FIT_DIR $results_dir/fit_rc]
 file mkdir $fit_dir
 
