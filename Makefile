@@ -412,11 +412,14 @@ clock-report: $(STAMPS)/eco.done
 FIT_RESULTS ?= $(BUILD)
 FIT_PLACEMENT_ONLY ?=
 FIT_STAGE ?= 6_eco
+# FIT_SPEF names sign-off's slow-corner parasitics of the same layout, which
+# the fit then takes in place of the layout tool's extraction.
+FIT_SPEF ?=
 FIT_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
 fit-rc:
 	mkdir -p $(FIT_RESULTS)/fit_rc $(FIT_RESULTS)/reports
 	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_RESULTS)/reports \
-	    FIT_DIR=$(FIT_RESULTS)/fit_rc FIT_STAGE=$(FIT_STAGE)) 2>&1 | tee $(FIT_RESULTS)/fit_rc/fit_rc.log
+	    FIT_DIR=$(FIT_RESULTS)/fit_rc FIT_STAGE=$(FIT_STAGE) FIT_SPEF=$(FIT_SPEF)) 2>&1 | tee $(FIT_RESULTS)/fit_rc/fit_rc.log
 	$(PYTHON) flow/kit/fit_rc.py $(FIT_RESULTS)/fit_rc flow/kit/layer_rc_fitted.tcl \
 	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT)) \
 	    $(if $(FIT_PLACEMENT_ONLY),--placement-only)
@@ -428,12 +431,14 @@ fit-rc:
 CORRELATION_RESULTS ?= $(BUILD)
 CORRELATION_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 CORRELATION_DIR = $(CORRELATION_RESULTS)/correlation
+# The extracted side of the delay check is sign-off's slow-corner parasitics
+CORRELATION_SPEF = $(CORRELATION_SIGNOFF)/parasitics/ss_100C_1v60.spef
 CORRELATION_STEPS = routed cts grt
 # $(call correlation_data,FOLDER,LAYER_RC): the stage tables
 correlation_data = mkdir -p $(1); \
     for step in $(CORRELATION_STEPS); do \
         $(call layout_run,flow/correlation.tcl,RESULTS_DIR=$(CORRELATION_RESULTS) REPORTS_DIR=$(CORRELATION_RESULTS)/reports \
-            CORRELATION_DIR=$(1) CORRELATION_LAYER_RC=$(2) CORRELATION_STEP=$$step) 2>&1 | tee $(1)/$$step.log; \
+            CORRELATION_DIR=$(1) CORRELATION_LAYER_RC=$(2) CORRELATION_SPEF=$(CORRELATION_SPEF) CORRELATION_STEP=$$step) 2>&1 | tee $(1)/$$step.log; \
     done
 correlation:
 	$(call correlation_data,$(CORRELATION_DIR),$(KIT)/layer_rc.tcl)

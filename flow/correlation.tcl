@@ -92,15 +92,28 @@ proc path_delay {end} {
 
 if {$step eq "routed"} {
     # Extraction
-    # It runs before the layer RC is read, because set_layer_rc -via also
-    # sets the cut resistance that extraction reads.
-    # Setup is timed at sign-off on the maximum rules at the slow corner, and
-    # the unit values are fitted to the same rules.
-    set rules_corner [env_or CORRELATION_RULES max]
-    set rules [file join $env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rules_corner.calibre]
-    extract_parasitics -ext_model_file $rules
-    write_spef $work_dir/${stage}_$rules_corner.spef
-    read_spef $work_dir/${stage}_$rules_corner.spef
+    # The extracted side is sign-off's own slow-corner parasitics of this
+    # layout (CORRELATION_SPEF), on which it times setup with the maximum
+    # rules. The layout tool's extraction with the same rules read setup
+    # 0.108 ns worse at the median of the 500 worst ends of one layout, while
+    # its timer on sign-off's parasitics read within 2 ps of sign-off (run
+    # record Correlation at its causes). Without CORRELATION_SPEF the layout
+    # tool extracts, before the layer RC is read, because set_layer_rc -via
+    # also sets the cut resistance that extraction reads.
+    set reference_spef [env_or CORRELATION_SPEF ""]
+    if {$reference_spef ne ""} {
+        if {![file exists $reference_spef]} {
+            puts "ERROR: missing $reference_spef"
+            exit 1
+        }
+        read_spef $reference_spef
+    } else {
+        set rules_corner [env_or CORRELATION_RULES max]
+        set rules [file join $env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rules_corner.calibre]
+        extract_parasitics -ext_model_file $rules
+        write_spef $work_dir/${stage}_$rules_corner.spef
+        read_spef $work_dir/${stage}_$rules_corner.spef
+    }
     read_constraints
 
     set ends [lrange [setup_ends] 0 499]

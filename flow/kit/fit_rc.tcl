@@ -83,9 +83,23 @@ close $table
 
 # Extraction
 # It runs before any set_layer_rc of this session, with the cut resistances
-# of the LEF.
-extract_parasitics -ext_model_file $rules
-write_spef $fit_dir/extracted.spef
+# of the LEF. With FIT_SPEF the fit takes the parasitics that sign-off
+# extracted from the same layout instead: the layout tool's extraction with
+# the same rules read setup 0.108 ns worse than sign-off at the median of
+# the 500 worst ends of one layout, while the layout tool's timer on
+# sign-off's parasitics read within 2 ps of sign-off (run record
+# Correlation at its causes).
+set reference_spef [env_or FIT_SPEF ""]
+if {$reference_spef ne ""} {
+    if {![file exists $reference_spef]} {
+        puts "ERROR: no parasitics $reference_spef"
+        exit 1
+    }
+    file copy -force $reference_spef $fit_dir/extracted.spef
+} else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $fit_dir/extracted.spef
+}
 
 # Unit estimates
 # The global-route estimate is linear in each layer's values, so one run
@@ -127,7 +141,11 @@ foreach {direction other} {h v v h} {
 
 set file [open $fit_dir/source.txt w]
 puts $file "stage $stage"
-puts $file "rules [file tail $rules]"
+if {$reference_spef ne ""} {
+    puts $file "rules [file tail $rules] by sign-off ([file tail $reference_spef])"
+} else {
+    puts $file "rules [file tail $rules]"
+}
 puts $file "results [file normalize $results_dir]"
 close $file
 puts "fit: extraction and [expr {[llength [concat $layers $cuts]] + 2}] unit estimates written to $fit_dir"
