@@ -121,11 +121,19 @@ if {$step eq "routed"} {
     # Timed only from its startpoint to its endpoint, the estimate took the
     # worst path between them, which on the input region_ready ran through
     # other cells than the extracted one and read 12% short.
+    # Each pin keeps its transition as well: timed through the same pins
+    # alone, the estimate of the input region_ready took the other edge at
+    # the end, whose setup time is 0.37 ns longer, and read 10% short in
+    # delay with the slack 0.07 ns apart.
     set paths {}
     foreach end $ends {
-        set pins [lmap point [get_property $end points] {get_property $point pin}]
+        set points [get_property $end points]
+        set inner {}
+        foreach point [lrange $points 1 end-1] {
+            lappend inner [get_property $point pin] [$point edge]
+        }
         lappend paths [list [$end pin] [get_property $end startpoint] [ns [$end slack]] [path_delay $end] \
-            [lrange $pins 1 end-1]]
+            $inner [$end end_transition]]
     }
 
     # Estimate
@@ -139,13 +147,14 @@ if {$step eq "routed"} {
     set table [open $work_dir/routed.tsv w]
     puts $table "endpoint\tstartpoint\textracted_slack_ns\textracted_delay_ns\testimated_slack_ns\testimated_delay_ns"
     foreach path $paths {
-        lassign $path endpoint startpoint slack delay inner
+        lassign $path endpoint startpoint slack delay inner end_edge
         set names "[sta::get_full_name $endpoint]\t[sta::get_full_name $startpoint]\t$slack\t$delay"
         set through {}
-        foreach pin $inner {
-            lappend through -through $pin
+        foreach {pin edge} $inner {
+            lappend through [expr {$edge eq "^" ? "-rise_through" : "-fall_through"}] $pin
         }
-        set again [setup_ends -from $startpoint {*}$through -to $endpoint]
+        set to [expr {$end_edge eq "^" ? "-rise_to" : "-fall_to"}]
+        set again [setup_ends -from $startpoint {*}$through $to $endpoint]
         if {$again eq ""} {
             puts $table "$names\tmissing\tmissing"
         } else {
