@@ -87,15 +87,56 @@ foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
 }
 # The first route may end with overflow, which the router would otherwise
 # stop on before the second route with more rip-up rounds could spread it.
+# The first route takes 100 rip-up rounds: started with the default rounds
+# and repeated with 100, it ended one gcell edge over where a single route
+# of 100 rounds from the same database ended with none (run record
+# Correlation at its causes). What is left gets a route of 300 rounds.
 clear_overflow_markers
-global_route -verbose -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
 if {[overflow_markers] > 0} {
-    # The default rip-up rounds left one gcell at capacity over the SRAM pins
-    # on the top edge of the south row, which more rounds spread.
     puts "global route: [overflow_markers] places over, routing again with more rounds"
     clear_overflow_markers
-    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 300 -congestion_report_file $reports_dir/grt_congestion.rpt
 }
+# A gcell edge that stays one or two tracks over is a local heap of cells:
+# on one netlist 23 nets of RGN3's read port and a region slice crossed one
+# edge with room for 22, through 300 rounds. The cells within 10 um of each
+# place over get a site of room on either side, detailed placement spreads
+# them, and the whole die is routed again, up to three times.
+proc spread_overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set margin [dbu 10.0]
+    set names {}
+    foreach marker [$category getAllMarkers] {
+        set box [$marker getBBox]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            if {[$cell xMax] >= [$box xMin] - $margin && [$cell xMin] <= [$box xMax] + $margin &&
+                [$cell yMax] >= [$box yMin] - $margin && [$cell yMin] <= [$box yMax] + $margin} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    puts "global route: [llength $names] cells near the places over get room to spread"
+    if {[llength $names] > 0} {
+        set_placement_padding -instances [get_cells $names] -left 1 -right 1
+        detailed_placement
+        check_placement -verbose
+    }
+}
+proc spread_and_route {} {
+    for {set round 1} {$round <= 3 && [overflow_markers] > 0} {incr round} {
+        spread_overflow
+        clear_overflow_markers
+        global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $::reports_dir/grt_congestion.rpt
+        puts "global route: [overflow_markers] places over after spreading round $round"
+    }
+}
+spread_and_route
 # A few gcell edges a track over are left to the detailed router, which
 # cleared such routes before, and sign-off's DRC judges the result.
 set overflow_limit [env_or GRT_OVERFLOW_LIMIT 0]
@@ -131,6 +172,7 @@ if {[overflow_markers] > $overflow_limit} {
     puts "global route: [overflow_markers] places over after repair, routing every net again"
     clear_overflow_markers
     global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+    spread_and_route
 }
 if {[overflow_markers] > $overflow_limit} {
     puts "ERROR: global route after repair overflows at [overflow_markers] places"
@@ -158,6 +200,7 @@ if {[worst_of -max {slow}] < 0 || [worst_of -min {slow fast shift_slow shift_fas
         puts "global route: [overflow_markers] places over after the second repair, routing every net again"
         clear_overflow_markers
         global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+        spread_and_route
     }
     if {[overflow_markers] > $overflow_limit} {
         puts "ERROR: global route after the second repair overflows at [overflow_markers] places"
