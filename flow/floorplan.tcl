@@ -146,40 +146,13 @@ proc snap_site {x} {
     return [expr {$::core_margin_x + $steps * $::site_width}]
 }
 
-# The side edge that carries the write port's control pins (met3, on the
-# unturned macro's west side) follows the same rule as the top edges: it
-# reaches 0.8 to 1.5 um into the gcell that holds the pins. RGN3's west
-# edge reached 5.5 um into its gcell, and global routing ended two gcell
-# edges over there (run record Correlation at its causes). The macro moves
-# by the fewest sites that meet the rule.
-proc snap_pin_edge {x width orient} {
-    set best ""
-    for {set step -15} {$step <= 15} {incr step} {
-        set candidate [expr {$x + $step * $::site_width}]
-        if {$orient in {R0 MX}} {
-            set into [expr {$::top_grid - fmod($candidate, $::top_grid)}]
-        } else {
-            set into [expr {fmod($candidate + $width, $::top_grid)}]
-        }
-        if {$into >= 0.8 && $into <= 1.5 && ($best eq "" || abs($step) < abs($best_step))} {
-            set best $candidate
-            set best_step $step
-        }
-    }
-    if {$best eq ""} {
-        puts "ERROR: no site within 15 of x = $x puts the pin edge 0.8 to 1.5 um into its gcell"
-        exit 1
-    }
-    return $best
-}
-
 proc place_row {row xs y} {
     foreach {wrapper facing} $row x $xs {
         set inst [wrapper_macro $wrapper]
         set orient [orientation $wrapper $facing]
-        lassign [macro_size $wrapper] width height
+        set height [lindex [macro_size $wrapper] 1]
         $inst setOrient $orient
-        $inst setLocation [dbu [snap_pin_edge [snap_site $x] $width $orient]] [dbu [snap_top $y $height]]
+        $inst setLocation [dbu [snap_site $x]] [dbu [snap_top $y $height]]
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         puts [format "macro %-10s %-5s %8.2f %8.2f %8.2f %8.2f" $wrapper $orient \
@@ -240,26 +213,6 @@ foreach {wrapper side} {u_sl0 west u_lbl_run east} {
         set x2 [$core xMax]
     }
     [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]] setSoft
-}
-
-# Mouths of the south edge channel
-# The two gaps of the south row bring the core's and the APB's ports in,
-# and where they open into the south edge channel the write-port wires of
-# their macros turn along it. With cells placed there, global routing
-# ended two gcell edges over at the south-west corner of RGN3 on two
-# netlists (run record Correlation at its causes). A soft blockage keeps
-# global placement out of the edge channel for the first 40 um under each
-# macro beside those gaps; longer ones, or ones at every outer macro's
-# ends, left the placer too little room for its target density (GPL-0302).
-set mouth_length [dbu 40.0]
-set core [$block getCoreArea]
-foreach {left right} {u_rgn2 u_rgn3 u_rgn3 u_assoc} {
-    set west [[wrapper_macro $left] getBBox]
-    set east [[wrapper_macro $right] getBBox]
-    [odb::dbBlockage_create $block [expr {[$west xMax] - $mouth_length}] [$core yMin] \
-        [$west xMax] [$west yMin]] setSoft
-    [odb::dbBlockage_create $block [$east xMin] [$core yMin] \
-        [expr {[$east xMin] + $mouth_length}] [$east yMin]] setSoft
 }
 
 # Pins

@@ -87,22 +87,23 @@ foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
 }
 # The first route may end with overflow, which the router would otherwise
 # stop on before the second route with more rip-up rounds could spread it.
-# The first route takes 100 rip-up rounds: started with the default rounds
-# and repeated with 100, it ended one gcell edge over where a single route
-# of 100 rounds from the same database ended with none (run record
-# Correlation at its causes). What is left gets a route of 300 rounds.
 clear_overflow_markers
-global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $reports_dir/grt_congestion.rpt
 if {[overflow_markers] > 0} {
+    # The default rip-up rounds left one gcell at capacity over the SRAM pins
+    # on the top edge of the south row, which more rounds spread.
     puts "global route: [overflow_markers] places over, routing again with more rounds"
     clear_overflow_markers
-    global_route -allow_congestion -congestion_iterations 300 -congestion_report_file $reports_dir/grt_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/grt_congestion.rpt
 }
 # A gcell edge that stays one or two tracks over is a local heap of cells:
 # on one netlist 23 nets of RGN3's read port and a region slice crossed one
-# edge with room for 22, through 300 rounds. The cells within 10 um of each
-# place over get a site of room on either side, detailed placement spreads
-# them, and the whole die is routed again, up to three times.
+# edge with room for 22, through 100 and then 300 rounds. The cells within
+# 10 um of each place over get a site of room on either side, detailed
+# placement spreads them, and the whole die is routed again, up to three
+# times. The router may then lead a net far round the place: on that
+# netlist one repeater net in channel 2 read 0.381 pF on its global route
+# and 0.109 pF extracted by sign-off (run record Correlation at its causes).
 proc spread_overflow {} {
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     set margin [dbu 10.0]
