@@ -400,8 +400,8 @@ def main():
         f"The {len(delay_errors)} worst setup endpoints of the routed layout of commit {args.commit} "
         "are timed in functional mode at the slow corner at every stage of the flow and at sign-off. "
         "A slack error is the stage's slack less the sign-off slack, so a positive error is "
-        "optimistic. A delay error is in % of the extracted data path delay. The flow's extraction "
-        "uses the nominal rules, and sign-off extracts the slow corner at the maximum rules.")
+        "optimistic. A delay error is in % of the extracted data path delay, where the extracted "
+        "side is sign-off's own slow-corner parasitics of the layout (maximum rules).")
     lines += list_table(
         ["Stage", "Compared", "Endpoints", "Worst", "Mean", "Mean absolute", "Over, high", "Over, low", "Limit"],
         correlation_rows)
