@@ -250,9 +250,13 @@ live pins facing the gap.
        placement estimate prices wires about 12% heavier, so the
        timing-driven placement reads -1.09 ns where it read +0.71 ns and
        grows its cells by 17.2% instead of 15.2%; placed again with the
-       earlier estimate, the same netlist reaches 63.2% and 62.1%.
-     - floorplan check (density by region); run records The 45% outline
-       and Density at the 45% outline
+       earlier estimate, the same netlist reaches 63.2% and 62.1%. On the
+       layout of d5eb33b (unit R and C fitted to the maximum rules, the
+       middle row's edge strips kept for wires) the pocket reaches 65.8%,
+       the north edge channel 63.0%, channel 1 62.1% and the south edge
+       channel 60.3%: relieved by 4.2 points in the pocket, still over.
+     - floorplan check (density by region); run records The 45% outline,
+       Density at the 45% outline and Correlation at its causes
    * - C4
      - minor
      - The plan sends the read-back of SL0 and SL1 to the CFAR in channel 2,

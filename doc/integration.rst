@@ -9,8 +9,8 @@ it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
 The figures come from the routed layout of the 45% outline at commit
-ba1a5c7 and its sign-off (``make signoff``, SIGNOFF PASS, run record Port
-budgets, the scan enable tree and the fit at 45%). The outline, the pin map
+d5eb33b and its sign-off (``make signoff``, SIGNOFF PASS, run record
+Correlation at its causes). The outline, the pin map
 and the RC and correlation tables are generated from that routed build by
 ``make doc-tables``. The other figures are taken by hand from the sign-off
 run and the flow's clock report of the same build.
@@ -101,13 +101,13 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - sequential cells
      - 30.3
    * - clock tree and gates
-     - 20.3
+     - 22.3
    * - combinational cells
-     - 3.0
+     - 1.9
    * - total, leakage included
-     - 142.6
+     - 143.5
 
-That is 79 mA at 1.8 V. Static IR drop at that power, with every strap end
+That is 80 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
 
 .. list-table::
@@ -118,20 +118,20 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 6.03 mV (0.34%)
+     - 5.95 mV (0.33%)
      - 17%
-     - SL1, at (864.6, 768.4) um
+     - RGN3, at (1226.1, 262.0) um
    * - ``VSS``
-     - 6.19 mV (0.34%)
-     - 17%
-     - SL1, at (864.6, 768.4) um
+     - 5.85 mV (0.33%)
+     - 16%
+     - RGN3, at (1226.1, 262.0) um
 
 The 2% per rail is the specification's limit for the whole path from the
 chip's supply to any cell, and the drops of the chip's grid and of the block
-add. The block uses 0.34% of it, so the chip has 1.66% (29.8 mV) for its
+add. The block uses 0.33% of it, so the chip has 1.67% (30.0 mV) for its
 package, pads and grid up to the block's supply pins, measured at the worst
 pin. The block's own share assumes that both edges are fed. With one edge
-fed the drop to SL1 would grow, and that case was not analysed.
+fed the drop to RGN3 would grow, and that case was not analysed.
 
 Clocks and resets
 -----------------
@@ -163,14 +163,14 @@ and latest register from the flow's clock report of the same layout:
      - ``clk`` (ns)
      - ``pclk`` (ns)
    * - ss, 1.60 V, 100 C
-     - 3.86 (3.36 to 4.21)
-     - 2.14 (1.88 to 2.26)
+     - 4.42 (3.96 to 4.80)
+     - 2.42 (2.14 to 2.49)
    * - tt, 1.80 V, 25 C
-     - 2.15 (1.85 to 2.32)
-     - 1.20 (1.03 to 1.25)
+     - 2.46 (2.18 to 2.64)
+     - 1.36 (1.17 to 1.40)
    * - ff, 1.95 V, -40 C
-     - 1.40 (1.22 to 1.51)
-     - 0.78 (0.68 to 0.81)
+     - 1.61 (1.43 to 1.71)
+     - 0.88 (0.76 to 0.91)
 
 Both resets are active low. Each clears its own domain only.
 
@@ -259,9 +259,9 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 50 ns to every register, no hold
 
 Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 0.077 ns and hold by 0.098 ns. The registers behind its
-ports arrive within 0.18 ns of the mean clock arrival on ``clk`` and
-0.12 ns on ``pclk`` at the slow corner.
+block met setup by 1.066 ns and hold by 0.093 ns. The registers behind its
+ports arrive within 0.32 ns of the mean clock arrival on ``clk`` and
+0.11 ns on ``pclk`` at the slow corner.
 
 Scan and test
 -------------

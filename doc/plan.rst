@@ -336,6 +336,18 @@ The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
 macros.
 
+The strips between the core edge and the middle row's outer macros (SL0
+west, LBL_RUN east, 35 um wide and 397.5 um high) are the only ways west
+and east of the middle row between the two inner channels. They hold rows,
+and global placement filled the west one with labeler cells and their
+repeaters, whose wires then needed more vertical tracks than the strip has
+(every gcell column over, 246 places in all). A soft placement blockage over
+both strips keeps them for wires. It takes about 21,500 um2 of rows (the
+rows stop 6 um short of the macros) from global placement, 1.8% of the free
+area, which raises the placer's own utilization from 53.6% to 54.6%, under
+its target density of 0.55, and leaves the outline, the die area and the 45% utilization as they
+are (run record Correlation at its causes).
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -411,9 +423,16 @@ These unit values are fitted to extraction of the routed block. The fit is
 written to ``flow/kit/layer_rc_fitted.tcl`` by ``make fit-rc``, and the kit
 set-up copies it into the kit and fails where it is missing.
 
-We extract the routed layout with the kit's nominal rules, which predicted
-sign-off's slack at the slow corner better than the maximum rules did (run
-record RC fit and correlation). The global-route
+The fit extracts the routed layout with the maximum rules, on which
+sign-off times setup at the slow corner; fitted to the nominal rules, the
+estimate came out about 9% light in wire capacitance against sign-off (run
+record Port budgets, the scan enable tree and the fit at 45%). The layout
+tool's own extraction with the same rules reads about 5% more capacitance
+than sign-off's extraction of the same layout, and setup about 0.1 ns worse,
+while its timer on sign-off's parasitics reads sign-off's slack, so
+``make fit-rc FIT_SPEF=FILE`` takes sign-off's slow-corner SPEF as the
+extracted side in place of the tool's extraction (run record Correlation at
+its causes). The global-route
 estimate is linear in each layer's values, so the fit runs it once per layer
 with a unit value on that layer alone, which gives every net's length on
 each layer as the estimate sees it. A least-squares fit of each net's
@@ -427,14 +446,19 @@ LEF and the rules' table. Because the lengths are the estimate's own, the
 values take in the detours, extra cuts and layer changes of detailed
 routing (the router puts 15% of the wire on met4 where the global routes
 put 10%). They are a model of this block's routing rather than the layers'
-physical values, so met4 comes out at 0.54 ohm/um against 0.16 from its
+physical values, so met4 comes out at 0.64 ohm/um against 0.16 from its
 sheet resistance, and they are fitted again when the routing changes much.
-The values in the table below were fitted on the routed layout of the
-current RTL at the 45% outline (commit b7b4f00), and the block was rebuilt
-with them. A second fit on the rebuilt layout would move met2's resistance
-by 15%, the capacitance of met1 and met2 by 6% and 8%, and every other
-value by 6% or less; it was not applied (run record Port budgets, the scan
-enable tree and the fit at 45%).
+The values in the table below were fitted with the maximum rules on the
+routed layout of the current RTL at the 45% outline (commit ba1a5c7), and
+the block was rebuilt with them. A second fit on the rebuilt layout, taken
+on sign-off's own parasitics, would move met2's resistance by +10%, met4's
+capacitance by +8%, met1's and met4's resistance by +7% and -7%, and every
+other value by 4.4% or less. It was not applied: applied, such a fit
+changes the netlist, and the netlist of that fit left global routing 1 to
+7 gcell edges over at RGN3 on every floorplan tried (run record
+Correlation at its causes). So the values are fitted to the layout tool's
+own extraction with OpenRCX's maximum rules, not to OpenRCX itself, which
+the specification asks for; that is open.
 
 The SDCs count the port budgets from the mean clock arrival at the
 registers, which is measured on the parasitics at hand when an SDC is
@@ -454,6 +478,16 @@ the cases lifted. The clock-tree stage is judged on hold only, because its
 trial route ends with congestion at 45%, and the finishing stage leaves
 setup and limits to the ECO, which repairs and is judged on them.
 
+Setup repair on estimated and extracted wires changes only the cells of
+failing paths, so that an end that meets after the tree keeps the cells
+that sign-off times; the clock-tree stage repairs in full only where that
+leaves a miss. Global routing in the routing stage must end with no gcell
+edge over: where a place stays over after the usual routes, the cells round
+it are given room and the die is routed again, up to three times. Where the
+die is full the global router puts upper-layer wires between the tracks,
+and the detailed router is given the same room, and routes clock nets first
+so that they keep the layers of their global routes.
+
 .. list-table::
    :header-rows: 1
 
@@ -461,33 +495,34 @@ setup and limits to the ECO, which repairs and is judged on them.
      - Resistance (ohm/um)
      - Capacitance (fF/um)
    * - met1
-     - 1.130
-     - 0.149
+     - 1.426
+     - 0.161
    * - met2
-     - 0.844
-     - 0.128
+     - 1.160
+     - 0.149
    * - met3
-     - 0.718
-     - 0.160
+     - 0.949
+     - 0.175
    * - met4
-     - 0.537
-     - 0.133
+     - 0.642
+     - 0.140
    * - placement estimate, horizontal
-     - 1.431
-     - 0.239
+     - 1.687
+     - 0.260
    * - placement estimate, vertical
-     - 1.276
-     - 0.197
+     - 1.531
+     - 0.222
 
 The correlation (``make correlation``, also run by ``make signoff``) holds
 the estimates to extraction and to sign-off on the 500 worst setup
 endpoints of functional mode at the slow corner. The endpoints are taken
-from the routed layout (``6_eco``) extracted with the nominal rules, setup
-and output checks only. For each of their paths, the data path delay (from
-the launching clock edge at the start register's clock pin to the data
-arrival) is timed once on that extraction and once on the global-route
-estimate of the same database with the fitted values, which is what the
-routing stage's repair sees, through the same pins. Each timing reads the
+from the routed layout (``6_eco``) timed on sign-off's own slow-corner
+parasitics of it, setup and output checks only. For each of their paths,
+the data path delay (from the launching clock edge at the start register's
+clock pin to the data arrival) is timed once on those parasitics and once
+on the global-route estimate of the same database with the fitted values,
+which is what the routing stage's repair sees, through the same pins with
+the same transitions. Each timing reads the
 SDC after its parasitics, as the stages and sign-off do. The two must agree
 within 5% of the extracted delay. For the same endpoints, the slack after
 the clock tree (``4_cts``, its trial global route, propagated clocks) and after

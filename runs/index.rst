@@ -282,6 +282,45 @@ typical-only timing view and are estimates.
      - 246 places
      - 0
      - 798,670
+   * - the middle row's edge strips kept for wires, repair of failing paths
+       only after the tree
+     - 2,432 x 1,520
+     - detailed routing
+     - -0.750 after the tree, +0.310 on global routes
+     - -2.848, 0.000
+     - +0.079 (fast corner, global routes)
+     - 1 place
+     - 0
+     - 810,962
+   * - the same, unit R and C fitted to the maximum rules
+     - 2,432 x 1,520
+     - global route (under the routing stage's floor)
+     - -0.429 after the tree, -0.807 on global routes
+     - -2.473, -5.142
+     - +0.068 (fast corner, global routes)
+     - 0 places
+     - n/a
+     - 825,407
+   * - the same, full repair after the tree where a miss is left (commit
+       f9d197d; built again from empty at d5eb33b)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +1.066 (sign-off)
+     - 0.000
+     - +0.093 (fast corner)
+     - 0 places
+     - 0
+     - 807,827
+   * - unit R and C fitted to sign-off's parasitics, pin-edge rule, south
+       mouths and spreading rounds (c7e0688)
+     - 2,432 x 1,520
+     - GDS, sign-off slack and electrical (FAIL, 4 pins over the slew limit)
+     - +0.576 (sign-off)
+     - 0.000
+     - +0.083 (fast corner)
+     - 0 places, after three spreading rounds
+     - 0
+     - 830,314
 
 Records
 -------
@@ -300,6 +339,11 @@ clock-tree stage on a trial route), Mutants (the three mutants that
 survive the bench, one proved equal to the RTL and two argued), Density at
 the 45% outline (two more attempts on the density rule), Correlation
 and the labeler change at 45% (the ECO's share of the slack offset, the fit
-that was not applied, the early read and the layout of that RTL), and Port
+that was not applied, the early read and the layout of that RTL), Port
 budgets, the scan enable tree and the fit at 45% (the two sign-off misses
-of that layout, the fit on it and the rebuild, and its sign-off).
+of that layout, the fit on it and the rebuild, and its sign-off), and
+Correlation at its causes (the overflow beside SL0 and the strips that
+remove it, the global router's room between tracks, clock nets routed
+first, the fit to the maximum rules and to sign-off's own parasitics, the
+delay check's transitions, the repair after the tree, and the sign-off of
+release 1.1).
