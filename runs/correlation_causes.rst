@@ -230,9 +230,15 @@ rounds only as a fallback where its two usual routes leave a place over.
 The values refitted on the rebuilt layout of d5eb33b are those refitted on
 e5 (the two layouts are the same), and applied with that floorplan (e7b)
 their global route ended 2 places over, and 8, 7 and 7 after the spreading
-rounds, which are therefore no cure. The unit values stay fitted to the
-layout tool's extraction with the maximum rules, and the fit to sign-off's
-OpenRCX parasitics stays open.
+rounds, which are therefore no cure. The same values applied to the
+layout stages alone, with the netlist of d5eb33b kept (e10, synthesis not
+run again), changed the placement (-0.849 ns where d5eb33b placed at
+-1.189 ns), and the clock-tree stage's trial route stayed congested: 82 to
+112 pins over a limit after each of its six rounds, and the stage ended at
+-1.266 ns of setup with 55 ends missing hold by up to 0.329 ns, so it was
+stopped there. The unit values stay fitted to the layout tool's extraction
+with the maximum rules, and the fit to sign-off's OpenRCX parasitics stays
+open.
 
 The delay check timed another edge
 ----------------------------------
