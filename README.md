@@ -107,7 +107,9 @@ Open:
   10% (met2's resistance), but the netlist synthesized on those values left
   global routing 1 to 7 gcell edges over at RGN3 on every floorplan tried,
   and the layout that was made to route by spreading cells failed the slew
-  limit and read 67 endpoints over (runs/, Correlation at its causes).
+  limit and read 67 endpoints over. Applied to the layout stages alone,
+  with the signed-off netlist kept, they left the clock-tree stage's trial
+  route congested (runs/, Correlation at its causes).
 - Density (`signoff/pending`, design review C3 and C4). The pocket reaches
   65.8%, the north edge channel 63.0%, channel 1 62.1% and the south edge
   channel 60.3% at global placement, over the plan's 60% (70.0% and 67.2%
