@@ -43,7 +43,7 @@ endef
 all: place
 
 # Kit set-up
-KIT_INPUTS = flow/kit/setup.tcl flow/kit/layer_rc_fitted.tcl
+KIT_INPUTS = flow/kit/setup.tcl flow/kit/layer_rc_fitted.tcl flow/kit/synthesis_rc.tcl
 $(STAMPS)/kit.sig: FORCE
 	@$(call signature,$@,PDK_ROOT=$(PDK_ROOT) KIT_MACROS=$(KIT_MACROS),$(KIT_INPUTS))
 $(STAMPS)/kit.done: $(STAMPS)/kit.sig
@@ -52,8 +52,10 @@ $(STAMPS)/kit.done: $(STAMPS)/kit.sig
 kit: $(STAMPS)/kit.done
 
 # Synthesis
-KIT_VIEWS = $(KIT)/kit.tcl $(KIT)/layer_rc.tcl $(wildcard $(KIT)/lib/*.lib $(KIT)/lef/*.lef)
-SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(KIT_VIEWS)
+# Synthesis reads its own wire model, not the layout's fitted values
+KIT_CELLS = $(KIT)/kit.tcl $(wildcard $(KIT)/lib/*.lib $(KIT)/lef/*.lef)
+KIT_VIEWS = $(KIT_CELLS) $(KIT)/layer_rc.tcl
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(KIT_CELLS) $(KIT)/synthesis_rc.tcl
 $(STAMPS)/synth.sig: $(STAMPS)/kit.done FORCE
 	@$(call signature,$@,$(SYNTH_RUN) $(SYNTH_MODULES_RUN),$(SYNTH_INPUTS))
 $(STAMPS)/synth.done: $(STAMPS)/synth.sig
@@ -69,7 +71,7 @@ synth: $(STAMPS)/synth.done
 define layout_stage
 $(1)_RUN = $$(call layout_checked_run,flow/$(1).tcl,$$(LOGS)/$(2).record.json)
 $$(STAMPS)/$(1).sig: $$(STAMPS)/$(3).done FORCE
-	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(wildcard tools/hooks/$(1).tcl) \
+	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(wildcard tools/hooks/$(1).tcl) $$(LAYOUT_SESSION_HOOK) \
 	    $$(SDC_FUNC) $$(SDC_SHIFT) $$(KIT_VIEWS))
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sig
 	$$($(1)_RUN) 2>&1 | tee $$(LOGS)/$(2).log

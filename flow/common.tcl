@@ -28,6 +28,13 @@ proc detailed_route_options {} {
     return {}
 }
 
+# Session hook of the tool set-up
+# It holds what every session sets, such as the extraction engine.
+set session_hook [env_or SESSION_HOOK ""]
+if {$session_hook ne ""} {
+    source $session_hook
+}
+
 # Stage hook of the tool set-up
 # It names the checks that end a checked run of this stage, which differ
 # from stage to stage (no pulse-width check before the clock tree, say).

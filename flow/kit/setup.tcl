@@ -207,35 +207,40 @@ foreach macro $macros {
 }
 
 # Unit RC of each routing layer
-# The values are fitted to extraction of a routed block by flow/kit/fit_rc.tcl
-# and flow/kit/fit_rc.py (make fit-rc), which write layer_rc_fitted.tcl.
-# Every layer and cut must have exactly one line there. Clock wires keep
-# the clock layers, met3 and met4.
-set fitted [need [file join $here layer_rc_fitted.tcl]]
-set rc "# Unit RC by layer, written by flow/kit/setup.tcl from flow/kit/layer_rc_fitted.tcl\n"
-set seen {}
-foreach line [split [slurp $fitted] \n] {
-    if {[regexp {^\s*(#|$)} $line]} {
-        continue
+# The layout's values are fitted to extraction of a routed block by
+# flow/kit/fit_rc.tcl and flow/kit/fit_rc.py (make fit-rc), which write
+# layer_rc_fitted.tcl. Synthesis has a wire model of its own in
+# synthesis_rc.tcl, so that a refit leaves the netlist alone. Every layer
+# and cut must have exactly one line in each. Clock wires keep the clock
+# layers, met3 and met4.
+proc unit_rc {source} {
+    set rc "# Unit RC by layer, written by flow/kit/setup.tcl from flow/kit/[file tail $source]\n"
+    set seen {}
+    foreach line [split [slurp $source] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[regexp {^set_layer_rc -(?:layer|via) (\S+) } $line -> name]} {
+            lappend seen $name
+        } elseif {[regexp {^set_wire_rc -signal } $line]} {
+            lappend seen signal
+        } else {
+            puts stderr "kit: cannot read $source: $line"
+            exit 1
+        }
+        append rc $line \n
     }
-    if {[regexp {^set_layer_rc -(?:layer|via) (\S+) } $line -> name]} {
-        lappend seen $name
-    } elseif {[regexp {^set_wire_rc -signal } $line]} {
-        lappend seen signal
-    } else {
-        puts stderr "kit: cannot read $fitted: $line"
-        exit 1
+    foreach name {li1 met1 met2 met3 met4 met5 mcon via via2 via3 via4 signal} {
+        if {[llength [lsearch -all -exact $seen $name]] != 1} {
+            puts stderr "kit: $source must set $name exactly once"
+            exit 1
+        }
     }
-    append rc $line \n
+    append rc "set_wire_rc -clock -layers {met3 met4}\n"
+    return $rc
 }
-foreach name {li1 met1 met2 met3 met4 met5 mcon via via2 via3 via4 signal} {
-    if {[llength [lsearch -all -exact $seen $name]] != 1} {
-        puts stderr "kit: $fitted must set $name exactly once"
-        exit 1
-    }
-}
-append rc "set_wire_rc -clock -layers {met3 met4}\n"
-spill [file join $out layer_rc.tcl] $rc
+spill [file join $out layer_rc.tcl] [unit_rc [need [file join $here layer_rc_fitted.tcl]]]
+spill [file join $out synthesis_rc.tcl] [unit_rc [need [file join $here synthesis_rc.tcl]]]
 
 # Paths for the flow scripts
 set kit "# Kit paths and cell lists, written by flow/kit/setup.tcl\n"
@@ -263,6 +268,7 @@ foreach {name value} [list \
     kit_cts_root $cts_root \
     kit_hold_cells $hold_cells \
     kit_layer_rc [file join $out layer_rc.tcl] \
+    kit_synthesis_rc [file join $out synthesis_rc.tcl] \
     ] {
     append kit [list set ::$name $value] \n
 }
