@@ -17,7 +17,7 @@ set_dont_use [concat $::kit_dont_use $::kit_synth_dont_use]
 # library's wire-load model
 read_lef -tech $::kit_tech_lef
 read_lef {*}$::kit_cell_lefs {*}$::kit_macro_lefs
-source $::kit_layer_rc
+source $::kit_synthesis_rc
 
 # Registers keep their names and polarity
 # Equal or constant registers would otherwise be joined, which the register

@@ -31,7 +31,9 @@ LAYOUT_ALLOW = STA-9790 STA-1556 DRT-9890
 # specification leaves unread. Only that exact count passes.
 LAYOUT_ALLOW_TEXT = 'STA-9764:18 unconstrained endpoint(s)'
 LAYOUT_ENV = KIT_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) RESULTS_DIR=$(BUILD) \
-    REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC)
+    REPORTS_DIR=$(BUILD)/reports SDC_FILE=$(SDC_FUNC) SESSION_HOOK=$(LAYOUT_SESSION_HOOK)
+# Settings of every session, part of every stage's inputs
+LAYOUT_SESSION_HOOK = tools/hooks/session.tcl
 layout_run = $(LAYOUT_ENV) $(2) $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 layout_checked_run = $(LAYOUT_ENV) STAGE_HOOK=tools/hooks/$(basename $(notdir $(1))).tcl \
     $(LAYPNR) --run-record $(2) --no-guess $(addprefix --allow ,$(LAYOUT_ALLOW)) --allow $(LAYOUT_ALLOW_TEXT) \
