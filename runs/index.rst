@@ -341,9 +341,11 @@ the 45% outline (two more attempts on the density rule), Correlation
 and the labeler change at 45% (the ECO's share of the slack offset, the fit
 that was not applied, the early read and the layout of that RTL), Port
 budgets, the scan enable tree and the fit at 45% (the two sign-off misses
-of that layout, the fit on it and the rebuild, and its sign-off), and
+of that layout, the fit on it and the rebuild, and its sign-off),
 Correlation at its causes (the overflow beside SL0 and the strips that
 remove it, the global router's room between tracks, clock nets routed
 first, the fit to the maximum rules and to sign-off's own parasitics, the
 delay check's transitions, the repair after the tree, and the sign-off of
-release 1.1).
+release 1.1), and Outliers after the clock tree (the u_cdc and SRAM address
+endpoints against sign-off, the clock trunks' resistance, and two tries
+that were not kept).
