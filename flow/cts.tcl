@@ -197,7 +197,15 @@ check_placement -verbose
 save_stage 4_cts
 
 # Reports
-estimate_parasitics -global_routing
+# The last estimate is kept for the correlation, which times the stage on
+# it. Estimated again from the saved database, the same routes read 1 to 4%
+# more wire capacitance, and the 500 worst ends of d5eb33b 0.016 ns less
+# slack than the stage read (up to 0.134 ns). The scenes share one set of
+# unit values, so the slow scene's file is kept alone.
+estimate_parasitics -global_routing -spef_file $results_dir/4_cts_estimate.spef
+foreach scene {fast shift_slow shift_fast} {
+    file delete $results_dir/4_cts_estimate_$scene.spef
+}
 set report [open $reports_dir/cts.txt w]
 foreach scene {slow fast shift_slow shift_fast} {
     foreach {key side} {setup -max hold -min} {
