@@ -166,10 +166,21 @@ if {$step eq "routed"} {
     puts "correlation: [llength $paths] paths of $stage written to $work_dir/routed.tsv"
 } else {
     # Estimate
-    # Both stages time their saved global routes, the clock-tree stage a
-    # trial route, each with propagated clocks.
-    source $layer_rc
-    estimate_parasitics -global_routing
+    # Both stages time their global routes, the clock-tree stage a trial
+    # route, each with propagated clocks. The clock-tree stage's own
+    # estimate is read, since the saved database estimated again read 1 to
+    # 4% more wire capacitance on the same routes.
+    if {$step eq "cts"} {
+        set stage_spef [env_or CORRELATION_STAGE_SPEF $results_dir/${stage}_estimate_slow.spef]
+        if {![file exists $stage_spef]} {
+            puts "ERROR: missing $stage_spef, the clock-tree stage's estimate"
+            exit 1
+        }
+        read_spef $stage_spef
+    } else {
+        source $layer_rc
+        estimate_parasitics -global_routing
+    }
     read_constraints
     set table [open $work_dir/$step.tsv w]
     puts $table "endpoint\tslack_ns"
