@@ -234,15 +234,40 @@ not kept either.
      - -0.083
      - 0.107
      - +0.890, +0.072
+   * - the check on the stage's own estimate (kept)
+     - 10
+     - +0.536
+     - -0.061
+     - 0.106
+     - +0.799, +0.100
 
-The last row was timed against d5eb33b's sign-off, whose layout was
-routed from the old ``4_cts``, so it is an approximation.
+The row of the full route was timed against d5eb33b's sign-off, whose
+layout was routed from the old ``4_cts``, so it is an approximation.
+
+What the check reads
+--------------------
+
+The stage reported 0.799 ns of worst setup, and the check read 0.776 ns on
+the same endpoint of the saved ``4_cts``. Estimated again from the saved
+database, the same routes keep their resistance but read 1 to 4% more wire
+capacitance (the ``hold30221`` net 23.3 fF against 22.4 fF in the stage),
+and the 500 endpoints 0.016 ns less slack on average than the stage read
+(standard deviation 0.026 ns, at most 0.134 ns). The stage now writes its
+last estimate of the slow scene beside the database, and the check reads
+that file. Read in a new session, the file gives the stage's slack within
+3 ps on all 500 endpoints. Rerun on d5eb33b's placement, the stage wrote
+the same layout, and the check came to the last row of the table above.
+``alpha_copy[1]`` and ``[3]`` came under the limit, the address pins of
+RGN2 and RGN1 read 0.03 and 0.01 ns more optimistic, and ``addr0[3]`` of
+RGN1 went over it at +0.308 ns.
 
 What stays open
 ---------------
 
 The trunk bias of both stages needs an estimate that prices clock trunks
 apart from signal nets, or repairs that keep parasitics read from a file.
+The check still estimates the routing stage's ``5_1_grt`` again, which was
+not compared with that stage's own reading.
 The data paths into the SRAMs read 0.2 to 0.3 ns long after the tree and
 rest on the estimate's excess on short nets, which is the fit's. The detour
 of the RGN2 address net at the south-west corner was not seen by the trial

@@ -347,5 +347,5 @@ remove it, the global router's room between tracks, clock nets routed
 first, the fit to the maximum rules and to sign-off's own parasitics, the
 delay check's transitions, the repair after the tree, and the sign-off of
 release 1.1), and Outliers after the clock tree (the u_cdc and SRAM address
-endpoints against sign-off, the clock trunks' resistance, and two tries
-that were not kept).
+endpoints against sign-off, the clock trunks' resistance, two tries that
+were not kept, and the check on the clock-tree stage's own estimate).
