@@ -192,6 +192,17 @@ for {set round 1} {$round <= 6} {incr round} {
         global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
     }
 }
+
+# Hold on the updated routes
+# A full route in the rounds above also moves clock wires, which left 22
+# ends up to 0.53 ns under hold on one placement, so hold is repaired once
+# more on the last routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+clear_overflow_markers
+global_route -end_incremental
 check_placement -verbose
 
 save_stage 4_cts
