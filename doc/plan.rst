@@ -426,13 +426,36 @@ set-up copies it into the kit and fails where it is missing.
 The fit extracts the routed layout with the maximum rules, on which
 sign-off times setup at the slow corner; fitted to the nominal rules, the
 estimate came out about 9% light in wire capacitance against sign-off (run
-record Port budgets, the scan enable tree and the fit at 45%). The layout
-tool's own extraction with the same rules reads about 5% more capacitance
-than sign-off's extraction of the same layout, and setup about 0.1 ns worse,
-while its timer on sign-off's parasitics reads sign-off's slack, so
-``make fit-rc FIT_SPEF=FILE`` takes sign-off's slow-corner SPEF as the
-extracted side in place of the tool's extraction (run record Correlation at
-its causes). The global-route
+record Port budgets, the scan enable tree and the fit at 45%). Sign-off
+extracts with OpenRCX, the maximum rules file, the kit's cut resistances and
+the default options. The layout tool's extraction takes the same rules and
+cut values, but its present engine read 948.4 pF of wire capacitance on the
+signed-off layout of d5eb33b where sign-off read 905.3 pF: 19% more
+capacitance to ground and 10% less coupling, and setup 0.10 ns worse at the
+median of the 500 worst endpoints. An earlier engine of the same tool,
+which the tool set-up selects for every session (tools/README.rst), reads
+909.8 pF on that layout, each net within 0.93 to 1.07 of sign-off's figure
+from the 10th to the 90th percentile, and setup 0.03 ns worse at the
+median. Wire resistance reads 2.7% under sign-off's with either engine,
+and the coupling and context options made no difference. So the fit, the
+extracted timing of the finishing and ECO stages and the hand-off views
+read nearly the parasitics that sign-off reads, and the delay check of the
+correlation still takes sign-off's own SPEF. ``make fit-rc FIT_SPEF=FILE``
+can fit to such a SPEF directly.
+
+Synthesis has a wire model of its own (``flow/kit/synthesis_rc.tcl``),
+because it places no cell and needs only a fair load for each unit of
+length, and because a netlist that changes with every refit of the
+layout's values gives a new placement each time. Its values are those of
+the first fit to the maximum rules (on the routed layout of ba1a5c7), with
+which release 1.1 signed off. They read about 5% more wire capacitance than
+sign-off's extraction, a margin that synthesis spends on sizing. They change
+only when the netlist is meant to change, and then this paragraph is
+brought up to date. Synthesis with the values of d5eb33b and with the
+values refitted on its layout gives the same netlist, byte for byte, as that
+of d5eb33b.
+
+The global-route
 estimate is linear in each layer's values, so the fit runs it once per layer
 with a unit value on that layer alone, which gives every net's length on
 each layer as the estimate sees it. A least-squares fit of each net's

@@ -215,6 +215,19 @@ foreach {wrapper side} {u_sl0 west u_lbl_run east} {
     [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]] setSoft
 }
 
+# South edge channel at RGN3's west end
+# RGN3's write port lies on its south and west edges there, next to the
+# south gap that holds the core pins. With the layout tool's estimates
+# fitted to sign-off's extraction, global routing went over in the first
+# 300 um of this channel, and with 5% less capacity 60 to 81 gcell edges
+# there were over on every placement, where 613 nets had all their pins
+# inside it. A soft blockage keeps global placement out of it, so that the
+# write port's wires have its tracks.
+set rgn3 [[wrapper_macro u_rgn3] getBBox]
+set core [$block getCoreArea]
+[odb::dbBlockage_create $block [expr {[$rgn3 xMin] - [dbu 60]}] [$core yMin] \
+    [expr {[$rgn3 xMin] + [dbu 240]}] [$rgn3 yMin]] setSoft
+
 # Pins
 # Beams enter at the west end of channel 1, where the front end sits, and
 # never behind a macro. Masked samples leave at the east end of channel 1 and
