@@ -35,13 +35,13 @@ read_rtl -top $env(WCD_TOP) {*}$env(WCD_RTL)
 if {[lindex $argv 0] eq "modules"} {
     set_keep_hierarchy -all -across
     read_sdc -read_dir /opt/signoff $env(WCD_SDC)
-    synthesize
+    synthesize -effort high
     report_cell_usage > [file join $out reports synth_modules.txt]
     exit
 }
 
 read_sdc -read_dir /opt/signoff $env(WCD_SDC)
-synthesize -stages [file join $out synth_stages]
+synthesize -effort high -stages [file join $out synth_stages]
 
 # Results
 report_results > [file join $out reports synth_results.txt]
