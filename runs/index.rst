@@ -321,6 +321,16 @@ typical-only timing view and are estimates.
      - 0 places, after three spreading rounds
      - 0
      - 830,314
+   * - synthesis at its higher effort, hold repaired again after the tree
+       (not kept)
+     - 2,432 x 1,520
+     - global routing (stopped, 118 places over)
+     - +0.252 (after the tree, trial routes)
+     - 0.000
+     - +0.103 (fast corner)
+     - 118 places, after three spreading rounds
+     - n/a
+     - 803,218 after the tree
 
 Records
 -------
@@ -346,6 +356,9 @@ Correlation at its causes (the overflow beside SL0 and the strips that
 remove it, the global router's room between tracks, clock nets routed
 first, the fit to the maximum rules and to sign-off's own parasitics, the
 delay check's transitions, the repair after the tree, and the sign-off of
-release 1.1), and Outliers after the clock tree (the u_cdc and SRAM address
+release 1.1), Outliers after the clock tree (the u_cdc and SRAM address
 endpoints against sign-off, the clock trunks' resistance, two tries that
-were not kept, and the check on the clock-tree stage's own estimate).
+were not kept, and the check on the clock-tree stage's own estimate), and
+Cell area at the 45% outline (where the area of release 1.1 comes from,
+why the pocket follows the placer's target, and the settings tried for
+area).
