@@ -7,11 +7,12 @@ north edge channel 63.0%, channel 1 62.1% and the south edge channel 60.3%.
 We looked for the area that the flow adds beyond what the design needs, and
 for settings that take it back without giving up setup margin. None of the
 settings for area is kept. Synthesis at its higher effort saves 14,128 um2
-at global placement and meets setup better after the tree, but its
-placements leave global routing over at every seed tried. Every run started
-from commit 6397186, whose netlist and placement are those of release 1.1,
-and used 4 threads. Trial runs were made on copies of the flow's scripts
-outside the repository, each with one change.
+at global placement and meets setup after the tree at three seeds of the
+placer, where release 1.1 meets it at one, but its placements leave global
+routing over at every seed tried. Every run started from commit 6397186,
+whose netlist and placement are those of release 1.1, and used 4 threads.
+Trial runs were made on copies of the flow's scripts outside the repository,
+each with one change.
 
 Where the area goes
 -------------------
