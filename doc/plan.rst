@@ -348,6 +348,19 @@ area, which raises the placer's own utilization from 53.6% to 54.6%, under
 its target density of 0.55, and leaves the outline, the die area and the 45% utilization as they
 are (run record Correlation at its causes).
 
+RGN3's write port lies on its south and west edges, so its data, mask and
+address wires reach it through the south edge channel from the
+RGN2-RGN3 gap, where the core pins sit. That corner went over first on
+every placement when the routing capacity was cut by 5%, and of the nets
+whose global routes entered its first 300 um, 613 of 1,094 had every pin
+inside it. It was filled with local logic, not crossed by wires, so turning
+RGN3 or moving the core pins moved the overflow or left it. A soft placement
+blockage from 60 um west of RGN3 to 240 um east of its west edge, between
+the core edge and the macro, keeps global placement out of it. It takes
+about 13,000 um2 of rows, which the smaller netlist of synthesis at high
+effort (5,300 um2 less) leaves room for under the target density of 0.55
+(run record Extraction, synthesis model and routing margin).
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -498,7 +511,9 @@ zero setup slack, the sign-off's margin. The timer gives a net that is
 constant under case analysis no transition, so the nets behind
 ``scan_en`` and ``test_mode`` are repaired, and counted by the ECO, with
 the cases lifted. The clock-tree stage is judged on hold only, because its
-trial route ends with congestion at 45%, and the finishing stage leaves
+trial route ends with congestion at 45%; the full routes of its limit
+rounds also move clock wires, so it repairs hold once more on its last
+routes. The finishing stage leaves
 setup and limits to the ECO, which repairs and is judged on them.
 
 Setup repair on estimated and extracted wires changes only the cells of
@@ -548,7 +563,8 @@ which is what the routing stage's repair sees, through the same pins with
 the same transitions. Each timing reads the
 SDC after its parasitics, as the stages and sign-off do. The two must agree
 within 5% of the extracted delay. For the same endpoints, the slack after
-the clock tree (``4_cts``, its trial global route, propagated clocks) and after
+the clock tree (``4_cts``, the stage's own estimate of its trial global
+route, which it keeps for this, propagated clocks) and after
 global routing (``5_1_grt``, global-route estimate) must each be within
 0.3 ns of the sign-off slack in functional mode at ss_100C_1v60, as the
 sign-off run reports it. The tables go to the build's reports
