@@ -150,7 +150,29 @@ set own_rounds 3
 set eco_round 0
 if {[info commands ::eco_repair] ne ""} {
     set own_rounds 0
+
+    # Its changes count with the rounds' own, cells added, resized, moved
+    # or removed alike; fill cells come later.
+    set router_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set router_before [$inst getName] [instance_state $inst]
+    }
     ::eco_repair $setup_margin $hold_margin $rules_dir/rules.openrcx.sky130A.max.calibre
+    set router_changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $router_before $name]} {
+            incr router_changed
+        } else {
+            if {[dict get $router_before $name] ne [instance_state $inst]} {
+                incr router_changed
+            }
+            dict unset router_before $name
+        }
+    }
+    incr router_changed [dict size $router_before]
+    set changed_total $router_changed
+    puts "eco: the router's repair added, resized, moved or removed $router_changed cells"
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
         write_spef $results_dir/${output}_$corner.spef
