@@ -237,7 +237,7 @@ live pins facing the gap.
        fit the pocket at any gap: at 45% it holds about 193,000 um2 at the
        60% limit, and about half of their cells still sit in the channels
        and gaps of the routed layout.
-     - Open after three attempts. At the 45% outline the cells need 0.617
+     - Open after four attempts. At the 45% outline the cells need 0.617
        of the free area at global placement, where the 60% rule allows
        0.610. A region that held the two units to the pocket overflowed at
        its edges, because the repair buffers of its nets belong to no
@@ -255,8 +255,15 @@ live pins facing the gap.
        middle row's edge strips kept for wires) the pocket reaches 65.8%,
        the north edge channel 63.0%, channel 1 62.1% and the south edge
        channel 60.3%: relieved by 4.2 points in the pocket, still over.
+       On the layout of ff61d72 (synthesis at high effort, 17,600 um2 less
+       at global placement, the south edge channel at RGN3's west end kept
+       free) the pocket reaches 68.3%, the north edge channel 62.9% and
+       channel 2 60.1%. The placer raises its target density to what the
+       cells need and then for routing room, and the pocket fills to that
+       target, so area alone moves it little.
      - floorplan check (density by region); run records The 45% outline,
-       Density at the 45% outline and Correlation at its causes
+       Density at the 45% outline, Correlation at its causes, Cell area at
+       the 45% outline and Extraction, synthesis model and routing margin
    * - C4
      - minor
      - The plan sends the read-back of SL0 and SL1 to the CFAR in channel 2,

@@ -9,8 +9,8 @@ it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
 The figures come from the routed layout of the 45% outline at commit
-d5eb33b and its sign-off (``make signoff``, SIGNOFF PASS, run record
-Correlation at its causes). The outline, the pin map
+ff61d72 and its sign-off (``make signoff``, SIGNOFF PASS, run record
+Extraction, synthesis model and routing margin). The outline, the pin map
 and the RC and correlation tables are generated from that routed build by
 ``make doc-tables``. The other figures are taken by hand from the sign-off
 run and the flow's clock report of the same build.
@@ -101,11 +101,11 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - sequential cells
      - 30.3
    * - clock tree and gates
-     - 22.3
+     - 21.4
    * - combinational cells
-     - 1.9
+     - 2.3
    * - total, leakage included
-     - 143.5
+     - 143.1
 
 That is 80 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
@@ -118,11 +118,11 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 5.95 mV (0.33%)
-     - 17%
+     - 5.84 mV (0.32%)
+     - 16%
      - RGN3, at (1226.1, 262.0) um
    * - ``VSS``
-     - 5.85 mV (0.33%)
+     - 5.73 mV (0.32%)
      - 16%
      - RGN3, at (1226.1, 262.0) um
 
@@ -163,14 +163,14 @@ and latest register from the flow's clock report of the same layout:
      - ``clk`` (ns)
      - ``pclk`` (ns)
    * - ss, 1.60 V, 100 C
-     - 4.42 (3.96 to 4.80)
-     - 2.42 (2.14 to 2.49)
+     - 4.36 (3.76 to 4.66)
+     - 2.47 (2.12 to 2.56)
    * - tt, 1.80 V, 25 C
-     - 2.46 (2.18 to 2.64)
-     - 1.36 (1.17 to 1.40)
+     - 2.44 (2.09 to 2.60)
+     - 1.39 (1.18 to 1.44)
    * - ff, 1.95 V, -40 C
-     - 1.61 (1.43 to 1.71)
-     - 0.88 (0.76 to 0.91)
+     - 1.60 (1.38 to 1.69)
+     - 0.91 (0.79 to 0.94)
 
 Both resets are active low. Each clears its own domain only.
 
@@ -259,9 +259,9 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 50 ns to every register, no hold
 
 Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 1.066 ns and hold by 0.093 ns. The registers behind its
+block met setup by 0.455 ns and hold by 0.082 ns. The registers behind its
 ports arrive within 0.32 ns of the mean clock arrival on ``clk`` and
-0.11 ns on ``pclk`` at the slow corner.
+0.12 ns on ``pclk`` at the slow corner.
 
 Scan and test
 -------------

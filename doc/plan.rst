@@ -464,9 +464,9 @@ the first fit to the maximum rules (on the routed layout of ba1a5c7), with
 which release 1.1 signed off. They read about 5% more wire capacitance than
 sign-off's extraction, a margin that synthesis spends on sizing. They change
 only when the netlist is meant to change, and then this paragraph is
-brought up to date. Synthesis with the values of d5eb33b and with the
-values refitted on its layout gives the same netlist, byte for byte, as that
-of d5eb33b.
+brought up to date. Synthesis gives the same netlist, byte for byte, with
+the layout values of d5eb33b, of both refits on its layout and of the
+current fit (run record Extraction, synthesis model and routing margin).
 
 The global-route
 estimate is linear in each layer's values, so the fit runs it once per layer
@@ -482,19 +482,15 @@ LEF and the rules' table. Because the lengths are the estimate's own, the
 values take in the detours, extra cuts and layer changes of detailed
 routing (the router puts 15% of the wire on met4 where the global routes
 put 10%). They are a model of this block's routing rather than the layers'
-physical values, so met4 comes out at 0.64 ohm/um against 0.16 from its
+physical values, so met4 comes out at 0.63 ohm/um against 0.16 from its
 sheet resistance, and they are fitted again when the routing changes much.
 The values in the table below were fitted with the maximum rules on the
-routed layout of the current RTL at the 45% outline (commit ba1a5c7), and
-the block was rebuilt with them. A second fit on the rebuilt layout, taken
-on sign-off's own parasitics, would move met2's resistance by +10%, met4's
-capacitance by +8%, met1's and met4's resistance by +7% and -7%, and every
-other value by 4.4% or less. It was not applied: applied, such a fit
-changes the netlist, and the netlist of that fit left global routing 1 to
-7 gcell edges over at RGN3 on every floorplan tried (run record
-Correlation at its causes). So the values are fitted to the layout tool's
-own extraction with OpenRCX's maximum rules, not to OpenRCX itself, which
-the specification asks for; that is open.
+routed layout of commit 7183d09, whose own values had been fitted on the
+signed-off layout of d5eb33b, and the block was rebuilt with them (commit
+ff61d72, release 1.2). A fit on that layout moves no value by more than
+2.7% (met4's resistance), so the values took two rounds to settle on the
+current netlist (run record Extraction, synthesis model and routing
+margin).
 
 The SDCs count the port budgets from the mean clock arrival at the
 registers, which is measured on the parasitics at hand when an SDC is
@@ -533,23 +529,23 @@ so that they keep the layers of their global routes.
      - Resistance (ohm/um)
      - Capacitance (fF/um)
    * - met1
-     - 1.426
+     - 1.498
      - 0.161
    * - met2
-     - 1.160
+     - 1.228
      - 0.149
    * - met3
-     - 0.949
-     - 0.175
+     - 0.913
+     - 0.166
    * - met4
-     - 0.642
-     - 0.140
+     - 0.635
+     - 0.138
    * - placement estimate, horizontal
-     - 1.687
-     - 0.260
+     - 1.692
+     - 0.246
    * - placement estimate, vertical
-     - 1.531
-     - 0.222
+     - 1.452
+     - 0.208
 
 The correlation (``make correlation``, also run by ``make signoff``) holds
 the estimates to extraction and to sign-off on the 500 worst setup

@@ -339,8 +339,10 @@ needs about 41,000 um2 less at the end of global placement, what the placer
 adds there is needed for slew, and the placer's raises of its target move
 the pocket by several points either way. Tighter placement repair margins
 showed how much the clock-tree stage relies on them. Synthesis at its higher
-effort is the one setting that saves area and setup together, and it can
-come back once the south edge channel routes with it.
+effort is the one setting that saves area and setup together, and it came
+back together with a soft placement blockage over the south edge channel at
+RGN3's west end, with which it routed (run record Extraction, synthesis
+model and routing margin).
 
 Not checked: a netlist in which the run queue's read mux avoids the weakest
 AOI cells, a cap on the target together with the smaller netlist, more than

@@ -331,6 +331,26 @@ typical-only timing view and are estimates.
      - 118 places, after three spreading rounds
      - n/a
      - 803,218 after the tree
+   * - extraction engine as sign-off's, synthesis wire model, unit R and C
+       refitted once, RGN3 corner kept free, synthesis at high effort
+       (7183d09)
+     - 2,432 x 1,520
+     - GDS, sign-off slack and electrical (pass)
+     - +0.407 (sign-off)
+     - 0.000
+     - +0.096 (fast corner)
+     - 0 places
+     - 0 (router)
+     - not read
+   * - the same, refitted again on that layout (ff61d72, release 1.2)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.455 (sign-off)
+     - 0.000
+     - +0.082 (fast corner)
+     - 0 places
+     - 0
+     - 794,830
 
 Records
 -------
@@ -358,7 +378,9 @@ first, the fit to the maximum rules and to sign-off's own parasitics, the
 delay check's transitions, the repair after the tree, and the sign-off of
 release 1.1), Outliers after the clock tree (the u_cdc and SRAM address
 endpoints against sign-off, the clock trunks' resistance, two tries that
-were not kept, and the check on the clock-tree stage's own estimate), and
+were not kept, and the check on the clock-tree stage's own estimate),
 Cell area at the 45% outline (where the area of release 1.1 comes from,
 why the pocket follows the placer's target, and the settings tried for
-area).
+area), and Extraction, synthesis model and routing margin (the extraction
+engine that reads as sign-off, the synthesis wire model, the refits, the
+RGN3 corner, and the sign-off of release 1.2).

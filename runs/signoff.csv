@@ -1,16 +1,16 @@
 name,figure,value
 wcd,bench_line_cycles,32
 wcd,bench_mask_latency_cycles,44
-wcd,cell_area_um2,807827
+wcd,cell_area_um2,794832
 wcd,core_area_um2,3.69784e+06
 wcd,die_area_um2,3.78197e+06
 wcd,excepted_endpoints,3848
 wcd,exceptions,12
-wcd,hold_slack_ns,0.092793
+wcd,hold_slack_ns,0.082127
 wcd,max_delays_ns,62.82
 wcd,period_ns,12.82
-wcd,power_mw,143.484
-wcd,setup_slack_ns,1.06572
-wcd,synth_cells,45297
+wcd,power_mw,143.102
+wcd,setup_slack_ns,0.454834
+wcd,synth_cells,45422
 wcd,timed_endpoints,64459
-wcd,wire_length_um,4.27298e+06
+wcd,wire_length_um,4.29346e+06

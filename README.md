@@ -9,39 +9,40 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/layout_45_release.png)
+![routed layout](runs/layout_45_r12.png)
 
-The picture is the routed layout of release 1.1 on the specification's 45%
+The picture is the routed layout of release 1.2 on the specification's 45%
 outline, a core of 2,432 x 1,520 um and a die of 3,781,973 um2, and
-`runs/layout_45_release_congestion.png` its routing congestion (runs/,
-Correlation at its causes).
+`runs/layout_45_r12_congestion.png` its routing congestion (runs/,
+Extraction, synthesis model and routing margin).
 
 ## Targets and results
 
-Every figure below comes from commit d5eb33b, built from an empty build
+Every figure below comes from commit ff61d72, built from an empty build
 folder and checked with `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`.
 Later commits change only documents, records, pictures, the generated
-tables of the integration notes, the text of one table's generator and
-`signoff/pending`. The sign-off command ends in SIGNOFF PASS on that run
-(29 checks passed, the other five not applicable), and `runs/signoff.csv`
-holds its figures. Two own checks fail, the correlation (slack only) and
+tables of the integration notes, `signoff/pending` and the ECO stage's
+count of changed cells in its report (commit 6d92c27); the ECO stage run
+again with that change on the same routed database gave the same layout.
+The sign-off command ends in SIGNOFF PASS on that run (29 checks passed,
+the other five not applicable), and `runs/signoff.csv` holds its figures. Two own checks fail, the correlation (slack only) and
 the floorplan check's density item, and stand in `signoff/pending`, so the
 block is signed off by the command but not every target of the
 specification is met.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +1.066 ns | sign-off `slack` |
-| hold | at ff, 50 ps uncertainty | +0.093 ns | sign-off |
-| shift mode | 50 ns | +20.7 ns setup, +0.093 ns hold | sign-off |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.455 ns | sign-off `slack` |
+| hold | at ff, 50 ps uncertainty | +0.082 ns | sign-off |
+| shift mode | 50 ns | +20.1 ns setup, +0.082 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | bench run `workload` |
 | labeler rate | every legal line at one line per 128 cycles | 128.0 cycles a line at worst over the model's search of periodic lines; the three-line pattern 103.7 on the RTL, no run dropped | bench runs `comb`, `triples`; `make walk-match` |
-| cells | ceiling 74,000 (planned about 37,000) | 45,297 synthesized | sign-off `size` |
+| cells | ceiling 74,000 (planned about 37,000) | 45,422 synthesized | sign-off `size` |
 | die area | at most 3,782,000 um2 | 3,781,973 um2 | sign-off `goals` |
 | utilization | 45% at the start | 45% of the core less macros, within half a point | floorplan check |
-| density at placement | 60% in every region (plan) | pocket 65.8%, north edge channel 63.0%, channel 1 62.1%, south edge channel 60.3% at global placement | floorplan check (fails) |
-| static IR drop | 2% per rail, 6 mW per macro | 0.33% (5.95 mV) | sign-off `ir` |
+| density at placement | 60% in every region (plan) | north edge channel 62.9%, pocket 68.3%, channel 2 60.1% at global placement | floorplan check (fails) |
+| static IR drop | 2% per rail, 6 mW per macro | 0.32% (5.84 mV) | sign-off `ir` |
 | routing layers | signals met1 to met4, supply met5 | as required, 0 DRC, LVS clean | sign-off |
 | slew | 0.75 ns | no pin over | sign-off `electrical` |
 | antenna rules | none broken | none | sign-off `antenna` |
@@ -50,21 +51,21 @@ specification is met.
 | coverage | 90% of lines and branches | 100% and 99.4% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
 | equivalence | final netlist equal to synthesis and RTL | proved by sign-off, and the final netlist proved equal to the RTL in full | sign-off `equiv`, `rtl`; `make equiv EQUIV_STAGE=6_eco` |
-| clock slew at registers | 150 ps at typical | 104 ps | sign-off `clocks` |
-| power | | 143.5 mW | sign-off `power` |
-| delay correlation | within 5% of extracted | 500 of 500 paths, worst -3.6% against sign-off's parasitics | correlation (passes) |
-| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 489 of 500 endpoints after the tree, 490 after global route | correlation (fails) |
+| clock slew at registers | 150 ps at typical | 97 ps | sign-off `clocks` |
+| power | | 143.1 mW | sign-off `power` |
+| delay correlation | within 5% of extracted | 500 of 500 paths, worst +4.7% against sign-off's parasitics | correlation (passes) |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 458 of 500 endpoints after the tree, 443 after global route | correlation (fails) |
 | global routing | no overflow before detailed routing (plan) | 0 gcell edges over | routing stage |
 | hand-off views | each matches the layout | abstract, Liberty at three corners, netlist, SPEF and SDC read-back pass | `make check-handoff` |
 
 ## What is closed and what is open
 
 The current RTL is laid out at the 45% outline and passes the sign-off
-command (SIGNOFF PASS); that layout is release 1.1. Two own checks fail and
+command (SIGNOFF PASS); that layout is release 1.2. Two own checks fail and
 stand in `signoff/pending` with their figures: the correlation's slack
 prediction after the clock tree and after global routing (its delay limit
 holds), and the floorplan check's density item (design review C3 and C4).
-Each was given three or more attempts, recorded in runs/.
+Each was given four or more attempts, recorded in runs/.
 
 Closed: the specification and plan in `doc/`, with what each reset alone
 does, the minimum reset lengths and the outcome wherever two requests meet;
@@ -77,11 +78,17 @@ constraints of both modes, read by every stage after its parasitics as
 sign-off reads them; synthesis; the floorplan on the specification's 45%
 outline inside the die-area goal; the power grid, scan, placement, the
 clock tree on a trial global route, routing, a scripted ECO stage and GDS;
-the unit R and C fitted with OpenRCX's maximum rules on this block's
-routed 45% layout, with the block rebuilt on them; global routing with no
-gcell edge over before detailed routing, with the middle row's edge strips
-kept for wires, and detailed routing that takes the global router's room
-between tracks and routes clock nets first; setup repair that changes only
+the layout tool's extraction set to the engine that reads sign-off's
+OpenRCX wire capacitance within 0.5% (its present engine read 4.8% more),
+so that every extraction of the flow reads what sign-off reads; the unit R
+and C fitted to that extraction with OpenRCX's maximum rules on this
+block's routed 45% layout, in two rounds until no value moved by more than
+2.7%, with the block rebuilt on them; a synthesis wire model of its own, so
+that a refit leaves the netlist alone; synthesis at high effort; global
+routing with no gcell edge over before detailed routing, with the middle
+row's edge strips and the south edge channel at RGN3's west end kept for
+wires, and detailed routing that takes the global router's room between
+tracks and routes clock nets first; setup repair that changes only
 failing paths after the tree, except where a miss is left there; the
 correlation's delay limit, against sign-off's own parasitics; setup, hold,
 slew, the reset crossings and every other
@@ -91,31 +98,33 @@ tables generated from this layout.
 
 Open:
 
-- Correlation (`signoff/pending`). After the clock tree 11 of the 500
+- Correlation (`signoff/pending`). After the clock tree 42 of the 500
   worst endpoints are over 0.3 ns from sign-off, and after global routing
-  10 (41 and 45 on the layout before); the mean offsets are -0.077 and
-  -0.097 ns. Of the endpoints over, nine are CFAR lanes' registers, five
-  the clock-domain copies of `u_cdc` (up to 0.59 ns under sign-off after
-  the tree) and three SRAM pins. The means are pessimistic by about the
-  0.1 ns by which the layout tool's own extraction, to which the unit
-  values are fitted, reads setup worse than sign-off's OpenRCX extraction
-  (4.8% more wire capacitance on this layout).
-- Unit R and C fitted to OpenRCX. The specification asks for the unit
-  values to be fitted to OpenRCX on the routed block. They are fitted to
-  the layout tool's extraction with OpenRCX's maximum rules. Fitted to
-  sign-off's OpenRCX parasitics of this layout they would move by up to
-  10% (met2's resistance), but the netlist synthesized on those values left
-  global routing 1 to 7 gcell edges over at RGN3 on every floorplan tried,
-  and the layout that was made to route by spreading cells failed the slew
-  limit and read 67 endpoints over. Applied to the layout stages alone,
-  with the signed-off netlist kept, they left the clock-tree stage's trial
-  route congested (runs/, Correlation at its causes).
-- Density (`signoff/pending`, design review C3 and C4). The pocket reaches
-  65.8%, the north edge channel 63.0%, channel 1 62.1% and the south edge
-  channel 60.3% at global placement, over the plan's 60% (70.0% and 67.2%
-  on the layout before). The cells need 0.617 of the free area, where the
-  rule allows 0.610, and three attempts left the route trial over (runs/,
-  Density at the 45% outline).
+  57 (11 and 10 on release 1.1); the mean offsets are -0.028 and
+  -0.040 ns (-0.077 and -0.097 before). The fit to sign-off's extraction
+  took most of the mean away but not the spread. Most ends over are the
+  SRAM write pins of the edge channels, up to 0.65 ns optimistic, whose
+  routed detours and ECO repeaters are not in the global routes; the
+  others are ping_close's merge registers and the sidelobe peak registers
+  on the pessimistic side. The clock trunks are priced with the signal
+  nets' fit on trial routes 1.37 times their routed length, so their
+  resistance reads 1.8 times sign-off's (runs/, Outliers after the clock
+  tree). A layout with the first refit's values (7183d09) read 16 and 2
+  ends over but was not signed off in full.
+- Density (`signoff/pending`, design review C3 and C4). The north edge
+  channel reaches 62.9%, the pocket 68.3% and channel 2 60.1% at global
+  placement, over the plan's 60%. The placer raises its target to what the
+  cells need and the pocket fills to it; every part is under 60% only at
+  about 703,000 um2 of cells after global placement, against 726,634
+  (runs/, Cell area at the 45% outline).
+- Routing margin. With every layer's capacity cut by 5%, the clock-tree
+  stage's database of release 1.2 routes 689 gcell edges over, 8 of them at
+  the RGN3 corner (60 before the corner was kept free), and the count
+  elsewhere ranged from 158 to 689 over a 2 to 7% change of unit values.
+  With the values of the second refit on release 1.1's netlist, the
+  clock-tree stage ended with pins over a limit on three floorplans with
+  that netlist and on the release set-up too. Only one placer seed was run
+  for each layout.
 - The routing stage's fallback for a gcell edge that stays over (spreading
   the cells round it and routing again) is not a cure: on one netlist it
   cleared the overflow by leading a repeater net 3.5 times round, and on
@@ -129,7 +138,7 @@ Open:
   specification, Requests that meet).
 - A capture cycle with `test_mode` at 1 and `scan_en` at 0 is timed in
   neither mode.
-- Size: 45,297 cells against the planned 37,000, mostly the labeler's alias
+- Size: 45,422 cells against the planned 37,000, mostly the labeler's alias
   table. `LANES` stays at 8.
 - Slack through the SRAMs, their power, the IR drop and the hand-off Liberty
   models rest on the macros' typical-only timing views and are estimates.
@@ -141,6 +150,23 @@ Open:
   the slews of `scan_en`'s and `test_mode`'s trees are repaired and
   counted with the cases lifted, by the flow's own procedures; a net of
   such a tree that a later stage lengthens is seen only by the ECO.
+
+## Release 1.2
+
+Release 1.2 is commit ff61d72, on the same RTL as release 1.1. The flow's
+extraction reads what sign-off's OpenRCX reads, the unit R and C are fitted
+to it in two rounds, synthesis has a wire model of its own and runs at high
+effort, and the south edge channel at RGN3's west end is kept free of
+cells. It rests on the run `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`
+of that commit from an empty build folder, whose figures are in
+`runs/signoff.csv` and in the run record Extraction, synthesis model and
+routing margin, and on `make handoff check-handoff` of the same build,
+which that run includes. The sign-off command passed, and so did every own
+check that release 1.1 passed. The correlation's slack prediction and the
+density item, listed in `signoff/pending`, did not, so the block was not
+signed off in full and `signoff run --release` was not run. Against
+release 1.1 it has less setup margin (+0.455 against +1.066 ns), less cell
+area and more endpoints over the slack limit.
 
 ## Release 1.1
 
