@@ -17,7 +17,13 @@ set ::setup_repair_options {-few_cells}
 # Its repair_design keeps 10% of each limit in hand, since without that a
 # buffered net came out over the slew limit once routed and the round was
 # undone, and it takes the nets of ports under case analysis too.
+# Its cures of nets that switching neighbours could flip (nets into the
+# SRAMs and reset nets, RSZ-9970 and RCX-0932) are turned off here. No limit
+# or sign-off check asks for them, and on the routed layout of ff61d72 they
+# put 45 buffers on SRAM write nets after the last stage that predicts
+# slack, which cost those paths up to 0.44 ns. The stages before keep them.
 proc eco_repair {setup_margin hold_margin rules_file} {
+    set_signoff_parts -noise_cures 0
     repair_routed_timing -rounds 3 -more_rounds \
         -setup_margin $setup_margin -hold_margin $hold_margin \
         -design_args {-case_ports -slew_margin 10 -cap_margin 10} \
