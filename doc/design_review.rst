@@ -260,10 +260,17 @@ live pins facing the gap.
        free) the pocket reaches 68.3%, the north edge channel 62.9% and
        channel 2 60.1%. The placer raises its target density to what the
        cells need and then for routing room, and the pocket fills to that
-       target, so area alone moves it little.
+       target, so area alone moves it little. Two more settings of global
+       placement were tried on that floorplan. With none of its own repairs
+       kept (and a target of 0.56, the least it takes) every part passed,
+       the pocket at 59.1%, but setup after the placement's repair read
+       -9.87 ns. Keeping only its last repair pass gave setup +0.226 ns
+       there and a pocket of 65.0%, the north edge channel 62.1% and
+       channel 1 61.7%. Neither was kept.
      - floorplan check (density by region); run records The 45% outline,
        Density at the 45% outline, Correlation at its causes, Cell area at
-       the 45% outline and Extraction, synthesis model and routing margin
+       the 45% outline, Extraction, synthesis model and routing margin and
+       Noise cures on the routed layout
    * - C4
      - minor
      - The plan sends the read-back of SL0 and SL1 to the CFAR in channel 2,

@@ -9,8 +9,8 @@ it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
 The figures come from the routed layout of the 45% outline at commit
-ff61d72 and its sign-off (``make signoff``, SIGNOFF PASS, run record
-Extraction, synthesis model and routing margin). The outline, the pin map
+ee2adb3 and its sign-off (``make signoff``, SIGNOFF PASS, run record
+Noise cures on the routed layout). The outline, the pin map
 and the RC and correlation tables are generated from that routed build by
 ``make doc-tables``. The other figures are taken by hand from the sign-off
 run and the flow's clock report of the same build.
@@ -259,7 +259,7 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 50 ns to every register, no hold
 
 Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 0.455 ns and hold by 0.082 ns. The registers behind its
+block met setup by 0.463 ns and hold by 0.082 ns. The registers behind its
 ports arrive within 0.32 ns of the mean clock arrival on ``clk`` and
 0.12 ns on ``pclk`` at the slow corner.
 

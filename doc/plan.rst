@@ -570,6 +570,15 @@ or cannot be read, fails the target. ``make correlation-bad`` runs the same
 check with every unit capacitance scaled by 1.5 and passes only when the
 delay check fails.
 
+What the ECO stage adds is seen by sign-off and by no stage that predicts
+slack, so it adds only what a limit asks for. The layout tool's repair also
+buffers nets into the SRAMs and reset nets that switching neighbours could
+flip. No limit asks for that, and sign-off has no crosstalk check, so the
+ECO stage turns it off. The stages before it keep it on estimated wires.
+On the routed layout of ff61d72 it had put 45 buffers on SRAM write nets,
+which cost those paths up to 0.44 ns after the last prediction (run record
+Noise cures on the routed layout).
+
 Hand-off views
 --------------
 

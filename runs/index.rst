@@ -351,6 +351,16 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 794,830
+   * - the same, the repair's noise cures turned off in the ECO stage
+       (ee2adb3, release 1.3)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.463 (sign-off)
+     - 0.000
+     - +0.082 (fast corner)
+     - 0 places
+     - 0
+     - 794,112
 
 Records
 -------
@@ -381,6 +391,9 @@ endpoints against sign-off, the clock trunks' resistance, two tries that
 were not kept, and the check on the clock-tree stage's own estimate),
 Cell area at the 45% outline (where the area of release 1.1 comes from,
 why the pocket follows the placer's target, and the settings tried for
-area), and Extraction, synthesis model and routing margin (the extraction
+area), Extraction, synthesis model and routing margin (the extraction
 engine that reads as sign-off, the synthesis wire model, the refits, the
-RGN3 corner, and the sign-off of release 1.2).
+RGN3 corner, and the sign-off of release 1.2), and Noise cures on the
+routed layout (the buffers that the ECO stage put on SRAM write nets, the
+endpoints that remain, two placement settings for density, and the
+sign-off of release 1.3).

@@ -9,30 +9,28 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/layout_45_r12.png)
+![routed layout](runs/layout_45_r13.png)
 
-The picture is the routed layout of release 1.2 on the specification's 45%
+The picture is the routed layout of release 1.3 on the specification's 45%
 outline, a core of 2,432 x 1,520 um and a die of 3,781,973 um2, and
-`runs/layout_45_r12_congestion.png` its routing congestion (runs/,
-Extraction, synthesis model and routing margin).
+`runs/layout_45_r13_congestion.png` its routing congestion (runs/, Noise
+cures on the routed layout).
 
 ## Targets and results
 
-Every figure below comes from commit ff61d72, built from an empty build
+Every figure below comes from commit ee2adb3, built from an empty build
 folder and checked with `make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`.
 Later commits change only documents, records, pictures, the generated
-tables of the integration notes, `signoff/pending` and the ECO stage's
-count of changed cells in its report (commit 6d92c27); the ECO stage run
-again with that change on the same routed database gave the same layout.
-The sign-off command ends in SIGNOFF PASS on that run (29 checks passed,
-the other five not applicable), and `runs/signoff.csv` holds its figures. Two own checks fail, the correlation (slack only) and
+tables of the integration notes and `signoff/pending`. The sign-off
+command ends in SIGNOFF PASS on that run (29 checks passed, the other five
+not applicable), and `runs/signoff.csv` holds its figures. Two own checks fail, the correlation (slack only) and
 the floorplan check's density item, and stand in `signoff/pending`, so the
 block is signed off by the command but not every target of the
 specification is met.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.455 ns | sign-off `slack` |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.463 ns | sign-off `slack` |
 | hold | at ff, 50 ps uncertainty | +0.082 ns | sign-off |
 | shift mode | 50 ns | +20.1 ns setup, +0.082 ns hold | sign-off |
 | line cycles (bench) | at most 64 | 32 | bench run `workload` |
@@ -54,14 +52,14 @@ specification is met.
 | clock slew at registers | 150 ps at typical | 97 ps | sign-off `clocks` |
 | power | | 143.1 mW | sign-off `power` |
 | delay correlation | within 5% of extracted | 500 of 500 paths, worst +4.7% against sign-off's parasitics | correlation (passes) |
-| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 458 of 500 endpoints after the tree, 443 after global route | correlation (fails) |
+| slack prediction | within 0.3 ns of sign-off | within 0.3 ns at 488 of 500 endpoints after the tree, 476 after global route | correlation (fails) |
 | global routing | no overflow before detailed routing (plan) | 0 gcell edges over | routing stage |
 | hand-off views | each matches the layout | abstract, Liberty at three corners, netlist, SPEF and SDC read-back pass | `make check-handoff` |
 
 ## What is closed and what is open
 
 The current RTL is laid out at the 45% outline and passes the sign-off
-command (SIGNOFF PASS); that layout is release 1.2. Two own checks fail and
+command (SIGNOFF PASS); that layout is release 1.3. Two own checks fail and
 stand in `signoff/pending` with their figures: the correlation's slack
 prediction after the clock tree and after global routing (its delay limit
 holds), and the floorplan check's density item (design review C3 and C4).
@@ -89,7 +87,9 @@ routing with no gcell edge over before detailed routing, with the middle
 row's edge strips and the south edge channel at RGN3's west end kept for
 wires, and detailed routing that takes the global router's room between
 tracks and routes clock nets first; setup repair that changes only
-failing paths after the tree, except where a miss is left there; the
+failing paths after the tree, except where a miss is left there; an ECO
+stage that adds only what a limit asks for, with the repair's noise cures
+turned off there, so that sign-off sees no buffer that no stage timed; the
 correlation's delay limit, against sign-off's own parasitics; setup, hold,
 slew, the reset crossings and every other
 check of the sign-off command at the 45% outline; the hand-off views with
@@ -98,33 +98,41 @@ tables generated from this layout.
 
 Open:
 
-- Correlation (`signoff/pending`). After the clock tree 42 of the 500
+- Correlation (`signoff/pending`). After the clock tree 12 of the 500
   worst endpoints are over 0.3 ns from sign-off, and after global routing
-  57 (11 and 10 on release 1.1); the mean offsets are -0.028 and
-  -0.040 ns (-0.077 and -0.097 before). The fit to sign-off's extraction
-  took most of the mean away but not the spread. Most ends over are the
-  SRAM write pins of the edge channels, up to 0.65 ns optimistic, whose
-  routed detours and ECO repeaters are not in the global routes; the
-  others are ping_close's merge registers and the sidelobe peak registers
-  on the pessimistic side. The clock trunks are priced with the signal
-  nets' fit on trial routes 1.37 times their routed length, so their
-  resistance reads 1.8 times sign-off's (runs/, Outliers after the clock
-  tree). A layout with the first refit's values (7183d09) read 16 and 2
-  ends over but was not signed off in full.
+  24 (42 and 57 on release 1.2, 11 and 10 on release 1.1); the mean
+  offsets are -0.063 and -0.076 ns. Release 1.2's SRAM write pins, whose
+  ECO buffers no stage had timed, are no longer over. The ends left are
+  ping_close's merge registers and the sidelobe peak registers behind long
+  paths of short nets, which the global-route estimate reads heavy (up to
+  0.39 ns pessimistic), and RGN1's address pins behind long repeater nets,
+  which it reads light (up to 0.41 ns optimistic). The estimate's error
+  falls with net size, from +23% of capacitance on the shortest nets to
+  -7% on those over 0.1 pF, which a unit value per layer cannot take out
+  (runs/, Noise cures on the routed layout). The clock trunks are priced
+  with the signal nets' fit, so their resistance reads about 1.8 times
+  sign-off's on the tree stage's trial routes (runs/, Outliers after the
+  clock tree).
 - Density (`signoff/pending`, design review C3 and C4). The north edge
   channel reaches 62.9%, the pocket 68.3% and channel 2 60.1% at global
   placement, over the plan's 60%. The placer raises its target to what the
   cells need and the pocket fills to it; every part is under 60% only at
   about 703,000 um2 of cells after global placement, against 726,634
-  (runs/, Cell area at the 45% outline).
+  (runs/, Cell area at the 45% outline). Global placement without its own
+  repairs passed the rule but left setup at -9.87 ns after placement
+  (runs/, Noise cures on the routed layout).
 - Routing margin. With every layer's capacity cut by 5%, the clock-tree
-  stage's database of release 1.2 routes 689 gcell edges over, 8 of them at
+  stage's database of releases 1.2 and 1.3 routes 689 gcell edges over, 8 of them at
   the RGN3 corner (60 before the corner was kept free), and the count
   elsewhere ranged from 158 to 689 over a 2 to 7% change of unit values.
   With the values of the second refit on release 1.1's netlist, the
   clock-tree stage ended with pins over a limit on three floorplans with
   that netlist and on the release set-up too. Only one placer seed was run
   for each layout.
+- Crosstalk is analysed neither by the flow nor by sign-off. The repair
+  cures nets into the SRAMs and reset nets against switching neighbours at
+  placement, in the tree stage and on global routes, but not on the
+  routed wires, where the ECO stage turns those cures off.
 - The routing stage's fallback for a gcell edge that stays over (spreading
   the cells round it and routing again) is not a cure: on one netlist it
   cleared the overflow by leading a repeater net 3.5 times round, and on
@@ -150,6 +158,23 @@ Open:
   the slews of `scan_en`'s and `test_mode`'s trees are repaired and
   counted with the cases lifted, by the flow's own procedures; a net of
   such a tree that a later stage lengthens is seen only by the ECO.
+
+## Release 1.3
+
+Release 1.3 is commit ee2adb3, the layout of release 1.2 with the repair's
+noise cures turned off in the ECO stage. Every stage up to the finishing
+stage gives the figures of release 1.2, and the ECO stage's repair changed
+6 cells where it had changed 160. It rests on the run `make signoff
+NUM_CORES=4 SIGNOFF_ARGS=--record` of that commit from an empty build
+folder, whose figures are in `runs/signoff.csv` and in the run record
+Noise cures on the routed layout, and on `make handoff check-handoff` of
+the same build, which that run includes. The sign-off command passed, and
+so did every own check that release 1.2 passed. The correlation's slack
+prediction and the density item, listed in `signoff/pending`, did not, so
+the block was not signed off in full and `signoff run --release` was not
+run. Against release 1.2 it has 30 fewer endpoints over the slack limit
+after the tree and 33 fewer after global routing, and 0.008 ns more setup
+margin.
 
 ## Release 1.2
 
