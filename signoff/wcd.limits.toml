@@ -30,9 +30,10 @@ modes = ["func"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.38]
 
+# scan shift, and stuck-at capture from the same tester clock
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.38]
 
