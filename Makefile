@@ -19,6 +19,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SDC_FUNC := constraints/wcd_func.sdc
 SDC_SHIFT := constraints/wcd_shift.sdc
+SDC_CAPTURE := constraints/wcd_capture.sdc
 SIGNOFF_CONFIG := signoff/wcd.toml
 
 # Sources from the design description
@@ -72,7 +73,7 @@ define layout_stage
 $(1)_RUN = $$(call layout_checked_run,flow/$(1).tcl,$$(LOGS)/$(2).record.json)
 $$(STAMPS)/$(1).sig: $$(STAMPS)/$(3).done FORCE
 	@$$(call signature,$$@,$$($(1)_RUN) $$(CONFIG_VALUES),$(4) flow/config.mk flow/common.tcl $$(wildcard tools/hooks/$(1).tcl) $$(LAYOUT_SESSION_HOOK) \
-	    $$(SDC_FUNC) $$(SDC_SHIFT) $$(KIT_VIEWS))
+	    $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_CAPTURE) $$(KIT_VIEWS))
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).sig
 	$$($(1)_RUN) 2>&1 | tee $$(LOGS)/$(2).log
 	touch $$@
@@ -112,12 +113,12 @@ final: $(STAMPS)/gds.done
 
 # Hand-off views of the final layout
 # GDS, abstract, netlist, and for each corner the SPEF and a Liberty model,
-# each corner in a session of its own, then both modes' constraints.
+# each corner in a session of its own, then every mode's constraints.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_PARTS = views slow typical fast sdc_func sdc_shift
+HANDOFF_PARTS = views slow typical fast sdc_func sdc_shift sdc_capture
 HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
     $(foreach corner,slow typical fast,$(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_$(corner).lib) \
-    $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
+    $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_capture.sdc
 handoff: $(STAMPS)/gds.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
@@ -134,7 +135,7 @@ handoff: $(STAMPS)/gds.done
 # Checks of the hand-off views
 # The abstract is held to the routed layout's pins and metal, each corner's
 # Liberty model to flat timing of the netlist with that corner's SPEF, and
-# the netlist, SPEF and both modes' SDC to a read-back with no warning.
+# the netlist, SPEF and every mode's SDC to a read-back with no warning.
 # Every check runs even when an earlier one failed.
 HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_CORNERS = slow typical fast
@@ -401,7 +402,7 @@ ci-floorplan-bad:
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode
 clock-report: $(STAMPS)/eco.done
-	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE); do \
 	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$(basename $$sdc .sdc).log; \
 	done
 

@@ -43,8 +43,8 @@ Hand-off views
      - ``wcd_slow.lib``, ``wcd_typical.lib``, ``wcd_fast.lib``
      - one corner each, written without the SDC's driving cell
    * - constraints
-     - ``wcd_func.sdc``, ``wcd_shift.sdc``
-     - both modes written flat, with the reference pin of each port budget
+     - ``wcd_func.sdc``, ``wcd_shift.sdc``, ``wcd_capture.sdc``
+     - every mode written flat, with the reference pin of each port budget
 
 Outline and pins
 ----------------
@@ -194,8 +194,8 @@ Either reset may assert and release at any time relative to either clock,
 but it must stay low for at least 160 ns, which is 4 ``pclk`` cycles and at
 least 12 ``clk`` cycles. That lets the other domain see it through its own
 synchronizer. The block times each reset port to every register within one
-``clk`` period (12.82 ns) in functional mode and within 50 ns in shift mode,
-with no hold check. What each reset does, and what an access right after
+``clk`` period (12.82 ns) in functional mode and within 50 ns in shift and
+capture modes, with no hold check. What each reset does, and what an access right after
 it sees, is in the interface specification (Resets).
 
 Port budgets
@@ -295,9 +295,36 @@ and ``test_mode`` at 0, because the functional constraints assume both as
 constants. ``make check-scan`` shifts a pattern through every chain of the
 final netlist.
 
-Note that only shift is timed in test. A capture cycle with ``test_mode``
-high and ``scan_en`` low falls in neither mode of the constraints, so its
-timing at any speed is unchecked.
+A pattern is applied in three steps, all from the same 20 MHz tester clock:
+
+#. Load. ``test_mode`` and ``scan_en`` are 1, and ``clk`` and ``pclk`` pulse
+   together for 2,092 cycles.
+#. Capture. With both clocks stopped, ``scan_en`` falls to 0 while
+   ``test_mode`` stays 1. One capture cycle of 50 ns follows, in which
+   ``clk`` rises at 0 ns and ``pclk`` at 25 ns, each high for half a
+   period. A pattern may leave either pulse out, but never moves them
+   closer together.
+#. Unload. With both clocks stopped, ``scan_en`` rises to 1, and the next
+   load shifts the captured values out.
+
+Inputs are applied and outputs strobed as in shift, counted from the pulse
+of the port's own domain. ``rst_n`` and ``presetn`` stay released through
+the capture cycle. The ATPG tool must model the two pulses in this order,
+so that a value that ``clk`` captures can be seen by ``pclk`` in the same
+cycle.
+
+The capture mode of the constraints (``wcd_capture.sdc``) times exactly this
+cycle, at both corners, and the flow repairs hold in it as in the other two
+modes. One pulse for both domains would be simpler for the tester, but the
+two clock trees are not balanced against each other. On release 1.3 the
+insertion delay at the slow corner is 4.36 ns on ``clk`` and 2.47 ns on
+``pclk``, so a common pulse would launch every ``pclk`` register about
+1.9 ns before the ``clk`` registers capture, and every path from the APB
+registers and the handshake into the core would need that much hold delay.
+With ``pclk`` half a period later, every path between the domains has 25 ns
+in both directions and is timed with no exception. The handshake crossings
+keep their synchronizer and qualified-data structure in capture, and the
+sign-off configuration lists them for that mode as well.
 
 What rests on estimates
 -----------------------

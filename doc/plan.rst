@@ -317,7 +317,13 @@ transfer after either reset.
 Scan and clock gating are built in. There are eight chains, seven on ``clk``
 and one on ``pclk``. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
 every clock gate is open through its test enable, and the reset
-synchronizers are bypassed. In ``func`` both are 0 by case analysis.
+synchronizers are bypassed. In ``func`` both are 0 by case analysis. In
+``capture`` ``test_mode`` stays 1 and ``scan_en`` is 0, so the functional
+paths are timed at the tester's 50 ns with the resets still bypassed and
+the clock gates following their enables. The tester pulses ``clk`` at the
+start of the capture cycle and ``pclk`` half a period later, which gives
+the paths between the domains 25 ns both ways (integration notes, Scan
+and test).
 
 Size and floorplan
 ------------------

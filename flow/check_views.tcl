@@ -1,4 +1,4 @@
-# Read-back of the hand-off netlist with one corner's SPEF and both modes' SDC
+# Read-back of the hand-off netlist with one corner's SPEF and every mode's SDC
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -14,7 +14,7 @@ set handoff_dir [env_or HANDOFF_DIR build/$design/handoff]
 set corner [env_or CHECK_CORNER slow]
 set netlist [env_or CHECK_NETLIST $handoff_dir/$design.v]
 set spef [env_or CHECK_SPEF $handoff_dir/${design}_$corner.spef]
-set sdc_files [env_or CHECK_SDC [list $handoff_dir/${design}_func.sdc $handoff_dir/${design}_shift.sdc]]
+set sdc_files [env_or CHECK_SDC [list $handoff_dir/${design}_func.sdc $handoff_dir/${design}_shift.sdc $handoff_dir/${design}_capture.sdc]]
 
 set failed 0
 proc result {ok name detail} {

@@ -203,3 +203,80 @@ proc clear_overflow_markers {} {
         odb::dbMarkerCategory_destroy $category
     }
 }
+
+# Views at both corners
+# Setup is judged at the slow corner and hold at both. The SRAMs have a
+# typical view only, which serves both corners. The timer reads a library
+# name only once, so the fast corner gets a renamed copy.
+proc read_corner_views {} {
+    read_lef $::kit_tech_lef
+    foreach lef [concat $::kit_cell_lefs $::kit_macro_lefs] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    read_liberty -corner slow $::kit_lib_slow
+    read_liberty -corner fast $::kit_lib_fast
+    set ::slow_libs [list $::kit_lib_slow]
+    set ::fast_libs [list $::kit_lib_fast]
+    file mkdir $::results_dir/lib
+    foreach lib $::kit_macro_libs {
+        read_liberty -corner slow $lib
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
+        set copy $::results_dir/lib/[file rootname [file tail $lib]]_fast.lib
+        set file [open $copy w]
+        puts -nonewline $file $text
+        close $file
+        read_liberty -corner fast $copy
+        lappend ::slow_libs $lib
+        lappend ::fast_libs $copy
+    }
+}
+
+# Modes
+# The functional mode is timed at both corners, in the corners' own scenes.
+# The test modes are loaded at both corners too, so that hold and slew
+# repair see them: shift times the chains' Q-to-SCD paths, and capture the
+# functional paths at the tester's clock, the reset bypass and the paths
+# between clk and pclk.
+set modes [dict create \
+    func [env_or SDC_FILE constraints/wcd_func.sdc] \
+    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc] \
+    capture [env_or CAPTURE_SDC_FILE constraints/wcd_capture.sdc]]
+set test_modes {shift capture}
+set all_scenes {slow fast}
+foreach mode $test_modes {
+    lappend all_scenes ${mode}_slow ${mode}_fast
+}
+# Hold is reported in every scene but the functional slow one
+set hold_scenes [lrange $all_scenes 1 end]
+
+proc define_modes {} {
+    set_mode func
+    foreach mode $::test_modes {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    read_modes $::modes
+}
+
+# One corner's parasitics, for every mode's scene at that corner
+proc read_corner_spef {corner spef} {
+    read_spef -corner $corner $spef
+    foreach mode $::test_modes {
+        read_spef -corner ${mode}_$corner $spef
+    }
+}
+
+# Worst setup and hold and total negative slack of every scene
+proc put_scene_slack {channel} {
+    foreach scene $::all_scenes {
+        foreach {key side} {setup -max hold -min} {
+            puts $channel [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
+        }
+        puts $channel [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+    }
+}

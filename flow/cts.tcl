@@ -2,48 +2,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Views at both corners
-# Setup is judged at the slow corner and hold at both. The SRAMs have a
-# typical view only, which serves both corners. The timer reads a library
-# name only once, so the fast corner gets a renamed copy.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
-    read_lef $lef
-}
-define_corners slow fast
-read_liberty -corner slow $kit_lib_slow
-read_liberty -corner fast $kit_lib_fast
-set slow_libs [list $kit_lib_slow]
-set fast_libs [list $kit_lib_fast]
-file mkdir $results_dir/lib
-foreach lib $kit_macro_libs {
-    read_liberty -corner slow $lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
-    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
-    set file [open $copy w]
-    puts -nonewline $file $text
-    close $file
-    read_liberty -corner fast $copy
-    lappend slow_libs $lib
-    lappend fast_libs $copy
-}
+read_corner_views
 read_db $results_dir/3_place.odb
 
-# Modes
-# Functional mode is timed at both corners. Shift mode is loaded at both for
-# hold, since it times the chains' Q-to-SCD paths and the crossings between
-# clk and pclk, whose clocks then come from one source.
-set sdc_file [env_or SDC_FILE constraints/wcd_func.sdc]
-set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
+define_modes
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 
@@ -92,9 +54,8 @@ report_cts -out_file $reports_dir/cts_tree.txt
 # Constraints against the tree
 # Port budgets count from the mean clock arrival at the registers, which the
 # SDC takes from the tree once it is built and its wires are estimated, so
-# both modes are read again.
+# every mode is read again.
 set ::clock_tree_built 1
-set modes [dict create func $sdc_file shift $shift_sdc_file]
 estimate_parasitics -placement
 read_modes $modes
 
@@ -214,16 +175,11 @@ save_stage 4_cts
 # slack than the stage read (up to 0.134 ns). The scenes share one set of
 # unit values, so the slow scene's file is kept alone.
 estimate_parasitics -global_routing -spef_file $results_dir/4_cts_estimate.spef
-foreach scene {fast shift_slow shift_fast} {
+foreach scene $hold_scenes {
     file delete $results_dir/4_cts_estimate_$scene.spef
 }
 set report [open $reports_dir/cts.txt w]
-foreach scene {slow fast shift_slow shift_fast} {
-    foreach {key side} {setup -max hold -min} {
-        puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
-    }
-    puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
-}
+put_scene_slack $report
 close $report
 puts [exec cat $reports_dir/cts.txt]
 foreach scene {slow fast} {
@@ -232,5 +188,5 @@ foreach scene {slow fast} {
 }
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/cts_setup_ends.txt
-report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/cts_hold_ends.txt
+report_checks -path_delay min -scenes $hold_scenes -group_path_count 5 -format end > $reports_dir/cts_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_limits.txt

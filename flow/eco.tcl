@@ -5,48 +5,13 @@ source [file join [file dirname [info script]] common.tcl]
 set input [env_or ECO_INPUT 6_final]
 set output [env_or ECO_OUTPUT 6_eco]
 
-# Views at both corners
-# The SRAMs have a typical view only, which serves both corners. The timer
-# reads a library name only once, so the fast corner gets a renamed copy.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
-    read_lef $lef
-}
-define_corners slow fast
-read_liberty -corner slow $kit_lib_slow
-read_liberty -corner fast $kit_lib_fast
-set slow_libs [list $kit_lib_slow]
-set fast_libs [list $kit_lib_fast]
-file mkdir $results_dir/lib
-foreach lib $kit_macro_libs {
-    read_liberty -corner slow $lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
-    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
-    set file [open $copy w]
-    puts -nonewline $file $text
-    close $file
-    read_liberty -corner fast $copy
-    lappend slow_libs $lib
-    lappend fast_libs $copy
-}
+read_corner_views
 read_db $results_dir/$input.odb
 set block [ord::get_db_block]
 
 # Modes
-# Functional mode is timed at both corners. Shift mode is loaded at both for
-# hold, since it times the chains' Q-to-SCD paths and the crossings between
-# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
-read_modes $modes
+define_modes
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -63,7 +28,7 @@ set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
 # that reads lower than sign-off's.
 set slew_share [env_or ECO_SLEW_SHARE 1.0]
 set slew_limit ""
-foreach line [split [read [set file [open [env_or SDC_FILE constraints/wcd_func.sdc]]]] "\n"] {
+foreach line [split [read [set file [open [dict get $modes func]]]] "\n"] {
     regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} $line -> slew_limit
 }
 close $file
@@ -74,7 +39,7 @@ if {$slew_limit eq ""} {
 # The SDCs are read again once the wires are extracted, and the limit with them.
 proc read_eco_modes {} {
     read_modes $::modes
-    foreach mode {func shift} {
+    foreach mode [dict keys $::modes] {
         set_mode $mode
         set_max_transition [expr {$::slew_share * $::slew_limit}] [current_design]
     }
@@ -85,12 +50,7 @@ puts [format "eco: slew limit %.3f ns, %.0f%% of the SDC's" [expr {$slew_share *
 
 proc report_slack {name} {
     set report [open $::reports_dir/$name.txt w]
-    foreach scene {slow fast shift_slow shift_fast} {
-        foreach {key side} {setup -max hold -min} {
-            puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
-        }
-        puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
-    }
+    put_scene_slack $report
     close $report
     puts [exec cat $::reports_dir/$name.txt]
 }
@@ -108,8 +68,7 @@ foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
         write_spef $spef
     }
-    read_spef -corner $corner $spef
-    read_spef -corner shift_$corner $spef
+    read_corner_spef $corner $spef
 }
 read_eco_modes
 report_slack ${output}_before
@@ -178,8 +137,7 @@ if {[info commands ::eco_repair] ne ""} {
         write_spef $results_dir/${output}_$corner.spef
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $results_dir/${output}_$corner.spef
-        read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
+        read_corner_spef $corner $results_dir/${output}_$corner.spef
     }
     read_eco_modes
     drt::check_drc -output_file $reports_dir/${output}_drc.rpt
@@ -278,15 +236,14 @@ for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
         write_spef $results_dir/${output}_$corner.spef
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $results_dir/${output}_$corner.spef
-        read_spef -corner shift_$corner $results_dir/${output}_$corner.spef
+        read_corner_spef $corner $results_dir/${output}_$corner.spef
     }
     read_eco_modes
     set changed_total [expr {$changed_total + [dict size $changed_instances]}]
     set touched_total [expr {$touched_total + $touched}]
     set limits [limit_violations_lifted $modes]
     set setup [sta::worst_slack -max -scene slow]
-    set hold [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {sta::worst_slack -min -scene $scene}]]
+    set hold [tcl::mathfunc::min {*}[lmap scene $all_scenes {sta::worst_slack -min -scene $scene}]]
     puts [format "eco round %d: %d limit violations, setup %.3f ns, hold %.3f ns" $eco_round $limits $setup $hold]
     if {($limits == 0 && $setup >= 0 && $hold >= 0) || [dict size $changed_instances] == 0} {
         break

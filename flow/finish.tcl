@@ -2,48 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Views at both corners
-# The SRAMs have a typical view only, which serves both corners. The timer
-# reads a library name only once, so the fast corner gets a renamed copy.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
-    read_lef $lef
-}
-define_corners slow fast
-read_liberty -corner slow $kit_lib_slow
-read_liberty -corner fast $kit_lib_fast
-set slow_libs [list $kit_lib_slow]
-set fast_libs [list $kit_lib_fast]
-file mkdir $results_dir/lib
-foreach lib $kit_macro_libs {
-    read_liberty -corner slow $lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
-    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
-    set file [open $copy w]
-    puts -nonewline $file $text
-    close $file
-    read_liberty -corner fast $copy
-    lappend slow_libs $lib
-    lappend fast_libs $copy
-}
+read_corner_views
 read_db $results_dir/5_route.odb
 set block [ord::get_db_block]
 
 # Modes
-# Functional mode is timed at both corners. Shift mode is loaded at both for
-# hold, since it times the chains' Q-to-SCD paths and the crossings between
-# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
-read_modes $modes
+define_modes
 set_dont_use $kit_dont_use
 
 # Fill
@@ -91,18 +56,12 @@ foreach {corner rules} {slow max fast min} {
     write_spef $results_dir/6_final_$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/6_final_$corner.spef
-    read_spef -corner shift_$corner $results_dir/6_final_$corner.spef
+    read_corner_spef $corner $results_dir/6_final_$corner.spef
 }
 read_modes $modes
 
 set report [open $reports_dir/final.txt w]
-foreach scene {slow fast shift_slow shift_fast} {
-    foreach {key side} {setup -max hold -min} {
-        puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
-    }
-    puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
-}
+put_scene_slack $report
 puts $report "drc_violations $drc_count"
 puts $report "antenna_violations $antennas"
 # Limits are counted with the cases off too, as sign-off reads them
@@ -112,7 +71,7 @@ close $report
 puts [exec cat $reports_dir/final.txt]
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/final_setup_ends.txt
-report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
+report_checks -path_delay min -scenes $hold_scenes -group_path_count 5 -format end > $reports_dir/final_hold_ends.txt
 with_cases_lifted $modes {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_limits.txt
 }

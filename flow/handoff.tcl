@@ -61,7 +61,7 @@ set corners [dict create \
     typical [list $kit_lib_typical nom] \
     fast [list $kit_lib_fast min]]
 if {![dict exists $corners $corner]} {
-    puts "ERROR: no hand-off part $part, expected views, sdc_func, sdc_shift or one of [dict keys $corners]"
+    puts "ERROR: no hand-off part $part, expected views, sdc_func, sdc_shift, sdc_capture or one of [dict keys $corners]"
     exit 1
 }
 lassign [dict get $corners $corner] cell_lib rules

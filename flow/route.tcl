@@ -2,48 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Views at both corners
-# The SRAMs have a typical view only, which serves both corners. The timer
-# reads a library name only once, so the fast corner gets a renamed copy.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
-    read_lef $lef
-}
-define_corners slow fast
-read_liberty -corner slow $kit_lib_slow
-read_liberty -corner fast $kit_lib_fast
-set slow_libs [list $kit_lib_slow]
-set fast_libs [list $kit_lib_fast]
-file mkdir $results_dir/lib
-foreach lib $kit_macro_libs {
-    read_liberty -corner slow $lib
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text {library (\1_fast)} text
-    set copy $results_dir/lib/[file rootname [file tail $lib]]_fast.lib
-    set file [open $copy w]
-    puts -nonewline $file $text
-    close $file
-    read_liberty -corner fast $copy
-    lappend slow_libs $lib
-    lappend fast_libs $copy
-}
+read_corner_views
 read_db $results_dir/4_cts.odb
 set block [ord::get_db_block]
 
 # Modes
-# Functional mode is timed at both corners. Shift mode is loaded at both for
-# hold, since it times the chains' Q-to-SCD paths and the crossings between
-# clk and pclk, whose clocks then come from one source.
 set ::clock_tree_built 1
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set modes [dict create func [env_or SDC_FILE constraints/wcd_func.sdc] \
-    shift [env_or SHIFT_SDC_FILE constraints/wcd_shift.sdc]]
-read_modes $modes
+define_modes
 source $kit_layer_rc
 set_dont_use $kit_dont_use
 
@@ -56,12 +21,7 @@ set hold_margin [env_or GRT_HOLD_MARGIN 0.05]
 
 proc report_slack {name} {
     set report [open $::reports_dir/$name.txt w]
-    foreach scene {slow fast shift_slow shift_fast} {
-        foreach {key side} {setup -max hold -min} {
-            puts $report [format "%s_%s_ns %.3f" $key $scene [sta::worst_slack $side -scene $scene]]
-        }
-        puts $report [format "tns_%s_ns %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
-    }
+    put_scene_slack $report
     close $report
     puts [exec cat $::reports_dir/$name.txt]
 }
@@ -188,9 +148,9 @@ estimate_parasitics -global_routing
 proc worst_of {side scenes} {
     return [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack $side -scene $scene}]]
 }
-if {[worst_of -max {slow}] < 0 || [worst_of -min {slow fast shift_slow shift_fast}] < 0} {
+if {[worst_of -max {slow}] < 0 || [worst_of -min $all_scenes] < 0} {
     puts [format "global route: setup %.3f ns and hold %.3f ns on the final routes, repairing again" \
-        [worst_of -max {slow}] [worst_of -min {slow fast shift_slow shift_fast}]]
+        [worst_of -max {slow}] [worst_of -min $all_scenes]]
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 {*}$setup_repair_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
@@ -217,7 +177,7 @@ report_slack grt
 set setup_floor [env_or ROUTE_SETUP_FLOOR -0.25]
 set hold_floor [env_or ROUTE_HOLD_FLOOR -0.05]
 set setup_worst [sta::worst_slack -max -scene slow]
-set hold_worst [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
+set hold_worst [tcl::mathfunc::min {*}[lmap scene $all_scenes {
     sta::worst_slack -min -scene $scene
 }]]
 if {$setup_worst < $setup_floor || $hold_worst < $hold_floor} {
@@ -238,7 +198,7 @@ check_placement -verbose
 
 save_stage 5_1_grt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/grt_setup_ends.txt
-report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
+report_checks -path_delay min -scenes $hold_scenes -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_limits.txt
 
 # Decap

@@ -14,6 +14,10 @@ sdc = ["constraints/wcd_func.sdc"]
 name = "shift"
 sdc = ["constraints/wcd_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/wcd_capture.sdc"]
+
 # run-time views with antenna gate area on every input
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -33,10 +37,10 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# tester strobes while shifting
+# tester strobes while shifting and capturing
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -57,20 +61,21 @@ reason = "asynchronous assertion, release through the two-stage reset synchroniz
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_n", "presetn"]
-reason = "test_mode bypasses both reset synchronizers while shifting, so the tester drives every asynchronous reset pin directly, and only with the clocks stopped"
+reason = "test_mode bypasses both reset synchronizers in shift and capture, so the tester drives every asynchronous reset pin directly, and only with the clocks stopped"
 
-# configuration and status handshakes between pclk and clk
+# configuration and status handshakes between pclk and clk, also in capture,
+# where the two domains pulse half a tester period apart
 [[crossing]]
 scheme = "synchroniser"
-modes = ["func"]
+modes = ["func", "capture"]
 from = ["u_cdc.cfg_req", "u_cdc.cfg_ack", "u_cdc.status_req", "u_cdc.status_ack"]
 reason = "request and acknowledge toggles, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-modes = ["func"]
+modes = ["func", "capture"]
 from = ["u_cdc.cfg_held", "u_cdc.status_held"]
 reason = "held words, loaded by the receiving side only after its synchronized request and kept stable until the acknowledge returns"
 
