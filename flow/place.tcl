@@ -1,6 +1,7 @@
 # Placement: global placement, repair, detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] place_regions.tcl]
 
 load_stage 2_floorplan
 set block [ord::get_db_block]
@@ -56,35 +57,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/pla
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports_dir/place_path.txt
 
 # Density by region
-# Cell area over the row area in each part of the floorplan, named after the
-# macros around it. Parts are built from the macro outlines, so they follow
-# any change to the floorplan.
-proc box_of {wrapper} {
-    set box [[wrapper_macro $wrapper] getBBox]
-    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-set core [$block getCoreArea]
-lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx1 cy1 cx2 cy2
-set north_bottom [lindex [box_of u_rgn0] 1]
-set north_top [lindex [box_of u_rgn0] 3]
-set middle_bottom [lindex [box_of u_sl0] 1]
-set middle_top [lindex [box_of u_sl0] 3]
-set south_top [lindex [box_of u_rgn2] 3]
-set regions [list \
-    "north edge channel" [list $cx1 $north_top $cx2 $cy2] \
-    "channel 1" [list $cx1 $middle_top $cx2 $north_bottom] \
-    "pocket" [list [lindex [box_of u_sl1] 2] $middle_bottom [lindex [box_of u_lbl_run] 0] $middle_top] \
-    "channel 2" [list $cx1 $south_top $cx2 $middle_bottom] \
-    "south edge channel" [list $cx1 $cy1 $cx2 [lindex [box_of u_rgn2] 1]] \
-    "gap RGN0-LBL_EQ" [list [lindex [box_of u_rgn0] 2] $north_bottom [lindex [box_of u_lbl_eq] 0] $north_top] \
-    "gap LBL_EQ-RGN1" [list [lindex [box_of u_lbl_eq] 2] $north_bottom [lindex [box_of u_rgn1] 0] $north_top] \
-    "gap SL0-SL1" [list [lindex [box_of u_sl0] 2] $middle_bottom [lindex [box_of u_sl1] 0] $middle_top] \
-    "gap RGN2-RGN3" [list [lindex [box_of u_rgn2] 2] [lindex [box_of u_rgn2] 1] [lindex [box_of u_rgn3] 0] $south_top] \
-    "gap RGN3-ASSOC" [list [lindex [box_of u_rgn3] 2] [lindex [box_of u_rgn3] 1] [lindex [box_of u_assoc] 0] $south_top] \
-    "west strips" [list $cx1 $cy1 [lindex [box_of u_sl0] 0] $cy2] \
-    "east strips" [list [lindex [box_of u_lbl_run] 2] $cy1 $cx2 $cy2] \
-]
+# Cell area over the row area in each part of the floorplan.
+set regions [floorplan_regions]
 
 proc overlap {a b} {
     lassign $a ax1 ay1 ax2 ay2
