@@ -203,3 +203,117 @@ proc clear_overflow_markers {} {
         odb::dbMarkerCategory_destroy $category
     }
 }
+
+# Driver of a net, and the clock port of a flop
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock port of a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set upstream NULL
+        foreach pin {CLK A} {
+            set upstream [[$driver getInst] findITerm $pin]
+            if {$upstream ne "NULL"} {
+                break
+            }
+        }
+        if {$upstream eq "NULL"} {
+            return ""
+        }
+        set net [$upstream getNet]
+    }
+    return ""
+}
+
+# Spare cells
+# Groups of spares, each with its own tie cell, are placed with the logic for
+# metal-only changes. Every stage ends with each group whole: its cells and
+# masters, every input on the group's tie net or, for a flop's CLK, on a
+# clock tree, no output driving anything, and every cell kept from
+# optimization (the flops from the clock-tree stage on).
+set spare_cells {dfrtp_1 2 inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 a22oi_1 1 o21ai_1 1 mux2_1 1 conb_1 1}
+
+proc check_spares {stage {flops_kept 1}} {
+    set block [ord::get_db_block]
+    set groups [env_or SPARE_GROUPS 35]
+    set problems {}
+    set expected 0
+    for {set group 1} {$group <= $groups} {incr group} {
+        set prefix [format spare_g%02d $group]
+        set tie_net [$block findNet ${prefix}_tie]
+        if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
+            lappend problems "$prefix has no kept tie net"
+            continue
+        }
+        foreach {cell count} $::spare_cells {
+            for {set k 0} {$k < $count} {incr k} {
+                incr expected
+                set name ${prefix}_[regsub {_\d+$} $cell {}]_$k
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    lappend problems "$name is missing"
+                    continue
+                }
+                if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$cell"} {
+                    lappend problems "$name is a [[$inst getMaster] getName]"
+                }
+                set flop [string match dfrtp* $cell]
+                if {(!$flop || $flops_kept) && ![$inst isDoNotTouch]} {
+                    lappend problems "$name is not kept from optimization"
+                }
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                        continue
+                    } elseif {$cell eq "conb_1" && $pin eq "LO"} {
+                        if {$net ne $tie_net} {
+                            lappend problems "$name/LO does not drive ${prefix}_tie"
+                        }
+                    } elseif {[$iterm isOutputSignal]} {
+                        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                            lappend problems "$name/$pin drives [$net getName]"
+                        }
+                    } elseif {$flop && $pin eq "CLK"} {
+                        if {[clock_port $inst] ni {clk pclk}} {
+                            lappend problems "$name/CLK is on no clock"
+                        }
+                    } elseif {$net ne $tie_net} {
+                        lappend problems "$name/$pin is not on ${prefix}_tie"
+                    }
+                }
+            }
+        }
+    }
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr found
+        }
+    }
+    if {$found != $expected} {
+        lappend problems "$found spare cells where $groups groups hold $expected"
+    }
+    if {[llength $problems] > 0} {
+        puts "ERROR: spare cells changed by $stage: [join [lrange $problems 0 9] {; }]"
+        exit 1
+    }
+    puts "spares: $found cells in $groups groups whole after $stage"
+}

@@ -23,6 +23,9 @@ EDGE_CHANNEL = 40
 # No region may pass 60% before taps, the clock tree and repair are added.
 PLACE_DENSITY = 0.55
 ROUTE_TRIAL = 1
+# Spare cells for metal-only changes: groups of 13 cells, 455 in all, about
+# 1% of the logic cells (plan, Spare cells).
+SPARE_GROUPS = 35
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.

@@ -102,6 +102,18 @@ read_modes $modes
 repair_clock_nets
 detailed_placement
 
+# Spare flops
+# The tree now reaches the spare flops, so they are kept from optimization
+# like the rest of their groups.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "cts: $kept spare flops kept"
+
 # Port buffers
 # Sign-off wants a buffer between every port and the logic, and setup repair
 # took the one of apb_penable out on the 42% outline. A buffer that is the
@@ -205,6 +217,7 @@ clear_overflow_markers
 global_route -end_incremental
 check_placement -verbose
 
+check_spares "the clock-tree stage"
 save_stage 4_cts
 
 # Reports

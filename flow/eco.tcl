@@ -296,6 +296,7 @@ filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
 
+check_spares "the ECO"
 save_stage $output
 
 # Reports

@@ -71,6 +71,7 @@ if {$drc_count != 0} {
 # Layout out
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
+check_spares "the finishing stage"
 save_stage 6_final
 write_verilog -remove_cells [concat $kit_fill_cells $kit_decap_cells [list $kit_tap_cell]] \
     $results_dir/6_final.v

@@ -21,6 +21,11 @@ global_placement -timing_driven -density $place_density
 # between neighbours. The repair below then buffers scan_en and the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Spare cells
+# Added after the stitch, so that no spare flop joins a chain, and before the
+# layout below is written, so that the density rule counts them.
+source [file join [file dirname [info script]] place_spares.tcl]
+
 # Layout before repair, for the density rule of the floorplan check
 write_def $results_dir/3_place_global.def
 
@@ -42,6 +47,7 @@ repair_design -case_ports -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
+check_spares placement 0
 save_stage 3_place
 
 # Reports
@@ -100,6 +106,74 @@ foreach {name region} $regions {
 }
 close $report
 puts [exec cat $reports_dir/place_density.txt]
+
+# Spare cells by master and by region
+# A group counts in the part that holds the centre of its cells.
+set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+set by_master [dict create]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $scale}]
+    if {![dict exists $by_master $master]} {
+        dict set by_master $master {0 0.0}
+    }
+    lassign [dict get $by_master $master] count sum
+    dict set by_master $master [list [incr count] [expr {$sum + $area}]]
+    dict lappend groups $group [list $inst $area]
+}
+set by_region [dict create]
+dict for {group members} $groups {
+    set x 0.0
+    set y 0.0
+    set area 0.0
+    set clocks {}
+    foreach member $members {
+        lassign $member inst cell_area
+        set box [$inst getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        set area [expr {$area + $cell_area}]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend clocks [clock_port $inst]
+        }
+    }
+    set count [llength $members]
+    set region [region_of $regions [expr {$x / $count}] [expr {$y / $count}]]
+    if {![dict exists $by_region $region]} {
+        dict set by_region $region {0 0 0.0 {}}
+    }
+    lassign [dict get $by_region $region] region_groups cells sum region_clocks
+    dict set by_region $region [list [incr region_groups] [expr {$cells + $count}] [expr {$sum + $area}] \
+        [lsort -unique [concat $region_clocks $clocks]]]
+}
+set report [open $reports_dir/spares.txt w]
+puts $report [format "%-28s %6s %10s" master cells um2]
+set total_cells 0
+set total_area 0.0
+foreach master [lsort [dict keys $by_master]] {
+    lassign [dict get $by_master $master] count area
+    puts $report [format "%-28s %6d %10.1f" $master $count $area]
+    incr total_cells $count
+    set total_area [expr {$total_area + $area}]
+}
+puts $report [format "%-28s %6d %10.1f" total $total_cells $total_area]
+puts $report ""
+puts $report [format "%-20s %6s %6s %10s  %s" region groups cells um2 clocks]
+foreach {name box} $regions {
+    if {[dict exists $by_region $name]} {
+        lassign [dict get $by_region $name] region_groups cells area clocks
+        puts $report [format "%-20s %6d %6d %10.1f  %s" $name $region_groups $cells $area [join $clocks ,]]
+    }
+}
+puts $report ""
+puts $report [format "%d spare cells, %.2f%% of the %d logic cells at global placement" \
+    $total_cells [expr {100.0 * $total_cells / $logic_cells}] $logic_cells]
+close $report
+puts [exec cat $reports_dir/spares.txt]
 
 # Global route trial
 # Only for the congestion figures; the saved database stays unrouted.

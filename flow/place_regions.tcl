@@ -29,3 +29,22 @@ proc floorplan_regions {} {
         "east strips" [list [lindex $outline(u_lbl_run) 2] $cy1 $cx2 $cy2] \
     ]
 }
+
+# First part of the list that holds a point, so a point in a channel counts
+# there and not in a strip
+proc region_of {regions x y} {
+    foreach {name box} $regions {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Standard cells that carry logic: no macro, tap, end cap, fill or decap
+proc is_logic_cell {inst} {
+    set type [[$inst getMaster] getType]
+    return [expr {$type ni {BLOCK CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
+        && ![regexp {__(decap|fill)_} [[$inst getMaster] getName]]}]
+}

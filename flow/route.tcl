@@ -236,6 +236,7 @@ if {$setup_worst < $setup_floor || $hold_worst < $hold_floor} {
 repair_antennas $kit_diode_cell -iterations 5 -ratio_margin 30 -jumper_only
 check_placement -verbose
 
+check_spares "global routing"
 save_stage 5_1_grt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports_dir/grt_setup_ends.txt
 report_checks -path_delay min -scenes {fast shift_slow shift_fast} -group_path_count 5 -format end > $reports_dir/grt_hold_ends.txt
@@ -299,6 +300,7 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
 
+check_spares "detailed routing"
 save_stage 5_route
 
 # Reports

@@ -10,43 +10,6 @@ set chain_clocks {clk clk clk clk clk clk clk pclk}
 # last Q, and in functional mode that would put a first stage on a port.
 set synchronizer_pattern {(^|[./\\])u_[A-Za-z0-9_]*(sync|reset)[./].*stage[12]}
 
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# Clock port of a flop, through buffers, inverters and clock gates
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set upstream NULL
-        foreach pin {CLK A} {
-            set upstream [[$driver getInst] findITerm $pin]
-            if {$upstream ne "NULL"} {
-                break
-            }
-        }
-        if {$upstream eq "NULL"} {
-            return ""
-        }
-        set net [$upstream getNet]
-    }
-    return ""
-}
-
 # Position along a Hilbert curve over a square grid of 2^order cells a side.
 # Consecutive flops on the curve are near each other, so a chain cut from it
 # stays local and its wire stays short.
