@@ -268,6 +268,7 @@ check-floorplan: $(STAMPS)/place.done
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
+    ci-floorplan-spares-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
@@ -397,6 +398,14 @@ ci-floorplan-bad:
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits | tee build/checks/floorplan_bad.txt
 	grep -q '^FAIL  gaps between macros' build/checks/floorplan_bad.txt \
 	    || { echo "the narrowed gap between SL0 and SL1 was not seen"; exit 1; }
+
+# The same check with one spare input left open and one spare flop removed
+ci-floorplan-spares-bad:
+	@$(PLACED)
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/loose_spare.edits | tee build/checks/floorplan_spares_bad.txt
+	grep -q '^FAIL  spare cells .*spare_g05_nand2_0/B is not tied.*spare_g12 lacks' build/checks/floorplan_spares_bad.txt \
+	    || { echo "the open spare input or the missing spare flop was not seen"; exit 1; }
 
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode

@@ -47,6 +47,8 @@ PIN_EDGES = [
 ]
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
+SPARE = re.compile(r"^spare_g(\d+)_")
+PHYSICAL = ("BLOCK", "CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
 
@@ -322,6 +324,14 @@ def apply_edits(path, design, macros, masters):
             else:
                 y = die[1] if words[2] == "south" else die[3] - (y2 - y1)
                 ports[0] = (layer, position, y, position + (x2 - x1), y + (y2 - y1))
+        elif words[0] == "untie":
+            for net, connections in design["nets"].items():
+                if (words[1], words[2]) in connections:
+                    connections.remove((words[1], words[2]))
+        elif words[0] == "drop":
+            del design["components"][words[1]]
+            for connections in design["nets"].values():
+                connections[:] = [c for c in connections if c[0] != words[1]]
         else:
             raise RuntimeError(f"{path}: unknown edit '{words[0]}'")
 
@@ -654,10 +664,12 @@ def check_routing_layers(results, design, flow_dir):
 
 
 def check_scan(results, design, masters):
-    flops = [n for n, c in design["components"].items() if FLOP.match(c["master"])]
+    flops = [n for n, c in design["components"].items() if FLOP.match(c["master"]) and not SPARE.match(n)]
     scan = [n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])]
+    spares = sum(1 for n, c in design["components"].items() if FLOP.match(c["master"]) and SPARE.match(n))
     results.item("scan flops", not flops and bool(scan),
-                 f"{len(scan)} scan flops, {len(flops)} flops without scan" + (f" (first {flops[0]})" if flops else ""))
+                 f"{len(scan)} scan flops, {len(flops)} flops without scan" + (f" (first {flops[0]})" if flops else "")
+                 + f"; {spares} spare flops, which the spare item checks")
 
     drivers = {}
     loads = collections.defaultdict(list)
@@ -811,6 +823,132 @@ def check_chains(results, scan, graph):
                  "; ".join(problems) or f"8 chains of {', '.join(str(n) for n in lengths)} flops")
 
 
+def flow_settings(flow_dir):
+    """Spare groups from the flow settings and the cells of a group from the
+    layout scripts."""
+    config = open(os.path.join(flow_dir, "config.mk")).read()
+    match = re.search(r"^SPARE_GROUPS\s*=\s*(\d+)", config, re.M)
+    if not match:
+        raise RuntimeError(f"{flow_dir}/config.mk sets no SPARE_GROUPS")
+    groups = int(match.group(1))
+    common = open(os.path.join(flow_dir, "common.tcl")).read()
+    match = re.search(r"^set spare_cells \{([^}]*)\}", common, re.M)
+    if not match:
+        raise RuntimeError(f"{flow_dir}/common.tcl sets no spare_cells")
+    words = match.group(1).split()
+    cells = collections.Counter({"sky130_fd_sc_hd__" + cell: int(count) for cell, count in zip(words[::2], words[1::2])})
+    return groups, cells
+
+
+def region_of(regions, x, y):
+    for name, box in regions.items():
+        if box[0] <= x < box[2] and box[1] <= y < box[3]:
+            return name
+    return None
+
+
+def planned_groups(design, masters, regions, groups):
+    """Groups of each region: one where logic lies, the rest in proportion to
+    the logic area at global placement, as the placement stage shares them."""
+    units = design["units"]
+    area = collections.Counter()
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if (component["place"] is None or SPARE.match(name) or master["class"].startswith(PHYSICAL)
+                or re.search(r"__(decap|fill)_", component["master"])):
+            continue
+        box = component_box(component, masters, units)
+        region = region_of(regions, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        if region:
+            area[region] += (box[2] - box[0]) * (box[3] - box[1])
+    plan = {name: 1 for name in regions if area[name] > 0}
+    for _ in range(groups - len(plan)):
+        best = max(plan, key=lambda name: area[name] / (plan[name] + 0.5))
+        plan[best] += 1
+    return plan
+
+
+def check_spares(results, design, global_placed, masters, boxes, flow_dir):
+    units = design["units"]
+    try:
+        groups, cells = flow_settings(flow_dir)
+    except (OSError, RuntimeError) as error:
+        results.item("spare cells", False, str(error))
+        return
+    regions = floorplan_regions(design["core"], boxes)
+    plan = planned_groups(global_placed, masters, regions, groups)
+
+    members = collections.defaultdict(list)
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            members[int(match.group(1))].append(name)
+    pin_nets = {}
+    loads = collections.Counter()
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_nets[(component, pin)] = net
+        loads[net] = len(connections)
+    graph_drivers = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    graph_drivers[net] = (component, pin)
+            elif masters[design["components"][component]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                graph_drivers[net] = (component, pin)
+    graph = {"drivers": graph_drivers, "pin_nets": pin_nets, "design": design}
+
+    problems = []
+    found = collections.Counter()
+    for group in range(1, groups + 1):
+        names = members.pop(group, [])
+        prefix = f"spare_g{group:02d}"
+        mix = collections.Counter(design["components"][name]["master"] for name in names)
+        if mix != cells:
+            missing = sorted((cells - mix).elements())
+            extra = sorted((mix - cells).elements())
+            problems.append(f"{prefix} lacks {', '.join(missing) or 'nothing'}, has extra {', '.join(extra) or 'nothing'}")
+        tie = pin_nets.get((f"{prefix}_conb_0", "LO"))
+        if tie is None:
+            problems.append(f"{prefix} has no tie net")
+        centres = []
+        for name in names:
+            component = design["components"][name]
+            master = masters[component["master"]]
+            box = component_box(component, masters, units)
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            for pin, lef in master["pins"].items():
+                if lef["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_nets.get((name, pin))
+                if lef["direction"] == "OUTPUT":
+                    if net is not None and net != tie and loads[net] > 1:
+                        problems.append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK":
+                    if trace_to_port(net, graph) not in ("clk", "pclk"):
+                        problems.append(f"{name}/CLK is on no clock root")
+                elif net is None or net != tie:
+                    problems.append(f"{name}/{pin} is not tied by {prefix}_conb_0")
+            if SCAN_FLOP.match(component["master"]):
+                problems.append(f"{name} is a scan flop")
+        if centres:
+            x = sum(c[0] for c in centres) / len(centres)
+            y = sum(c[1] for c in centres) / len(centres)
+            found[region_of(regions, x, y)] += 1
+    for group, names in members.items():
+        problems.append(f"{len(names)} spare cells of group {group}, beyond the {groups} planned")
+
+    for region, count in plan.items():
+        if found[region] != count:
+            problems.append(f"{region} holds {found[region]} groups, planned {count}")
+    per_region = ", ".join(f"{region} {count}" for region, count in plan.items())
+    results.item("spare cells", not problems,
+                 "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else "")
+                 if problems else f"{groups} groups of {sum(cells.values())} as planned ({per_region}), "
+                 "every input tied, no output used")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", default="build/wcd/2_floorplan.def")
@@ -886,6 +1024,7 @@ def main():
     check_pins(results, design, boxes)
     check_routing_layers(results, design, args.flow)
     check_scan(results, design, masters)
+    check_spares(results, design, global_placed, masters, boxes, args.flow)
 
     print(f"{'FAIL' if results.failed else 'PASS'}  floorplan check, {results.failed} items failed")
     return 1 if results.failed else 0

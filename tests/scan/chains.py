@@ -15,6 +15,8 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", re.MULTILINE)
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df\w*$")
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w*$")
+SPARE = re.compile(r"^spare_g\d+_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)\w*$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
@@ -61,6 +63,21 @@ class Netlist:
 
     def scan_flops(self):
         return {name for name, master in self.cells.items() if SCAN_FLOP.match(master)}
+
+    def spare_flops(self):
+        """Flops without scan, which must all be spares whose Q drives nothing."""
+        flops = sorted(name for name, master in self.cells.items() if PLAIN_FLOP.match(master))
+        others = [name for name in flops if not SPARE.match(name)]
+        if others:
+            raise ChainError(f"{len(others)} flops without scan that are no spares, such as {others[0]}")
+        read = set()
+        for name, pins in self.pins.items():
+            read.update(self.resolve(net) for pin, net in pins.items() if pin not in OUTPUT_PINS)
+        read.update(self.resolve(net) for net in self.alias)
+        used = [name for name in flops if "Q" in self.pins[name] and self.resolve(self.pins[name]["Q"]) in read]
+        if used:
+            raise ChainError(f"the Q of spare flop {used[0]} drives a net")
+        return flops
 
     def trace(self, number):
         """Flops of chain `number` from scan_in to scan_out, and its inversion."""
@@ -170,6 +187,7 @@ def main():
     try:
         netlist = Netlist(args.netlist.read_text())
         chains = trace_all(netlist)
+        spares = netlist.spare_flops()
         simulated = args.netlist.resolve()
         if args.fault:
             text, change = break_netlist(netlist, chains, args.fault)
@@ -178,6 +196,7 @@ def main():
             print(f"fault: {change}, in {simulated}")
             chains = trace_all(Netlist(text))
 
+        print(f"{len(spares)} spare flops, on no chain and driving nothing")
         print(f"{'chain':<6} {'flops':>6} {'inverted':>9}  first / last")
         for number, (flops, inverted) in enumerate(chains):
             print(f"{number:<6} {len(flops):>6} {str(inverted).lower():>9}  {flops[0]} / {flops[-1]}")
