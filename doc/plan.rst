@@ -421,6 +421,143 @@ Every macro top edge lies 0.8 to 1.5 um above a multiple of 6.9 um, which
 routed cleanly in earlier sky130 blocks. The block is flat, so no timing
 across a hierarchy is needed.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a later functional change can be
+made in the metal layers alone. They come in groups of 13 cells, each with
+its own tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Typical use
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 2
+     - a status or counter bit, with reset
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - inversion, or a repeater on a long new wire
+   * - ``sky130_fd_sc_hd__nand2_1``, ``sky130_fd_sc_hd__nor2_1``
+     - 2 each
+     - gating, and from four NAND gates the exclusive OR of a counter bit
+   * - ``sky130_fd_sc_hd__a21oi_1``, ``sky130_fd_sc_hd__a22oi_1``,
+       ``sky130_fd_sc_hd__o21ai_1``
+     - 1 each
+     - set and clear of a sticky bit, a term of a read multiplexer
+   * - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+     - load enable of a register bit, so that a change needs no clock gate
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - low tie of every input of the group, high tie for a change
+
+The group has an o21ai_1 next to the a21oi_1 and a22oi_1, because a repair
+often needs the OR-AND form as well as the AND-OR forms. Synthesis gives 45,422
+cells and 1% of them is 454, so the block has 35 groups, 455 cells with
+3,679 um2 (0.6% of the 635,886 um2 of cells at the floorplan). Global
+placement's own repair adds about 15,000 buffers and inverters, which need
+no spares, so the placement stage counts the spares as 0.75% of the 60,607
+logic cells that it sees.
+
+Every part of the floorplan that holds logic at global placement gets one
+group, and the rest are shared out in proportion to the logic area of each
+part (each further group goes to the part with the most area per group held
+plus one half). The parts are those of the density report, built from the
+macro outlines. In each part the groups sit at equal steps of its logic area
+along its long side, at a logic cell found there and at least 10 um inside
+the part, so they land among the logic and never in a lane that a soft
+blockage keeps free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic area at global placement
+     - Groups
+   * - pocket
+     - 30.3%
+     - 11
+   * - channel 1
+     - 19.1%
+     - 7
+   * - channel 2
+     - 17.7%
+     - 6
+   * - north edge channel, south edge channel
+     - 7.1%, 6.5%
+     - 2 each
+   * - the five gaps, the west and east strips
+     - 1.3% to 3.8% each
+     - 1 each
+
+The groups are added after the scan stitch, so no spare flop is on a chain,
+and before the layout for the density rule is written, which counts them.
+Every input of a group is tied low by its tie cell, the flops' ``RESET_B``
+included, so each flop is held in reset with Q low. A flop's clock pin is on
+the root net of the clock that the nearest eight scan flops run on (the
+first flop takes the clock with the most of them, the second the other
+clock where both are found), ahead of every clock gate. The tree builder
+then balances it like its neighbours, and a change that uses it moves only
+data and reset wires. A gated flop can still be made from it with the
+group's multiplexer as load enable. The register file is too small to win
+such a vote, so the group nearest to the middle of the ``pclk`` flops is
+moved onto them. It lies in the south edge channel between the crossing
+unit and the register file, with one flop on each clock.
+
+Balancing the spare flops costs clock buffers. On the layout built from
+c804fe5 the tree holds 2,209 buffers against 1,705 without spares (commit
+39b0638), with a skew of 282 ps against 274 ps, and the ECO stage ends with
+0.365 ns of setup slack against 0.442 ns. Hold stays met in every scene.
+
+The spare gates and tie nets are kept from optimization from the start. The
+flops are kept only once the tree is built, since the tree builder cannot
+move a kept flop onto its leaves. Each layout stage fails where a group has
+lost a cell or changed a master, where an input has left its tie net or a
+clock pin its clock, or where an output drives anything. The floorplan
+check counts the groups of each part against this sharing and checks the
+ties, and the scan check finds the spare flops on no chain.
+
+The first change will count a header token that finds all 128 run-queue
+entries in use as a new error, mark the ping that the token would have
+started, and show the error as a sticky bit in ``STATUS`` (bit 11). The
+estimate below assumes the error joins the crossing unit's sticky bits and
+the status snapshot like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the change
+     - Flops
+     - Gates
+     - Where
+   * - token refused at 128 entries, flag held until the next token is
+       taken, flag into that token's entry
+     - 1 on ``clk``
+     - 4
+     - run queue, pocket
+   * - sticky bit, set by the error and cleared with the others
+     - 1 on ``clk``
+     - 2
+     - run queue or crossing unit
+   * - snapshot bit in the held word and in the register file's copy
+     - 1 on ``clk``, 1 on ``pclk``
+     - 2 (load enables)
+     - crossing unit, south edge channel
+   * - shown bit and read-back in ``STATUS``
+     - none
+     - 2 or 3
+     - register file, south edge channel
+
+That is about 4 flops and 11 gates, of two or three groups. A spare flop
+used in place of a flop without reset takes its group's high tie on
+``RESET_B``. The wire from the pocket to the crossing unit is about 700 um
+long and may need the two inverters of a group as repeaters. A small counter
+(four bits with carry and saturation) takes the flops of two groups next to
+each other and about 12 gates.
+
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
