@@ -1,6 +1,7 @@
 # Placement: global placement, repair, detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] place_regions.tcl]
 
 load_stage 2_floorplan
 set block [ord::get_db_block]
@@ -19,6 +20,11 @@ global_placement -timing_driven -density $place_density
 # Stitched by location now that every flop has a place, so each chain runs
 # between neighbours. The repair below then buffers scan_en and the chains.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells
+# Added after the stitch, so that no spare flop joins a chain, and before the
+# layout below is written, so that the density rule counts them.
+source [file join [file dirname [info script]] place_spares.tcl]
 
 # Layout before repair, for the density rule of the floorplan check
 write_def $results_dir/3_place_global.def
@@ -41,6 +47,7 @@ repair_design -case_ports -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
+check_spares placement 0
 save_stage 3_place
 
 # Reports
@@ -56,35 +63,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/pla
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports_dir/place_path.txt
 
 # Density by region
-# Cell area over the row area in each part of the floorplan, named after the
-# macros around it. Parts are built from the macro outlines, so they follow
-# any change to the floorplan.
-proc box_of {wrapper} {
-    set box [[wrapper_macro $wrapper] getBBox]
-    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-set core [$block getCoreArea]
-lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx1 cy1 cx2 cy2
-set north_bottom [lindex [box_of u_rgn0] 1]
-set north_top [lindex [box_of u_rgn0] 3]
-set middle_bottom [lindex [box_of u_sl0] 1]
-set middle_top [lindex [box_of u_sl0] 3]
-set south_top [lindex [box_of u_rgn2] 3]
-set regions [list \
-    "north edge channel" [list $cx1 $north_top $cx2 $cy2] \
-    "channel 1" [list $cx1 $middle_top $cx2 $north_bottom] \
-    "pocket" [list [lindex [box_of u_sl1] 2] $middle_bottom [lindex [box_of u_lbl_run] 0] $middle_top] \
-    "channel 2" [list $cx1 $south_top $cx2 $middle_bottom] \
-    "south edge channel" [list $cx1 $cy1 $cx2 [lindex [box_of u_rgn2] 1]] \
-    "gap RGN0-LBL_EQ" [list [lindex [box_of u_rgn0] 2] $north_bottom [lindex [box_of u_lbl_eq] 0] $north_top] \
-    "gap LBL_EQ-RGN1" [list [lindex [box_of u_lbl_eq] 2] $north_bottom [lindex [box_of u_rgn1] 0] $north_top] \
-    "gap SL0-SL1" [list [lindex [box_of u_sl0] 2] $middle_bottom [lindex [box_of u_sl1] 0] $middle_top] \
-    "gap RGN2-RGN3" [list [lindex [box_of u_rgn2] 2] [lindex [box_of u_rgn2] 1] [lindex [box_of u_rgn3] 0] $south_top] \
-    "gap RGN3-ASSOC" [list [lindex [box_of u_rgn3] 2] [lindex [box_of u_rgn3] 1] [lindex [box_of u_assoc] 0] $south_top] \
-    "west strips" [list $cx1 $cy1 [lindex [box_of u_sl0] 0] $cy2] \
-    "east strips" [list [lindex [box_of u_lbl_run] 2] $cy1 $cx2 $cy2] \
-]
+# Cell area over the row area in each part of the floorplan.
+set regions [floorplan_regions]
 
 proc overlap {a b} {
     lassign $a ax1 ay1 ax2 ay2
@@ -126,6 +106,74 @@ foreach {name region} $regions {
 }
 close $report
 puts [exec cat $reports_dir/place_density.txt]
+
+# Spare cells by master and by region
+# A group counts in the part that holds the centre of its cells.
+set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+set by_master [dict create]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $scale}]
+    if {![dict exists $by_master $master]} {
+        dict set by_master $master {0 0.0}
+    }
+    lassign [dict get $by_master $master] count sum
+    dict set by_master $master [list [incr count] [expr {$sum + $area}]]
+    dict lappend groups $group [list $inst $area]
+}
+set by_region [dict create]
+dict for {group members} $groups {
+    set x 0.0
+    set y 0.0
+    set area 0.0
+    set clocks {}
+    foreach member $members {
+        lassign $member inst cell_area
+        set box [$inst getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        set area [expr {$area + $cell_area}]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend clocks [clock_port $inst]
+        }
+    }
+    set count [llength $members]
+    set region [region_of $regions [expr {$x / $count}] [expr {$y / $count}]]
+    if {![dict exists $by_region $region]} {
+        dict set by_region $region {0 0 0.0 {}}
+    }
+    lassign [dict get $by_region $region] region_groups cells sum region_clocks
+    dict set by_region $region [list [incr region_groups] [expr {$cells + $count}] [expr {$sum + $area}] \
+        [lsort -unique [concat $region_clocks $clocks]]]
+}
+set report [open $reports_dir/spares.txt w]
+puts $report [format "%-28s %6s %10s" master cells um2]
+set total_cells 0
+set total_area 0.0
+foreach master [lsort [dict keys $by_master]] {
+    lassign [dict get $by_master $master] count area
+    puts $report [format "%-28s %6d %10.1f" $master $count $area]
+    incr total_cells $count
+    set total_area [expr {$total_area + $area}]
+}
+puts $report [format "%-28s %6d %10.1f" total $total_cells $total_area]
+puts $report ""
+puts $report [format "%-20s %6s %6s %10s  %s" region groups cells um2 clocks]
+foreach {name box} $regions {
+    if {[dict exists $by_region $name]} {
+        lassign [dict get $by_region $name] region_groups cells area clocks
+        puts $report [format "%-20s %6d %6d %10.1f  %s" $name $region_groups $cells $area [join $clocks ,]]
+    }
+}
+puts $report ""
+puts $report [format "%d spare cells, %.2f%% of the %d logic cells at global placement" \
+    $total_cells [expr {100.0 * $total_cells / $logic_cells}] $logic_cells]
+close $report
+puts [exec cat $reports_dir/spares.txt]
 
 # Global route trial
 # Only for the congestion figures; the saved database stays unrouted.
