@@ -502,21 +502,28 @@ blockage keeps free.
 The groups are added after the scan stitch, so no spare flop is on a chain,
 and before the layout for the density rule is written, which counts them.
 Every input of a group is tied low by its tie cell, the flops' ``RESET_B``
-included, so each flop is held in reset with Q low. A flop's clock pin is on
-the root net of the clock that the nearest eight scan flops run on (the
-first flop takes the clock with the most of them, the second the other
-clock where both are found), ahead of every clock gate. The tree builder
-then balances it like its neighbours, and a change that uses it moves only
-data and reset wires. A gated flop can still be made from it with the
-group's multiplexer as load enable. The register file is too small to win
-such a vote, so the group nearest to the middle of the ``pclk`` flops is
-moved onto them. It lies in the south edge channel between the crossing
-unit and the register file, with one flop on each clock.
+included, so each flop is held in reset with Q low. A flop takes the clock
+that the nearest eight scan flops run on (the first flop takes the clock
+with the most of them, the second the other clock where both are found).
+The register file is too small to win such a vote, so the group nearest to
+the middle of the ``pclk`` flops is moved onto them. It lies in the south
+edge channel between the crossing unit and the register file, with one
+flop on each clock.
 
-Balancing the spare flops costs clock buffers. On the layout built from
-c804fe5 the tree holds 2,209 buffers against 1,705 without spares (commit
-39b0638), with a skew of 282 ps against 274 ps, and the ECO stage ends with
-0.365 ns of setup slack against 0.442 ns. Hold stays met in every scene.
+A spare flop's clock pin is left on a clock tree, so that a change that
+uses the flop moves only data and reset wires and needs no new clock
+route. It stays off the tree while the tree is built and then joins the
+leaf net of the nearest flop of its clock that no clock gate drives. Taken
+in as sinks, the 70 flops spread over the die had grown the tree from 1,705
+to 2,209 buffers (commit c804fe5 against 39b0638), with the ECO stage's
+setup slack down from 0.442 to 0.365 ns, because the builder reached out
+to every group. On a leaf net a flop adds one clock pin and a few microns
+of wire to a net that already drives its neighbours. The tree builder then
+sees the sinks of a layout without spares (14,911), and built 1,861
+buffers for them on the placement that the spares had shifted, and the
+ECO stage ended at +0.492 ns (run record Capture mode and spare cells). A gated flop can still be made from a spare
+with the group's multiplexer as load enable. A tied clock pin was not
+chosen, since the change would then need a new clock wire to a leaf.
 
 The spare gates and tie nets are kept from optimization from the start. The
 flops are kept only once the tree is built, since the tree builder cannot

@@ -46,10 +46,65 @@ detailed_placement
 # (GRT-0183).
 set cts_max_slew [env_or CTS_MAX_SLEW 0.16]
 set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
+
+# Spare flops off the tree
+# As sinks, the 70 spare flops spread over the die took the tree from 1,705
+# to 2,209 buffers. They stay off it while it is built, and each then joins
+# the leaf net of the nearest ungated flop of its own clock.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend spare_flops $inst [clock_port $inst]
+        [$inst findITerm CLK] disconnect
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $kit_cts_buffers -root_buf $kit_cts_root \
     -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
 report_cts -out_file $reports_dir/cts_tree.txt
+
+# Spare flops onto leaf nets
+proc passes_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set cell [$driver getInst]
+        if {[regexp {dlclkp} [[$cell getMaster] getName]]} {
+            return 1
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            return 1
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+set leaf_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]] && ![passes_clock_gate $inst]} {
+        set box [$inst getBBox]
+        dict lappend leaf_flops [clock_port $inst] [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+    }
+}
+foreach {inst clock} $spare_flops {
+    set box [$inst getBBox]
+    set best ""
+    foreach flop [dict get $leaf_flops $clock] {
+        lassign $flop x y net
+        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm CLK] connect $best
+    puts [format "cts: %s on %s, %.0f um from its nearest flop" [$inst getName] [$best getName] [microns $best_distance]]
+}
 
 # Constraints against the tree
 # Port budgets count from the mean clock arrival at the registers, which the
@@ -64,8 +119,8 @@ repair_clock_nets
 detailed_placement
 
 # Spare flops
-# The tree now reaches the spare flops, so they are kept from optimization
-# like the rest of their groups.
+# On the tree now, they are kept from optimization like the rest of their
+# groups.
 set kept 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {

@@ -24,6 +24,41 @@ save_image -resolution $resolution \
     -display_option [list "Nets/Ground" false] \
     $picture_dir/${stage}_cells.png
 
+# Spare cells
+# The viewer highlights only in a window, so each group's outline is drawn
+# over the cells afterwards, enlarged to stay visible at this scale.
+set groups [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+if {[dict size $groups] > 0} {
+    set spares_png $picture_dir/${stage}_spares.png
+    save_image -area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] \
+        -resolution $resolution \
+        -display_option [list "Nets/Power" false] \
+        -display_option [list "Nets/Ground" false] \
+        $spares_png
+    set draw {}
+    dict for {group coords} $groups {
+        set xs {}
+        set ys {}
+        foreach {x1 y1 x2 y2} $coords {
+            lappend xs $x1 $x2
+            lappend ys $y1 $y2
+        }
+        set left [expr {[microns [expr {[tcl::mathfunc::min {*}$xs] - [$die xMin]}]] / $resolution - 8}]
+        set right [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [$die xMin]}]] / $resolution + 8}]
+        set top [expr {[microns [expr {[$die yMax] - [tcl::mathfunc::max {*}$ys]}]] / $resolution - 8}]
+        set bottom [expr {[microns [expr {[$die yMax] - [tcl::mathfunc::min {*}$ys]}]] / $resolution + 8}]
+        lappend draw -draw [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top $right $bottom]
+    }
+    exec convert $spares_png -fill none -stroke red -strokewidth 4 {*}$draw $spares_png
+    puts "picture: [dict size $groups] spare groups marked in $spares_png"
+}
+
 # Placement density
 # Heat maps fill only on request without a window, hence the rebuilds.
 gui::set_heatmap Placement GridX 20
