@@ -513,17 +513,25 @@ flop on each clock.
 A spare flop's clock pin is left on a clock tree, so that a change that
 uses the flop moves only data and reset wires and needs no new clock
 route. It stays off the tree while the tree is built and then joins the
-leaf net of the nearest flop of its clock that no clock gate drives. Taken
-in as sinks, the 70 flops spread over the die had grown the tree from 1,705
-to 2,209 buffers (commit c804fe5 against 39b0638), with the ECO stage's
-setup slack down from 0.442 to 0.365 ns, because the builder reached out
-to every group. On a leaf net a flop adds one clock pin and a few microns
-of wire to a net that already drives its neighbours. The tree builder then
-sees the sinks of a layout without spares (14,911), and built 1,861
-buffers for them on the placement that the spares had shifted, and the
-ECO stage ended at +0.492 ns (run record Capture mode and spare cells). A gated flop can still be made from a spare
-with the group's multiplexer as load enable. A tied clock pin was not
-chosen, since the change would then need a new clock wire to a leaf.
+leaf net of a flop of its clock nearby, the nearest one that no clock gate
+drives if it lies within 20 um, or else the nearest one. On the layout of
+release 1.4, 54 spare flops are on ungated leaves and 16 (five groups in
+the pocket, two in channel 2 and one in channel 1, where the nearby
+registers are gated) behind a clock gate, none more than 14 um from the flop whose leaf it shares. A
+spare flop behind a gate changes only while that gate is open, so a change
+that needs it every cycle moves its clock pin to an ungated leaf in metal.
+
+Two other ways were tried. Taken in as sinks of the tree builder, the 70
+flops spread over the die grew the tree from 1,705 to 2,209 buffers and
+took the ECO stage's setup slack from +0.442 to +0.365 ns (commit c804fe5
+against 39b0638), because the builder reached out to every group. Joined
+always to the nearest ungated leaf, 15 flops hung up to 168 um from their
+leaf's other sinks, and the clock pins reached 167.6 ps of slew at the
+typical corner against sign-off's 150 ps (commit ab5cb0e). A tied clock
+pin was not chosen, since the change would then need a new clock wire to a
+leaf. With the rule above the tree builder sees the sinks of a layout
+without spares (14,911) and built 1,861 buffers for them on the placement
+that the spares had shifted.
 
 The spare gates and tie nets are kept from optimization from the start. The
 flops are kept only once the tree is built, since the tree builder cannot

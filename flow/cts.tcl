@@ -50,7 +50,9 @@ set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
 # Spare flops off the tree
 # As sinks, the 70 spare flops spread over the die took the tree from 1,705
 # to 2,209 buffers. They stay off it while it is built, and each then joins
-# the leaf net of the nearest ungated flop of its own clock.
+# the leaf net of a flop of its own clock nearby: the nearest ungated one if
+# it lies within 20 um, or else the nearest one. Joined to ungated flops up
+# to 168 um away, the leaf nets reached 168 ps of clock slew at typical.
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -84,26 +86,35 @@ proc passes_clock_gate {inst} {
     }
     return 0
 }
+set ungated_reach [dbu [env_or SPARE_UNGATED_REACH 20.0]]
 set leaf_flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]] && ![passes_clock_gate $inst]} {
+    if {[regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        dict lappend leaf_flops [clock_port $inst] [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+        dict lappend leaf_flops [clock_port $inst] \
+            [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet] [passes_clock_gate $inst]]
     }
 }
 foreach {inst clock} $spare_flops {
     set box [$inst getBBox]
-    set best ""
+    set nearest {}
     foreach flop [dict get $leaf_flops $clock] {
-        lassign $flop x y net
+        lassign $flop x y net gated
         set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach kind [list any [expr {$gated ? "gated" : "ungated"}]] {
+            if {![dict exists $nearest $kind] || $distance < [lindex [dict get $nearest $kind] 0]} {
+                dict set nearest $kind [list $distance $net $gated]
+            }
         }
     }
-    [$inst findITerm CLK] connect $best
-    puts [format "cts: %s on %s, %.0f um from its nearest flop" [$inst getName] [$best getName] [microns $best_distance]]
+    set choice [dict get $nearest any]
+    if {[dict exists $nearest ungated] && [lindex [dict get $nearest ungated] 0] <= $ungated_reach} {
+        set choice [dict get $nearest ungated]
+    }
+    lassign $choice distance net gated
+    [$inst findITerm CLK] connect $net
+    puts [format "cts: %s on %s, %.0f um away%s" [$inst getName] [$net getName] [microns $distance] \
+        [expr {$gated ? ", behind a clock gate" : ""}]]
 }
 
 # Constraints against the tree
