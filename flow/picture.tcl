@@ -26,7 +26,8 @@ save_image -resolution $resolution \
 
 # Spare cells
 # The viewer highlights only in a window, so each group's outline is drawn
-# over the cells afterwards, enlarged to stay visible at this scale.
+# over the cells afterwards, enlarged to stay visible at this scale, with
+# the wires hidden.
 set groups [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
@@ -40,6 +41,8 @@ if {[dict size $groups] > 0} {
         -resolution $resolution \
         -display_option [list "Nets/Power" false] \
         -display_option [list "Nets/Ground" false] \
+        -display_option [list "Nets/Signal" false] \
+        -display_option [list "Nets/Clock" false] \
         $spares_png
     set draw {}
     dict for {group coords} $groups {
