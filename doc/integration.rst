@@ -317,12 +317,12 @@ The capture mode of the constraints (``wcd_capture.sdc``) times exactly this
 cycle, at both corners, and the flow repairs hold in it as in the other two
 modes. One pulse for both domains would be simpler for the tester, but the
 two clock trees are not balanced against each other. At the fast corner
-the ``clk`` registers are clocked about 0.8 ns after the ``pclk`` registers
+the ``clk`` registers are clocked about 0.7 ns after the ``pclk`` registers
 (1.9 ns at the slow corner), and a common pulse would set that skew
 against the hold of every path from the APB registers and the handshake
 into the core. On the layout of release 1.3 those paths would still hold,
-by 0.97 ns at worst, only because the shift mode's hold repair had already
-delayed them, and a later change of either tree moves that margin. With
+by 0.97 ns at worst, and on the later layout with spare cells by 0.36 ns,
+only because the shift mode's hold repair had already delayed them. With
 ``pclk`` half a period later, every path between the domains has 25 ns in
 both directions and is timed with no exception. The handshake crossings
 keep their synchronizer and qualified-data structure in capture, and the

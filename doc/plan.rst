@@ -515,11 +515,12 @@ uses the flop moves only data and reset wires and needs no new clock
 route. It stays off the tree while the tree is built and then joins the
 leaf net of a flop of its clock nearby, the nearest one that no clock gate
 drives if it lies within 20 um, or else the nearest one. On the layout of
-release 1.4, 54 spare flops are on ungated leaves and 16 (five groups in
+commit 1b1773e, 54 spare flops are on ungated leaves and 16 (five groups in
 the pocket, two in channel 2 and one in channel 1, where the nearby
-registers are gated) behind a clock gate, none more than 14 um from the flop whose leaf it shares. A
-spare flop behind a gate changes only while that gate is open, so a change
-that needs it every cycle moves its clock pin to an ungated leaf in metal.
+registers are gated) behind a clock gate, none more than 14 um from the
+flop whose leaf it shares. A spare flop behind a gate changes only while
+that gate is open, so a change that needs it every cycle moves its clock
+pin to an ungated leaf in metal.
 
 Two other ways were tried. Taken in as sinks of the tree builder, the 70
 flops spread over the die grew the tree from 1,705 to 2,209 buffers and
@@ -534,8 +535,8 @@ without spares (14,911) and built 1,861 buffers for them on the placement
 that the spares had shifted.
 
 The spare gates and tie nets are kept from optimization from the start. The
-flops are kept only once the tree is built, since the tree builder cannot
-move a kept flop onto its leaves. Each layout stage fails where a group has
+flops are kept only once they have joined their leaves in the tree stage,
+which moves their clock pins. Each layout stage fails where a group has
 lost a cell or changed a master, where an input has left its tie net or a
 clock pin its clock, or where an output drives anything. The floorplan
 check counts the groups of each part against this sharing and checks the

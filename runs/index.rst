@@ -361,6 +361,114 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 794,112
+   * - capture mode loaded by every repairing stage (efea032)
+     - 2,432 x 1,520
+     - ECO stage (every stage as release 1.3)
+     - +0.442 (ECO stage)
+     - 0.000
+     - +0.069 (fast corner, ECO stage)
+     - 0 places
+     - 0
+     - not read
+   * - spare cells, spare flops as sinks of the tree (c804fe5)
+     - 2,432 x 1,520
+     - ECO stage
+     - +0.365 (ECO stage)
+     - 0.000
+     - +0.087 (fast corner, ECO stage)
+     - 0 places
+     - 0
+     - not read
+   * - spare flops on the nearest ungated leaf (ab5cb0e)
+     - 2,432 x 1,520
+     - GDS and full sign-off (FAIL on clock slew, 167.6 ps)
+     - +0.564 (sign-off)
+     - 0.000
+     - +0.101 (fast corner)
+     - 0 places
+     - 0
+     - 788,351
+   * - spare flops on an ungated leaf within 20 um, else the nearest
+       (1b1773e)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.489 (sign-off)
+     - 0.000
+     - +0.101 (fast corner)
+     - 0 places
+     - 0
+     - 788,504
+
+Releases
+--------
+
+Each release is a layout that passed the sign-off command in a run of
+``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` from an empty build
+folder, at the commit given. None was signed off in full, because the
+slack prediction of the correlation and the density rule at placement stood
+in ``signoff/pending`` each time, so ``signoff run --release`` was never
+run. Slack is sign-off's, setup at ss in functional mode and hold at ff.
+The correlation columns count the 500 worst endpoints whose slack after the
+clock tree and after global routing is over 0.3 ns from sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What changed
+     - Setup (ns)
+     - Hold (ns)
+     - Cell area (um2)
+     - Over 0.3 ns (tree, global route)
+     - Densest part at global placement
+     - Record
+   * - 1.0
+     - 510a016 (run at 8555d6d)
+     - first layout on the 45% outline, RTL before the labeler change
+     - +0.250
+     - +0.064
+     - 791,294
+     - 118, 130
+     - pocket 66.4%
+     - The 45% outline
+   * - 1.1
+     - d5eb33b
+     - the labeler's early read, the reset bypass as a cell, unit R and C
+       fitted to the maximum rules, full repair after the tree where a
+       miss is left
+     - +1.066
+     - +0.093
+     - 807,827
+     - 11, 10
+     - pocket 65.8%
+     - Correlation at its causes
+   * - 1.2
+     - ff61d72
+     - extraction that reads as sign-off's, a synthesis wire model,
+       synthesis at high effort, two refits, the RGN3 corner kept free
+     - +0.455
+     - +0.082
+     - 794,830
+     - 42, 57
+     - pocket 68.3%
+     - Extraction, synthesis model and routing margin
+   * - 1.3
+     - ee2adb3
+     - the repair's noise cures turned off in the ECO stage
+     - +0.463
+     - +0.082
+     - 794,112
+     - 12, 24
+     - pocket 68.3%
+     - Noise cures on the routed layout
+
+The layout of commit 1b1773e, which adds the capture mode and the spare
+cells to release 1.3, passed the sign-off command too (setup +0.489 ns,
+hold +0.101 ns, 788,504 um2, 19 and 7 endpoints over, pocket 68.6%), but
+it misses the correlation's delay limit at 2 of 500 paths, which release
+1.3 met, so it was not released (run record Capture mode and spare
+cells).
 
 Records
 -------
@@ -393,7 +501,9 @@ Cell area at the 45% outline (where the area of release 1.1 comes from,
 why the pocket follows the placer's target, and the settings tried for
 area), Extraction, synthesis model and routing margin (the extraction
 engine that reads as sign-off, the synthesis wire model, the refits, the
-RGN3 corner, and the sign-off of release 1.2), and Noise cures on the
+RGN3 corner, and the sign-off of release 1.2), Noise cures on the
 routed layout (the buffers that the ECO stage put on SRAM write nets, the
 endpoints that remain, two placement settings for density, and the
-sign-off of release 1.3).
+sign-off of release 1.3), and Capture mode and spare cells (the capture
+procedure and its worst paths, the spare groups and three ways of clocking
+their flops, and the sign-off of 1b1773e, which was not released).

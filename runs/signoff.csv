@@ -1,16 +1,16 @@
 name,figure,value
 wcd,bench_line_cycles,32
 wcd,bench_mask_latency_cycles,44
-wcd,cell_area_um2,794112
+wcd,cell_area_um2,788504
 wcd,core_area_um2,3.69784e+06
 wcd,die_area_um2,3.78197e+06
-wcd,excepted_endpoints,3848
-wcd,exceptions,12
-wcd,hold_slack_ns,0.081998
+wcd,excepted_endpoints,7298
+wcd,exceptions,16
+wcd,hold_slack_ns,0.101045
 wcd,max_delays_ns,62.82
 wcd,period_ns,12.82
-wcd,power_mw,143.093
-wcd,setup_slack_ns,0.462736
+wcd,power_mw,143.076
+wcd,setup_slack_ns,0.489361
 wcd,synth_cells,45422
-wcd,timed_endpoints,64459
-wcd,wire_length_um,4.29168e+06
+wcd,timed_endpoints,96687
+wcd,wire_length_um,4.29071e+06
