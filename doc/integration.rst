@@ -315,7 +315,7 @@ cycle.
 
 The capture mode of the constraints (``wcd_capture.sdc``) times exactly this
 cycle, at both corners, and the flow repairs hold in it as in the other two
-modes. One pulse for both domains would be simpler for the tester, but the
+modes from the clock tree on. One pulse for both domains would be simpler for the tester, but the
 two clock trees are not balanced against each other. At the fast corner
 the ``clk`` registers are clocked about 0.7 ns after the ``pclk`` registers
 (1.9 ns at the slow corner), and a common pulse would set that skew

@@ -30,11 +30,21 @@ failed::
 Sign-off treats the two clocks as unrelated in capture too, so the
 handshake's synchronizer and qualified-data entries now name the capture
 mode as well, and the reset bypass's entry names shift and capture. With
-that the crossings check passed on the same layout. Every stage that
-repairs loads the capture mode at both corners. Built from empty at
+that the crossings check passed on the same layout. Every stage from the
+clock tree on loads the capture mode at both corners and repairs hold and
+slew in it. Built from empty at
 efea032, the flow gave every stage figure of release 1.3 to the last digit
 (ECO stage +0.442 ns, 6 cells changed), so on that netlist capture asked
 for no repair.
+
+The placement stage is the exception. It repairs slew with the functional
+constraints alone, with the nets behind the case ports lifted, because its
+session has read the functional SDC before global placement, and the
+layout tool will not drop it to load the other modes. Reading all three modes
+before global placement instead changed the placement (route trial -0.655
+ns against -0.074 ns on the netlist of 1b1773e), so it was not kept. The
+capture mode differs from the functional one only in ``test_mode`` and the
+clocks, and sign-off's slew and capacitance checks pass in capture.
 
 A common capture pulse for both domains would have been simpler for the
 tester. We timed it on the hand-off netlist and fast SPEF, with the capture
