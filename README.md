@@ -105,6 +105,9 @@ Open:
   change.
 - Crosstalk is analysed neither by the flow nor by sign-off, and each
   layout rests on one placer seed.
+- The placement stage repairs slew with the functional constraints alone.
+  The later stages repair hold and slew in all three modes, and sign-off's
+  electrical check passes in capture (runs/, Capture mode and spare cells).
 - The labeler's bound of 128 cycles a line rests on a search of periodic
   lines and on bench runs, not on a proof.
 - Size: 45,422 cells against the planned 37,000, mostly the labeler's alias
