@@ -292,3 +292,74 @@ live pins facing the gap.
      - The check holds the SL0 to SL1 gap to 99 um, and its bad-input run
        moves SL1 40 um west.
      - CI ``ci-floorplan-check``, ``ci-floorplan-bad``
+
+Capture mode and spare cells
+----------------------------
+
+The capture mode and the spare cells changed the plan after release 1.3.
+The changed parts (the plan's scan paragraph and Spare cells, the
+integration notes' Scan and test and the capture constraints) were reviewed
+the same way, with only the requirements and the plan. No failing case was
+found in the capture mode beyond T5. The cases worked include both
+directions between the domains against the 25 ns between the pulses, the
+clock gates while ``scan_en`` falls, the reset bypass and the spares'
+count, area and sharing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The interface specification gives every error a 16-bit saturating
+       counter in ``COUNT[k]``. A counter for the first metal-only change's
+       error, with its held word and ``pclk`` copy, takes about 48 flops,
+       16 of them on ``pclk``, where the spares have 70 flops and one on
+       ``pclk``.
+     - The change is a sticky bit with no counter of its own, and the
+       specification will say so with the change. A counter would need new
+       RTL and placement.
+     - plan, Spare cells; the change's own sign-off (not yet run)
+   * - T2
+     - minor
+     - The estimate of the first change put the ping's mark only into the
+       next token's run-queue entry, which no port shows. To reach the
+       summary beat (bit 27) it must be taken at the labeler's pop and held
+       until the ping closes.
+     - The estimate counts that part (1 or 2 flops, 3 gates), for about 6
+       flops and 14 gates in all.
+     - plan, Spare cells; the change's bench run (not yet run)
+   * - T3
+     - minor
+     - Five of the pocket's eleven groups have their flops on leaves that
+       the run queue's clock gates drive, so a flag set in a cycle that
+       writes no entry is never captured there, and moving such a clock pin
+       to an ungated leaf over 20 um away breaks the clock slew limit
+       (167.6 ps at typical on commit ab5cb0e).
+     - Flops that must see every cycle come from a group on an ungated leaf,
+       each within 430 um of a gated one, and the plan forbids the long
+       clock move.
+     - sign-off ``clocks`` on the change's layout (not yet run)
+   * - T4
+     - minor
+     - The plan put every spare group outside the lanes that soft blockages
+       keep free in the gaps, but on commit 1b1773e 4 cells of the group in
+       the gap between LBL_EQ and RGN1 lie in that lane.
+     - None in this layout, since no check fails and the group is still
+       usable. The plan states it, and the anchors should keep out of the
+       lanes in the next placement.
+     - no check in the flow; a one-off reading of the placed DEF against the
+       blockages (run record Capture mode and spare cells)
+   * - T5
+     - minor
+     - ``pclk`` is high from 25 to 50 ns of the capture cycle. If the first
+       unload pulse followed at once, ``pclk`` would stay high into it and
+       chain 7 would lose a shift.
+     - The procedure keeps at least one tester period with both clocks low
+       between capture and unload.
+     - integration notes, Scan and test; ``make check-scan`` (shift only)

@@ -305,7 +305,10 @@ A pattern is applied in three steps, all from the same 20 MHz tester clock:
    period. A pattern may leave either pulse out, but never moves them
    closer together.
 #. Unload. With both clocks stopped, ``scan_en`` rises to 1, and the next
-   load shifts the captured values out.
+   load shifts the captured values out. ``pclk`` is high until the end of
+   the capture cycle, so at least one tester period with both clocks low
+   must pass before the first load pulse. Without it, ``pclk`` would stay
+   high into that pulse and chain 7 would lose a shift.
 
 Inputs are applied and outputs strobed as in shift, counted from the pulse
 of the port's own domain. ``rst_n`` and ``presetn`` stay released through

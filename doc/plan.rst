@@ -474,8 +474,10 @@ part (each further group goes to the part with the most area per group held
 plus one half). The parts are those of the density report, built from the
 macro outlines. In each part the groups sit at equal steps of its logic area
 along its long side, at a logic cell found there and at least 10 um inside
-the part, so they land among the logic and never in a lane that a soft
-blockage keeps free.
+the part, so they land among the logic. A logic cell beside a lane that a
+soft blockage keeps free can still put part of a group into the lane. On
+the layout of commit 1b1773e, 4 of the 13 cells of the group in the gap
+between LBL_EQ and RGN1 lie in that gap's lane (design review T4).
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +521,13 @@ commit 1b1773e, 54 spare flops are on ungated leaves and 16 (five groups in
 the pocket, two in channel 2 and one in channel 1, where the nearby
 registers are gated) behind a clock gate, none more than 14 um from the
 flop whose leaf it shares. A spare flop behind a gate changes only while
-that gate is open, so a change that needs it every cycle moves its clock
-pin to an ungated leaf in metal.
+that gate is open, so a flop that must see every cycle (the refusal flag
+of the first change, say) comes from a group on an ungated leaf. Every
+group with gated flops has one within 430 um (g15 in the pocket is 291 um
+from g25, g23 and g24 in channel 2 are 432 and 398 um from theirs, and the
+rest 173 to 227 um). A gated spare's clock pin must not be moved in metal
+to a leaf more than 20 um away, since such wires broke the clock slew
+limit (below).
 
 Two other ways were tried. Taken in as sinks of the tree builder, the 70
 flops spread over the die grew the tree from 1,705 to 2,209 buffers and
@@ -572,8 +579,18 @@ the status snapshot like the others.
      - none
      - 2 or 3
      - register file, south edge channel
+   * - mark taken from the token at the labeler's pop, held with the ping
+       until it closes, and driven into its summary beat (bit 27)
+     - 1 or 2 on ``clk``
+     - 3
+     - labeler and end of ping, pocket and channel 1
 
-That is about 4 flops and 11 gates, of two or three groups. A spare flop
+That is about 6 flops and 14 gates, of three or four groups. The change is
+a sticky bit with no counter of its own. The interface specification
+(Framing errors) gives every error a 16-bit saturating counter in
+``COUNT[k]``, and one for this error, with its held word and ``pclk``
+copy, would take about 48 flops, 16 of them on ``pclk`` where the spares
+have one. The change will be specified as an exception to that rule. A spare flop
 used in place of a flop without reset takes its group's high tie on
 ``RESET_B``. The wire from the pocket to the crossing unit is about 700 um
 long and may need the two inverters of a group as repeaters. A small counter

@@ -161,6 +161,11 @@ from empty::
     fail slew/func/tt_025C_1v80: 167.62 ps (at most 150), spare_g06_dfrtp_1/CLK; 10 of 14963 pins over
     SIGNOFF FAIL wcd (not signed off): 28 passed; failed: clocks
 
+A one-off reading of the placed DEF of 1b1773e against its 8 soft
+blockages, not part of the flow, found 4 cells of the group in the gap
+between LBL_EQ and RGN1 inside that gap's lane, which the plan had meant
+to keep free (design review T4).
+
 Sign-off accepted the spares with no entry of their own in ``structure``,
 ``crossings``, ``equiv`` and ``rtl``. The floorplan check counts the groups
 of each part and their ties, and its bad-input run

@@ -97,12 +97,14 @@ Open:
   north edge channel and channel 2 are over the plan's 60% at global
   placement, because the placer raises its target to what the cells need.
 - 16 of the 70 spare flops share a gated leaf of the clock tree, since no
-  ungated flop lies within 20 um of them. A change that needs such a flop
-  every cycle moves its clock pin to an ungated leaf (plan, Spare cells).
+  ungated flop lies within 20 um of them, and 4 spare cells lie in a gap's
+  kept lane (design review T3 and T4).
 - A header token that finds all 128 run-queue entries full is lost without
   a count, and its ping merges with the one before (interface
   specification, Requests that meet). The spare cells are sized for that
-  change.
+  change as a sticky bit and a mark, about 6 flops and 14 gates. A 16-bit
+  counter like the other errors' would need about 48 flops and new
+  placement (design review T1).
 - Crosstalk is analysed neither by the flow nor by sign-off, and each
   layout rests on one placer seed.
 - The placement stage repairs slew with the functional constraints alone.
