@@ -25,11 +25,12 @@ NUM_CORES=4 SIGNOFF_ARGS=--record` of that commit from an empty build
 folder, which ended in SIGNOFF PASS (29 checks passed, five not
 applicable). Its capture-mode figures come from the sign-off command run
 on that layout with the capture constraints of commit efea032. The last
-column is the layout of commit 1b1773e, which adds the capture mode to
-every stage of the flow and the spare cells. The same run from an empty
-build folder at that commit also ended in SIGNOFF PASS (29 passed), and
-`runs/signoff.csv` holds its figures. Later commits change only documents,
-records, pictures, generated tables and `signoff/pending`.
+column is the layout of commit 1b1773e, which times the capture mode in
+every stage from the clock tree on and adds the spare cells. The same run
+from an empty build folder at that commit also ended in SIGNOFF PASS (29
+passed), and `runs/signoff.csv` holds its figures. Later commits change
+only documents, records, pictures, the picture script, `runs/signoff.csv`
+and `signoff/pending`.
 
 That layout is not released. It misses the correlation's delay limit at 2
 of 500 paths (-6.0% and +5.5% against 5%), which release 1.3 met, so
