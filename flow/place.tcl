@@ -3,7 +3,19 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] place_regions.tcl]
 
-load_stage 2_floorplan
+read_views
+read_db $results_dir/2_floorplan.odb
+
+# Functional mode
+# Global placement is timed in the functional mode alone. The test modes
+# join before the repair below, and a mode must be named before any
+# constraints are read, or the layout tool drops them.
+set place_libs [concat [list $kit_lib_slow] $kit_macro_libs]
+set_mode func
+define_scene func_slow -mode func -liberty $place_libs
+read_sdc -mode func [dict get $modes func]
+source $kit_layer_rc
+set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -28,6 +40,16 @@ source [file join [file dirname [info script]] place_spares.tcl]
 
 # Layout before repair, for the density rule of the floorplan check
 write_def $results_dir/3_place_global.def
+
+# Test modes
+# The repair sees them as the later stages do, each in a scene at the slow
+# corner, the only one read here.
+foreach mode $test_modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $place_libs
+    read_sdc -mode $mode [dict get $modes $mode]
+}
+set_mode func
 
 # Repair
 # Routed wires come out longer than the placement estimate, which left a few

@@ -53,13 +53,34 @@ for {set placed [llength $logic_regions]} {$placed < $spare_groups} {incr placed
 
 # Anchors
 # A region's groups sit at equal steps of its logic area along its long
-# side, each at the logic cell found there, so they land among the logic and
-# never in a lane that the soft blockages keep free. An anchor keeps 10 um
-# from the region's edges, so that legalization leaves the group inside.
+# side, each at the logic cell found there, so they land among the logic.
+# An anchor keeps 10 um from the region's edges, so that legalization leaves
+# the group inside, and a group's footprint keeps clear of the lanes that
+# soft blockages hold for wires: a logic cell at a lane's edge had put 4
+# cells of one group into the lane.
 proc inside {box x y} {
     set margin [dbu 10.0]
     lassign $box x1 y1 x2 y2
     return [list [expr {max($x1 + $margin, min($x, $x2 - $margin))}] [expr {max($y1 + $margin, min($y, $y2 - $margin))}]]
+}
+
+set lanes {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc in_lane {x y} {
+    set reach_x [dbu 12.0]
+    set reach_y [dbu 6.0]
+    foreach lane $::lanes {
+        lassign $lane x1 y1 x2 y2
+        if {$x + $reach_x > $x1 && $x - $reach_x < $x2 && $y + $reach_y > $y1 && $y - $reach_y < $y2} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set anchors {}
@@ -72,10 +93,15 @@ foreach name $logic_regions {
     set sum 0.0
     foreach point $points {
         set sum [expr {$sum + [lindex $point 2]}]
-        if {$group < $count && $sum >= ($group + 0.5) * $logic_area($name) / $count} {
-            lappend anchors [list $name {*}[inside [dict get $regions $name] [lindex $point 0] [lindex $point 1]]]
+        set anchor [inside [dict get $regions $name] [lindex $point 0] [lindex $point 1]]
+        if {$group < $count && $sum >= ($group + 0.5) * $logic_area($name) / $count && ![in_lane {*}$anchor]} {
+            lappend anchors [list $name {*}$anchor]
             incr group
         }
+    }
+    if {$group < $count} {
+        puts "ERROR: $name has room for $group of its $count spare groups outside the kept lanes"
+        exit 1
     }
 }
 
