@@ -350,11 +350,12 @@ count, area and sharing.
      - The plan put every spare group outside the lanes that soft blockages
        keep free in the gaps, but on commit 1b1773e 4 cells of the group in
        the gap between LBL_EQ and RGN1 lie in that lane.
-     - None in this layout, since no check fails and the group is still
-       usable. The plan states it, and the anchors should keep out of the
-       lanes in the next placement.
-     - no check in the flow; a one-off reading of the placed DEF against the
-       blockages (run record Capture mode and spare cells)
+     - Each group's footprint keeps 12 um and 6 um clear of every soft
+       blockage, and the placement stage fails where a part has no room
+       for its groups outside the lanes (commit 0ca9750).
+     - placement stage; a one-off reading of the placed DEF against the
+       blockages, which found 4 cells in the lane on 1b1773e and none on
+       0ca9750 (run record Capture mode and spare cells)
    * - T5
      - minor
      - ``pclk`` is high from 25 to 50 ns of the capture cycle. If the first

@@ -324,8 +324,9 @@ the ``clk`` registers are clocked about 0.7 ns after the ``pclk`` registers
 (1.9 ns at the slow corner), and a common pulse would set that skew
 against the hold of every path from the APB registers and the handshake
 into the core. On the layout of release 1.3 those paths would still hold,
-by 0.97 ns at worst, and on the later layout with spare cells by 0.36 ns,
-only because the shift mode's hold repair had already delayed them. With
+by 0.97 ns at worst, and on the two later layouts with spare cells by
+0.36 and 0.22 ns, only because the shift mode's hold repair had already
+delayed them. With
 ``pclk`` half a period later, every path between the domains has 25 ns in
 both directions and is timed with no exception. The handshake crossings
 keep their synchronizer and qualified-data structure in capture, and the

@@ -474,10 +474,10 @@ part (each further group goes to the part with the most area per group held
 plus one half). The parts are those of the density report, built from the
 macro outlines. In each part the groups sit at equal steps of its logic area
 along its long side, at a logic cell found there and at least 10 um inside
-the part, so they land among the logic. A logic cell beside a lane that a
-soft blockage keeps free can still put part of a group into the lane. On
-the layout of commit 1b1773e, 4 of the 13 cells of the group in the gap
-between LBL_EQ and RGN1 lie in that gap's lane (design review T4).
+the part, so they land among the logic, and each group's footprint keeps
+clear of the lanes that soft blockages hold for wires. Without that rule 4
+cells of the group in the gap between LBL_EQ and RGN1 had landed in that
+gap's lane (commit 1b1773e, design review T4).
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +517,7 @@ uses the flop moves only data and reset wires and needs no new clock
 route. It stays off the tree while the tree is built and then joins the
 leaf net of a flop of its clock nearby, the nearest one that no clock gate
 drives if it lies within 20 um, or else the nearest one. On the layout of
-commit 1b1773e, 54 spare flops are on ungated leaves and 16 (five groups in
+commit 0ca9750, 54 spare flops are on ungated leaves and 16 (five groups in
 the pocket, two in channel 2 and one in channel 1, where the nearby
 registers are gated) behind a clock gate, none more than 14 um from the
 flop whose leaf it shares. A spare flop behind a gate changes only while
@@ -538,8 +538,8 @@ leaf's other sinks, and the clock pins reached 167.6 ps of slew at the
 typical corner against sign-off's 150 ps (commit ab5cb0e). A tied clock
 pin was not chosen, since the change would then need a new clock wire to a
 leaf. With the rule above the tree builder sees the sinks of a layout
-without spares (14,911) and built 1,861 buffers for them on the placement
-that the spares had shifted.
+without spares (14,911), and it built 1,861 buffers for them on the
+placement of commit 1b1773e and 1,937 on that of 0ca9750.
 
 The spare gates and tie nets are kept from optimization from the start. The
 flops are kept only once they have joined their leaves in the tree stage,

@@ -398,6 +398,16 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 788,504
+   * - repair at placement in every mode, spares clear of the kept lanes
+       (0ca9750)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.412 (sign-off)
+     - 0.000
+     - +0.087 (fast corner)
+     - 0 places
+     - 0
+     - 788,708
 
 Releases
 --------
@@ -463,12 +473,12 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - pocket 68.3%
      - Noise cures on the routed layout
 
-The layout of commit 1b1773e, which adds the capture mode and the spare
-cells to release 1.3, passed the sign-off command too (setup +0.489 ns,
-hold +0.101 ns, 788,504 um2, 19 and 7 endpoints over, pocket 68.6%), but
-it misses the correlation's delay limit at 2 of 500 paths, which release
-1.3 met, so it was not released (run record Capture mode and spare
-cells).
+The layouts of commits 1b1773e and 0ca9750, which add the capture mode and
+the spare cells to release 1.3, passed the sign-off command too (0ca9750:
+setup +0.412 ns, hold +0.087 ns, 788,708 um2, 18 and 3 endpoints over,
+pocket 68.6%), but each misses the correlation's delay limit at 2 of 500
+paths, which release 1.3 met, so neither was released (run record Capture
+mode and spare cells).
 
 Records
 -------
@@ -506,4 +516,4 @@ routed layout (the buffers that the ECO stage put on SRAM write nets, the
 endpoints that remain, two placement settings for density, and the
 sign-off of release 1.3), and Capture mode and spare cells (the capture
 procedure and its worst paths, the spare groups and three ways of clocking
-their flops, and the sign-off of 1b1773e, which was not released).
+their flops, and the sign-off of 1b1773e and 0ca9750, neither released).

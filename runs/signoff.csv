@@ -1,16 +1,16 @@
 name,figure,value
 wcd,bench_line_cycles,32
 wcd,bench_mask_latency_cycles,44
-wcd,cell_area_um2,788504
+wcd,cell_area_um2,788708
 wcd,core_area_um2,3.69784e+06
 wcd,die_area_um2,3.78197e+06
 wcd,excepted_endpoints,7298
 wcd,exceptions,16
-wcd,hold_slack_ns,0.101045
+wcd,hold_slack_ns,0.087383
 wcd,max_delays_ns,62.82
 wcd,period_ns,12.82
-wcd,power_mw,143.076
-wcd,setup_slack_ns,0.489361
+wcd,power_mw,143.165
+wcd,setup_slack_ns,0.411706
 wcd,synth_cells,45422
 wcd,timed_endpoints,96687
-wcd,wire_length_um,4.29071e+06
+wcd,wire_length_um,4.28702e+06

@@ -25,26 +25,26 @@ NUM_CORES=4 SIGNOFF_ARGS=--record` of that commit from an empty build
 folder, which ended in SIGNOFF PASS (29 checks passed, five not
 applicable). Its capture-mode figures come from the sign-off command run
 on that layout with the capture constraints of commit efea032. The last
-column is the layout of commit 1b1773e, which times the capture mode in
-every stage from the clock tree on and adds the spare cells. The same run
-from an empty build folder at that commit also ended in SIGNOFF PASS (29
-passed), and `runs/signoff.csv` holds its figures. Later commits change
-only documents, records, pictures, the picture script, `runs/signoff.csv`
-and `signoff/pending`.
+column is the layout of commit 0ca9750, which times the capture mode in
+every stage that repairs and adds the spare cells. The same run from an
+empty build folder at that commit also ended in SIGNOFF PASS (29 passed),
+and `runs/signoff.csv` holds its figures. Later commits change only
+documents, records, pictures, `runs/signoff.csv` and `signoff/pending`.
 
 That layout is not released. It misses the correlation's delay limit at 2
-of 500 paths (-6.0% and +5.5% against 5%), which release 1.3 met, so
-release 1.3 stays the released layout. Both layouts miss the correlation's
+of 500 paths (+5.8% and +5.3% against 5%), which release 1.3 met, and so
+did the layout of commit 1b1773e before it at another two paths, so release
+1.3 stays the released layout. Both layouts miss the correlation's
 slack prediction and the density rule at placement, which stand in
 `signoff/pending`, so neither meets every target of the specification.
 `runs/index.rst` lists every release.
 
-| Target | Specification | Release 1.3 (ee2adb3) | Layout of 1b1773e | Run |
+| Target | Specification | Release 1.3 (ee2adb3) | Layout of 0ca9750 | Run |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.463 ns | +0.489 ns | sign-off `slack` |
-| hold | at ff, 50 ps uncertainty | +0.082 ns | +0.101 ns | sign-off `slack` |
-| shift mode | 50 ns | +20.1 ns setup, +0.082 ns hold | +20.3 ns, +0.101 ns | sign-off `slack` |
-| capture mode | 50 ns, `clk` then `pclk` 25 ns later | +19.0 ns setup, +0.082 ns hold | +19.5 ns, +0.101 ns | sign-off `slack` |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.463 ns | +0.412 ns | sign-off `slack` |
+| hold | at ff, 50 ps uncertainty | +0.082 ns | +0.087 ns | sign-off `slack` |
+| shift mode | 50 ns | +20.1 ns setup, +0.082 ns hold | +19.9 ns, +0.087 ns | sign-off `slack` |
+| capture mode | 50 ns, `clk` then `pclk` 25 ns later | +19.0 ns setup, +0.082 ns hold | +19.7 ns, +0.087 ns | sign-off `slack` |
 | line cycles (bench) | at most 64 | 32 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | 44 | bench run `workload` |
 | labeler rate | one line per 128 cycles | 128.0 cycles a line at worst over the model's search of periodic lines, no run dropped | same RTL | bench runs `comb`, `triples`; `make walk-match` |
@@ -55,13 +55,13 @@ slack prediction and the density rule at placement, which stand in
 | static IR drop | 2% per rail | 0.32% | 0.32% | sign-off `ir` |
 | routing, DRC, LVS | signals met1 to met4, supply met5 | 0 DRC, LVS clean | 0 DRC, LVS clean | sign-off |
 | slew, antennas | 0.75 ns, none broken | none over | none over | sign-off `electrical`, `antenna` |
-| clock slew at registers | 150 ps at typical | 97 ps | 95 ps | sign-off `clocks` |
+| clock slew at registers | 150 ps at typical | 97 ps | 108 ps | sign-off `clocks` |
 | crossings | every crossing through its scheme | as listed | as listed, capture too | sign-off `crossings` |
 | testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass; 100% and 99.4%; 27 and 20 | same RTL | sign-off `bench`, `coverage`, `mutants` |
 | equivalence | final netlist equal to RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | power | | 143.1 mW | 143.1 mW | sign-off `power` |
-| delay correlation | within 5% of extracted | 0 of 500 over (worst +4.7%) | 2 over (worst -6.0%) | correlation |
-| slack prediction | within 0.3 ns of sign-off | 12 and 24 of 500 over, after the tree and global routing | 19 and 7 over | correlation (fails) |
+| delay correlation | within 5% of extracted | 0 of 500 over (worst +4.7%) | 2 over (worst +5.8%) | correlation |
+| slack prediction | within 0.3 ns of sign-off | 12 and 24 of 500 over, after the tree and global routing | 18 and 3 over | correlation (fails) |
 | global routing | no overflow before detailed routing | 0 | 0 | routing stage |
 | hand-off views | each matches the layout | pass | pass | `make check-handoff` |
 
@@ -71,35 +71,33 @@ Closed: the specification and plan in `doc/`, with the outcome wherever two
 requests meet; a reference model checked against a flood fill and, read by
 read, against the RTL; the RTL, frozen since release 1.3; a testbench whose
 runs pass with coverage and mutants over their bars; constraints for the
-functional, shift and capture modes, all three loaded at both corners by
-every stage that repairs hold, with the test procedure for scan in the
-integration notes; synthesis; the floorplan on the 45% outline; the power grid, scan,
+functional, shift and capture modes, all three loaded by every stage that
+repairs (at the slow corner in placement's repair, at both corners from
+the clock tree on), with the test procedure for scan in the integration
+notes; synthesis; the floorplan on the 45% outline; the power grid, scan,
 placement, spare cells for metal-only changes, the clock tree, routing, a
 scripted ECO stage and GDS; unit R and C fitted to sign-off's extraction;
-every check of the sign-off command on the layout of 1b1773e, and on
-release 1.3 before the capture mode was added; the hand-off
-views with their own checks; and the integration notes
-(`doc/integration.rst`), which describe release 1.3 and its hand-off
-views.
+every check of the sign-off command on the layout of 0ca9750, and on
+release 1.3 before the capture mode was added; the hand-off views with
+their own checks; and the integration notes (`doc/integration.rst`), which
+describe release 1.3 and its hand-off views.
 
 Open:
 
 - Correlation (`signoff/pending`). Slack after the tree and after global
-  routing is over 0.3 ns from sign-off at 19 and 7 of the 500 worst
-  endpoints on the layout of 1b1773e, and 12 and 24 on release 1.3. The
+  routing is over 0.3 ns from sign-off at 18 and 3 of the 500 worst
+  endpoints on the layout of 0ca9750, and 12 and 24 on release 1.3. The
   best pair of all attempts is release 1.1, with 11 and 10. The delay
-  limit is missed on 1b1773e at two paths. The global-route estimate's
-  error grows with how far a net's size is from the average, from +23% of
-  capacitance on the shortest nets to -7% on nets over 0.1 pF and +29% on
-  two long repeater nets of 1b1773e, which a unit value per layer cannot
-  take out (runs/, Noise cures on the routed layout; Capture mode and
-  spare cells).
+  limit is missed on 0ca9750 at two paths. The global-route estimate's
+  capacitance error is +23% on the shortest nets and -7% on average on
+  nets over 0.1 pF, but from -22% to +33% on single long nets, which a
+  unit value per layer cannot take out (runs/, Noise cures on the routed
+  layout; Capture mode and spare cells).
 - Density (`signoff/pending`, design review C3 and C4). The pocket, the
   north edge channel and channel 2 are over the plan's 60% at global
   placement, because the placer raises its target to what the cells need.
 - 16 of the 70 spare flops share a gated leaf of the clock tree, since no
-  ungated flop lies within 20 um of them, and 4 spare cells lie in a gap's
-  kept lane (design review T3 and T4).
+  ungated flop lies within 20 um of them (design review T3).
 - A header token that finds all 128 run-queue entries full is lost without
   a count, and its ping merges with the one before (interface
   specification, Requests that meet). The spare cells are sized for that
@@ -108,9 +106,6 @@ Open:
   placement (design review T1).
 - Crosstalk is analysed neither by the flow nor by sign-off, and each
   layout rests on one placer seed.
-- The placement stage repairs slew with the functional constraints alone.
-  The later stages repair hold and slew in all three modes, and sign-off's
-  electrical check passes in capture (runs/, Capture mode and spare cells).
 - The labeler's bound of 128 cycles a line rests on a search of periodic
   lines and on bench runs, not on a proof.
 - Size: 45,422 cells against the planned 37,000, mostly the labeler's alias
