@@ -168,7 +168,7 @@ A one-off reading of the placed DEF of 1b1773e against its 8 soft
 blockages, not part of the flow, found 4 cells of the group in the gap
 between LBL_EQ and RGN1 inside that gap's lane, which the plan had meant
 to keep free (design review T4). Since commit 0ca9750 each group's
-footprint keeps 12 um across and 6 um along the rows clear of every soft
+footprint keeps 12 um along the rows and 6 um across them clear of every soft
 blockage. That moved this one group and no other cell, and the same reading
 of 0ca9750 finds no spare cell in a lane.
 
