@@ -418,7 +418,9 @@ beat for a ping without regions.
    * - 26
      - a run of the ping was dropped because the run queue was full
    * - 27
-     - 0
+     - the header of a following ping was lost because the run queue was
+       full, so this ping also holds that ping's lines (``HEADER_LOST``;
+       0 in release 1.4 and earlier)
    * - 31:28
      - pings lost to an overrun right before this ping, that is between the
        previous ping that sent a summary and this one (saturating at 15)
@@ -608,7 +610,8 @@ registers, and bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0
-     - 7:0 sticky error bits, 8 close busy, 9 core in reset, 10 snapshot valid
+     - 7:0 sticky error bits, 8 close busy, 9 core in reset, 10 snapshot valid,
+       11 ``HEADER_LOST`` sticky bit (release 1.5 on)
    * - 0x014
      - ``PING``
      - RO
@@ -657,7 +660,14 @@ Sticky error bits and their counters:
 ``apb_pslverr`` is high for an address outside the map and for a write to a
 read-only register. Such a write changes nothing, and such a read returns 0.
 
-The core's status (``STATUS`` bits 7:0 and 8, ``PING``, ``COUNT``) is read
+``HEADER_LOST`` (``STATUS`` bit 11) is a sticky error bit without a counter.
+It is set when a header token finds all 128 run-queue entries in use (see
+Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the other
+sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
+belongs to it, and address 0x040 stays outside the map. Release 1.4 and
+earlier lack the bit and read 0 there.
+
+The core's status (``STATUS`` bits 7:0, 8 and 11, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
 complete snapshot, which is at most about 20 ``pclk`` cycles old. While no
 snapshot is valid (``STATUS`` bit 10 low) these registers read as their reset
@@ -730,9 +740,19 @@ each request acts as if it were alone.
        the rest of the beat's runs are dropped and counted.
    * - Header token arriving while the run queue is full
      - The queue keeps four entries above the run limit for tokens. A token
-       that finds all 128 entries in use is lost without a count, and its
-       ping merges with the one before. This needs five headers while the
-       queue holds 124 entries or more and the labeler takes none of them.
+       that finds all 128 entries in use is lost, and its ping merges with
+       the one before. This needs five headers while the queue holds 124
+       entries or more and the labeler takes none of them. The fill is
+       checked at the start of the cycle, so a token arriving at 128
+       entries is lost even in a cycle in which the labeler takes an entry.
+       The loss sets ``HEADER_LOST`` in ``STATUS`` and sets bit 27 in the
+       summary beat of the ping that holds the lost ping's lines, which is
+       the ping before it, or the one before several lost in a row. The
+       mark is carried by the next token taken, so a ping lost to an
+       overrun takes its mark with it, and the mark is dropped with the
+       queue at ``rst_n``. Pings and their summaries before the lost header
+       are unchanged. Release 1.4 and earlier count the loss nowhere and
+       send bit 27 as 0.
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most
        two records are buffered ahead of the stream. A ping whose half is
