@@ -578,3 +578,43 @@ doc-tables-bad:
 	    --commit bad --output $(TABLES_BAD)/rc_tables.rst | tee $(TABLES_BAD)/missing.txt
 	grep -q 'missing .*correlation.txt' $(TABLES_BAD)/missing.txt || { echo "the missing summary was not seen"; exit 1; }
 	test ! -e $(TABLES_BAD)/rc_tables.rst
+
+# Metal-only change
+# The patches in eco/ change a copy of the RTL, the bench and the model under
+# build/eco/src. The frozen design keeps rtl/ as it is, so that the stages
+# above still rebuild its database.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_STAMPS)/src.sig: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@{ sha256sum $(ECO_PATCHES) $(RTL_FILES) $$(find tb model -type f | sort); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done
+	touch $@
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_STAMPS)/src.done
+
+# The change's bench run, on the frozen RTL and on the changed one
+# Both use the changed bench. The run must fail on the frozen RTL, which
+# lacks the change, and pass on the changed RTL.
+ECO_BENCH_RUN = header_lost
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+eco-bench: $(ECO_STAMPS)/src.done
+	mkdir -p $(ECO_BENCH_DIR)
+	{ printf '%s\n' $(RTL_FILES); ls tb/models/*; echo $(ECO_SRC)/tb/wcd_tb.sv; } > $(ECO_BENCH_DIR)/frozen.f
+	{ printf '%s\n' $(ECO_RTL_FILES); ls tb/models/*; echo $(ECO_SRC)/tb/wcd_tb.sv; } > $(ECO_BENCH_DIR)/changed.f
+	status=0; \
+	for design in frozen changed; do \
+	    $(call sim_run,$(ECO_BENCH_DIR)/$$design.f,wcd_tb) +test=$(ECO_BENCH_RUN) > $(ECO_BENCH_DIR)/$$design.log 2>&1 || true; \
+	    grep -v WARNING $(ECO_BENCH_DIR)/$$design.log | grep -E '^(FAIL|BENCH)' | head -6; \
+	done; \
+	grep -q '^BENCH FAIL' $(ECO_BENCH_DIR)/frozen.log || { echo "$(ECO_BENCH_RUN) did not fail on the frozen RTL"; status=1; }; \
+	grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/changed.log || { echo "$(ECO_BENCH_RUN) did not pass on the changed RTL"; status=1; }; \
+	exit $$status
