@@ -120,18 +120,20 @@
  );
  
    localparam [7:0] DEFAULT_LEVEL = 8'h30;
-@@ -173,6 +175,19 @@
+@@ -173,6 +175,21 @@
    assign status_ping_number = status_shown[152:137];
    assign status_pings_sent = status_shown[168:153];
  
 +  // Lost header snapshot bit
-+  // It travels beside the word with the same take, and like the word it has
-+  // no reset.
++  // It travels beside the word with the same take. Its held copy in the
++  // core has no reset, like the word.
 +  reg header_lost_held;
 +  reg header_lost_copy;
 +
-+  always @(posedge pclk) begin
-+    if (status_take)
++  always @(posedge pclk or negedge apb_rst_n) begin
++    if (!apb_rst_n)
++      header_lost_copy <= 1'b0;
++    else if (status_take)
 +      header_lost_copy <= header_lost_held;
 +  end
 +
@@ -140,7 +142,7 @@
    // Core side, on clk
  
    // Settings receiver
-@@ -255,6 +270,18 @@
+@@ -255,6 +272,18 @@
        error_sticky <= error_sticky | error_event;
    end
  
@@ -159,7 +161,7 @@
    genvar k;
    generate
      for (k = 0; k < 8; k = k + 1) begin : g_error
-@@ -328,4 +355,9 @@
+@@ -328,4 +357,9 @@
        status_held <= {pings_sent, ping_number, close_busy, error_sticky, error_counts};
    end
  
