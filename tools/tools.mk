@@ -66,3 +66,14 @@ SIM ?= poppy
 SIM_THREADS ?= 2
 sim_run = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 sim_netlist_run = $(call sim_run,$(1),$(2)) -nospecify -DFUNCTIONAL '-DUNIT_DELAY=\#1'
+
+# Synthesis of the changed RTL of a metal-only change, for the register by
+# register comparison of the changed layout
+ECO_SYNTH_RUN = WCD_KIT=$(KIT) WCD_TOP=$(TOP) WCD_RTL="$(ECO_RTL_FILES)" WCD_SDC=$(SDC_FUNC) \
+    WCD_OUT=$(ECO_DIR)/synth WCD_THREADS=$(NUM_CORES) $(GATESYN) --run-record $(ECO_DIR)/synth.record.json \
+    --no-guess $(if $(SYNTH_ALLOW),--allow $(SYNTH_ALLOW)) tools/synth.tcl
+
+# Equivalence of the changed layout's netlist with the changed RTL
+ECO_EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) WCD_KIT=$(KIT) WCD_TOP=$(TOP) \
+    WCD_RTL="$(ECO_RTL_FILES)" WCD_STAGES=$(ECO_DIR)/synth/synth_stages WCD_THREADS=$(NUM_CORES) \
+    WCD_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
