@@ -618,3 +618,34 @@ eco-bench: $(ECO_STAMPS)/src.done
 	grep -q '^BENCH FAIL' $(ECO_BENCH_DIR)/frozen.log || { echo "$(ECO_BENCH_RUN) did not fail on the frozen RTL"; status=1; }; \
 	grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/changed.log || { echo "$(ECO_BENCH_RUN) did not pass on the changed RTL"; status=1; }; \
 	exit $$status
+
+# The change on the frozen layout
+# A scripted stage of its own: it reads the ECO stage's database, maps the
+# change file onto spare cells and routes the nets that it touched.
+export CHANGE_FILE := eco/header_lost.tcl
+$(eval $(call layout_stage,spare_change,7_change,eco,$(BUILD)/6_eco.odb flow/spare_change.tcl $(CHANGE_FILE)))
+CHANGE_GDS_INPUTS = $(BUILD)/7_change.def flow/gds.py $(KIT_VIEWS)
+$(STAMPS)/change_gds.sig: $(STAMPS)/spare_change.done FORCE
+	@$(call signature,$@,$(PYTHON) flow/gds.py $(BUILD)/7_change.def $(BUILD)/7_change.gds,$(CHANGE_GDS_INPUTS))
+$(STAMPS)/change_gds.done: $(STAMPS)/change_gds.sig
+	$(PYTHON) flow/gds.py $(BUILD)/7_change.def $(BUILD)/7_change.gds 2>&1 | tee $(LOGS)/7_gds.log
+	$(call netlist_run,$(BUILD)/7_change.odb,$(BUILD)/7_change.v) 2>&1 | tee $(LOGS)/7_change_netlist.log
+	touch $@
+.PHONY: change change-synth equiv-change
+change: $(STAMPS)/change_gds.done
+
+# Synthesis of the changed RTL, which sign-off's comparison of the changed
+# layout takes as its synthesized design
+$(ECO_STAMPS)/synth.sig: $(ECO_STAMPS)/src.done $(STAMPS)/kit.done FORCE
+	@$(call signature,$@,$(ECO_SYNTH_RUN),tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FUNC) $(KIT_CELLS) $(KIT)/synthesis_rc.tcl)
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sig
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth
+	$(ECO_SYNTH_RUN) 2>&1 | tee $(ECO_DIR)/synth.log
+	touch $@
+change-synth: $(ECO_STAMPS)/synth.done
+
+# The changed layout's netlist against the changed RTL
+equiv-change: $(STAMPS)/change_gds.done $(ECO_STAMPS)/synth.done
+	mkdir -p $(BUILD)/equiv_7_change
+	$(ECO_EQUIV_RUN) $(BUILD)/7_change.v $(BUILD)/equiv_7_change 2>&1 | tee $(LOGS)/equiv_7_change.log

@@ -1,0 +1,196 @@
+# HEADER_LOST on spare cells, the gates of rtl.patch
+
+# Nets of the frozen netlist
+# Each is found from a register that keeps its name, through the gates that
+# synthesis and repair built around it.
+set is_token [output_net [one [load_insts [find_net {u_run_builder.run_valid[0]}] and2* A] "the token decode"]]
+set occupancy_full [find_net {u_run_queue.occupancy[7]}]
+set entry_bit [find_net {u_run_builder.run_entry0[40]}]
+set head_bit [find_net {u_run_queue.head_entry[40]}]
+
+# Load enables of the neighbouring token fields: the labeler's token
+# register, the waiting ping and the closing ping
+set token_register [register_inst u_labeler.token_end_queue_drop]
+set take_token [pin_net [driver_inst [pin_net $token_register D]] A4]
+set wait_register [register_inst u_ping_close.wait_queue_drop]
+set wait_load [pin_net [driver_inst [pin_net $wait_register D]] B2]
+set wait_hold [pin_net [driver_inst [pin_net $wait_register D]] A2]
+set close_register [register_inst u_ping_close.close_queue_drop]
+set close_start [pin_net [driver_inst [pin_net $close_register D]] B1]
+
+# The summary beat's select, from the mux that loads bit 26
+set summary_mux {}
+foreach inst [load_insts [pin_net $close_register Q] a22o* A2] {
+    if {[output_net $inst] ne [pin_net $close_register D]} {
+        lappend summary_mux $inst
+    }
+}
+set summary_beat [pin_net [one $summary_mux "the summary mux of bit 26"] A1]
+set region_bit [register_inst {u_ping_close.region_data[27]}]
+
+# Crossing unit: CLEAR as it clears the sticky bits, and the snapshot's
+# load and take
+set sticky_register [register_inst {u_cdc.error_sticky[5]}]
+set clear [pin_net [driver_inst [pin_net $sticky_register D]] A]
+set status_load [find_net u_cdc.status_load]
+set status_take [find_net u_cdc.status_take]
+
+# Register file: a STATUS read with a valid snapshot
+set status_read [output_net [one [load_insts [find_net u_cdc.status_valid] and3*] "the STATUS read select"]]
+set read_bit [register_inst {u_apb_regs.apb_prdata[11]}]
+
+# Resets of the two domains, each from the nearest leaf of its tree
+set core_reset [pin_net [register_inst {u_run_queue.occupancy[7]}] RESET_B]
+set apb_reset [pin_net $read_bit RESET_B]
+
+# Spare cells
+# All are taken before any repeater, so that the repeaters of long wires do
+# not use up the cells next to the gates that they feed.
+set decode [driver_inst $is_token]
+set snapshot_anchor [list [driver_inst $status_load]]
+set flag [spare_cell "queue flag" dfrtp_1 [list $decode] -clock clk]
+set flag_mux [spare_cell "queue flag load" mux2_1 [list $flag]]
+set entry_gate [spare_cell "token bit 40" a21oi_1 [list $flag]]
+set entry_inverter [spare_cell "token bit 40 out" inv_2 [list $flag]]
+set refused [spare_cell "refusal" nand2_1 [list $flag]]
+set token_mark [spare_cell "token mark" dfrtp_1 [list $token_register] -clock clk]
+set token_mux [spare_cell "token mark load" mux2_1 [list $token_mark]]
+set wait_mark [spare_cell "waiting ping mark" dfrtp_1 [list $wait_register] -clock clk]
+set wait_gate [spare_cell "waiting ping mark load" a22oi_1 [list $wait_mark]]
+set wait_inverter [spare_cell "waiting ping mark out" inv_2 [list $wait_mark]]
+set close_mark [spare_cell "closing ping mark" dfrtp_1 [list $close_register] -clock clk]
+set close_mux [spare_cell "closing ping mark load" mux2_1 [list $close_mark]]
+set summary_gate [spare_cell "summary bit 27" a21oi_1 [list $region_bit]]
+set summary_inverter [spare_cell "summary bit 27 out" inv_2 [list $region_bit]]
+set sticky [spare_cell "sticky bit" dfrtp_1 $snapshot_anchor -clock clk]
+set held [spare_cell "held bit" dfrtp_1 $snapshot_anchor -clock clk]
+set sticky_inverter [spare_cell "refusal in" inv_2 [list $sticky]]
+set sticky_hold [spare_cell "sticky bit hold" nor2_1 [list $sticky]]
+set sticky_clear [spare_cell "sticky bit clear" nor2_1 [list $sticky]]
+set held_mux [spare_cell "held bit load" mux2_1 [list $held]]
+set copy [spare_cell "copied bit" dfrtp_1 [list [driver_inst $status_take]] -clock pclk]
+set copy_mux [spare_cell "copied bit load" mux2_1 [list $copy]]
+set read_gate [spare_cell "STATUS bit 11" a21oi_1 [list $read_bit]]
+set read_inverter [spare_cell "STATUS bit 11 out" inv_2 [list $read_bit]]
+
+# The longest wire first, from the held bit to its pclk copy, so that it
+# gets the inverters beside the held bit
+set held_net [change_net u_cdc.header_lost_held]
+connect $held Q $held_net
+set held_far [repeated $held_net $copy_mux held]
+
+# Run queue
+# The flag holds a refused token until the next token is taken, and that
+# token's bit 40 carries it. Bit 40 of a run passes unchanged.
+set flag_net [change_net u_run_queue.header_lost]
+set full [tap $occupancy_full $flag_mux queue_full]
+connect $flag_mux S $is_token
+connect $flag_mux A0 $flag_net
+connect $flag_mux A1 $full
+connect $flag_mux X [set net [change_net header_lost_flag_next]]
+connect $flag D $net
+connect $flag Q $flag_net
+connect $flag RESET_B [nearest_copy $core_reset $flag]
+
+set entry_new [change_net header_lost_entry_bit]
+move_loads $entry_bit $entry_new
+connect $entry_gate A1 $is_token
+connect $entry_gate A2 $flag_net
+connect $entry_gate B1 $entry_bit
+connect $entry_gate Y [set net [change_net header_lost_entry_bit_n]]
+connect $entry_inverter A $net
+connect $entry_inverter Y $entry_new
+
+connect $refused A $is_token
+connect $refused B $full
+connect $refused Y [set refused_net [change_net u_run_queue.err_header_lost_n]]
+
+# Labeler and close
+# The labeler's mark loads with the token, the waiting ping's with the
+# token's arrival at the close, and the closing ping's at the close start.
+set token_net [change_net u_labeler.token_end_header_lost]
+connect $token_mux S [tap $take_token $token_mux take_token]
+connect $token_mux A0 $token_net
+connect $token_mux A1 [tap $head_bit $token_mux head_bit]
+connect $token_mux X [set net [change_net token_end_header_lost_next]]
+connect $token_mark D $net
+connect $token_mark Q $token_net
+connect $token_mark RESET_B [nearest_copy $core_reset $token_mark]
+
+set wait_net [change_net u_ping_close.wait_header_lost]
+connect $wait_gate A1 [tap $wait_load $wait_gate wait_load]
+connect $wait_gate A2 [repeated $token_net $wait_gate token_mark]
+connect $wait_gate B1 [tap $wait_hold $wait_gate wait_hold]
+connect $wait_gate B2 $wait_net
+connect $wait_gate Y [set net [change_net wait_header_lost_next_n]]
+connect $wait_inverter A $net
+connect $wait_inverter Y [set net [change_net wait_header_lost_next]]
+connect $wait_mark D $net
+connect $wait_mark Q $wait_net
+connect $wait_mark RESET_B [nearest_copy $core_reset $wait_mark]
+
+set close_net [change_net u_ping_close.close_header_lost]
+connect $close_mux S [tap $close_start $close_mux close_start]
+connect $close_mux A0 $close_net
+connect $close_mux A1 [repeated $wait_net $close_mux wait_mark]
+connect $close_mux X [set net [change_net close_header_lost_next]]
+connect $close_mark D $net
+connect $close_mark Q $close_net
+connect $close_mark RESET_B [nearest_copy $core_reset $close_mark]
+
+# Summary beat bit 27
+# The old data of bit 27 is 0 whenever the summary beat loads.
+set old_data [pin_net $region_bit D]
+connect $summary_gate A1 [tap $summary_beat $summary_gate summary_beat]
+connect $summary_gate A2 [repeated $close_net $summary_gate close_mark]
+connect $summary_gate B1 $old_data
+connect $summary_gate Y [set net [change_net region_data_27_next_n]]
+connect $summary_inverter A $net
+connect $summary_inverter Y [set net [change_net region_data_27_next]]
+connect $region_bit D $net
+
+# Sticky bit, set by the refusal and cleared by CLEAR, and the held bit
+# beside the held word
+# The held word has no reset, so that it stays still while the register file
+# may still copy it after a core reset, and the held bit takes its group's
+# high tie on RESET_B for the same reason.
+set sticky_net [change_net u_cdc.header_lost_sticky]
+connect $sticky_inverter A [repeated $refused_net $sticky_inverter refusal]
+connect $sticky_inverter Y [set event_net [change_net u_cdc.err_header_lost]]
+connect $sticky_hold A $sticky_net
+connect $sticky_hold B $event_net
+connect $sticky_hold Y [set net [change_net header_lost_sticky_set_n]]
+connect $sticky_clear A $net
+connect $sticky_clear B [tap $clear $sticky_clear clear]
+connect $sticky_clear Y [set net [change_net header_lost_sticky_next]]
+connect $sticky D $net
+connect $sticky Q $sticky_net
+connect $sticky RESET_B [tap $core_reset $sticky core_reset]
+
+connect $held_mux S [tap $status_load $held_mux status_load]
+connect $held_mux A0 $held_net
+connect $held_mux A1 $sticky_net
+connect $held_mux X [set net [change_net header_lost_held_next]]
+connect $held D $net
+connect $held RESET_B [tie_high $held]
+
+# The pclk copy and STATUS bit 11
+# The old data of bit 11 is 0 whenever a STATUS read loads.
+
+set copy_net [change_net u_cdc.header_lost_copy]
+connect $copy_mux S [tap $status_take $copy_mux status_take]
+connect $copy_mux A0 $copy_net
+connect $copy_mux A1 $held_far
+connect $copy_mux X [set net [change_net header_lost_copy_next]]
+connect $copy D $net
+connect $copy Q $copy_net
+connect $copy RESET_B [nearest_copy $apb_reset $copy]
+
+set old_data [pin_net $read_bit D]
+connect $read_gate A1 [tap $status_read $read_gate status_read]
+connect $read_gate A2 $copy_net
+connect $read_gate B1 $old_data
+connect $read_gate Y [set net [change_net apb_prdata_11_next_n]]
+connect $read_inverter A $net
+connect $read_inverter Y [set net [change_net apb_prdata_11_next]]
+connect $read_bit D $net

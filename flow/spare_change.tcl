@@ -1,0 +1,733 @@
+# Metal-only change on the spare cells of a finished layout
+
+source [file join [file dirname [info script]] common.tcl]
+
+set input [env_or CHANGE_INPUT 6_eco]
+set output [env_or CHANGE_OUTPUT 7_change]
+set change_file [env_or CHANGE_FILE ""]
+if {$change_file eq "" || ![file exists $change_file]} {
+    puts "ERROR: no change file given (CHANGE_FILE)"
+    exit 1
+}
+
+read_corner_views
+read_db $results_dir/$input.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+define_modes
+source $kit_layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc report_slack {name} {
+    set report [open $::reports_dir/$name.txt w]
+    put_scene_slack $report
+    close $report
+    puts [exec cat $::reports_dir/$name.txt]
+}
+
+# Timing before the change is the input stage's own report. Its parasitics
+# are not loaded here, since they lack the pins that the change connects.
+
+# State before the change
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+    dict set instances_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+# Each net's pins, and its wire's length and extent, so that neighbours that
+# the router moves count too
+proc wire_state {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set box [$wire getBBox]
+    return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set nets_before [dict create]
+set wires_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+        dict set wires_before [$net getName] [wire_state $net]
+    }
+}
+
+# Queries of the frozen netlist
+proc fail {message} {
+    puts "ERROR: change: $message"
+    exit 1
+}
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        fail "no net $name"
+    }
+    return $net
+}
+# The flop that synthesis made of a register keeps the register's name
+proc register_inst {register} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$register\$" [string map {\\ ""} [$inst getName]]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] flops for register $register"
+    }
+    return [lindex $found 0]
+}
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+proc driver_inst {net} {
+    set iterm [driver_iterm $net]
+    if {$iterm eq "NULL"} {
+        fail "[$net getName] has no driver"
+    }
+    return [$iterm getInst]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    fail "[$inst getName] drives nothing"
+}
+# Loads of a net on a master, optionally on one pin
+proc load_insts {net master {pin ""}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__$master [[$inst getMaster] getName]]
+            && ($pin eq "" || [[$iterm getMTerm] getName] eq $pin)} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc one {list what} {
+    if {[llength $list] != 1} {
+        fail "[llength $list] matches for $what"
+    }
+    return [lindex $list 0]
+}
+
+# Clock of a flop's leaf: the port behind its buffers, or the gate that
+# drives it
+proc behind_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            return 1
+        }
+        set upstream [[$driver getInst] findITerm A]
+        if {$upstream eq "NULL"} {
+            return 0
+        }
+        set net [$upstream getNet]
+    }
+    return 0
+}
+
+# Spare cells
+# A cell is taken from the nearest group that has one of its master free.
+# A flop must be on a leaf of the named clock that no clock gate drives, so
+# that it sees every cycle.
+set spare_used [dict create]
+set change_rows {}
+proc center {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc point_between {from to fraction} {
+    lassign [center $from] x0 y0
+    lassign [center $to] x1 y1
+    return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+}
+# near: instances whose centre the cell should be nearest to, or -at a point
+proc spare_cell {role master near args} {
+    set clock [expr {[dict exists $args -clock] ? [dict get $args -clock] : ""}]
+    if {[dict exists $args -at]} {
+        lassign [dict get $args -at] x y
+    } else {
+        lassign [center $near] x y
+    }
+    set best NULL
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_g\d+_} $name] || [dict exists $::spare_used $name]
+            || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$master"} {
+            continue
+        }
+        if {$clock ne "" && ([clock_port $inst] ne $clock || [behind_clock_gate $inst])} {
+            continue
+        }
+        lassign [center [list $inst]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        fail "no free spare $master for $role"
+    }
+    dict set ::spare_used [$best getName] $role
+    lassign [center [list $best]] cx cy
+    lappend ::change_rows [list $role [$best getName] $master \
+        [format "%.1f %.1f" [microns [expr {round($cx)}]] [microns [expr {round($cy)}]]] \
+        [format "%.0f" [microns [expr {round($best_distance)}]]]]
+    return $best
+}
+
+# Copies of a net
+# Nets that carry the same value, behind buffers, delay cells or pairs of
+# inverters. A change taps the copy that lies nearest to its cell, so that
+# a long new branch does not load a driver that was sized without it.
+proc same_value_nets {net {depth 0}} {
+    set found [list $net]
+    if {$depth > 16} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+            set out [output_net_or_null $inst]
+            if {$out ne "NULL"} {
+                lappend found {*}[same_value_nets $out [expr {$depth + 1}]]
+            }
+        } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+            set out [output_net_or_null $inst]
+            if {$out eq "NULL"} {
+                continue
+            }
+            foreach second [$out getITerms] {
+                set next [$second getInst]
+                if {[$second isInputSignal] && [regexp {__(inv|clkinv)_\d+$} [[$next getMaster] getName]]} {
+                    set out2 [output_net_or_null $next]
+                    if {$out2 ne "NULL"} {
+                        lappend found {*}[same_value_nets $out2 [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+proc output_net_or_null {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+proc distance {a b} {
+    lassign [center $a] xa ya
+    lassign [center $b] xb yb
+    return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+# The copy whose driver lies nearest to the cell, among all copies of the
+# net's source
+proc source_net {net} {
+    for {set depth 0} {$depth < 24} {incr depth} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+            set upstream [driver_iterm [[$inst findITerm A] getNet]]
+            if {$upstream eq "NULL" || ![regexp {__(inv|clkinv)_\d+$} [[[$upstream getInst] getMaster] getName]]} {
+                return $net
+            }
+            set net [[[$upstream getInst] findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+    return $net
+}
+proc nearest_copy {net inst} {
+    set best NULL
+    set best_distance 0
+    foreach copy [same_value_nets [source_net $net]] {
+        set driver [driver_iterm $copy]
+        if {$driver eq "NULL" || [[$driver getInst] getName] eq [$inst getName]} {
+            continue
+        }
+        set length [distance [list [$driver getInst]] [list $inst]]
+        if {$best eq "NULL" || $length < $best_distance} {
+            set best $copy
+            set best_distance $length
+        }
+    }
+    return $best
+}
+# Repeaters on a long new branch
+# Spare inverting cells take the wire to the cell in steps: each step goes
+# to the free cell that gets nearest to the cell within the reach of the
+# step's driver, and the chain keeps an even count. A NAND or NOR gate with
+# its inputs joined serves where no inverter is near, with less reach. The
+# reach holds the slew limit at the slow corner on the upper layers at twice
+# the spacing, which the long nets of a chain get. A driver of the frozen
+# netlist, whose load was sized without the change, reaches a way that
+# follows its size, less half the wire that it drives already.
+set repeater_reach [dict create inv_2 [dbu 600] nand2_1 [dbu 200] nor2_1 [dbu 150]]
+# A driver of the frozen netlist was sized without the change. It reaches
+# as far as the load that its size holds under the slew limit (femtofarads,
+# by size) leaves after its present wire and pins, at 0.19 fF for each
+# micron of wire and a tenth more wire than the straight distance.
+set frozen_load [dict create 1 45 2 110 4 200]
+set frozen_load_strong 320
+set chain_ends {}
+proc repeater_candidates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_g\d+_} $name] && ![dict exists $::spare_used $name]} {
+            set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+            if {[dict exists $::repeater_reach $master]} {
+                lappend found $inst $master
+            }
+        }
+    }
+    return $found
+}
+proc reach_of {inst} {
+    set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+    if {[regexp {^spare_g\d+_} [$inst getName]] && [dict exists $::repeater_reach $master]} {
+        return [dict get $::repeater_reach $master]
+    }
+    set load $::frozen_load_strong
+    if {[regexp {_(\d+)$} $master -> size] && [dict exists $::frozen_load $size]} {
+        set load [dict get $::frozen_load $size]
+    }
+    set net [output_net $inst]
+    set wire [$net getWire]
+    set length [expr {$wire ne "NULL" ? [microns [$wire getLength]] : 0}]
+    set left [expr {$load - 0.19 * $length - 2.0 * [llength [$net getITerms]]}]
+    return [dbu [expr {max($left / 0.19 / 1.1, 20)}]]
+}
+proc cost_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return 1
+        }
+        if {$x > $y} {
+            return 0
+        }
+    }
+    return 0
+}
+proc repeated {net inst role} {
+    set start [[driver_iterm $net] getInst]
+    if {[distance [list $start] [list $inst]] <= [reach_of $start]} {
+        return $net
+    }
+
+    # The chain of an even count with the fewest stages, then the shortest
+    # longest step, then the least wire: a search over the free cells and
+    # the parity of the stages so far
+    set nodes [list $start]
+    set masters [list ""]
+    foreach {candidate master} [repeater_candidates] {
+        lappend nodes $candidate
+        lappend masters $master
+    }
+    set centers [lmap node $nodes {center [list $node]}]
+    lassign [center [list $inst]] tx ty
+    set reaches [lmap node $nodes {reach_of $node}]
+    set cost [dict create "0 0" [list 0 0 0]]
+    set bucket [dbu 25]
+    set previous [dict create]
+    set open [list "0 0"]
+    set goal ""
+    while {[llength $open] > 0} {
+        # Cheapest open state
+        set best_index 0
+        set best_cost [dict get $cost [lindex $open 0]]
+        for {set k 1} {$k < [llength $open]} {incr k} {
+            set c [dict get $cost [lindex $open $k]]
+            if {[cost_less $c $best_cost]} {
+                set best_index $k
+                set best_cost $c
+            }
+        }
+        set state [lindex $open $best_index]
+        set open [lreplace $open $best_index $best_index]
+        lassign $state node parity
+        lassign [lindex $centers $node] x y
+        set reach [lindex $reaches $node]
+        if {$node != 0 && $parity == 0 && abs($x - $tx) + abs($y - $ty) <= $reach} {
+            # The last step counts in the longest
+            set last [expr {int(ceil(double(abs($x - $tx) + abs($y - $ty)) / $bucket))}]
+            set finished [list [lindex $best_cost 0] [expr {max([lindex $best_cost 1], $last)}] [lindex $best_cost 2]]
+            if {$goal eq "" || [cost_less $finished $goal_cost]} {
+                set goal $state
+                set goal_cost $finished
+            }
+            continue
+        }
+        if {$goal ne "" && [lindex $best_cost 0] > [lindex $goal_cost 0]} {
+            break
+        }
+        lassign $best_cost stages longest length
+        for {set next 1} {$next < [llength $nodes]} {incr next} {
+            lassign [lindex $centers $next] nx ny
+            set step [expr {abs($x - $nx) + abs($y - $ny)}]
+            if {$step > $reach} {
+                continue
+            }
+            set next_state [list $next [expr {1 - $parity}]]
+            set next_cost [list [expr {$stages + 1}] [expr {max($longest, int(ceil(double($step) / $bucket)))}] \
+                [expr {$length + $step}]]
+            if {[dict exists $cost $next_state] && ![cost_less $next_cost [dict get $cost $next_state]]} {
+                continue
+            }
+            # A cell serves once in a chain
+            set used 0
+            set walk $state
+            while {$walk ne "0 0"} {
+                if {[lindex $walk 0] == $next} {
+                    set used 1
+                    break
+                }
+                set walk [dict get $previous $walk]
+            }
+            if {$used} {
+                continue
+            }
+            dict set cost $next_state $next_cost
+            dict set previous $next_state $state
+            if {$next_state ni $open} {
+                lappend open $next_state
+            }
+        }
+    }
+    if {$goal eq ""} {
+        fail "no chain of spare repeaters reaches [$inst getName] from [$start getName] for $role"
+    }
+    set chain {}
+    for {set walk $goal} {$walk ne "0 0"} {set walk [dict get $previous $walk]} {
+        set chain [linsert $chain 0 [lindex $walk 0]]
+    }
+
+    set current $start
+    set stage 0
+    foreach index $chain {
+        incr stage
+        set repeater [lindex $nodes $index]
+        set master [lindex $masters $index]
+        dict set ::spare_used [$repeater getName] "$role repeater $stage"
+        lassign [lindex $centers $index] cx cy
+        lappend ::change_rows [list "$role repeater $stage" [$repeater getName] $master \
+            [format "%.1f %.1f" [microns [expr {round($cx)}]] [microns [expr {round($cy)}]]] \
+            [format "%.0f" [microns [expr {round([distance [list $current] [list $repeater]])}]]]]
+        connect $repeater A $net
+        if {$master ne "inv_2"} {
+            connect $repeater B $net
+        }
+        connect $repeater Y [set net [change_net ${role}_repeated_$stage]]
+        set current $repeater
+        lappend ::chain_ends $net $current
+    }
+    return $net
+}
+
+# A tap into the frozen netlist: its nearest copy, repeated where still far
+proc tap {net inst role} {
+    return [repeated [nearest_copy $net $inst] $inst $role]
+}
+
+# Wiring
+# Spare cells and tie nets are kept from optimization, which also bars
+# their edits, so the flag is lifted for the edit and set again after.
+set touched_nets [dict create]
+proc touch {net} {
+    dict set ::touched_nets [$net getName] 1
+}
+proc change_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        fail "net $name exists already"
+    }
+    set net [odb::dbNet_create $block $name]
+    touch $net
+    return $net
+}
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "[$inst getName] has no pin $pin"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+        touch $old
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+    touch $net
+}
+# A group's high tie, from its tie cell
+proc tie_high {inst} {
+    regexp {^(spare_g\d+)_} [$inst getName] -> prefix
+    set tie [[ord::get_db_block] findInst ${prefix}_conb_0]
+    if {$tie eq "NULL"} {
+        fail "no tie cell in $prefix"
+    }
+    set iterm [$tie findITerm HI]
+    if {[$iterm getNet] eq "NULL"} {
+        connect $tie HI [change_net ${prefix}_tie_high]
+        dict set ::spare_used [$tie getName] "high tie"
+    }
+    return [$iterm getNet]
+}
+# The loads of a net move to another, all but the scan inputs, which keep
+# the chain as it was
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            connect [$iterm getInst] [[$iterm getMTerm] getName] $to
+        }
+    }
+}
+
+source $change_file
+
+# Routing
+# Only the touched nets lose their wires. Global routing starts from the
+# routed database, and the detailed router routes what has no wires.
+global_route -start_incremental
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Neighbours that the detailed router may move: nets with wire in a gcell
+# that a new global route passes, the bound of the change's reroutes besides
+# its own nets
+set gcell_map [dict create]
+set gcell_size 0
+foreach name [dict keys $touched_nets] {
+    foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        if {$gcell_size == 0} {
+            set gcell_size [expr {min([$box dx], [$box dy])}]
+        }
+        for {set x [expr {[$box xMin] / $gcell_size}]} {$x <= ([$box xMax] - 1) / $gcell_size} {incr x} {
+            for {set y [expr {[$box yMin] / $gcell_size}]} {$y <= ([$box yMax] - 1) / $gcell_size} {incr y} {
+                dict set gcell_map "$x $y" 1
+            }
+        }
+    }
+}
+set neighbour_bound 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2 / $gcell_size}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2 / $gcell_size}]
+        if {[dict exists $gcell_map "$x $y"]} {
+            incr neighbour_bound
+            break
+        }
+    }
+}
+puts "change: [dict size $touched_nets] nets of the change, [dict size $gcell_map] gcells on their routes, $neighbour_bound other nets with wire there"
+
+# Long wires of the repeater chains
+# Those that span more than an inverter drives at the usual spacing get a
+# wider one. It is given after global routing, whose capacity it would
+# otherwise overflow along the crowded channels, so that only the detailed
+# router keeps the spacing, inside the guides.
+set long_span [dbu 420]
+set chain_lengths [dict create]
+foreach {net driver} $chain_ends {
+    set span 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set span [expr {max($span, [distance [list $driver] [list [$iterm getInst]]])}]
+        }
+    }
+    if {$span > $long_span} {
+        dict set chain_lengths [$net getName] [expr {round([microns $span])}]
+    }
+}
+if {[dict size $chain_lengths] > 0} {
+    long_wire_rule $chain_lengths
+}
+
+detailed_route -output_drc $reports_dir/${output}_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
+    detailed_route -output_drc $reports_dir/${output}_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
+}
+global_connect
+
+# What changed
+# Every cell keeps its master and place. The nets whose pins changed are the
+# change's own; any other net with new wires is counted too.
+set cells_changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+        incr cells_changed
+        puts "change: cell $name differs"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $instances_before]} {
+    incr cells_changed
+    puts "change: [llength [$block getInsts]] cells where [dict size $instances_before] were"
+}
+set pins_changed 0
+set rerouted 0
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        incr pins_changed
+        incr rerouted
+    } elseif {[dict get $wires_before $name] ne [wire_state $net]} {
+        incr rerouted
+        lappend neighbours $name
+    }
+}
+puts "change: [llength $neighbours] nets besides the change's own have new wires"
+
+# Mapping table
+set table [open $reports_dir/${output}_map.txt w]
+puts $table [format "%-22s %-24s %-8s %-16s %s" role cell master "place (um)" "distance (um)"]
+foreach row $change_rows {
+    puts $table [format "%-22s %-24s %-8s %-16s %s" {*}$row]
+}
+puts $table ""
+puts $table "connections"
+foreach name [lsort [dict keys $spare_used]] {
+    set inst [$block findInst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+    puts $table "$name ([dict get $spare_used $name]): [join $pins {, }]"
+}
+close $table
+puts [exec cat $reports_dir/${output}_map.txt]
+
+# Spare groups after the change
+# The cells taken keep their masters and places; the rest stay whole.
+set spare_problems 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_g\d+)_} $name -> prefix] || [dict exists $spare_used $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ($net eq "NULL" || [$net getName] ne "${prefix}_tie")} {
+            puts "change: $name/[[$iterm getMTerm] getName] left its tie net"
+            incr spare_problems
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1 && [[$iterm getMTerm] getName] ne "LO"} {
+            puts "change: unused spare $name drives [$net getName]"
+            incr spare_problems
+        }
+    }
+}
+
+save_stage $output
+
+# Reports
+set rules_dir [file join $env(PDK_ROOT) sky130A libs.tech openlane]
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results_dir/${output}_$corner.spef
+}
+foreach corner {slow fast} {
+    read_corner_spef $corner $results_dir/${output}_$corner.spef
+}
+read_modes $modes
+set file [open $reports_dir/${output}_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antenna_count [check_antennas]
+report_slack $output
+set report [open $reports_dir/$output.txt a]
+puts $report "spare_cells_used [dict size $spare_used]"
+puts $report "cells_changed $cells_changed"
+puts $report "nets_with_new_pins $pins_changed"
+puts $report "nets_rerouted $rerouted"
+puts $report "nets_rerouted_bound [expr {[dict size $touched_nets] + $neighbour_bound}]"
+puts $report "drc_violations $drc_count"
+puts $report "antenna_violations $antenna_count"
+close $report
+if {$cells_changed > 0 || $spare_problems > 0 || $drc_count > 0 || $antenna_count > 0} {
+    puts "ERROR: the change moved, added or resized $cells_changed cells, left $spare_problems spare faults,\
+        $drc_count rule and $antenna_count antenna violations"
+    exit 1
+}
