@@ -667,6 +667,18 @@ sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
 belongs to it, and address 0x040 stays outside the map. Release 1.4 and
 earlier lack the bit and read 0 there.
 
+A ping whose summary beat has bit 27 set holds the lines of the pings whose
+headers were lost, and its regions and counts should be taken as suspect.
+The run builder starts counting lines from 0 again at every header, lost or
+not, so such lines carry line numbers of their own ping, and regions of the
+two pings can join or split where the numbers meet. Runs dropped after a
+lost header count in the marked ping. ``PING`` shows the number of the last
+header taken, lost or not. The four headers that fill the queue's reserve
+reach the labeler four cycles apart, so the pings between them usually meet
+a busy half and are lost to an overrun (``OVERRUN``), and the marked ping
+with them. The mark then reaches no summary, and ``HEADER_LOST`` still
+shows the loss.
+
 The core's status (``STATUS`` bits 7:0, 8 and 11, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
 complete snapshot, which is at most about 20 ``pclk`` cycles old. While no
@@ -720,8 +732,10 @@ each request acts as if it were alone.
    * - ``CONFIG`` value arriving at the core while a ping is open
      - The open ping keeps its setting. The new value applies from the next
        header taken at or after the ``clk`` edge at which it arrives.
-   * - ``CLEAR`` arriving in the same clk cycle as a counted event
-     - The event is lost, in both its sticky bit and its counter.
+   * - ``CLEAR`` arriving in the same clk cycle as an error event
+     - The event is lost, in both its sticky bit and its counter. A lost
+       header so lost still marks its summary beat (bit 27), which
+       ``CLEAR`` never changes.
    * - Header token of ping N+1 reaching the close while ping N still closes
      - Ping N+1 waits and its close starts in the cycle after the last record
        beat of ping N has moved. The records of two pings never interleave.
@@ -750,9 +764,9 @@ each request acts as if it were alone.
        the ping before it, or the one before several lost in a row. The
        mark is carried by the next token taken, so a ping lost to an
        overrun takes its mark with it, and the mark is dropped with the
-       queue at ``rst_n``. Pings and their summaries before the lost header
-       are unchanged. Release 1.4 and earlier count the loss nowhere and
-       send bit 27 as 0.
+       queue at ``rst_n``. Pings that ended before the lost header are
+       unchanged. Release 1.4 and earlier count the loss nowhere and send
+       bit 27 as 0.
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most
        two records are buffered ahead of the stream. A ping whose half is
