@@ -364,3 +364,98 @@ count, area and sharing.
      - The procedure keeps at least one tester period with both clocks low
        between capture and unload.
      - integration notes, Scan and test; ``make check-scan`` (shift only)
+
+The HEADER_LOST change
+----------------------
+
+The first metal-only change (HEADER_LOST, plan Spare cells) was reviewed
+before its layout work the same way, with the requirements, the plan, the
+specification's text and the RTL change. The cases worked were a token at
+128 entries in the cycle in which the labeler frees one (refused, since the
+fill is taken at the start of the cycle), a lost token while the previous
+ping closes, with and without an overrun of the marked ping and with a
+second loss before the next token, a reset of either domain with the bit
+set or a snapshot in flight, a ``STATUS`` read in the cycle the bit sets
+and in the cycle a snapshot arrives, and ``CLEAR`` in the cycle of the
+loss. All of them behave as the specification says. The findings below are
+the reviewer's and the bench run's author's, who wrote the run from the
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - minor
+     - ``CLEAR`` in the cycle of a loss clears the sticky bit, but the
+       specification's row spoke of a "counted event", and HEADER_LOST has
+       no counter. The mark in the summary beat is not touched by ``CLEAR``.
+     - The row names every error event and says that bit 27 stays.
+     - interface specification, Requests that meet; the same-cycle case is
+       not simulated
+   * - H2
+     - minor
+     - The close takes the mark from the labeler's token register three
+       cycles after the take. The labeler takes a token at most every fourth
+       cycle, so the register still holds it, with no cycle to spare. A
+       shorter token wait or a longer region delay would move the mark to
+       the wrong ping without any other symptom.
+     - The RTL says so where the close reads the mark. Carrying the mark
+       through the region's three token stages would take three more spare
+       flops in the pocket.
+     - ``+test=header_lost``, whose four reserve tokens are taken exactly
+       four cycles apart and whose marked summary is checked; the change's
+       sign-off ``equiv`` and ``rtl``
+   * - H3
+     - minor
+     - The specification said that pings and summaries before the lost
+       header are unchanged, yet the ping before it carries the mark and
+       the lost ping's lines.
+     - "Pings that ended before the lost header are unchanged."
+     - interface specification, Requests that meet
+   * - H4
+     - minor
+     - The run builder counts lines from 0 again at the lost header, while
+       the labeler keeps its walk, so the lost ping's lines join the marked
+       ping under their own line numbers. At line 0 they continue the
+       marked ping's line 0, whose run store can then wrap, and at line 511
+       the next line wraps to 0. This is the behaviour of the frozen design,
+       which the change only makes visible.
+     - The specification calls a marked ping's regions and counts suspect
+       and says why. A metal-only change cannot mend the labeler.
+     - interface specification, APB registers (HEADER_LOST); listed in the
+       README as a weakness
+   * - H5
+     - minor
+     - The plan said the change marks the ping that the token would have
+       started, while the specification and the RTL mark the ping that
+       holds its lines, and the plan's estimate (about 6 flops, one
+       multiplexer each for 3 or 4 groups) is short of the change's 7 flops,
+       6 of them with a load enable.
+     - The plan describes the change as built and derives its cells and
+       nets from the patch.
+     - plan, Spare cells
+   * - H6
+     - minor
+     - The plan's rule for ungated spare flops named only the refusal flag,
+       but every flop of the change samples a one-cycle event (the refusal,
+       the take, the close, ``status_load``, ``status_take``).
+     - The change stage takes every flop from an ungated leaf of its clock
+       and fails where none is left.
+     - change stage (its mapping table); sign-off ``clocks`` on the change's
+       layout
+   * - H7
+     - minor
+     - The four tokens that fill the queue's reserve reach the labeler four
+       cycles apart, so the pings between them usually meet a busy half and
+       are lost to an overrun, the marked ping among them. A test that
+       follows the specification alone almost never sees bit 27.
+     - The specification says so. The bench run holds an earlier summary on
+       ``region_ready`` so that the marked ping's half frees in time, a
+       window of 8 cycles found on the RTL.
+     - ``+test=header_lost``
