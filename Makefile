@@ -492,7 +492,7 @@ clean:
 
 # Four-state reset check of the RTL
 XRESET_DIR := build/checks/xreset
-.PHONY: check-xreset check-xreset-bad check-scan check-scan-bad
+.PHONY: check-xreset check-xreset-bad check-scan check-scan-bad check-scan-change-bad
 check-xreset:
 	$(PYTHON) tests/xreset/files.py $(XRESET_DIR)
 	$(call sim_run,$(XRESET_DIR)/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_DIR)/sim.log
@@ -506,10 +506,14 @@ check-xreset-bad:
 
 # Scan shift simulation of the stitched netlist
 # The chains are traced in the netlist and held to the stitch's own table.
+# On the changed layout the spare flops that the change uses drive nets, and
+# its mapping table names them.
 SCAN_STAGE ?= 3_place
 SCAN_DIR := build/checks/scan
-SCAN_NETLIST := $(SCAN_DIR)/$(SCAN_STAGE).v
-SCAN_TRACE = $(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(1) --report $(BUILD)/reports/scan_chains.txt
+SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
+SCAN_CHANGE_MAP = $(BUILD)/reports/7_change_map.txt
+SCAN_TRACE = $(PYTHON) tests/scan/chains.py $(SCAN_NETLIST) $(1) --report $(BUILD)/reports/scan_chains.txt \
+    $(if $(filter 7_change,$(SCAN_STAGE)),--change-map $(SCAN_CHANGE_MAP))
 SCAN_NETLIST_RECIPE = test -f $(BUILD)/$(SCAN_STAGE).odb || { echo "no $(BUILD)/$(SCAN_STAGE).odb"; exit 1; }; \
     mkdir -p $(SCAN_DIR); \
     $(call netlist_run,$(BUILD)/$(SCAN_STAGE).odb,$(SCAN_NETLIST)) 2>&1 | tee $(SCAN_DIR)/netlist.log
@@ -528,6 +532,20 @@ check-scan-bad:
 	$(call SCAN_TRACE,$(SCAN_DIR)/enable) --fault enable
 	$(call sim_netlist_run,$(SCAN_DIR)/enable/files.f,wcd_scan_tb) 2>&1 | tee $(SCAN_DIR)/enable/sim.log || true
 	grep -q '^BENCH FAIL' $(SCAN_DIR)/enable/sim.log || { echo "a flop out of shift mode was not seen"; exit 1; }
+
+# The changed layout's trace with a mapping table that leaves out one used
+# spare flop, which must fail on that flop
+SCAN_CHANGE_BAD = $(SCAN_DIR)/change_bad
+check-scan-change-bad: override SCAN_STAGE := 7_change
+check-scan-change-bad: override SCAN_CHANGE_MAP := $(SCAN_CHANGE_BAD)/7_change_map.txt
+check-scan-change-bad:
+	$(SCAN_NETLIST_RECIPE)
+	mkdir -p $(SCAN_CHANGE_BAD)
+	awk '!dropped && / dfrtp_1 / { dropped = $$0; next } { print } END { print "left out: " dropped > "/dev/stderr" }' \
+	    $(BUILD)/reports/7_change_map.txt > $(SCAN_CHANGE_MAP)
+	! $(call SCAN_TRACE,$(SCAN_CHANGE_BAD)) 2>&1 | tee $(SCAN_CHANGE_BAD)/trace.log
+	grep -q "the change's table does not name it" $(SCAN_CHANGE_BAD)/trace.log \
+	    || { echo "a used spare flop outside the table was not seen"; exit 1; }
 
 # Kit set-up and document tables
 # The kit set-up must serve later blocks as it stands, so it may name neither

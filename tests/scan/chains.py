@@ -64,20 +64,29 @@ class Netlist:
     def scan_flops(self):
         return {name for name, master in self.cells.items() if SCAN_FLOP.match(master)}
 
-    def spare_flops(self):
-        """Flops without scan, which must all be spares whose Q drives nothing."""
+    def spare_flops(self, changed=frozenset()):
+        """Flops without scan, which must all be spares. Only those in `changed`
+        drive a net, and each of them must."""
         flops = sorted(name for name, master in self.cells.items() if PLAIN_FLOP.match(master))
         others = [name for name in flops if not SPARE.match(name)]
         if others:
             raise ChainError(f"{len(others)} flops without scan that are no spares, such as {others[0]}")
+        unknown = sorted(changed - set(flops))
+        if unknown:
+            raise ChainError(f"the change's table names {unknown[0]}, which is no spare flop of the netlist")
         read = set()
         for name, pins in self.pins.items():
             read.update(self.resolve(net) for pin, net in pins.items() if pin not in OUTPUT_PINS)
         read.update(self.resolve(net) for net in self.alias)
         used = [name for name in flops if "Q" in self.pins[name] and self.resolve(self.pins[name]["Q"]) in read]
-        if used:
-            raise ChainError(f"the Q of spare flop {used[0]} drives a net")
-        return flops
+        unnamed = [name for name in used if name not in changed]
+        if unnamed:
+            reason = ", and the change's table does not name it" if changed else ""
+            raise ChainError(f"the Q of spare flop {unnamed[0]} drives a net{reason}")
+        idle = sorted(changed - set(used))
+        if idle:
+            raise ChainError(f"spare flop {idle[0]} is used by the change's table, but its Q drives nothing")
+        return flops, used
 
     def trace(self, number):
         """Flops of chain `number` from scan_in to scan_out, and its inversion."""
@@ -152,6 +161,26 @@ def read_report(path):
     return rows
 
 
+def read_change_map(path):
+    """Spare flops that a metal-only change maps its registers onto."""
+    flops = set()
+    lines = path.read_text().splitlines()
+    if "connections" not in (line.strip() for line in lines):
+        raise ChainError(f"{path} has no connections section")
+    for line in lines[1:]:
+        if line.strip() == "connections":
+            break
+        if not line.strip():
+            continue
+        fields = line.split()
+        cells = [index for index, field in enumerate(fields[:-1]) if SPARE.match(field)]
+        if len(cells) != 1:
+            raise ChainError(f"{path}: cannot read the line '{line}'")
+        if PLAIN_FLOP.match("sky130_fd_sc_hd__" + fields[cells[0] + 1]):
+            flops.add(fields[cells[0]])
+    return frozenset(flops)
+
+
 # Deliberate faults for the bad-input runs
 def break_netlist(netlist, chains, fault):
     if fault == "swap":
@@ -171,6 +200,8 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("out", type=Path)
     parser.add_argument("--report", type=Path, help="chain table written by the stitch")
+    parser.add_argument("--change-map", type=Path,
+                        help="mapping table of a metal-only change, whose spare flops may drive nets")
     parser.add_argument("--fault", choices=["swap", "enable"],
                         help="simulate a copy of the netlist with one deliberate fault")
     args = parser.parse_args()
@@ -179,7 +210,8 @@ def main():
     models = [kit / "primitives.v", kit / "sky130_fd_sc_hd.v"]
     models += sorted((ROOT / "tb/models").glob("sky130_sram_*.v"))
     bench = ROOT / "tests/scan/wcd_scan_tb.sv"
-    for path in [args.netlist, bench] + models + ([args.report] if args.report else []):
+    given = [path for path in (args.report, args.change_map) if path]
+    for path in [args.netlist, bench] + models + given:
         if not path.is_file():
             sys.exit(f"error: missing {path}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -187,7 +219,8 @@ def main():
     try:
         netlist = Netlist(args.netlist.read_text())
         chains = trace_all(netlist)
-        spares = netlist.spare_flops()
+        changed = read_change_map(args.change_map) if args.change_map else frozenset()
+        spares, used = netlist.spare_flops(changed)
         simulated = args.netlist.resolve()
         if args.fault:
             text, change = break_netlist(netlist, chains, args.fault)
@@ -196,7 +229,10 @@ def main():
             print(f"fault: {change}, in {simulated}")
             chains = trace_all(Netlist(text))
 
-        print(f"{len(spares)} spare flops, on no chain and driving nothing")
+        print(f"{len(spares) - len(used)} spare flops, on no chain and driving nothing")
+        if used:
+            print(f"{len(used)} spare flops used by the change, on no chain (not covered by scan): "
+                  + ", ".join(used))
         print(f"{'chain':<6} {'flops':>6} {'inverted':>9}  first / last")
         for number, (flops, inverted) in enumerate(chains):
             print(f"{number:<6} {len(flops):>6} {str(inverted).lower():>9}  {flops[0]} / {flops[-1]}")
