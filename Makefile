@@ -492,7 +492,8 @@ clean:
 
 # Four-state reset check of the RTL
 XRESET_DIR := build/checks/xreset
-.PHONY: check-xreset check-xreset-bad check-scan check-scan-bad check-scan-change-bad
+.PHONY: check-xreset check-xreset-bad check-xreset-netlist check-xreset-netlist-bad \
+    check-scan check-scan-bad check-scan-change-bad
 check-xreset:
 	$(PYTHON) tests/xreset/files.py $(XRESET_DIR)
 	$(call sim_run,$(XRESET_DIR)/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_DIR)/sim.log
@@ -503,6 +504,26 @@ check-xreset-bad:
 	$(PYTHON) tests/xreset/files.py $(XRESET_DIR)/bad --drop-reset
 	$(call sim_run,$(XRESET_DIR)/bad/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_DIR)/bad/sim.log || true
 	grep -q '^BENCH FAIL' $(XRESET_DIR)/bad/sim.log || { echo "a missing reset was not seen"; exit 1; }
+
+# The same bench on the netlist of a saved stage, and on a copy of that
+# netlist with one flop's reset pin tied high, which must fail on the
+# region_valid behind it
+XRESET_STAGE ?= 6_eco
+XRESET_NETLIST_DIR = $(XRESET_DIR)/$(XRESET_STAGE)
+XRESET_NETLIST = $(XRESET_NETLIST_DIR)/$(XRESET_STAGE).v
+XRESET_NETLIST_RECIPE = test -f $(BUILD)/$(XRESET_STAGE).odb || { echo "no $(BUILD)/$(XRESET_STAGE).odb"; exit 1; }; \
+    mkdir -p $(XRESET_NETLIST_DIR); \
+    $(call netlist_run,$(BUILD)/$(XRESET_STAGE).odb,$(XRESET_NETLIST)) 2>&1 | tee $(XRESET_NETLIST_DIR)/netlist.log
+check-xreset-netlist:
+	$(XRESET_NETLIST_RECIPE)
+	$(PYTHON) tests/xreset/files.py $(XRESET_NETLIST_DIR) --netlist $(XRESET_NETLIST)
+	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_NETLIST_DIR)/sim.log
+	grep -q '^BENCH PASS' $(XRESET_NETLIST_DIR)/sim.log
+check-xreset-netlist-bad:
+	$(XRESET_NETLIST_RECIPE)
+	$(PYTHON) tests/xreset/files.py $(XRESET_NETLIST_DIR)/bad --netlist $(XRESET_NETLIST) --drop-reset
+	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/bad/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_NETLIST_DIR)/bad/sim.log || true
+	grep -q '^ *region_valid unknown in' $(XRESET_NETLIST_DIR)/bad/sim.log || { echo "a missing reset was not seen"; exit 1; }
 
 # Scan shift simulation of the stitched netlist
 # The chains are traced in the netlist and held to the stitch's own table.
