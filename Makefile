@@ -517,13 +517,13 @@ XRESET_NETLIST_RECIPE = test -f $(BUILD)/$(XRESET_STAGE).odb || { echo "no $(BUI
 check-xreset-netlist:
 	$(XRESET_NETLIST_RECIPE)
 	$(PYTHON) tests/xreset/files.py $(XRESET_NETLIST_DIR) --netlist $(XRESET_NETLIST)
-	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_NETLIST_DIR)/sim.log
+	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/files.f,wcd_xreset_tb) +netlist 2>&1 | tee $(XRESET_NETLIST_DIR)/sim.log
 	grep -q '^BENCH PASS' $(XRESET_NETLIST_DIR)/sim.log
 check-xreset-netlist-bad:
 	$(XRESET_NETLIST_RECIPE)
 	$(PYTHON) tests/xreset/files.py $(XRESET_NETLIST_DIR)/bad --netlist $(XRESET_NETLIST) --drop-reset
-	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/bad/files.f,wcd_xreset_tb) 2>&1 | tee $(XRESET_NETLIST_DIR)/bad/sim.log || true
-	grep -q '^ *region_valid unknown in' $(XRESET_NETLIST_DIR)/bad/sim.log || { echo "a missing reset was not seen"; exit 1; }
+	$(call sim_netlist_run,$(XRESET_NETLIST_DIR)/bad/files.f,wcd_xreset_tb) +netlist 2>&1 | tee $(XRESET_NETLIST_DIR)/bad/sim.log || true
+	grep -q '^BENCH FAIL' $(XRESET_NETLIST_DIR)/bad/sim.log || { echo "a missing reset was not seen"; exit 1; }
 
 # Scan shift simulation of the stitched netlist
 # The chains are traced in the netlist and held to the stitch's own table.

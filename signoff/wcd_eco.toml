@@ -35,7 +35,7 @@ max = 0
 # neighbours that the router may move along their routes
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 900
 
 # the change's own bench run
 [[extra_bench]]

@@ -100,11 +100,17 @@ module wcd_xreset_tb;
   endfunction
 
   // Core outputs, sampled away from the clk edge
+  // A netlist drives scan_out from the last flop of each chain, which may be
+  // a datapath flop without reset, so its run (+netlist) leaves scan_out out.
+  // The RTL ties it low.
+  bit netlist_run = $test$plusargs("netlist");
+
   always @(negedge clk) begin
     if (checking) begin
       expect_known("mask_valid", mask_valid, 1);
       expect_known("region_valid", region_valid, 1);
-      expect_known("scan_out", scan_out, 8);
+      if (!netlist_run)
+        expect_known("scan_out", scan_out, 8);
       if (mask_valid === 1'b1) begin
         expect_known("mask_first", mask_first, 1);
         expect_known("mask_data", mask_data, 64);
