@@ -21,6 +21,7 @@ SDC_FUNC := constraints/wcd_func.sdc
 SDC_SHIFT := constraints/wcd_shift.sdc
 SDC_CAPTURE := constraints/wcd_capture.sdc
 SIGNOFF_CONFIG := signoff/wcd.toml
+SIGNOFF_CHANGE_CONFIG := signoff/wcd_eco.toml
 
 # Sources from the design description
 design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
@@ -114,18 +115,22 @@ final: $(STAMPS)/gds.done
 # Hand-off views of the final layout
 # GDS, abstract, netlist, and for each corner the SPEF and a Liberty model,
 # each corner in a session of its own, then every mode's constraints.
-HANDOFF_DIR := $(BUILD)/handoff
+# HANDOFF_STAGE=7_change writes them from the changed layout.
+HANDOFF_STAGE ?= 6_eco
+HANDOFF_DONE = $(if $(filter 7_change,$(HANDOFF_STAGE)),$(STAMPS)/change_gds.done,$(STAMPS)/gds.done)
+HANDOFF_DIR = $(BUILD)/handoff$(if $(filter 7_change,$(HANDOFF_STAGE)),_change)
 HANDOFF_PARTS = views slow typical fast sdc_func sdc_shift sdc_capture
 HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
     $(foreach corner,slow typical fast,$(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_$(corner).lib) \
     $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_capture.sdc
-handoff: $(STAMPS)/gds.done
+handoff: $(HANDOFF_DONE)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for part in $(HANDOFF_PARTS); do \
-	    $(call layout_run,flow/handoff.tcl,HANDOFF_PART=$$part HANDOFF_DIR=$(HANDOFF_DIR)) 2>&1 | tee $(LOGS)/handoff_$$part.log; \
+	    $(call layout_run,flow/handoff.tcl,HANDOFF_PART=$$part HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE)) \
+	        2>&1 | tee $(LOGS)/handoff_$(HANDOFF_STAGE)_$$part.log; \
 	done
-	cp $(BUILD)/6_eco.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(BUILD)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	missing=0; \
 	for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; missing=1; }; \
@@ -137,7 +142,7 @@ handoff: $(STAMPS)/gds.done
 # Liberty model to flat timing of the netlist with that corner's SPEF, and
 # the netlist, SPEF and every mode's SDC to a read-back with no warning.
 # Every check runs even when an earlier one failed.
-HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CHECK_DIR = build/checks/handoff$(if $(filter 7_change,$(HANDOFF_STAGE)),_change)
 HANDOFF_CORNERS = slow typical fast
 STA ?= sta
 sta_run = $(STA) -no_init -no_splash -exit $(1)
@@ -149,7 +154,7 @@ check_views = $(HANDOFF_CHECK_ENV) CHECK_CORNER=$(1) $(3) $(call sta_run,flow/ch
 # $(call liberty_tables,CORNER,VIEW,FOLDER,SETTINGS)
 liberty_tables = $(HANDOFF_CHECK_ENV) CHECK_CORNER=$(1) CHECK_VIEW=$(2) CHECK_TABLE=$(3)/ports_$(2)_$(1).txt $(4) \
     $(call sta_run,flow/check_liberty.tcl) > $(3)/$(2)_$(1).log 2>&1 || { tail -n 5 $(3)/$(2)_$(1).log; exit 1; }
-HANDOFF_PINS = $(call layout_run,flow/handoff_pins.tcl,PINS_FILE=$(HANDOFF_CHECK_DIR)/pins.txt) \
+HANDOFF_PINS = $(call layout_run,flow/handoff_pins.tcl,PINS_FILE=$(HANDOFF_CHECK_DIR)/pins.txt HANDOFF_STAGE=$(HANDOFF_STAGE)) \
     2>&1 | tee $(HANDOFF_CHECK_DIR)/pins.log
 .PHONY: check-handoff check-handoff-bad
 check-handoff:
@@ -166,7 +171,7 @@ check-handoff:
 	    ( $(call liberty_tables,$$corner,model,$(HANDOFF_CHECK_DIR)/liberty) ) || status=1; \
 	    wait $$flat || status=1; \
 	done; \
-	$(PYTHON) flow/check_liberty.py $(HANDOFF_CHECK_DIR)/liberty --report $(BUILD)/reports/handoff_liberty.txt \
+	$(PYTHON) flow/check_liberty.py $(HANDOFF_CHECK_DIR)/liberty --report $(BUILD)/reports/handoff_liberty_$(HANDOFF_STAGE).txt \
 	    | tee $(HANDOFF_CHECK_DIR)/liberty.txt || status=1; \
 	exit $$status
 
@@ -176,7 +181,7 @@ check-handoff:
 # model replaced by the slow one, one net taken out of the slow SPEF and
 # one port misspelt in the functional SDC. The Liberty cases reuse the flat
 # tables of check-handoff.
-HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
 check-handoff-bad:
 	test -s $(HANDOFF_CHECK_DIR)/pins.txt || { echo "no port shapes, run make check-handoff first"; exit 1; }
 	rm -rf $(HANDOFF_BAD_DIR)
@@ -270,7 +275,7 @@ check-floorplan: $(STAMPS)/place.done
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     ci-floorplan-spares-bad \
-    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad
+    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
 ci:
@@ -289,6 +294,10 @@ ci:
 .PHONY: check-floorplan bench-extra $(CI_STEPS)
 ci-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/wcd-ci -j $(NUM_CORES)
+
+# The changed design's description and bench, from the patched copy
+ci-eco-front: $(ECO_STAMPS)/src.done
+	signoff run $(SIGNOFF_CHANGE_CONFIG) --only lock,design,bench --out build/signoff/wcd_eco-ci -j $(NUM_CORES)
 
 # Bench runs outside the sign-off's list
 # The sign-off's bench takes at most twelve runs, so the rest run here. A
@@ -475,7 +484,7 @@ correlation-bad:
 # with their checks. Any one failing fails the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final change change-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -484,7 +493,13 @@ signoff: final
 	$(MAKE) --no-print-directory check-xreset || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_eco || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=6_eco || status=1; \
+	signoff run $(SIGNOFF_CHANGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory equiv-change || status=1; \
+	$(MAKE) --no-print-directory check-xreset-netlist XRESET_STAGE=7_change || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_STAGE=7_change || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=7_change || status=1; \
 	exit $$status
 
 clean:
