@@ -703,3 +703,10 @@ change-synth: $(ECO_STAMPS)/synth.done
 equiv-change: $(STAMPS)/change_gds.done $(ECO_STAMPS)/synth.done
 	mkdir -p $(BUILD)/equiv_7_change
 	$(ECO_EQUIV_RUN) $(BUILD)/7_change.v $(BUILD)/equiv_7_change 2>&1 | tee $(LOGS)/equiv_7_change.log
+
+# Picture of the change's nets and cells
+.PHONY: change-picture
+change-picture: $(STAMPS)/spare_change.done
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) RESULTS_DIR=$(BUILD) PICTURE_STAGE=7_change \
+	    openroad -no_init -no_splash -exit flow/change_picture.tcl 2>&1 | tee $(LOGS)/change_picture.log
+	$(PYTHON) flow/change_picture.py $(BUILD)/7_change.def $(BUILD)/reports/7_change_map.txt $(BUILD)/pictures/7_change_nets.png
