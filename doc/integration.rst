@@ -332,6 +332,32 @@ both directions and is timed with no exception. The handshake crossings
 keep their synchronizer and qualified-data structure in capture, and the
 sign-off configuration lists them for that mode as well.
 
+Metal-only change (HEADER_LOST)
+-------------------------------
+
+A metal-only change on the layout of release 1.4 adds the error HEADER_LOST:
+a header token that finds the run queue full sets ``STATUS`` bit 11 and
+marks bit 27 of the summary beat of the ping that holds the lost ping's
+lines (interface specification). Release 1.4 and earlier lack both, so
+software should read bit 11 and bit 27 only on a block that carries the
+change. The change uses 31 spare cells and no new cell. Every cell, its
+place, the pins, the outline, the clock tree and the base layers are those
+of release 1.4, so only the metal masks and vias differ.
+
+The changed layout is built (``make change``) and signed off with its own
+configuration, but it is not released: three of its new wires, which cross
+the gaps between spare groups to the crossing unit, exceed the 0.75 ns slew
+limit (README, and the plan's Spare cells). The views for integration are
+therefore release 1.4's. Views from the changed layout (``make handoff
+HANDOFF_STAGE=7_change``) have the same pins, abstract and port timing
+within the change's own paths, which end inside the block.
+
+The seven flops of the change are on no scan chain, so their logic is not
+covered by scan: ``spare_g11_dfrtp_0`` (refusal flag), ``spare_g25_dfrtp_1``,
+``spare_g25_dfrtp_0`` and ``spare_g19_dfrtp_1`` (the marks),
+``spare_g32_dfrtp_0`` (sticky bit), ``spare_g32_dfrtp_1`` (held bit) and
+``spare_g27_dfrtp_0`` (``pclk`` copy).
+
 What rests on estimates
 -----------------------
 

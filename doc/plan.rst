@@ -549,11 +549,17 @@ clock pin its clock, or where an output drives anything. The floorplan
 check counts the groups of each part against this sharing and checks the
 ties, and the scan check finds the spare flops on no chain.
 
-The first change will count a header token that finds all 128 run-queue
-entries in use as a new error, mark the ping that the token would have
-started, and show the error as a sticky bit in ``STATUS`` (bit 11). The
-estimate below assumes the error joins the crossing unit's sticky bits and
-the status snapshot like the others.
+The first change, HEADER_LOST, counts a header token that finds all 128
+run-queue entries in use as an error, shows it as a sticky bit in
+``STATUS`` (bit 11) and marks the summary beat (bit 27) of the ping that
+holds the lost ping's lines, which is the ping before it (interface
+specification, Requests that meet). The error has no counter. The
+specification gives every framing error a 16-bit saturating counter in
+``COUNT[k]``, and one for this error, with its held word and ``pclk`` copy,
+would take about 48 flops, 16 of them on ``pclk``, where the spares have one
+(design review T1). The change is written as patches of the RTL, the bench
+and the model, and the layout stage maps its gates onto spares found by
+query. The table gives the change as built.
 
 .. list-table::
    :header-rows: 1
@@ -561,41 +567,88 @@ the status snapshot like the others.
    * - Part of the change
      - Flops
      - Gates
-     - Where
-   * - token refused at 128 entries, flag held until the next token is
-       taken, flag into that token's entry
+     - Group
+   * - refusal flag, held until the next token is taken, and the token's
+       bit 40
      - 1 on ``clk``
-     - 4
-     - run queue, pocket
-   * - sticky bit, set by the error and cleared with the others
+     - mux2 load, a21oi and inverter for bit 40, nand2 for the refusal
+     - g11, pocket
+   * - labeler's mark, loaded with the token
      - 1 on ``clk``
-     - 2
-     - run queue or crossing unit
-   * - snapshot bit in the held word and in the register file's copy
-     - 1 on ``clk``, 1 on ``pclk``
-     - 2 (load enables)
-     - crossing unit, south edge channel
-   * - shown bit and read-back in ``STATUS``
+     - mux2 load
+     - g25, channel 1
+   * - waiting ping's mark, read from the labeler's token register
+     - 1 on ``clk``
+     - a22oi and inverter as load
+     - g25
+   * - closing ping's mark
+     - 1 on ``clk``
+     - mux2 load
+     - g19, channel 1
+   * - summary beat bit 27
      - none
-     - 2 or 3
-     - register file, south edge channel
-   * - mark taken from the token at the labeler's pop, held with the ping
-       until it closes, and driven into its summary beat (bit 27)
-     - 1 or 2 on ``clk``
-     - 3
-     - labeler and end of ping, pocket and channel 1
+     - a21oi and inverter into the bit's flop
+     - g25
+   * - sticky bit, set by the refusal, cleared by ``CLEAR`` and ``rst_n``
+     - 1 on ``clk``
+     - inverter in, two nor2
+     - g32, channel 2
+   * - held bit beside the status word (no reset, like the word)
+     - 1 on ``clk``, ``RESET_B`` on the group's high tie
+     - mux2 load
+     - g32
+   * - ``pclk`` copy, reset by ``presetn``
+     - 1 on ``pclk``
+     - mux2 load
+     - g27, south edge channel
+   * - ``STATUS`` bit 11
+     - none
+     - a21oi and inverter into the read flop
+     - g27
+   * - repeaters of long wires
+     - none
+     - 4 inverters and 2 NAND gates with joined inputs
+     - g11, g15, g23, g24, g32
 
-That is about 6 flops and 14 gates, of three or four groups. The change is
-a sticky bit with no counter of its own. The interface specification
-(Framing errors) gives every error a 16-bit saturating counter in
-``COUNT[k]``, and one for this error, with its held word and ``pclk``
-copy, would take about 48 flops, 16 of them on ``pclk`` where the spares
-have one. The change will be specified as an exception to that rule. A spare flop
-used in place of a flop without reset takes its group's high tie on
-``RESET_B``. The wire from the pocket to the crossing unit is about 700 um
-long and may need the two inverters of a group as repeaters. A small counter
-(four bits with carry and saturation) takes the flops of two groups next to
-each other and about 12 gates.
+That is 7 flops (6 on ``clk``, every one from an ungated leaf, and the one
+``pclk`` spare) and 31 cells of 9 groups. Each new gate's inputs come from
+nets of the frozen netlist found from registers that keep their names: the
+token decode, the fill's top bit, the load enables of the neighbouring
+token fields, the summary beat select, ``CLEAR`` as it clears the other
+sticky bits, the snapshot's load and take, and the ``STATUS`` read select.
+Where the copy of such a net nearest to the new gate is still far, or a new
+wire crosses a gap between groups, inverting spares in pairs repeat it. A
+spare flop's ``RESET_B`` leaves the group's tie for the nearest leaf of its
+domain's reset tree. The two gates that feed a bit's flop (summary bit 27,
+``STATUS`` bit 11) OR the mark into the flop's old data, which is 0 whenever
+the summary beat or the ``STATUS`` read loads.
+
+The nets that the change reroutes are its own and the neighbours that the
+detailed router moves to make way. The change's own nets are the 31 new
+ones (an output of each cell taken, and the high tie of g32) and 29 of the
+frozen netlist that gain or lose a pin (the taps, the reset leaves, the old
+data of the two bits' flops, bit 40 and the tie nets of the 9 groups), 60
+in all. The neighbours follow from the router's trials on release
+1.4's layout: 155 at the usual spacing, and 558 with the wider spacing that
+the three wires across the gaps take (below), by the stage's own count,
+which read 618 nets where sign-off's frozen check read 747. So the estimate
+is 60 + 558 = 618 by the stage's count, about 750 by sign-off's, and the
+change's sign-off goal allows 900.
+
+The spares do not hold the slew limit on the change's three longest wires.
+The south edge channel, where the crossing unit and the register file sit,
+has two groups (g27 with the only ``pclk`` spare flop, and g32 in channel 2
+above it), 540 um apart, and the nearest groups to g32 on the way from the
+pocket are g23 (474 um) and g11 (468 um from g23). An ``inv_2`` drives
+about 100 fF within the 0.75 ns limit at the slow corner, which is 450 to
+550 um of routed wire, and every link between those groups is that long or
+longer after its detours. On the change's layout sign-off reads 0.812 to
+0.837 ns at the six pins of these three wires with four and six times the
+spacing, and 0.895 to 0.946 ns with six and ten. Both inverters of a group
+side by side would drive the length, but equivalence rejects a net with two
+drivers. A later change that crosses to the crossing unit needs a group
+between channel 2 and the south edge channel, or a second ``pclk`` group,
+which only a new placement can give.
 
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
