@@ -348,9 +348,9 @@ The changed layout is built (``make change``) and signed off with its own
 configuration, but it is not released: three of its new wires, which cross
 the gaps between spare groups to the crossing unit, exceed the 0.75 ns slew
 limit (README, and the plan's Spare cells). The views for integration are
-therefore release 1.4's. Views from the changed layout (``make handoff
-HANDOFF_STAGE=7_change``) have the same pins, abstract and port timing
-within the change's own paths, which end inside the block.
+therefore release 1.4's. ``make signoff`` also writes the views of the
+changed layout (``make handoff HANDOFF_STAGE=7_change``) and runs the same
+checks of them.
 
 The seven flops of the change are on no scan chain, so their logic is not
 covered by scan: ``spare_g11_dfrtp_0`` (refusal flag), ``spare_g25_dfrtp_1``,
