@@ -296,7 +296,7 @@ ci-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/wcd-ci -j $(NUM_CORES)
 
 # The changed design's description and bench, from the patched copy
-ci-eco-front: $(ECO_STAMPS)/src.done
+ci-eco-front: eco-src
 	signoff run $(SIGNOFF_CHANGE_CONFIG) --only lock,design,bench --out build/signoff/wcd_eco-ci -j $(NUM_CORES)
 
 # Bench runs outside the sign-off's list
