@@ -462,16 +462,17 @@ specification alone.
    * - H8
      - serious
      - Found in the layout work, not in the review. The crossing unit and the
-       register file sit in the south edge channel, whose only groups are g27
-       (with the one ``pclk`` spare flop) and g32 in channel 2, 540 um apart,
-       and the nearest group to g32 on the way from the pocket is g23, 474 um
-       away. A spare ``inv_2`` holds the 0.75 ns slew limit over about 450 to
-       550 um of routed wire, so the refusal's wire into g32 and the held
-       bit's wire into g27 exceed it (0.812 to 0.837 ns at sign-off).
+       register file sit in the south edge channel, whose group g27 holds the
+       one ``pclk`` spare flop. The nearest group to it is g32, in the gap
+       between RGN2 and RGN3, 540 um away, and the nearest group to g32 on
+       the way from the pocket is g23, 474 um away. A spare ``inv_2`` holds
+       the 0.75 ns slew limit over about 450 to 550 um of routed wire, so the
+       refusal's wire into g32 and the held bit's wire into g27 exceed it
+       (0.812 to 0.837 ns at sign-off).
      - None in metal alone: wider spacing, other layers, and chains through
        every group on the way were tried, and two inverters side by side
        make a net with two drivers, which equivalence rejects. A group
-       between channel 2 and the south edge channel, or a second ``pclk``
+       between g32 and the south edge channel, or a second ``pclk``
        group, needs a new placement. The change is not released.
      - sign-off ``electrical`` on the change's layout (fails, listed in
        ``signoff/pending``); plan, Spare cells

@@ -9,11 +9,18 @@ it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
 The figures come from the routed layout of the 45% outline at commit
-ee2adb3 and its sign-off (``make signoff``, SIGNOFF PASS, run record
-Noise cures on the routed layout). The outline, the pin map
+ee2adb3 (release 1.3) and its sign-off (``make signoff``, SIGNOFF PASS, run
+record Noise cures on the routed layout). The outline, the pin map
 and the RC and correlation tables are generated from that routed build by
 ``make doc-tables``. The other figures are taken by hand from the sign-off
 run and the flow's clock report of the same build.
+
+Release 1.4 (the layout of commit 0ca9750) keeps the outline, the pins, the
+macros and the power grid of release 1.3, and adds the capture mode and 455
+spare cells. Its sign-off gives setup +0.412 ns, hold +0.087 ns, 143.2 mW,
+0.32% of IR drop and 108 ps of clock slew at the registers, against
++0.463 ns, +0.082 ns, 143.1 mW, 0.32% and 97 ps for release 1.3
+(``runs/signoff.csv``). The tables below were not generated again for it.
 
 Hand-off views
 --------------

@@ -611,7 +611,7 @@ registers, and bits 1:0 are ignored.
      - RO
      - 0
      - 7:0 sticky error bits, 8 close busy, 9 core in reset, 10 snapshot valid,
-       11 ``HEADER_LOST`` sticky bit (release 1.5 on)
+       11 ``HEADER_LOST`` sticky bit (with the metal-only change)
    * - 0x014
      - ``PING``
      - RO

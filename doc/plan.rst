@@ -592,7 +592,7 @@ query. The table gives the change as built.
    * - sticky bit, set by the refusal, cleared by ``CLEAR`` and ``rst_n``
      - 1 on ``clk``
      - inverter in, two nor2
-     - g32, channel 2
+     - g32, gap between RGN2 and RGN3
    * - held bit beside the status word (no reset, like the word)
      - 1 on ``clk``, ``RESET_B`` on the group's high tie
      - mux2 load
@@ -636,10 +636,11 @@ is 60 + 558 = 618 by the stage's count, about 750 by sign-off's, and the
 change's sign-off goal allows 900.
 
 The spares do not hold the slew limit on the change's three longest wires.
-The south edge channel, where the crossing unit and the register file sit,
-has two groups (g27 with the only ``pclk`` spare flop, and g32 in channel 2
-above it), 540 um apart, and the nearest groups to g32 on the way from the
-pocket are g23 (474 um) and g11 (468 um from g23). An ``inv_2`` drives
+The crossing unit and the register file sit in the south edge channel,
+whose group g27 holds the only ``pclk`` spare flop. The nearest group to it
+is g32 in the gap between RGN2 and RGN3, 540 um away, and the nearest
+groups to g32 on the way from the pocket are g23 in channel 2 (474 um) and
+g11 (468 um from g23). An ``inv_2`` drives
 about 100 fF within the 0.75 ns limit at the slow corner, which is 450 to
 550 um of routed wire, and every link between those groups is that long or
 longer after its detours. On the change's layout sign-off reads 0.812 to
@@ -647,8 +648,8 @@ longer after its detours. On the change's layout sign-off reads 0.812 to
 spacing, and 0.895 to 0.946 ns with six and ten. Both inverters of a group
 side by side would drive the length, but equivalence rejects a net with two
 drivers. A later change that crosses to the crossing unit needs a group
-between channel 2 and the south edge channel, or a second ``pclk`` group,
-which only a new placement can give.
+between g32 and the south edge channel, or a second ``pclk`` group, which
+only a new placement can give.
 
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

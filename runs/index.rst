@@ -408,6 +408,25 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 788,708
+   * - HEADER_LOST on release 1.4's database, four and six times the
+       spacing on the long wires (4fa7e64)
+     - 2,432 x 1,520
+     - GDS and full sign-off (FAIL on slew, 0.837 ns)
+     - +0.411 (sign-off)
+     - 0.000
+     - +0.088 (fast corner)
+     - 0 places
+     - 0
+     - 788,708
+   * - the same with six and ten times the spacing (971198a)
+     - 2,432 x 1,520
+     - GDS and sign-off's electrical check (FAIL on slew, 0.946 ns)
+     - not read
+     - not read
+     - not read
+     - 0 places
+     - 0
+     - 788,708
 
 Releases
 --------
@@ -472,13 +491,30 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - 12, 24
      - pocket 68.3%
      - Noise cures on the routed layout
+   * - 1.4
+     - 0ca9750 (run again at 4fa7e64, same DEF)
+     - the capture mode timed in every repairing stage, 35 groups of spare
+       cells; the correlation's delay limit missed at 2 of 500 paths
+       (+5.8%), where release 1.3 held it
+     - +0.412
+     - +0.087
+     - 788,708
+     - 18, 3
+     - pocket 68.6%
+     - Capture mode and spare cells; Correlation delay misses traced to
+       their nets
 
-The layouts of commits 1b1773e and 0ca9750, which add the capture mode and
-the spare cells to release 1.3, passed the sign-off command too (0ca9750:
-setup +0.412 ns, hold +0.087 ns, 788,708 um2, 18 and 3 endpoints over,
-pocket 68.6%), but each misses the correlation's delay limit at 2 of 500
-paths, which release 1.3 met, so neither was released (run record Capture
-mode and spare cells).
+The layout of commit 1b1773e, the first with the capture mode and the
+spare cells, passed the sign-off command too, but missed the correlation's
+delay limit at two other paths (run record Capture mode and spare cells).
+Release 1.4 was named on 0ca9750 after the trace of those misses found no
+flow change that holds them.
+
+The metal-only change HEADER_LOST on release 1.4 (``make change``, run
+record HEADER_LOST as a metal-only change) is not a release. Its layout
+keeps every cell, place, pin and the clock tree of release 1.4 and passes
+every check of its sign-off configuration but ``electrical``, which reads
+0.837 ns of slew, against 0.75 ns, on three of its new wires.
 
 Records
 -------
@@ -514,6 +550,10 @@ engine that reads as sign-off, the synthesis wire model, the refits, the
 RGN3 corner, and the sign-off of release 1.2), Noise cures on the
 routed layout (the buffers that the ECO stage put on SRAM write nets, the
 endpoints that remain, two placement settings for density, and the
-sign-off of release 1.3), and Capture mode and spare cells (the capture
+sign-off of release 1.3), Capture mode and spare cells (the capture
 procedure and its worst paths, the spare groups and three ways of clocking
-their flops, and the sign-off of 1b1773e and 0ca9750, neither released).
+their flops, and the sign-off of 1b1773e and 0ca9750), Correlation delay
+misses traced to their nets (the four paths over the delay limit on those
+two layouts, segment by segment), and HEADER_LOST as a metal-only change
+(the patch, the spare cells and nets, the timing before and after, and the
+slew that the spares cannot hold).

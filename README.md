@@ -9,101 +9,106 @@ region at the end of the ping. It is one flat level, `wcd`, on sky130A with
 the sky130_fd_sc_hd cells and nine SRAM macros, at 78 MHz, and it is the
 first block through the team's sky130 flow.
 
-![routed layout](runs/layout_45_r13.png)
+![routed layout](runs/layout_45_r14.png)
 
-The picture is the routed layout of release 1.3 on the specification's 45%
-outline, a core of 2,432 x 1,520 um and a die of 3,781,973 um2.
-`runs/layout_45_r14.png` is the layout that the present commits build,
-with the capture mode and the spare cells, and
-`runs/layout_45_r14_spares.png` marks its 35 groups of spares (runs/,
-Capture mode and spare cells).
+The picture is the routed layout of release 1.4 on the specification's 45%
+outline, a core of 2,432 x 1,520 um and a die of 3,781,973 um2, with the
+capture mode timed in every repairing stage and 35 groups of spare cells
+(`runs/layout_45_r14_spares.png`). `runs/layout_45_header_lost.png` marks
+the cells and wires of the first metal-only change on it, HEADER_LOST.
 
 ## Targets and results
 
-Release 1.3 is commit ee2adb3. Its figures come from `make signoff
-NUM_CORES=4 SIGNOFF_ARGS=--record` of that commit from an empty build
-folder, which ended in SIGNOFF PASS (29 checks passed, five not
-applicable). Its capture-mode figures come from the sign-off command run
-on that layout with the capture constraints of commit efea032. The last
-column is the layout of commit 0ca9750, which times the capture mode in
-every stage that repairs and adds the spare cells. The same run from an
-empty build folder at that commit also ended in SIGNOFF PASS (29 passed),
-and `runs/signoff.csv` holds its figures. Later commits change only
-documents, records, pictures, `runs/signoff.csv` and `signoff/pending`.
+Release 1.4 is the layout of commit 0ca9750, which the present commits
+build unchanged. Its figures come from `make signoff NUM_CORES=4
+SIGNOFF_ARGS=--record` at commit 4fa7e64 from an empty build folder, which
+rebuilt that layout to the same DEF and ended in SIGNOFF PASS for it (29
+checks passed, five not applicable), as the same run at 0ca9750 had. The
+same run then built the metal-only change HEADER_LOST on release 1.4's
+database and signed it off with its own configuration
+(`signoff/wcd_eco.toml`), which ended in SIGNOFF FAIL: 29 checks passed
+and `electrical` failed, which `signoff/pending` now lists.
+`runs/signoff.csv` holds both runs. Later commits add the change's picture
+script, mend a CI step and change documents, records, pictures,
+`runs/signoff.csv` and `signoff/pending`; none changes an input of a
+stage or of sign-off's checks.
 
-That layout is not released. It misses the correlation's delay limit at 2
-of 500 paths (+5.8% and +5.3% against 5%), which release 1.3 met, and so
-did the layout of commit 1b1773e before it at another two paths, so release
-1.3 stays the released layout. Both layouts miss the correlation's
+The change is not released, so there is no release 1.5. Sign-off reads
+up to 0.837 ns of slew, against the 0.75 ns limit, on three of its new
+wires, which cross the gaps between spare groups to the crossing unit, and
+spare cells and wiring alone could not mend it (runs/, HEADER_LOST as a
+metal-only change). Release 1.4 misses the correlation's delay limit at 2
+of 500 paths, where release 1.3 met it, and both miss the correlation's
 slack prediction and the density rule at placement, which stand in
-`signoff/pending`, so neither meets every target of the specification.
+`signoff/pending`, so no release meets every target of the specification.
 `runs/index.rst` lists every release.
 
-| Target | Specification | Release 1.3 (ee2adb3) | Layout of 0ca9750 | Run |
+| Target | Specification | Release 1.4 (0ca9750) | HEADER_LOST change (not released) | Run |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.463 ns | +0.412 ns | sign-off `slack` |
-| hold | at ff, 50 ps uncertainty | +0.082 ns | +0.087 ns | sign-off `slack` |
-| shift mode | 50 ns | +20.1 ns setup, +0.082 ns hold | +19.9 ns, +0.087 ns | sign-off `slack` |
-| capture mode | 50 ns, `clk` then `pclk` 25 ns later | +19.0 ns setup, +0.082 ns hold | +19.7 ns, +0.087 ns | sign-off `slack` |
+| core clock, setup | 12.82 ns at ss, 1.60 V, 100 C | +0.412 ns | +0.411 ns | sign-off `slack` |
+| hold | at ff, 50 ps uncertainty | +0.087 ns | +0.088 ns | sign-off `slack` |
+| shift mode | 50 ns | +19.9 ns setup, +0.087 ns hold | +19.9 ns, +0.088 ns | sign-off `slack` |
+| capture mode | 50 ns, `clk` then `pclk` 25 ns later | +19.7 ns setup, +0.087 ns hold | +19.6 ns, +0.088 ns | sign-off `slack` |
 | line cycles (bench) | at most 64 | 32 | 32 | bench run `workload` |
 | mask latency (bench) | at most 48 cycles | 44 | 44 | bench run `workload` |
-| labeler rate | one line per 128 cycles | 128.0 cycles a line at worst over the model's search of periodic lines, no run dropped | same RTL | bench runs `comb`, `triples`; `make walk-match` |
-| cells | ceiling 74,000 (planned about 37,000) | 45,422 synthesized | 45,422 and 455 spare cells | sign-off `size`; place stage |
-| spare cells | about 1% of the cells | none | 455 cells (3,679 um2) in 35 groups over every logic part | floorplan check |
-| die area | at most 3,782,000 um2 | 3,781,973 um2 | 3,781,973 um2 | sign-off `goals` |
-| density at placement | 60% in every part (plan) | pocket 68.3%, north edge channel 62.9%, channel 2 60.1% | 68.6%, 63.1%, 60.4% | floorplan check (fails) |
+| labeler rate | one line per 128 cycles | 128.0 cycles a line at worst over the model's search of periodic lines | same labeler | bench runs `comb`, `triples`; `make walk-match` |
+| cells | ceiling 74,000 (planned about 37,000) | 45,422 synthesized, and 455 spare cells | 31 spare cells used, none added, moved or resized | sign-off `size`, `frozen` |
+| die area | at most 3,782,000 um2 | 3,781,973 um2 | same | sign-off `goals` |
+| density at placement | 60% in every part (plan) | pocket 68.6%, north edge channel 63.1%, channel 2 60.4% | same placement | floorplan check (fails) |
 | static IR drop | 2% per rail | 0.32% | 0.32% | sign-off `ir` |
-| routing, DRC, LVS | signals met1 to met4, supply met5 | 0 DRC, LVS clean | 0 DRC, LVS clean | sign-off |
-| slew, antennas | 0.75 ns, none broken | none over | none over | sign-off `electrical`, `antenna` |
-| clock slew at registers | 150 ps at typical | 97 ps | 108 ps | sign-off `clocks` |
-| crossings | every crossing through its scheme | as listed | as listed, capture too | sign-off `crossings` |
-| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass; 100% and 99.4%; 27 and 20 | same RTL | sign-off `bench`, `coverage`, `mutants` |
-| equivalence | final netlist equal to RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
-| power | | 143.1 mW | 143.1 mW | sign-off `power` |
-| delay correlation | within 5% of extracted | 0 of 500 over (worst +4.7%) | 2 over (worst +5.8%) | correlation |
-| slack prediction | within 0.3 ns of sign-off | 12 and 24 of 500 over, after the tree and global routing | 18 and 3 over | correlation (fails) |
-| global routing | no overflow before detailed routing | 0 | 0 | routing stage |
+| routing, DRC, LVS | signals met1 to met4, supply met5 | 0 DRC, LVS clean | 0 DRC, LVS clean, 747 nets rerouted (plan: 900) | sign-off |
+| slew, antennas | 0.75 ns, none broken | none over | 6 pins over, worst 0.837 ns; no antenna broken | sign-off `electrical`, `antenna` |
+| clock slew at registers | 150 ps at typical | 108 ps | 108 ps | sign-off `clocks` |
+| crossings | every crossing through its scheme | as listed, capture too | the new snapshot bit too | sign-off `crossings` |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass; 100% and 99.4%; 27 and 20 | pass, `header_lost` too; 100% and 99.4%; 27 and 20, the same three survivors | sign-off `bench`, `coverage`, `mutants` |
+| equivalence | final netlist equal to RTL | proved | proved against the changed RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-change` |
+| power | | 143.2 mW | 143.2 mW | sign-off `power` |
+| delay correlation | within 5% of extracted | 2 of 500 over (worst +5.8%); release 1.3 0 over (+4.7%) | not run (same placement and routes but for the change) | correlation |
+| slack prediction | within 0.3 ns of sign-off | 18 and 3 of 500 over, after the tree and global routing | not run | correlation (fails) |
+| global routing | no overflow before detailed routing | 0 | the change's routes: 0 | routing stage, change stage |
 | hand-off views | each matches the layout | pass | pass | `make check-handoff` |
 
 ## What is closed and what is open
 
 Closed: the specification and plan in `doc/`, with the outcome wherever two
 requests meet; a reference model checked against a flood fill and, read by
-read, against the RTL; the RTL, frozen since release 1.3; a testbench whose
-runs pass with coverage and mutants over their bars; constraints for the
-functional, shift and capture modes, all three loaded by every stage that
-repairs (at the slow corner in placement's repair, at both corners from
-the clock tree on), with the test procedure for scan in the integration
-notes; synthesis; the floorplan on the 45% outline; the power grid, scan,
-placement, spare cells for metal-only changes, the clock tree, routing, a
-scripted ECO stage and GDS; unit R and C fitted to sign-off's extraction;
-every check of the sign-off command on the layout of 0ca9750, and on
-release 1.3 before the capture mode was added; the hand-off views with
-their own checks; and the integration notes (`doc/integration.rst`), which
-describe release 1.3 and its hand-off views.
+read, against the RTL; the RTL, frozen since release 1.3, and the change
+HEADER_LOST as patches of the RTL, bench and model (`eco/`), with a bench
+run that fails on the frozen RTL and passes on the changed one; a testbench
+whose runs pass with coverage and mutants over their bars; constraints for
+the functional, shift and capture modes; synthesis; the floorplan on the 45%
+outline; the power grid, scan, placement, spare cells, the clock tree,
+routing, a scripted ECO stage and GDS; a scripted metal-only change stage
+that maps a change onto spare cells found by query, with no cell added,
+moved or resized; unit R and C fitted to sign-off's extraction; every check
+of the sign-off command on release 1.4; the change's sign-off with every
+check but one passing; the hand-off views of both layouts with their own
+checks; and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Correlation (`signoff/pending`). Slack after the tree and after global
-  routing is over 0.3 ns from sign-off at 18 and 3 of the 500 worst
-  endpoints on the layout of 0ca9750, and 12 and 24 on release 1.3. The
-  best pair of all attempts is release 1.1, with 11 and 10. The delay
-  limit is missed on 0ca9750 at two paths. The global-route estimate's
-  capacitance error is +23% on the shortest nets and -7% on average on
-  nets over 0.1 pF, but from -22% to +33% on single long nets, which a
-  unit value per layer cannot take out (runs/, Noise cures on the routed
-  layout; Capture mode and spare cells).
+- The HEADER_LOST change's slew (`signoff/pending`, design review H8). The
+  crossing unit and the register file sit in the south edge channel, whose
+  spare groups lie 470 to 540 um from their neighbours, which is as far as
+  or farther than a spare inverter drives under the 0.75 ns limit. Wider
+  spacing, other layers and every chain of spare repeaters were tried. A
+  later crossing into that channel needs a spare group between the gap
+  below RGN2 and RGN3 and the south edge channel, which only a new
+  placement can give.
+- The change's 7 flops are on no scan chain, so its logic is not covered
+  by scan. A marked ping's regions and counts are suspect, and bit 27
+  rarely survives the overruns that a full queue brings (interface
+  specification; design review H4 and H7).
+- Correlation (`signoff/pending`). Release 1.4 misses the delay limit at 2
+  of 500 paths, which a trace put down to single long nets whose routes the
+  estimate prices from 22% light to 33% heavy, and to many short nets read
+  a few per cent heavy, neither of which one flow change holds (runs/,
+  Correlation delay misses traced to their nets). Slack after the tree and
+  after global routing is over 0.3 ns from sign-off at 18 and 3 of the 500
+  worst endpoints.
 - Density (`signoff/pending`, design review C3 and C4). The pocket, the
   north edge channel and channel 2 are over the plan's 60% at global
   placement, because the placer raises its target to what the cells need.
-- 16 of the 70 spare flops share a gated leaf of the clock tree, since no
-  ungated flop lies within 20 um of them (design review T3).
-- A header token that finds all 128 run-queue entries full is lost without
-  a count, and its ping merges with the one before (interface
-  specification, Requests that meet). The spare cells are sized for that
-  change as a sticky bit and a mark, about 6 flops and 14 gates. A 16-bit
-  counter like the other errors' would need about 48 flops and new
-  placement (design review T1).
 - Crosstalk is analysed neither by the flow nor by sign-off, and each
   layout rests on one placer seed.
 - The labeler's bound of 128 cycles a line rests on a search of periodic
@@ -113,8 +118,8 @@ Open:
 - Slack through the SRAMs, their power, the IR drop and the hand-off
   Liberty models rest on the macros' typical-only timing views and are
   estimates.
-- Two of the three surviving mutants are argued rather than proved (runs/,
-  Mutants).
+- Two of the three surviving mutants of the frozen RTL are argued rather
+  than proved (runs/, Mutants).
 
 ## Using it
 
@@ -122,5 +127,7 @@ The project needs the `signoff` command, which is the sign-off and the only
 judge of it, and the team's synthesis, layout, simulation and equivalence
 tools, named in `tools/README.rst`. `make ci` is the test command, and
 `.ci/run` installs what it needs and runs it. `make signoff` builds every
-stage from the RTL into `build/wcd` and runs the sign-off and every own
-check, and `make handoff` writes the hand-off views.
+stage from the RTL into `build/wcd`, then the metal-only change
+(`7_change`), and runs the sign-off and every own check of both, and `make
+handoff` writes the hand-off views (`HANDOFF_STAGE=7_change` for the
+change's).
