@@ -70,14 +70,49 @@ every flop from an ungated leaf of its clock, and writes the mapping table
      - dfrtp_1 on ``pclk``, mux2_1, a21oi_1, inv_2
      - ``pclk`` copy, ``STATUS`` bit 11
 
+The table itself, with each cell's place and its distance from the cell or
+point that it was taken for::
+
+    role                   cell                     master   place (um)       distance (um)
+    queue flag             spare_g11_dfrtp_0        dfrtp_1  1216.7 811.9     13
+    queue flag load        spare_g11_mux2_0         mux2_1   1230.7 814.6     17
+    token bit 40           spare_g11_a21oi_0        a21oi_1  1220.4 814.6     6
+    token bit 40 out       spare_g11_inv_1          inv_2    1214.2 817.4     8
+    refusal                spare_g11_nand2_1        nand2_1  1216.9 817.4     6
+    token mark             spare_g25_dfrtp_1        dfrtp_1  1781.6 559.0     34
+    token mark load        spare_g25_mux2_0         mux2_1   1785.0 561.7     6
+    waiting ping mark      spare_g25_dfrtp_0        dfrtp_1  1767.8 556.2     89
+    waiting ping mark load spare_g25_a22oi_0        a22oi_1  1775.1 564.4     16
+    waiting ping mark out  spare_g25_inv_1          inv_2    1763.9 564.4     12
+    closing ping mark      spare_g19_dfrtp_1        dfrtp_1  1806.4 656.9     154
+    closing ping mark load spare_g19_mux2_0         mux2_1   1811.2 659.6     8
+    summary bit 27         spare_g25_a21oi_0        a21oi_1  1775.1 561.7     143
+    summary bit 27 out     spare_g25_inv_0          inv_2    1786.9 559.0     152
+    sticky bit             spare_g32_dfrtp_0        dfrtp_1  843.2 262.5      232
+    held bit               spare_g32_dfrtp_1        dfrtp_1  855.1 259.8      241
+    refusal in             spare_g32_inv_1          inv_2    839.7 265.2      6
+    sticky bit hold        spare_g32_nor2_0         nor2_1   845.7 267.9      8
+    sticky bit clear       spare_g32_nor2_1         nor2_1   847.1 267.9      9
+    held bit load          spare_g32_mux2_0         mux2_1   856.3 265.2      7
+    copied bit             spare_g27_dfrtp_0        dfrtp_1  529.9 36.7       245
+    copied bit load        spare_g27_mux2_0         mux2_1   545.8 34.0       19
+    STATUS bit 11          spare_g27_a21oi_0        a21oi_1  537.3 36.7       52
+    STATUS bit 11 out      spare_g27_inv_1          inv_2    523.2 36.7       38
+    held repeater 1        spare_g32_nand2_1        nand2_1  842.5 265.2      18
+    held repeater 2        spare_g32_inv_0          inv_2    858.1 262.5      18
+    head_bit repeater 1    spare_g24_nand2_0        nand2_1  1421.2 518.2     49
+    head_bit repeater 2    spare_g15_inv_0          inv_2    1527.0 583.4     171
+    refusal repeater 1     spare_g11_inv_0          inv_2    1234.4 811.9     23
+    refusal repeater 2     spare_g23_inv_0          inv_2    1022.4 556.2     468
+
+The high tie of g32 (its ``conb_1``) drives the held bit's ``RESET_B``.
 That is 31 cells, 7 of them flops. No cell was added, removed, moved or
 resized, the fill stayed, and every cell kept its place and orientation
 (stage and sign-off ``frozen``: 0 of each). The change's own nets are 31 new
 and 29 of the frozen netlist (taps, reset leaves, the two bits' old data,
 bit 40, tie nets). The sign-off check counted 747 nets rerouted, against
-the plan's estimate of 900 (Spare cells). The router moved the others to
-make way, most of them beside the three long wires below. On the nets that
-changed, the wire by layer:
+the plan's estimate of 900 (Spare cells). The detailed router moved the
+others to make way. On the nets that changed, the wire by layer:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +233,8 @@ database:
      - 1,077
      - no
    * - met3 and met4 only, with a length bound
-     - not run (stage overflowed global routing, 129 antenna faults left)
+     - not run (global routing overflowed, and one antenna fault was left
+       after three rounds of bridges)
      -
      - no
    * - two inverters of a group side by side as one driver
@@ -206,7 +242,8 @@ database:
      -
      - no
    * - every other net held as special wiring while the change routes
-     - not run: 60,534 router violations among the held shapes
+     - not run: 907 nets whose wires lay over the change's pins had to be
+       routed again too, and the router ended with 81,302 violations
      -
      - no
 
