@@ -657,13 +657,17 @@ eco-src: $(ECO_STAMPS)/src.done
 
 # The change's bench run, on the frozen RTL and on the changed one
 # Both use the changed bench. The run must fail on the frozen RTL, which
-# lacks the change, and pass on the changed RTL.
+# lacks the change, and pass on the changed RTL. Its probes, which time the
+# CLEAR in the cycle of a lost header, are bound in here and nowhere else,
+# because the sign-off's bench may not reach inside the design. Without them
+# the run leaves that phase out.
 ECO_BENCH_RUN = header_lost
 ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_BENCH_PROBES = eco/wcd_tb_probes.sv
 eco-bench: $(ECO_STAMPS)/src.done
 	mkdir -p $(ECO_BENCH_DIR)
-	{ printf '%s\n' $(RTL_FILES); ls tb/models/*; echo $(ECO_SRC)/tb/wcd_tb.sv; } > $(ECO_BENCH_DIR)/frozen.f
-	{ printf '%s\n' $(ECO_RTL_FILES); ls tb/models/*; echo $(ECO_SRC)/tb/wcd_tb.sv; } > $(ECO_BENCH_DIR)/changed.f
+	{ printf '%s\n' $(RTL_FILES); ls tb/models/*; printf '%s\n' $(ECO_SRC)/tb/wcd_tb.sv $(ECO_BENCH_PROBES); } > $(ECO_BENCH_DIR)/frozen.f
+	{ printf '%s\n' $(ECO_RTL_FILES); ls tb/models/*; printf '%s\n' $(ECO_SRC)/tb/wcd_tb.sv $(ECO_BENCH_PROBES); } > $(ECO_BENCH_DIR)/changed.f
 	status=0; \
 	for design in frozen changed; do \
 	    $(call sim_run,$(ECO_BENCH_DIR)/$$design.f,wcd_tb) +test=$(ECO_BENCH_RUN) > $(ECO_BENCH_DIR)/$$design.log 2>&1 || true; \

@@ -396,8 +396,11 @@ specification alone.
        specification's row spoke of a "counted event", and HEADER_LOST has
        no counter. The mark in the summary beat is not touched by ``CLEAR``.
      - The row names every error event and says that bit 27 stays.
-     - interface specification, Requests that meet; the same-cycle case is
-       not simulated
+     - interface specification, Requests that meet; ``+test=header_lost``
+       in ``make eco-bench``, whose last phase times ``CLEAR`` into the
+       cycle of a lost header token, confirms the meeting by probe and
+       checks ``STATUS``, the counters and bit 27 of the marked ping. The
+       sign-off's run has no probes and leaves that phase out.
    * - H2
      - minor
      - The close takes the mark from the labeler's token register three

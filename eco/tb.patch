@@ -1,6 +1,6 @@
 --- a/tb/wcd_tb.sv
 +++ b/tb/wcd_tb.sv
-@@ -19,6 +19,9 @@
+@@ -19,12 +19,18 @@
    localparam logic [31:0] CONFIG_A = 32'h0000_2060;
    localparam logic [31:0] CONFIG_B = 32'h0000_4018;
  
@@ -10,7 +10,16 @@
    localparam int LATENCY     = 44;
    localparam int STALL_LIMIT = 1024;
    localparam int LINE_GAP    = 128;
-@@ -176,6 +179,7 @@
+   localparam int MAX_FAILS   = 10;
+   localparam int PING_LINES  = 64;
+ 
++  // 2,000 clk cycles of 12.82 ns are exactly 641 pclk cycles
++  localparam int CLOCK_REPEAT = 2000;
++
+   // Shortest legal resets: rst_n 3 pclk cycles, presetn 1 pclk cycle
+   localparam real RST_MIN_NS    = 120.0;
+   localparam real PRESET_MIN_NS = 40.0;
+@@ -176,6 +182,7 @@
      $display("BENCH FAIL %s: %s", test_name, message);
      if (fails >= MAX_FAILS) begin
        $display("BENCH FAIL %s: stopped after %0d failures", test_name, fails);
@@ -18,17 +27,28 @@
        $finish;
      end
    endfunction
-@@ -210,6 +214,9 @@
+@@ -210,6 +217,20 @@
    bit          run_open = 1'b0;
    int          summary_drops = 0;
  
 +  // Headers whose token the run queue lost, so their lines count in the ping before
 +  logic [15:0] lost_header_numbers[$];
 +
++  // Filled by the probes that the change's bench run binds into this bench:
++  // cycles in which a CLEAR acts in the core, and cycles in which a header
++  // token finds all 128 run-queue entries in use
++  bit          probes_bound = 1'b0;
++  int unsigned clear_cycles[$];
++  int unsigned token_loss_cycles[$];
++
++  // Start cycles of the full-queue scenes, and the last summary of each ping
++  int unsigned crowd_starts[$];
++  logic [63:0] ping_summaries [int];
++
    // ---------------------------------------------------------------------
    // Beam stream driver
  
-@@ -311,11 +318,20 @@
+@@ -311,11 +332,20 @@
      out_line_open = 1'b0;
    endfunction
  
@@ -51,7 +71,7 @@
        void'(headers_taken.pop_front());
      end
    endfunction
-@@ -324,6 +340,7 @@
+@@ -324,6 +354,7 @@
      headers_taken.delete();
      ping_numbers.delete();
      ping_runs.delete();
@@ -59,16 +79,18 @@
      run_open = 1'b0;
      summary_drops = 0;
    endfunction
-@@ -472,7 +489,7 @@
+@@ -471,8 +502,9 @@
+       ping_beats = 1 + 3 * regions;
        ping_seen_number = data[15:0];
        pings_sent_seen++;
++      ping_summaries[int'(data[15:0])] = data;
        check_run_total(data);
 -      if (regions > 256 || data[27] !== 1'b0)
 +      if (regions > 256 || (data[27] !== 1'b0 && lost_header_numbers.size() == 0))
          fail($sformatf("region beat %0d: bad summary %h", region_index, data));
      end else begin
        kind = (ping_beat - 1) % 3;
-@@ -733,10 +750,14 @@
+@@ -733,10 +765,14 @@
    int           model_lost = 0;
    int           model_lost_before = 0;
    int           model_count [0:7];
@@ -83,7 +105,7 @@
    bit           model_detected [0:PING_LINES-1][0:255];
    byte unsigned model_masked [0:PING_LINES-1][0:255];
    int           model_label [0:PING_LINES-1][0:255];
-@@ -892,6 +913,7 @@
+@@ -892,6 +928,7 @@
        model_lost_before = 0;
        model_last_header = 16'd0;
        model_core_setting = CONFIG_DEFAULT;
@@ -91,7 +113,7 @@
        for (int k = 0; k < 8; k++)
          model_count[k] = 0;
        strays_driven = 0;
-@@ -909,6 +931,7 @@
+@@ -909,6 +946,7 @@
        int          lines;
        int          regions;
        int          runs;
@@ -99,7 +121,7 @@
        int          spot;
        int          l;
        int          b;
-@@ -932,11 +955,18 @@
+@@ -932,11 +970,18 @@
          return;
        end
  
@@ -118,7 +140,7 @@
          for (b = 0; b < 256; b++) begin
            model_detected[l][b] = line_flags[b];
            model_masked[l][b] = line_masked[b];
-@@ -989,8 +1019,11 @@
+@@ -989,8 +1034,11 @@
          summary = 64'd0;
          summary[15:0] = model_ping_number;
          summary[24:16] = 9'(regions);
@@ -130,7 +152,7 @@
          beat.zero = 3'd0;
          beat.last = (regions == 0);
          beat.data = summary;
-@@ -1063,9 +1096,30 @@
+@@ -1063,9 +1111,30 @@
        model_last_header = number;
        model_range = range;
        model_ping_setting = model_core_setting;
@@ -161,7 +183,7 @@
      // The line in line_samples at the cursor, which then moves on by one line period
      static function void model_line(int beats, bit exact);
        int line_number;
-@@ -1080,6 +1134,7 @@
+@@ -1080,6 +1149,7 @@
          for (int b = 0; b < 256; b++)
            model_samples[model_lines][b] = line_samples[b];
          model_beats[model_lines] = beats;
@@ -169,7 +191,7 @@
        end
        if (exact) begin
          mask_and_detect(beats, line_number, model_range, model_ping_setting, !model_in_ping);
-@@ -1162,8 +1217,9 @@
+@@ -1162,8 +1232,9 @@
          expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
        end
        apb_read(ADDR_STATUS, data, err);
@@ -181,7 +203,7 @@
        if (check_ping)
          expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
      endtask
-@@ -1190,8 +1246,10 @@
+@@ -1190,8 +1261,10 @@
                 test_name, mask_index, region_index, apb_completed);
        if (fails == 0)
          $display("BENCH PASS");
@@ -193,7 +215,7 @@
        $finish;
      endfunction
  
-@@ -2093,6 +2151,153 @@
+@@ -2093,6 +2166,235 @@
        check_status("after random ready", 1'b1);
      endtask
  
@@ -223,6 +245,7 @@
 +      int unsigned lines_start;
 +      advance_cursor(4);
 +      start = cursor;
++      crowd_starts.push_back(start);
 +      model_header(number, 511);
 +      stim_insert(start + 150, KIND_READY, 64'd0);
 +      stim_insert(start + 807, KIND_READY, 64'd1);
@@ -342,12 +365,93 @@
 +      model_header(16'h0632, 511);
 +      drain_outputs(300);
 +      check_status("after rst_n", 1'b1);
++
++      clear_meets_loss();
++    endtask
++
++    // A CLEAR that arrives in the clk cycle in which a header token is lost.
++    // The event is lost with it, so HEADER_LOST reads 0, but the summary of
++    // the ping that holds the lost ping's lines keeps bit 27.
++    //
++    // We aim the CLEAR from two earlier sightings of the probes. The last
++    // full-queue scene gives the cycle of its loss after the scene's start,
++    // and a first CLEAR gives its own delay from the post to the core. That
++    // delay depends on where the post falls against pclk, so the aimed CLEAR
++    // is posted exactly CLOCK_REPEAT cycles after the first, when both clocks
++    // stand as they did then.
++    static task clear_meets_loss();
++      int unsigned loss_offset;
++      int unsigned clear_post;
++      int unsigned clear_delay;
++      int unsigned aimed;
++      int          losses_before;
++      logic [63:0] summary;
++
++      if (!probes_bound) begin
++        $display("header_lost: no probes bound, so the CLEAR in the cycle of a lost header is left out");
++        return;
++      end
++      if (token_loss_cycles.size() == 0 || crowd_starts.size() == 0) begin
++        fail("bench: no header token was seen lost before the same-cycle CLEAR");
++        return;
++      end
++      loss_offset = token_loss_cycles[$] - crowd_starts[$];
++
++      // First CLEAR, which finds nothing to clear
++      advance_cursor(4);
++      clear_post = cursor;
++      stim_insert(clear_post, KIND_CLEAR, 64'd0);
++      wait_until(clear_post + 1);
++      wait_transfers("first CLEAR");
++      if (clear_cycles.size() == 0 || clear_cycles[$] < clear_post) begin
++        fail("bench: the first CLEAR was never seen in the core");
++        return;
++      end
++      clear_delay = clear_cycles[$] - clear_post;
++      for (int k = 0; k < 8; k++)
++        model_count[k] = 0;
++
++      // Aimed CLEAR and a scene with one lost header
++      clear_post += CLOCK_REPEAT;
++      aimed = clear_post + clear_delay;
++      losses_before = token_loss_cycles.size();
++      cursor = aimed - loss_offset;
++      crowd_queue(16'h0640, 1);
++      stim_insert(clear_post, KIND_CLEAR, 64'd0);
++
++      // The comb's five drops reach the queue before the lost token, so the
++      // CLEAR takes them too. Only the overruns after it count.
++      model_count[4] = 0;
++      model_header_lost = 1'b0;
++
++      cursor += 800;
++      target_lines(7);
++      model_header(16'h0648, 511);
++      cursor += 3;
++      target_lines(8);
++      model_header(16'h0649, 511);
++      drain_outputs(300);
++
++      // The probes must have seen both in the aimed cycle
++      if (token_loss_cycles.size() != losses_before + 1 || token_loss_cycles[$] != aimed
++          || clear_cycles[$] != aimed) begin
++        fail($sformatf("CLEAR aimed at cycle %0d acted in cycle %0d, and %0d header tokens were lost, the last in cycle %0d",
++                       aimed, clear_cycles[$], token_loss_cycles.size() - losses_before, token_loss_cycles[$]));
++        $error("the CLEAR missed the cycle of the lost header");
++      end else
++        $display("header_lost: CLEAR and the lost header token both in cycle %0d", aimed);
++
++      check_status("after a CLEAR in the cycle of a lost header", 1'b1);
++      summary = ping_summaries.exists(16'h0646) ? ping_summaries[16'h0646] : 64'd0;
++      if (!ping_summaries.exists(16'h0646) || summary[27] !== 1'b1)
++        fail($sformatf("summary of ping 0646, which holds the lines of the lost ping 0647, is %h without bit 27",
++                       summary));
 +    endtask
 +
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2108,6 +2313,7 @@
+@@ -2108,6 +2410,7 @@
        "resets":       steps::run_resets();
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();
