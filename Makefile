@@ -274,7 +274,7 @@ check-floorplan: $(STAMPS)/place.done
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
-    ci-floorplan-spares-bad \
+    ci-floorplan-spares-bad ci-floorplan-reach-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
@@ -416,6 +416,15 @@ ci-floorplan-spares-bad:
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/loose_spare.edits | tee build/checks/floorplan_spares_bad.txt
 	grep -q '^FAIL  spare cells .*spare_g05_nand2_0/B is not tied.*spare_g12 lacks' build/checks/floorplan_spares_bad.txt \
 	    || { echo "the open spare input or the missing spare flop was not seen"; exit 1; }
+
+# The same check with the pclk spare groups but one taken out and a link
+# over the planned length
+ci-floorplan-reach-bad:
+	@$(PLACED)
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/spare_reach.edits | tee build/checks/floorplan_reach_bad.txt
+	grep -q '^FAIL  spare reach .*a link over the .*pclk spare flops in fewer than 2 groups' build/checks/floorplan_reach_bad.txt \
+	    || { echo "the long link or the missing pclk spares were not seen"; exit 1; }
 
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode

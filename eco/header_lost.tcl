@@ -73,18 +73,23 @@ set copy_mux [spare_cell "copied bit load" mux2_1 [list $copy]]
 set read_gate [spare_cell "STATUS bit 11" a21oi_1 [list $read_bit]]
 set read_inverter [spare_cell "STATUS bit 11 out" inv_2 [list $read_bit]]
 
-# The longest wire first, from the held bit to its pclk copy, so that it
-# gets the inverters beside the held bit
+# The longest wires first, from the held bit to its pclk copy and from the
+# copy to the register file, so that they get the repeaters beside their
+# drivers
 set held_net [change_net u_cdc.header_lost_held]
 connect $held Q $held_net
 set held_far [repeated $held_net $copy_mux held]
+set copy_net [change_net u_cdc.header_lost_copy]
+connect $copy Q $copy_net
+set copy_far [repeated $copy_net $read_gate copy]
 
 # Run queue
 # The flag holds a refused token until the next token is taken, and that
 # token's bit 40 carries it. Bit 40 of a run passes unchanged.
 set flag_net [change_net u_run_queue.header_lost]
 set full [tap $occupancy_full $flag_mux queue_full]
-connect $flag_mux S $is_token
+set token_here [tap $is_token $flag_mux is_token]
+connect $flag_mux S $token_here
 connect $flag_mux A0 $flag_net
 connect $flag_mux A1 $full
 connect $flag_mux X [set net [change_net header_lost_flag_next]]
@@ -94,14 +99,14 @@ connect $flag RESET_B [nearest_copy $core_reset $flag]
 
 set entry_new [change_net header_lost_entry_bit]
 move_loads $entry_bit $entry_new
-connect $entry_gate A1 $is_token
+connect $entry_gate A1 $token_here
 connect $entry_gate A2 $flag_net
 connect $entry_gate B1 $entry_bit
 connect $entry_gate Y [set net [change_net header_lost_entry_bit_n]]
 connect $entry_inverter A $net
 connect $entry_inverter Y $entry_new
 
-connect $refused A $is_token
+connect $refused A $token_here
 connect $refused B $full
 connect $refused Y [set refused_net [change_net u_run_queue.err_header_lost_n]]
 
@@ -169,7 +174,7 @@ connect $sticky RESET_B [tap $core_reset $sticky core_reset]
 
 connect $held_mux S [tap $status_load $held_mux status_load]
 connect $held_mux A0 $held_net
-connect $held_mux A1 $sticky_net
+connect $held_mux A1 [repeated $sticky_net $held_mux sticky]
 connect $held_mux X [set net [change_net header_lost_held_next]]
 connect $held D $net
 connect $held RESET_B [tie_high $held]
@@ -177,18 +182,16 @@ connect $held RESET_B [tie_high $held]
 # The pclk copy and STATUS bit 11
 # The old data of bit 11 is 0 whenever a STATUS read loads.
 
-set copy_net [change_net u_cdc.header_lost_copy]
 connect $copy_mux S [tap $status_take $copy_mux status_take]
 connect $copy_mux A0 $copy_net
 connect $copy_mux A1 $held_far
 connect $copy_mux X [set net [change_net header_lost_copy_next]]
 connect $copy D $net
-connect $copy Q $copy_net
 connect $copy RESET_B [nearest_copy $apb_reset $copy]
 
 set old_data [pin_net $read_bit D]
 connect $read_gate A1 [tap $status_read $read_gate status_read]
-connect $read_gate A2 $copy_net
+connect $read_gate A2 $copy_far
 connect $read_gate B1 $old_data
 connect $read_gate Y [set net [change_net apb_prdata_11_next_n]]
 connect $read_inverter A $net

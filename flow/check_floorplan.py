@@ -328,6 +328,11 @@ def apply_edits(path, design, macros, masters):
             for net, connections in design["nets"].items():
                 if (words[1], words[2]) in connections:
                     connections.remove((words[1], words[2]))
+        elif words[0] == "drop_group":
+            for name in [n for n in design["components"] if n.startswith(words[1] + "_")]:
+                del design["components"][name]
+                for connections in design["nets"].values():
+                    connections[:] = [c for c in connections if c[0] != name]
         elif words[0] == "drop":
             del design["components"][words[1]]
             for connections in design["nets"].values():
@@ -831,13 +836,17 @@ def flow_settings(flow_dir):
     if not match:
         raise RuntimeError(f"{flow_dir}/config.mk sets no SPARE_GROUPS")
     groups = int(match.group(1))
+    match = re.search(r"^SPARE_LINK\s*=\s*([\d.]+)", config, re.M)
+    if not match:
+        raise RuntimeError(f"{flow_dir}/config.mk sets no SPARE_LINK")
+    link = float(match.group(1))
     common = open(os.path.join(flow_dir, "common.tcl")).read()
     match = re.search(r"^set spare_cells \{([^}]*)\}", common, re.M)
     if not match:
         raise RuntimeError(f"{flow_dir}/common.tcl sets no spare_cells")
     words = match.group(1).split()
     cells = collections.Counter({"sky130_fd_sc_hd__" + cell: int(count) for cell, count in zip(words[::2], words[1::2])})
-    return groups, cells
+    return groups, cells, link
 
 
 def region_of(regions, x, y):
@@ -847,36 +856,71 @@ def region_of(regions, x, y):
     return None
 
 
-def planned_groups(design, masters, regions, groups):
-    """Groups of each region: one where logic lies, the rest in proportion to
-    the logic area at global placement, as the placement stage shares them."""
+def channel_links(design, centres, step):
+    """Distances between spare groups along the channels: shortest paths over
+    a grid of the rows, which runs round the macros, and the longest link of
+    the spanning tree that joins every group by its shortest links."""
     units = design["units"]
-    area = collections.Counter()
-    for name, component in design["components"].items():
-        master = masters[component["master"]]
-        if (component["place"] is None or SPARE.match(name) or master["class"].startswith(PHYSICAL)
-                or re.search(r"__(decap|fill)_", component["master"])):
-            continue
-        box = component_box(component, masters, units)
-        region = region_of(regions, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
-        if region:
-            area[region] += (box[2] - box[0]) * (box[3] - box[1])
-    plan = {name: 1 for name in regions if area[name] > 0}
-    for _ in range(groups - len(plan)):
-        best = max(plan, key=lambda name: area[name] / (plan[name] + 0.5))
-        plan[best] += 1
-    return plan
+    step = round(step * units)
+    rows = [tuple(int(v) for v in box) for box in row_boxes(design, (0, 2720))]
+    x0 = min(b[0] for b in rows)
+    y0 = min(b[1] for b in rows)
+    nx = (max(b[2] for b in rows) - x0) // step + 1
+    ny = (max(b[3] for b in rows) - y0) // step + 1
+    open_cells = bytearray(nx * ny)
+    for x1, y1, x2, y2 in rows:
+        j = ((y1 + y2) // 2 - y0) // step
+        for i in range((x1 - x0) // step, (x2 - x0 - 1) // step + 1):
+            open_cells[j * nx + i] = 1
+
+    def cell_of(x, y):
+        i = min(nx - 1, max(0, int(x - x0) // step))
+        j = min(ny - 1, max(0, int(y - y0) // step))
+        return j * nx + i
+
+    def distances_from(cell):
+        distance = {cell: 0}
+        queue = collections.deque([cell])
+        while queue:
+            here = queue.popleft()
+            i = here % nx
+            for neighbour, ok in ((here - 1, i > 0), (here + 1, i < nx - 1),
+                                  (here - nx, here >= nx), (here + nx, here + nx < nx * ny)):
+                if ok and open_cells[neighbour] and neighbour not in distance:
+                    distance[neighbour] = distance[here] + 1
+                    queue.append(neighbour)
+        return distance
+
+    groups = sorted(centres)
+    cells = {group: cell_of(*centres[group]) for group in groups}
+    table = {group: distances_from(cells[group]) for group in groups}
+    # Prim's spanning tree over the channel distances
+    joined = {groups[0]}
+    links = []
+    while len(joined) < len(groups):
+        best = None
+        for a in joined:
+            for b in groups:
+                if b in joined or cells[b] not in table[a]:
+                    continue
+                length = table[a][cells[b]] * step / units
+                if best is None or length < best[0]:
+                    best = (length, a, b)
+        if best is None:
+            return None, [g for g in groups if g not in joined]
+        joined.add(best[2])
+        links.append(best)
+    return max(links), []
 
 
 def check_spares(results, design, global_placed, masters, boxes, flow_dir):
     units = design["units"]
     try:
-        groups, cells = flow_settings(flow_dir)
+        groups, cells, link = flow_settings(flow_dir)
     except (OSError, RuntimeError) as error:
         results.item("spare cells", False, str(error))
         return
     regions = floorplan_regions(design["core"], boxes)
-    plan = planned_groups(global_placed, masters, regions, groups)
 
     members = collections.defaultdict(list)
     for name, component in design["components"].items():
@@ -901,6 +945,8 @@ def check_spares(results, design, global_placed, masters, boxes, flow_dir):
 
     problems = []
     found = collections.Counter()
+    group_centres = {}
+    pclk_flops = collections.Counter()
     for group in range(1, groups + 1):
         names = members.pop(group, [])
         prefix = f"spare_g{group:02d}"
@@ -926,8 +972,11 @@ def check_spares(results, design, global_placed, masters, boxes, flow_dir):
                     if net is not None and net != tie and loads[net] > 1:
                         problems.append(f"{name}/{pin} drives {net}")
                 elif pin == "CLK":
-                    if trace_to_port(net, graph) not in ("clk", "pclk"):
+                    clock = trace_to_port(net, graph)
+                    if clock not in ("clk", "pclk"):
                         problems.append(f"{name}/CLK is on no clock root")
+                    elif clock == "pclk":
+                        pclk_flops[group] += 1
                 elif net is None or net != tie:
                     problems.append(f"{name}/{pin} is not tied by {prefix}_conb_0")
             if SCAN_FLOP.match(component["master"]):
@@ -936,17 +985,33 @@ def check_spares(results, design, global_placed, masters, boxes, flow_dir):
             x = sum(c[0] for c in centres) / len(centres)
             y = sum(c[1] for c in centres) / len(centres)
             found[region_of(regions, x, y)] += 1
+            group_centres[group] = (x, y)
     for group, names in members.items():
         problems.append(f"{len(names)} spare cells of group {group}, beyond the {groups} planned")
 
-    for region, count in plan.items():
-        if found[region] != count:
-            problems.append(f"{region} holds {found[region]} groups, planned {count}")
-    per_region = ", ".join(f"{region} {count}" for region, count in plan.items())
+    per_region = ", ".join(f"{region} {count}" for region, count in found.items())
     results.item("spare cells", not problems,
                  "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else "")
-                 if problems else f"{groups} groups of {sum(cells.values())} as planned ({per_region}), "
+                 if problems else f"{groups} groups of {sum(cells.values())} ({per_region}), "
                  "every input tied, no output used")
+
+    # Reach between groups and the pclk spares
+    reach_problems = []
+    longest, apart = channel_links(design, group_centres, 10.0) if group_centres else (None, [])
+    if longest is None:
+        reach_problems.append(f"groups {', '.join(f'spare_g{g:02d}' for g in apart) or 'all'} "
+                              "cannot be reached along the channels")
+    elif longest[0] > link:
+        reach_problems.append(f"a link over the {link:.0f} um planned")
+    pclk_groups = sorted(group for group, count in pclk_flops.items() if count)
+    if len(pclk_groups) < 2:
+        reach_problems.append("pclk spare flops in fewer than 2 groups")
+    figures = f"{sum(pclk_flops.values())} pclk spare flops in {len(pclk_groups)} groups " \
+        f"({', '.join(f'spare_g{g:02d}' for g in pclk_groups)})"
+    if longest is not None:
+        figures = f"longest link {longest[0]:.0f} um along the channels (spare_g{longest[1]:02d} to " \
+            f"spare_g{longest[2]:02d}, at most {link:.0f}); " + figures
+    results.item("spare reach", not reach_problems, "; ".join(reach_problems + [figures]))
 
 
 def main():

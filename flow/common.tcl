@@ -325,7 +325,7 @@ proc clock_port {inst} {
 # masters, every input on the group's tie net or, for a flop's CLK, on a
 # clock tree, no output driving anything, and every cell kept from
 # optimization (the flops from the clock-tree stage on).
-set spare_cells {dfrtp_1 2 inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 a22oi_1 1 o21ai_1 1 mux2_1 1 conb_1 1}
+set spare_cells {dfrtp_1 2 buf_6 2 inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 a22oi_1 1 o21ai_1 1 mux2_1 1 conb_1 1}
 
 proc check_spares {stage {flops_kept 1}} {
     set block [ord::get_db_block]

@@ -23,9 +23,12 @@ EDGE_CHANNEL = 40
 # No region may pass 60% before taps, the clock tree and repair are added.
 PLACE_DENSITY = 0.55
 ROUTE_TRIAL = 1
-# Spare cells for metal-only changes: groups of 13 cells, 455 in all, about
-# 1% of the logic cells (plan, Spare cells).
-SPARE_GROUPS = 35
+# Spare cells for metal-only changes: groups of 15 cells. Along the channels
+# no place outside the lanes is more than half a link from a group, which
+# takes 39 groups, and the rest go where the logic is densest (plan, Spare
+# cells).
+SPARE_GROUPS = 64
+SPARE_LINK = 600
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.
@@ -65,6 +68,13 @@ DECAP_SHARE = 0.10
 ECO_SETUP_MARGIN = 0.0
 ECO_HOLD_MARGIN = 0.03
 ECO_SLEW_SHARE = 0.95
+
+# Metal-only change
+# At the usual spacing the stage's extraction read the change's nets within
+# 1% of sign-off's slew above 0.2 ns, where the wider spacing read 15% under
+# (run record Spare cells by reach), so it holds them to 95% of the limit,
+# as the ECO does.
+CHANGE_SLEW_SHARE = 0.95
 
 # Equivalence
 EQUIV_WALL_S = 3600

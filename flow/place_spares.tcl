@@ -2,7 +2,8 @@
 
 set block [ord::get_db_block]
 set regions [floorplan_regions]
-set spare_groups [env_or SPARE_GROUPS 35]
+set spare_groups [env_or SPARE_GROUPS 42]
+set spare_link [dbu [env_or SPARE_LINK 600]]
 
 # Logic by region
 # Each logic cell counts in the part that holds its centre.
@@ -23,41 +24,85 @@ foreach inst [$block getInsts] {
     set logic_area($name) [expr {[info exists logic_area($name)] ? $logic_area($name) + $area : $area}]
     lappend logic_points($name) [list [$box xCenter] [$box yCenter] $area]
 }
-
-# Groups by region
-# Every part that holds logic gets one group, and each further group goes to
-# the part with the most logic area for each group it has plus a half, which
-# shares them out in proportion to the logic area.
 set logic_regions {}
 foreach {name box} $regions {
     if {[info exists logic_area($name)]} {
         lappend logic_regions $name
-        set groups_in($name) 1
     }
 }
-if {[llength $logic_regions] > $spare_groups} {
-    puts "ERROR: $spare_groups spare groups for [llength $logic_regions] logic regions"
-    exit 1
+
+# Channel grid
+# The rows on a 10 um grid. The distance between two places is the shortest
+# path over the grid's open cells, which runs along the channels round the
+# macros, as a new wire must.
+set grid_step [dbu 10.0]
+set core [$block getCoreArea]
+set grid_x0 [$core xMin]
+set grid_y0 [$core yMin]
+set grid_nx [expr {([$core xMax] - $grid_x0) / $grid_step + 1}]
+set grid_ny [expr {([$core yMax] - $grid_y0) / $grid_step + 1}]
+set grid_open [lrepeat [expr {$grid_nx * $grid_ny}] 0]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set j [expr {([$box yCenter] - $grid_y0) / $grid_step}]
+    for {set i [expr {([$box xMin] - $grid_x0) / $grid_step}]} {$i <= ([$box xMax] - $grid_x0 - 1) / $grid_step} {incr i} {
+        lset grid_open [expr {$j * $grid_nx + $i}] 1
+    }
 }
-for {set placed [llength $logic_regions]} {$placed < $spare_groups} {incr placed} {
-    set best ""
-    foreach name $logic_regions {
-        set weight [expr {$logic_area($name) / ($groups_in($name) + 0.5)}]
-        if {$best eq "" || $weight > $best_weight} {
-            set best $name
-            set best_weight $weight
+set far [expr {$grid_nx * $grid_ny}]
+set grid_distance [lrepeat [expr {$grid_nx * $grid_ny}] $far]
+set grid_toward [lrepeat [expr {$grid_nx * $grid_ny}] -1]
+
+proc grid_cell {x y} {
+    set i [expr {max(0, min($::grid_nx - 1, ($x - $::grid_x0) / $::grid_step))}]
+    set j [expr {max(0, min($::grid_ny - 1, ($y - $::grid_y0) / $::grid_step))}]
+    return [expr {$j * $::grid_nx + $i}]
+}
+proc grid_place {cell} {
+    return [list [expr {$::grid_x0 + ($cell % $::grid_nx) * $::grid_step + $::grid_step / 2}] \
+        [expr {$::grid_y0 + ($cell / $::grid_nx) * $::grid_step + $::grid_step / 2}]]
+}
+
+# Distances from a new group
+# Each open cell keeps its distance to the nearest group and the next cell
+# on the way to it.
+proc spread {source} {
+    lset ::grid_distance $source 0
+    lset ::grid_toward $source -1
+    set queue [list $source]
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set cell [lindex $queue $head]
+        set next_distance [expr {[lindex $::grid_distance $cell] + 1}]
+        set i [expr {$cell % $::grid_nx}]
+        set neighbours {}
+        if {$i > 0} {
+            lappend neighbours [expr {$cell - 1}]
+        }
+        if {$i < $::grid_nx - 1} {
+            lappend neighbours [expr {$cell + 1}]
+        }
+        if {$cell >= $::grid_nx} {
+            lappend neighbours [expr {$cell - $::grid_nx}]
+        }
+        if {$cell + $::grid_nx < $::grid_nx * $::grid_ny} {
+            lappend neighbours [expr {$cell + $::grid_nx}]
+        }
+        foreach neighbour $neighbours {
+            if {[lindex $::grid_open $neighbour] && $next_distance < [lindex $::grid_distance $neighbour]} {
+                lset ::grid_distance $neighbour $next_distance
+                lset ::grid_toward $neighbour $cell
+                lappend queue $neighbour
+            }
         }
     }
-    incr groups_in($best)
 }
 
 # Anchors
-# A region's groups sit at equal steps of its logic area along its long
-# side, each at the logic cell found there, so they land among the logic.
-# An anchor keeps 10 um from the region's edges, so that legalization leaves
-# the group inside, and a group's footprint keeps clear of the lanes that
-# soft blockages hold for wires: a logic cell at a lane's edge had put 4
-# cells of one group into the lane.
+# A group sits at a logic cell near the place chosen for it, at least 10 um
+# inside that cell's part of the floorplan, so that legalization leaves it
+# there. Its footprint keeps clear of the lanes that soft blockages hold for
+# wires: a logic cell at a lane's edge had put 4 cells of one group into the
+# lane.
 proc inside {box x y} {
     set margin [dbu 10.0]
     lassign $box x1 y1 x2 y2
@@ -83,35 +128,214 @@ proc in_lane {x y} {
     return 0
 }
 
-set anchors {}
-foreach name $logic_regions {
-    lassign [dict get $regions $name] x1 y1 x2 y2
-    set axis [expr {($x2 - $x1) >= ($y2 - $y1) ? 0 : 1}]
-    set points [lsort -integer -index $axis $logic_points($name)]
-    set count $groups_in($name)
-    set group 0
-    set sum 0.0
-    foreach point $points {
-        set sum [expr {$sum + [lindex $point 2]}]
-        set anchor [inside [dict get $regions $name] [lindex $point 0] [lindex $point 1]]
-        if {$group < $count && $sum >= ($group + 0.5) * $logic_area($name) / $count && ![in_lane {*}$anchor]} {
-            lappend anchors [list $name {*}$anchor]
-            incr group
+proc anchor_near {x y} {
+    set best ""
+    foreach name $::logic_regions {
+        set box [dict get $::regions $name]
+        foreach point $::logic_points($name) {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best ne "" && $distance >= $best_distance} {
+                continue
+            }
+            set anchor [inside $box [lindex $point 0] [lindex $point 1]]
+            if {![in_lane {*}$anchor]} {
+                set best [list $name {*}$anchor]
+                set best_distance $distance
+            }
         }
     }
-    if {$group < $count} {
-        puts "ERROR: $name has room for $group of its $count spare groups outside the kept lanes"
-        exit 1
+    return $best
+}
+
+# Places to cover
+# Every open grid cell outside the lanes, which hold wires and no logic
+set grid_need $grid_open
+foreach lane $lanes {
+    lassign $lane x1 y1 x2 y2
+    for {set j [expr {max(0, ($y1 - $grid_y0) / $grid_step)}]} {$j <= min($grid_ny - 1, ($y2 - $grid_y0 - 1) / $grid_step)} {incr j} {
+        for {set i [expr {max(0, ($x1 - $grid_x0) / $grid_step)}]} {$i <= min($grid_nx - 1, ($x2 - $grid_x0 - 1) / $grid_step)} {incr i} {
+            lset grid_need [expr {$j * $grid_nx + $i}] 0
+        }
     }
 }
+
+set anchors {}
+proc add_group {anchor first_clock} {
+    lappend ::anchors [concat $anchor [list $first_clock]]
+    spread [grid_cell [lindex $anchor 1] [lindex $anchor 2]]
+}
+proc middle {points} {
+    set count [llength $points]
+    return [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {$count / 2}]] \
+        [lindex [lsort -integer [lmap point $points {lindex $point 1}]] [expr {$count / 2}]]]
+}
+
+# Groups of the register file, the crossing unit and the edge interfaces
+# Status and control changes land in the register file and the crossing
+# unit, so each gets a group whose first flop runs on pclk. The interfaces
+# of the west and east edges get one each, at the middle of the cells on
+# their ports.
+foreach unit {u_apb_regs u_cdc} {
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[string match $unit.* [$inst getName]] && [is_logic_cell $inst]} {
+            set box [$inst getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    if {[llength $points] == 0} {
+        puts "ERROR: no cells of $unit for its spare group"
+        exit 1
+    }
+    add_group [anchor_near {*}[middle $points]] pclk
+}
+foreach ports {beam_* mask_* region_*} {
+    set points {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    if {[llength $points] == 0} {
+        puts "ERROR: no cells on the $ports ports for their spare group"
+        exit 1
+    }
+    add_group [anchor_near {*}[middle $points]] ""
+}
+set fixed_groups [llength $anchors]
+
+# Groups by reach
+# Every place in the rows outside the lanes must lie within half a link of
+# a group along the channels, so that neighbouring groups are at most a link
+# apart. The place farthest from every group gets a new group on its way to
+# the nearest one: of five places on that way, up to half a link from it,
+# the one whose group would cover the most places left over.
+proc gain {cell radius} {
+    set seen [dict create $cell 0]
+    set queue [list $cell]
+    set count 0
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set here [lindex $queue $head]
+        set distance [dict get $seen $here]
+        if {[lindex $::grid_need $here] && [lindex $::grid_distance $here] > $radius} {
+            incr count
+        }
+        if {$distance == $radius} {
+            continue
+        }
+        set i [expr {$here % $::grid_nx}]
+        foreach {neighbour ok} [list [expr {$here - 1}] [expr {$i > 0}] [expr {$here + 1}] [expr {$i < $::grid_nx - 1}] \
+            [expr {$here - $::grid_nx}] [expr {$here >= $::grid_nx}] [expr {$here + $::grid_nx}] \
+            [expr {$here + $::grid_nx < $::grid_nx * $::grid_ny}]] {
+            if {$ok && [lindex $::grid_open $neighbour] && ![dict exists $seen $neighbour]} {
+                dict set seen $neighbour [expr {$distance + 1}]
+                lappend queue $neighbour
+            }
+        }
+    }
+    return $count
+}
+
+set half_link [expr {$spare_link / 2 / $grid_step}]
+set snap [dbu 30.0]
+while {1} {
+    set farthest -1
+    set farthest_distance 0
+    set cell 0
+    foreach distance $grid_distance need $grid_need {
+        if {$need && $distance > $farthest_distance} {
+            set farthest $cell
+            set farthest_distance $distance
+        }
+        incr cell
+    }
+    if {$farthest_distance <= $half_link} {
+        break
+    }
+    if {[llength $anchors] >= $spare_groups} {
+        puts "ERROR: $spare_groups spare groups leave a place [microns [expr {$farthest_distance * $grid_step}]] um from the nearest group"
+        exit 1
+    }
+    set way [list $farthest]
+    while {[llength $way] <= $half_link && [lindex $grid_toward [lindex $way end]] >= 0} {
+        lappend way [lindex $grid_toward [lindex $way end]]
+    }
+    set best ""
+    set best_gain -1
+    foreach k {0 0.25 0.5 0.75 1} {
+        lassign [grid_place [lindex $way [expr {int($k * ([llength $way] - 1))}]]] x y
+        set anchor [anchor_near $x $y]
+        if {$anchor eq "" || abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) > $snap} {
+            continue
+        }
+        set count [gain [grid_cell [lindex $anchor 1] [lindex $anchor 2]] $half_link]
+        if {$count > $best_gain} {
+            set best $anchor
+            set best_gain $count
+        }
+    }
+    if {$best eq ""} {
+        puts "ERROR: no logic cell outside the lanes near the way from [grid_place $farthest] to its nearest spare group"
+        exit 1
+    }
+    add_group $best ""
+}
+set reach_groups [expr {[llength $anchors] - $fixed_groups}]
+
+# Groups by logic area
+# The rest go where most logic lies: each to the part with the most logic
+# area for each group it has plus a half, at the logic cell there that lies
+# farthest from every group.
+foreach name $logic_regions {
+    set groups_in($name) 0
+}
+foreach anchor $anchors {
+    if {[info exists groups_in([lindex $anchor 0])]} {
+        incr groups_in([lindex $anchor 0])
+    }
+}
+while {[llength $anchors] < $spare_groups} {
+    set best ""
+    foreach name $logic_regions {
+        set weight [expr {$logic_area($name) / ($groups_in($name) + 0.5)}]
+        if {$best eq "" || $weight > $best_weight} {
+            set best $name
+            set best_weight $weight
+        }
+    }
+    set box [dict get $regions $best]
+    set found ""
+    set found_distance -1
+    foreach point $logic_points($best) {
+        set anchor [inside $box [lindex $point 0] [lindex $point 1]]
+        set distance [lindex $grid_distance [grid_cell {*}$anchor]]
+        if {$distance > $found_distance && ![in_lane {*}$anchor]} {
+            set found [list $best {*}$anchor]
+            set found_distance $distance
+        }
+    }
+    add_group $found ""
+    incr groups_in($best)
+}
+set longest 0
+foreach distance $grid_distance need $grid_need {
+    if {$need} {
+        set longest [expr {max($longest, $distance)}]
+    }
+}
+puts [format "spares: %d groups at the register file, crossing unit and edges, %d by reach, %d by logic area;\
+    every row within %.0f um of a group along the channels" $fixed_groups $reach_groups \
+    [expr {[llength $anchors] - $fixed_groups - $reach_groups}] [microns [expr {$longest * $grid_step}]]]
 
 # Clocks of each group's flops
 # The eight scan flops nearest to a group's anchor vote. Its first flop takes
 # the clock with the most votes and its second the runner-up where there is
-# one, so that a group where two domains meet has a flop in each. A clock
-# that no group takes first then gets the group nearest to the middle of its
-# flops, moved to the flop of that clock found there, so that every domain
-# has spare flops (pclk's register file is too small to win a vote).
+# one, so that a group where two domains meet has a flop in each. The groups
+# of the register file and the crossing unit put pclk first.
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]]} {
@@ -133,42 +357,15 @@ proc nearest_clocks {flops x y} {
     return [dict keys [lsort -stride 2 -index 1 -integer -decreasing $votes]]
 }
 
+set all_clocks [lsort -unique [lmap flop $flops {lindex $flop 2}]]
 set anchors [lmap anchor $anchors {
-    lassign $anchor region x y
-    list $region $x $y [nearest_clocks $flops $x $y]
-}]
-foreach clock [lsort -unique [lmap flop $flops {lindex $flop 2}]] {
-    if {[lsearch -exact [lmap anchor $anchors {lindex $anchor 3 0}] $clock] >= 0} {
-        continue
-    }
-    set own [lsearch -all -inline -index 2 $flops $clock]
-    set middle_x [lindex [lsort -integer [lmap flop $own {lindex $flop 0}]] [expr {[llength $own] / 2}]]
-    set middle_y [lindex [lsort -integer [lmap flop $own {lindex $flop 1}]] [expr {[llength $own] / 2}]]
-    set flop [lindex [lsort -integer -index 0 [lmap flop $own {
-        list [expr {abs([lindex $flop 0] - $middle_x) + abs([lindex $flop 1] - $middle_y)}] {*}$flop
-    }]] 0]
-    lassign $flop -> flop_x flop_y
-    set region [region_of $regions $flop_x $flop_y]
-    set best -1
-    set index 0
-    foreach anchor $anchors {
-        lassign $anchor anchor_region x y
-        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$anchor_region eq $region && ($best < 0 || $distance < $best_distance)} {
-            set best $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    if {$best < 0} {
-        puts "ERROR: no spare group in $region, where the flops of $clock lie"
-        exit 1
-    }
-    lassign [inside [dict get $regions $region] $flop_x $flop_y] x y
+    lassign $anchor region x y first
     set clocks [nearest_clocks $flops $x $y]
-    set clocks [concat [list $clock] [lsearch -all -inline -not -exact $clocks $clock]]
-    lset anchors $best [list $region $x $y $clocks]
-}
+    if {$first ne ""} {
+        set clocks [concat [list $first] [lsearch -all -inline -not -exact $all_clocks $first]]
+    }
+    list $region $x $y $clocks
+}]
 
 # Groups
 # Every input is tied low by the group's own tie cell, the flops' RESET_B

@@ -304,22 +304,26 @@ proc nearest_copy {net inst} {
     return $best
 }
 # Repeaters on a long new branch
-# Spare inverting cells take the wire to the cell in steps: each step goes
-# to the free cell that gets nearest to the cell within the reach of the
-# step's driver, and the chain keeps an even count. A NAND or NOR gate with
-# its inputs joined serves where no inverter is near, with less reach. The
-# reach holds the slew limit at the slow corner on the upper layers at twice
-# the spacing, which the long nets of a chain get. A driver of the frozen
-# netlist, whose load was sized without the change, reaches a way that
-# follows its size, less half the wire that it drives already.
-set repeater_reach [dict create inv_2 [dbu 600] nand2_1 [dbu 200] nor2_1 [dbu 150]]
+# Spare repeaters take the wire to the cell in steps: each step goes to a
+# free repeater within the reach of the step's driver, and the chain keeps
+# an even count of inverting stages. Every group has two buf_6 for this; an
+# inv_2, or a NAND or NOR gate with its inputs joined, serves where they are
+# taken, with less reach. A reach is the straight distance at which the
+# cell holds 95% of the slew limit at the slow corner at the usual spacing,
+# with the routed wire a fifth longer than the straight one (plan, Spare
+# cells).
+set repeater_reach [dict create buf_6 [dbu 600] inv_2 [dbu 380] nand2_1 [dbu 160] nor2_1 [dbu 110]]
+proc inverting {master} {
+    return [expr {![string match buf_* $master]}]
+}
 # A driver of the frozen netlist was sized without the change. It reaches
 # as far as the load that its size holds under the slew limit (femtofarads,
 # by size) leaves after its present wire and pins, at 0.19 fF for each
-# micron of wire and a tenth more wire than the straight distance.
+# micron of wire and a tenth more wire than the straight distance. A spare
+# flop reaches as a frozen driver of its size does. The stage's own slew
+# check below catches a tap that this reads too far.
 set frozen_load [dict create 1 45 2 110 4 200]
 set frozen_load_strong 320
-set chain_ends {}
 proc repeater_candidates {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -365,7 +369,7 @@ proc repeated {net inst role} {
         return $net
     }
 
-    # The chain of an even count with the fewest stages, then the shortest
+    # The chain of an even inverting count with the fewest stages, then the shortest
     # longest step, then the least wire: a search over the free cells and
     # the parity of the stages so far
     set nodes [list $start]
@@ -418,7 +422,7 @@ proc repeated {net inst role} {
             if {$step > $reach} {
                 continue
             }
-            set next_state [list $next [expr {1 - $parity}]]
+            set next_state [list $next [expr {[inverting [lindex $masters $next]] ? 1 - $parity : $parity}]]
             set next_cost [list [expr {$stages + 1}] [expr {max($longest, int(ceil(double($step) / $bucket)))}] \
                 [expr {$length + $step}]]
             if {[dict exists $cost $next_state] && ![cost_less $next_cost [dict get $cost $next_state]]} {
@@ -464,12 +468,12 @@ proc repeated {net inst role} {
             [format "%.1f %.1f" [microns [expr {round($cx)}]] [microns [expr {round($cy)}]]] \
             [format "%.0f" [microns [expr {round([distance [list $current] [list $repeater]])}]]]]
         connect $repeater A $net
-        if {$master ne "inv_2"} {
+        if {[string match n* $master]} {
             connect $repeater B $net
         }
-        connect $repeater Y [set net [change_net ${role}_repeated_$stage]]
+        set output [expr {[inverting $master] ? "Y" : "X"}]
+        connect $repeater $output [set net [change_net ${role}_repeated_$stage]]
         set current $repeater
-        lappend ::chain_ends $net $current
     }
     return $net
 }
@@ -589,28 +593,6 @@ foreach net [$block getNets] {
 }
 puts "change: [dict size $touched_nets] nets of the change, [dict size $gcell_map] gcells on their routes, $neighbour_bound other nets with wire there"
 
-# Long wires of the repeater chains
-# Those that span more than an inverter drives at the usual spacing get a
-# wider one. It is given after global routing, whose capacity it would
-# otherwise overflow along the crowded channels, so that only the detailed
-# router keeps the spacing, inside the guides.
-set long_span [dbu 420]
-set chain_lengths [dict create]
-foreach {net driver} $chain_ends {
-    set span 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set span [expr {max($span, [distance [list $driver] [list [$iterm getInst]]])}]
-        }
-    }
-    if {$span > $long_span} {
-        dict set chain_lengths [$net getName] [expr {round([microns $span])}]
-    }
-}
-if {[dict size $chain_lengths] > 0} {
-    long_wire_rule $chain_lengths
-}
-
 detailed_route -output_drc $reports_dir/${output}_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
@@ -712,6 +694,46 @@ foreach corner {slow fast} {
     read_corner_spef $corner $results_dir/${output}_$corner.spef
 }
 read_modes $modes
+
+# Slew of the change's own nets
+# At the usual spacing the stage's extraction reads these nets' slew close
+# to sign-off's, so they are held to CHANGE_SLEW_SHARE of the SDC's limit
+# (run record Spare cells by reach).
+set slew_limit ""
+foreach line [split [read [set file [open [dict get $modes func]]]] "\n"] {
+    regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} $line -> slew_limit
+}
+close $file
+if {$slew_limit eq ""} {
+    puts "ERROR: the functional SDC sets no design-wide slew limit"
+    exit 1
+}
+set slew_limit [expr {[env_or CHANGE_SLEW_SHARE 1.0] * $slew_limit}]
+set slew_over 0
+set slew_report [open $reports_dir/${output}_slew.txt w]
+puts $slew_report [format "%-36s %-30s %8s" net pin "slew (ns)"]
+foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $slew_report [format "%-36s %-30s %8.3f" $name $worst_pin $worst]
+    if {$worst > $slew_limit} {
+        incr slew_over
+    }
+}
+close $slew_report
+puts [format "change: %d of the change's nets over %.3f ns of slew" $slew_over $slew_limit]
+
 set file [open $reports_dir/${output}_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
@@ -725,9 +747,10 @@ puts $report "nets_rerouted $rerouted"
 puts $report "nets_rerouted_bound [expr {[dict size $touched_nets] + $neighbour_bound}]"
 puts $report "drc_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
+puts $report "nets_over_slew_share $slew_over"
 close $report
-if {$cells_changed > 0 || $spare_problems > 0 || $drc_count > 0 || $antenna_count > 0} {
+if {$cells_changed > 0 || $spare_problems > 0 || $drc_count > 0 || $antenna_count > 0 || $slew_over > 0} {
     puts "ERROR: the change moved, added or resized $cells_changed cells, left $spare_problems spare faults,\
-        $drc_count rule and $antenna_count antenna violations"
+        $drc_count rule and $antenna_count antenna violations, and $slew_over nets over its slew share"
     exit 1
 }
