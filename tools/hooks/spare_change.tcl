@@ -14,19 +14,3 @@ proc detailed_route_options {} {
     }
     return [list -spread_off_track -bridge_antennas -first_nets $clocks]
 }
-
-# Long new wires of a change get wider spacing, which cuts their coupling,
-# so that a spare inverter holds the slew limit over the gaps between spare
-# groups: four times the spacing, and six over 500 um (a list of net and
-# length pairs, in microns).
-proc long_wire_rule {lengths} {
-    set block [ord::get_db_block]
-    foreach {rule spacing} {change_long *4 change_longest *6} {
-        if {[$block findNonDefaultRule $rule] eq "NULL"} {
-            create_ndr -name $rule -width *1 -spacing $spacing
-        }
-    }
-    dict for {net length} $lengths {
-        assign_ndr -ndr [expr {$length > 500 ? "change_longest" : "change_long"}] -net $net
-    }
-}
