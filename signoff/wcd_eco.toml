@@ -48,5 +48,5 @@ plusargs = ["+test=header_lost"]
 [[crossing]]
 scheme = "qualified"
 modes = ["func", "capture"]
-from = ["spare_g32_dfrtp_1"]
+from = ["spare_g26_dfrtp_0"]
 reason = "the held bit of HEADER_LOST (u_cdc.header_lost_held), loaded with the held status word and copied by the register file only after its synchronized request, like the word"
