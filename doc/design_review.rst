@@ -472,10 +472,104 @@ specification alone.
        the 0.75 ns slew limit over about 450 to 550 um of routed wire, so the
        refusal's wire into g32 and the held bit's wire into g27 exceed it
        (0.812 to 0.837 ns at sign-off).
-     - None in metal alone: wider spacing, other layers, and chains through
-       every group on the way were tried, and two inverters side by side
-       make a net with two drivers, which equivalence rejects. A group
-       between g32 and the south edge channel, or a second ``pclk``
-       group, needs a new placement. The change is not released.
-     - sign-off ``electrical`` on the change's layout (fails, listed in
-       ``signoff/pending``); plan, Spare cells
+     - None in metal alone on release 1.4: wider spacing, other layers,
+       and chains through every group on the way were tried, and two
+       inverters side by side make a net with two drivers, which
+       equivalence rejects. Release 1.5 places the groups by the reach of
+       two ``buf_6`` in each: no place in the rows outside the lanes is
+       more than 300 um from a group along the channels, the register file
+       and the crossing unit have groups of their own whose first flop is
+       on ``pclk``, and 64 groups in all. The same change on it is release
+       1.6.
+     - floorplan check ``spare reach`` (longest link 430 um of at most
+       600, ``pclk`` flops in 6 groups; fails on
+       ``tests/cases/floorplan/spare_reach.edits``); sign-off
+       ``electrical`` on release 1.6 in ``make signoff`` at 7d09f36
+       (passes, 0.749 ns at worst by the timer on sign-off's SPEF); run
+       record Spare cells by reach
+
+Spare cells by reach
+--------------------
+
+The spare plan of release 1.5 (plan, Spare cells) changed the plan again
+and was reviewed the same way, with the requirements, the architecture and
+the plan alone, after its layout was built. The reviewers recomputed the
+reach table from the cells' tables (98 and 232 fF, 0.47 ns at 720 um
+behind a ``buf_6``, about 1,030 um of routed reach once the wire's
+resistance is counted), the counts and areas, the first change's mapping
+and the spanning-tree argument with the lanes taken out, and found them to
+close. Their findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The siting bounds the distance between groups, not from a tap to
+       its nearest group. A frozen ``and2_1`` reaches about 130 um of
+       straight distance, an ``a21oi_1`` about 23 um. The north edge
+       channel has 6 groups over 2,432 um, so a cell midway lies about
+       200 um from either, and an ``and2_1`` tapped there would drive
+       about 63 fF, 0.96 ns of slew. The count of 64 was fitted to the
+       first change's token decode.
+     - None on release 1.5. Every place within 150 um of a group takes
+       about 85 to 94 groups by the reviewers' model; small groups of one
+       ``buf_6`` and a tie cell would cost less. A later change must tap
+       registers or decodes, not single-drive AOI gates, and the change
+       stage's slew check fails a tap that it cannot repeat. Listed in the
+       README as open.
+     - change stage's slew check; not covered by a floorplan measure
+   * - S2
+     - minor
+     - The 0.2 fF for each micron came from wires at four to six times the
+       spacing. At the usual spacing the ``buf_6`` hops of release 1.6
+       read 0.21 to 0.24 fF for each routed micron at sign-off, which
+       takes the ``inv_2``'s 460 um of routed reach to about 390 um, under
+       the stage's 380 um of straight distance with a fifth more wire.
+     - The plan gives the measured figure. The ``buf_6`` hops of 376 to
+       600 um read 0.41 to 0.44 ns at sign-off. The ``inv_2``'s reach in
+       the change stage is not shortened on this release.
+     - run record Spare cells by reach
+   * - S3
+     - minor
+     - A group may sit 30 um from its chosen place, so two covering
+       radii of 300 um give links up to 670 um, not 600.
+     - The floorplan check measures the links on the placed layout and
+       fails over 600 um (430 um on release 1.5). The grid is 4-connected,
+       so its distances are Manhattan lengths.
+     - floorplan check ``spare reach``
+   * - S4
+     - minor
+     - The floorplan check does not test that no group lies in a lane,
+       which is how T4 happened.
+     - None yet: the placement stage keeps every anchor out of the lanes,
+       and the picture of release 1.5 shows none in them, but no check
+       fails on it.
+     - ``runs/layout_45_r15_spares.png`` (read, not a check)
+   * - S5
+     - minor
+     - Step 1 named two edge groups and counted five.
+     - The plan names the three interfaces (beams, masked samples, region
+       records), one group each.
+     - plan, Spare cells
+   * - S6
+     - minor
+     - A spare flop joins the nearest leaf when no ungated leaf lies
+       within 20 um, with no bound on that distance; a 168 um hang once
+       gave 167.6 ps of clock slew.
+     - None on release 1.5: sign-off's clock slew is 105 ps at worst
+       against 150 ps, but the hang is not bounded by a check.
+     - sign-off ``clocks``
+   * - S7
+     - minor
+     - The goal of 400 rerouted nets was not derived with a margin.
+     - The plan derives it: 193 by the stage, about 235 by sign-off's
+       ratio, with the router's spread on release 1.4 (618 against 747)
+       taken as 1.7 times. Sign-off counted 259.
+     - sign-off ``goals`` on release 1.6

@@ -20,7 +20,11 @@ macros and the power grid of release 1.3, and adds the capture mode and 455
 spare cells. Its sign-off gives setup +0.412 ns, hold +0.087 ns, 143.2 mW,
 0.32% of IR drop and 108 ps of clock slew at the registers, against
 +0.463 ns, +0.082 ns, 143.1 mW, 0.32% and 97 ps for release 1.3
-(``runs/signoff.csv``). The tables below were not generated again for it.
+(``runs/signoff.csv``). Release 1.5 keeps all of that again and places 960
+spare cells by the reach of their repeaters (plan, Spare cells). Its
+sign-off gives setup +0.442 ns, hold +0.097 ns, 144.1 mW, 0.32% and 105 ps.
+Release 1.6 is release 1.5 with the metal-only change below. The tables
+below were not generated again for releases 1.4 to 1.6.
 
 Hand-off views
 --------------
@@ -342,28 +346,27 @@ sign-off configuration lists them for that mode as well.
 Metal-only change (HEADER_LOST)
 -------------------------------
 
-A metal-only change on the layout of release 1.4 adds the error HEADER_LOST:
-a header token that finds the run queue full sets ``STATUS`` bit 11 and
-marks bit 27 of the summary beat of the ping that holds the lost ping's
-lines (interface specification). Release 1.4 and earlier lack both, so
-software should read bit 11 and bit 27 only on a block that carries the
-change. The change uses 31 spare cells and no new cell. Every cell, its
-place, the pins, the outline, the clock tree and the base layers are those
-of release 1.4, so only the metal masks and vias differ.
-
-The changed layout is built (``make change``) and signed off with its own
-configuration, but it is not released: three of its new wires, which cross
-the gaps between spare groups to the crossing unit, exceed the 0.75 ns slew
-limit (README, and the plan's Spare cells). The views for integration are
-therefore release 1.4's. ``make signoff`` also writes the views of the
-changed layout (``make handoff HANDOFF_STAGE=7_change``) and runs the same
-checks of them.
+Release 1.6 adds the error HEADER_LOST to release 1.5 in the metal layers
+alone: a header token that finds the run queue full sets ``STATUS`` bit 11
+and marks bit 27 of the summary beat of the ping that holds the lost ping's
+lines (interface specification). Release 1.5 and earlier lack both, so
+software should read bit 11 and bit 27 only on release 1.6. The change uses
+35 spare cells and no new cell. Every cell, its place, the pins, the
+outline, the clock tree and the base layers are those of release 1.5, so
+only the metal masks and vias differ, and the hand-off views of release
+1.6 (``make handoff HANDOFF_STAGE=7_change``) replace those of release 1.5
+one for one. Its sign-off gives setup +0.442 ns and hold +0.043 ns, the
+latter on the removal check of the change's sticky bit.
 
 The seven flops of the change are on no scan chain, so their logic is not
-covered by scan: ``spare_g11_dfrtp_0`` (refusal flag), ``spare_g25_dfrtp_1``,
-``spare_g25_dfrtp_0`` and ``spare_g19_dfrtp_1`` (the marks),
-``spare_g32_dfrtp_0`` (sticky bit), ``spare_g32_dfrtp_1`` (held bit) and
-``spare_g27_dfrtp_0`` (``pclk`` copy).
+covered by scan: ``spare_g60_dfrtp_0`` (refusal flag), ``spare_g18_dfrtp_1``,
+``spare_g18_dfrtp_0`` and ``spare_g45_dfrtp_0`` (the marks),
+``spare_g01_dfrtp_1`` (sticky bit), ``spare_g26_dfrtp_0`` (held bit) and
+``spare_g01_dfrtp_0`` (``pclk`` copy).
+
+The first attempt, on release 1.4, was not released: three of its new
+wires across the gaps between spare groups exceeded the 0.75 ns slew limit
+(run record HEADER_LOST as a metal-only change).
 
 What rests on estimates
 -----------------------

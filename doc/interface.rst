@@ -420,7 +420,7 @@ beat for a ping without regions.
    * - 27
      - the header of a following ping was lost because the run queue was
        full, so this ping also holds that ping's lines (``HEADER_LOST``;
-       0 in release 1.4 and earlier)
+       0 in release 1.5 and earlier)
    * - 31:28
      - pings lost to an overrun right before this ping, that is between the
        previous ping that sent a summary and this one (saturating at 15)
@@ -664,7 +664,7 @@ read-only register. Such a write changes nothing, and such a read returns 0.
 It is set when a header token finds all 128 run-queue entries in use (see
 Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the other
 sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
-belongs to it, and address 0x040 stays outside the map. Release 1.4 and
+belongs to it, and address 0x040 stays outside the map. Release 1.5 and
 earlier lack the bit and read 0 there.
 
 A ping whose summary beat has bit 27 set holds the lines of the pings whose
@@ -765,7 +765,7 @@ each request acts as if it were alone.
        mark is carried by the next token taken, so a ping lost to an
        overrun takes its mark with it, and the mark is dropped with the
        queue at ``rst_n``. Pings that ended before the lost header are
-       unchanged. Release 1.4 and earlier count the loss nowhere and send
+       unchanged. Release 1.5 and earlier count the loss nowhere and send
        bit 27 as 0.
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most

@@ -431,7 +431,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The block carries spare cells, so that a later functional change can be
-made in the metal layers alone. They come in groups of 13 cells, each with
+made in the metal layers alone. They come in groups of 15 cells, each with
 its own tie cell.
 
 .. list-table::
@@ -443,9 +443,12 @@ its own tie cell.
    * - ``sky130_fd_sc_hd__dfrtp_1``
      - 2
      - a status or counter bit, with reset
+   * - ``sky130_fd_sc_hd__buf_6``
+     - 2
+     - repeater of a long new wire, from one group to the next
    * - ``sky130_fd_sc_hd__inv_2``
      - 2
-     - inversion, or a repeater on a long new wire
+     - inversion, or a repeater over a shorter step
    * - ``sky130_fd_sc_hd__nand2_1``, ``sky130_fd_sc_hd__nor2_1``
      - 2 each
      - gating, and from four NAND gates the exclusive OR of a counter bit
@@ -461,73 +464,169 @@ its own tie cell.
      - low tie of every input of the group, high tie for a change
 
 The group has an o21ai_1 next to the a21oi_1 and a22oi_1, because a repair
-often needs the OR-AND form as well as the AND-OR forms. Synthesis gives 45,422
-cells and 1% of them is 454, so the block has 35 groups, 455 cells with
-3,679 um2 (0.6% of the 635,886 um2 of cells at the floorplan). Global
-placement's own repair adds about 15,000 buffers and inverters, which need
-no spares, so the placement stage counts the spares as 0.75% of the 60,607
-logic cells that it sees.
+often needs the OR-AND form as well as the AND-OR forms.
 
-Every part of the floorplan that holds logic at global placement gets one
-group, and the rest are shared out in proportion to the logic area of each
-part (each further group goes to the part with the most area per group held
-plus one half). The parts are those of the density report, built from the
-macro outlines. In each part the groups sit at equal steps of its logic area
-along its long side, at a logic cell found there and at least 10 um inside
-the part, so they land among the logic, and each group's footprint keeps
-clear of the lanes that soft blockages hold for wires. Without that rule 4
-cells of the group in the gap between LBL_EQ and RGN1 had landed in that
+Reach of a repeater
+^^^^^^^^^^^^^^^^^^^
+
+A change's long wires run from group to group, so the strongest repeater of
+a group sets how far apart the groups may be. We take its reach from
+sign-off's slew readings at the slow corner. On release 1.4 three wires of
+the first change ran 546 to 632 um of routed wire between groups, and
+sign-off read 109.6 to 112.3 fF on each (0.19 to 0.20 fF for each micron,
+pins included) and 0.812 to 0.841 ns of slew behind a spare ``inv_2``. The
+cell's own table gives 0.83 ns at that load, so at these lengths the
+driver's table at the net's whole load predicts sign-off's slew within 2%,
+and the wire's resistance adds little. With the drivers swapped on the same
+parasitics the timer read 0.49 to 0.51 ns behind an ``inv_4``, 0.36 to 0.40
+ns behind an ``inv_6`` and 0.29 to 0.35 ns behind an ``inv_8`` (run record
+Spare cells by reach).
+
+So each cell reaches as far as the load at which its table gives 95% of the
+0.75 ns limit, at 0.2 fF for each micron of routed wire. Routed wires ran a
+fifth longer than the straight distance between their groups. These three
+wires had four and six times the usual spacing; at the usual spacing the
+``buf_6`` hops of release 1.6 (376 to 600 um routed) read 0.21 to 0.24 fF
+for each micron and 0.41 to 0.44 ns of slew at sign-off, which takes the
+``inv_2``'s reach to about 390 um routed (design review S2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater
+     - Load at 0.71 ns
+     - Routed wire
+     - Reach taken by the change stage (straight)
+   * - ``inv_2``
+     - 98 fF
+     - about 460 um
+     - 380 um
+   * - ``buf_6``
+     - 232 fF
+     - about 1,130 um by its table
+     - 600 um
+
+Past about 700 um the wire's own resistance (1.2 ohm for each micron on
+these routes) slows the far end noticeably, which the table leaves out, so
+the change stage takes a ``buf_6`` 600 um of straight distance, 720 um
+routed, where its table gives about 0.47 ns. The ``buf_6`` is 11.3 um2 and
+takes 4.6 fF at its input. Two in each group let two chains pass through
+the group, and as a buffer it needs no partner to restore the polarity.
+
+Siting
+^^^^^^
+
+The groups are placed by a rule that serves any later change. Distances
+are measured along the channels round the macros: the shortest path over a
+10 um grid of the rows, in steps along the grid's axes, which runs round
+every SRAM and its halo.
+
+1. The register file and the crossing unit each get a group at the middle
+   of their cells, whose first flop runs on ``pclk``, since status and
+   control changes land there. The three interfaces of the edges (beams on
+   the west edge, masked samples and region records on the east edge) get
+   a group each, at the middle of the cells on their ports.
+2. Every place in the rows outside the lanes that soft blockages hold for
+   wires must lie within half a link of a group. The link is 600 um, so
+   neighbouring groups are at most one ``buf_6`` reach apart along the
+   channels. The place farthest from every group gets a new group on its
+   way to the nearest one: of five places on that way, up to half a link
+   from it, the one whose group would cover the most places left over.
+3. The rest go where the logic is densest: each to the part with the most
+   logic area for each group it holds plus a half, at the logic cell there
+   that lies farthest from every group.
+
+A group sits at a logic cell within 30 um of the place chosen for it, at
+least 10 um inside its part and clear of the lanes. Without the last rule 4
+cells of a group in the gap between LBL_EQ and RGN1 had landed in that
 gap's lane (commit 1b1773e, design review T4).
+
+Step 2 takes 34 groups on top of the 5 of step 1. A link of 450 um took 55
+on release 1.4's placement, and the ``inv_2``'s reach would allow less than
+that, so the ``buf_6`` saves at least 20 groups. The first
+change showed what step 3 is for. A change taps nets of the frozen netlist,
+whose drivers were sized without the change and reach only about 100 to 200
+um of new wire. With 56 groups the token decode of the run queue lay 136
+um from its nearest group, beyond what its ``and2_1`` drives, and with 64
+the pocket holds 18 groups and the decode has one 18 um away. So the block
+has 64 groups of 15, 960 cells with 8,168 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Groups
+     - Cells
+     - Area
+   * - register file, crossing unit, edge interfaces, and reach
+     - 39
+     - 585
+     - 4,978 um2
+   * - dense logic
+     - 25
+     - 375
+     - 3,190 um2
+   * - in all
+     - 64
+     - 960, 2.1% of the 45,422 synthesized cells
+     - 8,168 um2, 1.3% of the 635,886 um2 of cells at the floorplan
+
+That is more than the usual 1%: steps 1 and 2 take 585 cells (1.3%), and
+release 1.4's 35 groups of 13 had 455 cells with 3,679 um2. Step 3 bounds no
+distance from a tap to its group, which design review S1 shows.
+Global placement's own repair adds about 15,000 buffers and inverters,
+which need no spares, so the placement stage counts the spares as 1.58% of
+the 60,607 logic cells that it sees.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Logic area at global placement
-     - Groups
+     - Groups on the layout of release 1.5
    * - pocket
-     - 30.3%
-     - 11
-   * - channel 1
-     - 19.1%
-     - 7
-   * - channel 2
-     - 17.7%
-     - 6
+     - 18
+   * - channel 1, channel 2
+     - 11, 10
    * - north edge channel, south edge channel
-     - 7.1%, 6.5%
+     - 6 each
+   * - gaps RGN0-LBL_EQ, LBL_EQ-RGN1, RGN2-RGN3 and RGN3-ASSOC
      - 2 each
-   * - the five gaps, the west and east strips
-     - 1.3% to 3.8% each
-     - 1 each
+   * - gap SL0-SL1
+     - 1
+   * - west strips, east strips
+     - 2 each
+
+The floorplan check measures the links on the placed layout. It joins all
+groups by their shortest links along the channels (a spanning tree) and
+fails where the longest is over 600 um, or where fewer than two groups hold
+a ``pclk`` spare flop. On release 1.5 the longest link is 430 um (g01 in the
+gap between RGN2 and RGN3 to g22 in the south edge channel), and 6 groups
+hold a ``pclk`` flop. Release 1.4's groups have a longest link of 540 um
+(g32 to g27), each with ``inv_2`` as its strongest repeater, and one
+``pclk`` flop.
+
+Ties and clocks
+^^^^^^^^^^^^^^^
 
 The groups are added after the scan stitch, so no spare flop is on a chain,
 and before the layout for the density rule is written, which counts them.
 Every input of a group is tied low by its tie cell, the flops' ``RESET_B``
 included, so each flop is held in reset with Q low. A flop takes the clock
 that the nearest eight scan flops run on (the first flop takes the clock
-with the most of them, the second the other clock where both are found).
-The register file is too small to win such a vote, so the group nearest to
-the middle of the ``pclk`` flops is moved onto them. It lies in the south
-edge channel between the crossing unit and the register file, with one
-flop on each clock.
+with the most of them, the second the other clock where both are found),
+except in the groups of the register file and the crossing unit, whose
+first flop takes ``pclk``.
 
 A spare flop's clock pin is left on a clock tree, so that a change that
 uses the flop moves only data and reset wires and needs no new clock
 route. It stays off the tree while the tree is built and then joins the
 leaf net of a flop of its clock nearby, the nearest one that no clock gate
-drives if it lies within 20 um, or else the nearest one. On the layout of
-commit 0ca9750, 54 spare flops are on ungated leaves and 16 (five groups in
-the pocket, two in channel 2 and one in channel 1, where the nearby
-registers are gated) behind a clock gate, none more than 14 um from the
-flop whose leaf it shares. A spare flop behind a gate changes only while
-that gate is open, so a flop that must see every cycle (the refusal flag
-of the first change, say) comes from a group on an ungated leaf. Every
-group with gated flops has one within 430 um (g15 in the pocket is 291 um
-from g25, g23 and g24 in channel 2 are 432 and 398 um from theirs, and the
-rest 173 to 227 um). A gated spare's clock pin must not be moved in metal
-to a leaf more than 20 um away, since such wires broke the clock slew
-limit (below).
+drives if it lies within 20 um, or else the nearest one. A spare flop
+behind a gate changes only while that gate is open, so a flop that must
+see every cycle (the refusal flag of the first change, say) comes from a
+group on an ungated leaf. A gated spare's clock pin must not be moved in
+metal to a leaf more than 20 um away, since such wires broke the clock
+slew limit (below).
 
 Two other ways were tried. Taken in as sinks of the tree builder, the 70
 flops spread over the die grew the tree from 1,705 to 2,209 buffers and
@@ -537,17 +636,18 @@ always to the nearest ungated leaf, 15 flops hung up to 168 um from their
 leaf's other sinks, and the clock pins reached 167.6 ps of slew at the
 typical corner against sign-off's 150 ps (commit ab5cb0e). A tied clock
 pin was not chosen, since the change would then need a new clock wire to a
-leaf. With the rule above the tree builder sees the sinks of a layout
-without spares (14,911), and it built 1,861 buffers for them on the
-placement of commit 1b1773e and 1,937 on that of 0ca9750.
+leaf.
 
 The spare gates and tie nets are kept from optimization from the start. The
 flops are kept only once they have joined their leaves in the tree stage,
 which moves their clock pins. Each layout stage fails where a group has
 lost a cell or changed a master, where an input has left its tie net or a
 clock pin its clock, or where an output drives anything. The floorplan
-check counts the groups of each part against this sharing and checks the
-ties, and the scan check finds the spare flops on no chain.
+check checks the ties and masters of every group, and the scan check finds
+the spare flops on no chain.
+
+The first change
+^^^^^^^^^^^^^^^^
 
 The first change, HEADER_LOST, counts a header token that finds all 128
 run-queue entries in use as an error, shows it as a sticky bit in
@@ -556,10 +656,10 @@ holds the lost ping's lines, which is the ping before it (interface
 specification, Requests that meet). The error has no counter. The
 specification gives every framing error a 16-bit saturating counter in
 ``COUNT[k]``, and one for this error, with its held word and ``pclk`` copy,
-would take about 48 flops, 16 of them on ``pclk``, where the spares have one
-(design review T1). The change is written as patches of the RTL, the bench
-and the model, and the layout stage maps its gates onto spares found by
-query. The table gives the change as built.
+would take about 48 flops, 16 of them on ``pclk`` (design review T1). The
+change is written as patches of the RTL, the bench and the model, and the
+layout stage maps its gates onto spares found by query. The table gives
+the change as built on release 1.5, which is release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -572,84 +672,79 @@ query. The table gives the change as built.
        bit 40
      - 1 on ``clk``
      - mux2 load, a21oi and inverter for bit 40, nand2 for the refusal
-     - g11, pocket
+     - g60, pocket
    * - labeler's mark, loaded with the token
      - 1 on ``clk``
      - mux2 load
-     - g25, channel 1
+     - g18, channel 2
    * - waiting ping's mark, read from the labeler's token register
      - 1 on ``clk``
      - a22oi and inverter as load
-     - g25
+     - g18
    * - closing ping's mark
      - 1 on ``clk``
      - mux2 load
-     - g19, channel 1
+     - g45, channel 2
    * - summary beat bit 27
      - none
      - a21oi and inverter into the bit's flop
-     - g25
+     - g18
    * - sticky bit, set by the refusal, cleared by ``CLEAR`` and ``rst_n``
      - 1 on ``clk``
      - inverter in, two nor2
-     - g32, gap between RGN2 and RGN3
+     - g01, register file
    * - held bit beside the status word (no reset, like the word)
      - 1 on ``clk``, ``RESET_B`` on the group's high tie
      - mux2 load
-     - g32
+     - g26, gap between RGN2 and RGN3
    * - ``pclk`` copy, reset by ``presetn``
      - 1 on ``pclk``
      - mux2 load
-     - g27, south edge channel
+     - g01
    * - ``STATUS`` bit 11
      - none
      - a21oi and inverter into the read flop
-     - g27
+     - g02, crossing unit
    * - repeaters of long wires
      - none
-     - 4 inverters and 2 NAND gates with joined inputs
-     - g11, g15, g23, g24, g32
+     - 8 ``buf_6``, and a NAND gate with joined inputs and an inverter
+     - g01, g17, g26, g47, g48, g56
 
-That is 7 flops (6 on ``clk``, every one from an ungated leaf, and the one
-``pclk`` spare) and 31 cells of 9 groups. Each new gate's inputs come from
+That is 7 flops (6 on ``clk``, every one from an ungated leaf, and one
+``pclk`` spare) and 35 cells of 10 groups, the high tie of g26 for the held
+bit's ``RESET_B`` among them. Each new gate's inputs come from
 nets of the frozen netlist found from registers that keep their names: the
 token decode, the fill's top bit, the load enables of the neighbouring
 token fields, the summary beat select, ``CLEAR`` as it clears the other
 sticky bits, the snapshot's load and take, and the ``STATUS`` read select.
-Where the copy of such a net nearest to the new gate is still far, or a new
-wire crosses a gap between groups, inverting spares in pairs repeat it. A
-spare flop's ``RESET_B`` leaves the group's tie for the nearest leaf of its
-domain's reset tree. The two gates that feed a bit's flop (summary bit 27,
-``STATUS`` bit 11) OR the mark into the flop's old data, which is 0 whenever
-the summary beat or the ``STATUS`` read loads.
+Where the copy of such a net nearest to the new gate is farther than its
+driver reaches, or a new wire leaves its group, spare repeaters take it in
+steps, each within the reach of its driver. A spare flop's ``RESET_B``
+leaves the group's tie for the nearest leaf of its domain's reset tree.
+The two gates that feed a bit's flop (summary bit 27, ``STATUS`` bit 11) OR
+the mark into the flop's old data, which is 0 whenever the summary beat or
+the ``STATUS`` read loads.
 
 The nets that the change reroutes are its own and the neighbours that the
-detailed router moves to make way. The change's own nets are the 31 new
-ones (an output of each cell taken, and the high tie of g32) and 29 of the
-frozen netlist that gain or lose a pin (the taps, the reset leaves, the old
-data of the two bits' flops, bit 40 and the tie nets of the 9 groups), 60
-in all. The neighbours follow from the router's trials on release
-1.4's layout: 155 at the usual spacing, and 558 with the wider spacing that
-the three wires across the gaps take (below), by the stage's own count,
-which read 618 nets where sign-off's frozen check read 747. So the estimate
-is 60 + 558 = 618 by the stage's count, about 750 by sign-off's, and the
-change's sign-off goal allows 900.
+detailed router moves to make way. The change's own nets are those that
+gain or lose a pin, new ones and those of the frozen netlist (the taps,
+the reset leaves, the old data of the two bits' flops, bit 40 and the tie
+nets of the groups taken), 65 by the stage's count. The router moved
+128 neighbours at the usual spacing on release 1.5, by the stage's own
+count, 193 nets in all. Sign-off's frozen check counted 1.21 times the
+stage's figure on release 1.4 (747 against 618), so the estimate is about
+235. The router's spread between trials on release 1.4 was wider still
+(155 and 558 neighbours by the stage's count), so the change's sign-off goal allows 1.7 times the
+estimate, 400. Sign-off counted 259.
 
-The spares do not hold the slew limit on the change's three longest wires.
-The crossing unit and the register file sit in the south edge channel,
-whose group g27 holds the only ``pclk`` spare flop. The nearest group to it
-is g32 in the gap between RGN2 and RGN3, 540 um away, and the nearest
-groups to g32 on the way from the pocket are g23 in channel 2 (474 um) and
-g11 (468 um from g23). An ``inv_2`` drives
-about 100 fF within the 0.75 ns limit at the slow corner, which is 450 to
-550 um of routed wire, and every link between those groups is that long or
-longer after its detours. On the change's layout sign-off reads 0.812 to
-0.837 ns at the six pins of these three wires with four and six times the
-spacing, and 0.895 to 0.946 ns with six and ten. Both inverters of a group
-side by side would drive the length, but equivalence rejects a net with two
-drivers. A later change that crosses to the crossing unit needs a group
-between g32 and the south edge channel, or a second ``pclk`` group, which
-only a new placement can give.
+The change stage holds the change's nets to 95% of the slew limit with its
+own extraction, as the ECO stage does. On release 1.4 the three long wires
+got four and six times the usual spacing, and the stage's extraction read
+them at 0.69 to 0.71 ns where sign-off read 0.81 to 0.84 ns: it credited
+the wider spacing with 10 to 17 fF of coupling on each, where sign-off
+read 25 to 27 fF. At the usual spacing both read the change's nets within
+1% above 0.2 ns. So the wider spacing is gone and the ``buf_6`` carries the
+long wires.
 
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -427,6 +427,44 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 788,708
+   * - spare groups by the reach of a ``buf_6``, 42 groups (trial, not
+       committed)
+     - 2,432 x 1,520
+     - ECO stage; the change stage found no repeater chain into channel 2
+     - +0.446 (ECO stage)
+     - 0.000
+     - +0.099 (fast corner)
+     - 0 places
+     - 0
+     - not read
+   * - the same with 56 groups (trial, not committed)
+     - 2,432 x 1,520
+     - ECO stage; the change stage read 0.918 ns on the token decode and
+       1.835 ns on the ``pclk`` copy's wire
+     - +0.495 (ECO stage)
+     - 0.000
+     - not read
+     - 0 places
+     - 0
+     - not read
+   * - 64 groups, release 1.5 (7d09f36)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.442 (sign-off)
+     - 0.000
+     - +0.097 (fast corner)
+     - 0 places
+     - 0
+     - 794,727
+   * - HEADER_LOST on release 1.5, release 1.6 (7d09f36)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.442 (sign-off)
+     - 0.000
+     - +0.043 (fast corner)
+     - 0 places
+     - 0
+     - 794,727
 
 Releases
 --------
@@ -503,6 +541,28 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - pocket 68.6%
      - Capture mode and spare cells; Correlation delay misses traced to
        their nets
+   * - 1.5
+     - 7d09f36
+     - 64 groups of spare cells sited by the reach of a ``buf_6`` along
+       the channels, with groups of their own for the register file, the
+       crossing unit and the edge interfaces; the correlation's delay
+       limit held at every path (+3.97%)
+     - +0.442
+     - +0.097
+     - 794,727
+     - 22, 15
+     - pocket 69.0%
+     - Spare cells by reach
+   * - 1.6
+     - 7d09f36
+     - HEADER_LOST on release 1.5 in the metal layers alone (35 spare
+       cells, 259 nets rerouted)
+     - +0.442
+     - +0.043
+     - 794,727
+     - not run (release 1.5's placement and routes but for the change)
+     - pocket 69.0%
+     - Spare cells by reach
 
 The layout of commit 1b1773e, the first with the capture mode and the
 spare cells, passed the sign-off command too, but missed the correlation's
@@ -510,11 +570,14 @@ delay limit at two other paths (run record Capture mode and spare cells).
 Release 1.4 was named on 0ca9750 after the trace of those misses found no
 flow change that holds them.
 
-The metal-only change HEADER_LOST on release 1.4 (``make change``, run
-record HEADER_LOST as a metal-only change) is not a release. Its layout
-keeps every cell, place, pin and the clock tree of release 1.4 and passes
-every check of its sign-off configuration but ``electrical``, which reads
-0.837 ns of slew, against 0.75 ns, on three of its new wires.
+The metal-only change HEADER_LOST on release 1.4 (run record HEADER_LOST
+as a metal-only change) is not a release. Its layout passed every check of
+its sign-off configuration but ``electrical``, which read 0.837 ns of slew,
+against 0.75 ns, on three of its new wires. Release 1.6 is the same change
+on release 1.5, whose spares are sited by the reach of their repeaters
+(``make change``, run record Spare cells by reach). It keeps every cell,
+place, pin and the clock tree of release 1.5 and passes every check of
+its sign-off configuration.
 
 Records
 -------
@@ -554,6 +617,8 @@ sign-off of release 1.3), Capture mode and spare cells (the capture
 procedure and its worst paths, the spare groups and three ways of clocking
 their flops, and the sign-off of 1b1773e and 0ca9750), Correlation delay
 misses traced to their nets (the four paths over the delay limit on those
-two layouts, segment by segment), and HEADER_LOST as a metal-only change
+two layouts, segment by segment), HEADER_LOST as a metal-only change
 (the patch, the spare cells and nets, the timing before and after, and the
-slew that the spares cannot hold).
+slew that the spares cannot hold), and Spare cells by reach (why the change
+stage read the slew low, the repeaters' reach, the siting of the groups,
+and the sign-off of releases 1.5 and 1.6).
