@@ -249,7 +249,9 @@ database:
 
 So the spares and wiring alone cannot hold the limit on these wires, and
 the change's layout is not released (design review H8). The row
-``wcd_eco:electrical`` in ``signoff/pending`` gives the figure.
+``wcd_eco:electrical`` in ``signoff/pending`` gave the figure until the
+same change passed on spares sited by the reach of their repeaters
+(release 1.6, run record Spare cells by reach).
 
 What else was run
 -----------------
