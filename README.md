@@ -22,16 +22,16 @@ first metal-only change, HEADER_LOST, whose cells and wires
 
 The figures of releases 1.5 and 1.6 come from one run of `make signoff
 NUM_CORES=4 SIGNOFF_ARGS=--record` at commit 7d09f36 from an empty build
-folder. It built release 1.5, signed it off (SIGNOFF PASS, 29 checks
-passed, five not applicable), then built the change on release 1.5's
-database and signed it off with its own configuration
+folder. It built release 1.5 and the change on release 1.5's database,
+signed off release 1.5 (SIGNOFF PASS, 29 checks passed, five not
+applicable) and the change with its own configuration
 (`signoff/wcd_eco.toml`, SIGNOFF PASS, 30 passed), and ran every own check
 of both. Release 1.4's figures come from the run at 4fa7e64 (layout of
 0ca9750). `runs/signoff.csv` holds both configurations of the latest run.
 Later commits change only documents, records, pictures,
-`runs/signoff.csv` and `signoff/pending`.
+`runs/signoff.csv`, `signoff/pending` and the tool notes.
 
-Both releases still miss the correlation's slack prediction and the density
+Releases 1.5 and 1.6 still miss the correlation's slack prediction and the density
 rule at placement, which stand in `signoff/pending`, so no release meets
 every target of the specification and `signoff run --release` was not
 run. `runs/index.rst` lists every release.
