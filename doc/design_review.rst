@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second reading of the plan added five more
-cases. Each finding below has the failing case, its severity, what the design
-does about it and the test or run that covers it. A bench run is named by
-its plusarg (``+test=NAME``), and its result is in the README's table of
+The plan was reviewed before design work with only the requirements and
+the plan, and a second reading of the plan added five more cases. Each
+finding below has the failing case, its severity, what the design does
+about it and the test or run that covers it. A bench run is named by its
+plusarg (``+test=NAME``), and its result is in the README's table of
 results.
 
 First review
@@ -377,8 +377,8 @@ ping closes, with and without an overrun of the marked ping and with a
 second loss before the next token, a reset of either domain with the bit
 set or a snapshot in flight, a ``STATUS`` read in the cycle the bit sets
 and in the cycle a snapshot arrives, and ``CLEAR`` in the cycle of the
-loss. All of them behave as the specification says. The findings below are
-the reviewer's and the bench run's author's, who wrote the run from the
+loss. All of them behave as the specification says. The findings below
+came from the review and from the bench run, which was written from the
 specification alone.
 
 .. list-table::
@@ -493,12 +493,12 @@ Spare cells by reach
 
 The spare plan of release 1.5 (plan, Spare cells) changed the plan again
 and was reviewed the same way, with the requirements, the architecture and
-the plan alone, after its layout was built. The reviewers recomputed the
+the plan alone, after its layout was built. The review recomputed the
 reach table from the cells' tables (98 and 232 fF, 0.47 ns at 720 um
 behind a ``buf_6``, about 1,030 um of routed reach once the wire's
 resistance is counted), the counts and areas, the first change's mapping
 and the spanning-tree argument with the lanes taken out, and found them to
-close. Their findings:
+close. Its findings:
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +509,7 @@ close. Their findings:
      - Failing case
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - serious
      - The siting bounds the distance between groups, not from a tap to
        its nearest group. A frozen ``and2_1`` reaches about 130 um of
@@ -519,13 +519,13 @@ close. Their findings:
        about 63 fF, 0.96 ns of slew. The count of 64 was fitted to the
        first change's token decode.
      - None on release 1.5. Every place within 150 um of a group takes
-       about 85 to 94 groups by the reviewers' model; small groups of one
+       about 85 to 94 groups by the review's model; small groups of one
        ``buf_6`` and a tie cell would cost less. A later change must tap
        registers or decodes, not single-drive AOI gates, and the change
        stage's slew check fails a tap that it cannot repeat. Listed in the
        README as open.
      - change stage's slew check; not covered by a floorplan measure
-   * - S2
+   * - P2
      - minor
      - The 0.2 fF for each micron came from wires at four to six times the
        spacing. At the usual spacing the ``buf_6`` hops of release 1.6
@@ -536,7 +536,7 @@ close. Their findings:
        600 um read 0.41 to 0.44 ns at sign-off. The ``inv_2``'s reach in
        the change stage is not shortened on this release.
      - run record Spare cells by reach
-   * - S3
+   * - P3
      - minor
      - A group may sit 30 um from its chosen place, so two covering
        radii of 300 um give links up to 670 um, not 600.
@@ -544,7 +544,7 @@ close. Their findings:
        fails over 600 um (430 um on release 1.5). The grid is 4-connected,
        so its distances are Manhattan lengths.
      - floorplan check ``spare reach``
-   * - S4
+   * - P4
      - minor
      - The floorplan check does not test that no group lies in a lane,
        which is how T4 happened.
@@ -552,13 +552,13 @@ close. Their findings:
        and the picture of release 1.5 shows none in them, but no check
        fails on it.
      - ``runs/layout_45_r15_spares.png`` (read, not a check)
-   * - S5
+   * - P5
      - minor
      - Step 1 named two edge groups and counted five.
      - The plan names the three interfaces (beams, masked samples, region
        records), one group each.
      - plan, Spare cells
-   * - S6
+   * - P6
      - minor
      - A spare flop joins the nearest leaf when no ungated leaf lies
        within 20 um, with no bound on that distance; a 168 um hang once
@@ -566,7 +566,7 @@ close. Their findings:
      - None on release 1.5: sign-off's clock slew is 105 ps at worst
        against 150 ps, but the hang is not bounded by a check.
      - sign-off ``clocks``
-   * - S7
+   * - P7
      - minor
      - The goal of 400 rerouted nets was not derived with a margin.
      - The plan derives it: 193 by the stage, about 235 by sign-off's

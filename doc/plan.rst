@@ -488,7 +488,7 @@ fifth longer than the straight distance between their groups. These three
 wires had four and six times the usual spacing; at the usual spacing the
 ``buf_6`` hops of release 1.6 (376 to 600 um routed) read 0.21 to 0.24 fF
 for each micron and 0.41 to 0.44 ns of slew at sign-off, which takes the
-``inv_2``'s reach to about 390 um routed (design review S2).
+``inv_2``'s reach to about 390 um routed (design review P2).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +573,7 @@ has 64 groups of 15, 960 cells with 8,168 um2.
 
 That is more than the usual 1%: steps 1 and 2 take 585 cells (1.3%), and
 release 1.4's 35 groups of 13 had 455 cells with 3,679 um2. Step 3 bounds no
-distance from a tap to its group, which design review S1 shows.
+distance from a tap to its group, which design review P1 shows.
 Global placement's own repair adds about 15,000 buffers and inverters,
 which need no spares, so the placement stage counts the spares as 1.58% of
 the 60,607 logic cells that it sees.

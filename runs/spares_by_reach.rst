@@ -317,8 +317,8 @@ On release 1.6 the ``buf_6`` hops at the usual spacing read, at sign-off:
 That is 0.21 to 0.24 fF for each routed micron, a little over the plan's
 0.2 from the widely spaced wires; the ``buf_6`` keeps 0.3 ns in hand at
 600 um. The plan was reviewed after this layout (design review, Spare
-cells by reach), and its findings S1 to S7 stand there with what covers
-them; S1, the distance from a tap to its group, is open.
+cells by reach), and its findings P1 to P7 stand there with what covers
+them; P1, the distance from a tap to its group, is open.
 
 What was not run
 ----------------

@@ -90,10 +90,11 @@ Open:
   and a shorter first step from a spare flop were not run.
 - Spares. The siting bounds the distance between groups but not from a
   tap to its nearest group: a weak frozen driver midway between two
-  groups of an edge channel could not reach either (design review S1).
+  groups of an edge channel could not reach either (design review P1).
   The reach rule and the dense-logic groups take 960 cells, 2.1% of the
   synthesized cells and 1.3% of the cell area, against the usual 1%
-  (plan, Spare cells). No check fails on a group in a lane (S4).
+  (plan, Spare cells). No check fails on a group in a lane (design
+  review P4).
 - The change's 7 flops are on no scan chain, so its logic is not covered
   by scan. A marked ping's regions and counts are suspect, and bit 27
   rarely survives the overruns that a full queue brings (interface
