@@ -40,7 +40,7 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report ci signoff clean \
+.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report clock-trunks ci signoff clean \
     fit-rc correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
 all: place
 
@@ -486,6 +486,14 @@ correlation-bad:
 	grep -Eq '^delay, estimate .* FAIL$$' $(CORRELATION_BAD)/reports/correlation.txt \
 	    || { echo "a scaled layer capacitance was not seen"; exit 1; }
 
+# Clock trunks and the clock arrival at the worst endpoints, on sign-off's
+# parasitics of the final layout
+clock-trunks:
+	$(PYTHON) flow/clock_trunks.py $(BUILD)/6_eco.def build/signoff/$(DESIGN_NAME)/parasitics/ss_100C_1v60.spef \
+	    | tee $(BUILD)/reports/clock_trunks.txt
+	$(call layout_run,flow/end_clocks.tcl) 2>&1 | tee $(BUILD)/reports/end_clocks.log
+	grep -q '^end clocks: ' $(BUILD)/reports/end_clocks.log
+
 # Full sign-off
 # The command and the project's own checks all run: clock reports,
 # correlation, the floorplan check, the four-state reset check, and the scan
@@ -497,6 +505,7 @@ signoff: final change change-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-trunks || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-xreset || status=1; \
