@@ -47,9 +47,14 @@ PIN_EDGES = [
 ]
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
-SPARE = re.compile(r"^spare_g(\d+)_")
+SPARE = re.compile(r"^spare_([gt])(\d+)_")
+SPARE_REPEATER = "sky130_fd_sc_hd__buf_6"
+# Repeater-only groups: one buf_6 and its tie cell
+TAP_GROUP_CELLS = collections.Counter({SPARE_REPEATER: 1, "sky130_fd_sc_hd__conb_1": 1})
+CHANNEL_GRID_UM = 10.0
 PHYSICAL = ("BLOCK", "CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df")
+FLOP_OR_SCAN = re.compile(r"^sky130_fd_sc_hd__s?e?df")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
 
 # DEF orientation: (x, y, width, height) of a point in the master -> offset in the placed box
@@ -156,6 +161,7 @@ def read_def(path):
         "pins": {},
         "nets": {},
         "wire_layers": collections.Counter(),
+        "lanes": [],
     }
     with open(path) as handle:
         lines = iter(handle)
@@ -187,10 +193,22 @@ def read_def(path):
             elif key == "NETS":
                 for statement in statements(lines):
                     design["nets"][statement[1]] = parse_net(statement, design["wire_layers"])
+            elif key == "BLOCKAGES":
+                for statement in statements(lines):
+                    if statement[1] == "PLACEMENT" and "SOFT" in statement:
+                        design["lanes"] += parse_rects(statement)
             elif key == "SPECIALNETS":
                 for _ in statements(lines):
                     pass
     return design
+
+
+def parse_rects(statement):
+    rects = []
+    for i, word in enumerate(statement):
+        if word == "RECT":
+            rects.append(tuple(float(statement[i + k]) for k in (2, 3, 6, 7)))
+    return rects
 
 
 def parse_pin(statement):
@@ -285,13 +303,18 @@ def wrapper_of(name):
 
 # Edits for trying a change on the layout without writing a new one
 
-def apply_edits(path, design, macros, masters):
+def apply_edits(path, design, macros, masters, layout):
     units = design["units"]
     core = design["core"]
     for line in open(path):
         words = line.split("#")[0].split()
         if not words:
             continue
+        # An edit that starts with "placed" or "clocked" applies to that layout alone
+        if words[0] in ("placed", "clocked"):
+            if words[0] != layout:
+                continue
+            words = words[1:]
         if words[0] == "flush":
             name = macros[words[1]]
             component = design["components"][name]
@@ -329,16 +352,32 @@ def apply_edits(path, design, macros, masters):
                 if (words[1], words[2]) in connections:
                     connections.remove((words[1], words[2]))
         elif words[0] == "drop_group":
-            for name in [n for n in design["components"] if n.startswith(words[1] + "_")]:
-                del design["components"][name]
-                for connections in design["nets"].values():
-                    connections[:] = [c for c in connections if c[0] != name]
+            drop_cells(design, [n for n in design["components"] if n.startswith(words[1] + "_")])
         elif words[0] == "drop":
-            del design["components"][words[1]]
-            for connections in design["nets"].values():
-                connections[:] = [c for c in connections if c[0] != words[1]]
+            drop_cells(design, [words[1]])
+        elif words[0] == "drop_spares_in":
+            area = tuple(float(word) * units for word in words[1:5])
+            groups = set()
+            for name, component in design["components"].items():
+                match = SPARE.match(name)
+                if match and component["place"] is not None:
+                    x, y = box_centre(component_box(component, masters, units))
+                    if area[0] <= x < area[2] and area[1] <= y < area[3]:
+                        groups.add(f"spare_{match.group(1)}{match.group(2)}_")
+            drop_cells(design, [n for n in design["components"] if n.startswith(tuple(groups))])
+        elif words[0] == "move_cell":
+            component = design["components"][words[1]]
+            component["place"] = (round(float(words[2]) * units), round(float(words[3]) * units), component["place"][2])
         else:
             raise RuntimeError(f"{path}: unknown edit '{words[0]}'")
+
+
+def drop_cells(design, names):
+    names = set(names)
+    for name in names:
+        del design["components"][name]
+    for connections in design["nets"].values():
+        connections[:] = [c for c in connections if c[0] not in names]
 
 
 # Checks
@@ -829,24 +868,27 @@ def check_chains(results, scan, graph):
 
 
 def flow_settings(flow_dir):
-    """Spare groups from the flow settings and the cells of a group from the
+    """Settings from config.mk, and the cells of a full spare group from the
     layout scripts."""
     config = open(os.path.join(flow_dir, "config.mk")).read()
-    match = re.search(r"^SPARE_GROUPS\s*=\s*(\d+)", config, re.M)
-    if not match:
-        raise RuntimeError(f"{flow_dir}/config.mk sets no SPARE_GROUPS")
-    groups = int(match.group(1))
-    match = re.search(r"^SPARE_LINK\s*=\s*([\d.]+)", config, re.M)
-    if not match:
-        raise RuntimeError(f"{flow_dir}/config.mk sets no SPARE_LINK")
-    link = float(match.group(1))
+    settings = dict(re.findall(r"^([A-Z_][A-Z0-9_]*)[ \t]*=[ \t]*(.*?)[ \t]*$", config, re.M))
     common = open(os.path.join(flow_dir, "common.tcl")).read()
     match = re.search(r"^set spare_cells \{([^}]*)\}", common, re.M)
     if not match:
         raise RuntimeError(f"{flow_dir}/common.tcl sets no spare_cells")
     words = match.group(1).split()
     cells = collections.Counter({"sky130_fd_sc_hd__" + cell: int(count) for cell, count in zip(words[::2], words[1::2])})
-    return groups, cells, link
+    return settings, cells
+
+
+def setting(settings, name, problems):
+    """A number from config.mk. A missing one is a problem of the item that
+    needs it, so that the item fails rather than take a default."""
+    try:
+        return float(settings[name])
+    except (KeyError, ValueError):
+        problems.append(f"config.mk sets no {name}")
+        return None
 
 
 def region_of(regions, x, y):
@@ -856,44 +898,77 @@ def region_of(regions, x, y):
     return None
 
 
-def channel_links(design, centres, step):
-    """Distances between spare groups along the channels: shortest paths over
-    a grid of the rows, which runs round the macros, and the longest link of
-    the spanning tree that joins every group by its shortest links."""
-    units = design["units"]
-    step = round(step * units)
-    rows = [tuple(int(v) for v in box) for box in row_boxes(design, (0, 2720))]
-    x0 = min(b[0] for b in rows)
-    y0 = min(b[1] for b in rows)
-    nx = (max(b[2] for b in rows) - x0) // step + 1
-    ny = (max(b[3] for b in rows) - y0) // step + 1
-    open_cells = bytearray(nx * ny)
-    for x1, y1, x2, y2 in rows:
-        j = ((y1 + y2) // 2 - y0) // step
-        for i in range((x1 - x0) // step, (x2 - x0 - 1) // step + 1):
-            open_cells[j * nx + i] = 1
+class ChannelGrid:
+    """The rows on a square grid. The distance between two places is the
+    shortest path over the grid's open cells in steps along its axes, which
+    runs along the channels round the macros, as a new wire must."""
 
-    def cell_of(x, y):
-        i = min(nx - 1, max(0, int(x - x0) // step))
-        j = min(ny - 1, max(0, int(y - y0) // step))
-        return j * nx + i
+    def __init__(self, design, step):
+        self.units = design["units"]
+        self.step = round(step * self.units)
+        rows = [tuple(int(v) for v in box) for box in row_boxes(design, (0, 2720))]
+        self.x0 = min(b[0] for b in rows)
+        self.y0 = min(b[1] for b in rows)
+        self.nx = (max(b[2] for b in rows) - self.x0) // self.step + 1
+        self.ny = (max(b[3] for b in rows) - self.y0) // self.step + 1
+        self.open = bytearray(self.nx * self.ny)
+        for x1, y1, x2, y2 in rows:
+            j = ((y1 + y2) // 2 - self.y0) // self.step
+            for i in range((x1 - self.x0) // self.step, (x2 - self.x0 - 1) // self.step + 1):
+                self.open[j * self.nx + i] = 1
 
-    def distances_from(cell):
-        distance = {cell: 0}
-        queue = collections.deque([cell])
+    def cell_of(self, x, y):
+        i = min(self.nx - 1, max(0, int(x - self.x0) // self.step))
+        j = min(self.ny - 1, max(0, int(y - self.y0) // self.step))
+        return j * self.nx + i
+
+    def place(self, cell):
+        """Middle of a grid cell, in um."""
+        return ((self.x0 + (cell % self.nx + 0.5) * self.step) / self.units,
+                (self.y0 + (cell // self.nx + 0.5) * self.step) / self.units)
+
+    def cells_in(self, box):
+        """Grid cells that a box touches, the layout scripts' rule for a lane."""
+        x1, y1, x2, y2 = (int(v) for v in box)
+        cells = []
+        for j in range(max(0, (y1 - self.y0) // self.step), min(self.ny - 1, (y2 - self.y0 - 1) // self.step) + 1):
+            for i in range(max(0, (x1 - self.x0) // self.step), min(self.nx - 1, (x2 - self.x0 - 1) // self.step) + 1):
+                cells.append(j * self.nx + i)
+        return cells
+
+    def spread(self, sources):
+        """Steps from the nearest source to every open cell that one reaches,
+        and the name of that source. Sources are (cell, name) pairs."""
+        distance = {}
+        nearest = {}
+        queue = collections.deque()
+        for cell, name in sources:
+            if cell not in distance:
+                distance[cell] = 0
+                nearest[cell] = name
+                queue.append(cell)
+        cells = self.nx * self.ny
         while queue:
             here = queue.popleft()
-            i = here % nx
-            for neighbour, ok in ((here - 1, i > 0), (here + 1, i < nx - 1),
-                                  (here - nx, here >= nx), (here + nx, here + nx < nx * ny)):
-                if ok and open_cells[neighbour] and neighbour not in distance:
+            i = here % self.nx
+            for neighbour, ok in ((here - 1, i > 0), (here + 1, i < self.nx - 1),
+                                  (here - self.nx, here >= self.nx), (here + self.nx, here + self.nx < cells)):
+                if ok and self.open[neighbour] and neighbour not in distance:
                     distance[neighbour] = distance[here] + 1
+                    nearest[neighbour] = nearest[here]
                     queue.append(neighbour)
-        return distance
+        return distance, nearest
 
+    def length(self, steps):
+        return steps * self.step / self.units
+
+
+def channel_links(grid, centres):
+    """Distances between spare groups along the channels, and the longest
+    link of the spanning tree that joins every group by its shortest links."""
     groups = sorted(centres)
-    cells = {group: cell_of(*centres[group]) for group in groups}
-    table = {group: distances_from(cells[group]) for group in groups}
+    cells = {group: grid.cell_of(*centres[group]) for group in groups}
+    table = {group: grid.spread([(cells[group], group)])[0] for group in groups}
     # Prim's spanning tree over the channel distances
     joined = {groups[0]}
     links = []
@@ -903,7 +978,7 @@ def channel_links(design, centres, step):
             for b in groups:
                 if b in joined or cells[b] not in table[a]:
                     continue
-                length = table[a][cells[b]] * step / units
+                length = grid.length(table[a][cells[b]])
                 if best is None or length < best[0]:
                     best = (length, a, b)
         if best is None:
@@ -913,20 +988,22 @@ def channel_links(design, centres, step):
     return max(links), []
 
 
-def check_spares(results, design, global_placed, masters, boxes, flow_dir):
+def box_centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(results, design, masters, regions, grid, settings, cells):
     units = design["units"]
-    try:
-        groups, cells, link = flow_settings(flow_dir)
-    except (OSError, RuntimeError) as error:
-        results.item("spare cells", False, str(error))
-        return
-    regions = floorplan_regions(design["core"], boxes)
+    problems = []
+    groups = setting(settings, "SPARE_GROUPS", problems)
+    tap_groups = setting(settings, "SPARE_TAP_GROUPS", problems)
+    link = setting(settings, "SPARE_LINK", [])
 
     members = collections.defaultdict(list)
-    for name, component in design["components"].items():
+    for name in design["components"]:
         match = SPARE.match(name)
         if match:
-            members[int(match.group(1))].append(name)
+            members[f"spare_{match.group(1)}{match.group(2)}"].append(name)
     pin_nets = {}
     loads = collections.Counter()
     for net, connections in design["nets"].items():
@@ -943,75 +1020,235 @@ def check_spares(results, design, global_placed, masters, boxes, flow_dir):
                 graph_drivers[net] = (component, pin)
     graph = {"drivers": graph_drivers, "pin_nets": pin_nets, "design": design}
 
-    problems = []
+    # Full groups, then the repeater groups
     found = collections.Counter()
     group_centres = {}
     pclk_flops = collections.Counter()
-    for group in range(1, groups + 1):
-        names = members.pop(group, [])
-        prefix = f"spare_g{group:02d}"
-        mix = collections.Counter(design["components"][name]["master"] for name in names)
-        if mix != cells:
-            missing = sorted((cells - mix).elements())
-            extra = sorted((mix - cells).elements())
-            problems.append(f"{prefix} lacks {', '.join(missing) or 'nothing'}, has extra {', '.join(extra) or 'nothing'}")
-        tie = pin_nets.get((f"{prefix}_conb_0", "LO"))
-        if tie is None:
-            problems.append(f"{prefix} has no tie net")
-        centres = []
-        for name in names:
-            component = design["components"][name]
-            master = masters[component["master"]]
-            box = component_box(component, masters, units)
-            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-            for pin, lef in master["pins"].items():
-                if lef["use"] in ("POWER", "GROUND"):
-                    continue
-                net = pin_nets.get((name, pin))
-                if lef["direction"] == "OUTPUT":
-                    if net is not None and net != tie and loads[net] > 1:
-                        problems.append(f"{name}/{pin} drives {net}")
-                elif pin == "CLK":
-                    clock = trace_to_port(net, graph)
-                    if clock not in ("clk", "pclk"):
-                        problems.append(f"{name}/CLK is on no clock root")
-                    elif clock == "pclk":
-                        pclk_flops[group] += 1
-                elif net is None or net != tie:
-                    problems.append(f"{name}/{pin} is not tied by {prefix}_conb_0")
-            if SCAN_FLOP.match(component["master"]):
-                problems.append(f"{name} is a scan flop")
-        if centres:
-            x = sum(c[0] for c in centres) / len(centres)
-            y = sum(c[1] for c in centres) / len(centres)
-            found[region_of(regions, x, y)] += 1
-            group_centres[group] = (x, y)
-    for group, names in members.items():
-        problems.append(f"{len(names)} spare cells of group {group}, beyond the {groups} planned")
+    for kind, count, mix_planned in (("g", groups, cells), ("t", tap_groups, TAP_GROUP_CELLS)):
+        if count is None:
+            numbers = sorted(int(prefix[7:]) for prefix in members if prefix[6] == kind)
+        else:
+            numbers = range(1, int(count) + 1)
+        for number in numbers:
+            prefix = f"spare_{kind}{number:02d}"
+            names = members.pop(prefix, [])
+            mix = collections.Counter(design["components"][name]["master"] for name in names)
+            if mix != mix_planned:
+                missing = sorted((mix_planned - mix).elements())
+                extra = sorted((mix - mix_planned).elements())
+                problems.append(f"{prefix} lacks {', '.join(missing) or 'nothing'}, has extra {', '.join(extra) or 'nothing'}")
+            tie = pin_nets.get((f"{prefix}_conb_0", "LO"))
+            if tie is None:
+                problems.append(f"{prefix} has no tie net")
+            centres = []
+            for name in names:
+                component = design["components"][name]
+                master = masters[component["master"]]
+                centres.append(box_centre(component_box(component, masters, units)))
+                for pin, lef in master["pins"].items():
+                    if lef["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = pin_nets.get((name, pin))
+                    if lef["direction"] == "OUTPUT":
+                        if net is not None and net != tie and loads[net] > 1:
+                            problems.append(f"{name}/{pin} drives {net}")
+                    elif pin == "CLK":
+                        clock = trace_to_port(net, graph)
+                        if clock not in ("clk", "pclk"):
+                            problems.append(f"{name}/CLK is on no clock root")
+                        elif clock == "pclk":
+                            pclk_flops[prefix] += 1
+                    elif net is None or net != tie:
+                        problems.append(f"{name}/{pin} is not tied by {prefix}_conb_0")
+                if SCAN_FLOP.match(component["master"]):
+                    problems.append(f"{name} is a scan flop")
+            if centres and kind == "g":
+                x = sum(c[0] for c in centres) / len(centres)
+                y = sum(c[1] for c in centres) / len(centres)
+                found[region_of(regions, x, y)] += 1
+                group_centres[prefix] = (x, y)
+    for prefix, names in sorted(members.items()):
+        planned = groups if prefix[6] == "g" else tap_groups
+        problems.append(f"{len(names)} spare cells of group {prefix}, beyond the {planned:.0f} planned")
 
     per_region = ", ".join(f"{region} {count}" for region, count in found.items())
     results.item("spare cells", not problems,
                  "; ".join(problems[:6]) + (f"; {len(problems) - 6} more" if len(problems) > 6 else "")
-                 if problems else f"{groups} groups of {sum(cells.values())} ({per_region}), "
-                 "every input tied, no output used")
+                 if problems else f"{groups:.0f} groups of {sum(cells.values())} ({per_region}) and "
+                 f"{tap_groups:.0f} repeater groups of {sum(TAP_GROUP_CELLS.values())}, every input tied, no output used")
 
     # Reach between groups and the pclk spares
     reach_problems = []
-    longest, apart = channel_links(design, group_centres, 10.0) if group_centres else (None, [])
+    longest, apart = channel_links(grid, group_centres) if group_centres else (None, [])
     if longest is None:
-        reach_problems.append(f"groups {', '.join(f'spare_g{g:02d}' for g in apart) or 'all'} "
-                              "cannot be reached along the channels")
+        reach_problems.append(f"groups {', '.join(apart) or 'all'} cannot be reached along the channels")
+    elif link is None:
+        reach_problems.append("config.mk sets no SPARE_LINK")
     elif longest[0] > link:
         reach_problems.append(f"a link over the {link:.0f} um planned")
-    pclk_groups = sorted(group for group, count in pclk_flops.items() if count)
+    pclk_groups = sorted(prefix for prefix, count in pclk_flops.items() if count)
     if len(pclk_groups) < 2:
         reach_problems.append("pclk spare flops in fewer than 2 groups")
-    figures = f"{sum(pclk_flops.values())} pclk spare flops in {len(pclk_groups)} groups " \
-        f"({', '.join(f'spare_g{g:02d}' for g in pclk_groups)})"
+    figures = f"{sum(pclk_flops.values())} pclk spare flops in {len(pclk_groups)} groups ({', '.join(pclk_groups)})"
     if longest is not None:
-        figures = f"longest link {longest[0]:.0f} um along the channels (spare_g{longest[1]:02d} to " \
-            f"spare_g{longest[2]:02d}, at most {link:.0f}); " + figures
+        figures = f"longest link {longest[0]:.0f} um along the channels ({longest[1]} to {longest[2]}" + \
+            (f", at most {link:.0f}); " if link is not None else "); ") + figures
     results.item("spare reach", not reach_problems, "; ".join(reach_problems + [figures]))
+
+
+def check_spare_taps(results, design, masters, grid, settings):
+    units = design["units"]
+    problems = []
+    limit = setting(settings, "SPARE_TAP", problems)
+
+    # Every spare buf_6, of either kind of group
+    sources = []
+    for name, component in design["components"].items():
+        if SPARE.match(name) and component["master"] == SPARE_REPEATER and component["place"] is not None:
+            sources.append((grid.cell_of(*box_centre(component_box(component, masters, units))), name))
+    if not sources:
+        results.item("spare tap distance", False, "no spare buf_6 in the placed layout")
+        return
+    if not design["lanes"]:
+        results.item("spare tap distance", False, "no lanes (soft placement blockages) in the placed layout")
+        return
+
+    # Places in the rows outside the lanes
+    in_lanes = set()
+    for lane in design["lanes"]:
+        in_lanes.update(grid.cells_in(lane))
+    places = [cell for cell in range(len(grid.open)) if grid.open[cell] and cell not in in_lanes]
+    distance, nearest = grid.spread(sources)
+    unreached = [cell for cell in places if cell not in distance]
+    reached = [cell for cell in places if cell in distance]
+    if not reached:
+        results.item("spare tap distance", False, "no place in the rows outside the lanes reaches a spare buf_6")
+        return
+
+    worst = max(reached, key=lambda cell: distance[cell])
+    x, y = grid.place(worst)
+    figure = f"worst {grid.length(distance[worst]):.0f} um from ({x:.0f}, {y:.0f}) um to the nearest spare buf_6 " \
+        f"({nearest[worst]}) along the channels"
+    if limit is not None:
+        figure += f", at most {limit:.0f}"
+        over = sum(1 for cell in reached if grid.length(distance[cell]) > limit)
+        if over:
+            problems.append(f"{over} of {len(places)} places over")
+    if unreached:
+        x, y = grid.place(unreached[0])
+        problems.append(f"{len(unreached)} places reach no spare buf_6, first at ({x:.0f}, {y:.0f}) um")
+    results.item("spare tap distance", not problems,
+                 "; ".join([figure] + problems) if problems
+                 else f"{figure}; {len(sources)} buf_6, {len(places)} places outside {len(design['lanes'])} lanes")
+
+
+def check_spare_lanes(results, design, masters, regions):
+    units = design["units"]
+    lanes = design["lanes"]
+    if not lanes:
+        results.item("spare cells out of lanes", False, "no lanes (soft placement blockages) in the placed layout")
+        return
+    inside = []
+    count = 0
+    for name, component in sorted(design["components"].items()):
+        if not SPARE.match(name) or component["place"] is None:
+            continue
+        count += 1
+        box = component_box(component, masters, units)
+        for lane in lanes:
+            if overlap(box, lane) > 0:
+                where = region_of(regions, *box_centre(lane)) or "core"
+                inside.append(f"{name} in the lane of {where} ({lane[0] / units:.0f}, {lane[1] / units:.0f}) to "
+                              f"({lane[2] / units:.0f}, {lane[3] / units:.0f}) um")
+    results.item("spare cells out of lanes", count > 0 and not inside,
+                 "; ".join(inside[:6]) + (f"; {len(inside) - 6} more" if len(inside) > 6 else "")
+                 if inside else f"{count} spare cells, none in the {len(lanes)} lanes" if count else "no spare cells")
+
+
+def pin_centre(design, masters, component_name, pin):
+    units = design["units"]
+    if component_name == "PIN":
+        layer, x1, y1, x2, y2 = design["pins"][pin]["ports"][0]
+        return ((x1 + x2) / 2, (y1 + y2) / 2)
+    component = design["components"][component_name]
+    master = masters[component["master"]]
+    rects = [placed_pin_rect(component, master, rect, units) for rect in master["pins"][pin]["rects"]]
+    return ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
+            (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
+
+
+def clock_hangs(design, masters):
+    """Manhattan distance in um from the CLK pin of every flop to the driver
+    pin of its net, or None where the pin has no net or the net no driver."""
+    units = design["units"]
+    hangs = {}
+    for net, connections in design["nets"].items():
+        sinks = [component for component, pin in connections
+                 if pin == "CLK" and component != "PIN" and FLOP_OR_SCAN.match(design["components"][component]["master"])]
+        if not sinks:
+            continue
+        driver = None
+        for component, pin in connections:
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver = (component, pin)
+            elif masters[design["components"][component]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver = (component, pin)
+        for sink in sinks:
+            if driver is None:
+                hangs[sink] = (None, None)
+                continue
+            sink_x, sink_y = pin_centre(design, masters, sink, "CLK")
+            driver_x, driver_y = pin_centre(design, masters, *driver)
+            hangs[sink] = ((abs(sink_x - driver_x) + abs(sink_y - driver_y)) / units, driver)
+    for name, component in design["components"].items():
+        if FLOP_OR_SCAN.match(component["master"]) and name not in hangs:
+            hangs[name] = (None, None)
+    return hangs
+
+
+def driver_name(design, driver):
+    component, pin = driver
+    if component == "PIN":
+        return f"port {pin}"
+    return f"{component}/{pin} ({design['components'][component]['master'].replace('sky130_fd_sc_hd__', '')})"
+
+
+def check_clock_hang(results, clocked, masters, settings, error):
+    if clocked is None:
+        results.item("spare clock hang", False, f"no clocked layout ({error})")
+        return
+    problems = []
+    limit = setting(settings, "SPARE_CLOCK_HANG", problems)
+    hangs = clock_hangs(clocked, masters)
+    spares = {name: hang for name, hang in hangs.items() if SPARE.match(name)}
+    others = {name: hang for name, hang in hangs.items() if not SPARE.match(name) and hang[0] is not None}
+    if not spares:
+        results.item("spare clock hang", False, "no spare flops in the clocked layout")
+        return
+
+    loose = sorted(name for name, hang in spares.items() if hang[0] is None)
+    if loose:
+        problems.append(f"{len(loose)} spare flops with no driven clock net (first {loose[0]})")
+    measured = {name: hang for name, hang in spares.items() if hang[0] is not None}
+    figure = "no spare flop on a driven clock net"
+    if measured:
+        worst = max(measured, key=lambda name: measured[name][0])
+        figure = f"worst {worst}/CLK {measured[worst][0]:.1f} um from its leaf driver " \
+            f"{driver_name(clocked, measured[worst][1])}"
+        if limit is not None:
+            figure += f", at most {limit:.0f}"
+            over = sum(1 for hang in measured.values() if hang[0] > limit)
+            if over:
+                problems.append(f"{over} of {len(spares)} spare flops over")
+    results.item("spare clock hang", not problems,
+                 "; ".join([figure] + problems) if problems else f"{figure}; {len(spares)} spare flops")
+
+    if others:
+        worst = max(others, key=lambda name: others[name][0])
+        over = f", {sum(1 for hang in others.values() if hang[0] > limit)} over {limit:.0f} um" if limit is not None else ""
+        results.note("clock hang of other flops", f"worst {worst}/CLK {others[worst][0]:.1f} um from "
+                     f"{driver_name(clocked, others[worst][1])}; {len(others)} flops{over}")
 
 
 def main():
@@ -1020,10 +1257,11 @@ def main():
     parser.add_argument("--placed", default="build/wcd/3_place.def")
     parser.add_argument("--global-placed", default="build/wcd/3_place_global.def",
                         help="the layout after global placement, before repair, for the density rule")
+    parser.add_argument("--clocked", default="build/wcd/4_cts.def", help="the layout after the clock tree")
     parser.add_argument("--kit", default="build/kit/kit.tcl")
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--halo", type=float, default=None, help="macro keep-out in um; default from floorplan.tcl")
-    parser.add_argument("--edits", help="file of edits tried on the placed layout before the checks")
+    parser.add_argument("--edits", help="file of edits tried on the placed and clocked layouts before the checks")
     args = parser.parse_args()
 
     results = Results()
@@ -1039,6 +1277,15 @@ def main():
         results.item("inputs", False, str(error))
         return 1
 
+    # The clock tree is checked only for the spare flops' clock pins, so the
+    # other items run without it.
+    clocked = None
+    clocked_error = None
+    try:
+        clocked = read_def(args.clocked)
+    except (OSError, ValueError, IndexError) as error:
+        clocked_error = str(error)
+
     halo = args.halo
     if halo is None:
         match = re.search(r"set macro_halo ([\d.]+)", open(os.path.join(args.flow, "floorplan.tcl")).read())
@@ -1047,7 +1294,8 @@ def main():
             return 1
         halo = float(match.group(1))
 
-    unknown = sorted({c["master"] for d in (floorplan, design) for c in d["components"].values()} - set(masters))
+    layouts = (floorplan, design) + ((clocked,) if clocked else ())
+    unknown = sorted({c["master"] for d in layouts for c in d["components"].values()} - set(masters))
     if unknown:
         results.item("inputs", False, f"masters missing from the LEFs: {', '.join(unknown[:5])}")
         return 1
@@ -1077,8 +1325,17 @@ def main():
                 design["live"][component][pin] = net
 
     if args.edits:
-        apply_edits(args.edits, design, macros, masters)
-        results.note("edits", f"tried {args.edits} on the placed layout")
+        apply_edits(args.edits, design, macros, masters, "placed")
+        if clocked:
+            clocked["core"] = design["core"]
+            apply_edits(args.edits, clocked, macros, masters, "clocked")
+        results.note("edits", f"tried {args.edits} on the placed and clocked layouts")
+
+    try:
+        settings, spare_cells = flow_settings(args.flow)
+    except (OSError, RuntimeError) as error:
+        results.item("inputs", False, str(error))
+        return 1
 
     check_utilization(results, floorplan, masters, kit_cells)
     boxes = check_macros(results, design, masters, macros, design["core"])
@@ -1089,7 +1346,12 @@ def main():
     check_pins(results, design, boxes)
     check_routing_layers(results, design, args.flow)
     check_scan(results, design, masters)
-    check_spares(results, design, global_placed, masters, boxes, args.flow)
+    regions = floorplan_regions(design["core"], boxes)
+    grid = ChannelGrid(design, CHANNEL_GRID_UM)
+    check_spares(results, design, masters, regions, grid, settings, spare_cells)
+    check_spare_taps(results, design, masters, grid, settings)
+    check_spare_lanes(results, design, masters, regions)
+    check_clock_hang(results, clocked, masters, settings, clocked_error)
 
     print(f"{'FAIL' if results.failed else 'PASS'}  floorplan check, {results.failed} items failed")
     return 1 if results.failed else 0
