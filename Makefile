@@ -267,17 +267,19 @@ CHECK_RECIPE = test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check script
         *.tcl) $(call layout_run,$(FLOORPLAN_CHECK)) ;; \
         *) ./$(FLOORPLAN_CHECK) ;; \
     esac
-check-floorplan: $(STAMPS)/place.done
+check-floorplan: $(STAMPS)/cts.done
 	$(CHECK_RECIPE)
 
 # Continuous integration
 # Each step runs even when an earlier one failed, and a step that cannot run
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
-    ci-floorplan-spares-bad ci-floorplan-reach-bad \
+    ci-floorplan-spares-bad ci-floorplan-reach-bad ci-floorplan-tap-bad ci-floorplan-lane-bad ci-floorplan-hang-bad \
     check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
+CLOCKED = test -f $(STAMPS)/cts.done && test ! $(STAMPS)/cts.sig -nt $(STAMPS)/cts.done \
+    && test ! $(STAMPS)/place.done -nt $(STAMPS)/cts.done || { echo "no clock tree from this run"; exit 1; }
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -383,7 +385,9 @@ unit-bench-bad:
 	grep -q '^FAIL ping .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
 	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
 
-ci-flow: place
+# The flow runs through the clock tree, whose layout the floorplan check
+# reads for the spare flops' clock pins.
+ci-flow: cts
 ci-equiv:
 	@$(PLACED)
 	$(EQUIV_RECIPE)
@@ -395,6 +399,7 @@ ci-early:
 # any other failed item still fails CI.
 ci-floorplan-check:
 	@$(PLACED)
+	@$(CLOCKED)
 	mkdir -p build/checks
 	status=0; { $(CHECK_RECIPE); } > build/checks/floorplan.txt || status=1; \
 	cat build/checks/floorplan.txt; \
@@ -404,6 +409,7 @@ ci-floorplan-check:
 # The floorplan check on a placed design with a macro moved, which it must fail
 ci-floorplan-bad:
 	@$(PLACED)
+	@$(CLOCKED)
 	mkdir -p build/checks
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/moved_macro.edits | tee build/checks/floorplan_bad.txt
 	grep -q '^FAIL  gaps between macros' build/checks/floorplan_bad.txt \
@@ -412,6 +418,7 @@ ci-floorplan-bad:
 # The same check with one spare input left open and one spare flop removed
 ci-floorplan-spares-bad:
 	@$(PLACED)
+	@$(CLOCKED)
 	mkdir -p build/checks
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/loose_spare.edits | tee build/checks/floorplan_spares_bad.txt
 	grep -q '^FAIL  spare cells .*spare_g05_nand2_0/B is not tied.*spare_g12 lacks' build/checks/floorplan_spares_bad.txt \
@@ -421,10 +428,38 @@ ci-floorplan-spares-bad:
 # over the planned length
 ci-floorplan-reach-bad:
 	@$(PLACED)
+	@$(CLOCKED)
 	mkdir -p build/checks
 	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/spare_reach.edits | tee build/checks/floorplan_reach_bad.txt
 	grep -q '^FAIL  spare reach .*a link over the .*pclk spare flops in fewer than 2 groups' build/checks/floorplan_reach_bad.txt \
 	    || { echo "the long link or the missing pclk spares were not seen"; exit 1; }
+
+# The same check with every spare group of the north-west corner taken out
+ci-floorplan-tap-bad:
+	@$(PLACED)
+	@$(CLOCKED)
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/spare_taps.edits | tee build/checks/floorplan_tap_bad.txt
+	grep -q '^FAIL  spare tap distance .*, at most [0-9]*; [0-9]* of [0-9]* places over' build/checks/floorplan_tap_bad.txt \
+	    || { echo "the places left beyond a spare buf_6 were not seen"; exit 1; }
+
+# The same check with a spare gate moved into the lane west of SL0
+ci-floorplan-lane-bad:
+	@$(PLACED)
+	@$(CLOCKED)
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/spare_in_lane.edits | tee build/checks/floorplan_lane_bad.txt
+	grep -q '^FAIL  spare cells out of lanes .*spare_g03_nand2_0 in the lane of west strips' build/checks/floorplan_lane_bad.txt \
+	    || { echo "the spare gate in the lane was not seen"; exit 1; }
+
+# The same check with a spare flop moved far from its leaf after the clock tree
+ci-floorplan-hang-bad:
+	@$(PLACED)
+	@$(CLOCKED)
+	mkdir -p build/checks
+	! $(PYTHON) flow/check_floorplan.py --edits tests/cases/floorplan/spare_hang.edits | tee build/checks/floorplan_hang_bad.txt
+	grep -q '^FAIL  spare clock hang .*worst spare_g01_dfrtp_0/CLK .*; [0-9]* of [0-9]* spare flops over' build/checks/floorplan_hang_bad.txt \
+	    || { echo "the spare flop far from its leaf was not seen"; exit 1; }
 
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode
