@@ -324,22 +324,31 @@ proc clock_port {inst} {
 # metal-only changes. Every stage ends with each group whole: its cells and
 # masters, every input on the group's tie net or, for a flop's CLK, on a
 # clock tree, no output driving anything, and every cell kept from
-# optimization (the flops from the clock-tree stage on).
+# optimization (the flops from the clock-tree stage on). Tap groups hold
+# only a buf_6 and its tie cell.
 set spare_cells {dfrtp_1 2 buf_6 2 inv_2 2 nand2_1 2 nor2_1 2 a21oi_1 1 a22oi_1 1 o21ai_1 1 mux2_1 1 conb_1 1}
+set spare_tap_cells {buf_6 1 conb_1 1}
 
 proc check_spares {stage {flops_kept 1}} {
     set block [ord::get_db_block]
     set groups [env_or SPARE_GROUPS 35]
+    set tap_groups [env_or SPARE_TAP_GROUPS 0]
     set problems {}
     set expected 0
+    set prefixes {}
     for {set group 1} {$group <= $groups} {incr group} {
-        set prefix [format spare_g%02d $group]
+        lappend prefixes [format spare_g%02d $group] $::spare_cells
+    }
+    for {set group 1} {$group <= $tap_groups} {incr group} {
+        lappend prefixes [format spare_t%02d $group] $::spare_tap_cells
+    }
+    foreach {prefix cells} $prefixes {
         set tie_net [$block findNet ${prefix}_tie]
         if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
             lappend problems "$prefix has no kept tie net"
             continue
         }
-        foreach {cell count} $::spare_cells {
+        foreach {cell count} $cells {
             for {set k 0} {$k < $count} {incr k} {
                 incr expected
                 set name ${prefix}_[regsub {_\d+$} $cell {}]_$k
@@ -386,11 +395,11 @@ proc check_spares {stage {flops_kept 1}} {
         }
     }
     if {$found != $expected} {
-        lappend problems "$found spare cells where $groups groups hold $expected"
+        lappend problems "$found spare cells where $groups groups and $tap_groups tap groups hold $expected"
     }
     if {[llength $problems] > 0} {
         puts "ERROR: spare cells changed by $stage: [join [lrange $problems 0 9] {; }]"
         exit 1
     }
-    puts "spares: $found cells in $groups groups whole after $stage"
+    puts "spares: $found cells in $groups groups and $tap_groups tap groups whole after $stage"
 }

@@ -29,6 +29,15 @@ ROUTE_TRIAL = 1
 # cells).
 SPARE_GROUPS = 64
 SPARE_LINK = 600
+# A change taps registers and gates of drive 2 or more (plan, Spare cells).
+# The weakest such driver, sdfxtp_1, holds the change's 0.66 ns of slew up
+# to 44.3 fF at the slow corner. Less 10 fF already on its net (85% of
+# register outputs) and 4.6 fF of buf_6 input, 29.7 fF is left: 124 um of
+# routed wire at 0.24 fF/um, 100 um of straight distance. Tap groups of a
+# buf_6 and its tie cell keep every place outside the lanes that close to a
+# spare buf_6.
+SPARE_TAP = 100
+SPARE_TAP_GROUPS = 115
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.

@@ -135,7 +135,7 @@ set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
 set by_master [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+    if {![regexp {^(spare_[gt]\d+)_} [$inst getName] -> group]} {
         continue
     }
     set master [[$inst getMaster] getName]
@@ -192,10 +192,37 @@ foreach {name box} $regions {
     }
 }
 puts $report ""
+puts $report [format "%-20s %6s %6s %10s" kind groups cells um2]
+foreach {kind pattern} {full spare_g* tap spare_t*} {
+    set kind_groups 0
+    set kind_cells 0
+    set kind_area 0.0
+    dict for {group members} $groups {
+        if {[string match $pattern $group]} {
+            incr kind_groups
+            incr kind_cells [llength $members]
+            foreach member $members {
+                set kind_area [expr {$kind_area + [lindex $member 1]}]
+            }
+        }
+    }
+    puts $report [format "%-20s %6d %6d %10.1f" $kind $kind_groups $kind_cells $kind_area]
+}
+puts $report ""
 puts $report [format "%d spare cells, %.2f%% of the %d logic cells at global placement" \
     $total_cells [expr {100.0 * $total_cells / $logic_cells}] $logic_cells]
+
+# Tap distance on the legalized cells
+tap_distances
+set longest [microns [expr {[lindex [farthest_place] 1] * $grid_step}]]
+puts $report [format "every row within %.0f um of a spare buf_6 along the channels, at most %.0f" \
+    $longest [env_or SPARE_TAP 100]]
 close $report
 puts [exec cat $reports_dir/spares.txt]
+if {$longest > [env_or SPARE_TAP 100]} {
+    puts "ERROR: a place lies $longest um from the nearest spare buf_6 after detailed placement"
+    exit 1
+}
 
 # Global route trial
 # Only for the congestion figures; the saved database stays unrouted.

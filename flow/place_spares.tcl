@@ -66,8 +66,11 @@ proc grid_place {cell} {
 # Distances from a new group
 # Each open cell keeps its distance to the nearest group and the next cell
 # on the way to it.
-proc spread {source} {
-    lset ::grid_distance $source 0
+proc spread {source {start 0}} {
+    if {$start >= [lindex $::grid_distance $source]} {
+        return
+    }
+    lset ::grid_distance $source $start
     lset ::grid_toward $source -1
     set queue [list $source]
     for {set head 0} {$head < [llength $queue]} {incr head} {
@@ -467,6 +470,173 @@ foreach anchor $anchors {
     puts [format "spares: group %s in %s at (%.0f, %.0f) um, flops on %s" \
         $prefix $region [microns $x] [microns $y] [join [lrange $clocks 0 1] " and "]]
 }
+
+# Tap groups
+# A change taps the frozen netlist where the signal is, and the weakest
+# driver that it may tap reaches a buf_6 only SPARE_TAP away. Groups of one
+# buf_6 and its own tie cell bring every place outside the lanes that close
+# to a spare buf_6 along the channels, those of the full groups included.
+# As by reach above, the farthest place gets a group on its way to the
+# nearest buf_6: of five places on that way, up to SPARE_TAP from it, the
+# one whose group would cover the most places left over. Groups beyond
+# those needed go to the farthest places.
+# Detailed placement moves the cells of a full group by up to 19 um, so
+# their buf_6 count here as one step farther than they stand. Counted where
+# they stood, one of them left a place 110 um from the nearest buf_6 once
+# legalized.
+proc tap_distances {{full_start 0}} {
+    set ::grid_distance [lrepeat [expr {$::grid_nx * $::grid_ny}] $::far]
+    set ::grid_toward [lrepeat [expr {$::grid_nx * $::grid_ny}] -1]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_6"} {
+            set box [$inst getBBox]
+            spread [grid_cell [$box xCenter] [$box yCenter]] [expr {[string match spare_g* [$inst getName]] ? $full_start : 0}]
+        }
+    }
+}
+proc farthest_place {} {
+    set farthest -1
+    set farthest_distance -1
+    set cell 0
+    foreach distance $::grid_distance need $::grid_need {
+        if {$need && $distance > $farthest_distance} {
+            set farthest $cell
+            set farthest_distance $distance
+        }
+        incr cell
+    }
+    return [list $farthest $farthest_distance]
+}
+tap_distances 1
+
+set tap_groups [env_or SPARE_TAP_GROUPS 0]
+set tap_reach [expr {int([env_or SPARE_TAP 100] / 10.0)}]
+set tap_anchors {}
+set tap_needed ""
+while {[llength $tap_anchors] < $tap_groups || $tap_needed eq ""} {
+    lassign [farthest_place] farthest farthest_distance
+    if {$farthest_distance <= $tap_reach && $tap_needed eq ""} {
+        set tap_needed [llength $tap_anchors]
+        continue
+    }
+    if {[llength $tap_anchors] > 4 * $tap_groups + 100} {
+        puts "ERROR: tap groups make no progress at [grid_place $farthest]"
+        exit 1
+    }
+    set best ""
+    if {$farthest_distance <= $tap_reach} {
+        set best [anchor_near {*}[grid_place $farthest]]
+    } else {
+        set way [list $farthest]
+        while {[llength $way] <= $tap_reach && [lindex $grid_toward [lindex $way end]] >= 0} {
+            lappend way [lindex $grid_toward [lindex $way end]]
+        }
+        set best_gain -1
+        foreach k {0 0.25 0.5 0.75 1} {
+            lassign [grid_place [lindex $way [expr {int($k * ([llength $way] - 1))}]]] x y
+            set anchor [anchor_near $x $y]
+            if {$anchor eq "" || abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) > $snap} {
+                continue
+            }
+            set count [gain [grid_cell [lindex $anchor 1] [lindex $anchor 2]] $tap_reach]
+            if {$count > $best_gain} {
+                set best $anchor
+                set best_gain $count
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts "ERROR: no logic cell outside the lanes near the way from [grid_place $farthest] to its nearest spare buf_6"
+        exit 1
+    }
+    lappend tap_anchors $best
+    spread [grid_cell [lindex $best 1] [lindex $best 2]]
+}
+if {$tap_needed > $tap_groups} {
+    puts "ERROR: $tap_groups tap groups leave places farther than [env_or SPARE_TAP 100] um from a spare buf_6,\
+        where $tap_needed are needed"
+    exit 1
+}
+set tap_anchors [lrange $tap_anchors 0 [expr {$tap_groups - 1}]]
+
+# The buf_6 and its tie cell sit side by side at the middle of the
+# anchor's grid cell, on sites clear of the tap cells, and are placed
+# firm, so that detailed placement moves the logic round them. Left to
+# move, a tap group's buf_6 crossed a grid line and left a place 110 um
+# from the nearest buf_6. The tie cell keeps a site free each side.
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        set box [$inst getBBox]
+        dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set buffer_width [[[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] getWidth]
+set tie_width [[[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] getWidth]
+set span [expr {$buffer_width + $tie_width + 2 * $site_width}]
+set group 0
+foreach anchor $tap_anchors {
+    incr group
+    lassign $anchor region x y
+    lassign [grid_place [grid_cell $x $y]] middle_x middle_y
+    if {![in_lane $middle_x $middle_y]} {
+        set x $middle_x
+        set y $middle_y
+    }
+    set prefix [format spare_t%02d $group]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax]
+            && ($row eq "" || abs([$box yCenter] - $y) < abs([[$row getBBox] yCenter] - $y))} {
+            set row $candidate
+        }
+    }
+    set row_box [$row getBBox]
+    set base [expr {$x - $buffer_width / 2}]
+    set base [expr {$base - ($base - [$row_box xMin]) % $site_width}]
+    set start ""
+    for {set k 0} {$k <= 40 && $start eq ""} {incr k} {
+        foreach candidate [list [expr {$base + $k * $site_width}] [expr {$base - $k * $site_width}]] {
+            if {$candidate < [$row_box xMin] || $candidate + $span > [$row_box xMax]} {
+                continue
+            }
+            set clear 1
+            if {[dict exists $fixed_spans [$row_box yMin]]} {
+                foreach piece [dict get $fixed_spans [$row_box yMin]] {
+                    if {[lindex $piece 0] < $candidate + $span && [lindex $piece 1] > $candidate} {
+                        set clear 0
+                        break
+                    }
+                }
+            }
+            if {$clear} {
+                set start $candidate
+                break
+            }
+        }
+    }
+    if {$start eq ""} {
+        puts "ERROR: no free sites for $prefix at ([microns $x], [microns $y]) um"
+        exit 1
+    }
+    dict lappend fixed_spans [$row_box yMin] [list $start [expr {$start + $span}]]
+
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    foreach {cell pin offset} [list buf_6 A 0 conb_1 LO [expr {$buffer_width + $site_width}]] {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        set inst [odb::dbInst_create $block $master ${prefix}_[regsub {_\d+$} $cell {}]_0]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$start + $offset}] [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        [$inst findITerm $pin] connect $tie_net
+        $inst setDoNotTouch 1
+    }
+    $tie_net setDoNotTouch 1
+}
+set longest [lindex [farthest_place] 1]
+puts [format "spares: %d tap groups, %d needed; every row within %.0f um of a spare buf_6 along the channels as sited" \
+    $tap_groups $tap_needed [microns [expr {$longest * $grid_step}]]]
 global_connect
 
 check_spares insertion 0
