@@ -45,6 +45,9 @@ CTS_SETUP_MARGIN = 0.30
 CTS_HOLD_MARGIN = 0.10
 CTS_MAX_SLEW = 0.16
 CTS_MAX_SKEW = 0.20
+# A spare flop hangs no farther from its leaf driver than 99% of the tree's
+# own sinks do (98.6 um on release 1.5, whose farthest sink hangs 198 um).
+SPARE_CLOCK_HANG = 100
 # The routed layout's repair holds every net to 85% of the slew limit with
 # 10% of that in hand, 76.5% in all. Repair on the trial and final global
 # routes aims at 75%, so that the repeaters that the slews need are placed

@@ -49,10 +49,8 @@ set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
 
 # Spare flops off the tree
 # As sinks, the 70 spare flops spread over the die took the tree from 1,705
-# to 2,209 buffers. They stay off it while it is built, and each then joins
-# the leaf net of a flop of its own clock nearby: the nearest ungated one if
-# it lies within 20 um, or else the nearest one. Joined to ungated flops up
-# to 168 um away, the leaf nets reached 168 ps of clock slew at typical.
+# to 2,209 buffers. They stay off it while it is built and then join leaf
+# nets nearby (below).
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -86,36 +84,73 @@ proc passes_clock_gate {inst} {
     }
     return 0
 }
+# Each joins the leaf net of a flop of its own clock: the nearest ungated
+# one if it lies within 20 um, or else the nearest one. Only leaves whose
+# driver lies within SPARE_CLOCK_HANG of the spare's clock pin count. Joined
+# to ungated flops up to 168 um away, the leaf nets reached 168 ps of clock
+# slew at typical, and on release 1.5 a pclk spare hung 207 um from its
+# leaf driver. A spare with no such leaf of its own clock takes one of the
+# other clock, since the change stage picks its flops by clock anyway.
 set ungated_reach [dbu [env_or SPARE_UNGATED_REACH 20.0]]
+set hang_bound [dbu [env_or SPARE_CLOCK_HANG 100]]
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return [list $x $y]
+}
 set leaf_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
+        set net [[$inst findITerm CLK] getNet]
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
         dict lappend leaf_flops [clock_port $inst] \
-            [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet] [passes_clock_gate $inst]]
+            [list {*}[pin_place [$inst findITerm CLK]] $net [passes_clock_gate $inst] {*}[pin_place $driver]]
     }
 }
+set hang_longest 0
 foreach {inst clock} $spare_flops {
-    set box [$inst getBBox]
+    lassign [pin_place [$inst findITerm CLK]] spare_x spare_y
     set nearest {}
-    foreach flop [dict get $leaf_flops $clock] {
-        lassign $flop x y net gated
-        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-        foreach kind [list any [expr {$gated ? "gated" : "ungated"}]] {
-            if {![dict exists $nearest $kind] || $distance < [lindex [dict get $nearest $kind] 0]} {
-                dict set nearest $kind [list $distance $net $gated]
+    foreach leaf_clock [concat [list $clock] [lsearch -all -inline -not -exact [dict keys $leaf_flops] $clock]] {
+        foreach flop [dict get $leaf_flops $leaf_clock] {
+            lassign $flop x y net gated driver_x driver_y
+            set hang [expr {abs($driver_x - $spare_x) + abs($driver_y - $spare_y)}]
+            if {$hang > $hang_bound} {
+                continue
+            }
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            foreach kind [list any [expr {$gated ? "gated" : "ungated"}]] {
+                if {![dict exists $nearest $kind] || $distance < [lindex [dict get $nearest $kind] 0]} {
+                    dict set nearest $kind [list $distance $net $gated $hang]
+                }
             }
         }
+        if {[dict size $nearest] > 0} {
+            break
+        }
+    }
+    if {![dict exists $nearest any]} {
+        puts "ERROR: no leaf driver within [microns $hang_bound] um of [$inst getName]"
+        exit 1
     }
     set choice [dict get $nearest any]
     if {[dict exists $nearest ungated] && [lindex [dict get $nearest ungated] 0] <= $ungated_reach} {
         set choice [dict get $nearest ungated]
     }
-    lassign $choice distance net gated
+    lassign $choice distance net gated hang
     [$inst findITerm CLK] connect $net
-    puts [format "cts: %s on %s, %.0f um away%s" [$inst getName] [$net getName] [microns $distance] \
-        [expr {$gated ? ", behind a clock gate" : ""}]]
+    set hang_longest [expr {max($hang_longest, $hang)}]
+    puts [format "cts: %s on %s, %.0f um from its flop and %.0f um from its driver%s%s" [$inst getName] [$net getName] \
+        [microns $distance] [microns $hang] [expr {$gated ? ", behind a clock gate" : ""}] \
+        [expr {[clock_port $inst] ne $clock ? ", moved from $clock" : ""}]]
 }
+puts [format "cts: spare flops hang at most %.0f um from their leaf drivers" [microns $hang_longest]]
 
 # Constraints against the tree
 # Port budgets count from the mean clock arrival at the registers, which the
