@@ -187,7 +187,7 @@ proc spare_cell {role master near args} {
     set best_distance 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![regexp {^spare_g\d+_} $name] || [dict exists $::spare_used $name]
+        if {![regexp {^spare_[gt]\d+_} $name] || [dict exists $::spare_used $name]
             || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$master"} {
             continue
         }
@@ -306,12 +306,12 @@ proc nearest_copy {net inst} {
 # Repeaters on a long new branch
 # Spare repeaters take the wire to the cell in steps: each step goes to a
 # free repeater within the reach of the step's driver, and the chain keeps
-# an even count of inverting stages. Every group has two buf_6 for this; an
-# inv_2, or a NAND or NOR gate with its inputs joined, serves where they are
-# taken, with less reach. A reach is the straight distance at which the
-# cell holds 95% of the slew limit at the slow corner at the usual spacing,
-# with the routed wire a fifth longer than the straight one (plan, Spare
-# cells).
+# an even count of inverting stages. Every group has two buf_6 for this and
+# every tap group one; an inv_2, or a NAND or NOR gate with its inputs
+# joined, serves where they are taken, with less reach. A reach is the
+# straight distance at which the cell holds 95% of the slew limit at the
+# slow corner at the usual spacing, with the routed wire a fifth longer than
+# the straight one (plan, Spare cells).
 set repeater_reach [dict create buf_6 [dbu 600] inv_2 [dbu 380] nand2_1 [dbu 160] nor2_1 [dbu 110]]
 proc inverting {master} {
     return [expr {![string match buf_* $master]}]
@@ -328,7 +328,7 @@ proc repeater_candidates {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[regexp {^spare_g\d+_} $name] && ![dict exists $::spare_used $name]} {
+        if {[regexp {^spare_[gt]\d+_} $name] && ![dict exists $::spare_used $name]} {
             set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
             if {[dict exists $::repeater_reach $master]} {
                 lappend found $inst $master
@@ -339,7 +339,7 @@ proc repeater_candidates {} {
 }
 proc reach_of {inst} {
     set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
-    if {[regexp {^spare_g\d+_} [$inst getName]] && [dict exists $::repeater_reach $master]} {
+    if {[regexp {^spare_[gt]\d+_} [$inst getName]] && [dict exists $::repeater_reach $master]} {
         return [dict get $::repeater_reach $master]
     }
     set load $::frozen_load_strong
@@ -520,7 +520,7 @@ proc connect {inst pin net} {
 }
 # A group's high tie, from its tie cell
 proc tie_high {inst} {
-    regexp {^(spare_g\d+)_} [$inst getName] -> prefix
+    regexp {^(spare_[gt]\d+)_} [$inst getName] -> prefix
     set tie [[ord::get_db_block] findInst ${prefix}_conb_0]
     if {$tie eq "NULL"} {
         fail "no tie cell in $prefix"
@@ -555,6 +555,15 @@ foreach name [dict keys $touched_nets] {
     }
 }
 global_route -end_incremental
+
+# A tap group's tie net keeps only its tie cell once the buf_6 is taken. Its
+# old guides go, or the antenna check counts it as a net left unrouted.
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        $net clearGuides
+    }
+}
 
 # Neighbours that the detailed router may move: nets with wire in a gcell
 # that a new global route passes, the bound of the change's reroutes besides
@@ -663,7 +672,7 @@ puts [exec cat $reports_dir/${output}_map.txt]
 set spare_problems 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(spare_g\d+)_} $name -> prefix] || [dict exists $spare_used $name]} {
+    if {![regexp {^(spare_[gt]\d+)_} $name -> prefix] || [dict exists $spare_used $name]} {
         continue
     }
     foreach iterm [$inst getITerms] {
