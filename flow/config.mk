@@ -82,11 +82,10 @@ ECO_HOLD_MARGIN = 0.03
 ECO_SLEW_SHARE = 0.95
 
 # Metal-only change
-# At the usual spacing the stage's extraction read the change's nets within
-# 1% of sign-off's slew above 0.2 ns, where the wider spacing read 15% under
-# (run record Spare cells by reach), so it holds them to 95% of the limit,
-# as the ECO does.
-CHANGE_SLEW_SHARE = 0.95
+# Sign-off read the change's nets of release 1.6 at up to 1.07 times the
+# stage's own slew, so the stage holds them to 0.95 / 1.07 = 0.888 of the
+# limit, taken as 0.88 (0.66 ns).
+CHANGE_SLEW_SHARE = 0.88
 
 # Equivalence
 EQUIV_WALL_S = 3600

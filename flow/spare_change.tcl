@@ -214,8 +214,9 @@ proc spare_cell {role master near args} {
 
 # Copies of a net
 # Nets that carry the same value, behind buffers, delay cells or pairs of
-# inverters. A change taps the copy that lies nearest to its cell, so that
-# a long new branch does not load a driver that was sized without it.
+# inverters. A change connects a reset to the copy that lies nearest to its
+# cell, and a tap starts from whichever copy gives the shortest chain, so
+# that a long new branch does not load a driver that was sized without it.
 proc same_value_nets {net {depth 0}} {
     set found [list $net]
     if {$depth > 16} {
@@ -308,22 +309,54 @@ proc nearest_copy {net inst} {
 # free repeater within the reach of the step's driver, and the chain keeps
 # an even count of inverting stages. Every group has two buf_6 for this and
 # every tap group one; an inv_2, or a NAND or NOR gate with its inputs
-# joined, serves where they are taken, with less reach. A reach is the
-# straight distance at which the cell holds 95% of the slew limit at the
-# slow corner at the usual spacing, with the routed wire a fifth longer than
-# the straight one (plan, Spare cells).
-set repeater_reach [dict create buf_6 [dbu 600] inv_2 [dbu 380] nand2_1 [dbu 160] nor2_1 [dbu 110]]
+# joined, serves where they are taken, with less reach.
+# A reach is the straight distance over which a driver holds the stage's
+# share of the slew limit at the slow corner: the load at which its table
+# gives 0.66 ns, less a buf_6 input of 4.6 fF at the far end, at 0.24 fF for
+# each micron of routed wire at the usual spacing and with routed wire a
+# fifth longer than straight (plan, Spare cells).
+proc reach_for {load} {
+    return [dbu [expr {max(($load - 4.6) / 0.24 / 1.2, 20.0)}]]
+}
+set repeater_reach [dict create]
+foreach {master load} {buf_6 213.9 inv_2 91.2 nand2_1 40.8 nor2_1 21.7} {
+    dict set repeater_reach $master [reach_for $load]
+}
+# The buf_6's table allows 727 um, but past about 700 um of routed wire the
+# wire's resistance slows the far end, which the table leaves out.
+dict set repeater_reach buf_6 [dbu 600]
 proc inverting {master} {
     return [expr {![string match buf_* $master]}]
 }
 # A driver of the frozen netlist was sized without the change. It reaches
-# as far as the load that its size holds under the slew limit (femtofarads,
-# by size) leaves after its present wire and pins, at 0.19 fF for each
-# micron of wire and a tenth more wire than the straight distance. A spare
-# flop reaches as a frozen driver of its size does. The stage's own slew
-# check below catches a tap that this reads too far.
-set frozen_load [dict create 1 45 2 110 4 200]
-set frozen_load_strong 320
+# as far as its load at 0.66 ns leaves after its present wire and pins.
+# The loads (fF, by size) are those of the weakest common cell of each
+# kind: registers, the gates that a change may tap (buffers, inverters,
+# AND, OR, NAND2, muxes), and the rest (NOR, AOI, OAI and other complex
+# gates). A spare flop reaches as a register of its size does. The stage's
+# own slew check below catches a tap that this reads too far.
+set frozen_load [dict create \
+    register {1 44 2 83 4 145} \
+    gate {1 35 2 78 4 142 6 210 8 265} \
+    complex {1 18 2 32 4 55}]
+proc frozen_budget {master} {
+    set kind complex
+    if {[regexp {^(s?e?df|dl)} $master]} {
+        set kind register
+    } elseif {[regexp {^(buf|clkbuf|inv|clkinv|and\d\w*|or\d\w*|nand2b?|mux2|mux4|dly\w+|clkdlybuf\w*)_\d+$} $master]} {
+        set kind gate
+    }
+    set size 1
+    regexp {_(\d+)$} $master -> size
+    set table [dict get $::frozen_load $kind]
+    set load [lindex $table 1]
+    foreach {step step_load} $table {
+        if {$step <= $size} {
+            set load $step_load
+        }
+    }
+    return $load
+}
 proc repeater_candidates {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -342,15 +375,10 @@ proc reach_of {inst} {
     if {[regexp {^spare_[gt]\d+_} [$inst getName]] && [dict exists $::repeater_reach $master]} {
         return [dict get $::repeater_reach $master]
     }
-    set load $::frozen_load_strong
-    if {[regexp {_(\d+)$} $master -> size] && [dict exists $::frozen_load $size]} {
-        set load [dict get $::frozen_load $size]
-    }
     set net [output_net $inst]
     set wire [$net getWire]
     set length [expr {$wire ne "NULL" ? [microns [$wire getLength]] : 0}]
-    set left [expr {$load - 0.19 * $length - 2.0 * [llength [$net getITerms]]}]
-    return [dbu [expr {max($left / 0.19 / 1.1, 20)}]]
+    return [reach_for [expr {[frozen_budget $master] - 0.24 * $length - 2.0 * [llength [$net getITerms]]}]]
 }
 proc cost_less {a b} {
     foreach x $a y $b {
@@ -364,16 +392,28 @@ proc cost_less {a b} {
     return 0
 }
 proc repeated {net inst role} {
-    set start [[driver_iterm $net] getInst]
-    if {[distance [list $start] [list $inst]] <= [reach_of $start]} {
-        return $net
-    }
+    return [repeated_from [list $net 0] $inst $role]
+}
 
-    # The chain of an even inverting count with the fewest stages, then the shortest
-    # longest step, then the least wire: a search over the free cells and
-    # the parity of the stages so far
-    set nodes [list $start]
-    set masters [list ""]
+# starts: nets that carry the value, each with 1 where it is inverted
+proc repeated_from {starts inst role} {
+    # Chains with an even count of inverting stages in all, the fewest
+    # stages first, then the shortest longest step, then the least wire: a
+    # search over the free cells and the parity so far
+    set nodes {}
+    set masters {}
+    set start_nets {}
+    set open {}
+    set cost [dict create]
+    foreach {net inverted} $starts {
+        set state [list [llength $nodes] $inverted]
+        lappend nodes [[driver_iterm $net] getInst]
+        lappend masters ""
+        lappend start_nets $net
+        dict set cost $state [list 0 0 0]
+        lappend open $state
+    }
+    set first_free [llength $nodes]
     foreach {candidate master} [repeater_candidates] {
         lappend nodes $candidate
         lappend masters $master
@@ -381,10 +421,8 @@ proc repeated {net inst role} {
     set centers [lmap node $nodes {center [list $node]}]
     lassign [center [list $inst]] tx ty
     set reaches [lmap node $nodes {reach_of $node}]
-    set cost [dict create "0 0" [list 0 0 0]]
     set bucket [dbu 25]
     set previous [dict create]
-    set open [list "0 0"]
     set goal ""
     while {[llength $open] > 0} {
         # Cheapest open state
@@ -402,7 +440,7 @@ proc repeated {net inst role} {
         lassign $state node parity
         lassign [lindex $centers $node] x y
         set reach [lindex $reaches $node]
-        if {$node != 0 && $parity == 0 && abs($x - $tx) + abs($y - $ty) <= $reach} {
+        if {$parity == 0 && abs($x - $tx) + abs($y - $ty) <= $reach} {
             # The last step counts in the longest
             set last [expr {int(ceil(double(abs($x - $tx) + abs($y - $ty)) / $bucket))}]
             set finished [list [lindex $best_cost 0] [expr {max([lindex $best_cost 1], $last)}] [lindex $best_cost 2]]
@@ -416,7 +454,7 @@ proc repeated {net inst role} {
             break
         }
         lassign $best_cost stages longest length
-        for {set next 1} {$next < [llength $nodes]} {incr next} {
+        for {set next $first_free} {$next < [llength $nodes]} {incr next} {
             lassign [lindex $centers $next] nx ny
             set step [expr {abs($x - $nx) + abs($y - $ny)}]
             if {$step > $reach} {
@@ -431,9 +469,12 @@ proc repeated {net inst role} {
             # A cell serves once in a chain
             set used 0
             set walk $state
-            while {$walk ne "0 0"} {
+            while {1} {
                 if {[lindex $walk 0] == $next} {
                     set used 1
+                    break
+                }
+                if {![dict exists $previous $walk]} {
                     break
                 }
                 set walk [dict get $previous $walk]
@@ -449,14 +490,15 @@ proc repeated {net inst role} {
         }
     }
     if {$goal eq ""} {
-        fail "no chain of spare repeaters reaches [$inst getName] from [$start getName] for $role"
+        fail "no chain of spare repeaters reaches [$inst getName] from [[lindex $nodes 0] getName] for $role"
     }
     set chain {}
-    for {set walk $goal} {$walk ne "0 0"} {set walk [dict get $previous $walk]} {
+    for {set walk $goal} {[dict exists $previous $walk]} {set walk [dict get $previous $walk]} {
         set chain [linsert $chain 0 [lindex $walk 0]]
     }
+    set net [lindex $start_nets [lindex $walk 0]]
+    set current [lindex $nodes [lindex $walk 0]]
 
-    set current $start
     set stage 0
     foreach index $chain {
         incr stage
@@ -478,9 +520,30 @@ proc repeated {net inst role} {
     return $net
 }
 
-# A tap into the frozen netlist: its nearest copy, repeated where still far
+# A tap into the frozen netlist
+# Any copy of the value may start the chain, or the output of an inverter
+# on a copy, so that a weak or heavily loaded driver is taken at a stronger
+# gate on its way.
 proc tap {net inst role} {
-    return [repeated [nearest_copy $net $inst] $inst $role]
+    set starts {}
+    foreach copy [same_value_nets [source_net $net]] {
+        set driver [driver_iterm $copy]
+        if {$driver eq "NULL" || [[$driver getInst] getName] eq [$inst getName]} {
+            continue
+        }
+        lappend starts $copy 0
+        foreach iterm [$copy getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {__(inv|clkinv)_\d+$} [[$load getMaster] getName]]
+                && [output_net_or_null $load] ne "NULL"} {
+                lappend starts [output_net_or_null $load] 1
+            }
+        }
+    }
+    if {[llength $starts] == 0} {
+        fail "no copy of [$net getName] to tap for $role"
+    }
+    return [repeated_from $starts $inst $role]
 }
 
 # Wiring
