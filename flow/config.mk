@@ -29,6 +29,15 @@ ROUTE_TRIAL = 1
 # cells).
 SPARE_GROUPS = 64
 SPARE_LINK = 600
+# A change taps registers and gates of drive 2 or more (plan, Spare cells).
+# The weakest such driver, sdfxtp_1, holds the change's 0.66 ns of slew up
+# to 44.3 fF at the slow corner. Less 10 fF already on its net (85% of
+# register outputs) and 4.6 fF of buf_6 input, 29.7 fF is left: 124 um of
+# routed wire at 0.24 fF/um, 100 um of straight distance. Tap groups of a
+# buf_6 and its tie cell keep every place outside the lanes that close to a
+# spare buf_6.
+SPARE_TAP = 100
+SPARE_TAP_GROUPS = 115
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.
@@ -36,6 +45,9 @@ CTS_SETUP_MARGIN = 0.30
 CTS_HOLD_MARGIN = 0.10
 CTS_MAX_SLEW = 0.16
 CTS_MAX_SKEW = 0.20
+# A spare flop hangs no farther from its leaf driver than 99% of the tree's
+# own sinks do (98.6 um on release 1.5, whose farthest sink hangs 198 um).
+SPARE_CLOCK_HANG = 100
 # The routed layout's repair holds every net to 85% of the slew limit with
 # 10% of that in hand, 76.5% in all. Repair on the trial and final global
 # routes aims at 75%, so that the repeaters that the slews need are placed
@@ -70,11 +82,10 @@ ECO_HOLD_MARGIN = 0.03
 ECO_SLEW_SHARE = 0.95
 
 # Metal-only change
-# At the usual spacing the stage's extraction read the change's nets within
-# 1% of sign-off's slew above 0.2 ns, where the wider spacing read 15% under
-# (run record Spare cells by reach), so it holds them to 95% of the limit,
-# as the ECO does.
-CHANGE_SLEW_SHARE = 0.95
+# Sign-off read the change's nets of release 1.6 at up to 1.07 times the
+# stage's own slew, so the stage holds them to 0.95 / 1.07 = 0.888 of the
+# limit, taken as 0.88 (0.66 ns).
+CHANGE_SLEW_SHARE = 0.88
 
 # Equivalence
 EQUIV_WALL_S = 3600
