@@ -105,7 +105,9 @@ proc spread {source {start 0}} {
 # inside that cell's part of the floorplan, so that legalization leaves it
 # there. Its footprint keeps clear of the lanes that soft blockages hold for
 # wires: a logic cell at a lane's edge had put 4 cells of one group into the
-# lane.
+# lane, and with 12 by 6 um of room round the anchor, legalization still
+# pushed three cells of two groups up to 3.7 um into lanes. A group's rows
+# are about 25 um wide, so 25 by 10 um are kept clear.
 proc inside {box x y} {
     set margin [dbu 10.0]
     lassign $box x1 y1 x2 y2
@@ -120,8 +122,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 proc in_lane {x y} {
-    set reach_x [dbu 12.0]
-    set reach_y [dbu 6.0]
+    set reach_x [dbu 25.0]
+    set reach_y [dbu 10.0]
     foreach lane $::lanes {
         lassign $lane x1 y1 x2 y2
         if {$x + $reach_x > $x1 && $x - $reach_x < $x2 && $y + $reach_y > $y1 && $y - $reach_y < $y2} {
