@@ -303,9 +303,13 @@ foreach anchor $anchors {
         incr groups_in([lindex $anchor 0])
     }
 }
+set no_room {}
 while {[llength $anchors] < $spare_groups} {
     set best ""
     foreach name $logic_regions {
+        if {$name in $no_room} {
+            continue
+        }
         set weight [expr {$logic_area($name) / ($groups_in($name) + 0.5)}]
         if {$best eq "" || $weight > $best_weight} {
             set best $name
@@ -322,6 +326,11 @@ while {[llength $anchors] < $spare_groups} {
             set found [list $best {*}$anchor]
             set found_distance $distance
         }
+    }
+    # A part as narrow as a strip may hold no place clear of its lane
+    if {$found eq ""} {
+        lappend no_room $best
+        continue
     }
     add_group $found ""
     incr groups_in($best)
