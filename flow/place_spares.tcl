@@ -121,9 +121,9 @@ foreach blockage [$block getBlockages] {
         lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-proc in_lane {x y} {
-    set reach_x [dbu 25.0]
-    set reach_y [dbu 10.0]
+proc in_lane {x y {reach_x_um 25.0} {reach_y_um 10.0}} {
+    set reach_x [dbu $reach_x_um]
+    set reach_y [dbu $reach_y_um]
     foreach lane $::lanes {
         lassign $lane x1 y1 x2 y2
         if {$x + $reach_x > $x1 && $x - $reach_x < $x2 && $y + $reach_y > $y1 && $y - $reach_y < $y2} {
@@ -133,7 +133,7 @@ proc in_lane {x y} {
     return 0
 }
 
-proc anchor_near {x y} {
+proc anchor_near {x y args} {
     set best ""
     foreach name $::logic_regions {
         set box [dict get $::regions $name]
@@ -143,7 +143,7 @@ proc anchor_near {x y} {
                 continue
             }
             set anchor [inside $box [lindex $point 0] [lindex $point 1]]
-            if {![in_lane {*}$anchor]} {
+            if {![in_lane {*}$anchor {*}$args]} {
                 set best [list $name {*}$anchor]
                 set best_distance $distance
             }
@@ -494,7 +494,9 @@ foreach anchor $anchors {
 # Detailed placement moves the cells of a full group by up to 19 um, so
 # their buf_6 count here as one step farther than they stand. Counted where
 # they stood, one of them left a place 110 um from the nearest buf_6 once
-# legalized.
+# legalized. A tap group is about 9 um wide and placed firm, so it keeps
+# less room from the lanes than a full group.
+set tap_footprint {10.0 4.0}
 proc tap_distances {{full_start 0}} {
     set ::grid_distance [lrepeat [expr {$::grid_nx * $::grid_ny}] $::far]
     set ::grid_toward [lrepeat [expr {$::grid_nx * $::grid_ny}] -1]
@@ -536,7 +538,7 @@ while {[llength $tap_anchors] < $tap_groups || $tap_needed eq ""} {
     }
     set best ""
     if {$farthest_distance <= $tap_reach} {
-        set best [anchor_near {*}[grid_place $farthest]]
+        set best [anchor_near {*}[grid_place $farthest] {*}$tap_footprint]
     } else {
         set way [list $farthest]
         while {[llength $way] <= $tap_reach && [lindex $grid_toward [lindex $way end]] >= 0} {
@@ -545,7 +547,7 @@ while {[llength $tap_anchors] < $tap_groups || $tap_needed eq ""} {
         set best_gain -1
         foreach k {0 0.25 0.5 0.75 1} {
             lassign [grid_place [lindex $way [expr {int($k * ([llength $way] - 1))}]]] x y
-            set anchor [anchor_near $x $y]
+            set anchor [anchor_near $x $y {*}$tap_footprint]
             if {$anchor eq "" || abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) > $snap} {
                 continue
             }
@@ -590,7 +592,7 @@ foreach anchor $tap_anchors {
     incr group
     lassign $anchor region x y
     lassign [grid_place [grid_cell $x $y]] middle_x middle_y
-    if {![in_lane $middle_x $middle_y]} {
+    if {![in_lane $middle_x $middle_y {*}$tap_footprint]} {
         set x $middle_x
         set y $middle_y
     }
