@@ -37,7 +37,7 @@ SPARE_LINK = 600
 # buf_6 and its tie cell keep every place outside the lanes that close to a
 # spare buf_6.
 SPARE_TAP = 100
-SPARE_TAP_GROUPS = 115
+SPARE_TAP_GROUPS = 128
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.

@@ -492,9 +492,9 @@ foreach anchor $anchors {
 # one whose group would cover the most places left over. Groups beyond
 # those needed go to the farthest places.
 # Detailed placement moves the cells of a full group by up to 19 um, so
-# their buf_6 count here as one step farther than they stand. Counted where
-# they stood, one of them left a place 110 um from the nearest buf_6 once
-# legalized. A tap group is about 9 um wide and placed firm, so it keeps
+# their buf_6 count here as two steps farther than they stand. Counted where
+# they stood, and then one step farther, they left a place 110 um from the
+# nearest buf_6 once legalized. A tap group is about 9 um wide and placed firm, so it keeps
 # less room from the lanes than a full group.
 set tap_footprint {10.0 4.0}
 proc tap_distances {{full_start 0}} {
@@ -520,7 +520,7 @@ proc farthest_place {} {
     }
     return [list $farthest $farthest_distance]
 }
-tap_distances 1
+tap_distances 2
 
 set tap_groups [env_or SPARE_TAP_GROUPS 0]
 set tap_reach [expr {int([env_or SPARE_TAP 100] / 10.0)}]
