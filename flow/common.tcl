@@ -47,42 +47,6 @@ if {$stage_hook ne "" && [file exists $stage_hook]} {
 set signal_layers met1-met4
 set clock_layers met3-met4
 
-# Clock trunks
-# The clock nets above the leaves, whose every load is a buffer or inverter
-# of the tree, route at twice the spacing on the clock layers (met3, met4),
-# away from switching wires. The leaf nets keep the default rule: with every
-# clock net spaced, the gcell over the south row's SRAM clock pins overflowed.
-proc clock_trunk_rule {} {
-    set block [ord::get_db_block]
-    if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-        create_ndr -name clock_trunk -width *1 -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
-    }
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-            continue
-        }
-        set loads 0
-        set trunk 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            incr loads
-            if {![regexp {__clk(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
-                set trunk 0
-                break
-            }
-        }
-        if {$trunk && $loads > 0} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr count
-        }
-    }
-    puts "clock trunks: $count nets at twice the spacing on met3 and met4"
-    return $count
-}
-
 # Supply nets of the block
 set power_net VDD
 set ground_net VSS
