@@ -41,9 +41,8 @@ detailed_placement
 # The slew aim at the slow corner keeps the clock pins under the 150 ps
 # that sign-off allows at the typical one. At 0.20 ns an SRAM clock pin came
 # to 158 ps in one placement, and 0.16 ns leaves about 35 ps for routing at
-# the cost of a third more tree buffers. No non-default rule is applied,
-# because such rules on the tree's nets stop later repair on a clock net
-# (GRT-0183).
+# the cost of a third more tree buffers. Every clock net routes on the
+# default rules (plan, Clock tree).
 set cts_max_slew [env_or CTS_MAX_SLEW 0.16]
 set cts_max_skew [env_or CTS_MAX_SKEW 0.20]
 
@@ -200,14 +199,6 @@ puts "cts: $port_buffers port buffers kept"
 # estimate that the routing stage starts from. Timed on placed wires, this
 # stage read 0.16 ns more slack than sign-off on average, because the routes
 # of the crowded channel ends detour round the macros.
-# The routing stage takes the tree's non-default rule off the clock nets
-# before it routes, so the trial route does the same, or the doubled spacing
-# crowds the trial more than the real route.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
     set_global_routing_layer_adjustment $layers $share
 }

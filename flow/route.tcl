@@ -32,16 +32,6 @@ proc report_slack {name} {
 # met1 and 35% of met2 for pin access cost the block its outline, while the
 # detailed router cleaned layouts that the global route had left a few
 # tracks over in one pass (runs/, Outline and routing).
-# Clock nets lose the tree's non-default rule before routing. Repair on a
-# clock net with one stops the router's incremental update (GRT-0183), and
-# the doubled spacing of seven clock nets filled the one gcell that kept
-# overflowing, over the SRAM clock pins on the top edge of the south row.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
 foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
     set_global_routing_layer_adjustment $layers $share
 }
