@@ -331,17 +331,21 @@ proc inverting {master} {
 # A driver of the frozen netlist was sized without the change. It reaches
 # as far as its load at 0.66 ns leaves after its present wire and pins.
 # The loads (fF, by size) are those of the weakest common cell of each
-# kind: registers, the gates that a change may tap (buffers, inverters,
-# AND, OR, NAND2, muxes), and the rest (NOR, AOI, OAI and other complex
-# gates). A spare flop reaches as a register of its size does. The stage's
-# own slew check below catches a tap that this reads too far.
+# kind: registers with reset (dfrtp, sdfrtp) and without, the gates that a
+# change may tap (buffers, inverters, AND, OR, NAND2, muxes), and the rest
+# (NOR, AOI, OAI and other complex gates). A spare flop reaches as a
+# register of its size does. The stage's own slew check below catches a
+# tap that this reads too far.
 set frozen_load [dict create \
+    register_reset {1 48 2 87 4 145} \
     register {1 44 2 83 4 145} \
     gate {1 35 2 78 4 142 6 210 8 265} \
     complex {1 18 2 32 4 55}]
 proc frozen_budget {master} {
     set kind complex
-    if {[regexp {^(s?e?df|dl)} $master]} {
+    if {[regexp {^s?dfrtp} $master]} {
+        set kind register_reset
+    } elseif {[regexp {^(s?e?df|dl)} $master]} {
         set kind register
     } elseif {[regexp {^(buf|clkbuf|inv|clkinv|and\d\w*|or\d\w*|nand2b?|mux2|mux4|dly\w+|clkdlybuf\w*)_\d+$} $master]} {
         set kind gate
