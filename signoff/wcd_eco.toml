@@ -9,11 +9,11 @@ synth = "build/eco/synth/1_synth.v"
 def = "build/wcd/7_change.def"
 gds = "build/wcd/7_change.gds"
 
-# A metal-only change on the layout of release 1.5
+# A metal-only change on the layout of release 1.7
 [frozen]
 start = "build/wcd/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of release 1.5"
+reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of release 1.7"
 
 [[goal]]
 figure = "cells_added"
@@ -31,11 +31,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the plan's estimate (Spare cells): the change's own nets and the
-# neighbours that the router may move along their routes
+# the change's own nets and the neighbours that the router moves: 218 by
+# the change stage on release 1.7, about 292 at sign-off's count (1.34 times
+# the stage's on release 1.6), and 1.7 times that for the router's spread
+# between trials (plan, Spare cells)
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 500
 
 # the change's own bench run
 [[extra_bench]]
@@ -48,5 +50,5 @@ plusargs = ["+test=header_lost"]
 [[crossing]]
 scheme = "qualified"
 modes = ["func", "capture"]
-from = ["spare_g26_dfrtp_0"]
+from = ["spare_g26_dfrtp_1"]
 reason = "the held bit of HEADER_LOST (u_cdc.header_lost_held), loaded with the held status word and copied by the register file only after its synchronized request, like the word"
