@@ -30,7 +30,7 @@ save_image -resolution $resolution \
 # the wires hidden.
 set groups [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+    if {[regexp {^(spare_[gt]\d+)_} [$inst getName] -> group]} {
         set box [$inst getBBox]
         dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
@@ -44,6 +44,7 @@ if {[dict size $groups] > 0} {
         -display_option [list "Nets/Signal" false] \
         -display_option [list "Nets/Clock" false] \
         $spares_png
+    # Full groups in red, tap groups in blue
     set draw {}
     dict for {group coords} $groups {
         set xs {}
@@ -56,9 +57,10 @@ if {[dict size $groups] > 0} {
         set right [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [$die xMin]}]] / $resolution + 8}]
         set top [expr {[microns [expr {[$die yMax] - [tcl::mathfunc::max {*}$ys]}]] / $resolution - 8}]
         set bottom [expr {[microns [expr {[$die yMax] - [tcl::mathfunc::min {*}$ys]}]] / $resolution + 8}]
-        lappend draw -draw [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top $right $bottom]
+        lappend draw -stroke [expr {[string match spare_t* $group] ? "blue" : "red"}] \
+            -draw [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top $right $bottom]
     }
-    exec convert $spares_png -fill none -stroke red -strokewidth 4 {*}$draw $spares_png
+    exec convert $spares_png -fill none -strokewidth 4 {*}$draw $spares_png
     puts "picture: [dict size $groups] spare groups marked in $spares_png"
 }
 
