@@ -518,13 +518,15 @@ close. Its findings:
        200 um from either, and an ``and2_1`` tapped there would drive
        about 63 fF, 0.96 ns of slew. The count of 64 was fitted to the
        first change's token decode.
-     - None on release 1.5. Every place within 150 um of a group takes
-       about 85 to 94 groups by the review's model; small groups of one
-       ``buf_6`` and a tie cell would cost less. A later change must tap
-       registers or decodes, not single-drive AOI gates, and the change
-       stage's slew check fails a tap that it cannot repeat. Listed in the
-       README as open.
-     - change stage's slew check; not covered by a floorplan measure
+     - Fixed on release 1.7. A change taps only registers and gates of
+       drive 2 or more other than NOR, AOI and OAI. Beside the 64 full
+       groups, 128 tap groups of one ``buf_6`` and its tie cell bring every
+       place in the rows outside the lanes within 100 um of a spare
+       ``buf_6`` along the channels (plan, Spare cells, Taps and Siting).
+       The change stage's slew check fails a tap that it cannot repeat.
+     - floorplan check ``spare tap distance`` (worst 100 um of at most 100
+       on release 1.7; fails on ``tests/cases/floorplan/spare_taps.edits``);
+       change stage's slew check
    * - P2
      - minor
      - The 0.2 fF for each micron came from wires at four to six times the
@@ -532,10 +534,11 @@ close. Its findings:
        read 0.21 to 0.24 fF for each routed micron at sign-off, which
        takes the ``inv_2``'s 460 um of routed reach to about 390 um, under
        the stage's 380 um of straight distance with a fifth more wire.
-     - The plan gives the measured figure. The ``buf_6`` hops of 376 to
-       600 um read 0.41 to 0.44 ns at sign-off. The ``inv_2``'s reach in
-       the change stage is not shortened on this release.
-     - run record Spare cells by reach
+     - Fixed. The change stage takes each repeater's reach at its share of
+       the slew limit (0.66 ns) and the usual spacing (0.24 fF for each
+       routed micron), which gives the ``inv_2`` 300 um of straight
+       distance (plan, Spare cells, Reach of a repeater).
+     - run record Spare cells by reach; change stage's slew check
    * - P3
      - minor
      - A group may sit 30 um from its chosen place, so two covering
@@ -548,10 +551,16 @@ close. Its findings:
      - minor
      - The floorplan check does not test that no group lies in a lane,
        which is how T4 happened.
-     - None yet: the placement stage keeps every anchor out of the lanes,
-       and the picture of release 1.5 shows none in them, but no check
-       fails on it.
-     - ``runs/layout_45_r15_spares.png`` (read, not a check)
+     - Fixed. The floorplan check fails on any spare cell that overlaps a
+       lane. On release 1.5 it found three cells of g31 and g33 in lanes,
+       up to 3.7 um deep. This row had said that the picture of release 1.5
+       showed none, which was read from the picture, not checked, and was
+       wrong. Full groups now keep 25 by 10 um round their anchor
+       clear of the lanes and tap groups 10 by 4 um (plan, Spare cells,
+       Siting).
+     - floorplan check ``spare cells out of lanes`` (1,216 cells, none in
+       the 8 lanes on release 1.7; fails on
+       ``tests/cases/floorplan/spare_in_lane.edits``)
    * - P5
      - minor
      - Step 1 named two edge groups and counted five.
@@ -563,13 +572,31 @@ close. Its findings:
      - A spare flop joins the nearest leaf when no ungated leaf lies
        within 20 um, with no bound on that distance; a 168 um hang once
        gave 167.6 ps of clock slew.
-     - None on release 1.5: sign-off's clock slew is 105 ps at worst
-       against 150 ps, but the hang is not bounded by a check.
-     - sign-off ``clocks``
+     - Fixed. The tree stage joins a spare flop only to a leaf whose driver
+       lies within 100 um of its clock pin, of the other clock where its
+       own has none, and fails where none is found (plan, Spare cells, Ties
+       and clocks). The longest hang is 98.1 um on release 1.7, against
+       207.2 um on release 1.5.
+     - floorplan check ``spare clock hang`` (fails on
+       ``tests/cases/floorplan/spare_hang.edits``); sign-off ``clocks``
    * - P7
      - minor
      - The goal of 400 rerouted nets was not derived with a margin.
      - The plan derives it: 193 by the stage, about 235 by sign-off's
        ratio, with the router's spread on release 1.4 (618 against 747)
-       taken as 1.7 times. Sign-off counted 259.
-     - sign-off ``goals`` on release 1.6
+       taken as 1.7 times. Sign-off counted 259. The goal of release 1.8 is
+       derived again from its own mapping (see the run record Clock trunks
+       and spare taps).
+     - sign-off ``goals`` on release 1.6; for release 1.8 see the run
+       record Clock trunks and spare taps
+   * - P8
+     - minor
+     - The tap groups that fix P1 bring the spares to 1,216 cells, 2.68% of
+       the 45,422 synthesized cells, over the usual 2%.
+     - None. The plan gives the cost: the tap groups take 0.56% of the
+       cells and 0.3% of the cell area, and a tap distance of 100 um over
+       about 1.4 mm2 of rows takes that many groups.
+     - plan, Spare cells
+
+The findings are followed up in the plan (Spare cells) and in the run
+record of release 1.7, Clock trunks and spare taps.

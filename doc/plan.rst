@@ -431,14 +431,16 @@ Spare cells
 ~~~~~~~~~~~
 
 The block carries spare cells, so that a later functional change can be
-made in the metal layers alone. They come in groups of 15 cells, each with
-its own tie cell.
+made in the metal layers alone. Full groups of 15 cells, each with its own
+tie cell, hold the gates and flops of a change. Tap groups of one
+``buf_6`` and its tie cell put a repeater within reach of every net that a
+change may tap (Taps).
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - In a group
+     - In a full group
      - Typical use
    * - ``sky130_fd_sc_hd__dfrtp_1``
      - 2
@@ -473,52 +475,140 @@ A change's long wires run from group to group, so the strongest repeater of
 a group sets how far apart the groups may be. We take its reach from
 sign-off's slew readings at the slow corner. On release 1.4 three wires of
 the first change ran 546 to 632 um of routed wire between groups, and
-sign-off read 109.6 to 112.3 fF on each (0.19 to 0.20 fF for each micron,
-pins included) and 0.812 to 0.841 ns of slew behind a spare ``inv_2``. The
-cell's own table gives 0.83 ns at that load, so at these lengths the
-driver's table at the net's whole load predicts sign-off's slew within 2%,
-and the wire's resistance adds little. With the drivers swapped on the same
-parasitics the timer read 0.49 to 0.51 ns behind an ``inv_4``, 0.36 to 0.40
-ns behind an ``inv_6`` and 0.29 to 0.35 ns behind an ``inv_8`` (run record
-Spare cells by reach).
+sign-off read 109.6 to 112.3 fF on each and 0.812 to 0.841 ns of slew
+behind a spare ``inv_2``. The cell's own table gives 0.83 ns at that load,
+so at these lengths the driver's table at the net's whole load predicts
+sign-off's slew within 2%, and the wire's resistance adds little (run
+record Spare cells by reach).
 
-So each cell reaches as far as the load at which its table gives 95% of the
-0.75 ns limit, at 0.2 fF for each micron of routed wire. Routed wires ran a
-fifth longer than the straight distance between their groups. These three
-wires had four and six times the usual spacing; at the usual spacing the
-``buf_6`` hops of release 1.6 (376 to 600 um routed) read 0.21 to 0.24 fF
-for each micron and 0.41 to 0.44 ns of slew at sign-off, which takes the
-``inv_2``'s reach to about 390 um routed (design review P2).
+The change stage holds the change's nets to 0.88 of the 0.75 ns limit,
+0.66 ns (The first change, below). So each cell reaches as far as the load
+at which its slow-corner table (``sky130_fd_sc_hd__ss_100C_1v60``, worst
+edge at 0.3 ns of input slew) gives 0.66 ns, less the 4.6 fF of a
+``buf_6`` input at the far end. At the usual spacing the ``buf_6`` hops of
+release 1.6 (376 to 600 um routed) read 0.21 to 0.24 fF for each routed
+micron at sign-off, pins included, and routed wires run a fifth longer than
+the straight distance between their groups. We take the upper figure, so a
+reach is (load - 4.6 fF) / 0.24 fF/um / 1.2 of straight distance.
 
 .. list-table::
    :header-rows: 1
 
    * - Repeater
-     - Load at 0.71 ns
+     - Load at 0.66 ns
      - Routed wire
      - Reach taken by the change stage (straight)
-   * - ``inv_2``
-     - 98 fF
-     - about 460 um
-     - 380 um
    * - ``buf_6``
-     - 232 fF
-     - about 1,130 um by its table
+     - 213.9 fF
+     - 872 um by its table
      - 600 um
+   * - ``inv_2``
+     - 91.2 fF
+     - 361 um
+     - 300 um
+   * - ``nand2_1``, inputs joined
+     - 40.8 fF
+     - 151 um
+     - 126 um
+   * - ``nor2_1``, inputs joined
+     - 21.7 fF
+     - 71 um
+     - 59 um
 
 Past about 700 um the wire's own resistance (1.2 ohm for each micron on
 these routes) slows the far end noticeably, which the table leaves out, so
-the change stage takes a ``buf_6`` 600 um of straight distance, 720 um
-routed, where its table gives about 0.47 ns. The ``buf_6`` is 11.3 um2 and
-takes 4.6 fF at its input. Two in each group let two chains pass through
-the group, and as a buffer it needs no partner to restore the polarity.
+the change stage takes a ``buf_6`` no farther than 600 um of straight
+distance, 720 um routed. Its table gives 0.55 ns there (177 fF), which
+leaves 0.11 ns of the share for the wire's resistance. At 600 um routed the
+table gives 0.47 ns, and sign-off read 0.41 to 0.44 ns on such hops. The
+``inv_2`` now reaches 300 um where release 1.5 took 380 um at 0.2 fF/um
+(design review P2). The ``buf_6`` is 11.3 um2 and takes 4.6 fF at its
+input. Two in each group let two chains pass through the group, and as a
+buffer it needs no partner to restore the polarity.
+
+Taps
+^^^^
+
+A change taps nets of the frozen netlist, whose drivers were sized without
+it. A change may tap a register output, or a buffer, inverter, AND, OR,
+NAND2 or multiplexer of drive 2 or more. It never taps a NOR, AOI, OAI or
+other complex gate, nor a gate of drive 1. At 0.66 ns a ``nor2_1`` holds
+21.7 fF and an ``a21oi_1`` 18.4 fF, and the NOR, AOI and OAI gates of drive
+2 hold only 9.3 fF (``a2111oi_2``) to 36.5 fF (``nor2_2``). A change that
+needs such a signal takes it at a register or a stronger gate on its way, or
+forms it again from spare gates.
+
+.. list-table:: Load at which the slow-corner table gives 0.66 ns
+   :header-rows: 1
+
+   * - Driver
+     - Load
+   * - ``sdfxtp_1``, ``dfxtp_1``
+     - 44.3 fF, 44.5 fF
+   * - ``dfrtp_1``, ``sdfrtp_1``
+     - 48.0 fF, 49.9 fF
+   * - ``nand2_2``, ``mux2_2``, ``and2_2``, ``or2_2``
+     - 79.5 to 82.4 fF
+   * - ``buf_2``, ``inv_2``
+     - 85.8 fF, 91.2 fF
+   * - ``buf_4``
+     - 152.0 fF
+
+The weakest driver that a change may tap is a drive-1 register output
+(``sdfxtp_1``, 44.3 fF). On sign-off's parasitics of release 1.5 the 14,893
+register outputs carry 4.4 fF of wire and pins at the median, 7.3 fF at the
+75th percentile and 12.4 fF at the 90th, and 85% of them carry 10 fF or
+less. With 10 fF on the net and a ``buf_6`` input at the far end, 29.7 fF
+is left for the new wire. That is 124 um routed, or about 100 um of
+straight distance. So every place in the rows outside the lanes lies within
+100 um of a spare ``buf_6`` along the channels (``SPARE_TAP``), and a tap
+reaches a repeater from any register whose net carries no more than that.
+Before this rule a weak frozen driver midway along the north edge channel
+lay about 200 um from either group (design review P1).
+
+The change stage reckons each frozen driver's reach the same way, from its
+kind and size and the wire and pins already on its net.
+
+.. list-table:: Load budgets of frozen drivers at 0.66 ns, by drive
+   :header-rows: 1
+
+   * - Kind
+     - 1
+     - 2
+     - 4
+     - 6, 8
+   * - register
+     - 44 fF
+     - 83 fF
+     - 145 fF
+     -
+   * - buffer, inverter, AND, OR, NAND2, multiplexer
+     - 35 fF
+     - 78 fF
+     - 142 fF
+     - 210, 265 fF
+   * - other gates
+     - 18 fF
+     - 32 fF
+     - 55 fF
+     -
+
+A tap starts its chain of repeaters from whichever copy of the value gives
+the fewest stages. That may be the net itself, a copy behind buffers or a
+pair of inverters, or the output of an inverter on a copy, whose polarity a
+spare inverting stage then restores. On the layout of 06b0a47, for example,
+the run queue's ``occupancy[7]`` flop (``sdfrtp_1``) already drove 60 um of
+wire and five pins, so it reached about 45 um, and no spare repeater lay
+that close. The stage took the value at the ``inv_2`` that the flop drives
+and turned it back with a spare ``nor2_1`` of g60, 90 um away, beside the
+refusal gate.
 
 Siting
 ^^^^^^
 
 The groups are placed by a rule that serves any later change. Distances
-are measured along the channels round the macros: the shortest path over a
-10 um grid of the rows, in steps along the grid's axes, which runs round
+are measured along the channels round the macros, as the shortest path over
+a 10 um grid of the rows in steps along the grid's axes, which runs round
 every SRAM and its halo.
 
 1. The register file and the crossing unit each get a group at the middle
@@ -530,26 +620,49 @@ every SRAM and its halo.
    wires must lie within half a link of a group. The link is 600 um, so
    neighbouring groups are at most one ``buf_6`` reach apart along the
    channels. The place farthest from every group gets a new group on its
-   way to the nearest one: of five places on that way, up to half a link
-   from it, the one whose group would cover the most places left over.
-3. The rest go where the logic is densest: each to the part with the most
-   logic area for each group it holds plus a half, at the logic cell there
-   that lies farthest from every group.
+   way to the nearest one. Of five places on that way, up to half a link
+   from it, the group goes to the one that would cover the most places left
+   over.
+3. The rest of the 64 full groups go where the logic is densest. Each goes
+   to the part with the most logic area for each group it holds plus a
+   half, at the logic cell there that lies farthest from every group. A
+   part with no place clear of its lanes is passed over.
+4. Tap groups then bring every place in the rows outside the lanes within
+   100 um of a spare ``buf_6``, those of the full groups included. As in
+   step 2, the place farthest from every ``buf_6`` gets a tap group on its
+   way to the nearest one, at the one of five places up to 100 um along
+   that way that covers the most places left over. The count is fixed
+   (``SPARE_TAP_GROUPS``), the siting fails where it is too small, and
+   groups beyond those needed go to the farthest places.
 
-A group sits at a logic cell within 30 um of the place chosen for it, at
-least 10 um inside its part and clear of the lanes. Without the last rule 4
-cells of a group in the gap between LBL_EQ and RGN1 had landed in that
-gap's lane (commit 1b1773e, design review T4).
+A full group sits at a logic cell within 30 um of the place chosen for it,
+at least 10 um inside its part, and keeps 25 by 10 um round that cell clear
+of the lanes, since its rows are about 25 um wide. A tap group keeps 10 by
+4 um clear, its own footprint. On commit 1b1773e, 4 cells of a group had landed
+in the lane of the gap between LBL_EQ and RGN1 (design review T4). With
+12 by 6 um kept clear, legalization still pushed three cells of two groups
+into lanes on release 1.5: ``spare_g31_dfrtp_0`` 3.7 um into the lane of
+the gap between SL0 and SL1, and ``spare_g33_dfrtp_0`` and
+``spare_g33_buf_1`` into the lane of the gap between RGN0 and LBL_EQ
+(design review P4). With 25 by 10 um the gap between SL0 and SL1 gets no
+full group on release 1.7, only tap groups.
+
+A tap group is placed firm at the middle of its grid cell, on free sites,
+so that detailed placement moves the logic round it. Left free, a tap
+group's ``buf_6`` had crossed a grid line and left a place 110 um from the
+nearest ``buf_6``. Detailed placement still moves the cells of a full group
+by up to 19 um, so step 4 counts their ``buf_6`` two grid steps (20 um)
+farther than they stand. With one step, a place was left 110 um away after
+legalization. The placement stage measures the distance again on the
+legalized cells and fails over 100 um.
 
 Step 2 takes 34 groups on top of the 5 of step 1. A link of 450 um took 55
 on release 1.4's placement, and the ``inv_2``'s reach would allow less than
-that, so the ``buf_6`` saves at least 20 groups. The first
-change showed what step 3 is for. A change taps nets of the frozen netlist,
-whose drivers were sized without the change and reach only about 100 to 200
-um of new wire. With 56 groups the token decode of the run queue lay 136
-um from its nearest group, beyond what its ``and2_1`` drives, and with 64
-the pocket holds 18 groups and the decode has one 18 um away. So the block
-has 64 groups of 15, 960 cells with 8,168 um2.
+that, so the ``buf_6`` saves at least 20 groups. Step 3 serves dense logic,
+where a change is most likely to land. On release 1.5, with 56 full groups
+the first change's token decode lay 136 um from its nearest group, and with
+64 the pocket holds 18 groups and the decode has one 18 um away. Step 4
+needs 125 tap groups on release 1.7, and the block carries 128.
 
 .. list-table::
    :header-rows: 1
@@ -566,44 +679,50 @@ has 64 groups of 15, 960 cells with 8,168 um2.
      - 25
      - 375
      - 3,190 um2
+   * - taps (``buf_6`` and tie cell)
+     - 128
+     - 256
+     - 1,922 um2
    * - in all
-     - 64
-     - 960, 2.1% of the 45,422 synthesized cells
-     - 8,168 um2, 1.3% of the 635,886 um2 of cells at the floorplan
+     - 192
+     - 1,216, 2.68% of the 45,422 synthesized cells
+     - 10,090 um2, 1.59% of the 635,886 um2 of cells at the floorplan
 
-That is more than the usual 1%: steps 1 and 2 take 585 cells (1.3%), and
-release 1.4's 35 groups of 13 had 455 cells with 3,679 um2. Step 3 bounds no
-distance from a tap to its group, which design review P1 shows.
-Global placement's own repair adds about 15,000 buffers and inverters,
-which need no spares, so the placement stage counts the spares as 1.58% of
-the 60,607 logic cells that it sees.
+That is more than the usual 2% of the cells. The full groups alone take
+2.1%, since steps 1 and 2 need 585 cells (1.3%) to keep the groups within
+a ``buf_6`` reach of each other, where release 1.4's 35 groups of 13 had
+455 cells with 3,679 um2. The tap groups add 0.56%, because a tap distance
+of 100 um over about 1.4 mm2 of rows takes some 125 of them. Each is
+15.0 um2, an eighth of a full group, which would serve the same distance,
+so the tap groups cost only 0.3% of the cell area. Global placement's own
+repair adds about 15,000 buffers and inverters, which need no spares, so
+the placement stage counts the spares as 2.01% of the 60,607 logic cells
+that it sees.
 
-.. list-table::
+.. list-table:: Groups by part on release 1.7
    :header-rows: 1
 
    * - Part
-     - Groups on the layout of release 1.5
+     - Full groups
+     - Tap groups
    * - pocket
      - 18
+     - 17
    * - channel 1, channel 2
-     - 11, 10
+     - 11 each
+     - 21, 20
    * - north edge channel, south edge channel
      - 6 each
+     - 16, 18
    * - gaps RGN0-LBL_EQ, LBL_EQ-RGN1, RGN2-RGN3 and RGN3-ASSOC
      - 2 each
+     - 6, 5, 5, 6
    * - gap SL0-SL1
-     - 1
+     - none
+     - 5
    * - west strips, east strips
      - 2 each
-
-The floorplan check measures the links on the placed layout. It joins all
-groups by their shortest links along the channels (a spanning tree) and
-fails where the longest is over 600 um, or where fewer than two groups hold
-a ``pclk`` spare flop. On release 1.5 the longest link is 430 um (g01 in the
-gap between RGN2 and RGN3 to g22 in the south edge channel), and 6 groups
-hold a ``pclk`` flop. Release 1.4's groups have a longest link of 540 um
-(g32 to g27), each with ``inv_2`` as its strongest repeater, and one
-``pclk`` flop.
+     - 4, 5
 
 Ties and clocks
 ^^^^^^^^^^^^^^^
@@ -619,14 +738,36 @@ first flop takes ``pclk``.
 
 A spare flop's clock pin is left on a clock tree, so that a change that
 uses the flop moves only data and reset wires and needs no new clock
-route. It stays off the tree while the tree is built and then joins the
-leaf net of a flop of its clock nearby, the nearest one that no clock gate
-drives if it lies within 20 um, or else the nearest one. A spare flop
-behind a gate changes only while that gate is open, so a flop that must
-see every cycle (the refusal flag of the first change, say) comes from a
-group on an ungated leaf. A gated spare's clock pin must not be moved in
-metal to a leaf more than 20 um away, since such wires broke the clock
-slew limit (below).
+route. It stays off the tree while the tree is built (Clock tree) and then
+joins a leaf net of its clock whose driver lies within 100 um of the flop's
+clock pin (``SPARE_CLOCK_HANG``). Of those leaves it takes the leaf of the
+nearest flop that no clock gate drives if that flop lies within 20 um, or
+else the leaf of the nearest flop. On release 1.5 the 15,031 clock pins of
+the tree's own flops, clock gates and SRAMs lie 20.6 um from their leaf
+driver at the median, 98.6 um at the 99th percentile and 197.6 um at most,
+so a spare hangs no farther than 99 in 100 of them. Where no leaf of its
+own clock has its driver that close, the flop takes a leaf of the other
+clock, since the change stage picks its flops by clock. The tree stage
+fails where no leaf is found.
+
+.. list-table:: Distance from a spare flop's clock pin to its leaf driver
+   :header-rows: 1
+
+   * - Layout
+     - Longest
+   * - release 1.5, joined without the bound
+     - 207.2 um (``spare_g26_dfrtp_1``, ``pclk``), the next 86.4 um
+   * - release 1.7, within 100 um
+     - 98.1 um (``spare_g59_dfrtp_1`` from ``clkbuf_leaf_732_clk``)
+
+On release 1.7 the second flop of g26 finds no ``pclk`` leaf within the
+bound and joins a ``clk`` leaf whose driver is 42 um away, so 5 groups
+hold a ``pclk`` flop after the tree stage. A spare flop behind a gate
+changes only while that gate is open, so a flop that must see every cycle
+(the refusal flag of the first change, say) comes from a group on an
+ungated leaf. A gated spare's clock pin must not be moved in metal to a
+leaf more than 20 um away, since such wires broke the clock slew limit
+(below).
 
 Two other ways were tried. Taken in as sinks of the tree builder, the 70
 flops spread over the die grew the tree from 1,705 to 2,209 buffers and
@@ -638,13 +779,59 @@ typical corner against sign-off's 150 ps (commit ab5cb0e). A tied clock
 pin was not chosen, since the change would then need a new clock wire to a
 leaf.
 
-The spare gates and tie nets are kept from optimization from the start. The
-flops are kept only once they have joined their leaves in the tree stage,
-which moves their clock pins. Each layout stage fails where a group has
-lost a cell or changed a master, where an input has left its tie net or a
-clock pin its clock, or where an output drives anything. The floorplan
-check checks the ties and masters of every group, and the scan check finds
-the spare flops on no chain.
+The spare gates, the tap groups and the tie nets are kept from
+optimization from the start. The flops are kept only once they have joined
+their leaves in the tree stage, which moves their clock pins. Each layout
+stage fails where a group has lost a cell or changed a master, where an
+input has left its tie net or a clock pin its clock, or where an output
+drives anything. The floorplan check checks the ties and masters of every
+full group, and the scan check finds the spare flops on no chain.
+
+Checks
+^^^^^^
+
+Beside the ties and masters, the floorplan check measures the spares with
+four items, on the placed layout and, for the clock hang, on the layout
+after the tree.
+``spare reach`` joins all full groups by their shortest links along the
+channels (a spanning tree) and fails where the longest is over 600 um, or
+where fewer than two groups hold a ``pclk`` spare flop. ``spare tap
+distance`` finds the place in the rows outside the lanes that lies
+farthest from a spare ``buf_6`` along the channels and fails over 100 um.
+``spare cells out of lanes`` fails on any spare cell that overlaps a lane,
+and ``spare clock hang`` on any spare flop whose clock pin lies more than
+100 um from its leaf driver. Continuous integration sees each item fail on
+a bad input, given in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.7
+     - Bad input
+   * - ``spare reach``
+     - longest link 430 um (g01 in the gap between RGN2 and RGN3 to g22 in
+       the south edge channel), ``pclk`` flops in 6 groups
+     - 430 um (g09 to g22), ``pclk`` flops in 6 groups at placement
+     - groups with ``pclk`` flops taken out, which leaves fewer than two
+       and a link over 600 um
+   * - ``spare tap distance``
+     - fails, worst 270 um at (615, 16) um, 3,743 places over 100 um
+     - worst 100 um at (865, 146) um to ``spare_g01_buf_0``, 256 ``buf_6``,
+       12,387 places outside the 8 lanes
+     - the full and tap groups of the north-west corner taken out
+   * - ``spare cells out of lanes``
+     - fails on the three cells of g31 and g33 (Siting)
+     - 1,216 cells, none in the 8 lanes
+     - a spare gate moved into the lane west of SL0
+   * - ``spare clock hang``
+     - fails, 207.2 um
+     - 98.1 um
+     - a spare flop moved far from its leaf after the tree
+
+Release 1.4's groups have a longest link of 540 um (g32 to g27), each with
+``inv_2`` as its strongest repeater, and one ``pclk`` flop.
 
 The first change
 ^^^^^^^^^^^^^^^^
@@ -659,7 +846,9 @@ specification gives every framing error a 16-bit saturating counter in
 would take about 48 flops, 16 of them on ``pclk`` (design review T1). The
 change is written as patches of the RTL, the bench and the model, and the
 layout stage maps its gates onto spares found by query. The table gives
-the change as built on release 1.5, which is release 1.6.
+the change as built on release 1.5, which is release 1.6. The same change
+on release 1.7 is release 1.8, whose mapping is in the run record Clock
+trunks and spare taps.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +899,7 @@ the change as built on release 1.5, which is release 1.6.
      - 8 ``buf_6``, and a NAND gate with joined inputs and an inverter
      - g01, g17, g26, g47, g48, g56
 
-That is 7 flops (6 on ``clk``, every one from an ungated leaf, and one
+On release 1.6 that is 7 flops (6 on ``clk``, every one from an ungated leaf, and one
 ``pclk`` spare) and 35 cells of 10 groups, the high tie of g26 for the held
 bit's ``RESET_B`` among them. Each new gate's inputs come from
 nets of the frozen netlist found from registers that keep their names: the
@@ -735,16 +924,19 @@ count, 193 nets in all. Sign-off's frozen check counted 1.21 times the
 stage's figure on release 1.4 (747 against 618), so the estimate is about
 235. The router's spread between trials on release 1.4 was wider still
 (155 and 558 neighbours by the stage's count), so the change's sign-off goal allows 1.7 times the
-estimate, 400. Sign-off counted 259.
+estimate, 400. Sign-off counted 259. The goal of release 1.8 is derived
+again from its own mapping (run record Clock trunks and spare taps).
 
-The change stage holds the change's nets to 95% of the slew limit with its
-own extraction, as the ECO stage does. On release 1.4 the three long wires
-got four and six times the usual spacing, and the stage's extraction read
-them at 0.69 to 0.71 ns where sign-off read 0.81 to 0.84 ns: it credited
-the wider spacing with 10 to 17 fF of coupling on each, where sign-off
-read 25 to 27 fF. At the usual spacing both read the change's nets within
-1% above 0.2 ns. So the wider spacing is gone and the ``buf_6`` carries the
-long wires.
+The change stage holds the change's nets to 0.88 of the slew limit
+(0.66 ns) with its own extraction and fails on any net over that share
+(``nets_over_slew_share``). On release 1.4 the three long wires got four
+and six times the usual spacing, and the stage's extraction read them at
+0.69 to 0.71 ns where sign-off read 0.81 to 0.84 ns, so the wider spacing
+is gone and the ``buf_6`` carries the long wires. At the usual spacing
+sign-off still read the change's nets of release 1.6 at up to 1.07 times
+the stage's own figure. For sign-off's reading to stay within the 95% that
+the ECO stage holds, the stage's share is 0.95 / 1.07 = 0.888, taken as
+0.88.
 
 Wire estimates and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
