@@ -325,6 +325,80 @@ start of the capture cycle and ``pclk`` half a period later, which gives
 the paths between the domains 25 ns both ways (integration notes, Scan
 and test).
 
+Clock tree
+~~~~~~~~~~
+
+The clock-tree stage builds the trees from ``clkbuf_2`` to ``clkbuf_16``
+with a skew bound of 0.20 ns and a slew aim of 0.16 ns at the slow corner.
+The SRAM clock pins are sinks like the flops, and the spare flops join leaf
+nets once the tree is built (Spare cells, Ties and clocks). Every clock net
+routes on the default rules.
+
+We built and measured a rule of twice the usual spacing on the trunks, and
+did not keep it. The trunks are the 564 to 681 clock nets above the leaves
+whose every load is a tree buffer or inverter, about 130 mm of wire, 97% of
+it on met3 and met4. The rule was tried on the layout of 7d09f36 rebuilt
+with it (release 1.5's placement, commit 996b30b), and on two layouts
+routed from release 1.7's placement with the rule (commit c995bec) and
+without it. ``make clock-trunks``, part of ``make signoff``, reads the
+trunks' coupling on sign-off's slow-corner parasitics and the clock arrival
+at the 500 worst setup endpoints.
+
+.. list-table:: Clock trunks at twice the spacing
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 placement, default rules
+     - With the rule
+     - Release 1.7 placement, default rules
+     - With the rule
+   * - trunk coupling, of all trunk capacitance
+     - 11.90 of 28.98 pF (41.0%)
+     - 8.55 of 26.74 pF (32.0%)
+     - 12.36 of 30.19 pF (40.9%, 564 trunks)
+     - 9.03 of 28.68 pF (31.5%, 573 trunks)
+   * - setup, hold
+     - +0.442 ns, +0.097 ns
+     - +0.446 ns, +0.072 ns
+     - +0.377 ns, +0.058 ns
+     - +0.527 ns, +0.101 ns
+   * - clock skew, clock slew
+     - 0.392 ns, 105.1 ps
+     - 0.336 ns, 104.8 ps
+     - 0.466 ns, 107.0 ps
+     - 0.418 ns, 107.8 ps
+   * - delay correlation, paths over 5%
+     - none (worst +4.0%)
+     - 2 (+5.71%, -5.30%)
+     - none (worst +4.98%)
+     - 1 (+5.08%)
+   * - slack after the tree, endpoints over 0.3 ns
+     - 22
+     - not read
+     - 20
+     - 230 (mean -0.268 ns)
+
+The rule takes about a quarter off the trunks' coupling. On release 1.5's
+placement it brought the clock to the 500 worst setup endpoints 0.111 ns
+earlier on average (0.005 to 0.180 ns), and global routing ended with no
+overflow. The trial route of the clock-tree stage, though, had 3,462
+tracks over 115% of capacity against 1,488, and its six repair rounds left
+6 pins over the slew limit (up to 2.37 ns on ``load_slew20911/A``). The two
+paths over the delay limit are read paths from RGN1 and RGN0 through long
+repeater chains, each with one net that the global route priced 22% over
+and 25% under its extracted capacitance. On release 1.7's placement the
+path over the limit runs from the input ``region_ready`` to
+``u_ping_close.region_data[45]``.
+
+The rule costs the delay correlation on both placements, and its tracks
+crowd the trial route, which then misprices the clock-tree stage's slack.
+The specification's limits ask for no bound on crosstalk, and neither the
+flow nor sign-off analyses it, so its gain cannot be claimed against a
+limit. The stage scripts carry no code for the rule. A later block that
+needs it must first give the trunks unit values of their own in the
+estimate, since their coupling is about a quarter lower, before the
+correlation holds.
+
 Size and floorplan
 ------------------
 
