@@ -340,7 +340,12 @@ whose every load is a tree buffer or inverter, about 130 mm of wire, 97% of
 it on met3 and met4. The rule was tried on the layout of 7d09f36 rebuilt
 with it (release 1.5's placement, commit 996b30b), and on two layouts
 routed from release 1.7's placement with the rule (commit c995bec) and
-without it. ``make clock-trunks``, part of ``make signoff``, reads the
+without it. On met3 (0.68 um pitch) a wire at 0.6 um of spacing keeps
+its neighbour tracks on both sides empty, so each trunk wire there takes
+three tracks; on met4 the 0.92 um pitch already leaves room for it. With
+about 60 mm of trunks on met3 the rule takes some 120 mm of met3 track,
+about 6% of the met3 track outside the macros. ``make clock-trunks``, part
+of ``make signoff``, reads the
 trunks' coupling on sign-off's slow-corner parasitics and the clock arrival
 at the 500 worst setup endpoints.
 
@@ -374,7 +379,7 @@ at the 500 worst setup endpoints.
      - 1 (+5.08%)
    * - slack after the tree, endpoints over 0.3 ns
      - 22
-     - not read
+     - 18
      - 20
      - 230 (mean -0.268 ns)
 
