@@ -50,7 +50,8 @@ def block_words(config_path, design_path):
                 patterns.append((re.compile(rf"\b{word}\b"), f"{word}, which {variable} lists"))
             elif re.fullmatch(r"\d{3,}", word):
                 grouped = f"{int(word):,}"
-                patterns.append((re.compile(rf"(?<![\d.,])(?:{word}|{re.escape(grouped)})(?![\d,])"),
+                # A number inside a name (ss_100C_1v60) is no value
+                patterns.append((re.compile(rf"(?<![\w.,])(?:{word}|{re.escape(grouped)})(?![\d,])"),
                                  f"the value {word} of {variable}"))
     for path in BLOCK_PATHS:
         patterns.append((re.compile(rf"(?<![\w/]){re.escape(path)}"), f"the block's {path}"))
