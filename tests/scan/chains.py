@@ -16,7 +16,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[^\s;]+)\s*;",
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df\w*$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w*$")
-SPARE = re.compile(r"^spare_g\d+_")
+SPARE = re.compile(r"^spare_[gt]\d+_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)\w*$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
