@@ -584,11 +584,11 @@ close. Its findings:
      - The goal of 400 rerouted nets was not derived with a margin.
      - The plan derives it: 193 by the stage, about 235 by sign-off's
        ratio, with the router's spread on release 1.4 (618 against 747)
-       taken as 1.7 times. Sign-off counted 259. The goal of release 1.8 is
-       derived again from its own mapping (see the run record Clock trunks
-       and spare taps).
-     - sign-off ``goals`` on release 1.6; for release 1.8 see the run
-       record Clock trunks and spare taps
+       taken as 1.7 times. Sign-off counted 259. For release 1.8 the goal
+       is 500: 218 by the stage, about 292 at release 1.6's ratio of 1.34,
+       and 1.7 times that. Sign-off counted 298.
+     - sign-off ``goals`` on releases 1.6 and 1.8 (run record Clock trunks
+       and spare taps)
    * - P8
      - minor
      - The tap groups that fix P1 bring the spares to 1,216 cells, 2.68% of

@@ -23,8 +23,12 @@ spare cells. Its sign-off gives setup +0.412 ns, hold +0.087 ns, 143.2 mW,
 (``runs/signoff.csv``). Release 1.5 keeps all of that again and places 960
 spare cells by the reach of their repeaters (plan, Spare cells). Its
 sign-off gives setup +0.442 ns, hold +0.097 ns, 144.1 mW, 0.32% and 105 ps.
-Release 1.6 is release 1.5 with the metal-only change below. The tables
-below were not generated again for releases 1.4 to 1.6.
+Release 1.6 is release 1.5 with the metal-only change below. Release 1.7
+keeps the outline, pins, macros and power grid again and adds 128
+repeater-only spare groups (plan, Spare cells). Its sign-off gives setup
++0.377 ns, hold +0.058 ns, 143.3 mW, 0.32% and 107 ps. Release 1.8 is
+release 1.7 with the same metal-only change. The tables below were not
+generated again for releases 1.4 to 1.8.
 
 Hand-off views
 --------------
@@ -346,23 +350,27 @@ sign-off configuration lists them for that mode as well.
 Metal-only change (HEADER_LOST)
 -------------------------------
 
-Release 1.6 adds the error HEADER_LOST to release 1.5 in the metal layers
-alone: a header token that finds the run queue full sets ``STATUS`` bit 11
-and marks bit 27 of the summary beat of the ping that holds the lost ping's
-lines (interface specification). Release 1.5 and earlier lack both, so
-software should read bit 11 and bit 27 only on release 1.6. The change uses
-35 spare cells and no new cell. Every cell, its place, the pins, the
-outline, the clock tree and the base layers are those of release 1.5, so
-only the metal masks and vias differ, and the hand-off views of release
-1.6 (``make handoff HANDOFF_STAGE=7_change``) replace those of release 1.5
-one for one. Its sign-off gives setup +0.442 ns and hold +0.043 ns, the
-latter on the removal check of the change's sticky bit.
+Releases 1.6 and 1.8 add the error HEADER_LOST to releases 1.5 and 1.7 in
+the metal layers alone: a header token that finds the run queue full sets
+``STATUS`` bit 11 and marks bit 27 of the summary beat of the ping that
+holds the lost ping's lines (interface specification). The other releases
+lack both, so software should read bit 11 and bit 27 only on releases 1.6
+and 1.8. On release 1.7 the change uses 34 spare cells and no new cell.
+Every cell, its place, the pins, the outline, the clock tree and the base
+layers are those of release 1.7, so only the metal masks and vias differ,
+and the hand-off views of release 1.8 (``make handoff
+HANDOFF_STAGE=7_change``) replace those of release 1.7 one for one. Its
+sign-off gives setup +0.377 ns and hold +0.044 ns (release 1.6: +0.442 ns
+and +0.043 ns).
 
 The seven flops of the change are on no scan chain, so their logic is not
-covered by scan: ``spare_g60_dfrtp_0`` (refusal flag), ``spare_g18_dfrtp_1``,
-``spare_g18_dfrtp_0`` and ``spare_g45_dfrtp_0`` (the marks),
-``spare_g01_dfrtp_1`` (sticky bit), ``spare_g26_dfrtp_0`` (held bit) and
-``spare_g01_dfrtp_0`` (``pclk`` copy).
+covered by scan. On release 1.8 they are ``spare_g59_dfrtp_0`` (refusal
+flag), ``spare_g18_dfrtp_1``, ``spare_g18_dfrtp_0`` and
+``spare_g61_dfrtp_1`` (the marks), ``spare_g01_dfrtp_1`` (sticky bit),
+``spare_g26_dfrtp_1`` (held bit) and ``spare_g01_dfrtp_0`` (``pclk``
+copy); on release 1.6 ``spare_g60_dfrtp_0``, ``spare_g18_dfrtp_1``,
+``spare_g18_dfrtp_0``, ``spare_g45_dfrtp_0``, ``spare_g01_dfrtp_1``,
+``spare_g26_dfrtp_0`` and ``spare_g01_dfrtp_0``.
 
 The first attempt, on release 1.4, was not released: three of its new
 wires across the gaps between spare groups exceeded the 0.75 ns slew limit

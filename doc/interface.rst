@@ -420,7 +420,7 @@ beat for a ping without regions.
    * - 27
      - the header of a following ping was lost because the run queue was
        full, so this ping also holds that ping's lines (``HEADER_LOST``;
-       0 in release 1.5 and earlier)
+       only with the metal-only change, releases 1.6 and 1.8; 0 otherwise)
    * - 31:28
      - pings lost to an overrun right before this ping, that is between the
        previous ping that sent a summary and this one (saturating at 15)

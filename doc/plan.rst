@@ -1002,9 +1002,11 @@ nets of the groups taken), 65 by the stage's count. The router moved
 count, 193 nets in all. Sign-off's frozen check counted 1.21 times the
 stage's figure on release 1.4 (747 against 618), so the estimate is about
 235. The router's spread between trials on release 1.4 was wider still
-(155 and 558 neighbours by the stage's count), so the change's sign-off goal allows 1.7 times the
-estimate, 400. Sign-off counted 259. The goal of release 1.8 is derived
-again from its own mapping (run record Clock trunks and spare taps).
+(155 and 558 neighbours by the stage's count), so the change's sign-off
+goal allows 1.7 times the estimate, 400. Sign-off counted 259, 1.34 times
+the stage. On release 1.7 the stage counts 66 nets of the change and 152
+neighbours, 218 in all, about 292 at that ratio, so the goal of release
+1.8 is 500; sign-off counted 298 (run record Clock trunks and spare taps).
 
 The change stage holds the change's nets to 0.88 of the slew limit
 (0.66 ns) with its own extraction and fails on any net over that share

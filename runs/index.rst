@@ -465,6 +465,45 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 794,727
+   * - clock trunks at twice the spacing on release 1.5's placement
+       (996b30b, not kept)
+     - 2,432 x 1,520
+     - ECO stage, sign-off slack, electrical and clocks; delay correlation
+       missed at 2 of 500 paths
+     - +0.446 (sign-off)
+     - 0.000
+     - +0.072 (fast corner)
+     - 0 places
+     - not read
+     - not read
+   * - 128 tap groups, with and without the trunk rule (c995bec)
+     - 2,432 x 1,520
+     - ECO stage, sign-off slack, electrical and clocks; with the rule the
+       delay correlation missed at 1 path, without it none
+     - +0.527 with, +0.377 without (sign-off)
+     - 0.000
+     - +0.101 with, +0.058 without
+     - 0 places
+     - not read
+     - not read
+   * - tap groups, default clock rules, release 1.7 (a50d811)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.377 (sign-off)
+     - 0.000
+     - +0.058 (fast corner)
+     - 0 places
+     - 0
+     - 806,536
+   * - HEADER_LOST on release 1.7, release 1.8 (a50d811)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.377 (sign-off)
+     - 0.000
+     - +0.044 (fast corner)
+     - 0 places
+     - 0
+     - 806,536
 
 Releases
 --------
@@ -563,6 +602,28 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - not run (release 1.5's placement and routes but for the change)
      - pocket 69.0%
      - Spare cells by reach
+   * - 1.7
+     - a50d811
+     - 128 repeater-only spare groups that bring every place within 100 um
+       of a spare ``buf_6``, spares kept out of the lanes and hung within
+       100 um of their clock leaves; clock nets on default rules after a
+       trunk rule that was not kept; delay limit held (+4.98%)
+     - +0.377
+     - +0.058
+     - 806,536
+     - 20, 6
+     - pocket 69.1%
+     - Clock trunks and spare taps
+   * - 1.8
+     - a50d811
+     - HEADER_LOST on release 1.7 (34 spare cells, 298 nets rerouted), the
+       change's nets held to 0.88 of the slew limit (0.645 ns at sign-off)
+     - +0.377
+     - +0.044
+     - 806,536
+     - not run (release 1.7's placement and routes but for the change)
+     - pocket 69.1%
+     - Clock trunks and spare taps
 
 The layout of commit 1b1773e, the first with the capture mode and the
 spare cells, passed the sign-off command too, but missed the correlation's
@@ -577,7 +638,10 @@ against 0.75 ns, on three of its new wires. Release 1.6 is the same change
 on release 1.5, whose spares are sited by the reach of their repeaters
 (``make change``, run record Spare cells by reach). It keeps every cell,
 place, pin and the clock tree of release 1.5 and passes every check of
-its sign-off configuration.
+its sign-off configuration. Release 1.8 is the same change on release 1.7, with the
+change stage's slew share taken from sign-off's readings of release 1.6.
+Release 1.7 has less slack than release 1.5 (+0.377 against +0.442 ns of
+setup), so release 1.5 stays the base with the most slack.
 
 Records
 -------
@@ -621,4 +685,7 @@ two layouts, segment by segment), HEADER_LOST as a metal-only change
 (the patch, the spare cells and nets, the timing before and after, and the
 slew that the spares cannot hold), and Spare cells by reach (why the change
 stage read the slew low, the repeaters' reach, the siting of the groups,
-and the sign-off of releases 1.5 and 1.6).
+and the sign-off of releases 1.5 and 1.6), and Clock trunks and spare taps
+(the trunk rule measured on two placements and not kept, the tap groups
+and the floorplan check's spare items, and the sign-off of releases 1.7
+and 1.8).
