@@ -656,7 +656,12 @@ kind and size and the wire and pins already on its net.
      - 2
      - 4
      - 6, 8
-   * - register
+   * - register with reset (``dfrtp``, ``sdfrtp``)
+     - 48 fF
+     - 87 fF
+     - 145 fF
+     -
+   * - other register
      - 44 fF
      - 83 fF
      - 145 fF
@@ -680,7 +685,11 @@ the run queue's ``occupancy[7]`` flop (``sdfrtp_1``) already drove 60 um of
 wire and five pins, so it reached about 45 um, and no spare repeater lay
 that close. The stage took the value at the ``inv_2`` that the flop drives
 and turned it back with a spare ``nor2_1`` of g60, 90 um away, beside the
-refusal gate.
+refusal gate. On release 1.7 the head flag bit's flop (``sdfrtp_1``, 43 um
+of wire and four loads) lies 67 um from the nearest tap group's
+``buf_6``. The budget of the weakest register (44 fF) left it a reach of
+66 um, and that of the weakest register with reset (48 fF, the
+``dfrtp_1``) 80 um, so registers with reset get their own row.
 
 Siting
 ^^^^^^
