@@ -82,33 +82,10 @@ if {$routed} {
 }
 
 # Clock network
-# Every pin from each clock port down to the register and SRAM clock pins,
-# through buffers, inverters and clock gates.
-set through {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|dlclkp|sdlclkp|dlygate4sd\d|dlymetal6s\ds)_\d+$}
-set tree_pins {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set port [$block findBTerm [get_full_name $source]]
-        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-            puts "ERROR: clock [get_name $clock] has no port source"
-            exit 1
-        }
-        lappend tree_pins [get_full_name $source]
-        set nets [list [$port getNet]]
-        while {[llength $nets] > 0} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {[$iterm isInputSignal] && [regexp $through [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend nets [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
+lassign [clock_network] tree_pins clock_nets
+foreach {name entry} $clock_nets {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        lappend tree_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
 set tree_pins [lsort -unique $tree_pins]
@@ -119,10 +96,50 @@ puts $report "stage $stage"
 puts $report "mode $mode"
 puts $report "clock_path_slew_limit_ns [expr {$limit eq {} ? {none} : $limit}]"
 puts $report "clock_tree_pins [llength $tree_pins]"
+# Register clock pins, by the database's names as the tree's pins are, since
+# the timer's names drop the escapes of bus bits
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-    dict set sinks [get_full_name $pin] 1
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
 }
+
+# Instances of the network
+# Tree cells pass the clock on: a buffer or inverter has one input and a
+# clock gate more. Every other load is a register, a macro, or a cell that
+# only loads the net, such as an antenna diode.
+set roles {}
+foreach {name entry} $clock_nets {
+    foreach load [lindex $entry 1] {
+        lassign $load iterm tree
+        set inst [$iterm getInst]
+        if {$tree} {
+            set inputs 0
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                    incr inputs
+                }
+            }
+            set role [expr {$inputs > 1 ? "gate" : "buffer"}]
+        } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+            set role macro
+        } elseif {[dict exists $sinks "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+            set role register
+        } else {
+            set role other
+        }
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        dict set roles [$inst getName] [format "%s\t%s\t%.4f" [$master getName] $role $area]
+    }
+}
+set file [open $reports_dir/clock_instances_$mode.txt w]
+puts $file "instance\tcell\trole\tarea_um2"
+foreach name [lsort [dict keys $roles]] {
+    puts $file "$name\t[dict get $roles $name]"
+}
+close $file
+
 set over {}
 foreach corner $corners {
     set worst [dict create sink 0.0 tree 0.0]

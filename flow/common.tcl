@@ -319,6 +319,53 @@ proc clock_port {inst} {
     return ""
 }
 
+# Clock network
+# Every net from each clock's port down to the register and SRAM clock pins,
+# through buffers, inverters and clock gates. Each net is returned with the
+# loads on it, and a load that passes the clock on is a tree cell.
+set clock_tree_cell {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|dlclkp|sdlclkp|dlygate4sd\d|dlymetal6s\ds)_\d+$}
+
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set sources {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+                puts "ERROR: clock [get_name $clock] has no port source"
+                exit 1
+            }
+            lappend sources [get_full_name $source]
+            set queue [list [$port getNet]]
+            while {[llength $queue] > 0} {
+                set queue [lassign $queue net]
+                if {[dict exists $nets [$net getName]]} {
+                    continue
+                }
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set tree [regexp $::clock_tree_cell [[$inst getMaster] getName]]
+                    lappend loads [list $iterm $tree]
+                    if {$tree} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend queue [$output getNet]
+                            }
+                        }
+                    }
+                }
+                dict set nets [$net getName] [list $net $loads]
+            }
+        }
+    }
+    return [list [lsort -unique $sources] $nets]
+}
+
 # Spare cells
 # Groups of spares, each with its own tie cell, are placed with the logic for
 # metal-only changes. Every stage ends with each group whole: its cells and
