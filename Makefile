@@ -40,8 +40,8 @@ mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report clock-trunks ci signoff clean \
-    fit-rc correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
+.PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report clock-trunks \
+    clock-power clock-power-bad ci signoff clean fit-rc correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
 all: place
 
 # Kit set-up
@@ -529,11 +529,31 @@ clock-trunks:
 	$(call layout_run,flow/end_clocks.tcl) 2>&1 | tee $(BUILD)/reports/end_clocks.log
 	grep -q '^end clocks: ' $(BUILD)/reports/end_clocks.log
 
+# Power of the clock network from sign-off's power of each instance, with
+# the network's instances as the clock report traced them in functional mode
+CLOCK_POWER_TABLE = build/signoff/$(DESIGN_NAME)/power/instances.tsv
+CLOCK_POWER_RUN = $(PYTHON) flow/clock_power.py $(BUILD)/reports/clock_instances_func.txt $(1) \
+    --limits signoff/$(DESIGN_NAME).limits.toml
+clock-power:
+	$(call CLOCK_POWER_RUN,$(CLOCK_POWER_TABLE)) | tee $(BUILD)/reports/clock_power.txt
+
+# The same on a copy of the power table cut off inside a line, which it must
+# refuse
+CLOCK_POWER_BAD = build/checks/clock_power_bad
+clock-power-bad:
+	mkdir -p $(CLOCK_POWER_BAD)
+	awk 'NR <= 1000 { print; next } { printf "%s", substr($$0, 1, 20); exit }' $(CLOCK_POWER_TABLE) \
+	    > $(CLOCK_POWER_BAD)/instances.tsv
+	! $(call CLOCK_POWER_RUN,$(CLOCK_POWER_BAD)/instances.tsv) | tee $(CLOCK_POWER_BAD)/report.txt
+	grep -q 'instances.tsv:1001: cannot read' $(CLOCK_POWER_BAD)/report.txt \
+	    || { echo "the cut power table was not seen"; exit 1; }
+
 # Full sign-off
-# The command and the project's own checks all run: clock reports,
-# correlation, the floorplan check, the four-state reset check, and the scan
-# shift check, the equivalence of the final netlist, and the hand-off views
-# with their checks. Any one failing fails the target.
+# The command and the project's own checks all run: clock reports, the
+# clock network's power, correlation, the floorplan check, the four-state
+# reset check, and the scan shift check, the equivalence of the final
+# netlist, and the hand-off views with their checks. Any one failing fails
+# the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
 signoff: final change change-synth
@@ -541,6 +561,7 @@ signoff: final change change-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-trunks || status=1; \
+	$(MAKE) --no-print-directory clock-power || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-xreset || status=1; \

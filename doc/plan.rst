@@ -404,6 +404,56 @@ needs it must first give the trunks unit values of their own in the
 estimate, since their coupling is about a quarter lower, before the
 correlation holds.
 
+``make clock-power``, part of ``make signoff``, gives the power of the
+clock network. It takes the network's instances from the clock report,
+which traces them from the clock ports in functional mode
+(``clock_instances_func.txt``), and their power from sign-off's table of
+each instance, at the typical corner with the activity of the sustained
+workload. Sign-off adds 6 mW for each SRAM on top of the table. The
+switching power of the nets that the tree drives is counted with the tree,
+so it includes the clock pins' capacitance. The internal power of the
+registers' and SRAMs' clock pins stays in their own rows of the table and is
+not separated.
+
+.. list-table:: Clock power of release 1.7
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Share of the block
+   * - tree buffers and inverters
+     - 2,122
+     - 33,671
+     - 21.14 (8.51 internal, 12.64 switching)
+     - 14.8%
+   * - clock gates
+     - 129
+     - 2,441
+     - 0.27
+     - 0.2%
+   * - clock network
+     - 2,251
+     - 36,112
+     - 21.41
+     - 14.9%
+   * - registers, whole
+     - 15,021
+     - 404,046
+     - 30.69
+     - 21.4%
+   * - SRAMs, whole, with 54 mW assumed
+     - 9
+     -
+     - 88.98
+     - 62.1%
+   * - block
+     -
+     -
+     - 143.33
+     - 100%
+
 Size and floorplan
 ------------------
 
