@@ -41,7 +41,7 @@ if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report clock-trunks \
-    clock-power clock-power-bad ci signoff clean fit-rc correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
+    clock-power clock-power-bad ci signoff clean fit-rc fit-rc-clock correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
 all: place
 
 # Kit set-up
@@ -473,21 +473,28 @@ clock-report: $(STAMPS)/eco.done
 # kit set-up reads. FIT_LAYOUT names the layout in the file's header by its
 # commit, never by the block's name or sizes. With
 # FIT_PLACEMENT_ONLY=1 only the placement estimate is fitted, and the layer
-# values stay.
+# values stay. fit-rc-clock fits the clock wires alone and keeps every other
+# line. FIT_RESULTS is the routed build that holds FIT_STAGE, and the fit's
+# data and report go to FIT_DIR and FIT_REPORTS.
 FIT_RESULTS ?= $(BUILD)
+FIT_DIR ?= $(FIT_RESULTS)/fit_rc
+FIT_REPORTS ?= $(FIT_RESULTS)/reports
 FIT_PLACEMENT_ONLY ?=
+FIT_CLOCK_ONLY ?=
 FIT_STAGE ?= 6_eco
 # FIT_SPEF names sign-off's slow-corner parasitics of the same layout, which
 # the fit then takes in place of the layout tool's extraction.
 FIT_SPEF ?=
 FIT_LAYOUT ?= the routed layout of commit $(shell git rev-parse --short HEAD)
 fit-rc:
-	mkdir -p $(FIT_RESULTS)/fit_rc $(FIT_RESULTS)/reports
-	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_RESULTS)/reports \
-	    FIT_DIR=$(FIT_RESULTS)/fit_rc FIT_STAGE=$(FIT_STAGE) FIT_SPEF=$(FIT_SPEF)) 2>&1 | tee $(FIT_RESULTS)/fit_rc/fit_rc.log
-	$(PYTHON) flow/kit/fit_rc.py $(FIT_RESULTS)/fit_rc flow/kit/layer_rc_fitted.tcl \
-	    --report $(FIT_RESULTS)/reports/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT)) \
-	    $(if $(FIT_PLACEMENT_ONLY),--placement-only)
+	mkdir -p $(FIT_DIR) $(FIT_REPORTS)
+	$(call layout_run,flow/kit/fit_rc.tcl,RESULTS_DIR=$(FIT_RESULTS) REPORTS_DIR=$(FIT_REPORTS) \
+	    FIT_DIR=$(FIT_DIR) FIT_STAGE=$(FIT_STAGE) FIT_SPEF=$(FIT_SPEF)) 2>&1 | tee $(FIT_DIR)/fit_rc.log
+	$(PYTHON) flow/kit/fit_rc.py $(FIT_DIR) flow/kit/layer_rc_fitted.tcl \
+	    --report $(FIT_REPORTS)/fit_rc.txt --layout $(call quote,$(FIT_LAYOUT)) \
+	    $(if $(FIT_PLACEMENT_ONLY),--placement-only) $(if $(FIT_CLOCK_ONLY),--clock-only)
+fit-rc-clock:
+	$(MAKE) --no-print-directory fit-rc FIT_CLOCK_ONLY=1 FIT_PLACEMENT_ONLY=
 
 # Delay and slack correlation of a routed build against its sign-off
 # The routed stage is extracted and estimated, the clock-tree and global-route

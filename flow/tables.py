@@ -74,6 +74,11 @@ def read_layer_rc(path):
                                        number(options[f"-{direction}_capacitance"], where) * 1e3)
             elif words[:3] == ["set_wire_rc", "-clock", "-layers"]:
                 wire["clock"] = " ".join(words[3:]).strip("{}").split()
+            elif words[:2] == ["set_wire_rc", "-clock"] and len(words) == 10:
+                options = dict(zip(words[2::2], words[3::2]))
+                for direction in ("h", "v"):
+                    wire[f"clock_{direction}"] = (number(options[f"-{direction}_resistance"], where) * 1e3,
+                                                  number(options[f"-{direction}_capacitance"], where) * 1e3)
             else:
                 raise Unreadable(f"{where}: cannot read {line}")
     missing = [name for name in LAYERS if name not in layers] + [name for name in CUTS if name not in cuts]
@@ -83,13 +88,13 @@ def read_layer_rc(path):
 
 
 def read_fit_origin(path):
-    """The layouts that the committed layer file names for its two fits."""
+    """The layouts that the committed layer file names for its fits."""
     with open(need(path)) as text:
         header = " ".join(line[2:].strip() for line in text if line.startswith("# "))
-    match = re.search(r"Layers: (.*?)\. Placement estimate: (.*?)\. Units:", header)
+    match = re.search(r"Layers: (.*?)\. Placement estimate: (.*?)\. (?:Clock wires: (.*?)\. )?Units:", header)
     if not match:
         raise Unreadable(f"{path} names no layouts for its values")
-    return match.group(1), match.group(2)
+    return match.group(1), match.group(2), match.group(3)
 
 
 def read_tech_lef(path):
@@ -261,9 +266,11 @@ def main():
     flow_layers, flow_cuts, flow_wire = read_layer_rc(os.path.join(args.kit, "layer_rc.tcl"))
     fitted_layers, fitted_cuts, fitted_wire = read_layer_rc(args.fitted)
     if (fitted_layers, fitted_cuts) != (flow_layers, flow_cuts) \
-            or any(fitted_wire[direction] != flow_wire[direction] for direction in ("h", "v")):
+            or any(fitted_wire.get(key) != flow_wire.get(key) for key in ("h", "v", "clock_h", "clock_v")):
         raise Unreadable(f"{args.kit}/layer_rc.tcl differs from {args.fitted}: build the kit again")
-    layer_origin, estimate_origin = read_fit_origin(args.fitted)
+    layer_origin, estimate_origin, clock_origin = read_fit_origin(args.fitted)
+    if ("clock_h" in flow_wire) != (clock_origin is not None):
+        raise Unreadable(f"{args.fitted} has clock wire values without their layout, or the reverse")
     lef = read_tech_lef(kit_paths["kit_tech_lef"])
 
     rules = {}
@@ -302,6 +309,18 @@ def main():
             " and ".join(f"{flow_layers[layer][1]:.4f}" for layer in along),
             " and ".join(f"{rules['nom', layer]:.4f}" for layer in along),
         ])
+    clock_rows = []
+    if "clock_h" in flow_wire:
+        for direction, word, layer in (("h", "horizontal", "met3"), ("v", "vertical", "met4")):
+            resistance, capacitance = flow_wire[f"clock_{direction}"]
+            clock_rows.append([
+                word,
+                f"{resistance:.3f}",
+                f"{capacitance:.4f}",
+                f"``{layer}``",
+                f"{flow_layers[layer][0]:.3f}",
+                f"{flow_layers[layer][1]:.4f}",
+            ])
 
     # Correlation of the final layout
     summary = read_summary(os.path.join(args.reports, "correlation.txt"))
@@ -346,7 +365,7 @@ def main():
 
     correlation_rows = []
     for stage, compared, errors, limit, unit in (
-        ("after the clock tree", "placement estimate against sign-off", cts_errors, SLACK_LIMIT_NS, "ns"),
+        ("after the clock tree", "trial global-route estimate against sign-off", cts_errors, SLACK_LIMIT_NS, "ns"),
         ("after global routing", "global-route estimate against sign-off", grt_errors, SLACK_LIMIT_NS, "ns"),
         ("after detailed routing", "global-route estimate against sign-off", estimated_errors, SLACK_LIMIT_NS, "ns"),
         ("after detailed routing", "flow's extraction against sign-off", extracted_errors, SLACK_LIMIT_NS, "ns"),
@@ -388,13 +407,29 @@ def main():
     lines += [""] + paragraph("Cut resistance (ohm per cut) is the technology LEF's in the flow too:")
     lines += list_table(["Cut", "Flow", "LEF"], cut_rows)
     lines += ["", "Placement estimate", "~~~~~~~~~~~~~~~~~~", ""]
+    if clock_rows:
+        clock_text = ""
+    elif clock_layers:
+        clock_text = f"Clock wires take the {clock_layers} values."
+    else:
+        clock_text = "Clock wires take the signal values."
     lines += paragraph(
         "Signal wires timed from the placement take one value for each direction, fitted on "
         f"{estimate_origin}. The fit takes in the detours of routed nets against their Steiner trees. "
-        + (f"Clock wires take the {clock_layers} values." if clock_layers else "Clock wires take the signal values."))
+        + clock_text)
     lines += list_table(
         ["Direction", "R, flow", "C, flow", "Layers", "C of those layers, flow", "C, rules nom"],
         estimate_rows)
+    if clock_rows:
+        lines += [""] + paragraph(
+            "Clock wires timed from the placement take values of their own, fitted on "
+            f"{clock_origin} against the nets of the clock network from the clock ports to the register "
+            "and SRAM clock pins. Each net's summed resistance is fitted with a term for the vias at each "
+            "of its pins, which the estimate leaves out. Before, clock wires took the values of the clock "
+            "layers, shown beside them.")
+        lines += list_table(
+            ["Direction", "R, flow", "C, flow", "Clock layer", "R of that layer, flow", "C of that layer, flow"],
+            clock_rows)
     lines += ["", "Correlation by stage", "~~~~~~~~~~~~~~~~~~~~", ""]
     lines += paragraph(
         f"The {len(delay_errors)} worst setup endpoints of the routed layout of commit {args.commit} "

@@ -20,6 +20,24 @@ if {$sdc_file eq ""} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Clock nets
+# A trunk is a net of the clock network whose every load is a tree cell,
+# and a leaf drives register or SRAM clock pins.
+set clock_nets [lindex [clock_network] 1]
+set file [open $fit_dir/clock_nets.tsv w]
+puts $file "net\tkind"
+foreach name [lsort [dict keys $clock_nets]] {
+    set loads [lindex [dict get $clock_nets $name] 1]
+    set kind [expr {[llength $loads] > 0 ? "trunk" : "leaf"}]
+    foreach load $loads {
+        if {![lindex $load 1]} {
+            set kind leaf
+        }
+    }
+    puts $file "$name\t$kind"
+}
+close $file
+
 # Kit values
 # Cut resistances stay at the technology LEF's, because set_layer_rc -via
 # also sets the cut resistance that extraction reads. Layers that the block
@@ -139,6 +157,23 @@ foreach {direction other} {h v v h} {
     estimate_parasitics -placement -spef_file $fit_dir/unit_placement_$direction.spef
 }
 
+# Clock wires of the placement estimate
+# Every value along one direction is set to the unit, for signal and clock
+# wires and for the layers of that direction, so that each clock net's
+# length comes out whether the estimate prices it by the clock values or by
+# the layers that it will be routed on.
+foreach {direction other word} {h v HORIZONTAL v h VERTICAL} {
+    foreach name $layers {
+        set value [expr {[[$tech findLayer $name] getDirection] eq $word ? 1 : 0}]
+        set_layer_rc -layer $name -resistance [expr {$value * 1e-3}] -capacitance [expr {$value * 1e-4}]
+    }
+    foreach kind {-signal -clock} {
+        set_wire_rc $kind -${direction}_resistance 1e-3 -${direction}_capacitance 1e-4 \
+            -${other}_resistance 0 -${other}_capacitance 0
+    }
+    estimate_parasitics -placement -spef_file $fit_dir/unit_placement_clock_$direction.spef
+}
+
 set file [open $fit_dir/source.txt w]
 puts $file "stage $stage"
 if {$reference_spef ne ""} {
@@ -148,4 +183,4 @@ if {$reference_spef ne ""} {
 }
 puts $file "results [file normalize $results_dir]"
 close $file
-puts "fit: extraction and [expr {[llength [concat $layers $cuts]] + 2}] unit estimates written to $fit_dir"
+puts "fit: extraction and [expr {[llength [concat $layers $cuts]] + 4}] unit estimates written to $fit_dir"

@@ -211,8 +211,9 @@ foreach macro $macros {
 # flow/kit/fit_rc.tcl and flow/kit/fit_rc.py (make fit-rc), which write
 # layer_rc_fitted.tcl. Synthesis has a wire model of its own in
 # synthesis_rc.tcl, so that a refit leaves the netlist alone. Every layer
-# and cut must have exactly one line in each. Clock wires keep the clock
-# layers, met3 and met4.
+# and cut must have exactly one line in each. Clock wires take the fitted
+# file's own clock line, and where a file has none, the clock layers' values
+# (met3 and met4).
 proc unit_rc {source} {
     set rc "# Unit RC by layer, written by flow/kit/setup.tcl from flow/kit/[file tail $source]\n"
     set seen {}
@@ -224,6 +225,8 @@ proc unit_rc {source} {
             lappend seen $name
         } elseif {[regexp {^set_wire_rc -signal } $line]} {
             lappend seen signal
+        } elseif {[regexp {^set_wire_rc -clock } $line]} {
+            lappend seen clock
         } else {
             puts stderr "kit: cannot read $source: $line"
             exit 1
@@ -236,7 +239,14 @@ proc unit_rc {source} {
             exit 1
         }
     }
-    append rc "set_wire_rc -clock -layers {met3 met4}\n"
+    switch [llength [lsearch -all -exact $seen clock]] {
+        0 { append rc "set_wire_rc -clock -layers {met3 met4}\n" }
+        1 {}
+        default {
+            puts stderr "kit: $source sets clock wires more than once"
+            exit 1
+        }
+    }
     return $rc
 }
 spill [file join $out layer_rc.tcl] [unit_rc [need [file join $here layer_rc_fitted.tcl]]]
