@@ -1203,6 +1203,66 @@ so that they keep the layers of their global routes.
    * - placement estimate, vertical
      - 1.452
      - 0.208
+   * - clock wires, horizontal
+     - 0.250
+     - 0.256
+   * - clock wires, vertical
+     - 0.338
+     - 0.204
+
+Clock wires in the placement estimate have values of their own, fitted by
+``make fit-rc-clock`` on release 1.7's routed layout against sign-off's
+slow-corner extraction of the 2,251 nets of the clock network (681 trunks,
+whose every load is a tree cell, and 1,570 leaf nets). Before, they took
+the met3 and met4 values, which price these nets 29% light in capacitance
+(47.3 pF against 66.9 pF) and two to four times heavy in wire resistance
+per micron, since the layer values take in the vias of the many short
+signal nets. The
+vias at each pin of a clock net (26 ohm) make up most of a leaf net's
+summed resistance, so the fit gives them a term of their own and the
+estimate takes only the wire's share. With the fitted values the clock
+nets come to 71.4 pF, the trunks within 1% of their extracted total and the
+leaf nets 14% over. The trunks take 16% more capacitance per micron than
+the leaf nets, but the estimate has one value for every clock wire.
+
+The layout tool's own placement estimate does not read these values. It
+prices clock trunks by the layers that they will be routed on and leaf nets
+by the signal values (tools/README.rst), so release 1.7's placement
+estimate came out the same, byte for byte, before and after. The slack
+after the tree and after global routing is taken from global-route
+estimates, which price every net, clock nets too, by the layer values.
+There the trunks of release 1.7 read 10% light in capacitance and 66% heavy
+in resistance. We timed both stages again with other clock parasitics in
+those estimates:
+
+.. list-table:: Clock nets in the stages' estimates, release 1.7, endpoints over 0.3 ns
+   :header-rows: 1
+
+   * - Clock nets
+     - After the tree
+     - After global routing
+   * - the layer values, as the stages ran
+     - 20
+     - 6
+   * - sign-off's own parasitics
+     - 17
+     - 2
+   * - trunks and leaf nets scaled to their extracted totals
+     - 20
+     - 16
+   * - capacitance scaled alone
+     - 27
+     - 15
+   * - resistance scaled alone
+     - 18
+     - 6
+
+Exact clock parasitics would leave 2 endpoints over after global routing,
+while unit values that only get the totals right leave 16, so it is the
+net-by-net spread of the clock nets' capacitance (17% at one standard
+deviation in the global-route estimates) rather than their totals that
+moves the prediction. Even exact clock parasitics leave 17 endpoints over
+after the tree, so most of those misses come from elsewhere.
 
 The correlation (``make correlation``, also run by ``make signoff``) holds
 the estimates to extraction and to sign-off on the 500 worst setup

@@ -2,8 +2,10 @@
 # flow/kit/fit_rc.tcl; do not edit. Layers: the routed layout of commit
 # 7183d09, stage 6_eco, extracted with rules.openrcx.sky130A.max.calibre.
 # Placement estimate: the routed layout of commit 7183d09, stage 6_eco,
-# extracted with rules.openrcx.sky130A.max.calibre. Units: kohm/um and pF/um,
-# cuts kohm.
+# extracted with rules.openrcx.sky130A.max.calibre. Clock wires: the routed
+# layout of commit a50d811 (release 1.7), stage 6_eco, extracted with
+# rules.openrcx.sky130A.max.calibre by sign-off (ss_100C_1v60.spef). Units:
+# kohm/um and pF/um, cuts kohm.
 set_layer_rc -layer li1  -resistance 7.5294e-02 -capacitance 1.4390e-04  ;# not routed on, kit value
 set_layer_rc -layer met1 -resistance 1.4976e-03 -capacitance 1.6136e-04
 set_layer_rc -layer met2 -resistance 1.2285e-03 -capacitance 1.4851e-04
@@ -16,3 +18,4 @@ set_layer_rc -via via2  -resistance 3.4100e-03
 set_layer_rc -via via3  -resistance 3.4100e-03
 set_layer_rc -via via4  -resistance 3.8000e-04
 set_wire_rc -signal -h_resistance 1.6917e-03 -h_capacitance 2.4649e-04 -v_resistance 1.4524e-03 -v_capacitance 2.0760e-04
+set_wire_rc -clock -h_resistance 2.4993e-04 -h_capacitance 2.5552e-04 -v_resistance 3.3838e-04 -v_capacitance 2.0411e-04
