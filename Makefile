@@ -101,7 +101,7 @@ $(eval $(call layout_stage,finish,6_final,route,$(BUILD)/5_route.odb $(wildcard 
 # Last timing and electrical fixes on the routed layout
 # A scripted ECO round: it repairs what sign-off would judge, routes the
 # touched nets again and writes 6_eco, which the GDS and sign-off take.
-$(eval $(call layout_stage,eco,6_eco,finish,$(BUILD)/6_final.odb flow/eco.tcl))
+$(eval $(call layout_stage,eco,6_eco,finish,$(BUILD)/6_final.odb flow/eco.tcl flow/cts_taps.tcl))
 
 # GDS merge
 GDS_INPUTS = $(BUILD)/6_eco.def flow/gds.py $(KIT_VIEWS)
@@ -275,7 +275,7 @@ check-floorplan: $(STAMPS)/cts.done
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     ci-floorplan-spares-bad ci-floorplan-reach-bad ci-floorplan-tap-bad ci-floorplan-lane-bad ci-floorplan-hang-bad \
-    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front
+    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front ci-clock-bounds-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
 CLOCKED = test -f $(STAMPS)/cts.done && test ! $(STAMPS)/cts.sig -nt $(STAMPS)/cts.done \

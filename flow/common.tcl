@@ -294,7 +294,7 @@ proc driver_iterm {net} {
 # Clock port of a flop, through buffers, inverters and clock gates
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [$bterm getName]

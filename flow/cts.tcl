@@ -58,9 +58,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $kit_cts_buffers -root_buf $kit_cts_root \
-    -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
+source [file join [file dirname [info script]] cts_distribution.tcl]
 report_cts -out_file $reports_dir/cts_tree.txt
 
 # Spare flops onto leaf nets
@@ -205,6 +203,7 @@ foreach {layers share} [env_or GRT_ADJUST {met1 0 met2 0 met3-met4 0}] {
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports_dir/cts_congestion.rpt
 estimate_parasitics -global_routing
 read_modes $modes
+
 global_route -start_incremental
 set slew_margin [env_or REPAIR_SLEW_MARGIN 25]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin 20

@@ -69,6 +69,7 @@ foreach {corner rules} {slow max fast min} {
         write_spef $spef
     }
     read_corner_spef $corner $spef
+    dict set spef_files $corner $spef
 }
 read_eco_modes
 report_slack ${output}_before
@@ -89,14 +90,145 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+proc layout_state {} {
+    set instances [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set instances [$inst getName] [instance_state $inst]
+    }
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    return [list $instances $nets]
+}
+
+# Standing cells are locked while the new and resized ones are legalized,
+# so that only these move.
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    return $locked
+}
+proc unlock_placed {locked} {
+    foreach name $locked {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+}
+
+# Touched nets
+# A net is touched if its pins changed, or if one of its cells was added,
+# resized or moved. Its old wires go, the router routes it anew, and the
+# layout is extracted again. Rerouted long nets can break antenna rules
+# again, so antenna repair with the routing stage's margin and jumpers
+# only, and detailed routing, run at least once more and repeat while a
+# violation is left. Returns the counts of changed cells and touched nets.
+proc route_changes {state} {
+    lassign $state instances_before nets_before
+    set block [ord::get_db_block]
+    set changed_instances [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
+            dict set changed_instances $name 1
+        }
+    }
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        if {!$redo} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+                    set redo 1
+                    break
+                }
+            }
+        }
+        if {$redo} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    puts "eco: [dict size $changed_instances] cells added, resized or moved, $touched nets to route again"
+    global_route -end_incremental
+
+    set drc_report $::reports_dir/${::output}_drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
+    for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
+        repair_antennas $::kit_diode_cell -ratio_margin 30 -jumper_only
+        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
+    }
+
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::results_dir/${::output}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_corner_spef $corner $::results_dir/${::output}_$corner.spef
+        dict set ::spef_files $corner $::results_dir/${::output}_$corner.spef
+    }
+    read_eco_modes
+    return [list [dict size $changed_instances] $touched]
+}
+
+# Clock taps on the routed wires
+# The clock-tree stage pads the taps to one latency on the placement
+# estimate, which prices the distribution's long runs at about 0.6 of
+# their routed capacitance. Here they are padded again on the extracted
+# wires, and only the pads' nets are routed again.
+source [file join [file dirname [info script]] cts_taps.tcl]
+set changed_total 0
+set touched_total 0
+proc pad_on_routes {latency target delay} {
+    set state [layout_state]
+    set locked [lock_placed]
+    global_route -start_incremental
+    # The extracted wires of the nets that the pads split no longer fit
+    # them, so the timer takes estimates until the next extraction.
+    estimate_parasitics -placement
+    set changes [pad_taps $latency $target $delay]
+    unlock_placed $locked
+    if {[dict size $changes] == 0} {
+        global_route -end_incremental
+        foreach corner {slow fast} {
+            read_corner_spef $corner [dict get $::spef_files $corner]
+        }
+        read_eco_modes
+        return $changes
+    }
+    lassign [route_changes $state] changed touched
+    keep_distribution
+    incr ::changed_total $changed
+    incr ::touched_total $touched
+    return $changes
+}
+set taps [clock_taps]
+if {[llength $taps] > 0} {
+    balance_taps $taps [env_or ECO_TAP_ROUNDS 3] "eco: taps" pad_on_routes
+}
 
 # Rounds
 # A round repairs what the last extraction shows, routes the touched nets
 # again and extracts the result. A rerouted net can come out far longer than
 # its global route (one buffer's net in a crowded channel end took 0.52 pF),
 # so another round runs while a limit or a slack is still missed.
-set changed_total 0
-set touched_total 0
 
 # A repair of the router's own, where the stage hook gives one, takes the
 # place of these rounds. It routes and extracts as it goes, and the layout
@@ -130,7 +262,7 @@ if {[info commands ::eco_repair] ne ""} {
         }
     }
     incr router_changed [dict size $router_before]
-    set changed_total $router_changed
+    incr changed_total $router_changed
     puts "eco: the router's repair added, resized, moved or removed $router_changed cells"
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
@@ -148,104 +280,25 @@ if {[info commands ::eco_repair] ne ""} {
     }
 }
 for {set eco_round 1} {$eco_round <= $own_rounds} {incr eco_round} {
-    set instances_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set instances_before [$inst getName] [instance_state $inst]
-    }
-    set nets_before [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set nets_before [$net getName] [net_pins $net]
-        }
-    }
+    set state [layout_state]
 
     # Edits
-    # Standing cells are locked while the new and resized ones are legalized,
-    # so that only these move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked [$inst getName]
-        }
-    }
+    set locked [lock_placed]
     global_route -start_incremental
     repair_case_nets $modes -case_ports
     set setup_repair_options [expr {[info exists ::setup_repair_options] ? $::setup_repair_options : {}}]
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-    foreach name $locked {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    detailed_placement
-    check_placement -verbose
+    unlock_placed $locked
 
-    # Touched nets
-    # A net is touched if its pins changed, or if one of its cells was added,
-    # resized or moved. Its old wires go, and the router routes it anew.
-    set changed_instances [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst]} {
-            dict set changed_instances $name 1
-        }
-    }
-    set touched 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-        if {!$redo} {
-            foreach iterm [$net getITerms] {
-                if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
-                    set redo 1
-                    break
-                }
-            }
-        }
-        if {$redo} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
-    puts "eco: [dict size $changed_instances] cells added, resized or moved, $touched nets to route again"
-    global_route -end_incremental
-
-    # Route
-    # Rerouted long nets can break antenna rules again, so antenna repair with
-    # the routing stage's margin and jumpers only, and detailed routing, run at
-    # least once more and repeat while a violation is left.
-    detailed_route -output_drc $reports_dir/${output}_drc.rpt \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
-    for {set round 1} {$round <= 3 && ($round == 1 || [check_antennas] > 0)} {incr round} {
-        repair_antennas $kit_diode_cell -ratio_margin 30 -jumper_only
-        detailed_route -output_drc $reports_dir/${output}_drc.rpt \
-            -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[detailed_route_options]
-    }
-
-    # Extraction for the next round and the reports
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $results_dir/${output}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_corner_spef $corner $results_dir/${output}_$corner.spef
-    }
-    read_eco_modes
-    set changed_total [expr {$changed_total + [dict size $changed_instances]}]
-    set touched_total [expr {$touched_total + $touched}]
+    lassign [route_changes $state] changed touched
+    incr changed_total $changed
+    incr touched_total $touched
     set limits [limit_violations_lifted $modes]
     set setup [sta::worst_slack -max -scene slow]
     set hold [tcl::mathfunc::min {*}[lmap scene $all_scenes {sta::worst_slack -min -scene $scene}]]
     puts [format "eco round %d: %d limit violations, setup %.3f ns, hold %.3f ns" $eco_round $limits $setup $hold]
-    if {($limits == 0 && $setup >= 0 && $hold >= 0) || [dict size $changed_instances] == 0} {
+    if {($limits == 0 && $setup >= 0 && $hold >= 0) || $changed == 0} {
         break
     }
 }

@@ -133,7 +133,7 @@ proc one {list what} {
 # drives it
 proc behind_clock_gate {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
             return 0
         }
