@@ -41,7 +41,7 @@ if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 .PHONY: all kit synth floorplan place cts route finish final handoff pictures equiv equiv-bad early eco clock-report clock-trunks \
-    clock-power clock-power-bad ci signoff clean fit-rc fit-rc-clock correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
+    clock-power clock-power-bad ci-clock-bounds-bad ci signoff clean fit-rc fit-rc-clock correlation correlation-bad mutant-proofs mutant-proofs-bad FORCE
 all: place
 
 # Kit set-up
@@ -90,7 +90,7 @@ $(eval $(call layout_stage,place,3_place,floorplan,$(BUILD)/2_floorplan.odb \
     $(wildcard flow/place*.tcl flow/scan_stitch*.tcl)))
 
 # Clock tree and repair against it
-$(eval $(call layout_stage,cts,4_cts,place,$(BUILD)/3_place.odb $(wildcard flow/cts*.tcl)))
+$(eval $(call layout_stage,cts,4_cts,place,$(BUILD)/3_place.odb $(wildcard flow/cts*.tcl flow/cts*.py)))
 
 # Global and detailed routing
 $(eval $(call layout_stage,route,5_route,cts,$(BUILD)/4_cts.odb $(wildcard flow/route*.tcl)))
@@ -463,10 +463,26 @@ ci-floorplan-hang-bad:
 
 # Timing fixes on the final layout, run by hand
 # Clock insertion, skew and pin slew of the final layout in each mode
+# Each mode's report is held to the plan's latency and skew bounds.
 clock-report: $(STAMPS)/eco.done
+	status=0; \
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE); do \
-	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$(basename $$sdc .sdc).log; \
-	done
+	    mode=$$(basename $$sdc .sdc); \
+	    $(call layout_run,flow/clock_report.tcl,SDC_FILE=$$sdc) 2>&1 | tee $(LOGS)/clock_$$mode.log; \
+	    grep -q '^skew_clk_fast_ns ' $(BUILD)/reports/clock_$${mode#wcd_}.txt || status=1; \
+	    $(PYTHON) flow/clock_bounds.py doc/plan.rst $(BUILD)/reports/clock_$${mode#wcd_}.txt \
+	        | tee $(BUILD)/reports/clock_bounds_$${mode#wcd_}.txt || status=1; \
+	done; \
+	exit $$status
+
+# The clock report of release 1.7's layout, kept as a case, is over the
+# plan's bounds and must fail them.
+ci-clock-bounds-bad:
+	mkdir -p build/checks
+	! $(PYTHON) flow/clock_bounds.py doc/plan.rst tests/cases/clock/release_1_7_func.txt > build/checks/clock_bounds_bad.txt
+	cat build/checks/clock_bounds_bad.txt
+	grep -q '^FAIL  latency clk   slow ' build/checks/clock_bounds_bad.txt
+	grep -q '^ERROR: [0-9]* clock figures over the plan' build/checks/clock_bounds_bad.txt
 
 # Layer RC fit, run by hand on a routed build
 # It rewrites flow/kit/layer_rc_fitted.tcl, which is committed and which the

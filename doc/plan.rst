@@ -328,81 +328,172 @@ and test).
 Clock tree
 ~~~~~~~~~~
 
-The clock-tree stage builds the trees from ``clkbuf_2`` to ``clkbuf_16``
-with a skew bound of 0.20 ns and a slew aim of 0.16 ns at the slow corner.
-The SRAM clock pins are sinks like the flops, and the spare flops join leaf
-nets once the tree is built (Spare cells, Ties and clocks). Every clock net
-routes on the default rules.
+The clocks are distributed from the floorplan. Each clock runs from its
+port along the channels to a root, from the root over a repeated tree to
+taps at the regions of its sinks, and the tree builder builds only the
+leaves below the taps and below the clock gates. The clock-tree stage
+finds the ports, macros, channels, sinks and gates by query
+(``flow/cts_distribution.tcl``), and ``flow/cts_plan.py`` lays out the
+taps, the root and the repeaters from what it finds.
 
-We built and measured a rule of twice the usual spacing on the trunks, and
-did not keep it. The trunks are the 564 to 681 clock nets above the leaves
-whose every load is a tree buffer or inverter, about 130 mm of wire, 97% of
-it on met3 and met4. The rule was tried on the layout of 7d09f36 rebuilt
-with it (release 1.5's placement, commit 996b30b), and on two layouts
-routed from release 1.7's placement with the rule (commit c995bec) and
-without it. On met3 (0.68 um pitch) a wire at 0.6 um of spacing keeps
-its neighbour tracks on both sides empty, so each trunk wire there takes
-three tracks; on met4 the 0.92 um pitch already leaves room for it. With
-about 60 mm of trunks on met3 the rule takes some 120 mm of met3 track,
-about 6% of the met3 track outside the macros. ``make clock-trunks``, part
-of ``make signoff``, reads the
-trunks' coupling on sign-off's slow-corner parasitics and the clock arrival
-at the 500 worst setup endpoints.
+The channels are the free rectangles between the macros and the core's
+edges: the four full-width bands (south edge, channels 1 and 2, north
+edge), the pocket, and the upright channels between the macros and along
+the west and east edges, 16 rectangles in all. ``clk`` enters at 789 um on
+the south edge, at the foot of the channel between RGN2 and RGN3, and
+``pclk`` at 1,597 um.
 
-.. list-table:: Clock trunks at twice the spacing
+.. list-table:: Clock sinks
    :header-rows: 1
 
-   * - Figure
-     - Release 1.5 placement, default rules
-     - With the rule
-     - Release 1.7 placement, default rules
-     - With the rule
-   * - trunk coupling, of all trunk capacitance
-     - 11.90 of 28.98 pF (41.0%)
-     - 8.55 of 26.74 pF (32.0%)
-     - 12.36 of 30.19 pF (40.9%, 564 trunks)
-     - 9.03 of 28.68 pF (31.5%, 573 trunks)
-   * - setup, hold
-     - +0.442 ns, +0.097 ns
-     - +0.446 ns, +0.072 ns
-     - +0.377 ns, +0.058 ns
-     - +0.527 ns, +0.101 ns
-   * - clock skew, clock slew
-     - 0.392 ns, 105.1 ps
-     - 0.336 ns, 104.8 ps
-     - 0.466 ns, 107.0 ps
-     - 0.418 ns, 107.8 ps
-   * - delay correlation, paths over 5%
-     - none (worst +4.0%)
-     - 2 (+5.71%, -5.30%)
-     - none (worst +4.98%)
-     - 1 (+5.08%)
-   * - slack after the tree, endpoints over 0.3 ns
-     - 22
+   * - Clock
+     - Registers on the port
+     - Clock gates (registers behind them)
+     - SRAM clock pins
+   * - ``clk``
+     - 9,264
+     - 128 (5,392)
      - 18
-     - 20
-     - 230 (mean -0.268 ns)
+   * - ``pclk``
+     - 237
+     - 1 (5)
+     - 0
 
-The rule takes about a quarter off the trunks' coupling. On release 1.5's
-placement it brought the clock to the 500 worst setup endpoints 0.111 ns
-earlier on average (0.005 to 0.180 ns), and global routing ended with no
-overflow. The trial route of the clock-tree stage, though, had 3,462
-tracks over 115% of capacity against 1,488, and its six repair rounds left
-6 pins over the slew limit (up to 2.37 ns on ``load_slew20911/A``). The two
-paths over the delay limit are read paths from RGN1 and RGN0 through long
-repeater chains, each with one net that the global route priced 22% over
-and 25% under its extracted capacitance. On release 1.7's placement the
-path over the limit runs from the input ``region_ready`` to
-``u_ping_close.region_data[45]``.
+Taps
+  The registers of one clock in one channel are cut in halves or more
+  along the longer side until each part holds at most 400 registers within
+  250 um. The clock gates are first moved to the centre of their
+  registers, since synthesis leaves them up to 400 um away, and are
+  grouped in the same way, at most 24 to a group. Each SRAM clock pin has
+  a tap of its own, so that the macros are balanced against the registers.
+  A tap is a ``clkbuf_8`` at the centre of its sinks, or a ``clkinv_4``
+  where the way to it has an odd number of inverters. ``clk`` has 122 taps
+  and ``pclk`` 10.
 
-The rule costs the delay correlation on both placements, and its tracks
-crowd the trial route, which then misprices the clock-tree stage's slack.
-The specification's limits ask for no bound on crosstalk, and neither the
-flow nor sign-off analyses it, so its gain cannot be claimed against a
-limit. The stage scripts carry no code for the rule. A later block that
-needs it must first give the trunks unit values of their own in the
-estimate, since their coupling is about a quarter lower, before the
-correlation holds.
+Root
+  The root is the free place through which the longest way from the port
+  to a tap, along the channels, is shortest. Among places within 1% of
+  that, the one whose taps lie at the least different distances is taken,
+  which leaves least to balance. For ``clk`` this is the west end of the
+  pocket, with 3,070 um along the channels from the port to the farthest
+  tap. The trunk runs from the port up the channel between RGN2 and RGN3
+  and along channel 1 into the pocket.
+
+Tree
+  The taps join the tree farthest first, each by the shortest way from
+  the root that the tree allows and as far down it as that way permits,
+  so that the taps along a channel share its run. The repeaters are
+  ``clkinv_16``. A driver's load counts its wire and every input on it,
+  as micrometres of wire of the same capacitance (a ``clkinv_16`` input
+  is 190 um, a tap's 50 um). The longest branch at a branch point carries
+  the run on, and every other branch longer than 150 um starts with a
+  repeater there. A run gets a new repeater where its driver would carry
+  more than 600 um.
+
+Leaves
+  The tree builder builds below each tap and each clock gate, with
+  ``clkbuf_2`` to ``clkbuf_16``, a slew aim of 0.16 ns and a skew bound
+  of 0.20 ns, and leaves the distribution as it is. The spare flops join
+  leaf nets once the tree is built (Spare cells, Ties and clocks).
+
+Balance
+  The balanced points are the taps without clock gates below them, and
+  every clock gate, since the gates' own trees differ with the count and
+  spread of their registers. A point's latency is the latest arrival at
+  the registers and SRAM clock pins below it at the slow corner, spare
+  flops left out. Early points get ``clkbuf_2`` pads between them and
+  their leaves, towards the latest point of their clock, first on the
+  placement estimate in the clock-tree stage, and again on the extracted
+  wires of the routed layout in the ECO stage. The estimate prices the
+  distribution's long runs at about 0.6 of their routed capacitance, and
+  the trial global route at 1.6 times their resistance, so neither can
+  set the final balance. Pads go behind the tap so that the run that
+  feeds it, which other taps share, keeps its load.
+
+``pclk`` gets the same treatment at its own size: its root lies on the
+south edge near its registers, and its taps on the south and west edges
+and in channel 1.
+
+Every clock net routes on the default rules. We built and measured a rule
+of twice the usual spacing on the trunks of the tree builder's trees and
+did not keep it (run record Clock trunks and spare taps). It lost the
+delay correlation on both placements it was tried on, and its tracks
+crowded the trial route of the clock-tree stage.
+
+Sizes and bounds
+^^^^^^^^^^^^^^^^
+
+A ``clkinv_16`` at the slow corner, from its Liberty tables at an input
+slew of 0.12 ns, takes 0.080 ns at 5 fF, 0.131 ns at 60 fF, 0.177 ns at
+120 fF and 0.239 ns at 200 fF, about 0.075 ns plus 0.80 ns/pF. Routed
+trunk wire carries 0.24 fF/um, with 0.32 ohm/um and about 26 ohm of vias
+at each pin (fit of the clock nets of release 1.7 to its slow-corner
+extraction; Wire estimates). A plain run of 410 um, the most that the
+600 um bound leaves beside the next repeater's input, carries 99 fF of
+wire and 38 fF of input. That is 0.20 ns of cell at the 0.15 ns of slew
+that such a run delivers, and 0.02 ns of wire (182 ohm into half the wire
+and the next input), 0.22 ns a stage or 0.54 ns/mm.
+
+Latency
+  On the longest way, 3,070 um, the branch points add repeaters, and the
+  plan puts 12 there where a plain run would have 8. The port's driver
+  takes 0.16 ns into the first repeater, and 12 stages 2.6 ns. Behind the
+  farthest tap, the tap (``clkbuf_8``, 0.26 ns into a pad or a leaf root),
+  the leaf root (``clkbuf_16`` with eight leaf buffers, 0.34 ns) and a
+  leaf (``clkbuf_16`` with 12 to 14 registers, 0.35 ns) take 0.95 ns, so
+  the latest register is clocked 3.7 ns after the port at ss, and the
+  balance brings every other point to it. We bound the latest arrival at
+  3.8 ns. At ff the same cells take 0.39 to 0.45 of their ss delay at
+  the slews there, so the bound is 1.6 ns. ``pclk``'s longest way is
+  1,820 um with 6 repeaters, 2.4 ns at ss, bounded at 2.5 and 1.1 ns.
+
+Skew
+  The skew is the spread of a clock's arrival over all its registers and
+  SRAM clock pins, without the SDC's derates. Hold sets it at ff. The
+  shortest register-to-register path is a clock-to-output of ``sdfxtp_1``
+  (0.21 ns at ff into 5 fF) straight into a scan flop, whose hold
+  requirement at ff is -0.04 ns. With the 0.05 ns of hold uncertainty,
+  such a path stays positive up to 0.20 ns of skew, and the hold repair
+  takes the paths that the derates' spread then leaves short. At ss the
+  skew counts against setup. The clock-tree stage repairs setup to a
+  margin of 0.30 ns, which the skew of the worst paths' ends must not
+  spend, and we bound it at 0.35 ns, since the worst paths' two ends
+  rarely sit at the spread's extremes.
+
+Slew
+  The leaves aim at 0.16 ns at ss, which keeps the clock pins under the
+  150 ps that sign-off allows at the typical corner with about 35 ps for
+  routing. The distribution's drivers carry at most 120 fF beside the
+  next input, 0.15 ns at ss.
+
+.. list-table:: Clock bounds
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latency, ns
+     - Skew, ns
+   * - ``clk``
+     - slow
+     - 3.8
+     - 0.35
+   * - ``clk``
+     - fast
+     - 1.6
+     - 0.20
+   * - ``pclk``
+     - slow
+     - 2.5
+     - 0.35
+   * - ``pclk``
+     - fast
+     - 1.1
+     - 0.20
+
+``make clock-report`` reads both on the routed and extracted layout at
+each corner (the latest arrival, and the spread) and fails where a figure
+is over its bound. Release 1.7's tree fails it at both corners (run record
+Clock distribution from the floorplan).
 
 ``make clock-power``, part of ``make signoff``, gives the power of the
 clock network. It takes the network's instances from the clock report,

@@ -167,7 +167,9 @@ foreach corner $corners {
 }
 
 # Insertion delay and skew of each clock
-foreach corner $corners {
+# Once with the SDC's derates, and once without them, the tree's own
+# arrivals, which the plan's bounds hold (plan, Clock tree).
+proc put_latency {report corner prefix} {
     with_output_to_variable text {report_clock_latency -scenes $corner -digits 4}
     set read 0
     foreach {line clock} [regexp -all -inline -line {^Clock (\S+)$} $text] {
@@ -177,13 +179,23 @@ foreach corner $corners {
             exit 1
         }
         incr read
-        puts $report [format "latency_%s_%s_ns %.4f %.4f" $clock $corner $early $late]
-        puts $report [format "skew_%s_%s_ns %.4f" $clock $corner $skew]
+        puts $report [format "%slatency_%s_%s_ns %.4f %.4f" $prefix $clock $corner $early $late]
+        puts $report [format "%sskew_%s_%s_ns %.4f" $prefix $clock $corner $skew]
     }
     if {$read != [llength [all_clocks]]} {
         puts "ERROR: latency read for $read of [llength [all_clocks]] clocks at $corner"
         exit 1
     }
+}
+foreach corner $corners {
+    put_latency $report $corner derated_
+}
+foreach kind {cell_delay net_delay} {
+    set_timing_derate -early 1.0 -$kind
+    set_timing_derate -late 1.0 -$kind
+}
+foreach corner $corners {
+    put_latency $report $corner ""
 }
 foreach line $over {
     puts $report "over $line"
