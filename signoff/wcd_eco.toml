@@ -9,11 +9,11 @@ synth = "build/eco/synth/1_synth.v"
 def = "build/wcd/7_change.def"
 gds = "build/wcd/7_change.gds"
 
-# A metal-only change on the layout of release 1.7
+# A metal-only change on the layout of release 1.9
 [frozen]
 start = "build/wcd/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of release 1.7"
+reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of release 1.9"
 
 [[goal]]
 figure = "cells_added"
