@@ -64,6 +64,67 @@ if {[dict size $groups] > 0} {
     puts "picture: [dict size $groups] spare groups marked in $spares_png"
 }
 
+# Clock distribution
+# Each run from a repeater to the repeaters and taps that it drives is drawn
+# as a straight line over the cells, with the wires hidden: the trunk and
+# runs in orange, repeaters as orange squares, taps green, and the SRAM
+# clock pins' taps cyan.
+set block [ord::get_db_block]
+proc to_pixel {x y} {
+    set die [[ord::get_db_block] getDieArea]
+    return [list [expr {[microns [expr {$x - [$die xMin]}]] / $::resolution}] \
+        [expr {[microns [expr {[$die yMax] - $y}]] / $::resolution}]]
+}
+set lines {}
+set marks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clk(dist|tap)_} [$inst getName] -> kind]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [to_pixel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    set driver_net [[$inst findITerm A] getNet]
+    foreach iterm [$driver_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^clkdist_} [[$iterm getInst] getName]]} {
+            set from [[$iterm getInst] getBBox]
+            lassign [to_pixel [expr {([$from xMin] + [$from xMax]) / 2}] [expr {([$from yMin] + [$from yMax]) / 2}]] x0 y0
+            lappend lines -stroke orange -strokewidth 3 -draw [format "line %.0f,%.0f %.0f,%.0f" $x0 $y0 $x $y]
+        }
+    }
+    if {$kind eq "dist"} {
+        lappend marks -stroke orange -fill orange -draw [format "rectangle %.0f,%.0f %.0f,%.0f" \
+            [expr {$x - 5}] [expr {$y - 5}] [expr {$x + 5}] [expr {$y + 5}]]
+    } else {
+        set macro 0
+        set nets [list [[$inst findITerm [expr {[regexp clkinv [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} {
+                    set macro 1
+                } elseif {[$iterm isInputSignal] && [string match clkpad_* [$load getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                }
+            }
+        }
+        lappend marks -stroke [expr {$macro ? "cyan" : "green"}] -fill [expr {$macro ? "cyan" : "green"}] \
+            -draw [format "circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + 7}] $y]
+    }
+}
+if {[llength $marks] > 0} {
+    set clock_png $picture_dir/${stage}_clock.png
+    save_image -area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] \
+        -resolution $resolution \
+        -display_option [list "Nets/Power" false] \
+        -display_option [list "Nets/Ground" false] \
+        -display_option [list "Nets/Signal" false] \
+        -display_option [list "Nets/Clock" false] \
+        $clock_png
+    exec convert $clock_png -fill none {*}$lines {*}$marks $clock_png
+    puts "picture: clock distribution drawn in $clock_png"
+}
+
 # Placement density
 # Heat maps fill only on request without a window, hence the rebuilds.
 gui::set_heatmap Placement GridX 20
