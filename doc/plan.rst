@@ -362,7 +362,9 @@ the south edge, at the foot of the channel between RGN2 and RGN3, and
 Taps
   The registers of one clock in one channel are cut in halves or more
   along the longer side until each part holds at most 400 registers within
-  250 um. The clock gates are first moved to the centre of their
+  250 um. A part of 50 registers or fewer is kept whole whatever its span,
+  or a few stragglers at a channel's end would each get a tap, so a few
+  taps reach further (up to 763 um on this floorplan). The clock gates are first moved to the centre of their
   registers, since synthesis leaves them up to 400 um away, and are
   grouped in the same way, at most 24 to a group. Each SRAM clock pin has
   a tap of its own, so that the macros are balanced against the registers.
@@ -388,7 +390,10 @@ Tree
   is 190 um, a tap's 50 um). The longest branch at a branch point carries
   the run on, and every other branch longer than 150 um starts with a
   repeater there. A run gets a new repeater where its driver would carry
-  more than 600 um.
+  more than 600 um. The trunk from the port counts its wire alone, and a
+  branch point has no limit on the repeaters that it feeds, so some
+  drivers carry more: the trunk's about 160 fF, and the busiest branch
+  point four repeaters and a tap, 190 fF and 0.21 ns of slew at ss.
 
 Leaves
   The tree builder builds below each tap and each clock gate, with
@@ -412,7 +417,9 @@ Balance
 
 ``pclk`` gets the same treatment at its own size: its root lies on the
 south edge near its registers, and its taps on the south and west edges
-and in channel 1.
+and in channel 1. Each clock is balanced to its own latest point, so
+``pclk`` arrives about 1.3 ns before ``clk`` at ss. The shift mode times
+the two together, and the paths between them take delay cells there.
 
 Every clock net routes on the default rules. We built and measured a rule
 of twice the usual spacing on the trunks of the tree builder's trees and
@@ -463,8 +470,9 @@ Skew
 Slew
   The leaves aim at 0.16 ns at ss, which keeps the clock pins under the
   150 ps that sign-off allows at the typical corner with about 35 ps for
-  routing. The distribution's drivers carry at most 120 fF beside the
-  next input, 0.15 ns at ss.
+  routing. A plain run's driver carries 120 fF beside the next input,
+  0.15 ns at ss, and the trunk and the busiest branch points up to
+  0.21 ns.
 
 .. list-table:: Clock bounds
    :header-rows: 1

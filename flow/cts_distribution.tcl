@@ -85,9 +85,9 @@ close $dump
 
 # Plan
 # Repeaters are clkinv_16, whose delay at the slow corner grows with its
-# load at about 1.9 ns/pF, so a run gets a repeater when its driver carries
-# the capacitance of 600 um of clock wire (120 fF), inputs included. A
-# clkinv_16 input counts as 190 um and a tap's as 50 um.
+# load at about 0.8 ns/pF, so a run gets a repeater when its driver carries
+# the capacitance of 600 um of clock wire, inputs included (plan, Clock
+# tree). A clkinv_16 input counts as 190 um and a tap's as 50 um.
 set cell_prefix [regsub {clkbuf_\d+$} $kit_cts_root {}]
 set plan_command [list [env_or PYTHON python3] [file join [file dirname [info script]] cts_plan.py] \
     $plan_dir/floorplan.txt $plan_dir/plan.txt \
