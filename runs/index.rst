@@ -504,6 +504,44 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 806,536
+   * - designed clock distribution, taps balanced on the estimate and the
+       trial route (release 1.7's placement)
+     - 2,432 x 1,520
+     - ECO stage, sign-off slack and clocks (distribution nets unannotated)
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.086
+     - 0 places
+     - not read
+     - not read
+   * - designed distribution, taps balanced again on the extracted wires
+     - 2,432 x 1,520
+     - ECO stage, sign-off slack and clocks (distribution nets unannotated)
+     - +0.343 (sign-off)
+     - 0.000
+     - +0.026
+     - 0 places
+     - not read
+     - not read
+   * - designed distribution, every clock gate balanced alone (42b9adc)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS); delay correlation missed at
+       1 of 500 paths
+     - +0.454 (sign-off)
+     - 0.000
+     - +0.052 (fast corner)
+     - 0 places
+     - 0
+     - 815,344
+   * - HEADER_LOST on the designed-tree layout (42b9adc)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +0.454 (sign-off)
+     - 0.000
+     - +0.049 (fast corner)
+     - 0 places
+     - 0
+     - 815,344
 
 Releases
 --------
@@ -643,6 +681,13 @@ change stage's slew share taken from sign-off's readings of release 1.6.
 Release 1.7 has less slack than release 1.5 (+0.377 against +0.442 ns of
 setup), so release 1.5 stays the base with the most slack.
 
+The designed clock distribution (run record Clock distribution from the
+floorplan) was signed off on release 1.7's placement at 42b9adc, with the
+HEADER_LOST change on it: SIGNOFF PASS for both, every bound of the plan
+met, ``clk`` at 3.63 ns of mean latency against 5.83 ns and setup
++0.454 ns. It loses the delay correlation that release 1.7 holds, at one
+path of 500 (+6.40%), so it is not named a release, and release 1.7 stays.
+
 Records
 -------
 
@@ -683,9 +728,12 @@ their flops, and the sign-off of 1b1773e and 0ca9750), Correlation delay
 misses traced to their nets (the four paths over the delay limit on those
 two layouts, segment by segment), HEADER_LOST as a metal-only change
 (the patch, the spare cells and nets, the timing before and after, and the
-slew that the spares cannot hold), and Spare cells by reach (why the change
+slew that the spares cannot hold), Spare cells by reach (why the change
 stage read the slew low, the repeaters' reach, the siting of the groups,
 and the sign-off of releases 1.5 and 1.6), and Clock trunks and spare taps
 (the trunk rule measured on two placements and not kept, the tap groups
 and the floorplan check's spare items, and the sign-off of releases 1.7
-and 1.8).
+and 1.8), and Clock distribution from the floorplan (why release 1.7's
+tree came late, the designed distribution and the three designs tried,
+the clock bounds, clock power and the seventh slack prediction attempt,
+and the sign-off of the designed-tree layout and its change).
