@@ -600,3 +600,159 @@ close. Its findings:
 
 The findings are followed up in the plan (Spare cells) and in the run
 record of release 1.7, Clock trunks and spare taps.
+
+Clock distribution from the floorplan
+-------------------------------------
+
+The designed distribution (plan, Clock tree) was reviewed with the
+requirements, the architecture, the plan, its stage scripts and the
+layout that an earlier form of them built (taps balanced on their latest
+register only, the first draft of the bounds). That layout was timed in
+every mode at ss, tt and ff on its own extraction, the clock report and
+the bounds check were run on it, the sizes were recomputed from the
+Liberty tables, and the planner was run on a changed floorplan. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The layout missed the draft's skew bounds: ``clk`` 0.474 ns at ss
+       and 0.236 ns at ff. The pads balanced each tap on its latest
+       register, and below a tap of clock gates each gate's tree is built
+       on its own, so the 15 gates below one tap came out between 3.199
+       and 3.479 ns. At ff a scan hop from
+       ``u_run_queue.g_entry[52].entry_data[10]`` to
+       ``u_labeler.alias_root[632]/SCD`` held by +0.058 ns with no delay
+       cell.
+     - Fixed on the designed-tree layout (42b9adc). Every clock gate is
+       balanced on its own and the spare flops are left out of the
+       latency. The skew bounds were derived again with the hold
+       requirement from the tables (0.20 ns at ff). That layout reads
+       0.313 ns at ss and 0.175 ns at ff. The bounds are checked on the
+       routed layout only, and the tree stage does not check them.
+     - ``make clock-report`` (``skew_clk_slow_ns``, ``skew_clk_fast_ns``);
+       ``make ci-clock-bounds-bad``
+   * - D2
+     - serious
+     - The latency missed the draft's bounds (3.683 ns for ``clk`` at ss
+       against 3.3). The distribution's drivers carry more than the 120 fF
+       that the draft derived: 51 of 106 ``clkinv_16`` carry over 120 fF.
+       The trunk places a repeater every 600 um of wire and leaves out the
+       next repeater's 38 fF, and a branch point has no limit on its
+       branches (``clkdist_clk_6`` drives four ``clkinv_16`` and a tap,
+       190.5 fF, 0.206 ns of slew).
+     - The bound was derived again from the stage delay at the fitted
+       0.24 fF/um and the repeaters that the plan puts on the longest way
+       (3.8 ns at ss, 1.6 ns at ff), and that layout reads 3.693 ns at ss
+       and 1.447 ns at ff. The trunk's count and the branch points are not
+       changed, and the plan says so. Counting the trunk's input and
+       limiting a branch point's inputs is open.
+     - ``make clock-report`` (``latency_clk_slow_ns``)
+   * - D3
+     - serious
+     - A later block with a divided or selected clock would get no tree
+       below the divider or the mux. The stage takes clocks with a port
+       as their source, finds sinks on the port's net alone, and gives the
+       tree builder only the taps' and the gates' nets.
+     - Open. This block has no divided or selected clock. A block that
+       has one fails sign-off's ``clocks`` check, which wants a built tree
+       at every clock pin, so the miss cannot pass unseen; the stage itself
+       does not fail on it.
+     - sign-off ``clocks`` (``tree``)
+   * - D4
+     - minor
+     - The clock gates moved to the centre of their registers are still
+       far from them. Each run-queue entry's 42 registers span 433 um
+       (median) and up to 706 um, and the gates' trees reach 434 ps of
+       slew at a tree pin at ss (109 of 129 over 200 ps).
+     - Open. The registers' own slew is within the aim (sign-off's worst
+       clock pin 99 ps at tt). Splitting a gate by region is a change of
+       the netlist.
+     - clock report ``slew_max_tree_slow_ns``
+   * - D5
+     - minor
+     - The planner keeps a part of an eighth of the sink bound whole,
+       whatever its span, so 7 taps exceed 250 um (``clktap_clk_68``
+       gathers 46 registers over 763 um).
+     - The plan says so. Applying the span to small parts is open.
+     - the planner's list of taps in the stage log
+   * - D6
+     - minor
+     - On another outline a 14 um strip beside a macro can lose its only
+       column of the planner's 10 um grid, and the planner then sites its
+       taps at the strip's ends, up to 235 um from their registers,
+       without a warning.
+     - Open. Every channel of this floorplan is 35 um wide or more.
+     - none
+   * - D7
+     - minor
+     - Padding every point to the latest takes 553 ``clkbuf_2``, up to 12
+       in series (2.1 ns at ss behind one tap), and the 5% derate prices
+       such a chain at about 0.1 ns on each side of every path that
+       leaves it.
+     - Open. The layout has 971 pads. Sign-off's slack counts the
+       derate on them. Moving the balance up into the distribution is a
+       later design.
+     - sign-off ``slack``; ``make clock-power``
+   * - D8
+     - minor
+     - Each clock is balanced to its own latest point, but shift times
+       ``clk`` and ``pclk`` together. ``pclk`` arrives 1.26 ns before
+       ``clk`` at ss, and one crossing's hold in shift at ff holds only by
+       a delay cell of 0.296 ns.
+     - Noted in the plan: the paths between the clocks take delay cells
+       in shift. Sign-off's hold in shift passes.
+     - sign-off ``slack`` (``hold/shift``)
+   * - D9
+     - minor
+     - Several derivations of the draft did not follow: 120 fF holds only
+       at 0.20 fF/um, the latency estimate was 0.66 ns low, the fast bound
+       assumed cells 2.2 times faster at ff, the skew bound at ff left out
+       the derate, and ``pclk``'s bounds were not derived.
+     - Fixed in the plan: the stage delay at the fitted 0.24 fF/um, the
+       latency from 12 stages and the leaves' cells, the ff ratio from the
+       tables at the slews there, the ff skew from the hold requirement,
+       and ``pclk``'s own way and bounds.
+     - plan, Clock tree, Sizes and bounds
+   * - D10
+     - note
+     - The repeater's table, the 410 um spacing (0.50 to 0.58 ns/mm) and
+       the leaves' slew aim follow. A comment of the stage script gave
+       1.9 ns/pF, and the draft put the pads ahead of the taps.
+     - Both texts corrected.
+     - none
+   * - D11
+     - note
+     - No failing case at the SRAM clock pins: they arrive inside the
+       registers' range at ss and ff, hold into a macro at ff is
+       +0.193 ns at worst and setup +0.574 ns.
+     - none
+     - sign-off ``slack`` (estimates, typical views only)
+   * - D12
+     - note
+     - No failing case at the clock gates or in capture. The gating checks
+       keep +3.868 ns of setup at ss and +0.854 ns of hold at ff, and the
+       paths between ``clk`` and ``pclk`` in capture +20.10 ns and
+       +25.25 ns. ``scan_en`` is constant by case analysis in every mode,
+       so its settling before the first shift or capture pulse is timed
+       nowhere.
+     - Open: the integration notes do not yet give ``scan_en``'s settling
+       time.
+     - none
+   * - D13
+     - note
+     - The spare flops keep within their hang bound (56.8 um of 100), and
+       no spare is later than the registers of its tap.
+     - none
+     - floorplan check ``spare clock hang``
+
+The findings are followed up in the plan (Clock tree) and in the run
+record Clock distribution from the floorplan.
