@@ -514,44 +514,35 @@ so it includes the clock pins' capacitance. The internal power of the
 registers' and SRAMs' clock pins stays in their own rows of the table and is
 not separated.
 
-.. list-table:: Clock power of release 1.7
+.. list-table:: Clock power
    :header-rows: 1
 
    * - Part
-     - Cells
-     - Area (um2)
-     - Power (mW)
-     - Share of the block
+     - Release 1.7: cells, area (um2), power (mW)
+     - Designed-tree layout (42b9adc)
    * - tree buffers and inverters
-     - 2,122
-     - 33,671
-     - 21.14 (8.51 internal, 12.64 switching)
-     - 14.8%
+     - 2,122, 33,671, 21.14
+     - 2,914, 51,834, 26.44
    * - clock gates
-     - 129
-     - 2,441
-     - 0.27
-     - 0.2%
-   * - clock network
-     - 2,251
-     - 36,112
-     - 21.41
-     - 14.9%
+     - 129, 2,441, 0.27
+     - 129, 2,905, 0.27
+   * - clock network, share of the block
+     - 2,251, 36,112, 21.41 (14.9%)
+     - 3,043, 54,739, 26.71 (18.0%)
    * - registers, whole
-     - 15,021
-     - 404,046
-     - 30.69
-     - 21.4%
+     - 15,021, 404,046, 30.69
+     - 15,021, 404,043, 30.71
    * - SRAMs, whole, with 54 mW assumed
-     - 9
-     -
-     - 88.98
-     - 62.1%
+     - 9, 88.98
+     - 9, 88.98
    * - block
-     -
-     -
      - 143.33
-     - 100%
+     - 148.61
+
+The designed distribution takes a quarter more clock power than the tree
+builder's own tree: its 971 pads, and the leaves below 114 taps and 129
+gates, which the builder fills with ``clkbuf_16`` (run record Clock
+distribution from the floorplan).
 
 Size and floorplan
 ------------------
