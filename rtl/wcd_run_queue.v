@@ -1,10 +1,11 @@
 // Run queue between the run builder and the labeler. Entries live in a ring
-// of 128 flip-flop entries in four banks of 32, so the up to four entries of
+// of 144 flip-flop entries in four banks of 36, so the up to four entries of
 // a cycle land in four different banks. The two oldest entries are kept in
 // output registers (head and next), and the ring refills them one entry a
-// cycle. Runs are dropped once the queue holds 124 entries, which keeps room
+// cycle. Runs are dropped once the queue holds 140 entries, which keeps room
 // for header tokens; each token carries the number of runs dropped since the
-// token before it.
+// token before it. The queue holds a whole line of runs, and a header token,
+// while the labeler still walks the line before (plan, Run queue).
 module wcd_run_queue (
   input  wire        clk,
   input  wire        rst_n,
@@ -23,7 +24,12 @@ module wcd_run_queue (
   output reg  [2:0]  err_run_drop_count
 );
 
-  localparam RUN_LIMIT = 124;
+  // Four banks of 36 rows. A ring position is a row and a bank, and the
+  // row wraps from 35 to 0.
+  localparam ROWS      = 36;
+  localparam ENTRIES   = 4 * ROWS;
+  localparam RUN_LIMIT = ENTRIES - 4;
+  localparam [5:0] LAST_ROW = ROWS - 1;
 
   // Output registers
   reg        head_valid;
@@ -32,8 +38,10 @@ module wcd_run_queue (
   reg [41:0] next_entry;
 
   // Ring pointers and fill
-  reg [6:0]  read_pointer;
-  reg [6:0]  write_pointer;
+  reg [1:0]  read_bank;
+  reg [5:0]  read_row;
+  reg [1:0]  write_bank;
+  reg [5:0]  write_row;
   reg [7:0]  ring_count;
   reg [7:0]  occupancy;
   reg [14:0] drops_since_token;
@@ -48,7 +56,7 @@ module wcd_run_queue (
   // before this cycle's pop, so that it rests on registers alone.
   wire is_token = run_valid[0] & run_entry0[41];
   wire [3:0] accept;
-  assign accept[0] = run_valid[0] & (is_token ? (occupancy < 8'd128) : (occupancy < RUN_LIMIT));
+  assign accept[0] = run_valid[0] & (is_token ? (occupancy < ENTRIES) : (occupancy < RUN_LIMIT));
   assign accept[1] = run_valid[1] & (occupancy < RUN_LIMIT - 1);
   assign accept[2] = run_valid[2] & (occupancy < RUN_LIMIT - 2);
   assign accept[3] = run_valid[3] & (occupancy < RUN_LIMIT - 3);
@@ -80,13 +88,13 @@ module wcd_run_queue (
   wire kept_next_valid = ~pop & next_valid;
   wire [41:0] kept_head_entry = pop ? next_entry : head_entry;
 
-  // Ring head, read through a 32-to-1 mux per bank and a 4-to-1 across banks
+  // Ring head, read through a 36-to-1 mux per bank and a 4-to-1 across banks
   reg [41:0] ring_head;
 
   // Refill
   // Every entry passes through the ring, and the output registers take one
   // entry a cycle from it. This keeps the pop, which arrives late, off the
-  // write path into the 128 entries.
+  // write path into the 144 entries.
   wire ring_read = ~ring_empty & ~kept_next_valid;
 
   wire        head_valid_next = kept_head_valid | ring_read;
@@ -98,9 +106,11 @@ module wcd_run_queue (
 
   // Bank writes
   // Bank b takes the write whose ring position is b modulo four, and its row
-  // follows from the write pointer alone.
+  // follows from the write position alone: the write row for the banks at
+  // or after the write bank, the row after it for the banks before.
+  wire [5:0]  write_row_more = (write_row == LAST_ROW) ? 6'd0 : write_row + 6'd1;
   reg [3:0]   bank_write;
-  reg [4:0]   bank_row [0:3];
+  reg [5:0]   bank_row [0:3];
   reg [41:0]  bank_data [0:3];
   reg [1:0]   bank_offset;
   reg [1:0]   bank_source;
@@ -108,9 +118,9 @@ module wcd_run_queue (
 
   always @* begin
     for (b = 0; b < 4; b = b + 1) begin
-      bank_offset   = b[1:0] - write_pointer[1:0];
+      bank_offset   = b[1:0] - write_bank;
       bank_source   = bank_offset;
-      bank_row[b]   = write_pointer[6:2] + {4'd0, (b[1:0] < write_pointer[1:0])};
+      bank_row[b]   = (b[1:0] < write_bank) ? write_row_more : write_row;
       bank_write[b] = accept[bank_offset];
       case (bank_source)
         2'd0:    bank_data[b] = write_entry0;
@@ -124,15 +134,17 @@ module wcd_run_queue (
   // Storage
   // Each entry is written rarely and held for long, so each has its own
   // clock gate instead of a load enable on 42 flops.
-  wire [41:0] storage [0:127];
+  // The read index is a 6-bit row and a 2-bit bank, so the array spans all
+  // 256 index values and the positions past the last row read as 0.
+  wire [41:0] storage [0:255];
 
   genvar entry;
   generate
-    for (entry = 0; entry < 128; entry = entry + 1) begin : g_entry
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
       wire       entry_clk;
       reg [41:0] entry_data;
       localparam integer ROW = entry / 4;
-      wire       entry_write = bank_write[entry % 4] & (bank_row[entry % 4] == ROW[4:0]);
+      wire       entry_write = bank_write[entry % 4] & (bank_row[entry % 4] == ROW[5:0]);
 
       wcd_clock_gate u_gate (
         .clk         (clk),
@@ -146,17 +158,21 @@ module wcd_run_queue (
 
       assign storage[entry] = entry_data;
     end
+    for (entry = ENTRIES; entry < 256; entry = entry + 1) begin : g_past
+      assign storage[entry] = 42'd0;
+    end
   endgenerate
 
+  // Entry 4 r + b holds row r of bank b.
   always @*
-    ring_head = storage[read_pointer];
+    ring_head = storage[{read_row, read_bank}];
 
   // Pointers and counts
   // Each count moves by at most four up and one down, so every outcome is
   // formed ahead from the register and the late terms only select one.
   reg [7:0] occupancy_next;
   reg [7:0] ring_count_next;
-  reg [6:0] write_pointer_next;
+  reg [2:0] write_bank_sum;
 
   always @* begin
     case ({accept_total, pop})
@@ -181,28 +197,29 @@ module wcd_run_queue (
       4'b100_0: ring_count_next = ring_count + 8'd4;
       default:  ring_count_next = ring_count;
     endcase
-    case (ring_writes)
-      3'd1:    write_pointer_next = write_pointer + 7'd1;
-      3'd2:    write_pointer_next = write_pointer + 7'd2;
-      3'd3:    write_pointer_next = write_pointer + 7'd3;
-      3'd4:    write_pointer_next = write_pointer + 7'd4;
-      default: write_pointer_next = write_pointer;
-    endcase
+    // At most four writes a cycle, so the bank sum carries into the row
+    // at most once.
+    write_bank_sum = {1'b0, write_bank} + ring_writes;
   end
 
-  wire [6:0] read_pointer_more = read_pointer + 7'd1;
+  wire [1:0] read_bank_more = read_bank + 2'd1;
+  wire [5:0] read_row_more  = (read_bank != 2'd3) ? read_row : (read_row == LAST_ROW) ? 6'd0 : read_row + 6'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= 7'd0;
-      write_pointer <= 7'd0;
-      ring_count    <= 8'd0;
-      occupancy     <= 8'd0;
+      read_bank  <= 2'd0;
+      read_row   <= 6'd0;
+      write_bank <= 2'd0;
+      write_row  <= 6'd0;
+      ring_count <= 8'd0;
+      occupancy  <= 8'd0;
     end else begin
-      read_pointer  <= ring_read ? read_pointer_more : read_pointer;
-      write_pointer <= write_pointer_next;
-      ring_count    <= ring_count_next;
-      occupancy     <= occupancy_next;
+      read_bank  <= ring_read ? read_bank_more : read_bank;
+      read_row   <= ring_read ? read_row_more : read_row;
+      write_bank <= write_bank_sum[1:0];
+      write_row  <= write_bank_sum[2] ? write_row_more : write_row;
+      ring_count <= ring_count_next;
+      occupancy  <= occupancy_next;
     end
   end
 
