@@ -296,11 +296,11 @@ detected, so runs of the next line cannot join a region through it. The
 label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
-Runs are queued between the CFAR and the labeler. The queue holds 128
-entries and takes a run only while it holds fewer than 124, so that a header
-token always finds room. A run that finds the queue full is dropped in the
-same way and counts in ``RUN_DROP`` and in the ping's dropped runs. Lines at
-the legal rate with the line patterns of Rates never fill the queue.
+Runs are queued between the CFAR and the labeler. The queue holds 144
+entries and takes a run only while it holds fewer than 140, so that a header
+token finds room at legal input. A run that finds the queue full is dropped
+in the same way and counts in ``RUN_DROP`` and in the ping's dropped runs.
+Lines at the legal rate never fill the queue (see Rates).
 
 Records
 ~~~~~~~
@@ -661,7 +661,7 @@ Sticky error bits and their counters:
 read-only register. Such a write changes nothing, and such a read returns 0.
 
 ``HEADER_LOST`` (``STATUS`` bit 11) is a sticky error bit without a counter.
-It is set when a header token finds all 128 run-queue entries in use (see
+It is set when a header token finds all 144 run-queue entries in use (see
 Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the other
 sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
 belongs to it, and address 0x040 stays outside the map. Release 1.5 and
@@ -745,19 +745,19 @@ each request acts as if it were alone.
      - The live ping always wins. The close waits one cycle for each cycle it
        loses, and the live ping never waits, drops a run or shifts the mask
        stream because of the close.
-   * - Run arriving while the run queue holds 124 entries, in a cycle in which
+   * - Run arriving while the run queue holds 140 entries, in a cycle in which
        the labeler takes an entry
      - The run is dropped. The limit is checked against the fill at the start
        of the cycle, before that cycle's pop.
    * - Several runs ending in one beat near the limit
-     - Runs are admitted in beam order while the fill stays below 124, and
+     - Runs are admitted in beam order while the fill stays below 140, and
        the rest of the beat's runs are dropped and counted.
    * - Header token arriving while the run queue is full
      - The queue keeps four entries above the run limit for tokens. A token
-       that finds all 128 entries in use is lost, and its ping merges with
-       the one before. This needs five headers while the queue holds 124
+       that finds all 144 entries in use is lost, and its ping merges with
+       the one before. This needs five headers while the queue holds 140
        entries or more and the labeler takes none of them. The fill is
-       checked at the start of the cycle, so a token arriving at 128
+       checked at the start of the cycle, so a token arriving at 144
        entries is lost even in a cycle in which the labeler takes an entry.
        The loss sets ``HEADER_LOST`` in ``STATUS`` and sets bit 27 in the
        summary beat of the ping that holds the lost ping's lines, which is

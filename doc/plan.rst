@@ -37,7 +37,7 @@ Data flow
      -
    * - run queue
      - ``wcd_run_queue``
-     - 128 entries in four banks of 32, four writes and one read a cycle
+     - 144 entries in four banks of 36, four writes and one read a cycle
      - flip-flops
    * - labeler
      - ``wcd_labeler``
@@ -168,11 +168,47 @@ the placed block showed the run queue's wiring as the largest load on the
 congested channels, so its 15 bits were taken out of the 128 entries and
 the head and next registers.
 
-The queue drops a run when it holds 124 entries or more, so four entries
-stay free for tokens, which are never dropped. The labeler pops one entry a
-cycle from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may
-look at the entry behind the head (``queue_next_valid``,
-``queue_next_entry``).
+Run queue
+~~~~~~~~~
+
+The queue is a ring of 144 flip-flop entries in four banks of 36 rows, so the
+up to four entries of a cycle always land in four different banks. The two
+oldest entries sit in output registers. The labeler pops one entry a cycle
+from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may look
+at the entry behind the head (``queue_next_valid``, ``queue_next_entry``). A
+run is admitted while the queue holds fewer than 140 entries, and a token
+while it holds fewer than 144, so the last four entries are kept for tokens.
+
+The size follows from when runs really arrive. A run enters the queue only
+once the beat with its last beam has been built, 41 cycles after that beat
+was taken, and it can be loaded two cycles later. The runs of a line whose
+first beat is taken in cycle ``t`` therefore enter from ``t + 41`` to
+``t + 72``, at most four in a cycle and at most 128 in the line.
+
+The walk of a line cannot end before its last run has been loaded and has
+read every run of the line before that lies within its reach. The worst case
+is a line whose last run spans all 256 beams over a comb of 128 one-beam
+runs. That run enters at ``t + 72`` and reads the comb one run a cycle, so
+the walk ends near ``t + 200``. At one line every 128 cycles the next line
+enters from ``t + 169`` to ``t + 200``, all of it while that walk is still
+reading. The queue must therefore hold a whole line, 128 runs, and the token
+of any header sent between the two lines, 129 entries for one header. How
+fast the queue drains after that depends on the lines that follow, which the
+rate search covers.
+
+The rate search (interface specification, Rates) repeats this with each run
+entering in its own cycle. Its largest fill is 128 runs, for the comb under
+a full row, over every cycle of two lines tiled with periods of 2 to 7 beams
+and of three lines with periods of 2 to 5 beams. Headers between two lines
+add one entry each, since a token waits at the head for four cycles and the
+first line of a ping reads nothing.
+
+The run limit of 140 holds a line of runs behind up to 12 headers sent
+between two lines, and the 144 entries let a 16th token in before a header
+is lost. Each of the 16 entries beyond the earlier 128 costs 42 flip-flops and a
+clock gate, about 1,500 cells and 25,000 um2 in all. Each ring position is
+held as a row and a bank, so the row wraps from 35 to 0 without a divide.
+The read index spans 256 values, and those past the last row read 0.
 
 Labeler
 ~~~~~~~
