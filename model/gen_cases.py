@@ -395,6 +395,26 @@ def triples():
     return case
 
 
+def fill_image(rng, full_lines):
+    """Full rows at the lines in `full_lines`, combs of even beams elsewhere."""
+    def image(line):
+        if line in full_lines:
+            return [rng.randint(1, 255) for _ in range(256)]
+        return [rng.randint(1, 255) if beam % 2 == 0 else 0 for beam in range(256)]
+    return image
+
+
+def fill():
+    # A full row reads the 128 runs of the comb before it only after its own
+    # last beat, so the next comb's 128 runs all wait in the queue meanwhile.
+    case = Case("fill", 1010, level=255, alpha=0)
+    rng = case.random
+    cycle = case.ping(320, 0x0F00, 511, fill_image(rng, {1}), 3)
+    cycle = case.ping(cycle + 256, 0x0F01, 511, fill_image(rng, set(range(0, 24, 2))), 24)
+    case.header(cycle + 6000, 0x0F02, 511)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "framing": framing,
@@ -405,6 +425,7 @@ BUILDERS = {
     "header": header,
     "queue": queue,
     "triples": triples,
+    "fill": fill,
 }
 
 
