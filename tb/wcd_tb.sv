@@ -463,6 +463,11 @@ module wcd_tb;
   logic [8:0]  seen_line_last;
   int          region_idle = 0;
 
+  // Summaries and region areas as they leave, each area with its ping
+  logic [63:0] summaries_seen[$];
+  int          area_pings[$];
+  int          areas_seen[$];
+
   function automatic void parse_region_beat(logic last, logic [63:0] data);
     int regions;
     int kind;
@@ -471,6 +476,7 @@ module wcd_tb;
       ping_beats = 1 + 3 * regions;
       ping_seen_number = data[15:0];
       pings_sent_seen++;
+      summaries_seen.push_back(data);
       check_run_total(data);
       if (regions > 256 || data[27] !== 1'b0)
         fail($sformatf("region beat %0d: bad summary %h", region_index, data));
@@ -484,6 +490,8 @@ module wcd_tb;
       end else if (kind == 1) begin
         seen_line_last = data[25:17];
         seen_beam_min = data[63:56];
+        area_pings.push_back(pings_sent_seen - 1);
+        areas_seen.push_back(data[16:0]);
         if (data[31:26] != 6'd0 || data[16:0] == 17'd0)
           fail($sformatf("region beat %0d: bad W0 %h", region_index, data[31:0]));
       end else begin
@@ -1342,7 +1350,43 @@ module wcd_tb;
         $display("FIGURE line_cycles %0d", line_cycles_max);
         $display("FIGURE mask_latency_cycles %0d", latency_max);
       end
+      if (name == "fill")
+        check_fill(counts[4]);
     endtask
+
+    // Figures of the fill case, from the specification alone. Its lines come
+    // at the legal rate, so no run may be dropped: the first ping is one
+    // region of 2 x 128 + 256 cells from 257 runs, and the second carries
+    // 12 full rows and 12 combs.
+    static function void check_fill_summary(int place, int runs, int regions);
+      logic [63:0] summary;
+      if (summaries_seen.size() <= place) begin
+        fail($sformatf("fill: summary %0d never came", place));
+        return;
+      end
+      summary = summaries_seen[place];
+      $display("fill: ping %h has %0d regions, %0d labeled and %0d dropped runs, drop flags %b%b",
+               summary[15:0], summary[24:16], summary[47:32], summary[63:48], summary[26], summary[25]);
+      if (summary[47:32] != 16'(runs) || summary[63:48] != 16'd0 || summary[26:25] != 2'b00)
+        fail($sformatf("fill: ping %h has %0d labeled and %0d dropped runs with drop flags %b%b, expected %0d and 0 with none",
+                       summary[15:0], summary[47:32], summary[63:48], summary[26], summary[25], runs));
+      if (regions != 0 && summary[24:16] != 9'(regions))
+        fail($sformatf("fill: ping %h has %0d regions, expected %0d", summary[15:0], summary[24:16], regions));
+    endfunction
+
+    static function void check_fill(int run_drops);
+      int areas[$];
+      check_fill_summary(0, 257, 1);
+      check_fill_summary(1, 1548, 0);
+      foreach (area_pings[i])
+        if (area_pings[i] == 0)
+          areas.push_back(areas_seen[i]);
+      if (areas.size() != 1 || areas[0] != 512)
+        fail($sformatf("fill: the first ping sent %0d region records, the first of area %0d, expected one of area 512",
+                       areas.size(), (areas.size() != 0) ? areas[0] : 0));
+      if (run_drops != 0)
+        fail($sformatf("fill: RUN_DROP is %0d, expected 0", run_drops));
+    endfunction
 
     // Replays a case up to its second header, which closes the first ping.
     // The outcome is exact only on a core fresh from rst_n.
@@ -2102,7 +2146,7 @@ module wcd_tb;
       test_name = "workload";
     steps::initial_reset();
     case (test_name)
-      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue", "triples":
+      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue", "triples", "fill":
         steps::run_case(test_name);
       "apb":          steps::run_apb();
       "resets":       steps::run_resets();
