@@ -1,6 +1,9 @@
 // Unit testbench of the run queue against a reference queue
 module wcd_run_queue_tb;
 
+  localparam int ENTRIES   = 144;
+  localparam int RUN_LIMIT = 140;
+
   reg clk = 1'b0;
   reg rst_n = 1'b0;
   always #5 clk = ~clk;
@@ -121,7 +124,7 @@ module wcd_run_queue_tb;
           run_entry[0] = {1'b1, 10'd0, 15'(random_below(32768)), 16'(random_below(65536))};
           // A token finds room unless more than four of them arrive while
           // the runs hold the queue at its limit, which legal input never does
-          if (occupancy < 128) begin
+          if (occupancy < ENTRIES) begin
             model.push_back({run_entry[0][41:31], 15'(model_drops), run_entry[0][15:0]});
             model_drops = 0;
             total_tokens++;
@@ -134,7 +137,7 @@ module wcd_run_queue_tb;
           for (int k = 0; k < count; k++) begin
             run_valid[k] = 1'b1;
             run_entry[k] = random_run();
-            if (occupancy + k < 124)
+            if (occupancy + k < RUN_LIMIT)
               model.push_back(run_entry[k]);
             else
               drops++;
@@ -173,8 +176,9 @@ module wcd_run_queue_tb;
     rst_n = 1'b1;
     repeat (20000) @(posedge clk);
 
-    $display("%0d cycles, %0d tokens, %0d tokens refused at 128 entries, %0d runs dropped, peak %0d entries", cycle, total_tokens, refused_tokens, total_drops, peak);
-    if (total_drops == 0 || peak < 124) begin
+    $display("%0d cycles, %0d tokens, %0d tokens refused at %0d entries, %0d runs dropped, peak %0d entries",
+             cycle, total_tokens, refused_tokens, ENTRIES, total_drops, peak);
+    if (total_drops == 0 || peak < RUN_LIMIT) begin
       $display("FAIL: the queue never reached its limit");
       failures++;
     end
