@@ -1,18 +1,16 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -51,9 +51,12 @@
- the next line's first run is loaded, leaving any further previous runs
- unread. ``wcd_model.py`` adds the queue: a run is admitted two cycles before
- it can be loaded, against the occupancy at the start of the cycle, and a
--token is taken after three cycles at the head with no current run. The walk,
--the queue drops and the token timing match the RTL cycle for cycle on the
--streams of ``walk_match.py``.
-+token is taken after three cycles at the head with no current run. A token
-+that arrives while all 128 entries are in use is lost. Its ping's runs then
-+belong to the ping of the last token taken, which sets bit 27 of that ping's
-+summary, and the loss sets ``STATUS`` bit 11. The walk, the queue drops and
-+the token timing match the RTL cycle for cycle on the streams of
-+``walk_match.py``.
+@@ -52,8 +52,11 @@
+ unread. ``wcd_model.py`` adds the queue of 144 entries: a run is admitted
+ two cycles before it can be loaded while fewer than 140 entries are in use,
+ counted at the start of the cycle, and a token is taken after three cycles at
+-the head with no current run. The walk, the queue drops and the token timing
+-match the RTL cycle for cycle on the streams of ``walk_match.py``.
++the head with no current run. A token that arrives while all 144 entries are
++in use is lost. Its ping's runs then belong to the ping of the last token
++taken, which sets bit 27 of that ping's summary, and the loss sets ``STATUS``
++bit 11. The walk, the queue drops and the token timing match the RTL cycle for
++cycle on the streams of ``walk_match.py``.
  
  The close flattens the equivalence table in ascending order and merges
  records into their roots with the range moment re-based. The reference is a plain
@@ -25,7 +23,7 @@
     * - 2 to 9
       - ``COUNT[0]`` to ``COUNT[7]``
     * - 10
-@@ -224,6 +227,11 @@
+@@ -229,6 +232,11 @@
  * The lost-ping field of a summary counts the lost pings that come right
    before that ping in ping order, so it does not depend on close timing.
  * ``PING[31:16]`` counts the pings whose summary has been sent.
@@ -42,8 +40,8 @@
 @@ -29,6 +29,7 @@
  LINE_RATE_CYCLES = 35
  MAX_LINE = 511
- QUEUE_RUN_LIMIT = 124
-+QUEUE_ENTRIES = 128
+ QUEUE_RUN_LIMIT = 140
++QUEUE_ENTRIES = 144
  QUEUE_CYCLES = 2
  TOKEN_WAIT = 3
  STALL_CYCLES = 1024

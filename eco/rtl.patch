@@ -274,17 +274,20 @@
                                buffer_first[135:128]};
 --- a/rtl/wcd_run_queue.v
 +++ b/rtl/wcd_run_queue.v
-@@ -4,7 +4,8 @@
+@@ -4,8 +4,10 @@
  // output registers (head and next), and the ring refills them one entry a
- // cycle. Runs are dropped once the queue holds 124 entries, which keeps room
+ // cycle. Runs are dropped once the queue holds 140 entries, which keeps room
  // for header tokens; each token carries the number of runs dropped since the
--// token before it.
-+// token before it. A token that finds all 128 entries in use is lost, and the
-+// next token taken carries that loss to the labeler in bit 40.
+-// token before it. The queue holds a whole line of runs, and a header token,
+-// while the labeler still walks the line before (plan, Run queue).
++// token before it. A token that finds all 144 entries in use is lost, and the
++// next token taken carries that loss to the labeler in bit 40. The queue holds
++// a whole line of runs, and a header token, while the labeler still walks the
++// line before (plan, Run queue).
  module wcd_run_queue (
    input  wire        clk,
    input  wire        rst_n,
-@@ -20,7 +21,8 @@
+@@ -21,7 +23,8 @@
    output wire [41:0] queue_next_entry,
    input  wire        queue_pop,
    output reg         err_run_drop,
@@ -293,8 +296,8 @@
 +  output wire        err_header_lost
  );
  
-   localparam RUN_LIMIT = 124;
-@@ -70,7 +72,21 @@
+   // Four banks of 36 rows. A ring position is a row and a bank, and the
+@@ -78,7 +81,21 @@
    wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
    wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
  
@@ -303,13 +306,13 @@
 +  // The flag holds a refused token's loss until the next token is taken, so
 +  // it must see every cycle. The token's bit 40 is 0 from the run builder.
 +  reg  header_lost;
-+  assign err_header_lost = is_token & (occupancy >= 8'd128);
++  assign err_header_lost = is_token & (occupancy >= ENTRIES);
 +
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      header_lost <= 1'b0;
 +    else if (is_token)
-+      header_lost <= (occupancy >= 8'd128);
++      header_lost <= (occupancy >= ENTRIES);
 +  end
 +
 +  wire [41:0] token_entry = {run_entry0[41], run_entry0[40] | header_lost, run_entry0[39:31],

@@ -36,7 +36,7 @@
 +
 +  // Filled by the probes that the change's bench run binds into this bench:
 +  // cycles in which a CLEAR acts in the core, and cycles in which a header
-+  // token finds all 128 run-queue entries in use
++  // token finds all 144 run-queue entries in use
 +  bit          probes_bound = 1'b0;
 +  int unsigned clear_cycles[$];
 +  int unsigned token_loss_cycles[$];
@@ -79,10 +79,10 @@
      run_open = 1'b0;
      summary_drops = 0;
    endfunction
-@@ -471,8 +502,9 @@
-       ping_beats = 1 + 3 * regions;
+@@ -477,8 +508,9 @@
        ping_seen_number = data[15:0];
        pings_sent_seen++;
+       summaries_seen.push_back(data);
 +      ping_summaries[int'(data[15:0])] = data;
        check_run_total(data);
 -      if (regions > 256 || data[27] !== 1'b0)
@@ -90,7 +90,7 @@
          fail($sformatf("region beat %0d: bad summary %h", region_index, data));
      end else begin
        kind = (ping_beat - 1) % 3;
-@@ -733,10 +765,14 @@
+@@ -741,10 +773,14 @@
    int           model_lost = 0;
    int           model_lost_before = 0;
    int           model_count [0:7];
@@ -105,7 +105,7 @@
    bit           model_detected [0:PING_LINES-1][0:255];
    byte unsigned model_masked [0:PING_LINES-1][0:255];
    int           model_label [0:PING_LINES-1][0:255];
-@@ -892,6 +928,7 @@
+@@ -900,6 +936,7 @@
        model_lost_before = 0;
        model_last_header = 16'd0;
        model_core_setting = CONFIG_DEFAULT;
@@ -113,7 +113,7 @@
        for (int k = 0; k < 8; k++)
          model_count[k] = 0;
        strays_driven = 0;
-@@ -909,6 +946,7 @@
+@@ -917,6 +954,7 @@
        int          lines;
        int          regions;
        int          runs;
@@ -121,7 +121,7 @@
        int          spot;
        int          l;
        int          b;
-@@ -932,11 +970,18 @@
+@@ -940,11 +978,18 @@
          return;
        end
  
@@ -140,7 +140,7 @@
          for (b = 0; b < 256; b++) begin
            model_detected[l][b] = line_flags[b];
            model_masked[l][b] = line_masked[b];
-@@ -989,8 +1034,11 @@
+@@ -997,8 +1042,11 @@
          summary = 64'd0;
          summary[15:0] = model_ping_number;
          summary[24:16] = 9'(regions);
@@ -152,7 +152,7 @@
          beat.zero = 3'd0;
          beat.last = (regions == 0);
          beat.data = summary;
-@@ -1063,9 +1111,30 @@
+@@ -1071,9 +1119,30 @@
        model_last_header = number;
        model_range = range;
        model_ping_setting = model_core_setting;
@@ -183,7 +183,7 @@
      // The line in line_samples at the cursor, which then moves on by one line period
      static function void model_line(int beats, bit exact);
        int line_number;
-@@ -1080,6 +1149,7 @@
+@@ -1088,6 +1157,7 @@
          for (int b = 0; b < 256; b++)
            model_samples[model_lines][b] = line_samples[b];
          model_beats[model_lines] = beats;
@@ -191,7 +191,7 @@
        end
        if (exact) begin
          mask_and_detect(beats, line_number, model_range, model_ping_setting, !model_in_ping);
-@@ -1162,8 +1232,9 @@
+@@ -1170,8 +1240,9 @@
          expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
        end
        apb_read(ADDR_STATUS, data, err);
@@ -203,7 +203,7 @@
        if (check_ping)
          expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
      endtask
-@@ -1190,8 +1261,10 @@
+@@ -1198,8 +1269,10 @@
                 test_name, mask_index, region_index, apb_completed);
        if (fails == 0)
          $display("BENCH PASS");
@@ -215,7 +215,7 @@
        $finish;
      endfunction
  
-@@ -2093,6 +2166,235 @@
+@@ -2137,6 +2210,238 @@
        check_status("after random ready", 1'b1);
      endtask
  
@@ -229,17 +229,18 @@
 +
 +    // An empty ping Y is followed by ping Z, whose last line is a full-width
 +    // run that reads the 128 runs of the comb above it, one a cycle. Meanwhile
-+    // the header of ping Q0 and a comb of 128 runs fill the run queue to its
-+    // run limit, and headers follow in consecutive cycles. The first four
-+    // (Q1 to Q4) take the entries kept for tokens and the rest are lost.
++    // the header of ping Q0 and two combs of 128 runs fill the run queue to its
++    // run limit of 140 entries and drop 117 runs, and headers follow in
++    // consecutive cycles. The first four (Q1 to Q4) take the four entries up
++    // to 144 that are kept for tokens, and the rest are lost.
 +    //
 +    // Tokens that wait in the queue together reach the labeler four cycles
 +    // apart, so every other ping of them would meet a close in its half, and
 +    // Q4 with it. We hold Y's summary on region_ready instead. Q0 and Q2 then
 +    // find Y's half busy, Q1 and Q3 find Z closing behind Y, and Y's summary
 +    // moves between the tokens of Q2 and Q4, so Q4 finds the half free. On
-+    // the RTL the four tokens are taken 799, 803, 807 and 811 cycles after
-+    // Y's header, and any release from 803 to 810 gives the same outcome.
++    // the RTL the four tokens are taken 815, 819, 823 and 827 cycles after
++    // Y's header, and any release from 819 to 826 gives the same outcome.
 +    static task crowd_queue(logic [15:0] number, int lost);
 +      int unsigned start;
 +      int unsigned lines_start;
@@ -248,7 +249,7 @@
 +      crowd_starts.push_back(start);
 +      model_header(number, 511);
 +      stim_insert(start + 150, KIND_READY, 64'd0);
-+      stim_insert(start + 807, KIND_READY, 64'd1);
++      stim_insert(start + 823, KIND_READY, 64'd1);
 +
 +      cursor = start + 200;
 +      model_header(number + 16'd1, 511);
@@ -267,9 +268,11 @@
 +      cursor = lines_start + 300;
 +      flat_line(1'b1);
 +      model_line(32, 1'b1);
-+      model_count[4] += 5;
-+
 +      cursor = lines_start + 332;
++      model_line(32, 1'b1);
++      model_count[4] += 117;
++
++      cursor = lines_start + 364;
 +      for (int k = 3; k < 6; k++) begin
 +        model_lose_next = 1'b1;
 +        model_header(number + 16'(k), 511);
@@ -419,7 +422,7 @@
 +      crowd_queue(16'h0640, 1);
 +      stim_insert(clear_post, KIND_CLEAR, 64'd0);
 +
-+      // The comb's five drops reach the queue before the lost token, so the
++      // The combs' 117 drops reach the queue before the lost token, so the
 +      // CLEAR takes them too. Only the overruns after it count.
 +      model_count[4] = 0;
 +      model_header_lost = 1'b0;
@@ -451,7 +454,7 @@
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2108,6 +2410,7 @@
+@@ -2152,6 +2457,7 @@
        "resets":       steps::run_resets();
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();
