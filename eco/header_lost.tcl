@@ -4,7 +4,8 @@
 # Each is found from a register that keeps its name, through the gates that
 # synthesis and repair built around it.
 set is_token [output_net [one [load_insts [find_net {u_run_builder.run_valid[0]}] and2* A] "the token decode"]]
-set occupancy_full [find_net {u_run_queue.occupancy[7]}]
+set occupancy_high [find_net {u_run_queue.occupancy[7]}]
+set occupancy_low [find_net {u_run_queue.occupancy[4]}]
 set entry_bit [find_net {u_run_builder.run_entry0[40]}]
 set head_bit [find_net {u_run_queue.head_entry[40]}]
 
@@ -53,6 +54,8 @@ set flag_mux [spare_cell "queue flag load" mux2_1 [list $flag]]
 set entry_gate [spare_cell "token bit 40" a21oi_1 [list $flag]]
 set entry_inverter [spare_cell "token bit 40 out" inv_2 [list $flag]]
 set refused [spare_cell "refusal" nand2_1 [list $flag]]
+set full_gate [spare_cell "queue full" nand2_1 [list $flag]]
+set full_inverter [spare_cell "queue full out" inv_2 [list $flag]]
 set token_mark [spare_cell "token mark" dfrtp_1 [list $token_register] -clock clk]
 set token_mux [spare_cell "token mark load" mux2_1 [list $token_mark]]
 set wait_mark [spare_cell "waiting ping mark" dfrtp_1 [list $wait_register] -clock clk]
@@ -84,10 +87,15 @@ connect $copy Q $copy_net
 set copy_far [repeated $copy_net $read_gate copy]
 
 # Run queue
+# The queue is full at 144 entries, the only fill with bits 7 and 4 set.
 # The flag holds a refused token until the next token is taken, and that
 # token's bit 40 carries it. Bit 40 of a run passes unchanged.
+connect $full_gate A [tap $occupancy_high $full_gate occupancy_high]
+connect $full_gate B [tap $occupancy_low $full_gate occupancy_low]
+connect $full_gate Y [set net [change_net u_run_queue.queue_full_n]]
+connect $full_inverter A $net
+connect $full_inverter Y [set full [change_net u_run_queue.queue_full]]
 set flag_net [change_net u_run_queue.header_lost]
-set full [tap $occupancy_full $flag_mux queue_full]
 set token_here [tap $is_token $flag_mux is_token]
 connect $flag_mux S $token_here
 connect $flag_mux A0 $flag_net

@@ -297,7 +297,7 @@
  );
  
    // Four banks of 36 rows. A ring position is a row and a bank, and the
-@@ -78,7 +81,21 @@
+@@ -78,7 +81,23 @@
    wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
    wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
  
@@ -305,14 +305,16 @@
 +  // Lost tokens
 +  // The flag holds a refused token's loss until the next token is taken, so
 +  // it must see every cycle. The token's bit 40 is 0 from the run builder.
++  // The fill never passes 144, the only fill with bits 7 and 4 both set.
++  wire queue_full = occupancy[7] & occupancy[4];
 +  reg  header_lost;
-+  assign err_header_lost = is_token & (occupancy >= ENTRIES);
++  assign err_header_lost = is_token & queue_full;
 +
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      header_lost <= 1'b0;
 +    else if (is_token)
-+      header_lost <= (occupancy >= ENTRIES);
++      header_lost <= queue_full;
 +  end
 +
 +  wire [41:0] token_entry = {run_entry0[41], run_entry0[40] | header_lost, run_entry0[39:31],
