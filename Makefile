@@ -358,18 +358,27 @@ walk-match-bad: $(WALK_DIR)/traces.done
 	awk '$$1 == "comb_128" && $$6 > 0 { found = 1 } END { exit !found }' $(WALK_DIR)/bad.txt \
 	    || { echo "the late first read was not seen on the comb"; exit 1; }
 
-# Unit bench of the run queue and the labeler
+# Unit benches of the run queue and the labeler
 UNIT_DIR := build/checks/unit
+UNIT_QUEUE_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/wcd_clock_gate.v rtl/wcd_run_queue.v \
+    tb/unit/wcd_run_queue_tb.sv
 unit-bench:
 	mkdir -p $(UNIT_DIR)
+	printf '%s\n' $(UNIT_QUEUE_FILES) > $(UNIT_DIR)/queue.f
+	$(call sim_run,$(UNIT_DIR)/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/queue.log 2>&1 || true
+	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^[0-9]+ cycles' | tail -12 || true
 	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
 	    print("\n".join(d["files"] + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
 	    > $(UNIT_DIR)/labeler.f
 	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
 	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH)|cycles per line' || true
+	grep -q '^BENCH PASS' $(UNIT_DIR)/queue.log && ! grep -q '^FAIL' $(UNIT_DIR)/queue.log
 	grep -q '^BENCH PASS' $(UNIT_DIR)/labeler.log && ! grep -q '^FAIL' $(UNIT_DIR)/labeler.log
-# The bad input is a labeler copy without the early read, which drops runs of
-# the three-line tiles at one line every 128 cycles.
+
+# The bad inputs are a labeler copy without the early read, which drops runs
+# of the three-line tiles at one line every 128 cycles, and a run queue copy
+# cut to 32 rows, which is the earlier ring of 128 entries that takes runs
+# below 124 and which the queue bench must fail.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
@@ -384,6 +393,13 @@ unit-bench-bad:
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/labeler.log
 	grep -q '^FAIL ping .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
 	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
+	sed 's/\(localparam ROWS *= *\)36;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
+	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
+	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }
+	printf '%s\n' $(subst rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/wcd_run_queue.v,$(UNIT_QUEUE_FILES)) > $(UNIT_DIR)/bad/queue.f
+	$(call sim_run,$(UNIT_DIR)/bad/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/bad/queue.log 2>&1 || true
+	grep -v WARNING $(UNIT_DIR)/bad/queue.log | grep -E '^BENCH|laps of the ring|^limits|^[0-9]+ cycles|^FAIL: ' | tail -12 || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/queue.log
 
 # The flow runs through the clock tree, whose layout the floorplan check
 # reads for the spare flops' clock pins.

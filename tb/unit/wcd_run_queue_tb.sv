@@ -1,8 +1,10 @@
 // Unit testbench of the run queue against a reference queue
 module wcd_run_queue_tb;
 
-  localparam int ENTRIES   = 144;
-  localparam int RUN_LIMIT = 140;
+  localparam ENTRIES   = 144;
+  localparam ROWS      = 36;
+  localparam RUN_LIMIT = 140;
+  localparam LAPS      = 12;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -50,6 +52,11 @@ module wcd_run_queue_tb;
   int          head_late;
   int          next_late;
 
+  // Ring positions, counted by the reference
+  int          written;
+  int          popped;
+  bit          wrap_seen [0:3][1:4];
+
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
     return ((seed >>> 8) & 32'h7fffff) % limit;
@@ -59,14 +66,133 @@ module wcd_run_queue_tb;
     return {1'b0, 9'(random_below(511)), 8'(random_below(256)), 8'(random_below(256)), 16'(random_below(65536))};
   endfunction
 
-  // Phases: fill hard, drain, and mixed
+  function automatic logic [41:0] random_token();
+    return {1'b1, 10'd0, 15'(random_below(32768)), 16'(random_below(65536))};
+  endfunction
+
+  // Phases
+  localparam PHASE_RANDOM = 0;
+  localparam PHASE_LAPS   = 1;
+  localparam PHASE_LIMITS = 2;
+  int phase;
   int fill_percent;
   int pop_percent;
+  int lap_level;
+  int laps_start;
+  int limit_step;
+  int limit_applied;
+  bit limits_done;
+
+  // Limit steps: entries found, runs or token offered, pop, entries left
+  typedef struct {
+    int    found;
+    int    runs;
+    bit    token;
+    bit    pop;
+    int    left;
+    string name;
+  } limit_step_t;
+  limit_step_t limit_plan [$];
+
+  // Events the limit steps must hit, counted by the reference
+  int run_taken_139_pop;
+  int run_dropped_140_pop;
+  int token_taken_143;
+  int token_refused_144;
+
+  // Stimulus for the next edge
+  int  next_runs;
+  bit  next_token;
+  bit  next_pop;
+
+  task automatic plan_random(int occupancy);
+    if (cycle % 3000 == 1) begin
+      fill_percent = 20 + random_below(80);
+      pop_percent = random_below(100);
+    end
+    next_pop = (random_below(100) < pop_percent);
+    next_runs = 0;
+    next_token = 1'b0;
+    if (random_below(100) < fill_percent) begin
+      if (random_below(40) == 0)
+        next_token = 1'b1;
+      else
+        next_runs = 1 + random_below(4);
+    end
+  endtask
+
+  // The fill wanders well below the limits, so every write is taken and
+  // the ring turns over many times.
+  task automatic plan_laps(int occupancy);
+    if (cycle % 400 == 0)
+      lap_level = 8 + random_below(120);
+    next_pop = (random_below(100) < 85);
+    next_runs = 0;
+    next_token = 1'b0;
+    if (occupancy < lap_level && random_below(100) < 45) begin
+      if (random_below(30) == 0)
+        next_token = 1'b1;
+      else
+        next_runs = 1 + random_below(4);
+    end
+  endtask
+
+  task automatic plan_limits(int occupancy);
+    next_runs = 0;
+    next_token = 1'b0;
+    next_pop = 1'b0;
+    limit_applied = -1;
+    if (limit_step == 0) begin
+      // Drain, then fill with runs alone up to one below the run limit
+      if (occupancy > 0 || queue_valid) begin
+        next_pop = 1'b1;
+        return;
+      end
+      limit_step = 1;
+    end
+    if (limit_step == 1) begin
+      if (occupancy < RUN_LIMIT - 1) begin
+        next_runs = (RUN_LIMIT - 1 - occupancy > 4) ? 4 : RUN_LIMIT - 1 - occupancy;
+        return;
+      end
+      limit_step = 2;
+    end
+    if (limit_step - 2 < limit_plan.size()) begin
+      limit_step_t step;
+      step = limit_plan[limit_step - 2];
+      if (occupancy != step.found) begin
+        $display("FAIL cycle %0d: limit step '%s' found %0d entries, expected %0d", cycle, step.name, occupancy, step.found);
+        failures++;
+      end
+      next_runs = step.runs;
+      next_token = step.token;
+      next_pop = step.pop;
+      limit_applied = limit_step - 2;
+      limit_step++;
+      return;
+    end
+    // Drain again
+    next_pop = 1'b1;
+    if (occupancy == 0 && !queue_valid)
+      limits_done = 1'b1;
+  endtask
+
+  function automatic void add_limit_step(int found, int runs, bit token, bit pop, int left, string name);
+    limit_step_t step;
+    step.found = found;
+    step.runs = runs;
+    step.token = token;
+    step.pop = pop;
+    step.left = left;
+    step.name = name;
+    limit_plan.push_back(step);
+  endfunction
 
   always @(negedge clk) begin
     if (rst_n) begin
       int occupancy;
       int drops;
+      int taken;
       cycle++;
 
       // Outputs against the reference
@@ -105,45 +231,71 @@ module wcd_run_queue_tb;
       if (model.size() > peak)
         peak = model.size();
 
-      // Phase of the run
-      if (cycle % 3000 == 1) begin
-        fill_percent = 20 + random_below(80);
-        pop_percent = random_below(100);
-      end
-
-      // Pop and new entries for the next edge
+      // Stimulus for the next edge
       occupancy = model.size();
-      queue_pop = (random_below(100) < pop_percent);
-      if (queue_pop && queue_valid)
+      case (phase)
+        PHASE_LAPS:   plan_laps(occupancy);
+        PHASE_LIMITS: plan_limits(occupancy);
+        default:      plan_random(occupancy);
+      endcase
+
+      queue_pop = next_pop;
+      if (queue_pop && queue_valid) begin
         void'(model.pop_front());
+        popped++;
+      end
       run_valid = 4'd0;
       drops = 0;
-      if (random_below(100) < fill_percent) begin
-        if (random_below(40) == 0) begin
-          run_valid = 4'b0001;
-          run_entry[0] = {1'b1, 10'd0, 15'(random_below(32768)), 16'(random_below(65536))};
-          // A token finds room unless more than four of them arrive while
-          // the runs hold the queue at its limit, which legal input never does
-          if (occupancy < ENTRIES) begin
-            model.push_back({run_entry[0][41:31], 15'(model_drops), run_entry[0][15:0]});
-            model_drops = 0;
-            total_tokens++;
-          end else begin
-            refused_tokens++;
-          end
+      taken = 0;
+      if (next_token) begin
+        run_valid = 4'b0001;
+        run_entry[0] = random_token();
+        // A token finds room unless more than four of them arrive while
+        // the runs hold the queue at its limit, which legal input never does
+        if (occupancy < ENTRIES) begin
+          model.push_back({run_entry[0][41:31], 15'(model_drops), run_entry[0][15:0]});
+          model_drops = 0;
+          total_tokens++;
+          taken = 1;
+          if (occupancy == ENTRIES - 1 && phase == PHASE_LIMITS)
+            token_taken_143++;
         end else begin
-          int count;
-          count = 1 + random_below(4);
-          for (int k = 0; k < count; k++) begin
-            run_valid[k] = 1'b1;
-            run_entry[k] = random_run();
-            if (occupancy + k < RUN_LIMIT)
-              model.push_back(run_entry[k]);
-            else
-              drops++;
+          refused_tokens++;
+          if (phase == PHASE_LIMITS)
+            token_refused_144++;
+        end
+      end else begin
+        for (int k = 0; k < next_runs; k++) begin
+          run_valid[k] = 1'b1;
+          run_entry[k] = random_run();
+          if (occupancy + k < RUN_LIMIT) begin
+            model.push_back(run_entry[k]);
+            taken++;
+            if (occupancy + k == RUN_LIMIT - 1 && queue_pop && phase == PHASE_LIMITS)
+              run_taken_139_pop++;
+          end else begin
+            drops++;
+            if (occupancy + k == RUN_LIMIT && queue_pop && phase == PHASE_LIMITS)
+              run_dropped_140_pop++;
           end
         end
       end
+
+      // Writes that start in the last row reach the end of the ring or
+      // carry over into row 0
+      if (taken > 0 && (written % ENTRIES) / 4 == ROWS - 1 && (written % 4) + taken >= 4)
+        wrap_seen[written % 4][taken] = 1'b1;
+      written += taken;
+
+      // Entries left by a limit step
+      if (phase == PHASE_LIMITS && limit_applied >= 0) begin
+        if (model.size() != limit_plan[limit_applied].left) begin
+          $display("FAIL cycle %0d: limit step '%s' leaves %0d entries in the reference, expected %0d",
+                   cycle, limit_plan[limit_applied].name, model.size(), limit_plan[limit_applied].left);
+          failures++;
+        end
+      end
+
       model_drops = (model_drops + drops > 32767) ? 32767 : model_drops + drops;
       last_drops = drops;
       total_drops += drops;
@@ -151,11 +303,37 @@ module wcd_run_queue_tb;
   end
 
   initial begin
+    int wrap_missing;
+    int laps;
+
     seed = 99;
+    phase = PHASE_RANDOM;
     run_valid = 4'd0;
     queue_pop = 1'b0;
     for (int k = 0; k < 4; k++)
       run_entry[k] = 42'd0;
+    for (int b = 0; b < 4; b++)
+      for (int c = 1; c <= 4; c++)
+        wrap_seen[b][c] = 1'b0;
+
+    // Limits, taken against the entries at the start of the cycle
+    add_limit_step(139, 1, 1'b0, 1'b1, 139, "run taken at 139 with a pop");
+    add_limit_step(139, 1, 1'b0, 1'b0, 140, "run taken at 139");
+    add_limit_step(140, 1, 1'b0, 1'b1, 139, "run dropped at 140 with a pop");
+    add_limit_step(139, 4, 1'b0, 1'b0, 140, "first of four runs taken at 139");
+    add_limit_step(140, 4, 1'b0, 1'b1, 139, "four runs dropped at 140 with a pop");
+    add_limit_step(139, 1, 1'b0, 1'b0, 140, "run taken at 139 again");
+    add_limit_step(140, 0, 1'b1, 1'b0, 141, "token taken at 140");
+    add_limit_step(141, 0, 1'b1, 1'b0, 142, "token taken at 141");
+    add_limit_step(142, 0, 1'b1, 1'b0, 143, "token taken at 142");
+    add_limit_step(143, 0, 1'b1, 1'b1, 143, "token taken at 143 with a pop");
+    add_limit_step(143, 0, 1'b1, 1'b0, 144, "token taken at 143");
+    add_limit_step(144, 0, 1'b1, 1'b1, 143, "token refused at 144 with a pop");
+    add_limit_step(143, 0, 1'b1, 1'b0, 144, "token taken at 143 again");
+    add_limit_step(144, 0, 1'b1, 1'b0, 144, "token refused at 144");
+    add_limit_step(144, 4, 1'b0, 1'b0, 144, "four runs dropped at 144");
+    add_limit_step(144, 0, 1'b0, 1'b1, 143, "pop at 144");
+
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (60000) @(posedge clk);
@@ -167,6 +345,8 @@ module wcd_run_queue_tb;
     model.delete();
     model_drops = 0;
     last_drops = 0;
+    written = 0;
+    popped = 0;
     @(posedge clk);
     if (queue_valid || queue_next_valid || u_queue.occupancy != 0) begin
       $display("FAIL: queue not empty in reset");
@@ -176,10 +356,48 @@ module wcd_run_queue_tb;
     rst_n = 1'b1;
     repeat (20000) @(posedge clk);
 
+    // Laps of the ring with the writes of each cycle across the row wrap
+    phase = PHASE_LAPS;
+    lap_level = 64;
+    laps_start = popped;
+    while ((popped - laps_start) / ENTRIES < LAPS && cycle < 200000)
+      @(posedge clk);
+    laps = (popped - laps_start) / ENTRIES;
+
+    // Limits
+    phase = PHASE_LIMITS;
+    limit_step = 0;
+    limit_applied = -1;
+    while (!limits_done && cycle < 220000)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+
+    wrap_missing = 0;
+    for (int b = 0; b < 4; b++)
+      for (int c = 1; c <= 4; c++)
+        if (b + c >= 4 && !wrap_seen[b][c]) begin
+          $display("FAIL: no cycle wrote %0d entries from bank %0d of the last row", c, b);
+          wrap_missing++;
+          failures++;
+        end
+
     $display("%0d cycles, %0d tokens, %0d tokens refused at %0d entries, %0d runs dropped, peak %0d entries",
              cycle, total_tokens, refused_tokens, ENTRIES, total_drops, peak);
+    $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
+             laps, 10 - wrap_missing);
+    $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop, %0d tokens taken at %0d, %0d refused at %0d",
+             run_taken_139_pop, RUN_LIMIT - 1, run_dropped_140_pop, RUN_LIMIT, token_taken_143, ENTRIES - 1,
+             token_refused_144, ENTRIES);
     if (total_drops == 0 || peak < RUN_LIMIT) begin
       $display("FAIL: the queue never reached its limit");
+      failures++;
+    end
+    if (laps < LAPS) begin
+      $display("FAIL: %0d laps of the ring, expected %0d", laps, LAPS);
+      failures++;
+    end
+    if (!limits_done || run_taken_139_pop == 0 || run_dropped_140_pop == 0 || token_taken_143 == 0 || token_refused_144 == 0) begin
+      $display("FAIL: the limit steps did not run to the end");
       failures++;
     end
     if (failures == 0)
