@@ -378,7 +378,8 @@ unit-bench:
 # The bad inputs are a labeler copy without the early read, which drops runs
 # of the three-line tiles at one line every 128 cycles, and a run queue copy
 # cut to 32 rows, which is the earlier ring of 128 entries that takes runs
-# below 124 and which the queue bench must fail.
+# below 124. The queue bench must fail on that copy, and with it the labeler
+# bench must see drops of the comb and full row in turn.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
@@ -391,7 +392,7 @@ unit-bench-bad:
 	$(call sim_run,$(UNIT_DIR)/bad/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/labeler.log 2>&1 || true
 	grep -E '^(FAIL|BENCH)' $(UNIT_DIR)/bad/labeler.log || true
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/labeler.log
-	grep -q '^FAIL ping .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
+	grep -q '^FAIL ping [0-9]* (three-line tiles): .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
 	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
 	sed 's/\(localparam ROWS *= *\)36;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
@@ -400,6 +401,14 @@ unit-bench-bad:
 	$(call sim_run,$(UNIT_DIR)/bad/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/bad/queue.log 2>&1 || true
 	grep -v WARNING $(UNIT_DIR)/bad/queue.log | grep -E '^BENCH|laps of the ring|^limits|^[0-9]+ cycles|^FAIL: ' | tail -12 || true
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/queue.log
+	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
+	    files = [f if f != "rtl/wcd_run_queue.v" else "$(UNIT_DIR)/bad/wcd_run_queue.v" for f in d["files"]]; \
+	    print("\n".join(files + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
+	    > $(UNIT_DIR)/bad/labeler_queue.f
+	$(call sim_run,$(UNIT_DIR)/bad/labeler_queue.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/labeler_queue.log 2>&1 || true
+	grep -E '^(FAIL|BENCH)' $(UNIT_DIR)/bad/labeler_queue.log || true
+	grep -q '^FAIL ping [0-9]* (comb and full row in turn): .* runs dropped by the queue at a legal line rate' \
+	    $(UNIT_DIR)/bad/labeler_queue.log || { echo "the short queue was not seen as drops at a legal line rate"; exit 1; }
 
 # The flow runs through the clock tree, whose layout the floorplan check
 # reads for the spare flops' clock pins.

@@ -484,7 +484,7 @@ module wcd_labeler_tb;
       failures++;
     end
     if (ping_line_cycles[p] >= 128 && queue_drops_ping != 0) begin
-      $display("FAIL ping %0d: %0d runs dropped by the queue at a legal line rate", p, queue_drops_ping);
+      $display("FAIL ping %0d (%s): %0d runs dropped by the queue at a legal line rate", p, ping_name[p], queue_drops_ping);
       failures++;
     end
     if (!ping_lost[p])
@@ -742,6 +742,15 @@ module wcd_labeler_tb;
     clear_image();
     draw_comb(511, 1);
     add_ping("comb odd first", 511, 128, 1'b0);
+
+    // A comb and a full row in turn at the fastest rate. The full row's one
+    // run enters with the line's last beat and then reads the 128 runs of the
+    // comb before it, while all 128 runs of the next comb queue behind it.
+    clear_image();
+    for (int l = 0; l < 511; l++)
+      for (int b = 0; b < 256; b++)
+        image[l][b] = (l % 2 == 1) || (b % 2 == 0);
+    add_ping("comb and full row in turn", 511, 128, 1'b0);
 
     // Line shapes that make walks long, in random order at the fastest rate
     clear_image();
