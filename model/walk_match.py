@@ -73,6 +73,7 @@ def streams():
     rng = random.Random(7)
     found = [
         ("comb_128", stream([tile_lines(["01", "10"], 60)], 128)),
+        ("comb_full_128", stream([tile_lines(["10", "11"], 60)], 128)),
         ("triples_128", stream([tile_lines(["01001", "10100", "11010"], 60)], 128)),
         ("comb_100", stream([tile_lines(["01", "10"], 40)], 100)),
         ("unread_128", stream([unread_lines(40, 100)], 128)),
