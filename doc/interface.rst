@@ -529,24 +529,33 @@ by a line of one run at beam 0 takes one cycle for the second walk. The
 reference model makes the same decisions in the same cycles, which a
 comparison of the two on the same arrivals checks run by run.
 
-.. list-table:: Labeler cycles a line in a stream of lines
+.. list-table:: Labeler cycles a line and largest queue fill at one line every 128 cycles
    :header-rows: 1
 
    * - Lines
      - Runs a line
      - Cycles a line
+     - Largest fill (entries)
    * - Alternating combs of one-beam runs, offset by one beam
      - 128
      - 128.0
+     - 98
    * - One-beam runs in columns (the same comb in every line)
      - 128
      - 128.0
+     - 98
+   * - A comb of one-beam runs and a full row in turn
+     - 128 and 1
+     - 128.0
+     - 128
    * - Cycle of three lines of the five-beam tiles 01001, 10100, 11010
      - about 103
      - 102.7
+     - 73
    * - Random dense lines
      - about 64
      - about 70
+     - about 45
 
 No legal pattern is known that costs more than 128 cycles a line. A search of
 the reference model finds 128.0 as the worst over two families of patterns in
@@ -560,10 +569,23 @@ no pattern in which runs take new labels. Random and mixed lines at one line
 every 128 cycles have dropped no run in the unit bench and the walk
 comparison, but the bound is not proven for them.
 
+Cycles a line alone do not bound the queue, because a run enters the queue
+only once the beat with its last beam has been built, 41 cycles after that
+beat. A full row over a comb reads the comb's 128 runs after the row's last
+beat, and the whole next line enters the queue meanwhile. The search
+therefore also plays a ping of 24 lines of each pattern at one line every
+128 cycles with each run entering in its own cycle, over the same two
+families with no condition on touching (new labels and the 256-label limit
+included) and in a local search on the fill. The largest fill it finds is
+128 entries, for the comb and full row in turn, which the model's queue
+confirms. A header between two lines adds one entry for its token, so the
+run limit of 140 holds a line of runs behind up to 12 headers. The fill
+search covers tiled lines only.
+
 At 128.0 cycles a line the worst patterns found keep up with one line every
-128 cycles with no margin, and the queue settles (98 entries for the combs)
-without a drop. A run that finds the queue full is dropped and counted. The
-mask stream needs 32 cycles a line (``LANES = 8``).
+128 cycles with no margin, and the queue settles without a drop. A run that
+finds the queue full is dropped and counted. The mask stream needs 32
+cycles a line (``LANES = 8``).
 
 APB registers
 -------------
