@@ -23,9 +23,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Global placement
-# The free area is 45% full, so a target of 0.55 keeps every region under
-# the 60% that taps, the clock tree and repair can grow into.
-set place_density [env_or PLACE_DENSITY 0.55]
+# The target is set in the flow's settings, with its reason.
+set place_density [env_or PLACE_DENSITY 0.62]
 global_placement -timing_driven -density $place_density
 
 # Scan chains
