@@ -591,7 +591,8 @@ queue's 128 entries at 42 bits instead of 57 (Run entries), synthesis gives
 45,390 cells, of which the run queue takes 10,005 instead of 13,345.
 ``LANES`` is 8: four lanes would save about 2,400 cells of the CFAR and
 still leave the block 16% over the planned size, at half the mask stream's
-rate.
+rate. The run queue's 144 entries (Run queue) bring synthesis to 46,928
+cells, of which the queue takes 11,735.
 
 The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
@@ -621,6 +622,16 @@ the core edge and the macro, keeps global placement out of it. It takes
 about 13,000 um2 of rows, which the smaller netlist of synthesis at high
 effort (5,300 um2 less) leaves room for under the target density of 0.55
 (run record Extraction, synthesis model and routing margin).
+
+The run queue of 144 entries adds about 25,000 um2 of cells at the
+floorplan (660,226 um2 against about 636,000). The die area holds the
+outline, so utilization is 46.5%, over the 45% that set the outline and
+outside the floorplan check's half point, and the cells fill 56.8% of the
+placer's free area. The target density is therefore 0.62. At 0.58 global
+routing went one or two tracks over at 31 gcell edges across channel 2 at
+RGN3's north-west and SL1's south-east corners, where the gap RGN2-RGN3 and
+the pocket open into the channel, and the routing stage's spreading rounds
+did not clear them. At 0.62 global routing ends with none over.
 
 RTL freeze
 ~~~~~~~~~~
