@@ -756,3 +756,176 @@ findings:
 
 The findings are followed up in the plan (Clock tree) and in the run
 record Clock distribution from the floorplan.
+
+Run queue at the legal line rate
+--------------------------------
+
+The run queue was grown to a ring of 144 entries in four banks of 36 rows,
+with runs admitted below 140 entries and tokens below 144, after a comb, a
+full row and a comb at one line per 128 cycles dropped four runs at the
+old sizes. The change (RTL, model, plan Run queue, the specification's
+queue sentences) was reviewed with the requirements, the plan (Run
+entries, Run queue, Labeler), the specification (Labels and regions, Rates,
+Requests that meet, ``HEADER_LOST``), the RTL and the model. We proved the
+ring against an abstract queue by k-induction, ran it for 80,000 cycles
+against a reference queue in the simulator, ran the queue and the labeler
+RTL on the walk comparison's 19 streams and on six streams of our own,
+searched the model for the largest fill at real arrival times, and took
+the change and its parent through synthesis, the floorplan and global
+placement. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - Every header costs the labeler five cycles: its token waits three
+       cycles at the head with no current run, is taken in the fourth, and
+       the next run loads in the fifth. The worst lines cost exactly 128
+       cycles, so these cycles are never made up while such lines go on,
+       and the fill grows by about four entries for each header. A comb, a
+       full row, three headers four cycles apart and then alternating combs
+       at one line per 128 cycles need 141 entries in the model (with the
+       run limit lifted), and the RTL drops 2 runs (9 with four headers).
+       Alternating combs with a header every 10 lines drop 17 runs in 120
+       lines on the RTL, and in the model their fill climbs from 98 to
+       about 190 over 200 lines. One, two and three headers after the full
+       row need 133, 137 and 141 entries, not the 129, 130 and 131 of the
+       plan's "one entry each", and the plan's 12 headers behind a line do
+       not fit. The specification's "Lines at the legal rate never fill the
+       queue" does not hold.
+     - Open. Either the labeler takes a token without costing the walk a
+       cycle, or the specification requires the line after ``h`` headers to
+       start at least ``5h`` cycles later than the line rate alone allows.
+       In the model 5 cycles a header keep all of the streams above at 129
+       entries or less, and 4 cycles do not (289 entries with a header
+       before every line). The plan's derivation and the specification's
+       sentence must then follow the rule that is chosen.
+     - None in the project: the walk comparison has no stream with headers
+       between lines at 128 cycles. On the review's streams the RTL and the
+       model agree cycle by cycle.
+   * - Q2
+     - serious
+     - The 16 entries add 1,497 cells (45,431 to 46,928, the queue 10,632
+       to 11,735) and 23,206 um2 at the floorplan (637,020 to 660,226 um2).
+       Utilization goes from 44.9% to 46.5%, outside the floorplan check's
+       45.0 +- 0.5, and the placement stage stops: the cells take 56.8% of
+       the placer's free area against its target density of 0.55, where
+       the parent commit placed at 54.8%. An outline at 45% (a core of
+       2,448 by 1,530 um) needs a die of about 3,826,000 um2, over the
+       locked 3,782,000. The plan gives the cost of the entries but not
+       what it does to the outline.
+     - Open. The area has to be found inside the locked die, for example
+       with fewer entries once Q1 bounds the fill (a ring of 136 in four
+       banks of 34 takes half of the cost), or with narrower entries.
+     - Floorplan check (``utilization``); the placement stage in CI
+   * - Q3
+     - moderate
+     - The path from the drop count through the token's drop field into
+       every entry of a bank (``err_run_drop_count`` to
+       ``g_entry[*].entry_data[29]``) is the worst path of synthesis before
+       and after the change, and its estimate goes from -1.99 to -3.79 ns.
+       Each bank's write data now drives 36 entries instead of 32 (the last
+       gate 5.09 ns against 3.62 ns in synthesis's fan-out wire model), behind
+       the 15-bit drop sum. The other new logic (row wrap, the bank rows and
+       the 8-bit read index) starts from registers and adds at most a gate
+       level. The layout repairs such fan-outs and the parent closed, but
+       the change could not be timed on a layout, since Q2 stops it at
+       placement.
+     - Open. Forming the token's drop field from registers one cycle
+       earlier takes the sum off this path. The path is to be judged on the
+       layout once Q2 is fixed.
+     - Synthesis's checks report; sign-off ``slack``
+   * - Q4
+     - minor
+     - Without headers the plan's bound of one line of 128 runs is one
+       short. A comb, then a line whose last beat ends four runs (beams 0
+       to 249, 251, 253 and 255), then alternating combs need 129 entries.
+       That is the largest of 12,348 streams of one to three lines from a
+       library of 18 line types and of 48,000 steps of a hill climb with
+       delays of 0 to 16 cycles before lines, all followed by alternating
+       combs. The search that the plan quotes is not in the project: the
+       model's search of Rates measures cycles a line with the whole stream
+       queued, not the fill at real arrival.
+     - Open. The plan should give 129 and name the search behind it. The
+       sizes need no change for this.
+     - None
+   * - Q5
+     - moderate
+     - Besides its flag at 128 entries, the HEADER_LOST change no longer
+       applies to this tree: the first hunks of its RTL and model patches
+       hold the old limits in their context. Its bench case
+       ``header_lost`` was built on 124 and 128. It expects 5 runs dropped
+       and the fifth and sixth header lost, which the same stimulus cannot
+       give at 140 and 144, so the case has to be built again, not only the
+       flag's limit moved.
+     - Open, with the change's rebase.
+     - ``+test=header_lost`` in ``make eco-bench``, which cannot run until
+       the patches apply
+   * - Q6
+     - minor
+     - The queue's unit bench (``tb/unit/wcd_run_queue_tb.sv``) still
+       models limits of 124 and 128 and no make target runs it. On the new
+       RTL it reports 222,682 mismatches, the first a run admitted at 124
+       entries that its reference drops. The ``queue`` case was not written
+       again with the model's new limit: the model now expects 6,242
+       ``RUN_DROP`` and 1,020 ``LABEL_FULL`` where its files hold 6,287 and
+       1,051, so the model's own check of the case fails. The testbench
+       checks only invariants for that case and still passes.
+     - Open. With its limits at 140 and 144 the unit bench passes 80,000
+       cycles (peak 144 entries, 44 tokens refused, 87 cycles of two to
+       four writes across row 35) and fails on each of three seeded faults
+       (the row of the banks before the write bank, the row wrapping at 36,
+       a run limit of 142). It needs those limits and a target in CI, and
+       the case needs writing again.
+     - None today
+   * - Q7
+     - note
+     - No failing case in the ring. A k-induction proof (SBY, smtbmc with
+       Yices, depth 4) of the RTL, with each entry's clock gate taken as the
+       load enable that it implements, holds against an abstract queue for
+       data bits 0, 20 and 41. It covers the row and bank of up to four
+       writes across the wrap from row 35 to 0, the read index (never past
+       143, so its 112 constant positions are never read), occupancy and
+       ring count within 144 in 8 bits, runs admitted below 140 in beam
+       order and a token below 144 from the fill at the start of the cycle,
+       the drop pulse and count, and the drop count that each token
+       carries. So the rows of the specification's Requests that meet on
+       the run limit, several runs near it and a token at a full queue
+       match the RTL. The proof does not pass on any of Q6's seeded faults.
+       The walk comparison passes on all 19 streams with the new sizes.
+     - None
+     - ``make walk-match``. The proof is not in the project.
+   * - Q8
+     - note
+     - No failing case beyond Q1 from lost pings, the label limit, slower
+       lines or the first line of a ping. A lost ping's runs are dropped
+       one a cycle and the runs of a ping's first line read nothing, so
+       neither line costs more than its runs. Runs past the 256th label are
+       not written and shorten the next walk. Delays of 1 to 16 cycles
+       before lines never raised the fill in the search, and no token met a
+       fill above 140 in a search for a lost header at legal input.
+     - None
+     - None
+   * - Q9
+     - minor
+     - Three texts lag the change. The specification's Rates gives only
+       the 98 entries of the combs and nothing of the full row or of
+       headers, while Labels and regions points there for "never fill". The
+       plan's table of clock sinks gives 128 clock gates with 5,392
+       registers behind them, release 1.7's figures, and the change makes
+       144 gates and 672 more registers. The RTL's comment on the ring head
+       describes a 36-way mux in each bank, while the code leaves one
+       256-way index to synthesis.
+     - Open, text only.
+     - None
+
+The fixes of Q1, Q2 and Q5 change the plan (Run queue), the specification
+(Rates, Labels and regions) and the queue's size again, and are followed up
+there.
