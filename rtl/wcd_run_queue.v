@@ -1,8 +1,8 @@
 // Run queue between the run builder and the labeler. Entries live in a ring
-// of 144 flip-flop entries in four banks of 36, so the up to four entries of
+// of 136 flip-flop entries in four banks of 34, so the up to four entries of
 // a cycle land in four different banks. The two oldest entries are kept in
 // output registers (head and next), and the ring refills them one entry a
-// cycle. Runs are dropped once the queue holds 140 entries, which keeps room
+// cycle. Runs are dropped once the queue holds 132 entries, which keeps room
 // for header tokens; each token carries the number of runs dropped since the
 // token before it. The queue holds a whole line of runs, and a header token,
 // while the labeler still walks the line before (plan, Run queue).
@@ -24,9 +24,9 @@ module wcd_run_queue (
   output reg  [2:0]  err_run_drop_count
 );
 
-  // Four banks of 36 rows. A ring position is a row and a bank, and the
-  // row wraps from 35 to 0.
-  localparam ROWS      = 36;
+  // Four banks of 34 rows. A ring position is a row and a bank, and the
+  // row wraps from 33 to 0.
+  localparam ROWS      = 34;
   localparam ENTRIES   = 4 * ROWS;
   localparam RUN_LIMIT = ENTRIES - 4;
   localparam [5:0] LAST_ROW = ROWS - 1;
@@ -88,13 +88,13 @@ module wcd_run_queue (
   wire kept_next_valid = ~pop & next_valid;
   wire [41:0] kept_head_entry = pop ? next_entry : head_entry;
 
-  // Ring head, read through a 36-to-1 mux per bank and a 4-to-1 across banks
+  // Ring head
   reg [41:0] ring_head;
 
   // Refill
   // Every entry passes through the ring, and the output registers take one
   // entry a cycle from it. This keeps the pop, which arrives late, off the
-  // write path into the 144 entries.
+  // write path into the 136 entries.
   wire ring_read = ~ring_empty & ~kept_next_valid;
 
   wire        head_valid_next = kept_head_valid | ring_read;
