@@ -134,7 +134,9 @@ Beam ``b`` of a line (0 to 255) travels in beat ``b / 8``, in bits
 in ``beam_data[7:0]``.
 
 A range line is 32 beats on 32 consecutive cycles, the first marked with
-``beam_first``. Lines come at most once every 128 cycles in normal operation.
+``beam_first``. Lines come at most once every 128 cycles in normal operation,
+and each header between two lines adds five cycles: the first line after
+``h`` headers starts at least ``128 + 5h`` cycles after the line before.
 A header beat (``beam_header`` high) comes between lines and holds:
 
 .. list-table::
@@ -296,8 +298,8 @@ detected, so runs of the next line cannot join a region through it. The
 label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
-Runs are queued between the CFAR and the labeler. The queue holds 144
-entries and takes a run only while it holds fewer than 140, so that a header
+Runs are queued between the CFAR and the labeler. The queue holds 136
+entries and takes a run only while it holds fewer than 132, so that a header
 token finds room at legal input. A run that finds the queue full is dropped
 in the same way and counts in ``RUN_DROP`` and in the ping's dropped runs.
 Lines at the legal rate never fill the queue (see Rates).
@@ -578,9 +580,11 @@ therefore also plays a ping of 24 lines of each pattern at one line every
 families with no condition on touching (new labels and the 256-label limit
 included) and in a local search on the fill. The largest fill it finds is
 128 entries, for the comb and full row in turn, which the model's queue
-confirms. A header between two lines adds one entry for its token, so the
-run limit of 140 holds a line of runs behind up to 12 headers. The fill
-search covers tiled lines only.
+confirms. A comb followed by a line whose last beat ends four runs fills
+129. A header's token costs the walk five cycles, which the worst lines
+never make up, so each header between two lines delays the next line by
+five cycles (Beam stream). The run limit of 132 leaves three entries over
+the largest fill found. The fill search covers tiled lines only.
 
 At 128.0 cycles a line the worst patterns found keep up with one line every
 128 cycles with no margin, and the queue settles without a drop. A run that
@@ -683,7 +687,7 @@ Sticky error bits and their counters:
 read-only register. Such a write changes nothing, and such a read returns 0.
 
 ``HEADER_LOST`` (``STATUS`` bit 11) is a sticky error bit without a counter.
-It is set when a header token finds all 144 run-queue entries in use (see
+It is set when a header token finds all 136 run-queue entries in use (see
 Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the other
 sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
 belongs to it, and address 0x040 stays outside the map. Release 1.5 and
@@ -767,19 +771,19 @@ each request acts as if it were alone.
      - The live ping always wins. The close waits one cycle for each cycle it
        loses, and the live ping never waits, drops a run or shifts the mask
        stream because of the close.
-   * - Run arriving while the run queue holds 140 entries, in a cycle in which
+   * - Run arriving while the run queue holds 132 entries, in a cycle in which
        the labeler takes an entry
      - The run is dropped. The limit is checked against the fill at the start
        of the cycle, before that cycle's pop.
    * - Several runs ending in one beat near the limit
-     - Runs are admitted in beam order while the fill stays below 140, and
+     - Runs are admitted in beam order while the fill stays below 132, and
        the rest of the beat's runs are dropped and counted.
    * - Header token arriving while the run queue is full
      - The queue keeps four entries above the run limit for tokens. A token
-       that finds all 144 entries in use is lost, and its ping merges with
-       the one before. This needs five headers while the queue holds 140
+       that finds all 136 entries in use is lost, and its ping merges with
+       the one before. This needs five headers while the queue holds 132
        entries or more and the labeler takes none of them. The fill is
-       checked at the start of the cycle, so a token arriving at 144
+       checked at the start of the cycle, so a token arriving at 136
        entries is lost even in a cycle in which the labeler takes an entry.
        The loss sets ``HEADER_LOST`` in ``STATUS`` and sets bit 27 in the
        summary beat of the ping that holds the lost ping's lines, which is

@@ -37,7 +37,7 @@ Data flow
      -
    * - run queue
      - ``wcd_run_queue``
-     - 144 entries in four banks of 36, four writes and one read a cycle
+     - 136 entries in four banks of 34, four writes and one read a cycle
      - flip-flops
    * - labeler
      - ``wcd_labeler``
@@ -171,13 +171,16 @@ the head and next registers.
 Run queue
 ~~~~~~~~~
 
-The queue is a ring of 144 flip-flop entries in four banks of 36 rows, so the
+The queue is a ring of 136 flip-flop entries in four banks of 34 rows, so the
 up to four entries of a cycle always land in four different banks. The two
 oldest entries sit in output registers. The labeler pops one entry a cycle
 from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may look
 at the entry behind the head (``queue_next_valid``, ``queue_next_entry``). A
-run is admitted while the queue holds fewer than 140 entries, and a token
-while it holds fewer than 144, so the last four entries are kept for tokens.
+run is admitted while the queue holds fewer than 132 entries, and a token
+while it holds fewer than 136, so the last four entries are kept for tokens.
+Each ring position is held as a row and a bank, so the row wraps from 33 to
+0 without a divide. The read index spans 256 values, and those past the last
+row read 0.
 
 The size follows from when runs really arrive. A run enters the queue only
 once the beat with its last beam has been built, 41 cycles after that beat
@@ -191,24 +194,30 @@ is a line whose last run spans all 256 beams over a comb of 128 one-beam
 runs. That run enters at ``t + 72`` and reads the comb one run a cycle, so
 the walk ends near ``t + 200``. At one line every 128 cycles the next line
 enters from ``t + 169`` to ``t + 200``, all of it while that walk is still
-reading. The queue must therefore hold a whole line, 128 runs, and the token
-of any header sent between the two lines, 129 entries for one header. How
-fast the queue drains after that depends on the lines that follow, which the
-rate search covers.
+reading. The queue must therefore hold a whole line, 128 runs. A line whose
+last beat ends four runs puts them in the queue one cycle ahead of the
+walk's next load, so the largest fill found is 129: a comb, then a line of
+one long run and four one-beam runs in its last beat, then alternating
+combs (design review, Run queue at the legal line rate, Q4).
 
-The rate search (interface specification, Rates) repeats this with each run
-entering in its own cycle. Its largest fill is 128 runs, for the comb under
-a full row, over every cycle of two lines tiled with periods of 2 to 7 beams
-and of three lines with periods of 2 to 5 beams. Headers between two lines
-add one entry each, since a token waits at the head for four cycles and the
-first line of a ping reads nothing.
+Headers add to this. The labeler takes a token after it has waited three
+cycles at the head with no current run, and loads the next run in the cycle
+after, so a header costs the walk five cycles. The worst lines cost exactly
+128 cycles (Labeler), so these cycles are never made up, and with a header
+at every tenth line of alternating combs the fill grew without bound. The
+specification therefore counts five cycles for each header between two
+lines: the first line after ``h`` headers comes at least ``128 + 5h`` cycles
+after the line before. With that rule the fill stays at 129 or less in the
+model's searches and in the streams of the review.
 
-The run limit of 140 holds a line of runs behind up to 12 headers sent
-between two lines, and the 144 entries let a 16th token in before a header
-is lost. Each of the 16 entries beyond the earlier 128 costs 42 flip-flops and a
-clock gate, about 1,500 cells and 25,000 um2 in all. Each ring position is
-held as a row and a bank, so the row wraps from 35 to 0 without a divide.
-The read index spans 256 values, and those past the last row read 0.
+The run limit of 132 leaves three entries over the 129 found, and the
+four entries above it keep tokens from being lost where runs are dropped.
+The 8 entries beyond the earlier 128 cost 42 flip-flops and a clock gate
+each, 717 cells and 11,685 um2 at the floorplan in all. A ring of 144 was
+laid out first, and it spread each entry's flops over the whole queue (an
+entry's half-perimeter 834 um, against 449 um at 128 entries and 505 um at
+136), which made its clock gates' trees 0.5 to 0.8 ns late on the
+extracted wires.
 
 Labeler
 ~~~~~~~
@@ -591,8 +600,8 @@ queue's 128 entries at 42 bits instead of 57 (Run entries), synthesis gives
 45,390 cells, of which the run queue takes 10,005 instead of 13,345.
 ``LANES`` is 8: four lanes would save about 2,400 cells of the CFAR and
 still leave the block 16% over the planned size, at half the mask stream's
-rate. The run queue's 144 entries (Run queue) bring synthesis to 46,928
-cells, of which the queue takes 11,735.
+rate. The run queue's 136 entries (Run queue) bring synthesis to 46,148
+cells, of which the queue takes 11,182.
 
 The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
@@ -623,15 +632,14 @@ about 13,000 um2 of rows, which the smaller netlist of synthesis at high
 effort (5,300 um2 less) leaves room for under the target density of 0.55
 (run record Extraction, synthesis model and routing margin).
 
-The run queue of 144 entries adds about 25,000 um2 of cells at the
-floorplan (660,226 um2 against about 636,000). The die area holds the
-outline, so utilization is 46.5%, over the 45% that set the outline and
-outside the floorplan check's half point, and the cells fill 56.8% of the
-placer's free area. The target density is therefore 0.62. At 0.58 global
-routing went one or two tracks over at 31 gcell edges across channel 2 at
-RGN3's north-west and SL1's south-east corners, where the gap RGN2-RGN3 and
-the pocket open into the channel, and the routing stage's spreading rounds
-did not clear them. At 0.62 global routing ends with none over.
+The run queue of 136 entries adds 11,685 um2 of cells at the floorplan
+(648,705 um2 against 637,020). The die area holds the outline, so
+utilization is 45.7%, over the 45% that set the outline and outside the
+floorplan check's half point, and the cells fill 55.8% of the placer's free
+area, so the target density is 0.58. At 144 entries the cells filled 56.8%,
+and at targets of 0.58 and 0.62 global routing went one or two tracks over
+at up to 31 gcell edges across channel 2 at RGN3's north-west and SL1's
+south-east corners, or the clock gates' trees came out late (Run queue).
 
 RTL freeze
 ~~~~~~~~~~
