@@ -20,13 +20,10 @@ CORE_HEIGHT = 1520.48
 EDGE_CHANNEL = 40
 
 # Placement
-# The cells fill 56.8% of the placer's free area with the run queue of 144
-# entries. At a target of 0.58, global routing went one or two tracks over
-# at 31 gcell edges across channel 2 at RGN3's north-west and SL1's
-# south-east corners, and the spreading rounds did not clear them. At 0.62
-# fewer cells sit at RGN3's corner and global routing ends with none over.
-# The plan's 60% in every part is a listed miss (signoff/pending).
-PLACE_DENSITY = 0.62
+# The cells fill 55.8% of the placer's free area with the run queue of 136
+# entries, and placement refuses a target below that. The plan's 60% in
+# every part is a listed miss (signoff/pending).
+PLACE_DENSITY = 0.58
 ROUTE_TRIAL = 1
 # Spare cells for metal-only changes: groups of 15 cells. Along the channels
 # no place outside the lanes is more than half a link from a group, which
@@ -40,9 +37,9 @@ SPARE_LINK = 600
 # register outputs) and 4.6 fF of buf_6 input, 29.7 fF is left: 124 um of
 # routed wire at 0.24 fF/um, 100 um of straight distance. Tap groups of a
 # buf_6 and its tie cell keep every place outside the lanes that close to a
-# spare buf_6.
+# spare buf_6. The placement of the queue of 136 entries needs 141.
 SPARE_TAP = 100
-SPARE_TAP_GROUPS = 132
+SPARE_TAP_GROUPS = 150
 
 # Clock tree
 # Setup and hold margins shrink stage by stage and reach zero at sign-off.

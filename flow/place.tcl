@@ -24,7 +24,7 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Global placement
 # The target is set in the flow's settings, with its reason.
-set place_density [env_or PLACE_DENSITY 0.62]
+set place_density [env_or PLACE_DENSITY 0.58]
 global_placement -timing_driven -density $place_density
 
 # Scan chains
