@@ -170,13 +170,32 @@ proc tap_clock {tap} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Latest tap of each clock
-proc tap_targets {latency} {
+# Pads straight behind a tap
+proc pad_count {tap} {
+    set net [[tap_output [[ord::get_db_block] findInst $tap]] getNet]
+    set count 0
+    while {1} {
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        if {[llength $loads] != 1 || ![string match clkpad_* [[[lindex $loads 0] getInst] getName]]} {
+            return $count
+        }
+        incr count
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+}
+
+# Target of each clock
+# The latest tap, less the pads that it could lose. On the extracted wires
+# the latest taps were often ones that the tree stage had padded, being
+# early on the placement estimate, and padding every other tap up to them
+# took the clock 0.4 ns over the plan's bound.
+proc tap_targets {latency {pad_delay 0.0}} {
     set target {}
     dict for {tap value} $latency {
         set clock [tap_clock $tap]
-        if {![dict exists $target $clock] || $value > [dict get $target $clock]} {
-            dict set target $clock $value
+        set floor [expr {$value - $pad_delay * [pad_count $tap]}]
+        if {![dict exists $target $clock] || $floor > [dict get $target $clock]} {
+            dict set target $clock $floor
         }
     }
     return $target
@@ -230,15 +249,15 @@ proc pad_delay {before after changes previous} {
     return [expr {min(max($median, 0.12), 0.35)}]
 }
 
-# Rounds of padding against the latest tap of each clock at the start,
-# which stays the target. The first pass counts on 0.20 ns a pad, more
+# Rounds of padding against the target of each clock at the start, which
+# stays. The first pass counts on 0.20 ns a pad, more
 # than a pad takes, so that it stays under the target. The edit procedure
 # makes one pass of pads, estimates or extracts the wires again and returns
 # the changes.
 proc balance_taps {taps rounds label edit} {
     set latency [tap_latencies $taps]
-    set target [tap_targets $latency]
     set delay 0.20
+    set target [tap_targets $latency $delay]
     for {set round 1} {1} {incr round} {
         report_taps "$label round $round" $latency $target
         if {$round > $rounds} {

@@ -224,6 +224,61 @@ if {[llength $taps] > 0} {
     balance_taps $taps [env_or ECO_TAP_ROUNDS 3] "eco: taps" pad_on_routes
 }
 
+# Port buffers
+# A buffer alone on a port's net is kept from optimization once the tree is
+# built, so that repair cannot take it out, which bars repair from sizing it
+# too. One whose output is over the slew limit on the extracted wires is
+# sized up here a drive at a time. On one placement a buf_1 drove 87 um of
+# wire and a port's 20 fF at 0.79 ns.
+proc port_buffers_over_slew {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set names {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)/X\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+} $line -> name]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getBTerms]] > 0 && [regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+set port_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set names [port_buffers_over_slew]
+    if {[llength $names] == 0} {
+        break
+    }
+    set state [layout_state]
+    set locked [lock_placed]
+    global_route -start_incremental
+    foreach name $names {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set drives {1 2 4 6 8 12 16}
+        regexp {_(\d+)$} $master -> drive
+        set next [lindex $drives [expr {[lsearch $drives $drive] + 1}]]
+        if {$next eq ""} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        replace_cell [get_cells $name] [regsub {_\d+$} $master _$next]
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus PLACED
+        incr port_sized
+    }
+    unlock_placed $locked
+    lassign [route_changes $state] changed touched
+    incr changed_total $changed
+    incr touched_total $touched
+}
+puts "eco: $port_sized port buffer sizes raised for slew"
+
 # Rounds
 # A round repairs what the last extraction shows, routes the touched nets
 # again and extracts the result. A rerouted net can come out far longer than
