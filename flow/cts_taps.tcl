@@ -250,10 +250,10 @@ proc pad_delay {before after changes previous} {
 }
 
 # Rounds of padding against the target of each clock at the start, which
-# stays. The first pass counts on 0.20 ns a pad, more
-# than a pad takes, so that it stays under the target. The edit procedure
-# makes one pass of pads, estimates or extracts the wires again and returns
-# the changes.
+# stays the target. The first pass counts on 0.20 ns a pad, more than a pad
+# takes, so that it stays under the target. The edit procedure makes one
+# pass of pads, estimates or extracts the wires again and returns the
+# changes.
 proc balance_taps {taps rounds label edit} {
     set latency [tap_latencies $taps]
     set delay 0.20
