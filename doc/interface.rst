@@ -154,7 +154,8 @@ A header beat (``beam_header`` high) comes between lines and holds:
      - ignored
 
 A header ends the current ping and starts the next one. The lines of a ping
-are numbered from 0, starting with the first line after its header.
+are numbered from 0, starting with the first line after its header. Headers
+come at least four ``clk`` cycles apart.
 
 Range gate
 ~~~~~~~~~~
@@ -195,10 +196,9 @@ Mask stream
 ~~~~~~~~~~~
 
 Every beat of an accepted line leaves on the mask stream exactly 44 cycles
-after it entered: a beat taken at the rising edge of cycle ``t`` is presented
-with ``mask_valid`` high during cycle ``t + 44`` and taken by the recorder at
-the edge that ends that cycle. ``mask_first`` marks beat 0. A line of 32
-beats therefore leaves in 32 consecutive cycles, and the latency from a
+after it entered. The recorder takes the mask beat at the 44th rising ``clk``
+edge after the edge that took the beat. ``mask_first`` marks beat 0. A line
+of 32 beats therefore leaves in 32 consecutive cycles, and the latency from a
 line's first beat in to its first mask beat out is 44 cycles. The mask stream
 has no backpressure and never stalls or shifts, whatever happens on the region
 stream or in the labeler.
@@ -228,10 +228,11 @@ of them stalls or shifts the mask stream.
        (a 33rd beat, or a beat after a gap)
      - the beat is ignored
      - ``STRAY_BEAT``
-   * - a line that starts fewer than 35 cycles after the start of the line
-       two before it
+   * - a line that starts fewer than 35 cycles after the start of the
+       accepted line two before it
      - the whole line is ignored (no mask beats, no runs) and does not count
-       as a line of the ping
+       as a line of the ping. An ignored line that ends short also counts in
+       ``SHORT_LINE``.
      - ``LINE_RATE``
    * - a line before the first header after ``rst_n``
      - the line leaves with every sample 0 and no flags, and belongs to no ping
@@ -472,11 +473,12 @@ Ping halves and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The labels and records of a ping live in one of two halves of the label and
-record memories, taken in turn from ping to ping (the first ping after
-``rst_n`` takes half 0). When ping N ends, its half is closed while ping N+1
-fills the other half, and the live ping has priority on every shared memory
-port. The closing half is busy until the last beat of ping N's records has
-been sent.
+record memories, taken in turn from ping to ping. The first ping after
+``rst_n`` takes half 0, and every header whose token reaches the labeler
+switches the half, a lost ping's too. When ping N ends, its half is closed
+while ping N+1 fills the other half, and the live ping has priority on every
+shared memory port. The closing half is busy until the last beat of ping N's
+records has been sent.
 
 Whether a half is free is decided when the header's token reaches the
 labeler, which is after the mask pipeline and the run queue, and not when the
@@ -486,7 +488,7 @@ ping N's half is still busy, ping N+2 is lost: all
 of its runs are dropped, it sends no summary and no records, and it counts
 in ``OVERRUN`` and in the lost-ping field of the next ping that sends a
 summary. The ping after a lost ping associates with
-nothing. Holding ``region_ready`` low therefore loses every second ping once
+nothing. Holding ``region_ready`` low therefore loses every later ping once
 the close in progress waits on the stream, and never stalls the mask stream.
 
 Close time
@@ -496,11 +498,14 @@ With ``region_ready`` high and no live runs competing for the memories, the
 close of a ping with ``n`` labels, ``R`` regions and ``Rp`` regions in the
 previous ping takes at most
 
-``2n + 2(n - R) + R + ceil(R/8) * (8 + ceil(Rp/2) + 24) + 16``
+``2n + 2(n - R) + R + ceil(R/8) * (8 + ceil(Rp/2) + 24) + 28``
 
-cycles. For ``n = R = Rp = 256`` this is 5,904 cycles, or about 46 lines at
-the fastest line rate. Cycles in which the live ping uses a shared port add
-one cycle each.
+cycles, counted from the cycle in which the next header's token leaves the
+labeler to the cycle in which the ping's last record beat moves. If the close
+of the ping before is still running, the count starts at the cycle in which
+that close's last record beat moves. For ``n = R = Rp = 256`` this is 5,916
+cycles, or about 46 lines at the fastest line rate. Cycles in which the live
+ping uses a shared port add one cycle each.
 
 Rates
 -----
@@ -626,7 +631,7 @@ registers, and bits 1:0 are ignored.
      - WO
      - 0
      - 0 ``CLEAR``: write 1 to clear the core's sticky bits and counters.
-       A read returns 0.
+       ``PING`` is kept. A read returns 0.
    * - 0x00C
      - ``XFER``
      - RO
@@ -636,13 +641,15 @@ registers, and bits 1:0 are ignored.
      - ``STATUS``
      - RO
      - 0
-     - 7:0 sticky error bits, 8 close busy, 9 core in reset, 10 snapshot valid,
+     - 7:0 sticky error bits, 8 close busy (either half busy, see Ping
+       halves and overrun), 9 core in reset, 10 snapshot valid,
        11 ``HEADER_LOST`` sticky bit (with the metal-only change)
    * - 0x014
      - ``PING``
      - RO
      - 0
-     - 15:0 ping number of the last header, 31:16 pings sent
+     - 15:0 ping number of the last header, 31:16 pings whose records have
+       been sent, wrapping
    * - 0x020 + 4 k
      - ``COUNT[k]``
      - RO
@@ -707,11 +714,12 @@ shows the loss.
 
 The core's status (``STATUS`` bits 7:0, 8 and 11, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
-complete snapshot, which is at most about 20 ``pclk`` cycles old. While no
-snapshot is valid (``STATUS`` bit 10 low) these registers read as their reset
-values. ``STATUS`` bit 9 shows the core reset as seen in the ``pclk`` domain:
-it is set as soon as ``rst_n`` falls and stays set until the second rising
-``pclk`` edge after ``rst_n`` rises.
+complete snapshot, which is at most 20 ``pclk`` cycles old when the read's
+response is loaded. While no snapshot is valid (``STATUS`` bit 10 low) these
+registers read as their reset values. ``STATUS`` bit 9 shows the core reset as
+seen in the ``pclk`` domain. It is set as soon as ``rst_n`` falls and stays
+set until the second rising ``pclk`` edge after ``rst_n`` rises, and a read
+whose response is loaded at that edge still shows it set.
 
 A ``CONFIG`` write is sent to the core by a transfer, which ``XFER`` bit 0
 shows as pending. A write during a transfer is sent by the next transfer, so
@@ -722,8 +730,8 @@ arrives. Events in that same cycle are lost. A pending ``CONFIG`` and
 
 ``XFER`` reads 0 once the core has the word, but the status snapshot shown at
 that moment may have left the core before the transfer arrived. So after
-``CLEAR``, wait until ``XFER`` bit 1 is low and then one more snapshot (about
-20 ``pclk`` cycles) before reading the counters as cleared.
+``CLEAR``, wait until ``XFER`` bit 1 is low and then 20 ``pclk`` cycles more
+before reading the counters as cleared.
 
 Requests that meet
 ------------------
@@ -882,8 +890,8 @@ Earliest access
 The core takes a beat at the third rising ``clk`` edge after ``rst_n`` rises,
 and a header taken there is a normal header. Status reads return reset values
 with ``STATUS`` bit 10 low until the first snapshot after the reset arrives,
-at most seven ``pclk`` cycles after the release, and bit 9 is low from the
-second ``pclk`` edge on.
+at most seven ``pclk`` cycles after the release, and a response loaded at
+the third ``pclk`` edge or later shows bit 9 low.
 
 The APB response flops first load at the third rising ``pclk`` edge after
 ``presetn`` rises. An access whose setup phase includes that edge or a later
