@@ -722,21 +722,29 @@ check-kit-bad:
 	grep -q '^FAIL .*setup.tcl.*which KIT_MACROS lists' $(KIT_NAMES_BAD)/check.txt \
 	    || { echo "the SRAM list in the kit set-up was not seen"; exit 1; }
 
-# Tables of the integration notes from the final layout and its correlation
-# run. DOC_COMMIT names the commit that the layout was built from.
+# Tables of the integration notes from the final layout, its correlation
+# run, its clock report and its sign-off. DOC_COMMIT names the commit that the
+# layout was built from, and DOC_SIGNOFF the folder of a sign-off run on it
+# that holds at least the slack and clocks checks.
 DOC_COMMIT ?= $(shell git rev-parse --short HEAD)
+DOC_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 TABLES_BAD = build/checks/tables_bad
+CLOCK_TABLES_RUN = $(PYTHON) flow/clock_tables.py --clock-report $(1)/clock_func.txt --signoff $(2)/report.json \
+    --def $(BUILD)/6_eco.def --commit $(3) --output $(4)
 .PHONY: doc-tables doc-tables-bad
 doc-tables:
 	$(PYTHON) flow/pin_map.py $(BUILD)/6_eco.def doc/pin_map.rst --kit $(KIT) --commit $(DOC_COMMIT)
 	$(PYTHON) flow/tables.py --kit $(KIT) --reports $(BUILD)/reports --correlation $(BUILD)/correlation \
 	    --commit $(DOC_COMMIT) --output doc/rc_tables.rst
+	$(call CLOCK_TABLES_RUN,$(BUILD)/reports,$(DOC_SIGNOFF),$(DOC_COMMIT),doc/clock_tables.rst)
 
-# Both scripts on damaged copies of their inputs, which they must refuse: a
-# pin without its place, a correlation row cut short and a missing summary
+# The scripts on damaged copies of their inputs, which they must refuse: a
+# pin without its place, a correlation row cut short, a missing summary, a
+# clock report line cut short, a sign-off report without one mean arrival,
+# one cut short and one of another layout
 doc-tables-bad:
 	rm -rf $(TABLES_BAD)
-	mkdir -p $(TABLES_BAD)/reports $(TABLES_BAD)/correlation
+	mkdir -p $(TABLES_BAD)/reports $(TABLES_BAD)/correlation $(TABLES_BAD)/signoff
 	awk '{ print } /^END PINS/ { exit }' $(BUILD)/6_eco.def \
 	    | sed '/^ *- beam_data\[0\] /,/PLACED/s/+ PLACED (.*/+ PLACED ;/' > $(TABLES_BAD)/6_eco.def
 	! $(PYTHON) flow/pin_map.py $(TABLES_BAD)/6_eco.def $(TABLES_BAD)/pin_map.rst --kit $(KIT) --commit bad \
@@ -754,6 +762,31 @@ doc-tables-bad:
 	    --commit bad --output $(TABLES_BAD)/rc_tables.rst | tee $(TABLES_BAD)/missing.txt
 	grep -q 'missing .*correlation.txt' $(TABLES_BAD)/missing.txt || { echo "the missing summary was not seen"; exit 1; }
 	test ! -e $(TABLES_BAD)/rc_tables.rst
+	awk '$$1 == "latency_pclk_fast_ns" { print substr($$0, 1, 25); exit } { print }' $(BUILD)/reports/clock_func.txt \
+	    > $(TABLES_BAD)/reports/clock_func.txt
+	! $(call CLOCK_TABLES_RUN,$(TABLES_BAD)/reports,$(DOC_SIGNOFF),bad,$(TABLES_BAD)/clock_tables.rst) \
+	    | tee $(TABLES_BAD)/clock_cut.txt
+	grep -q 'clock_func.txt:[0-9]*: cannot read latency_pclk_fast_ns' $(TABLES_BAD)/clock_cut.txt \
+	    || { echo "the cut clock report line was not seen"; exit 1; }
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    names = [n for n in d["figures"] if n.startswith("clock_arrival_pclk_func_ff_")]; \
+	    [d["figures"].pop(n) for n in names]; json.dump(d, open(sys.argv[2], "w"), indent=1); sys.exit(not names)' \
+	    $(DOC_SIGNOFF)/report.json $(TABLES_BAD)/signoff/report.json
+	! $(call CLOCK_TABLES_RUN,$(BUILD)/reports,$(TABLES_BAD)/signoff,bad,$(TABLES_BAD)/clock_tables.rst) \
+	    | tee $(TABLES_BAD)/no_arrival.txt
+	grep -q 'has no figure clock_arrival_pclk_func_ff_' $(TABLES_BAD)/no_arrival.txt \
+	    || { echo "the missing mean arrival was not seen"; exit 1; }
+	head -c 2000 $(DOC_SIGNOFF)/report.json > $(TABLES_BAD)/signoff/report.json
+	! $(call CLOCK_TABLES_RUN,$(BUILD)/reports,$(TABLES_BAD)/signoff,bad,$(TABLES_BAD)/clock_tables.rst) \
+	    | tee $(TABLES_BAD)/cut_report.txt
+	grep -q 'report.json: cannot read' $(TABLES_BAD)/cut_report.txt || { echo "the cut sign-off report was not seen"; exit 1; }
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["inputs"][sys.argv[3]] = 64 * "0"; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=1)' $(DOC_SIGNOFF)/report.json $(TABLES_BAD)/signoff/report.json $(BUILD)/6_eco.def
+	! $(call CLOCK_TABLES_RUN,$(BUILD)/reports,$(TABLES_BAD)/signoff,bad,$(TABLES_BAD)/clock_tables.rst) \
+	    | tee $(TABLES_BAD)/other_layout.txt
+	grep -q 'is the sign-off of another layout' $(TABLES_BAD)/other_layout.txt \
+	    || { echo "the sign-off of another layout was not seen"; exit 1; }
+	test ! -e $(TABLES_BAD)/clock_tables.rst
 
 # Metal-only change
 # The patches in eco/ change a copy of the RTL, the bench and the model under
