@@ -8,12 +8,12 @@ the south. Signals stay on met1 to met4 inside the block, and the chip feeds
 it at the ends of its met5 supply straps on the west and east edges. This
 page gives what the chip team needs to place, feed, clock and test it.
 
-The figures come from the routed layout of the 45% outline at commit
-ee2adb3 (release 1.3) and its sign-off (``make signoff``, SIGNOFF PASS, run
-record Noise cures on the routed layout). The outline, the pin map
-and the RC and correlation tables are generated from that routed build by
-``make doc-tables``. The other figures are taken by hand from the sign-off
-run and the flow's clock report of the same build.
+The outline, the pin map, the clock insertion delay and slack tables and
+the RC and correlation tables are generated from a routed build by
+``make doc-tables``, and each names the commit of its layout. Figures in the
+text that name no release come from the routed layout of the 45% outline at
+commit ee2adb3 (release 1.3) and its sign-off (``make signoff``, SIGNOFF
+PASS, run record Noise cures on the routed layout).
 
 Release 1.4 (the layout of commit 0ca9750) keeps the outline, the pins, the
 macros and the power grid of release 1.3, and adds the capture mode and 455
@@ -27,8 +27,7 @@ Release 1.6 is release 1.5 with the metal-only change below. Release 1.7
 keeps the outline, pins, macros and power grid again and adds 128
 repeater-only spare groups (plan, Spare cells). Its sign-off gives setup
 +0.377 ns, hold +0.058 ns, 143.3 mW, 0.32% and 107 ps. Release 1.8 is
-release 1.7 with the same metal-only change. The tables below were not
-generated again for releases 1.4 to 1.8.
+release 1.7 with the same metal-only change.
 
 Hand-off views
 --------------
@@ -167,25 +166,14 @@ Clocks and resets
      - 50 ns, from the same source as ``clk``
      - 0.38 ns setup, 0.05 ns hold
 
-Each clock port drives its own tree. The insertion delay from the port to
-the registers is the mean that sign-off reports, followed by the earliest
-and latest register from the flow's clock report of the same layout:
+Each clock port drives its own tree. The first table below gives the
+insertion delay from the port to the registers in functional mode: the mean
+that sign-off reports, the earliest and latest register from the flow's
+clock report of the same layout (without derates), and the largest offset
+from that mean among the registers behind the ports. The second gives the
+worst slack of every mode and corner at sign-off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` (ns)
-     - ``pclk`` (ns)
-   * - ss, 1.60 V, 100 C
-     - 4.36 (3.76 to 4.66)
-     - 2.47 (2.12 to 2.56)
-   * - tt, 1.80 V, 25 C
-     - 2.44 (2.09 to 2.60)
-     - 1.39 (1.18 to 1.44)
-   * - ff, 1.95 V, -40 C
-     - 1.60 (1.38 to 1.69)
-     - 0.91 (0.79 to 0.94)
+.. include:: clock_tables.rst
 
 Both resets are active low. Each clears its own domain only.
 
@@ -205,22 +193,23 @@ Both resets are active low. Each clears its own domain only.
      - asserts asynchronously, released through a two-flop synchronizer
      - reaches every register directly, while both clocks are stopped
 
-Either reset may assert and release at any time relative to either clock,
-but it must stay low for at least 160 ns, which is 4 ``pclk`` cycles and at
-least 12 ``clk`` cycles. That lets the other domain see it through its own
-synchronizer. The block times each reset port to every register within one
-``clk`` period (12.82 ns) in functional mode and within 50 ns in shift and
-capture modes, with no hold check. What each reset does, and what an access right after
-it sees, is in the interface specification (Resets).
+Either reset may assert and release at any time relative to either clock.
+Each must stay low for at least the length that the interface specification
+gives (Resets, Minimum length), alone or with the other. The block times each
+reset port to every register within one ``clk`` period (12.82 ns) in
+functional mode and within 50 ns in shift and capture modes, with no hold
+check. What each reset does, and what an access right after it sees, is in
+the interface specification (Resets).
 
 Port budgets
 ------------
 
 The external delays below are what the SDC and the sign-off configuration
 give the block. They count from the mean clock arrival at the block's
-registers, which the hand-off SDC names as a reference pin, so the insertion
-delay above is not part of them. The chip must balance its clock tree to
-that arrival, or take the difference out of the neighbours' share. Every
+registers, which is the sign-off mean of table Clock insertion delay at each
+corner and which the hand-off SDC names as a reference pin, so the insertion
+delay is not part of them. The chip must balance its clock tree to that
+arrival, or take the difference out of the neighbours' share. Every
 input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
 20 fF.
 
@@ -273,10 +262,9 @@ input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with
      - 12.82 ns to every register, no hold
      - 50 ns to every register, no hold
 
-Every output comes from a flop, through at most a buffer. At sign-off the
-block met setup by 0.463 ns and hold by 0.082 ns. The registers behind its
-ports arrive within 0.32 ns of the mean clock arrival on ``clk`` and
-0.12 ns on ``pclk`` at the slow corner.
+Every output comes from a flop, through at most a buffer. How far the
+registers behind the ports lie from the mean arrival, and the slack that
+sign-off measured, are in the tables under Clocks and resets.
 
 Scan and test
 -------------
@@ -333,15 +321,15 @@ cycle.
 
 The capture mode of the constraints (``wcd_capture.sdc``) times exactly this
 cycle, at both corners, and the flow repairs hold in it as in the other two
-modes from the clock tree on. One pulse for both domains would be simpler for the tester, but the
-two clock trees are not balanced against each other. At the fast corner
-the ``clk`` registers are clocked about 0.7 ns after the ``pclk`` registers
-(1.9 ns at the slow corner), and a common pulse would set that skew
-against the hold of every path from the APB registers and the handshake
-into the core. On the layout of release 1.3 those paths would still hold,
-by 0.97 ns at worst, and on the two later layouts with spare cells by
-0.36 and 0.22 ns, only because the shift mode's hold repair had already
-delayed them. With
+modes from the clock tree on. One pulse for both domains would be simpler
+for the tester, but the two clock trees are not balanced against each other.
+The ``clk`` registers are clocked after the ``pclk`` registers by the
+difference of their mean arrivals (table Clock insertion delay), and a
+common pulse would set that skew against the hold of every path from the APB
+registers and the handshake into the core. On the layout of release 1.3
+those paths would still hold, by 0.97 ns at worst, and on the two later
+layouts with spare cells by 0.36 and 0.22 ns, only because the shift mode's
+hold repair had already delayed them. With
 ``pclk`` half a period later, every path between the domains has 25 ns in
 both directions and is timed with no exception. The handshake crossings
 keep their synchronizer and qualified-data structure in capture, and the
@@ -411,11 +399,14 @@ Regenerating the tables
 -----------------------
 
 The generated tables are written from the build folder. On a new layout,
-run the sign-off and the correlation first, and then
+run the sign-off, the clock report and the correlation first, and then
 
 ::
 
     make doc-tables DOC_COMMIT=<commit of the layout>
 
-``make doc-tables-bad`` shows both scripts refusing a pin without a place, a
-correlation row cut short and a missing correlation summary.
+``DOC_SIGNOFF`` names the folder of the sign-off run when it is not the
+default ``build/signoff/wcd``. ``make doc-tables-bad`` shows the scripts
+refusing a pin without a place, a correlation row cut short, a missing
+correlation summary, a clock report line cut short, a sign-off report
+without one mean arrival, one cut short and one of another layout.
