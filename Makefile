@@ -394,7 +394,7 @@ unit-bench-bad:
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/labeler.log
 	grep -q '^FAIL ping [0-9]* (three-line tiles): .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
 	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
-	sed 's/\(localparam ROWS *= *\)36;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
+	sed 's/\(localparam ROWS *= *\)34;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
 	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }
 	printf '%s\n' $(subst rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/wcd_run_queue.v,$(UNIT_QUEUE_FILES)) > $(UNIT_DIR)/bad/queue.f

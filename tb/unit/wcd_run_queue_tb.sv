@@ -1,9 +1,9 @@
 // Unit testbench of the run queue against a reference queue
 module wcd_run_queue_tb;
 
-  localparam ENTRIES   = 144;
-  localparam ROWS      = 36;
-  localparam RUN_LIMIT = 140;
+  localparam ENTRIES   = 136;
+  localparam ROWS      = 34;
+  localparam RUN_LIMIT = 132;
   localparam LAPS      = 12;
 
   reg clk = 1'b0;
@@ -95,10 +95,10 @@ module wcd_run_queue_tb;
   limit_step_t limit_plan [$];
 
   // Events the limit steps must hit, counted by the reference
-  int run_taken_139_pop;
-  int run_dropped_140_pop;
-  int token_taken_143;
-  int token_refused_144;
+  int run_taken_below_limit_pop;
+  int run_dropped_at_limit_pop;
+  int token_taken_last;
+  int token_refused_full;
 
   // Stimulus for the next edge
   int  next_runs;
@@ -258,11 +258,11 @@ module wcd_run_queue_tb;
           total_tokens++;
           taken = 1;
           if (occupancy == ENTRIES - 1 && phase == PHASE_LIMITS)
-            token_taken_143++;
+            token_taken_last++;
         end else begin
           refused_tokens++;
           if (phase == PHASE_LIMITS)
-            token_refused_144++;
+            token_refused_full++;
         end
       end else begin
         for (int k = 0; k < next_runs; k++) begin
@@ -272,11 +272,11 @@ module wcd_run_queue_tb;
             model.push_back(run_entry[k]);
             taken++;
             if (occupancy + k == RUN_LIMIT - 1 && queue_pop && phase == PHASE_LIMITS)
-              run_taken_139_pop++;
+              run_taken_below_limit_pop++;
           end else begin
             drops++;
             if (occupancy + k == RUN_LIMIT && queue_pop && phase == PHASE_LIMITS)
-              run_dropped_140_pop++;
+              run_dropped_at_limit_pop++;
           end
         end
       end
@@ -317,22 +317,22 @@ module wcd_run_queue_tb;
         wrap_seen[b][c] = 1'b0;
 
     // Limits, taken against the entries at the start of the cycle
-    add_limit_step(139, 1, 1'b0, 1'b1, 139, "run taken at 139 with a pop");
-    add_limit_step(139, 1, 1'b0, 1'b0, 140, "run taken at 139");
-    add_limit_step(140, 1, 1'b0, 1'b1, 139, "run dropped at 140 with a pop");
-    add_limit_step(139, 4, 1'b0, 1'b0, 140, "first of four runs taken at 139");
-    add_limit_step(140, 4, 1'b0, 1'b1, 139, "four runs dropped at 140 with a pop");
-    add_limit_step(139, 1, 1'b0, 1'b0, 140, "run taken at 139 again");
-    add_limit_step(140, 0, 1'b1, 1'b0, 141, "token taken at 140");
-    add_limit_step(141, 0, 1'b1, 1'b0, 142, "token taken at 141");
-    add_limit_step(142, 0, 1'b1, 1'b0, 143, "token taken at 142");
-    add_limit_step(143, 0, 1'b1, 1'b1, 143, "token taken at 143 with a pop");
-    add_limit_step(143, 0, 1'b1, 1'b0, 144, "token taken at 143");
-    add_limit_step(144, 0, 1'b1, 1'b1, 143, "token refused at 144 with a pop");
-    add_limit_step(143, 0, 1'b1, 1'b0, 144, "token taken at 143 again");
-    add_limit_step(144, 0, 1'b1, 1'b0, 144, "token refused at 144");
-    add_limit_step(144, 4, 1'b0, 1'b0, 144, "four runs dropped at 144");
-    add_limit_step(144, 0, 1'b0, 1'b1, 143, "pop at 144");
+    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b1, RUN_LIMIT - 1, "run taken one below the run limit with a pop");
+    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b0, RUN_LIMIT, "run taken one below the run limit");
+    add_limit_step(RUN_LIMIT, 1, 1'b0, 1'b1, RUN_LIMIT - 1, "run dropped at the run limit with a pop");
+    add_limit_step(RUN_LIMIT - 1, 4, 1'b0, 1'b0, RUN_LIMIT, "first of four runs taken one below the run limit");
+    add_limit_step(RUN_LIMIT, 4, 1'b0, 1'b1, RUN_LIMIT - 1, "four runs dropped at the run limit with a pop");
+    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b0, RUN_LIMIT, "run taken one below the run limit again");
+    add_limit_step(RUN_LIMIT, 0, 1'b1, 1'b0, RUN_LIMIT + 1, "token taken at the run limit");
+    add_limit_step(RUN_LIMIT + 1, 0, 1'b1, 1'b0, RUN_LIMIT + 2, "token taken one above the run limit");
+    add_limit_step(RUN_LIMIT + 2, 0, 1'b1, 1'b0, ENTRIES - 1, "token taken two above the run limit");
+    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b1, ENTRIES - 1, "token taken into the last entry with a pop");
+    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b0, ENTRIES, "token taken into the last entry");
+    add_limit_step(ENTRIES, 0, 1'b1, 1'b1, ENTRIES - 1, "token refused at a full queue with a pop");
+    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b0, ENTRIES, "token taken into the last entry again");
+    add_limit_step(ENTRIES, 0, 1'b1, 1'b0, ENTRIES, "token refused at a full queue");
+    add_limit_step(ENTRIES, 4, 1'b0, 1'b0, ENTRIES, "four runs dropped at a full queue");
+    add_limit_step(ENTRIES, 0, 1'b0, 1'b1, ENTRIES - 1, "pop at a full queue");
 
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
@@ -386,8 +386,8 @@ module wcd_run_queue_tb;
     $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
              laps, 10 - wrap_missing);
     $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop, %0d tokens taken at %0d, %0d refused at %0d",
-             run_taken_139_pop, RUN_LIMIT - 1, run_dropped_140_pop, RUN_LIMIT, token_taken_143, ENTRIES - 1,
-             token_refused_144, ENTRIES);
+             run_taken_below_limit_pop, RUN_LIMIT - 1, run_dropped_at_limit_pop, RUN_LIMIT, token_taken_last, ENTRIES - 1,
+             token_refused_full, ENTRIES);
     if (total_drops == 0 || peak < RUN_LIMIT) begin
       $display("FAIL: the queue never reached its limit");
       failures++;
@@ -396,7 +396,7 @@ module wcd_run_queue_tb;
       $display("FAIL: %0d laps of the ring, expected %0d", laps, LAPS);
       failures++;
     end
-    if (!limits_done || run_taken_139_pop == 0 || run_dropped_140_pop == 0 || token_taken_143 == 0 || token_refused_144 == 0) begin
+    if (!limits_done || run_taken_below_limit_pop == 0 || run_dropped_at_limit_pop == 0 || token_taken_last == 0 || token_refused_full == 0) begin
       $display("FAIL: the limit steps did not run to the end");
       failures++;
     end
