@@ -24,6 +24,7 @@ from labeling import Labeler, Run, Token, close_ping  # noqa: E402
 
 LATENCY = 44
 LINE_PERIOD = 128
+HEADER_CYCLES = 5
 RUN_DELAY = 43
 BEATS = 32
 LINE_RATE_CYCLES = 35
@@ -313,7 +314,7 @@ class Model:
 
         # The specification holds that legal input never fills the queue, so
         # for legal input the walk's own timing only reports where it would.
-        legal = all(later - earlier >= LINE_PERIOD for earlier, later in zip(self.line_starts, self.line_starts[1:]))
+        legal = self.legal_input()
         queue = deque()
         waiting = 0
         self.token_wait = 0
@@ -348,6 +349,17 @@ class Model:
 
         # the final ping stays open: its records leave only at a later header
         self.last_cycle = cycle
+
+    def legal_input(self):
+        """Lines start at least LINE_PERIOD cycles apart, and each header
+        between two lines adds the HEADER_CYCLES that its token costs the
+        labeler."""
+        headers = sorted(ping.cycle for ping in self.pings)
+        for earlier, later in zip(self.line_starts, self.line_starts[1:]):
+            between = bisect_left(headers, later) - bisect_right(headers, earlier)
+            if later - earlier < LINE_PERIOD + HEADER_CYCLES * between:
+                return False
+        return True
 
     def walk_open(self):
         return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.current is not None
