@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import shapes  # noqa: E402
-from wcd_model import (KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
+from wcd_model import (HEADER_CYCLES, KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
                        KIND_HEADER, KIND_READY, KIND_STRAY, expected_files, pack, run_model,
                        stim_word, write_hex)
 
@@ -404,6 +404,28 @@ def fill_image(rng, full_lines):
     return image
 
 
+FILL_LINES = {
+    "even": lambda beam: beam % 2 == 0,
+    "odd": lambda beam: beam % 2 == 1,
+    "full": lambda beam: True,
+    "four": lambda beam: beam <= 249 or beam % 2 == 1,
+}
+
+
+def fill_line(rng, kind):
+    """A comb of even or odd beams, a full row, or the line whose last beat
+    ends four runs (beams 0 to 249, 251, 253 and 255)."""
+    return [rng.randint(1, 255) if FILL_LINES[kind](beam) else 0 for beam in range(256)]
+
+
+# Each ping opens with alternating combs, which cost the labeler exactly 128
+# cycles a line, so a header's five cycles are not made up there. A full row
+# after a full row costs one cycle, which gives the close of the ping before
+# its port cycles, and the comb and the four-run line at the end refill the
+# queue to 129 just before the next header.
+RULE_PING = ("even", "odd", "even", "odd", "full", "full", "full", "full", "even", "four")
+
+
 def fill():
     # A full row reads the 128 runs of the comb before it only after its own
     # last beat, so the next comb's 128 runs all wait in the queue meanwhile.
@@ -411,7 +433,23 @@ def fill():
     rng = case.random
     cycle = case.ping(320, 0x0F00, 511, fill_image(rng, {1}), 3)
     cycle = case.ping(cycle + 256, 0x0F01, 511, fill_image(rng, set(range(0, 24, 2))), 24)
-    case.header(cycle + 6000, 0x0F02, 511)
+
+    # The four runs of the second line end in its last beat and are queued
+    # behind the comb's 128, which needs 129 entries
+    kinds = ["even", "four"] + ["odd", "even"] * 10
+    cycle = case.ping(cycle + 6000, 0x0F02, 511, lambda line: fill_line(rng, kinds[line]), len(kinds))
+
+    # Pings of ten lines with each header between two lines, and the line
+    # after it 133 cycles after the line before
+    cycle += 6000
+    case.header(cycle - 64, 0x0F03, 511)
+    for number in range(0x0F03, 0x0F09):
+        for kind in RULE_PING:
+            case.line(cycle, fill_line(rng, kind))
+            cycle += LINE_PERIOD
+        last = cycle - LINE_PERIOD
+        case.header(last + 32, number + 1, 511)
+        cycle = last + LINE_PERIOD + HEADER_CYCLES
     return case
 
 

@@ -1357,7 +1357,11 @@ module wcd_tb;
     // Figures of the fill case, from the specification alone. Its lines come
     // at the legal rate, so no run may be dropped: the first ping is one
     // region of 2 x 128 + 256 cells from 257 runs, and the second carries
-    // 12 full rows and 12 combs.
+    // 12 full rows and 12 combs. The third is a comb, the line of four runs
+    // in its last beat and 20 combs (128 + 4 + 20 x 128 runs). Each of the
+    // six pings after it has four combs, four full rows, a comb and the
+    // line of four runs (5 x 128 + 4 + 4 runs), and every header but the
+    // first sits between two lines.
     static function void check_fill_summary(int place, int runs, int regions);
       logic [63:0] summary;
       if (summaries_seen.size() <= place) begin
@@ -1378,6 +1382,11 @@ module wcd_tb;
       int areas[$];
       check_fill_summary(0, 257, 1);
       check_fill_summary(1, 1548, 0);
+      check_fill_summary(2, 2692, 1);
+      for (int place = 3; place < 9; place++)
+        check_fill_summary(place, 648, 1);
+      if (summaries_seen.size() != 9)
+        fail($sformatf("fill: %0d summaries, expected 9", summaries_seen.size()));
       foreach (area_pings[i])
         if (area_pings[i] == 0)
           areas.push_back(areas_seen[i]);
