@@ -85,6 +85,11 @@ def streams():
             found.append((name, stream([random_lines(rng, 48, density)], period)))
     found.append(("pings_64", stream([random_lines(rng, 30, 0.5) for _ in range(3)], 64, gap=8000)))
     found.append(("pings_32", stream([random_lines(rng, 30, 0.5) for _ in range(2)], 32)))
+
+    # Alternating combs with a header every ten lines, the line after each
+    # header as late as the header rule requires and no later
+    from wcd_model import HEADER_CYCLES
+    found.append(("comb_pings_133", stream([tile_lines(["01", "10"], 10) for _ in range(12)], 128, gap=HEADER_CYCLES)))
     return found
 
 
@@ -121,6 +126,10 @@ def model_trace(words):
             if retired is not None:
                 self.trace.append(("T", cycle, retired.line, retired.start))
             return retired
+
+        # The walk bench ties half_busy low, so a ping always finds its half free
+        def close_bounds(self, close, now=None):
+            return -1, -1
 
     model = Traced([], walk_drops=True)
     model.trace = []
