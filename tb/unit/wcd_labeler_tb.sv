@@ -1,8 +1,8 @@
 // Unit testbench of the run queue and labeler against an 8-connected flood fill
 module wcd_labeler_tb;
 
-  localparam MAX_PINGS = 48;
-  localparam MAX_RUNS  = 480000;
+  localparam MAX_PINGS = 64;
+  localparam MAX_RUNS  = 520000;
   localparam MAX_ITEMS = 500000;
 
   // Clock and reset
@@ -180,6 +180,7 @@ module wcd_labeler_tb;
 
   // Image to runs and input items
   int next_cycle;
+  int ping_gap = 40;
 
   task automatic add_ping(string name, int lines, int line_cycles, bit lost);
     int p;
@@ -238,7 +239,7 @@ module wcd_labeler_tb;
       next_cycle += line_cycles;
     end
     ping_runs[p] = run_total - ping_first_run[p];
-    next_cycle += 40;
+    next_cycle += ping_gap;
   endtask
 
   // Shapes
@@ -424,7 +425,8 @@ module wcd_labeler_tb;
       $display("FAIL ping %0d (%s): %0d runs disagree with the flood fill of %0d regions", p, ping_name[p], mismatches, regions);
       failures++;
     end else begin
-      $display("ping %0d (%s): %0d runs, %0d labels, %0d regions match the flood fill", p, ping_name[p], ping_runs[p], check_new_labels, regions);
+      $display("ping %0d (%s): %0d runs, %0d labels, %0d regions match the flood fill, peak queue %0d",
+               p, ping_name[p], ping_runs[p], check_new_labels, regions, max_occupancy);
     end
   endtask
 
@@ -858,6 +860,20 @@ module wcd_labeler_tb;
       add_ping($sformatf("random overload %0d", k), 120, 24, 1'b0);
     end
 
+    // Alternating combs with a header every ten lines. Each token costs the
+    // labeler five cycles, so the first line after it comes 133 cycles after
+    // the line before: the token two cycles before that line, three after
+    // the last line's 128 cycles. These lines never let the queue drain, so
+    // the backlog of the overload pings above is let out first.
+    next_cycle += 2000;
+    ping_gap = 3;
+    for (int k = 0; k < 12; k++) begin
+      clear_image();
+      draw_comb(10, 0);
+      add_ping($sformatf("combs, header every ten lines %0d", k), 10, 128, 1'b0);
+    end
+    ping_gap = 40;
+
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
     item_ping[item_total] = ping_count;
@@ -871,6 +887,10 @@ module wcd_labeler_tb;
     while (tokens_seen <= ping_count && cycle < next_cycle + 2000)
       @(posedge clk);
 
+    if (ping_count > MAX_PINGS || run_total > MAX_RUNS || item_total > MAX_ITEMS) begin
+      $display("FAIL: %0d pings, %0d runs and %0d items planned, over the bench's arrays", ping_count, run_total, item_total);
+      failures++;
+    end
     if (tokens_seen != ping_count + 1) begin
       $display("FAIL: %0d of %0d tokens passed", tokens_seen, ping_count + 1);
       failures++;
