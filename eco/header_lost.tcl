@@ -5,7 +5,7 @@
 # synthesis and repair built around it.
 set is_token [output_net [one [load_insts [find_net {u_run_builder.run_valid[0]}] and2* A] "the token decode"]]
 set occupancy_high [find_net {u_run_queue.occupancy[7]}]
-set occupancy_low [find_net {u_run_queue.occupancy[4]}]
+set occupancy_low [find_net {u_run_queue.occupancy[3]}]
 set entry_bit [find_net {u_run_builder.run_entry0[40]}]
 set head_bit [find_net {u_run_queue.head_entry[40]}]
 
@@ -87,7 +87,7 @@ connect $copy Q $copy_net
 set copy_far [repeated $copy_net $read_gate copy]
 
 # Run queue
-# The queue is full at 144 entries, the only fill with bits 7 and 4 set.
+# The queue is full at 136 entries, the only fill with bits 7 and 3 set.
 # The flag holds a refused token until the next token is taken, and that
 # token's bit 40 carries it. Bit 40 of a run passes unchanged.
 connect $full_gate A [tap $occupancy_high $full_gate occupancy_high]

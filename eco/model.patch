@@ -1,12 +1,12 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -52,8 +52,11 @@
- unread. ``wcd_model.py`` adds the queue of 144 entries: a run is admitted
- two cycles before it can be loaded while fewer than 140 entries are in use,
+@@ -54,8 +54,11 @@
+ unread. ``wcd_model.py`` adds the queue of 136 entries: a run is admitted
+ two cycles before it can be loaded while fewer than 132 entries are in use,
  counted at the start of the cycle, and a token is taken after three cycles at
 -the head with no current run. The walk, the queue drops and the token timing
 -match the RTL cycle for cycle on the streams of ``walk_match.py``.
-+the head with no current run. A token that arrives while all 144 entries are
++the head with no current run. A token that arrives while all 136 entries are
 +in use is lost. Its ping's runs then belong to the ping of the last token
 +taken, which sets bit 27 of that ping's summary, and the loss sets ``STATUS``
 +bit 11. The walk, the queue drops and the token timing match the RTL cycle for
@@ -14,7 +14,7 @@
  
  The close flattens the equivalence table in ascending order and merges
  records into their roots with the range moment re-based. The reference is a plain
-@@ -152,7 +155,7 @@
+@@ -154,7 +157,7 @@
     * - 0
       - checks: bit 0 region beats, bit 1 counters, bit 2 mask beats
     * - 1
@@ -23,7 +23,7 @@
     * - 2 to 9
       - ``COUNT[0]`` to ``COUNT[7]``
     * - 10
-@@ -229,6 +232,11 @@
+@@ -238,6 +241,11 @@
  * The lost-ping field of a summary counts the lost pings that come right
    before that ping in ping order, so it does not depend on close timing.
  * ``PING[31:16]`` counts the pings whose summary has been sent.
@@ -37,15 +37,15 @@
    every cycle with ``region_ready`` low and the retire cycle of each live
 --- a/model/wcd_model.py
 +++ b/model/wcd_model.py
-@@ -29,6 +29,7 @@
+@@ -30,6 +30,7 @@
  LINE_RATE_CYCLES = 35
  MAX_LINE = 511
- QUEUE_RUN_LIMIT = 140
-+QUEUE_ENTRIES = 144
+ QUEUE_RUN_LIMIT = 132
++QUEUE_ENTRIES = 136
  QUEUE_CYCLES = 2
  TOKEN_WAIT = 3
  STALL_CYCLES = 1024
-@@ -47,6 +48,7 @@
+@@ -48,6 +49,7 @@
  KIND_END = 0xFF
  
  SHORT_LINE, STRAY_BEAT, LINE_RATE, NO_HEADER, RUN_DROP, LABEL_FULL, OVERRUN, REGION_STALL = range(8)
@@ -53,7 +53,7 @@
  
  INTENSITY_MAX = (1 << 23) - 1
  BEAM_MOMENT_MAX = (1 << 23) - 1
-@@ -149,6 +151,8 @@
+@@ -150,6 +152,8 @@
          self.line_count = 0
          self.runs = []
          self.lost = False
@@ -62,7 +62,7 @@
          self.queue_drops = 0
          self.regions = []
          self.labeler = None
-@@ -310,6 +314,7 @@
+@@ -311,6 +315,7 @@
          self.lost_times = []
          self.half_owner = [None, None]
          self.ping = None
@@ -70,7 +70,7 @@
  
          # The specification holds that legal input never fills the queue, so
          # for legal input the walk's own timing only reports where it would.
-@@ -322,19 +327,25 @@
+@@ -323,19 +328,25 @@
              occupancy = len(queue)
              self.labeler_cycle(queue, cycle)
  
@@ -100,9 +100,9 @@
                  else:
                      if full:
                          self.would_drop += 1
-@@ -349,6 +360,17 @@
-         # the final ping stays open: its records leave only at a later header
-         self.last_cycle = cycle
+@@ -361,6 +372,17 @@
+                 return False
+         return True
  
 +    def lose_token(self, token, holder, cycle):
 +        ping = self.pings[token.ping]
@@ -118,7 +118,7 @@
      def walk_open(self):
          return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.current is not None
  
-@@ -415,12 +437,12 @@
+@@ -427,12 +449,12 @@
      def schedule_close(self, ping, cycle):
          regions = close_ping(ping.labeler)
          ping.regions = regions
@@ -133,7 +133,7 @@
          close = {"ping": ping, "ended": cycle, "previous": self.closes[-1] if self.closes else None,
                   "labels": ping.labeler.next_label, "regions": len(regions),
                   "previous_regions": len(ping.predecessor.regions) if ping.predecessor else 0,
-@@ -428,6 +450,13 @@
+@@ -440,6 +462,13 @@
          ping.close = close
          self.closes.append(close)
  
@@ -147,7 +147,7 @@
      def close_bounds(self, close, now=None):
          """Earliest and latest cycle at which a close sends its last beat."""
          previous = close["previous"]
-@@ -493,7 +522,7 @@
+@@ -505,7 +534,7 @@
          labeler = ping.labeler
          dropped = labeler.full_drops + ping.queue_drops
          summary = (ping.number | len(ping.regions) << 16 | (labeler.full_drops > 0) << 25
@@ -156,7 +156,7 @@
                     | min(len(labeler.labeled), 0xFFFF) << 32 | min(dropped, 0xFFFF) << 48)
          beats = [summary]
          previous = ping.predecessor.regions if ping.predecessor is not None else []
-@@ -518,10 +547,15 @@
+@@ -530,10 +559,15 @@
                  if clear - 8 <= cycle <= clear + CLEAR_WINDOW:
                      raise Undecidable("an event at %d meets the clear at %d" % (cycle, clear))
          last_clear = cleared[-1] if cleared else -1

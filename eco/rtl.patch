@@ -276,11 +276,11 @@
 +++ b/rtl/wcd_run_queue.v
 @@ -4,8 +4,10 @@
  // output registers (head and next), and the ring refills them one entry a
- // cycle. Runs are dropped once the queue holds 140 entries, which keeps room
+ // cycle. Runs are dropped once the queue holds 132 entries, which keeps room
  // for header tokens; each token carries the number of runs dropped since the
 -// token before it. The queue holds a whole line of runs, and a header token,
 -// while the labeler still walks the line before (plan, Run queue).
-+// token before it. A token that finds all 144 entries in use is lost, and the
++// token before it. A token that finds all 136 entries in use is lost, and the
 +// next token taken carries that loss to the labeler in bit 40. The queue holds
 +// a whole line of runs, and a header token, while the labeler still walks the
 +// line before (plan, Run queue).
@@ -296,7 +296,7 @@
 +  output wire        err_header_lost
  );
  
-   // Four banks of 36 rows. A ring position is a row and a bank, and the
+   // Four banks of 34 rows. A ring position is a row and a bank, and the
 @@ -78,7 +81,23 @@
    wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
    wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
@@ -305,8 +305,8 @@
 +  // Lost tokens
 +  // The flag holds a refused token's loss until the next token is taken, so
 +  // it must see every cycle. The token's bit 40 is 0 from the run builder.
-+  // The fill never passes 144, the only fill with bits 7 and 4 both set.
-+  wire queue_full = occupancy[7] & occupancy[4];
++  // The fill never passes 136, the only fill with bits 7 and 3 both set.
++  wire queue_full = occupancy[7] & occupancy[3];
 +  reg  header_lost;
 +  assign err_header_lost = is_token & queue_full;
 +

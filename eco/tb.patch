@@ -36,7 +36,7 @@
 +
 +  // Filled by the probes that the change's bench run binds into this bench:
 +  // cycles in which a CLEAR acts in the core, and cycles in which a header
-+  // token finds all 144 run-queue entries in use
++  // token finds all 136 run-queue entries in use
 +  bit          probes_bound = 1'b0;
 +  int unsigned clear_cycles[$];
 +  int unsigned token_loss_cycles[$];
@@ -215,7 +215,7 @@
        $finish;
      endfunction
  
-@@ -2137,6 +2210,238 @@
+@@ -2146,6 +2219,238 @@
        check_status("after random ready", 1'b1);
      endtask
  
@@ -230,17 +230,17 @@
 +    // An empty ping Y is followed by ping Z, whose last line is a full-width
 +    // run that reads the 128 runs of the comb above it, one a cycle. Meanwhile
 +    // the header of ping Q0 and two combs of 128 runs fill the run queue to its
-+    // run limit of 140 entries and drop 117 runs, and headers follow in
++    // run limit of 132 entries and drop 125 runs, and headers follow in
 +    // consecutive cycles. The first four (Q1 to Q4) take the four entries up
-+    // to 144 that are kept for tokens, and the rest are lost.
++    // to 136 that are kept for tokens, and the rest are lost.
 +    //
 +    // Tokens that wait in the queue together reach the labeler four cycles
 +    // apart, so every other ping of them would meet a close in its half, and
 +    // Q4 with it. We hold Y's summary on region_ready instead. Q0 and Q2 then
 +    // find Y's half busy, Q1 and Q3 find Z closing behind Y, and Y's summary
 +    // moves between the tokens of Q2 and Q4, so Q4 finds the half free. On
-+    // the RTL the four tokens are taken 815, 819, 823 and 827 cycles after
-+    // Y's header, and any release from 819 to 826 gives the same outcome.
++    // the RTL the four tokens are taken 808, 812, 816 and 820 cycles after
++    // Y's header, and any release from 811 to 818 gives the same outcome.
 +    static task crowd_queue(logic [15:0] number, int lost);
 +      int unsigned start;
 +      int unsigned lines_start;
@@ -249,7 +249,7 @@
 +      crowd_starts.push_back(start);
 +      model_header(number, 511);
 +      stim_insert(start + 150, KIND_READY, 64'd0);
-+      stim_insert(start + 823, KIND_READY, 64'd1);
++      stim_insert(start + 815, KIND_READY, 64'd1);
 +
 +      cursor = start + 200;
 +      model_header(number + 16'd1, 511);
@@ -270,7 +270,7 @@
 +      model_line(32, 1'b1);
 +      cursor = lines_start + 332;
 +      model_line(32, 1'b1);
-+      model_count[4] += 117;
++      model_count[4] += 125;
 +
 +      cursor = lines_start + 364;
 +      for (int k = 3; k < 6; k++) begin
@@ -422,7 +422,7 @@
 +      crowd_queue(16'h0640, 1);
 +      stim_insert(clear_post, KIND_CLEAR, 64'd0);
 +
-+      // The combs' 117 drops reach the queue before the lost token, so the
++      // The combs' 125 drops reach the queue before the lost token, so the
 +      // CLEAR takes them too. Only the overruns after it count.
 +      model_count[4] = 0;
 +      model_header_lost = 1'b0;
@@ -454,7 +454,7 @@
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2152,6 +2457,7 @@
+@@ -2161,6 +2466,7 @@
        "resets":       steps::run_resets();
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();

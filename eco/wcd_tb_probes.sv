@@ -14,7 +14,7 @@ module wcd_tb_probes (
   always @(negedge clk) begin
     if (clear === 1'b1)
       wcd_tb.clear_cycles.push_back(wcd_tb.now);
-    if (token === 1'b1 && occupancy == 8'd144)
+    if (token === 1'b1 && occupancy == 8'd136)
       wcd_tb.token_loss_cycles.push_back(wcd_tb.now);
   end
 
