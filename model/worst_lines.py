@@ -16,6 +16,15 @@ The fill is the largest number of runs waiting in the queue in a ping of 24
 lines of the pattern at one line every 128 cycles, with each run arriving as
 the run builder delivers it. Every pattern counts for the fill, because a run that
 needs a new label costs the walk the same cycles.
+
+A tile repeats over the whole line, so the families cannot make a line whose
+last beat alone ends several runs behind a long run, such as beams 0 to 249,
+251, 253 and 255. Its long run reads the comb before it only after the last
+beat, while the next comb queues, and the three runs after it add to that.
+The fill search therefore also takes such lines on their own: a long run from
+beam 0 to beam e and one-beam runs at every other beam after it, for every e
+from 200 to 255, after a comb of either phase and followed by alternating
+combs, 24 lines in all.
 """
 
 import argparse
@@ -259,6 +268,37 @@ def queue_fill(tiles):
     return queue_fill_fast(fill_lines(tiles))
 
 
+def last_beat_line(end):
+    return [1 if beam <= end or (beam - end) % 2 == 0 else 0 for beam in range(BEAMS)]
+
+
+def last_beat_search():
+    """Largest fill over the streams of a comb, a long run with one-beam runs
+    after it, and alternating combs. The pattern names each line as a tile,
+    the long-run line by its own 256 beams."""
+    fullest = None
+    for end in range(200, BEAMS):
+        line = "".join(str(bit) for bit in last_beat_line(end))
+        for before in ("01", "10"):
+            for after in ("01", "10"):
+                combs = [after if index % 2 == 0 else after[::-1] for index in range(FILL_LINES - 2)]
+                pattern = (before, line) + tuple(combs)
+                fullest = keep(fullest, queue_fill(pattern), pattern)
+    return fullest
+
+
+def pattern_name(pattern):
+    """Tiles as they are, a line of 256 beams by its runs."""
+    names = []
+    for tile in pattern:
+        if len(tile) < BEAMS:
+            names.append(tile)
+        else:
+            runs = runs_of(tile_line(tile))
+            names.append("[%s]" % " ".join("%d-%d" % run if run[0] != run[1] else "%d" % run[0] for run in runs))
+    return " ".join(names)
+
+
 # Searches
 def exhaustive(count, period):
     """Largest cost and largest fill over every cycle of count lines."""
@@ -309,7 +349,7 @@ def local_search(rng, steps, score=cost_score):
 def show(family, cost, fill):
     cycles = "%8.2f" % cost[0] if cost else "%8s" % "-"
     peak = "%5d" % fill[0] if fill else "%5s" % "-"
-    patterns = "%s; %s" % (" ".join(cost[1]) if cost else "-", " ".join(fill[1]) if fill else "-")
+    patterns = "%s; %s" % (" ".join(cost[1]) if cost else "-", pattern_name(fill[1]) if fill else "-")
     print("%-44s %s %s  %s" % (family, cycles, peak, patterns))
 
 
@@ -345,6 +385,10 @@ def main():
     show("local search on the fill, seed %d, %d restarts" % (options.seed, options.restarts), None, best)
     fullest = keep(fullest, *best)
 
+    best = last_beat_search()
+    show("a comb, runs ending in the last beat, combs", None, best)
+    fullest = keep(fullest, *best)
+
     # Confirm on the model
     failed = False
     cost, pattern = overall
@@ -364,7 +408,7 @@ def main():
     runs = [len(runs_of(tile_line(tile))) for tile in pattern]
     print("fullest: %s, %s runs a line, %d lines every %d cycles, peak %d entries on the model's back end "
           "with no limit, %d runs over the limit of %d, %d labels"
-          % (" ".join(pattern), "/".join(map(str, runs)), FILL_LINES, LINE_PERIOD, peak_model, over_limit,
+          % (pattern_name(pattern), "/".join(map(str, runs)), FILL_LINES, LINE_PERIOD, peak_model, over_limit,
              QUEUE_RUN_LIMIT, labeler.next_label))
     if peak_model != peak:
         print("FAIL the fast walk gives a peak of %d entries, the model %d" % (peak, peak_model))
