@@ -453,7 +453,7 @@ class Model:
         labels, regions, previous_regions = close["labels"], close["regions"], close["previous_regions"]
         end_low = self.high_cycle_after(start_low, 1 + 3 * regions)
         base = (2 * labels + 2 * (labels - regions) + regions
-                + -(-regions // 8) * (8 + -(-previous_regions // 2) + 24) + 16)
+                + -(-regions // 8) * (8 + -(-previous_regions // 2) + 24) + 28)
         end_high = start_high + base
         while True:
             grown = start_high + base + self.low_cycles(start_high, end_high) + self.busy_cycles(start_high, end_high)
