@@ -600,11 +600,12 @@ clock-power-bad:
 # The command and the project's own checks all run: clock reports, the
 # clock network's power, correlation, the floorplan check, the four-state
 # reset check, and the scan shift check, the equivalence of the final
-# netlist, and the hand-off views with their checks. Any one failing fails
-# the target.
+# netlist, and the hand-off views with their checks. The metal-only change
+# is built after them, and its own checks run where it builds. Any one
+# failing fails the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-signoff: final change change-synth
+signoff: final change-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -616,12 +617,16 @@ signoff: final change change-synth
 	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=6_eco || status=1; \
-	signoff run $(SIGNOFF_CHANGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory equiv-change || status=1; \
-	$(MAKE) --no-print-directory check-xreset-netlist XRESET_STAGE=7_change || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_STAGE=7_change || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=7_change || status=1; \
+	if $(MAKE) --no-print-directory change; then \
+	    signoff run $(SIGNOFF_CHANGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory equiv-change || status=1; \
+	    $(MAKE) --no-print-directory check-xreset-netlist XRESET_STAGE=7_change || status=1; \
+	    $(MAKE) --no-print-directory check-scan SCAN_STAGE=7_change || status=1; \
+	    $(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=7_change || status=1; \
+	else \
+	    echo "the metal-only change did not build, so it was not signed off"; status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -11,13 +11,52 @@ set head_bit [find_net {u_run_queue.head_entry[40]}]
 
 # Load enables of the neighbouring token fields: the labeler's token
 # register, the waiting ping and the closing ping
+# A register loaded through an a22o takes its old value through one pair of
+# pins and its new value through the other. The pin paired with its own
+# output is its hold enable, and of the other pair the pin that a register
+# loaded with it also takes is its load enable. Synthesis orders the pins
+# differently from one netlist to the next, so they are found by net.
+proc load_and_hold {register partner} {
+    set gate [driver_inst [pin_net $register D]]
+    if {![regexp {__a22o_\d+$} [[$gate getMaster] getName]]} {
+        fail "[$gate getName] before [$register getName] is no a22o"
+    }
+    set own [source_net [pin_net $register Q]]
+    set shared {}
+    set partner_gate [driver_inst [pin_net $partner D]]
+    foreach iterm [$partner_gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend shared [source_net [$iterm getNet]]
+        }
+    }
+    set load ""
+    set hold ""
+    foreach {first second} {A1 A2 B1 B2} {
+        set nets [list [pin_net $gate $first] [pin_net $gate $second]]
+        set sources [lmap net $nets {source_net $net}]
+        set own_at [lsearch -exact $sources $own]
+        if {$own_at >= 0} {
+            set hold [lindex $nets [expr {1 - $own_at}]]
+            continue
+        }
+        foreach net $nets source $sources {
+            if {$source in $shared} {
+                set load $net
+            }
+        }
+    }
+    if {$load eq "" || $hold eq ""} {
+        fail "no load and hold enables found at [$gate getName]"
+    }
+    return [list $load $hold]
+}
 set token_register [register_inst u_labeler.token_end_queue_drop]
-set take_token [pin_net [driver_inst [pin_net $token_register D]] A4]
+# The labeler's token_valid loads the token's take in every cycle.
+set take_token [pin_net [register_inst u_labeler.token_valid] D]
 set wait_register [register_inst u_ping_close.wait_queue_drop]
-set wait_load [pin_net [driver_inst [pin_net $wait_register D]] B2]
-set wait_hold [pin_net [driver_inst [pin_net $wait_register D]] A2]
+lassign [load_and_hold $wait_register [register_inst u_ping_close.wait_label_full]] wait_load wait_hold
 set close_register [register_inst u_ping_close.close_queue_drop]
-set close_start [pin_net [driver_inst [pin_net $close_register D]] B1]
+lassign [load_and_hold $close_register [register_inst u_ping_close.close_label_full]] close_start close_hold
 
 # The summary beat's select, from the mux that loads bit 26
 set summary_mux {}
@@ -32,12 +71,55 @@ set region_bit [register_inst {u_ping_close.region_data[27]}]
 # Crossing unit: CLEAR as it clears the sticky bits, and the snapshot's
 # load and take
 set sticky_register [register_inst {u_cdc.error_sticky[5]}]
-set clear [pin_net [driver_inst [pin_net $sticky_register D]] A]
+# CLEAR: the crossing unit decodes it with a nand2 of cfg_taken and
+# clear_copy, and an inverter on that gives it.
+set clear_decode [one [load_insts [find_net u_cdc.clear_copy] nand2*] "the CLEAR decode"]
+set clear_inverters [load_insts [output_net $clear_decode] inv*]
+if {[llength $clear_inverters] == 0} {
+    fail "no inverter after the CLEAR decode [$clear_decode getName]"
+}
+set clear [output_net [lindex $clear_inverters 0]]
 set status_load [find_net u_cdc.status_load]
 set status_take [find_net u_cdc.status_take]
 
 # Register file: a STATUS read with a valid snapshot
-set status_read [output_net [one [load_insts [find_net u_cdc.status_valid] and3*] "the STATUS read select"]]
+# Register file: a STATUS read with a valid snapshot
+# It is the gate on status_valid whose output reaches the response flop of
+# bit 10, which a STATUS read loads from status_valid, and not that of bit
+# 0, which the count reads also reach through their own gate on status_valid.
+proc reaches {net target depth} {
+    set nets [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach from $nets {
+            if {$from eq $target} {
+                return 1
+            }
+            foreach iterm [$from getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && ![regexp {__s?df|__dl} [[$inst getMaster] getName]]} {
+                    set out [output_net_or_null $inst]
+                    if {$out ne "NULL"} {
+                        lappend next $out
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return [expr {$target in $nets}]
+}
+set status_bit [pin_net [register_inst {u_apb_regs.apb_prdata[10]}] D]
+set other_bit [pin_net [register_inst {u_apb_regs.apb_prdata[0]}] D]
+set status_gates {}
+foreach inst [load_insts [find_net u_cdc.status_valid] {*and[23]*}] {
+    set out [output_net $inst]
+    if {[reaches $out $status_bit 4] && ![reaches $out $other_bit 4]} {
+        lappend status_gates $inst
+    }
+}
+set status_gate [one $status_gates "the STATUS read select"]
+set status_read_inverted [regexp {__nand} [[$status_gate getMaster] getName]]
 set read_bit [register_inst {u_apb_regs.apb_prdata[11]}]
 
 # Resets of the two domains, each from the nearest leaf of its tree
@@ -75,6 +157,9 @@ set copy [spare_cell "copied bit" dfrtp_1 [list [driver_inst $status_take]] -clo
 set copy_mux [spare_cell "copied bit load" mux2_1 [list $copy]]
 set read_gate [spare_cell "STATUS bit 11" a21oi_1 [list $read_bit]]
 set read_inverter [spare_cell "STATUS bit 11 out" inv_2 [list $read_bit]]
+if {$status_read_inverted} {
+    set select_inverter [spare_cell "STATUS read select" inv_2 [list $read_bit]]
+}
 
 # The longest wires first, from the held bit to its pclk copy and from the
 # copy to the register file, so that they get the repeaters beside their
@@ -198,7 +283,13 @@ connect $copy D $net
 connect $copy RESET_B [nearest_copy $apb_reset $copy]
 
 set old_data [pin_net $read_bit D]
-connect $read_gate A1 [tap $status_read $read_gate status_read]
+if {$status_read_inverted} {
+    connect $select_inverter A [tap [output_net $status_gate] $select_inverter status_read_n]
+    connect $select_inverter Y [set status_read [change_net u_apb_regs.status_read]]
+} else {
+    set status_read [tap [output_net $status_gate] $read_gate status_read]
+}
+connect $read_gate A1 $status_read
 connect $read_gate A2 $copy_far
 connect $read_gate B1 $old_data
 connect $read_gate Y [set net [change_net apb_prdata_11_next_n]]
