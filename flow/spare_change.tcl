@@ -322,9 +322,10 @@ set repeater_reach [dict create]
 foreach {master load} {buf_6 213.9 inv_2 91.2 nand2_1 40.8 nor2_1 21.7} {
     dict set repeater_reach $master [reach_for $load]
 }
-# The buf_6's table allows 727 um, but past about 700 um of routed wire the
-# wire's resistance slows the far end, which the table leaves out.
-dict set repeater_reach buf_6 [dbu 600]
+# The buf_6's table allows 727 um, but the wire's resistance slows the far
+# end, which the table leaves out: on the layout with the queue of 136
+# entries a buf_6 step of 446 um came out at 0.671 ns once routed.
+dict set repeater_reach buf_6 [dbu 400]
 proc inverting {master} {
     return [expr {![string match buf_* $master]}]
 }
