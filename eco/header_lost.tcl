@@ -4,8 +4,38 @@
 # Each is found from a register that keeps its name, through the gates that
 # synthesis and repair built around it.
 set is_token [output_net [one [load_insts [find_net {u_run_builder.run_valid[0]}] and2* A] "the token decode"]]
-set occupancy_high [find_net {u_run_queue.occupancy[7]}]
-set occupancy_low [find_net {u_run_queue.occupancy[3]}]
+# The queue's compare of its fill with 136 entries, which refuses tokens: a
+# nand2 of fill bit 7 and an or4 of bits 3 to 6, through any buffers and
+# inverter pairs
+proc fill_compare {} {
+    set high [source_net [find_net {u_run_queue.occupancy[7]}]]
+    set upper [lsort [lmap bit {3 4 5 6} {source_net [find_net "u_run_queue.occupancy\[$bit\]"]}]]
+    set found {}
+    foreach copy [same_value_nets $high] {
+        foreach gate [load_insts $copy nand2_*] {
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $copy} {
+                    continue
+                }
+                set other [driver_iterm [$iterm getNet]]
+                if {$other eq "NULL" || ![string match *__or4_* [[[$other getInst] getMaster] getName]]} {
+                    continue
+                }
+                set inputs {}
+                foreach input [[$other getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend inputs [source_net [$input getNet]]
+                    }
+                }
+                if {[lsort $inputs] eq $upper} {
+                    lappend found $gate
+                }
+            }
+        }
+    }
+    return [output_net [one [lsort -unique $found] "the fill's compare with 136"]]
+}
+set not_full [fill_compare]
 set entry_bit [find_net {u_run_builder.run_entry0[40]}]
 set head_bit [find_net {u_run_queue.head_entry[40]}]
 
@@ -83,43 +113,21 @@ set status_load [find_net u_cdc.status_load]
 set status_take [find_net u_cdc.status_take]
 
 # Register file: a STATUS read with a valid snapshot
-# Register file: a STATUS read with a valid snapshot
-# It is the gate on status_valid whose output reaches the response flop of
-# bit 10, which a STATUS read loads from status_valid, and not that of bit
-# 0, which the count reads also reach through their own gate on status_valid.
-proc reaches {net target depth} {
-    set nets [list $net]
-    for {set level 0} {$level < $depth} {incr level} {
-        set next {}
-        foreach from $nets {
-            if {$from eq $target} {
-                return 1
-            }
-            foreach iterm [$from getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && ![regexp {__s?df|__dl} [[$inst getMaster] getName]]} {
-                    set out [output_net_or_null $inst]
-                    if {$out ne "NULL"} {
-                        lappend next $out
-                    }
-                }
-            }
-        }
-        set nets [lsort -unique $next]
+# Synthesis spreads the word decode of the read multiplexer over the bits,
+# so no net holds the STATUS read alone. The change decodes it from the
+# ports and the ready flop: a read in the setup phase (apb_psel high,
+# apb_pready and apb_pwrite low) of word 4, which is always mapped.
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no port $name"
     }
-    return [expr {$target in $nets}]
+    return [$bterm getNet]
 }
-set status_bit [pin_net [register_inst {u_apb_regs.apb_prdata[10]}] D]
-set other_bit [pin_net [register_inst {u_apb_regs.apb_prdata[0]}] D]
-set status_gates {}
-foreach inst [load_insts [find_net u_cdc.status_valid] {*and[23]*}] {
-    set out [output_net $inst]
-    if {[reaches $out $status_bit 4] && ![reaches $out $other_bit 4]} {
-        lappend status_gates $inst
-    }
-}
-set status_gate [one $status_gates "the STATUS read select"]
-set status_read_inverted [regexp {__nand} [[$status_gate getMaster] getName]]
+set status_valid [find_net u_cdc.status_valid]
+# The ready flop loads the setup phase (apb_psel high, apb_pready low).
+set ready_flop [register_inst u_apb_regs.apb_pready]
+set setup_phase [pin_net $ready_flop D]
 set read_bit [register_inst {u_apb_regs.apb_prdata[11]}]
 
 # Resets of the two domains, each from the nearest leaf of its tree
@@ -129,6 +137,29 @@ set apb_reset [pin_net $read_bit RESET_B]
 # Spare cells
 # All are taken before any repeater, so that the repeaters of long wires do
 # not use up the cells next to the gates that they feed.
+# The summary bit's flop and the gate that gives it its data lie together,
+# 120 um from the nearest group, and that gate reaches little wire. Its one
+# input from a buffer is taken instead: the mark clears it, through a nor2
+# of its complement, so the gate gives 1. That input's gate and inverter are
+# taken first.
+set data_gate [driver_inst [pin_net $region_bit D]]
+if {![regexp {__nand\d_\d+$} [[$data_gate getMaster] getName]]} {
+    fail "[$data_gate getName] before [$region_bit getName] is no NAND"
+}
+set buffered {}
+foreach iterm [$data_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver ne "NULL" && [regexp {__(buf|clkbuf)_([2-9]|1\d)$} [[[$driver getInst] getMaster] getName]]} {
+            lappend buffered [[$iterm getMTerm] getName]
+        }
+    }
+}
+set data_pin [one $buffered "the buffered input of [$data_gate getName]"]
+set summary_inverter [spare_cell "summary data in" inv_2 [list $data_gate]]
+set summary_gate [spare_cell "summary data" nor2_1 [list $data_gate]]
+set summary_mark [spare_cell "summary mark" nand2_1 [list $data_gate]]
+set summary_mark_inverter [spare_cell "summary mark out" inv_2 [list $data_gate]]
 set decode [driver_inst $is_token]
 set snapshot_anchor [list [driver_inst $status_load]]
 set flag [spare_cell "queue flag" dfrtp_1 [list $decode] -clock clk]
@@ -136,8 +167,7 @@ set flag_mux [spare_cell "queue flag load" mux2_1 [list $flag]]
 set entry_gate [spare_cell "token bit 40" a21oi_1 [list $flag]]
 set entry_inverter [spare_cell "token bit 40 out" inv_2 [list $flag]]
 set refused [spare_cell "refusal" nand2_1 [list $flag]]
-set full_gate [spare_cell "queue full" nand2_1 [list $flag]]
-set full_inverter [spare_cell "queue full out" inv_2 [list $flag]]
+set full_inverter [spare_cell "queue full" inv_2 [list [driver_inst $not_full]]]
 set token_mark [spare_cell "token mark" dfrtp_1 [list $token_register] -clock clk]
 set token_mux [spare_cell "token mark load" mux2_1 [list $token_mark]]
 set wait_mark [spare_cell "waiting ping mark" dfrtp_1 [list $wait_register] -clock clk]
@@ -145,8 +175,6 @@ set wait_gate [spare_cell "waiting ping mark load" a22oi_1 [list $wait_mark]]
 set wait_inverter [spare_cell "waiting ping mark out" inv_2 [list $wait_mark]]
 set close_mark [spare_cell "closing ping mark" dfrtp_1 [list $close_register] -clock clk]
 set close_mux [spare_cell "closing ping mark load" mux2_1 [list $close_mark]]
-set summary_gate [spare_cell "summary bit 27" a21oi_1 [list $region_bit]]
-set summary_inverter [spare_cell "summary bit 27 out" inv_2 [list $region_bit]]
 set sticky [spare_cell "sticky bit" dfrtp_1 $snapshot_anchor -clock clk]
 set held [spare_cell "held bit" dfrtp_1 $snapshot_anchor -clock clk]
 set sticky_inverter [spare_cell "refusal in" inv_2 [list $sticky]]
@@ -157,8 +185,29 @@ set copy [spare_cell "copied bit" dfrtp_1 [list [driver_inst $status_take]] -clo
 set copy_mux [spare_cell "copied bit load" mux2_1 [list $copy]]
 set read_gate [spare_cell "STATUS bit 11" a21oi_1 [list $read_bit]]
 set read_inverter [spare_cell "STATUS bit 11 out" inv_2 [list $read_bit]]
-if {$status_read_inverted} {
-    set select_inverter [spare_cell "STATUS read select" inv_2 [list $read_bit]]
+# The gates of the setup phase and the write strobe sit by the ready flop,
+# and those of the address by the address ports' buffers.
+set address_buffers {}
+foreach bit {2 3 4 5 6 7 8 9 10 11} {
+    foreach iterm [[port_net "apb_paddr\[$bit\]"] getITerms] {
+        lappend address_buffers [$iterm getInst]
+    }
+}
+set decode {}
+foreach {role master near} {
+    "setup in" inv_2 ready_flop "read in setup" nor2_1 ready_flop
+    "address 11 10" nor2_1 address_buffers "address 9 8" nor2_1 address_buffers
+    "address 7 6" nor2_1 address_buffers "address 5 3" nor2_1 address_buffers
+    "address high" nand2_1 address_buffers "address middle" nand2_1 address_buffers
+    "address above 4" nor2_1 address_buffers "address 4 in" inv_2 address_buffers
+    "address 4 2" nor2_1 address_buffers "word 4" nand2_1 address_buffers
+    "valid read" nand2_1 read_bit "valid STATUS read" nor2_1 read_bit
+} {
+    set anchor [set $near]
+    if {$near ne "address_buffers"} {
+        set anchor [list $anchor]
+    }
+    dict set decode $role [spare_cell $role $master $anchor]
 }
 
 # The longest wires first, from the held bit to its pclk copy and from the
@@ -172,13 +221,10 @@ connect $copy Q $copy_net
 set copy_far [repeated $copy_net $read_gate copy]
 
 # Run queue
-# The queue is full at 136 entries, the only fill with bits 7 and 3 set.
+# The queue is full at 136 entries, where its compare refuses a token.
 # The flag holds a refused token until the next token is taken, and that
 # token's bit 40 carries it. Bit 40 of a run passes unchanged.
-connect $full_gate A [tap $occupancy_high $full_gate occupancy_high]
-connect $full_gate B [tap $occupancy_low $full_gate occupancy_low]
-connect $full_gate Y [set net [change_net u_run_queue.queue_full_n]]
-connect $full_inverter A $net
+connect $full_inverter A [tap $not_full $full_inverter not_full]
 connect $full_inverter Y [set full [change_net u_run_queue.queue_full]]
 set flag_net [change_net u_run_queue.header_lost]
 set token_here [tap $is_token $flag_mux is_token]
@@ -194,7 +240,7 @@ set entry_new [change_net header_lost_entry_bit]
 move_loads $entry_bit $entry_new
 connect $entry_gate A1 $token_here
 connect $entry_gate A2 $flag_net
-connect $entry_gate B1 $entry_bit
+connect $entry_gate B1 [repeated $entry_bit $entry_gate entry_bit]
 connect $entry_gate Y [set net [change_net header_lost_entry_bit_n]]
 connect $entry_inverter A $net
 connect $entry_inverter Y $entry_new
@@ -221,7 +267,7 @@ connect $wait_gate A2 [repeated $token_net $wait_gate token_mark]
 connect $wait_gate B1 [tap $wait_hold $wait_gate wait_hold]
 connect $wait_gate B2 $wait_net
 connect $wait_gate Y [set net [change_net wait_header_lost_next_n]]
-connect $wait_inverter A $net
+connect $wait_inverter A [repeated $net $wait_inverter wait_out]
 connect $wait_inverter Y [set net [change_net wait_header_lost_next]]
 connect $wait_mark D $net
 connect $wait_mark Q $wait_net
@@ -234,18 +280,23 @@ connect $close_mux A1 [repeated $wait_net $close_mux wait_mark]
 connect $close_mux X [set net [change_net close_header_lost_next]]
 connect $close_mark D $net
 connect $close_mark Q $close_net
-connect $close_mark RESET_B [nearest_copy $core_reset $close_mark]
+connect $close_mark RESET_B [tap $core_reset $close_mark core_reset]
 
 # Summary beat bit 27
-# The old data of bit 27 is 0 whenever the summary beat loads.
-set old_data [pin_net $region_bit D]
-connect $summary_gate A1 [tap $summary_beat $summary_gate summary_beat]
-connect $summary_gate A2 [repeated $close_net $summary_gate close_mark]
-connect $summary_gate B1 $old_data
-connect $summary_gate Y [set net [change_net region_data_27_next_n]]
-connect $summary_inverter A $net
-connect $summary_inverter Y [set net [change_net region_data_27_next]]
-connect $region_bit D $net
+# The old data of bit 27 is 0 whenever the summary beat loads, so the
+# product of the beat and the mark is ORed into it.
+set data_net [pin_net $data_gate $data_pin]
+connect $summary_mark A [tap $summary_beat $summary_mark summary_beat]
+connect $summary_mark B [repeated $close_net $summary_mark close_mark]
+connect $summary_mark Y [set net [change_net summary_mark_n]]
+connect $summary_mark_inverter A $net
+connect $summary_mark_inverter Y [set net [change_net summary_mark]]
+connect $summary_inverter A [tap $data_net $summary_inverter summary_data]
+connect $summary_inverter Y [set data_n [change_net region_data_27_input_n]]
+connect $summary_gate A [repeated $net $summary_gate summary_mark]
+connect $summary_gate B $data_n
+connect $summary_gate Y [set net [change_net region_data_27_input]]
+connect $data_gate $data_pin [repeated $net $data_gate summary_data_out]
 
 # Sticky bit, set by the refusal and cleared by CLEAR, and the held bit
 # beside the held word
@@ -283,13 +334,42 @@ connect $copy D $net
 connect $copy RESET_B [nearest_copy $apb_reset $copy]
 
 set old_data [pin_net $read_bit D]
-if {$status_read_inverted} {
-    connect $select_inverter A [tap [output_net $status_gate] $select_inverter status_read_n]
-    connect $select_inverter Y [set status_read [change_net u_apb_regs.status_read]]
-} else {
-    set status_read [tap [output_net $status_gate] $read_gate status_read]
+
+# The STATUS read: two address bits a gate, then the ready flop and the
+# write strobe, then status_valid
+# Each input comes through repeaters where the gates lie apart.
+proc decode_gate {role a b out} {
+    set inst [dict get $::decode $role]
+    connect $inst A [repeated $a $inst ${out}_a]
+    connect $inst B [repeated $b $inst ${out}_b]
+    connect $inst Y [set net [change_net $out]]
+    return $net
 }
-connect $read_gate A1 $status_read
+proc address {bit role} {
+    return [tap [port_net "apb_paddr\[$bit\]"] [dict get $::decode $role] address_$bit]
+}
+set pair_high [decode_gate "address 11 10" [address 11 "address 11 10"] [address 10 "address 11 10"] \
+    status_decode_11_10_zero]
+set pair_upper [decode_gate "address 9 8" [address 9 "address 9 8"] [address 8 "address 9 8"] status_decode_9_8_zero]
+set pair_lower [decode_gate "address 7 6" [address 7 "address 7 6"] [address 6 "address 7 6"] status_decode_7_6_zero]
+set pair_low [decode_gate "address 5 3" [address 5 "address 5 3"] [address 3 "address 5 3"] status_decode_5_3_zero]
+set high [decode_gate "address high" $pair_high $pair_upper status_decode_high]
+set middle [decode_gate "address middle" $pair_lower $pair_low status_decode_middle]
+set above [decode_gate "address above 4" $high $middle status_decode_above]
+set inverter [dict get $decode "address 4 in"]
+connect $inverter A [address 4 "address 4 in"]
+connect $inverter Y [set address_4_n [change_net status_decode_4_n]]
+set bottom [decode_gate "address 4 2" [address 2 "address 4 2"] $address_4_n status_decode_bottom]
+set inverter [dict get $decode "setup in"]
+connect $inverter A [tap $setup_phase $inverter setup_phase]
+connect $inverter Y [set setup_n [change_net status_decode_setup_n]]
+set gate [dict get $decode "read in setup"]
+set reading [decode_gate "read in setup" $setup_n [tap [port_net apb_pwrite] $gate write] status_decode_read]
+set word [decode_gate "word 4" $above $bottom status_decode_word_n]
+set gate [dict get $decode "valid read"]
+set valid_read [decode_gate "valid read" $reading [tap $status_valid $gate status_valid] status_decode_valid_read_n]
+set status_read [decode_gate "valid STATUS read" $word $valid_read u_apb_regs.status_read]
+connect $read_gate A1 [repeated $status_read $read_gate status_read]
 connect $read_gate A2 $copy_far
 connect $read_gate B1 $old_data
 connect $read_gate Y [set net [change_net apb_prdata_11_next_n]]

@@ -305,8 +305,8 @@
 +  // Lost tokens
 +  // The flag holds a refused token's loss until the next token is taken, so
 +  // it must see every cycle. The token's bit 40 is 0 from the run builder.
-+  // The fill never passes 136, the only fill with bits 7 and 3 both set.
-+  wire queue_full = occupancy[7] & occupancy[3];
++  // A token is lost where it finds every entry of the ring in use.
++  wire queue_full = (occupancy >= ENTRIES);
 +  reg  header_lost;
 +  assign err_header_lost = is_token & queue_full;
 +
