@@ -396,8 +396,8 @@ the south edge, at the foot of the channel between RGN2 and RGN3, and
      - Clock gates (registers behind them)
      - SRAM clock pins
    * - ``clk``
-     - 9,264
-     - 128 (5,392)
+     - 9,266
+     - 136 (5,728)
      - 18
    * - ``pclk``
      - 237
@@ -414,8 +414,8 @@ Taps
   grouped in the same way, at most 24 to a group. Each SRAM clock pin has
   a tap of its own, so that the macros are balanced against the registers.
   A tap is a ``clkbuf_8`` at the centre of its sinks, or a ``clkinv_4``
-  where the way to it has an odd number of inverters. ``clk`` has 122 taps
-  and ``pclk`` 10.
+  where the way to it has an odd number of inverters. ``clk`` has 116 taps
+  and ``pclk`` 9 on release 1.9.
 
 Root
   The root is the free place through which the longest way from the port
