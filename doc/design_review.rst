@@ -800,16 +800,16 @@ placement. The findings:
        plan's "one entry each", and the plan's 12 headers behind a line do
        not fit. The specification's "Lines at the legal rate never fill the
        queue" does not hold.
-     - Open. Either the labeler takes a token without costing the walk a
-       cycle, or the specification requires the line after ``h`` headers to
-       start at least ``5h`` cycles later than the line rate alone allows.
-       In the model 5 cycles a header keep all of the streams above at 129
-       entries or less, and 4 cycles do not (289 entries with a header
-       before every line). The plan's derivation and the specification's
-       sentence must then follow the rule that is chosen.
-     - None in the project: the walk comparison has no stream with headers
-       between lines at 128 cycles. On the review's streams the RTL and the
-       model agree cycle by cycle.
+     - Fixed in the specification (Beam stream): each header between two
+       lines adds five cycles, so the first line after ``h`` headers starts
+       at least ``128 + 5h`` cycles after the line before. The plan (Run
+       queue) and Rates derive the fill under that rule. The labeler is
+       unchanged. In the model 5 cycles a header keep all of the streams
+       above at 129 entries or less, and 4 cycles do not (289 entries with
+       a header before every line).
+     - ``fill`` case, whose pings with headers at 133 cycles keep every run
+       and drop 15 at 128 cycles; ``comb_pings_133`` in ``make
+       walk-match``; the labeler unit bench's group of headed pings
    * - Q2
      - serious
      - The 16 entries add 1,497 cells (45,431 to 46,928, the queue 10,632
@@ -821,9 +821,11 @@ placement. The findings:
        2,448 by 1,530 um) needs a die of about 3,826,000 um2, over the
        locked 3,782,000. The plan gives the cost of the entries but not
        what it does to the outline.
-     - Open. The area has to be found inside the locked die, for example
-       with fewer entries once Q1 bounds the fill (a ring of 136 in four
-       banks of 34 takes half of the cost), or with narrower entries.
+     - Partly fixed. The ring is now 136 entries in four banks of 34 (a line
+       of runs and three to spare over Q4's 129), which adds 11,685 um2 at
+       the floorplan. Utilization is still 45.7%, outside the check's band,
+       which is a listed miss, and placement runs at a target density of
+       0.58 (plan, Size and floorplan).
      - Floorplan check (``utilization``); the placement stage in CI
    * - Q3
      - moderate
@@ -853,9 +855,11 @@ placement. The findings:
        combs. The search that the plan quotes is not in the project: the
        model's search of Rates measures cycles a line with the whole stream
        queued, not the fill at real arrival.
-     - Open. The plan should give 129 and name the search behind it. The
-       sizes need no change for this.
-     - None
+     - Fixed. The plan gives 129 and the run limit of 132 leaves three
+       entries over it. The rate search has a family of such lines and
+       finds the same 129, and the ``fill`` case carries the stream.
+     - ``python3 model/worst_lines.py``, which fails if a run would pass
+       the limit; ``fill`` case
    * - Q5
      - moderate
      - Besides its flag at 128 entries, the HEADER_LOST change no longer
@@ -865,9 +869,14 @@ placement. The findings:
        and the fifth and sixth header lost, which the same stimulus cannot
        give at 140 and 144, so the case has to be built again, not only the
        flag's limit moved.
-     - Open, with the change's rebase.
-     - ``+test=header_lost`` in ``make eco-bench``, which cannot run until
-       the patches apply
+     - Fixed. The patches apply to the ring of 136. The queue is full at
+       fill bits 7 and 3, the only fill of at most 136 with both set, which
+       the layout script builds from a spare ``nand2_1`` and inverter, and
+       the full-queue scene of the ``header_lost`` run was built again for
+       132 and 136.
+     - ``+test=header_lost`` in ``make eco-bench`` (BENCH FAIL on the
+       frozen RTL, BENCH PASS on the changed one); sign-off of
+       ``wcd_eco``
    * - Q6
      - minor
      - The queue's unit bench (``tb/unit/wcd_run_queue_tb.sv``) still
@@ -878,13 +887,10 @@ placement. The findings:
        ``RUN_DROP`` and 1,020 ``LABEL_FULL`` where its files hold 6,287 and
        1,051, so the model's own check of the case fails. The testbench
        checks only invariants for that case and still passes.
-     - Open. With its limits at 140 and 144 the unit bench passes 80,000
-       cycles (peak 144 entries, 44 tokens refused, 87 cycles of two to
-       four writes across row 35) and fails on each of three seeded faults
-       (the row of the banks before the write bank, the row wrapping at 36,
-       a run limit of 142). It needs those limits and a target in CI, and
-       the case needs writing again.
-     - None today
+     - Fixed. The unit bench models 132 and 136 with the row wrap at 34,
+       runs in ``make unit-bench``, and fails on a copy cut to 32 rows. The
+       ``queue`` case was written again at the new limits.
+     - ``make unit-bench``, ``make unit-bench-bad``
    * - Q7
      - note
      - No failing case in the ring. A k-induction proof (SBY, smtbmc with
@@ -901,7 +907,9 @@ placement. The findings:
        match the RTL. The proof does not pass on any of Q6's seeded faults.
        The walk comparison passes on all 19 streams with the new sizes.
      - None
-     - ``make walk-match``. The proof is not in the project.
+     - ``make walk-match``. The proof was run again on the ring of 136
+       with the sizes changed (bits 0, 20 and 41 pass), and it is not in
+       the project.
    * - Q8
      - note
      - No failing case beyond Q1 from lost pings, the label limit, slower

@@ -2,7 +2,9 @@
 
 # Design and run
 DESIGN_NAME = wcd
-NUM_CORES = 4
+# Placement and routing repeat exactly only at one thread count, and the
+# count changes the result: release 1.9 was built with 3.
+NUM_CORES = 3
 
 # Kit set-up
 # SRAMs whose views the kit set-up prepares for this block
