@@ -760,10 +760,10 @@ record Clock distribution from the floorplan.
 Run queue at the legal line rate
 --------------------------------
 
-The run queue was grown to a ring of 144 entries in four banks of 36 rows,
-with runs admitted below 140 entries and tokens below 144, after a comb, a
-full row and a comb at one line per 128 cycles dropped four runs at the
-old sizes. The change (RTL, model, plan Run queue, the specification's
+The review read the first form of the change, a ring of 144 entries in
+four banks of 36 rows, with runs admitted below 140 entries and tokens
+below 144, made after a comb, a full row and a comb at one line per 128
+cycles dropped four runs at the old sizes. The change (RTL, model, plan Run queue, the specification's
 queue sentences) was reviewed with the requirements, the plan (Run
 entries, Run queue, Labeler), the specification (Labels and regions, Rates,
 Requests that meet, ``HEADER_LOST``), the RTL and the model. We proved the
@@ -931,9 +931,12 @@ placement. The findings:
        144 gates and 672 more registers. The RTL's comment on the ring head
        describes a 36-way mux in each bank, while the code leaves one
        256-way index to synthesis.
-     - Open, text only.
+     - Fixed. Rates gives the fills and the header rule, the plan's table
+       of clock sinks gives release 1.9's 136 gates with 5,728 registers
+       behind them, and the comment on the ring head is gone.
      - None
 
-The fixes of Q1, Q2 and Q5 change the plan (Run queue), the specification
-(Rates, Labels and regions) and the queue's size again, and are followed up
-there.
+The fixes of Q1, Q2 and Q5 changed the plan (Run queue), the specification
+(Beam stream, Rates, Labels and regions) and the queue's size again, to 136
+entries, and the run record Run queue at the legal line rate gives the
+layouts that led there.
