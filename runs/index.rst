@@ -542,6 +542,64 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 815,344
+   * - run queue of 144 entries, target density 0.55
+     - 2,432 x 1,520
+     - placement refused (cells at 56.8% of the free area)
+     -
+     -
+     - n/a
+     - n/a
+     - n/a
+     - 660,226 at the floorplan
+   * - 144 entries, target density 0.58 (four threads)
+     - 2,432 x 1,520
+     - global routing, stopped
+     - not read
+     - not read
+     - not read
+     - 31 gcell edges (16 before spreading), channel 2 at two corners
+     - n/a
+     - 751,934 at placement
+   * - 144 entries, 0.58, wider spreading, routability-driven placement or
+       soft lanes at the corners
+     - 2,432 x 1,520
+     - global routing, stopped
+     - not read
+     - not read
+     - not read
+     - 90, 31 and 2 gcell edges
+     - n/a
+     - not read
+   * - 144 entries, target density 0.62 (three threads)
+     - 2,432 x 1,520
+     - ECO stage, stopped (4 pins over the slew limit)
+     - +0.078
+     - 0.000
+     - +0.025 (fast corner)
+     - 0 places
+     - 0
+     - not read
+   * - 136 entries, 0.58, 150 spare tap groups, earlier ECO stage
+     - 2,432 x 1,520
+     - ECO stage, stopped (2 pins over the slew limit; taps 3.717 to
+       4.158 ns)
+     - +0.402
+     - 0.000
+     - +0.044 (fast corner)
+     - 0 places
+     - 0
+     - not read
+   * - release 1.9: 136 entries, taps balanced less their pads, port
+       buffers sized (b86cc9d)
+     - 2,432 x 1,520
+     - GDS and full sign-off (SIGNOFF PASS); delay correlation missed at
+       3 of 500 paths
+     - +0.533 (sign-off)
+     - 0.000
+     - +0.028 (fast corner)
+     - 0 places
+     - 0
+     - 839,255
 
 Releases
 --------

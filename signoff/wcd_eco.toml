@@ -50,5 +50,5 @@ plusargs = ["+test=header_lost"]
 [[crossing]]
 scheme = "qualified"
 modes = ["func", "capture"]
-from = ["spare_g26_dfrtp_1"]
+from = ["spare_g01_dfrtp_1"]
 reason = "the held bit of HEADER_LOST (u_cdc.header_lost_held), loaded with the held status word and copied by the register file only after its synchronized request, like the word"
