@@ -840,9 +840,9 @@ placement. The findings:
        level. The layout repairs such fan-outs and the parent closed, but
        the change could not be timed on a layout, since Q2 stops it at
        placement.
-     - Open. Forming the token's drop field from registers one cycle
-       earlier takes the sum off this path. The path is to be judged on the
-       layout once Q2 is fixed.
+     - No change needed on the layout. Release 1.9, with the ring of 136,
+       reads setup +0.533 ns at ss in sign-off, and the path was not
+       changed.
      - Synthesis's checks report; sign-off ``slack``
    * - Q4
      - minor

@@ -1119,7 +1119,7 @@ Release 1.4's groups have a longest link of 540 um (g32 to g27), each with
 The first change
 ^^^^^^^^^^^^^^^^
 
-The first change, HEADER_LOST, counts a header token that finds all 128
+The first change, HEADER_LOST, counts a header token that finds all 136
 run-queue entries in use as an error, shows it as a sticky bit in
 ``STATUS`` (bit 11) and marks the summary beat (bit 27) of the ping that
 holds the lost ping's lines, which is the ping before it (interface
@@ -1196,6 +1196,21 @@ leaves the group's tie for the nearest leaf of its domain's reset tree.
 The two gates that feed a bit's flop (summary bit 27, ``STATUS`` bit 11) OR
 the mark into the flop's old data, which is 0 whenever the summary beat or
 the ``STATUS`` read loads.
+
+On release 1.9 the change is release 1.10. Synthesis of the queue of 136
+entries built the nets around the change differently, so the script finds
+them by function rather than by a gate's pin: the token's take at the D
+net of the labeler's ``token_valid``, the load and hold enables of the
+waiting and closing ping's registers by the nets that they share with
+their neighbours, ``CLEAR`` after the crossing unit's nand2 of
+``cfg_taken`` and ``clear_copy``, and the full queue at the queue's own
+compare of its fill with 136. No net of release 1.9 holds the ``STATUS``
+read alone, so 14 spare gates decode word 4 from the address ports, the
+ready flop's setup phase and ``apb_pwrite``. The flop of summary bit 27 and
+the nand3 before it lie 120 um from the nearest group, so the mark clears
+that nand3's buffered input, through a nor2 of its complement, instead of
+passing its output. That is 78 spare cells and 143 nets with new pins
+(run record Run queue at the legal line rate).
 
 The nets that the change reroutes are its own and the neighbours that the
 detailed router moves to make way. The change's own nets are those that
