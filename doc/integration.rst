@@ -11,9 +11,9 @@ page gives what the chip team needs to place, feed, clock and test it.
 The outline, the pin map, the clock insertion delay and slack tables and
 the RC and correlation tables are generated from a routed build by
 ``make doc-tables``, and each names the commit of its layout. Figures in the
-text that name no release come from the routed layout of the 45% outline at
-commit ee2adb3 (release 1.3) and its sign-off (``make signoff``, SIGNOFF
-PASS, run record Noise cures on the routed layout).
+text that name no release come from release 1.9, the routed layout of the
+45% outline built at commit b86cc9d, and its sign-off (``make signoff``,
+SIGNOFF PASS, run record Run queue at the legal line rate).
 
 Release 1.4 (the layout of commit 0ca9750) keeps the outline, the pins, the
 macros and the power grid of release 1.3, and adds the capture mode and 455
@@ -27,7 +27,13 @@ Release 1.6 is release 1.5 with the metal-only change below. Release 1.7
 keeps the outline, pins, macros and power grid again and adds 128
 repeater-only spare groups (plan, Spare cells). Its sign-off gives setup
 +0.377 ns, hold +0.058 ns, 143.3 mW, 0.32% and 107 ps. Release 1.8 is
-release 1.7 with the same metal-only change.
+release 1.7 with the same metal-only change. Release 1.9 keeps the outline,
+pins, macros and power grid, and grows the run queue to 136 entries so that
+no run is dropped at the legal line rate (interface specification, Rates).
+It has the clock distribution designed from the floorplan (plan, Clock
+tree) and 150 repeater-only spare groups. Its sign-off gives setup
++0.533 ns, hold +0.028 ns, 147.7 mW, 0.33% and 95 ps. Release 1.10 is
+release 1.9 with the same metal-only change.
 
 Hand-off views
 --------------
@@ -113,15 +119,15 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - SRAMs, with the specification's 6 mW added for each
      - 89.0
    * - sequential cells
-     - 30.3
+     - 30.7
    * - clock tree and gates
-     - 21.4
+     - 25.6
    * - combinational cells
-     - 2.3
+     - 2.4
    * - total, leakage included
-     - 143.1
+     - 147.7
 
-That is 80 mA at 1.8 V. Static IR drop at that power, with every strap end
+That is 82 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
 
 .. list-table::
@@ -132,20 +138,21 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 5.84 mV (0.32%)
-     - 16%
-     - RGN3, at (1226.1, 262.0) um
+     - 5.97 mV (0.33%)
+     - 17%
+     - north edge channel, at (1217.2, 1525.9) um
    * - ``VSS``
-     - 5.73 mV (0.32%)
+     - 5.88 mV (0.33%)
      - 16%
-     - RGN3, at (1226.1, 262.0) um
+     - north edge channel, at (1202.0, 1528.6) um
 
 The 2% per rail is the specification's limit for the whole path from the
 chip's supply to any cell, and the drops of the chip's grid and of the block
 add. The block uses 0.33% of it, so the chip has 1.67% (30.0 mV) for its
 package, pads and grid up to the block's supply pins, measured at the worst
 pin. The block's own share assumes that both edges are fed. With one edge
-fed the drop to RGN3 would grow, and that case was not analysed.
+fed the drop in the middle of the north edge channel would grow, and that
+case was not analysed.
 
 Clocks and resets
 -----------------
@@ -338,21 +345,25 @@ sign-off configuration lists them for that mode as well.
 Metal-only change (HEADER_LOST)
 -------------------------------
 
-Releases 1.6 and 1.8 add the error HEADER_LOST to releases 1.5 and 1.7 in
-the metal layers alone: a header token that finds the run queue full sets
-``STATUS`` bit 11 and marks bit 27 of the summary beat of the ping that
-holds the lost ping's lines (interface specification). The other releases
-lack both, so software should read bit 11 and bit 27 only on releases 1.6
-and 1.8. On release 1.7 the change uses 34 spare cells and no new cell.
-Every cell, its place, the pins, the outline, the clock tree and the base
-layers are those of release 1.7, so only the metal masks and vias differ,
-and the hand-off views of release 1.8 (``make handoff
-HANDOFF_STAGE=7_change``) replace those of release 1.7 one for one. Its
-sign-off gives setup +0.377 ns and hold +0.044 ns (release 1.6: +0.442 ns
-and +0.043 ns).
+Releases 1.6, 1.8 and 1.10 add the error HEADER_LOST to releases 1.5, 1.7
+and 1.9 in the metal layers alone: a header token that finds the run queue
+full sets ``STATUS`` bit 11 and marks bit 27 of the summary beat of the ping
+that holds the lost ping's lines (interface specification). The other
+releases lack both, so software should read bit 11 and bit 27 only on
+releases 1.6, 1.8 and 1.10. On release 1.9 the change uses 78 spare cells
+and no new cell. Every cell, its place, the pins, the outline, the clock
+tree and the base layers are those of release 1.9, so only the metal masks
+and vias differ, and the hand-off views of release 1.10 (``make handoff
+HANDOFF_STAGE=7_change``) replace those of release 1.9 one for one. Its
+sign-off gives setup +0.532 ns and hold +0.028 ns (release 1.8: +0.377 ns
+and +0.044 ns).
 
 The seven flops of the change are on no scan chain, so their logic is not
-covered by scan. On release 1.8 they are ``spare_g59_dfrtp_0`` (refusal
+covered by scan. On release 1.10 they are ``spare_g20_dfrtp_0`` (refusal
+flag), ``spare_g18_dfrtp_1``, ``spare_g18_dfrtp_0`` and
+``spare_g38_dfrtp_0`` (the marks), ``spare_g02_dfrtp_1`` (sticky bit),
+``spare_g01_dfrtp_1`` (held bit) and ``spare_g02_dfrtp_0`` (``pclk``
+copy); on release 1.8 they are ``spare_g59_dfrtp_0`` (refusal
 flag), ``spare_g18_dfrtp_1``, ``spare_g18_dfrtp_0`` and
 ``spare_g61_dfrtp_1`` (the marks), ``spare_g01_dfrtp_1`` (sticky bit),
 ``spare_g26_dfrtp_1`` (held bit) and ``spare_g01_dfrtp_0`` (``pclk``

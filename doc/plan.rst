@@ -1226,6 +1226,9 @@ goal allows 1.7 times the estimate, 400. Sign-off counted 259, 1.34 times
 the stage. On release 1.7 the stage counts 66 nets of the change and 152
 neighbours, 218 in all, about 292 at that ratio, so the goal of release
 1.8 is 500; sign-off counted 298 (run record Clock trunks and spare taps).
+On release 1.9, with its STATUS decode, the stage counts 143 nets of the
+change and 395 in all, and sign-off counted 489, 1.24 times the stage and
+just under the same goal.
 
 The change stage holds the change's nets to 0.88 of the slew limit
 (0.66 ns) with its own extraction and fails on any net over that share

@@ -606,7 +606,7 @@ Releases
 
 Each release is a layout that passed the sign-off command in a run of
 ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` from an empty build
-folder, at the commit given. None was signed off in full, because the
+folder, at the commit given (with three threads from release 1.9 on). None was signed off in full, because the
 slack prediction of the correlation and the density rule at placement stood
 in ``signoff/pending`` each time, so ``signoff run --release`` was never
 run. Slack is sign-off's, setup at ss in functional mode and hold at ff.
@@ -720,6 +720,30 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - not run (release 1.7's placement and routes but for the change)
      - pocket 69.1%
      - Clock trunks and spare taps
+   * - 1.9
+     - b86cc9d (make signoff NUM_CORES=3)
+     - the run queue of 136 entries, which holds a whole line of runs at
+       the legal line rate; placement at a target of 0.58 and 150 tap
+       groups; the designed clock distribution, with the ECO stage's taps
+       balanced less their pads and port buffers sized for slew; delay
+       limit missed at 3 paths (-6.32%)
+     - +0.533
+     - +0.028
+     - 839,255
+     - 25, 29
+     - pocket 72.3%
+     - Run queue at the legal line rate
+   * - 1.10
+     - 64bb3c8 (change stage), 42ccf43 (its sign-off)
+     - HEADER_LOST on release 1.9 (78 spare cells, 489 nets rerouted), its
+       nets found by function and the ``STATUS`` read decoded from the
+       ports
+     - +0.532
+     - +0.028
+     - 839,255
+     - not run (release 1.9's placement and routes but for the change)
+     - pocket 72.3%
+     - Run queue at the legal line rate
 
 The layout of commit 1b1773e, the first with the capture mode and the
 spare cells, passed the sign-off command too, but missed the correlation's
@@ -794,4 +818,8 @@ and the floorplan check's spare items, and the sign-off of releases 1.7
 and 1.8), and Clock distribution from the floorplan (why release 1.7's
 tree came late, the designed distribution and the three designs tried,
 the clock bounds, clock power and the seventh slack prediction attempt,
-and the sign-off of the designed-tree layout and its change).
+and the sign-off of the designed-tree layout and its change), and Run queue
+at the legal line rate (the runs dropped at the legal rate and their cause,
+the mend and its tests, the ring of 144 laid out and the ring of 136, two
+ECO-stage fixes, HEADER_LOST carried to the new layout, and the sign-off of
+releases 1.9 and 1.10).
