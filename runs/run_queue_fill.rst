@@ -196,9 +196,9 @@ Sign-off of releases 1.9 and 1.10
 Both come from one build: ``make signoff NUM_CORES=3 SIGNOFF_ARGS=--record``
 from an empty build folder, started at b86cc9d, with the change stage built
 at 64bb3c8 (``make change NUM_CORES=3``), whose changes only that stage
-reads. The build's sign-off of ``wcd`` passed with the lock comparison not
-applicable, since no lock folder stood beside that checkout. It was run
-again with it (SIGNOFF PASS, 29 passed, the same figures). The first
+reads. The build's sign-off of ``wcd`` passed without its lock comparison,
+which was not applicable in that checkout. It was run again with it
+(SIGNOFF PASS, 29 passed, the same figures). The first
 sign-off of ``wcd_eco`` failed two checks: its configuration named release
 1.8's spare for the held bit (``spare_g26_dfrtp_1``, now
 ``spare_g01_dfrtp_1``), and its synthesized changed RTL dated from before

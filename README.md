@@ -27,8 +27,8 @@ the change stage (`make change NUM_CORES=3`) built at 64bb3c8, whose
 changes (the change's patches and layout script, the change stage's
 repeater reach) only that stage reads. SIGNOFF PASS for `wcd` (29 passed)
 and `wcd_eco` (30 passed), each in a second run of the command on that
-build at 42ccf43: the first of `wcd` had no lock folder beside its
-checkout (28 passed, lock not applicable), and the first of `wcd_eco`
+build at 42ccf43: the first of `wcd` ran without its lock comparison
+(28 passed, lock not applicable), and the first of `wcd_eco`
 failed two checks, mended by naming release 1.9's held-bit spare in its
 configuration and by synthesizing the changed RTL again (run record Run
 queue at the legal line rate). Figures are in
@@ -36,8 +36,9 @@ queue at the legal line rate). Figures are in
 `runs/signoff.csv`, `signoff/pending`, the floorplan check's bad input for
 long links, the name of the change's held-bit spare in its sign-off
 configuration, and the default thread count of the flow settings (set to
-the 3 of the run). Every release misses the slack prediction, the density
-rule and, since release 1.9, the utilization band (`signoff/pending`), so
+the 3 of the run). Every release misses the slack prediction and the
+density rule, and release 1.9 also the delay correlation and the
+utilization band (`signoff/pending`), so
 `signoff run --release` was not run. `runs/index.rst` lists every run.
 
 | Target | Specification | Release 1.9 | Release 1.10, HEADER_LOST on 1.9 | Release 1.7 (a50d811) | Run |
