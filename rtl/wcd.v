@@ -324,10 +324,13 @@ module wcd #(
   );
 
   wire        queue_valid;
-  wire [41:0] queue_entry;
-  wire        queue_next_valid;
-  wire [41:0] queue_next_entry;
+  wire [40:0] queue_entry;
   wire        queue_pop;
+  wire        token_due;
+  wire        token_next_due;
+  wire [15:0] token_ping;
+  wire [14:0] token_drops;
+  wire        token_pop;
 
   wcd_run_queue u_run_queue (
     .clk                (clk),
@@ -340,9 +343,12 @@ module wcd #(
     .run_entry3         (run_entry3),
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
-    .queue_next_valid   (queue_next_valid),
-    .queue_next_entry   (queue_next_entry),
     .queue_pop          (queue_pop),
+    .token_due          (token_due),
+    .token_next_due     (token_next_due),
+    .token_ping         (token_ping),
+    .token_drops        (token_drops),
+    .token_pop          (token_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
@@ -388,9 +394,12 @@ module wcd #(
     .rst_n                (core_rst_n),
     .queue_valid          (queue_valid),
     .queue_entry          (queue_entry),
-    .queue_next_valid     (queue_next_valid),
-    .queue_next_entry     (queue_next_entry),
     .queue_pop            (queue_pop),
+    .token_due            (token_due),
+    .token_next_due       (token_next_due),
+    .token_ping           (token_ping),
+    .token_drops          (token_drops),
+    .token_pop            (token_pop),
     .run_p0_en    (run_p0_en),
     .run_p0_we    (run_p0_we),
     .run_p0_addr  (run_p0_addr),

@@ -8,15 +8,21 @@
 // of the next walk as they retire, which lets the next walk start in the
 // cycle of the last retirement. A retirement that reads no previous run lets
 // the run at the queue head take its first previous run in the same cycle.
+// A header's token is taken in the cycle in which the last run of its ping
+// retires, and the first run of the next ping loads in that same cycle, so
+// a token costs the walk no cycle.
 module wcd_labeler (
   input  wire        clk,
   input  wire        rst_n,
 
   input  wire        queue_valid,
-  input  wire [41:0] queue_entry,
-  input  wire        queue_next_valid,
-  input  wire [41:0] queue_next_entry,
+  input  wire [40:0] queue_entry,
   output wire        queue_pop,
+  input  wire        token_due,
+  input  wire        token_next_due,
+  input  wire [15:0] token_ping,
+  input  wire [14:0] token_drops,
+  output wire        token_pop,
 
   output reg         run_p0_en,
   output reg         run_p0_we,
@@ -64,8 +70,10 @@ module wcd_labeler (
   localparam WIDTH  = 8 * WINDOW;
 
   // Queue head fields
-  wire        head_run       = queue_valid & ~queue_entry[41];
-  wire        head_token     = queue_valid & queue_entry[41];
+  // A due token stands before the head run. The run waits for every due
+  // token, and loads with the last of them.
+  wire        head_token     = token_due;
+  wire        head_run       = queue_valid & ~token_next_due;
   wire [15:0] head_intensity = queue_entry[15:0];
   wire [7:0]  head_end       = queue_entry[23:16];
   wire [7:0]  head_start     = queue_entry[31:24];
@@ -91,7 +99,7 @@ module wcd_labeler (
   reg [7:0]  line_written;
 
   // Counter steps are formed from the registers alone, so that the late
-  // retire decision only enables the load.
+  // retire decision only selects.
   wire [8:0]  label_count_more  = label_count + 9'd1;
   wire [15:0] run_count_more    = (run_count == 16'hffff) ? run_count : run_count + 16'd1;
   wire [15:0] drop_count_more   = (drop_count == 16'hffff) ? drop_count : drop_count + 16'd1;
@@ -195,28 +203,33 @@ module wcd_labeler (
   wire       retire_keep  = retire & ~label_drop;
   wire [7:0] retire_root  = root_after_valid ? root_after : label_count[7:0];
 
-  // A token waits three cycles at the head with no current run, so that
-  // the ping's drop total is summed from registers, one byte a cycle, before
-  // it is passed on.
-  reg [2:0]  token_wait;
-  reg [14:0] queue_drops_held;
-  reg [8:0]  drops_low;
-  reg [16:0] drops_total;
+  // Half of the next ping and whether it is lost
+  // The token taken in the cycle before is not yet seen by the region unit,
+  // so its half is added here.
+  reg        token1_valid;
+  reg        token1_active;
+  reg        token1_half;
+  reg        token1_lost;
+  wire       new_half     = ping_active & ~ping_half;
+  wire       token1_busy  = token1_valid & token1_active & ~token1_lost & (token1_half == new_half);
+  wire       new_lost     = half_busy[new_half] | token1_busy;
 
   // Queue head handling
-  // Runs of a lost ping, and any run before the first header, are popped
-  // and dropped one a cycle.
-  wire dropping    = ~ping_active | ping_lost;
+  // A token is taken once the last run of its ping retires, together with
+  // that run's counts. Runs of a lost ping, and any run before the first
+  // header, are popped and dropped one a cycle.
   wire cur_free    = ~cur_valid | retire;
-  wire same_line   = walk_active & (head_line == walk_line);
-  wire next_line   = walk_active & (head_line == walk_line + 9'd1);
+  wire dropping    = head_token ? new_lost : (~ping_active | ping_lost);
+  wire same_line   = walk_active & ~head_token & (head_line == walk_line);
+  wire next_line   = walk_active & ~head_token & (head_line == walk_line + 9'd1);
   wire load        = ~dropping & head_run & cur_free;
   wire load_same   = load & same_line;
   wire load_new    = load & ~same_line;
-  wire take_token  = head_token & ~cur_valid & token_wait[2];
-  wire drop_pop    = dropping & head_run;
+  wire take_token  = head_token & cur_free;
+  wire drop_pop    = dropping & head_run & (~head_token | cur_free);
 
-  assign queue_pop = load | take_token | drop_pop;
+  assign queue_pop = load | drop_pop;
+  assign token_pop = take_token;
 
   // Early consume for the queue head
   // A retirement without a consume leaves the read side free, so the head run
@@ -576,12 +589,12 @@ module wcd_labeler (
       last_valid <= last_valid_next;
       last_end   <= last_end_next;
       last_root  <= last_root_next;
-      if (take_token) begin
-        walk_active  <= 1'b0;
-        line_written <= 8'd0;
-      end else if (load_new) begin
+      if (load_new) begin
         walk_active  <= 1'b1;
         walk_line    <= head_line;
+        line_written <= 8'd0;
+      end else if (take_token) begin
+        walk_active  <= 1'b0;
         line_written <= 8'd0;
       end else if (retire_keep) begin
         line_written <= line_written_more;
@@ -663,11 +676,13 @@ module wcd_labeler (
   end
 
   // Ping figures
-  // Halves alternate from ping to ping, a lost ping included.
-  wire        new_half = ping_active & ~ping_half;
-  wire        new_lost = half_busy[new_half];
-  wire [14:0] queue_drops = queue_entry[30:16];
-  wire        count_drop  = label_drop | (drop_pop & ping_active);
+  // Halves alternate from ping to ping, a lost ping included. A token takes
+  // the counts as they stand after this cycle's retirement.
+  wire        count_drop      = label_drop | (drop_pop & ping_active & ~head_token);
+  wire [8:0]  label_count_end = make_label ? label_count_more : label_count;
+  wire [15:0] run_count_end   = retire_keep ? run_count_more : run_count;
+  wire [15:0] drop_count_end  = count_drop ? drop_count_more : drop_count;
+  wire        label_full_end  = label_full_seen | label_drop;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,43 +696,53 @@ module wcd_labeler (
       label_full_seen <= 1'b0;
     end else if (take_token) begin
       ping_active     <= 1'b1;
-      ping_number     <= queue_entry[15:0];
+      ping_number     <= token_ping;
       ping_half       <= new_half;
       ping_lost       <= new_lost;
       label_count     <= 9'd0;
       run_count       <= 16'd0;
-      drop_count      <= 16'd0;
+      drop_count      <= {15'd0, drop_pop};
       label_full_seen <= 1'b0;
     end else begin
-      if (make_label)
-        label_count <= label_count_more;
-      if (retire_keep)
-        run_count <= run_count_more;
-      if (count_drop)
-        drop_count <= drop_count_more;
-      if (label_drop)
-        label_full_seen <= 1'b1;
+      label_count     <= label_count_end;
+      run_count       <= run_count_end;
+      drop_count      <= drop_count_end;
+      label_full_seen <= label_full_end;
     end
   end
 
   // Token pass-on
+  // The token leaves a cycle after it is taken, so that it follows the last
+  // run of its ping, and the drop total is summed on the way.
+  reg [8:0]  token1_labels;
+  reg [15:0] token1_ping;
+  reg [15:0] token1_runs;
+  reg [15:0] token1_drop_count;
+  reg [14:0] token1_queue_drops;
+  reg        token1_label_full;
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      token_wait       <= 3'd0;
-      queue_drops_held <= 15'd0;
-      drops_low        <= 9'd0;
-      drops_total      <= 17'd0;
-    end else begin
-      if (head_token & ~cur_valid & ~take_token)
-        token_wait <= {token_wait[1:0], 1'b1};
-      else
-        token_wait <= 3'd0;
-      queue_drops_held  <= queue_drops;
-      drops_low         <= {1'b0, drop_count[7:0]} + {1'b0, queue_drops_held[7:0]};
-      drops_total[7:0]  <= drops_low[7:0];
-      drops_total[16:8] <= {1'b0, drop_count[15:8]} + {2'b00, queue_drops_held[14:8]} + {8'd0, drops_low[8]};
+    if (!rst_n)
+      token1_valid <= 1'b0;
+    else
+      token1_valid <= take_token;
+  end
+
+  always @(posedge clk) begin
+    if (take_token) begin
+      token1_active      <= ping_active;
+      token1_ping        <= ping_number;
+      token1_half        <= ping_half;
+      token1_lost        <= ping_lost;
+      token1_labels      <= label_count_end;
+      token1_runs        <= run_count_end;
+      token1_drop_count  <= drop_count_end;
+      token1_queue_drops <= token_drops;
+      token1_label_full  <= label_full_end;
     end
   end
+
+  wire [16:0] drops_total = {1'b0, token1_drop_count} + {2'b00, token1_queue_drops};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -732,17 +757,17 @@ module wcd_labeler (
       token_end_label_full <= 1'b0;
       token_end_queue_drop <= 1'b0;
     end else begin
-      token_valid <= take_token;
-      if (take_token) begin
-        token_end_active     <= ping_active;
-        token_end_ping       <= ping_number;
-        token_end_half       <= ping_half;
-        token_end_lost       <= ping_lost;
-        token_end_labels     <= label_count;
-        token_end_runs       <= run_count;
+      token_valid <= token1_valid;
+      if (token1_valid) begin
+        token_end_active     <= token1_active;
+        token_end_ping       <= token1_ping;
+        token_end_half       <= token1_half;
+        token_end_lost       <= token1_lost;
+        token_end_labels     <= token1_labels;
+        token_end_runs       <= token1_runs;
         token_end_drops      <= drops_total[16] ? 16'hffff : drops_total[15:0];
-        token_end_label_full <= label_full_seen;
-        token_end_queue_drop <= (queue_drops != 15'd0);
+        token_end_label_full <= token1_label_full;
+        token_end_queue_drop <= (token1_queue_drops != 15'd0);
       end
     end
   end

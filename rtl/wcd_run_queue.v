@@ -1,11 +1,13 @@
-// Run queue between the run builder and the labeler. Entries live in a ring
-// of 136 flip-flop entries in four banks of 34, so the up to four entries of
-// a cycle land in four different banks. The two oldest entries are kept in
-// output registers (head and next), and the ring refills them one entry a
-// cycle. Runs are dropped once the queue holds 132 entries, which keeps room
-// for header tokens; each token carries the number of runs dropped since the
-// token before it. The queue holds a whole line of runs, and a header token,
-// while the labeler still walks the line before (plan, Run queue).
+// Run queue between the run builder and the labeler. Runs live in a ring of
+// 132 flip-flop entries in four banks of 33, so the up to four runs of a
+// cycle land in four different banks. The oldest run is kept in the head
+// register, with the next one behind it, and the ring refills them one run
+// a cycle. Header tokens wait beside the ring in a token queue of four, each
+// with the number of runs that came before it, so a token takes neither a
+// run's place nor a cycle of the ring's read port (plan, Run queue). A
+// token is due once every run before it has been popped, and the labeler
+// then takes it before the next run. Each token carries the number of runs
+// dropped since the token before it.
 module wcd_run_queue (
   input  wire        clk,
   input  wire        rst_n,
@@ -16,26 +18,29 @@ module wcd_run_queue (
   input  wire [41:0] run_entry2,
   input  wire [41:0] run_entry3,
   output wire        queue_valid,
-  output wire [41:0] queue_entry,
-  output wire        queue_next_valid,
-  output wire [41:0] queue_next_entry,
+  output wire [40:0] queue_entry,
   input  wire        queue_pop,
+  output wire        token_due,
+  output wire        token_next_due,
+  output wire [15:0] token_ping,
+  output wire [14:0] token_drops,
+  input  wire        token_pop,
   output reg         err_run_drop,
   output reg  [2:0]  err_run_drop_count
 );
 
-  // Four banks of 34 rows. A ring position is a row and a bank, and the
-  // row wraps from 33 to 0.
-  localparam ROWS      = 34;
+  // Four banks of 33 rows. A ring position is a row and a bank, and the
+  // row wraps from 32 to 0.
+  localparam ROWS      = 33;
   localparam ENTRIES   = 4 * ROWS;
-  localparam RUN_LIMIT = ENTRIES - 4;
+  localparam TOKENS    = 4;
   localparam [5:0] LAST_ROW = ROWS - 1;
 
   // Output registers
   reg        head_valid;
-  reg [41:0] head_entry;
+  reg [40:0] head_entry;
   reg        next_valid;
-  reg [41:0] next_entry;
+  reg [40:0] next_entry;
 
   // Ring pointers and fill
   reg [1:0]  read_bank;
@@ -46,20 +51,23 @@ module wcd_run_queue (
   reg [7:0]  occupancy;
   reg [14:0] drops_since_token;
 
-  assign queue_valid      = head_valid;
-  assign queue_entry      = head_entry;
-  assign queue_next_valid = next_valid;
-  assign queue_next_entry = next_entry;
+  // Runs taken and runs popped, modulo 256, which mark a token's place
+  reg [7:0]  runs_in;
+  reg [7:0]  runs_out;
+
+  assign queue_valid = head_valid;
+  assign queue_entry = head_entry;
 
   // Admission
   // The limit is checked against the occupancy at the start of the cycle,
-  // before this cycle's pop, so that it rests on registers alone.
+  // before this cycle's pop, so that it rests on registers alone. A token
+  // comes alone in its cycle.
   wire is_token = run_valid[0] & run_entry0[41];
   wire [3:0] accept;
-  assign accept[0] = run_valid[0] & (is_token ? (occupancy < ENTRIES) : (occupancy < RUN_LIMIT));
-  assign accept[1] = run_valid[1] & (occupancy < RUN_LIMIT - 1);
-  assign accept[2] = run_valid[2] & (occupancy < RUN_LIMIT - 2);
-  assign accept[3] = run_valid[3] & (occupancy < RUN_LIMIT - 3);
+  assign accept[0] = run_valid[0] & ~is_token & (occupancy < ENTRIES);
+  assign accept[1] = run_valid[1] & (occupancy < ENTRIES - 1);
+  assign accept[2] = run_valid[2] & (occupancy < ENTRIES - 2);
+  assign accept[3] = run_valid[3] & (occupancy < ENTRIES - 3);
 
   // Valid entries are contiguous from entry 0 and the limits fall with the
   // entry number, so the accepted entries are a prefix and the dropped ones
@@ -78,29 +86,26 @@ module wcd_run_queue (
   wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
   wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
 
-  wire [41:0] token_entry = {run_entry0[41:31], drops_counted, run_entry0[15:0]};
-  wire [41:0] write_entry0 = is_token ? token_entry : run_entry0;
-
   // Output registers after the pop
   wire pop = queue_pop & head_valid;
   wire ring_empty = (ring_count == 8'd0);
   wire kept_head_valid = pop ? next_valid : head_valid;
   wire kept_next_valid = ~pop & next_valid;
-  wire [41:0] kept_head_entry = pop ? next_entry : head_entry;
+  wire [40:0] kept_head_entry = pop ? next_entry : head_entry;
 
   // Ring head
-  reg [41:0] ring_head;
+  reg [40:0] ring_head;
 
   // Refill
-  // Every entry passes through the ring, and the output registers take one
-  // entry a cycle from it. This keeps the pop, which arrives late, off the
-  // write path into the 136 entries.
+  // Every run passes through the ring, and the output registers take one
+  // run a cycle from it. This keeps the pop, which arrives late, off the
+  // write path into the 132 entries.
   wire ring_read = ~ring_empty & ~kept_next_valid;
 
   wire        head_valid_next = kept_head_valid | ring_read;
-  wire [41:0] head_entry_next = kept_head_valid ? kept_head_entry : ring_head;
+  wire [40:0] head_entry_next = kept_head_valid ? kept_head_entry : ring_head;
   wire        next_valid_next = kept_next_valid | (kept_head_valid & ring_read);
-  wire [41:0] next_entry_next = kept_next_valid ? next_entry : ring_head;
+  wire [40:0] next_entry_next = kept_next_valid ? next_entry : ring_head;
 
   wire [2:0] ring_writes = accept_total;
 
@@ -111,38 +116,36 @@ module wcd_run_queue (
   wire [5:0]  write_row_more = (write_row == LAST_ROW) ? 6'd0 : write_row + 6'd1;
   reg [3:0]   bank_write;
   reg [5:0]   bank_row [0:3];
-  reg [41:0]  bank_data [0:3];
+  reg [40:0]  bank_data [0:3];
   reg [1:0]   bank_offset;
-  reg [1:0]   bank_source;
   integer     b;
 
   always @* begin
     for (b = 0; b < 4; b = b + 1) begin
       bank_offset   = b[1:0] - write_bank;
-      bank_source   = bank_offset;
       bank_row[b]   = (b[1:0] < write_bank) ? write_row_more : write_row;
       bank_write[b] = accept[bank_offset];
-      case (bank_source)
-        2'd0:    bank_data[b] = write_entry0;
-        2'd1:    bank_data[b] = run_entry1;
-        2'd2:    bank_data[b] = run_entry2;
-        default: bank_data[b] = run_entry3;
+      case (bank_offset)
+        2'd0:    bank_data[b] = run_entry0[40:0];
+        2'd1:    bank_data[b] = run_entry1[40:0];
+        2'd2:    bank_data[b] = run_entry2[40:0];
+        default: bank_data[b] = run_entry3[40:0];
       endcase
     end
   end
 
   // Storage
   // Each entry is written rarely and held for long, so each has its own
-  // clock gate instead of a load enable on 42 flops.
+  // clock gate instead of a load enable on 41 flops.
   // The read index is a 6-bit row and a 2-bit bank, so the array spans all
   // 256 index values and the positions past the last row read as 0.
-  wire [41:0] storage [0:255];
+  wire [40:0] storage [0:255];
 
   genvar entry;
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
       wire       entry_clk;
-      reg [41:0] entry_data;
+      reg [40:0] entry_data;
       localparam integer ROW = entry / 4;
       wire       entry_write = bank_write[entry % 4] & (bank_row[entry % 4] == ROW[5:0]);
 
@@ -159,7 +162,7 @@ module wcd_run_queue (
       assign storage[entry] = entry_data;
     end
     for (entry = ENTRIES; entry < 256; entry = entry + 1) begin : g_past
-      assign storage[entry] = 42'd0;
+      assign storage[entry] = 41'd0;
     end
   endgenerate
 
@@ -213,6 +216,8 @@ module wcd_run_queue (
       write_row  <= 6'd0;
       ring_count <= 8'd0;
       occupancy  <= 8'd0;
+      runs_in    <= 8'd0;
+      runs_out   <= 8'd0;
     end else begin
       read_bank  <= ring_read ? read_bank_more : read_bank;
       read_row   <= ring_read ? read_row_more : read_row;
@@ -220,6 +225,8 @@ module wcd_run_queue (
       write_row  <= write_bank_sum[2] ? write_row_more : write_row;
       ring_count <= ring_count_next;
       occupancy  <= occupancy_next;
+      runs_in    <= runs_in + {5'd0, accept_total};
+      runs_out   <= runs_out + {7'd0, pop};
     end
   end
 
@@ -227,14 +234,69 @@ module wcd_run_queue (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_entry <= 42'd0;
+      head_entry <= 41'd0;
       next_valid <= 1'b0;
-      next_entry <= 42'd0;
+      next_entry <= 41'd0;
     end else begin
       head_valid <= head_valid_next;
       head_entry <= head_entry_next;
       next_valid <= next_valid_next;
       next_entry <= next_entry_next;
+    end
+  end
+
+  // Token queue
+  // A token that finds all four places taken is lost, and its drops stay
+  // counted for the next token.
+  reg [1:0]  token_read;
+  reg [1:0]  token_write;
+  reg [2:0]  token_count;
+  wire       token_accept = is_token & (token_count < TOKENS);
+  wire       token_take   = token_pop & token_due;
+  wire [1:0] token_read_more = token_read + 2'd1;
+
+  wire [7:0]  token_place [0:TOKENS-1];
+  wire [14:0] token_held_drops [0:TOKENS-1];
+  wire [15:0] token_held_ping [0:TOKENS-1];
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < TOKENS; slot = slot + 1) begin : g_token
+      wire       slot_clk;
+      reg [38:0] slot_data;
+
+      wcd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (token_accept & (token_write == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk)
+        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
+
+      assign token_place[slot]      = slot_data[38:31];
+      assign token_held_drops[slot] = slot_data[30:16];
+      assign token_held_ping[slot]  = slot_data[15:0];
+    end
+  endgenerate
+
+  assign token_due      = (token_count != 3'd0) & (token_place[token_read] == runs_out);
+  assign token_next_due = (token_count > 3'd1) & (token_place[token_read_more] == runs_out);
+  assign token_ping     = token_held_ping[token_read];
+  assign token_drops    = token_held_drops[token_read];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_read  <= 2'd0;
+      token_write <= 2'd0;
+      token_count <= 3'd0;
+    end else begin
+      if (token_take)
+        token_read <= token_read_more;
+      if (token_accept)
+        token_write <= token_write + 2'd1;
+      token_count <= token_count + {2'b00, token_accept} - {2'b00, token_take};
     end
   end
 
@@ -247,7 +309,7 @@ module wcd_run_queue (
     end else begin
       err_run_drop       <= (drop_total != 3'd0);
       err_run_drop_count <= drop_total;
-      if (accept[0] & is_token)
+      if (token_accept)
         drops_since_token <= 15'd0;
       else
         drops_since_token <= drops_counted;

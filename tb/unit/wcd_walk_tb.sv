@@ -9,10 +9,13 @@ module wcd_walk_tb;
   reg  [41:0] run_entry [0:3];
 
   wire        queue_valid;
-  wire [41:0] queue_entry;
-  wire        queue_next_valid;
-  wire [41:0] queue_next_entry;
+  wire [40:0] queue_entry;
   wire        queue_pop;
+  wire        token_due;
+  wire        token_next_due;
+  wire [15:0] token_ping;
+  wire [14:0] token_drops;
+  wire        token_pop;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -61,9 +64,12 @@ module wcd_walk_tb;
     .run_entry3         (run_entry[3]),
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
-    .queue_next_valid   (queue_next_valid),
-    .queue_next_entry   (queue_next_entry),
     .queue_pop          (queue_pop),
+    .token_due          (token_due),
+    .token_next_due     (token_next_due),
+    .token_ping         (token_ping),
+    .token_drops        (token_drops),
+    .token_pop          (token_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
@@ -73,9 +79,12 @@ module wcd_walk_tb;
     .rst_n                (rst_n),
     .queue_valid          (queue_valid),
     .queue_entry          (queue_entry),
-    .queue_next_valid     (queue_next_valid),
-    .queue_next_entry     (queue_next_entry),
     .queue_pop            (queue_pop),
+    .token_due            (token_due),
+    .token_next_due       (token_next_due),
+    .token_ping           (token_ping),
+    .token_drops          (token_drops),
+    .token_pop            (token_pop),
     .run_p0_en            (run_p0_en),
     .run_p0_we            (run_p0_we),
     .run_p0_addr          (run_p0_addr),
