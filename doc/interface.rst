@@ -135,9 +135,7 @@ in ``beam_data[7:0]``.
 
 A range line is 32 beats on 32 consecutive cycles, the first marked with
 ``beam_first``. Lines come at most once every 128 cycles in normal operation,
-and each header between two lines adds five cycles: the first line after
-``h`` headers starts at least ``128 + 5h`` cycles after the line before.
-A header beat (``beam_header`` high) comes between lines and holds:
+whatever headers come between them. A header beat (``beam_header`` high) comes between lines and holds:
 
 .. list-table::
    :header-rows: 1
@@ -299,11 +297,12 @@ detected, so runs of the next line cannot join a region through it. The
 label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
-Runs are queued between the CFAR and the labeler. The queue holds 136
-entries and takes a run only while it holds fewer than 132, so that a header
-token finds room at legal input. A run that finds the queue full is dropped
-in the same way and counts in ``RUN_DROP`` and in the ping's dropped runs.
-Lines at the legal rate never fill the queue (see Rates).
+Runs are queued between the CFAR and the labeler. The queue holds 132 runs,
+and a header's token waits beside it in a token queue of four, so that a
+token takes no run's place. A run that finds the queue full is dropped in
+the same way and counts in ``RUN_DROP`` and in the ping's dropped runs.
+Lines at the legal rate never fill the queue, whatever headers come between
+them (see Rates).
 
 Records
 ~~~~~~~
@@ -421,9 +420,9 @@ beat for a ping without regions.
    * - 26
      - a run of the ping was dropped because the run queue was full
    * - 27
-     - the header of a following ping was lost because the run queue was
-       full, so this ping also holds that ping's lines (``HEADER_LOST``;
-       only with the metal-only change, releases 1.6 and 1.8; 0 otherwise)
+     - the header of a following ping was lost, so this ping also holds
+       that ping's lines (``HEADER_LOST``; only with the metal-only change
+       of releases 1.6, 1.8 and 1.10; 0 otherwise)
    * - 31:28
      - pings lost to an overrun right before this ping, that is between the
        previous ping that sent a summary and this one (saturating at 15)
@@ -586,10 +585,14 @@ families with no condition on touching (new labels and the 256-label limit
 included) and in a local search on the fill. The largest fill it finds is
 128 entries, for the comb and full row in turn, which the model's queue
 confirms. A comb followed by a line whose last beat ends four runs fills
-129. A header's token costs the walk five cycles, which the worst lines
-never make up, so each header between two lines delays the next line by
-five cycles (Beam stream). The run limit of 132 leaves three entries over
-the largest fill found. The fill search covers tiled lines only.
+129. A header's token costs the walk no cycle, because the labeler takes it
+in the cycle in which its ping's last run retires and loads the next ping's
+first run in that cycle. With one or several headers anywhere between the
+lines the search finds FILL_HDR_TEXT. The run limit of 132 leaves three runs
+over the largest fill found. The fill search covers tiled lines only. A
+ping that holds no run costs the labeler one cycle, since its token needs a
+cycle of its own, and such a ping makes the next ping lost whenever the
+ping before it closes (Ping halves and overrun).
 
 At 128.0 cycles a line the worst patterns found keep up with one line every
 128 cycles with no margin, and the queue settles without a drop. A run that
@@ -693,24 +696,21 @@ Sticky error bits and their counters:
 ``apb_pslverr`` is high for an address outside the map and for a write to a
 read-only register. Such a write changes nothing, and such a read returns 0.
 
-``HEADER_LOST`` (``STATUS`` bit 11) is a sticky error bit without a counter.
-It is set when a header token finds all 136 run-queue entries in use (see
-Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the other
-sticky bits, and reads 0 while no snapshot is valid. No ``COUNT`` register
-belongs to it, and address 0x040 stays outside the map. Release 1.5 and
-earlier lack the bit and read 0 there.
+``HEADER_LOST`` (``STATUS`` bit 11, summary bit 27) belongs to the
+metal-only change of releases 1.6, 1.8 and 1.10, whose run queue kept its
+tokens in the ring and lost one that found all entries in use. This release
+reads 0 in both places. With the change, bit 11 is a sticky error bit
+without a counter, cleared by ``CLEAR`` and by ``rst_n`` like the other
+sticky bits, and bit 27 marks the summary of the ping that holds the lost
+ping's lines.
 
-A ping whose summary beat has bit 27 set holds the lines of the pings whose
-headers were lost, and its regions and counts should be taken as suspect.
-The run builder starts counting lines from 0 again at every header, lost or
-not, so such lines carry line numbers of their own ping, and regions of the
-two pings can join or split where the numbers meet. Runs dropped after a
-lost header count in the marked ping. ``PING`` shows the number of the last
-header taken, lost or not. The four headers that fill the queue's reserve
-reach the labeler four cycles apart, so the pings between them usually meet
-a busy half and are lost to an overrun (``OVERRUN``), and the marked ping
-with them. The mark then reaches no summary, and ``HEADER_LOST`` still
-shows the loss.
+A ping after a lost header holds the lines of the pings whose headers were
+lost, and its regions and counts should be taken as suspect. The run
+builder starts counting lines from 0 again at every header, lost or not, so
+such lines carry line numbers of their own ping, and regions of the two
+pings can join or split where the numbers meet. Runs dropped after a lost
+header count in that ping. ``PING`` shows the number of the last header
+taken, lost or not.
 
 The core's status (``STATUS`` bits 7:0, 8 and 11, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
@@ -767,9 +767,7 @@ each request acts as if it were alone.
      - The open ping keeps its setting. The new value applies from the next
        header taken at or after the ``clk`` edge at which it arrives.
    * - ``CLEAR`` arriving in the same clk cycle as an error event
-     - The event is lost, in both its sticky bit and its counter. A lost
-       header so lost still marks its summary beat (bit 27), which
-       ``CLEAR`` never changes.
+     - The event is lost, in both its sticky bit and its counter.
    * - Header token of ping N+1 reaching the close while ping N still closes
      - Ping N+1 waits and its close starts in the cycle after the last record
        beat of ping N has moved. The records of two pings never interleave.
@@ -786,21 +784,14 @@ each request acts as if it were alone.
    * - Several runs ending in one beat near the limit
      - Runs are admitted in beam order while the fill stays below 132, and
        the rest of the beat's runs are dropped and counted.
-   * - Header token arriving while the run queue is full
-     - The queue keeps four entries above the run limit for tokens. A token
-       that finds all 136 entries in use is lost, and its ping merges with
-       the one before. This needs five headers while the queue holds 132
-       entries or more and the labeler takes none of them. The fill is
-       checked at the start of the cycle, so a token arriving at 136
-       entries is lost even in a cycle in which the labeler takes an entry.
-       The loss sets ``HEADER_LOST`` in ``STATUS`` and sets bit 27 in the
-       summary beat of the ping that holds the lost ping's lines, which is
-       the ping before it, or the one before several lost in a row. The
-       mark is carried by the next token taken, so a ping lost to an
-       overrun takes its mark with it, and the mark is dropped with the
-       queue at ``rst_n``. Pings that ended before the lost header are
-       unchanged. Release 1.5 and earlier count the loss nowhere and send
-       bit 27 as 0.
+   * - Header token arriving while four tokens wait
+     - The token is lost, and its ping merges with the one before. Its
+       runs are never dropped for it, since tokens take no run's place.
+       This needs five headers held back behind the walk of one ping's
+       last line (TOKENS_TEXT). The count is checked at the start of the
+       cycle, so a token arriving while four wait is lost even in a cycle
+       in which the labeler takes one. This release counts the loss
+       nowhere and sends bit 27 as 0 (see ``HEADER_LOST``).
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most
        two records are buffered ahead of the stream. A ping whose half is

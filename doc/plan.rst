@@ -149,11 +149,7 @@ token is always alone in its cycle.
      - 15:0
      - ping number of the new ping
    * - token
-     - 30:16
-     - runs dropped by the queue since the previous token (the queue fills
-       this in)
-   * - token
-     - 40:31
+     - 40:16
      - 0
    * - token
      - 41
@@ -171,16 +167,23 @@ the head and next registers.
 Run queue
 ~~~~~~~~~
 
-The queue is a ring of 136 flip-flop entries in four banks of 34 rows, so the
-up to four entries of a cycle always land in four different banks. The two
-oldest entries sit in output registers. The labeler pops one entry a cycle
-from the head (``queue_valid``, ``queue_entry``, ``queue_pop``) and may look
-at the entry behind the head (``queue_next_valid``, ``queue_next_entry``). A
-run is admitted while the queue holds fewer than 132 entries, and a token
-while it holds fewer than 136, so the last four entries are kept for tokens.
-Each ring position is held as a row and a bank, so the row wraps from 33 to
+Runs wait in a ring of 132 flip-flop entries of 41 bits in four banks of 33
+rows, so the up to four runs of a cycle always land in four different banks.
+Each ring position is held as a row and a bank, so the row wraps from 32 to
 0 without a divide. The read index spans 256 values, and those past the last
-row read 0.
+row read 0. The two oldest runs sit in output registers, which the ring
+refills one run a cycle, and the labeler pops the head (``queue_valid``,
+``queue_entry``, ``queue_pop``). A run is admitted while the queue holds
+fewer than 132 runs.
+
+Tokens wait beside the ring in a token queue of four entries. Each holds
+the ping number, the runs dropped since the previous token, and the token's
+place, which is the count of runs admitted before it (modulo 256). A token
+is due once as many runs have been popped (``token_due``), and the labeler
+takes it before the next run (``token_pop``). A token that finds four
+tokens waiting is lost, and its drops are counted into the next token. A
+token therefore takes no run's place and no cycle of the ring's read port,
+which carries one run a cycle.
 
 The size follows from when runs really arrive. A run enters the queue only
 once the beat with its last beam has been built, 41 cycles after that beat
@@ -200,24 +203,33 @@ walk's next load, so the largest fill found is 129: a comb, then a line of
 one long run and four one-beam runs in its last beat, then alternating
 combs (design review, Run queue at the legal line rate, Q4).
 
-Headers add to this. The labeler takes a token after it has waited three
-cycles at the head with no current run, and loads the next run in the cycle
-after, so a header costs the walk five cycles. The worst lines cost exactly
-128 cycles (Labeler), so these cycles are never made up, and with a header
-at every tenth line of alternating combs the fill grew without bound. The
-specification therefore counts five cycles for each header between two
-lines: the first line after ``h`` headers comes at least ``128 + 5h`` cycles
-after the line before. With that rule the fill stays at 129 or less in the
-model's searches and in the streams of the review.
+Headers cost the walk nothing. The labeler takes a due token in the cycle
+in which the last run of its ping retires, and loads the first run of the
+next ping in that same cycle (Labeler), which is the cycle in which that run
+would have loaded with no header between the lines. The first line of a
+ping reads no line before it, so its walk is never longer than it would be
+inside a ping. Headers between lines at one line every 128 cycles therefore
+leave the largest fill at the figure found without them, FILL_WITH_HEADERS
+in the model's search, which places one or several headers anywhere in the
+gap between the worst lines. The run limit of 132 leaves three runs over
+the 129 found.
 
-The run limit of 132 leaves three entries over the 129 found, and the
-four entries above it keep tokens from being lost where runs are dropped.
-The 8 entries beyond the earlier 128 cost 42 flip-flops and a clock gate
-each, 717 cells and 11,685 um2 at the floorplan in all. A ring of 144 was
-laid out first, and it spread each entry's flops over the whole queue (an
-entry's half-perimeter 834 um, against 449 um at 128 entries and 505 um at
-136), which made its clock gates' trees 0.5 to 0.8 ns late on the
-extracted wires.
+A ping that holds no run still costs the labeler one cycle, because the
+region unit takes one token a cycle and the next ping's first run must
+follow its own token. Such a ping also makes the next ping lost whenever
+the ping before it closes (End of ping), because the next ping then finds
+its half busy. Four tokens cover the headers that a worst line's walk can
+hold back with a header between every two lines. Only a stream with five
+or more headers between the same two lines can lose one, which then merges
+two pings.
+
+Against the queue of release 1.9 (136 entries of 42 bits, runs below 132
+and the last four entries kept for tokens), the ring is four entries and
+one bit narrower, and the token queue adds four entries of 39 bits, so the
+two take about 300 flip-flops fewer. A ring of 144 was laid out once, and
+it spread each entry's flops over the whole queue (an entry's half-perimeter
+834 um, against 449 um at 128 entries and 505 um at 136), which made its
+clock gates' trees 0.5 to 0.8 ns late on the extracted wires.
 
 Labeler
 ~~~~~~~
@@ -247,9 +259,21 @@ next unread previous run ``P``. In each cycle:
 
 A walk of ``m`` previous and ``n`` current runs therefore takes between
 ``max(m, n)`` and ``m + n`` cycles, 129 for the worst comb. The end of a
-line's runs is seen from the entry behind the head of the queue, so it costs
-no cycle, and the cycle of the last retirement of a walk may already consume
-the first previous run of the next walk.
+line's runs is seen from the line number of the run at the head of the
+queue, so it costs no cycle, and the cycle of the last retirement of a walk
+may already consume the first previous run of the next walk.
+
+A due token is taken in the cycle in which the current run retires, or at
+once with no current run. It takes the ping's counts as they stand after
+that retirement, and the ping's half, number and counts switch to the next
+ping at the same edge. The first run of the next ping loads in that cycle
+too, or is dropped if the next ping is lost, so the token costs no cycle.
+Where a second token is due behind the first (a ping without runs), the run
+waits one cycle for each. The token leaves a cycle after it is taken, so
+that it reaches the region unit after the last labeled run of its ping, and
+the drop total is summed in that cycle. The next ping's half is lost if the
+close or the region unit holds it, or if the token still in that cycle
+closes it.
 
 The labeler broadcasts each retired run to the slices: ``label_valid``,
 ``label_new`` (the run created its label), ``label_id[8:0]`` (bit 8 is the
