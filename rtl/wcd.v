@@ -326,10 +326,9 @@ module wcd #(
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire        token_due;
-  wire        token_next_due;
-  wire [15:0] token_ping;
-  wire [14:0] token_drops;
+  wire [3:0]  token_due;
+  wire [63:0] token_ping;
+  wire [59:0] token_drops;
   wire        token_pop;
 
   wcd_run_queue u_run_queue (
@@ -345,7 +344,6 @@ module wcd #(
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_next_due     (token_next_due),
     .token_ping         (token_ping),
     .token_drops        (token_drops),
     .token_pop          (token_pop),
@@ -396,7 +394,6 @@ module wcd #(
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_next_due       (token_next_due),
     .token_ping           (token_ping),
     .token_drops          (token_drops),
     .token_pop            (token_pop),

@@ -8,9 +8,10 @@
 // of the next walk as they retire, which lets the next walk start in the
 // cycle of the last retirement. A retirement that reads no previous run lets
 // the run at the queue head take its first previous run in the same cycle.
-// A header's token is taken in the cycle in which the last run of its ping
-// retires, and the first run of the next ping loads in that same cycle, so
-// a token costs the walk no cycle.
+// Header tokens are taken in the cycle in which the last run of their ping
+// retires, all the due ones at once, and the first run of the next ping
+// loads in that same cycle, so headers cost the walk no cycle. The tokens
+// then leave one a cycle.
 module wcd_labeler (
   input  wire        clk,
   input  wire        rst_n,
@@ -18,10 +19,9 @@ module wcd_labeler (
   input  wire        queue_valid,
   input  wire [40:0] queue_entry,
   output wire        queue_pop,
-  input  wire        token_due,
-  input  wire        token_next_due,
-  input  wire [15:0] token_ping,
-  input  wire [14:0] token_drops,
+  input  wire [3:0]  token_due,
+  input  wire [63:0] token_ping,
+  input  wire [59:0] token_drops,
   output wire        token_pop,
 
   output reg         run_p0_en,
@@ -70,10 +70,10 @@ module wcd_labeler (
   localparam WIDTH  = 8 * WINDOW;
 
   // Queue head fields
-  // A due token stands before the head run. The run waits for every due
-  // token, and loads with the last of them.
-  wire        head_token     = token_due;
-  wire        head_run       = queue_valid & ~token_next_due;
+  // Due tokens stand before the head run, which loads with them.
+  wire        head_token     = token_due[0];
+  wire        token_room;
+  wire        head_run       = queue_valid & ~(head_token & ~token_room);
   wire [15:0] head_intensity = queue_entry[15:0];
   wire [7:0]  head_end       = queue_entry[23:16];
   wire [7:0]  head_start     = queue_entry[31:24];
@@ -203,16 +203,27 @@ module wcd_labeler (
   wire       retire_keep  = retire & ~label_drop;
   wire [7:0] retire_root  = root_after_valid ? root_after : label_count[7:0];
 
-  // Half of the next ping and whether it is lost
-  // The token taken in the cycle before is not yet seen by the region unit,
-  // so its half is added here.
-  reg        token1_valid;
-  reg        token1_active;
-  reg        token1_half;
-  reg        token1_lost;
-  wire       new_half     = ping_active & ~ping_half;
-  wire       token1_busy  = token1_valid & token1_active & ~token1_lost & (token1_half == new_half);
-  wire       new_lost     = half_busy[new_half] | token1_busy;
+  // Pings opened by the due tokens
+  // Halves alternate from ping to ping, a lost ping included, and the first
+  // ping after reset takes half 0. A ping is lost if its half is held by
+  // the close, by the region unit or by a token still waiting to leave
+  // here, or if an earlier token of the same take closes that half.
+  wire [1:0] leave_busy;
+  wire [1:0] busy       = half_busy | leave_busy;
+  wire       closes_now = ping_active & ~ping_lost;
+  wire       half1      = ping_active & ~ping_half;
+  wire       half2      = ~half1;
+  wire       lost1      = busy[half1];
+  wire       lost2      = busy[half2] | (closes_now & (ping_half == half2));
+  wire       lost3      = busy[half1] | (closes_now & (ping_half == half1)) | ~lost1;
+  wire       lost4      = busy[half2] | (closes_now & (ping_half == half2)) | ~lost2;
+
+  // The ping that the run at the head belongs to
+  wire [2:0]  due_count = {2'b00, token_due[0]} + {2'b00, token_due[1]} + {2'b00, token_due[2]} + {2'b00, token_due[3]};
+  wire        new_half  = (token_due[1] ^ token_due[2] ^ token_due[3]) ? half2 : half1;
+  wire        new_lost  = token_due[3] ? lost4 : token_due[2] ? lost3 : token_due[1] ? lost2 : lost1;
+  wire [15:0] new_ping  = token_due[3] ? token_ping[63:48] : token_due[2] ? token_ping[47:32] :
+                          token_due[1] ? token_ping[31:16] : token_ping[15:0];
 
   // Queue head handling
   // A token is taken once the last run of its ping retires, together with
@@ -225,7 +236,7 @@ module wcd_labeler (
   wire load        = ~dropping & head_run & cur_free;
   wire load_same   = load & same_line;
   wire load_new    = load & ~same_line;
-  wire take_token  = head_token & cur_free;
+  wire take_token  = head_token & token_room & cur_free;
   wire drop_pop    = dropping & head_run & (~head_token | cur_free);
 
   assign queue_pop = load | drop_pop;
@@ -696,7 +707,7 @@ module wcd_labeler (
       label_full_seen <= 1'b0;
     end else if (take_token) begin
       ping_active     <= 1'b1;
-      ping_number     <= token_ping;
+      ping_number     <= new_ping;
       ping_half       <= new_half;
       ping_lost       <= new_lost;
       label_count     <= 9'd0;
@@ -712,37 +723,82 @@ module wcd_labeler (
   end
 
   // Token pass-on
-  // The token leaves a cycle after it is taken, so that it follows the last
-  // run of its ping, and the drop total is summed on the way.
-  reg [8:0]  token1_labels;
-  reg [15:0] token1_ping;
-  reg [15:0] token1_runs;
-  reg [15:0] token1_drop_count;
-  reg [14:0] token1_queue_drops;
-  reg        token1_label_full;
+  // A take writes one entry for each token taken: the first with the counts
+  // of the ping that ends, the others for the pings without runs between
+  // them. One entry leaves a cycle, the first in the cycle after the take,
+  // so that it follows the last labeled run of its ping, and its drop total
+  // is summed on the way.
+  localparam LEAVE_BITS = 76;
+
+  reg  [LEAVE_BITS-1:0] leave_entry [0:3];
+  reg  [3:0]            leave_valid;
+  reg  [1:0]            leave_read;
+  reg  [1:0]            leave_write;
+  reg  [2:0]            leave_count;
+
+  wire                  leave_pop  = (leave_count != 3'd0);
+  wire [2:0]            leave_kept = leave_count - {2'b00, leave_pop};
+  assign token_room = ({1'b0, leave_kept} + {1'b0, due_count}) <= 4'd4;
+
+  // Entry fields: active, ping, half, lost, labels, runs, drop count, queue
+  // drops, label full
+  wire [LEAVE_BITS-1:0] taken [0:3];
+  assign taken[0] = {ping_active, ping_number, ping_half, ping_lost, label_count_end, run_count_end,
+                     drop_count_end, token_drops[14:0], label_full_end};
+  assign taken[1] = {1'b1, token_ping[15:0], half1, lost1, 9'd0, 16'd0, 16'd0, token_drops[29:15], 1'b0};
+  assign taken[2] = {1'b1, token_ping[31:16], half2, lost2, 9'd0, 16'd0, 16'd0, token_drops[44:30], 1'b0};
+  assign taken[3] = {1'b1, token_ping[47:32], half1, lost3, 9'd0, 16'd0, 16'd0, token_drops[59:45], 1'b0};
+
+  wire [3:0] leave_load;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_leave
+      wire [1:0] slot_order = slot - leave_write;
+      assign leave_load[slot] = take_token & token_due[slot_order];
+
+      always @(posedge clk)
+        if (leave_load[slot])
+          leave_entry[slot] <= taken[slot_order];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          leave_valid[slot] <= 1'b0;
+        else if (leave_load[slot])
+          leave_valid[slot] <= 1'b1;
+        else if (leave_pop && leave_read == slot)
+          leave_valid[slot] <= 1'b0;
+      end
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      token1_valid <= 1'b0;
-    else
-      token1_valid <= take_token;
-  end
-
-  always @(posedge clk) begin
-    if (take_token) begin
-      token1_active      <= ping_active;
-      token1_ping        <= ping_number;
-      token1_half        <= ping_half;
-      token1_lost        <= ping_lost;
-      token1_labels      <= label_count_end;
-      token1_runs        <= run_count_end;
-      token1_drop_count  <= drop_count_end;
-      token1_queue_drops <= token_drops;
-      token1_label_full  <= label_full_end;
+    if (!rst_n) begin
+      leave_read  <= 2'd0;
+      leave_write <= 2'd0;
+      leave_count <= 3'd0;
+    end else begin
+      leave_read  <= leave_read + {1'b0, leave_pop};
+      leave_write <= leave_write + (take_token ? due_count[1:0] : 2'd0);
+      leave_count <= leave_kept + (take_token ? due_count : 3'd0);
     end
   end
 
-  wire [16:0] drops_total = {1'b0, token1_drop_count} + {2'b00, token1_queue_drops};
+  // Halves that waiting entries close
+  reg [1:0] leave_closes;
+  integer   waiting;
+
+  always @* begin
+    leave_closes = 2'b00;
+    for (waiting = 0; waiting < 4; waiting = waiting + 1)
+      if (leave_valid[waiting] && leave_entry[waiting][75] && !leave_entry[waiting][57])
+        leave_closes[leave_entry[waiting][58]] = 1'b1;
+  end
+
+  assign leave_busy = leave_closes;
+
+  wire [LEAVE_BITS-1:0] leaving     = leave_entry[leave_read];
+  wire [16:0]           drops_total = {1'b0, leaving[31:16]} + {2'b00, leaving[15:1]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -757,19 +813,36 @@ module wcd_labeler (
       token_end_label_full <= 1'b0;
       token_end_queue_drop <= 1'b0;
     end else begin
-      token_valid <= token1_valid;
-      if (token1_valid) begin
-        token_end_active     <= token1_active;
-        token_end_ping       <= token1_ping;
-        token_end_half       <= token1_half;
-        token_end_lost       <= token1_lost;
-        token_end_labels     <= token1_labels;
-        token_end_runs       <= token1_runs;
+      token_valid <= leave_pop;
+      if (leave_pop) begin
+        token_end_active     <= leaving[75];
+        token_end_ping       <= leaving[74:59];
+        token_end_half       <= leaving[58];
+        token_end_lost       <= leaving[57];
+        token_end_labels     <= leaving[56:48];
+        token_end_runs       <= leaving[47:32];
         token_end_drops      <= drops_total[16] ? 16'hffff : drops_total[15:0];
-        token_end_label_full <= token1_label_full;
-        token_end_queue_drop <= (token1_queue_drops != 15'd0);
+        token_end_label_full <= leaving[0];
+        token_end_queue_drop <= (leaving[15:1] != 15'd0);
       end
     end
+  end
+
+  // Lost pings, one pulse each
+  // A take can lose up to four pings, and each is counted in a cycle of
+  // its own.
+  wire [2:0] lost_taken = take_token ? ({2'b00, lost1} +
+                                        {2'b00, token_due[1] & lost2} +
+                                        {2'b00, token_due[2] & lost3} +
+                                        {2'b00, token_due[3] & lost4}) : 3'd0;
+  reg  [2:0] lost_pending;
+  wire [2:0] lost_waiting = lost_pending + lost_taken;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lost_pending <= 3'd0;
+    else
+      lost_pending <= lost_waiting - {2'b00, lost_waiting != 3'd0};
   end
 
   // Error pulses
@@ -779,7 +852,7 @@ module wcd_labeler (
       err_overrun    <= 1'b0;
     end else begin
       err_label_full <= label_drop;
-      err_overrun    <= take_token & new_lost;
+      err_overrun    <= (lost_waiting != 3'd0);
     end
   end
 

@@ -6,8 +6,8 @@
 // with the number of runs that came before it, so a token takes neither a
 // run's place nor a cycle of the ring's read port (plan, Run queue). A
 // token is due once every run before it has been popped, and the labeler
-// then takes it before the next run. Each token carries the number of runs
-// dropped since the token before it.
+// then takes every due token at once before the next run. Each token
+// carries the number of runs dropped since the token before it.
 module wcd_run_queue (
   input  wire        clk,
   input  wire        rst_n,
@@ -20,10 +20,9 @@ module wcd_run_queue (
   output wire        queue_valid,
   output wire [40:0] queue_entry,
   input  wire        queue_pop,
-  output wire        token_due,
-  output wire        token_next_due,
-  output wire [15:0] token_ping,
-  output wire [14:0] token_drops,
+  output wire [3:0]  token_due,
+  output wire [63:0] token_ping,
+  output wire [59:0] token_drops,
   input  wire        token_pop,
   output reg         err_run_drop,
   output reg  [2:0]  err_run_drop_count
@@ -252,8 +251,6 @@ module wcd_run_queue (
   reg [1:0]  token_write;
   reg [2:0]  token_count;
   wire       token_accept = is_token & (token_count < TOKENS);
-  wire       token_take   = token_pop & token_due;
-  wire [1:0] token_read_more = token_read + 2'd1;
 
   wire [7:0]  token_place [0:TOKENS-1];
   wire [14:0] token_held_drops [0:TOKENS-1];
@@ -281,10 +278,21 @@ module wcd_run_queue (
     end
   endgenerate
 
-  assign token_due      = (token_count != 3'd0) & (token_place[token_read] == runs_out);
-  assign token_next_due = (token_count > 3'd1) & (token_place[token_read_more] == runs_out);
-  assign token_ping     = token_held_ping[token_read];
-  assign token_drops    = token_held_drops[token_read];
+  // Waiting tokens, oldest first
+  // Places never fall from the oldest token to the newest, so the due
+  // tokens are always the oldest ones, and a pop takes them all.
+  genvar age;
+  generate
+    for (age = 0; age < TOKENS; age = age + 1) begin : g_age
+      wire [1:0] age_slot = token_read + age;
+      assign token_due[age]               = (token_count > age) & (token_place[age_slot] == runs_out);
+      assign token_ping[age * 16 +: 16]   = token_held_ping[age_slot];
+      assign token_drops[age * 15 +: 15]  = token_held_drops[age_slot];
+    end
+  endgenerate
+
+  wire [2:0] token_take = token_pop ? ({2'b00, token_due[0]} + {2'b00, token_due[1]} +
+                                       {2'b00, token_due[2]} + {2'b00, token_due[3]}) : 3'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,11 +300,10 @@ module wcd_run_queue (
       token_write <= 2'd0;
       token_count <= 3'd0;
     end else begin
-      if (token_take)
-        token_read <= token_read_more;
+      token_read  <= token_read + token_take[1:0];
       if (token_accept)
         token_write <= token_write + 2'd1;
-      token_count <= token_count + {2'b00, token_accept} - {2'b00, token_take};
+      token_count <= token_count + {2'b00, token_accept} - token_take;
     end
   end
 

@@ -11,10 +11,9 @@ module wcd_walk_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire        token_due;
-  wire        token_next_due;
-  wire [15:0] token_ping;
-  wire [14:0] token_drops;
+  wire [3:0]  token_due;
+  wire [63:0] token_ping;
+  wire [59:0] token_drops;
   wire        token_pop;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
@@ -66,7 +65,6 @@ module wcd_walk_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_next_due     (token_next_due),
     .token_ping         (token_ping),
     .token_drops        (token_drops),
     .token_pop          (token_pop),
@@ -81,7 +79,6 @@ module wcd_walk_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_next_due       (token_next_due),
     .token_ping           (token_ping),
     .token_drops          (token_drops),
     .token_pop            (token_pop),
