@@ -327,9 +327,16 @@ module wcd #(
   wire [40:0] queue_entry;
   wire        queue_pop;
   wire [3:0]  token_due;
-  wire [63:0] token_ping;
-  wire [59:0] token_drops;
   wire        token_pop;
+  wire [3:0]  token_lost;
+  wire [41:0] token_counts;
+  wire [3:0]  leave_waiting;
+  wire [3:0]  leave_lost;
+  wire        leave_first;
+  wire [15:0] leave_ping;
+  wire [14:0] leave_drops;
+  wire [41:0] leave_counts;
+  wire        leave_pop;
 
   wcd_run_queue u_run_queue (
     .clk                (clk),
@@ -344,9 +351,16 @@ module wcd #(
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_ping         (token_ping),
-    .token_drops        (token_drops),
     .token_pop          (token_pop),
+    .token_lost         (token_lost),
+    .token_counts       (token_counts),
+    .leave_waiting      (leave_waiting),
+    .leave_lost         (leave_lost),
+    .leave_first        (leave_first),
+    .leave_ping         (leave_ping),
+    .leave_drops        (leave_drops),
+    .leave_counts       (leave_counts),
+    .leave_pop          (leave_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
@@ -394,9 +408,16 @@ module wcd #(
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_ping           (token_ping),
-    .token_drops          (token_drops),
     .token_pop            (token_pop),
+    .token_lost           (token_lost),
+    .token_counts         (token_counts),
+    .leave_waiting        (leave_waiting),
+    .leave_lost           (leave_lost),
+    .leave_first          (leave_first),
+    .leave_ping           (leave_ping),
+    .leave_drops          (leave_drops),
+    .leave_counts         (leave_counts),
+    .leave_pop            (leave_pop),
     .run_p0_en    (run_p0_en),
     .run_p0_we    (run_p0_we),
     .run_p0_addr  (run_p0_addr),

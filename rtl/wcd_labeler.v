@@ -20,9 +20,16 @@ module wcd_labeler (
   input  wire [40:0] queue_entry,
   output wire        queue_pop,
   input  wire [3:0]  token_due,
-  input  wire [63:0] token_ping,
-  input  wire [59:0] token_drops,
   output wire        token_pop,
+  output wire [3:0]  token_lost,
+  output wire [41:0] token_counts,
+  input  wire [3:0]  leave_waiting,
+  input  wire [3:0]  leave_lost,
+  input  wire        leave_first,
+  input  wire [15:0] leave_ping,
+  input  wire [14:0] leave_drops,
+  input  wire [41:0] leave_counts,
+  output wire        leave_pop,
 
   output reg         run_p0_en,
   output reg         run_p0_we,
@@ -72,8 +79,7 @@ module wcd_labeler (
   // Queue head fields
   // Due tokens stand before the head run, which loads with them.
   wire        head_token     = token_due[0];
-  wire        token_room;
-  wire        head_run       = queue_valid & ~(head_token & ~token_room);
+  wire        head_run       = queue_valid;
   wire [15:0] head_intensity = queue_entry[15:0];
   wire [7:0]  head_end       = queue_entry[23:16];
   wire [7:0]  head_start     = queue_entry[31:24];
@@ -85,7 +91,6 @@ module wcd_labeler (
 
   // Ping state
   reg        ping_active;
-  reg [15:0] ping_number;
   reg        ping_half;
   reg        ping_lost;
   reg [8:0]  label_count;
@@ -219,11 +224,8 @@ module wcd_labeler (
   wire       lost4      = busy[half2] | (closes_now & (ping_half == half2)) | ~lost2;
 
   // The ping that the run at the head belongs to
-  wire [2:0]  due_count = {2'b00, token_due[0]} + {2'b00, token_due[1]} + {2'b00, token_due[2]} + {2'b00, token_due[3]};
   wire        new_half  = (token_due[1] ^ token_due[2] ^ token_due[3]) ? half2 : half1;
   wire        new_lost  = token_due[3] ? lost4 : token_due[2] ? lost3 : token_due[1] ? lost2 : lost1;
-  wire [15:0] new_ping  = token_due[3] ? token_ping[63:48] : token_due[2] ? token_ping[47:32] :
-                          token_due[1] ? token_ping[31:16] : token_ping[15:0];
 
   // Queue head handling
   // A token is taken once the last run of its ping retires, together with
@@ -236,11 +238,12 @@ module wcd_labeler (
   wire load        = ~dropping & head_run & cur_free;
   wire load_same   = load & same_line;
   wire load_new    = load & ~same_line;
-  wire take_token  = head_token & token_room & cur_free;
+  wire take_token  = head_token & cur_free;
   wire drop_pop    = dropping & head_run & (~head_token | cur_free);
 
   assign queue_pop = load | drop_pop;
-  assign token_pop = take_token;
+  assign token_pop  = take_token;
+  assign token_lost = {lost4, lost3, lost2, lost1};
 
   // Early consume for the queue head
   // A retirement without a consume leaves the read side free, so the head run
@@ -698,7 +701,6 @@ module wcd_labeler (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ping_active     <= 1'b0;
-      ping_number     <= 16'd0;
       ping_half       <= 1'b0;
       ping_lost       <= 1'b0;
       label_count     <= 9'd0;
@@ -707,7 +709,6 @@ module wcd_labeler (
       label_full_seen <= 1'b0;
     end else if (take_token) begin
       ping_active     <= 1'b1;
-      ping_number     <= new_ping;
       ping_half       <= new_half;
       ping_lost       <= new_lost;
       label_count     <= 9'd0;
@@ -723,82 +724,50 @@ module wcd_labeler (
   end
 
   // Token pass-on
-  // A take writes one entry for each token taken: the first with the counts
-  // of the ping that ends, the others for the pings without runs between
-  // them. One entry leaves a cycle, the first in the cycle after the take,
-  // so that it follows the last labeled run of its ping, and its drop total
-  // is summed on the way.
-  localparam LEAVE_BITS = 76;
+  // Taken tokens wait in their places in the queue and leave one a cycle,
+  // the first in the cycle after the take, so that it follows the last
+  // labeled run of its ping. A token ends the ping that the token before it
+  // opened, and the oldest token of a take carries the counts of the ping
+  // that the take ends. The drop total is summed on the way.
+  assign token_counts = {label_count_end, run_count_end, drop_count_end, label_full_end};
+  assign leave_pop    = leave_waiting[0];
 
-  reg  [LEAVE_BITS-1:0] leave_entry [0:3];
-  reg  [3:0]            leave_valid;
-  reg  [1:0]            leave_read;
-  reg  [1:0]            leave_write;
-  reg  [2:0]            leave_count;
-
-  wire                  leave_pop  = (leave_count != 3'd0);
-  wire [2:0]            leave_kept = leave_count - {2'b00, leave_pop};
-  assign token_room = ({1'b0, leave_kept} + {1'b0, due_count}) <= 4'd4;
-
-  // Entry fields: active, ping, half, lost, labels, runs, drop count, queue
-  // drops, label full
-  wire [LEAVE_BITS-1:0] taken [0:3];
-  assign taken[0] = {ping_active, ping_number, ping_half, ping_lost, label_count_end, run_count_end,
-                     drop_count_end, token_drops[14:0], label_full_end};
-  assign taken[1] = {1'b1, token_ping[15:0], half1, lost1, 9'd0, 16'd0, 16'd0, token_drops[29:15], 1'b0};
-  assign taken[2] = {1'b1, token_ping[31:16], half2, lost2, 9'd0, 16'd0, 16'd0, token_drops[44:30], 1'b0};
-  assign taken[3] = {1'b1, token_ping[47:32], half1, lost3, 9'd0, 16'd0, 16'd0, token_drops[59:45], 1'b0};
-
-  wire [3:0] leave_load;
-
-  genvar slot;
-  generate
-    for (slot = 0; slot < 4; slot = slot + 1) begin : g_leave
-      wire [1:0] slot_order = slot - leave_write;
-      assign leave_load[slot] = take_token & token_due[slot_order];
-
-      always @(posedge clk)
-        if (leave_load[slot])
-          leave_entry[slot] <= taken[slot_order];
-
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-          leave_valid[slot] <= 1'b0;
-        else if (leave_load[slot])
-          leave_valid[slot] <= 1'b1;
-        else if (leave_pop && leave_read == slot)
-          leave_valid[slot] <= 1'b0;
-      end
-    end
-  endgenerate
+  // The ping that the next token to leave ends
+  reg        leave_active;
+  reg [15:0] leave_number;
+  reg        leave_half;
+  reg        leave_lost_held;
+  wire       leave_opened = leave_active & ~leave_half;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      leave_read  <= 2'd0;
-      leave_write <= 2'd0;
-      leave_count <= 3'd0;
-    end else begin
-      leave_read  <= leave_read + {1'b0, leave_pop};
-      leave_write <= leave_write + (take_token ? due_count[1:0] : 2'd0);
-      leave_count <= leave_kept + (take_token ? due_count : 3'd0);
+      leave_active    <= 1'b0;
+      leave_number    <= 16'd0;
+      leave_half      <= 1'b0;
+      leave_lost_held <= 1'b0;
+    end else if (leave_pop) begin
+      leave_active    <= 1'b1;
+      leave_number    <= leave_ping;
+      leave_half      <= leave_opened;
+      leave_lost_held <= leave_lost[0];
     end
   end
 
-  // Halves that waiting entries close
-  reg [1:0] leave_closes;
-  integer   waiting;
+  // Halves that tokens still to leave close
+  wire   leave_closes0 = leave_waiting[0] & leave_active & ~leave_lost_held;
+  wire   leave_closes1 = leave_waiting[1] & ~leave_lost[0];
+  wire   leave_closes2 = leave_waiting[2] & ~leave_lost[1];
+  wire   leave_closes3 = leave_waiting[3] & ~leave_lost[2];
+  assign leave_busy[0] = (leave_closes0 & ~leave_half) | ((leave_closes1 | leave_closes3) & ~leave_opened) |
+                         (leave_closes2 & leave_opened);
+  assign leave_busy[1] = (leave_closes0 & leave_half) | ((leave_closes1 | leave_closes3) & leave_opened) |
+                         (leave_closes2 & ~leave_opened);
 
-  always @* begin
-    leave_closes = 2'b00;
-    for (waiting = 0; waiting < 4; waiting = waiting + 1)
-      if (leave_valid[waiting] && leave_entry[waiting][75] && !leave_entry[waiting][57])
-        leave_closes[leave_entry[waiting][58]] = 1'b1;
-  end
-
-  assign leave_busy = leave_closes;
-
-  wire [LEAVE_BITS-1:0] leaving     = leave_entry[leave_read];
-  wire [16:0]           drops_total = {1'b0, leaving[31:16]} + {2'b00, leaving[15:1]};
+  wire [8:0]  leave_labels     = leave_first ? leave_counts[41:33] : 9'd0;
+  wire [15:0] leave_runs       = leave_first ? leave_counts[32:17] : 16'd0;
+  wire [15:0] leave_drop_count = leave_first ? leave_counts[16:1] : 16'd0;
+  wire        leave_label_full = leave_first & leave_counts[0];
+  wire [16:0] drops_total      = {1'b0, leave_drop_count} + {2'b00, leave_drops};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -815,15 +784,15 @@ module wcd_labeler (
     end else begin
       token_valid <= leave_pop;
       if (leave_pop) begin
-        token_end_active     <= leaving[75];
-        token_end_ping       <= leaving[74:59];
-        token_end_half       <= leaving[58];
-        token_end_lost       <= leaving[57];
-        token_end_labels     <= leaving[56:48];
-        token_end_runs       <= leaving[47:32];
+        token_end_active     <= leave_active;
+        token_end_ping       <= leave_number;
+        token_end_half       <= leave_half;
+        token_end_lost       <= leave_lost_held;
+        token_end_labels     <= leave_labels;
+        token_end_runs       <= leave_runs;
         token_end_drops      <= drops_total[16] ? 16'hffff : drops_total[15:0];
-        token_end_label_full <= leaving[0];
-        token_end_queue_drop <= (leaving[15:1] != 15'd0);
+        token_end_label_full <= leave_label_full;
+        token_end_queue_drop <= (leave_drops != 15'd0);
       end
     end
   end

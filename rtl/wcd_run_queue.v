@@ -6,8 +6,10 @@
 // with the number of runs that came before it, so a token takes neither a
 // run's place nor a cycle of the ring's read port (plan, Run queue). A
 // token is due once every run before it has been popped, and the labeler
-// then takes every due token at once before the next run. Each token
-// carries the number of runs dropped since the token before it.
+// then takes every due token at once before the next run. A taken token
+// keeps its place until it leaves towards the region unit, one a cycle,
+// with what the labeler decided at the take. Each token carries the number
+// of runs dropped since the token before it.
 module wcd_run_queue (
   input  wire        clk,
   input  wire        rst_n,
@@ -21,9 +23,16 @@ module wcd_run_queue (
   output wire [40:0] queue_entry,
   input  wire        queue_pop,
   output wire [3:0]  token_due,
-  output wire [63:0] token_ping,
-  output wire [59:0] token_drops,
   input  wire        token_pop,
+  input  wire [3:0]  token_lost,
+  input  wire [41:0] token_counts,
+  output wire [3:0]  leave_waiting,
+  output wire [3:0]  leave_lost,
+  output wire        leave_first,
+  output wire [15:0] leave_ping,
+  output wire [14:0] leave_drops,
+  output wire [41:0] leave_counts,
+  input  wire        leave_pop,
   output reg         err_run_drop,
   output reg  [2:0]  err_run_drop_count
 );
@@ -245,38 +254,22 @@ module wcd_run_queue (
   end
 
   // Token queue
-  // A token that finds all four places taken is lost, and its drops stay
-  // counted for the next token.
-  reg [1:0]  token_read;
+  // A token that finds all four places in use is lost, and its drops stay
+  // counted for the next token. A place is in use from the token's arrival
+  // until it leaves.
   reg [1:0]  token_write;
-  reg [2:0]  token_count;
-  wire       token_accept = is_token & (token_count < TOKENS);
+  reg [1:0]  token_taken;
+  reg [1:0]  token_leave;
+  reg [2:0]  token_used;
+  reg [2:0]  token_waiting;
+  wire       token_accept = is_token & (token_used < TOKENS);
 
   wire [7:0]  token_place [0:TOKENS-1];
   wire [14:0] token_held_drops [0:TOKENS-1];
   wire [15:0] token_held_ping [0:TOKENS-1];
-
-  genvar slot;
-  generate
-    for (slot = 0; slot < TOKENS; slot = slot + 1) begin : g_token
-      wire       slot_clk;
-      reg [38:0] slot_data;
-
-      wcd_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (token_accept & (token_write == slot)),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always @(posedge slot_clk)
-        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
-
-      assign token_place[slot]      = slot_data[38:31];
-      assign token_held_drops[slot] = slot_data[30:16];
-      assign token_held_ping[slot]  = slot_data[15:0];
-    end
-  endgenerate
+  wire        token_held_first [0:TOKENS-1];
+  wire        token_held_lost [0:TOKENS-1];
+  wire [41:0] token_held_counts [0:TOKENS-1];
 
   // Waiting tokens, oldest first
   // Places never fall from the oldest token to the newest, so the due
@@ -284,26 +277,91 @@ module wcd_run_queue (
   genvar age;
   generate
     for (age = 0; age < TOKENS; age = age + 1) begin : g_age
-      wire [1:0] age_slot = token_read + age;
-      assign token_due[age]               = (token_count > age) & (token_place[age_slot] == runs_out);
-      assign token_ping[age * 16 +: 16]   = token_held_ping[age_slot];
-      assign token_drops[age * 15 +: 15]  = token_held_drops[age_slot];
+      wire [1:0] age_slot = token_taken + age;
+      assign token_due[age] = (token_waiting > age) & (token_place[age_slot] == runs_out);
     end
   endgenerate
 
   wire [2:0] token_take = token_pop ? ({2'b00, token_due[0]} + {2'b00, token_due[1]} +
                                        {2'b00, token_due[2]} + {2'b00, token_due[3]}) : 3'd0;
 
+  genvar slot;
+  generate
+    for (slot = 0; slot < TOKENS; slot = slot + 1) begin : g_token
+      wire       arrive_clk;
+      wire       take_clk;
+      reg [38:0] slot_data;
+      reg        slot_first;
+      reg        slot_lost;
+      reg [41:0] slot_counts;
+      wire [1:0] slot_age  = slot - token_taken;
+      wire       slot_take = token_pop & token_due[slot_age];
+
+      wcd_clock_gate u_arrive_gate (
+        .clk         (clk),
+        .enable      (token_accept & (token_write == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (arrive_clk)
+      );
+
+      wcd_clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (slot_take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk)
+      );
+
+      always @(posedge arrive_clk)
+        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
+
+      // The oldest due token carries the counts of the ping that ends.
+      always @(posedge take_clk) begin
+        slot_first  <= (slot_age == 2'd0);
+        slot_lost   <= token_lost[slot_age];
+        slot_counts <= token_counts;
+      end
+
+      assign token_place[slot]       = slot_data[38:31];
+      assign token_held_drops[slot]  = slot_data[30:16];
+      assign token_held_ping[slot]   = slot_data[15:0];
+      assign token_held_first[slot]  = slot_first;
+      assign token_held_lost[slot]   = slot_lost;
+      assign token_held_counts[slot] = slot_counts;
+    end
+  endgenerate
+
+  // Taken tokens, oldest first, as they leave
+  wire [2:0] token_pending = token_used - token_waiting;
+
+  generate
+    for (age = 0; age < TOKENS; age = age + 1) begin : g_leave
+      wire [1:0] age_slot = token_leave + age;
+      assign leave_waiting[age] = (token_pending > age);
+      assign leave_lost[age]    = token_held_lost[age_slot];
+    end
+  endgenerate
+
+  assign leave_first  = token_held_first[token_leave];
+  assign leave_ping   = token_held_ping[token_leave];
+  assign leave_drops  = token_held_drops[token_leave];
+  assign leave_counts = token_held_counts[token_leave];
+
+  wire token_left = leave_pop & leave_waiting[0];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_read  <= 2'd0;
-      token_write <= 2'd0;
-      token_count <= 3'd0;
+      token_write   <= 2'd0;
+      token_taken   <= 2'd0;
+      token_leave   <= 2'd0;
+      token_used    <= 3'd0;
+      token_waiting <= 3'd0;
     end else begin
-      token_read  <= token_read + token_take[1:0];
       if (token_accept)
         token_write <= token_write + 2'd1;
-      token_count <= token_count + {2'b00, token_accept} - token_take;
+      token_taken   <= token_taken + token_take[1:0];
+      token_leave   <= token_leave + {1'b0, token_left};
+      token_used    <= token_used + {2'b00, token_accept} - {2'b00, token_left};
+      token_waiting <= token_waiting + {2'b00, token_accept} - token_take;
     end
   end
 
