@@ -15,6 +15,78 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
+# Run queue read select
+# The nets that depend on the read index alone fan out across the queue to
+# its read mux. Packed at least pitch among the queue's own wires, they
+# extracted 12% over their global-route estimate in capacitance and 14% in
+# resistance on release 1.9, and the queue's read paths read up to 6% short
+# of extraction in delay. Double spacing on the long ones brought both to
+# about 5% and the worst of those paths to -3.5%.
+set select_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_run_queue\.read_(bank|row)\\?\[} [$inst getName]]} {
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                dict set select_nets [[$term getNet] getName] 1
+            }
+        }
+    }
+}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach name [dict keys $select_nets] {
+        foreach term [[$block findNet $name] getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {![$term isInputSignal] || [$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            set inputs_in_select 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && ([$input getNet] eq "NULL" || \
+                        ![dict exists $select_nets [[$input getNet] getName]])} {
+                    set inputs_in_select 0
+                    break
+                }
+            }
+            if {!$inputs_in_select} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && \
+                        ![dict exists $select_nets [[$output getNet] getName]]} {
+                    dict set select_nets [[$output getNet] getName] 1
+                    set grown 1
+                }
+            }
+        }
+    }
+}
+create_ndr -name read_select -spacing {met1:met4 *2}
+set spaced 0
+foreach name [dict keys $select_nets] {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        set box [[$term getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[llength $xs] > 4 && $span >= 100.0} {
+        assign_ndr -ndr read_select -net $name
+        incr spaced
+    }
+}
+puts "routing: [dict size $select_nets] nets of the run queue's read select, $spaced of them double spaced"
+if {$spaced == 0} {
+    puts "ERROR: no net of the run queue's read select found"
+    exit 1
+}
+
 # Margins
 set setup_margin [env_or GRT_SETUP_MARGIN 0.15]
 set hold_margin [env_or GRT_HOLD_MARGIN 0.05]
