@@ -48,3 +48,70 @@ proc is_logic_cell {inst} {
     return [expr {$type ni {BLOCK CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
         && ![regexp {__(decap|fill)_} [[$inst getMaster] getName]]}]
 }
+
+# Unit anchors
+# The plan's data flow runs from the sidelobe macros in the west through the
+# CFAR and the run builder in channel 1 to the run queue in the pocket and
+# the labeler beside LBL_RUN, and the close sits by ASSOC. The first
+# (quadratic) pass of global placement puts all of these units in one clump
+# in the pocket, and the spreading pass then pushes each unit out to some
+# side of it, which a small change of the netlist can turn round (the CFAR
+# went east, the labeler west). Each unit's clump is moved to its anchor
+# before the spreading pass, keeping its own shape.
+proc unit_anchors {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach wrapper {u_sl1 u_lbl_run u_rgn0 u_assoc} {
+        set box [[wrapper_macro $wrapper] getBBox]
+        set outline($wrapper) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $outline(u_sl1) sl1_x1 middle_bottom sl1_x2 middle_top
+    lassign $outline(u_lbl_run) run_x1
+    lassign $outline(u_rgn0) - north_bottom
+    lassign $outline(u_assoc) assoc_x1 south_bottom - south_top
+    set channel1_y [expr {($middle_top + $north_bottom) / 2}]
+    set pocket_y [expr {($middle_bottom + $middle_top) / 2}]
+    return [list \
+        u_cfar        [list $sl1_x1 $channel1_y] \
+        u_run_builder [list $sl1_x2 $channel1_y] \
+        u_labeler     [list [expr {$run_x1 - 150 * $dbu}] [expr {($pocket_y + $channel1_y) / 2}]] \
+        u_ping_close  [list $assoc_x1 [expr {($south_bottom + $south_top) / 2}]] \
+    ]
+}
+
+proc move_to_anchors {anchors} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {unit anchor} $anchors {
+        set members($unit) {}
+    }
+    foreach inst [$block getInsts] {
+        set unit [lindex [split [$inst getName] .] 0]
+        if {![$inst isFixed] && [info exists members($unit)]} {
+            lappend members($unit) $inst
+        }
+    }
+    foreach {unit anchor} $anchors {
+        lassign $anchor anchor_x anchor_y
+        set insts $members($unit)
+        if {[llength $insts] == 0} {
+            puts "ERROR: no cells of $unit to anchor"
+            exit 1
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $insts]
+        set shift_x [expr {round($anchor_x - $sum_x / $count)}]
+        set shift_y [expr {round($anchor_y - $sum_y / $count)}]
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+        }
+        puts [format "placement: %s, %d cells, moved %.0f um east and %.0f um north to its anchor" \
+            $unit $count [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
+    }
+}
