@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import shapes  # noqa: E402
-from wcd_model import (HEADER_CYCLES, KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
+from wcd_model import (KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
                        KIND_HEADER, KIND_READY, KIND_STRAY, expected_files, pack, run_model,
                        stim_word, write_hex)
 
@@ -449,7 +449,7 @@ def fill():
             cycle += LINE_PERIOD
         last = cycle - LINE_PERIOD
         case.header(last + 32, number + 1, 511)
-        cycle = last + LINE_PERIOD + HEADER_CYCLES
+        cycle = last + LINE_PERIOD + 5
     return case
 
 

@@ -6,8 +6,8 @@
 
 The first writes a stimulus file for each stream and the list of streams.
 The simulator runs the walk bench (tb/unit/wcd_walk_tb.sv) on each and
-leaves a trace of every read of a previous run, every retirement and every
-queue drop. The second runs the model on the same arrival cycles and fails
+leaves a trace of every read of a previous run, every retirement, every
+queue drop and every header token's take and pass-on. The second runs the model on the same arrival cycles and fails
 on any difference, or on a stream whose trace is missing or unfinished.
 """
 
@@ -17,6 +17,7 @@ import random
 import sys
 
 BEAMS = 256
+BEATS = 32
 FIRST_CYCLE = 40
 TOKEN_LEAD = 16
 CONFIG = 0x00003030
@@ -69,6 +70,52 @@ def stream(pings, period, gap=None):
     return words
 
 
+def headed(rows, period, headers, first=0):
+    """Arrival words of lines period cycles apart with headers between them.
+    headers(line) gives the offsets, from the start of that line, of the
+    headers after it, each between the line's last beat and the next line.
+    A header comes before the first line and after the last, and the line
+    count starts again at every header."""
+    words = [(first + FIRST_CYCLE - TOKEN_LEAD, "token", 0, 0, 0)]
+    number = 1
+    line = 0
+    for index, bits in enumerate(rows):
+        cycle = first + FIRST_CYCLE + index * period
+        for start, end in runs_of(bits):
+            words.append((cycle + end // 8, "run", line, start, end))
+        line += 1
+        offsets = headers(index) if index < len(rows) - 1 else [BEATS]
+        for offset in offsets:
+            if not BEATS <= offset < period:
+                raise ValueError("header at %d is not between lines" % offset)
+            words.append((cycle + offset, "token", number, 0, 0))
+            number += 1
+            line = 0
+    return words
+
+
+def example_pings(offsets, spacing=3000):
+    """The two pings of the header example, once for each place of the second
+    header: a comb and a full row, a header, and three combs 128 cycles apart.
+    The next pair follows spacing cycles after the last comb."""
+    comb = [1 - beam % 2 for beam in range(BEAMS)]
+    full = [1] * BEAMS
+    words = []
+    first = 0
+    for number, offset in enumerate(offsets):
+        episode = headed([comb, full, comb, comb, comb], 128, lambda index: [offset] if index == 1 else [])
+        for cycle, kind, line, start, end in episode:
+            if kind == "token":
+                if cycle - FIRST_CYCLE > 4 * 128:
+                    continue
+                line += 2 * number
+            words.append((cycle + first, kind, line, start, end))
+        first += 4 * 128 + spacing
+    last = words[-1][0]
+    words.append((last + BEATS, "token", 2 * len(offsets), 0, 0))
+    return words
+
+
 def streams():
     rng = random.Random(7)
     found = [
@@ -86,10 +133,25 @@ def streams():
     found.append(("pings_64", stream([random_lines(rng, 30, 0.5) for _ in range(3)], 64, gap=8000)))
     found.append(("pings_32", stream([random_lines(rng, 30, 0.5) for _ in range(2)], 32)))
 
-    # Alternating combs with a header every ten lines, the line after each
-    # header as late as the header rule requires and no later
-    from wcd_model import HEADER_CYCLES
-    found.append(("comb_pings_133", stream([tile_lines(["01", "10"], 10) for _ in range(12)], 128, gap=HEADER_CYCLES)))
+    # Headers between lines at one line per 128 cycles
+    # Alternating combs with a header every ten lines, the comb and full row
+    # of the header example with the second header early, midway and last in
+    # its gap, that pair in turn with a header after each pair, and combs
+    # with a header after every line. Then two, four and six headers in one
+    # gap, four cycles apart or spread over it. Six headers overflow the
+    # token queue while the first waits behind a full row.
+    places = [32, 33, 60, 96, 126, 127]
+    found.append(("comb_pings_128", stream([tile_lines(["01", "10"], 10) for _ in range(12)], 128, gap=0)))
+    found.append(("example_128", example_pings([32, 64, 100, 127])))
+    found.append(("comb_full_headed", headed(tile_lines(["10", "11"], 48), 128,
+                                             lambda index: [places[index // 2 % 6]] if index % 2 else [])))
+    found.append(("comb_headed", headed(tile_lines(["01", "10"], 48), 128, lambda index: [places[index % 6]])))
+    found.append(("headers_2", headed(tile_lines(["10", "11"], 32), 128,
+                                      lambda index: [[32, 36], [60, 120], [122, 127]][index // 2 % 3] if index % 2 else [])))
+    found.append(("headers_4", headed(tile_lines(["10", "11"], 32), 128,
+                                      lambda index: [[32, 36, 40, 44], [40, 70, 100, 127]][index // 2 % 2] if index % 2 else [])))
+    found.append(("headers_6", headed(tile_lines(["10", "11"], 16), 128,
+                                      lambda index: [32, 36, 40, 44, 48, 52] if index % 2 else [])))
     return found
 
 
@@ -141,6 +203,8 @@ def model_trace(words):
             ping = model.pings[-1]
             ping.runs.append(Run(line, start, end, 100, ready=ready, ping=ping.index))
     model.back_end()
+    model.trace += [("K", cycle, number) for cycle, number in model.token_takes]
+    model.trace += [("P", cycle, number, int(lost), runs, drops) for cycle, number, lost, runs, drops in model.token_ends]
     drops = {}
     for cycle, kind in model.counted:
         if kind == RUN_DROP:
@@ -158,8 +222,10 @@ def rtl_trace(path):
             fields = text.split()
             if fields and fields[0] in ("R", "T") and len(fields) == 4:
                 trace.append((fields[0],) + tuple(int(field) for field in fields[1:]))
-            elif fields and fields[0] == "D" and len(fields) == 3:
-                trace.append(("D", int(fields[1]), int(fields[2])))
+            elif fields and fields[0] in ("D", "K") and len(fields) == 3:
+                trace.append((fields[0], int(fields[1]), int(fields[2])))
+            elif fields and fields[0] == "P" and len(fields) == 6:
+                trace.append(("P",) + tuple(int(field) for field in fields[1:]))
             elif fields and fields[0] == "E" and len(fields) == 2:
                 finished = True
             else:
@@ -184,7 +250,7 @@ def compare(folder):
     names = open(path).read().split()
     words_of = dict(streams())
     failures = 0
-    print("%-14s %6s %7s %7s %6s %6s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "first difference"))
+    print("%-16s %6s %7s %7s %6s %6s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "first difference"))
     for name in names:
         rtl = rtl_trace(os.path.join(folder, name + ".trace"))
         if rtl is None:
@@ -194,7 +260,7 @@ def compare(folder):
         model = model_trace(words_of[name])
         differ = 0
         notes = []
-        for kind in ("T", "R", "D"):
+        for kind in ("T", "R", "D", "K", "P"):
             mine = sorted(entry for entry in model if entry[0] == kind)
             theirs = sorted(entry for entry in rtl if entry[0] == kind)
             if mine != theirs:
@@ -204,7 +270,7 @@ def compare(folder):
         retired = sum(1 for entry in rtl if entry[0] == "T")
         reads = sum(1 for entry in rtl if entry[0] == "R")
         dropped = sum(entry[2] for entry in rtl if entry[0] == "D")
-        print("%-14s %6d %7d %7d %6d %6d  %s" % (name, runs, retired, reads, dropped, differ,
+        print("%-16s %6d %7d %7d %6d %6d  %s" % (name, runs, retired, reads, dropped, differ,
                                                  notes[0] if notes else "-"))
         if differ or not retired:
             failures += 1

@@ -24,14 +24,15 @@ from labeling import Labeler, Run, Token, close_ping  # noqa: E402
 
 LATENCY = 44
 LINE_PERIOD = 128
-HEADER_CYCLES = 5
 RUN_DELAY = 43
 BEATS = 32
 LINE_RATE_CYCLES = 35
 MAX_LINE = 511
 QUEUE_RUN_LIMIT = 132
 QUEUE_CYCLES = 2
-TOKEN_WAIT = 3
+TOKEN_PLACES = 4
+TOKEN_PASS_CYCLES = 2
+QUEUE_DROPS_MAX = 0x7FFF
 STALL_CYCLES = 1024
 CONFIG_DEFAULT = 0x00003030
 CONFIG_APPLIED = 200
@@ -151,6 +152,8 @@ class Ping:
         self.runs = []
         self.lost = False
         self.queue_drops = 0
+        self.pop_drops = 0
+        self.header_lost = False
         self.regions = []
         self.labeler = None
 
@@ -309,106 +312,167 @@ class Model:
         self.retire_times = []
         self.closes = []
         self.lost_times = []
+        self.header_lost_times = []
+        self.token_takes = []
+        self.token_ends = []
         self.half_owner = [None, None]
         self.ping = None
+        self.taken = 0
+        self.last_take = None
 
         # The specification holds that legal input never fills the queue, so
         # for legal input the walk's own timing only reports where it would.
         legal = self.legal_input()
         queue = deque()
+        self.tokens = []
+        self.runs_in = 0
+        self.runs_out = 0
+        self.drops_since_token = 0
         waiting = 0
-        self.token_wait = 0
         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
-        while waiting < len(entries) or queue or self.walk_open():
+        while waiting < len(entries) or queue or self.tokens or self.walk_open():
             occupancy = len(queue)
+            tokens_waiting = len(self.tokens)
             self.labeler_cycle(queue, cycle)
 
-            # Arrivals: up to four runs a cycle, and a token is never dropped.
-            # The limit is held against the occupancy at the start of the
-            # cycle, before this cycle's load, as in the queue.
+            # Arrivals
+            # Up to four runs a cycle, or one token alone. Both limits are
+            # held against the counts at the start of the cycle, before this
+            # cycle's load or take, as in the queue.
             arrived = 0
             while waiting < len(entries) and entries[waiting].ready - QUEUE_CYCLES <= cycle:
                 entry = entries[waiting]
                 waiting += 1
-                full = occupancy + arrived >= QUEUE_RUN_LIMIT
                 if isinstance(entry, Token):
-                    queue.append(entry)
-                elif full and (self.walk_drops or not legal):
+                    self.token_arrives(entry, cycle, tokens_waiting)
+                    continue
+                full = occupancy + arrived >= QUEUE_RUN_LIMIT
+                if full and (self.walk_drops or not legal):
                     self.count(cycle, RUN_DROP)
-                    self.pings[entry.ping].queue_drops += 1
-                else:
-                    if full:
-                        self.would_drop += 1
-                    queue.append(entry)
+                    self.drops_since_token += 1
+                    continue
+                if full:
+                    self.would_drop += 1
+                queue.append(entry)
+                self.runs_in += 1
                 arrived += 1
             self.queue_peak = max(self.queue_peak, len(queue))
 
             cycle += 1
-            if not queue and waiting < len(entries) and not self.walk_open():
+            if not queue and not self.tokens and waiting < len(entries) and not self.walk_open():
                 cycle = max(cycle, entries[waiting].ready - QUEUE_CYCLES)
 
         # the final ping stays open: its records leave only at a later header
         self.last_cycle = cycle
 
+    def token_arrives(self, token, cycle, tokens_waiting):
+        """A token keeps the number of runs taken before it and the runs
+        dropped since the last token kept. With four tokens waiting it is
+        lost, and its drops wait for the next one."""
+        if tokens_waiting >= TOKEN_PLACES:
+            self.pings[token.ping].header_lost = True
+            self.header_lost_times.append(cycle)
+            return
+        token.place = self.runs_in
+        token.seen = cycle + 1
+        token.drops = min(self.drops_since_token, QUEUE_DROPS_MAX)
+        self.drops_since_token = 0
+        self.tokens.append(token)
+
     def legal_input(self):
-        """Lines start at least LINE_PERIOD cycles apart, and each header
-        between two lines adds the HEADER_CYCLES that its token costs the
-        labeler."""
-        headers = sorted(ping.cycle for ping in self.pings)
+        """Lines start at least LINE_PERIOD cycles apart, headers or not."""
         for earlier, later in zip(self.line_starts, self.line_starts[1:]):
-            between = bisect_left(headers, later) - bisect_right(headers, earlier)
-            if later - earlier < LINE_PERIOD + HEADER_CYCLES * between:
+            if later - earlier < LINE_PERIOD:
                 return False
         return True
 
     def walk_open(self):
         return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.current is not None
 
+    def token_due(self, place, cycle):
+        if len(self.tokens) <= place:
+            return False
+        token = self.tokens[place]
+        return token.seen <= cycle and token.place == self.runs_out
+
     def labeler_cycle(self, queue, cycle):
         """One labeler cycle: at most one previous run read, one run retired
-        and one entry taken from the queue. An entry can be taken from the
-        cycle given by its ready time. Returns the retired run or None.
+        and one run taken from the queue. A run can be taken from the cycle
+        given by its ready time. Returns the retired run or None.
 
-        A token is taken after it has waited three cycles at the head with
-        no current run, the time that the labeler needs to sum the ping's
-        drops. Runs of a lost ping are dropped one a cycle.
+        A token is due once every run before it has left the queue, and is
+        taken in the cycle that frees the current run, with the counts of
+        the run retiring then. The run after it loads in that same cycle,
+        unless a second token is due too. Runs of a lost ping, and runs
+        before the first header, are dropped one a cycle.
         """
         head = queue[0] if queue and queue[0].ready <= cycle else None
-        labeler = self.ping.labeler if self.ping is not None else None
-        if isinstance(head, Token) and (labeler is None or labeler.current is None):
-            if self.token_wait == TOKEN_WAIT:
-                queue.popleft()
-                self.start_ping(self.pings[head.ping], cycle)
-                self.token_wait = 0
-            else:
-                self.token_wait += 1
-        else:
-            self.token_wait = 0
-        if isinstance(head, Token):
+        token_due = self.token_due(0, cycle)
+        if self.token_due(1, cycle):
             head = None
-        if labeler is None:
+        labeler = self.ping.labeler if self.ping is not None else None
+
+        retired = None
+        if labeler is not None:
+            full_before = labeler.full_drops
+            retired, loaded = labeler.cycle(None if token_due else head, self.overlap_retire)
+            if retired is not None:
+                if labeler.full_drops != full_before:
+                    self.count(cycle, LABEL_FULL)
+                else:
+                    self.retire_times.append(cycle)
+            if loaded:
+                self.pop(queue)
+            if labeler.current is not None or not token_due:
+                return retired
+        elif not token_due:
             if head is not None:
-                queue.popleft()
-            return None
-        full_before = labeler.full_drops
-        retired, loaded = labeler.cycle(head, self.overlap_retire)
-        if retired is not None:
-            if labeler.full_drops != full_before:
-                self.count(cycle, LABEL_FULL)
+                self.pop(queue)
+                if self.ping is not None:
+                    self.ping.pop_drops += 1
+            return retired
+
+        token = self.tokens.pop(0)
+        self.start_ping(self.pings[token.ping], cycle, token)
+        if head is not None:
+            if self.ping.labeler is not None:
+                self.ping.labeler.cycle(head, self.overlap_retire)
             else:
-                self.retire_times.append(cycle)
-        if loaded:
-            queue.popleft()
+                self.ping.pop_drops += 1
+            self.pop(queue)
         return retired
 
+    def pop(self, queue):
+        queue.popleft()
+        self.runs_out += 1
+
     # Pings, halves and closes
-    def start_ping(self, ping, cycle):
+    def start_ping(self, ping, cycle, token):
         previous = self.ping
-        if previous is not None and not previous.lost:
-            self.schedule_close(previous, cycle)
-        half = ping.index % 2
+        if previous is not None:
+            previous.queue_drops = token.drops
+            labeler = previous.labeler
+            runs = len(labeler.labeled) if labeler is not None else 0
+            drops = previous.pop_drops + token.drops + (labeler.full_drops if labeler is not None else 0)
+            self.token_ends.append((cycle + TOKEN_PASS_CYCLES, previous.number, previous.lost,
+                                    min(runs, 0xFFFF), min(drops, 0xFFFF)))
+            if not previous.lost:
+                self.schedule_close(previous, cycle)
+        self.token_takes.append((cycle, ping.number))
+
+        # Halves alternate with every token taken, a lost ping's too. The
+        # half of the token taken in the cycle before is still on its way to
+        # the regions, so the labeler checks it itself.
+        half = self.taken % 2
+        self.taken += 1
+        before = self.last_take
+        self.last_take = (cycle, previous)
+        if before is not None and before[0] == cycle - 1:
+            ended = before[1]
+            if ended is not None and not ended.lost and ended.half == half:
+                ping.lost = True
         owner = self.half_owner[half]
-        if owner is not None:
+        if owner is not None and not ping.lost:
             low, high = self.close_bounds(owner.close, cycle)
             if low > cycle:
                 ping.lost = True
@@ -422,6 +486,7 @@ class Model:
             self.half_owner[half] = ping
             ping.labeler = Labeler()
         ping.start = cycle
+        ping.half = half
         self.ping = ping
 
     def schedule_close(self, ping, cycle):
@@ -479,6 +544,9 @@ class Model:
 
     # Results
     def finish(self):
+        if self.header_lost_times:
+            raise Undecidable("a header token at %d finds %d tokens waiting, and the model does not "
+                              "follow a lost header past the labeler" % (self.header_lost_times[0], TOKEN_PLACES))
         for close in self.closes:
             self.close_bounds(close)
 

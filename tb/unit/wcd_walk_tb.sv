@@ -167,7 +167,9 @@ module wcd_walk_tb;
   // Trace of cycle n, then the stimulus of cycle n
   // Decisions are sampled at the falling edge, where they have settled from
   // the registers of the cycle. A read names the previous line and the start
-  // of the run read, a retirement the line and start of the current run.
+  // of the run read, a retirement the line and start of the current run. A
+  // token's take names the ping that it starts, and its pass-on the ping
+  // that it ends, with that ping's lost flag, runs and drops.
   always @(negedge clk) begin
     if (rst_n) begin
       if (u_labeler.take)
@@ -178,6 +180,10 @@ module wcd_walk_tb;
         $fwrite(trace, "T %0d %0d %0d\n", cycle, u_labeler.walk_line, u_labeler.cur_start);
       if (err_run_drop)
         $fwrite(trace, "D %0d %0d\n", cycle - 1, err_run_drop_count);
+      if (token_pop)
+        $fwrite(trace, "K %0d %0d\n", cycle, token_ping);
+      if (token_valid && token_end_active)
+        $fwrite(trace, "P %0d %0d %0d %0d %0d\n", cycle, token_end_ping, token_end_lost, token_end_runs, token_end_drops);
 
       run_valid = 4'd0;
       lane = 0;
