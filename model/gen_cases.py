@@ -419,10 +419,9 @@ def fill_line(rng, kind):
 
 
 # Each ping opens with alternating combs, which cost the labeler exactly 128
-# cycles a line, so a header's five cycles are not made up there. A full row
-# after a full row costs one cycle, which gives the close of the ping before
-# its port cycles, and the comb and the four-run line at the end refill the
-# queue to 129 just before the next header.
+# cycles a line. A full row after a full row costs one cycle, which gives the
+# close of the ping before its port cycles, and the comb and the four-run line
+# at the end refill the queue just before the next header.
 RULE_PING = ("even", "odd", "even", "odd", "full", "full", "full", "full", "even", "four")
 
 
@@ -439,17 +438,33 @@ def fill():
     kinds = ["even", "four"] + ["odd", "even"] * 10
     cycle = case.ping(cycle + 6000, 0x0F02, 511, lambda line: fill_line(rng, kinds[line]), len(kinds))
 
-    # Pings of ten lines with each header between two lines, and the line
-    # after it 133 cycles after the line before
+    # Pings of ten lines, one line every 128 cycles with each header between
+    # two lines
     cycle += 6000
     case.header(cycle - 64, 0x0F03, 511)
     for number in range(0x0F03, 0x0F09):
         for kind in RULE_PING:
             case.line(cycle, fill_line(rng, kind))
             cycle += LINE_PERIOD
-        last = cycle - LINE_PERIOD
-        case.header(last + 32, number + 1, 511)
-        cycle = last + LINE_PERIOD + 5
+        case.header(cycle - LINE_PERIOD + 32, number + 1, 511)
+    return case
+
+
+def headed():
+    # A comb and a full row, a header in the gap after the full row, then
+    # three combs. The full row reads the comb only after its own last beat,
+    # so the queue is at its fullest when the second ping's first comb
+    # arrives behind the header.
+    case = Case("headed", 1111, level=0xFF, alpha=0)
+    rng = case.random
+    start = 384
+    case.header(start - 64, 0x0A00, 511)
+    case.line(start, fill_line(rng, "even"))
+    case.line(start + LINE_PERIOD, fill_line(rng, "full"))
+    case.header(start + 192, 0x0A01, 511)
+    for line in range(2, 5):
+        case.line(start + line * LINE_PERIOD, fill_line(rng, "even"))
+    case.header(start + 4 * LINE_PERIOD + 3000, 0x0A02, 511)
     return case
 
 
@@ -464,6 +479,7 @@ BUILDERS = {
     "queue": queue,
     "triples": triples,
     "fill": fill,
+    "headed": headed,
 }
 
 

@@ -1352,6 +1352,8 @@ module wcd_tb;
       end
       if (name == "fill")
         check_fill(counts[4]);
+      if (name == "headed")
+        check_headed(counts[4]);
     endtask
 
     // Figures of the fill case, from the specification alone. Its lines come
@@ -1395,6 +1397,52 @@ module wcd_tb;
                        areas.size(), (areas.size() != 0) ? areas[0] : 0));
       if (run_drops != 0)
         fail($sformatf("fill: RUN_DROP is %0d, expected 0", run_drops));
+    endfunction
+
+    // Figures of the headed case, from the specification alone. Ping A is a
+    // comb of the even beams and a full row, one region of 128 + 256 cells
+    // from 129 runs. Its successor's header sits in the gap after the full
+    // row, and ping B is three combs of the even beams one line every 128
+    // cycles, which is legal input, so none of its 384 one-beam runs may be
+    // dropped and they form 128 regions of three cells.
+    static function void check_headed_summary(int place, int runs, int regions);
+      logic [63:0] summary;
+      if (summaries_seen.size() <= place) begin
+        fail($sformatf("headed: summary %0d never came", place));
+        return;
+      end
+      summary = summaries_seen[place];
+      $display("headed: ping %h has %0d regions, %0d labeled and %0d dropped runs, drop flags %b%b",
+               summary[15:0], summary[24:16], summary[47:32], summary[63:48], summary[26], summary[25]);
+      if (summary[47:32] != 16'(runs) || summary[63:48] != 16'd0 || summary[26:25] != 2'b00)
+        fail($sformatf("headed: ping %h has %0d labeled and %0d dropped runs with drop flags %b%b, expected %0d and 0 with none",
+                       summary[15:0], summary[47:32], summary[63:48], summary[26], summary[25], runs));
+      if (summary[24:16] != 9'(regions))
+        fail($sformatf("headed: ping %h has %0d regions, expected %0d", summary[15:0], summary[24:16], regions));
+    endfunction
+
+    static function void check_headed(int run_drops);
+      int first_areas[$];
+      int second_areas[$];
+      check_headed_summary(0, 129, 1);
+      check_headed_summary(1, 384, 128);
+      if (summaries_seen.size() != 2)
+        fail($sformatf("headed: %0d summaries, expected 2", summaries_seen.size()));
+      foreach (area_pings[i])
+        if (area_pings[i] == 0)
+          first_areas.push_back(areas_seen[i]);
+        else if (area_pings[i] == 1)
+          second_areas.push_back(areas_seen[i]);
+      if (first_areas.size() != 1 || first_areas[0] != 384)
+        fail($sformatf("headed: ping A sent %0d region records, the first of area %0d, expected one of area 384",
+                       first_areas.size(), (first_areas.size() != 0) ? first_areas[0] : 0));
+      foreach (second_areas[i])
+        if (second_areas[i] != 3) begin
+          fail($sformatf("headed: region %0d of ping B has area %0d, expected 3", i, second_areas[i]));
+          break;
+        end
+      if (run_drops != 0)
+        fail($sformatf("headed: RUN_DROP is %0d, expected 0", run_drops));
     endfunction
 
     // Replays a case up to its second header, which closes the first ping.
@@ -2155,7 +2203,7 @@ module wcd_tb;
       test_name = "workload";
     steps::initial_reset();
     case (test_name)
-      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue", "triples", "fill":
+      "workload", "comb", "shapes", "largest", "dense", "header", "framing", "queue", "triples", "fill", "headed":
         steps::run_case(test_name);
       "apb":          steps::run_apb();
       "resets":       steps::run_resets();
