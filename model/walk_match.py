@@ -139,7 +139,9 @@ def streams():
     # its gap, that pair in turn with a header after each pair, and combs
     # with a header after every line. Then two, four and six headers in one
     # gap, four cycles apart or spread over it. Six headers overflow the
-    # token queue while the first waits behind a full row.
+    # token queue while the first waits behind a full row, and the ping
+    # after a ping without runs is lost whenever their tokens are taken in
+    # consecutive cycles.
     places = [32, 33, 60, 96, 126, 127]
     found.append(("comb_pings_128", stream([tile_lines(["01", "10"], 10) for _ in range(12)], 128, gap=0)))
     found.append(("example_128", example_pings([32, 64, 100, 127])))
@@ -152,6 +154,11 @@ def streams():
                                       lambda index: [[32, 36, 40, 44], [40, 70, 100, 127]][index // 2 % 2] if index % 2 else [])))
     found.append(("headers_6", headed(tile_lines(["10", "11"], 16), 128,
                                       lambda index: [32, 36, 40, 44, 48, 52] if index % 2 else [])))
+
+    # Two headers in every gap of alternating combs. Each second token due
+    # holds the walk back a cycle, which these lines never give back, so the
+    # queue overflows after about 34 lines.
+    found.append(("comb_headers_2", headed(tile_lines(["01", "10"], 64), 128, lambda index: [123, 127])))
     return found
 
 
