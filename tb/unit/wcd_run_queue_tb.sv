@@ -1,10 +1,11 @@
 // Unit testbench of the run queue against a reference queue
 module wcd_run_queue_tb;
 
-  localparam ENTRIES   = 136;
-  localparam ROWS      = 34;
-  localparam RUN_LIMIT = 132;
-  localparam LAPS      = 12;
+  localparam ENTRIES    = 132;
+  localparam ROWS       = 33;
+  localparam TOKENS     = 4;
+  localparam LAPS       = 12;
+  localparam DROPS_FULL = 32767;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -13,10 +14,13 @@ module wcd_run_queue_tb;
   reg  [3:0]  run_valid;
   reg  [41:0] run_entry [0:3];
   reg         queue_pop;
+  reg         token_pop;
   wire        queue_valid;
-  wire [41:0] queue_entry;
-  wire        queue_next_valid;
-  wire [41:0] queue_next_entry;
+  wire [40:0] queue_entry;
+  wire        token_due;
+  wire        token_next_due;
+  wire [15:0] token_ping;
+  wire [14:0] token_drops;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -31,16 +35,32 @@ module wcd_run_queue_tb;
     .run_entry3         (run_entry[3]),
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
-    .queue_next_valid   (queue_next_valid),
-    .queue_next_entry   (queue_next_entry),
     .queue_pop          (queue_pop),
+    .token_due          (token_due),
+    .token_next_due     (token_next_due),
+    .token_ping         (token_ping),
+    .token_drops        (token_drops),
+    .token_pop          (token_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
 
   // Reference
-  logic [41:0] model [$];
+  // A token holds its place (runs taken before it), the drops since the
+  // token before it and its ping number. carried marks drops that were
+  // held over a lost token.
+  typedef struct {
+    int          place;
+    int          drops;
+    logic [15:0] ping;
+    bit          carried;
+    bit          checked;
+  } token_t;
+
+  logic [40:0] model [$];
+  token_t      tokens [$];
   int          model_drops;
+  bit          drops_over_lost;
   int          last_drops;
   int          failures;
   int          seed;
@@ -48,14 +68,26 @@ module wcd_run_queue_tb;
   int          total_drops;
   int          total_tokens;
   int          peak;
-  int          refused_tokens;
+  int          peak_tokens;
   int          head_late;
   int          next_late;
 
-  // Ring positions, counted by the reference
+  // Runs taken and popped since reset, which place the tokens
   int          written;
   int          popped;
   bit          wrap_seen [0:3][1:4];
+
+  // Token events, counted by the reference
+  int          tokens_lost;
+  int          tokens_kept_full;
+  int          tokens_kept_four;
+  int          lost_with_drops;
+  int          carried_checked;
+  int          saturated_checked;
+  int          both_due;
+  int          take_with_run;
+  int          run_held_by_token;
+  int          tokens_taken;
 
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
@@ -66,51 +98,81 @@ module wcd_run_queue_tb;
     return {1'b0, 9'(random_below(511)), 8'(random_below(256)), 8'(random_below(256)), 16'(random_below(65536))};
   endfunction
 
+  // The bits between the ping number and the token flag are ignored
   function automatic logic [41:0] random_token();
-    return {1'b1, 10'd0, 15'(random_below(32768)), 16'(random_below(65536))};
+    return {1'b1, 10'(random_below(1024)), 15'(random_below(32768)), 16'(random_below(65536))};
+  endfunction
+
+  function automatic bit model_due();
+    return tokens.size() > 0 && tokens[0].place == popped;
+  endfunction
+
+  function automatic bit model_next_due();
+    return tokens.size() > 1 && tokens[1].place == popped;
   endfunction
 
   // Phases
-  localparam PHASE_RANDOM = 0;
-  localparam PHASE_LAPS   = 1;
-  localparam PHASE_LIMITS = 2;
+  localparam PHASE_RANDOM   = 0;
+  localparam PHASE_LAPS     = 1;
+  localparam PHASE_LIMITS   = 2;
+  localparam PHASE_TOKENS   = 3;
+  localparam PHASE_SATURATE = 4;
   int phase;
   int fill_percent;
   int pop_percent;
+  int token_percent;
   int lap_level;
   int laps_start;
   int limit_step;
   int limit_applied;
   bit limits_done;
+  int saturate_cycles;
+  bit saturate_done;
 
-  // Limit steps: entries found, runs or token offered, pop, entries left
+  // Limit steps: runs and tokens found, what is offered and popped, runs
+  // and tokens left. A drain step pops until both queues are empty, and a
+  // fill step offers runs alone until the ring holds its count.
+  localparam STEP_ONE   = 0;
+  localparam STEP_DRAIN = 1;
+  localparam STEP_FILL  = 2;
   typedef struct {
+    int    kind;
     int    found;
+    int    found_tokens;
     int    runs;
     bit    token;
     bit    pop;
     int    left;
+    int    left_tokens;
     string name;
   } limit_step_t;
   limit_step_t limit_plan [$];
 
-  // Events the limit steps must hit, counted by the reference
+  // Limit events, counted by the reference
   int run_taken_below_limit_pop;
   int run_dropped_at_limit_pop;
-  int token_taken_last;
-  int token_refused_full;
 
   // Stimulus for the next edge
   int  next_runs;
   bit  next_token;
   bit  next_pop;
+  bit  next_take;
+
+  // Tokens are taken only when due, as the labeler does, and a run waits
+  // for a due token, or for a second one due behind it.
+  task automatic plan_pops(int percent);
+    next_take = model_due() && random_below(100) < percent;
+    next_pop = random_below(100) < percent;
+    if (model_due() && (!next_take || model_next_due()))
+      next_pop = 1'b0;
+  endtask
 
   task automatic plan_random(int occupancy);
     if (cycle % 3000 == 1) begin
       fill_percent = 20 + random_below(80);
       pop_percent = random_below(100);
     end
-    next_pop = (random_below(100) < pop_percent);
+    plan_pops(pop_percent);
     next_runs = 0;
     next_token = 1'b0;
     if (random_below(100) < fill_percent) begin
@@ -126,7 +188,7 @@ module wcd_run_queue_tb;
   task automatic plan_laps(int occupancy);
     if (cycle % 400 == 0)
       lap_level = 8 + random_below(120);
-    next_pop = (random_below(100) < 85);
+    plan_pops(85);
     next_runs = 0;
     next_token = 1'b0;
     if (occupancy < lap_level && random_below(100) < 45) begin
@@ -137,54 +199,112 @@ module wcd_run_queue_tb;
     end
   endtask
 
-  task automatic plan_limits(int occupancy);
+  // Tokens close together and between runs, often several due at once
+  task automatic plan_tokens(int occupancy);
+    if (cycle % 500 == 0) begin
+      token_percent = 10 + random_below(50);
+      pop_percent = 20 + random_below(80);
+    end
+    plan_pops(pop_percent);
+    next_runs = 0;
+    next_token = 1'b0;
+    if (random_below(100) < token_percent)
+      next_token = 1'b1;
+    else if (random_below(100) < 40)
+      next_runs = 1 + random_below(4);
+  endtask
+
+  // Four runs offered every cycle at a full ring with no pop, then one
+  // token, whose drops must stop at the largest count
+  task automatic plan_saturate(int occupancy);
     next_runs = 0;
     next_token = 1'b0;
     next_pop = 1'b0;
-    limit_applied = -1;
-    if (limit_step == 0) begin
-      // Drain, then fill with runs alone up to one below the run limit
-      if (occupancy > 0 || queue_valid) begin
-        next_pop = 1'b1;
+    next_take = 1'b0;
+    if (saturate_cycles == 0) begin
+      if (occupancy > 0 || tokens.size() > 0) begin
+        plan_pops(100);
         return;
       end
-      limit_step = 1;
+      saturate_cycles = 1;
     end
-    if (limit_step == 1) begin
-      if (occupancy < RUN_LIMIT - 1) begin
-        next_runs = (RUN_LIMIT - 1 - occupancy > 4) ? 4 : RUN_LIMIT - 1 - occupancy;
-        return;
-      end
-      limit_step = 2;
-    end
-    if (limit_step - 2 < limit_plan.size()) begin
-      limit_step_t step;
-      step = limit_plan[limit_step - 2];
-      if (occupancy != step.found) begin
-        $display("FAIL cycle %0d: limit step '%s' found %0d entries, expected %0d", cycle, step.name, occupancy, step.found);
-        failures++;
-      end
-      next_runs = step.runs;
-      next_token = step.token;
-      next_pop = step.pop;
-      limit_applied = limit_step - 2;
-      limit_step++;
+    if (saturate_cycles == 1 && occupancy < ENTRIES) begin
+      next_runs = 4;
       return;
     end
-    // Drain again
-    next_pop = 1'b1;
-    if (occupancy == 0 && !queue_valid)
-      limits_done = 1'b1;
+    if (saturate_cycles < DROPS_FULL / 4 + 4) begin
+      next_runs = 4;
+      saturate_cycles++;
+      return;
+    end
+    if (saturate_cycles == DROPS_FULL / 4 + 4) begin
+      next_token = 1'b1;
+      saturate_cycles++;
+      return;
+    end
+    plan_pops(100);
+    if (occupancy == 0 && tokens.size() == 0 && !queue_valid)
+      saturate_done = 1'b1;
   endtask
 
-  function automatic void add_limit_step(int found, int runs, bit token, bit pop, int left, string name);
+  task automatic plan_limits(int occupancy);
     limit_step_t step;
+    next_runs = 0;
+    next_token = 1'b0;
+    next_pop = 1'b0;
+    next_take = 1'b0;
+    limit_applied = -1;
+    while (limit_step < limit_plan.size()) begin
+      step = limit_plan[limit_step];
+      if (step.kind == STEP_DRAIN) begin
+        if (occupancy > 0 || tokens.size() > 0 || queue_valid) begin
+          plan_pops(100);
+          return;
+        end
+        limit_step++;
+      end else if (step.kind == STEP_FILL) begin
+        if (occupancy < step.found) begin
+          next_runs = (step.found - occupancy > 4) ? 4 : step.found - occupancy;
+          return;
+        end
+        limit_step++;
+      end else begin
+        if (occupancy != step.found || tokens.size() != step.found_tokens) begin
+          $display("FAIL cycle %0d: limit step '%s' found %0d runs and %0d tokens, expected %0d and %0d",
+                   cycle, step.name, occupancy, tokens.size(), step.found, step.found_tokens);
+          failures++;
+        end
+        next_runs = step.runs;
+        next_token = step.token;
+        next_pop = step.pop;
+        limit_applied = limit_step;
+        limit_step++;
+        return;
+      end
+    end
+    limits_done = 1'b1;
+  endtask
+
+  function automatic void add_limit_step(int found, int found_tokens, int runs, bit token, bit pop,
+                                         int left, int left_tokens, string name);
+    limit_step_t step;
+    step.kind = STEP_ONE;
     step.found = found;
+    step.found_tokens = found_tokens;
     step.runs = runs;
     step.token = token;
     step.pop = pop;
     step.left = left;
+    step.left_tokens = left_tokens;
     step.name = name;
+    limit_plan.push_back(step);
+  endfunction
+
+  function automatic void add_limit_move(int kind, int target);
+    limit_step_t step;
+    step.kind = kind;
+    step.found = target;
+    step.name = (kind == STEP_DRAIN) ? "drain" : "fill";
     limit_plan.push_back(step);
   endfunction
 
@@ -195,28 +315,28 @@ module wcd_run_queue_tb;
       int taken;
       cycle++;
 
-      // Outputs against the reference
-      // A new entry reaches the head registers one cycle after it is written,
-      // so the head may lag the reference by one cycle, never more. The entry
+      // Run outputs against the reference
+      // A new run reaches the head register one cycle after it is written,
+      // so the head may lag the reference by one cycle, never more. The run
       // behind the head is refilled once the pops pause.
       if (model.size() > 0 && !queue_valid)
         head_late++;
       else
         head_late = 0;
-      if (model.size() > 1 && !queue_next_valid && !queue_pop)
+      if (model.size() > 1 && !u_queue.next_valid && !queue_pop)
         next_late++;
       else
         next_late = 0;
-      if ((queue_valid && model.size() == 0) || (queue_next_valid && model.size() < 2) || head_late > 1 || next_late > 2) begin
-        $display("FAIL cycle %0d: valid %0d next %0d with %0d entries", cycle, queue_valid, queue_next_valid, model.size());
+      if ((queue_valid && model.size() == 0) || (u_queue.next_valid && model.size() < 2) || head_late > 1 || next_late > 2) begin
+        $display("FAIL cycle %0d: valid %0d next %0d with %0d runs", cycle, queue_valid, u_queue.next_valid, model.size());
         failures++;
       end else begin
         if (queue_valid && queue_entry != model[0]) begin
           $display("FAIL cycle %0d: head %h, expected %h", cycle, queue_entry, model[0]);
           failures++;
         end
-        if (queue_next_valid && queue_next_entry != model[1]) begin
-          $display("FAIL cycle %0d: next %h, expected %h", cycle, queue_next_entry, model[1]);
+        if (u_queue.next_valid && u_queue.next_entry != model[1]) begin
+          $display("FAIL cycle %0d: next %h, expected %h", cycle, u_queue.next_entry, model[1]);
           failures++;
         end
       end
@@ -228,54 +348,104 @@ module wcd_run_queue_tb;
         $display("FAIL cycle %0d: occupancy %0d, expected %0d", cycle, u_queue.occupancy, model.size());
         failures++;
       end
+
+      // Token outputs against the reference
+      if (token_due != model_due() || token_next_due != model_next_due()) begin
+        $display("FAIL cycle %0d: token due %0d next due %0d, expected %0d %0d (%0d tokens, %0d runs popped)",
+                 cycle, token_due, token_next_due, model_due(), model_next_due(), tokens.size(), popped);
+        failures++;
+      end
+      if (tokens.size() > 0) begin
+        if (token_ping != tokens[0].ping || token_drops != tokens[0].drops[14:0]) begin
+          $display("FAIL cycle %0d: token ping %h drops %0d, expected %h %0d", cycle, token_ping, token_drops,
+                   tokens[0].ping, tokens[0].drops);
+          failures++;
+        end else if (!tokens[0].checked) begin
+          tokens[0].checked = 1'b1;
+          if (tokens[0].carried)
+            carried_checked++;
+          if (tokens[0].drops == DROPS_FULL)
+            saturated_checked++;
+        end
+      end
       if (model.size() > peak)
         peak = model.size();
+      if (tokens.size() > peak_tokens)
+        peak_tokens = tokens.size();
+      if (model_due() && model_next_due())
+        both_due++;
 
       // Stimulus for the next edge
       occupancy = model.size();
       case (phase)
-        PHASE_LAPS:   plan_laps(occupancy);
-        PHASE_LIMITS: plan_limits(occupancy);
-        default:      plan_random(occupancy);
+        PHASE_LAPS:     plan_laps(occupancy);
+        PHASE_LIMITS:   plan_limits(occupancy);
+        PHASE_TOKENS:   plan_tokens(occupancy);
+        PHASE_SATURATE: plan_saturate(occupancy);
+        default:        plan_random(occupancy);
       endcase
 
+      // Pops, which change no limit of this cycle
       queue_pop = next_pop;
+      token_pop = next_take;
+      if (next_take && !model_due()) begin
+        $display("FAIL cycle %0d: the bench takes a token that is not due", cycle);
+        failures++;
+      end
+      if (model_due() && model.size() > 0 && (!next_take || model_next_due()))
+        run_held_by_token++;
+      if (next_take && queue_pop && queue_valid)
+        take_with_run++;
+      if (next_take) begin
+        void'(tokens.pop_front());
+        tokens_taken++;
+      end
       if (queue_pop && queue_valid) begin
         void'(model.pop_front());
         popped++;
       end
+
+      // Admission against the counts at the start of the cycle
       run_valid = 4'd0;
       drops = 0;
       taken = 0;
       if (next_token) begin
         run_valid = 4'b0001;
         run_entry[0] = random_token();
-        // A token finds room unless more than four of them arrive while
-        // the runs hold the queue at its limit, which legal input never does
-        if (occupancy < ENTRIES) begin
-          model.push_back({run_entry[0][41:31], 15'(model_drops), run_entry[0][15:0]});
-          model_drops = 0;
+        if (tokens.size() + next_take < TOKENS) begin
+          token_t token;
+          token.place = written;
+          token.drops = model_drops;
+          token.ping = run_entry[0][15:0];
+          token.carried = drops_over_lost;
+          token.checked = 1'b0;
+          tokens.push_back(token);
           total_tokens++;
-          taken = 1;
-          if (occupancy == ENTRIES - 1 && phase == PHASE_LIMITS)
-            token_taken_last++;
+          if (occupancy == ENTRIES)
+            tokens_kept_full++;
+          if (tokens.size() + next_take == TOKENS)
+            tokens_kept_four++;
+          model_drops = 0;
+          drops_over_lost = 1'b0;
         end else begin
-          refused_tokens++;
-          if (phase == PHASE_LIMITS)
-            token_refused_full++;
+          tokens_lost++;
+          if (model_drops > 0) begin
+            lost_with_drops++;
+            drops_over_lost = 1'b1;
+          end
         end
       end else begin
         for (int k = 0; k < next_runs; k++) begin
           run_valid[k] = 1'b1;
           run_entry[k] = random_run();
-          if (occupancy + k < RUN_LIMIT) begin
-            model.push_back(run_entry[k]);
+          if (occupancy + k < ENTRIES) begin
+            model.push_back(run_entry[k][40:0]);
             taken++;
-            if (occupancy + k == RUN_LIMIT - 1 && queue_pop && phase == PHASE_LIMITS)
+            if (occupancy + k == ENTRIES - 1 && queue_pop && phase == PHASE_LIMITS)
               run_taken_below_limit_pop++;
           end else begin
             drops++;
-            if (occupancy + k == RUN_LIMIT && queue_pop && phase == PHASE_LIMITS)
+            if (occupancy + k == ENTRIES && queue_pop && phase == PHASE_LIMITS)
               run_dropped_at_limit_pop++;
           end
         end
@@ -287,16 +457,17 @@ module wcd_run_queue_tb;
         wrap_seen[written % 4][taken] = 1'b1;
       written += taken;
 
-      // Entries left by a limit step
+      // Runs and tokens left by a limit step
       if (phase == PHASE_LIMITS && limit_applied >= 0) begin
-        if (model.size() != limit_plan[limit_applied].left) begin
-          $display("FAIL cycle %0d: limit step '%s' leaves %0d entries in the reference, expected %0d",
-                   cycle, limit_plan[limit_applied].name, model.size(), limit_plan[limit_applied].left);
+        if (model.size() != limit_plan[limit_applied].left || tokens.size() != limit_plan[limit_applied].left_tokens) begin
+          $display("FAIL cycle %0d: limit step '%s' leaves %0d runs and %0d tokens in the reference, expected %0d and %0d",
+                   cycle, limit_plan[limit_applied].name, model.size(), tokens.size(),
+                   limit_plan[limit_applied].left, limit_plan[limit_applied].left_tokens);
           failures++;
         end
       end
 
-      model_drops = (model_drops + drops > 32767) ? 32767 : model_drops + drops;
+      model_drops = (model_drops + drops > DROPS_FULL) ? DROPS_FULL : model_drops + drops;
       last_drops = drops;
       total_drops += drops;
     end
@@ -310,45 +481,56 @@ module wcd_run_queue_tb;
     phase = PHASE_RANDOM;
     run_valid = 4'd0;
     queue_pop = 1'b0;
+    token_pop = 1'b0;
     for (int k = 0; k < 4; k++)
       run_entry[k] = 42'd0;
     for (int b = 0; b < 4; b++)
       for (int c = 1; c <= 4; c++)
         wrap_seen[b][c] = 1'b0;
 
-    // Limits, taken against the entries at the start of the cycle
-    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b1, RUN_LIMIT - 1, "run taken one below the run limit with a pop");
-    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b0, RUN_LIMIT, "run taken one below the run limit");
-    add_limit_step(RUN_LIMIT, 1, 1'b0, 1'b1, RUN_LIMIT - 1, "run dropped at the run limit with a pop");
-    add_limit_step(RUN_LIMIT - 1, 4, 1'b0, 1'b0, RUN_LIMIT, "first of four runs taken one below the run limit");
-    add_limit_step(RUN_LIMIT, 4, 1'b0, 1'b1, RUN_LIMIT - 1, "four runs dropped at the run limit with a pop");
-    add_limit_step(RUN_LIMIT - 1, 1, 1'b0, 1'b0, RUN_LIMIT, "run taken one below the run limit again");
-    add_limit_step(RUN_LIMIT, 0, 1'b1, 1'b0, RUN_LIMIT + 1, "token taken at the run limit");
-    add_limit_step(RUN_LIMIT + 1, 0, 1'b1, 1'b0, RUN_LIMIT + 2, "token taken one above the run limit");
-    add_limit_step(RUN_LIMIT + 2, 0, 1'b1, 1'b0, ENTRIES - 1, "token taken two above the run limit");
-    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b1, ENTRIES - 1, "token taken into the last entry with a pop");
-    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b0, ENTRIES, "token taken into the last entry");
-    add_limit_step(ENTRIES, 0, 1'b1, 1'b1, ENTRIES - 1, "token refused at a full queue with a pop");
-    add_limit_step(ENTRIES - 1, 0, 1'b1, 1'b0, ENTRIES, "token taken into the last entry again");
-    add_limit_step(ENTRIES, 0, 1'b1, 1'b0, ENTRIES, "token refused at a full queue");
-    add_limit_step(ENTRIES, 4, 1'b0, 1'b0, ENTRIES, "four runs dropped at a full queue");
-    add_limit_step(ENTRIES, 0, 1'b0, 1'b1, ENTRIES - 1, "pop at a full queue");
+    // Limits, taken against the runs and tokens at the start of the cycle
+    add_limit_move(STEP_DRAIN, 0);
+    add_limit_move(STEP_FILL, ENTRIES - 1);
+    add_limit_step(ENTRIES - 1, 0, 1, 1'b0, 1'b1, ENTRIES - 1, 0, "run taken one below the limit with a pop");
+    add_limit_step(ENTRIES - 1, 0, 1, 1'b0, 1'b0, ENTRIES, 0, "run taken one below the limit");
+    add_limit_step(ENTRIES, 0, 1, 1'b0, 1'b1, ENTRIES - 1, 0, "run dropped at the limit with a pop");
+    add_limit_step(ENTRIES - 1, 0, 4, 1'b0, 1'b0, ENTRIES, 0, "first of four runs taken one below the limit");
+    add_limit_step(ENTRIES, 0, 4, 1'b0, 1'b1, ENTRIES - 1, 0, "four runs dropped at the limit with a pop");
+    add_limit_step(ENTRIES - 1, 0, 1, 1'b0, 1'b0, ENTRIES, 0, "run taken one below the limit again");
+    add_limit_step(ENTRIES, 0, 0, 1'b1, 1'b0, ENTRIES, 1, "token kept at a full ring");
+    add_limit_step(ENTRIES, 1, 4, 1'b0, 1'b0, ENTRIES, 1, "four runs dropped behind a token");
+    add_limit_step(ENTRIES, 1, 0, 1'b1, 1'b0, ENTRIES, 2, "second token kept at a full ring");
+    add_limit_step(ENTRIES, 2, 0, 1'b1, 1'b1, ENTRIES - 1, 3, "third token kept with a pop");
+    add_limit_step(ENTRIES - 1, 3, 1, 1'b0, 1'b0, ENTRIES, 3, "run taken between tokens");
+    add_limit_step(ENTRIES, 3, 0, 1'b1, 1'b0, ENTRIES, 4, "fourth token kept at a full ring");
+    add_limit_step(ENTRIES, 4, 3, 1'b0, 1'b0, ENTRIES, 4, "three runs dropped behind four tokens");
+    add_limit_step(ENTRIES, 4, 0, 1'b1, 1'b0, ENTRIES, 4, "fifth token lost");
+    add_limit_step(ENTRIES, 4, 2, 1'b0, 1'b1, ENTRIES - 1, 4, "two runs dropped after a lost token with a pop");
+    add_limit_step(ENTRIES - 1, 4, 0, 1'b1, 1'b0, ENTRIES - 1, 4, "token lost below the limit");
+    add_limit_step(ENTRIES - 1, 4, 2, 1'b0, 1'b0, ENTRIES, 4, "one of two runs taken after the lost tokens");
+    add_limit_move(STEP_DRAIN, 0);
+    add_limit_step(0, 0, 0, 1'b1, 1'b0, 0, 1, "token with the drops of the lost tokens");
+    add_limit_step(0, 1, 0, 1'b1, 1'b0, 0, 2, "second token at an empty queue");
+    add_limit_move(STEP_DRAIN, 0);
 
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (60000) @(posedge clk);
 
-    // Reset in mid-traffic empties the queue
+    // Reset in mid-traffic empties both queues
     rst_n = 1'b0;
     run_valid = 4'd0;
     queue_pop = 1'b0;
+    token_pop = 1'b0;
     model.delete();
+    tokens.delete();
     model_drops = 0;
+    drops_over_lost = 1'b0;
     last_drops = 0;
     written = 0;
     popped = 0;
     @(posedge clk);
-    if (queue_valid || queue_next_valid || u_queue.occupancy != 0) begin
+    if (queue_valid || u_queue.next_valid || u_queue.occupancy != 0 || token_due || u_queue.token_count != 0) begin
       $display("FAIL: queue not empty in reset");
       failures++;
     end
@@ -364,11 +546,23 @@ module wcd_run_queue_tb;
       @(posedge clk);
     laps = (popped - laps_start) / ENTRIES;
 
+    // Tokens close together
+    phase = PHASE_TOKENS;
+    token_percent = 30;
+    pop_percent = 60;
+    repeat (20000) @(posedge clk);
+
     // Limits
     phase = PHASE_LIMITS;
     limit_step = 0;
     limit_applied = -1;
-    while (!limits_done && cycle < 220000)
+    while (!limits_done && cycle < 260000)
+      @(posedge clk);
+
+    // Drops since a token up to the largest count
+    phase = PHASE_SATURATE;
+    saturate_cycles = 0;
+    while (!saturate_done && cycle < 280000)
       @(posedge clk);
     repeat (4) @(posedge clk);
 
@@ -381,14 +575,16 @@ module wcd_run_queue_tb;
           failures++;
         end
 
-    $display("%0d cycles, %0d tokens, %0d tokens refused at %0d entries, %0d runs dropped, peak %0d entries",
-             cycle, total_tokens, refused_tokens, ENTRIES, total_drops, peak);
+    $display("%0d cycles, %0d runs dropped, peak %0d runs and %0d tokens", cycle, total_drops, peak, peak_tokens);
+    $display("tokens: %0d kept, %0d taken, %0d lost (%0d holding drops), %0d kept at a full ring, %0d kept as the fourth",
+             total_tokens, tokens_taken, tokens_lost, lost_with_drops, tokens_kept_full, tokens_kept_four);
+    $display("tokens: %0d carried drops checked, %0d saturated drops checked, %0d cycles with two due, %0d takes with a run pop, %0d runs held by a due token",
+             carried_checked, saturated_checked, both_due, take_with_run, run_held_by_token);
     $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
              laps, 10 - wrap_missing);
-    $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop, %0d tokens taken at %0d, %0d refused at %0d",
-             run_taken_below_limit_pop, RUN_LIMIT - 1, run_dropped_at_limit_pop, RUN_LIMIT, token_taken_last, ENTRIES - 1,
-             token_refused_full, ENTRIES);
-    if (total_drops == 0 || peak < RUN_LIMIT) begin
+    $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop",
+             run_taken_below_limit_pop, ENTRIES - 1, run_dropped_at_limit_pop, ENTRIES);
+    if (total_drops == 0 || peak < ENTRIES) begin
       $display("FAIL: the queue never reached its limit");
       failures++;
     end
@@ -396,8 +592,13 @@ module wcd_run_queue_tb;
       $display("FAIL: %0d laps of the ring, expected %0d", laps, LAPS);
       failures++;
     end
-    if (!limits_done || run_taken_below_limit_pop == 0 || run_dropped_at_limit_pop == 0 || token_taken_last == 0 || token_refused_full == 0) begin
+    if (!limits_done || run_taken_below_limit_pop == 0 || run_dropped_at_limit_pop == 0) begin
       $display("FAIL: the limit steps did not run to the end");
+      failures++;
+    end
+    if (tokens_kept_full == 0 || tokens_kept_four == 0 || tokens_lost == 0 || lost_with_drops == 0 || carried_checked == 0 ||
+        saturated_checked == 0 || !saturate_done || both_due == 0 || take_with_run == 0 || run_held_by_token == 0) begin
+      $display("FAIL: a token case was never reached");
       failures++;
     end
     if (failures == 0)
