@@ -1,8 +1,8 @@
 // Unit testbench of the run queue and labeler against an 8-connected flood fill
 module wcd_labeler_tb;
 
-  localparam MAX_PINGS = 64;
-  localparam MAX_RUNS  = 520000;
+  localparam MAX_PINGS = 256;
+  localparam MAX_RUNS  = 600000;
   localparam MAX_ITEMS = 500000;
 
   // Clock and reset
@@ -16,10 +16,13 @@ module wcd_labeler_tb;
 
   // Queue to labeler
   wire        queue_valid;
-  wire [41:0] queue_entry;
-  wire        queue_next_valid;
-  wire [41:0] queue_next_entry;
+  wire [40:0] queue_entry;
   wire        queue_pop;
+  wire        token_due;
+  wire        token_next_due;
+  wire [15:0] token_ping;
+  wire [14:0] token_drops;
+  wire        token_pop;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -71,9 +74,12 @@ module wcd_labeler_tb;
     .run_entry3         (run_entry[3]),
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
-    .queue_next_valid   (queue_next_valid),
-    .queue_next_entry   (queue_next_entry),
     .queue_pop          (queue_pop),
+    .token_due          (token_due),
+    .token_next_due     (token_next_due),
+    .token_ping         (token_ping),
+    .token_drops        (token_drops),
+    .token_pop          (token_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
@@ -83,9 +89,12 @@ module wcd_labeler_tb;
     .rst_n                (rst_n),
     .queue_valid          (queue_valid),
     .queue_entry          (queue_entry),
-    .queue_next_valid     (queue_next_valid),
-    .queue_next_entry     (queue_next_entry),
     .queue_pop            (queue_pop),
+    .token_due            (token_due),
+    .token_next_due       (token_next_due),
+    .token_ping           (token_ping),
+    .token_drops          (token_drops),
+    .token_pop            (token_pop),
     .run_p0_en            (run_p0_en),
     .run_p0_we            (run_p0_we),
     .run_p0_addr          (run_p0_addr),
@@ -139,9 +148,21 @@ module wcd_labeler_tb;
   int  ping_first_run [MAX_PINGS];
   int  ping_runs      [MAX_PINGS];
   int  ping_lines     [MAX_PINGS];
+  bit  ping_planned_lost [MAX_PINGS];
   bit  ping_lost      [MAX_PINGS];
   int  ping_line_cycles [MAX_PINGS];
   string ping_name    [MAX_PINGS];
+
+  // Headed pings follow each other at the line rate and are reported by
+  // group, with the lines of the group counted from its first ping
+  int  ping_group     [MAX_PINGS];
+  int  ping_line_base [MAX_PINGS];
+  int  ping_first_label [MAX_PINGS];
+  int  ping_close     [MAX_PINGS];
+  int  group_count;
+  string group_name   [MAX_PINGS];
+  int  group_first    [MAX_PINGS];
+  int  group_last     [MAX_PINGS];
 
   // Runs of every ping in raster order
   int  run_total;
@@ -179,8 +200,15 @@ module wcd_labeler_tb;
   endtask
 
   // Image to runs and input items
+  // A ping's header goes two cycles ahead of its first line, and a gap
+  // follows its last line. A headed ping instead keeps the line rate: its
+  // header goes header_lead cycles ahead of the next line, and at least four
+  // cycles after the header before.
   int next_cycle;
   int ping_gap = 40;
+  int header_lead = 0;
+  int header_last = -100;
+  int close_cycles = 28;
 
   task automatic add_ping(string name, int lines, int line_cycles, bit lost);
     int p;
@@ -188,17 +216,26 @@ module wcd_labeler_tb;
     ping_count++;
     ping_name[p] = name;
     ping_lines[p] = lines;
+    ping_planned_lost[p] = lost;
     ping_lost[p] = lost;
     ping_line_cycles[p] = line_cycles;
     ping_first_run[p] = run_total;
+    ping_group[p] = -1;
+    ping_first_label[p] = -1;
+    ping_close[p] = close_cycles;
 
     // Header token
-    item_cycle[item_total] = next_cycle;
+    if (header_lead > 0)
+      header_last = (next_cycle - header_lead > header_last + 4) ? next_cycle - header_lead : header_last + 4;
+    else
+      header_last = next_cycle;
+    item_cycle[item_total] = header_last;
     item_ping[item_total] = p;
     item_first[item_total] = -1;
     item_count[item_total] = 0;
     item_total++;
-    next_cycle += 2;
+    if (header_lead == 0)
+      next_cycle += 2;
 
     for (int l = 0; l < lines; l++) begin
       int beat_runs [32];
@@ -239,6 +276,28 @@ module wcd_labeler_tb;
       next_cycle += line_cycles;
     end
     ping_runs[p] = run_total - ping_first_run[p];
+    if (header_lead == 0)
+      next_cycle += ping_gap;
+  endtask
+
+  task automatic start_group(string name);
+    group_name[group_count] = name;
+    group_first[group_count] = ping_count;
+    header_lead = 60;
+  endtask
+
+  task automatic add_headed_ping(string name, int lines, bit lost);
+    int p;
+    p = ping_count;
+    add_ping(name, lines, 128, lost);
+    ping_group[p] = group_count;
+    ping_line_base[p] = (p == group_first[group_count]) ? 0 : ping_line_base[p - 1] + ping_lines[p - 1];
+  endtask
+
+  task automatic end_group();
+    group_last[group_count] = ping_count - 1;
+    group_count++;
+    header_lead = 0;
     next_cycle += ping_gap;
   endtask
 
@@ -441,9 +500,20 @@ module wcd_labeler_tb;
   int line_first_idle [0:510];
   int idle_cycles;
   int max_occupancy;
+  int max_tokens;
   int expected_half;
   int last_driven_first;
   int last_driven_count;
+  int labels_with_token;
+
+  function automatic int ping_queue_drops(int p);
+    int drops;
+    drops = 0;
+    for (int k = ping_first_run[p]; k < ping_first_run[p] + ping_runs[p]; k++)
+      if (run_qdrop[k])
+        drops++;
+    return drops;
+  endfunction
 
   task automatic start_check(int p);
     check_ping = p;
@@ -454,15 +524,21 @@ module wcd_labeler_tb;
     cur_first = 0;
     cur_line = -10;
     label_drops_expected = 0;
-    queue_drops_ping = 0;
     for (int l = 0; l < 511; l++)
       line_first_cycle[l] = -1;
   endtask
+
+  // Group figures
+  int group_peak;
+  int group_tokens;
+  int group_drops;
+  int group_lost;
 
   task automatic end_check(int p);
     int expected_drops;
     int expected_runs;
     int r;
+    queue_drops_ping = ping_queue_drops(p);
     r = ping_lost[p] ? -1 : expected_next();
     if (r >= 0) begin
       $display("FAIL ping %0d: run at line %0d beam %0d was never labeled", p, run_line[r], run_start[r]);
@@ -474,7 +550,8 @@ module wcd_labeler_tb;
         expected_runs++;
     expected_drops = ping_lost[p] ? ping_runs[p] : ping_runs[p] - expected_runs;
     if (!token_end_active || token_end_ping != p[15:0] || token_end_lost != ping_lost[p] || token_end_half != expected_half[0]) begin
-      $display("FAIL ping %0d: token figures active %0d ping %0d lost %0d half %0d", p, token_end_active, token_end_ping, token_end_lost, token_end_half);
+      $display("FAIL ping %0d: token figures active %0d ping %0d lost %0d half %0d, expected lost %0d half %0d",
+               p, token_end_active, token_end_ping, token_end_lost, token_end_half, ping_lost[p], expected_half);
       failures++;
     end
     if (!ping_lost[p] && (token_end_labels != check_new_labels || token_end_runs != expected_runs[15:0] || token_end_label_full != (label_drops_expected > 0))) begin
@@ -492,7 +569,45 @@ module wcd_labeler_tb;
     if (!ping_lost[p])
       check_regions(p);
     else
-      $display("ping %0d (%s): lost as planned, %0d runs dropped", p, ping_name[p], token_end_drops);
+      $display("ping %0d (%s): lost%s, %0d runs dropped", p, ping_name[p], ping_planned_lost[p] ? " as planned" : " at a busy half",
+               token_end_drops);
+    if (ping_group[p] >= 0)
+      end_group_ping(p);
+  endtask
+
+  // Headed groups: cycles per line between the first labels of the first
+  // and last pings that hold lines, and the largest queue and token fills
+  task automatic end_group_ping(int p);
+    int g;
+    int first;
+    int last;
+    g = ping_group[p];
+    if (p == group_first[g]) begin
+      group_peak = 0;
+      group_tokens = 0;
+      group_drops = 0;
+      group_lost = 0;
+    end
+    group_peak = (max_occupancy > group_peak) ? max_occupancy : group_peak;
+    group_tokens = (max_tokens > group_tokens) ? max_tokens : group_tokens;
+    group_drops += queue_drops_ping;
+    group_lost += ping_lost[p];
+    if (p != group_last[g])
+      return;
+    first = group_first[g] + 1;
+    last = group_last[g];
+    while (first < last && ping_first_label[first] < 0)
+      first++;
+    while (last > first && ping_first_label[last] < 0)
+      last--;
+    if (last > first && ping_line_base[last] > ping_line_base[first])
+      $display("group %s: %0d pings of %0d lines every 128 cycles, labeler %0.2f cycles per line, peak queue %0d, peak tokens %0d, queue drops %0d, lost pings %0d",
+               group_name[g], group_last[g] - group_first[g] + 1, ping_line_base[group_last[g]] + ping_lines[group_last[g]],
+               real'(ping_first_label[last] - ping_first_label[first]) / real'(ping_line_base[last] - ping_line_base[first]),
+               group_peak, group_tokens, group_drops, group_lost);
+    else
+      $display("group %s: %0d pings, no two labeled, peak queue %0d, peak tokens %0d, queue drops %0d, lost pings %0d",
+               group_name[g], group_last[g] - group_first[g] + 1, group_peak, group_tokens, group_drops, group_lost);
   endtask
 
   // Cycles per line of a comb ping, between first retirements of lines
@@ -516,8 +631,44 @@ module wcd_labeler_tb;
              max_occupancy, queue_drops_ping);
   endtask
 
+  // Region unit stand-in
+  // A ping's half is busy from the cycle its token leaves until the close is
+  // done, taken as the 28 cycles of the close of a ping without labels
+  // unless the plan sets a close time for the ping. A ping is lost when it
+  // would take a half that is busy or whose token has been taken but has not
+  // left yet. A take counts from the cycle before its edge, as the monitor
+  // sees token_pop.
+  int  busy_until [2];
+  reg  [1:0] region_busy;
+  int  takes;
+  int  take_half [MAX_PINGS];
+  int  closing_from [2];
+  int  closing_until [2];
+  int  lost_expected;
+  int  last_take_cycle = -10;
+  int  takes_in_turn;
+  int  lost_take_drops;
+  int  max_tokens_all;
+
+  task automatic take_reference();
+    int p;
+    int half;
+    p = takes;
+    if (p > 0 && !ping_lost[p - 1]) begin
+      closing_from[take_half[p - 1]] = cycle + 1;
+      closing_until[take_half[p - 1]] = cycle + 2 + ping_close[p - 1];
+    end
+    if (p < ping_count) begin
+      half = (p == 0) ? 0 : 1 - take_half[p - 1];
+      take_half[p] = half;
+      ping_lost[p] = ping_planned_lost[p] || (cycle >= closing_from[half] && cycle <= closing_until[half]);
+      if (ping_lost[p])
+        lost_expected++;
+    end
+    takes++;
+  endtask
+
   int item_next;
-  int driven_first [4];
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -527,13 +678,52 @@ module wcd_labeler_tb;
       if (err_run_drop) begin
         for (int k = 0; k < err_run_drop_count; k++)
           run_qdrop[last_driven_first + last_driven_count - 1 - k] = 1'b1;
-        queue_drops_ping += err_run_drop_count;
         queue_drops_total += err_run_drop_count;
       end
       if (u_queue.occupancy > max_occupancy)
         max_occupancy = u_queue.occupancy;
+      if (u_queue.token_count > max_tokens)
+        max_tokens = u_queue.token_count;
+      if (u_queue.token_count > max_tokens_all)
+        max_tokens_all = u_queue.token_count;
       if (!queue_valid && !u_labeler.cur_valid)
         idle_cycles++;
+
+      if (err_label_full)
+        label_full_pulses++;
+      if (err_overrun)
+        overrun_pulses++;
+
+      // A token leaves two cycles after its take, and the first label of
+      // the next ping may leave with it, so the token is checked first.
+      if (token_valid) begin
+        if (label_valid)
+          labels_with_token++;
+        if (tokens_seen == 0) begin
+          if (token_end_active) begin
+            $display("FAIL: first token reports an active ping");
+            failures++;
+          end
+        end else begin
+          end_check(tokens_seen - 1);
+          report_rate(tokens_seen - 1);
+          expected_half = 1 - expected_half;
+        end
+        if (tokens_seen > 0 && token_end_active && !token_end_lost)
+          busy_until[token_end_half] = cycle + ping_close[tokens_seen - 1];
+        if (tokens_seen < ping_count) begin
+          start_check(tokens_seen);
+          if (tokens_seen == 0)
+            expected_half = 0;
+          label_half = expected_half;
+          max_occupancy = 0;
+          max_tokens = 0;
+          for (int k = 0; k < 512; k++)
+            eq_table[k] = k;
+        end
+        tokens_seen++;
+      end
+      region_busy = {cycle <= busy_until[1], cycle <= busy_until[0]};
 
       // Eq writes come first: a label is a root after the write of its cycle
       if (eq_wr_en) begin
@@ -554,12 +744,21 @@ module wcd_labeler_tb;
 
       if (label_valid) begin
         int r;
-        r = expected_next();
-        if (r < 0) begin
-          $display("FAIL cycle %0d: unexpected label of line %0d beam %0d", cycle, label_line, label_start);
+        if (tokens_seen == 0 || tokens_seen > ping_count || ping_lost[check_ping]) begin
+          $display("FAIL cycle %0d: label of line %0d beam %0d outside a live ping", cycle, label_line, label_start);
           failures++;
+          r = -1;
         end else begin
+          r = expected_next();
+          if (r < 0) begin
+            $display("FAIL cycle %0d: unexpected label of line %0d beam %0d", cycle, label_line, label_start);
+            failures++;
+          end
+        end
+        if (r >= 0) begin
           run_label[r] = label_id;
+          if (ping_first_label[check_ping] < 0)
+            ping_first_label[check_ping] = cycle;
           if (line_first_cycle[run_line[r]] < 0) begin
             line_first_cycle[run_line[r]] = cycle;
             line_first_idle[run_line[r]] = idle_cycles;
@@ -580,41 +779,28 @@ module wcd_labeler_tb;
         end
       end
 
-      if (err_label_full)
-        label_full_pulses++;
-      if (err_overrun)
-        overrun_pulses++;
-
-      if (token_valid) begin
-        if (label_valid) begin
-          $display("FAIL cycle %0d: token and label together", cycle);
+      // Takes at the coming edge
+      if (token_pop) begin
+        if (!token_due) begin
+          $display("FAIL cycle %0d: token taken that is not due", cycle);
           failures++;
         end
-        if (tokens_seen == 0) begin
-          if (token_end_active) begin
-            $display("FAIL: first token reports an active ping");
-            failures++;
-          end
-        end else begin
-          end_check(tokens_seen - 1);
-          report_rate(tokens_seen - 1);
-          expected_half = 1 - expected_half;
-        end
-        if (tokens_seen < ping_count) begin
-          start_check(tokens_seen);
-          if (tokens_seen == 0)
-            expected_half = 0;
-          label_half = expected_half;
-          max_occupancy = 0;
-          for (int k = 0; k < 512; k++)
-            eq_table[k] = k;
-        end
-        tokens_seen++;
+        take_reference();
+        if (last_take_cycle == cycle - 1)
+          takes_in_turn++;
+        last_take_cycle = cycle;
+        if (takes <= ping_count && ping_lost[takes - 1] && queue_pop)
+          lost_take_drops++;
       end
 
       // Drive this cycle's item
       run_valid = 4'd0;
       last_driven_count = 0;
+      if (item_next < item_total && item_cycle[item_next] < cycle) begin
+        $display("FAIL cycle %0d: plan item %0d for cycle %0d was never driven", cycle, item_next, item_cycle[item_next]);
+        failures++;
+        item_next++;
+      end
       if (item_next < item_total && item_cycle[item_next] == cycle) begin
         if (item_first[item_next] < 0) begin
           run_valid = 4'b0001;
@@ -634,16 +820,21 @@ module wcd_labeler_tb;
     end
   end
 
-  // A planned lost ping finds both halves busy when its token starts it
+  // A planned lost ping finds both halves busy in the cycle of its take
   always @* begin
-    half_busy = 2'b00;
-    if (queue_valid && queue_entry[41] && queue_entry[15:0] < ping_count && ping_lost[queue_entry[15:0]])
+    half_busy = region_busy;
+    if (token_due && token_ping < ping_count && ping_planned_lost[token_ping])
       half_busy = 2'b11;
   end
 
   // Plan
   initial begin
     seed = 12345;
+    for (int h = 0; h < 2; h++) begin
+      busy_until[h] = -10;
+      closing_from[h] = -10;
+      closing_until[h] = -10;
+    end
     ping_count = 0;
     run_total = 0;
     item_total = 0;
@@ -754,6 +945,16 @@ module wcd_labeler_tb;
         image[l][b] = (l % 2 == 1) || (b % 2 == 0);
     add_ping("comb and full row in turn", 511, 128, 1'b0);
 
+    // The largest fill known at the fastest rate: a comb, then a line whose
+    // last beat ends four runs (beams 0 to 249, 251, 253 and 255), so that
+    // the four wait behind the comb's 128, then alternating combs
+    clear_image();
+    draw_comb(22, 1);
+    draw_comb(1, 0);
+    for (int b = 0; b < 256; b++)
+      image[1][b] = (b <= 249) || (b % 2 == 1);
+    add_ping("comb and four-run line", 22, 128, 1'b0);
+
     // Line shapes that make walks long, in random order at the fastest rate
     clear_image();
     for (int l = 0; l < 511; l++) begin
@@ -860,11 +1061,11 @@ module wcd_labeler_tb;
       add_ping($sformatf("random overload %0d", k), 120, 24, 1'b0);
     end
 
-    // Alternating combs with a header every ten lines. Each token costs the
-    // labeler five cycles, so the first line after it comes 133 cycles after
-    // the line before: the token two cycles before that line, three after
-    // the last line's 128 cycles. These lines never let the queue drain, so
-    // the backlog of the overload pings above is let out first.
+    // Alternating combs with a header every ten lines, the first line after
+    // each header 133 cycles after the line before (the token two cycles
+    // before that line, three after the last line's 128 cycles). These lines
+    // never let the queue drain, so the backlog of the overload pings above
+    // is let out first.
     next_cycle += 2000;
     ping_gap = 3;
     for (int k = 0; k < 12; k++) begin
@@ -873,6 +1074,97 @@ module wcd_labeler_tb;
       add_ping($sformatf("combs, header every ten lines %0d", k), 10, 128, 1'b0);
     end
     ping_gap = 40;
+
+    // Headed pings at one line every 128 cycles, each header between two
+    // lines with no cycle added for it
+
+    // A comb and a full row in turn, a header before every comb, so that
+    // each new ping opens behind the longest walk. One ping finds its half
+    // busy and is lost in the cycle of its take, with its comb queued.
+    start_group("comb and full row, header before each comb");
+    for (int k = 0; k < 24; k++) begin
+      clear_image();
+      draw_comb(1, 0);
+      draw_box(1, 1, 0, 255);
+      add_headed_ping($sformatf("headed comb and full row %0d", k), 2, k == 12);
+    end
+    end_group();
+
+    start_group("comb and full row, header every ten lines");
+    for (int k = 0; k < 8; k++) begin
+      clear_image();
+      for (int l = 0; l < 10; l += 2) begin
+        draw_box(l, l, 0, 255);
+        for (int b = 0; b < 256; b += 2)
+          image[l + 1][b] = 1'b1;
+      end
+      add_headed_ping($sformatf("headed full row and comb, ten lines %0d", k), 10, 1'b0);
+    end
+    end_group();
+
+    // Pings of ten lines that open with alternating combs and end with a
+    // comb and the four-run line, which refill the queue just before the
+    // next header
+    start_group("combs, full rows and four-run line, header every ten lines");
+    for (int k = 0; k < 6; k++) begin
+      clear_image();
+      draw_comb(4, 0);
+      draw_box(4, 7, 0, 255);
+      for (int b = 0; b < 256; b++) begin
+        image[8][b] = (b % 2 == 0);
+        image[9][b] = (b <= 249) || (b % 2 == 1);
+      end
+      add_headed_ping($sformatf("headed combs and four-run line %0d", k), 10, 1'b0);
+    end
+    end_group();
+
+    start_group("comb, header after every line");
+    for (int k = 0; k < 48; k++) begin
+      clear_image();
+      draw_comb(1, k % 2);
+      add_headed_ping($sformatf("headed comb %0d", k), 1, 1'b0);
+    end
+    end_group();
+
+    start_group("alternating combs, header every ten lines");
+    for (int k = 0; k < 12; k++) begin
+      clear_image();
+      draw_comb(10, 0);
+      add_headed_ping($sformatf("headed alternating combs %0d", k), 10, 1'b0);
+    end
+    end_group();
+
+    // Two to six headers between lines, four cycles apart. Behind a full
+    // row up to four tokens wait and are taken in consecutive cycles, and
+    // after a single short run each is taken as it arrives. The pattern runs
+    // with the close of a ping without labels, and again with halves freed
+    // as soon as their tokens have left, which leaves only the labeler's own
+    // rule for a half whose token is still on its way.
+    for (int pass = 0; pass < 2; pass++) begin
+      close_cycles = (pass == 0) ? 28 : 0;
+      start_group(pass == 0 ? "pings without lines" : "pings without lines, halves freed at once");
+      for (int headers = 2; headers <= 6; headers++) begin
+        clear_image();
+        if (headers <= 4) begin
+          draw_comb(1, 0);
+          draw_box(1, 1, 0, 255);
+          add_headed_ping($sformatf("headed before %0d headers", headers), 2, 1'b0);
+        end else begin
+          draw_box(0, 0, 100, 103);
+          add_headed_ping($sformatf("short run before %0d headers", headers), 1, 1'b0);
+        end
+        for (int k = 1; k < headers; k++) begin
+          clear_image();
+          add_headed_ping($sformatf("headed without lines %0d of %0d", k, headers - 1), 0, 1'b0);
+        end
+      end
+      clear_image();
+      draw_comb(1, 0);
+      draw_box(1, 1, 0, 255);
+      add_headed_ping("headed after the pings without lines", 2, 1'b0);
+      end_group();
+    end
+    close_cycles = 28;
 
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
@@ -899,11 +1191,23 @@ module wcd_labeler_tb;
       $display("FAIL: the overload ping dropped nothing");
       failures++;
     end
-    if (overrun_pulses != 1) begin
-      $display("FAIL: %0d overrun pulses, expected 1", overrun_pulses);
+    if (overrun_pulses != lost_expected || lost_expected == 0) begin
+      $display("FAIL: %0d overrun pulses, expected %0d", overrun_pulses, lost_expected);
       failures++;
     end
-    $display("label-full pulses %0d, queue drops %0d in %0d cycles", label_full_pulses, queue_drops_total, cycle);
+    if (max_tokens_all < 4 || takes_in_turn == 0 || lost_take_drops == 0) begin
+      $display("FAIL: a token case was never reached: %0d tokens waiting, %0d takes in consecutive cycles, %0d lost pings dropping a run at the take",
+               max_tokens_all, takes_in_turn, lost_take_drops);
+      failures++;
+    end
+    if (item_next != item_total) begin
+      $display("FAIL: %0d of %0d plan items driven", item_next, item_total);
+      failures++;
+    end
+    $display("label-full pulses %0d, overrun pulses %0d, queue drops %0d, labels leaving with a token %0d in %0d cycles",
+             label_full_pulses, overrun_pulses, queue_drops_total, labels_with_token, cycle);
+    $display("tokens: %0d waiting at most, %0d takes in consecutive cycles, %0d lost pings dropping a run at the take",
+             max_tokens_all, takes_in_turn, lost_take_drops);
     if (failures == 0)
       $display("BENCH PASS");
     else
