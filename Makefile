@@ -362,52 +362,61 @@ walk-match-bad: $(WALK_DIR)/traces.done
 UNIT_DIR := build/checks/unit
 UNIT_QUEUE_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/wcd_clock_gate.v rtl/wcd_run_queue.v \
     tb/unit/wcd_run_queue_tb.sv
+# $(call unit_labeler_files,FILE,COPY): the labeler bench's sources, with one
+# design file replaced by a copy, or none for -
+unit_labeler_files = $(PYTHON) -c 'import json, os, sys; d = json.load(open("design.json")); \
+    sys.exit("%s is not a design file" % sys.argv[1]) if sys.argv[1] != "-" and sys.argv[1] not in d["files"] else None; \
+    files = [sys.argv[2] if f == sys.argv[1] else f for f in d["files"]]; \
+    print("\n".join(files + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' $(1) $(2)
 unit-bench:
 	mkdir -p $(UNIT_DIR)
 	printf '%s\n' $(UNIT_QUEUE_FILES) > $(UNIT_DIR)/queue.f
 	$(call sim_run,$(UNIT_DIR)/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/queue.log 2>&1 || true
-	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^[0-9]+ cycles' | tail -12 || true
-	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
-	    print("\n".join(d["files"] + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
-	    > $(UNIT_DIR)/labeler.f
+	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^tokens|^[0-9]+ cycles' | tail -12 || true
+	$(call unit_labeler_files,-,-) > $(UNIT_DIR)/labeler.f
 	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
-	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH)|cycles per line' || true
+	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH|group|tokens)|cycles per line' || true
 	grep -q '^BENCH PASS' $(UNIT_DIR)/queue.log && ! grep -q '^FAIL' $(UNIT_DIR)/queue.log
 	grep -q '^BENCH PASS' $(UNIT_DIR)/labeler.log && ! grep -q '^FAIL' $(UNIT_DIR)/labeler.log
 
 # The bad inputs are a labeler copy without the early read, which drops runs
-# of the three-line tiles at one line every 128 cycles, and a run queue copy
-# cut to 32 rows, which is the earlier ring of 128 entries that takes runs
-# below 124. The queue bench must fail on that copy, and with it the labeler
-# bench must see drops of the comb and full row in turn.
+# of the three-line tiles at one line every 128 cycles, a labeler copy that
+# takes a token only one cycle after its ping's last retirement, which drops
+# runs of the combs with a header after every line at that rate, and a run
+# queue copy cut to 32 rows, which is the ring of 128 runs that takes runs
+# below 128. The queue bench must fail on that copy, and with it the labeler
+# bench must see drops of the comb and four-run line, whose fill is 129.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
 	cp rtl/wcd_labeler.v $(UNIT_DIR)/bad/
 	patch -s $(UNIT_DIR)/bad/wcd_labeler.v tests/cases/walk/no_early_read.patch
-	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
-	    files = [f if f != "rtl/wcd_labeler.v" else "$(UNIT_DIR)/bad/wcd_labeler.v" for f in d["files"]]; \
-	    print("\n".join(files + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
-	    > $(UNIT_DIR)/bad/labeler.f
+	$(call unit_labeler_files,rtl/wcd_labeler.v,$(UNIT_DIR)/bad/wcd_labeler.v) > $(UNIT_DIR)/bad/labeler.f
 	$(call sim_run,$(UNIT_DIR)/bad/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/labeler.log 2>&1 || true
 	grep -E '^(FAIL|BENCH)' $(UNIT_DIR)/bad/labeler.log || true
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/labeler.log
 	grep -q '^FAIL ping [0-9]* (three-line tiles): .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/labeler.log \
 	    || { echo "the lost early read was not seen as drops at a legal line rate"; exit 1; }
-	sed 's/\(localparam ROWS *= *\)34;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
+	mkdir -p $(UNIT_DIR)/bad/token
+	cp rtl/wcd_labeler.v $(UNIT_DIR)/bad/token/
+	patch -s $(UNIT_DIR)/bad/token/wcd_labeler.v tests/cases/walk/token_after_retire.patch
+	$(call unit_labeler_files,rtl/wcd_labeler.v,$(UNIT_DIR)/bad/token/wcd_labeler.v) > $(UNIT_DIR)/bad/token/labeler.f
+	$(call sim_run,$(UNIT_DIR)/bad/token/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/token/labeler.log 2>&1 || true
+	grep -E '^(FAIL|BENCH|group)' $(UNIT_DIR)/bad/token/labeler.log | tail -8 || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/token/labeler.log
+	grep -q '^FAIL ping [0-9]* (headed comb [0-9]*): .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/token/labeler.log \
+	    || { echo "the token's cycle was not seen as drops of headed pings at a legal line rate"; exit 1; }
+	sed 's/\(localparam ROWS *= *\)33;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
 	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }
 	printf '%s\n' $(subst rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/wcd_run_queue.v,$(UNIT_QUEUE_FILES)) > $(UNIT_DIR)/bad/queue.f
 	$(call sim_run,$(UNIT_DIR)/bad/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/bad/queue.log 2>&1 || true
-	grep -v WARNING $(UNIT_DIR)/bad/queue.log | grep -E '^BENCH|laps of the ring|^limits|^[0-9]+ cycles|^FAIL: ' | tail -12 || true
+	grep -v WARNING $(UNIT_DIR)/bad/queue.log | grep -E '^BENCH|laps of the ring|^limits|^tokens|^[0-9]+ cycles|^FAIL: ' | tail -12 || true
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/queue.log
-	$(PYTHON) -c 'import json, os; d = json.load(open("design.json")); \
-	    files = [f if f != "rtl/wcd_run_queue.v" else "$(UNIT_DIR)/bad/wcd_run_queue.v" for f in d["files"]]; \
-	    print("\n".join(files + sorted("tb/models/" + f for f in os.listdir("tb/models")) + ["tb/unit/wcd_labeler_tb.sv"]))' \
-	    > $(UNIT_DIR)/bad/labeler_queue.f
+	$(call unit_labeler_files,rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/wcd_run_queue.v) > $(UNIT_DIR)/bad/labeler_queue.f
 	$(call sim_run,$(UNIT_DIR)/bad/labeler_queue.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/labeler_queue.log 2>&1 || true
 	grep -E '^(FAIL|BENCH)' $(UNIT_DIR)/bad/labeler_queue.log || true
-	grep -q '^FAIL ping [0-9]* (comb and full row in turn): .* runs dropped by the queue at a legal line rate' \
+	grep -q '^FAIL ping [0-9]* (comb and four-run line): .* runs dropped by the queue at a legal line rate' \
 	    $(UNIT_DIR)/bad/labeler_queue.log || { echo "the short queue was not seen as drops at a legal line rate"; exit 1; }
 
 # The flow runs through the clock tree, whose layout the floorplan check
