@@ -17,10 +17,9 @@ module wcd_run_queue_tb;
   reg         token_pop;
   wire        queue_valid;
   wire [40:0] queue_entry;
-  wire        token_due;
-  wire        token_next_due;
-  wire [15:0] token_ping;
-  wire [14:0] token_drops;
+  wire [3:0]  token_due;
+  wire [63:0] token_ping;
+  wire [59:0] token_drops;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -37,7 +36,6 @@ module wcd_run_queue_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_next_due     (token_next_due),
     .token_ping         (token_ping),
     .token_drops        (token_drops),
     .token_pop          (token_pop),
@@ -84,10 +82,13 @@ module wcd_run_queue_tb;
   int          lost_with_drops;
   int          carried_checked;
   int          saturated_checked;
-  int          both_due;
   int          take_with_run;
   int          run_held_by_token;
   int          tokens_taken;
+  int          empty_takes;
+  int          due_cycles [1:4];
+  int          takes_of [1:4];
+  bit          age_checked [0:3];
 
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
@@ -103,12 +104,18 @@ module wcd_run_queue_tb;
     return {1'b1, 10'(random_below(1024)), 15'(random_below(32768)), 16'(random_below(65536))};
   endfunction
 
-  function automatic bit model_due();
-    return tokens.size() > 0 && tokens[0].place == popped;
+  // Places never fall from the oldest token to the newest, so the due
+  // tokens are a prefix of the waiting ones.
+  function automatic int model_due_count();
+    int count;
+    count = 0;
+    while (count < tokens.size() && tokens[count].place == popped)
+      count++;
+    return count;
   endfunction
 
-  function automatic bit model_next_due();
-    return tokens.size() > 1 && tokens[1].place == popped;
+  function automatic bit model_due();
+    return model_due_count() > 0;
   endfunction
 
   // Phases
@@ -158,12 +165,13 @@ module wcd_run_queue_tb;
   bit  next_pop;
   bit  next_take;
 
-  // Tokens are taken only when due, as the labeler does, and a run waits
-  // for a due token, or for a second one due behind it.
+  // A pop takes every due token, and a run waits for the due tokens ahead
+  // of it. The labeler only pops with a token due, but a pop with none due
+  // must take nothing, so the bench sometimes sends one.
   task automatic plan_pops(int percent);
-    next_take = model_due() && random_below(100) < percent;
+    next_take = model_due() ? random_below(100) < percent : random_below(100) < 3;
     next_pop = random_below(100) < percent;
-    if (model_due() && (!next_take || model_next_due()))
+    if (model_due() && !next_take)
       next_pop = 1'b0;
   endtask
 
@@ -313,6 +321,7 @@ module wcd_run_queue_tb;
       int occupancy;
       int drops;
       int taken;
+      int due_count;
       cycle++;
 
       // Run outputs against the reference
@@ -349,31 +358,35 @@ module wcd_run_queue_tb;
         failures++;
       end
 
-      // Token outputs against the reference
-      if (token_due != model_due() || token_next_due != model_next_due()) begin
-        $display("FAIL cycle %0d: token due %0d next due %0d, expected %0d %0d (%0d tokens, %0d runs popped)",
-                 cycle, token_due, token_next_due, model_due(), model_next_due(), tokens.size(), popped);
+      // Token outputs against the reference, oldest first
+      due_count = model_due_count();
+      if (token_due != 4'((1 << due_count) - 1)) begin
+        $display("FAIL cycle %0d: token due %b, expected %0d due (%0d tokens, %0d runs popped)",
+                 cycle, token_due, due_count, tokens.size(), popped);
         failures++;
       end
-      if (tokens.size() > 0) begin
-        if (token_ping != tokens[0].ping || token_drops != tokens[0].drops[14:0]) begin
-          $display("FAIL cycle %0d: token ping %h drops %0d, expected %h %0d", cycle, token_ping, token_drops,
-                   tokens[0].ping, tokens[0].drops);
+      for (int age = 0; age < tokens.size(); age++) begin
+        if (token_ping[age * 16 +: 16] != tokens[age].ping || token_drops[age * 15 +: 15] != tokens[age].drops[14:0]) begin
+          $display("FAIL cycle %0d: token %0d ping %h drops %0d, expected %h %0d", cycle, age,
+                   token_ping[age * 16 +: 16], token_drops[age * 15 +: 15], tokens[age].ping, tokens[age].drops);
           failures++;
-        end else if (!tokens[0].checked) begin
-          tokens[0].checked = 1'b1;
-          if (tokens[0].carried)
-            carried_checked++;
-          if (tokens[0].drops == DROPS_FULL)
-            saturated_checked++;
+        end else begin
+          age_checked[age] = 1'b1;
+          if (!tokens[age].checked) begin
+            tokens[age].checked = 1'b1;
+            if (tokens[age].carried)
+              carried_checked++;
+            if (tokens[age].drops == DROPS_FULL)
+              saturated_checked++;
+          end
         end
       end
       if (model.size() > peak)
         peak = model.size();
       if (tokens.size() > peak_tokens)
         peak_tokens = tokens.size();
-      if (model_due() && model_next_due())
-        both_due++;
+      if (due_count > 0)
+        due_cycles[due_count]++;
 
       // Stimulus for the next edge
       occupancy = model.size();
@@ -388,17 +401,17 @@ module wcd_run_queue_tb;
       // Pops, which change no limit of this cycle
       queue_pop = next_pop;
       token_pop = next_take;
-      if (next_take && !model_due()) begin
-        $display("FAIL cycle %0d: the bench takes a token that is not due", cycle);
-        failures++;
-      end
-      if (model_due() && model.size() > 0 && (!next_take || model_next_due()))
+      if (due_count > 0 && model.size() > 0 && !next_take)
         run_held_by_token++;
-      if (next_take && queue_pop && queue_valid)
+      if (next_take && due_count > 0 && queue_pop && queue_valid)
         take_with_run++;
-      if (next_take) begin
-        void'(tokens.pop_front());
-        tokens_taken++;
+      if (next_take && due_count == 0)
+        empty_takes++;
+      if (next_take && due_count > 0) begin
+        takes_of[due_count]++;
+        for (int k = 0; k < due_count; k++)
+          void'(tokens.pop_front());
+        tokens_taken += due_count;
       end
       if (queue_pop && queue_valid) begin
         void'(model.pop_front());
@@ -412,7 +425,7 @@ module wcd_run_queue_tb;
       if (next_token) begin
         run_valid = 4'b0001;
         run_entry[0] = random_token();
-        if (tokens.size() + next_take < TOKENS) begin
+        if (tokens.size() + (next_take ? due_count : 0) < TOKENS) begin
           token_t token;
           token.place = written;
           token.drops = model_drops;
@@ -423,7 +436,7 @@ module wcd_run_queue_tb;
           total_tokens++;
           if (occupancy == ENTRIES)
             tokens_kept_full++;
-          if (tokens.size() + next_take == TOKENS)
+          if (tokens.size() + (next_take ? due_count : 0) == TOKENS)
             tokens_kept_four++;
           model_drops = 0;
           drops_over_lost = 1'b0;
@@ -487,6 +500,11 @@ module wcd_run_queue_tb;
     for (int b = 0; b < 4; b++)
       for (int c = 1; c <= 4; c++)
         wrap_seen[b][c] = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      due_cycles[k] = 0;
+      takes_of[k] = 0;
+      age_checked[k - 1] = 1'b0;
+    end
 
     // Limits, taken against the runs and tokens at the start of the cycle
     add_limit_move(STEP_DRAIN, 0);
@@ -511,6 +529,9 @@ module wcd_run_queue_tb;
     add_limit_move(STEP_DRAIN, 0);
     add_limit_step(0, 0, 0, 1'b1, 1'b0, 0, 1, "token with the drops of the lost tokens");
     add_limit_step(0, 1, 0, 1'b1, 1'b0, 0, 2, "second token at an empty queue");
+    add_limit_step(0, 2, 0, 1'b1, 1'b0, 0, 3, "third token at an empty queue");
+    add_limit_step(0, 3, 0, 1'b1, 1'b0, 0, 4, "fourth token at an empty queue");
+    add_limit_step(0, 4, 0, 1'b1, 1'b0, 0, 4, "fifth token lost at an empty queue");
     add_limit_move(STEP_DRAIN, 0);
 
     repeat (4) @(posedge clk);
@@ -530,7 +551,7 @@ module wcd_run_queue_tb;
     written = 0;
     popped = 0;
     @(posedge clk);
-    if (queue_valid || u_queue.next_valid || u_queue.occupancy != 0 || token_due || u_queue.token_count != 0) begin
+    if (queue_valid || u_queue.next_valid || u_queue.occupancy != 0 || token_due != 4'd0 || u_queue.token_count != 0) begin
       $display("FAIL: queue not empty in reset");
       failures++;
     end
@@ -578,8 +599,10 @@ module wcd_run_queue_tb;
     $display("%0d cycles, %0d runs dropped, peak %0d runs and %0d tokens", cycle, total_drops, peak, peak_tokens);
     $display("tokens: %0d kept, %0d taken, %0d lost (%0d holding drops), %0d kept at a full ring, %0d kept as the fourth",
              total_tokens, tokens_taken, tokens_lost, lost_with_drops, tokens_kept_full, tokens_kept_four);
-    $display("tokens: %0d carried drops checked, %0d saturated drops checked, %0d cycles with two due, %0d takes with a run pop, %0d runs held by a due token",
-             carried_checked, saturated_checked, both_due, take_with_run, run_held_by_token);
+    $display("tokens: %0d carried drops checked, %0d saturated drops checked, %0d takes with a run pop, %0d runs held by a due token, %0d pops with none due",
+             carried_checked, saturated_checked, take_with_run, run_held_by_token, empty_takes);
+    $display("tokens: cycles with 1 to 4 due %0d %0d %0d %0d, takes of 1 to 4 tokens %0d %0d %0d %0d",
+             due_cycles[1], due_cycles[2], due_cycles[3], due_cycles[4], takes_of[1], takes_of[2], takes_of[3], takes_of[4]);
     $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
              laps, 10 - wrap_missing);
     $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop",
@@ -597,7 +620,8 @@ module wcd_run_queue_tb;
       failures++;
     end
     if (tokens_kept_full == 0 || tokens_kept_four == 0 || tokens_lost == 0 || lost_with_drops == 0 || carried_checked == 0 ||
-        saturated_checked == 0 || !saturate_done || both_due == 0 || take_with_run == 0 || run_held_by_token == 0) begin
+        saturated_checked == 0 || !saturate_done || take_with_run == 0 || run_held_by_token == 0 || empty_takes == 0 ||
+        takes_of[2] == 0 || takes_of[3] == 0 || takes_of[4] == 0 || !age_checked[3]) begin
       $display("FAIL: a token case was never reached");
       failures++;
     end
