@@ -1,7 +1,7 @@
 // Unit testbench of the run queue and labeler against an 8-connected flood fill
 module wcd_labeler_tb;
 
-  localparam MAX_PINGS = 256;
+  localparam MAX_PINGS = 2048;
   localparam MAX_RUNS  = 600000;
   localparam MAX_ITEMS = 500000;
 
@@ -18,10 +18,9 @@ module wcd_labeler_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire        token_due;
-  wire        token_next_due;
-  wire [15:0] token_ping;
-  wire [14:0] token_drops;
+  wire [3:0]  token_due;
+  wire [63:0] token_ping;
+  wire [59:0] token_drops;
   wire        token_pop;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
@@ -76,7 +75,6 @@ module wcd_labeler_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_next_due     (token_next_due),
     .token_ping         (token_ping),
     .token_drops        (token_drops),
     .token_pop          (token_pop),
@@ -91,7 +89,6 @@ module wcd_labeler_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_next_due       (token_next_due),
     .token_ping           (token_ping),
     .token_drops          (token_drops),
     .token_pop            (token_pop),
@@ -193,10 +190,14 @@ module wcd_labeler_tb;
     return ((seed >>> 8) & 32'h7fffff) % limit;
   endfunction
 
-  task automatic clear_image();
-    for (int l = 0; l < 511; l++)
+  task automatic clear_lines(int lines);
+    for (int l = 0; l < lines; l++)
       for (int b = 0; b < 256; b++)
         image[l][b] = 1'b0;
+  endtask
+
+  task automatic clear_image();
+    clear_lines(511);
   endtask
 
   // Image to runs and input items
@@ -352,7 +353,6 @@ module wcd_labeler_tb;
   int  cur_first;
   int  cur_line;
   int  label_half;
-  int  lost_streak_half;
   int  eq_table [512];
 
   function automatic bit touches_kept(int r);
@@ -406,7 +406,9 @@ module wcd_labeler_tb;
 
   task automatic flood_fill(int p, output int regions);
     int top;
-    for (int l = 0; l < 511; l++)
+    int lines;
+    lines = ping_lines[p];
+    for (int l = 0; l < lines; l++)
       for (int b = 0; b < 256; b++)
         region_of[l][b] = -2;
     for (int r = ping_first_run[p]; r < ping_first_run[p] + ping_runs[p]; r++)
@@ -414,7 +416,7 @@ module wcd_labeler_tb;
         for (int b = run_start[r]; b <= run_end[r]; b++)
           region_of[run_line[r]][b] = -1;
     regions = 0;
-    for (int l = 0; l < 511; l++) begin
+    for (int l = 0; l < lines; l++) begin
       for (int b = 0; b < 256; b++) begin
         if (region_of[l][b] == -1) begin
           region_of[l][b] = regions;
@@ -428,7 +430,7 @@ module wcd_labeler_tb;
             cb = fill_stack[top] % 256;
             for (int dl = -1; dl <= 1; dl++)
               for (int db = -1; db <= 1; db++)
-                if (cl + dl >= 0 && cl + dl < 511 && cb + db >= 0 && cb + db < 256)
+                if (cl + dl >= 0 && cl + dl < lines && cb + db >= 0 && cb + db < 256)
                   if (region_of[cl + dl][cb + db] == -1) begin
                     region_of[cl + dl][cb + db] = regions;
                     fill_stack[top] = (cl + dl) * 256 + cb + db;
@@ -501,10 +503,16 @@ module wcd_labeler_tb;
   int idle_cycles;
   int max_occupancy;
   int max_tokens;
-  int expected_half;
   int last_driven_first;
   int last_driven_count;
   int labels_with_token;
+
+  // Figures of each ping as its labeling ends, checked when its token leaves
+  int  ping_labels_expected [MAX_PINGS];
+  int  ping_runs_expected [MAX_PINGS];
+  bit  ping_full_expected [MAX_PINGS];
+  int  ping_peak [MAX_PINGS];
+  int  ping_peak_tokens [MAX_PINGS];
 
   function automatic int ping_queue_drops(int p);
     int drops;
@@ -528,47 +536,80 @@ module wcd_labeler_tb;
       line_first_cycle[l] = -1;
   endtask
 
+  // The live ping, whose runs the labeler walks
+  task automatic open_ping(int p);
+    max_occupancy = 0;
+    max_tokens = 0;
+    if (p >= ping_count) begin
+      check_ping = -1;
+      return;
+    end
+    start_check(p);
+    label_half = p % 2;
+    for (int k = 0; k < 512; k++)
+      eq_table[k] = k;
+  endtask
+
+  // End of a ping's labeling. A ping whose token was taken together with
+  // the next one was never live, and must have lost every run in the queue.
+  task automatic finish_ping(int p, bit live);
+    int r;
+    int kept;
+    ping_peak[p] = max_occupancy;
+    ping_peak_tokens[p] = max_tokens;
+    if (ping_lost[p])
+      return;
+    if (!live)
+      start_check(p);
+    r = expected_next();
+    if (r >= 0) begin
+      $display("FAIL ping %0d (%s): run at line %0d beam %0d was never labeled", p, ping_name[p], run_line[r], run_start[r]);
+      failures++;
+    end
+    kept = 0;
+    for (int k = ping_first_run[p]; k < ping_first_run[p] + ping_runs[p]; k++)
+      if (run_kept[k])
+        kept++;
+    ping_labels_expected[p] = check_new_labels;
+    ping_runs_expected[p] = kept;
+    ping_full_expected[p] = (label_drops_expected > 0);
+    if (kept > 0)
+      check_regions(p);
+    report_rate(p);
+  endtask
+
   // Group figures
   int group_peak;
   int group_tokens;
   int group_drops;
   int group_lost;
 
-  task automatic end_check(int p);
+  // Token of ping p leaving the labeler
+  task automatic end_token(int p);
     int expected_drops;
-    int expected_runs;
-    int r;
     queue_drops_ping = ping_queue_drops(p);
-    r = ping_lost[p] ? -1 : expected_next();
-    if (r >= 0) begin
-      $display("FAIL ping %0d: run at line %0d beam %0d was never labeled", p, run_line[r], run_start[r]);
+    expected_drops = ping_lost[p] ? ping_runs[p] : ping_runs[p] - ping_runs_expected[p];
+    if (!token_end_active || token_end_ping != p[15:0] || token_end_lost != ping_lost[p] || token_end_half != p[0]) begin
+      $display("FAIL cycle %0d: token active %0d ping %0d lost %0d half %0d, expected ping %0d lost %0d half %0d",
+               cycle, token_end_active, token_end_ping, token_end_lost, token_end_half, p, ping_lost[p], p % 2);
       failures++;
     end
-    expected_runs = 0;
-    for (int k = ping_first_run[p]; k < ping_first_run[p] + ping_runs[p]; k++)
-      if (run_kept[k])
-        expected_runs++;
-    expected_drops = ping_lost[p] ? ping_runs[p] : ping_runs[p] - expected_runs;
-    if (!token_end_active || token_end_ping != p[15:0] || token_end_lost != ping_lost[p] || token_end_half != expected_half[0]) begin
-      $display("FAIL ping %0d: token figures active %0d ping %0d lost %0d half %0d, expected lost %0d half %0d",
-               p, token_end_active, token_end_ping, token_end_lost, token_end_half, ping_lost[p], expected_half);
-      failures++;
-    end
-    if (!ping_lost[p] && (token_end_labels != check_new_labels || token_end_runs != expected_runs[15:0] || token_end_label_full != (label_drops_expected > 0))) begin
-      $display("FAIL ping %0d: token labels %0d runs %0d full %0d, expected %0d %0d %0d", p, token_end_labels, token_end_runs, token_end_label_full, check_new_labels, expected_runs, label_drops_expected > 0);
+    if (!ping_lost[p] && (token_end_labels != ping_labels_expected[p] || token_end_runs != ping_runs_expected[p][15:0] ||
+                          token_end_label_full != ping_full_expected[p])) begin
+      $display("FAIL ping %0d: token labels %0d runs %0d full %0d, expected %0d %0d %0d", p, token_end_labels, token_end_runs,
+               token_end_label_full, ping_labels_expected[p], ping_runs_expected[p], ping_full_expected[p]);
       failures++;
     end
     if (token_end_drops != expected_drops[15:0] || token_end_queue_drop != (queue_drops_ping > 0)) begin
-      $display("FAIL ping %0d: token drops %0d queue flag %0d, expected %0d %0d", p, token_end_drops, token_end_queue_drop, expected_drops, queue_drops_ping > 0);
+      $display("FAIL ping %0d: token drops %0d queue flag %0d, expected %0d %0d", p, token_end_drops, token_end_queue_drop,
+               expected_drops, queue_drops_ping > 0);
       failures++;
     end
     if (ping_line_cycles[p] >= 128 && queue_drops_ping != 0) begin
       $display("FAIL ping %0d (%s): %0d runs dropped by the queue at a legal line rate", p, ping_name[p], queue_drops_ping);
       failures++;
     end
-    if (!ping_lost[p])
-      check_regions(p);
-    else
+    if (ping_lost[p] && ping_runs[p] > 0)
       $display("ping %0d (%s): lost%s, %0d runs dropped", p, ping_name[p], ping_planned_lost[p] ? " as planned" : " at a busy half",
                token_end_drops);
     if (ping_group[p] >= 0)
@@ -588,8 +629,8 @@ module wcd_labeler_tb;
       group_drops = 0;
       group_lost = 0;
     end
-    group_peak = (max_occupancy > group_peak) ? max_occupancy : group_peak;
-    group_tokens = (max_tokens > group_tokens) ? max_tokens : group_tokens;
+    group_peak = (ping_peak[p] > group_peak) ? ping_peak[p] : group_peak;
+    group_tokens = (ping_peak_tokens[p] > group_tokens) ? ping_peak_tokens[p] : group_tokens;
     group_drops += queue_drops_ping;
     group_lost += ping_lost[p];
     if (p != group_last[g])
@@ -628,50 +669,118 @@ module wcd_labeler_tb;
              p, ping_name[p], ping_lines[p], ping_line_cycles[p],
              real'(line_first_cycle[last] - line_first_cycle[first]) / real'(last - first),
              real'(line_first_cycle[last] - line_first_cycle[first] - line_first_idle[last] + line_first_idle[first]) / real'(last - first),
-             max_occupancy, queue_drops_ping);
+             max_occupancy, ping_queue_drops(p));
   endtask
 
   // Region unit stand-in
   // A ping's half is busy from the cycle its token leaves until the close is
   // done, taken as the 28 cycles of the close of a ping without labels
-  // unless the plan sets a close time for the ping. A ping is lost when it
-  // would take a half that is busy or whose token has been taken but has not
-  // left yet. A take counts from the cycle before its edge, as the monitor
-  // sees token_pop.
+  // unless the plan sets a close time for the ping.
   int  busy_until [2];
   reg  [1:0] region_busy;
+
+  // Reference of the takes
+  // Every due token is taken at once, in the cycle in which the live ping's
+  // last run retires, and the next ping's first run loads in that cycle.
+  // Each taken token opens a ping, whose half alternates from the ping
+  // before. The ping is lost if the last ping closed in its half is still
+  // closing: from its take until its token has left, and for the close time
+  // after that. A take queues one leaving entry for each token, the ending
+  // ping first and then each opened ping but the last, and one entry leaves
+  // a cycle from the second cycle after the take.
   int  takes;
-  int  take_half [MAX_PINGS];
-  int  closing_from [2];
-  int  closing_until [2];
+  int  takes_of [1:4];
   int  lost_expected;
+  int  lost_takes_of [0:4];
+  int  half_closed_until [2];
+  int  leave_ping [$];
+  int  leave_cycle [$];
+  int  overrun_waiting;
+  bit  overrun_expected;
+  int  switch_cycle = -10;
+  int  switch_ending;
+  int  switch_first;
+  int  switch_count;
   int  last_take_cycle = -10;
   int  takes_in_turn;
   int  lost_take_drops;
   int  max_tokens_all;
+  int  takes_with_run;
 
-  task automatic take_reference();
-    int p;
-    int half;
-    p = takes;
-    if (p > 0 && !ping_lost[p - 1]) begin
-      closing_from[take_half[p - 1]] = cycle + 1;
-      closing_until[take_half[p - 1]] = cycle + 2 + ping_close[p - 1];
+  function automatic int leave_after(int from);
+    int at;
+    at = from + 2;
+    if (leave_cycle.size() > 0 && leave_cycle[leave_cycle.size() - 1] + 1 > at)
+      at = leave_cycle[leave_cycle.size() - 1] + 1;
+    return at;
+  endfunction
+
+  function automatic int due_tokens();
+    int count;
+    count = 0;
+    while (count < 4 && token_due[count])
+      count++;
+    return count;
+  endfunction
+
+  task automatic take_reference(int due);
+    int ending;
+    int at;
+    int lost_now;
+    bit forced;
+    ending = takes - 1;
+
+    // Pings opened, oldest first
+    forced = 1'b0;
+    for (int i = 0; i < due; i++) begin
+      if (token_ping[i * 16 +: 16] != 16'(takes + i)) begin
+        $display("FAIL cycle %0d: take opens ping %0d as its token %0d, expected %0d", cycle, token_ping[i * 16 +: 16], i, takes + i);
+        failures++;
+      end
+      if (takes + i < ping_count && ping_planned_lost[takes + i])
+        forced = 1'b1;
     end
-    if (p < ping_count) begin
-      half = (p == 0) ? 0 : 1 - take_half[p - 1];
-      take_half[p] = half;
-      ping_lost[p] = ping_planned_lost[p] || (cycle >= closing_from[half] && cycle <= closing_until[half]);
-      if (ping_lost[p])
-        lost_expected++;
+
+    // The ending ping's entry, then one for each ping opened but the last
+    at = leave_after(cycle);
+    leave_ping.push_back(ending);
+    leave_cycle.push_back(at);
+    if (ending >= 0 && !ping_lost[ending])
+      half_closed_until[ending % 2] = at + ping_close[ending];
+    lost_now = 0;
+    for (int i = 0; i < due; i++) begin
+      int q;
+      bit lost;
+      q = takes + i;
+      lost = forced || cycle <= half_closed_until[q % 2];
+      ping_lost[q] = lost;
+      lost_now += lost;
+      if (i < due - 1) begin
+        at = leave_after(cycle);
+        leave_ping.push_back(q);
+        leave_cycle.push_back(at);
+        if (!lost)
+          half_closed_until[q % 2] = at + ping_close[q];
+      end
     end
-    takes++;
+    lost_expected += lost_now;
+    lost_takes_of[lost_now]++;
+    overrun_waiting += lost_now;
+    takes_of[due]++;
+
+    switch_cycle = cycle + 1;
+    switch_ending = ending;
+    switch_first = takes;
+    switch_count = due;
+    takes += due;
   endtask
 
   int item_next;
 
   always @(negedge clk) begin
     if (rst_n) begin
+      int due;
+      int kept;
       cycle++;
 
       // Queue drops of the entries driven last cycle, always the last ones
@@ -689,37 +798,42 @@ module wcd_labeler_tb;
       if (!queue_valid && !u_labeler.cur_valid)
         idle_cycles++;
 
+      // Each lost ping gives one overrun pulse, one a cycle from the cycle
+      // after its take
       if (err_label_full)
         label_full_pulses++;
       if (err_overrun)
         overrun_pulses++;
+      if (err_overrun != overrun_expected) begin
+        $display("FAIL cycle %0d: overrun pulse %0d, expected %0d", cycle, err_overrun, overrun_expected);
+        failures++;
+      end
 
-      // A token leaves two cycles after its take, and the first label of
-      // the next ping may leave with it, so the token is checked first.
+      // Tokens leave in the order and cycles of the reference
+      if (token_valid != (leave_cycle.size() > 0 && leave_cycle[0] == cycle)) begin
+        $display("FAIL cycle %0d: token valid %0d, expected %0d", cycle, token_valid, !token_valid);
+        failures++;
+      end
       if (token_valid) begin
         if (label_valid)
           labels_with_token++;
-        if (tokens_seen == 0) begin
-          if (token_end_active) begin
-            $display("FAIL: first token reports an active ping");
-            failures++;
-          end
+        if (leave_ping.size() == 0) begin
+          $display("FAIL cycle %0d: token of ping %0d leaves with none taken", cycle, token_end_ping);
+          failures++;
         end else begin
-          end_check(tokens_seen - 1);
-          report_rate(tokens_seen - 1);
-          expected_half = 1 - expected_half;
-        end
-        if (tokens_seen > 0 && token_end_active && !token_end_lost)
-          busy_until[token_end_half] = cycle + ping_close[tokens_seen - 1];
-        if (tokens_seen < ping_count) begin
-          start_check(tokens_seen);
-          if (tokens_seen == 0)
-            expected_half = 0;
-          label_half = expected_half;
-          max_occupancy = 0;
-          max_tokens = 0;
-          for (int k = 0; k < 512; k++)
-            eq_table[k] = k;
+          int p;
+          p = leave_ping.pop_front();
+          void'(leave_cycle.pop_front());
+          if (p < 0) begin
+            if (token_end_active) begin
+              $display("FAIL: first token reports an active ping");
+              failures++;
+            end
+          end else begin
+            end_token(p);
+            if (!ping_lost[p])
+              busy_until[p % 2] = cycle + ping_close[p];
+          end
         end
         tokens_seen++;
       end
@@ -744,7 +858,7 @@ module wcd_labeler_tb;
 
       if (label_valid) begin
         int r;
-        if (tokens_seen == 0 || tokens_seen > ping_count || ping_lost[check_ping]) begin
+        if (check_ping < 0 || ping_lost[check_ping]) begin
           $display("FAIL cycle %0d: label of line %0d beam %0d outside a live ping", cycle, label_line, label_start);
           failures++;
           r = -1;
@@ -779,19 +893,54 @@ module wcd_labeler_tb;
         end
       end
 
+      // The run that retired in the take cycle is the ending ping's last
+      // label, seen now, and the next ping's labels follow.
+      if (switch_cycle == cycle) begin
+        if (switch_ending >= 0)
+          finish_ping(switch_ending, 1'b1);
+        for (int i = 0; i < switch_count - 1; i++)
+          finish_ping(switch_first + i, 1'b0);
+        open_ping(switch_first + switch_count - 1);
+      end
+
       // Takes at the coming edge
+      // A due token is taken as soon as the live ping has no run left or
+      // retires its last one, unless the leaving entries are full.
+      due = due_tokens();
+      if (token_due != 4'((1 << due) - 1)) begin
+        $display("FAIL cycle %0d: due tokens %b are not the oldest", cycle, token_due);
+        failures++;
+      end
+      kept = 0;
+      foreach (leave_cycle[k])
+        if (leave_cycle[k] > cycle + 1)
+          kept++;
+      if (due > 0 && (!u_labeler.cur_valid || u_labeler.retire) && kept + due <= 4 && !token_pop) begin
+        $display("FAIL cycle %0d: %0d due tokens not taken at the last retirement", cycle, due);
+        failures++;
+      end
       if (token_pop) begin
-        if (!token_due) begin
+        if (due == 0) begin
           $display("FAIL cycle %0d: token taken that is not due", cycle);
           failures++;
+        end else begin
+          take_reference(due);
+          if (queue_valid && !queue_pop) begin
+            $display("FAIL cycle %0d: the run behind the tokens is not taken with them", cycle);
+            failures++;
+          end
+          if (queue_valid && queue_pop)
+            takes_with_run++;
+          if (last_take_cycle == cycle - 1)
+            takes_in_turn++;
+          last_take_cycle = cycle;
+          if (takes <= ping_count && ping_lost[takes - 1] && queue_pop)
+            lost_take_drops++;
         end
-        take_reference();
-        if (last_take_cycle == cycle - 1)
-          takes_in_turn++;
-        last_take_cycle = cycle;
-        if (takes <= ping_count && ping_lost[takes - 1] && queue_pop)
-          lost_take_drops++;
       end
+      overrun_expected = (overrun_waiting > 0);
+      if (overrun_waiting > 0)
+        overrun_waiting--;
 
       // Drive this cycle's item
       run_valid = 4'd0;
@@ -820,20 +969,22 @@ module wcd_labeler_tb;
     end
   end
 
-  // A planned lost ping finds both halves busy in the cycle of its take
+  // A planned lost ping finds both halves busy in the cycle of its take,
+  // and so does every ping taken with it
   always @* begin
     half_busy = region_busy;
-    if (token_due && token_ping < ping_count && ping_planned_lost[token_ping])
-      half_busy = 2'b11;
+    for (int k = 0; k < 4; k++)
+      if (token_due[k] && token_ping[k * 16 +: 16] < ping_count && ping_planned_lost[token_ping[k * 16 +: 16]])
+        half_busy = 2'b11;
   end
 
   // Plan
   initial begin
     seed = 12345;
+    check_ping = -1;
     for (int h = 0; h < 2; h++) begin
       busy_until[h] = -10;
-      closing_from[h] = -10;
-      closing_until[h] = -10;
+      half_closed_until[h] = -10;
     end
     ping_count = 0;
     run_total = 0;
@@ -1166,6 +1317,33 @@ module wcd_labeler_tb;
     end
     close_cycles = 28;
 
+    // One to four headers, four cycles apart, between every two lines of
+    // alternating combs, and of a comb and full row in turn. Every line is
+    // a ping of its own and the pings between carry no runs, so the comb
+    // keeps the labeler busy 128 cycles a line and any cycle that a header
+    // costs adds to the queue.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int headers = 1; headers <= 4; headers++) begin
+        string name;
+        name = $sformatf("%s, %0d header%s", (pattern == 0) ? "alternating combs" : "comb and full row",
+                         headers, (headers == 1) ? "" : "s");
+        start_group($sformatf("%s between lines", name));
+        for (int l = 0; l < 40; l++) begin
+          clear_lines(1);
+          if (pattern == 0)
+            draw_comb(1, l % 2);
+          else if (l % 2 == 0)
+            draw_comb(1, 0);
+          else
+            draw_box(0, 0, 0, 255);
+          add_headed_ping($sformatf("headed %s, line %0d", name, l), 1, 1'b0);
+          for (int k = 1; k < headers; k++)
+            add_headed_ping($sformatf("headed %s, after line %0d", name, l), 0, 1'b0);
+        end
+        end_group();
+      end
+    end
+
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
     item_ping[item_total] = ping_count;
@@ -1195,9 +1373,13 @@ module wcd_labeler_tb;
       $display("FAIL: %0d overrun pulses, expected %0d", overrun_pulses, lost_expected);
       failures++;
     end
-    if (max_tokens_all < 4 || takes_in_turn == 0 || lost_take_drops == 0) begin
-      $display("FAIL: a token case was never reached: %0d tokens waiting, %0d takes in consecutive cycles, %0d lost pings dropping a run at the take",
-               max_tokens_all, takes_in_turn, lost_take_drops);
+    if (takes != ping_count + 1 || leave_ping.size() != 0) begin
+      $display("FAIL: %0d tokens taken and %0d still to leave, expected %0d and none", takes, leave_ping.size(), ping_count + 1);
+      failures++;
+    end
+    if (max_tokens_all < 4 || lost_take_drops == 0 || takes_of[2] == 0 || takes_of[3] == 0 || takes_of[4] == 0 ||
+        lost_takes_of[2] == 0 || takes_with_run == 0) begin
+      $display("FAIL: a token case was never reached");
       failures++;
     end
     if (item_next != item_total) begin
@@ -1206,8 +1388,10 @@ module wcd_labeler_tb;
     end
     $display("label-full pulses %0d, overrun pulses %0d, queue drops %0d, labels leaving with a token %0d in %0d cycles",
              label_full_pulses, overrun_pulses, queue_drops_total, labels_with_token, cycle);
-    $display("tokens: %0d waiting at most, %0d takes in consecutive cycles, %0d lost pings dropping a run at the take",
-             max_tokens_all, takes_in_turn, lost_take_drops);
+    $display("tokens: %0d waiting at most, %0d takes in consecutive cycles, %0d takes with the next run, %0d lost pings dropping a run at the take",
+             max_tokens_all, takes_in_turn, takes_with_run, lost_take_drops);
+    $display("tokens: takes of 1 to 4 tokens %0d %0d %0d %0d, takes losing 1 to 4 pings %0d %0d %0d %0d",
+             takes_of[1], takes_of[2], takes_of[3], takes_of[4], lost_takes_of[1], lost_takes_of[2], lost_takes_of[3], lost_takes_of[4]);
     if (failures == 0)
       $display("BENCH PASS");
     else
