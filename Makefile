@@ -381,11 +381,14 @@ unit-bench:
 
 # The bad inputs are a labeler copy without the early read, which drops runs
 # of the three-line tiles at one line every 128 cycles, a labeler copy that
-# takes a token only one cycle after its ping's last retirement, which drops
-# runs of the combs with a header after every line at that rate, and a run
-# queue copy cut to 32 rows, which is the ring of 128 runs that takes runs
-# below 128. The queue bench must fail on that copy, and with it the labeler
-# bench must see drops of the comb and four-run line, whose fill is 129.
+# takes the tokens only one cycle after its ping's last retirement, which drops
+# runs of the combs with a header after every line at that rate, a run queue
+# copy that shows and gives up one token a take and holds the run behind it,
+# so that a ping without runs costs a cycle again and the combs with two to
+# four headers between lines drop runs, and a run queue copy cut to 32 rows,
+# which is the ring of 128 runs that takes runs below 128. The queue bench
+# must fail on that copy, and with it the labeler bench must see drops of the
+# comb and four-run line, whose fill is 129.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
@@ -406,6 +409,15 @@ unit-bench-bad:
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/token/labeler.log
 	grep -q '^FAIL ping [0-9]* (headed comb [0-9]*): .* runs dropped by the queue at a legal line rate' $(UNIT_DIR)/bad/token/labeler.log \
 	    || { echo "the token's cycle was not seen as drops of headed pings at a legal line rate"; exit 1; }
+	mkdir -p $(UNIT_DIR)/bad/take
+	cp rtl/wcd_run_queue.v $(UNIT_DIR)/bad/take/
+	patch -s $(UNIT_DIR)/bad/take/wcd_run_queue.v tests/cases/walk/one_token_a_take.patch
+	$(call unit_labeler_files,rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/take/wcd_run_queue.v) > $(UNIT_DIR)/bad/take/labeler.f
+	$(call sim_run,$(UNIT_DIR)/bad/take/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/take/labeler.log 2>&1 || true
+	grep -E '^(BENCH|group alternating combs)' $(UNIT_DIR)/bad/take/labeler.log || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/take/labeler.log
+	grep -q '^FAIL ping [0-9]* (headed alternating combs, [0-9] headers, line [0-9]*): .* runs dropped by the queue at a legal line rate' \
+	    $(UNIT_DIR)/bad/take/labeler.log || { echo "the cycle of a ping without runs was not seen as drops of headed combs"; exit 1; }
 	sed 's/\(localparam ROWS *= *\)33;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
 	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }
