@@ -15,11 +15,18 @@ module wcd_run_queue_tb;
   reg  [41:0] run_entry [0:3];
   reg         queue_pop;
   reg         token_pop;
+  reg  [3:0]  token_lost;
+  reg  [41:0] token_counts;
+  reg         leave_pop;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire [3:0]  token_due;
-  wire [63:0] token_ping;
-  wire [59:0] token_drops;
+  wire [3:0]  leave_waiting;
+  wire [3:0]  leave_lost;
+  wire        leave_first;
+  wire [15:0] leave_ping;
+  wire [14:0] leave_drops;
+  wire [41:0] leave_counts;
   wire        err_run_drop;
   wire [2:0]  err_run_drop_count;
 
@@ -36,9 +43,16 @@ module wcd_run_queue_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_ping         (token_ping),
-    .token_drops        (token_drops),
     .token_pop          (token_pop),
+    .token_lost         (token_lost),
+    .token_counts       (token_counts),
+    .leave_waiting      (leave_waiting),
+    .leave_lost         (leave_lost),
+    .leave_first        (leave_first),
+    .leave_ping         (leave_ping),
+    .leave_drops        (leave_drops),
+    .leave_counts       (leave_counts),
+    .leave_pop          (leave_pop),
     .err_run_drop       (err_run_drop),
     .err_run_drop_count (err_run_drop_count)
   );
@@ -46,17 +60,22 @@ module wcd_run_queue_tb;
   // Reference
   // A token holds its place (runs taken before it), the drops since the
   // token before it and its ping number. carried marks drops that were
-  // held over a lost token.
+  // held over a lost token. A take adds the lost bit given for the token,
+  // and the oldest token of the take also keeps the counts given with it.
+  // A token keeps one of the four places from its arrival until it leaves.
   typedef struct {
     int          place;
     int          drops;
     logic [15:0] ping;
     bit          carried;
-    bit          checked;
+    bit          lost;
+    bit          first;
+    logic [41:0] counts;
   } token_t;
 
   logic [40:0] model [$];
   token_t      tokens [$];
+  token_t      taken [$];
   int          model_drops;
   bit          drops_over_lost;
   int          last_drops;
@@ -67,6 +86,7 @@ module wcd_run_queue_tb;
   int          total_tokens;
   int          peak;
   int          peak_tokens;
+  int          peak_taken;
   int          head_late;
   int          next_late;
 
@@ -89,6 +109,13 @@ module wcd_run_queue_tb;
   int          due_cycles [1:4];
   int          takes_of [1:4];
   bit          age_checked [0:3];
+  int          tokens_left;
+  int          lost_behind_taken;
+  int          lost_at_leave;
+  int          kept_at_leave;
+  int          takes_with_leave;
+  int          empty_leaves;
+  int          first_checked;
 
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
@@ -128,6 +155,7 @@ module wcd_run_queue_tb;
   int fill_percent;
   int pop_percent;
   int token_percent;
+  int leave_percent;
   int lap_level;
   int laps_start;
   int limit_step;
@@ -136,9 +164,10 @@ module wcd_run_queue_tb;
   int saturate_cycles;
   bit saturate_done;
 
-  // Limit steps: runs and tokens found, what is offered and popped, runs
-  // and tokens left. A drain step pops until both queues are empty, and a
-  // fill step offers runs alone until the ring holds its count.
+  // Limit steps: runs, waiting tokens and taken tokens found, what is
+  // offered, popped, taken and let leave, and what is left. A drain step
+  // pops until the ring and the places are empty, and a fill step offers
+  // runs alone until the ring holds its count.
   localparam STEP_ONE   = 0;
   localparam STEP_DRAIN = 1;
   localparam STEP_FILL  = 2;
@@ -146,11 +175,15 @@ module wcd_run_queue_tb;
     int    kind;
     int    found;
     int    found_tokens;
+    int    found_taken;
     int    runs;
     bit    token;
     bit    pop;
+    bit    take;
+    bit    leave;
     int    left;
     int    left_tokens;
+    int    left_taken;
     string name;
   } limit_step_t;
   limit_step_t limit_plan [$];
@@ -164,23 +197,29 @@ module wcd_run_queue_tb;
   bit  next_token;
   bit  next_pop;
   bit  next_take;
+  bit  next_leave;
 
   // A pop takes every due token, and a run waits for the due tokens ahead
   // of it. The labeler only pops with a token due, but a pop with none due
-  // must take nothing, so the bench sometimes sends one.
-  task automatic plan_pops(int percent);
+  // must take nothing, so the bench sometimes sends one. The same holds for
+  // a leave with no taken token. The labeler lets one taken token leave
+  // every cycle, and the bench holds them back at times so that taken
+  // tokens fill the places.
+  task automatic plan_pops(int percent, int leave);
     next_take = model_due() ? random_below(100) < percent : random_below(100) < 3;
     next_pop = random_below(100) < percent;
     if (model_due() && !next_take)
       next_pop = 1'b0;
+    next_leave = (taken.size() > 0) ? random_below(100) < leave : random_below(100) < 3;
   endtask
 
   task automatic plan_random(int occupancy);
     if (cycle % 3000 == 1) begin
       fill_percent = 20 + random_below(80);
       pop_percent = random_below(100);
+      leave_percent = 10 + random_below(91);
     end
-    plan_pops(pop_percent);
+    plan_pops(pop_percent, leave_percent);
     next_runs = 0;
     next_token = 1'b0;
     if (random_below(100) < fill_percent) begin
@@ -196,7 +235,7 @@ module wcd_run_queue_tb;
   task automatic plan_laps(int occupancy);
     if (cycle % 400 == 0)
       lap_level = 8 + random_below(120);
-    plan_pops(85);
+    plan_pops(85, 100);
     next_runs = 0;
     next_token = 1'b0;
     if (occupancy < lap_level && random_below(100) < 45) begin
@@ -212,8 +251,9 @@ module wcd_run_queue_tb;
     if (cycle % 500 == 0) begin
       token_percent = 10 + random_below(50);
       pop_percent = 20 + random_below(80);
+      leave_percent = 5 + random_below(96);
     end
-    plan_pops(pop_percent);
+    plan_pops(pop_percent, leave_percent);
     next_runs = 0;
     next_token = 1'b0;
     if (random_below(100) < token_percent)
@@ -229,9 +269,10 @@ module wcd_run_queue_tb;
     next_token = 1'b0;
     next_pop = 1'b0;
     next_take = 1'b0;
+    next_leave = 1'b0;
     if (saturate_cycles == 0) begin
-      if (occupancy > 0 || tokens.size() > 0) begin
-        plan_pops(100);
+      if (occupancy > 0 || tokens.size() > 0 || taken.size() > 0) begin
+        plan_pops(100, 100);
         return;
       end
       saturate_cycles = 1;
@@ -250,8 +291,8 @@ module wcd_run_queue_tb;
       saturate_cycles++;
       return;
     end
-    plan_pops(100);
-    if (occupancy == 0 && tokens.size() == 0 && !queue_valid)
+    plan_pops(100, 100);
+    if (occupancy == 0 && tokens.size() == 0 && taken.size() == 0 && !queue_valid)
       saturate_done = 1'b1;
   endtask
 
@@ -261,12 +302,13 @@ module wcd_run_queue_tb;
     next_token = 1'b0;
     next_pop = 1'b0;
     next_take = 1'b0;
+    next_leave = 1'b0;
     limit_applied = -1;
     while (limit_step < limit_plan.size()) begin
       step = limit_plan[limit_step];
       if (step.kind == STEP_DRAIN) begin
-        if (occupancy > 0 || tokens.size() > 0 || queue_valid) begin
-          plan_pops(100);
+        if (occupancy > 0 || tokens.size() > 0 || taken.size() > 0 || queue_valid) begin
+          plan_pops(100, 100);
           return;
         end
         limit_step++;
@@ -277,14 +319,16 @@ module wcd_run_queue_tb;
         end
         limit_step++;
       end else begin
-        if (occupancy != step.found || tokens.size() != step.found_tokens) begin
-          $display("FAIL cycle %0d: limit step '%s' found %0d runs and %0d tokens, expected %0d and %0d",
-                   cycle, step.name, occupancy, tokens.size(), step.found, step.found_tokens);
+        if (occupancy != step.found || tokens.size() != step.found_tokens || taken.size() != step.found_taken) begin
+          $display("FAIL cycle %0d: limit step '%s' found %0d runs, %0d waiting and %0d taken tokens, expected %0d, %0d and %0d",
+                   cycle, step.name, occupancy, tokens.size(), taken.size(), step.found, step.found_tokens, step.found_taken);
           failures++;
         end
         next_runs = step.runs;
         next_token = step.token;
         next_pop = step.pop;
+        next_take = step.take;
+        next_leave = step.leave;
         limit_applied = limit_step;
         limit_step++;
         return;
@@ -299,11 +343,35 @@ module wcd_run_queue_tb;
     step.kind = STEP_ONE;
     step.found = found;
     step.found_tokens = found_tokens;
+    step.found_taken = 0;
     step.runs = runs;
     step.token = token;
     step.pop = pop;
+    step.take = 1'b0;
+    step.leave = 1'b0;
     step.left = left;
     step.left_tokens = left_tokens;
+    step.left_taken = 0;
+    step.name = name;
+    limit_plan.push_back(step);
+  endfunction
+
+  // Steps at an empty ring, in which every waiting token is due
+  function automatic void add_place_step(int found_tokens, int found_taken, bit token, bit take, bit leave,
+                                         int left_tokens, int left_taken, string name);
+    limit_step_t step;
+    step.kind = STEP_ONE;
+    step.found = 0;
+    step.found_tokens = found_tokens;
+    step.found_taken = found_taken;
+    step.runs = 0;
+    step.token = token;
+    step.pop = 1'b0;
+    step.take = take;
+    step.leave = leave;
+    step.left = 0;
+    step.left_tokens = left_tokens;
+    step.left_taken = left_taken;
     step.name = name;
     limit_plan.push_back(step);
   endfunction
@@ -320,8 +388,11 @@ module wcd_run_queue_tb;
     if (rst_n) begin
       int occupancy;
       int drops;
-      int taken;
+      int written_now;
       int due_count;
+      int places_used;
+      int waiting_before;
+      bit left_now;
       cycle++;
 
       // Run outputs against the reference
@@ -365,26 +436,35 @@ module wcd_run_queue_tb;
                  cycle, token_due, due_count, tokens.size(), popped);
         failures++;
       end
-      for (int age = 0; age < tokens.size(); age++) begin
-        if (token_ping[age * 16 +: 16] != tokens[age].ping || token_drops[age * 15 +: 15] != tokens[age].drops[14:0]) begin
-          $display("FAIL cycle %0d: token %0d ping %h drops %0d, expected %h %0d", cycle, age,
-                   token_ping[age * 16 +: 16], token_drops[age * 15 +: 15], tokens[age].ping, tokens[age].drops);
+
+      // Taken tokens, oldest first, with the fields of the oldest
+      if (leave_waiting != 4'((1 << taken.size()) - 1)) begin
+        $display("FAIL cycle %0d: leave waiting %b, expected %0d taken tokens", cycle, leave_waiting, taken.size());
+        failures++;
+      end
+      for (int age = 0; age < taken.size(); age++) begin
+        if (leave_lost[age] != taken[age].lost) begin
+          $display("FAIL cycle %0d: taken token %0d lost %0d, expected %0d", cycle, age, leave_lost[age], taken[age].lost);
           failures++;
         end else begin
           age_checked[age] = 1'b1;
-          if (!tokens[age].checked) begin
-            tokens[age].checked = 1'b1;
-            if (tokens[age].carried)
-              carried_checked++;
-            if (tokens[age].drops == DROPS_FULL)
-              saturated_checked++;
-          end
+        end
+      end
+      if (taken.size() > 0) begin
+        if (leave_first != taken[0].first || leave_ping != taken[0].ping || leave_drops != taken[0].drops[14:0] ||
+            (taken[0].first && leave_counts != taken[0].counts)) begin
+          $display("FAIL cycle %0d: leaving token first %0d ping %h drops %0d counts %h, expected %0d %h %0d %h", cycle,
+                   leave_first, leave_ping, leave_drops, leave_counts, taken[0].first, taken[0].ping, taken[0].drops,
+                   taken[0].counts);
+          failures++;
         end
       end
       if (model.size() > peak)
         peak = model.size();
-      if (tokens.size() > peak_tokens)
-        peak_tokens = tokens.size();
+      if (tokens.size() + taken.size() > peak_tokens)
+        peak_tokens = tokens.size() + taken.size();
+      if (taken.size() > peak_taken)
+        peak_taken = taken.size();
       if (due_count > 0)
         due_cycles[due_count]++;
 
@@ -398,9 +478,28 @@ module wcd_run_queue_tb;
         default:        plan_random(occupancy);
       endcase
 
-      // Pops, which change no limit of this cycle
+      // Pops, takes and leaves, which free no place in this cycle
       queue_pop = next_pop;
       token_pop = next_take;
+      leave_pop = next_leave;
+      token_lost = 4'(random_below(16));
+      token_counts = {10'(random_below(1024)), 16'(random_below(65536)), 16'(random_below(65536))};
+      waiting_before = tokens.size();
+      places_used = tokens.size() + taken.size();
+      left_now = next_leave && taken.size() > 0;
+      if (next_leave && taken.size() == 0)
+        empty_leaves++;
+      if (left_now) begin
+        token_t token;
+        token = taken.pop_front();
+        tokens_left++;
+        if (token.first)
+          first_checked++;
+        if (token.carried)
+          carried_checked++;
+        if (token.drops == DROPS_FULL)
+          saturated_checked++;
+      end
       if (due_count > 0 && model.size() > 0 && !next_take)
         run_held_by_token++;
       if (next_take && due_count > 0 && queue_pop && queue_valid)
@@ -408,9 +507,17 @@ module wcd_run_queue_tb;
       if (next_take && due_count == 0)
         empty_takes++;
       if (next_take && due_count > 0) begin
+        if (left_now)
+          takes_with_leave++;
         takes_of[due_count]++;
-        for (int k = 0; k < due_count; k++)
-          void'(tokens.pop_front());
+        for (int k = 0; k < due_count; k++) begin
+          token_t token;
+          token = tokens.pop_front();
+          token.lost = token_lost[k];
+          token.first = (k == 0);
+          token.counts = token_counts;
+          taken.push_back(token);
+        end
         tokens_taken += due_count;
       end
       if (queue_pop && queue_valid) begin
@@ -421,27 +528,35 @@ module wcd_run_queue_tb;
       // Admission against the counts at the start of the cycle
       run_valid = 4'd0;
       drops = 0;
-      taken = 0;
+      written_now = 0;
       if (next_token) begin
         run_valid = 4'b0001;
         run_entry[0] = random_token();
-        if (tokens.size() + (next_take ? due_count : 0) < TOKENS) begin
+        if (places_used < TOKENS) begin
           token_t token;
           token.place = written;
           token.drops = model_drops;
           token.ping = run_entry[0][15:0];
           token.carried = drops_over_lost;
-          token.checked = 1'b0;
+          token.lost = 1'b0;
+          token.first = 1'b0;
+          token.counts = 42'd0;
           tokens.push_back(token);
           total_tokens++;
           if (occupancy == ENTRIES)
             tokens_kept_full++;
-          if (tokens.size() + (next_take ? due_count : 0) == TOKENS)
+          if (places_used == TOKENS - 1)
             tokens_kept_four++;
+          if (left_now)
+            kept_at_leave++;
           model_drops = 0;
           drops_over_lost = 1'b0;
         end else begin
           tokens_lost++;
+          if (waiting_before < TOKENS)
+            lost_behind_taken++;
+          if (left_now)
+            lost_at_leave++;
           if (model_drops > 0) begin
             lost_with_drops++;
             drops_over_lost = 1'b1;
@@ -453,7 +568,7 @@ module wcd_run_queue_tb;
           run_entry[k] = random_run();
           if (occupancy + k < ENTRIES) begin
             model.push_back(run_entry[k][40:0]);
-            taken++;
+            written_now++;
             if (occupancy + k == ENTRIES - 1 && queue_pop && phase == PHASE_LIMITS)
               run_taken_below_limit_pop++;
           end else begin
@@ -466,16 +581,17 @@ module wcd_run_queue_tb;
 
       // Writes that start in the last row reach the end of the ring or
       // carry over into row 0
-      if (taken > 0 && (written % ENTRIES) / 4 == ROWS - 1 && (written % 4) + taken >= 4)
-        wrap_seen[written % 4][taken] = 1'b1;
-      written += taken;
+      if (written_now > 0 && (written % ENTRIES) / 4 == ROWS - 1 && (written % 4) + written_now >= 4)
+        wrap_seen[written % 4][written_now] = 1'b1;
+      written += written_now;
 
       // Runs and tokens left by a limit step
       if (phase == PHASE_LIMITS && limit_applied >= 0) begin
-        if (model.size() != limit_plan[limit_applied].left || tokens.size() != limit_plan[limit_applied].left_tokens) begin
-          $display("FAIL cycle %0d: limit step '%s' leaves %0d runs and %0d tokens in the reference, expected %0d and %0d",
-                   cycle, limit_plan[limit_applied].name, model.size(), tokens.size(),
-                   limit_plan[limit_applied].left, limit_plan[limit_applied].left_tokens);
+        if (model.size() != limit_plan[limit_applied].left || tokens.size() != limit_plan[limit_applied].left_tokens ||
+            taken.size() != limit_plan[limit_applied].left_taken) begin
+          $display("FAIL cycle %0d: limit step '%s' leaves %0d runs, %0d waiting and %0d taken tokens in the reference, expected %0d, %0d and %0d",
+                   cycle, limit_plan[limit_applied].name, model.size(), tokens.size(), taken.size(),
+                   limit_plan[limit_applied].left, limit_plan[limit_applied].left_tokens, limit_plan[limit_applied].left_taken);
           failures++;
         end
       end
@@ -495,6 +611,10 @@ module wcd_run_queue_tb;
     run_valid = 4'd0;
     queue_pop = 1'b0;
     token_pop = 1'b0;
+    leave_pop = 1'b0;
+    token_lost = 4'd0;
+    token_counts = 42'd0;
+    leave_percent = 100;
     for (int k = 0; k < 4; k++)
       run_entry[k] = 42'd0;
     for (int b = 0; b < 4; b++)
@@ -532,6 +652,22 @@ module wcd_run_queue_tb;
     add_limit_step(0, 2, 0, 1'b1, 1'b0, 0, 3, "third token at an empty queue");
     add_limit_step(0, 3, 0, 1'b1, 1'b0, 0, 4, "fourth token at an empty queue");
     add_limit_step(0, 4, 0, 1'b1, 1'b0, 0, 4, "fifth token lost at an empty queue");
+
+    // Taken tokens keep their places until they leave, and a place that is
+    // left or taken in a cycle is not free for that cycle's arrival.
+    add_place_step(4, 0, 1'b0, 1'b1, 1'b0, 0, 4, "four due tokens taken");
+    add_place_step(0, 4, 1'b1, 1'b0, 1'b0, 0, 4, "token lost behind four taken tokens");
+    add_place_step(0, 4, 1'b1, 1'b0, 1'b1, 0, 3, "token lost as a taken token leaves");
+    add_place_step(0, 3, 1'b1, 1'b0, 1'b0, 1, 3, "token kept in the place that was left");
+    add_place_step(1, 3, 1'b1, 1'b1, 1'b0, 0, 4, "token lost as the due token is taken");
+    add_place_step(0, 4, 1'b0, 1'b0, 1'b1, 0, 3, "taken token leaves");
+    add_place_step(0, 3, 1'b0, 1'b0, 1'b1, 0, 2, "second taken token leaves");
+    add_place_step(0, 2, 1'b1, 1'b0, 1'b1, 1, 1, "token kept as a taken token leaves");
+    add_place_step(1, 1, 1'b1, 1'b1, 1'b1, 1, 1, "token kept with a take and a leave");
+    add_place_step(1, 1, 1'b0, 1'b1, 1'b1, 0, 1, "take and leave");
+    add_place_step(0, 1, 1'b0, 1'b0, 1'b1, 0, 0, "last taken token leaves");
+    add_place_step(0, 0, 1'b0, 1'b1, 1'b1, 0, 0, "take and leave with no token");
+    add_place_step(0, 0, 1'b1, 1'b0, 1'b0, 1, 0, "token at empty places");
     add_limit_move(STEP_DRAIN, 0);
 
     repeat (4) @(posedge clk);
@@ -543,15 +679,18 @@ module wcd_run_queue_tb;
     run_valid = 4'd0;
     queue_pop = 1'b0;
     token_pop = 1'b0;
+    leave_pop = 1'b0;
     model.delete();
     tokens.delete();
+    taken.delete();
     model_drops = 0;
     drops_over_lost = 1'b0;
     last_drops = 0;
     written = 0;
     popped = 0;
     @(posedge clk);
-    if (queue_valid || u_queue.next_valid || u_queue.occupancy != 0 || token_due != 4'd0 || u_queue.token_count != 0) begin
+    if (queue_valid || u_queue.next_valid || u_queue.occupancy != 0 || token_due != 4'd0 || leave_waiting != 4'd0 ||
+        u_queue.token_used != 0) begin
       $display("FAIL: queue not empty in reset");
       failures++;
     end
@@ -596,11 +735,14 @@ module wcd_run_queue_tb;
           failures++;
         end
 
-    $display("%0d cycles, %0d runs dropped, peak %0d runs and %0d tokens", cycle, total_drops, peak, peak_tokens);
-    $display("tokens: %0d kept, %0d taken, %0d lost (%0d holding drops), %0d kept at a full ring, %0d kept as the fourth",
-             total_tokens, tokens_taken, tokens_lost, lost_with_drops, tokens_kept_full, tokens_kept_four);
-    $display("tokens: %0d carried drops checked, %0d saturated drops checked, %0d takes with a run pop, %0d runs held by a due token, %0d pops with none due",
-             carried_checked, saturated_checked, take_with_run, run_held_by_token, empty_takes);
+    $display("%0d cycles, %0d runs dropped, peak %0d runs, %0d places in use and %0d taken tokens", cycle, total_drops, peak,
+             peak_tokens, peak_taken);
+    $display("tokens: %0d kept, %0d taken, %0d left, %0d lost (%0d holding drops), %0d kept at a full ring, %0d kept in the fourth place",
+             total_tokens, tokens_taken, tokens_left, tokens_lost, lost_with_drops, tokens_kept_full, tokens_kept_four);
+    $display("tokens: %0d lost with a place held by a taken token, %0d lost and %0d kept in a cycle with a leave, %0d takes with a leave",
+             lost_behind_taken, lost_at_leave, kept_at_leave, takes_with_leave);
+    $display("tokens: %0d first of a take, %0d carried drops, %0d saturated drops checked as they left, %0d takes with a run pop, %0d runs held by a due token, %0d pops and %0d leaves with none due",
+             first_checked, carried_checked, saturated_checked, take_with_run, run_held_by_token, empty_takes, empty_leaves);
     $display("tokens: cycles with 1 to 4 due %0d %0d %0d %0d, takes of 1 to 4 tokens %0d %0d %0d %0d",
              due_cycles[1], due_cycles[2], due_cycles[3], due_cycles[4], takes_of[1], takes_of[2], takes_of[3], takes_of[4]);
     $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
@@ -621,7 +763,8 @@ module wcd_run_queue_tb;
     end
     if (tokens_kept_full == 0 || tokens_kept_four == 0 || tokens_lost == 0 || lost_with_drops == 0 || carried_checked == 0 ||
         saturated_checked == 0 || !saturate_done || take_with_run == 0 || run_held_by_token == 0 || empty_takes == 0 ||
-        takes_of[2] == 0 || takes_of[3] == 0 || takes_of[4] == 0 || !age_checked[3]) begin
+        takes_of[2] == 0 || takes_of[3] == 0 || takes_of[4] == 0 || !age_checked[3] || lost_behind_taken == 0 ||
+        lost_at_leave == 0 || kept_at_leave == 0 || takes_with_leave == 0 || empty_leaves == 0 || first_checked == 0) begin
       $display("FAIL: a token case was never reached");
       failures++;
     end
