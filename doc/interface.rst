@@ -589,9 +589,9 @@ confirms. A comb followed by a line whose last beat ends four runs fills
 in the cycle in which its ping's last run retires and loads the next ping's
 first run in that cycle. With one or several headers anywhere between the
 lines the search finds FILL_HDR_TEXT. The run limit of 132 leaves three runs
-over the largest fill found. The fill search covers tiled lines only. A
-ping that holds no run costs the labeler one cycle, since its token needs a
-cycle of its own, and such a ping makes the next ping lost whenever the
+over the largest fill found. The fill search covers tiled lines only.
+Headers with no line between them are taken together, so a ping without
+runs costs no cycle either, but it makes the next ping lost whenever the
 ping before it closes (Ping halves and overrun).
 
 At 128.0 cycles a line the worst patterns found keep up with one line every
@@ -784,13 +784,13 @@ each request acts as if it were alone.
    * - Several runs ending in one beat near the limit
      - Runs are admitted in beam order while the fill stays below 132, and
        the rest of the beat's runs are dropped and counted.
-   * - Header token arriving while four tokens wait
+   * - Header token arriving while four tokens wait or have not yet left
+       the labeler
      - The token is lost, and its ping merges with the one before. Its
        runs are never dropped for it, since tokens take no run's place.
-       This needs five headers held back behind the walk of one ping's
-       last line (TOKENS_TEXT). The count is checked at the start of the
-       cycle, so a token arriving while four wait is lost even in a cycle
-       in which the labeler takes one. This release counts the loss
+       TOKENS_TEXT The count is checked at the start of the cycle, so a
+       token arriving while four places are in use is lost even in a cycle
+       in which one leaves. This release counts the loss
        nowhere and sends bit 27 as 0 (see ``HEADER_LOST``).
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most

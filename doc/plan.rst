@@ -37,7 +37,8 @@ Data flow
      -
    * - run queue
      - ``wcd_run_queue``
-     - 136 entries in four banks of 34, four writes and one read a cycle
+     - 132 runs in four banks of 33, four writes and one read a cycle, and
+       four header tokens beside them
      - flip-flops
    * - labeler
      - ``wcd_labeler``
@@ -176,14 +177,17 @@ refills one run a cycle, and the labeler pops the head (``queue_valid``,
 ``queue_entry``, ``queue_pop``). A run is admitted while the queue holds
 fewer than 132 runs.
 
-Tokens wait beside the ring in a token queue of four entries. Each holds
-the ping number, the runs dropped since the previous token, and the token's
-place, which is the count of runs admitted before it (modulo 256). A token
-is due once as many runs have been popped (``token_due``), and the labeler
-takes it before the next run (``token_pop``). A token that finds four
-tokens waiting is lost, and its drops are counted into the next token. A
-token therefore takes no run's place and no cycle of the ring's read port,
-which carries one run a cycle.
+Tokens wait beside the ring in a token queue of four places. Each holds the
+ping number, the runs dropped since the previous token, and the token's
+mark, which is the count of runs admitted before it (modulo 256). A token is
+due once as many runs have been popped (``token_due``). Marks never fall
+from one token to the next, so the due tokens are always the oldest, and
+the labeler takes all of them at once before the next run (``token_pop``).
+A taken token keeps its place, with the labeler's decision whether the ping
+it opens is lost, until it leaves towards the region unit, one a cycle. A
+token that finds all four places in use is lost, and its drops are counted
+into the next token. A token therefore takes no run's place and no cycle of
+the ring's read port, which carries one run a cycle.
 
 The size follows from when runs really arrive. A run enters the queue only
 once the beat with its last beam has been built, 41 cycles after that beat
@@ -203,10 +207,12 @@ walk's next load, so the largest fill found is 129: a comb, then a line of
 one long run and four one-beam runs in its last beat, then alternating
 combs (design review, Run queue at the legal line rate, Q4).
 
-Headers cost the walk nothing. The labeler takes a due token in the cycle
-in which the last run of its ping retires, and loads the first run of the
-next ping in that same cycle (Labeler), which is the cycle in which that run
-would have loaded with no header between the lines. The first line of a
+Headers cost the walk nothing. The labeler takes the due tokens in the
+cycle in which the last run of their ping retires, and loads the first run
+of the next ping in that same cycle (Labeler), which is the cycle in which
+that run would have loaded with no header between the lines. Several
+headers between two lines are taken together, so a ping without runs costs
+no cycle either. The first line of a
 ping reads no line before it, so its walk is never longer than it would be
 inside a ping. Headers between lines at one line every 128 cycles therefore
 leave the largest fill at the figure found without them, FILL_WITH_HEADERS
@@ -214,22 +220,17 @@ in the model's search, which places one or several headers anywhere in the
 gap between the worst lines. The run limit of 132 leaves three runs over
 the 129 found.
 
-A ping that holds no run still costs the labeler one cycle, because the
-region unit takes one token a cycle and the next ping's first run must
-follow its own token. Such a ping also makes the next ping lost whenever
-the ping before it closes (End of ping), because the next ping then finds
-its half busy. Four tokens cover the headers that a worst line's walk can
-hold back with a header between every two lines. Only a stream with five
-or more headers between the same two lines can lose one, which then merges
-two pings.
+A ping without runs makes the next ping lost whenever the ping before it
+closes (End of ping), because the next ping then finds its half busy.
+Tokens wait while the walk of their ping's last line goes on, up to about
+130 cycles after that line's last run has entered the queue. TOKENS_PLAN
+A lost header merges two pings, and no run is dropped for it.
 
-Against the queue of release 1.9 (136 entries of 42 bits, runs below 132
-and the last four entries kept for tokens), the ring is four entries and
-one bit narrower, and the token queue adds four entries of 39 bits, so the
-two take about 300 flip-flops fewer. A ring of 144 was laid out once, and
-it spread each entry's flops over the whole queue (an entry's half-perimeter
-834 um, against 449 um at 128 entries and 505 um at 136), which made its
-clock gates' trees 0.5 to 0.8 ns late on the extracted wires.
+The ring takes 5,412 flip-flops and 132 clock gates, and the token queue
+332 flip-flops and eight clock gates. An entry's flops are clocked by its
+own gate, so they spread with the ring: a ring of 144 entries, laid out
+once, placed each entry's flops over 834 um (449 um at 128 entries), and
+its gates' trees came out 0.5 to 0.8 ns late on the extracted wires.
 
 Labeler
 ~~~~~~~
@@ -263,17 +264,18 @@ line's runs is seen from the line number of the run at the head of the
 queue, so it costs no cycle, and the cycle of the last retirement of a walk
 may already consume the first previous run of the next walk.
 
-A due token is taken in the cycle in which the current run retires, or at
-once with no current run. It takes the ping's counts as they stand after
-that retirement, and the ping's half, number and counts switch to the next
-ping at the same edge. The first run of the next ping loads in that cycle
-too, or is dropped if the next ping is lost, so the token costs no cycle.
-Where a second token is due behind the first (a ping without runs), the run
-waits one cycle for each. The token leaves a cycle after it is taken, so
-that it reaches the region unit after the last labeled run of its ping, and
-the drop total is summed in that cycle. The next ping's half is lost if the
-close or the region unit holds it, or if the token still in that cycle
-closes it.
+The due tokens are taken in the cycle in which the current run retires, or
+at once with no current run. The oldest takes the ping's counts as they
+stand after that retirement. Each token opens a ping whose half is the
+other half of the ping before, and which is lost if that half is held by
+the close, by the region unit, by a token still to leave, or by an earlier
+token of the same take. The ping's half and counts switch to the last
+token's ping at the same edge. The first run of that ping loads in the same
+cycle, or is dropped if the ping is lost, so the tokens cost no cycle. The
+tokens then leave one a cycle, the first a cycle after the take, so that it
+reaches the region unit after the last labeled run of its ping. Each
+carries the ping that the token before it opened, and the drop total is
+summed as it leaves. Each lost ping gives its own pulse to ``OVERRUN``.
 
 The labeler broadcasts each retired run to the slices: ``label_valid``,
 ``label_new`` (the run created its label), ``label_id[8:0]`` (bit 8 is the
