@@ -50,8 +50,8 @@ proc is_logic_cell {inst} {
 }
 
 # Unit anchors
-# The plan's data flow runs from the sidelobe macros in the west through the
-# CFAR and the run builder in channel 1 to the run queue in the pocket and
+# The plan's data flow runs from the sidelobe unit between its two macros in
+# the west through the CFAR and the run builder in channel 1 to the run queue in the pocket and
 # the labeler beside LBL_RUN, and the close sits by ASSOC. The first
 # (quadratic) pass of global placement puts all of these units in one clump
 # in the pocket, and the spreading pass then pushes each unit out to some
@@ -60,10 +60,11 @@ proc is_logic_cell {inst} {
 # before the spreading pass, keeping its own shape.
 proc unit_anchors {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach wrapper {u_sl1 u_lbl_run u_rgn0 u_assoc} {
+    foreach wrapper {u_sl0 u_sl1 u_lbl_run u_rgn0 u_assoc} {
         set box [[wrapper_macro $wrapper] getBBox]
         set outline($wrapper) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    lassign $outline(u_sl0) - - sl0_x2
     lassign $outline(u_sl1) sl1_x1 middle_bottom sl1_x2 middle_top
     lassign $outline(u_lbl_run) run_x1
     lassign $outline(u_rgn0) - north_bottom
@@ -71,6 +72,7 @@ proc unit_anchors {} {
     set channel1_y [expr {($middle_top + $north_bottom) / 2}]
     set pocket_y [expr {($middle_bottom + $middle_top) / 2}]
     return [list \
+        u_sidelobe    [list [expr {($sl0_x2 + $sl1_x1) / 2}] $pocket_y] \
         u_cfar        [list $sl1_x1 $channel1_y] \
         u_run_builder [list $sl1_x2 $channel1_y] \
         u_labeler     [list [expr {$run_x1 - 150 * $dbu}] [expr {($pocket_y + $channel1_y) / 2}]] \
