@@ -800,16 +800,14 @@ placement. The findings:
        plan's "one entry each", and the plan's 12 headers behind a line do
        not fit. The specification's "Lines at the legal rate never fill the
        queue" does not hold.
-     - Fixed in the specification (Beam stream): each header between two
-       lines adds five cycles, so the first line after ``h`` headers starts
-       at least ``128 + 5h`` cycles after the line before. The plan (Run
-       queue) and Rates derive the fill under that rule. The labeler is
-       unchanged. In the model 5 cycles a header keep all of the streams
-       above at 129 entries or less, and 4 cycles do not (289 entries with
-       a header before every line).
-     - ``fill`` case, whose pings with headers at 133 cycles keep every run
-       and drop 15 at 128 cycles; ``comb_pings_133`` in ``make
-       walk-match``; the labeler unit bench's group of headed pings
+     - Fixed in the labeler and the run queue. Tokens wait beside the ring
+       and are taken, all due ones at once, in the cycle of their ping's
+       last retirement, with the next ping's first run loaded in the same
+       cycle, so headers cost the walk no cycle and the input needs no rule
+       of its own (section Header tokens beside the run queue).
+     - ``+test=headed`` and the ``fill`` case's pings with headers at 128
+       cycles; ``comb_pings_128`` in ``make walk-match``; the labeler unit
+       bench's groups of headed pings
    * - Q2
      - serious
      - The 16 entries add 1,497 cells (45,431 to 46,928, the queue 10,632
@@ -869,14 +867,11 @@ placement. The findings:
        and the fifth and sixth header lost, which the same stimulus cannot
        give at 140 and 144, so the case has to be built again, not only the
        flag's limit moved.
-     - Fixed. The patches apply to the ring of 136. The queue is full at
-       fill bits 7 and 3, the only fill of at most 136 with both set, which
-       the layout script builds from a spare ``nand2_1`` and inverter, and
-       the full-queue scene of the ``header_lost`` run was built again for
-       132 and 136.
-     - ``+test=header_lost`` in ``make eco-bench`` (BENCH FAIL on the
-       frozen RTL, BENCH PASS on the changed one); sign-off of
-       ``wcd_eco``
+     - Fixed for release 1.9, where the patches apply to the ring of 136
+       and the change was laid out as release 1.10. The patches do not
+       apply to the present run queue and labeler, so the change runs at
+       commit afa6682 only (README).
+     - ``+test=header_lost`` in ``make eco-bench`` at afa6682
    * - Q6
      - minor
      - The queue's unit bench (``tb/unit/wcd_run_queue_tb.sv``) still
@@ -940,3 +935,93 @@ The fixes of Q1, Q2 and Q5 changed the plan (Run queue), the specification
 (Beam stream, Rates, Labels and regions) and the queue's size again, to 136
 entries, and the run record Run queue at the legal line rate gives the
 layouts that led there.
+
+Header tokens beside the run queue
+----------------------------------
+
+The review read the second form of the change: tokens in a queue of four
+places beside a ring of 132 runs, each token taken in the cycle of its
+ping's last retirement with the next ping's first run loaded in that
+cycle, and a run held back one cycle for each further due token. It had
+the requirements, the plan (Run entries, Run queue, Labeler, End of ping),
+the specification (Beam stream, Labels and regions, Ping halves and
+overrun, Rates, Requests that meet), the RTL and the simulator, and worked
+its cases on a copy of the walk bench that also traces token takes, lost
+tokens, token figures, labels, ``LBL_EQ`` writes and the queue fill, and on
+top-level cases without expected outputs. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - A ping without runs cost the walk a cycle that the worst lines never
+       make up, since the next run waited a cycle for each token due behind
+       the first. Alternating combs at one line per 128 cycles with two
+       headers in every gap, four cycles apart, drop 25 runs in 60 lines on
+       the walk bench (63 with three headers), and 45 and 93 in 80 lines at
+       the top level. The runs of lost pings are dropped one a cycle, which
+       is what the comb costs, so lost pings do not help.
+     - Fixed. The labeler takes every due token at once, decides each
+       opened ping's half and loss in turn, and loads the next run in the
+       same cycle. Taken tokens keep their places until they leave, one a
+       cycle, with what the take decided.
+     - Walk streams WALK_T1; the labeler unit bench's groups with one to
+       four headers between every two lines; ``make unit-bench-bad`` (a
+       copy that takes one token a take drops runs)
+   * - T2
+     - moderate
+     - Tokens were lost with fewer than five headers between two lines: a
+       comb, a full row, four headers, a comb and one more header lose the
+       fifth, and with T1's lag three headers in every gap lost 21 tokens.
+       The plan's "only five or more headers" and the specification's
+       "five headers held back" did not hold.
+     - Partly fixed. With T1 fixed no lag builds up. The specification
+       (Requests that meet) and the plan (Run queue) now give the headers
+       that can be lost, from the model's search: TOKENS_REVIEW. Four
+       places are kept, since each costs 83 flip-flops and the block is
+       over its utilization band.
+     - Fill search in ``model/worst_lines.py``; the queue unit bench's
+       limit steps
+   * - T3
+     - serious
+     - The reference model still had the release 1.9 queue: tokens among
+       the runs, the three-cycle wait and the header rule, so ``make
+       walk-match`` failed on ``pings_32`` with 3,660 differences, and the
+       plan's and specification's figures of the fill with headers were
+       placeholders.
+     - Fixed. The model has the token queue and the take of the RTL, the
+       header rule is gone, and the figures come from its search.
+     - ``make walk-match``, ``make walk-match-bad``
+   * - T4
+     - minor
+     - The plan gave the saving against the queue of 136 entries as about
+       300 flip-flops, where 136 x 42 against 132 x 41 + 4 x 39 is 144,
+       and less with the new counters.
+     - Fixed. The plan gives the flip-flops of the ring and of the token
+       queue.
+     - None
+   * - T5
+     - note
+     - No failing case for one header between two lines: the retirements
+       are those of the same stream without the header (alternating combs
+       and the comb and full row in turn, all 7,680 runs). No failing case
+       either in each ping's figures (a label dropped in the take cycle,
+       queue drops in the cycle before a token, a token in the first cycle
+       after reset, runs before the first header), in the halves and
+       losses, in the order at the region unit (the next ping's first
+       label may come in the token's cycle, to the other half), or on
+       ``LBL_RUN``, ``LBL_EQ`` and the alias table when a new ping's first
+       run retires a cycle after the old ping's last.
+     - None
+     - ``+test=headed``; the labeler unit bench
+
+The review did not run the exact summary beats of several headers between
+lines at the top level, the ping lost in the cycle in which the close's
+last beat moves, coverage, mutants or timing of the change.

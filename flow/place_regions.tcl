@@ -117,3 +117,96 @@ proc move_to_anchors {anchors} {
             $unit $count [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
     }
 }
+
+# Run queue entries as blocks
+# Each ring entry's 41 flops share nothing but their gated clock, which
+# global placement hardly weighs, so it may spread an entry along the bit
+# slices of the read mux over the whole queue (a median half-perimeter of
+# 1,000 um, where release 1.9 had 490). The gate's tree then spans the
+# queue and comes out late, and shift paths into the entry miss hold. The
+# places of the ring's flops are kept, but handed out again so that each
+# entry takes 41 of them in a row of a serpentine order through columns
+# about as wide as an entry, and the entries keep the order of their
+# centroids. All ring flops have one master, so the layout stays legal.
+proc serpentine_key {x y x0 column} {
+    set index [expr {($x - $x0) / $column}]
+    return [list $index [expr {$index % 2 ? -$y : $y}] $x]
+}
+
+proc ring_entries_as_blocks {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_run_queue\.g_entry\\?\[(\d+)\\?\]\.entry_data\\?\[(\d+)\\?\]} [$inst getName] - entry bit]} {
+            lappend flops($entry) [list $bit $inst]
+            lappend places [$inst getLocation]
+            set master([[$inst getMaster] getName]) 1
+        }
+    }
+    if {[array size master] != 1 || [llength $places] == 0} {
+        puts "ERROR: the ring's flops are not of one master ([array names master])"
+        exit 1
+    }
+    set entries [lsort -integer [array names flops]]
+    set width [llength $flops([lindex $entries 0])]
+    foreach entry $entries {
+        if {[llength $flops($entry)] != $width} {
+            puts "ERROR: ring entry $entry has [llength $flops($entry)] flops, not $width"
+            exit 1
+        }
+    }
+
+    # Column width: the side of the square that one entry's share of the
+    # ring's area would take
+    set x_values [lmap place $places {lindex $place 0}]
+    set y_values [lmap place $places {lindex $place 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] + 1}]
+    set span_y [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values] + 1}]
+    set column [expr {max(1, int(sqrt(double($span_x) * $span_y / [llength $entries])))}]
+    set x0 [tcl::mathfunc::min {*}$x_values]
+    set keyed {}
+    foreach place $places {
+        lassign $place x y
+        lappend keyed [concat [serpentine_key $x $y $x0 $column] [list $x $y]]
+    }
+    # Sorts are stable, so the last one sets the first key.
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+
+    # Entries in the order of their centroids
+    set keyed_entries {}
+    foreach entry $entries {
+        set sum_x 0
+        set sum_y 0
+        foreach pair $flops($entry) {
+            lassign [[lindex $pair 1] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lassign [serpentine_key [expr {$sum_x / $width}] [expr {$sum_y / $width}] $x0 $column] index along
+        lappend keyed_entries [list $index $along $entry]
+    }
+    set keyed_entries [lsort -integer -index 1 $keyed_entries]
+    set keyed_entries [lsort -integer -index 0 $keyed_entries]
+
+    set position 0
+    set after 0.0
+    foreach item $keyed_entries {
+        set entry [lindex $item 2]
+        set xs {}
+        set ys {}
+        foreach pair [lsort -integer -index 0 $flops($entry)] {
+            lassign [lindex $ordered $position] - - - x y
+            [lindex $pair 1] setLocation $x $y
+            lappend xs $x
+            lappend ys $y
+            incr position
+        }
+        set after [expr {$after + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    puts [format "placement: %d ring entries of %d flops handed out in columns of %.0f um, mean half-perimeter %.0f um" \
+        [llength $entries] $width [expr {double($column) / $dbu}] [expr {$after / [llength $entries] / $dbu}]]
+}
