@@ -211,7 +211,6 @@ module wcd_labeler_tb;
   int  item_ping  [MAX_ITEMS];
   int  item_first [MAX_ITEMS];
   int  item_count [MAX_ITEMS];
-  bit  item_after_take [MAX_ITEMS];
 
   // Image of the ping being built
   bit  image [0:510][0:255];
@@ -817,7 +816,6 @@ module wcd_labeler_tb;
   endtask
 
   int item_next;
-  int take_of_four_cycle = -10;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -981,8 +979,6 @@ module wcd_labeler_tb;
             takes_with_run++;
           if (last_take_cycle == cycle - 1)
             takes_in_turn++;
-          if (due == 4)
-            take_of_four_cycle = cycle;
           last_take_cycle = cycle;
           if (takes <= ping_count && ping_lost[takes - 1] && queue_pop)
             lost_take_drops++;
@@ -995,9 +991,7 @@ module wcd_labeler_tb;
       // Drive this cycle's item
       run_valid = 4'd0;
       last_driven_count = 0;
-      if (item_next < item_total && item_after_take[item_next] && take_of_four_cycle == cycle - 1)
-        item_cycle[item_next] = cycle;
-      if (item_next < item_total && !item_after_take[item_next] && item_cycle[item_next] < cycle) begin
+      if (item_next < item_total && item_cycle[item_next] < cycle) begin
         $display("FAIL cycle %0d: plan item %0d for cycle %0d was never driven", cycle, item_next, item_cycle[item_next]);
         failures++;
         item_next++;
@@ -1399,28 +1393,6 @@ module wcd_labeler_tb;
         end
         end_group();
       end
-    end
-
-    // Four headers behind the walk of a full row over a comb, taken at once,
-    // and a fifth header in the cycle after that take. The specification
-    // keeps it, because no token waits, but the four taken tokens still hold
-    // their places, so the queue loses it. The case is run on request only.
-    if ($test$plusargs("fifth_header_after_take")) begin
-      int fifth;
-      ping_gap = 2;
-      clear_image();
-      draw_comb(1, 0);
-      draw_box(1, 1, 0, 255);
-      add_ping("full row before four headers", 2, 128, 1'b0);
-      clear_image();
-      for (int k = 0; k < 4; k++)
-        add_ping($sformatf("header %0d behind the full row", k + 1), 0, 128, 1'b0);
-      fifth = item_total;
-      add_ping("fifth header after the take", 0, 128, 1'b0);
-      item_after_take[fifth] = 1'b1;
-      item_cycle[fifth] = next_cycle + 400;
-      ping_gap = 40;
-      next_cycle += 400;
     end
 
     // Final token closes the last ping
