@@ -7,7 +7,9 @@
 The first writes a stimulus file for each stream and the list of streams.
 The simulator runs the walk bench (tb/unit/wcd_walk_tb.sv) on each and
 leaves a trace of every read of a previous run, every retirement, every
-queue drop and every header token's take and pass-on. The second runs the model on the same arrival cycles and fails
+queue drop, every take of header tokens with their lost bits, every token
+leaving, every overrun pulse and every token's pass-on. The second runs the
+model on the same arrival cycles and fails
 on any difference, or on a stream whose trace is missing or unfinished.
 """
 
@@ -155,10 +157,23 @@ def streams():
     found.append(("headers_6", headed(tile_lines(["10", "11"], 16), 128,
                                       lambda index: [32, 36, 40, 44, 48, 52] if index % 2 else [])))
 
-    # Two headers in every gap of alternating combs. Each second token due
-    # holds the walk back a cycle, which these lines never give back, so the
-    # queue overflows after about 34 lines.
+    # Several headers in every gap of alternating combs, and of the comb and
+    # full row in turn. All due tokens go in one take, so no run is held
+    # back, but the ping after a ping without runs finds its half closed by
+    # the same take and is lost. From five headers in a gap on, headers find
+    # every token place in use and are lost.
+    spread = random.Random(11)
     found.append(("comb_headers_2", headed(tile_lines(["01", "10"], 64), 128, lambda index: [123, 127])))
+    found.append(("comb_headers_4", headed(tile_lines(["01", "10"], 32), 128,
+                                           lambda index: [[32, 36, 40, 44], [112, 116, 120, 124]][index % 2])))
+    found.append(("comb_headers_24", headed(tile_lines(["01", "10"], 16), 128,
+                                            lambda index: list(range(32, 128, 4)))))
+    found.append(("comb_full_headers_24", headed(tile_lines(["10", "11"], 16), 128,
+                                                 lambda index: list(range(32, 128, 4)))))
+    found.append(("comb_headers_spread", headed(tile_lines(["01", "10"], 32), 128,
+                                                lambda index: sorted(spread.sample(range(32, 128, 4), index % 5)))))
+    found.append(("comb_full_headers_spread", headed(tile_lines(["10", "11"], 32), 128,
+                                                     lambda index: sorted(spread.sample(range(32, 128), index % 4 + 1)))))
     return found
 
 
@@ -210,7 +225,10 @@ def model_trace(words):
             ping = model.pings[-1]
             ping.runs.append(Run(line, start, end, 100, ready=ready, ping=ping.index))
     model.back_end()
-    model.trace += [("K", cycle, number) for cycle, number in model.token_takes]
+    model.trace += [("K", cycle, count, lost) for cycle, count, lost in model.token_takes]
+    model.trace += [("L", cycle, number, first, int(model.pings[number].lost))
+                    for cycle, number, first in model.token_leaves]
+    model.trace += [("O", cycle) for cycle in model.overrun_pulses]
     model.trace += [("P", cycle, number, int(lost), runs, drops) for cycle, number, lost, runs, drops in model.token_ends]
     drops = {}
     for cycle, kind in model.counted:
@@ -227,10 +245,14 @@ def rtl_trace(path):
     with open(path) as lines:
         for text in lines:
             fields = text.split()
-            if fields and fields[0] in ("R", "T") and len(fields) == 4:
+            if fields and fields[0] in ("R", "T", "K") and len(fields) == 4:
                 trace.append((fields[0],) + tuple(int(field) for field in fields[1:]))
-            elif fields and fields[0] in ("D", "K") and len(fields) == 3:
+            elif fields and fields[0] == "D" and len(fields) == 3:
                 trace.append((fields[0], int(fields[1]), int(fields[2])))
+            elif fields and fields[0] == "L" and len(fields) == 5:
+                trace.append(("L",) + tuple(int(field) for field in fields[1:]))
+            elif fields and fields[0] == "O" and len(fields) == 2:
+                trace.append(("O", int(fields[1])))
             elif fields and fields[0] == "P" and len(fields) == 6:
                 trace.append(("P",) + tuple(int(field) for field in fields[1:]))
             elif fields and fields[0] == "E" and len(fields) == 2:
@@ -257,7 +279,8 @@ def compare(folder):
     names = open(path).read().split()
     words_of = dict(streams())
     failures = 0
-    print("%-16s %6s %7s %7s %6s %6s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "first difference"))
+    print("%-24s %6s %7s %7s %6s %6s %5s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "lost",
+                                                  "first difference"))
     for name in names:
         rtl = rtl_trace(os.path.join(folder, name + ".trace"))
         if rtl is None:
@@ -267,7 +290,7 @@ def compare(folder):
         model = model_trace(words_of[name])
         differ = 0
         notes = []
-        for kind in ("T", "R", "D", "K", "P"):
+        for kind in ("T", "R", "D", "K", "L", "O", "P"):
             mine = sorted(entry for entry in model if entry[0] == kind)
             theirs = sorted(entry for entry in rtl if entry[0] == kind)
             if mine != theirs:
@@ -277,8 +300,9 @@ def compare(folder):
         retired = sum(1 for entry in rtl if entry[0] == "T")
         reads = sum(1 for entry in rtl if entry[0] == "R")
         dropped = sum(entry[2] for entry in rtl if entry[0] == "D")
-        print("%-16s %6d %7d %7d %6d %6d  %s" % (name, runs, retired, reads, dropped, differ,
-                                                 notes[0] if notes else "-"))
+        lost = sum(bin(entry[3]).count("1") for entry in rtl if entry[0] == "K")
+        print("%-24s %6d %7d %7d %6d %6d %5d  %s" % (name, runs, retired, reads, dropped, differ, lost,
+                                                    notes[0] if notes else "-"))
         if differ or not retired:
             failures += 1
     if failures:

@@ -317,8 +317,13 @@ class Model:
         self.token_ends = []
         self.half_owner = [None, None]
         self.ping = None
+        self.token_leaves = []
+        self.leaving = []
+        self.last_leave = -1
+        self.overrun_pulses = []
+        self.overrun_next = -1
+        self.places_peak = 0
         self.taken = 0
-        self.last_take = None
 
         # The specification holds that legal input never fills the queue, so
         # for legal input the walk's own timing only reports where it would.
@@ -330,9 +335,10 @@ class Model:
         self.drops_since_token = 0
         waiting = 0
         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
-        while waiting < len(entries) or queue or self.tokens or self.walk_open():
+        while waiting < len(entries) or queue or self.tokens or self.walk_open() or self.leaving:
             occupancy = len(queue)
-            tokens_waiting = len(self.tokens)
+            places = self.places_used(cycle)
+            self.places_peak = max(self.places_peak, places)
             self.labeler_cycle(queue, cycle)
 
             # Arrivals
@@ -344,7 +350,7 @@ class Model:
                 entry = entries[waiting]
                 waiting += 1
                 if isinstance(entry, Token):
-                    self.token_arrives(entry, cycle, tokens_waiting)
+                    self.token_arrives(entry, cycle, places)
                     continue
                 full = occupancy + arrived >= QUEUE_RUN_LIMIT
                 if full and (self.walk_drops or not legal):
@@ -365,11 +371,11 @@ class Model:
         # the final ping stays open: its records leave only at a later header
         self.last_cycle = cycle
 
-    def token_arrives(self, token, cycle, tokens_waiting):
+    def token_arrives(self, token, cycle, places):
         """A token keeps the number of runs taken before it and the runs
-        dropped since the last token kept. With four tokens waiting it is
-        lost, and its drops wait for the next one."""
-        if tokens_waiting >= TOKEN_PLACES:
+        dropped since the last token kept. With all four places in use it
+        is lost, and its drops wait for the next one."""
+        if places >= TOKEN_PLACES:
             self.pings[token.ping].header_lost = True
             self.header_lost_times.append(cycle)
             return
@@ -400,22 +406,22 @@ class Model:
         and one run taken from the queue. A run can be taken from the cycle
         given by its ready time. Returns the retired run or None.
 
-        A token is due once every run before it has left the queue, and is
-        taken in the cycle that frees the current run, with the counts of
-        the run retiring then. The run after it loads in that same cycle,
-        unless a second token is due too. Runs of a lost ping, and runs
+        A token is due once every run before it has left the queue, and all
+        due tokens are taken together in the cycle that frees the current
+        run, the oldest with the counts of the run retiring then. The run
+        after them loads in that same cycle. Runs of a lost ping, and runs
         before the first header, are dropped one a cycle.
         """
         head = queue[0] if queue and queue[0].ready <= cycle else None
-        token_due = self.token_due(0, cycle)
-        if self.token_due(1, cycle):
-            head = None
+        due = 0
+        while due < TOKEN_PLACES and self.token_due(due, cycle):
+            due += 1
         labeler = self.ping.labeler if self.ping is not None else None
 
         retired = None
         if labeler is not None:
             full_before = labeler.full_drops
-            retired, loaded = labeler.cycle(None if token_due else head, self.overlap_retire)
+            retired, loaded = labeler.cycle(None if due else head, self.overlap_retire)
             if retired is not None:
                 if labeler.full_drops != full_before:
                     self.count(cycle, LABEL_FULL)
@@ -423,17 +429,18 @@ class Model:
                     self.retire_times.append(cycle)
             if loaded:
                 self.pop(queue)
-            if labeler.current is not None or not token_due:
+            if labeler.current is not None or not due:
                 return retired
-        elif not token_due:
+        elif not due:
             if head is not None:
                 self.pop(queue)
                 if self.ping is not None:
                     self.ping.pop_drops += 1
             return retired
 
-        token = self.tokens.pop(0)
-        self.start_ping(self.pings[token.ping], cycle, token)
+        taken = self.tokens[:due]
+        del self.tokens[:due]
+        self.take_tokens(taken, cycle)
         if head is not None:
             if self.ping.labeler is not None:
                 self.ping.labeler.cycle(head, self.overlap_retire)
@@ -446,48 +453,67 @@ class Model:
         queue.popleft()
         self.runs_out += 1
 
-    # Pings, halves and closes
-    def start_ping(self, ping, cycle, token):
-        previous = self.ping
-        if previous is not None:
-            previous.queue_drops = token.drops
-            labeler = previous.labeler
-            runs = len(labeler.labeled) if labeler is not None else 0
-            drops = previous.pop_drops + token.drops + (labeler.full_drops if labeler is not None else 0)
-            self.token_ends.append((cycle + TOKEN_PASS_CYCLES, previous.number, previous.lost,
-                                    min(runs, 0xFFFF), min(drops, 0xFFFF)))
-            if not previous.lost:
-                self.schedule_close(previous, cycle)
-        self.token_takes.append((cycle, ping.number))
+    def places_used(self, cycle):
+        """Token places in use at the start of a cycle: tokens waiting, and
+        taken tokens that have not yet left."""
+        self.leaving = [entry for entry in self.leaving if entry["leave"] >= cycle]
+        return len(self.tokens) + len(self.leaving)
 
-        # Halves alternate with every token taken, a lost ping's too. The
-        # half of the token taken in the cycle before is still on its way to
-        # the regions, so the labeler checks it itself.
-        half = self.taken % 2
-        self.taken += 1
-        before = self.last_take
-        self.last_take = (cycle, previous)
-        if before is not None and before[0] == cycle - 1:
-            ended = before[1]
-            if ended is not None and not ended.lost and ended.half == half:
-                ping.lost = True
-        owner = self.half_owner[half]
-        if owner is not None and not ping.lost:
-            low, high = self.close_bounds(owner.close, cycle)
-            if low > cycle:
-                ping.lost = True
-            elif high >= cycle:
-                raise Undecidable("ping %d starts at %d while the close of ping %d ends in %d..%d"
-                                  % (ping.index, cycle, owner.index, low, high))
-        if ping.lost:
-            self.lost_times.append(cycle)
-            self.count(cycle, OVERRUN)
-        else:
-            self.half_owner[half] = ping
-            ping.labeler = Labeler()
-        ping.start = cycle
-        ping.half = half
-        self.ping = ping
+    # Pings, halves and closes
+    def take_tokens(self, tokens, cycle):
+        """Each token of a take ends the ping before it and opens its own.
+        The tokens leave one a cycle from the cycle after the take, and the
+        figures reach the regions a cycle later. A half is busy while a
+        token that closes it has still to leave, including an earlier token
+        of this take."""
+        busy = set(entry["closes"].half for entry in self.leaving
+                   if entry["take"] < cycle and entry["closes"] is not None and not entry["closes"].lost)
+        lost = []
+        for order, token in enumerate(tokens):
+            previous = self.ping
+            leave = max(cycle + 1, self.last_leave + 1)
+            self.last_leave = leave
+            self.leaving.append({"take": cycle, "leave": leave, "closes": previous})
+            if previous is not None:
+                previous.queue_drops = token.drops
+                labeler = previous.labeler
+                runs = drops = 0
+                if order == 0:
+                    runs = len(labeler.labeled) if labeler is not None else 0
+                    drops = previous.pop_drops + (labeler.full_drops if labeler is not None else 0)
+                self.token_ends.append((leave + 1, previous.number, previous.lost,
+                                        min(runs, 0xFFFF), min(drops + token.drops, 0xFFFF)))
+                if not previous.lost:
+                    self.schedule_close(previous, leave - 1)
+                    busy.add(previous.half)
+            ping = self.pings[token.ping]
+            self.token_leaves.append((leave, ping.number, int(order == 0)))
+
+            # Halves alternate with every token taken, a lost ping's too
+            half = self.taken % 2
+            self.taken += 1
+            ping.lost = half in busy
+            owner = self.half_owner[half]
+            if owner is not None and not ping.lost:
+                low, high = self.close_bounds(owner.close, cycle)
+                if low > cycle:
+                    ping.lost = True
+                elif high >= cycle:
+                    raise Undecidable("ping %d starts at %d while the close of ping %d ends in %d..%d"
+                                      % (ping.index, cycle, owner.index, low, high))
+            if ping.lost:
+                self.lost_times.append(cycle)
+                self.overrun_next = max(cycle + 1, self.overrun_next + 1)
+                self.overrun_pulses.append(self.overrun_next)
+                self.count(self.overrun_next - 1, OVERRUN)
+            else:
+                self.half_owner[half] = ping
+                ping.labeler = Labeler()
+            ping.start = cycle
+            ping.half = half
+            lost.append(ping.lost)
+            self.ping = ping
+        self.token_takes.append((cycle, len(tokens), sum(int(flag) << order for order, flag in enumerate(lost))))
 
     def schedule_close(self, ping, cycle):
         regions = close_ping(ping.labeler)

@@ -186,8 +186,10 @@ module wcd_walk_tb;
   // Decisions are sampled at the falling edge, where they have settled from
   // the registers of the cycle. A read names the previous line and the start
   // of the run read, a retirement the line and start of the current run. A
-  // token's take names the ping that it starts, and its pass-on the ping
-  // that it ends, with that ping's lost flag, runs and drops.
+  // take gives the number of tokens taken and their lost bits, each token
+  // leaving gives its own ping, whether it was the oldest of its take and
+  // its lost bit, and a token's pass-on gives the ping that it ends, with
+  // that ping's lost flag, runs and drops.
   always @(negedge clk) begin
     if (rst_n) begin
       if (u_labeler.take)
@@ -199,7 +201,12 @@ module wcd_walk_tb;
       if (err_run_drop)
         $fwrite(trace, "D %0d %0d\n", cycle - 1, err_run_drop_count);
       if (token_pop)
-        $fwrite(trace, "K %0d %0d\n", cycle, token_ping);
+        $fwrite(trace, "K %0d %0d %0d\n", cycle, {2'b00, token_due[0]} + {2'b00, token_due[1]} + {2'b00, token_due[2]} + {2'b00, token_due[3]},
+                token_lost & token_due);
+      if (leave_pop)
+        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost[0]);
+      if (err_overrun)
+        $fwrite(trace, "O %0d\n", cycle);
       if (token_valid && token_end_active)
         $fwrite(trace, "P %0d %0d %0d %0d %0d\n", cycle, token_end_ping, token_end_lost, token_end_runs, token_end_drops);
 
