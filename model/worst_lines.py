@@ -26,8 +26,9 @@ beam 0 to beam e and one-beam runs at every other beam after it, for every e
 from 200 to 255, after a comb of either phase and followed by alternating
 combs, 24 lines in all.
 
-Each fill is also taken with headers between the lines, in the layouts of
-HEADER_LAYOUTS, and the fullest pattern of each kind is confirmed on the
+Each fill is also taken with 1, 2, 4 and 24 headers in every gap, four
+cycles apart and early or late in the gap, then anywhere in the gap for the
+fullest pattern of each number, which is confirmed on the
 model's back end with the halves never busy. The search fails when any fill
 exceeds the run limit, which --limit lowers to see it fail.
 """
@@ -196,23 +197,32 @@ def arrivals_of(lines, headers=()):
 
 
 def queue_fill_fast(lines, headers=()):
-    """Largest number of runs queued, with the token queue's timing of
+    """Largest number of runs queued, largest number of token places in
+    use and headers lost, with the token queue's timing of
     Model.labeler_cycle: a token is due the cycle after it arrives once the
-    runs before it have left, is taken when the current run is free, and
-    the run behind it loads in that cycle unless another token is due."""
+    runs before it have left, all due tokens are taken when the current run
+    is free, and the run behind them loads in that cycle. Taken tokens keep
+    their places until they leave, one a cycle."""
     entries = arrivals_of(lines, headers)
     runs = [entry for entry in entries if entry[1] is not None]
     total = len(runs)
     if not total:
-        return 0
+        return 0, 0, 0
     arrived = 0
     admitted = 0
     head = 0
     tokens = deque()
+    leaving = []
+    last_leave = -1
     peak = 0
+    places_peak = 0
+    headers_lost = 0
     labels = 0
+
+    # The first ping is open in half 0 from a header long before
     lost = False
-    last_take = None
+    half = 0
+    taken = 1
     walk = None
     previous = []
     index = 0
@@ -222,7 +232,9 @@ def queue_fill_fast(lines, headers=()):
     last = None
     cycle = entries[0][0] - QUEUE_CYCLES
     while arrived < len(entries) or head < total or current is not None or tokens:
-        waiting = len(tokens)
+        leaving = [entry for entry in leaving if entry[1] >= cycle]
+        places = len(tokens) + len(leaving)
+        places_peak = max(places_peak, places)
         written_before = len(written)
         consumed = False
         if current is not None:
@@ -240,13 +252,21 @@ def queue_fill_fast(lines, headers=()):
                     written.append(current[2:4])
                 current = None
 
-        due = [token for token in itertools.islice(tokens, 2) if token[1] <= cycle and token[0] == head]
-        run = runs[head] if head < total and runs[head][0] <= cycle and len(due) < 2 else None
+        due = 0
+        while due < len(tokens) and tokens[due][1] <= cycle and tokens[due][0] == head:
+            due += 1
+        run = runs[head] if head < total and runs[head][0] <= cycle else None
         if due and current is None:
-            tokens.popleft()
-            ended_lost = lost
-            lost = last_take is not None and last_take[0] == cycle - 1 and not last_take[1]
-            last_take = (cycle, ended_lost)
+            busy = set(entry[2] for entry in leaving if entry[0] < cycle and entry[2] is not None)
+            for _ in range(due):
+                tokens.popleft()
+                closes = None if lost else half
+                last_leave = max(cycle + 1, last_leave + 1)
+                leaving.append((cycle, last_leave, closes))
+                busy.add(closes)
+                half = taken % 2
+                taken += 1
+                lost = half in busy
             walk = None
             written = []
             written_before = 0
@@ -282,15 +302,17 @@ def queue_fill_fast(lines, headers=()):
             arrived += 1
             if entry[1] is not None:
                 admitted += 1
-            elif waiting < TOKEN_PLACES:
+            elif places < TOKEN_PLACES:
                 tokens.append((admitted, cycle + 1))
+            else:
+                headers_lost += 1
         peak = max(peak, admitted - head)
         cycle += 1
 
         # An idle labeler only lets the queue grow until the next load
         if current is None and head == admitted and not tokens and arrived < len(entries):
             cycle = max(cycle, entries[arrived][0] - QUEUE_CYCLES)
-    return peak
+    return peak, places_peak, headers_lost
 
 
 class Unshared(Model):
@@ -318,7 +340,7 @@ def queue_fill_model(lines, headers=()):
         ping.runs.append(Run(number, start, end, 100 * (end - start + 1), ready=ready, ping=ping.index))
     model.back_end()
     labels = max(ping.labeler.next_label for ping in model.pings if ping.labeler is not None)
-    return model.queue_peak, model.would_drop, labels
+    return model.queue_peak, model.would_drop, labels, model.places_peak, len(model.header_lost_times)
 
 
 def fill_lines(tiles):
@@ -327,39 +349,53 @@ def fill_lines(tiles):
 
 
 # Headers between lines
-# A token takes no place among the runs and no cycle of the walk, and a
-# header starts a new ping with all 256 labels free and no line before. But
-# each further token due at once holds the next run back a cycle, and the
-# ping after a ping without runs is lost, its runs dropped one a cycle. The
-# layouts put one header in every gap, early or in its last cycle, or in
-# every other gap, and two or four in every gap, four cycles apart, early or
-# late.
-HEADER_LAYOUTS = {
-    "none": lambda gap: [],
-    "one in every gap, early": lambda gap: [BEATS],
-    "one in every gap, last cycle": lambda gap: [LINE_PERIOD - 1],
-    "one in every other gap": lambda gap: [BEATS] if gap % 2 else [],
-    "two in every gap, late": lambda gap: [LINE_PERIOD - 5, LINE_PERIOD - 1],
-    "four in every gap, early": lambda gap: [BEATS, BEATS + 4, BEATS + 8, BEATS + 12],
-    "four in every gap, late": lambda gap: [LINE_PERIOD - 13, LINE_PERIOD - 9, LINE_PERIOD - 5, LINE_PERIOD - 1],
-}
-ONE_HEADER = ("one in every gap, early", "one in every gap, last cycle", "one in every other gap")
-SEVERAL_HEADERS = ("two in every gap, late", "four in every gap, early", "four in every gap, late")
+# A header starts a new ping with all 256 labels free and no line before,
+# and every due token goes in one take, so headers cost the walk no cycle.
+# But the ping after a ping without runs is lost whenever the ping before
+# that closes, and its runs are then dropped one a cycle, and a header that
+# finds all four token places in use is lost. A layout places a number of
+# headers four cycles apart in every gap, the first at a given offset from
+# the line's first beat, and one header can also go in every other gap.
+HEADER_COUNTS = (1, 2, 4, 24)
+HEADER_SPACING = 4
 
-# The searches over every pattern take one layout of each kind, the rest
-# only change where a token waits
-SEARCH_ONE = ("one in every gap, early", "one in every other gap")
-SEARCH_SEVERAL = ("two in every gap, late", "four in every gap, late")
+
+def layout_name(layout):
+    count, first, every = layout
+    if count == 0:
+        return "none"
+    spread = "" if count == 1 else ", %d cycles apart" % HEADER_SPACING
+    return "%d in every %sgap from cycle %d%s" % (count, "" if every == 1 else "other ", first, spread)
+
+
+def offsets_of(count):
+    """Every first offset that keeps count headers inside the gap."""
+    return range(BEATS, LINE_PERIOD - HEADER_SPACING * (count - 1))
+
+
+def layouts_of(count, every=False):
+    """Every layout of count headers a gap, or for the search only one: the
+    latest for two and four, the earliest for one and for 24."""
+    if count == 0:
+        return [(0, 0, 1)]
+    offsets = list(offsets_of(count))
+    if not every:
+        offsets = [offsets[-1] if 1 < count < HEADER_COUNTS[-1] else offsets[0]]
+    found = [(count, first, 1) for first in offsets]
+    if count == 1:
+        found += [(1, first, 2) for first in offsets]
+    return found
 
 
 def headers_of(layout, count=FILL_LINES):
-    return [(gap, offset) for gap in range(count - 1) for offset in HEADER_LAYOUTS[layout](gap)]
+    number, first, every = layout
+    return [(gap, first + HEADER_SPACING * index) for gap in range(every - 1, count - 1, every) for index in range(number)]
 
 
-def queue_fill(tiles, layouts=("none",)):
+def queue_fill(tiles, layouts=((0, 0, 1),)):
     """Largest fill of a pattern over the header layouts, and that layout."""
     lines = fill_lines(tiles)
-    return max((queue_fill_fast(lines, headers_of(layout)), layout) for layout in layouts)
+    return max((queue_fill_fast(lines, headers_of(layout))[0], layout) for layout in layouts)
 
 
 def last_beat_line(end):
@@ -394,17 +430,20 @@ def pattern_name(pattern):
 
 
 # Searches
+KINDS = (0,) + HEADER_COUNTS
+
+
 def exhaustive(count, period):
-    """Largest cost, and largest fill without headers, with one header in a
-    gap and with several, over every cycle of count lines."""
+    """Largest cost, and largest fill for each number of headers in a gap,
+    over every cycle of count lines."""
     tiles = ["".join(bits) for bits in itertools.product("01", repeat=period) if "1" in bits]
     cost = None
-    fills = [None, None, None]
+    fills = [None] * len(KINDS)
     for pattern in itertools.product(tiles, repeat=count):
         if pattern[0] != min(pattern):
             continue
-        for kind, layouts in enumerate((("none",), SEARCH_ONE, SEARCH_SEVERAL)):
-            fills[kind] = keep(fills[kind], queue_fill(pattern, layouts), pattern)
+        for kind, headers in enumerate(KINDS):
+            fills[kind] = keep(fills[kind], queue_fill(pattern, layouts_of(headers)), pattern)
         if sustainable([tile_line(tile) for tile in pattern]):
             cost = keep(cost, cycles_per_line(pattern), pattern)
     return cost, fills
@@ -449,10 +488,10 @@ def show(family, cost, fills):
     for fill in fills:
         if fill is None:
             patterns.append("-")
-        elif fill[0][1] == "none":
+        elif fill[0][1][0] == 0:
             patterns.append(pattern_name(fill[1]))
         else:
-            patterns.append("%s (%s)" % (pattern_name(fill[1]), fill[0][1]))
+            patterns.append("%s (%s)" % (pattern_name(fill[1]), layout_name(fill[0][1])))
     print("%-44s %s %s  %s" % (family, cycles, peaks, "; ".join(patterns)))
 
 
@@ -460,20 +499,41 @@ def confirm(title, fill, limit):
     """The fast walk's fill of a pattern and layout against the model's back
     end, and against the run limit."""
     (peak, layout), pattern = fill
-    peak_model, over_limit, labels = queue_fill_model(fill_lines(pattern), headers_of(layout))
+    headers = headers_of(layout)
+    _, places, lost = queue_fill_fast(fill_lines(pattern), headers)
+    peak_model, over_limit, labels, places_model, lost_model = queue_fill_model(fill_lines(pattern), headers)
     runs = [len(runs_of(tile_line(tile))) for tile in pattern]
     print("%s: %s, %s runs a line, %d lines every %d cycles, headers: %s, peak %d runs on the model's back "
-          "end with no limit, %d runs over the limit of %d, at most %d labels in a ping"
-          % (title, pattern_name(pattern), "/".join(map(str, runs)), FILL_LINES, LINE_PERIOD, layout,
-             peak_model, over_limit, limit, labels))
+          "end with no limit, %d runs over the limit of %d, at most %d labels in a ping, at most %d token "
+          "places in use, %d headers lost"
+          % (title, pattern_name(pattern), "/".join(map(str, runs)), FILL_LINES, LINE_PERIOD, layout_name(layout),
+             peak_model, over_limit, limit, labels, places_model, lost_model))
     failed = False
-    if peak_model != peak:
-        print("FAIL the fast walk gives a peak of %d runs, the model %d" % (peak, peak_model))
+    # The model opens the first ping with a token of its own, which the
+    # fast walk leaves out, so places are compared only with headers.
+    if layout[0] == 0:
+        places = places_model
+    if (peak_model, places_model, lost_model) != (peak, places, lost):
+        print("FAIL the fast walk gives a peak of %d runs, %d places and %d headers lost, the model %d, %d and %d"
+              % (peak, places, lost, peak_model, places_model, lost_model))
         failed = True
     if over_limit:
         print("FAIL %d runs of a legal stream would be dropped at the limit of %d" % (over_limit, limit))
         failed = True
-    return failed
+    return failed, places
+
+
+def fewest_lost_headers(pattern):
+    """Fewest headers, four cycles apart in one gap, that lose a header,
+    over every gap and every place of the first header in it."""
+    lines = fill_lines(pattern)
+    for count in range(1, HEADER_COUNTS[-1] + 1):
+        for gap in range(FILL_LINES - 1):
+            for first in offsets_of(count):
+                headers = [(gap, first + HEADER_SPACING * index) for index in range(count)]
+                if queue_fill_fast(lines, headers)[2]:
+                    return count, gap, first
+    return None
 
 
 def main():
@@ -486,12 +546,11 @@ def main():
     options = parser.parse_args()
     wcd_model.QUEUE_RUN_LIMIT = options.limit
 
-    print("%-44s %8s %5s %5s %5s  %s" % ("family", "cycles", "fill", "one", "more",
-                                          "worst patterns (tiles, one per line): cycles; fill without headers; "
-                                          "with one header in a gap; with several"))
-    kinds = (("none",), SEARCH_ONE, SEARCH_SEVERAL)
+    print("%-44s %8s %s  %s" % ("family", "cycles", " ".join("%5s" % ("h=%d" % kind) for kind in KINDS),
+                                "worst patterns (tiles, one per line): cycles; fill with 0, 1, 2, 4 and 24 "
+                                "headers in a gap"))
     overall = None
-    fullest = [None, None, None]
+    fullest = [None] * len(KINDS)
     for count, largest in ((2, 7), (3, 5)):
         for period in range(2, largest + 1):
             cost, fills = exhaustive(count, period)
@@ -504,26 +563,28 @@ def main():
     best = None
     for _ in range(options.restarts):
         best = keep(best, *local_search(rng, options.steps))
-    show("local search on cycles, seed %d, %d restarts" % (options.seed, options.restarts), best, [None] * 3)
+    show("local search on cycles, seed %d, %d restarts" % (options.seed, options.restarts), best, [None] * len(KINDS))
     overall = keep(overall, *best)
 
     fills = []
-    for layouts in kinds:
+    for headers in KINDS:
         rng = random.Random(options.seed)
         best = None
+        layouts = layouts_of(headers)
         for _ in range(options.restarts):
             best = keep(best, *local_search(rng, options.steps, lambda pattern: queue_fill(pattern, layouts)))
         fills.append(best)
     show("local search on the fill, seed %d, %d restarts" % (options.seed, options.restarts), None, fills)
     fullest = [keep(best, *fill) for best, fill in zip(fullest, fills)]
 
-    fills = [last_beat_search(layouts) for layouts in (("none",), ONE_HEADER, SEVERAL_HEADERS)]
+    fills = [last_beat_search(layouts_of(headers)) for headers in KINDS]
     show("a comb, runs ending in the last beat, combs", None, fills)
     fullest = [keep(best, *fill) for best, fill in zip(fullest, fills)]
 
-    # Every layout of its kind on the fullest patterns
-    for kind, layouts in ((1, ONE_HEADER), (2, SEVERAL_HEADERS)):
-        fullest[kind] = keep(fullest[kind], queue_fill(fullest[kind][1], layouts), fullest[kind][1])
+    # Every place in the gap on the fullest patterns
+    for kind, headers in enumerate(KINDS):
+        fullest[kind] = keep(fullest[kind], queue_fill(fullest[kind][1], layouts_of(headers, every=True)),
+                             fullest[kind][1])
 
     # Confirm on the model
     failed = False
@@ -539,9 +600,21 @@ def main():
         print("FAIL the fast walk gives %.2f cycles per line, the model %.2f" % (cost, confirmed))
         failed = True
 
-    failed |= confirm("fullest without headers", fullest[0], options.limit)
-    failed |= confirm("fullest with one header in a gap", fullest[1], options.limit)
-    failed |= confirm("fullest with several headers in a gap", fullest[2], options.limit)
+    places = 0
+    for kind, headers in enumerate(KINDS):
+        title = "fullest with %d headers in a gap" % headers if headers else "fullest without headers"
+        missed, used = confirm(title, fullest[kind], options.limit)
+        failed |= missed
+        places = max(places, used)
+    print("largest number of token places in use: %d of %d" % (places, TOKEN_PLACES))
+
+    lost = fewest_lost_headers(fullest[0][1])
+    if lost is None:
+        print("no header is lost with up to %d headers in one gap of %s" % (HEADER_COUNTS[-1], pattern_name(fullest[0][1])))
+    else:
+        count, gap, first = lost
+        print("fewest headers in one gap that lose a header: %d, %d cycles apart from cycle %d after line %d of %s"
+              % (count, HEADER_SPACING, first, gap, pattern_name(fullest[0][1])))
     return 1 if failed else 0
 
 
