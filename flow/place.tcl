@@ -29,8 +29,6 @@ set place_density [env_or PLACE_DENSITY 0.58]
 global_placement -skip_nesterov_place -density $place_density
 move_to_anchors [unit_anchors]
 global_placement -skip_initial_place -timing_driven -density $place_density
-ring_entries_as_blocks
-detailed_placement
 
 # Scan chains
 # Stitched by location now that every flop has a place, so each chain runs

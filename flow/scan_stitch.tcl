@@ -32,10 +32,23 @@ proc hilbert_index {order x y} {
 }
 
 # Scan flops by clock
+# The flops behind one clock gate follow each other in a chain, placed at
+# the curve position of their gate's centroid and in curve order among
+# themselves. A shift path between two gated clocks meets the skew of two
+# gate trees, and the run queue's entries, whose flops global placement may
+# spread along the read mux's bit slices, then needed thousands of hold
+# buffers when their flops were chained by position alone.
 set die [$block getDieArea]
 set curve_order 8
 set cell_size [expr {double(max([$die dx], [$die dy])) / (1 << $curve_order)}]
+proc curve_position {x y} {
+    set die [[ord::get_db_block] getDieArea]
+    set column [expr {int(($x - [$die xMin]) / $::cell_size)}]
+    set row [expr {int(($y - [$die yMin]) / $::cell_size)}]
+    return [hilbert_index $::curve_order $column $row]
+}
 array set flops_of {}
+array set gated {}
 set skipped {}
 foreach inst [$block getInsts] {
     if {![regexp {^sky130_fd_sc_hd__s(e?df.*)$} [[$inst getMaster] getName]]} {
@@ -47,14 +60,34 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set x [expr {int(([$box xCenter] - [$die xMin]) / $cell_size)}]
-    set y [expr {int(([$box yCenter] - [$die yMin]) / $cell_size)}]
-    lappend flops_of($source) [list [hilbert_index $curve_order $x $y] $inst]
+    set position [curve_position [$box xCenter] [$box yCenter]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [driver_iterm $clock_net]
+    if {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+        lappend gated([$clock_net getName]) [list $position $inst [$box xCenter] [$box yCenter]]
+    } else {
+        lappend flops_of($source) [list $position 0 $inst]
+    }
 }
 if {[llength $skipped] > 0} {
     puts "ERROR: [llength $skipped] scan flops on no chain clock, such as [lindex $skipped 0]"
     exit 1
 }
+foreach name [array names gated] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $gated($name) {
+        set sum_x [expr {$sum_x + [lindex $flop 2]}]
+        set sum_y [expr {$sum_y + [lindex $flop 3]}]
+    }
+    set count [llength $gated($name)]
+    set group [curve_position [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set source [clock_port [lindex $gated($name) 0 1]]
+    foreach flop $gated($name) {
+        lappend flops_of($source) [list $group [lindex $flop 0] [lindex $flop 1]]
+    }
+}
+puts "scan: the flops of [array size gated] clock gates chained in groups"
 
 # Chains
 # Each clock's flops are sorted along the curve and cut into runs of equal
@@ -65,7 +98,7 @@ foreach clock [lsort -unique $chain_clocks] {
         puts "ERROR: no scan flops on $clock"
         exit 1
     }
-    set ordered [lmap entry [lsort -integer -index 0 $flops_of($clock)] {lindex $entry 1}]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops_of($clock)]] {lindex $entry 2}]
     set numbers [lsearch -all $chain_clocks $clock]
     set count [llength $numbers]
     set total [llength $ordered]
