@@ -260,13 +260,22 @@ for {set round 1} {$round <= 6} {incr round} {
 # Hold on the updated routes
 # A full route in the rounds above also moves clock wires, which left 22
 # ends up to 0.53 ns under hold on one placement, so hold is repaired once
-# more on the last routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-clear_overflow_markers
-global_route -end_incremental
+# more on the last routes. The update after that repair can leave a few
+# ends short again (three, by up to 0.07 ns, on the run queue's token
+# change), so it is repeated while any end misses, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::worst_slack -min -scene $scene}]]
+    puts [format "cts: hold round %d on the updated routes, worst %.3f ns" $round $hold_worst]
+    if {$round > 1 && $hold_worst >= 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    clear_overflow_markers
+    global_route -end_incremental
+}
 check_placement -verbose
 
 check_spares "the clock-tree stage"
