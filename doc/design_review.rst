@@ -972,7 +972,9 @@ top-level cases without expected outputs. The findings:
        opened ping's half and loss in turn, and loads the next run in the
        same cycle. Taken tokens keep their places until they leave, one a
        cycle, with what the take decided.
-     - Walk streams WALK_T1; the labeler unit bench's groups with one to
+     - Walk streams ``comb_headers_2``, ``comb_headers_4``,
+       ``comb_headers_24`` and ``comb_full_headers_24`` in ``make
+       walk-match``; the labeler unit bench's groups with one to
        four headers between every two lines; ``make unit-bench-bad`` (a
        copy that takes one token a take drops runs)
    * - T2
@@ -984,8 +986,10 @@ top-level cases without expected outputs. The findings:
        "five headers held back" did not hold.
      - Partly fixed. With T1 fixed no lag builds up. The specification
        (Requests that meet) and the plan (Run queue) now give the headers
-       that can be lost, from the model's search: TOKENS_REVIEW. Four
-       places are kept, since each costs 83 flip-flops and the block is
+       that can be lost, from the model's search: five headers four cycles
+       apart between the same two lines behind a worst line lose the fifth,
+       and four lost none in the search. Four places are kept, since each
+       costs 83 flip-flops and the block is
        over its utilization band.
      - Fill search in ``model/worst_lines.py``; the queue unit bench's
        limit steps

@@ -588,7 +588,8 @@ confirms. A comb followed by a line whose last beat ends four runs fills
 129. A header's token costs the walk no cycle, because the labeler takes it
 in the cycle in which its ping's last run retires and loads the next ping's
 first run in that cycle. With one or several headers anywhere between the
-lines the search finds FILL_HDR_TEXT. The run limit of 132 leaves three runs
+lines the search finds the same 129 (and 98 for combs with 2, 4 or 24
+headers between every two lines). The run limit of 132 leaves three runs
 over the largest fill found. The fill search covers tiled lines only.
 Headers with no line between them are taken together, so a ping without
 runs costs no cycle either, but it makes the next ping lost whenever the
@@ -788,7 +789,8 @@ each request acts as if it were alone.
        the labeler
      - The token is lost, and its ping merges with the one before. Its
        runs are never dropped for it, since tokens take no run's place.
-       TOKENS_TEXT The count is checked at the start of the cycle, so a
+       At the worst line patterns this takes five headers four cycles apart
+       between the same two lines. The count is checked at the start of the cycle, so a
        token arriving while four places are in use is lost even in a cycle
        in which one leaves. This release counts the loss
        nowhere and sends bit 27 as 0 (see ``HEADER_LOST``).

@@ -215,15 +215,18 @@ headers between two lines are taken together, so a ping without runs costs
 no cycle either. The first line of a
 ping reads no line before it, so its walk is never longer than it would be
 inside a ping. Headers between lines at one line every 128 cycles therefore
-leave the largest fill at the figure found without them, FILL_WITH_HEADERS
-in the model's search, which places one or several headers anywhere in the
+leave the largest fill at the figure found without them, 129 runs in the
+model's search, which places one or several headers anywhere in the
 gap between the worst lines. The run limit of 132 leaves three runs over
 the 129 found.
 
 A ping without runs makes the next ping lost whenever the ping before it
 closes (End of ping), because the next ping then finds its half busy.
 Tokens wait while the walk of their ping's last line goes on, up to about
-130 cycles after that line's last run has entered the queue. TOKENS_PLAN
+130 cycles after that line's last run has entered the queue. The model's
+search finds at most the four places in use with up to 24 headers between
+every two lines of the worst patterns, and the first header lost is the
+fifth of five headers four cycles apart in one gap behind a worst line.
 A lost header merges two pings, and no run is dropped for it.
 
 The ring takes 5,412 flip-flops and 132 clock gates, and the token queue
