@@ -63,7 +63,9 @@ while {$grown} {
         }
     }
 }
-create_ndr -name read_select -spacing {met1:met4 *2}
+# Every layer is named, since a rule that leaves one out is filled in with a
+# guess, which the checked run refuses.
+create_ndr -name read_select -width {li1:met5 *1} -spacing {li1 *1 met1:met4 *2 met5 *1}
 set spaced 0
 foreach name [dict keys $select_nets] {
     set net [$block findNet $name]
