@@ -117,3 +117,27 @@ proc move_to_anchors {anchors} {
             $unit $count [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
     }
 }
+
+# Run queue entries as clusters
+# Each ring entry's flops share only their gated clock, which global
+# placement hardly weighs, so it spread them along the read mux's bit
+# slices over the whole queue whenever the netlist changed a little (a
+# median half-perimeter of 957 to 1,045 um, where release 1.9 had 489). The
+# gate's tree then spans the queue and comes out late, which took thousands
+# of hold buffers on the entries' data and shift inputs. Each entry, its
+# flops and its gate, is placed as one cluster.
+proc cluster_ring_entries {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^u_run_queue\.g_entry\\?\[(\d+)\\?\]\.} [$inst getName] - entry]} {
+            lappend members($entry) [$inst getName]
+        }
+    }
+    if {[array size members] == 0} {
+        puts "ERROR: no run queue entries to cluster"
+        exit 1
+    }
+    foreach entry [array names members] {
+        placement_cluster [get_cells $members($entry)]
+    }
+    puts "placement: [array size members] run queue entries placed as clusters"
+}
