@@ -118,26 +118,32 @@ proc move_to_anchors {anchors} {
     }
 }
 
-# Run queue entries as clusters
-# Each ring entry's flops share only their gated clock, which global
-# placement hardly weighs, so it spread them along the read mux's bit
-# slices over the whole queue whenever the netlist changed a little (a
-# median half-perimeter of 957 to 1,045 um, where release 1.9 had 489). The
-# gate's tree then spans the queue and comes out late, which took thousands
-# of hold buffers on the entries' data and shift inputs. Each entry, its
-# flops and its gate, is placed as one cluster.
-proc cluster_ring_entries {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^u_run_queue\.g_entry\\?\[(\d+)\\?\]\.} [$inst getName] - entry]} {
-            lappend members($entry) [$inst getName]
+# Run queue region
+# The plan puts the run queue in the pocket. Placed freely, its ring spread
+# along the read mux's bit slices out of the pocket into channel 1 and the
+# north edge channel, whose routes then stayed some 350 gcell edges over,
+# so the queue's cells are held to the pocket by a region.
+proc run_queue_region {} {
+    set block [ord::get_db_block]
+    foreach {name box} [floorplan_regions] {
+        if {$name eq "pocket"} {
+            lassign $box x1 y1 x2 y2
         }
     }
-    if {[array size members] == 0} {
-        puts "ERROR: no run queue entries to cluster"
+    set region [odb::dbRegion_create $block run_queue]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region run_queue]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match {u_run_queue.*} [$inst getName]] && ![$inst isFixed]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "ERROR: no run queue cells for the pocket's region"
         exit 1
     }
-    foreach entry [array names members] {
-        placement_cluster [get_cells $members($entry)]
-    }
-    puts "placement: [array size members] run queue entries placed as clusters"
+    puts [format "placement: %d run queue cells held to the pocket (%.0f x %.0f um)" $count \
+        [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]]]
 }
