@@ -26,7 +26,7 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 # The target is set in the flow's settings, with its reason. The run queue
 # is held to the pocket, and the units are moved to their anchors between
 # the two passes (place_regions.tcl).
-set place_density [env_or PLACE_DENSITY 0.58]
+set place_density [env_or PLACE_DENSITY 0.60]
 run_queue_region
 global_placement -skip_nesterov_place -density $place_density
 move_to_anchors [unit_anchors]

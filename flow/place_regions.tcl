@@ -122,18 +122,12 @@ proc move_to_anchors {anchors} {
 # The plan puts the run queue in the pocket. Placed freely, its ring spread
 # along the read mux's bit slices out of the pocket into channel 1 and the
 # north edge channel, whose routes then stayed some 350 gcell edges over,
-# so the queue's cells are held by a region to the pocket and the stretches
-# of the two inner channels beside it. The pocket alone would need a
-# target density of 0.60 for them.
+# so the queue's cells are held to the pocket by a region.
 proc run_queue_region {} {
     set block [ord::get_db_block]
     foreach {name box} [floorplan_regions] {
         if {$name eq "pocket"} {
-            lassign $box x1 - x2 -
-        } elseif {$name eq "channel 1"} {
-            lassign $box - - - y2
-        } elseif {$name eq "channel 2"} {
-            lassign $box - y1 - -
+            lassign $box x1 y1 x2 y2
         }
     }
     set region [odb::dbRegion_create $block run_queue]
@@ -150,6 +144,6 @@ proc run_queue_region {} {
         puts "ERROR: no run queue cells for the pocket's region"
         exit 1
     }
-    puts [format "placement: %d run queue cells held to the pocket and the channels beside it (%.0f x %.0f um)" $count \
+    puts [format "placement: %d run queue cells held to the pocket (%.0f x %.0f um)" $count \
         [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]]]
 }
