@@ -22,11 +22,10 @@ CORE_HEIGHT = 1520.48
 EDGE_CHANNEL = 40
 
 # Placement
-# The cells fill 56.1% of the placer's free area. The run queue's region
-# keeps the rest of the block out of the pocket, and the placer then needs a
-# target of 0.60 for them. The plan's 60% in every part is a listed miss
-# (signoff/pending).
-PLACE_DENSITY = 0.60
+# The cells fill 55.8% of the placer's free area with the run queue of 136
+# entries, and placement refuses a target below that. The plan's 60% in
+# every part is a listed miss (signoff/pending).
+PLACE_DENSITY = 0.58
 ROUTE_TRIAL = 1
 # Spare cells for metal-only changes: groups of 15 cells. Along the channels
 # no place outside the lanes is more than half a link from a group, which

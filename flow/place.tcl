@@ -23,11 +23,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Global placement
-# The target is set in the flow's settings, with its reason. The run queue
-# is held to the pocket, and the units are moved to their anchors between
-# the two passes (place_regions.tcl).
-set place_density [env_or PLACE_DENSITY 0.60]
-run_queue_region
+# The target is set in the flow's settings, with its reason. The units are
+# moved to their anchors between the two passes (Unit anchors).
+set place_density [env_or PLACE_DENSITY 0.58]
 global_placement -skip_nesterov_place -density $place_density
 move_to_anchors [unit_anchors]
 global_placement -skip_initial_place -timing_driven -density $place_density

@@ -117,33 +117,3 @@ proc move_to_anchors {anchors} {
             $unit $count [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
     }
 }
-
-# Run queue region
-# The plan puts the run queue in the pocket. Placed freely, its ring spread
-# along the read mux's bit slices out of the pocket into channel 1 and the
-# north edge channel, whose routes then stayed some 350 gcell edges over,
-# so the queue's cells are held to the pocket by a region.
-proc run_queue_region {} {
-    set block [ord::get_db_block]
-    foreach {name box} [floorplan_regions] {
-        if {$name eq "pocket"} {
-            lassign $box x1 y1 x2 y2
-        }
-    }
-    set region [odb::dbRegion_create $block run_queue]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region run_queue]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string match {u_run_queue.*} [$inst getName]] && ![$inst isFixed]} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    if {$count == 0} {
-        puts "ERROR: no run queue cells for the pocket's region"
-        exit 1
-    }
-    puts [format "placement: %d run queue cells held to the pocket (%.0f x %.0f um)" $count \
-        [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]]]
-}
