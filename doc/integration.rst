@@ -35,6 +35,15 @@ tree) and 150 repeater-only spare groups. Its sign-off gives setup
 +0.533 ns, hold +0.028 ns, 147.7 mW, 0.33% and 95 ps. Release 1.10 is
 release 1.9 with the same metal-only change.
 
+The RTL has changed since release 1.9 in the run queue and the labeler
+alone: header tokens wait beside a ring of 132 runs and cost the labeler no
+walk cycle (interface specification, Rates). Its ports, registers and
+behaviour at the ports are those of the interface specification, but it
+has no routed layout yet, so every figure, table and view on this page is
+of release 1.9 and its RTL. The metal-only change of releases 1.6, 1.8 and
+1.10 does not apply to it, and the specification's ``HEADER_LOST`` reads 0
+there.
+
 Hand-off views
 --------------
 

@@ -417,7 +417,7 @@ the west and east edges, 16 rectangles in all. ``clk`` enters at 789 um on
 the south edge, at the foot of the channel between RGN2 and RGN3, and
 ``pclk`` at 1,597 um.
 
-.. list-table:: Clock sinks
+.. list-table:: Clock sinks (release 1.9; the RTL at this commit has 140 gates on ``clk`` with 5,744 registers behind them)
    :header-rows: 1
 
    * - Clock
@@ -629,8 +629,9 @@ queue's 128 entries at 42 bits instead of 57 (Run entries), synthesis gives
 45,390 cells, of which the run queue takes 10,005 instead of 13,345.
 ``LANES`` is 8: four lanes would save about 2,400 cells of the CFAR and
 still leave the block 16% over the planned size, at half the mask stream's
-rate. The run queue's 136 entries (Run queue) bring synthesis to 46,148
-cells, of which the queue takes 11,182.
+rate. The ring of 132 runs with its token queue (Run queue) brings
+synthesis to 46,606 cells, of which the queue takes 10,648 and the labeler
+15,105 (46,148, 11,182 and 14,540 with release 1.9's ring of 136).
 
 The outline follows from that area. Utilization is the cell area after the
 scan swap, before taps and repair, over the core less the 2,279,368 um2 of
@@ -661,11 +662,12 @@ about 13,000 um2 of rows, which the smaller netlist of synthesis at high
 effort (5,300 um2 less) leaves room for under the target density of 0.55
 (run record Extraction, synthesis model and routing margin).
 
-The run queue of 136 entries adds 11,685 um2 of cells at the floorplan
-(648,705 um2 against 637,020). The die area holds the outline, so
-utilization is 45.7%, over the 45% that set the outline and outside the
-floorplan check's half point, and the cells fill 55.8% of the placer's free
-area, so the target density is 0.58. At 144 entries the cells filled 56.8%,
+The run queue and labeler of this RTL bring the cells to 651,950 um2 at the
+floorplan, against 637,020 at the RTL freeze (648,705 on release 1.9). The
+die area holds the outline, so utilization is 45.96% (45.73% on release
+1.9), over the 45% that set the outline and outside the floorplan check's
+half point, and the cells fill 56.1% of the placer's free area, so the
+target density is 0.58. At 144 entries the cells filled 56.8%,
 and at targets of 0.58 and 0.62 global routing went one or two tracks over
 at up to 31 gcell edges across channel 2 at RGN3's north-west and SL1's
 south-east corners, or the clock gates' trees came out late (Run queue).

@@ -150,7 +150,19 @@ mux's bit slices.
    * - hold rounds on the updated routes (4e0c565)
      - anchored
      - 1,045 um
-     - LAYOUT_RESULT
+     - routing: clock-tree stage passed (setup +0.695 ns, hold +0.086 ns),
+       global routing 342 to 378 gcell edges over in channel 1 and the
+       north edge channel above the queue, stopped
+   * - entries placed as clusters (13d9ec8)
+     - anchored
+     - 70 um
+     - routing: setup -0.828 ns after the tree, global routing 5,043 edges
+       over in channel 2, stopped
+   * - queue held to the pocket by a region (35c951b to a722c24)
+     - anchored
+     - 600 um
+     - placement: the rest of the block at 74.6% in both inner channels,
+       slack -0.315 ns, a place 160 um from the nearest spare, stopped
 
 Both causes come from global placement. Its first pass puts every unit of
 the data path in one clump in the pocket for both netlists, and its
@@ -178,4 +190,23 @@ repair while any end misses, for at most three rounds (-0.450, -0.069 and
 about 4,300 hold buffers, against 2,265 on release 1.9, most of them on
 shift paths between the spread entries and their gate trees.
 
-SIGNOFF_SECTION
+Where it stands
+---------------
+
+No layout of the mend reached detailed routing. The flow is left at the
+last state that passes the clock-tree stage (2b6a33e): the units anchored,
+each gate's flops chained together and the hold rounds, with which global
+routing stays about 350 gcell edges over above the queue. Release 1.9
+(b86cc9d), with the run queue of 136 entries and the token wait of five
+cycles, stays the last signed-off layout, and its figures in the README
+and the integration notes are of that RTL.
+
+What was not tried: a placement that keeps the ring's entries together
+without fixing them as clusters (release 1.9 had them at a median
+half-perimeter of 489 um by chance of the netlist), routing the ring's
+data nets on rules of their own, and a larger outline, which the locked
+die area does not allow. The reroute experiments on release 1.9's
+clock-tree database with double spacing on the queue's read select nets
+(global route clean there, the queue's read paths from -6.39% to -3.54% in
+delay against extraction) overflowed on the mend's layout and were taken
+out again.

@@ -13,11 +13,16 @@ first block through the team's sky130 flow.
 
 The picture is the routed layout of release 1.9 on the specification's 45%
 outline (core 2,432 x 1,520 um, die 3,781,973 um2) with its spare groups.
-Release 1.9 holds a whole line of runs in the run queue, which now has 136
-entries, so that no run is dropped at the legal line rate. Release 1.10 adds
-the metal-only change HEADER_LOST to it
-(`runs/layout_45_r110_header_lost.png`). Releases 1.7 and 1.8, which drop
-runs of some lines at the legal rate, are kept in the table for comparison.
+Release 1.9 holds a whole line of runs in the run queue, but each header
+token costs its labeler five cycles, so a header between two of the worst
+lines at one line per 128 cycles still drops runs. The RTL at this commit
+mends that: header tokens wait beside the run queue, and the labeler takes
+them at no walk cycle, so no run is dropped at one line per 128 cycles
+whatever headers come between the lines. That RTL has no routed layout
+yet (see What is open), so every layout figure below is of release 1.9's
+RTL, and the function rows give both. Release 1.10 adds the metal-only
+change HEADER_LOST to release 1.9 (`runs/layout_45_r110_header_lost.png`);
+its patches do not apply to the present RTL and run at commit afa6682.
 
 ## Targets and results
 
@@ -32,11 +37,14 @@ build at 42ccf43: the first of `wcd` ran without its lock comparison
 failed two checks, mended by naming release 1.9's held-bit spare in its
 configuration and by synthesizing the changed RTL again (run record Run
 queue at the legal line rate). Figures are in
-`runs/signoff.csv`. Later commits change only documents, records, pictures,
-`runs/signoff.csv`, `signoff/pending`, the floorplan check's bad input for
-long links, the name of the change's held-bit spare in its sign-off
-configuration, and the default thread count of the flow settings (set to
-the 3 of the run). Every release misses the slack prediction and the
+`runs/signoff.csv`. Commits up to afa6682 changed only documents, records,
+pictures, `runs/signoff.csv`, `signoff/pending`, the floorplan check's bad
+input for long links, the name of the change's held-bit spare in its
+sign-off configuration, and the default thread count of the flow settings
+(set to the 3 of the run). Later commits change the run queue, the labeler,
+their benches and the model, and the placement, scan stitch and clock-tree
+stages of the flow, so the layout figures are not of this commit's RTL or
+flow. Every release misses the slack prediction and the
 density rule, and release 1.9 also the delay correlation and the
 utilization band (`signoff/pending`), so
 `signoff run --release` was not run. `runs/index.rst` lists every run.
@@ -51,7 +59,7 @@ utilization band (`signoff/pending`), so
 | `clk` latency, skew at ff | plan: 1.6 ns, 0.20 ns | 1.49 ns, 0.19 ns | same tree | 2.10 ns, 0.13 ns | `make clock-report` |
 | `clk` mean latency at ss (sign-off) | | 3.71 ns | 3.72 ns | 5.83 ns | sign-off `clocks` |
 | line cycles, mask latency (bench) | at most 64, at most 48 cycles | 32, 44 | 32, 44 | 32, 44 | bench run `workload` |
-| run queue at the legal rate | one line per 128 cycles, and 5 more for each header between two lines; no run dropped | largest fill 129 of 132 entries; 128.0 cycles a line at worst | same queue | drops 4 runs of a comb, a full row and a comb | bench runs `fill`, `triples`; `make unit-bench`, `make walk-match`; `model/worst_lines.py` |
+| run queue at the legal rate | one line per 128 cycles, whatever headers come between lines; no run dropped | drops 2 runs with a header between a full row and a comb (`headed`); the RTL at this commit drops none, largest fill 129 of 132 runs with up to 24 headers a gap | same queue | drops 4 runs of a comb, a full row and a comb | bench runs `headed`, `fill`, `triples`; `make unit-bench`, `make walk-match`; `model/worst_lines.py` |
 | cells | ceiling 74,000 (planned about 37,000) | 46,139 synthesized, 1,260 spare cells | 78 spare cells used, none added, moved or resized | 45,422, 1,216 spare cells | sign-off `size`, `frozen` |
 | die area, utilization | at most 3,782,000 um2; 45% starting | 3,781,973 um2; 45.7% | same | same; 44.9% | sign-off `goals`; floorplan check (fails) |
 | spare taps, links, lanes, clock hang | 100 um; 600 um, 2 `pclk` groups; none in a lane; 100 um (plan) | 100 um; 470 um, 4; none; 96 um | same groups | 100 um; 430 um, 6; none; 98 um | floorplan check |
@@ -73,14 +81,16 @@ utilization band (`signoff/pending`), so
 
 Closed: the specification and plan in `doc/`; a reference model checked
 against a flood fill and against the RTL; the RTL, frozen since release 1.3
-but for the run queue and its tests, and the change HEADER_LOST as patches
-(`eco/`) with a bench run that fails on the frozen RTL and passes on the
-changed one; a run queue that holds a whole line of runs, with no run
-dropped at the legal line rate and five cycles counted for each header
-between two lines, derived in the plan (Run queue), reviewed (design
-review, Run queue at the legal line rate) and held by the `fill` bench run,
-the unit benches, the walk comparison and the rate search (run record Run
-queue at the legal line rate); a testbench over its coverage and mutant
+but for the run queue, the labeler and their tests, and the change
+HEADER_LOST as patches (`eco/`) for release 1.9's RTL; a run queue that
+holds a whole line of runs and header tokens beside it, taken by the
+labeler at no walk cycle, so that no run is dropped at one line per 128
+cycles whatever headers come between the lines, derived in the plan (Run
+queue, Labeler), reviewed (design review, Run queue at the legal line
+rate and Header tokens beside the run queue) and held by the `headed` and
+`fill` bench runs, the unit benches, the walk comparison and the rate
+search (run records Run queue at the legal line rate and Header tokens at
+the line rate); a testbench over its coverage and mutant
 bars; constraints for the functional, shift and capture modes; synthesis;
 the floorplan on the 45% outline; the power grid, scan, placement and spare
 cells with floorplan measures that fail on bad inputs; a clock distribution
@@ -96,6 +106,15 @@ clock, pin and RC tables are generated from release 1.9.
 
 Open:
 
+- No routed layout of the RTL at this commit (`signoff/pending`,
+  `layout_current_rtl`). Placed with the units anchored, each clock gate's
+  flops chained together and hold repaired in rounds, it passes the
+  clock-tree stage (setup +0.695 ns, hold +0.086 ns), but global routing
+  stays about 350 gcell edges over above the run queue, whose ring entries
+  global placement spreads along the read mux's bit slices. So release 1.9,
+  of the earlier RTL, stays the last signed-off layout, its ECOs and
+  hand-off views are of that RTL, and the delay correlation, which release
+  1.9 misses, is not met again (run record Header tokens at the line rate).
 - Utilization (`signoff/pending`, design review Q2). The queue's 8 more
   entries put 45.7% of the core less macros under cells, outside the
   floorplan check's 45.0% +- 0.5, since the die area holds the outline.
@@ -107,14 +126,17 @@ Open:
 - Density (`signoff/pending`, design review C3 and C4). The pocket (72.3%)
   and the north edge channel (69.0%) are over the plan's 60% at global
   placement.
-- The header rule is a rule of the input, not a feature of the block: a
-  stream that sends headers faster than five cycles each between lines of
-  the worst patterns can still fill the queue. The largest fill rests on
-  searches of the model over tiled lines and a family of four-run lines,
-  not on a proof. The ring itself was proved against an abstract queue by
-  k-induction, a proof that is not in the project.
-- HEADER_LOST's layout script finds its nets by function on a netlist that
-  synthesis may build differently again; on release 1.9 it decodes the
+- The largest fill rests on searches of the model over tiled lines, a
+  family of four-run lines and up to 24 headers a gap, not on a proof.
+  Five headers four cycles apart between the same two lines behind a worst
+  line lose the fifth, and the RTL at this commit counts a lost header
+  nowhere (HEADER_LOST is release 1.9's change). A ping without runs makes
+  the next ping lost whenever the one before closes, as the overrun rule
+  says.
+- HEADER_LOST runs at afa6682 only: its RTL patches hold the release 1.9
+  run queue and labeler. Its layout script finds its nets by function on a
+  netlist that synthesis may build differently again; on release 1.9 it
+  decodes the
   `STATUS` read from the ports with 14 spare gates. The change's 7 flops
   are on no scan chain, a marked ping's contents are suspect and bit 27
   rarely survives overruns (design review H4, H7), and the bench's
@@ -126,7 +148,8 @@ Open:
 - Crosstalk is analysed neither by the flow nor by sign-off; the clock
   trunks route on default rules with 44% of their capacitance as coupling.
   Each layout rests on one placer seed and on the thread count of three.
-- Size: 46,139 cells against the planned 37,000. Figures through the SRAMs
+- Size: 46,139 cells against the planned 37,000 (46,606 synthesized at
+  this commit). Figures through the SRAMs
   rest on their typical-only views. Two of the three surviving mutants are
   argued rather than proved (runs/, Mutants).
 
@@ -136,7 +159,7 @@ The project needs the `signoff` command, which is the sign-off and the only
 judge of it, and the team's synthesis, layout, simulation and equivalence
 tools, named in `tools/README.rst`. `make ci` is the test command, and
 `.ci/run` installs what it needs and runs it. `make signoff` builds every
-stage from the RTL into `build/wcd`, runs the sign-off and every own check,
-then builds the metal-only change (`7_change`) and runs its sign-off and
-checks, and `make handoff` writes the hand-off views
-(`HANDOFF_STAGE=7_change` for the change's).
+stage from the RTL into `build/wcd` and runs the sign-off and every own
+check, and `make handoff` writes the hand-off views. The metal-only change
+(`make change`, `make eco-bench`, its sign-off configuration
+`signoff/wcd_eco.toml`) runs at commit afa6682, on release 1.9.
