@@ -600,6 +600,71 @@ typical-only timing view and are estimates.
      - 0 places
      - 0
      - 839,255
+   * - header tokens beside a ring of 132, one token a take (8aaf523)
+     - 2,432 x 1,520
+     - global routing, stopped (units turned round by placement)
+     - not read
+     - not read
+     - not read
+     - 113 gcell edges
+     - n/a
+     - 648,626 at the floorplan
+   * - every due token taken at once, leave buffer in the labeler
+       (deafb01)
+     - 2,432 x 1,520
+     - clock tree, stopped (6,034 hold buffers, hold -1.16 ns)
+     - -0.550 (after the tree)
+     - -1.065
+     - -0.182 (fast corner)
+     - n/a
+     - n/a
+     - 664,000 at the floorplan (46.88%)
+   * - taken tokens in their places (531cf66)
+     - 2,432 x 1,520
+     - clock tree, stopped (hold -0.18 ns at 11 ends)
+     - -0.550 (after the tree)
+     - not read
+     - -0.182 (fast corner)
+     - n/a
+     - n/a
+     - 651,950 at the floorplan (45.96%)
+   * - units anchored before the spreading pass (287ae95, 4afd10a)
+     - 2,432 x 1,520
+     - clock tree, stopped (4,882 hold buffers, hold -0.65 ns)
+     - -6.243 (after the tree)
+     - -32.899
+     - -0.648 (fast corner)
+     - n/a
+     - n/a
+     - 651,950 at the floorplan
+   * - each clock gate's flops chained together, hold repaired in rounds
+       (7903f03, 4e0c565)
+     - 2,432 x 1,520
+     - global routing, stopped
+     - +0.695 (after the tree)
+     - 0.000
+     - +0.086 (fast corner)
+     - 342 to 378 gcell edges
+     - n/a
+     - 651,950 at the floorplan
+   * - ring entries placed as clusters (13d9ec8)
+     - 2,432 x 1,520
+     - global routing, stopped
+     - -0.828 (after the tree)
+     - -11.403
+     - +0.117 (fast corner)
+     - 5,043 gcell edges
+     - n/a
+     - 651,950 at the floorplan
+   * - run queue held to the pocket by a region (35c951b to a722c24)
+     - 2,432 x 1,520
+     - placement, stopped (a place 160 um from a spare ``buf_6``)
+     - -0.315
+     - -2.596
+     - n/a
+     - n/a
+     - n/a
+     - 651,950 at the floorplan
 
 Releases
 --------
@@ -822,4 +887,7 @@ and the sign-off of the designed-tree layout and its change), and Run queue
 at the legal line rate (the runs dropped at the legal rate and their cause,
 the mend and its tests, the ring of 144 laid out and the ring of 136, two
 ECO-stage fixes, HEADER_LOST carried to the new layout, and the sign-off of
-releases 1.9 and 1.10).
+releases 1.9 and 1.10), and Header tokens at the line rate (the runs that
+a header between two lines dropped, the token queue and its three forms,
+the review and the tests, and the layouts of the mend, none of which
+reached detailed routing).
