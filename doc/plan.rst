@@ -672,6 +672,19 @@ and at targets of 0.58 and 0.62 global routing went one or two tracks over
 at up to 31 gcell edges across channel 2 at RGN3's north-west and SL1's
 south-east corners, or the clock gates' trees came out late (Run queue).
 
+Global placement starts from one clump of every unit of the data path in
+the pocket and spreads it, and which side each unit leaves to turned on
+small changes of the netlist: on the run queue's token change the CFAR
+went to the east end of channel 2 and the labeler 1,000 um from LBL_RUN.
+Between the two passes of global placement each of the sidelobe unit, the
+CFAR, the run builder, the labeler and the close is therefore moved, as a
+whole, to an anchor taken from the macros: the gap between SL0 and SL1,
+SL1's two ends in channel 1, 150 um west of LBL_RUN, and ASSOC's west edge.
+The ring's entries share only their gated clock and are spread along the
+read mux's bit slices, so each clock gate's flops are chained together in
+the scan chains, and a shift path between two gate trees is left only
+where one gate's flops end.
+
 RTL freeze
 ~~~~~~~~~~
 
