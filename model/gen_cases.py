@@ -357,7 +357,40 @@ def header():
     # a CONFIG write well before a header applies
     case.config(cycle + 100, 100, 24)
     cycle = case.ping(cycle + 500, 4, 8, targets, 10)
-    case.header(cycle + 64, 5, 511)
+
+    # six headers eight cycles apart with no line between them: pings
+    # without runs, whose tokens wait together, are taken together and
+    # leave one a cycle, with a ping of lines after them
+    cycle += 6000
+    for number in range(5, 11):
+        case.header(cycle, number, 511)
+        cycle += 8
+    cycle = case.ping(cycle + 56, 11, 511, targets, 4) - 64
+
+    # three headers four cycles apart behind the walk of a full row over a
+    # comb: their tokens wait until the row retires and are taken at once
+    # with the comb after them
+    start = cycle + 6000
+    case.config(start - 400, 255, 0)
+    case.header(start - 64, 12, 511)
+    case.line(start, fill_line(rng, "even"))
+    case.line(start + LINE_PERIOD, fill_line(rng, "full"))
+    for number in range(13, 16):
+        case.header(start + LINE_PERIOD + 40 + 4 * (number - 13), number, 511)
+    case.line(start + 2 * LINE_PERIOD, fill_line(rng, "even"))
+
+    # the same behind a ping of exactly 256 runs (a comb, a comb of 127 and
+    # a full row), whose tokens then stand at the mark, modulo 256, of the
+    # token before them
+    start += 2 * LINE_PERIOD + 6000
+    case.header(start - 64, 16, 511)
+    case.line(start, fill_line(rng, "even"))
+    case.line(start + LINE_PERIOD, [rng.randint(1, 255) if beam % 2 == 0 and beam < 253 else 0 for beam in range(256)])
+    case.line(start + 2 * LINE_PERIOD, fill_line(rng, "full"))
+    for number in range(17, 20):
+        case.header(start + 2 * LINE_PERIOD + 40 + 4 * (number - 17), number, 511)
+    case.line(start + 3 * LINE_PERIOD, fill_line(rng, "even"))
+    case.header(start + 3 * LINE_PERIOD + 6000, 20, 511)
     return case
 
 
