@@ -51,13 +51,17 @@ proc is_logic_cell {inst} {
 
 # Unit anchors
 # The plan's data flow runs from the sidelobe unit between its two macros in
-# the west through the CFAR and the run builder in channel 1 to the run queue in the pocket and
-# the labeler beside LBL_RUN, and the close sits by ASSOC. The first
-# (quadratic) pass of global placement puts all of these units in one clump
-# in the pocket, and the spreading pass then pushes each unit out to some
-# side of it, which a small change of the netlist can turn round (the CFAR
-# went east, the labeler west). Each unit's clump is moved to its anchor
-# before the spreading pass, keeping its own shape.
+# the west through the CFAR and the run builder in channel 1 to the run
+# queue in the pocket and the labeler beside LBL_RUN, and the close sits by
+# ASSOC. The first (quadratic) pass of global placement puts all of these
+# units in one clump in the pocket, and the spreading pass then pushes each
+# unit out to some side of it, which a small change of the netlist can turn
+# round (the CFAR went east, the labeler west). Each unit's clump is moved
+# to its anchor before the spreading pass, keeping its own shape. The run
+# queue's anchor lies a third of the way into the pocket from its
+# south-west corner: left at the pocket's centre, its ring spread along the
+# read mux's bit slices into channel 1 and the north edge channel, whose
+# routes stayed some 350 gcell edges over.
 proc unit_anchors {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach wrapper {u_sl0 u_sl1 u_lbl_run u_rgn0 u_assoc} {
@@ -75,6 +79,7 @@ proc unit_anchors {} {
         u_sidelobe    [list [expr {($sl0_x2 + $sl1_x1) / 2}] $pocket_y] \
         u_cfar        [list $sl1_x1 $channel1_y] \
         u_run_builder [list $sl1_x2 $channel1_y] \
+        u_run_queue   [list [expr {$sl1_x2 + ($run_x1 - $sl1_x2) * 0.35}] [expr {$middle_bottom + ($middle_top - $middle_bottom) * 0.35}]] \
         u_labeler     [list [expr {$run_x1 - 150 * $dbu}] [expr {($pocket_y + $channel1_y) / 2}]] \
         u_ping_close  [list $assoc_x1 [expr {($south_bottom + $south_top) / 2}]] \
     ]
