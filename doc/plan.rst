@@ -677,9 +677,11 @@ the pocket and spreads it, and which side each unit leaves to turned on
 small changes of the netlist: on the run queue's token change the CFAR
 went to the east end of channel 2 and the labeler 1,000 um from LBL_RUN.
 Between the two passes of global placement each of the sidelobe unit, the
-CFAR, the run builder, the labeler and the close is therefore moved, as a
-whole, to an anchor taken from the macros: the gap between SL0 and SL1,
-SL1's two ends in channel 1, 150 um west of LBL_RUN, and ASSOC's west edge.
+CFAR, the run builder, the run queue, the labeler and the close is
+therefore moved, as a whole, to an anchor taken from the macros: the gap
+between SL0 and SL1, SL1's two ends in channel 1, a third of the way into
+the pocket from its south-west corner, 150 um west of LBL_RUN, and
+ASSOC's west edge.
 The ring's entries share only their gated clock and are spread along the
 read mux's bit slices, so each clock gate's flops are chained together in
 the scan chains, and a shift path between two gate trees is left only

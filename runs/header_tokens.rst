@@ -163,6 +163,22 @@ mux's bit slices.
      - 600 um
      - placement: the rest of the block at 74.6% in both inner channels,
        slack -0.315 ns, a place 160 um from the nearest spare, stopped
+   * - the run queue anchored too, a third of the way into the pocket
+       from its south-west corner (796ad87)
+     - 649, 1055; 1803, 987; 1388, 772
+     - 455 um
+     - routing: clock-tree stage passed (setup +0.566 ns, hold +0.100 ns),
+       global routing 8 gcell edges over in the south edge channel just
+       west of the APB pins, stopped
+   * - the same with the close anchored at ASSOC's north-west corner
+     - anchored
+     - not read
+     - routing, 86 gcell edges over, stopped
+   * - the same with the register file and the crossing unit anchored at
+       the APB pins, at the foot of the south row or in channel 2
+     - anchored; both units still went west
+     - not read
+     - routing, 112 and 22 gcell edges over, stopped
 
 Both causes come from global placement. Its first pass puts every unit of
 the data path in one clump in the pocket for both netlists, and its
@@ -194,9 +210,15 @@ Where it stands
 ---------------
 
 No layout of the mend reached detailed routing. The flow is left at the
-last state that passes the clock-tree stage (2b6a33e): the units anchored,
-each gate's flops chained together and the hold rounds, with which global
-routing stays about 350 gcell edges over above the queue. Release 1.9
+best state found (796ad87): the units and the run queue anchored, each
+gate's flops chained together and the hold rounds. The ring's entries then
+come out together again (median half-perimeter 455 um), the clock-tree
+stage passes with setup +0.566 ns and hold +0.100 ns, and global routing
+stops 8 gcell edges over, one or two tracks each, in the 40 um south edge
+channel just west of the APB pins, where the APB wires run west to the
+crossing unit. Anchoring the crossing unit and the register file at the
+pins did not hold them there, and other anchors moved the overflow
+elsewhere. Release 1.9
 (b86cc9d), with the run queue of 136 entries and the token wait of five
 cycles, stays the last signed-off layout, and its figures in the README
 and the integration notes are of that RTL.

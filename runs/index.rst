@@ -665,6 +665,15 @@ typical-only timing view and are estimates.
      - n/a
      - n/a
      - 651,950 at the floorplan
+   * - the run queue anchored too (796ad87)
+     - 2,432 x 1,520
+     - global routing, stopped
+     - +0.566 (after the tree)
+     - 0.000
+     - +0.100 (fast corner)
+     - 8 gcell edges
+     - n/a
+     - 651,950 at the floorplan
 
 Releases
 --------

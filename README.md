@@ -107,11 +107,12 @@ clock, pin and RC tables are generated from release 1.9.
 Open:
 
 - No routed layout of the RTL at this commit (`signoff/pending`,
-  `layout_current_rtl`). Placed with the units anchored, each clock gate's
-  flops chained together and hold repaired in rounds, it passes the
-  clock-tree stage (setup +0.695 ns, hold +0.086 ns), but global routing
-  stays about 350 gcell edges over above the run queue, whose ring entries
-  global placement spreads along the read mux's bit slices. So release 1.9,
+  `layout_current_rtl`). Placed with the units and the run queue anchored
+  and each clock gate's flops chained together, and with hold repaired in
+  rounds, it passes the clock-tree stage (setup +0.566 ns, hold +0.100 ns),
+  but global routing stops 8 gcell edges over in the south edge channel
+  west of the APB pins, so the routing stage stops before detailed routing.
+  So release 1.9,
   of the earlier RTL, stays the last signed-off layout, its ECOs and
   hand-off views are of that RTL, and the delay correlation, which release
   1.9 misses, is not met again (run record Header tokens at the line rate).
