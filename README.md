@@ -112,13 +112,14 @@ Open:
   rounds, it passes the clock-tree stage (setup +0.566 ns, hold +0.100 ns),
   but global routing stops 8 gcell edges over in the south edge channel
   west of the APB pins, so the routing stage stops before detailed routing.
-  So release 1.9,
-  of the earlier RTL, stays the last signed-off layout, its ECOs and
-  hand-off views are of that RTL, and the delay correlation, which release
-  1.9 misses, is not met again (run record Header tokens at the line rate).
+  So release 1.9, of the earlier RTL, stays the last signed-off layout, its
+  ECOs and hand-off views are of that RTL, and the delay correlation, which
+  release 1.9 misses, is not met again (run record Header tokens at the line
+  rate).
 - Utilization (`signoff/pending`, design review Q2). The queue's 8 more
-  entries put 45.7% of the core less macros under cells, outside the
-  floorplan check's 45.0% +- 0.5, since the die area holds the outline.
+  entries put 45.7% of the core less macros under cells on release 1.9,
+  and the token queue 45.96% at this commit, outside the floorplan check's
+  45.0% +- 0.5, since the die area holds the outline.
   The placer's target density is 0.58 for it.
 - Correlation (`signoff/pending`). Release 1.9 misses the delay limit at 3
   of 500 paths (worst -6.32%), and its slack after the tree and after
