@@ -217,8 +217,10 @@ stage passes with setup +0.566 ns and hold +0.100 ns, and global routing
 stops 8 gcell edges over, one or two tracks each, in the 40 um south edge
 channel just west of the APB pins, where the APB wires run west to the
 crossing unit. Anchoring the crossing unit and the register file at the
-pins did not hold them there, and other anchors moved the overflow
-elsewhere. Release 1.9
+pins did not hold them there, other anchors moved the overflow elsewhere,
+and a region for the two units at the pins, filled to 58% or to 45%,
+stopped global placement, which then asked for a target density above
+0.58 (GPL-0302). Release 1.9
 (b86cc9d), with the run queue of 136 entries and the token wait of five
 cycles, stays the last signed-off layout, and its figures in the README
 and the integration notes are of that RTL.
