@@ -882,9 +882,10 @@ placement. The findings:
        ``RUN_DROP`` and 1,020 ``LABEL_FULL`` where its files hold 6,287 and
        1,051, so the model's own check of the case fails. The testbench
        checks only invariants for that case and still passes.
-     - Fixed. The unit bench models 132 and 136 with the row wrap at 34,
-       runs in ``make unit-bench``, and fails on a copy cut to 32 rows. The
-       ``queue`` case was written again at the new limits.
+     - Fixed. The unit bench models the queue's limits and row wrap (now
+       132 runs with the wrap at 33, and the token queue), runs in ``make
+       unit-bench``, and fails on a copy cut to 32 rows. The ``queue`` case
+       was written again at the new limits.
      - ``make unit-bench``, ``make unit-bench-bad``
    * - Q7
      - note
