@@ -326,12 +326,14 @@ module wcd #(
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire [3:0]  token_due;
+  wire        token_due;
+  wire [7:0]  token_total;
   wire        token_pop;
-  wire [3:0]  token_lost;
+  wire [1:0]  token_lost;
   wire [41:0] token_counts;
-  wire [3:0]  leave_waiting;
-  wire [3:0]  leave_lost;
+  wire        leave_waiting;
+  wire        leave_several;
+  wire        leave_lost;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -351,10 +353,12 @@ module wcd #(
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
+    .token_total        (token_total),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
     .leave_waiting      (leave_waiting),
+    .leave_several      (leave_several),
     .leave_lost         (leave_lost),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
@@ -408,10 +412,12 @@ module wcd #(
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
+    .token_total          (token_total),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
     .leave_waiting        (leave_waiting),
+    .leave_several        (leave_several),
     .leave_lost           (leave_lost),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),

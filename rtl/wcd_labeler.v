@@ -19,12 +19,14 @@ module wcd_labeler (
   input  wire        queue_valid,
   input  wire [40:0] queue_entry,
   output wire        queue_pop,
-  input  wire [3:0]  token_due,
+  input  wire        token_due,
+  input  wire [7:0]  token_total,
   output wire        token_pop,
-  output wire [3:0]  token_lost,
+  output wire [1:0]  token_lost,
   output wire [41:0] token_counts,
-  input  wire [3:0]  leave_waiting,
-  input  wire [3:0]  leave_lost,
+  input  wire        leave_waiting,
+  input  wire        leave_several,
+  input  wire        leave_lost,
   input  wire        leave_first,
   input  wire [15:0] leave_ping,
   input  wire [14:0] leave_drops,
@@ -78,7 +80,7 @@ module wcd_labeler (
 
   // Queue head fields
   // Due tokens stand before the head run, which loads with them.
-  wire        head_token     = token_due[0];
+  wire        head_token     = token_due;
   wire        head_run       = queue_valid;
   wire [15:0] head_intensity = queue_entry[15:0];
   wire [7:0]  head_end       = queue_entry[23:16];
@@ -212,25 +214,30 @@ module wcd_labeler (
   // Halves alternate from ping to ping, a lost ping included, and the first
   // ping after reset takes half 0. A ping is lost if its half is held by
   // the close, by the region unit or by a token still waiting to leave
-  // here, or if an earlier token of the same take closes that half.
-  wire [1:0] leave_busy;
-  wire [1:0] busy       = half_busy | leave_busy;
+  // here, or if an earlier token of the same take closes that half. So only
+  // the first two tokens of a take can open a live ping: the third opens
+  // the first one's half, which that ping or an earlier one holds, and so on.
+  reg  [1:0] half_ending;
+  wire [1:0] busy       = half_busy | half_ending;
   wire       closes_now = ping_active & ~ping_lost;
   wire       half1      = ping_active & ~ping_half;
   wire       half2      = ~half1;
   wire       lost1      = busy[half1];
   wire       lost2      = busy[half2] | (closes_now & (ping_half == half2));
-  wire       lost3      = busy[half1] | (closes_now & (ping_half == half1)) | ~lost1;
-  wire       lost4      = busy[half2] | (closes_now & (ping_half == half2)) | ~lost2;
 
   // The ping that the run at the head belongs to
-  wire        new_half  = (token_due[1] ^ token_due[2] ^ token_due[3]) ? half2 : half1;
-  wire        new_lost  = token_due[3] ? lost4 : token_due[2] ? lost3 : token_due[1] ? lost2 : lost1;
+  wire       take_one   = (token_total == 8'd1);
+  wire       take_two   = (token_total == 8'd2);
+  wire       new_half   = token_total[0] ? half1 : half2;
+  wire       new_lost   = take_one ? lost1 : (take_two ? lost2 : 1'b1);
 
   // Queue head handling
   // A token is taken once the last run of its ping retires, together with
   // that run's counts. Runs of a lost ping, and any run before the first
-  // header, are popped and dropped one a cycle.
+  // header, are popped and dropped one a cycle. With no run behind them the
+  // due tokens wait while two or more taken tokens are still to leave. They
+  // would leave no earlier if taken now, and tokens that come meanwhile join
+  // their place instead of taking places of their own.
   wire cur_free    = ~cur_valid | retire;
   wire dropping    = head_token ? new_lost : (~ping_active | ping_lost);
   wire same_line   = walk_active & ~head_token & (head_line == walk_line);
@@ -238,12 +245,12 @@ module wcd_labeler (
   wire load        = ~dropping & head_run & cur_free;
   wire load_same   = load & same_line;
   wire load_new    = load & ~same_line;
-  wire take_token  = head_token & cur_free;
+  wire take_token  = head_token & cur_free & (head_run | ~leave_several);
   wire drop_pop    = dropping & head_run & (~head_token | cur_free);
 
   assign queue_pop = load | drop_pop;
   assign token_pop  = take_token;
-  assign token_lost = {lost4, lost3, lost2, lost1};
+  assign token_lost = {lost2, lost1};
 
   // Early consume for the queue head
   // A retirement without a consume leaves the read side free, so the head run
@@ -730,7 +737,7 @@ module wcd_labeler (
   // opened, and the oldest token of a take carries the counts of the ping
   // that the take ends. The drop total is summed on the way.
   assign token_counts = {label_count_end, run_count_end, drop_count_end, label_full_end};
-  assign leave_pop    = leave_waiting[0];
+  assign leave_pop    = leave_waiting;
 
   // The ping that the next token to leave ends
   reg        leave_active;
@@ -749,19 +756,30 @@ module wcd_labeler (
       leave_active    <= 1'b1;
       leave_number    <= leave_ping;
       leave_half      <= leave_opened;
-      leave_lost_held <= leave_lost[0];
+      leave_lost_held <= leave_lost;
     end
   end
 
   // Halves that tokens still to leave close
-  wire   leave_closes0 = leave_waiting[0] & leave_active & ~leave_lost_held;
-  wire   leave_closes1 = leave_waiting[1] & ~leave_lost[0];
-  wire   leave_closes2 = leave_waiting[2] & ~leave_lost[1];
-  wire   leave_closes3 = leave_waiting[3] & ~leave_lost[2];
-  assign leave_busy[0] = (leave_closes0 & ~leave_half) | ((leave_closes1 | leave_closes3) & ~leave_opened) |
-                         (leave_closes2 & leave_opened);
-  assign leave_busy[1] = (leave_closes0 & leave_half) | ((leave_closes1 | leave_closes3) & leave_opened) |
-                         (leave_closes2 & ~leave_opened);
+  // A take marks the half of each live ping that it ends: the live ping
+  // itself, the first token's ping if a second follows, and the second
+  // token's ping if a third follows. The mark stays until the token that
+  // ends the ping leaves, so it covers its cycle of leaving too.
+  wire [1:0] ending_live;
+  wire       leave_closes = leave_pop & leave_active & ~leave_lost_held;
+  wire [1:0] ending_left  = {leave_closes & leave_half, leave_closes & ~leave_half};
+
+  assign ending_live[0] = (closes_now & ~ping_half) | (~take_one & ~lost1 & ~half1) |
+                          (~take_one & ~take_two & ~lost2 & ~half2);
+  assign ending_live[1] = (closes_now & ping_half) | (~take_one & ~lost1 & half1) |
+                          (~take_one & ~take_two & ~lost2 & half2);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      half_ending <= 2'b00;
+    else
+      half_ending <= (half_ending & ~ending_left) | (take_token ? ending_live : 2'b00);
+  end
 
   wire [8:0]  leave_labels     = leave_first ? leave_counts[41:33] : 9'd0;
   wire [15:0] leave_runs       = leave_first ? leave_counts[32:17] : 16'd0;
@@ -798,20 +816,21 @@ module wcd_labeler (
   end
 
   // Lost pings, one pulse each
-  // A take can lose up to four pings, and each is counted in a cycle of
-  // its own.
-  wire [2:0] lost_taken = take_token ? ({2'b00, lost1} +
-                                        {2'b00, token_due[1] & lost2} +
-                                        {2'b00, token_due[2] & lost3} +
-                                        {2'b00, token_due[3] & lost4}) : 3'd0;
-  reg  [2:0] lost_pending;
-  wire [2:0] lost_waiting = lost_pending + lost_taken;
+  // A take loses every token after its second, and each lost ping is
+  // counted in a cycle of its own. The queue holds at most 252 tokens and
+  // takes in at most one a cycle, so nine bits never wrap.
+  wire [7:0] take_beyond  = token_total - 8'd2;
+  wire [8:0] lost_taken   = ~take_token ? 9'd0 :
+                            {8'd0, lost1} + {8'd0, ~take_one & lost2} +
+                            ((take_one | take_two) ? 9'd0 : {1'b0, take_beyond});
+  reg  [8:0] lost_pending;
+  wire [8:0] lost_waiting = lost_pending + lost_taken;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      lost_pending <= 3'd0;
+      lost_pending <= 9'd0;
     else
-      lost_pending <= lost_waiting - {2'b00, lost_waiting != 3'd0};
+      lost_pending <= lost_waiting - {8'd0, lost_waiting != 9'd0};
   end
 
   // Error pulses
@@ -821,7 +840,7 @@ module wcd_labeler (
       err_overrun    <= 1'b0;
     end else begin
       err_label_full <= label_drop;
-      err_overrun    <= (lost_waiting != 3'd0);
+      err_overrun    <= (lost_waiting != 9'd0);
     end
   end
 

@@ -1,15 +1,11 @@
 // Run queue between the run builder and the labeler. Runs live in a ring of
 // 132 flip-flop entries in four banks of 33, so the up to four runs of a
-// cycle land in four different banks. The oldest run is kept in the head
-// register, with the next one behind it, and the ring refills them one run
-// a cycle. Header tokens wait beside the ring in a token queue of four, each
-// with the number of runs that came before it, so a token takes neither a
-// run's place nor a cycle of the ring's read port (plan, Run queue). A
-// token is due once every run before it has been popped, and the labeler
-// then takes every due token at once before the next run. A taken token
-// keeps its place until it leaves towards the region unit, one a cycle,
-// with what the labeler decided at the take. Each token carries the number
-// of runs dropped since the token before it.
+// cycle land in four different banks, and the two oldest wait in output
+// registers that the ring refills one run a cycle. Header tokens wait beside
+// the ring in four places, each holding a group of tokens with no run between
+// them and the number of runs that came before it (plan, Run queue). The
+// labeler takes every due place at once before the next run, and the taken
+// tokens leave towards the region unit one a cycle.
 module wcd_run_queue (
   input  wire        clk,
   input  wire        rst_n,
@@ -22,12 +18,14 @@ module wcd_run_queue (
   output wire        queue_valid,
   output wire [40:0] queue_entry,
   input  wire        queue_pop,
-  output wire [3:0]  token_due,
+  output wire        token_due,
+  output wire [7:0]  token_total,
   input  wire        token_pop,
-  input  wire [3:0]  token_lost,
+  input  wire [1:0]  token_lost,
   input  wire [41:0] token_counts,
-  output wire [3:0]  leave_waiting,
-  output wire [3:0]  leave_lost,
+  output wire        leave_waiting,
+  output wire        leave_several,
+  output wire        leave_lost,
   output wire        leave_first,
   output wire [15:0] leave_ping,
   output wire [14:0] leave_drops,
@@ -254,54 +252,103 @@ module wcd_run_queue (
   end
 
   // Token queue
-  // A token that finds all four places in use is lost, and its drops stay
-  // counted for the next token. A place is in use from the token's arrival
-  // until it leaves.
+  // A token with the next ping number joins the newest place while that
+  // place has not been taken, no run has come since its last token and it
+  // holds fewer than 63, so a place holds a group of tokens with consecutive
+  // ping numbers and drops only before its first. Otherwise the token starts
+  // a new place, and it is refused when all four places are in use. A
+  // refused token keeps its drops counted for the next token. A place is in
+  // use from its first token's arrival until its last member leaves.
+  localparam [5:0] GROUP_MAX = 6'd63;
+
   reg [1:0]  token_write;
   reg [1:0]  token_taken;
   reg [1:0]  token_leave;
   reg [2:0]  token_used;
   reg [2:0]  token_waiting;
-  wire       token_accept = is_token & (token_used < TOKENS);
+  reg [5:0]  leave_member;
+  reg        runs_since_token;
+  reg [15:0] token_next_ping;
 
   wire [7:0]  token_place [0:TOKENS-1];
   wire [14:0] token_held_drops [0:TOKENS-1];
   wire [15:0] token_held_ping [0:TOKENS-1];
+  wire [5:0]  token_held_count [0:TOKENS-1];
   wire        token_held_first [0:TOKENS-1];
-  wire        token_held_lost [0:TOKENS-1];
+  wire        token_held_lost_first [0:TOKENS-1];
+  wire        token_held_lost_second [0:TOKENS-1];
   wire [41:0] token_held_counts [0:TOKENS-1];
 
-  // Waiting tokens, oldest first
+  // Arrival
+  wire [1:0] token_tail    = token_write - 2'd1;
+  wire       tail_open     = (token_waiting != 3'd0) & ~runs_since_token & (run_entry0[15:0] == token_next_ping) &
+                             (token_held_count[token_tail] != GROUP_MAX);
+  wire       token_join    = is_token & tail_open;
+  wire       token_start   = is_token & ~tail_open & (token_used < TOKENS);
+  wire       token_refused = is_token & ~tail_open & (token_used == TOKENS);
+  wire       token_accept  = token_join | token_start;
+
+  // Waiting places, oldest first
   // Places never fall from the oldest token to the newest, so the due
-  // tokens are always the oldest ones, and a pop takes them all.
+  // places are always the oldest ones, and a pop takes them all. A token
+  // that joins the newest place in the cycle in which that place is taken
+  // is taken with it, so the total counts it.
+  wire [3:0] place_due;
+  wire [7:0] place_total [0:TOKENS];
+  wire       join_due = token_join & (runs_in == runs_out);
+
+  assign place_total[0] = {7'd0, join_due};
+
   genvar age;
   generate
     for (age = 0; age < TOKENS; age = age + 1) begin : g_age
       wire [1:0] age_slot = token_taken + age;
-      assign token_due[age] = (token_waiting > age) & (token_place[age_slot] == runs_out);
+      assign place_due[age]      = (token_waiting > age) & (token_place[age_slot] == runs_out);
+      assign place_total[age + 1] = place_total[age] + (place_due[age] ? {2'b00, token_held_count[age_slot]} : 8'd0);
     end
   endgenerate
 
-  wire [2:0] token_take = token_pop ? ({2'b00, token_due[0]} + {2'b00, token_due[1]} +
-                                       {2'b00, token_due[2]} + {2'b00, token_due[3]}) : 3'd0;
+  assign token_due   = place_due[0];
+  assign token_total = place_total[TOKENS];
+
+  wire [2:0] place_take = token_pop ? ({2'b00, place_due[0]} + {2'b00, place_due[1]} +
+                                       {2'b00, place_due[2]} + {2'b00, place_due[3]}) : 3'd0;
+
+  // A token takes the first or second position of its take only as the
+  // first member of the oldest place, as the second member of it, or as the
+  // first member of the next place behind a place of one. Every later
+  // position is lost.
+  wire oldest_single = (token_held_count[token_taken] == 6'd1);
 
   genvar slot;
   generate
     for (slot = 0; slot < TOKENS; slot = slot + 1) begin : g_token
       wire       arrive_clk;
+      wire       count_clk;
       wire       take_clk;
       reg [38:0] slot_data;
+      reg [5:0]  slot_count;
       reg        slot_first;
-      reg        slot_lost;
+      reg        slot_lost_first;
+      reg        slot_lost_second;
       reg [41:0] slot_counts;
-      wire [1:0] slot_age  = slot - token_taken;
-      wire       slot_take = token_pop & token_due[slot_age];
+      wire [1:0] slot_age   = slot - token_taken;
+      wire       slot_start = token_start & (token_write == slot);
+      wire       slot_join  = token_join & (token_tail == slot);
+      wire       slot_take  = token_pop & place_due[slot_age];
 
       wcd_clock_gate u_arrive_gate (
         .clk         (clk),
-        .enable      (token_accept & (token_write == slot)),
+        .enable      (slot_start),
         .test_enable (scan_en),
         .gated_clk   (arrive_clk)
+      );
+
+      wcd_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (slot_start | slot_join),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
       );
 
       wcd_clock_gate u_take_gate (
@@ -314,54 +361,75 @@ module wcd_run_queue (
       always @(posedge arrive_clk)
         slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
 
-      // The oldest due token carries the counts of the ping that ends.
+      always @(posedge count_clk)
+        slot_count <= slot_start ? 6'd1 : slot_count + 6'd1;
+
+      // The oldest due place carries the counts of the ping that ends.
       always @(posedge take_clk) begin
-        slot_first  <= (slot_age == 2'd0);
-        slot_lost   <= token_lost[slot_age];
-        slot_counts <= token_counts;
+        slot_first       <= (slot_age == 2'd0);
+        slot_lost_first  <= (slot_age == 2'd0) ? token_lost[0] : ~((slot_age == 2'd1) & oldest_single) | token_lost[1];
+        slot_lost_second <= (slot_age != 2'd0) | token_lost[1];
+        slot_counts      <= token_counts;
       end
 
-      assign token_place[slot]       = slot_data[38:31];
-      assign token_held_drops[slot]  = slot_data[30:16];
-      assign token_held_ping[slot]   = slot_data[15:0];
-      assign token_held_first[slot]  = slot_first;
-      assign token_held_lost[slot]   = slot_lost;
-      assign token_held_counts[slot] = slot_counts;
+      assign token_place[slot]            = slot_data[38:31];
+      assign token_held_drops[slot]       = slot_data[30:16];
+      assign token_held_ping[slot]        = slot_data[15:0];
+      assign token_held_count[slot]       = slot_count;
+      assign token_held_first[slot]       = slot_first;
+      assign token_held_lost_first[slot]  = slot_lost_first;
+      assign token_held_lost_second[slot] = slot_lost_second;
+      assign token_held_counts[slot]      = slot_counts;
     end
   endgenerate
 
-  // Taken tokens, oldest first, as they leave
-  wire [2:0] token_pending = token_used - token_waiting;
+  // Taken tokens leave one a cycle, member by member
+  // The oldest taken place hands out its members in ping order, and only
+  // its first member carries the place's drops and the take's counts.
+  wire [2:0] token_pending      = token_used - token_waiting;
+  wire [5:0] leave_member_more  = leave_member + 6'd1;
+  wire       leave_member_first = (leave_member == 6'd0);
+  wire       leave_member_last  = (leave_member_more == token_held_count[token_leave]);
 
-  generate
-    for (age = 0; age < TOKENS; age = age + 1) begin : g_leave
-      wire [1:0] age_slot = token_leave + age;
-      assign leave_waiting[age] = (token_pending > age);
-      assign leave_lost[age]    = token_held_lost[age_slot];
-    end
-  endgenerate
+  assign leave_waiting = (token_pending != 3'd0);
+  assign leave_several = (token_pending > 3'd1) | (leave_waiting & ~leave_member_last);
+  assign leave_lost    = leave_member_first ? token_held_lost_first[token_leave] :
+                         (leave_member == 6'd1) ? token_held_lost_second[token_leave] : 1'b1;
+  assign leave_first   = leave_member_first & token_held_first[token_leave];
+  assign leave_ping    = token_held_ping[token_leave] + {10'd0, leave_member};
+  assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
+  assign leave_counts  = token_held_counts[token_leave];
 
-  assign leave_first  = token_held_first[token_leave];
-  assign leave_ping   = token_held_ping[token_leave];
-  assign leave_drops  = token_held_drops[token_leave];
-  assign leave_counts = token_held_counts[token_leave];
-
-  wire token_left = leave_pop & leave_waiting[0];
+  wire token_left = leave_pop & leave_waiting;
+  wire place_left = token_left & leave_member_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_write   <= 2'd0;
-      token_taken   <= 2'd0;
-      token_leave   <= 2'd0;
-      token_used    <= 3'd0;
-      token_waiting <= 3'd0;
+      token_write      <= 2'd0;
+      token_taken      <= 2'd0;
+      token_leave      <= 2'd0;
+      token_used       <= 3'd0;
+      token_waiting    <= 3'd0;
+      leave_member     <= 6'd0;
+      runs_since_token <= 1'b0;
+      token_next_ping  <= 16'd0;
     end else begin
-      if (token_accept)
+      if (token_start)
         token_write <= token_write + 2'd1;
-      token_taken   <= token_taken + token_take[1:0];
-      token_leave   <= token_leave + {1'b0, token_left};
-      token_used    <= token_used + {2'b00, token_accept} - {2'b00, token_left};
-      token_waiting <= token_waiting + {2'b00, token_accept} - token_take;
+      token_taken   <= token_taken + place_take[1:0];
+      token_leave   <= token_leave + {1'b0, place_left};
+      token_used    <= token_used + {2'b00, token_start} - {2'b00, place_left};
+      token_waiting <= token_waiting + {2'b00, token_start} - place_take;
+      if (place_left)
+        leave_member <= 6'd0;
+      else if (token_left)
+        leave_member <= leave_member_more;
+      if (token_accept) begin
+        runs_since_token <= 1'b0;
+        token_next_ping  <= run_entry0[15:0] + 16'd1;
+      end else if (run_valid[0] & ~is_token) begin
+        runs_since_token <= 1'b1;
+      end
     end
   end
 

@@ -18,12 +18,14 @@ module wcd_labeler_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire [3:0]  token_due;
+  wire        token_due;
+  wire [7:0]  token_total;
   wire        token_pop;
-  wire [3:0]  token_lost;
+  wire [1:0]  token_lost;
   wire [41:0] token_counts;
-  wire [3:0]  leave_waiting;
-  wire [3:0]  leave_lost;
+  wire        leave_waiting;
+  wire        leave_several;
+  wire        leave_lost;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -82,10 +84,12 @@ module wcd_labeler_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
+    .token_total        (token_total),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
     .leave_waiting      (leave_waiting),
+    .leave_several      (leave_several),
     .leave_lost         (leave_lost),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
@@ -103,10 +107,12 @@ module wcd_labeler_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
+    .token_total          (token_total),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
     .leave_waiting        (leave_waiting),
+    .leave_several        (leave_several),
     .leave_lost           (leave_lost),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),
@@ -148,17 +154,24 @@ module wcd_labeler_tb;
     .err_overrun          (err_overrun)
   );
 
-  // Ping numbers of the waiting tokens, oldest first, read from the queue's
-  // places because they reach the labeler only as the tokens leave
-  wire [63:0] due_ping;
-
-  genvar age;
-  generate
-    for (age = 0; age < 4; age = age + 1) begin : g_due_ping
-      wire [1:0] slot = u_queue.token_taken + age;
-      assign due_ping[age * 16 +: 16] = u_queue.token_held_ping[slot];
+  // Ping number of a token that a take at the coming edge takes, oldest
+  // first, read from the queue's places because the ping numbers reach the
+  // labeler only as the tokens leave. A token that joins a due place in
+  // this cycle comes last.
+  function automatic int due_ping(int index);
+    int rest;
+    rest = index;
+    for (int age = 0; age < 4; age++) begin
+      int slot;
+      slot = (u_queue.token_taken + age) % 4;
+      if (!u_queue.place_due[age])
+        break;
+      if (rest < u_queue.token_held_count[slot])
+        return 16'(u_queue.token_held_ping[slot] + rest);
+      rest -= u_queue.token_held_count[slot];
     end
-  endgenerate
+    return run_entry[0][15:0];
+  endfunction
 
   wcd_sram_256x32 u_lbl_run (
     .clk      (clk),
@@ -323,6 +336,8 @@ module wcd_labeler_tb;
   task automatic add_headed_ping(string name, int lines, bit lost);
     int p;
     p = ping_count;
+    while (lines > 0 && header_last + 4 >= next_cycle)
+      next_cycle += 128;
     add_ping(name, lines, 128, lost);
     ping_group[p] = group_count;
     ping_line_base[p] = (p == group_first[group_count]) ? 0 : ping_line_base[p - 1] + ping_lines[p - 1];
@@ -723,9 +738,9 @@ module wcd_labeler_tb;
   // a ping opened in the same take. One token leaves a cycle from the second
   // cycle after the take.
   int  takes;
-  int  takes_of [1:4];
+  int  takes_of [0:64];
   int  lost_expected;
-  int  lost_takes_of [0:4];
+  int  lost_takes_of [0:64];
   int  half_closed_until [2];
   int  leaving_ping [$];
   int  leaving_cycle [$];
@@ -740,8 +755,12 @@ module wcd_labeler_tb;
   int  lost_take_drops;
   int  max_tokens_all;
   int  max_places_all;
+  int  max_group_all;
   int  headers_driven;
   int  takes_with_run;
+  int  takes_held;
+  int  idle_takes_held;
+  int  gap_headers [3] = '{5, 8, 24};
 
   function automatic int leave_after(int from);
     int at;
@@ -752,11 +771,7 @@ module wcd_labeler_tb;
   endfunction
 
   function automatic int due_tokens();
-    int count;
-    count = 0;
-    while (count < 4 && token_due[count])
-      count++;
-    return count;
+    return token_due ? token_total : 0;
   endfunction
 
   task automatic take_reference(int due);
@@ -769,8 +784,8 @@ module wcd_labeler_tb;
     // Pings opened, oldest first
     forced = 1'b0;
     for (int i = 0; i < due; i++) begin
-      if (due_ping[i * 16 +: 16] != 16'(takes + i)) begin
-        $display("FAIL cycle %0d: take opens ping %0d as its token %0d, expected %0d", cycle, due_ping[i * 16 +: 16], i, takes + i);
+      if (due_ping(i) != takes + i) begin
+        $display("FAIL cycle %0d: take opens ping %0d as its token %0d, expected %0d", cycle, due_ping(i), i, takes + i);
         failures++;
       end
       if (takes + i < ping_count && ping_planned_lost[takes + i])
@@ -783,15 +798,19 @@ module wcd_labeler_tb;
     leaving_cycle.push_back(at);
     if (ending >= 0 && !ping_lost[ending])
       half_closed_until[ending % 2] = at + ping_close[ending];
+    // Only the first two tokens of a take can open a live ping, so every
+    // later one must find its half closing
     lost_now = 0;
     for (int i = 0; i < due; i++) begin
       int q;
       bit lost;
+      bit given;
       q = takes + i;
       lost = forced || cycle <= half_closed_until[q % 2];
       ping_lost[q] = lost;
-      if (token_lost[i] != lost) begin
-        $display("FAIL cycle %0d: take gives token %0d of ping %0d lost %0d, expected %0d", cycle, i, q, token_lost[i], lost);
+      given = (i < 2) ? token_lost[i] : 1'b1;
+      if (given != lost) begin
+        $display("FAIL cycle %0d: take gives token %0d of ping %0d lost %0d, expected %0d", cycle, i, q, given, lost);
         failures++;
       end
       lost_now += lost;
@@ -803,10 +822,14 @@ module wcd_labeler_tb;
           half_closed_until[q % 2] = at + ping_close[q];
       end
     end
+    if (u_labeler.lost_taken != lost_now) begin
+      $display("FAIL cycle %0d: take of %0d tokens loses %0d pings, expected %0d", cycle, due, u_labeler.lost_taken, lost_now);
+      failures++;
+    end
     lost_expected += lost_now;
-    lost_takes_of[lost_now]++;
+    lost_takes_of[(lost_now > 64) ? 64 : lost_now]++;
     overrun_waiting += lost_now;
-    takes_of[due]++;
+    takes_of[(due > 64) ? 64 : due]++;
 
     switch_cycle = cycle + 1;
     switch_ending = ending;
@@ -820,7 +843,7 @@ module wcd_labeler_tb;
   always @(negedge clk) begin
     if (rst_n) begin
       int due;
-      int places;
+      int header_now;
       cycle++;
 
       // Queue drops of the entries driven last cycle, always the last ones
@@ -831,12 +854,15 @@ module wcd_labeler_tb;
       end
       if (u_queue.occupancy > max_occupancy)
         max_occupancy = u_queue.occupancy;
-      if (u_queue.token_waiting > max_tokens)
-        max_tokens = u_queue.token_waiting;
-      if (u_queue.token_waiting > max_tokens_all)
-        max_tokens_all = u_queue.token_waiting;
+      if (headers_driven - takes > max_tokens)
+        max_tokens = headers_driven - takes;
+      if (headers_driven - takes > max_tokens_all)
+        max_tokens_all = headers_driven - takes;
       if (u_queue.token_used > max_places_all)
         max_places_all = u_queue.token_used;
+      for (int slot = 0; slot < 4; slot++)
+        if (((slot - u_queue.token_leave) % 4) < u_queue.token_used && u_queue.token_held_count[slot] > max_group_all)
+          max_group_all = u_queue.token_held_count[slot];
       if (!queue_valid && !u_labeler.cur_valid)
         idle_cycles++;
 
@@ -945,25 +971,63 @@ module wcd_labeler_tb;
         open_ping(switch_first + switch_count - 1);
       end
 
-      // Places in use at the coming edge, counted before this cycle's take:
-      // the tokens not yet taken, and the taken ones that have not left
-      // before that edge.
-      places = headers_driven - takes;
-      foreach (leaving_cycle[k])
-        if (leaving_cycle[k] > cycle)
-          places++;
+      // Drive this cycle's item
+      run_valid = 4'd0;
+      last_driven_count = 0;
+      header_now = -1;
+      if (item_next < item_total && item_cycle[item_next] < cycle) begin
+        $display("FAIL cycle %0d: plan item %0d for cycle %0d was never driven", cycle, item_next, item_cycle[item_next]);
+        failures++;
+        item_next++;
+      end
+      if (item_next < item_total && item_cycle[item_next] == cycle) begin
+        if (item_first[item_next] < 0) begin
+          run_valid = 4'b0001;
+          run_entry[0] = {1'b1, 25'd0, 16'(item_ping[item_next])};
+          header_now = item_ping[item_next];
+          headers_driven++;
+        end else begin
+          last_driven_first = item_first[item_next];
+          last_driven_count = item_count[item_next];
+          for (int k = 0; k < item_count[item_next]; k++) begin
+            int r;
+            r = item_first[item_next] + k;
+            run_valid[k] = 1'b1;
+            run_entry[k] = {1'b0, 9'(run_line[r]), 8'(run_start[r]), 8'(run_end[r]), 16'(run_value[r])};
+          end
+        end
+        item_next++;
+      end
+
+      // A token that joins a due place is taken with it, so the take is
+      // read once the item has settled. A planned lost ping finds both
+      // halves busy in the cycle of its take, and so does every ping taken
+      // with it.
+      #1;
+      if (header_now >= 0 && u_queue.token_refused) begin
+        $display("FAIL cycle %0d: header of ping %0d is refused by the token queue", cycle, header_now);
+        failures++;
+      end
+      due = due_tokens();
+      half_busy = region_busy;
+      for (int i = 0; i < due; i++)
+        if (due_ping(i) < ping_count && ping_planned_lost[due_ping(i)])
+          half_busy = 2'b11;
+      #1;
 
       // Takes at the coming edge
       // A due token is taken as soon as the live ping has no run left or
-      // retires its last one.
-      due = due_tokens();
-      if (token_due != 4'((1 << due) - 1)) begin
-        $display("FAIL cycle %0d: due tokens %b are not the oldest", cycle, token_due);
-        failures++;
-      end
+      // retires its last one, unless no run waits behind it and two or more
+      // taken tokens are still to leave.
       if (due > 0 && (!u_labeler.cur_valid || u_labeler.retire) && !token_pop) begin
-        $display("FAIL cycle %0d: %0d due tokens not taken at the last retirement", cycle, due);
-        failures++;
+        if (queue_valid || !leave_several) begin
+          $display("FAIL cycle %0d: %0d due tokens not taken at the last retirement", cycle, due);
+          failures++;
+        end else begin
+          takes_held++;
+          if (!u_labeler.cur_valid)
+            idle_takes_held++;
+        end
       end
       if (token_pop) begin
         if (due == 0) begin
@@ -987,46 +1051,7 @@ module wcd_labeler_tb;
       overrun_expected = (overrun_waiting > 0);
       if (overrun_waiting > 0)
         overrun_waiting--;
-
-      // Drive this cycle's item
-      run_valid = 4'd0;
-      last_driven_count = 0;
-      if (item_next < item_total && item_cycle[item_next] < cycle) begin
-        $display("FAIL cycle %0d: plan item %0d for cycle %0d was never driven", cycle, item_next, item_cycle[item_next]);
-        failures++;
-        item_next++;
-      end
-      if (item_next < item_total && item_cycle[item_next] == cycle) begin
-        if (item_first[item_next] < 0) begin
-          run_valid = 4'b0001;
-          run_entry[0] = {1'b1, 25'd0, 16'(item_ping[item_next])};
-          if (places >= 4) begin
-            $display("FAIL cycle %0d: header of ping %0d finds all four token places in use and is lost", cycle, item_ping[item_next]);
-            failures++;
-          end
-          headers_driven++;
-        end else begin
-          last_driven_first = item_first[item_next];
-          last_driven_count = item_count[item_next];
-          for (int k = 0; k < item_count[item_next]; k++) begin
-            int r;
-            r = item_first[item_next] + k;
-            run_valid[k] = 1'b1;
-            run_entry[k] = {1'b0, 9'(run_line[r]), 8'(run_start[r]), 8'(run_end[r]), 16'(run_value[r])};
-          end
-        end
-        item_next++;
-      end
     end
-  end
-
-  // A planned lost ping finds both halves busy in the cycle of its take,
-  // and so does every ping taken with it
-  always @* begin
-    half_busy = region_busy;
-    for (int k = 0; k < 4; k++)
-      if (token_due[k] && due_ping[k * 16 +: 16] < ping_count && ping_planned_lost[due_ping[k * 16 +: 16]])
-        half_busy = 2'b11;
   end
 
   // Plan
@@ -1042,6 +1067,7 @@ module wcd_labeler_tb;
     item_total = 0;
     next_cycle = 10;
     run_valid = 4'd0;
+    half_busy = 2'b00;
     for (int k = 0; k < 4; k++)
       run_entry[k] = 42'd0;
 
@@ -1395,6 +1421,51 @@ module wcd_labeler_tb;
       end
     end
 
+    // Five, eight and 24 headers four cycles apart behind a full row over a
+    // comb, at one line every 128 cycles, the first in the cycle after the
+    // row's run and the last before the next line. The headers wait for the
+    // row's walk and join one place, which is taken with the next line
+    // behind it: the first ping opens in the other half, and every later
+    // one finds a half busy and is lost. Each group starts after the closes
+    // before it are done.
+    foreach (gap_headers[g]) begin
+      next_cycle += 2000;
+      start_group($sformatf("%0d headers behind the worst lines", gap_headers[g]));
+      header_lead = 93;
+      clear_image();
+      draw_comb(1, 0);
+      draw_box(1, 1, 0, 255);
+      add_headed_ping($sformatf("worst lines before %0d headers", gap_headers[g]), 2, 1'b0);
+      for (int k = 1; k < gap_headers[g]; k++) begin
+        clear_image();
+        add_headed_ping($sformatf("without lines %0d of %0d", k, gap_headers[g] - 1), 0, 1'b0);
+      end
+      clear_image();
+      draw_comb(3, 0);
+      add_headed_ping($sformatf("three combs after %0d headers", gap_headers[g]), 3, 1'b0);
+      end_group();
+    end
+
+    // Forty headers four cycles apart behind the same lines with no line
+    // after them. The first ones join the place that waits for the walk,
+    // which is taken with nothing behind it, and the rest wait while its
+    // tokens leave, so they join a second place instead of taking one each.
+    next_cycle += 2000;
+    start_group("40 headers behind the worst lines, no line after them");
+    header_lead = 93;
+    clear_image();
+    draw_comb(1, 0);
+    draw_box(1, 1, 0, 255);
+    add_headed_ping("worst lines before 40 headers", 2, 1'b0);
+    for (int k = 1; k < 40; k++) begin
+      clear_image();
+      add_headed_ping($sformatf("without lines %0d of 39", k), 0, 1'b0);
+    end
+    clear_image();
+    draw_comb(3, 0);
+    add_headed_ping("three combs after 40 headers", 3, 1'b0);
+    end_group();
+
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
     item_ping[item_total] = ping_count;
@@ -1433,6 +1504,11 @@ module wcd_labeler_tb;
       $display("FAIL: a token case was never reached");
       failures++;
     end
+    if (takes_of[5] == 0 || takes_of[8] == 0 || takes_of[24] == 0 || lost_takes_of[4] == 0 || lost_takes_of[7] == 0 ||
+        lost_takes_of[23] == 0 || idle_takes_held == 0 || max_group_all < 24) begin
+      $display("FAIL: a group case was never reached");
+      failures++;
+    end
     if (item_next != item_total) begin
       $display("FAIL: %0d of %0d plan items driven", item_next, item_total);
       failures++;
@@ -1443,6 +1519,9 @@ module wcd_labeler_tb;
              max_tokens_all, max_places_all, takes_in_turn, takes_with_run, lost_take_drops);
     $display("tokens: takes of 1 to 4 tokens %0d %0d %0d %0d, takes losing 1 to 4 pings %0d %0d %0d %0d",
              takes_of[1], takes_of[2], takes_of[3], takes_of[4], lost_takes_of[1], lost_takes_of[2], lost_takes_of[3], lost_takes_of[4]);
+    $display("tokens: takes of 5, 8 and 24 tokens %0d %0d %0d, losing 4, 7 and 23 pings %0d %0d %0d, %0d tokens in a place at most, %0d takes held while tokens leave (%0d idle)",
+             takes_of[5], takes_of[8], takes_of[24], lost_takes_of[4], lost_takes_of[7], lost_takes_of[23], max_group_all,
+             takes_held, idle_takes_held);
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -11,12 +11,14 @@ module wcd_walk_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        queue_pop;
-  wire [3:0]  token_due;
+  wire        token_due;
+  wire [7:0]  token_total;
   wire        token_pop;
-  wire [3:0]  token_lost;
+  wire [1:0]  token_lost;
   wire [41:0] token_counts;
-  wire [3:0]  leave_waiting;
-  wire [3:0]  leave_lost;
+  wire        leave_waiting;
+  wire        leave_several;
+  wire        leave_lost;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -72,10 +74,12 @@ module wcd_walk_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
+    .token_total        (token_total),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
     .leave_waiting      (leave_waiting),
+    .leave_several      (leave_several),
     .leave_lost         (leave_lost),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
@@ -93,10 +97,12 @@ module wcd_walk_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
+    .token_total          (token_total),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
     .leave_waiting        (leave_waiting),
+    .leave_several        (leave_several),
     .leave_lost           (leave_lost),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),
@@ -182,6 +188,10 @@ module wcd_walk_tb;
     rst_n = 1'b1;
   end
 
+  // Lost bits of a take, one per token from bit 0, where every token after
+  // the second is lost
+  wire [255:0] taken_lost = ((256'd1 << token_total) - 256'd1) & {{254{1'b1}}, token_lost[1] & (token_total > 8'd1), token_lost[0]};
+
   // Trace of cycle n, then the stimulus of cycle n
   // Decisions are sampled at the falling edge, where they have settled from
   // the registers of the cycle. A read names the previous line and the start
@@ -201,10 +211,9 @@ module wcd_walk_tb;
       if (err_run_drop)
         $fwrite(trace, "D %0d %0d\n", cycle - 1, err_run_drop_count);
       if (token_pop)
-        $fwrite(trace, "K %0d %0d %0d\n", cycle, {2'b00, token_due[0]} + {2'b00, token_due[1]} + {2'b00, token_due[2]} + {2'b00, token_due[3]},
-                token_lost & token_due);
+        $fwrite(trace, "K %0d %0d %0d\n", cycle, token_total, taken_lost);
       if (leave_pop)
-        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost[0]);
+        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost);
       if (err_overrun)
         $fwrite(trace, "O %0d\n", cycle);
       if (token_valid && token_end_active)
