@@ -385,10 +385,12 @@ unit-bench:
 # runs of the combs with a header after every line at that rate, a run queue
 # copy that shows and gives up one token a take and holds the run behind it,
 # so that a ping without runs costs a cycle again and the combs with two to
-# four headers between lines drop runs, and a run queue copy cut to 32 rows,
-# which is the ring of 128 runs that takes runs below 128. The queue bench
-# must fail on that copy, and with it the labeler bench must see drops of the
-# comb and four-run line, whose fill is 129.
+# four headers between lines drop runs, a run queue copy with four token
+# places of one token each, which refuses the fifth to eighth of eight
+# headers four cycles apart behind a full row over a comb, and a run queue
+# copy cut to 32 rows, which is the ring of 128 runs that takes runs below
+# 128. The queue bench must fail on that copy, and with it the labeler bench
+# must see drops of the comb and four-run line, whose fill is 129.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
@@ -418,6 +420,15 @@ unit-bench-bad:
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/take/labeler.log
 	grep -q '^FAIL ping [0-9]* (headed alternating combs, [0-9] headers, line [0-9]*): .* runs dropped by the queue at a legal line rate' \
 	    $(UNIT_DIR)/bad/take/labeler.log || { echo "the cycle of a ping without runs was not seen as drops of headed combs"; exit 1; }
+	mkdir -p $(UNIT_DIR)/bad/group
+	cp rtl/wcd_run_queue.v $(UNIT_DIR)/bad/group/
+	patch -s $(UNIT_DIR)/bad/group/wcd_run_queue.v tests/cases/walk/no_token_groups.patch
+	$(call unit_labeler_files,rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/group/wcd_run_queue.v) > $(UNIT_DIR)/bad/group/labeler.f
+	$(call sim_run,$(UNIT_DIR)/bad/group/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/group/labeler.log 2>&1 || true
+	grep -E '^(BENCH|group [0-9]+ headers)' $(UNIT_DIR)/bad/group/labeler.log || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/group/labeler.log
+	grep -E -q '^FAIL cycle [0-9]*: header of ping [0-9]* \((without lines [5-7] of 7|three combs after 8 headers)\) is refused by the token queue' \
+	    $(UNIT_DIR)/bad/group/labeler.log || { echo "the eight headers behind the worst lines were not seen refused"; exit 1; }
 	sed 's/\(localparam ROWS *= *\)33;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
 	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }

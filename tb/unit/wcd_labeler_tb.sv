@@ -1005,7 +1005,8 @@ module wcd_labeler_tb;
       // with it.
       #1;
       if (header_now >= 0 && u_queue.token_refused) begin
-        $display("FAIL cycle %0d: header of ping %0d is refused by the token queue", cycle, header_now);
+        $display("FAIL cycle %0d: header of ping %0d (%s) is refused by the token queue", cycle, header_now,
+                 (header_now < ping_count) ? ping_name[header_now] : "final");
         failures++;
       end
       due = due_tokens();
