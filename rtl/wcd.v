@@ -327,7 +327,9 @@ module wcd #(
   wire [40:0] queue_entry;
   wire        queue_pop;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        token_pop;
   wire [1:0]  token_lost;
   wire [41:0] token_counts;
@@ -353,7 +355,9 @@ module wcd #(
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
@@ -412,7 +416,9 @@ module wcd #(
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_total          (token_total),
+    .token_one            (token_one),
+    .token_two            (token_two),
+    .token_odd            (token_odd),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),

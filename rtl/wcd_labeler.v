@@ -20,7 +20,9 @@ module wcd_labeler (
   input  wire [40:0] queue_entry,
   output wire        queue_pop,
   input  wire        token_due,
-  input  wire [7:0]  token_total,
+  input  wire        token_one,
+  input  wire        token_two,
+  input  wire        token_odd,
   output wire        token_pop,
   output wire [1:0]  token_lost,
   output wire [41:0] token_counts,
@@ -226,10 +228,8 @@ module wcd_labeler (
   wire       lost2      = busy[half2] | (closes_now & (ping_half == half2));
 
   // The ping that the run at the head belongs to
-  wire       take_one   = (token_total == 8'd1);
-  wire       take_two   = (token_total == 8'd2);
-  wire       new_half   = token_total[0] ? half1 : half2;
-  wire       new_lost   = take_one ? lost1 : (take_two ? lost2 : 1'b1);
+  wire       new_half   = token_odd ? half1 : half2;
+  wire       new_lost   = token_one ? lost1 : (token_two ? lost2 : 1'b1);
 
   // Queue head handling
   // A token is taken once the last run of its ping retires, together with
@@ -769,10 +769,10 @@ module wcd_labeler (
   wire       leave_closes = leave_pop & leave_active & ~leave_lost_held;
   wire [1:0] ending_left  = {leave_closes & leave_half, leave_closes & ~leave_half};
 
-  assign ending_live[0] = (closes_now & ~ping_half) | (~take_one & ~lost1 & ~half1) |
-                          (~take_one & ~take_two & ~lost2 & ~half2);
-  assign ending_live[1] = (closes_now & ping_half) | (~take_one & ~lost1 & half1) |
-                          (~take_one & ~take_two & ~lost2 & half2);
+  assign ending_live[0] = (closes_now & ~ping_half) | (~token_one & ~lost1 & ~half1) |
+                          (~token_one & ~token_two & ~lost2 & ~half2);
+  assign ending_live[1] = (closes_now & ping_half) | (~token_one & ~lost1 & half1) |
+                          (~token_one & ~token_two & ~lost2 & half2);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -815,32 +815,16 @@ module wcd_labeler (
     end
   end
 
-  // Lost pings, one pulse each
-  // A take loses every token after its second, and each lost ping is
-  // counted in a cycle of its own. The queue holds at most 252 tokens and
-  // takes in at most one a cycle, so nine bits never wrap.
-  wire [7:0] take_beyond  = token_total - 8'd2;
-  wire [8:0] lost_taken   = ~take_token ? 9'd0 :
-                            {8'd0, lost1} + {8'd0, ~take_one & lost2} +
-                            ((take_one | take_two) ? 9'd0 : {1'b0, take_beyond});
-  reg  [8:0] lost_pending;
-  wire [8:0] lost_waiting = lost_pending + lost_taken;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      lost_pending <= 9'd0;
-    else
-      lost_pending <= lost_waiting - {8'd0, lost_waiting != 9'd0};
-  end
-
   // Error pulses
+  // Each token that opened a lost ping pulses OVERRUN as it leaves, so a
+  // take that loses many pings needs no count of them.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_label_full <= 1'b0;
       err_overrun    <= 1'b0;
     end else begin
       err_label_full <= label_drop;
-      err_overrun    <= (lost_waiting != 9'd0);
+      err_overrun    <= leave_pop & leave_lost;
     end
   end
 

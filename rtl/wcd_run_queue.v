@@ -19,7 +19,9 @@ module wcd_run_queue (
   output wire [40:0] queue_entry,
   input  wire        queue_pop,
   output wire        token_due,
-  output wire [7:0]  token_total,
+  output wire        token_one,
+  output wire        token_two,
+  output wire        token_odd,
   input  wire        token_pop,
   input  wire [1:0]  token_lost,
   input  wire [41:0] token_counts,
@@ -288,37 +290,40 @@ module wcd_run_queue (
   wire       token_refused = is_token & ~tail_open & (token_used == TOKENS);
   wire       token_accept  = token_join | token_start;
 
-  // Waiting places, oldest first
+  // Due places
   // Places never fall from the oldest token to the newest, so the due
   // places are always the oldest ones, and a pop takes them all. A token
   // that joins the newest place in the cycle in which that place is taken
-  // is taken with it, so the total counts it.
-  wire [3:0] place_due;
-  wire [7:0] place_total [0:TOKENS];
+  // is taken with it. The labeler needs only whether one, two or an odd
+  // number of tokens are due. Each slot compares its own mark and the flags
+  // are formed over slots, since they do not depend on the order, to keep
+  // the age select off the take path.
+  wire [3:0] slot_due;
+  wire [3:0] slot_one;
+  wire [3:0] slot_two;
+  wire [3:0] slot_odd;
   wire       join_due = token_join & (runs_in == runs_out);
 
-  assign place_total[0] = {7'd0, join_due};
+  wire       due_place_one  = (slot_due == 4'b0001) | (slot_due == 4'b0010) | (slot_due == 4'b0100) | (slot_due == 4'b1000);
+  wire       due_place_two  = (slot_due == 4'b0011) | (slot_due == 4'b0110) | (slot_due == 4'b1100) | (slot_due == 4'b1001) |
+                              (slot_due == 4'b0101) | (slot_due == 4'b1010);
+  wire       due_singles    = ((slot_due & ~slot_one) == 4'b0000);
+  wire       due_has_two    = ((slot_due & slot_two) != 4'b0000);
 
-  genvar age;
-  generate
-    for (age = 0; age < TOKENS; age = age + 1) begin : g_age
-      wire [1:0] age_slot = token_taken + age;
-      assign place_due[age]      = (token_waiting > age) & (token_place[age_slot] == runs_out);
-      assign place_total[age + 1] = place_total[age] + (place_due[age] ? {2'b00, token_held_count[age_slot]} : 8'd0);
-    end
-  endgenerate
+  assign token_due   = (slot_due != 4'b0000);
+  assign token_one   = due_place_one & due_singles & ~join_due;
+  assign token_two   = (~join_due & ((due_place_one & due_has_two) | (due_place_two & due_singles))) |
+                       (join_due & due_place_one & due_singles);
+  assign token_odd   = (^(slot_due & slot_odd)) ^ join_due;
 
-  assign token_due   = place_due[0];
-  assign token_total = place_total[TOKENS];
-
-  wire [2:0] place_take = token_pop ? ({2'b00, place_due[0]} + {2'b00, place_due[1]} +
-                                       {2'b00, place_due[2]} + {2'b00, place_due[3]}) : 3'd0;
+  wire [2:0] place_take = token_pop ? ({2'b00, slot_due[0]} + {2'b00, slot_due[1]} +
+                                       {2'b00, slot_due[2]} + {2'b00, slot_due[3]}) : 3'd0;
 
   // A token takes the first or second position of its take only as the
   // first member of the oldest place, as the second member of it, or as the
   // first member of the next place behind a place of one. Every later
   // position is lost.
-  wire oldest_single = (token_held_count[token_taken] == 6'd1);
+  wire oldest_single = slot_one[token_taken];
 
   genvar slot;
   generate
@@ -335,7 +340,12 @@ module wcd_run_queue (
       wire [1:0] slot_age   = slot - token_taken;
       wire       slot_start = token_start & (token_write == slot);
       wire       slot_join  = token_join & (token_tail == slot);
-      wire       slot_take  = token_pop & place_due[slot_age];
+      wire       slot_take  = token_pop & slot_due[slot];
+
+      assign slot_due[slot]       = ({1'b0, slot_age} < token_waiting) & (slot_data[38:31] == runs_out);
+      assign slot_one[slot]       = (slot_count == 6'd1);
+      assign slot_two[slot]       = (slot_count == 6'd2);
+      assign slot_odd[slot]       = slot_count[0];
 
       wcd_clock_gate u_arrive_gate (
         .clk         (clk),

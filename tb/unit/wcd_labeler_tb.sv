@@ -19,7 +19,9 @@ module wcd_labeler_tb;
   wire [40:0] queue_entry;
   wire        queue_pop;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        token_pop;
   wire [1:0]  token_lost;
   wire [41:0] token_counts;
@@ -84,7 +86,9 @@ module wcd_labeler_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
@@ -107,7 +111,9 @@ module wcd_labeler_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_total          (token_total),
+    .token_one            (token_one),
+    .token_two            (token_two),
+    .token_odd            (token_odd),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
@@ -164,7 +170,7 @@ module wcd_labeler_tb;
     for (int age = 0; age < 4; age++) begin
       int slot;
       slot = (u_queue.token_taken + age) % 4;
-      if (!u_queue.place_due[age])
+      if (!u_queue.slot_due[slot])
         break;
       if (rest < u_queue.token_held_count[slot])
         return 16'(u_queue.token_held_ping[slot] + rest);
@@ -736,7 +742,8 @@ module wcd_labeler_tb;
   // after that. Each taken token leaves with the figures of the ping before
   // it, so the first token of a take ends the live ping and each other token
   // a ping opened in the same take. One token leaves a cycle from the second
-  // cycle after the take.
+  // cycle after the take, and a token that opened a lost ping pulses
+  // OVERRUN as it leaves.
   int  takes;
   int  takes_of [0:64];
   int  lost_expected;
@@ -744,8 +751,13 @@ module wcd_labeler_tb;
   int  half_closed_until [2];
   int  leaving_ping [$];
   int  leaving_cycle [$];
-  int  overrun_waiting;
-  bit  overrun_expected;
+  int  leaving_opens [$];
+  int  leaving_take [$];
+  int  take_count;
+  int  take_lost [int];
+  int  take_pulses [int];
+  int  take_left [int];
+  int  take_tokens [int];
   int  switch_cycle = -10;
   int  switch_ending;
   int  switch_first;
@@ -770,8 +782,15 @@ module wcd_labeler_tb;
     return at;
   endfunction
 
+  // Tokens of a take at the coming edge, read from the queue's due places
+  // with a token that joins one in this cycle
   function automatic int due_tokens();
-    return token_due ? token_total : 0;
+    int total;
+    total = u_queue.join_due;
+    for (int slot = 0; slot < 4; slot++)
+      if (u_queue.slot_due[slot])
+        total += u_queue.token_held_count[slot];
+    return total;
   endfunction
 
   task automatic take_reference(int due);
@@ -796,6 +815,8 @@ module wcd_labeler_tb;
     at = leave_after(cycle);
     leaving_ping.push_back(ending);
     leaving_cycle.push_back(at);
+    leaving_opens.push_back(takes);
+    leaving_take.push_back(take_count);
     if (ending >= 0 && !ping_lost[ending])
       half_closed_until[ending % 2] = at + ping_close[ending];
     // Only the first two tokens of a take can open a live ping, so every
@@ -818,17 +839,19 @@ module wcd_labeler_tb;
         at = leave_after(cycle);
         leaving_ping.push_back(q);
         leaving_cycle.push_back(at);
+        leaving_opens.push_back(q + 1);
+        leaving_take.push_back(take_count);
         if (!lost)
           half_closed_until[q % 2] = at + ping_close[q];
       end
     end
-    if (u_labeler.lost_taken != lost_now) begin
-      $display("FAIL cycle %0d: take of %0d tokens loses %0d pings, expected %0d", cycle, due, u_labeler.lost_taken, lost_now);
-      failures++;
-    end
+    take_lost[take_count] = lost_now;
+    take_pulses[take_count] = 0;
+    take_left[take_count] = due;
+    take_tokens[take_count] = due;
+    take_count++;
     lost_expected += lost_now;
     lost_takes_of[(lost_now > 64) ? 64 : lost_now]++;
-    overrun_waiting += lost_now;
     takes_of[(due > 64) ? 64 : due]++;
 
     switch_cycle = cycle + 1;
@@ -866,15 +889,26 @@ module wcd_labeler_tb;
       if (!queue_valid && !u_labeler.cur_valid)
         idle_cycles++;
 
-      // Each lost ping gives one overrun pulse, one a cycle from the cycle
-      // after its take
+      // Each lost ping gives one overrun pulse, as the token that opened it
+      // leaves, and a take's pulses add up to the pings it lost
       if (err_label_full)
         label_full_pulses++;
       if (err_overrun)
         overrun_pulses++;
-      if (err_overrun != overrun_expected) begin
-        $display("FAIL cycle %0d: overrun pulse %0d, expected %0d", cycle, err_overrun, overrun_expected);
+      if (err_overrun != (token_valid && leaving_opens.size() > 0 && ping_lost[leaving_opens[0]])) begin
+        $display("FAIL cycle %0d: overrun pulse %0d with token valid %0d", cycle, err_overrun, token_valid);
         failures++;
+      end
+      if (token_valid && leaving_take.size() > 0) begin
+        int t;
+        t = leaving_take[0];
+        take_pulses[t] += err_overrun;
+        take_left[t]--;
+        if (take_left[t] == 0 && take_pulses[t] != take_lost[t]) begin
+          $display("FAIL cycle %0d: take of %0d tokens gave %0d overrun pulses, expected %0d lost pings", cycle, take_tokens[t],
+                   take_pulses[t], take_lost[t]);
+          failures++;
+        end
       end
 
       // Tokens leave in the order and cycles of the reference
@@ -892,6 +926,8 @@ module wcd_labeler_tb;
           int p;
           p = leaving_ping.pop_front();
           void'(leaving_cycle.pop_front());
+          void'(leaving_opens.pop_front());
+          void'(leaving_take.pop_front());
           if (p < 0) begin
             if (token_end_active) begin
               $display("FAIL: first token reports an active ping");
@@ -1049,9 +1085,6 @@ module wcd_labeler_tb;
             lost_take_drops++;
         end
       end
-      overrun_expected = (overrun_waiting > 0);
-      if (overrun_waiting > 0)
-        overrun_waiting--;
     end
   end
 

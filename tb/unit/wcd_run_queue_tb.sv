@@ -22,7 +22,9 @@ module wcd_run_queue_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
@@ -46,7 +48,9 @@ module wcd_run_queue_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
@@ -747,8 +751,9 @@ module wcd_run_queue_tb;
 
       // The total settles on this cycle's token
       #1;
-      if (token_total != 8'(expected_total)) begin
-        $display("FAIL cycle %0d: take of %0d tokens, expected %0d", cycle, token_total, expected_total);
+      if (token_one != (expected_total == 1) || token_two != (expected_total == 2) || token_odd != expected_total[0]) begin
+        $display("FAIL cycle %0d: take shows one %0d two %0d odd %0d, expected %0d tokens", cycle, token_one, token_two,
+                 token_odd, expected_total);
         failures++;
       end
     end

@@ -12,7 +12,9 @@ module wcd_walk_tb;
   wire [40:0] queue_entry;
   wire        queue_pop;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        token_pop;
   wire [1:0]  token_lost;
   wire [41:0] token_counts;
@@ -74,7 +76,9 @@ module wcd_walk_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
@@ -97,7 +101,9 @@ module wcd_walk_tb;
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_total          (token_total),
+    .token_one            (token_one),
+    .token_two            (token_two),
+    .token_odd            (token_odd),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
@@ -188,37 +194,33 @@ module wcd_walk_tb;
     rst_n = 1'b1;
   end
 
-  // Lost bits of a take, one per token from bit 0, where every token after
-  // the second is lost
-  wire [255:0] taken_lost = ((256'd1 << token_total) - 256'd1) & {{254{1'b1}}, token_lost[1] & (token_total > 8'd1), token_lost[0]};
+  // Tokens of a take, from the queue's due places and a token that joins
+  // one in the same cycle, with their lost bits from bit 0, where every
+  // token after the second is lost
+  function automatic int taken_total();
+    int total;
+    total = u_queue.join_due;
+    for (int slot = 0; slot < 4; slot++)
+      if (u_queue.slot_due[slot])
+        total += u_queue.token_held_count[slot];
+    return total;
+  endfunction
 
-  // Trace of cycle n, then the stimulus of cycle n
-  // Decisions are sampled at the falling edge, where they have settled from
-  // the registers of the cycle. A read names the previous line and the start
-  // of the run read, a retirement the line and start of the current run. A
-  // take gives the number of tokens taken and their lost bits, each token
-  // leaving gives its own ping, whether it was the oldest of its take and
-  // its lost bit, and a token's pass-on gives the ping that it ends, with
-  // that ping's lost flag, runs and drops.
+  function automatic logic [255:0] taken_lost(int total);
+    return ((256'd1 << total) - 256'd1) & {{254{1'b1}}, token_lost[1] & (total > 1), token_lost[0]};
+  endfunction
+
+  // Stimulus of cycle n, then the trace of cycle n
+  // A token that joins a due place is taken in its own cycle, so decisions
+  // are sampled once the cycle's stimulus has settled. A read names the
+  // previous line and the start of the run read, a retirement the line and
+  // start of the current run. A take gives the number of tokens taken and
+  // their lost bits, each token leaving gives its own ping, whether it was
+  // the oldest of its take and its lost bit, and a token's pass-on gives the
+  // ping that it ends, with that ping's lost flag, runs and drops.
   always @(negedge clk) begin
     if (rst_n) begin
-      if (u_labeler.take)
-        $fwrite(trace, "R %0d %0d %0d\n", cycle, u_labeler.walk_line - 9'd1, u_labeler.prev_start);
-      if (u_labeler.first_consume)
-        $fwrite(trace, "R %0d %0d %0d\n", cycle, u_labeler.head_line - 9'd1, u_labeler.first_start);
-      if (u_labeler.retire)
-        $fwrite(trace, "T %0d %0d %0d\n", cycle, u_labeler.walk_line, u_labeler.cur_start);
-      if (err_run_drop)
-        $fwrite(trace, "D %0d %0d\n", cycle - 1, err_run_drop_count);
-      if (token_pop)
-        $fwrite(trace, "K %0d %0d %0d\n", cycle, token_total, taken_lost);
-      if (leave_pop)
-        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost);
-      if (err_overrun)
-        $fwrite(trace, "O %0d\n", cycle);
-      if (token_valid && token_end_active)
-        $fwrite(trace, "P %0d %0d %0d %0d %0d\n", cycle, token_end_ping, token_end_lost, token_end_runs, token_end_drops);
-
+      bit ended;
       run_valid = 4'd0;
       lane = 0;
       while (stimulus[word][31:30] != 2'd3 && stimulus[word][63:32] == cycle) begin
@@ -232,7 +234,27 @@ module wcd_walk_tb;
         lane = lane + 1;
         word = word + 1;
       end
-      if (stimulus[word][31:30] == 2'd3 && cycle >= stimulus[word][63:32]) begin
+      ended = stimulus[word][31:30] == 2'd3 && cycle >= stimulus[word][63:32];
+      #1;
+
+      if (u_labeler.take)
+        $fwrite(trace, "R %0d %0d %0d\n", cycle, u_labeler.walk_line - 9'd1, u_labeler.prev_start);
+      if (u_labeler.first_consume)
+        $fwrite(trace, "R %0d %0d %0d\n", cycle, u_labeler.head_line - 9'd1, u_labeler.first_start);
+      if (u_labeler.retire)
+        $fwrite(trace, "T %0d %0d %0d\n", cycle, u_labeler.walk_line, u_labeler.cur_start);
+      if (err_run_drop)
+        $fwrite(trace, "D %0d %0d\n", cycle - 1, err_run_drop_count);
+      if (token_pop)
+        $fwrite(trace, "K %0d %0d %0d\n", cycle, taken_total(), taken_lost(taken_total()));
+      if (leave_pop)
+        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost);
+      if (err_overrun)
+        $fwrite(trace, "O %0d\n", cycle);
+      if (token_valid && token_end_active)
+        $fwrite(trace, "P %0d %0d %0d %0d %0d\n", cycle, token_end_ping, token_end_lost, token_end_runs, token_end_drops);
+
+      if (ended) begin
         $fwrite(trace, "E %0d\n", cycle);
         $fclose(trace);
         $finish;
