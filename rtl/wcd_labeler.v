@@ -29,6 +29,7 @@ module wcd_labeler (
   input  wire        leave_waiting,
   input  wire        leave_several,
   input  wire        leave_lost,
+  input  wire        leave_follows,
   input  wire        leave_first,
   input  wire [15:0] leave_ping,
   input  wire [14:0] leave_drops,
@@ -742,6 +743,7 @@ module wcd_labeler (
   // The ping that the next token to leave ends
   reg        leave_active;
   reg [15:0] leave_number;
+  wire [15:0] leave_number_more = leave_number + 16'd1;
   reg        leave_half;
   reg        leave_lost_held;
   wire       leave_opened = leave_active & ~leave_half;
@@ -754,7 +756,7 @@ module wcd_labeler (
       leave_lost_held <= 1'b0;
     end else if (leave_pop) begin
       leave_active    <= 1'b1;
-      leave_number    <= leave_ping;
+      leave_number    <= leave_follows ? leave_number_more : leave_ping;
       leave_half      <= leave_opened;
       leave_lost_held <= leave_lost;
     end

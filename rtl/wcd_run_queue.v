@@ -28,6 +28,7 @@ module wcd_run_queue (
   output wire        leave_waiting,
   output wire        leave_several,
   output wire        leave_lost,
+  output wire        leave_follows,
   output wire        leave_first,
   output wire [15:0] leave_ping,
   output wire [14:0] leave_drops,
@@ -261,6 +262,10 @@ module wcd_run_queue (
   // a new place, and it is refused when all four places are in use. A
   // refused token keeps its drops counted for the next token. A place is in
   // use from its first token's arrival until its last member leaves.
+  // Tokens wait at most about 130 cycles for a walk and come at least four
+  // cycles apart, so legal input puts at most 33 in a place and keeps at
+  // most two places in use. The count of 63 and the four places leave about
+  // twice that.
   localparam [5:0] GROUP_MAX = 6'd63;
 
   reg [1:0]  token_write;
@@ -295,9 +300,9 @@ module wcd_run_queue (
   // places are always the oldest ones, and a pop takes them all. A token
   // that joins the newest place in the cycle in which that place is taken
   // is taken with it. The labeler needs only whether one, two or an odd
-  // number of tokens are due. Each slot compares its own mark and the flags
-  // are formed over slots, since they do not depend on the order, to keep
-  // the age select off the take path.
+  // number of tokens are due. Each slot keeps whether it waits and compares
+  // its own mark, and the flags are formed over slots, since they do not
+  // depend on the order, to keep the pointers off the take path.
   wire [3:0] slot_due;
   wire [3:0] slot_one;
   wire [3:0] slot_two;
@@ -305,8 +310,7 @@ module wcd_run_queue (
   wire       join_due = token_join & (runs_in == runs_out);
 
   wire       due_place_one  = (slot_due == 4'b0001) | (slot_due == 4'b0010) | (slot_due == 4'b0100) | (slot_due == 4'b1000);
-  wire       due_place_two  = (slot_due == 4'b0011) | (slot_due == 4'b0110) | (slot_due == 4'b1100) | (slot_due == 4'b1001) |
-                              (slot_due == 4'b0101) | (slot_due == 4'b1010);
+  wire       due_place_two  = (slot_due == 4'b0011) | (slot_due == 4'b0110) | (slot_due == 4'b1100) | (slot_due == 4'b1001);
   wire       due_singles    = ((slot_due & ~slot_one) == 4'b0000);
   wire       due_has_two    = ((slot_due & slot_two) != 4'b0000);
 
@@ -333,6 +337,7 @@ module wcd_run_queue (
       wire       take_clk;
       reg [38:0] slot_data;
       reg [5:0]  slot_count;
+      reg        slot_waiting;
       reg        slot_first;
       reg        slot_lost_first;
       reg        slot_lost_second;
@@ -342,7 +347,7 @@ module wcd_run_queue (
       wire       slot_join  = token_join & (token_tail == slot);
       wire       slot_take  = token_pop & slot_due[slot];
 
-      assign slot_due[slot]       = ({1'b0, slot_age} < token_waiting) & (slot_data[38:31] == runs_out);
+      assign slot_due[slot]       = slot_waiting & (token_place[slot] == runs_out);
       assign slot_one[slot]       = (slot_count == 6'd1);
       assign slot_two[slot]       = (slot_count == 6'd2);
       assign slot_odd[slot]       = slot_count[0];
@@ -371,6 +376,15 @@ module wcd_run_queue (
       always @(posedge arrive_clk)
         slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
 
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          slot_waiting <= 1'b0;
+        else if (slot_start)
+          slot_waiting <= 1'b1;
+        else if (slot_take)
+          slot_waiting <= 1'b0;
+      end
+
       always @(posedge count_clk)
         slot_count <= slot_start ? 6'd1 : slot_count + 6'd1;
 
@@ -395,7 +409,9 @@ module wcd_run_queue (
 
   // Taken tokens leave one a cycle, member by member
   // The oldest taken place hands out its members in ping order, and only
-  // its first member carries the place's drops and the take's counts.
+  // its first member carries the place's drops and the take's counts. A
+  // later member follows the token that left just before it, so its ping
+  // number is that one's plus one, which the labeler forms.
   wire [2:0] token_pending      = token_used - token_waiting;
   wire [5:0] leave_member_more  = leave_member + 6'd1;
   wire       leave_member_first = (leave_member == 6'd0);
@@ -405,8 +421,9 @@ module wcd_run_queue (
   assign leave_several = (token_pending > 3'd1) | (leave_waiting & ~leave_member_last);
   assign leave_lost    = leave_member_first ? token_held_lost_first[token_leave] :
                          (leave_member == 6'd1) ? token_held_lost_second[token_leave] : 1'b1;
+  assign leave_follows = ~leave_member_first;
   assign leave_first   = leave_member_first & token_held_first[token_leave];
-  assign leave_ping    = token_held_ping[token_leave] + {10'd0, leave_member};
+  assign leave_ping    = token_held_ping[token_leave];
   assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
   assign leave_counts  = token_held_counts[token_leave];
 

@@ -28,6 +28,7 @@ module wcd_labeler_tb;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
+  wire        leave_follows;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -95,6 +96,7 @@ module wcd_labeler_tb;
     .leave_waiting      (leave_waiting),
     .leave_several      (leave_several),
     .leave_lost         (leave_lost),
+    .leave_follows      (leave_follows),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
     .leave_drops        (leave_drops),
@@ -120,6 +122,7 @@ module wcd_labeler_tb;
     .leave_waiting        (leave_waiting),
     .leave_several        (leave_several),
     .leave_lost           (leave_lost),
+    .leave_follows        (leave_follows),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),
     .leave_drops          (leave_drops),

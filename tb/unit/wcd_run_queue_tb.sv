@@ -28,6 +28,7 @@ module wcd_run_queue_tb;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
+  wire        leave_follows;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -57,6 +58,7 @@ module wcd_run_queue_tb;
     .leave_waiting      (leave_waiting),
     .leave_several      (leave_several),
     .leave_lost         (leave_lost),
+    .leave_follows      (leave_follows),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
     .leave_drops        (leave_drops),
@@ -537,11 +539,12 @@ module wcd_run_queue_tb;
         place = places[0];
         member = place.left;
         lost = (member == 0) ? place.lost_first : (member == 1) ? place.lost_second : 1'b1;
-        if (leave_lost != lost || leave_first != (place.first && member == 0) || leave_ping != place.ping + 16'(member) ||
+        if (leave_lost != lost || leave_first != (place.first && member == 0) || leave_ping != place.ping ||
+            leave_follows != (member > 0) ||
             leave_drops != ((member == 0) ? place.drops[14:0] : 15'd0) || (place.first && member == 0 && leave_counts != place.counts)) begin
-          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d ping %h drops %0d lost %0d counts %h, expected %0d %h %0d %0d %h",
-                   cycle, member, place.count, leave_first, leave_ping, leave_drops, leave_lost, leave_counts,
-                   place.first && member == 0, place.ping + 16'(member), (member == 0) ? place.drops : 0, lost, place.counts);
+          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d place ping %h follows %0d drops %0d lost %0d counts %h, expected %0d %h %0d %0d %0d %h",
+                   cycle, member, place.count, leave_first, leave_ping, leave_follows, leave_drops, leave_lost, leave_counts,
+                   place.first && member == 0, place.ping, member > 0, (member == 0) ? place.drops : 0, lost, place.counts);
           failures++;
         end else begin
           lost_checked[(member > 2) ? 2 : member]++;

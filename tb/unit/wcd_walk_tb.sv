@@ -21,6 +21,7 @@ module wcd_walk_tb;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
+  wire        leave_follows;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -85,6 +86,7 @@ module wcd_walk_tb;
     .leave_waiting      (leave_waiting),
     .leave_several      (leave_several),
     .leave_lost         (leave_lost),
+    .leave_follows      (leave_follows),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
     .leave_drops        (leave_drops),
@@ -110,6 +112,7 @@ module wcd_walk_tb;
     .leave_waiting        (leave_waiting),
     .leave_several        (leave_several),
     .leave_lost           (leave_lost),
+    .leave_follows        (leave_follows),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),
     .leave_drops          (leave_drops),
@@ -248,7 +251,8 @@ module wcd_walk_tb;
       if (token_pop)
         $fwrite(trace, "K %0d %0d %0d\n", cycle, taken_total(), taken_lost(taken_total()));
       if (leave_pop)
-        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_ping, leave_first, leave_lost);
+        $fwrite(trace, "L %0d %0d %0d %0d\n", cycle, leave_follows ? u_labeler.leave_number + 16'd1 : leave_ping, leave_first,
+                leave_lost);
       if (err_overrun)
         $fwrite(trace, "O %0d\n", cycle);
       if (token_valid && token_end_active)
