@@ -269,18 +269,25 @@ while {1} {
     while {[llength $way] <= $half_link && [lindex $grid_toward [lindex $way end]] >= 0} {
         lappend way [lindex $grid_toward [lindex $way end]]
     }
+    # Where the way runs through open rows or a lane, the nearest logic
+    # cell may lie farther off than the snap, so the snap widens in steps.
     set best ""
     set best_gain -1
-    foreach k {0 0.25 0.5 0.75 1} {
-        lassign [grid_place [lindex $way [expr {int($k * ([llength $way] - 1))}]]] x y
-        set anchor [anchor_near $x $y]
-        if {$anchor eq "" || abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) > $snap} {
-            continue
+    foreach snap_step {1 2 3 4} {
+        foreach k {0 0.25 0.5 0.75 1} {
+            lassign [grid_place [lindex $way [expr {int($k * ([llength $way] - 1))}]]] x y
+            set anchor [anchor_near $x $y]
+            if {$anchor eq "" || abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y) > $snap * $snap_step} {
+                continue
+            }
+            set count [gain [grid_cell [lindex $anchor 1] [lindex $anchor 2]] $half_link]
+            if {$count > $best_gain} {
+                set best $anchor
+                set best_gain $count
+            }
         }
-        set count [gain [grid_cell [lindex $anchor 1] [lindex $anchor 2]] $half_link]
-        if {$count > $best_gain} {
-            set best $anchor
-            set best_gain $count
+        if {$best ne ""} {
+            break
         }
     }
     if {$best eq ""} {
