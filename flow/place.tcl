@@ -28,7 +28,32 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set place_density [env_or PLACE_DENSITY 0.58]
 global_placement -skip_nesterov_place -density $place_density
 move_to_anchors [unit_anchors]
-global_placement -skip_initial_place -timing_driven -density $place_density
+# The spreading pass turns the ring's entries along the read mux's bit
+# slices or keeps each together, on small changes elsewhere, and spread
+# entries give their gates' trees long reaches that hold repair then pads.
+# The pass is drawn several times from the same start, and the draw whose
+# gated clocks span least is drawn again and kept. A draw repeats exactly at
+# the same thread count.
+save_snapshot anchored
+set draws [env_or PLACE_DRAWS 6]
+set best_draw ""
+for {set draw 1} {$draw <= $draws} {incr draw} {
+    if {$draw > 1} {
+        restore_snapshot anchored
+    }
+    global_placement -skip_initial_place -timing_driven -random_seed $draw -density $place_density
+    set span [gated_clock_span]
+    puts [format "placement: draw %d, gated clocks span %.0f um" $draw $span]
+    if {$best_draw eq "" || $span < $best_span} {
+        set best_draw $draw
+        set best_span $span
+    }
+}
+if {$best_draw != $draws} {
+    restore_snapshot anchored
+    global_placement -skip_initial_place -timing_driven -random_seed $best_draw -density $place_density
+}
+puts [format "placement: draw %d kept, gated clocks span %.0f um" $best_draw [gated_clock_span]]
 
 # Scan chains
 # Stitched by location now that every flop has a place, so each chain runs

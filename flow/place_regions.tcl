@@ -122,3 +122,25 @@ proc move_to_anchors {anchors} {
             $unit $count [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}]]
     }
 }
+
+# Span of the gated clocks
+# The sum of the half-perimeters of the nets that clock gates drive, in um,
+# which sets how far each gate's tree must reach.
+proc gated_clock_span {} {
+    set block [ord::get_db_block]
+    set span 0
+    foreach inst [$block getInsts] {
+        set gated [$inst findITerm GCLK]
+        if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+            continue
+        }
+        set box [odb::Rect]
+        $box mergeInit
+        foreach iterm [[$gated getNet] getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            $box merge [odb::Rect x $x $y $x $y]
+        }
+        incr span [expr {[$box dx] + [$box dy]}]
+    }
+    return [expr {double($span) / [$block getDbUnitsPerMicron]}]
+}
