@@ -255,10 +255,13 @@ module wcd_run_queue (
   end
 
   // Token queue
-  // A token with the next ping number joins the newest place while that
-  // place has not been taken, no run has come since its last token and it
-  // holds fewer than 63, so a place holds a group of tokens with consecutive
-  // ping numbers and drops only before its first. Otherwise the token starts
+  // A token joins the newest place while that place has not been taken, no
+  // run has come since its last token and it holds fewer than 63, so a
+  // place holds a group of tokens with no run between them and drops only
+  // before its first. Ping numbers come from the headers and need not
+  // follow one another, so a place keeps its first two. Only the first two
+  // tokens of a take can open a live ping, and the numbers of lost pings
+  // are never sent. Otherwise the token starts
   // a new place, and it is refused when all four places are in use. A
   // refused token keeps its drops counted for the next token. A place is in
   // use from its first token's arrival until its last member leaves.
@@ -275,11 +278,11 @@ module wcd_run_queue (
   reg [2:0]  token_waiting;
   reg [5:0]  leave_member;
   reg        runs_since_token;
-  reg [15:0] token_next_ping;
 
   wire [7:0]  token_place [0:TOKENS-1];
   wire [14:0] token_held_drops [0:TOKENS-1];
   wire [15:0] token_held_ping [0:TOKENS-1];
+  wire [15:0] token_held_second [0:TOKENS-1];
   wire [5:0]  token_held_count [0:TOKENS-1];
   wire        token_held_first [0:TOKENS-1];
   wire        token_held_lost_first [0:TOKENS-1];
@@ -288,7 +291,7 @@ module wcd_run_queue (
 
   // Arrival
   wire [1:0] token_tail    = token_write - 2'd1;
-  wire       tail_open     = (token_waiting != 3'd0) & ~runs_since_token & (run_entry0[15:0] == token_next_ping) &
+  wire       tail_open     = (token_waiting != 3'd0) & ~runs_since_token &
                              (token_held_count[token_tail] != GROUP_MAX);
   wire       token_join    = is_token & tail_open;
   wire       token_start   = is_token & ~tail_open & (token_used < TOKENS);
@@ -337,6 +340,7 @@ module wcd_run_queue (
       wire       take_clk;
       reg [38:0] slot_data;
       reg [5:0]  slot_count;
+      reg [15:0] slot_second;
       reg        slot_waiting;
       reg        slot_first;
       reg        slot_lost_first;
@@ -388,6 +392,10 @@ module wcd_run_queue (
       always @(posedge count_clk)
         slot_count <= slot_start ? 6'd1 : slot_count + 6'd1;
 
+      always @(posedge count_clk)
+        if (slot_join && slot_count == 6'd1)
+          slot_second <= run_entry0[15:0];
+
       // The oldest due place carries the counts of the ping that ends.
       always @(posedge take_clk) begin
         slot_first       <= (slot_age == 2'd0);
@@ -399,6 +407,7 @@ module wcd_run_queue (
       assign token_place[slot]            = slot_data[38:31];
       assign token_held_drops[slot]       = slot_data[30:16];
       assign token_held_ping[slot]        = slot_data[15:0];
+      assign token_held_second[slot]      = slot_second;
       assign token_held_count[slot]       = slot_count;
       assign token_held_first[slot]       = slot_first;
       assign token_held_lost_first[slot]  = slot_lost_first;
@@ -409,9 +418,9 @@ module wcd_run_queue (
 
   // Taken tokens leave one a cycle, member by member
   // The oldest taken place hands out its members in ping order, and only
-  // its first member carries the place's drops and the take's counts. A
-  // later member follows the token that left just before it, so its ping
-  // number is that one's plus one, which the labeler forms.
+  // its first member carries the place's drops and the take's counts. The
+  // first two members carry their own ping numbers, and the labeler counts
+  // on from the second for the lost pings after it.
   wire [2:0] token_pending      = token_used - token_waiting;
   wire [5:0] leave_member_more  = leave_member + 6'd1;
   wire       leave_member_first = (leave_member == 6'd0);
@@ -421,9 +430,9 @@ module wcd_run_queue (
   assign leave_several = (token_pending > 3'd1) | (leave_waiting & ~leave_member_last);
   assign leave_lost    = leave_member_first ? token_held_lost_first[token_leave] :
                          (leave_member == 6'd1) ? token_held_lost_second[token_leave] : 1'b1;
-  assign leave_follows = ~leave_member_first;
+  assign leave_follows = ~leave_member_first & (leave_member != 6'd1);
   assign leave_first   = leave_member_first & token_held_first[token_leave];
-  assign leave_ping    = token_held_ping[token_leave];
+  assign leave_ping    = leave_member_first ? token_held_ping[token_leave] : token_held_second[token_leave];
   assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
   assign leave_counts  = token_held_counts[token_leave];
 
@@ -439,7 +448,6 @@ module wcd_run_queue (
       token_waiting    <= 3'd0;
       leave_member     <= 6'd0;
       runs_since_token <= 1'b0;
-      token_next_ping  <= 16'd0;
     end else begin
       if (token_start)
         token_write <= token_write + 2'd1;
@@ -453,7 +461,6 @@ module wcd_run_queue (
         leave_member <= leave_member_more;
       if (token_accept) begin
         runs_since_token <= 1'b0;
-        token_next_ping  <= run_entry0[15:0] + 16'd1;
       end else if (run_valid[0] & ~is_token) begin
         runs_since_token <= 1'b1;
       end
