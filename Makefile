@@ -372,7 +372,7 @@ unit-bench:
 	mkdir -p $(UNIT_DIR)
 	printf '%s\n' $(UNIT_QUEUE_FILES) > $(UNIT_DIR)/queue.f
 	$(call sim_run,$(UNIT_DIR)/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/queue.log 2>&1 || true
-	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^tokens|^[0-9]+ cycles' | tail -12 || true
+	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^tokens|^worst lines|^[0-9]+ cycles' | tail -14 || true
 	$(call unit_labeler_files,-,-) > $(UNIT_DIR)/labeler.f
 	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
 	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH|group|tokens)|cycles per line' || true

@@ -70,16 +70,17 @@ module wcd_run_queue_tb;
 
   // Reference
   // A place holds a group of tokens: its mark (runs taken before it), the
-  // drops since the token before it, the first ping and the number of
-  // tokens. carried marks drops that were held over a refused token. A take
-  // gives each place whether it is the oldest of the take, the lost bits of
-  // its first two members and the counts given with it. A place is in use
-  // from its first token's arrival until its last member leaves. Taken
-  // places stand before the waiting ones.
+  // drops since the token before it, the ping numbers of its first two
+  // tokens and the number of tokens. carried marks drops that were held
+  // over a refused token. A take gives each place whether it is the oldest
+  // of the take, the lost bits of its first two members and the counts
+  // given with it. A place is in use from its first token's arrival until
+  // its last member leaves. Taken places stand before the waiting ones.
   typedef struct {
     int          mark;
     int          drops;
     logic [15:0] ping;
+    logic [15:0] second;
     int          count;
     bit          carried;
     bit          taken;
@@ -93,7 +94,7 @@ module wcd_run_queue_tb;
   logic [40:0] model [$];
   place_t      places [$];
   bit          runs_since_token;
-  logic [15:0] ping_next;
+  logic [15:0] ping_last;
   int          model_drops;
   bit          drops_over_refused;
   int          last_drops;
@@ -145,6 +146,7 @@ module wcd_run_queue_tb;
   int          empty_leaves;
   int          first_checked;
   int          several_checked;
+  int          seconds_checked [0:2];
 
   function automatic int random_below(int limit);
     seed = seed * 1103515245 + 12345;
@@ -156,15 +158,30 @@ module wcd_run_queue_tb;
   endfunction
 
   // The bits between the ping number and the token flag are ignored. A
-  // token follows the last kept one's ping number, or jumps.
-  function automatic logic [41:0] make_token(bit follows);
+  // token repeats the last token's ping number, takes the one after it or
+  // jumps, and the join must not depend on which.
+  localparam NUMBER_NEXT  = 0;
+  localparam NUMBER_SAME  = 1;
+  localparam NUMBER_JUMP  = 2;
+  localparam NUMBER_FIXED = 3;
+  localparam [15:0] WORST_PING = 16'd200;
+
+  function automatic logic [41:0] make_token(int number);
     logic [15:0] ping;
-    ping = follows ? ping_next : ping_next + 16'(1 + random_below(65535));
+    case (number)
+      NUMBER_NEXT:  ping = ping_last + 16'd1;
+      NUMBER_SAME:  ping = ping_last;
+      NUMBER_FIXED: ping = WORST_PING;
+      default:      ping = ping_last + 16'(2 + random_below(65534));
+    endcase
+    ping_last = ping;
     return {1'b1, 10'(random_below(1024)), 15'(random_below(32768)), ping};
   endfunction
 
-  function automatic logic [41:0] random_token();
-    return make_token(random_below(100) < 85);
+  function automatic int random_number();
+    int pick;
+    pick = random_below(100);
+    return (pick < 40) ? NUMBER_NEXT : (pick < 70) ? NUMBER_SAME : NUMBER_JUMP;
   endfunction
 
   function automatic int taken_places();
@@ -219,6 +236,7 @@ module wcd_run_queue_tb;
   localparam PHASE_LIMITS   = 2;
   localparam PHASE_TOKENS   = 3;
   localparam PHASE_SATURATE = 4;
+  localparam PHASE_WORST    = 5;
   int phase;
   int fill_percent;
   int pop_percent;
@@ -233,10 +251,10 @@ module wcd_run_queue_tb;
   bit saturate_done;
 
   // Limit steps: runs, waiting and taken places found, what is offered
-  // (a token that follows the last ping number or jumps), popped, taken
-  // and let leave, and what is left. A drain step pops until the ring and
-  // the places are empty, and a fill step offers runs alone until the ring
-  // holds its count.
+  // (runs, or a token and how its ping number relates to the last one),
+  // popped, taken and let leave, and what is left. A drain step pops until
+  // the ring and the places are empty, and a fill step offers runs alone
+  // until the ring holds its count.
   localparam STEP_ONE   = 0;
   localparam STEP_DRAIN = 1;
   localparam STEP_FILL  = 2;
@@ -247,7 +265,7 @@ module wcd_run_queue_tb;
     int    found_taken;
     int    runs;
     bit    token;
-    bit    follows;
+    int    number;
     bit    pop;
     bit    take;
     bit    leave;
@@ -265,7 +283,7 @@ module wcd_run_queue_tb;
   // Stimulus for the next edge
   int  next_runs;
   bit  next_token;
-  bit  next_follows;
+  int  next_number;
   bit  next_pop;
   bit  next_take;
   bit  next_leave;
@@ -285,7 +303,7 @@ module wcd_run_queue_tb;
   endtask
 
   task automatic plan_random(int occupancy);
-    if (cycle % 3000 == 1) begin
+    if (cycle % 3000 == 1 || fill_percent == 0) begin
       fill_percent = 20 + random_below(80);
       pop_percent = random_below(100);
       leave_percent = 10 + random_below(91);
@@ -293,7 +311,7 @@ module wcd_run_queue_tb;
     plan_pops(pop_percent, leave_percent);
     next_runs = 0;
     next_token = 1'b0;
-    next_follows = random_below(100) < 85;
+    next_number = random_number();
     if (random_below(100) < fill_percent) begin
       if (random_below(40) == 0)
         next_token = 1'b1;
@@ -310,7 +328,7 @@ module wcd_run_queue_tb;
     plan_pops(85, 100);
     next_runs = 0;
     next_token = 1'b0;
-    next_follows = random_below(100) < 85;
+    next_number = random_number();
     if (occupancy < lap_level && random_below(100) < 45) begin
       if (random_below(30) == 0)
         next_token = 1'b1;
@@ -329,7 +347,7 @@ module wcd_run_queue_tb;
     plan_pops(pop_percent, leave_percent);
     next_runs = 0;
     next_token = 1'b0;
-    next_follows = random_below(100) < 85;
+    next_number = random_number();
     if (random_below(100) < token_percent)
       next_token = 1'b1;
     else if (random_below(100) < 40)
@@ -341,7 +359,7 @@ module wcd_run_queue_tb;
   task automatic plan_saturate(int occupancy);
     next_runs = 0;
     next_token = 1'b0;
-    next_follows = 1'b1;
+    next_number = NUMBER_NEXT;
     next_pop = 1'b0;
     next_take = 1'b0;
     next_leave = 1'b0;
@@ -371,11 +389,87 @@ module wcd_run_queue_tb;
       saturate_done = 1'b1;
   endtask
 
+  // Worst lines at one line every 128 cycles, from an empty queue: a comb
+  // line at cycles 400 to 431, a full row whose one run enters at 559, eight
+  // headers with ping number 200 at 560 to 588, and the next comb at 656 to
+  // 687. The labeler pops the comb one run a cycle, then the row, whose walk
+  // over the comb ends 128 cycles later, and takes the tokens there with the
+  // first run of the next comb. The first token opens a live ping and every
+  // later one a lost ping (token_lost 2'b10), as the labeler's halves give
+  // with the other half free.
+  localparam WORST_HEADERS = 8;
+  int worst_start = -1;
+  int worst_popped;
+  int worst_row_pop = -1;
+  int worst_take = -1;
+  int worst_take_tokens;
+  bit worst_done;
+  int worst_refused_start;
+  int worst_places_start;
+  int worst_drops_start;
+  int worst_refused;
+  int worst_refused_model;
+  int worst_places;
+  int worst_drops;
+  int worst_left;
+  int worst_faults;
+  int worst_peak;
+
+  task automatic plan_worst(int occupancy);
+    int at;
+    next_runs = 0;
+    next_token = 1'b0;
+    next_number = NUMBER_FIXED;
+    next_pop = 1'b0;
+    next_take = 1'b0;
+    next_leave = 1'b1;
+    if (worst_start < 0) begin
+      if (occupancy > 0 || places.size() > 0 || queue_valid) begin
+        plan_pops(100, 100);
+        return;
+      end
+      worst_start = cycle;
+      worst_popped = popped;
+      worst_refused_start = tokens_refused;
+      worst_places_start = places_started;
+      worst_drops_start = total_drops;
+    end
+    at = cycle - worst_start;
+
+    // Lines and headers
+    if ((at >= 400 && at <= 431) || (at >= 656 && at <= 687))
+      next_runs = 4;
+    if (at == 559)
+      next_runs = 1;
+    if (at >= 560 && at < 560 + 4 * WORST_HEADERS && at % 4 == 0)
+      next_token = 1'b1;
+
+    // Labeler pops
+    if (popped - worst_popped == 129 && worst_row_pop < 0)
+      worst_row_pop = cycle - 1;
+    if (popped - worst_popped < 129 || worst_take >= 0) begin
+      next_pop = 1'b1;
+    end else if (cycle >= worst_row_pop + 128 && model_due()) begin
+      next_take = 1'b1;
+      next_pop = 1'b1;
+      worst_take = cycle;
+      worst_take_tokens = model_due_tokens();
+    end
+    if (occupancy > worst_peak)
+      worst_peak = occupancy;
+    if (at > 700 && occupancy == 0 && places.size() == 0 && !queue_valid) begin
+      worst_done = 1'b1;
+      worst_places = places_started - worst_places_start;
+      worst_refused_model = tokens_refused - worst_refused_start;
+      worst_drops = total_drops - worst_drops_start;
+    end
+  endtask
+
   task automatic plan_limits(int occupancy);
     limit_step_t step;
     next_runs = 0;
     next_token = 1'b0;
-    next_follows = 1'b0;
+    next_number = NUMBER_JUMP;
     next_pop = 1'b0;
     next_take = 1'b0;
     next_leave = 1'b0;
@@ -402,7 +496,7 @@ module wcd_run_queue_tb;
         end
         next_runs = step.runs;
         next_token = step.token;
-        next_follows = step.follows;
+        next_number = step.number;
         next_pop = step.pop;
         next_take = step.take;
         next_leave = step.leave;
@@ -414,45 +508,36 @@ module wcd_run_queue_tb;
     limits_done = 1'b1;
   endtask
 
-  function automatic void add_limit_step(int found, int found_places, int runs, bit token, bit pop,
-                                         int left, int left_places, string name);
+  function automatic void add_step(int found, int found_places, int found_taken, int runs, bit token, int number,
+                                   bit pop, bit take, bit leave, int left, int left_places, int left_taken, string name);
     limit_step_t step;
     step.kind = STEP_ONE;
     step.found = found;
     step.found_places = found_places;
-    step.found_taken = 0;
+    step.found_taken = found_taken;
     step.runs = runs;
     step.token = token;
-    step.follows = 1'b0;
+    step.number = number;
     step.pop = pop;
-    step.take = 1'b0;
-    step.leave = 1'b0;
-    step.left = left;
-    step.left_places = left_places;
-    step.left_taken = 0;
-    step.name = name;
-    limit_plan.push_back(step);
-  endfunction
-
-  // Steps at an empty ring, in which every waiting place is due
-  function automatic void add_place_step(int found_places, int found_taken, bit token, bit follows, bit take, bit leave,
-                                         int left_places, int left_taken, string name);
-    limit_step_t step;
-    step.kind = STEP_ONE;
-    step.found = 0;
-    step.found_places = found_places;
-    step.found_taken = found_taken;
-    step.runs = 0;
-    step.token = token;
-    step.follows = follows;
-    step.pop = 1'b0;
     step.take = take;
     step.leave = leave;
-    step.left = 0;
+    step.left = left;
     step.left_places = left_places;
     step.left_taken = left_taken;
     step.name = name;
     limit_plan.push_back(step);
+  endfunction
+
+  // Steps with no taken place, whose tokens jump in ping number
+  function automatic void add_limit_step(int found, int found_places, int runs, bit token, bit pop,
+                                         int left, int left_places, string name);
+    add_step(found, found_places, 0, runs, token, NUMBER_JUMP, pop, 1'b0, 1'b0, left, left_places, 0, name);
+  endfunction
+
+  // Steps at an empty ring, in which every waiting place is due
+  function automatic void add_place_step(int found_places, int found_taken, bit token, int number, bit take, bit leave,
+                                         int left_places, int left_taken, string name);
+    add_step(0, found_places, found_taken, 0, token, number, 1'b0, take, leave, 0, left_places, left_taken, name);
   endfunction
 
   function automatic void add_limit_move(int kind, int target);
@@ -532,24 +617,34 @@ module wcd_run_queue_tb;
                  leave_several, pending);
         failures++;
       end
+      // The first two members carry their own ping numbers. A later member
+      // follows, and its number is left to the labeler, so it is not checked.
       if (pending > 0) begin
         place_t place;
         int member;
         bit lost;
+        bit follows;
+        logic [15:0] ping;
         place = places[0];
         member = place.left;
         lost = (member == 0) ? place.lost_first : (member == 1) ? place.lost_second : 1'b1;
-        if (leave_lost != lost || leave_first != (place.first && member == 0) || leave_ping != place.ping ||
-            leave_follows != (member > 0) ||
+        follows = (member > 1);
+        ping = (member == 0) ? place.ping : place.second;
+        if (leave_lost != lost || leave_first != (place.first && member == 0) || (!follows && leave_ping != ping) ||
+            leave_follows != follows ||
             leave_drops != ((member == 0) ? place.drops[14:0] : 15'd0) || (place.first && member == 0 && leave_counts != place.counts)) begin
-          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d place ping %h follows %0d drops %0d lost %0d counts %h, expected %0d %h %0d %0d %0d %h",
+          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d ping %h follows %0d drops %0d lost %0d counts %h, expected %0d %s %0d %0d %0d %h",
                    cycle, member, place.count, leave_first, leave_ping, leave_follows, leave_drops, leave_lost, leave_counts,
-                   place.first && member == 0, place.ping, member > 0, (member == 0) ? place.drops : 0, lost, place.counts);
+                   place.first && member == 0, follows ? "any" : $sformatf("%h", ping), follows, (member == 0) ? place.drops : 0,
+                   lost, place.counts);
           failures++;
         end else begin
           lost_checked[(member > 2) ? 2 : member]++;
           if (pending > 1)
             several_checked++;
+          if (member == 1)
+            seconds_checked[(place.second == place.ping) ? NUMBER_SAME :
+                            (place.second == place.ping + 16'd1) ? NUMBER_NEXT : NUMBER_JUMP]++;
         end
       end
       if (model.size() > peak)
@@ -571,6 +666,7 @@ module wcd_run_queue_tb;
         PHASE_LIMITS:   plan_limits(occupancy);
         PHASE_TOKENS:   plan_tokens(occupancy);
         PHASE_SATURATE: plan_saturate(occupancy);
+        PHASE_WORST:    plan_worst(occupancy);
         default:        plan_random(occupancy);
       endcase
 
@@ -578,7 +674,7 @@ module wcd_run_queue_tb;
       queue_pop = next_pop;
       token_pop = next_take;
       leave_pop = next_leave;
-      token_lost = 2'(random_below(4));
+      token_lost = (phase == PHASE_WORST) ? 2'b10 : 2'(random_below(4));
       token_counts = {10'(random_below(1024)), 16'(random_below(65536)), 16'(random_below(65536))};
       places_used = places.size();
       left_now = next_leave && pending > 0;
@@ -586,8 +682,8 @@ module wcd_run_queue_tb;
         empty_leaves++;
 
       // Arrival against the places at the start of the cycle. A token joins
-      // a waiting newest place with no run since its last token, the next
-      // ping number and room in its count, and is taken with it if that
+      // a waiting newest place with no run since its last token and room in
+      // its count, whatever its ping number, and is taken with it if that
       // place is due now.
       run_valid = 4'd0;
       joined = 1'b0;
@@ -595,11 +691,9 @@ module wcd_run_queue_tb;
       if (next_token) begin
         bit open;
         run_valid = 4'b0001;
-        run_entry[0] = make_token(next_follows);
-        open = places.size() > taken_before && !runs_since_token && run_entry[0][15:0] == ping_next &&
-               places[places.size() - 1].count < GROUP_MAX;
-        if (places.size() > taken_before && !runs_since_token && run_entry[0][15:0] == ping_next &&
-            places[places.size() - 1].count == GROUP_MAX) begin
+        run_entry[0] = make_token(next_number);
+        open = places.size() > taken_before && !runs_since_token && places[places.size() - 1].count < GROUP_MAX;
+        if (places.size() > taken_before && !runs_since_token && places[places.size() - 1].count == GROUP_MAX) begin
           if (places_used < TOKENS)
             starts_at_full_count++;
           else
@@ -608,6 +702,8 @@ module wcd_run_queue_tb;
         if (open) begin
           joined = 1'b1;
           join_due = places[places.size() - 1].mark == popped;
+          if (places[places.size() - 1].count == 1)
+            places[places.size() - 1].second = run_entry[0][15:0];
           places[places.size() - 1].count++;
           tokens_joined++;
           total_tokens++;
@@ -615,7 +711,6 @@ module wcd_run_queue_tb;
             joins_due++;
           if (join_due && next_take)
             joins_taken++;
-          ping_next = run_entry[0][15:0] + 16'd1;
           runs_since_token = 1'b0;
         end else if (places_used >= TOKENS) begin
           tokens_refused++;
@@ -634,6 +729,17 @@ module wcd_run_queue_tb;
       // Leave of the next member, then the take
       if (left_now) begin
         tokens_left++;
+        if (phase == PHASE_WORST) begin
+          int member;
+          member = places[0].left;
+          if (leave_follows != (member > 1) || leave_lost != (member > 0) || (member < 2 && leave_ping != WORST_PING)) begin
+            $display("FAIL cycle %0d: worst lines, member %0d leaves with ping %0d follows %0d lost %0d", cycle, member,
+                     leave_ping, leave_follows, leave_lost);
+            worst_faults++;
+            failures++;
+          end
+          worst_left++;
+        end
         if (places[0].first && places[0].left == 0)
           first_checked++;
         if (places[0].carried && places[0].left == 0)
@@ -686,6 +792,7 @@ module wcd_run_queue_tb;
         place.mark = written;
         place.drops = model_drops;
         place.ping = run_entry[0][15:0];
+        place.second = 16'hxxxx;
         place.count = 1;
         place.carried = drops_over_refused;
         place.taken = 1'b0;
@@ -705,7 +812,6 @@ module wcd_run_queue_tb;
           kept_at_leave++;
         model_drops = 0;
         drops_over_refused = 1'b0;
-        ping_next = run_entry[0][15:0] + 16'd1;
         runs_since_token = 1'b0;
       end
 
@@ -754,6 +860,12 @@ module wcd_run_queue_tb;
 
       // The total settles on this cycle's token
       #1;
+      if (phase == PHASE_WORST && u_queue.token_refused) begin
+        $display("FAIL cycle %0d: worst lines, header of ping %0d at cycle %0d of the pattern refused by the token queue", cycle,
+                 run_entry[0][15:0], cycle - worst_start);
+        worst_refused++;
+        failures++;
+      end
       if (token_one != (expected_total == 1) || token_two != (expected_total == 2) || token_odd != expected_total[0]) begin
         $display("FAIL cycle %0d: take shows one %0d two %0d odd %0d, expected %0d tokens", cycle, token_one, token_two,
                  token_odd, expected_total);
@@ -767,7 +879,7 @@ module wcd_run_queue_tb;
     int laps;
 
     seed = 99;
-    phase = PHASE_RANDOM;
+    phase = PHASE_WORST;
     run_valid = 4'd0;
     queue_pop = 1'b0;
     token_pop = 1'b0;
@@ -775,7 +887,7 @@ module wcd_run_queue_tb;
     token_lost = 2'd0;
     token_counts = 42'd0;
     leave_percent = 100;
-    ping_next = 16'd0;
+    ping_last = 16'd0;
     for (int k = 0; k < 4; k++)
       run_entry[k] = 42'd0;
     for (int b = 0; b < 4; b++)
@@ -789,8 +901,8 @@ module wcd_run_queue_tb;
       lost_checked[k] = 0;
 
     // Limits, taken against the runs and places at the start of the cycle.
-    // Tokens here jump in ping number unless a step says they follow, so
-    // that each takes a place of its own.
+    // A token takes a place of its own only after a run, which at the full
+    // ring is a dropped one.
     add_limit_move(STEP_DRAIN, 0);
     add_limit_move(STEP_FILL, ENTRIES - 1);
     add_limit_step(ENTRIES - 1, 0, 1, 1'b0, 1'b1, ENTRIES - 1, 0, "run taken one below the limit with a pop");
@@ -800,8 +912,10 @@ module wcd_run_queue_tb;
     add_limit_step(ENTRIES, 0, 4, 1'b0, 1'b1, ENTRIES - 1, 0, "four runs dropped at the limit with a pop");
     add_limit_step(ENTRIES - 1, 0, 1, 1'b0, 1'b0, ENTRIES, 0, "run taken one below the limit again");
     add_limit_step(ENTRIES, 0, 0, 1'b1, 1'b0, ENTRIES, 1, "token kept at a full ring");
+    add_step(ENTRIES, 1, 0, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1'b0, ENTRIES, 1, 0, "token with the same ping number joins at a full ring");
     add_limit_step(ENTRIES, 1, 4, 1'b0, 1'b0, ENTRIES, 1, "four runs dropped behind a token");
     add_limit_step(ENTRIES, 1, 0, 1'b1, 1'b0, ENTRIES, 2, "second token kept at a full ring");
+    add_limit_step(ENTRIES, 2, 1, 1'b0, 1'b0, ENTRIES, 2, "run dropped between tokens");
     add_limit_step(ENTRIES, 2, 0, 1'b1, 1'b1, ENTRIES - 1, 3, "third token kept with a pop");
     add_limit_step(ENTRIES - 1, 3, 1, 1'b0, 1'b0, ENTRIES, 3, "run taken between tokens");
     add_limit_step(ENTRIES, 3, 0, 1'b1, 1'b0, ENTRIES, 4, "fourth token kept at a full ring");
@@ -812,60 +926,93 @@ module wcd_run_queue_tb;
     add_limit_step(ENTRIES - 1, 4, 2, 1'b0, 1'b0, ENTRIES, 4, "one of two runs taken after the refused tokens");
     add_limit_move(STEP_DRAIN, 0);
     add_limit_step(0, 0, 0, 1'b1, 1'b0, 0, 1, "token with the drops of the refused tokens");
-    add_limit_step(0, 1, 0, 1'b1, 1'b0, 0, 2, "second token at an empty queue");
-    add_limit_step(0, 2, 0, 1'b1, 1'b0, 0, 3, "third token at an empty queue");
-    add_limit_step(0, 3, 0, 1'b1, 1'b0, 0, 4, "fourth token at an empty queue");
-    add_limit_step(0, 4, 0, 1'b1, 1'b0, 0, 4, "fifth token refused at an empty queue");
+    add_place_step(1, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1, 0, "second token with the same ping number joins at an empty queue");
+    add_place_step(1, 0, 1'b1, NUMBER_NEXT, 1'b0, 1'b0, 1, 0, "third token with the next ping number joins");
+    add_place_step(1, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "fourth token with a jump joins");
+    add_place_step(1, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1, 0, "fifth token joins at an empty queue");
+    add_limit_move(STEP_DRAIN, 0);
 
     // Taken places keep their places until their last member leaves, and a
     // place that is left or taken in a cycle is not free for that cycle's
-    // arrival.
-    add_place_step(4, 0, 1'b0, 1'b0, 1'b1, 1'b0, 0, 4, "four due places taken");
-    add_place_step(0, 4, 1'b1, 1'b0, 1'b0, 1'b0, 0, 4, "token refused behind four taken places");
-    add_place_step(0, 4, 1'b1, 1'b1, 1'b0, 1'b0, 0, 4, "following token refused behind taken places");
-    add_place_step(0, 4, 1'b1, 1'b0, 1'b0, 1'b1, 0, 3, "token refused as a taken place leaves");
-    add_place_step(0, 3, 1'b1, 1'b0, 1'b0, 1'b0, 1, 3, "token kept in the place that was left");
-    add_place_step(1, 3, 1'b1, 1'b0, 1'b1, 1'b0, 0, 4, "token refused as the due place is taken");
-    add_place_step(0, 4, 1'b0, 1'b0, 1'b0, 1'b1, 0, 3, "taken place leaves");
-    add_place_step(0, 3, 1'b0, 1'b0, 1'b0, 1'b1, 0, 2, "second taken place leaves");
-    add_place_step(0, 2, 1'b1, 1'b0, 1'b0, 1'b1, 1, 1, "token kept as a taken place leaves");
-    add_place_step(1, 1, 1'b1, 1'b0, 1'b1, 1'b1, 1, 1, "token kept with a take and a leave");
-    add_place_step(1, 1, 1'b0, 1'b0, 1'b1, 1'b1, 0, 1, "take and leave");
-    add_place_step(0, 1, 1'b0, 1'b0, 1'b0, 1'b1, 0, 0, "last taken place leaves");
-    add_place_step(0, 0, 1'b0, 1'b0, 1'b1, 1'b1, 0, 0, "take and leave with no token");
-    add_place_step(0, 0, 1'b1, 1'b0, 1'b0, 1'b0, 1, 0, "token at empty places");
+    // arrival. Tokens with no run between them share a place, so here the
+    // places are taken one at a time, and a run stands between a due place
+    // and a token that must not join it.
+    add_place_step(0, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "token at an empty queue");
+    add_place_step(1, 0, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 1, "place taken alone");
+    add_place_step(0, 1, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1, 1, "token behind a taken place starts a place");
+    add_place_step(1, 1, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 2, "second place taken alone");
+    add_place_step(0, 2, 1'b1, NUMBER_NEXT, 1'b0, 1'b0, 1, 2, "token behind two taken places starts a place");
+    add_place_step(1, 2, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 3, "third place taken alone");
+    add_place_step(0, 3, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1, 3, "token behind three taken places starts a place");
+    add_place_step(1, 3, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 4, "fourth place taken alone");
+    add_place_step(0, 4, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 0, 4, "token refused behind four taken places");
+    add_place_step(0, 4, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 0, 4, "token with the same ping number refused behind taken places");
+    add_place_step(0, 4, 1'b1, NUMBER_JUMP, 1'b0, 1'b1, 0, 3, "token refused as a taken place leaves");
+    add_place_step(0, 3, 1'b1, NUMBER_NEXT, 1'b0, 1'b0, 1, 3, "token kept in the place that was left");
+    add_step(0, 1, 3, 1, 1'b0, NUMBER_JUMP, 1'b0, 1'b0, 1'b0, 1, 1, 3, "run behind the due place");
+    add_step(1, 1, 3, 0, 1'b0, NUMBER_JUMP, 1'b0, 1'b0, 1'b0, 1, 1, 3, "run reaches the head");
+    add_step(1, 1, 3, 0, 1'b1, NUMBER_SAME, 1'b1, 1'b1, 1'b0, 0, 0, 4, "token refused as the due place is taken");
+    add_place_step(0, 4, 1'b0, NUMBER_JUMP, 1'b0, 1'b1, 0, 3, "taken place leaves");
+    add_place_step(0, 3, 1'b0, NUMBER_JUMP, 1'b0, 1'b1, 0, 2, "second taken place leaves");
+    add_place_step(0, 2, 1'b1, NUMBER_JUMP, 1'b0, 1'b1, 1, 1, "token kept as a taken place leaves");
+    add_step(0, 1, 1, 1, 1'b0, NUMBER_JUMP, 1'b0, 1'b0, 1'b0, 1, 1, 1, "run behind the due place again");
+    add_step(1, 1, 1, 0, 1'b0, NUMBER_JUMP, 1'b0, 1'b0, 1'b0, 1, 1, 1, "run reaches the head again");
+    add_step(1, 1, 1, 0, 1'b1, NUMBER_SAME, 1'b1, 1'b1, 1'b1, 0, 1, 1, "token kept with a take and a leave");
+    add_place_step(1, 1, 1'b0, NUMBER_JUMP, 1'b1, 1'b1, 0, 1, "take and leave");
+    add_place_step(0, 1, 1'b0, NUMBER_JUMP, 1'b0, 1'b1, 0, 0, "last taken place leaves");
+    add_place_step(0, 0, 1'b0, NUMBER_JUMP, 1'b1, 1'b1, 0, 0, "take and leave with no token");
+    add_place_step(0, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "token at empty places");
     add_limit_move(STEP_DRAIN, 0);
 
-    // Groups: tokens with the next ping number and no run between them join
-    // the waiting newest place up to 63 tokens, also as it is taken, and a
-    // token that would join a full count starts a new place or, with all
+    // Groups: tokens with no run between them join the waiting newest place
+    // up to 63 tokens, whatever their ping numbers, also as it is taken, and
+    // a token that would join a full count starts a new place or, with all
     // places in use, is refused. Members leave one a cycle and the place is
     // free once its last one has left.
-    add_place_step(0, 0, 1'b1, 1'b0, 1'b0, 1'b0, 1, 0, "first token of a group");
+    add_place_step(0, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "first token of a group");
     for (int k = 2; k <= GROUP_MAX; k++)
-      add_place_step(1, 0, 1'b1, 1'b1, 1'b0, 1'b0, 1, 0, $sformatf("token %0d joins the group", k));
-    add_place_step(1, 0, 1'b1, 1'b1, 1'b0, 1'b0, 2, 0, "token behind a full count starts a place");
-    add_place_step(2, 0, 1'b1, 1'b1, 1'b0, 1'b0, 2, 0, "token joins the new place");
-    add_place_step(2, 0, 1'b1, 1'b0, 1'b0, 1'b0, 3, 0, "token with a jump starts a place");
-    add_place_step(3, 0, 1'b1, 1'b1, 1'b1, 1'b0, 0, 3, "token joins the place taken in its cycle");
-    add_place_step(0, 3, 1'b1, 1'b1, 1'b0, 1'b0, 1, 3, "token behind a taken place starts a place");
+      add_place_step(1, 0, 1'b1, k % 3, 1'b0, 1'b0, 1, 0, $sformatf("token %0d joins the group", k));
+    add_place_step(1, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 2, 0, "token behind a full count starts a place");
+    add_place_step(2, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 2, 0, "token with the same ping number joins the new place");
+    add_place_step(2, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 2, 0, "token with a jump joins the new place");
+    add_place_step(2, 0, 1'b1, NUMBER_NEXT, 1'b1, 1'b0, 0, 2, "token joins the places taken in its cycle");
+    add_place_step(0, 2, 1'b1, NUMBER_NEXT, 1'b0, 1'b0, 1, 2, "token behind a taken place starts a place");
     for (int k = 0; k < 8; k++)
-      add_place_step(1, 3, 1'b0, 1'b0, 1'b0, 1'b1, 1, 3, "member of the full group leaves");
-    add_place_step(1, 3, 1'b1, 1'b1, 1'b0, 1'b1, 1, 3, "token joins as a member leaves");
+      add_place_step(1, 2, 1'b0, NUMBER_JUMP, 1'b0, 1'b1, 1, 2, "member of the full group leaves");
+    add_place_step(1, 2, 1'b1, NUMBER_SAME, 1'b0, 1'b1, 1, 2, "token joins as a member leaves");
     add_limit_move(STEP_DRAIN, 0);
-    add_place_step(0, 0, 1'b1, 1'b0, 1'b0, 1'b0, 1, 0, "first of four places");
-    add_place_step(1, 0, 1'b1, 1'b0, 1'b0, 1'b0, 2, 0, "second of four places");
-    add_place_step(2, 0, 1'b1, 1'b0, 1'b0, 1'b0, 3, 0, "third of four places");
-    add_place_step(3, 0, 1'b1, 1'b0, 1'b0, 1'b0, 4, 0, "fourth of four places");
+
+    // Full places, one behind the other, are due together
+    add_place_step(0, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "first of three places");
     for (int k = 2; k <= GROUP_MAX; k++)
-      add_place_step(4, 0, 1'b1, 1'b1, 1'b0, 1'b0, 4, 0, $sformatf("token %0d joins the fourth place", k));
-    add_place_step(4, 0, 1'b1, 1'b1, 1'b0, 1'b0, 4, 0, "token behind a full count refused with all places in use");
-    add_place_step(4, 0, 1'b0, 1'b0, 1'b1, 1'b0, 0, 4, "take of 66 tokens in four places");
-    add_place_step(0, 4, 1'b1, 1'b1, 1'b0, 1'b0, 0, 4, "token refused behind four taken places");
+      add_place_step(1, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 1, 0, $sformatf("token %0d with the same ping number joins the first place", k));
+    add_place_step(1, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 2, 0, "second of three places");
+    for (int k = 2; k <= GROUP_MAX; k++)
+      add_place_step(2, 0, 1'b1, NUMBER_NEXT, 1'b0, 1'b0, 2, 0, $sformatf("token %0d with the next ping number joins the second place", k));
+    add_place_step(2, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 3, 0, "third of three places");
+    add_place_step(3, 0, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 3, "take of 127 tokens in three places");
+    add_limit_move(STEP_DRAIN, 0);
+    add_place_step(0, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, 1, 0, "first of four places");
+    for (int place = 1; place < 4; place++) begin
+      for (int k = 2; k <= GROUP_MAX; k++)
+        add_place_step(place, 0, 1'b1, (k + place) % 3, 1'b0, 1'b0, place, 0, $sformatf("token %0d joins place %0d of four", k, place));
+      add_place_step(place, 0, 1'b1, NUMBER_JUMP, 1'b0, 1'b0, place + 1, 0, $sformatf("place %0d of four", place + 1));
+    end
+    for (int k = 2; k <= GROUP_MAX; k++)
+      add_place_step(4, 0, 1'b1, k % 3, 1'b0, 1'b0, 4, 0, $sformatf("token %0d joins the fourth place", k));
+    add_place_step(4, 0, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 4, 0, "token behind a full count refused with all places in use");
+    add_place_step(4, 0, 1'b0, NUMBER_JUMP, 1'b1, 1'b0, 0, 4, "take of 252 tokens in four places");
+    add_place_step(0, 4, 1'b1, NUMBER_SAME, 1'b0, 1'b0, 0, 4, "token refused behind four taken places");
     add_limit_move(STEP_DRAIN, 0);
 
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+
+    // Worst lines with eight headers of one ping number, from reset
+    while (!worst_done && cycle < 2000)
+      @(posedge clk);
+
+    phase = PHASE_RANDOM;
     repeat (60000) @(posedge clk);
 
     // Reset in mid-traffic empties both queues
@@ -877,7 +1024,7 @@ module wcd_run_queue_tb;
     model.delete();
     places.delete();
     runs_since_token = 1'b0;
-    ping_next = 16'd0;
+    ping_last = 16'd0;
     model_drops = 0;
     drops_over_refused = 1'b0;
     last_drops = 0;
@@ -946,6 +1093,11 @@ module wcd_run_queue_tb;
     $display("tokens: cycles with 1 to 4 due places %0d %0d %0d %0d, takes of 1 to 4 places %0d %0d %0d %0d, %0d takes of more than four tokens",
              due_cycles[1], due_cycles[2], due_cycles[3], due_cycles[4], takes_of[1], takes_of[2], takes_of[3], takes_of[4],
              takes_over_four);
+    $display("tokens: second members checked with the same, the next and another ping number %0d %0d %0d",
+             seconds_checked[NUMBER_SAME], seconds_checked[NUMBER_NEXT], seconds_checked[NUMBER_JUMP]);
+    $display("worst lines: %0d headers of ping %0d, %0d places started, %0d refused, take of %0d tokens %0d cycles after the row's pop, %0d left, peak %0d runs, %0d runs dropped",
+             WORST_HEADERS, WORST_PING, worst_places, worst_refused, worst_take_tokens, worst_take - worst_row_pop, worst_left,
+             worst_peak, worst_drops);
     $display("%0d laps of the ring in the lap phase, %0d of 10 write patterns across the row wrap",
              laps, 10 - wrap_missing);
     $display("limits: %0d runs taken at %0d with a pop, %0d dropped at %0d with a pop",
@@ -971,8 +1123,15 @@ module wcd_run_queue_tb;
     end
     if (tokens_joined == 0 || joins_due == 0 || joins_taken == 0 || starts_at_full_count == 0 || refused_at_full_count == 0 ||
         peak_count < GROUP_MAX || takes_over_four == 0 || lost_checked[0] == 0 || lost_checked[1] == 0 || lost_checked[2] == 0 ||
-        several_checked == 0 || groups_left == 0) begin
+        several_checked == 0 || groups_left == 0 || seconds_checked[NUMBER_SAME] == 0 || seconds_checked[NUMBER_NEXT] == 0 ||
+        seconds_checked[NUMBER_JUMP] == 0) begin
       $display("FAIL: a group case was never reached");
+      failures++;
+    end
+    if (!worst_done || worst_refused != 0 || worst_refused_model != 0 || worst_places != 1 || worst_take_tokens != WORST_HEADERS ||
+        worst_left != WORST_HEADERS || worst_faults != 0 || worst_drops != 0) begin
+      $display("FAIL: worst lines with %0d headers of one ping number: expected one place, no refusal, one take of all and no run dropped",
+               WORST_HEADERS);
       failures++;
     end
     if (failures == 0)
