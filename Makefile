@@ -375,7 +375,7 @@ unit-bench:
 	grep -v WARNING $(UNIT_DIR)/queue.log | grep -E '^(FAIL|BENCH)|laps of the ring|^limits|^tokens|^worst lines|^[0-9]+ cycles' | tail -14 || true
 	$(call unit_labeler_files,-,-) > $(UNIT_DIR)/labeler.f
 	$(call sim_run,$(UNIT_DIR)/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/labeler.log 2>&1 || true
-	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH|group|tokens)|cycles per line' || true
+	grep -v WARNING $(UNIT_DIR)/labeler.log | grep -E '^(FAIL|BENCH|group|tokens|numbers)|cycles per line' || true
 	grep -q '^BENCH PASS' $(UNIT_DIR)/queue.log && ! grep -q '^FAIL' $(UNIT_DIR)/queue.log
 	grep -q '^BENCH PASS' $(UNIT_DIR)/labeler.log && ! grep -q '^FAIL' $(UNIT_DIR)/labeler.log
 

@@ -165,9 +165,10 @@ module wcd_labeler_tb;
 
   // Ping number of a token that a take at the coming edge takes, oldest
   // first, read from the queue's places because the ping numbers reach the
-  // labeler only as the tokens leave. A token that joins a due place in
-  // this cycle comes last.
-  function automatic int due_ping(int index);
+  // labeler only as the tokens leave. A place keeps the numbers of its
+  // first two members only, so a later member gives -1. A token that joins
+  // a due place in this cycle comes last.
+  function automatic int due_number(int index);
     int rest;
     rest = index;
     for (int age = 0; age < 4; age++) begin
@@ -176,7 +177,7 @@ module wcd_labeler_tb;
       if (!u_queue.slot_due[slot])
         break;
       if (rest < u_queue.token_held_count[slot])
-        return 16'(u_queue.token_held_ping[slot] + rest);
+        return (rest == 0) ? int'(u_queue.token_held_ping[slot]) : (rest == 1) ? int'(u_queue.token_held_second[slot]) : -1;
       rest -= u_queue.token_held_count[slot];
     end
     return run_entry[0][15:0];
@@ -201,6 +202,8 @@ module wcd_labeler_tb;
   int  ping_runs      [MAX_PINGS];
   int  ping_lines     [MAX_PINGS];
   bit  ping_planned_lost [MAX_PINGS];
+  logic [15:0] ping_number [MAX_PINGS];
+  bit  number_exact   [MAX_PINGS];
   bit  ping_lost      [MAX_PINGS];
   int  ping_line_cycles [MAX_PINGS];
   string ping_name    [MAX_PINGS];
@@ -214,6 +217,7 @@ module wcd_labeler_tb;
   int  group_count;
   string group_name   [MAX_PINGS];
   int  group_first    [MAX_PINGS];
+  int  group_lost_expected [MAX_PINGS];
   int  group_last     [MAX_PINGS];
 
   // Runs of every ping in raster order
@@ -262,6 +266,28 @@ module wcd_labeler_tb;
   // cycles after the header before.
   int next_cycle;
   int ping_gap = 40;
+
+  // Ping numbers carried by the headers: the ping's index, one number for
+  // every header, or random numbers
+  localparam NUMBER_INDEX  = 0;
+  localparam NUMBER_ONE    = 1;
+  localparam NUMBER_RANDOM = 2;
+  localparam [15:0] ONE_NUMBER = 16'd200;
+  int number_mode = NUMBER_INDEX;
+
+  function automatic logic [15:0] next_number(int p);
+    case (number_mode)
+      NUMBER_ONE:    return ONE_NUMBER;
+      NUMBER_RANDOM: return 16'(random_below(65536));
+      default:       return p[15:0];
+    endcase
+  endfunction
+
+  // The header of ping p, or of the final token after the last ping
+  function automatic logic [15:0] header_number(int p);
+    return (p < ping_count) ? ping_number[p] : p[15:0];
+  endfunction
+
   int header_lead = 0;
   int header_last = -100;
   int close_cycles = 28;
@@ -274,6 +300,7 @@ module wcd_labeler_tb;
     ping_lines[p] = lines;
     ping_planned_lost[p] = lost;
     ping_lost[p] = lost;
+    ping_number[p] = next_number(p);
     ping_line_cycles[p] = line_cycles;
     ping_first_run[p] = run_total;
     ping_group[p] = -1;
@@ -339,6 +366,7 @@ module wcd_labeler_tb;
   task automatic start_group(string name);
     group_name[group_count] = name;
     group_first[group_count] = ping_count;
+    group_lost_expected[group_count] = -1;
     header_lead = 60;
   endtask
 
@@ -646,9 +674,15 @@ module wcd_labeler_tb;
     int expected_drops;
     queue_drops_ping = ping_queue_drops(p);
     expected_drops = ping_lost[p] ? ping_runs[p] : ping_runs[p] - ping_runs_expected[p];
-    if (!token_end_active || token_end_ping != p[15:0] || token_end_lost != ping_lost[p] || token_end_half != p[0]) begin
-      $display("FAIL cycle %0d: token active %0d ping %0d lost %0d half %0d, expected ping %0d lost %0d half %0d",
-               cycle, token_end_active, token_end_ping, token_end_lost, token_end_half, p, ping_lost[p], p % 2);
+    // A lost ping's number never leaves the block, and for a ping opened by
+    // the third or a later token of a place the labeler counts on from the
+    // ping before. So a lost ping's number is checked only where the
+    // headers' numbers follow one another from the last live ping on.
+    number_exact[p] = !ping_lost[p] || p == 0 || (number_exact[p - 1] && ping_number[p] == ping_number[p - 1] + 16'd1);
+    if (!token_end_active || (number_exact[p] && token_end_ping != ping_number[p]) || token_end_lost != ping_lost[p] ||
+        token_end_half != p[0]) begin
+      $display("FAIL cycle %0d: token active %0d ping number %0d lost %0d half %0d, expected ping %0d number %0d lost %0d half %0d",
+               cycle, token_end_active, token_end_ping, token_end_lost, token_end_half, p, ping_number[p], ping_lost[p], p % 2);
       failures++;
     end
     if (!ping_lost[p] && (token_end_labels != ping_labels_expected[p] || token_end_runs != ping_runs_expected[p][15:0] ||
@@ -692,6 +726,10 @@ module wcd_labeler_tb;
     group_lost += ping_lost[p];
     if (p != group_last[g])
       return;
+    if (group_lost_expected[g] >= 0 && group_lost != group_lost_expected[g]) begin
+      $display("FAIL group %s: %0d lost pings, expected %0d", group_name[g], group_lost, group_lost_expected[g]);
+      failures++;
+    end
     first = group_first[g] + 1;
     last = group_last[g];
     while (first < last && ping_first_label[first] < 0)
@@ -776,6 +814,10 @@ module wcd_labeler_tb;
   int  takes_held;
   int  idle_takes_held;
   int  gap_headers [3] = '{5, 8, 24};
+  int  leaves_counted;
+  int  live_leaves_checked;
+  int  live_apart_checked;
+  int  live_second_apart;
 
   function automatic int leave_after(int from);
     int at;
@@ -803,11 +845,14 @@ module wcd_labeler_tb;
     bit forced;
     ending = takes - 1;
 
-    // Pings opened, oldest first
+    // Pings opened, oldest first, by the numbers that the queue holds
     forced = 1'b0;
     for (int i = 0; i < due; i++) begin
-      if (due_ping(i) != takes + i) begin
-        $display("FAIL cycle %0d: take opens ping %0d as its token %0d, expected %0d", cycle, due_ping(i), i, takes + i);
+      int number;
+      number = due_number(i);
+      if (number >= 0 && number != header_number(takes + i)) begin
+        $display("FAIL cycle %0d: take opens ping number %0d as its token %0d, expected ping %0d with number %0d", cycle,
+                 number, i, takes + i, header_number(takes + i));
         failures++;
       end
       if (takes + i < ping_count && ping_planned_lost[takes + i])
@@ -912,6 +957,27 @@ module wcd_labeler_tb;
                    take_pulses[t], take_lost[t]);
           failures++;
         end
+      end
+
+      // A token leaving the queue opens the ping after the one it ends, and
+      // a live ping must be opened by a token that carries its own number
+      if (leave_pop) begin
+        int q;
+        q = leaves_counted;
+        if (q < ping_count && !ping_lost[q]) begin
+          if (leave_follows || leave_ping != ping_number[q]) begin
+            $display("FAIL cycle %0d: live ping %0d leaves the queue with number %0d follows %0d, expected number %0d",
+                     cycle, q, leave_ping, leave_follows, ping_number[q]);
+            failures++;
+          end
+          live_leaves_checked++;
+          if (q > 0 && ping_number[q] != ping_number[q - 1] + 16'd1) begin
+            live_apart_checked++;
+            if (u_queue.leave_member == 6'd1)
+              live_second_apart++;
+          end
+        end
+        leaves_counted++;
       end
 
       // Tokens leave in the order and cycles of the reference
@@ -1022,7 +1088,7 @@ module wcd_labeler_tb;
       if (item_next < item_total && item_cycle[item_next] == cycle) begin
         if (item_first[item_next] < 0) begin
           run_valid = 4'b0001;
-          run_entry[0] = {1'b1, 25'd0, 16'(item_ping[item_next])};
+          run_entry[0] = {1'b1, 25'd0, header_number(item_ping[item_next])};
           header_now = item_ping[item_next];
           headers_driven++;
         end else begin
@@ -1051,7 +1117,7 @@ module wcd_labeler_tb;
       due = due_tokens();
       half_busy = region_busy;
       for (int i = 0; i < due; i++)
-        if (due_ping(i) < ping_count && ping_planned_lost[due_ping(i)])
+        if (takes + i < ping_count && ping_planned_lost[takes + i])
           half_busy = 2'b11;
       #1;
 
@@ -1503,6 +1569,86 @@ module wcd_labeler_tb;
     add_headed_ping("three combs after 40 headers", 3, 1'b0);
     end_group();
 
+    // The same worst lines with headers whose ping numbers do not follow one
+    // another: one number in every header, and random numbers. A header
+    // joins the waiting place whatever its number, so none is refused and
+    // each take loses as many pings as with numbers that follow.
+    for (int mode = NUMBER_ONE; mode <= NUMBER_RANDOM; mode++) begin
+      foreach (gap_headers[g]) begin
+        string name;
+        name = $sformatf("%0d headers behind the worst lines, %s", gap_headers[g],
+                         (mode == NUMBER_ONE) ? "one ping number" : "random ping numbers");
+        next_cycle += 2000;
+        number_mode = mode;
+        start_group(name);
+        group_lost_expected[group_count] = gap_headers[g] - 1;
+        header_lead = 93;
+        clear_image();
+        draw_comb(1, 0);
+        draw_box(1, 1, 0, 255);
+        add_headed_ping($sformatf("worst lines before %s", name), 2, 1'b0);
+        for (int k = 1; k < gap_headers[g]; k++) begin
+          clear_image();
+          add_headed_ping($sformatf("without lines %0d of %0d, %s", k, gap_headers[g] - 1, name), 0, 1'b0);
+        end
+        clear_image();
+        draw_comb(3, 0);
+        add_headed_ping($sformatf("three combs after %s", name), 3, 1'b0);
+        end_group();
+      end
+    end
+
+    // After the take of the first place the current ping is lost, so both
+    // members of the second place's take can open live pings, the second
+    // with its own number.
+    for (int mode = NUMBER_ONE; mode <= NUMBER_RANDOM; mode++) begin
+      string name;
+      name = (mode == NUMBER_ONE) ? "one ping number" : "random ping numbers";
+      next_cycle += 2000;
+      number_mode = mode;
+      start_group($sformatf("40 headers behind the worst lines, no line after them, %s", name));
+      group_lost_expected[group_count] = 37;
+      header_lead = 93;
+      clear_image();
+      draw_comb(1, 0);
+      draw_box(1, 1, 0, 255);
+      add_headed_ping($sformatf("worst lines before 40 headers, %s", name), 2, 1'b0);
+      for (int k = 1; k < 40; k++) begin
+        clear_image();
+        add_headed_ping($sformatf("without lines %0d of 39, %s", k, name), 0, 1'b0);
+      end
+      clear_image();
+      draw_comb(3, 0);
+      add_headed_ping($sformatf("three combs after 40 headers, %s", name), 3, 1'b0);
+      end_group();
+    end
+
+    // Two headers between every two lines of alternating combs, and of a
+    // comb and full row in turn. A take that loses its second ping leaves
+    // the next take free to open two live pings, and the second member's own
+    // number must reach the region unit.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      string name;
+      name = (pattern == 0) ? "alternating combs" : "comb and full row";
+      next_cycle += 2000;
+      number_mode = NUMBER_RANDOM;
+      start_group($sformatf("%s, 2 headers between lines, random ping numbers", name));
+      group_lost_expected[group_count] = 20;
+      for (int l = 0; l < 40; l++) begin
+        clear_lines(1);
+        if (pattern == 0)
+          draw_comb(1, l % 2);
+        else if (l % 2 == 0)
+          draw_comb(1, 0);
+        else
+          draw_box(0, 0, 0, 255);
+        add_headed_ping($sformatf("headed %s, random numbers, line %0d", name, l), 1, 1'b0);
+        add_headed_ping($sformatf("headed %s, random numbers, after line %0d", name, l), 0, 1'b0);
+      end
+      end_group();
+    end
+    number_mode = NUMBER_INDEX;
+
     // Final token closes the last ping
     item_cycle[item_total] = next_cycle;
     item_ping[item_total] = ping_count;
@@ -1546,6 +1692,10 @@ module wcd_labeler_tb;
       $display("FAIL: a group case was never reached");
       failures++;
     end
+    if (live_second_apart == 0) begin
+      $display("FAIL: no live ping was opened by the second member of a place with a number apart from the ping before");
+      failures++;
+    end
     if (item_next != item_total) begin
       $display("FAIL: %0d of %0d plan items driven", item_next, item_total);
       failures++;
@@ -1559,6 +1709,8 @@ module wcd_labeler_tb;
     $display("tokens: takes of 5, 8 and 24 tokens %0d %0d %0d, losing 4, 7 and 23 pings %0d %0d %0d, %0d tokens in a place at most, %0d takes held while tokens leave (%0d idle)",
              takes_of[5], takes_of[8], takes_of[24], lost_takes_of[4], lost_takes_of[7], lost_takes_of[23], max_group_all,
              takes_held, idle_takes_held);
+    $display("numbers: %0d live pings checked as they leave the queue, %0d with a number apart from the ping before, %0d of them opened by a second member",
+             live_leaves_checked, live_apart_checked, live_second_apart);
     if (failures == 0)
       $display("BENCH PASS");
     else
