@@ -387,10 +387,13 @@ unit-bench:
 # so that a ping without runs costs a cycle again and the combs with two to
 # four headers between lines drop runs, a run queue copy with four token
 # places of one token each, which refuses the fifth to eighth of eight
-# headers four cycles apart behind a full row over a comb, and a run queue
-# copy cut to 32 rows, which is the ring of 128 runs that takes runs below
-# 128. The queue bench must fail on that copy, and with it the labeler bench
-# must see drops of the comb and four-run line, whose fill is 129.
+# headers four cycles apart behind a full row over a comb, a run queue copy
+# whose tokens join a place only with the next ping number, which refuses
+# the fifth to eighth of eight headers with one ping number behind the same
+# lines in both benches, and a run queue copy cut to 32 rows, which is the
+# ring of 128 runs that takes runs below 128. The queue bench must fail on
+# that copy, and with it the labeler bench must see drops of the comb and
+# four-run line, whose fill is 129.
 unit-bench-bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad
@@ -429,6 +432,21 @@ unit-bench-bad:
 	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/group/labeler.log
 	grep -E -q '^FAIL cycle [0-9]*: header of ping [0-9]* \((without lines [5-7] of 7|three combs after 8 headers)\) is refused by the token queue' \
 	    $(UNIT_DIR)/bad/group/labeler.log || { echo "the eight headers behind the worst lines were not seen refused"; exit 1; }
+	mkdir -p $(UNIT_DIR)/bad/number
+	cp rtl/wcd_run_queue.v $(UNIT_DIR)/bad/number/
+	patch -s $(UNIT_DIR)/bad/number/wcd_run_queue.v tests/cases/walk/join_next_ping.patch
+	printf '%s\n' $(subst rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/number/wcd_run_queue.v,$(UNIT_QUEUE_FILES)) > $(UNIT_DIR)/bad/number/queue.f
+	$(call sim_run,$(UNIT_DIR)/bad/number/queue.f,wcd_run_queue_tb) > $(UNIT_DIR)/bad/number/queue.log 2>&1 || true
+	grep -E '^BENCH|^worst lines|^FAIL.*worst lines' $(UNIT_DIR)/bad/number/queue.log | head -8 || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/number/queue.log
+	grep -E -q '^FAIL cycle [0-9]*: worst lines, header of ping 200 at cycle 5(76|80|84|88) of the pattern refused by the token queue' \
+	    $(UNIT_DIR)/bad/number/queue.log || { echo "the queue bench did not see the last four headers of one ping number refused"; exit 1; }
+	$(call unit_labeler_files,rtl/wcd_run_queue.v,$(UNIT_DIR)/bad/number/wcd_run_queue.v) > $(UNIT_DIR)/bad/number/labeler.f
+	$(call sim_run,$(UNIT_DIR)/bad/number/labeler.f,wcd_labeler_tb) > $(UNIT_DIR)/bad/number/labeler.log 2>&1 || true
+	grep -E '^BENCH|^FAIL.*refused' $(UNIT_DIR)/bad/number/labeler.log | head -4 || true
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/bad/number/labeler.log
+	grep -E -q '^FAIL cycle [0-9]*: header of ping [0-9]* \(.*, one ping number\) is refused by the token queue' \
+	    $(UNIT_DIR)/bad/number/labeler.log || { echo "the labeler bench did not see headers of one ping number refused"; exit 1; }
 	sed 's/\(localparam ROWS *= *\)33;/\132;/' rtl/wcd_run_queue.v > $(UNIT_DIR)/bad/wcd_run_queue.v
 	grep -q 'localparam ROWS *= *32;' $(UNIT_DIR)/bad/wcd_run_queue.v \
 	    || { echo "the run queue copy was not cut to 32 rows"; exit 1; }
