@@ -1,20 +1,15 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -54,8 +54,11 @@
- unread. ``wcd_model.py`` adds the queue of 136 entries: a run is admitted
- two cycles before it can be loaded while fewer than 132 entries are in use,
- counted at the start of the cycle, and a token is taken after three cycles at
--the head with no current run. The walk, the queue drops and the token timing
--match the RTL cycle for cycle on the streams of ``walk_match.py``.
-+the head with no current run. A token that arrives while all 136 entries are
-+in use is lost. Its ping's runs then belong to the ping of the last token
-+taken, which sets bit 27 of that ping's summary, and the loss sets ``STATUS``
-+bit 11. The walk, the queue drops and the token timing match the RTL cycle for
-+cycle on the streams of ``walk_match.py``.
- 
- The close flattens the equivalence table in ascending order and merges
- records into their roots with the range moment re-based. The reference is a plain
-@@ -154,7 +157,7 @@
+@@ -63,6 +63,8 @@
+ run of the next ping loads in that same cycle. A taken token keeps its place
+ until it leaves, one a cycle from the cycle after the take, and a token that
+ finds all four places in use is lost, with its drops going to the next one.
++The loss sets ``STATUS`` bit 11, and the lost ping's lines join the ping of
++the last token kept, whose summary sets bit 27.
+ Each token of a take opens a ping in the half after the one before. That
+ ping is lost if a token still to leave, or an earlier token of the same
+ take, closes that half, so the ping after a ping without runs is lost
+@@ -216,7 +218,7 @@
     * - 0
       - checks: bit 0 region beats, bit 1 counters, bit 2 mask beats
     * - 1
@@ -23,7 +18,7 @@
     * - 2 to 9
       - ``COUNT[0]`` to ``COUNT[7]``
     * - 10
-@@ -238,6 +241,11 @@
+@@ -304,6 +306,11 @@
  * The lost-ping field of a summary counts the lost pings that come right
    before that ping in ping order, so it does not depend on close timing.
  * ``PING[31:16]`` counts the pings whose summary has been sent.
@@ -37,15 +32,7 @@
    every cycle with ``region_ready`` low and the retire cycle of each live
 --- a/model/wcd_model.py
 +++ b/model/wcd_model.py
-@@ -30,6 +30,7 @@
- LINE_RATE_CYCLES = 35
- MAX_LINE = 511
- QUEUE_RUN_LIMIT = 132
-+QUEUE_ENTRIES = 136
- QUEUE_CYCLES = 2
- TOKEN_WAIT = 3
- STALL_CYCLES = 1024
-@@ -48,6 +49,7 @@
+@@ -49,6 +49,7 @@
  KIND_END = 0xFF
  
  SHORT_LINE, STRAY_BEAT, LINE_RATE, NO_HEADER, RUN_DROP, LABEL_FULL, OVERRUN, REGION_STALL = range(8)
@@ -53,72 +40,57 @@
  
  INTENSITY_MAX = (1 << 23) - 1
  BEAM_MOMENT_MAX = (1 << 23) - 1
-@@ -150,6 +152,8 @@
-         self.line_count = 0
-         self.runs = []
-         self.lost = False
-+        self.merged = False
-+        self.marked = False
+@@ -154,6 +155,7 @@
          self.queue_drops = 0
+         self.pop_drops = 0
+         self.header_lost = False
++        self.marked = False
          self.regions = []
          self.labeler = None
-@@ -311,6 +315,7 @@
-         self.lost_times = []
-         self.half_owner = [None, None]
-         self.ping = None
-+        holder = {}
  
-         # The specification holds that legal input never fills the queue, so
-         # for legal input the walk's own timing only reports where it would.
-@@ -323,19 +328,25 @@
-             occupancy = len(queue)
-             self.labeler_cycle(queue, cycle)
+@@ -333,6 +335,7 @@
+         self.runs_in = 0
+         self.runs_out = 0
+         self.drops_since_token = 0
++        self.last_kept = None
+         waiting = 0
+         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
+         while waiting < len(entries) or queue or self.tokens or self.walk_open() or self.leaving:
+@@ -376,15 +379,31 @@
+         dropped since the last token kept. With all four places in use it
+         is lost, and its drops wait for the next one."""
+         if places >= TOKEN_PLACES:
+-            self.pings[token.ping].header_lost = True
+-            self.header_lost_times.append(cycle)
++            self.lose_token(token, cycle)
+             return
++        self.last_kept = token.ping
+         token.place = self.runs_in
+         token.seen = cycle + 1
+         token.drops = min(self.drops_since_token, QUEUE_DROPS_MAX)
+         self.drops_since_token = 0
+         self.tokens.append(token)
  
--            # Arrivals: up to four runs a cycle, and a token is never dropped.
--            # The limit is held against the occupancy at the start of the
--            # cycle, before this cycle's load, as in the queue.
-+            # Arrivals: up to four runs a cycle. The limits are held against
-+            # the occupancy at the start of the cycle, before this cycle's
-+            # load, as in the queue. A token that finds every entry in use is
-+            # lost, and the lines of its ping join the ping of the last token
-+            # taken.
-             arrived = 0
-             while waiting < len(entries) and entries[waiting].ready - QUEUE_CYCLES <= cycle:
-                 entry = entries[waiting]
-                 waiting += 1
-                 full = occupancy + arrived >= QUEUE_RUN_LIMIT
-                 if isinstance(entry, Token):
-+                    if occupancy + arrived >= QUEUE_ENTRIES and (self.walk_drops or not legal):
-+                        self.lose_token(entry, holder, cycle)
-+                        continue
-+                    holder[entry.ping] = entry.ping
-                     queue.append(entry)
-                 elif full and (self.walk_drops or not legal):
-                     self.count(cycle, RUN_DROP)
--                    self.pings[entry.ping].queue_drops += 1
-+                    self.pings[holder[entry.ping]].queue_drops += 1
-                 else:
-                     if full:
-                         self.would_drop += 1
-@@ -361,6 +372,17 @@
-                 return False
-         return True
- 
-+    def lose_token(self, token, holder, cycle):
++    def lose_token(self, token, cycle):
++        """The lines of a lost token's ping join the ping of the last token
++        kept, which sets bit 27 of that ping's summary. The range gate counts
++        them from their own header, so records are open when both have lines."""
 +        ping = self.pings[token.ping]
-+        before = self.pings[holder[token.ping - 1]]
-+        held = before.line_count + sum(other.line_count for other in self.pings[before.index + 1:ping.index])
-+        if ping.line_count and held:
-+            raise Undecidable("the lines of ping %d join ping %d after %d lines" % (ping.index, before.index, held))
-+        ping.merged = True
-+        before.marked = True
-+        holder[token.ping] = before.index
++        ping.header_lost = True
++        self.header_lost_times.append(cycle)
 +        self.count(cycle, HEADER_LOST)
++        if self.last_kept is None:
++            return
++        holder = self.pings[self.last_kept]
++        held = sum(other.line_count for other in self.pings[holder.index:ping.index])
++        if ping.line_count and held:
++            raise Undecidable("the lines of ping %d join ping %d after %d lines" % (ping.index, holder.index, held))
++        holder.marked = True
 +
-     def walk_open(self):
-         return self.ping is not None and self.ping.labeler is not None and self.ping.labeler.current is not None
- 
-@@ -427,12 +449,12 @@
+     def legal_input(self):
+         """Lines start at least LINE_PERIOD cycles apart, headers or not."""
+         for earlier, later in zip(self.line_starts, self.line_starts[1:]):
+@@ -518,12 +537,12 @@
      def schedule_close(self, ping, cycle):
          regions = close_ping(ping.labeler)
          ping.regions = regions
@@ -133,21 +105,31 @@
          close = {"ping": ping, "ended": cycle, "previous": self.closes[-1] if self.closes else None,
                   "labels": ping.labeler.next_label, "regions": len(regions),
                   "previous_regions": len(ping.predecessor.regions) if ping.predecessor else 0,
-@@ -440,6 +462,13 @@
+@@ -531,6 +550,13 @@
          ping.close = close
          self.closes.append(close)
  
 +    def ping_before(self, ping):
-+        """The ping that reached the labeler before this one."""
++        """The ping whose token reached the labeler before this one's."""
 +        index = ping.index - 1
-+        while index >= 0 and self.pings[index].merged:
++        while index >= 0 and self.pings[index].header_lost:
 +            index -= 1
 +        return self.pings[index] if index >= 0 else None
 +
      def close_bounds(self, close, now=None):
          """Earliest and latest cycle at which a close sends its last beat."""
          previous = close["previous"]
-@@ -505,7 +534,7 @@
+@@ -570,9 +596,6 @@
+ 
+     # Results
+     def finish(self):
+-        if self.header_lost_times:
+-            raise Undecidable("a header token at %d finds %d tokens waiting, and the model does not "
+-                              "follow a lost header past the labeler" % (self.header_lost_times[0], TOKEN_PLACES))
+         for close in self.closes:
+             self.close_bounds(close)
+ 
+@@ -599,7 +622,7 @@
          labeler = ping.labeler
          dropped = labeler.full_drops + ping.queue_drops
          summary = (ping.number | len(ping.regions) << 16 | (labeler.full_drops > 0) << 25
@@ -156,7 +138,7 @@
                     | min(len(labeler.labeled), 0xFFFF) << 32 | min(dropped, 0xFFFF) << 48)
          beats = [summary]
          previous = ping.predecessor.regions if ping.predecessor is not None else []
-@@ -530,10 +559,15 @@
+@@ -624,10 +647,15 @@
                  if clear - 8 <= cycle <= clear + CLEAR_WINDOW:
                      raise Undecidable("an event at %d meets the clear at %d" % (cycle, clear))
          last_clear = cleared[-1] if cleared else -1

@@ -44,9 +44,20 @@
    );
  
    // Range gate
-@@ -344,7 +349,8 @@
-     .queue_next_entry   (queue_next_entry),
-     .queue_pop          (queue_pop),
+@@ -340,6 +345,7 @@
+   wire [15:0] leave_ping;
+   wire [14:0] leave_drops;
+   wire [41:0] leave_counts;
++  wire        leave_marked;
+   wire        leave_pop;
+ 
+   wcd_run_queue u_run_queue (
+@@ -368,9 +374,11 @@
+     .leave_ping         (leave_ping),
+     .leave_drops        (leave_drops),
+     .leave_counts       (leave_counts),
++    .leave_marked       (leave_marked),
+     .leave_pop          (leave_pop),
      .err_run_drop       (err_run_drop),
 -    .err_run_drop_count (err_run_drop_count)
 +    .err_run_drop_count (err_run_drop_count),
@@ -54,7 +65,7 @@
    );
  
    // Labeler
-@@ -382,6 +388,7 @@
+@@ -408,6 +416,7 @@
    wire [15:0] token_end_drops;
    wire        token_end_label_full;
    wire        token_end_queue_drop;
@@ -62,7 +73,15 @@
  
    wcd_labeler u_labeler (
      .clk                  (clk),
-@@ -422,6 +429,7 @@
+@@ -429,6 +438,7 @@
+     .leave_ping           (leave_ping),
+     .leave_drops          (leave_drops),
+     .leave_counts         (leave_counts),
++    .leave_marked         (leave_marked),
+     .leave_pop            (leave_pop),
+     .run_p0_en    (run_p0_en),
+     .run_p0_we    (run_p0_we),
+@@ -461,6 +471,7 @@
      .token_end_drops      (token_end_drops),
      .token_end_label_full (token_end_label_full),
      .token_end_queue_drop (token_end_queue_drop),
@@ -70,11 +89,35 @@
      .err_label_full       (err_label_full),
      .err_overrun          (err_overrun)
    );
-@@ -660,6 +668,7 @@
+@@ -529,6 +540,7 @@
+   wire [15:0]  close_token_drops;
+   wire         close_token_label_full;
+   wire         close_token_queue_drop;
++  wire         close_token_header_lost;
+   wire [1:0]   close_token_busy;
+   wire [2:0]   close_rgn_busy;
+   wire         close_rgn_en;
+@@ -558,6 +570,7 @@
+     .token_end_drops        (token_end_drops),
+     .token_end_label_full   (token_end_label_full),
+     .token_end_queue_drop   (token_end_queue_drop),
++    .token_end_header_lost  (token_end_header_lost),
+     .rgn0_p0_en    (rgn0_p0_en),
+     .rgn0_p0_we    (rgn0_p0_we),
+     .rgn0_p0_addr  (rgn0_p0_addr),
+@@ -604,6 +617,7 @@
      .close_token_drops      (close_token_drops),
      .close_token_label_full (close_token_label_full),
      .close_token_queue_drop (close_token_queue_drop),
-+    .token_end_header_lost  (token_end_header_lost),
++    .close_token_header_lost (close_token_header_lost),
+     .close_token_busy       (close_token_busy),
+     .close_rgn_busy         (close_rgn_busy),
+     .close_rgn_en           (close_rgn_en),
+@@ -699,6 +713,7 @@
+     .close_token_drops      (close_token_drops),
+     .close_token_label_full (close_token_label_full),
+     .close_token_queue_drop (close_token_queue_drop),
++    .close_token_header_lost (close_token_header_lost),
      .close_token_busy       (close_token_busy),
      .close_rgn_busy         (close_rgn_busy),
      .close_rgn_en           (close_rgn_en),
@@ -173,7 +216,15 @@
  endmodule
 --- a/rtl/wcd_labeler.v
 +++ b/rtl/wcd_labeler.v
-@@ -53,6 +53,7 @@
+@@ -33,6 +33,7 @@
+   input  wire [15:0] leave_ping,
+   input  wire [14:0] leave_drops,
+   input  wire [41:0] leave_counts,
++  input  wire        leave_marked,
+   output wire        leave_pop,
+ 
+   output reg         run_p0_en,
+@@ -70,6 +71,7 @@
    output reg  [15:0] token_end_drops,
    output reg         token_end_label_full,
    output reg         token_end_queue_drop,
@@ -181,19 +232,19 @@
  
    output reg         err_label_full,
    output reg         err_overrun
-@@ -731,6 +732,7 @@
+@@ -799,6 +801,7 @@
        token_end_drops      <= 16'd0;
        token_end_label_full <= 1'b0;
        token_end_queue_drop <= 1'b0;
 +      token_end_header_lost <= 1'b0;
      end else begin
-       token_valid <= take_token;
-       if (take_token) begin
-@@ -743,6 +745,7 @@
+       token_valid <= leave_pop;
+       if (leave_pop) begin
+@@ -811,6 +814,7 @@
          token_end_drops      <= drops_total[16] ? 16'hffff : drops_total[15:0];
-         token_end_label_full <= label_full_seen;
-         token_end_queue_drop <= (queue_drops != 15'd0);
-+        token_end_header_lost <= queue_entry[40];
+         token_end_label_full <= leave_label_full;
+         token_end_queue_drop <= (leave_drops != 15'd0);
++        token_end_header_lost <= leave_marked;
        end
      end
    end
@@ -203,7 +254,7 @@
    input  wire [15:0]  close_token_drops,
    input  wire         close_token_label_full,
    input  wire         close_token_queue_drop,
-+  input  wire         token_end_header_lost,
++  input  wire         close_token_header_lost,
    input  wire [1:0]   close_token_busy,
  
    input  wire [2:0]   close_rgn_busy,
@@ -223,7 +274,7 @@
    reg         wait_linked;
  
    reg [3:0]   lost_run;
-@@ -123,11 +126,15 @@
+@@ -123,6 +126,7 @@
        wait_drops      <= 16'd0;
        wait_label_full <= 1'b0;
        wait_queue_drop <= 1'b0;
@@ -231,23 +282,15 @@
        wait_linked     <= 1'b0;
        wait_lost       <= 4'd0;
        lost_run        <= 4'd0;
-     end else begin
-       // The overrun rule leaves room for one waiting ping at most.
-+      // The mark of a lost header comes straight from the labeler, whose
-+      // token register still holds it here, since the labeler takes a token
-+      // at most every fourth cycle and the region delays it by three.
-       if (token_close & (~wait_valid | close_start)) begin
-         wait_valid      <= 1'b1;
-         wait_half       <= close_token_half;
-@@ -137,6 +144,7 @@
+@@ -137,6 +141,7 @@
          wait_drops      <= close_token_drops;
          wait_label_full <= close_token_label_full;
          wait_queue_drop <= close_token_queue_drop;
-+        wait_header_lost <= token_end_header_lost;
++        wait_header_lost <= close_token_header_lost;
          wait_linked     <= (lost_run == 4'd0);
          wait_lost       <= lost_run;
        end else if (close_start) begin
-@@ -162,6 +170,7 @@
+@@ -162,6 +167,7 @@
        close_drops      <= 16'd0;
        close_label_full <= 1'b0;
        close_queue_drop <= 1'b0;
@@ -255,7 +298,7 @@
        close_linked     <= 1'b0;
      end else if (close_start) begin
        close_active     <= 1'b1;
-@@ -173,6 +182,7 @@
+@@ -173,6 +179,7 @@
        close_drops      <= wait_drops;
        close_label_full <= wait_label_full;
        close_queue_drop <= wait_queue_drop;
@@ -263,7 +306,7 @@
        close_linked     <= wait_linked;
      end else begin
        if (close_done)
-@@ -796,7 +806,7 @@
+@@ -796,7 +803,7 @@
                                      close_rgn_rdata};
    end
  
@@ -272,53 +315,132 @@
                                close_label_full, region_count, close_ping};
    wire [63:0] first_beat   = {16'd0, close_ping, 15'd0, buffer_first[144], buffer_first[143:136],
                                buffer_first[135:128]};
+--- a/rtl/wcd_region.v
++++ b/rtl/wcd_region.v
+@@ -24,6 +24,7 @@
+   input  wire [15:0]  token_end_drops,
+   input  wire         token_end_label_full,
+   input  wire         token_end_queue_drop,
++  input  wire         token_end_header_lost,
+ 
+   output wire         rgn0_p0_en,
+   output wire         rgn0_p0_we,
+@@ -75,6 +76,7 @@
+   output wire [15:0]  close_token_drops,
+   output wire         close_token_label_full,
+   output wire         close_token_queue_drop,
++  output wire         close_token_header_lost,
+   output wire [1:0]   close_token_busy,
+ 
+   output wire [2:0]   close_rgn_busy,
+@@ -254,6 +256,20 @@
+           close_token_labels, close_token_runs, close_token_drops,
+           close_token_label_full, close_token_queue_drop} = token3_fields;
+ 
++  // Lost header mark
++  // It takes the same three stages beside the fields.
++  reg header_lost1;
++  reg header_lost2;
++  reg header_lost3;
++
++  always @(posedge clk) begin
++    header_lost1 <= token_end_header_lost;
++    header_lost2 <= header_lost1;
++    header_lost3 <= header_lost2;
++  end
++
++  assign close_token_header_lost = header_lost3;
++
+   // Halves of closes still on their way
+   // The token at the input counts too, since the labeler may ask for that
+   // half with its next token in the very next cycle.
 --- a/rtl/wcd_run_queue.v
 +++ b/rtl/wcd_run_queue.v
-@@ -4,8 +4,10 @@
- // output registers (head and next), and the ring refills them one entry a
- // cycle. Runs are dropped once the queue holds 132 entries, which keeps room
- // for header tokens; each token carries the number of runs dropped since the
--// token before it. The queue holds a whole line of runs, and a header token,
--// while the labeler still walks the line before (plan, Run queue).
-+// token before it. A token that finds all 136 entries in use is lost, and the
-+// next token taken carries that loss to the labeler in bit 40. The queue holds
-+// a whole line of runs, and a header token, while the labeler still walks the
-+// line before (plan, Run queue).
+@@ -5,7 +5,9 @@
+ // the ring in four places, each holding a group of tokens with no run between
+ // them and the number of runs that came before it (plan, Run queue). The
+ // labeler takes every due place at once before the next run, and the taken
+-// tokens leave towards the region unit one a cycle.
++// tokens leave towards the region unit one a cycle. A token refused for want
++// of a place is reported, and the next token that starts a place carries the
++// loss to the ping that it ends.
  module wcd_run_queue (
    input  wire        clk,
    input  wire        rst_n,
-@@ -21,7 +23,8 @@
-   output wire [41:0] queue_next_entry,
-   input  wire        queue_pop,
+@@ -32,9 +34,11 @@
+   output wire [15:0] leave_ping,
+   output wire [14:0] leave_drops,
+   output wire [41:0] leave_counts,
++  output wire        leave_marked,
+   input  wire        leave_pop,
    output reg         err_run_drop,
 -  output reg  [2:0]  err_run_drop_count
 +  output reg  [2:0]  err_run_drop_count,
 +  output wire        err_header_lost
  );
  
-   // Four banks of 34 rows. A ring position is a row and a bank, and the
-@@ -78,7 +81,23 @@
-   wire        drops_full    = drops_low[3] & (drops_high == 12'hfff);
-   wire [14:0] drops_counted = drops_full ? 15'h7fff : {(drops_low[3] ? drops_higher : drops_high), drops_low[2:0]};
+   // Four banks of 33 rows. A ring position is a row and a bank, and the
+@@ -280,6 +284,7 @@
+   wire        token_held_lost_first [0:TOKENS-1];
+   wire        token_held_lost_second [0:TOKENS-1];
+   wire [41:0] token_held_counts [0:TOKENS-1];
++  wire        token_held_marked [0:TOKENS-1];
  
--  wire [41:0] token_entry = {run_entry0[41:31], drops_counted, run_entry0[15:0]};
-+  // Lost tokens
-+  // The flag holds a refused token's loss until the next token is taken, so
-+  // it must see every cycle. The token's bit 40 is 0 from the run builder.
-+  // A token is lost where it finds every entry of the ring in use.
-+  wire queue_full = (occupancy >= ENTRIES);
-+  reg  header_lost;
-+  assign err_header_lost = is_token & queue_full;
+   // Arrival
+   wire [1:0] token_tail    = token_write - 2'd1;
+@@ -290,6 +295,21 @@
+   wire       token_refused = is_token & ~tail_open & (token_used == TOKENS);
+   wire       token_accept  = token_join | token_start;
+ 
++  // Refused tokens
++  // The flag holds a refusal until the next token is accepted, and a token
++  // that starts a place keeps it as the place's mark. A token that joins a
++  // place clears it unmarked. That needs a refused token out of ping order
++  // with no run after it, so the refused ping brought no run to any ping.
++  reg header_lost;
++  assign err_header_lost = token_refused;
 +
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      header_lost <= 1'b0;
 +    else if (is_token)
-+      header_lost <= queue_full;
++      header_lost <= token_refused;
 +  end
 +
-+  wire [41:0] token_entry = {run_entry0[41], run_entry0[40] | header_lost, run_entry0[39:31],
-+                             drops_counted, run_entry0[15:0]};
-   wire [41:0] write_entry0 = is_token ? token_entry : run_entry0;
+   // Due places
+   // Places never fall from the oldest token to the newest, so the due
+   // places are always the oldest ones, and a pop takes them all. A token
+@@ -331,7 +351,7 @@
+       wire       arrive_clk;
+       wire       count_clk;
+       wire       take_clk;
+-      reg [38:0] slot_data;
++      reg [39:0] slot_data;
+       reg [5:0]  slot_count;
+       reg        slot_first;
+       reg        slot_lost_first;
+@@ -369,7 +389,7 @@
+       );
  
-   // Output registers after the pop
+       always @(posedge arrive_clk)
+-        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
++        slot_data <= {header_lost, runs_in, drops_counted, run_entry0[15:0]};
+ 
+       always @(posedge count_clk)
+         slot_count <= slot_start ? 6'd1 : slot_count + 6'd1;
+@@ -390,6 +410,7 @@
+       assign token_held_lost_first[slot]  = slot_lost_first;
+       assign token_held_lost_second[slot] = slot_lost_second;
+       assign token_held_counts[slot]      = slot_counts;
++      assign token_held_marked[slot]      = slot_data[39];
+     end
+   endgenerate
+ 
+@@ -409,6 +430,7 @@
+   assign leave_ping    = token_held_ping[token_leave] + {10'd0, leave_member};
+   assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
+   assign leave_counts  = token_held_counts[token_leave];
++  assign leave_marked  = leave_member_first & token_held_marked[token_leave];
+ 
+   wire token_left = leave_pop & leave_waiting;
+   wire place_left = token_left & leave_member_last;

@@ -31,18 +31,18 @@
    bit          run_open = 1'b0;
    int          summary_drops = 0;
  
-+  // Headers whose token the run queue lost, so their lines count in the ping before
++  // Headers whose token the token queue refused, so their lines count in the ping before
 +  logic [15:0] lost_header_numbers[$];
 +
 +  // Filled by the probes that the change's bench run binds into this bench:
-+  // cycles in which a CLEAR acts in the core, and cycles in which a header
-+  // token finds all 136 run-queue entries in use
++  // cycles in which a CLEAR acts in the core, and cycles in which the token
++  // queue refuses a header token
 +  bit          probes_bound = 1'b0;
 +  int unsigned clear_cycles[$];
 +  int unsigned token_loss_cycles[$];
 +
-+  // Start cycles of the full-queue scenes, and the last summary of each ping
-+  int unsigned crowd_starts[$];
++  // Start cycles of the scenes with refused headers, and the last summary of each ping
++  int unsigned scene_starts[$];
 +  logic [63:0] ping_summaries [int];
 +
    // ---------------------------------------------------------------------
@@ -90,22 +90,16 @@
          fail($sformatf("region beat %0d: bad summary %h", region_index, data));
      end else begin
        kind = (ping_beat - 1) % 3;
-@@ -741,10 +773,14 @@
+@@ -741,6 +773,8 @@
    int           model_lost = 0;
    int           model_lost_before = 0;
    int           model_count [0:7];
 +  bit           model_header_lost = 1'b0;
 +  bit           model_ping_marked = 1'b0;
-+  int           line_drop_from = 256;
  
    // Lines of the open ping
    byte unsigned model_samples [0:PING_LINES-1][0:255];
-   int           model_beats [0:PING_LINES-1];
-+  int           model_drop_from [0:PING_LINES-1];
-   bit           model_detected [0:PING_LINES-1][0:255];
-   byte unsigned model_masked [0:PING_LINES-1][0:255];
-   int           model_label [0:PING_LINES-1][0:255];
-@@ -900,6 +936,7 @@
+@@ -900,6 +934,7 @@
        model_lost_before = 0;
        model_last_header = 16'd0;
        model_core_setting = CONFIG_DEFAULT;
@@ -113,46 +107,15 @@
        for (int k = 0; k < 8; k++)
          model_count[k] = 0;
        strays_driven = 0;
-@@ -917,6 +954,7 @@
-       int          lines;
-       int          regions;
-       int          runs;
-+      int          dropped;
-       int          spot;
-       int          l;
-       int          b;
-@@ -940,11 +978,18 @@
-         return;
-       end
- 
-+      // Runs that found the run queue full are left out
-       lines = (model_lines < PING_LINES) ? model_lines : PING_LINES;
-+      dropped = 0;
-       for (l = 0; l < lines; l++) begin
-         for (b = 0; b < 256; b++)
-           line_samples[b] = model_samples[l][b];
-         mask_and_detect(model_beats[l], l, model_range, model_ping_setting, 1'b0);
-+        for (b = model_drop_from[l]; b < 256; b++) begin
-+          if (line_flags[b] && (b == 0 || !line_flags[b-1]))
-+            dropped++;
-+          line_flags[b] = 1'b0;
-+        end
-         for (b = 0; b < 256; b++) begin
-           model_detected[l][b] = line_flags[b];
-           model_masked[l][b] = line_masked[b];
-@@ -997,8 +1042,11 @@
+@@ -997,6 +1032,7 @@
          summary = 64'd0;
          summary[15:0] = model_ping_number;
          summary[24:16] = 9'(regions);
-+        summary[26] = (dropped != 0);
 +        summary[27] = model_ping_marked;
          summary[31:28] = (model_lost_before > 15) ? 4'd15 : 4'(model_lost_before);
          summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
-+        summary[63:48] = 16'(dropped);
          beat.zero = 3'd0;
-         beat.last = (regions == 0);
-         beat.data = summary;
-@@ -1071,9 +1119,30 @@
+@@ -1071,9 +1107,31 @@
        model_last_header = number;
        model_range = range;
        model_ping_setting = model_core_setting;
@@ -160,7 +123,7 @@
        model_lines = 0;
      endfunction
  
-+    // A header at the cursor whose token finds the run queue full. Its lines
++    // A header at the cursor whose token the token queue refuses. Its lines
 +    // join the open ping, whose summary then carries the mark. The range gate
 +    // counts them from this header, so the open ping must not have lines of
 +    // its own for the records to stay exact.
@@ -172,8 +135,9 @@
 +      stim_insert(cursor, KIND_HEADER, data);
 +      cursor++;
 +      if (model_lines != 0)
-+        fail($sformatf("bench: lost header %h follows lines of its ping", number));
++        fail($sformatf("bench: refused header %h follows lines of its ping", number));
 +      lost_header_numbers.push_back(number);
++      model_last_header = number;
 +      model_header_lost = 1'b1;
 +      model_ping_marked = 1'b1;
 +      model_range = range;
@@ -183,15 +147,7 @@
      // The line in line_samples at the cursor, which then moves on by one line period
      static function void model_line(int beats, bit exact);
        int line_number;
-@@ -1088,6 +1157,7 @@
-         for (int b = 0; b < 256; b++)
-           model_samples[model_lines][b] = line_samples[b];
-         model_beats[model_lines] = beats;
-+        model_drop_from[model_lines] = line_drop_from;
-       end
-       if (exact) begin
-         mask_and_detect(beats, line_number, model_range, model_ping_setting, !model_in_ping);
-@@ -1170,8 +1240,9 @@
+@@ -1170,8 +1228,9 @@
          expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
        end
        apb_read(ADDR_STATUS, data, err);
@@ -203,7 +159,7 @@
        if (check_ping)
          expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
      endtask
-@@ -1198,8 +1269,10 @@
+@@ -1198,8 +1257,10 @@
                 test_name, mask_index, region_index, apb_completed);
        if (fails == 0)
          $display("BENCH PASS");
@@ -215,71 +171,121 @@
        $finish;
      endfunction
  
-@@ -2146,6 +2219,238 @@
+@@ -2194,6 +2255,298 @@
        check_status("after random ready", 1'b1);
      endtask
  
 +    // ---------------------------------------------------------------------
-+    // Header tokens at a full run queue
++    // Header tokens refused by the token queue
 +
-+    static function void flat_line(bit comb);
++    // A full row, or a comb of the even beams below beam width
++    static function void flat_line(bit comb, int width = 256);
 +      for (int b = 0; b < 256; b++)
-+        line_samples[b] = (comb && b % 2 == 1) ? 8'd0 : byte'('h40 + b % 8);
++        line_samples[b] = (comb && (b % 2 == 1 || b >= width)) ? 8'd0 : byte'('h40 + b % 8);
 +    endfunction
 +
-+    // An empty ping Y is followed by ping Z, whose last line is a full-width
-+    // run that reads the 128 runs of the comb above it, one a cycle. Meanwhile
-+    // the header of ping Q0 and two combs of 128 runs fill the run queue to its
-+    // run limit of 132 entries and drop 125 runs, and headers follow in
-+    // consecutive cycles. The first four (Q1 to Q4) take the four entries up
-+    // to 136 that are kept for tokens, and the rest are lost.
++    // Such a line at the cursor, with the cursor moved to the cycle right
++    // after its last beat
++    static function void fast_line(bit comb, int width = 256);
++      flat_line(comb, width);
++      model_line(32, 1'b1);
++      cursor -= LINE_GAP - 32;
++    endfunction
++
++    // A comb, a full row and two combs back to back, then headers four
++    // cycles apart with consecutive ping numbers and no line between them.
++    // Each joins the place of the first, so they take one place and none is
++    // refused while the labeler is still on the lines. The queue drops runs
++    // of the last combs, which we read from the summary instead of modelling
++    // them.
++    static task headers_behind_lines(logic [15:0] number, int headers);
++      advance_cursor(4);
++      model_header(number, 511);
++      cursor += 3;
++      fast_line(1'b1);
++      fast_line(1'b0);
++      fast_line(1'b1);
++      fast_line(1'b1);
++      for (int k = 1; k <= headers; k++) begin
++        model_header(number + 16'(k), 511);
++        cursor += 3;
++      end
++    endtask
++
++    // Two empty pings after a scene whose records the bench does not model.
++    // The second starts a ping whose predecessor sent a summary with no
++    // region, so the records after it are exact again.
++    static task settle(logic [15:0] number);
++      region_exact = 1'b0;
++      advance_cursor(4);
++      model_header(number, 511);
++      cursor += 200;
++      model_header(number + 16'd1, 511);
++      drain_outputs(300);
++      while (!ping_summaries.exists(int'(number)) && now < cursor + 20000)
++        @(negedge clk);
++      if (!ping_summaries.exists(int'(number)))
++        fail($sformatf("summary of the empty ping %h never came", number));
++      region_exact = 1'b1;
++      model_previous_valid = 1'b1;
++      model_previous_count = 0;
++      model_lost = 0;
++      model_lost_before = 0;
++    endtask
++
++    // Four places in use and a header that can join none of them.
 +    //
-+    // Tokens that wait in the queue together reach the labeler four cycles
-+    // apart, so every other ping of them would meet a close in its half, and
-+    // Q4 with it. We hold Y's summary on region_ready instead. Q0 and Q2 then
-+    // find Y's half busy, Q1 and Q3 find Z closing behind Y, and Y's summary
-+    // moves between the tokens of Q2 and Q4, so Q4 finds the half free. On
-+    // the RTL the four tokens are taken 808, 812, 816 and 820 cycles after
-+    // Y's header, and any release from 811 to 818 gives the same outcome.
-+    static task crowd_queue(logic [15:0] number, int lost);
-+      int unsigned start;
++    // Ping H (number) is a full row, a comb, a full row, a comb and a full
++    // row, faster than the line rate but never over the run limit. Its walk
++    // reads each comb twice, so the labeler takes its last run about 590
++    // cycles after its first line. Meanwhile 189 headers on consecutive
++    // cycles and consecutive ping numbers fill three places of 63 tokens, a
++    // comb of 112 runs follows in the last of their pings, and header O
++    // (number + 256) starts the fourth place behind that comb. The headers
++    // after O have numbers that do not follow O's, so each of them is
++    // refused. O's ping then holds the two target lines that follow them.
++    //
++    // The 189 tokens are taken at once with H's last run. The first ends H
++    // and opens an empty ping, and the rest are lost to the overrun rule, the
++    // second because H closes in its half. They leave one a cycle for 189
++    // cycles. The comb of the last is dropped one run a cycle, so O is taken
++    // 112 cycles later, alone, by when H, a single region, has closed.
++    // Headers T (number + 768) and U come four cycles apart once the first
++    // place is free again, and wait while the 189 tokens leave, so U joins
++    // T's place. T carries the mark and leaves right after O, and U right
++    // after T. U's ping is lost, since T ends O in its half.
++    static task refuse_behind_groups(logic [15:0] number, int refused, int seed, bit end_ping);
 +      int unsigned lines_start;
 +      advance_cursor(4);
-+      start = cursor;
-+      crowd_starts.push_back(start);
++      scene_starts.push_back(cursor);
 +      model_header(number, 511);
-+      stim_insert(start + 150, KIND_READY, 64'd0);
-+      stim_insert(start + 815, KIND_READY, 64'd1);
-+
-+      cursor = start + 200;
-+      model_header(number + 16'd1, 511);
 +      cursor += 3;
 +      lines_start = cursor;
-+      flat_line(1'b0);
-+      model_line(32, 1'b1);
-+      flat_line(1'b1);
-+      model_line(32, 1'b1);
-+      flat_line(1'b0);
-+      model_line(32, 1'b1);
++      fast_line(1'b0);
++      fast_line(1'b1);
++      fast_line(1'b0);
++      cursor = lines_start + 136;
++      fast_line(1'b1);
++      fast_line(1'b0);
 +
-+      cursor = lines_start + 288;
-+      model_lose_next = 1'b1;
-+      model_header(number + 16'd2, 511);
-+      cursor = lines_start + 300;
-+      flat_line(1'b1);
-+      model_line(32, 1'b1);
-+      cursor = lines_start + 332;
-+      model_line(32, 1'b1);
-+      model_count[4] += 125;
-+
-+      cursor = lines_start + 364;
-+      for (int k = 3; k < 6; k++) begin
-+        model_lose_next = 1'b1;
++      for (int k = 1; k <= 189; k++) begin
++        model_lose_next = (k > 1);
 +        model_header(number + 16'(k), 511);
 +      end
-+      model_header(number + 16'd6, 511);
-+      for (int k = 0; k < lost; k++)
-+        model_lost_header(number + 16'd7 + 16'(k), 511);
++      fast_line(1'b1, 224);
++
++      model_header(number + 16'h0100, 511);
++      for (int k = 0; k < refused; k++)
++        model_lost_header(number + 16'h0200 + 16'(k), 511);
++      cursor = lines_start + 440;
++      target_lines(seed);
++      if (end_ping) begin
++        cursor = lines_start + 660;
++        model_header(number + 16'h0300, 511);
++        cursor += 3;
++        model_lose_next = 1'b1;
++        model_header(number + 16'h0301, 511);
++      end
 +    endtask
 +
 +    // Two lines of two targets each, and the ping's records
@@ -295,39 +301,57 @@
 +      end
 +    endfunction
 +
++    static function void expect_mark(logic [15:0] number);
++      if (!ping_summaries.exists(int'(number)))
++        fail($sformatf("summary of ping %h, which holds the lines of a refused header, never came", number));
++      else if (ping_summaries[int'(number)][27] !== 1'b1)
++        fail($sformatf("summary of ping %h, which holds the lines of a refused header, is %h without bit 27",
++                       number, ping_summaries[int'(number)]));
++    endfunction
++
 +    static task run_header_lost();
 +      logic [31:0] data;
 +      bit          err;
 +      int          id_during;
++      int          first_summary;
++      int          drops;
 +
 +      expect_write(ADDR_CONFIG, CONFIG_FLAT, 1'b0, "CONFIG");
 +      wait_transfers("CONFIG");
 +      model_core_setting = CONFIG_FLAT;
 +      wait_clk(220);
 +
-+      // A full queue whose four spare entries take four headers: nothing lost
-+      crowd_queue(16'h0600, 0);
-+      cursor += 800;
-+      model_header(16'h0607, 511);
-+      cursor += 3;
-+      target_lines(1);
-+      model_header(16'h0608, 511);
-+      cursor += 3;
-+      target_lines(2);
-+      drain_outputs(300);
-+      check_status("after a full queue with no header lost", 1'b1);
++      // Eight headers behind lines that overflow the queue: none is refused.
++      // The 385 runs enter over 128 cycles, in which the labeler takes at
++      // most 128 of them, so at least 125 find the queue full.
++      region_exact = 1'b0;
++      first_summary = summaries_seen.size();
++      headers_behind_lines(16'h0700, 8);
++      drain_outputs(8000);
++      repeat (30) @(negedge pclk);
++      drops = 0;
++      for (int i = first_summary; i < summaries_seen.size(); i++)
++        drops += summaries_seen[i][63:48];
++      apb_read(ADDR_COUNT + 12'd16, data, err);
++      if (err || data !== 32'(drops) || drops < 125)
++        fail($sformatf("eight headers behind a full queue: RUN_DROP %0d, the summaries dropped %0d runs, at least 125 expected",
++                       data, drops));
++      apb_read(ADDR_STATUS, data, err);
++      if (err || data[11] !== 1'b0 || data[4] !== 1'b1 || data[10] !== 1'b1)
++        fail($sformatf("eight headers behind a full queue: STATUS %h, expected RUN_DROP and no HEADER_LOST", data));
++      $display("header_lost: eight headers behind a full queue, STATUS %h, RUN_DROP %0d", data, drops);
++      expect_write(ADDR_CONTROL, 32'd1, 1'b0, "CONTROL CLEAR");
++      wait_transfers("CLEAR");
++      for (int k = 0; k < 8; k++)
++        model_count[k] = 0;
++      settle(16'h0710);
++      check_status("after eight headers behind a full queue", 1'b1);
 +
-+      // A fifth and a sixth header in the same cycles are lost, and the lines
-+      // after them belong to the ping of the fourth
-+      crowd_queue(16'h0610, 2);
-+      cursor += 800;
-+      target_lines(3);
-+      model_header(16'h0619, 511);
-+      cursor += 3;
-+      target_lines(4);
-+      model_header(16'h061A, 511);
++      // Refused headers set HEADER_LOST and mark the ping that holds their lines
++      refuse_behind_groups(16'h1000, 8, 1, 1'b1);
 +      drain_outputs(300);
-+      check_status("after two lost headers", 1'b1);
++      check_status("after eight refused headers", 1'b1);
++      expect_mark(16'h1100);
 +      expect_read(12'h040, 32'd0, 1'b1, "read of the address after COUNT[7]");
 +
 +      // CLEAR empties HEADER_LOST with the other sticky bits
@@ -338,11 +362,16 @@
 +      model_header_lost = 1'b0;
 +      check_status("after CLEAR", 1'b1);
 +
-+      // A lost header, then rst_n while its mark waits for the next token.
-+      // PING is not read here, because its number after a lost header is open.
-+      crowd_queue(16'h0620, 1);
++      // The next refusal sets it again
++      refuse_behind_groups(16'h2000, 3, 2, 1'b1);
++      drain_outputs(300);
++      check_status("after three more refused headers", 1'b1);
++      expect_mark(16'h2100);
++
++      // A refused header, then rst_n while its mark waits for the next token
++      refuse_behind_groups(16'h3000, 1, 3, 1'b0);
 +      wait_until(cursor + 600);
-+      check_status("after a lost header before rst_n", 1'b0);
++      check_status("after a refused header before rst_n", 1'b1);
 +      @(posedge clk);
 +      #(clk_period * 0.3);
 +      core_reset_now();
@@ -359,28 +388,28 @@
 +
 +      // The pings after the reset carry no mark
 +      advance_cursor(4);
-+      model_header(16'h0630, 511);
++      model_header(16'h3800, 511);
 +      cursor += 3;
 +      target_lines(5);
-+      model_header(16'h0631, 511);
++      model_header(16'h3801, 511);
 +      cursor += 3;
 +      target_lines(6);
-+      model_header(16'h0632, 511);
++      model_header(16'h3802, 511);
 +      drain_outputs(300);
 +      check_status("after rst_n", 1'b1);
 +
 +      clear_meets_loss();
 +    endtask
 +
-+    // A CLEAR that arrives in the clk cycle in which a header token is lost.
-+    // The event is lost with it, so HEADER_LOST reads 0, but the summary of
-+    // the ping that holds the lost ping's lines keeps bit 27.
++    // A CLEAR that arrives in the clk cycle in which a header token is
++    // refused. The event is lost with it, so HEADER_LOST reads 0, but the
++    // summary of the ping that holds the refused ping's lines keeps bit 27.
 +    //
 +    // We aim the CLEAR from two earlier sightings of the probes. The last
-+    // full-queue scene gives the cycle of its loss after the scene's start,
-+    // and a first CLEAR gives its own delay from the post to the core. That
-+    // delay depends on where the post falls against pclk, so the aimed CLEAR
-+    // is posted exactly CLOCK_REPEAT cycles after the first, when both clocks
++    // scene gives the cycle of its refusal after the scene's start, and a
++    // first CLEAR gives its own delay from the post to the core. That delay
++    // depends on where the post falls against pclk, so the aimed CLEAR is
++    // posted exactly CLOCK_REPEAT cycles after the first, when both clocks
 +    // stand as they did then.
 +    static task clear_meets_loss();
 +      int unsigned loss_offset;
@@ -388,17 +417,16 @@
 +      int unsigned clear_delay;
 +      int unsigned aimed;
 +      int          losses_before;
-+      logic [63:0] summary;
 +
 +      if (!probes_bound) begin
-+        $display("header_lost: no probes bound, so the CLEAR in the cycle of a lost header is left out");
++        $display("header_lost: no probes bound, so the CLEAR in the cycle of a refused header is left out");
 +        return;
 +      end
-+      if (token_loss_cycles.size() == 0 || crowd_starts.size() == 0) begin
-+        fail("bench: no header token was seen lost before the same-cycle CLEAR");
++      if (token_loss_cycles.size() == 0 || scene_starts.size() == 0) begin
++        fail("bench: no header token was seen refused before the same-cycle CLEAR");
 +        return;
 +      end
-+      loss_offset = token_loss_cycles[$] - crowd_starts[$];
++      loss_offset = token_loss_cycles[$] - scene_starts[$];
 +
 +      // First CLEAR, which finds nothing to clear
 +      advance_cursor(4);
@@ -414,47 +442,35 @@
 +      for (int k = 0; k < 8; k++)
 +        model_count[k] = 0;
 +
-+      // Aimed CLEAR and a scene with one lost header
++      // Aimed CLEAR and a scene with one refused header
 +      clear_post += CLOCK_REPEAT;
 +      aimed = clear_post + clear_delay;
 +      losses_before = token_loss_cycles.size();
 +      cursor = aimed - loss_offset;
-+      crowd_queue(16'h0640, 1);
++      refuse_behind_groups(16'h4000, 1, 7, 1'b1);
 +      stim_insert(clear_post, KIND_CLEAR, 64'd0);
 +
-+      // The combs' 125 drops reach the queue before the lost token, so the
-+      // CLEAR takes them too. Only the overruns after it count.
-+      model_count[4] = 0;
++      // The scene's overruns all come after the CLEAR
 +      model_header_lost = 1'b0;
-+
-+      cursor += 800;
-+      target_lines(7);
-+      model_header(16'h0648, 511);
-+      cursor += 3;
-+      target_lines(8);
-+      model_header(16'h0649, 511);
 +      drain_outputs(300);
 +
 +      // The probes must have seen both in the aimed cycle
 +      if (token_loss_cycles.size() != losses_before + 1 || token_loss_cycles[$] != aimed
 +          || clear_cycles[$] != aimed) begin
-+        fail($sformatf("CLEAR aimed at cycle %0d acted in cycle %0d, and %0d header tokens were lost, the last in cycle %0d",
++        fail($sformatf("CLEAR aimed at cycle %0d acted in cycle %0d, and %0d header tokens were refused, the last in cycle %0d",
 +                       aimed, clear_cycles[$], token_loss_cycles.size() - losses_before, token_loss_cycles[$]));
-+        $error("the CLEAR missed the cycle of the lost header");
++        $error("the CLEAR missed the cycle of the refused header");
 +      end else
-+        $display("header_lost: CLEAR and the lost header token both in cycle %0d", aimed);
++        $display("header_lost: CLEAR and the refused header token both in cycle %0d", aimed);
 +
-+      check_status("after a CLEAR in the cycle of a lost header", 1'b1);
-+      summary = ping_summaries.exists(16'h0646) ? ping_summaries[16'h0646] : 64'd0;
-+      if (!ping_summaries.exists(16'h0646) || summary[27] !== 1'b1)
-+        fail($sformatf("summary of ping 0646, which holds the lines of the lost ping 0647, is %h without bit 27",
-+                       summary));
++      check_status("after a CLEAR in the cycle of a refused header", 1'b1);
++      expect_mark(16'h4100);
 +    endtask
 +
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2161,6 +2466,7 @@
+@@ -2209,6 +2562,7 @@
        "resets":       steps::run_resets();
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();

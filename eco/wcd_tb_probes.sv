@@ -3,10 +3,9 @@
 // the change's bench run binds them into the bench. Every name they read is
 // the same in the frozen RTL.
 module wcd_tb_probes (
-  input wire       clk,
-  input wire       clear,
-  input wire       token,
-  input wire [7:0] occupancy
+  input wire clk,
+  input wire clear,
+  input wire refused
 );
 
   initial wcd_tb.probes_bound = 1'b1;
@@ -14,15 +13,14 @@ module wcd_tb_probes (
   always @(negedge clk) begin
     if (clear === 1'b1)
       wcd_tb.clear_cycles.push_back(wcd_tb.now);
-    if (token === 1'b1 && occupancy == 8'd136)
+    if (refused === 1'b1)
       wcd_tb.token_loss_cycles.push_back(wcd_tb.now);
   end
 
 endmodule
 
 bind wcd_tb wcd_tb_probes probes (
-  .clk       (clk),
-  .clear     (dut.u_cdc.clear),
-  .token     (dut.u_run_queue.is_token),
-  .occupancy (dut.u_run_queue.occupancy)
+  .clk     (clk),
+  .clear   (dut.u_cdc.clear),
+  .refused (dut.u_run_queue.token_refused)
 );
