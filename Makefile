@@ -275,7 +275,7 @@ check-floorplan: $(STAMPS)/cts.done
 # counts as failed. Steps after the flow use its results and never rebuild.
 CI_STEPS = ci-front bench-extra walk-match walk-match-bad unit-bench unit-bench-bad ci-flow ci-equiv ci-early ci-floorplan-check ci-floorplan-bad \
     ci-floorplan-spares-bad ci-floorplan-reach-bad ci-floorplan-tap-bad ci-floorplan-lane-bad ci-floorplan-hang-bad \
-    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad ci-clock-bounds-bad
+    check-xreset check-xreset-bad check-scan check-scan-bad check-kit check-kit-bad eco-bench ci-eco-front ci-clock-bounds-bad
 PLACED = test -f $(STAMPS)/place.done && test ! $(STAMPS)/place.sig -nt $(STAMPS)/place.done \
     || { echo "no placed design from this run"; exit 1; }
 CLOCKED = test -f $(STAMPS)/cts.done && test ! $(STAMPS)/cts.sig -nt $(STAMPS)/cts.done \
@@ -632,11 +632,12 @@ clock-power-bad:
 # The command and the project's own checks all run: clock reports, the
 # clock network's power, correlation, the floorplan check, the four-state
 # reset check, and the scan shift check, the equivalence of the final
-# netlist, and the hand-off views with their checks. Any one failing fails
-# the target.
+# netlist, and the hand-off views with their checks. The metal-only change
+# is built after them, and its own checks run where it builds. Any one
+# failing fails the target.
 # SIGNOFF_ARGS passes options such as --record to the command.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final change-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -648,6 +649,16 @@ signoff: final
 	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_eco || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=6_eco || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	if $(MAKE) --no-print-directory change; then \
+	    signoff run $(SIGNOFF_CHANGE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory equiv-change || status=1; \
+	    $(MAKE) --no-print-directory check-xreset-netlist XRESET_STAGE=7_change || status=1; \
+	    $(MAKE) --no-print-directory check-scan SCAN_STAGE=7_change || status=1; \
+	    $(MAKE) --no-print-directory handoff check-handoff HANDOFF_STAGE=7_change || status=1; \
+	else \
+	    echo "the metal-only change did not build, so it was not signed off"; status=1; \
+	fi; \
 	exit $$status
 
 clean:
@@ -817,10 +828,7 @@ doc-tables-bad:
 # Metal-only change
 # The patches in eco/ change a copy of the RTL, the bench and the model under
 # build/eco/src. The frozen design keeps rtl/ as it is, so that the stages
-# above still rebuild its database. The change was made for the layout of
-# release 1.9 and runs at commit afa6682. Its patches do not apply to the
-# present run queue and labeler, so these targets are in neither make
-# signoff nor make ci.
+# above still rebuild its database.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
