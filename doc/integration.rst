@@ -40,9 +40,8 @@ alone: header tokens wait beside a ring of 132 runs and cost the labeler no
 walk cycle (interface specification, Rates). Its ports, registers and
 behaviour at the ports are those of the interface specification, but it
 has no routed layout yet, so every figure, table and view on this page is
-of release 1.9 and its RTL. The metal-only change of releases 1.6, 1.8 and
-1.10 does not apply to it, and the specification's ``HEADER_LOST`` reads 0
-there.
+of release 1.9 and its RTL. The metal-only change below exists for it as
+RTL only.
 
 Hand-off views
 --------------
@@ -354,12 +353,13 @@ sign-off configuration lists them for that mode as well.
 Metal-only change (HEADER_LOST)
 -------------------------------
 
-Releases 1.6, 1.8 and 1.10 add the error HEADER_LOST to releases 1.5, 1.7
-and 1.9 in the metal layers alone: a header token that finds the run queue
-full sets ``STATUS`` bit 11 and marks bit 27 of the summary beat of the ping
-that holds the lost ping's lines (interface specification). The other
-releases lack both, so software should read bit 11 and bit 27 only on
-releases 1.6, 1.8 and 1.10. On release 1.9 the change uses 78 spare cells
+The change adds the error HEADER_LOST in the metal layers alone: a header
+token that the run queue cannot keep sets ``STATUS`` bit 11 and marks bit 27
+of the summary beat of the ping that holds the lost ping's lines (interface
+specification). A release without the change reads 0 in both, so software
+should read them only on a release that carries it. Releases 1.6, 1.8 and
+1.10 add it to releases 1.5, 1.7 and 1.9, whose run queue lost a token that
+found all 136 entries in use. On release 1.9 the change uses 78 spare cells
 and no new cell. Every cell, its place, the pins, the outline, the clock
 tree and the base layers are those of release 1.9, so only the metal masks
 and vias differ, and the hand-off views of release 1.10 (``make handoff
@@ -383,6 +383,18 @@ copy); on release 1.6 ``spare_g60_dfrtp_0``, ``spare_g18_dfrtp_1``,
 The first attempt, on release 1.4, was not released: three of its new
 wires across the gaps between spare groups exceeded the 0.75 ns slew limit
 (run record HEADER_LOST as a metal-only change).
+
+On the present RTL a token is lost where the token queue refuses it, and
+the next token that starts a place carries the mark to the ping that it
+ends (interface specification, Requests that meet). The change there is
+patches of the RTL, the bench and the model (``eco/``) with 14 flops on
+``clk`` and ``pclk``: the refusal flag, one mark for each of the four token
+places, the labeler's mark, three stages beside the region unit's token
+delay, the waiting and closing ping's marks, and the sticky bit, held bit
+and ``pclk`` copy of the releases above. Like theirs, its flops will be on
+no scan chain. Its bench run and sign-off's bench pass on the changed RTL,
+but it has no layout, since the present RTL has none, and so no spare
+cells, flop names or views yet.
 
 What rests on estimates
 -----------------------

@@ -298,11 +298,11 @@ label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
 Runs are queued between the CFAR and the labeler. The queue holds 132 runs,
-and a header's token waits beside it in a token queue of four, so that a
-token takes no run's place. A run that finds the queue full is dropped in
-the same way and counts in ``RUN_DROP`` and in the ping's dropped runs.
-Lines at the legal rate never fill the queue, whatever headers come between
-them (see Rates).
+and a header's token waits beside it in one of four token places, so that a
+token takes no run's place (see Requests that meet). A run that finds the
+queue full is dropped in the same way and counts in ``RUN_DROP`` and in the
+ping's dropped runs. Lines at the legal rate never fill the queue, whatever
+headers come between them (see Rates).
 
 Records
 ~~~~~~~
@@ -420,9 +420,9 @@ beat for a ping without regions.
    * - 26
      - a run of the ping was dropped because the run queue was full
    * - 27
-     - the header of a following ping was lost, so this ping also holds
-       that ping's lines (``HEADER_LOST``; only with the metal-only change
-       of releases 1.6, 1.8 and 1.10; 0 otherwise)
+     - a later header's token was refused, so this ping also holds that
+       header's lines (``HEADER_LOST``, with the metal-only change only, 0
+       without it)
    * - 31:28
      - pings lost to an overrun right before this ping, that is between the
        previous ping that sent a summary and this one (saturating at 15)
@@ -697,21 +697,32 @@ Sticky error bits and their counters:
 ``apb_pslverr`` is high for an address outside the map and for a write to a
 read-only register. Such a write changes nothing, and such a read returns 0.
 
-``HEADER_LOST`` (``STATUS`` bit 11, summary bit 27) belongs to the
-metal-only change of releases 1.6, 1.8 and 1.10, whose run queue kept its
-tokens in the ring and lost one that found all entries in use. This release
-reads 0 in both places. With the change, bit 11 is a sticky error bit
-without a counter, cleared by ``CLEAR`` and by ``rst_n`` like the other
-sticky bits, and bit 27 marks the summary of the ping that holds the lost
-ping's lines.
+``HEADER_LOST`` (``STATUS`` bit 11, summary bit 27) comes with the
+metal-only change (integration notes, Metal-only change). Without the
+change both read 0. With it, bit 11 is a sticky error bit without a
+counter. It is set when the token queue refuses a header token (see
+Requests that meet), is cleared by ``CLEAR`` and by ``rst_n`` like the
+other sticky bits, and reads 0 while no snapshot is valid. No ``COUNT``
+register belongs to it, and address 0x040 stays outside the map.
 
-A ping after a lost header holds the lines of the pings whose headers were
-lost, and its regions and counts should be taken as suspect. The run
-builder starts counting lines from 0 again at every header, lost or not, so
-such lines carry line numbers of their own ping, and regions of the two
-pings can join or split where the numbers meet. Runs dropped after a lost
-header count in that ping. ``PING`` shows the number of the last header
-taken, lost or not.
+Bit 27 marks the summary of the ping that holds the refused header's
+lines. That is the ping of the last header accepted before the refusal,
+and the next header accepted ends it, so the mark travels with that next
+header. For example, with ping 0x1100 open and four places in use, headers
+0x1200 to 0x1207 are refused, and the summary of ping 0x1100 carries bit 27
+once the next accepted header ends it. A ping lost to an overrun takes its
+mark with it, and ``rst_n`` drops a mark that still waits for the next
+header. A next header that joins a place (see Requests that meet) carries
+no mark. That needs a refused header with no run after it, so the refused
+ping brought no run to any ping.
+
+A marked ping holds the lines of the pings whose headers were refused, and
+its regions and counts should be taken as suspect. The run builder starts
+counting lines from 0 again at every header, refused or not, so such lines
+carry line numbers of their own ping, and regions of the two pings can join
+or split where the numbers meet. Runs dropped after a refused header count
+in the marked ping. ``PING`` shows the number of the last header taken,
+refused or not.
 
 The core's status (``STATUS`` bits 7:0, 8 and 11, ``PING``, ``COUNT``) is read
 from a snapshot that the core refreshes continuously. A read returns the last
@@ -768,7 +779,9 @@ each request acts as if it were alone.
      - The open ping keeps its setting. The new value applies from the next
        header taken at or after the ``clk`` edge at which it arrives.
    * - ``CLEAR`` arriving in the same clk cycle as an error event
-     - The event is lost, in both its sticky bit and its counter.
+     - The event is lost, in both its sticky bit and its counter. A refused
+       header so lost still marks its summary beat (bit 27), which
+       ``CLEAR`` never changes.
    * - Header token of ping N+1 reaching the close while ping N still closes
      - Ping N+1 waits and its close starts in the cycle after the last record
        beat of ping N has moved. The records of two pings never interleave.
@@ -785,15 +798,24 @@ each request acts as if it were alone.
    * - Several runs ending in one beat near the limit
      - Runs are admitted in beam order while the fill stays below 132, and
        the rest of the beat's runs are dropped and counted.
-   * - Header token arriving while four tokens wait or have not yet left
-       the labeler
-     - The token is lost, and its ping merges with the one before. Its
-       runs are never dropped for it, since tokens take no run's place.
-       At the worst line patterns this takes five headers four cycles apart
-       between the same two lines. The count is checked at the start of the cycle, so a
-       token arriving while four places are in use is lost even in a cycle
-       in which one leaves. This release counts the loss
-       nowhere and sends bit 27 as 0 (see ``HEADER_LOST``).
+   * - Header token arriving at the token queue
+     - The token joins the newest place if its ping number is one more
+       than that of the last token accepted, no run has reached the queue
+       since that token, kept or dropped, the labeler has not yet taken the
+       place, and the place holds fewer than 63 tokens. Otherwise it takes a free place.
+       A place is in use from its first token's arrival until its last
+       token has left the labeler, one token a cycle. A token that can
+       neither join nor take a place is refused, and its ping merges with
+       the one before. Its runs are never dropped for it, since tokens
+       take no run's place. The places are counted at the start of the
+       cycle, so a token is refused even in a cycle in which a place
+       frees. With ping numbers that follow one another, legal input
+       refuses no token, and eight headers four cycles apart behind a full
+       queue take one place. Numbers that do not follow take a place each,
+       so five such headers four cycles apart between two lines behind a
+       full row over a comb lose the fifth at the legal line rate. The
+       refusal sets ``HEADER_LOST`` with the metal-only change and is
+       counted nowhere without it.
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most
        two records are buffered ahead of the stream. A ping whose half is
