@@ -44,7 +44,7 @@
    );
  
    // Range gate
-@@ -340,6 +345,7 @@
+@@ -341,6 +346,7 @@
    wire [15:0] leave_ping;
    wire [14:0] leave_drops;
    wire [41:0] leave_counts;
@@ -52,7 +52,7 @@
    wire        leave_pop;
  
    wcd_run_queue u_run_queue (
-@@ -368,9 +374,11 @@
+@@ -370,9 +376,11 @@
      .leave_ping         (leave_ping),
      .leave_drops        (leave_drops),
      .leave_counts       (leave_counts),
@@ -65,7 +65,7 @@
    );
  
    // Labeler
-@@ -408,6 +416,7 @@
+@@ -410,6 +418,7 @@
    wire [15:0] token_end_drops;
    wire        token_end_label_full;
    wire        token_end_queue_drop;
@@ -73,7 +73,7 @@
  
    wcd_labeler u_labeler (
      .clk                  (clk),
-@@ -429,6 +438,7 @@
+@@ -432,6 +441,7 @@
      .leave_ping           (leave_ping),
      .leave_drops          (leave_drops),
      .leave_counts         (leave_counts),
@@ -81,7 +81,7 @@
      .leave_pop            (leave_pop),
      .run_p0_en    (run_p0_en),
      .run_p0_we    (run_p0_we),
-@@ -461,6 +471,7 @@
+@@ -464,6 +474,7 @@
      .token_end_drops      (token_end_drops),
      .token_end_label_full (token_end_label_full),
      .token_end_queue_drop (token_end_queue_drop),
@@ -89,7 +89,7 @@
      .err_label_full       (err_label_full),
      .err_overrun          (err_overrun)
    );
-@@ -529,6 +540,7 @@
+@@ -532,6 +543,7 @@
    wire [15:0]  close_token_drops;
    wire         close_token_label_full;
    wire         close_token_queue_drop;
@@ -97,7 +97,7 @@
    wire [1:0]   close_token_busy;
    wire [2:0]   close_rgn_busy;
    wire         close_rgn_en;
-@@ -558,6 +570,7 @@
+@@ -561,6 +573,7 @@
      .token_end_drops        (token_end_drops),
      .token_end_label_full   (token_end_label_full),
      .token_end_queue_drop   (token_end_queue_drop),
@@ -105,7 +105,7 @@
      .rgn0_p0_en    (rgn0_p0_en),
      .rgn0_p0_we    (rgn0_p0_we),
      .rgn0_p0_addr  (rgn0_p0_addr),
-@@ -604,6 +617,7 @@
+@@ -607,6 +620,7 @@
      .close_token_drops      (close_token_drops),
      .close_token_label_full (close_token_label_full),
      .close_token_queue_drop (close_token_queue_drop),
@@ -113,7 +113,7 @@
      .close_token_busy       (close_token_busy),
      .close_rgn_busy         (close_rgn_busy),
      .close_rgn_en           (close_rgn_en),
-@@ -699,6 +713,7 @@
+@@ -702,6 +716,7 @@
      .close_token_drops      (close_token_drops),
      .close_token_label_full (close_token_label_full),
      .close_token_queue_drop (close_token_queue_drop),
@@ -216,7 +216,7 @@
  endmodule
 --- a/rtl/wcd_labeler.v
 +++ b/rtl/wcd_labeler.v
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    input  wire [15:0] leave_ping,
    input  wire [14:0] leave_drops,
    input  wire [41:0] leave_counts,
@@ -224,7 +224,7 @@
    output wire        leave_pop,
  
    output reg         run_p0_en,
-@@ -70,6 +71,7 @@
+@@ -71,6 +72,7 @@
    output reg  [15:0] token_end_drops,
    output reg         token_end_label_full,
    output reg         token_end_queue_drop,
@@ -232,7 +232,7 @@
  
    output reg         err_label_full,
    output reg         err_overrun
-@@ -799,6 +801,7 @@
+@@ -801,6 +803,7 @@
        token_end_drops      <= 16'd0;
        token_end_label_full <= 1'b0;
        token_end_queue_drop <= 1'b0;
@@ -240,7 +240,7 @@
      end else begin
        token_valid <= leave_pop;
        if (leave_pop) begin
-@@ -811,6 +814,7 @@
+@@ -813,6 +816,7 @@
          token_end_drops      <= drops_total[16] ? 16'hffff : drops_total[15:0];
          token_end_label_full <= leave_label_full;
          token_end_queue_drop <= (leave_drops != 15'd0);
@@ -367,7 +367,7 @@
  module wcd_run_queue (
    input  wire        clk,
    input  wire        rst_n,
-@@ -32,9 +34,11 @@
+@@ -33,9 +35,11 @@
    output wire [15:0] leave_ping,
    output wire [14:0] leave_drops,
    output wire [41:0] leave_counts,
@@ -380,7 +380,7 @@
  );
  
    // Four banks of 33 rows. A ring position is a row and a bank, and the
-@@ -280,6 +284,7 @@
+@@ -285,6 +289,7 @@
    wire        token_held_lost_first [0:TOKENS-1];
    wire        token_held_lost_second [0:TOKENS-1];
    wire [41:0] token_held_counts [0:TOKENS-1];
@@ -388,7 +388,7 @@
  
    // Arrival
    wire [1:0] token_tail    = token_write - 2'd1;
-@@ -290,6 +295,21 @@
+@@ -295,6 +300,21 @@
    wire       token_refused = is_token & ~tail_open & (token_used == TOKENS);
    wire       token_accept  = token_join | token_start;
  
@@ -410,25 +410,25 @@
    // Due places
    // Places never fall from the oldest token to the newest, so the due
    // places are always the oldest ones, and a pop takes them all. A token
-@@ -331,7 +351,7 @@
+@@ -335,7 +355,7 @@
        wire       arrive_clk;
        wire       count_clk;
        wire       take_clk;
 -      reg [38:0] slot_data;
 +      reg [39:0] slot_data;
        reg [5:0]  slot_count;
+       reg        slot_waiting;
        reg        slot_first;
-       reg        slot_lost_first;
-@@ -369,7 +389,7 @@
+@@ -374,7 +394,7 @@
        );
  
        always @(posedge arrive_clk)
 -        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
 +        slot_data <= {header_lost, runs_in, drops_counted, run_entry0[15:0]};
  
-       always @(posedge count_clk)
-         slot_count <= slot_start ? 6'd1 : slot_count + 6'd1;
-@@ -390,6 +410,7 @@
+       always @(posedge clk or negedge rst_n) begin
+         if (!rst_n)
+@@ -404,6 +424,7 @@
        assign token_held_lost_first[slot]  = slot_lost_first;
        assign token_held_lost_second[slot] = slot_lost_second;
        assign token_held_counts[slot]      = slot_counts;
@@ -436,8 +436,8 @@
      end
    endgenerate
  
-@@ -409,6 +430,7 @@
-   assign leave_ping    = token_held_ping[token_leave] + {10'd0, leave_member};
+@@ -426,6 +447,7 @@
+   assign leave_ping    = token_held_ping[token_leave];
    assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
    assign leave_counts  = token_held_counts[token_leave];
 +  assign leave_marked  = leave_member_first & token_held_marked[token_leave];
