@@ -380,7 +380,7 @@
  );
  
    // Four banks of 33 rows. A ring position is a row and a bank, and the
-@@ -285,6 +289,7 @@
+@@ -288,6 +292,7 @@
    wire        token_held_lost_first [0:TOKENS-1];
    wire        token_held_lost_second [0:TOKENS-1];
    wire [41:0] token_held_counts [0:TOKENS-1];
@@ -388,15 +388,15 @@
  
    // Arrival
    wire [1:0] token_tail    = token_write - 2'd1;
-@@ -295,6 +300,21 @@
+@@ -298,6 +303,21 @@
    wire       token_refused = is_token & ~tail_open & (token_used == TOKENS);
    wire       token_accept  = token_join | token_start;
  
 +  // Refused tokens
 +  // The flag holds a refusal until the next token is accepted, and a token
-+  // that starts a place keeps it as the place's mark. A token that joins a
-+  // place clears it unmarked. That needs a refused token out of ping order
-+  // with no run after it, so the refused ping brought no run to any ping.
++  // that starts a place keeps it as the place's mark. No token joins a place
++  // after a refusal, since a refusal finds the newest place closed and only
++  // a new place opens it again.
 +  reg header_lost;
 +  assign err_header_lost = token_refused;
 +
@@ -410,16 +410,16 @@
    // Due places
    // Places never fall from the oldest token to the newest, so the due
    // places are always the oldest ones, and a pop takes them all. A token
-@@ -335,7 +355,7 @@
+@@ -338,7 +358,7 @@
        wire       arrive_clk;
        wire       count_clk;
        wire       take_clk;
 -      reg [38:0] slot_data;
 +      reg [39:0] slot_data;
        reg [5:0]  slot_count;
+       reg [15:0] slot_second;
        reg        slot_waiting;
-       reg        slot_first;
-@@ -374,7 +394,7 @@
+@@ -378,7 +398,7 @@
        );
  
        always @(posedge arrive_clk)
@@ -428,7 +428,7 @@
  
        always @(posedge clk or negedge rst_n) begin
          if (!rst_n)
-@@ -404,6 +424,7 @@
+@@ -413,6 +433,7 @@
        assign token_held_lost_first[slot]  = slot_lost_first;
        assign token_held_lost_second[slot] = slot_lost_second;
        assign token_held_counts[slot]      = slot_counts;
@@ -436,11 +436,12 @@
      end
    endgenerate
  
-@@ -426,6 +447,7 @@
-   assign leave_ping    = token_held_ping[token_leave];
+@@ -435,6 +456,7 @@
+   assign leave_ping    = leave_member_first ? token_held_ping[token_leave] : token_held_second[token_leave];
    assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
    assign leave_counts  = token_held_counts[token_leave];
 +  assign leave_marked  = leave_member_first & token_held_marked[token_leave];
  
    wire token_left = leave_pop & leave_waiting;
    wire place_left = token_left & leave_member_last;
+Only in b/rtl: wcd_run_queue.v.orig
