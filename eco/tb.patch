@@ -27,12 +27,14 @@
        $finish;
      end
    endfunction
-@@ -210,6 +217,20 @@
+@@ -210,6 +217,22 @@
    bit          run_open = 1'b0;
    int          summary_drops = 0;
  
-+  // Headers whose token the token queue refused, so their lines count in the ping before
++  // Headers whose token the token queue refused, so their lines count in the
++  // ping before, and the pings whose summary must carry bit 27
 +  logic [15:0] lost_header_numbers[$];
++  bit          marked_pings [int];
 +
 +  // Filled by the probes that the change's bench run binds into this bench:
 +  // cycles in which a CLEAR acts in the core, and cycles in which the token
@@ -48,7 +50,7 @@
    // ---------------------------------------------------------------------
    // Beam stream driver
  
-@@ -311,11 +332,20 @@
+@@ -311,11 +334,20 @@
      out_line_open = 1'b0;
    endfunction
  
@@ -71,26 +73,42 @@
        void'(headers_taken.pop_front());
      end
    endfunction
-@@ -324,6 +354,7 @@
+@@ -324,6 +356,8 @@
      headers_taken.delete();
      ping_numbers.delete();
      ping_runs.delete();
 +    lost_header_numbers.delete();
++    marked_pings.delete();
      run_open = 1'b0;
      summary_drops = 0;
    endfunction
-@@ -477,8 +508,9 @@
+@@ -471,15 +505,20 @@
+   function automatic void parse_region_beat(logic last, logic [63:0] data);
+     int regions;
+     int kind;
++    bit marked;
+     if (ping_beat == 0) begin
+       regions = data[24:16];
+       ping_beats = 1 + 3 * regions;
        ping_seen_number = data[15:0];
        pings_sent_seen++;
        summaries_seen.push_back(data);
 +      ping_summaries[int'(data[15:0])] = data;
        check_run_total(data);
 -      if (regions > 256 || data[27] !== 1'b0)
-+      if (regions > 256 || (data[27] !== 1'b0 && lost_header_numbers.size() == 0))
++      if (regions > 256)
          fail($sformatf("region beat %0d: bad summary %h", region_index, data));
++      marked = marked_pings.exists(int'(data[15:0]));
++      if (data[27] !== marked)
++        fail($sformatf("summary of ping %h is %h with bit 27 %b, expected %b", data[15:0], data, data[27], marked));
      end else begin
        kind = (ping_beat - 1) % 3;
-@@ -741,6 +773,8 @@
+       if (kind == 0) begin
+@@ -738,9 +777,12 @@
+   logic [31:0]  model_ping_setting = CONFIG_DEFAULT;
+   logic [31:0]  model_core_setting = CONFIG_DEFAULT;
+   int           model_lines = 0;
++  int           model_line_number = 0;
    int           model_lost = 0;
    int           model_lost_before = 0;
    int           model_count [0:7];
@@ -99,7 +117,7 @@
  
    // Lines of the open ping
    byte unsigned model_samples [0:PING_LINES-1][0:255];
-@@ -900,6 +934,7 @@
+@@ -900,6 +942,7 @@
        model_lost_before = 0;
        model_last_header = 16'd0;
        model_core_setting = CONFIG_DEFAULT;
@@ -107,7 +125,7 @@
        for (int k = 0; k < 8; k++)
          model_count[k] = 0;
        strays_driven = 0;
-@@ -997,6 +1032,7 @@
+@@ -997,6 +1040,7 @@
          summary = 64'd0;
          summary[15:0] = model_ping_number;
          summary[24:16] = 9'(regions);
@@ -115,18 +133,20 @@
          summary[31:28] = (model_lost_before > 15) ? 4'd15 : 4'(model_lost_before);
          summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
          beat.zero = 3'd0;
-@@ -1071,9 +1107,31 @@
+@@ -1071,31 +1115,64 @@
        model_last_header = number;
        model_range = range;
        model_ping_setting = model_core_setting;
 +      model_ping_marked = 1'b0;
        model_lines = 0;
-     endfunction
- 
++      model_line_number = 0;
++    endfunction
++
 +    // A header at the cursor whose token the token queue refuses. Its lines
-+    // join the open ping, whose summary then carries the mark. The range gate
-+    // counts them from this header, so the open ping must not have lines of
-+    // its own for the records to stay exact.
++    // join the open ping, whose summary then carries the mark. Their line
++    // numbers start from 0 again at this header, so they land on the open
++    // ping's own line numbers. The records stay exact only where the later
++    // of two such lines is empty, which model_line checks.
 +    static function void model_lost_header(logic [15:0] number, int range);
 +      logic [63:0] data;
 +      data = prng();
@@ -134,20 +154,57 @@
 +      data[31:16] = number;
 +      stim_insert(cursor, KIND_HEADER, data);
 +      cursor++;
-+      if (model_lines != 0)
-+        fail($sformatf("bench: refused header %h follows lines of its ping", number));
++      if (model_lines != 0 && (range != model_range || model_core_setting != model_ping_setting))
++        fail($sformatf("bench: refused header %h changes the settings of the lines it joins", number));
 +      lost_header_numbers.push_back(number);
++      marked_pings[int'(model_ping_number)] = 1'b1;
 +      model_last_header = number;
 +      model_header_lost = 1'b1;
 +      model_ping_marked = 1'b1;
 +      model_range = range;
 +      model_ping_setting = model_core_setting;
-+    endfunction
-+
++      model_line_number = 0;
+     endfunction
+ 
      // The line in line_samples at the cursor, which then moves on by one line period
      static function void model_line(int beats, bit exact);
        int line_number;
-@@ -1170,8 +1228,9 @@
+-      line_number = (model_lines > 511) ? 511 : model_lines;
++      line_number = (model_line_number > 511) ? 511 : model_line_number;
+       for (int k = 0; k < beats; k++)
+         stim_insert(cursor + k, (k == 0) ? KIND_FIRST : KIND_BEAT, beat_of(k, 1'b0));
+       if (beats < 32)
+         model_count[0]++;
+       if (!model_in_ping)
+         model_count[3]++;
+-      if (model_in_ping && model_lines < PING_LINES) begin
++      if (model_in_ping && model_line_number < model_lines) begin
+         for (int b = 0; b < 256; b++)
+-          model_samples[model_lines][b] = line_samples[b];
+-        model_beats[model_lines] = beats;
++          if (line_samples[b] != 8'd0)
++            fail($sformatf("bench: a line after a refused header meets line %0d of its ping", model_line_number));
++      end else if (model_in_ping && model_line_number < PING_LINES) begin
++        for (int b = 0; b < 256; b++)
++          model_samples[model_line_number][b] = line_samples[b];
++        model_beats[model_line_number] = beats;
+       end
+       if (exact) begin
+         mask_and_detect(beats, line_number, model_range, model_ping_setting, !model_in_ping);
+         for (int k = 0; k < beats; k++)
+           expected_mask.push_back({32'(cursor + k + LATENCY), 7'd0, k == 0, detect_of(k), beat_of(k, 1'b1)});
+       end
+-      if (model_in_ping)
+-        model_lines++;
++      if (model_in_ping) begin
++        model_line_number++;
++        if (model_line_number > model_lines)
++          model_lines = model_line_number;
++      end
+       cursor += LINE_GAP;
+     endfunction
+ 
+@@ -1170,8 +1247,9 @@
          expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
        end
        apb_read(ADDR_STATUS, data, err);
@@ -159,7 +216,7 @@
        if (check_ping)
          expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
      endtask
-@@ -1198,8 +1257,10 @@
+@@ -1198,8 +1276,10 @@
                 test_name, mask_index, region_index, apb_completed);
        if (fails == 0)
          $display("BENCH PASS");
@@ -171,7 +228,15 @@
        $finish;
      endfunction
  
-@@ -2194,6 +2255,298 @@
+@@ -1489,6 +1569,7 @@
+       model_in_ping = 1'b1;
+       model_ping_lost = 1'b0;
+       model_lines = 0;
++      model_line_number = 0;
+       model_last_header = model_ping_number;
+       cursor = base + cutoff + 1;
+       drain_outputs(300);
+@@ -2194,6 +2275,322 @@
        check_status("after random ready", 1'b1);
      endtask
  
@@ -184,12 +249,17 @@
 +        line_samples[b] = (comb && (b % 2 == 1 || b >= width)) ? 8'd0 : byte'('h40 + b % 8);
 +    endfunction
 +
-+    // Such a line at the cursor, with the cursor moved to the cycle right
-+    // after its last beat
-+    static function void fast_line(bit comb, int width = 256);
-+      flat_line(comb, width);
++    // The line in line_samples at the cursor, with the cursor moved to the
++    // cycle right after its last beat
++    static function void fast_line_samples();
 +      model_line(32, 1'b1);
 +      cursor -= LINE_GAP - 32;
++    endfunction
++
++    // A row or a comb there, in the same way
++    static function void fast_line(bit comb, int width = 256);
++      flat_line(comb, width);
++      fast_line_samples();
 +    endfunction
 +
 +    // A comb, a full row and two combs back to back, then headers four
@@ -233,73 +303,90 @@
 +      model_lost_before = 0;
 +    endtask
 +
-+    // Four places in use and a header that can join none of them.
++    // Two short runs in one line, placed by the seed
++    static function void pair_line(int seed, int widen);
++      for (int b = 0; b < 256; b++)
++        line_samples[b] = 8'd0;
++      for (int b = 20 + seed; b < 31 + seed + widen; b++)
++        line_samples[b] = byte'('h50 + b % 5);
++      for (int b = 100 + 3 * seed; b < 104 + 3 * seed; b++)
++        line_samples[b] = byte'('h48 + widen);
++    endfunction
++
++    // One run over beams 200 to 207
++    static function void end_run_line();
++      for (int b = 0; b < 256; b++)
++        line_samples[b] = (b >= 200 && b < 208) ? byte'('h58) : 8'd0;
++    endfunction
++
++    // Four token places in use, the newest closed by a run, and headers
++    // that find no place.
 +    //
-+    // Ping H (number) is a full row, a comb, a full row, a comb and a full
-+    // row, faster than the line rate but never over the run limit. Its walk
-+    // reads each comb twice, so the labeler takes its last run about 590
-+    // cycles after its first line. Meanwhile 189 headers on consecutive
-+    // cycles and consecutive ping numbers fill three places of 63 tokens, a
-+    // comb of 112 runs follows in the last of their pings, and header O
-+    // (number + 256) starts the fourth place behind that comb. The headers
-+    // after O have numbers that do not follow O's, so each of them is
-+    // refused. O's ping then holds the two target lines that follow them.
++    // Ping H (number) is a full row, a comb and a full row back to back. The
++    // last row reads the 128 runs of the comb one a cycle after the comb's
++    // own walk, so H's last run retires about 190 cycles after header T1
++    // reaches the queue. Headers T1 to T4 (number + 1 to number + 4) each
++    // follow a line of runs, so each starts a place of its own: T1 and T2
++    // follow two short runs, T3 a comb of 96 runs and T4 one run. The
++    // refused headers come next, four cycles apart with the numbers that
++    // follow T4's, from 132 to 160 cycles after T1. All four places still
++    // wait and the newest has a run since its token, so each is refused and
++    // its lines join T4's ping. The last one's lines are an empty line and
++    // two target lines, numbered 0 to 2 from that header, so the targets
++    // stand on lines 1 and 2 below T4's line 0. The queue holds about 100
++    // runs at most and drops none.
 +    //
-+    // The 189 tokens are taken at once with H's last run. The first ends H
-+    // and opens an empty ping, and the rest are lost to the overrun rule, the
-+    // second because H closes in its half. They leave one a cycle for 189
-+    // cycles. The comb of the last is dropped one run a cycle, so O is taken
-+    // 112 cycles later, alone, by when H, a single region, has closed.
-+    // Headers T (number + 768) and U come four cycles apart once the first
-+    // place is free again, and wait while the 189 tokens leave, so U joins
-+    // T's place. T carries the mark and leaves right after O, and U right
-+    // after T. U's ping is lost, since T ends O in its half.
-+    static task refuse_behind_groups(logic [15:0] number, int refused, int seed, bit end_ping);
++    // The places are taken one at a time as the run before each retires. T1
++    // ends H and opens the other half. T2 comes two cycles later and opens
++    // H's half, which H's close holds for at least its four record beats,
++    // and T3 opens T1's half, whose close waits behind H's, so both are lost
++    // and their runs are dropped one a cycle. H's close takes at most 63
++    // cycles (one region, an empty ping before it) plus the few cycles in
++    // which T1 uses a shared port, well inside the 96 cycles of T3's comb.
++    // So T4 finds H's half free and lives, with two lost pings before it.
++    // Header E comes once every close has ended, ends T4's ping and carries
++    // the mark.
++    static task refuse_behind_walk(logic [15:0] number, int refused, int seed, bit end_ping);
 +      int unsigned lines_start;
 +      advance_cursor(4);
 +      scene_starts.push_back(cursor);
-+      model_header(number, 511);
-+      cursor += 3;
 +      lines_start = cursor;
++      model_header(number, 511);
 +      fast_line(1'b0);
 +      fast_line(1'b1);
 +      fast_line(1'b0);
-+      cursor = lines_start + 136;
-+      fast_line(1'b1);
-+      fast_line(1'b0);
 +
-+      for (int k = 1; k <= 189; k++) begin
-+        model_lose_next = (k > 1);
-+        model_header(number + 16'(k), 511);
-+      end
-+      fast_line(1'b1, 224);
++      model_header(number + 16'd1, 511);
++      pair_line(seed, 0);
++      fast_line_samples();
++      model_lose_next = 1'b1;
++      model_header(number + 16'd2, 511);
++      pair_line(seed + 1, 0);
++      fast_line_samples();
++      model_lose_next = 1'b1;
++      model_header(number + 16'd3, 511);
++      fast_line(1'b1, 192);
++      model_header(number + 16'd4, 511);
++      end_run_line();
++      fast_line_samples();
 +
-+      model_header(number + 16'h0100, 511);
-+      for (int k = 0; k < refused; k++)
-+        model_lost_header(number + 16'h0200 + 16'(k), 511);
-+      cursor = lines_start + 440;
-+      target_lines(seed);
-+      if (end_ping) begin
-+        cursor = lines_start + 660;
-+        model_header(number + 16'h0300, 511);
++      for (int k = 0; k < refused; k++) begin
++        model_lost_header(number + 16'd5 + 16'(k), 511);
 +        cursor += 3;
-+        model_lose_next = 1'b1;
-+        model_header(number + 16'h0301, 511);
++      end
++      for (int b = 0; b < 256; b++)
++        line_samples[b] = 8'd0;
++      fast_line_samples();
++      pair_line(seed, 0);
++      fast_line_samples();
++      pair_line(seed, 1);
++      fast_line_samples();
++
++      if (end_ping) begin
++        cursor = lines_start + 700;
++        model_header(number + 16'd5 + 16'(refused), 511);
 +      end
 +    endtask
-+
-+    // Two lines of two targets each, and the ping's records
-+    static function void target_lines(int seed);
-+      for (int l = 0; l < 2; l++) begin
-+        for (int b = 0; b < 256; b++)
-+          line_samples[b] = 8'd0;
-+        for (int b = 20 + seed; b < 31 + seed + l; b++)
-+          line_samples[b] = byte'('h50 + b % 5);
-+        for (int b = 100 + 3 * seed; b < 104 + 3 * seed; b++)
-+          line_samples[b] = byte'('h48 + l);
-+        model_line(32, 1'b1);
-+      end
-+    endfunction
 +
 +    static function void expect_mark(logic [15:0] number);
 +      if (!ping_summaries.exists(int'(number)))
@@ -348,10 +435,10 @@
 +      check_status("after eight headers behind a full queue", 1'b1);
 +
 +      // Refused headers set HEADER_LOST and mark the ping that holds their lines
-+      refuse_behind_groups(16'h1000, 8, 1, 1'b1);
++      refuse_behind_walk(16'h1000, 8, 1, 1'b1);
 +      drain_outputs(300);
 +      check_status("after eight refused headers", 1'b1);
-+      expect_mark(16'h1100);
++      expect_mark(16'h1004);
 +      expect_read(12'h040, 32'd0, 1'b1, "read of the address after COUNT[7]");
 +
 +      // CLEAR empties HEADER_LOST with the other sticky bits
@@ -363,13 +450,13 @@
 +      check_status("after CLEAR", 1'b1);
 +
 +      // The next refusal sets it again
-+      refuse_behind_groups(16'h2000, 3, 2, 1'b1);
++      refuse_behind_walk(16'h2000, 3, 2, 1'b1);
 +      drain_outputs(300);
 +      check_status("after three more refused headers", 1'b1);
-+      expect_mark(16'h2100);
++      expect_mark(16'h2004);
 +
 +      // A refused header, then rst_n while its mark waits for the next token
-+      refuse_behind_groups(16'h3000, 1, 3, 1'b0);
++      refuse_behind_walk(16'h3000, 1, 3, 1'b0);
 +      wait_until(cursor + 600);
 +      check_status("after a refused header before rst_n", 1'b1);
 +      @(posedge clk);
@@ -390,10 +477,12 @@
 +      advance_cursor(4);
 +      model_header(16'h3800, 511);
 +      cursor += 3;
-+      target_lines(5);
++      pair_line(5, 0);
++      model_line(32, 1'b1);
 +      model_header(16'h3801, 511);
 +      cursor += 3;
-+      target_lines(6);
++      pair_line(6, 0);
++      model_line(32, 1'b1);
 +      model_header(16'h3802, 511);
 +      drain_outputs(300);
 +      check_status("after rst_n", 1'b1);
@@ -447,7 +536,7 @@
 +      aimed = clear_post + clear_delay;
 +      losses_before = token_loss_cycles.size();
 +      cursor = aimed - loss_offset;
-+      refuse_behind_groups(16'h4000, 1, 7, 1'b1);
++      refuse_behind_walk(16'h4000, 1, 7, 1'b1);
 +      stim_insert(clear_post, KIND_CLEAR, 64'd0);
 +
 +      // The scene's overruns all come after the CLEAR
@@ -464,13 +553,13 @@
 +        $display("header_lost: CLEAR and the refused header token both in cycle %0d", aimed);
 +
 +      check_status("after a CLEAR in the cycle of a refused header", 1'b1);
-+      expect_mark(16'h4100);
++      expect_mark(16'h4004);
 +    endtask
 +
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2209,6 +2562,7 @@
+@@ -2209,6 +2606,7 @@
        "resets":       steps::run_resets();
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();
