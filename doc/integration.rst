@@ -386,7 +386,11 @@ wires across the gaps between spare groups exceeded the 0.75 ns slew limit
 
 On the present RTL a token is lost where the token queue refuses it, and
 the next token that starts a place carries the mark to the ping that it
-ends (interface specification, Requests that meet). The change there is
+ends (interface specification, Requests that meet). The queue refuses a
+token only when all four token places are in use and the newest is closed.
+Legal input never does that, whatever the ping numbers, so bit 11 set means
+that the beam stream broke its rules (lines closer than 128 cycles or
+headers closer than four). The change there is
 patches of the RTL, the bench and the model (``eco/``) with 14 flops on
 ``clk`` and ``pclk``: the refusal flag, one mark for each of the four token
 places, the labeler's mark, three stages beside the region unit's token

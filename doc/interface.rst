@@ -708,13 +708,13 @@ register belongs to it, and address 0x040 stays outside the map.
 Bit 27 marks the summary of the ping that holds the refused header's
 lines. That is the ping of the last header accepted before the refusal,
 and the next header accepted ends it, so the mark travels with that next
-header. For example, with ping 0x1100 open and four places in use, headers
-0x1200 to 0x1207 are refused, and the summary of ping 0x1100 carries bit 27
-once the next accepted header ends it. A ping lost to an overrun takes its
-mark with it, and ``rst_n`` drops a mark that still waits for the next
-header. A next header that joins a place (see Requests that meet) carries
-no mark. That needs a refused header with no run after it, so the refused
-ping brought no run to any ping.
+header. For example, with ping 0x1004 open, its token in the newest of
+four places in use and one of its runs queued behind that token, headers
+0x1005 to 0x100C are refused, and the summary of ping 0x1004 carries bit 27
+once the next accepted header ends it. The newest place stays closed until
+a token starts a new place, so the next header accepted always starts one
+and always carries the mark. A ping lost to an overrun takes its mark with
+it, and ``rst_n`` drops a mark that still waits for the next header.
 
 A marked ping holds the lines of the pings whose headers were refused, and
 its regions and counts should be taken as suspect. The run builder starts
@@ -799,23 +799,28 @@ each request acts as if it were alone.
      - Runs are admitted in beam order while the fill stays below 132, and
        the rest of the beat's runs are dropped and counted.
    * - Header token arriving at the token queue
-     - The token joins the newest place if its ping number is one more
-       than that of the last token accepted, no run has reached the queue
-       since that token, kept or dropped, the labeler has not yet taken the
-       place, and the place holds fewer than 63 tokens. Otherwise it takes a free place.
-       A place is in use from its first token's arrival until its last
-       token has left the labeler, one token a cycle. A token that can
-       neither join nor take a place is refused, and its ping merges with
-       the one before. Its runs are never dropped for it, since tokens
-       take no run's place. The places are counted at the start of the
-       cycle, so a token is refused even in a cycle in which a place
-       frees. With ping numbers that follow one another, legal input
-       refuses no token, and eight headers four cycles apart behind a full
-       queue take one place. Numbers that do not follow take a place each,
-       so five such headers four cycles apart between two lines behind a
-       full row over a comb lose the fifth at the legal line rate. The
-       refusal sets ``HEADER_LOST`` with the metal-only change and is
-       counted nowhere without it.
+     - The token joins the newest place, whatever its ping number, if the
+       labeler has not yet taken that place, no run has reached the queue
+       since the last token accepted, kept or dropped, and the place holds
+       fewer than 63 tokens. Otherwise the newest place is closed and the
+       token takes a free place. A place is in use from its first token's
+       arrival until its last token has left the labeler, one token a
+       cycle. A token is refused when all four places are in use and the
+       newest is closed, and its ping merges with the one before. Its runs
+       are never dropped for it, since tokens take no run's place. The
+       places are counted at the start of the cycle, so a token is refused
+       even in a cycle in which a place frees. Legal input refuses no
+       token, whatever the ping numbers, and eight headers four cycles
+       apart behind a full queue take one place. Lines faster than the
+       rules can refuse one. For example, a full row, a comb and a full row
+       are sent back to back, then four lines of a few runs each, each in
+       the cycle after a header of its own, and a fifth header in the cycle
+       after the last line. The labeler walks the comb and then reads its
+       128 runs again for the last row, which ends about 190 cycles after
+       the first of the four headers reaches the queue. So the four headers
+       hold all four places, and the fifth, which follows a run, is
+       refused. The refusal sets ``HEADER_LOST`` with the metal-only change
+       and is counted nowhere without it.
    * - Record beat waiting on ``region_ready`` while the next ping closes
      - The close of the next ping waits, and the live pings go on. At most
        two records are buffered ahead of the stream. A ping whose half is
