@@ -444,4 +444,3 @@
  
    wire token_left = leave_pop & leave_waiting;
    wire place_left = token_left & leave_member_last;
-Only in b/rtl: wcd_run_queue.v.orig
