@@ -273,8 +273,8 @@ set core_pins [concat clk rst_n scan_en test_mode [ports_like scan_in*] [ports_l
 set_io_pin_constraint -pin_names $beam_pins -region left:$channel1
 set_io_pin_constraint -pin_names $mask_pins -region right:$channel1_east
 set_io_pin_constraint -pin_names $region_pins -region right:$channel2_east
-set_io_pin_constraint -pin_names $apb_pins -region bottom:$south_gap_west
-set_io_pin_constraint -pin_names $core_pins -region bottom:$south_gap_east
+set_io_pin_constraint -pin_names $apb_pins -region bottom:$south_gap_east
+set_io_pin_constraint -pin_names $core_pins -region bottom:$south_gap_west
 
 # A channel end is only 90 to 130 um high, so pins go on every met3 track
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
