@@ -32,10 +32,10 @@ move_to_anchors [unit_anchors]
 # slices or keeps each together, on small changes elsewhere, and spread
 # entries give their gates' trees long reaches that hold repair then pads.
 # The pass is drawn several times from the same start, and the draw whose
-# gated clocks span least is drawn again and kept. A draw repeats exactly at
-# the same thread count.
+# gated clocks span least is drawn again and kept. Drawn again after the
+# others, it spans within a few percent of its first span.
 save_snapshot anchored
-set draws [env_or PLACE_DRAWS 6]
+set draws [env_or PLACE_DRAWS 12]
 set best_draw ""
 for {set draw 1} {$draw <= $draws} {incr draw} {
     if {$draw > 1} {

@@ -82,7 +82,31 @@ proc unit_anchors {} {
         u_run_queue   [list [expr {$sl1_x2 + ($run_x1 - $sl1_x2) * 0.35}] [expr {$middle_bottom + ($middle_top - $middle_bottom) * 0.35}]] \
         u_labeler     [list [expr {$run_x1 - 150 * $dbu}] [expr {($pocket_y + $channel1_y) / 2}]] \
         u_ping_close  [list $assoc_x1 [expr {($south_bottom + $south_top) / 2}]] \
+        {*}[slice_anchors] \
     ]
+}
+
+# Record slices
+# Slice k reads and writes RGNk, whose read port faces the inner channel, so
+# each slice is anchored in that channel under or over the middle of its
+# macro. Left free, a slice of a north-row macro went to channel 2, and its
+# wires to the macro then ran up the east strip beside LBL_RUN and RGN1.
+proc slice_anchors {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set middle_row [[wrapper_macro u_sl0] getBBox]
+    set anchors {}
+    foreach slice {0 1 2 3} {
+        set box [[wrapper_macro u_rgn$slice] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMin] > $core_middle} {
+            set y [expr {([$middle_row yMax] + [$box yMin]) / 2}]
+        } else {
+            set y [expr {([$box yMax] + [$middle_row yMin]) / 2}]
+        }
+        lappend anchors u_region.u_slice$slice [list $x $y]
+    }
+    return $anchors
 }
 
 proc move_to_anchors {anchors} {
@@ -91,8 +115,14 @@ proc move_to_anchors {anchors} {
     foreach {unit anchor} $anchors {
         set members($unit) {}
     }
+    # A unit's cells are those under its name, less those of a part of it
+    # that has an anchor of its own.
     foreach inst [$block getInsts] {
-        set unit [lindex [split [$inst getName] .] 0]
+        set parts [split [$inst getName] .]
+        set unit [lindex $parts 0]
+        if {[llength $parts] > 2 && [info exists members($unit.[lindex $parts 1])]} {
+            set unit $unit.[lindex $parts 1]
+        }
         if {![$inst isFixed] && [info exists members($unit)]} {
             lappend members($unit) $inst
         }
