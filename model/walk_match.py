@@ -9,8 +9,10 @@ The simulator runs the walk bench (tb/unit/wcd_walk_tb.sv) on each and
 leaves a trace of every read of a previous run, every retirement, every
 queue drop, every take of header tokens with their lost bits, every token
 leaving, every overrun pulse and every token's pass-on. The second runs the
-model on the same arrival cycles and fails
-on any difference, or on a stream whose trace is missing or unfinished.
+model on the same arrival cycles and fails on any difference, or on a
+stream whose trace is missing or unfinished. It also gives the model's
+largest number of token places in use and of tokens in one place, and the
+headers refused, of each stream.
 """
 
 import argparse
@@ -72,14 +74,14 @@ def stream(pings, period, gap=None):
     return words
 
 
-def headed(rows, period, headers, first=0):
+def headed(rows, period, headers, first=0, step=1, number=1):
     """Arrival words of lines period cycles apart with headers between them.
     headers(line) gives the offsets, from the start of that line, of the
     headers after it, each between the line's last beat and the next line.
     A header comes before the first line and after the last, and the line
-    count starts again at every header."""
-    words = [(first + FIRST_CYCLE - TOKEN_LEAD, "token", 0, 0, 0)]
-    number = 1
+    count starts again at every header. Ping numbers rise by step from
+    number, modulo 65,536."""
+    words = [(first + FIRST_CYCLE - TOKEN_LEAD, "token", (number - step) & 0xFFFF, 0, 0)]
     line = 0
     for index, bits in enumerate(rows):
         cycle = first + FIRST_CYCLE + index * period
@@ -91,7 +93,7 @@ def headed(rows, period, headers, first=0):
             if not BEATS <= offset < period:
                 raise ValueError("header at %d is not between lines" % offset)
             words.append((cycle + offset, "token", number, 0, 0))
-            number += 1
+            number = (number + step) & 0xFFFF
             line = 0
     return words
 
@@ -174,7 +176,72 @@ def streams():
                                                 lambda index: sorted(spread.sample(range(32, 128, 4), index % 5)))))
     found.append(("comb_full_headers_spread", headed(tile_lines(["10", "11"], 32), 128,
                                                      lambda index: sorted(spread.sample(range(32, 128), index % 4 + 1)))))
+
+    # Bursts of headers four cycles apart behind the worst lines
+    # A burst after a full row or the four-run line over a comb waits for
+    # that walk, so its tokens join one place. The first opens an empty
+    # ping and the rest are lost with the two combs after them, and one
+    # header then opens a ping that keeps its lines. The first header of a
+    # burst moves over the gap from burst to burst.
+    comb, full, odd = tile_line("10"), [1] * BEAMS, tile_line("01")
+    four = [1 if beam <= 249 or beam % 2 == 1 else 0 for beam in range(BEAMS)]
+    for count in (5, 8, 24):
+        firsts = list(range(32, 128 - 4 * (count - 1), max(1, (96 - 4 * (count - 1)) // 5)))
+        rows = []
+        for block in range(12):
+            rows += [comb, full if block % 2 == 0 else four, comb, odd]
+        found.append(("burst_%d" % count, headed(rows, 128, lambda index: burst_gap(index, count, firsts))))
+
+    # The same eight headers with ping numbers two apart. The specification
+    # sets no rule on ping numbers, but a token joins a place only with the
+    # next number, so each takes a place of its own and the fifth to eighth
+    # are refused while the first waits behind the walk.
+    found.append(("burst_8_apart", headed(rows, 128, lambda index: burst_gap(index, 8, [32, 45, 58, 71, 84, 97]),
+                                          step=2)))
+
+    # Eight headers whose ping numbers wrap from 65,535 to 0 within a burst
+    found.append(("burst_8_wrap", headed(rows, 128, lambda index: burst_gap(index, 8, [32, 45, 58, 71, 84, 97]),
+                                         number=65530)))
+
+    # Bursts of 5 to 24 headers, each behind a comb and a full row and
+    # followed by one header that restarts the pings
+    rows = [comb, full, comb] * 20
+    found.append(("burst_mixed", headed(rows, 128, mixed_gap)))
+
+    # A line without runs between two gaps, so that a burst runs on for
+    # twice the gap behind the walk of a full row over a comb. Tokens that
+    # come while two or more taken tokens are still to leave wait in a
+    # place of their own.
+    empty = [0] * BEAMS
+    rows = [comb, full, empty, comb, odd] * 4
+    found.append(("burst_long", headed(rows, 128, lambda index: list(range(32, 128, 4))
+                                       if index % 5 in (1, 2) else [40] if index % 5 == 4 else [])))
     return found
+
+
+def tile_line(tile):
+    return [int(tile[beam % len(tile)]) for beam in range(BEAMS)]
+
+
+def burst_gap(index, count, firsts):
+    """count headers four cycles apart after the second line of each block
+    of four, and one header after its last line."""
+    block, line = divmod(index, 4)
+    if line == 1:
+        first = firsts[block % len(firsts)]
+        return list(range(first, first + 4 * count, 4))
+    return [32 + 24 * (block % 4)] if line == 3 else []
+
+
+def mixed_gap(index):
+    """5 to 24 headers after each full row, from a first place that moves
+    over the gap, and one header after the comb that follows."""
+    block, line = divmod(index, 3)
+    if line == 1:
+        count = 5 + block % 20
+        first = 32 + (block * 7) % (97 - 4 * count)
+        return list(range(first, first + 4 * count, 4))
+    return [127 - 8 * (block % 12)] if line == 2 else []
 
 
 def write_stimulus(folder):
@@ -220,21 +287,27 @@ def model_trace(words):
     for cycle, kind, line, start, end in words:
         ready = cycle + QUEUE_CYCLES
         if kind == "token":
-            model.pings.append(Ping(line, ready - RUN_DELAY, line << 16 | 511, CONFIG))
+            model.pings.append(Ping(len(model.pings), ready - RUN_DELAY, line << 16 | 511, CONFIG))
         else:
             ping = model.pings[-1]
             ping.runs.append(Run(line, start, end, 100, ready=ready, ping=ping.index))
     model.back_end()
-    model.trace += [("K", cycle, count, lost) for cycle, count, lost in model.token_takes]
-    model.trace += [("L", cycle, number, first, int(model.pings[number].lost))
-                    for cycle, number, first in model.token_leaves]
+    # The bench writes a take before it drives that cycle's arrival, so a
+    # token that joins its place in the cycle in which the place is taken
+    # is missing from the take's count and lost bits. It still leaves as a
+    # member of the take, which its L line shows.
+    model.trace += [("K", cycle, count - joined, lost & ((1 << (count - joined)) - 1))
+                    for cycle, count, lost, joined in model.token_takes]
+    model.trace += [("L", cycle, number, first, int(model.pings[index].lost))
+                    for cycle, number, first, index in model.token_leaves]
     model.trace += [("O", cycle) for cycle in model.overrun_pulses]
     model.trace += [("P", cycle, number, int(lost), runs, drops) for cycle, number, lost, runs, drops in model.token_ends]
     drops = {}
     for cycle, kind in model.counted:
         if kind == RUN_DROP:
             drops[cycle] = drops.get(cycle, 0) + 1
-    return model.trace + [("D", cycle, count) for cycle, count in sorted(drops.items())]
+    tokens = (model.places_peak, model.group_peak, len(model.header_lost_times))
+    return model.trace + [("D", cycle, count) for cycle, count in sorted(drops.items())], tokens
 
 
 def rtl_trace(path):
@@ -279,15 +352,15 @@ def compare(folder):
     names = open(path).read().split()
     words_of = dict(streams())
     failures = 0
-    print("%-24s %6s %7s %7s %6s %6s %5s  %s" % ("stream", "runs", "retire", "read", "drops", "differ", "lost",
-                                                  "first difference"))
+    print("%-24s %6s %7s %7s %6s %6s %5s %6s %5s %7s  %s" % ("stream", "runs", "retire", "read", "drops", "differ",
+                                                             "lost", "places", "group", "refused", "first difference"))
     for name in names:
         rtl = rtl_trace(os.path.join(folder, name + ".trace"))
         if rtl is None:
             print("FAIL %s: no finished trace from the simulator" % name)
             failures += 1
             continue
-        model = model_trace(words_of[name])
+        model, tokens = model_trace(words_of[name])
         differ = 0
         notes = []
         for kind in ("T", "R", "D", "K", "L", "O", "P"):
@@ -301,8 +374,9 @@ def compare(folder):
         reads = sum(1 for entry in rtl if entry[0] == "R")
         dropped = sum(entry[2] for entry in rtl if entry[0] == "D")
         lost = sum(bin(entry[3]).count("1") for entry in rtl if entry[0] == "K")
-        print("%-24s %6d %7d %7d %6d %6d %5d  %s" % (name, runs, retired, reads, dropped, differ, lost,
-                                                    notes[0] if notes else "-"))
+        print("%-24s %6d %7d %7d %6d %6d %5d %6d %5d %7d  %s" % (name, runs, retired, reads, dropped, differ, lost,
+                                                                tokens[0], tokens[1], tokens[2],
+                                                                notes[0] if notes else "-"))
         if differ or not retired:
             failures += 1
     if failures:

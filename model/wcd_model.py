@@ -31,6 +31,7 @@ MAX_LINE = 511
 QUEUE_RUN_LIMIT = 132
 QUEUE_CYCLES = 2
 TOKEN_PLACES = 4
+TOKEN_GROUP = 63
 TOKEN_PASS_CYCLES = 2
 QUEUE_DROPS_MAX = 0x7FFF
 STALL_CYCLES = 1024
@@ -333,25 +334,40 @@ class Model:
         self.runs_in = 0
         self.runs_out = 0
         self.drops_since_token = 0
+        self.newest_place = None
+        self.next_number = None
+        self.runs_since_token = False
+        self.group_peak = 0
+        self.held_peak = 0
         waiting = 0
         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
         while waiting < len(entries) or queue or self.tokens or self.walk_open() or self.leaving:
             occupancy = len(queue)
             places = self.places_used(cycle)
             self.places_peak = max(self.places_peak, places)
+            self.held_peak = max(self.held_peak, self.tokens_held(cycle))
+
+            # A token comes alone in its cycle. It is placed before this
+            # cycle's take, because a token that joins a place in the cycle
+            # in which that place is taken is taken with it.
+            if waiting < len(entries) and entries[waiting].ready - QUEUE_CYCLES <= cycle \
+                    and isinstance(entries[waiting], Token):
+                entry = entries[waiting]
+                waiting += 1
+                if waiting < len(entries) and entries[waiting].ready == entry.ready:
+                    raise ValueError("a run arrives with the token of ping %d" % entry.ping)
+                self.token_arrives(entry, cycle, places)
             self.labeler_cycle(queue, cycle)
 
-            # Arrivals
-            # Up to four runs a cycle, or one token alone. Both limits are
-            # held against the counts at the start of the cycle, before this
-            # cycle's load or take, as in the queue.
+            # Up to four runs a cycle, held against the fill at the start of
+            # the cycle, before this cycle's load, as in the queue
             arrived = 0
             while waiting < len(entries) and entries[waiting].ready - QUEUE_CYCLES <= cycle:
                 entry = entries[waiting]
                 waiting += 1
                 if isinstance(entry, Token):
-                    self.token_arrives(entry, cycle, places)
-                    continue
+                    raise ValueError("the token of ping %d arrives with a run" % entry.ping)
+                self.runs_since_token = True
                 full = occupancy + arrived >= QUEUE_RUN_LIMIT
                 if full and (self.walk_drops or not legal):
                     self.count(cycle, RUN_DROP)
@@ -365,25 +381,41 @@ class Model:
             self.queue_peak = max(self.queue_peak, len(queue))
 
             cycle += 1
-            if not queue and not self.tokens and waiting < len(entries) and not self.walk_open():
+            if not queue and not self.tokens and not self.leaving and waiting < len(entries) and not self.walk_open():
                 cycle = max(cycle, entries[waiting].ready - QUEUE_CYCLES)
 
         # the final ping stays open: its records leave only at a later header
         self.last_cycle = cycle
 
     def token_arrives(self, token, cycle, places):
-        """A token keeps the number of runs taken before it and the runs
-        dropped since the last token kept. With all four places in use it
-        is lost, and its drops wait for the next one."""
+        """A token that carries the ping number after the newest kept
+        token's, with no run admitted or dropped between them, joins that
+        token's place while the place still waits and holds fewer than
+        TOKEN_GROUP. Otherwise it takes a place of its own, keeping the
+        number of runs taken before it and the runs dropped since the last
+        token kept. With all places in use it is lost, and its drops wait
+        for the next one."""
+        newest = self.newest_place
+        number = self.pings[token.ping].number
+        if (newest is not None and newest in self.tokens and not self.runs_since_token
+                and number == self.next_number and len(newest.members) < TOKEN_GROUP):
+            newest.members.append(token)
+            token.seen = cycle + 1
+            self.next_number = (number + 1) & 0xFFFF
+            self.group_peak = max(self.group_peak, len(newest.members))
+            return
         if places >= TOKEN_PLACES:
             self.pings[token.ping].header_lost = True
             self.header_lost_times.append(cycle)
             return
-        token.place = self.runs_in
         token.seen = cycle + 1
-        token.drops = min(self.drops_since_token, QUEUE_DROPS_MAX)
+        place = TokenPlace(token, self.runs_in, cycle + 1, min(self.drops_since_token, QUEUE_DROPS_MAX))
         self.drops_since_token = 0
-        self.tokens.append(token)
+        self.runs_since_token = False
+        self.next_number = (number + 1) & 0xFFFF
+        self.newest_place = place
+        self.group_peak = max(self.group_peak, 1)
+        self.tokens.append(place)
 
     def legal_input(self):
         """Lines start at least LINE_PERIOD cycles apart, headers or not."""
@@ -399,17 +431,19 @@ class Model:
         if len(self.tokens) <= place:
             return False
         token = self.tokens[place]
-        return token.seen <= cycle and token.place == self.runs_out
+        return token.seen <= cycle and token.mark == self.runs_out
 
     def labeler_cycle(self, queue, cycle):
         """One labeler cycle: at most one previous run read, one run retired
         and one run taken from the queue. A run can be taken from the cycle
         given by its ready time. Returns the retired run or None.
 
-        A token is due once every run before it has left the queue, and all
-        due tokens are taken together in the cycle that frees the current
-        run, the oldest with the counts of the run retiring then. The run
-        after them loads in that same cycle. Runs of a lost ping, and runs
+        A place is due once every run before it has left the queue, and all
+        due places are taken together in the cycle that frees the current
+        run, the oldest token with the counts of the run retiring then. The
+        run after them loads in that same cycle. With no run behind them,
+        due places wait while two or more taken tokens are still to leave,
+        since they would leave no earlier. Runs of a lost ping, and runs
         before the first header, are dropped one a cycle.
         """
         head = queue[0] if queue and queue[0].ready <= cycle else None
@@ -437,10 +471,12 @@ class Model:
                 if self.ping is not None:
                     self.ping.pop_drops += 1
             return retired
+        if head is None and len(self.leaving) >= 2:
+            return retired
 
-        taken = self.tokens[:due]
+        taken = [member for place in self.tokens[:due] for member in place.members]
+        self.take_tokens(taken, cycle, self.tokens[:due])
         del self.tokens[:due]
-        self.take_tokens(taken, cycle)
         if head is not None:
             if self.ping.labeler is not None:
                 self.ping.labeler.cycle(head, self.overlap_retire)
@@ -454,18 +490,29 @@ class Model:
         self.runs_out += 1
 
     def places_used(self, cycle):
-        """Token places in use at the start of a cycle: tokens waiting, and
-        taken tokens that have not yet left."""
+        """Token places in use at the start of a cycle: places waiting, and
+        taken places with a member that has not yet left."""
         self.leaving = [entry for entry in self.leaving if entry["leave"] >= cycle]
-        return len(self.tokens) + len(self.leaving)
+        return len(self.tokens) + len(set(id(entry["place"]) for entry in self.leaving))
+
+    def tokens_held(self, cycle):
+        """Tokens in the queue at the start of a cycle, each member of a
+        group counted."""
+        return sum(len(place.members) for place in self.tokens) + len(self.leaving)
 
     # Pings, halves and closes
-    def take_tokens(self, tokens, cycle):
-        """Each token of a take ends the ping before it and opens its own.
-        The tokens leave one a cycle from the cycle after the take, and the
-        figures reach the regions a cycle later. A half is busy while a
-        token that closes it has still to leave, including an earlier token
-        of this take."""
+    def take_tokens(self, tokens, cycle, places):
+        """Each token of a take ends the ping before it and opens its own,
+        a group's members in turn. The tokens leave one a cycle from the
+        cycle after the take, and the figures reach the regions a cycle
+        later. A half is busy while a token that closes it has still to
+        leave, including an earlier token of this take. Only the first
+        member of a place carries the place's drops."""
+        place_of = {}
+        for place in places:
+            for index, member in enumerate(place.members):
+                place_of[id(member)] = place
+                member.drops = place.drops if index == 0 else 0
         busy = set(entry["closes"].half for entry in self.leaving
                    if entry["take"] < cycle and entry["closes"] is not None and not entry["closes"].lost)
         lost = []
@@ -473,7 +520,7 @@ class Model:
             previous = self.ping
             leave = max(cycle + 1, self.last_leave + 1)
             self.last_leave = leave
-            self.leaving.append({"take": cycle, "leave": leave, "closes": previous})
+            self.leaving.append({"take": cycle, "leave": leave, "closes": previous, "place": place_of[id(token)]})
             if previous is not None:
                 previous.queue_drops = token.drops
                 labeler = previous.labeler
@@ -487,7 +534,7 @@ class Model:
                     self.schedule_close(previous, leave - 1)
                     busy.add(previous.half)
             ping = self.pings[token.ping]
-            self.token_leaves.append((leave, ping.number, int(order == 0)))
+            self.token_leaves.append((leave, ping.number, int(order == 0), ping.index))
 
             # Halves alternate with every token taken, a lost ping's too
             half = self.taken % 2
@@ -513,7 +560,9 @@ class Model:
             ping.half = half
             lost.append(ping.lost)
             self.ping = ping
-        self.token_takes.append((cycle, len(tokens), sum(int(flag) << order for order, flag in enumerate(lost))))
+        joined_now = sum(1 for token in tokens if token.seen > cycle)
+        self.token_takes.append((cycle, len(tokens), sum(int(flag) << order for order, flag in enumerate(lost)),
+                                 joined_now))
 
     def schedule_close(self, ping, cycle):
         regions = close_ping(ping.labeler)
@@ -633,6 +682,18 @@ class Model:
     def ping_register(self):
         last = self.pings[-1].number if self.pings else 0
         return last | (len(self.closes) & 0xFFFF) << 16
+
+
+class TokenPlace:
+    """A place of the token queue: the tokens of a group in arrival order,
+    the runs taken before the first (its mark), the cycle from which it can
+    be due, and the runs dropped since the token before it."""
+
+    def __init__(self, token, mark, seen, drops):
+        self.members = [token]
+        self.mark = mark
+        self.seen = seen
+        self.drops = drops
 
 
 def overlaps(first, second):

@@ -38,14 +38,14 @@ import itertools
 import os
 import random
 import sys
-from collections import deque
+from collections import deque, namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wcd_model  # noqa: E402
 from labeling import LABELS, Labeler, Run  # noqa: E402
 from wcd_model import (CONFIG_DEFAULT, LINE_PERIOD, QUEUE_CYCLES, QUEUE_RUN_LIMIT, RUN_DELAY,  # noqa: E402
-                       TOKEN_PLACES, Model, Ping)
+                       Model, Ping)
 
 BEAMS = 256
 BEATS = 32
@@ -187,27 +187,39 @@ def cycles_per_line(tiles, ends_of=line_ends_fast):
 # beat. The walk makes the decisions of line_ends_fast and also keeps the
 # ping's labels, because a run that finds all 256 in use is not written and
 # the next walk does not read it.
-def arrivals_of(lines, headers=()):
+def arrivals_of(lines, headers=(), starts=None):
     """Runs and header tokens in order of arrival. A header is given by the
-    line before it and its beat's offset from that line's first beat."""
-    entries = [(LINE_PERIOD * line + end // 8 + RUN_DELAY, line, start, end)
+    line before it and its beat's offset from that line's first beat. Lines
+    start every LINE_PERIOD cycles unless starts gives their first beats."""
+    if starts is None:
+        starts = [LINE_PERIOD * line for line in range(len(lines))]
+    entries = [(starts[line] + end // 8 + RUN_DELAY, line, start, end)
                for line, bits in enumerate(lines) for start, end in runs_of(bits)]
-    entries += [(LINE_PERIOD * line + offset + RUN_DELAY, None, 0, 0) for line, offset in headers]
+    entries += [(starts[line] + offset + RUN_DELAY, None, line, offset) for line, offset in headers]
     return sorted(entries, key=lambda entry: entry[0])
 
 
-def queue_fill_fast(lines, headers=()):
-    """Largest number of runs queued, largest number of token places in
-    use and headers lost, with the token queue's timing of
-    Model.labeler_cycle: a token is due the cycle after it arrives once the
-    runs before it have left, all due tokens are taken when the current run
-    is free, and the run behind them loads in that cycle. Taken tokens keep
-    their places until they leave, one a cycle."""
-    entries = arrivals_of(lines, headers)
+Fill = namedtuple("Fill", "peak places lost held group takes")
+
+
+def queue_fill_fast(lines, headers=(), starts=None):
+    """Largest number of runs queued, of token places in use, headers lost,
+    tokens held and members of a group, with the token queue's timing of
+    Model.labeler_cycle: a token joins the newest place while that place
+    waits and no run came after it, and is taken with it if that place is
+    taken in the token's cycle. A place is due the cycle after its first
+    token arrives once the runs before it have left, all due places are
+    taken when the current run is free, and the run behind them loads in
+    that cycle. With no run behind them, due places wait while two or more
+    taken tokens are still to leave. Taken tokens leave one a cycle, and a
+    place is in use until its last member has left. Headers carry
+    consecutive ping numbers. takes gives, for each gap with headers, the
+    cycle in which its first place was taken."""
+    entries = arrivals_of(lines, headers, starts)
     runs = [entry for entry in entries if entry[1] is not None]
     total = len(runs)
     if not total:
-        return 0, 0, 0
+        return Fill(0, 0, 0, 0, 0, {})
     arrived = 0
     admitted = 0
     head = 0
@@ -216,7 +228,12 @@ def queue_fill_fast(lines, headers=()):
     last_leave = -1
     peak = 0
     places_peak = 0
+    held_peak = 0
+    group_peak = 0
     headers_lost = 0
+    takes = {}
+    newest = None
+    runs_since = True
     labels = 0
 
     # The first ping is open in half 0 from a header long before
@@ -233,8 +250,24 @@ def queue_fill_fast(lines, headers=()):
     cycle = entries[0][0] - QUEUE_CYCLES
     while arrived < len(entries) or head < total or current is not None or tokens:
         leaving = [entry for entry in leaving if entry[1] >= cycle]
-        places = len(tokens) + len(leaving)
+        places = len(tokens) + len(set(entry[3] for entry in leaving))
         places_peak = max(places_peak, places)
+        held_peak = max(held_peak, sum(len(place[2]) for place in tokens) + len(leaving))
+
+        # A token comes alone in its cycle and is placed before the take
+        if arrived < len(entries) and entries[arrived][0] - QUEUE_CYCLES <= cycle and entries[arrived][1] is None:
+            entry = entries[arrived]
+            arrived += 1
+            if not runs_since and tokens and tokens[-1] is newest and len(newest[2]) < wcd_model.TOKEN_GROUP:
+                newest[2].append(cycle)
+                group_peak = max(group_peak, len(newest[2]))
+            elif places < wcd_model.TOKEN_PLACES:
+                newest = [admitted, cycle + 1, [cycle], entry[2]]
+                tokens.append(newest)
+                runs_since = False
+                group_peak = max(group_peak, 1)
+            else:
+                headers_lost += 1
         written_before = len(written)
         consumed = False
         if current is not None:
@@ -256,17 +289,19 @@ def queue_fill_fast(lines, headers=()):
         while due < len(tokens) and tokens[due][1] <= cycle and tokens[due][0] == head:
             due += 1
         run = runs[head] if head < total and runs[head][0] <= cycle else None
-        if due and current is None:
+        if due and current is None and (run is not None or len(leaving) < 2):
             busy = set(entry[2] for entry in leaving if entry[0] < cycle and entry[2] is not None)
             for _ in range(due):
-                tokens.popleft()
-                closes = None if lost else half
-                last_leave = max(cycle + 1, last_leave + 1)
-                leaving.append((cycle, last_leave, closes))
-                busy.add(closes)
-                half = taken % 2
-                taken += 1
-                lost = half in busy
+                place = tokens.popleft()
+                takes.setdefault(place[3], cycle)
+                for _ in place[2]:
+                    closes = None if lost else half
+                    last_leave = max(cycle + 1, last_leave + 1)
+                    leaving.append((cycle, last_leave, closes, id(place)))
+                    busy.add(closes)
+                    half = taken % 2
+                    taken += 1
+                    lost = half in busy
             walk = None
             written = []
             written_before = 0
@@ -300,19 +335,18 @@ def queue_fill_fast(lines, headers=()):
         while arrived < len(entries) and entries[arrived][0] - QUEUE_CYCLES <= cycle:
             entry = entries[arrived]
             arrived += 1
-            if entry[1] is not None:
-                admitted += 1
-            elif places < TOKEN_PLACES:
-                tokens.append((admitted, cycle + 1))
-            else:
-                headers_lost += 1
+            admitted += 1
+            runs_since = True
         peak = max(peak, admitted - head)
         cycle += 1
 
         # An idle labeler only lets the queue grow until the next load
-        if current is None and head == admitted and not tokens and arrived < len(entries):
+        if current is None and head == admitted and not tokens and not leaving and arrived < len(entries):
             cycle = max(cycle, entries[arrived][0] - QUEUE_CYCLES)
-    return peak, places_peak, headers_lost
+    return Fill(peak, places_peak, headers_lost, held_peak, group_peak, takes)
+
+
+ModelFill = namedtuple("ModelFill", "peak over_limit labels places lost held group")
 
 
 class Unshared(Model):
@@ -322,7 +356,7 @@ class Unshared(Model):
         return -1, -1
 
 
-def queue_fill_model(lines, headers=()):
+def queue_fill_model(lines, headers=(), starts=None):
     """The same stream on the model's back end. With no line starts of its
     own the model takes the input as legal and never drops, so it counts the
     runs that the queue's limit would drop instead."""
@@ -330,7 +364,7 @@ def queue_fill_model(lines, headers=()):
     ping = Ping(0, -LINE_PERIOD, 511, CONFIG_DEFAULT)
     model.pings.append(ping)
     line_of = {}
-    for ready, line, start, end in arrivals_of(lines, headers):
+    for ready, line, start, end in arrivals_of(lines, headers, starts):
         if line is None:
             ping = Ping(len(model.pings), ready - RUN_DELAY, len(model.pings) << 16 | 511, CONFIG_DEFAULT)
             model.pings.append(ping)
@@ -340,7 +374,8 @@ def queue_fill_model(lines, headers=()):
         ping.runs.append(Run(number, start, end, 100 * (end - start + 1), ready=ready, ping=ping.index))
     model.back_end()
     labels = max(ping.labeler.next_label for ping in model.pings if ping.labeler is not None)
-    return model.queue_peak, model.would_drop, labels, model.places_peak, len(model.header_lost_times)
+    return ModelFill(model.queue_peak, model.would_drop, labels, model.places_peak, len(model.header_lost_times),
+                     model.held_peak, model.group_peak)
 
 
 def fill_lines(tiles):
@@ -350,12 +385,13 @@ def fill_lines(tiles):
 
 # Headers between lines
 # A header starts a new ping with all 256 labels free and no line before,
-# and every due token goes in one take, so headers cost the walk no cycle.
+# and every due place goes in one take, so headers cost the walk no cycle.
 # But the ping after a ping without runs is lost whenever the ping before
 # that closes, and its runs are then dropped one a cycle, and a header that
-# finds all four token places in use is lost. A layout places a number of
-# headers four cycles apart in every gap, the first at a given offset from
-# the line's first beat, and one header can also go in every other gap.
+# can join no place and finds all four in use is lost. A layout places a
+# number of headers four cycles apart in every gap, the first at a given
+# offset from the line's first beat, and one header can also go in every
+# other gap.
 HEADER_COUNTS = (1, 2, 4, 24)
 HEADER_SPACING = 4
 
@@ -500,8 +536,8 @@ def confirm(title, fill, limit):
     end, and against the run limit."""
     (peak, layout), pattern = fill
     headers = headers_of(layout)
-    _, places, lost = queue_fill_fast(fill_lines(pattern), headers)
-    peak_model, over_limit, labels, places_model, lost_model = queue_fill_model(fill_lines(pattern), headers)
+    _, places, lost = queue_fill_fast(fill_lines(pattern), headers)[:3]
+    peak_model, over_limit, labels, places_model, lost_model = queue_fill_model(fill_lines(pattern), headers)[:5]
     runs = [len(runs_of(tile_line(tile))) for tile in pattern]
     print("%s: %s, %s runs a line, %d lines every %d cycles, headers: %s, peak %d runs on the model's back "
           "end with no limit, %d runs over the limit of %d, at most %d labels in a ping, at most %d token "
@@ -606,7 +642,7 @@ def main():
         missed, used = confirm(title, fullest[kind], options.limit)
         failed |= missed
         places = max(places, used)
-    print("largest number of token places in use: %d of %d" % (places, TOKEN_PLACES))
+    print("largest number of token places in use: %d of %d" % (places, wcd_model.TOKEN_PLACES))
 
     lost = fewest_lost_headers(fullest[0][1])
     if lost is None:
