@@ -306,7 +306,7 @@ ci-eco-front: eco-src
 # run must pass, or fail as a miss that signoff/pending lists as bench_NAME,
 # which keeps a run that finds a fault of the RTL out of the sign-off's list,
 # whose coverage and mutant checks need every run to pass.
-BENCH_EXTRA = triples fill headed
+BENCH_EXTRA = triples fill headed header_burst
 BENCH_EXTRA_DIR := build/checks/bench
 bench-extra:
 	mkdir -p $(BENCH_EXTRA_DIR)

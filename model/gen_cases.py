@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import shapes  # noqa: E402
 from wcd_model import (KIND_BEAT, KIND_CLEAR, KIND_CONFIG, KIND_END, KIND_FIRST,  # noqa: E402
-                       KIND_HEADER, KIND_READY, KIND_STRAY, expected_files, pack, run_model,
+                       KIND_HEADER, KIND_READ, KIND_READY, KIND_STRAY, expected_files, pack, run_model,
                        stim_word, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +43,9 @@ class Case:
 
     def ready(self, cycle, value):
         self.events.append((cycle, KIND_READY, value))
+
+    def read(self, cycle):
+        self.events.append((cycle, KIND_READ, 0))
 
     def header(self, cycle, number, min_range=511):
         junk = self.random.getrandbits(32) << 32 | self.random.getrandbits(7) << 9
@@ -501,6 +504,35 @@ def headed():
     return case
 
 
+def header_burst():
+    # Behind a full row over a comb, k headers four cycles apart wait as one
+    # group and are taken in one take with the first line of the last of
+    # them. The first opens an empty ping in the free half, and every later
+    # one is lost, since the ping before it closes in the same take. The
+    # last ping's three combs are dropped with it. A ping with a full row
+    # and a comb follows 8,000 cycles later, and its summary carries the
+    # k - 1 lost pings. Each episode ends with a status read.
+    case = Case("header_burst", 1212, level=0xFF, alpha=0)
+    rng = case.random
+    start = 600
+    for first, burst, offset in ((0x4B00, 5, 0), (0x4B10, 8, 32)):
+        case.header(start - 64, first, 511)
+        case.line(start, fill_line(rng, "even"))
+        case.line(start + LINE_PERIOD, fill_line(rng, "full"))
+        for index in range(burst):
+            case.header(start + 160 + offset + 4 * index, first + 1 + index, 511)
+        for line in range(2, 5):
+            case.line(start + line * LINE_PERIOD, fill_line(rng, "even"))
+        after = start + 4 * LINE_PERIOD + 8000
+        case.header(after, first + burst + 1, 511)
+        case.line(after + 64, fill_line(rng, "full"))
+        case.line(after + 64 + LINE_PERIOD, fill_line(rng, "even"))
+        case.read(after + 8000)
+        start = after + 10000
+    case.header(start - 64, 0x4B20, 511)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "framing": framing,
@@ -513,6 +545,7 @@ BUILDERS = {
     "triples": triples,
     "fill": fill,
     "headed": headed,
+    "header_burst": header_burst,
 }
 
 

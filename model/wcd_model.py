@@ -46,6 +46,7 @@ KIND_HEADER = 0x03
 KIND_STRAY = 0x04
 KIND_CONFIG = 0x10
 KIND_CLEAR = 0x11
+KIND_READ = 0x12
 KIND_READY = 0x20
 KIND_END = 0xFF
 
@@ -239,6 +240,8 @@ class Model:
                 self.clears.append(cycle)
             elif kind == KIND_READY:
                 self.ready_changes.append((cycle, data & 1))
+            elif kind == KIND_READ:
+                pass
             elif kind == KIND_END:
                 self.end_cycle = cycle
             else:

@@ -41,6 +41,7 @@ module wcd_tb;
   localparam logic [7:0] KIND_STRAY  = 8'h04;
   localparam logic [7:0] KIND_CONFIG = 8'h10;
   localparam logic [7:0] KIND_CLEAR  = 8'h11;
+  localparam logic [7:0] KIND_READ   = 8'h12;
   localparam logic [7:0] KIND_READY  = 8'h20;
   localparam logic [7:0] KIND_END    = 8'hFF;
 
@@ -169,6 +170,12 @@ module wcd_tb;
   int          pings_sent_seen = 0;
   bit          traffic_on = 1'b0;
 
+  // Status reads asked for by a case, and what they returned
+  int unsigned read_points[$];
+  logic [31:0] point_status[$];
+  logic [31:0] point_overrun[$];
+  logic [31:0] point_ping[$];
+
   function automatic void fail(string message);
     if (fails >= MAX_FAILS)
       return;
@@ -270,6 +277,7 @@ module wcd_tb;
           clear_seen = 1'b1;
         end
         KIND_READY: ready_level = item.data[0];
+        KIND_READ: read_points.push_back(now);
         KIND_END: stim_end_seen = 1'b1;
         default: fail($sformatf("unknown stimulus kind %h at cycle %0d", item.kind, now));
       endcase
@@ -467,6 +475,7 @@ module wcd_tb;
   logic [63:0] summaries_seen[$];
   int          area_pings[$];
   int          areas_seen[$];
+  bit          associations_seen[$];
 
   function automatic void parse_region_beat(logic last, logic [63:0] data);
     int regions;
@@ -483,6 +492,7 @@ module wcd_tb;
     end else begin
       kind = (ping_beat - 1) % 3;
       if (kind == 0) begin
+        associations_seen.push_back(data[16]);
         if (data[7:0] != 8'((ping_beat - 1) / 3) || data[31:17] != 15'd0 || data[63:48] != 16'd0
             || data[47:32] != ping_seen_number || (!data[16] && data[15:8] != 8'd0))
           fail($sformatf("region beat %0d: bad region header %h for region %0d of ping %h",
@@ -1445,6 +1455,111 @@ module wcd_tb;
         fail($sformatf("headed: RUN_DROP is %0d, expected 0", run_drops));
     endfunction
 
+    // Reads STATUS, OVERRUN and PING at each read point of a case, until its
+    // stimulus ends
+    static task read_at_points();
+      logic [31:0] data;
+      bit          err;
+      while (!stim_end_seen || read_points.size() != 0) begin
+        if (read_points.size() == 0) begin
+          @(negedge clk);
+          continue;
+        end
+        void'(read_points.pop_front());
+        apb_read(ADDR_STATUS, data, err);
+        point_status.push_back(data);
+        apb_read(ADDR_COUNT + 12'(4 * 6), data, err);
+        point_overrun.push_back(data);
+        apb_read(ADDR_PING, data, err);
+        point_ping.push_back(data);
+      end
+    endtask
+
+    static task run_header_burst();
+      fork
+        run_case("header_burst");
+        read_at_points();
+      join
+      check_header_burst();
+    endtask
+
+    // Figures of the header burst case, from the specification alone. Each
+    // episode is ping A, a comb and a full row (one region of 128 + 256
+    // cells from 129 runs), then k headers four cycles apart and three
+    // combs after the last. Ping A+1 has no line and sends an empty
+    // summary. Pings A+2 to A+k each find their half busy, because the
+    // ping before them closes, so they are lost and their combs dropped.
+    // Ping A+k+1 is a full row and a comb again and its summary counts
+    // the k-1 lost pings. Episode 1 has k = 5 from ping 4B00, episode 2
+    // k = 8 from ping 4B10.
+    static function void check_burst_summary(int place, logic [15:0] number, int runs, int regions, int lost);
+      logic [63:0] summary;
+      if (summaries_seen.size() <= place) begin
+        fail($sformatf("header_burst: summary %0d never came", place));
+        return;
+      end
+      summary = summaries_seen[place];
+      $display("header_burst: ping %h has %0d regions, %0d labeled and %0d dropped runs, %0d pings lost before it",
+               summary[15:0], summary[24:16], summary[47:32], summary[63:48], summary[31:28]);
+      if (summary[15:0] != number)
+        fail($sformatf("header_burst: summary %0d is of ping %h, expected %h", place, summary[15:0], number));
+      if (summary[47:32] != 16'(runs) || summary[63:48] != 16'd0 || summary[26:25] != 2'b00)
+        fail($sformatf("header_burst: ping %h has %0d labeled and %0d dropped runs with drop flags %b%b, expected %0d and 0 with none",
+                       summary[15:0], summary[47:32], summary[63:48], summary[26], summary[25], runs));
+      if (summary[24:16] != 9'(regions))
+        fail($sformatf("header_burst: ping %h has %0d regions, expected %0d", summary[15:0], summary[24:16], regions));
+      if (summary[31:28] != 4'(lost))
+        fail($sformatf("header_burst: ping %h counts %0d lost pings before it, expected %0d",
+                       summary[15:0], summary[31:28], lost));
+    endfunction
+
+    static function void check_burst_point(int place, int overrun, int sent, logic [15:0] last);
+      if (point_status.size() <= place) begin
+        fail($sformatf("header_burst: status read %0d never came", place));
+        return;
+      end
+      $display("header_burst: read %0d shows STATUS %h, OVERRUN %0d, PING %h",
+               place, point_status[place], point_overrun[place], point_ping[place]);
+      if (point_status[place][10:0] !== 11'h440)
+        fail($sformatf("header_burst: read %0d shows STATUS %h, expected OVERRUN alone, idle, snapshot valid",
+                       place, point_status[place]));
+      if (point_overrun[place] !== 32'(overrun))
+        fail($sformatf("header_burst: read %0d shows OVERRUN %0d, expected %0d", place, point_overrun[place], overrun));
+      if (point_ping[place] !== {16'(sent), last})
+        fail($sformatf("header_burst: read %0d shows PING %h, expected %h", place, point_ping[place], {16'(sent), last}));
+    endfunction
+
+    static function void check_header_burst();
+      int areas[$];
+      bit found[$];
+      check_burst_summary(0, 16'h4B00, 129, 1, 0);
+      check_burst_summary(1, 16'h4B01, 0, 0, 0);
+      check_burst_summary(2, 16'h4B06, 129, 1, 4);
+      check_burst_summary(3, 16'h4B10, 129, 1, 0);
+      check_burst_summary(4, 16'h4B11, 0, 0, 0);
+      check_burst_summary(5, 16'h4B19, 129, 1, 7);
+      if (summaries_seen.size() != 6)
+        fail($sformatf("header_burst: %0d summaries, expected 6", summaries_seen.size()));
+      check_burst_point(0, 4, 2, 16'h4B06);
+      check_burst_point(1, 11, 5, 16'h4B19);
+      if (point_status.size() != 2)
+        fail($sformatf("header_burst: %0d status reads, expected 2", point_status.size()));
+
+      // One region of 384 cells in each ping with lines, and none after a
+      // lost ping associates
+      foreach (area_pings[i]) begin
+        areas.push_back(areas_seen[i]);
+        found.push_back(associations_seen[i]);
+      end
+      if (areas.size() != 4)
+        fail($sformatf("header_burst: %0d region records, expected 4", areas.size()));
+      foreach (areas[i])
+        if (areas[i] != 384)
+          fail($sformatf("header_burst: region record %0d has area %0d, expected 384", i, areas[i]));
+      if (found.size() == 4 && (found[1] || found[3]))
+        fail("header_burst: a region of the ping after a lost ping is associated");
+    endfunction
+
     // Replays a case up to its second header, which closes the first ping.
     // The outcome is exact only on a core fresh from rst_n.
     static task replay_case_start(string name);
@@ -2209,6 +2324,7 @@ module wcd_tb;
       "resets":       steps::run_resets();
       "cdc":          steps::run_cdc();
       "backpressure": steps::run_backpressure();
+      "header_burst": steps::run_header_burst();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
