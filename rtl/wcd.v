@@ -327,13 +327,16 @@ module wcd #(
   wire [40:0] queue_entry;
   wire        queue_pop;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        token_pop;
   wire [1:0]  token_lost;
   wire [41:0] token_counts;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
+  wire        leave_follows;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -353,13 +356,16 @@ module wcd #(
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
     .leave_waiting      (leave_waiting),
     .leave_several      (leave_several),
     .leave_lost         (leave_lost),
+    .leave_follows      (leave_follows),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
     .leave_drops        (leave_drops),
@@ -412,13 +418,16 @@ module wcd #(
     .queue_entry          (queue_entry),
     .queue_pop            (queue_pop),
     .token_due            (token_due),
-    .token_total          (token_total),
+    .token_one            (token_one),
+    .token_two            (token_two),
+    .token_odd            (token_odd),
     .token_pop            (token_pop),
     .token_lost           (token_lost),
     .token_counts         (token_counts),
     .leave_waiting        (leave_waiting),
     .leave_several        (leave_several),
     .leave_lost           (leave_lost),
+    .leave_follows        (leave_follows),
     .leave_first          (leave_first),
     .leave_ping           (leave_ping),
     .leave_drops          (leave_drops),

@@ -22,10 +22,13 @@ module wcd_run_queue_tb;
   wire        queue_valid;
   wire [40:0] queue_entry;
   wire        token_due;
-  wire [7:0]  token_total;
+  wire        token_one;
+  wire        token_two;
+  wire        token_odd;
   wire        leave_waiting;
   wire        leave_several;
   wire        leave_lost;
+  wire        leave_follows;
   wire        leave_first;
   wire [15:0] leave_ping;
   wire [14:0] leave_drops;
@@ -46,13 +49,16 @@ module wcd_run_queue_tb;
     .queue_entry        (queue_entry),
     .queue_pop          (queue_pop),
     .token_due          (token_due),
-    .token_total        (token_total),
+    .token_one          (token_one),
+    .token_two          (token_two),
+    .token_odd          (token_odd),
     .token_pop          (token_pop),
     .token_lost         (token_lost),
     .token_counts       (token_counts),
     .leave_waiting      (leave_waiting),
     .leave_several      (leave_several),
     .leave_lost         (leave_lost),
+    .leave_follows      (leave_follows),
     .leave_first        (leave_first),
     .leave_ping         (leave_ping),
     .leave_drops        (leave_drops),
@@ -533,11 +539,12 @@ module wcd_run_queue_tb;
         place = places[0];
         member = place.left;
         lost = (member == 0) ? place.lost_first : (member == 1) ? place.lost_second : 1'b1;
-        if (leave_lost != lost || leave_first != (place.first && member == 0) || leave_ping != place.ping + 16'(member) ||
+        if (leave_lost != lost || leave_first != (place.first && member == 0) || leave_ping != place.ping ||
+            leave_follows != (member > 0) ||
             leave_drops != ((member == 0) ? place.drops[14:0] : 15'd0) || (place.first && member == 0 && leave_counts != place.counts)) begin
-          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d ping %h drops %0d lost %0d counts %h, expected %0d %h %0d %0d %h",
-                   cycle, member, place.count, leave_first, leave_ping, leave_drops, leave_lost, leave_counts,
-                   place.first && member == 0, place.ping + 16'(member), (member == 0) ? place.drops : 0, lost, place.counts);
+          $display("FAIL cycle %0d: leaving member %0d of %0d: first %0d place ping %h follows %0d drops %0d lost %0d counts %h, expected %0d %h %0d %0d %0d %h",
+                   cycle, member, place.count, leave_first, leave_ping, leave_follows, leave_drops, leave_lost, leave_counts,
+                   place.first && member == 0, place.ping, member > 0, (member == 0) ? place.drops : 0, lost, place.counts);
           failures++;
         end else begin
           lost_checked[(member > 2) ? 2 : member]++;
@@ -747,8 +754,9 @@ module wcd_run_queue_tb;
 
       // The total settles on this cycle's token
       #1;
-      if (token_total != 8'(expected_total)) begin
-        $display("FAIL cycle %0d: take of %0d tokens, expected %0d", cycle, token_total, expected_total);
+      if (token_one != (expected_total == 1) || token_two != (expected_total == 2) || token_odd != expected_total[0]) begin
+        $display("FAIL cycle %0d: take shows one %0d two %0d odd %0d, expected %0d tokens", cycle, token_one, token_two,
+                 token_odd, expected_total);
         failures++;
       end
     end
