@@ -36,12 +36,11 @@ def touches(start1, end1, start2, end2):
 
 
 class Token:
-    __slots__ = ("ping", "ready", "seen", "drops")
+    __slots__ = ("ping", "ready", "drops")
 
     def __init__(self, ping, ready=0):
         self.ping = ping
         self.ready = ready
-        self.seen = None
         self.drops = 0
 
 

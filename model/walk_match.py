@@ -292,12 +292,7 @@ def model_trace(words):
             ping = model.pings[-1]
             ping.runs.append(Run(line, start, end, 100, ready=ready, ping=ping.index))
     model.back_end()
-    # The bench writes a take before it drives that cycle's arrival, so a
-    # token that joins its place in the cycle in which the place is taken
-    # is missing from the take's count and lost bits. It still leaves as a
-    # member of the take, which its L line shows.
-    model.trace += [("K", cycle, count - joined, lost & ((1 << (count - joined)) - 1))
-                    for cycle, count, lost, joined in model.token_takes]
+    model.trace += [("K", cycle, count, lost) for cycle, count, lost in model.token_takes]
     model.trace += [("L", cycle, number, first, int(model.pings[index].lost))
                     for cycle, number, first, index in model.token_leaves]
     model.trace += [("O", cycle) for cycle in model.overrun_pulses]

@@ -325,7 +325,6 @@ class Model:
         self.leaving = []
         self.last_leave = -1
         self.overrun_pulses = []
-        self.overrun_next = -1
         self.places_peak = 0
         self.taken = 0
 
@@ -403,7 +402,6 @@ class Model:
         if (newest is not None and newest in self.tokens and not self.runs_since_token
                 and number == self.next_number and len(newest.members) < TOKEN_GROUP):
             newest.members.append(token)
-            token.seen = cycle + 1
             self.next_number = (number + 1) & 0xFFFF
             self.group_peak = max(self.group_peak, len(newest.members))
             return
@@ -411,7 +409,6 @@ class Model:
             self.pings[token.ping].header_lost = True
             self.header_lost_times.append(cycle)
             return
-        token.seen = cycle + 1
         place = TokenPlace(token, self.runs_in, cycle + 1, min(self.drops_since_token, QUEUE_DROPS_MAX))
         self.drops_since_token = 0
         self.runs_since_token = False
@@ -433,8 +430,8 @@ class Model:
     def token_due(self, place, cycle):
         if len(self.tokens) <= place:
             return False
-        token = self.tokens[place]
-        return token.seen <= cycle and token.mark == self.runs_out
+        waiting = self.tokens[place]
+        return waiting.seen <= cycle and waiting.mark == self.runs_out
 
     def labeler_cycle(self, queue, cycle):
         """One labeler cycle: at most one previous run read, one run retired
@@ -553,9 +550,8 @@ class Model:
                                       % (ping.index, cycle, owner.index, low, high))
             if ping.lost:
                 self.lost_times.append(cycle)
-                self.overrun_next = max(cycle + 1, self.overrun_next + 1)
-                self.overrun_pulses.append(self.overrun_next)
-                self.count(self.overrun_next - 1, OVERRUN)
+                self.overrun_pulses.append(leave + 1)
+                self.count(leave, OVERRUN)
             else:
                 self.half_owner[half] = ping
                 ping.labeler = Labeler()
@@ -563,9 +559,7 @@ class Model:
             ping.half = half
             lost.append(ping.lost)
             self.ping = ping
-        joined_now = sum(1 for token in tokens if token.seen > cycle)
-        self.token_takes.append((cycle, len(tokens), sum(int(flag) << order for order, flag in enumerate(lost)),
-                                 joined_now))
+        self.token_takes.append((cycle, len(tokens), sum(int(flag) << order for order, flag in enumerate(lost))))
 
     def schedule_close(self, ping, cycle):
         regions = close_ping(ping.labeler)
