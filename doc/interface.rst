@@ -298,9 +298,10 @@ label counter never wraps and never spills into the other ping's labels. The
 run counts in ``LABEL_FULL`` and in the ping's dropped runs.
 
 Runs are queued between the CFAR and the labeler. The queue holds 132 runs,
-and a header's token waits beside it in one of four token places, so that a
-token takes no run's place (see Requests that meet). A run that finds the
-queue full is dropped in the same way and counts in ``RUN_DROP`` and in the
+and a header's token waits beside it in one of four token places, each of
+which holds a group of tokens with no run between them, so that a token
+takes no run's place (see Requests that meet). A run that finds the queue
+full is dropped in the same way and counts in ``RUN_DROP`` and in the
 ping's dropped runs. Lines at the legal rate never fill the queue, whatever
 headers come between them (see Rates).
 
@@ -479,14 +480,18 @@ while ping N+1 fills the other half, and the live ping has priority on every
 shared memory port. The closing half is busy until the last beat of ping N's
 records has been sent.
 
-Whether a half is free is decided when the header's token reaches the
-labeler, which is after the mask pipeline and the run queue, and not when the
-header beat is taken. A half is busy from the moment its ping's token leaves
+Whether a half is free is decided when the labeler takes the header's
+token, which is after the mask pipeline and the run queue, and not when the
+header beat is taken. With no run behind them, tokens that are due wait to
+be taken while two or more taken tokens are still to leave the labeler. A half is busy from the moment its ping's token leaves
 the labeler until its last record beat has moved. When ping N+2 starts while
 ping N's half is still busy, ping N+2 is lost: all
 of its runs are dropped, it sends no summary and no records, and it counts
 in ``OVERRUN`` and in the lost-ping field of the next ping that sends a
-summary. The ping after a lost ping associates with
+summary. A lost ping counts in ``OVERRUN`` as its token leaves the
+labeler, one token a cycle, so the losses of one take of many headers are
+counted over as many cycles, and a ``CLEAR`` among them clears only those
+already counted. The ping after a lost ping associates with
 nothing. Holding ``region_ready`` low therefore loses every later ping once
 the close in progress waits on the stream, and never stalls the mask stream.
 
@@ -594,6 +599,20 @@ over the largest fill found. The fill search covers tiled lines only.
 Headers with no line between them are taken together, so a ping without
 runs costs no cycle either, but it makes the next ping lost whenever the
 ping before it closes (Ping halves and overrun).
+
+Header tokens wait beside the queue in four places, and the tokens of one
+gap share a place, up to 63 of them. They wait for the walk of the line
+before them, up to about 130 cycles after its last run entered the queue,
+so at four cycles apart one gap brings at most 33. The model's search over
+the worst line patterns, with headers anywhere in the gaps, finds at most
+25 tokens held at once in two places at one line every 128 cycles, and at
+most 33 in one place where a line comes 128 cycles late. Legal input
+therefore loses no header: every header ends its ping and starts the next,
+and a ping that finds its half busy is lost and counted as Ping halves and
+overrun says. Five headers four cycles apart after a full row over a comb
+give ping A's summary, an empty summary for the first ping without lines,
+and four lost pings, with ``OVERRUN`` at 4 and 4 in the lost-ping field of
+the next summary sent.
 
 At 128.0 cycles a line the worst patterns found keep up with one line every
 128 cycles with no margin, and the queue settles without a drop. A run that
@@ -810,7 +829,7 @@ each request acts as if it were alone.
        are never dropped for it, since tokens take no run's place. The
        places are counted at the start of the cycle, so a token is refused
        even in a cycle in which a place frees. Legal input refuses no
-       token, whatever the ping numbers, and eight headers four cycles
+       token, whatever the ping numbers (Rates), and eight headers four cycles
        apart behind a full queue take one place. Lines faster than the
        rules can refuse one. For example, a full row, a comb and a full row
        are sent back to back, then four lines of a few runs each, each in
