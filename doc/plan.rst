@@ -177,17 +177,31 @@ refills one run a cycle, and the labeler pops the head (``queue_valid``,
 ``queue_entry``, ``queue_pop``). A run is admitted while the queue holds
 fewer than 132 runs.
 
-Tokens wait beside the ring in a token queue of four places. Each holds the
-ping number, the runs dropped since the previous token, and the token's
-mark, which is the count of runs admitted before it (modulo 256). A token is
-due once as many runs have been popped (``token_due``). Marks never fall
-from one token to the next, so the due tokens are always the oldest, and
-the labeler takes all of them at once before the next run (``token_pop``).
-A taken token keeps its place, with the labeler's decision whether the ping
-it opens is lost, until it leaves towards the region unit, one a cycle. A
-token that finds all four places in use is lost, and its drops are counted
-into the next token. A token therefore takes no run's place and no cycle of
-the ring's read port, which carries one run a cycle.
+Tokens wait beside the ring in four token places. A place holds a group of
+tokens with no run between them: the first token's ping number, the runs
+dropped before it, its mark, which is the count of runs admitted before it
+(modulo 256), the number of tokens in the group (at most 63) and the ping
+number of its second token. A token joins the newest place while that
+place has not been taken, no run has been admitted or dropped since the
+last token and the count is below 63, whatever its ping number. Ping
+numbers come from the headers, and only the first two tokens of a take can
+open a live ping, so the numbers of later members are never needed.
+Otherwise a token starts a new place, and it is refused only when all four
+places are in use (``token_refused``), which legal input never does
+(Rates). A token that joins the newest place in the
+cycle in which that place is taken is taken with it.
+
+A place is due once as many runs have been popped as its mark
+(``token_due``). Marks never fall from one place to the next, so the due
+places are always the oldest, and the labeler takes all of them at once
+before the next run (``token_pop``). The queue tells it only whether one,
+two or an odd number of tokens are due, formed from each place's own flags.
+A taken place keeps, for its first two members, the labeler's decision
+whether the ping each opens is lost, since every later member of a take
+opens a lost ping. The members then leave towards the region unit one a
+cycle, and the place is free after its last member. A token therefore takes
+no run's place and no cycle of the ring's read port, which carries one run
+a cycle.
 
 The size follows from when runs really arrive. A run enters the queue only
 once the beat with its last beam has been built, 41 cycles after that beat
@@ -223,14 +237,19 @@ the 129 found.
 A ping without runs makes the next ping lost whenever the ping before it
 closes (End of ping), because the next ping then finds its half busy.
 Tokens wait while the walk of their ping's last line goes on, up to about
-130 cycles after that line's last run has entered the queue. The model's
-search finds at most the four places in use with up to 24 headers between
-every two lines of the worst patterns, and the first header lost is the
-fifth of five headers four cycles apart in one gap behind a worst line.
-A lost header merges two pings, and no run is dropped for it.
+130 cycles after that line's last run has entered the queue, and headers
+come at least four cycles apart, so one gap puts at most 33 tokens in a
+place, all of one group. With no run at the queue head, due tokens also
+wait while two or more taken tokens are still to leave. They would leave no
+earlier if taken at once, and the tokens that come meanwhile join their
+place instead of starting places of their own. The search over the worst
+line patterns with headers anywhere in the gaps finds at most two places
+in use, 25 tokens held at once, and 33 in one place where a
+line comes 128 cycles late (``model/token_bound.py``). The count of 63 and
+the four places leave about twice that.
 
-The ring takes 5,412 flip-flops and 132 clock gates, and the token queue
-332 flip-flops and eight clock gates. An entry's flops are clocked by its
+The ring takes 5,412 flip-flops and 132 clock gates, and the token places
+435 flip-flops and twelve clock gates. An entry's flops are clocked by its
 own gate, so they spread with the ring: a ring of 144 entries, laid out
 once, placed each entry's flops over 834 um (449 um at 128 entries), and
 its gates' trees came out 0.5 to 0.8 ns late on the extracted wires.
@@ -268,17 +287,21 @@ queue, so it costs no cycle, and the cycle of the last retirement of a walk
 may already consume the first previous run of the next walk.
 
 The due tokens are taken in the cycle in which the current run retires, or
-at once with no current run. The oldest takes the ping's counts as they
-stand after that retirement. Each token opens a ping whose half is the
-other half of the ping before, and which is lost if that half is held by
-the close, by the region unit, by a token still to leave, or by an earlier
-token of the same take. The ping's half and counts switch to the last
-token's ping at the same edge. The first run of that ping loads in the same
-cycle, or is dropped if the ping is lost, so the tokens cost no cycle. The
-tokens then leave one a cycle, the first a cycle after the take, so that it
-reaches the region unit after the last labeled run of its ping. Each
-carries the ping that the token before it opened, and the drop total is
-summed as it leaves. Each lost ping gives its own pulse to ``OVERRUN``.
+with no current run as soon as fewer than two taken tokens are still to
+leave. The oldest place takes the ping's counts as they stand after that
+retirement. Each token opens a ping whose half is the other half of the
+ping before, and which is lost if that half is held by the close, by the
+region unit, by a ping that a token still to leave ends, or by an earlier
+token of the same take. Only the first two tokens of a take can open a live
+ping: the third opens the first one's half, which that ping or an earlier
+one holds, and so on. The ping's half and counts switch to the last token's
+ping at the same edge, the half by the parity of the tokens taken. The
+first run of that ping loads in the same cycle, or is dropped if the ping
+is lost, so the tokens cost no cycle. The tokens then leave one a cycle,
+the first a cycle after the take, so that it reaches the region unit after
+the last labeled run of its ping. Each carries the ping that the token
+before it opened, and the drop total is summed as it leaves. Each token
+that opened a lost ping pulses ``OVERRUN`` as it leaves.
 
 The labeler broadcasts each retired run to the slices: ``label_valid``,
 ``label_new`` (the run created its label), ``label_id[8:0]`` (bit 8 is the
@@ -662,12 +685,13 @@ about 13,000 um2 of rows, which the smaller netlist of synthesis at high
 effort (5,300 um2 less) leaves room for under the target density of 0.55
 (run record Extraction, synthesis model and routing margin).
 
-The run queue and labeler of this RTL bring the cells to 651,950 um2 at the
+The run queue and labeler of this RTL bring the cells to 659,561 um2 at the
 floorplan, against 637,020 at the RTL freeze (648,705 on release 1.9). The
-die area holds the outline, so utilization is 45.96% (45.73% on release
+die area holds the outline, so utilization is 46.50% (45.73% on release
 1.9), over the 45% that set the outline and outside the floorplan check's
-half point, and the cells fill 56.1% of the placer's free area, so the
-target density is 0.58. At 144 entries the cells filled 56.8%,
+half point. The target density stays 0.58, which leaves no room for a
+further soft blockage of 9,000 um2 (the lower 200 um of the east strip
+beside RGN1 stopped global placement with GPL-0302). At 144 entries the cells filled 56.8%,
 and at targets of 0.58 and 0.62 global routing went one or two tracks over
 at up to 31 gcell edges across channel 2 at RGN3's north-west and SL1's
 south-east corners, or the clock gates' trees came out late (Run queue).
@@ -681,11 +705,23 @@ CFAR, the run builder, the run queue, the labeler and the close is
 therefore moved, as a whole, to an anchor taken from the macros: the gap
 between SL0 and SL1, SL1's two ends in channel 1, a third of the way into
 the pocket from its south-west corner, 150 um west of LBL_RUN, and
-ASSOC's west edge.
-The ring's entries share only their gated clock and are spread along the
-read mux's bit slices, so each clock gate's flops are chained together in
-the scan chains, and a shift path between two gate trees is left only
-where one gate's flops end.
+ASSOC's west edge. Each record slice is anchored in the inner channel
+beside its macro's read port. Left free, the slice of RGN1 went to the east
+end of channel 2, and its wires to RGN1 and their repeaters filled the east
+strip beside LBL_RUN and RGN1, up to 107 gcell edges over.
+
+The ring's entries share only their gated clock, and the read mux pulls
+the flops of one bit of every entry together, so the spreading pass either
+keeps each entry together or spreads it along the bit slices, and which it
+does turned on small changes anywhere in the netlist. Spread entries give
+their gates' trees long reaches, and the clock-tree stage then needed over
+1,900 hold buffers and still missed hold. The spreading pass is therefore
+drawn twelve times from the anchored start, and the draw whose gated
+clocks span least is drawn again and kept: about 63,000 um of gated clock
+net against 85,000 to 143,000 for the other draws. The entries' flops are
+still spread more than an entry's own wires would ask, so each clock gate's
+flops are chained together in the scan chains, and a shift path between
+two gate trees is left only where one gate's flops end.
 
 RTL freeze
 ~~~~~~~~~~
