@@ -867,11 +867,11 @@ placement. The findings:
        and the fifth and sixth header lost, which the same stimulus cannot
        give at 140 and 144, so the case has to be built again, not only the
        flag's limit moved.
-     - Fixed for release 1.9, where the patches apply to the ring of 136
-       and the change was laid out as release 1.10. The patches do not
-       apply to the present run queue and labeler, so the change runs at
-       commit afa6682 only (README).
-     - ``+test=header_lost`` in ``make eco-bench`` at afa6682
+     - Fixed. The patches were written again for the token places, where
+       a refused token sets the flag and the next token that starts a
+       place carries the mark, and the bench case refuses tokens with lines
+       sent back to back and a header after each.
+     - ``+test=header_lost`` in ``make eco-bench``
    * - Q6
      - minor
      - The queue's unit bench (``tb/unit/wcd_run_queue_tb.sv``) still
@@ -985,15 +985,12 @@ top-level cases without expected outputs. The findings:
        fifth, and with T1's lag three headers in every gap lost 21 tokens.
        The plan's "only five or more headers" and the specification's
        "five headers held back" did not hold.
-     - Partly fixed. With T1 fixed no lag builds up. The specification
-       (Requests that meet) and the plan (Run queue) now give the headers
-       that can be lost, from the model's search: five headers four cycles
-       apart between the same two lines behind a worst line lose the fifth,
-       and four lost none in the search. Four places are kept, since each
-       costs 83 flip-flops and the block is
-       over its utilization band.
-     - Fill search in ``model/worst_lines.py``; the queue unit bench's
-       limit steps
+     - Fixed. With T1 fixed no lag builds up, and tokens with no run
+       between them share a place (Token places with groups), so legal
+       input loses no header.
+     - Fill search in ``model/worst_lines.py``, token search in
+       ``model/token_bound.py``; the queue unit bench's limit steps;
+       ``+test=header_burst``
    * - T3
      - serious
      - The reference model still had the release 1.9 queue: tokens among
@@ -1030,3 +1027,101 @@ top-level cases without expected outputs. The findings:
 The review did not run the exact summary beats of several headers between
 lines at the top level, the ping lost in the cycle in which the close's
 last beat moves, coverage, mutants or timing of the change.
+
+Token places with groups
+------------------------
+
+The review read the token places that hold groups of tokens: a token joins
+the newest place while no run has come since the last token, the place is
+not taken and it holds fewer than 63; the labeler takes every due place at
+once and holds the take, with no run behind it, while two or more taken
+tokens are still to leave; tokens leave member by member, and each lost
+ping pulses ``OVERRUN`` as its token leaves. At the time of the review a
+token also needed the next ping number to join. It had the requirements,
+the plan (Run queue, Labeler), the specification (Beam stream, Ping halves
+and overrun, Labels and regions, Rates, Requests that meet), the RTL and
+the simulator, and worked its cases on a bench of the whole block that
+forces the run builder's outputs and checks every summary against the
+specification's rules, with 25 random legal streams of 28,666 headers and
+directed cases. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Tokens joined only with consecutive ping numbers, and ping numbers
+       come from the headers. A comb, a full row and eight headers four
+       cycles apart all numbered 200 refused the fifth to eighth headers
+       at legal input, with no status, and random numbering refused 74 to
+       101 headers in a stream of 400 lines.
+     - Fixed. A token joins whatever its number, and a place keeps its
+       first two numbers, since only the first two tokens of a take can
+       open a live ping and the numbers of lost pings are never sent.
+     - The queue unit bench's directed run of the case; the labeler unit
+       bench's groups with one number and with random numbers; ``make
+       unit-bench-bad`` (a copy that joins only the next number refuses
+       headers)
+   * - G2
+     - moderate
+     - ``make walk-match`` failed on 9 of 33 streams, because the model
+       still had four single tokens and the pulses of the take.
+     - Fixed in the model (walk comparison).
+     - ``make walk-match``
+   * - G3
+     - moderate
+     - A path from the run builder's token through the 16-bit number
+       compare, the join and the take flags into the labeler's load, at
+       +1.00 ns in synthesis, where the path is false in practice.
+     - Fixed with G1, which removes the compare.
+     - Synthesis and layout timing
+   * - G4
+     - minor
+     - The path from the leaving place's select through the drop sum to
+       ``token_end_drops`` has +0.23 ns in synthesis (+0.78 ns before).
+     - Open; left to the layout's timing, which meets (see the README).
+     - Layout timing
+   * - G5
+     - minor
+     - A lost ping counts in ``OVERRUN`` as its token leaves, up to 63
+       cycles after the take, so a ``CLEAR`` in that time splits one
+       take's count (23 lost, 10 counted after a ``CLEAR`` 15 cycles
+       after the take).
+     - The specification (Ping halves and overrun) says when a lost ping
+       counts.
+     - None
+   * - G6
+     - minor
+     - The held take moves the moment a ping's loss is decided past the
+       token's arrival at the labeler.
+     - The specification (Ping halves and overrun) names the take as that
+       moment. In six streams of 4,909 headers the outcome was the same
+       with and without the hold.
+     - None
+   * - G7
+     - minor
+     - The bound of tokens in a place and places in use held only with
+       consecutive numbers, and it rests on the model's search of the
+       worst line cost, not on a proof.
+     - With G1 fixed the bound holds whatever the numbers. It stays a
+       search (interface specification, Rates).
+     - ``model/worst_lines.py``
+   * - G8
+     - minor
+     - The specification and the plan still described four single tokens.
+     - Fixed (Labels and regions, Rates, Requests that meet; plan, Run
+       queue and Labeler).
+     - None
+
+The review found sound: ping numbers wrapping, pings without lines, takes
+of several places, a live ping opened by the second token of a take, joins
+taken in their arrival cycle, full groups of 63, drops carried between
+places, resets while tokens leave, the close's interface (at most two
+closes in flight, the lost-ping field saturating at 15) and the clock-gate
+enables (+4.57 ns and more). It ran no layout.
