@@ -11,9 +11,9 @@ page gives what the chip team needs to place, feed, clock and test it.
 The outline, the pin map, the clock insertion delay and slack tables and
 the RC and correlation tables are generated from a routed build by
 ``make doc-tables``, and each names the commit of its layout. Figures in the
-text that name no release come from release 1.9, the routed layout of the
-45% outline built at commit b86cc9d, and its sign-off (``make signoff``,
-SIGNOFF PASS, run record Run queue at the legal line rate).
+text that name no release come from release 1.11, the routed layout of the
+45% outline built at commit 2349a48, and its sign-off (``make signoff``,
+run record Token groups and the layout of release 1.11).
 
 Release 1.4 (the layout of commit 0ca9750) keeps the outline, the pins, the
 macros and the power grid of release 1.3, and adds the capture mode and 455
@@ -35,13 +35,12 @@ tree) and 150 repeater-only spare groups. Its sign-off gives setup
 +0.533 ns, hold +0.028 ns, 147.7 mW, 0.33% and 95 ps. Release 1.10 is
 release 1.9 with the same metal-only change.
 
-The RTL has changed since release 1.9 in the run queue and the labeler
-alone: header tokens wait beside a ring of 132 runs and cost the labeler no
-walk cycle (interface specification, Rates). Its ports, registers and
-behaviour at the ports are those of the interface specification, but it
-has no routed layout yet, so every figure, table and view on this page is
-of release 1.9 and its RTL. The metal-only change below exists for it as
-RTL only.
+Release 1.11 keeps the outline, pins, macros and power grid, and lays out
+the run queue whose header tokens wait beside a ring of 132 runs in four
+token places that hold groups of tokens, so that neither a run nor, at
+legal input, a header is lost (interface specification, Rates). Its
+sign-off gives setup +0.464 ns, hold +0.060 ns, 148.3 mW, 0.33% and
+99 ps.
 
 Hand-off views
 --------------
@@ -129,11 +128,11 @@ Power at the workload run of the testbench (typical corner, ``clk`` at
    * - sequential cells
      - 30.7
    * - clock tree and gates
-     - 25.6
+     - 26.7
    * - combinational cells
-     - 2.4
+     - 1.9
    * - total, leakage included
-     - 147.7
+     - 148.3
 
 That is 82 mA at 1.8 V. Static IR drop at that power, with every strap end
 held at the supply:
@@ -146,21 +145,21 @@ held at the supply:
      - Share of the 2% budget
      - Place
    * - ``VDD``
-     - 5.97 mV (0.33%)
+     - 5.96 mV (0.33%)
      - 17%
-     - north edge channel, at (1217.2, 1525.9) um
+     - on LBL_EQ, at (1226.1, 1283.2) um
    * - ``VSS``
      - 5.88 mV (0.33%)
      - 16%
-     - north edge channel, at (1202.0, 1528.6) um
+     - on LBL_EQ, at (1226.1, 1283.2) um
 
 The 2% per rail is the specification's limit for the whole path from the
 chip's supply to any cell, and the drops of the chip's grid and of the block
 add. The block uses 0.33% of it, so the chip has 1.67% (30.0 mV) for its
 package, pads and grid up to the block's supply pins, measured at the worst
 pin. The block's own share assumes that both edges are fed. With one edge
-fed the drop in the middle of the north edge channel would grow, and that
-case was not analysed.
+fed the drop in the middle of the block would grow, and that case was not
+analysed.
 
 Clocks and resets
 -----------------
