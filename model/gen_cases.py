@@ -394,7 +394,61 @@ def header():
         case.header(start + 2 * LINE_PERIOD + 40 + 4 * (number - 17), number, 511)
     case.line(start + 3 * LINE_PERIOD, fill_line(rng, "even"))
     case.header(start + 3 * LINE_PERIOD + 6000, 20, 511)
+
+    # two places of one token each, due in one take after a lost ping, in
+    # slots 2 and 3: a full row walks over a comb, and two headers behind it
+    # open a live ping and a lost one. Two combs back to back, faster than
+    # the legal rate, then fill the queue, so the comb between the next two
+    # headers is dropped whole and both places keep one mark. Both open live
+    # pings in their take, and the lines after them belong to the second.
+    start += 3 * LINE_PERIOD + 12000
+    walk = stalled_ping(case, rng, start, 21)
+    case.header(walk + 32, 22, 511)
+    case.header(walk + 36, 23, 511)
+    case.line(walk + 40, fill_line(rng, "even"))
+    case.line(walk + 72, fill_line(rng, "even"))
+    case.header(walk + 104, 24, 511)
+    case.line(walk + 108, fill_line(rng, "even"))
+    case.header(walk + 140, 25, 511)
+    cycle = walk + 600
+    for line in range(4):
+        case.line(cycle, targets(line))
+        cycle += LINE_PERIOD
+
+    # a place of two tokens in slot 3 after a lost ping, whose second
+    # member opens the live ping: the ping is lost as above, and once every
+    # close has ended, two headers wait together behind the runs of a comb
+    # that the lost ping drops. The empty ping 26 takes slot 0, which puts
+    # that place in slot 3.
+    case.header(cycle, 26, 511)
+    start = cycle + 8000
+    walk = stalled_ping(case, rng, start, 27)
+    case.header(walk + 32, 28, 511)
+    case.header(walk + 36, 29, 511)
+    case.line(walk + 40, fill_line(rng, "even"))
+    cycle = walk + 8000
+    case.line(cycle, fill_line(rng, "even"))
+    case.header(cycle + 32, 30, 511)
+    case.header(cycle + 36, 31, 511)
+    cycle += 600
+    for line in range(4):
+        case.line(cycle, targets(line))
+        cycle += LINE_PERIOD
+    case.header(cycle + 6000, 32, 511)
     return case
+
+
+def stalled_ping(case, rng, start, number):
+    """A ping of a full row, a comb and a full row, one line every 128
+    cycles. The comb joins the first row's label, so the ping holds one
+    label and closes quickly, and the last row's walk over the comb keeps
+    the queue from moving for about 128 cycles after its last beat.
+    Returns the start of the last row."""
+    case.header(start - 64, number, 511)
+    case.line(start, fill_line(rng, "full"))
+    case.line(start + LINE_PERIOD, fill_line(rng, "even"))
+    case.line(start + 2 * LINE_PERIOD, fill_line(rng, "full"))
+    return start + 2 * LINE_PERIOD
 
 
 def queue():
