@@ -152,6 +152,7 @@ class Ping:
         self.alpha = (config >> 8) & 0xFF
         self.line_count = 0
         self.runs = []
+        self.token_number = self.number
         self.lost = False
         self.queue_drops = 0
         self.pop_drops = 0
@@ -337,7 +338,6 @@ class Model:
         self.runs_out = 0
         self.drops_since_token = 0
         self.newest_place = None
-        self.next_number = None
         self.runs_since_token = False
         self.group_peak = 0
         self.held_peak = 0
@@ -390,19 +390,19 @@ class Model:
         self.last_cycle = cycle
 
     def token_arrives(self, token, cycle, places):
-        """A token that carries the ping number after the newest kept
-        token's, with no run admitted or dropped between them, joins that
-        token's place while the place still waits and holds fewer than
-        TOKEN_GROUP. Otherwise it takes a place of its own, keeping the
-        number of runs taken before it and the runs dropped since the last
-        token kept. With all places in use it is lost, and its drops wait
-        for the next one."""
+        """A token with no run admitted or dropped since the newest kept
+        token joins that token's place while the place still waits and holds
+        fewer than TOKEN_GROUP, whatever its ping number. Otherwise it takes
+        a place of its own, keeping the number of runs taken before it and
+        the runs dropped since the last token kept. With all places in use
+        it is lost, and its drops wait for the next one."""
         newest = self.newest_place
         number = self.pings[token.ping].number
         if (newest is not None and newest in self.tokens and not self.runs_since_token
-                and number == self.next_number and len(newest.members) < TOKEN_GROUP):
+                and len(newest.members) < TOKEN_GROUP):
+            if len(newest.members) == 1:
+                newest.second = number
             newest.members.append(token)
-            self.next_number = (number + 1) & 0xFFFF
             self.group_peak = max(self.group_peak, len(newest.members))
             return
         if places >= TOKEN_PLACES:
@@ -412,7 +412,6 @@ class Model:
         place = TokenPlace(token, self.runs_in, cycle + 1, min(self.drops_since_token, QUEUE_DROPS_MAX))
         self.drops_since_token = 0
         self.runs_since_token = False
-        self.next_number = (number + 1) & 0xFFFF
         self.newest_place = place
         self.group_peak = max(self.group_peak, 1)
         self.tokens.append(place)
@@ -507,12 +506,14 @@ class Model:
         cycle after the take, and the figures reach the regions a cycle
         later. A half is busy while a token that closes it has still to
         leave, including an earlier token of this take. Only the first
-        member of a place carries the place's drops."""
+        member of a place carries the place's drops, and only the first two
+        carry their own ping numbers."""
         place_of = {}
         for place in places:
-            for index, member in enumerate(place.members):
+            for index, (member, number) in enumerate(zip(place.members, place.numbers(self.pings))):
                 place_of[id(member)] = place
                 member.drops = place.drops if index == 0 else 0
+                self.pings[member.ping].token_number = number
         busy = set(entry["closes"].half for entry in self.leaving
                    if entry["take"] < cycle and entry["closes"] is not None and not entry["closes"].lost)
         lost = []
@@ -528,13 +529,13 @@ class Model:
                 if order == 0:
                     runs = len(labeler.labeled) if labeler is not None else 0
                     drops = previous.pop_drops + (labeler.full_drops if labeler is not None else 0)
-                self.token_ends.append((leave + 1, previous.number, previous.lost,
+                self.token_ends.append((leave + 1, previous.token_number, previous.lost,
                                         min(runs, 0xFFFF), min(drops + token.drops, 0xFFFF)))
                 if not previous.lost:
                     self.schedule_close(previous, leave - 1)
                     busy.add(previous.half)
             ping = self.pings[token.ping]
-            self.token_leaves.append((leave, ping.number, int(order == 0), ping.index))
+            self.token_leaves.append((leave, ping.token_number, int(order == 0), ping.index))
 
             # Halves alternate with every token taken, a lost ping's too
             half = self.taken % 2
@@ -553,6 +554,9 @@ class Model:
                 self.overrun_pulses.append(leave + 1)
                 self.count(leave, OVERRUN)
             else:
+                if ping.token_number != ping.number:
+                    raise ValueError("ping %d opens live with the number %d counted on, not its own %d"
+                                     % (ping.index, ping.token_number, ping.number))
                 self.half_owner[half] = ping
                 ping.labeler = Labeler()
             ping.start = cycle
@@ -691,6 +695,14 @@ class TokenPlace:
         self.mark = mark
         self.seen = seen
         self.drops = drops
+        self.second = None
+
+    def numbers(self, pings):
+        """Ping numbers that the members carry as they leave. Only the
+        first two numbers are kept, and each later member counts on from
+        the one before, as the labeler forms it."""
+        first = pings[self.members[0].ping].number
+        return [first] + [(self.second + index) & 0xFFFF for index in range(len(self.members) - 1)]
 
 
 def overlaps(first, second):
