@@ -329,9 +329,11 @@ bench-extra:
 # Walk of the model against the RTL
 # The walk bench runs the run queue and the labeler on streams that the
 # model writes, and the model must read and retire every run, and drop the
-# same runs, in the RTL's cycle. The bad input is a model copy whose new
+# same runs, in the RTL's cycle. The bad inputs are a model copy whose new
 # walk makes its first read only in a cycle where the ending walk reads
-# nothing, which the comparison must see on the comb.
+# nothing, which the comparison must see on the comb, and a model copy whose
+# tokens join a place only with the next ping number, which it must see on
+# the bursts with mixed ping numbers.
 WALK_DIR := build/checks/walk
 WALK_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_1.v rtl/wcd_clock_gate.v \
     tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/wcd_sram_256x32.v \
@@ -357,6 +359,13 @@ walk-match-bad: $(WALK_DIR)/traces.done
 	! $(PYTHON) model/walk_match.py compare $(WALK_DIR) --model $(WALK_DIR)/bad | tee $(WALK_DIR)/bad.txt
 	awk '$$1 == "comb_128" && $$6 > 0 { found = 1 } END { exit !found }' $(WALK_DIR)/bad.txt \
 	    || { echo "the late first read was not seen on the comb"; exit 1; }
+	rm -rf $(WALK_DIR)/bad-join
+	mkdir -p $(WALK_DIR)/bad-join
+	cp model/*.py $(WALK_DIR)/bad-join/
+	patch -s $(WALK_DIR)/bad-join/wcd_model.py tests/cases/walk/model_join_next_ping.patch
+	! $(PYTHON) model/walk_match.py compare $(WALK_DIR) --model $(WALK_DIR)/bad-join | tee $(WALK_DIR)/bad-join.txt
+	awk '$$1 == "burst_mixed_numbers" && $$6 > 0 { found = 1 } END { exit !found }' $(WALK_DIR)/bad-join.txt \
+	    || { echo "the join on the next ping number alone was not seen on the mixed numbers"; exit 1; }
 
 # Unit benches of the run queue and the labeler
 UNIT_DIR := build/checks/unit

@@ -74,14 +74,16 @@ def stream(pings, period, gap=None):
     return words
 
 
-def headed(rows, period, headers, first=0, step=1, number=1):
+def headed(rows, period, headers, first=0, step=1, number=1, numbers=None):
     """Arrival words of lines period cycles apart with headers between them.
     headers(line) gives the offsets, from the start of that line, of the
     headers after it, each between the line's last beat and the next line.
     A header comes before the first line and after the last, and the line
     count starts again at every header. Ping numbers rise by step from
-    number, modulo 65,536."""
-    words = [(first + FIRST_CYCLE - TOKEN_LEAD, "token", (number - step) & 0xFFFF, 0, 0)]
+    number, modulo 65,536, or are taken in turn from numbers."""
+    if numbers is None:
+        numbers = rising_numbers((number - step) & 0xFFFF, step)
+    words = [(first + FIRST_CYCLE - TOKEN_LEAD, "token", next(numbers), 0, 0)]
     line = 0
     for index, bits in enumerate(rows):
         cycle = first + FIRST_CYCLE + index * period
@@ -92,10 +94,29 @@ def headed(rows, period, headers, first=0, step=1, number=1):
         for offset in offsets:
             if not BEATS <= offset < period:
                 raise ValueError("header at %d is not between lines" % offset)
-            words.append((cycle + offset, "token", number, 0, 0))
-            number = (number + step) & 0xFFFF
+            words.append((cycle + offset, "token", next(numbers), 0, 0))
             line = 0
     return words
+
+
+def rising_numbers(number, step):
+    while True:
+        yield number
+        number = (number + step) & 0xFFFF
+
+
+def mixed_numbers(seed):
+    """Ping numbers that repeat the one before, follow it or jump at random,
+    about a third of each."""
+    rng = random.Random(seed)
+    number = rng.randrange(1 << 16)
+    while True:
+        yield number
+        choice = rng.randrange(3)
+        if choice == 1:
+            number = (number + 1) & 0xFFFF
+        elif choice == 2:
+            number = rng.randrange(1 << 16)
 
 
 def example_pings(offsets, spacing=3000):
@@ -192,12 +213,15 @@ def streams():
             rows += [comb, full if block % 2 == 0 else four, comb, odd]
         found.append(("burst_%d" % count, headed(rows, 128, lambda index: burst_gap(index, count, firsts))))
 
-    # The same eight headers with ping numbers two apart. The specification
-    # sets no rule on ping numbers, but a token joins a place only with the
-    # next number, so each takes a place of its own and the fifth to eighth
-    # are refused while the first waits behind the walk.
+    # The same eight headers with ping numbers two apart, and with one
+    # number for every header. A token joins a place whatever its number,
+    # so each burst takes one place as above and loses the same pings. The
+    # third and later members leave with the second member's number counted
+    # on, not their own.
     found.append(("burst_8_apart", headed(rows, 128, lambda index: burst_gap(index, 8, [32, 45, 58, 71, 84, 97]),
                                           step=2)))
+    found.append(("burst_8_same", headed(rows, 128, lambda index: burst_gap(index, 8, [32, 45, 58, 71, 84, 97]),
+                                         step=0, number=0x5A5A)))
 
     # Eight headers whose ping numbers wrap from 65,535 to 0 within a burst
     found.append(("burst_8_wrap", headed(rows, 128, lambda index: burst_gap(index, 8, [32, 45, 58, 71, 84, 97]),
@@ -207,6 +231,9 @@ def streams():
     # followed by one header that restarts the pings
     rows = [comb, full, comb] * 20
     found.append(("burst_mixed", headed(rows, 128, mixed_gap)))
+
+    # The same bursts with ping numbers that repeat, follow or jump
+    found.append(("burst_mixed_numbers", headed(rows, 128, mixed_gap, numbers=mixed_numbers(13))))
 
     # A line without runs between two gaps, so that a burst runs on for
     # twice the gap behind the walk of a full row over a comb. Tokens that
