@@ -1,15 +1,16 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -63,6 +63,8 @@
- run of the next ping loads in that same cycle. A taken token keeps its place
- until it leaves, one a cycle from the cycle after the take, and a token that
- finds all four places in use is lost, with its drops going to the next one.
-+The loss sets ``STATUS`` bit 11, and the lost ping's lines join the ping of
-+the last token kept, whose summary sets bit 27.
- Each token of a take opens a ping in the half after the one before. That
- ping is lost if a token still to leave, or an earlier token of the same
- take, closes that half, so the ping after a ping without runs is lost
-@@ -216,7 +218,7 @@
+@@ -66,7 +66,8 @@
+ fewer than 63 tokens. Otherwise it takes a free place, with the number of
+ runs admitted before it and the runs dropped since the last token kept, or
+ it is lost when all four places are in use, and its drops then wait for the
+-next one. A place is due from the cycle after its first token arrives, once
++next one. The loss sets ``STATUS`` bit 11, and the lost ping's lines join
++the ping of the last token kept, whose summary sets bit 27. A place is due from the cycle after its first token arrives, once
+ that many runs have left the queue. Every due place is taken at once, in the
+ cycle in which the current run retires or in any cycle without a current
+ run, and the first run of the next ping loads in that same cycle. A token
+@@ -314,7 +315,7 @@
     * - 0
       - checks: bit 0 region beats, bit 1 counters, bit 2 mask beats
     * - 1
@@ -18,7 +19,7 @@
     * - 2 to 9
       - ``COUNT[0]`` to ``COUNT[7]``
     * - 10
-@@ -304,6 +306,11 @@
+@@ -414,6 +415,11 @@
  * The lost-ping field of a summary counts the lost pings that come right
    before that ping in ping order, so it does not depend on close timing.
  * ``PING[31:16]`` counts the pings whose summary has been sent.
@@ -32,7 +33,7 @@
    every cycle with ``region_ready`` low and the retire cycle of each live
 --- a/model/wcd_model.py
 +++ b/model/wcd_model.py
-@@ -49,6 +49,7 @@
+@@ -51,6 +51,7 @@
  KIND_END = 0xFF
  
  SHORT_LINE, STRAY_BEAT, LINE_RATE, NO_HEADER, RUN_DROP, LABEL_FULL, OVERRUN, REGION_STALL = range(8)
@@ -40,7 +41,7 @@
  
  INTENSITY_MAX = (1 << 23) - 1
  BEAM_MOMENT_MAX = (1 << 23) - 1
-@@ -154,6 +155,7 @@
+@@ -157,6 +158,7 @@
          self.queue_drops = 0
          self.pop_drops = 0
          self.header_lost = False
@@ -48,28 +49,32 @@
          self.regions = []
          self.labeler = None
  
-@@ -333,6 +335,7 @@
+@@ -337,6 +339,7 @@
          self.runs_in = 0
          self.runs_out = 0
          self.drops_since_token = 0
 +        self.last_kept = None
-         waiting = 0
-         cycle = entries[0].ready - QUEUE_CYCLES if entries else 0
-         while waiting < len(entries) or queue or self.tokens or self.walk_open() or self.leaving:
-@@ -376,15 +379,31 @@
-         dropped since the last token kept. With all four places in use it
-         is lost, and its drops wait for the next one."""
+         self.newest_place = None
+         self.runs_since_token = False
+         self.group_peak = 0
+@@ -404,11 +407,12 @@
+                 newest.second = number
+             newest.members.append(token)
+             self.group_peak = max(self.group_peak, len(newest.members))
++            self.last_kept = token.ping
+             return
          if places >= TOKEN_PLACES:
 -            self.pings[token.ping].header_lost = True
 -            self.header_lost_times.append(cycle)
 +            self.lose_token(token, cycle)
              return
 +        self.last_kept = token.ping
-         token.place = self.runs_in
-         token.seen = cycle + 1
-         token.drops = min(self.drops_since_token, QUEUE_DROPS_MAX)
+         place = TokenPlace(token, self.runs_in, cycle + 1, min(self.drops_since_token, QUEUE_DROPS_MAX))
          self.drops_since_token = 0
-         self.tokens.append(token)
+         self.runs_since_token = False
+@@ -416,6 +420,22 @@
+         self.group_peak = max(self.group_peak, 1)
+         self.tokens.append(place)
  
 +    def lose_token(self, token, cycle):
 +        """The lines of a lost token's ping join the ping of the last token
@@ -90,7 +95,7 @@
      def legal_input(self):
          """Lines start at least LINE_PERIOD cycles apart, headers or not."""
          for earlier, later in zip(self.line_starts, self.line_starts[1:]):
-@@ -518,12 +537,12 @@
+@@ -568,12 +588,12 @@
      def schedule_close(self, ping, cycle):
          regions = close_ping(ping.labeler)
          ping.regions = regions
@@ -105,7 +110,7 @@
          close = {"ping": ping, "ended": cycle, "previous": self.closes[-1] if self.closes else None,
                   "labels": ping.labeler.next_label, "regions": len(regions),
                   "previous_regions": len(ping.predecessor.regions) if ping.predecessor else 0,
-@@ -531,6 +550,13 @@
+@@ -581,6 +601,13 @@
          ping.close = close
          self.closes.append(close)
  
@@ -119,7 +124,7 @@
      def close_bounds(self, close, now=None):
          """Earliest and latest cycle at which a close sends its last beat."""
          previous = close["previous"]
-@@ -570,9 +596,6 @@
+@@ -620,9 +647,6 @@
  
      # Results
      def finish(self):
@@ -129,7 +134,7 @@
          for close in self.closes:
              self.close_bounds(close)
  
-@@ -599,7 +622,7 @@
+@@ -649,7 +673,7 @@
          labeler = ping.labeler
          dropped = labeler.full_drops + ping.queue_drops
          summary = (ping.number | len(ping.regions) << 16 | (labeler.full_drops > 0) << 25
@@ -138,7 +143,7 @@
                     | min(len(labeler.labeled), 0xFFFF) << 32 | min(dropped, 0xFFFF) << 48)
          beats = [summary]
          previous = ping.predecessor.regions if ping.predecessor is not None else []
-@@ -624,10 +647,15 @@
+@@ -674,10 +698,15 @@
                  if clear - 8 <= cycle <= clear + CLEAR_WINDOW:
                      raise Undecidable("an event at %d meets the clear at %d" % (cycle, clear))
          last_clear = cleared[-1] if cleared else -1

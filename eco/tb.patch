@@ -19,7 +19,7 @@
    // Shortest legal resets: rst_n 3 pclk cycles, presetn 1 pclk cycle
    localparam real RST_MIN_NS    = 120.0;
    localparam real PRESET_MIN_NS = 40.0;
-@@ -176,6 +182,7 @@
+@@ -183,6 +189,7 @@
      $display("BENCH FAIL %s: %s", test_name, message);
      if (fails >= MAX_FAILS) begin
        $display("BENCH FAIL %s: stopped after %0d failures", test_name, fails);
@@ -27,7 +27,7 @@
        $finish;
      end
    endfunction
-@@ -210,6 +217,22 @@
+@@ -217,6 +224,22 @@
    bit          run_open = 1'b0;
    int          summary_drops = 0;
  
@@ -50,7 +50,7 @@
    // ---------------------------------------------------------------------
    // Beam stream driver
  
-@@ -311,11 +334,20 @@
+@@ -319,11 +342,20 @@
      out_line_open = 1'b0;
    endfunction
  
@@ -73,7 +73,7 @@
        void'(headers_taken.pop_front());
      end
    endfunction
-@@ -324,6 +356,8 @@
+@@ -332,6 +364,8 @@
      headers_taken.delete();
      ping_numbers.delete();
      ping_runs.delete();
@@ -82,7 +82,7 @@
      run_open = 1'b0;
      summary_drops = 0;
    endfunction
-@@ -471,15 +505,20 @@
+@@ -480,15 +514,20 @@
    function automatic void parse_region_beat(logic last, logic [63:0] data);
      int regions;
      int kind;
@@ -104,7 +104,7 @@
      end else begin
        kind = (ping_beat - 1) % 3;
        if (kind == 0) begin
-@@ -738,9 +777,12 @@
+@@ -748,9 +787,12 @@
    logic [31:0]  model_ping_setting = CONFIG_DEFAULT;
    logic [31:0]  model_core_setting = CONFIG_DEFAULT;
    int           model_lines = 0;
@@ -117,7 +117,7 @@
  
    // Lines of the open ping
    byte unsigned model_samples [0:PING_LINES-1][0:255];
-@@ -900,6 +942,7 @@
+@@ -910,6 +952,7 @@
        model_lost_before = 0;
        model_last_header = 16'd0;
        model_core_setting = CONFIG_DEFAULT;
@@ -125,7 +125,7 @@
        for (int k = 0; k < 8; k++)
          model_count[k] = 0;
        strays_driven = 0;
-@@ -997,6 +1040,7 @@
+@@ -1007,6 +1050,7 @@
          summary = 64'd0;
          summary[15:0] = model_ping_number;
          summary[24:16] = 9'(regions);
@@ -133,7 +133,7 @@
          summary[31:28] = (model_lost_before > 15) ? 4'd15 : 4'(model_lost_before);
          summary[47:32] = (runs > 65535) ? 16'hFFFF : 16'(runs);
          beat.zero = 3'd0;
-@@ -1071,31 +1115,64 @@
+@@ -1081,31 +1125,64 @@
        model_last_header = number;
        model_range = range;
        model_ping_setting = model_core_setting;
@@ -204,7 +204,7 @@
        cursor += LINE_GAP;
      endfunction
  
-@@ -1170,8 +1247,9 @@
+@@ -1180,8 +1257,9 @@
          expect_read(ADDR_COUNT + 12'(4 * k), 32'(model_count[k]), 1'b0, $sformatf("%s COUNT[%0d]", what, k));
        end
        apb_read(ADDR_STATUS, data, err);
@@ -216,7 +216,7 @@
        if (check_ping)
          expect_read(ADDR_PING, {16'(pings_sent_seen), model_last_header}, 1'b0, {what, " PING"});
      endtask
-@@ -1198,8 +1276,10 @@
+@@ -1208,8 +1286,10 @@
                 test_name, mask_index, region_index, apb_completed);
        if (fails == 0)
          $display("BENCH PASS");
@@ -228,7 +228,7 @@
        $finish;
      endfunction
  
-@@ -1489,6 +1569,7 @@
+@@ -1604,6 +1684,7 @@
        model_in_ping = 1'b1;
        model_ping_lost = 1'b0;
        model_lines = 0;
@@ -236,7 +236,7 @@
        model_last_header = model_ping_number;
        cursor = base + cutoff + 1;
        drain_outputs(300);
-@@ -2194,6 +2275,322 @@
+@@ -2309,6 +2390,322 @@
        check_status("after random ready", 1'b1);
      endtask
  
@@ -559,10 +559,10 @@
    endclass
  
    // ---------------------------------------------------------------------
-@@ -2209,6 +2606,7 @@
-       "resets":       steps::run_resets();
+@@ -2325,6 +2722,7 @@
        "cdc":          steps::run_cdc();
        "backpressure": steps::run_backpressure();
+       "header_burst": steps::run_header_burst();
 +      "header_lost":  steps::run_header_lost();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
