@@ -674,6 +674,72 @@ typical-only timing view and are estimates.
      - 8 gcell edges
      - n/a
      - 651,950 at the floorplan
+   * - soft blockage at RGN3's east end in the south edge channel, on
+       4e53de4
+     - 2,432 x 1,520
+     - global routing, stopped
+     - not read
+     - not read
+     - +0.103 (after the tree)
+     - 526 gcell edges
+     - n/a
+     - 651,950 at the floorplan
+   * - six draws of the spreading pass, APB in the western south gap, on
+       4e53de4
+     - 2,432 x 1,520
+     - detailed routing
+     - +0.289 (global routes)
+     - 0.000
+     - +0.525 (slow corner)
+     - 0
+     - 0
+     - 651,950 at the floorplan
+   * - the same flow on the token places of 818e39c
+     - 2,432 x 1,520
+     - global routing, stopped
+     - -3.654 (after the tree)
+     - -33.028
+     - +0.099 (after the tree)
+     - 107 gcell edges
+     - n/a
+     - 46.20% at the floorplan
+   * - record slices anchored, on 818e39c
+     - 2,432 x 1,520
+     - global routing, stopped
+     - -1.824 (after the tree)
+     - -19.545
+     - +0.103 (after the tree)
+     - 1 gcell edge
+     - n/a
+     - 46.20% at the floorplan
+   * - record slices anchored, on 6e6ae94, six draws
+     - 2,432 x 1,520
+     - global routing, stopped (ring spread, 87,061 um of gated clock)
+     - -0.929 (after the tree)
+     - -3.260
+     - +0.042 (after the tree)
+     - 7,121 gcell edges
+     - n/a
+     - 46.50% at the floorplan
+   * - twelve draws, APB in the western south gap, on 6e6ae94
+     - 2,432 x 1,520
+     - global routing, stopped
+     - -0.022 (after the tree)
+     - -0.022
+     - +0.104 (after the tree)
+     - 8 gcell edges
+     - n/a
+     - 46.50% at the floorplan
+   * - twelve draws, APB in the eastern south gap, on 6e6ae94 (2349a48,
+       release 1.11)
+     - 2,432 x 1,520
+     - sign-off
+     - +0.464
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 659,561 at the floorplan (46.50%)
 
 Releases
 --------
@@ -818,6 +884,20 @@ clock tree and after global routing is over 0.3 ns from sign-off's.
      - not run (release 1.9's placement and routes but for the change)
      - pocket 72.3%
      - Run queue at the legal line rate
+   * - 1.11
+     - 2349a48 (make signoff NUM_CORES=3), fc3bebf (its second sign-off
+       run)
+     - header tokens in four token places that hold groups, so that no run
+       and, at legal input, no header is lost; the record slices anchored,
+       twelve draws of the spreading pass kept by the least gated clock
+       span; delay limit missed at 5 paths (-7.60%), two clock bounds of
+       the plan missed
+     - +0.464
+     - +0.060
+     - 840,079
+     - 15, 22
+     - pocket 69.5%
+     - Token groups and the layout of release 1.11
 
 The layout of commit 1b1773e, the first with the capture mode and the
 spare cells, passed the sign-off command too, but missed the correlation's
@@ -896,7 +976,10 @@ and the sign-off of the designed-tree layout and its change), and Run queue
 at the legal line rate (the runs dropped at the legal rate and their cause,
 the mend and its tests, the ring of 144 laid out and the ring of 136, two
 ECO-stage fixes, HEADER_LOST carried to the new layout, and the sign-off of
-releases 1.9 and 1.10), and Header tokens at the line rate (the runs that
+releases 1.9 and 1.10), Header tokens at the line rate (the runs that
 a header between two lines dropped, the token queue and its three forms,
 the review and the tests, and the layouts of the mend, none of which
-reached detailed routing).
+reached detailed routing), and Token groups and the layout of release 1.11
+(the headers that four token places lost, the groups and their review, the
+draws of the spreading pass, the record slices' anchors and the APB pins,
+and the sign-off of release 1.11).
