@@ -27,6 +27,11 @@ The stream that reaches each figure is confirmed on the model's back end.
 Then the patterns that reached a figure get a gap one or two line periods
 longer, filled with headers. The search fails if any stream loses a header,
 which --places and --group cut below the design's sizes to see it fail.
+
+A token joins a place whatever its ping number, so the search places
+headers without numbers. The model's back end confirms each figure with
+headers whose numbers rise by one, repeat one number, or repeat, follow and
+jump at random, and the search fails if these give different figures.
 """
 
 import argparse
@@ -39,8 +44,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wcd_model  # noqa: E402
-from worst_lines import (BEAMS, BEATS, FILL_LINES, fill_lines, last_beat_line, pattern_name,  # noqa: E402
-                         queue_fill_fast, queue_fill_model)
+from worst_lines import (BEAMS, BEATS, FILL_LINES, NUMBERINGS, fill_lines, last_beat_line,  # noqa: E402
+                         pattern_name, queue_fill_fast, queue_fill_model)
 from wcd_model import LINE_PERIOD, QUEUE_CYCLES, RUN_DELAY  # noqa: E402
 
 SPACING = 4
@@ -200,6 +205,20 @@ def long_gaps(pattern):
     return best
 
 
+def confirm(lines, headers, starts=None):
+    """Tokens, places, largest group and headers lost on the model's back
+    end, the same for every numbering of the headers, or None."""
+    found = {}
+    for numbering in NUMBERINGS:
+        model = queue_fill_model(lines, headers, starts, numbering)
+        found[numbering] = (model.held, model.places, model.group, model.lost)
+    if len(set(found.values())) > 1:
+        print("FAIL the ping numbers change the figures: %s"
+              % "; ".join("%s %s" % (numbering, figures) for numbering, figures in found.items()))
+        return None
+    return found[NUMBERINGS[0]]
+
+
 TABLE = {}
 
 
@@ -320,8 +339,10 @@ def main():
     failed = False
     for kind, name in enumerate(FIGURES):
         value, pattern, classes, headers = best[kind]
-        model = queue_fill_model(stream_lines(pattern), flatten(headers))
-        figures = (model.held, model.places, model.group, model.lost)
+        figures = confirm(stream_lines(pattern), flatten(headers))
+        if figures is None:
+            failed = True
+            continue
         print("most %s: %d, %s, headers %s; on the model's back end %d tokens, %d places, group of %d, %d lost"
               % (name, value, pattern_name(pattern), headers_name(headers), *figures))
         if figures[kind] != value:
@@ -337,8 +358,10 @@ def main():
     for kind, name in enumerate(FIGURES):
         value, pattern, skipped, headers = longest[kind]
         lines, starts = with_gap(pattern, skipped)
-        model = queue_fill_model(lines, flatten(headers), starts)
-        figures = (model.held, model.places, model.group, model.lost)
+        figures = confirm(lines, flatten(headers), starts)
+        if figures is None:
+            failed = True
+            continue
         print("with a gap %d line%s longer, most %s: %d, %s, headers %s; on the model's back end %d tokens, %d places, "
               "group of %d, %d lost" % (skipped, "" if skipped == 1 else "s", name, value, pattern_name(pattern),
                                         headers_name(headers), *figures))

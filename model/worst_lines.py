@@ -28,9 +28,10 @@ combs, 24 lines in all.
 
 Each fill is also taken with 1, 2, 4 and 24 headers in every gap, four
 cycles apart and early or late in the gap, then anywhere in the gap for the
-fullest pattern of each number, which is confirmed on the
-model's back end with the halves never busy. The search fails when any fill
-exceeds the run limit, which --limit lowers to see it fail.
+fullest pattern of each number, which is confirmed on the model's back end
+with the halves never busy, once for each numbering of the headers. The
+search fails when any fill exceeds the run limit, which --limit lowers to
+see it fail, or when the ping numbers change a fill.
 """
 
 import argparse
@@ -212,9 +213,9 @@ def queue_fill_fast(lines, headers=(), starts=None):
     taken when the current run is free, and the run behind them loads in
     that cycle. With no run behind them, due places wait while two or more
     taken tokens are still to leave. Taken tokens leave one a cycle, and a
-    place is in use until its last member has left. Headers carry
-    consecutive ping numbers. takes gives, for each gap with headers, the
-    cycle in which its first place was taken."""
+    place is in use until its last member has left. The join does not look
+    at ping numbers, so the headers carry none here. takes gives, for each
+    gap with headers, the cycle in which its first place was taken."""
     entries = arrivals_of(lines, headers, starts)
     runs = [entry for entry in entries if entry[1] is not None]
     total = len(runs)
@@ -356,7 +357,30 @@ class Unshared(Model):
         return -1, -1
 
 
-def queue_fill_model(lines, headers=(), starts=None):
+# Ping numbers of the headers
+# The first ping is number 0. Headers then rise by one, all carry 0x5A5A,
+# or each repeats the number before, follows it or jumps at random.
+NUMBERINGS = ("rising", "repeated", "mixed")
+
+
+def header_numbers(numbering):
+    rng = random.Random(1)
+    number = 0
+    while True:
+        if numbering == "rising":
+            number = (number + 1) & 0xFFFF
+        elif numbering == "repeated":
+            number = 0x5A5A
+        else:
+            choice = rng.randrange(3)
+            if choice == 1:
+                number = (number + 1) & 0xFFFF
+            elif choice == 2:
+                number = rng.randrange(1 << 16)
+        yield number
+
+
+def queue_fill_model(lines, headers=(), starts=None, numbering="rising"):
     """The same stream on the model's back end. With no line starts of its
     own the model takes the input as legal and never drops, so it counts the
     runs that the queue's limit would drop instead."""
@@ -364,9 +388,10 @@ def queue_fill_model(lines, headers=(), starts=None):
     ping = Ping(0, -LINE_PERIOD, 511, CONFIG_DEFAULT)
     model.pings.append(ping)
     line_of = {}
+    numbers = header_numbers(numbering)
     for ready, line, start, end in arrivals_of(lines, headers, starts):
         if line is None:
-            ping = Ping(len(model.pings), ready - RUN_DELAY, len(model.pings) << 16 | 511, CONFIG_DEFAULT)
+            ping = Ping(len(model.pings), ready - RUN_DELAY, next(numbers) << 16 | 511, CONFIG_DEFAULT)
             model.pings.append(ping)
             line_of = {}
             continue
@@ -538,13 +563,19 @@ def confirm(title, fill, limit):
     headers = headers_of(layout)
     _, places, lost = queue_fill_fast(fill_lines(pattern), headers)[:3]
     peak_model, over_limit, labels, places_model, lost_model = queue_fill_model(fill_lines(pattern), headers)[:5]
+    failed = False
+    for numbering in NUMBERINGS[1:]:
+        other = queue_fill_model(fill_lines(pattern), headers, numbering=numbering)
+        if (other.peak, other.places, other.lost) != (peak_model, places_model, lost_model):
+            print("FAIL with %s ping numbers the model gives a peak of %d runs, %d places and %d headers lost"
+                  % (numbering, other.peak, other.places, other.lost))
+            failed = True
     runs = [len(runs_of(tile_line(tile))) for tile in pattern]
     print("%s: %s, %s runs a line, %d lines every %d cycles, headers: %s, peak %d runs on the model's back "
           "end with no limit, %d runs over the limit of %d, at most %d labels in a ping, at most %d token "
           "places in use, %d headers lost"
           % (title, pattern_name(pattern), "/".join(map(str, runs)), FILL_LINES, LINE_PERIOD, layout_name(layout),
              peak_model, over_limit, limit, labels, places_model, lost_model))
-    failed = False
     # The model opens the first ping with a token of its own, which the
     # fast walk leaves out, so places are compared only with headers.
     if layout[0] == 0:
