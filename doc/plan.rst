@@ -1201,11 +1201,14 @@ Release 1.4's groups have a longest link of 540 um (g32 to g27), each with
 The first change
 ^^^^^^^^^^^^^^^^
 
-The first change, HEADER_LOST, counts a header token that finds all 136
-run-queue entries in use as an error, shows it as a sticky bit in
-``STATUS`` (bit 11) and marks the summary beat (bit 27) of the ping that
-holds the lost ping's lines, which is the ping before it (interface
-specification, Requests that meet). The error has no counter. The
+The first change, HEADER_LOST, counts a header token that the run queue
+refuses as an error, shows it as a sticky bit in ``STATUS`` (bit 11) and
+marks the summary beat (bit 27) of the ping that holds the lost ping's
+lines, which is the ping before it (interface specification, Requests that
+meet). On the present RTL a token is refused only when all four token
+places are in use and the newest is closed, and the next token that starts
+a place carries the mark to the ping that it ends; releases 1.6 to 1.10
+refused a token that found all 136 (or 128) run-queue entries in use. The error has no counter. The
 specification gives every framing error a 16-bit saturating counter in
 ``COUNT[k]``, and one for this error, with its held word and ``pclk`` copy,
 would take about 48 flops, 16 of them on ``pclk`` (design review T1). The
