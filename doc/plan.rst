@@ -1208,7 +1208,7 @@ lines, which is the ping before it (interface specification, Requests that
 meet). On the present RTL a token is refused only when all four token
 places are in use and the newest is closed, and the next token that starts
 a place carries the mark to the ping that it ends; releases 1.6 to 1.10
-refused a token that found all 136 (or 128) run-queue entries in use. The error has no counter. The
+refused a token that found all run-queue entries in use. The error has no counter. The
 specification gives every framing error a 16-bit saturating counter in
 ``COUNT[k]``, and one for this error, with its held word and ``pclk`` copy,
 would take about 48 flops, 16 of them on ``pclk`` (design review T1). The
