@@ -129,6 +129,499 @@ proc one {list what} {
     return [lindex $list 0]
 }
 
+# Functions of nets
+# A net's function over a few leaf nets is a truth table held as a bit mask:
+# leaf k is the mask of the rows whose index has bit k set. Gates are read
+# from their Liberty functions, so a query names what a net computes, and
+# any gates that synthesis or repair chose for it will do.
+set cell_functions [dict create]
+set mask_random 0
+proc cell_function {master pin} {
+    set key $master/$pin
+    if {![dict exists $::cell_functions $key]} {
+        set expression ""
+        set lib_pins [get_lib_pins -quiet */$master/$pin]
+        if {[llength $lib_pins] > 0} {
+            set function [get_property [lindex $lib_pins 0] function]
+            # Registers and latches answer with their state, which ends a cone
+            if {$function ne "" && ![regexp {IQ} $function]} {
+                set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $inputs &]}]
+                set expression [regsub -all {\m1\M} $expression {$full}]
+                set expression [string map {! ~ * & + |} $expression]
+            }
+        }
+        dict set ::cell_functions $key $expression
+    }
+    return [dict get $::cell_functions $key]
+}
+proc combinational_driver {net} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {[cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]] eq ""} {
+        return NULL
+    }
+    return $driver
+}
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Leaves and inner nets of a net's cone, back to registers and ports
+proc cone {net {limit 16} {depth_limit 12}} {
+    set leaves {}
+    set inner {}
+    set seen [dict create [$net getName] 1]
+    set front [list $net]
+    for {set depth 0} {[llength $front] > 0} {incr depth} {
+        set next {}
+        foreach item $front {
+            set driver [combinational_driver $item]
+            if {$driver eq "NULL" || $depth > $depth_limit} {
+                lappend leaves $item
+                continue
+            }
+            lappend inner $item
+            foreach input [input_nets [$driver getInst]] {
+                if {![dict exists $seen [$input getName]]} {
+                    dict set seen [$input getName] 1
+                    lappend next $input
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $leaves] > $limit} {
+        fail "the cone of [$net getName] has [llength $leaves] leaves, over $limit"
+    }
+    return [list $leaves $inner]
+}
+
+proc masks_begin {leaves} {
+    set ::mask_random 0
+    lassign [truth_masks [llength $leaves]] ::mask_full masks
+    set ::mask_leaves [dict create]
+    set ::mask_memo [dict create]
+    foreach leaf $leaves mask $masks {
+        dict set ::mask_leaves [$leaf getName] $mask
+    }
+}
+proc leaf_mask {leaf} {
+    return [dict get $::mask_leaves [$leaf getName]]
+}
+# The mask of a net, or "" where its cone leaves the leaves
+proc net_mask {net {depth 0}} {
+    set name [$net getName]
+    if {[dict exists $::mask_leaves $name]} {
+        return [dict get $::mask_leaves $name]
+    }
+    if {[dict exists $::mask_memo $name]} {
+        return [dict get $::mask_memo $name]
+    }
+    set mask ""
+    set driver [combinational_driver $net]
+    if {$driver eq "NULL" && $::mask_random} {
+        set mask [random_mask]
+    } elseif {$driver ne "NULL" && $depth < 24} {
+        set inst [$driver getInst]
+        set expression [cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+        set inputs [dict create]
+        set known 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set input [expr {[$iterm getNet] eq "NULL" ? "" : [net_mask [$iterm getNet] [expr {$depth + 1}]]}]
+            if {$input eq ""} {
+                set known 0
+                break
+            }
+            dict set inputs [[$iterm getMTerm] getName] $input
+        }
+        if {$known} {
+            set full $::mask_full
+            set mask [expr "($expression) & \$full"]
+        }
+    }
+    dict set ::mask_memo $name $mask
+    return $mask
+}
+# The mask with leaf k's value flipped in every row
+proc flip_leaf {mask leaf} {
+    set leaf_bits [leaf_mask $leaf]
+    set step [expr {1 << [lsearch -exact [dict keys $::mask_leaves] [$leaf getName]]}]
+    return [expr {(($mask >> $step) & ($::mask_full ^ $leaf_bits)) | (($mask << $step) & $leaf_bits)}]
+}
+
+# Nets up to depth gates after the given ones
+proc nets_after {nets depth} {
+    set seen [dict create]
+    set front {}
+    foreach net $nets {
+        lappend front {*}[same_value_nets [source_net $net]]
+    }
+    set found {}
+    for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            lappend found $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set out [output_net_or_null [$iterm getInst]]
+                if {$out ne "NULL" && [combinational_driver $out] ne "NULL"} {
+                    lappend next $out
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+# Pairs of the nets whose mask is the target, or its complement (1)
+proc nets_with_mask {nets target} {
+    set complement [expr {$::mask_full ^ $target}]
+    set found {}
+    foreach net $nets {
+        set mask [net_mask $net]
+        if {$mask ne "" && $mask == $target} {
+            lappend found $net 0
+        } elseif {$mask ne "" && $mask == $complement} {
+            lappend found $net 1
+        }
+    }
+    return $found
+}
+
+# Nets with a given function of the leaves, in either polarity, among the
+# nets up to depth gates after the leaves: pairs of a net and 1 where it
+# carries the complement
+proc nets_by_function {leaves target depth} {
+    masks_begin $leaves
+    return [nets_with_mask [nets_after $leaves $depth] $target]
+}
+
+# Whether a driver of the frozen netlist reaches a free spare cell
+proc reaches_spare {inst} {
+    set reach [reach_of $inst]
+    foreach candidate [[ord::get_db_block] getInsts] {
+        set name [$candidate getName]
+        if {[regexp {^spare_[gt]\d+_} $name] && ![dict exists $::spare_used $name]
+            && ![string match *conb* [[$candidate getMaster] getName]]
+            && [distance [list $candidate] [list $inst]] <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Products of register bits
+# A product of literals (a bit at 1 or 0) is taken from nets that already
+# hold part of it where synthesis built them, the largest parts first, and
+# from the bits themselves for the rest. The terms come back as lists of
+# pairs, one list for each term, for tap_any.
+proc product_terms {bits values depth} {
+    masks_begin $bits
+    set parts {}
+    foreach net [nets_after $bits $depth] {
+        set mask [net_mask $net]
+        if {$mask eq "" || $mask == 0 || $mask == $::mask_full} {
+            continue
+        }
+        foreach inverted {0 1} {
+            set value [expr {$inverted ? $::mask_full ^ $mask : $mask}]
+            # A product has one row of its own bits set, so any row with a 1
+            # names its literals.
+            set row 0
+            while {(($value >> $row) & 1) == 0} {
+                incr row
+            }
+            set product $::mask_full
+            set literals {}
+            set fits 1
+            foreach bit $bits wanted $values {
+                set leaf [leaf_mask $bit]
+                if {[flip_leaf $value $bit] == $value} {
+                    continue
+                }
+                set level [expr {($row >> [lsearch -exact $bits $bit]) & 1}]
+                if {$level != $wanted} {
+                    set fits 0
+                }
+                lappend literals [$bit getName]
+                set product [expr {$product & ($level ? $leaf : $::mask_full ^ $leaf)}]
+            }
+            if {$fits && $product == $value && [llength $literals] > 1} {
+                dict lappend parts [lsort $literals] $net $inverted
+            }
+        }
+    }
+    # The largest parts first, and of equals the one with the strongest
+    # driver. A part whose drivers reach no farther than the weakest of its
+    # bits saves no repeater, and one whose drivers reach no free spare cell
+    # cannot be tapped, so both are left out.
+    set order {}
+    dict for {literals pairs} $parts {
+        set reach 0
+        set usable 0
+        foreach {net inverted} $pairs {
+            set reach [expr {max($reach, [reach_of [driver_inst $net]])}]
+            if {[reaches_spare [driver_inst $net]]} {
+                set usable 1
+            }
+        }
+        if {!$usable} {
+            continue
+        }
+        set bits_reach [::tcl::mathfunc::min {*}[lmap bit $bits {
+            expr {[$bit getName] ni $literals ? [continue] : [driver_iterm $bit] eq "NULL" ? 0 : [reach_of [driver_inst $bit]]}}]]
+        if {$reach > $bits_reach} {
+            lappend order [list [llength $literals] $reach $literals $pairs]
+        }
+    }
+    set left [lmap bit $bits {$bit getName}]
+    set terms {}
+    foreach part [lsort -decreasing -integer -index 0 [lsort -decreasing -real -index 1 $order]] {
+        lassign $part size reach literals pairs
+        if {[llength [lmap literal $literals {expr {$literal in $left ? $literal : [continue]}}]] == $size} {
+            lappend terms $pairs
+            set left [lmap literal $left {expr {$literal in $literals ? [continue] : $literal}}]
+        }
+    }
+    foreach bit $bits value $values {
+        if {[$bit getName] in $left} {
+            lappend terms [list $bit [expr {1 - $value}]]
+        }
+    }
+    return $terms
+}
+
+# A product of terms on two-input spare gates: a nor2 of complements where
+# the product is wanted, a nand2 where its complement is. Terms of the
+# frozen netlist are tapped in whichever polarity a gate needs, so new nets
+# go last among the terms, where the gates take them as they are.
+proc product_plan {count role near {first 0} {positive 1}} {
+    if {$count == 1} {
+        return [list term $first $positive]
+    }
+    set half [expr {$count / 2}]
+    set master [expr {$positive ? "nor2_1" : "nand2_1"}]
+    set gate [spare_cell "$role [expr {$positive ? {and} : {nand}}] $first" $master $near]
+    return [list gate $gate [product_plan $half $role $near $first [expr {1 - $positive}]] \
+        [product_plan [expr {$count - $half}] $role $near [expr {$first + $half}] [expr {1 - $positive}]]]
+}
+# Whether each term of a product of count terms is taken as it is (1) or
+# as its complement (0), in the order of the plan's terms
+proc product_polarities {count {positive 1}} {
+    if {$count == 1} {
+        return [list $positive]
+    }
+    set half [expr {$count / 2}]
+    return [concat [product_polarities $half [expr {1 - $positive}]] \
+        [product_polarities [expr {$count - $half}] [expr {1 - $positive}]]]
+}
+# The terms in the order that needs the fewest inverters: a term whose
+# polarity a net or an inverter on it already holds goes where that
+# polarity is taken, and new nets go where they are taken as they are.
+proc term_holds {pairs positive} {
+    foreach {net inverted} $pairs {
+        if {$inverted != $positive} {
+            return 1
+        }
+        set driver [driver_iterm $net]
+        if {$driver ne "NULL" && [regexp {^spare_} [[$driver getInst] getName]]} {
+            continue
+        }
+        if {$driver ne "NULL" && [regexp {__(inv|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__(inv|clkinv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc product_order {terms} {
+    set polarities [product_polarities [llength $terms]]
+    set order [lrepeat [llength $terms] ""]
+    set left [lsearch -all [lrepeat [llength $terms] x] x]
+    # Complement places first, each to a term that holds its complement,
+    # and of those first the terms that hold nothing else
+    foreach want {0 1} {
+        foreach position [lsearch -all $polarities $want] {
+            set chosen ""
+            foreach index $left {
+                set term [lindex $terms $index]
+                if {[term_holds $term $want] && ($chosen eq "" || ![term_holds $term [expr {1 - $want}]])} {
+                    set chosen $index
+                }
+            }
+            if {$chosen ne ""} {
+                lset order $position [lindex $terms $chosen]
+                set left [lsearch -all -inline -exact -not $left $chosen]
+            }
+        }
+    }
+    foreach position [lsearch -all -exact $order ""] index $left {
+        lset order $position [lindex $terms $index]
+    }
+    return $order
+}
+proc product_wire {plan terms role} {
+    if {[lindex $plan 0] eq "term"} {
+        lassign $plan kind index positive
+        set pairs [lindex $terms $index]
+        if {!$positive} {
+            set pairs [concat {*}[lmap {net inverted} $pairs {list $net [expr {1 - $inverted}]}]]
+        }
+        return $pairs
+    }
+    lassign $plan kind gate left right
+    connect $gate A [tap_any [product_wire $left $terms ${role}_a] $gate ${role}_a]
+    connect $gate B [tap_any [product_wire $right $terms ${role}_b] $gate ${role}_b]
+    connect $gate Y [set net [change_net $role]]
+    return [list $net 0]
+}
+
+# Signatures
+# Where a cone has too many leaves for a truth table, each register and
+# port gets a random word of 1,024 bits, the same for every net in one
+# session, and a net's signature is its value on those words. Nets of equal
+# signatures are taken as equal, which the equivalence check of the changed
+# layout then proves.
+proc signatures_begin {} {
+    expr {srand(1)}
+    set ::mask_random 1
+    set ::mask_full [expr {(1 << 1024) - 1}]
+    set ::mask_leaves [dict create]
+    set ::mask_memo [dict create]
+}
+proc random_mask {} {
+    set mask 0
+    for {set word 0} {$word < 32} {incr word} {
+        set mask [expr {($mask << 32) | int(rand() * 4294967296.0)}]
+    }
+    return $mask
+}
+# The signature of a value given as pairs, from its first pair
+proc pair_mask {pairs} {
+    lassign $pairs net inverted
+    set mask [net_mask $net]
+    return [expr {$inverted ? $::mask_full ^ $mask : $mask}]
+}
+# Inner nets of the cones of the given nets, up to depth gates back
+proc nets_before {nets depth} {
+    set found {}
+    set seen [dict create]
+    set front $nets
+    for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set driver [combinational_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lappend found $net
+            lappend next {*}[input_nets [$driver getInst]]
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Select of a register's data: the nets S of the data's cone with the data
+# equal to the leaf data where S is 1 and free of it where S is 0, as pairs
+# of a net and its polarity. With the register's own output as data, S is
+# its hold enable.
+proc data_select {register data} {
+    set d_net [pin_net $register D]
+    lassign [cone $d_net] leaves inner
+    set data_leaf ""
+    foreach leaf $leaves {
+        if {[source_net $leaf] eq [source_net $data]} {
+            set data_leaf $leaf
+        }
+    }
+    if {$data_leaf eq ""} {
+        fail "[$data getName] is no leaf of the data of [$register getName]"
+    }
+    masks_begin $leaves
+    set d_mask [net_mask $d_net]
+    set data_mask [leaf_mask $data_leaf]
+    set free_of_data [expr {$d_mask ^ [flip_leaf $d_mask $data_leaf]}]
+    set found {}
+    foreach net $inner {
+        if {$net eq $d_net} {
+            continue
+        }
+        set mask [net_mask $net]
+        foreach polarity {0 1} {
+            set select [expr {$polarity ? $::mask_full ^ $mask : $mask}]
+            if {$select == 0 || $select == $::mask_full || $select != [flip_leaf $select $data_leaf]} {
+                continue
+            }
+            if {(($d_mask ^ $data_mask) & $select) == 0 && ($free_of_data & ($::mask_full ^ $select)) == 0} {
+                lappend found $net $polarity
+            }
+        }
+    }
+    if {[llength $found] == 0} {
+        fail "no select of [$data getName] found in the data of [$register getName]"
+    }
+    return $found
+}
+
+# Load enable of a register that keeps its value unless loaded: the select
+# of a leaf that it takes where its own value is not taken
+proc load_enable {register} {
+    set own [pin_net $register Q]
+    set found {}
+    foreach {net polarity} [data_select $register $own] {
+        lappend found $net [expr {1 - $polarity}]
+    }
+    return $found
+}
+
+# Enable of the clock gate that clocks a register
+proc clock_gate_enable {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set gate [$driver getInst]
+        if {[$gate findITerm GATE] ne "NULL"} {
+            return [pin_net $gate GATE]
+        }
+        set upstream [$gate findITerm A]
+        if {$upstream eq "NULL"} {
+            break
+        }
+        set net [$upstream getNet]
+    }
+    fail "no clock gate drives [$inst getName]"
+}
+
 # Clock of a flop's leaf: the port behind its buffers, or the gate that
 # drives it
 proc behind_clock_gate {inst} {
@@ -212,6 +705,65 @@ proc spare_cell {role master near args} {
     return $best
 }
 
+# Cells that work together, such as a register bit and its load, from one
+# full group, the nearest that has them all free: pairs of a role and a
+# master in, the cells out in the same order
+proc spare_cells {roles near args} {
+    set clock [expr {[dict exists $args -clock] ? [dict get $args -clock] : ""}]
+    lassign [center $near] x y
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^(spare_g\d+)_} $name -> group] && ![dict exists $::spare_used $name]} {
+            dict lappend groups $group $inst
+        }
+    }
+    set best ""
+    dict for {group insts} $groups {
+        set free $insts
+        set taken {}
+        foreach {role master} $roles {
+            set found ""
+            foreach inst $free {
+                if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$master"} {
+                    continue
+                }
+                if {[string match df* $master] && $clock ne ""
+                    && ([clock_port $inst] ne $clock || [behind_clock_gate $inst])} {
+                    continue
+                }
+                set found $inst
+                break
+            }
+            if {$found eq ""} {
+                break
+            }
+            lappend taken $found
+            set free [lsearch -all -inline -exact -not $free $found]
+        }
+        if {[llength $taken] != [llength $roles] / 2} {
+            continue
+        }
+        lassign [center $taken] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $taken
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no group has [join [lmap {role master} $roles {set master}] {, }] free for [lindex $roles 0]"
+    }
+    foreach {role master} $roles inst $best {
+        dict set ::spare_used [$inst getName] $role
+        lassign [center [list $inst]] cx cy
+        lappend ::change_rows [list $role [$inst getName] $master \
+            [format "%.1f %.1f" [microns [expr {round($cx)}]] [microns [expr {round($cy)}]]] \
+            [format "%.0f" [microns [expr {round(abs($cx - $x) + abs($cy - $y))}]]]]
+    }
+    return $best
+}
+
 # Copies of a net
 # Nets that carry the same value, behind buffers, delay cells or pairs of
 # inverters. A change connects a reset to the copy that lies nearest to its
@@ -228,7 +780,7 @@ proc same_value_nets {net {depth 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+        if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
             set out [output_net_or_null $inst]
             if {$out ne "NULL"} {
                 lappend found {*}[same_value_nets $out [expr {$depth + 1}]]
@@ -274,7 +826,7 @@ proc source_net {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+        if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
             set upstream [driver_iterm [[$inst findITerm A] getNet]]
@@ -348,7 +900,7 @@ proc frozen_budget {master} {
         set kind register_reset
     } elseif {[regexp {^(s?e?df|dl)} $master]} {
         set kind register
-    } elseif {[regexp {^(buf|clkbuf|inv|clkinv|and\d\w*|or\d\w*|nand2b?|mux2|mux4|dly\w+|clkdlybuf\w*)_\d+$} $master]} {
+    } elseif {[regexp {^(buf|bufbuf|clkbuf|inv|clkinv|and\d\w*|or\d\w*|nand2b?|mux2|mux4|dly\w+|clkdlybuf\w*)_\d+$} $master]} {
         set kind gate
     }
     set size 1
@@ -528,27 +1080,156 @@ proc repeated_from {starts inst role} {
 # A tap into the frozen netlist
 # Any copy of the value may start the chain, or the output of an inverter
 # on a copy, so that a weak or heavily loaded driver is taken at a stronger
-# gate on its way.
-proc tap {net inst role} {
-    set starts {}
-    foreach copy [same_value_nets [source_net $net]] {
-        set driver [driver_iterm $copy]
-        if {$driver eq "NULL" || [[$driver getInst] getName] eq [$inst getName]} {
-            continue
-        }
-        lappend starts $copy 0
-        foreach iterm [$copy getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {__(inv|clkinv)_\d+$} [[$load getMaster] getName]]
-                && [output_net_or_null $load] ne "NULL"} {
-                lappend starts [output_net_or_null $load] 1
+# gate on its way, or the input of an inverter that drives a copy. A tap
+# of the complement (inverted 1) takes the same starts with the opposite
+# parity.
+proc tap {net inst role {inverted 0}} {
+    return [tap_any [list $net $inverted] $inst $role]
+}
+# The same from several nets of one value, as pairs of a net and 1 where
+# it carries the complement
+proc tap_any {pairs inst role} {
+    # Nets of the value, and nets of its complement beside its inverters
+    set values {}
+    foreach {given inverted} $pairs {
+        set copies [same_value_nets [source_net $given]]
+        lappend values $copies $inverted
+        foreach copy $copies {
+            set driver [driver_iterm $copy]
+            if {$driver ne "NULL" && [regexp {__(inv|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+                lappend values [same_value_nets [source_net [[[$driver getInst] findITerm A] getNet]]] \
+                    [expr {1 - $inverted}]
+            }
+            foreach iterm [$copy getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {__(inv|clkinv)_\d+$} [[$load getMaster] getName]]
+                    && [output_net_or_null $load] ne "NULL"} {
+                    lappend values [same_value_nets [output_net_or_null $load]] [expr {1 - $inverted}]
+                }
             }
         }
     }
-    if {[llength $starts] == 0} {
-        fail "no copy of [$net getName] to tap for $role"
+    set starts [dict create]
+    foreach {nets inverted} $values {
+        foreach net $nets {
+            set driver [driver_iterm $net]
+            if {$driver ne "NULL" && [[$driver getInst] getName] ne [$inst getName] && ![dict exists $starts $net]} {
+                dict set starts $net $inverted
+            }
+        }
+    }
+    if {[dict size $starts] == 0} {
+        fail "no copy of [[lindex $pairs 0] getName] to tap for $role"
     }
     return [repeated_from $starts $inst $role]
+}
+
+# A term ORed into a register's data
+# The term, the product of two nets, goes in at the register's D pin, or
+# at an input of the gate before it that forces that gate's output to 1 and
+# that drives the register alone. Of these the net whose driver reaches
+# farthest is taken, so that a weak gate beside the flop need not drive the
+# wire to a group. An a21oi takes the two factors and the net, with an
+# inverter after it where a 1 forces, or a complement of the net before it
+# where a 0 forces.
+proc truth_masks {count} {
+    set rows [expr {1 << $count}]
+    set masks {}
+    for {set k 0} {$k < $count} {incr k} {
+        set step [expr {1 << $k}]
+        set mask [expr {((1 << $step) - 1) << $step}]
+        for {set size [expr {2 * $step}]} {$size < $rows} {set size [expr {2 * $size}]} {
+            set mask [expr {$mask | ($mask << $size)}]
+        }
+        lappend masks $mask
+    }
+    return [list [expr {(1 << $rows) - 1}] $masks]
+}
+proc forcing_inputs {inst {output 1}} {
+    set expression ""
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set expression [cell_function [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+        } elseif {[$iterm isInputSignal]} {
+            lappend pins [[$iterm getMTerm] getName]
+        }
+    }
+    if {$expression eq ""} {
+        return {}
+    }
+    lassign [truth_masks [llength $pins]] full masks
+    set found {}
+    foreach pin $pins {
+        foreach value {1 0} {
+            set inputs [dict create]
+            foreach other $pins mask $masks {
+                dict set inputs $other $mask
+            }
+            dict set inputs $pin [expr {$value ? $full : 0}]
+            if {[expr "($expression) & \$full"] == ($output ? $full : 0)} {
+                lappend found $pin $value
+            }
+        }
+    }
+    return $found
+}
+proc or_into_plan {register role} {
+    set d_net [pin_net $register D]
+    set candidates [list $d_net $register D 1]
+    # A forcing input of a gate that drives the register alone, and so on
+    # back through gates that drive one pin alone
+    set front [list $d_net 1]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach {net wanted} $front {
+            set driver [combinational_driver $net]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            set gate [$driver getInst]
+            foreach {pin value} [forcing_inputs $gate $wanted] {
+                set input [pin_net $gate $pin]
+                if {[driver_iterm $input] ne "NULL"} {
+                    lappend candidates $input $gate $pin $value
+                    lappend next $input $value
+                }
+            }
+        }
+        set front $next
+    }
+    set best ""
+    foreach {net inst pin value} $candidates {
+        set reach [reach_of [driver_inst $net]]
+        if {$best eq "" || $reach > $best_reach} {
+            set best [list $net $inst $pin $value]
+            set best_reach $reach
+        }
+    }
+    lassign $best net inst pin value
+    set plan [dict create net $net inst $inst pin $pin value $value]
+    dict set plan gate [spare_cell $role a21oi_1 [list $inst]]
+    if {$value} {
+        dict set plan inverter [spare_cell "$role out" inv_2 [list $inst]]
+    }
+    return $plan
+}
+# The factors come as pairs of a net and 1 where it carries the complement.
+proc or_into_wire {plan first second role} {
+    set gate [dict get $plan gate]
+    connect $gate A1 [tap_any $first $gate ${role}_a]
+    connect $gate A2 [tap_any $second $gate ${role}_b]
+    if {[dict get $plan value]} {
+        connect $gate B1 [tap [dict get $plan net] $gate ${role}_old]
+        connect $gate Y [set net [change_net ${role}_n]]
+        set inverter [dict get $plan inverter]
+        connect $inverter A $net
+        connect $inverter Y [set net [change_net $role]]
+    } else {
+        connect $gate B1 [tap [dict get $plan net] $gate ${role}_old 1]
+        connect $gate Y [set net [change_net $role]]
+    }
+    connect [dict get $plan inst] [dict get $plan pin] $net
 }
 
 # Wiring
