@@ -410,33 +410,36 @@
    // Due places
    // Places never fall from the oldest token to the newest, so the due
    // places are always the oldest ones, and a pop takes them all. A token
-@@ -338,7 +358,7 @@
-       wire       arrive_clk;
+@@ -339,6 +359,7 @@
        wire       count_clk;
        wire       take_clk;
--      reg [38:0] slot_data;
-+      reg [39:0] slot_data;
+       reg [38:0] slot_data;
++      reg        slot_marked;
        reg [5:0]  slot_count;
        reg [15:0] slot_second;
        reg        slot_waiting;
-@@ -378,7 +398,7 @@
-       );
- 
+@@ -380,6 +401,12 @@
        always @(posedge arrive_clk)
--        slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
-+        slot_data <= {header_lost, runs_in, drops_counted, run_entry0[15:0]};
+         slot_data <= {runs_in, drops_counted, run_entry0[15:0]};
  
++      // The place's mark loads on clk with an enable of its own, since a
++      // change in the metal layers can add no clock gate.
++      always @(posedge clk)
++        if (slot_start)
++          slot_marked <= header_lost;
++
        always @(posedge clk or negedge rst_n) begin
          if (!rst_n)
-@@ -413,6 +433,7 @@
+           slot_waiting <= 1'b0;
+@@ -413,6 +440,7 @@
        assign token_held_lost_first[slot]  = slot_lost_first;
        assign token_held_lost_second[slot] = slot_lost_second;
        assign token_held_counts[slot]      = slot_counts;
-+      assign token_held_marked[slot]      = slot_data[39];
++      assign token_held_marked[slot]      = slot_marked;
      end
    endgenerate
  
-@@ -435,6 +456,7 @@
+@@ -435,6 +463,7 @@
    assign leave_ping    = leave_member_first ? token_held_ping[token_leave] : token_held_second[token_leave];
    assign leave_drops   = leave_member_first ? token_held_drops[token_leave] : 15'd0;
    assign leave_counts  = token_held_counts[token_leave];
