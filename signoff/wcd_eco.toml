@@ -9,11 +9,11 @@ synth = "build/eco/synth/1_synth.v"
 def = "build/wcd/7_change.def"
 gds = "build/wcd/7_change.gds"
 
-# A metal-only change on the layout of release 1.9
+# A metal-only change on the finished layout of the frozen RTL
 [frozen]
 start = "build/wcd/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of release 1.9"
+reason = "HEADER_LOST is made in the metal layers alone, on the spare cells of the finished layout (6_eco)"
 
 [[goal]]
 figure = "cells_added"
@@ -50,5 +50,5 @@ plusargs = ["+test=header_lost"]
 [[crossing]]
 scheme = "qualified"
 modes = ["func", "capture"]
-from = ["spare_g01_dfrtp_1"]
+from = ["spare_g24_dfrtp_0"]
 reason = "the held bit of HEADER_LOST (u_cdc.header_lost_held), loaded with the held status word and copied by the register file only after its synchronized request, like the word"
