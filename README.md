@@ -17,7 +17,11 @@ outline (core 2,432 x 1,520 um, die 3,781,973 um2), built at commit
 beside it in four token places that hold groups of tokens, so at one line
 per 128 cycles no run is dropped and, at legal input, no header is lost,
 whatever headers come between the lines and whatever their ping numbers.
-HEADER_STATUS
+The metal-only change HEADER_LOST is back as patches of this RTL (`eco/`),
+with its bench run in CI. On release 1.11 it builds on 96 spare cells with
+no cell added, moved or resized, and the changed layout is proved equal to
+the changed RTL, but its sign-off fails, so it is not a release (see What
+is open).
 
 ## Targets and results
 
@@ -118,7 +122,14 @@ Open:
   not on a proof. A ping without runs makes the next ping lost whenever the
   one before closes, as the overrun rule says, and the lost-ping field of
   a summary saturates at 15.
-HEADER_OPEN- Spare cost: 1,260 cells, 2.7% of the synthesized cells, over the usual
+- HEADER_LOST on release 1.11 (`signoff/pending`, `header_lost_change`).
+  The change's sign-off run (change stage and sign-off at 2c26e9a) failed
+  three checks: `goals`, since the change reroutes 1,126 nets against the
+  goal of 500 (489 on release 1.10); `mutants` (25 of 30), on the two
+  token-place mutants that the `header` run of fc3bebf catches; and
+  `record`, since the figures of release 1.10 were still recorded. The
+  change's flops are on no scan chain, as on releases 1.6 to 1.10.
+- Spare cost: 1,260 cells, 2.7% of the synthesized cells, over the usual
   2% (design review P8). Review findings D2 to D7 and D12 of the clock
   distribution are open (design review, Clock distribution from the
   floorplan).
@@ -136,6 +147,8 @@ judge of it, and the team's synthesis, layout, simulation and equivalence
 tools, named in `tools/README.rst`. `make ci` is the test command, and
 `.ci/run` installs what it needs and runs it. `make signoff` builds every
 stage from the RTL into `build/wcd` and runs the sign-off and every own
-check, and `make handoff` writes the hand-off views. The metal-only change
-(`make change`, `make eco-bench`, its sign-off configuration
-`signoff/wcd_eco.toml`) runs at commit afa6682, on release 1.9.
+check, and `make handoff` writes the hand-off views. `make signoff` also
+builds the metal-only change HEADER_LOST on the frozen layout (`make
+change`, from the patches in `eco/`) and runs its sign-off configuration
+`signoff/wcd_eco.toml` and its own checks. The patches and layout script of
+the change on release 1.9 run at commit afa6682.
