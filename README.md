@@ -33,8 +33,9 @@ of 30 (83.3%): two mutants of the token places survived, and the `header`
 bench run now catches both (run record Token groups and the layout of
 release 1.11).
 Figures are in `runs/signoff.csv`. Later commits change only documents,
-records, pictures, generated tables, tests, the model and the change's
-patches and layout script, which no stage of the frozen layout reads.
+records, pictures, generated tables, tests, the model, and the change's
+patches, layout scripts (`eco/header_lost.tcl`, `flow/spare_change.tcl`)
+and sign-off configuration, which no stage of the frozen layout reads.
 The release misses the delay correlation, the slack prediction, the
 density rule, the utilization band and two clock bounds of the plan
 (`signoff/pending`), so `signoff run --release` was not run.
