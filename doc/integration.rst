@@ -397,9 +397,10 @@ delay, the waiting and closing ping's marks, and the sticky bit, held bit
 and ``pclk`` copy of the releases above. Like theirs, its flops will be on
 no scan chain. Its bench run and sign-off's bench pass on the changed RTL.
 On release 1.11 the change stage maps it onto 96 spare cells, and the
-changed layout's netlist is proved equal to the changed RTL, but its
-sign-off fails: it reroutes 1,126 nets against the goal of 500. No release
-carries it yet, so its spare flops and views are not given here.
+changed layout's netlist is proved equal to the changed RTL, and its
+sign-off passes every check but the goal on rerouted nets: it reroutes
+1,126 nets against the goal of 500. No release carries it yet, so its spare
+flops and views are not given here.
 
 What rests on estimates
 -----------------------

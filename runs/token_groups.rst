@@ -266,5 +266,18 @@ to the changed RTL. Its sign-off run, at 2c26e9a, failed:
 The mutants that survived are the two of the token places that the
 ``header`` run of fc3bebf catches, which that commit's bench did not yet
 have. The record failed because the figures of release 1.10 were still
-recorded. The change rerouted 1,126 nets, against 489 on release 1.10, and
-was not mapped again within this run, so it is not a release.
+recorded. A second run at 4202a52, on the same change stage, with the
+goal listed as pending and the figures recorded:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2228 s
+   OPEN  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 1126 (at most 500) [open: ...]
+   SIGNOFF OPEN wcd_eco (not signed off): 29 passed; open: goals
+
+The change gives 164 nets new pins and rerouted 1,126 by sign-off's count
+(904 by the stage's), against 489 on release 1.10. Five of its 14 flops and
+20 of its gates sit in the crowded pocket of the run queue, where its
+chains of spare repeaters cross the queue's wiring. It was not mapped
+again, so it is not a release.

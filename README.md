@@ -20,8 +20,8 @@ whatever headers come between the lines and whatever their ping numbers.
 The metal-only change HEADER_LOST is back as patches of this RTL (`eco/`),
 with its bench run in CI. On release 1.11 it builds on 96 spare cells with
 no cell added, moved or resized, and the changed layout is proved equal to
-the changed RTL, but its sign-off fails, so it is not a release (see What
-is open).
+the changed RTL. Its sign-off ends SIGNOFF OPEN: every check passes but the
+goal on rerouted nets, so it is not a release (see What is open).
 
 ## Targets and results
 
@@ -123,13 +123,16 @@ Open:
   not on a proof. A ping without runs makes the next ping lost whenever the
   one before closes, as the overrun rule says, and the lost-ping field of
   a summary saturates at 15.
-- HEADER_LOST on release 1.11 (`signoff/pending`, `header_lost_change`).
-  The change's sign-off run (change stage and sign-off at 2c26e9a) failed
-  three checks: `goals`, since the change reroutes 1,126 nets against the
-  goal of 500 (489 on release 1.10); `mutants` (25 of 30), on the two
-  token-place mutants that the `header` run of fc3bebf catches; and
-  `record`, since the figures of release 1.10 were still recorded. The
-  change's flops are on no scan chain, as on releases 1.6 to 1.10.
+- HEADER_LOST on release 1.11 (`signoff/pending`,
+  `wcd_eco:goals:nets_rerouted`). Its sign-off, run at 4202a52 on the
+  change stage built at 40f67a1, gives SIGNOFF OPEN (29 passed, setup
+  +0.464 ns, hold +0.060 ns, mutants 27 of 30): the change reroutes 1,126
+  nets against the goal of 500 (489 on release 1.10), since five of its
+  14 flops and 20 of its gates sit in the crowded pocket of the run queue.
+  It was not mapped again. An earlier run at 2c26e9a also failed mutants
+  (the two token-place mutants, which the `header` run catches) and
+  record. The change's flops are on no scan chain, as on releases 1.6 to
+  1.10.
 - Spare cost: 1,260 cells, 2.7% of the synthesized cells, over the usual
   2% (design review P8). Review findings D2 to D7 and D12 of the clock
   distribution are open (design review, Clock distribution from the
